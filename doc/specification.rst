@@ -1,0 +1,1348 @@
+Bolero-SPT design specification
+===============================
+
+Bolero-SPT is the stream pattern tracker slice of the intrusion-prevention
+ASIC. It scans the TCP payload of one eighth of the chip's flows against one
+automaton, without reassembling the stream. Cells of up to 64 bytes arrive from
+the flow classifier, wait in a cell buffer, and are scanned one byte a cycle by
+eight engines, each with its own copy of the transition table. A cell that
+starts past its flow's expected sequence number is scanned once from each of up
+to four candidate start states, and the right result is picked when the gap
+fills. Matches and configuration read responses leave through an asynchronous
+FIFO on the event-fabric clock.
+
+The block is implemented flat, as one level named ``bolero_spt``, in ASAP7 with
+OpenROAD-flow-scripts and our own Tcl hooks. What is seen at the ports (signals,
+cell and command formats, records, ordering and reset behaviour) is binding in
+the Bolero-SPT interface page, and this document does not repeat it. Here we
+describe how the block is built: the units and their pipeline, the memories,
+clocks and resets, test, the floorplan, the power grid and the timing closure
+plan, with the main sizes and margins derived.
+
+Figures that rest on the fakeram macros are estimates. Their Liberty view is
+typical only (0.7 V, 25 C) with flat tables, and their LEF is an abstract
+with no internal supply grid. Such figures are marked *(estimate)*.
+
+
+Operation
+---------
+
+Take flow 17 with expected sequence 1000 and state 0. A 64-byte cell at 1000
+is *in order*: it is dispatched to an engine, scanned from state 0, and the
+expected sequence becomes 1064. If the next cell of flow 17 starts at 1064 and
+its predecessor is still on an engine, it goes into that engine's second
+descriptor slot and starts in the cycle after the predecessor's last lookup,
+from the predecessor's end state.
+
+Suppose instead that the cell at 1128 arrives before the one at 1064. It is
+*early*: the engine scans it once from each configured candidate state (say
+0, 5, 9 and 17) and writes an early record holding each pass's end state and
+first match. When the cell at 1064 has been scanned and its end state is, for
+example, 9, resolve finds candidate 2 equal to the true state, reports the
+first match of pass 2, and moves the expected sequence to 1192 and the state
+to pass 2's end state. If no candidate equals the true state, the flow goes to
+the software rescan queue with its expected sequence and true state.
+
+The classes (in order, overlapping, old, early, far, unarmed), the candidate
+rules and every rescan reason are defined in the interface page, sections
+Payload cells and Early cells and resolve.
+
+Names and sizes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name or size
+   * - level, top module
+     - ``bolero_spt``
+   * - clocks
+     - ``core_clk`` (870 MHz, 900 MHz after the ECO), ``ev_clk`` (700 MHz)
+   * - resets
+     - ``core_rst_n``, ``ev_rst_n``, active low, synchronous to their own clock
+   * - modes
+     - ``func``, ``shift`` (both clocks at 100 MHz, ``scan_en`` = 1, ``scan_mode`` = 1)
+   * - engine count
+     - ``NUM_ENGINES``, 7 or 8, planned 8
+   * - module prefix
+     - ``spt_``
+   * - flows, cell slots, early records
+     - 1,024, 128 of 64 bytes, 256 of 128 bits
+   * - automaton
+     - 256 states, 32 byte classes
+   * - match FIFO
+     - 16 entries of 72 bits
+
+Throughput
+~~~~~~~~~~
+
+Each engine scans one byte a cycle, so the in-order throughput is
+``NUM_ENGINES`` bytes a cycle. With eight engines that is 8 x 900 MHz x 8 bits
+= 57.6 Gb/s at 900 MHz, and eight slices carry 460.8 Gb/s against the chip's
+400. At 870 MHz a slice carries 55.7 Gb/s and eight carry 445 Gb/s. With seven
+engines a slice carries 50.4 Gb/s at 900 MHz (403 Gb/s for eight slices) but
+only 48.7 Gb/s at 870 MHz (390 Gb/s), so seven engines reach 400 Gb/s only
+after the ECO.
+
+The figure that the testbench measures is bytes of match records per 1,000
+core cycles at the match output, over 16,000 cycles of steady full-size
+in-order cells of flows drawn at random from 256 armed flows. The goal is
+7,990 with eight engines (8,000 less the two window edges, which are counted on
+the event clock) and 6,990 with seven.
+
+The first synthesis counts the cells, and ``NUM_ENGINES`` is then set to 7 or
+8, whichever gives the placed count nearer 50,000.
+
+**[Placeholder: first synthesis cell count, cell area and flop count, and the
+chosen NUM_ENGINES, from the first synthesis run in runs/.]**
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memories
+     - function
+   * - ingress
+     - ``spt_ingress``
+     - cell buffer, 2 x fakeram_256x128
+     - beat checks, header errors, slot allocation, word writes, read arbiter,
+       descriptor FIFO, registered ``in_ready``
+   * - configuration
+     - ``spt_config``
+     - none
+     - command decode, table writes and reads, parameter registers, counters,
+       response records
+   * - flow context
+     - ``spt_flow_ctx``
+     - 2 x fakeram_256x128
+     - per-flow fields, operation pipeline, write buffer, clearing sweep
+   * - dispatcher
+     - ``spt_dispatch``
+     - none
+     - in-order check, record allocation, in-flight tracker with recent
+       completions, due marking, wait pool, engine assignment, configuration
+       barrier
+   * - byte-class map
+     - ``spt_class_map``
+     - 256 x 5 flops
+     - one map for all engines, with a read port for each
+   * - scan engine (x ``NUM_ENGINES``)
+     - ``spt_engine``
+     - 1 x fakeram7_256x256 each
+     - byte feed, next-state loop, first match, candidate passes, early record
+   * - handoff
+     - ``spt_handoff``
+     - none
+     - one registered stage that broadcasts every engine's end state to all
+   * - resolve
+     - ``spt_resolve``
+     - early records, 1 x fakeram_256x128
+     - record store, gap resolution, every rescan request
+   * - match output
+     - ``spt_match_out``, ``spt_async_fifo``
+     - 16 x 72 flops
+     - age-ordered arbiter, FIFO to ``ev_clk``, reset flush handshake
+   * - wrappers
+     - ``spt_ram_256x128``, ``spt_ram_256x256``, ``spt_clock_gate``, ``spt_sync``
+     -
+     - the only modules that name kit cells or macros
+
+Every unit runs on ``core_clk`` except the read side of the FIFO and the match
+output registers, which run on ``ev_clk``. Inside the core domain, every unit
+takes the registered core reset. Control state, valid bits, pointers and
+counters are reset, and datapath registers are not.
+
+Numbers used across the units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - note
+   * - flow
+     - 10
+     -
+   * - sequence number
+     - 32
+     - serial-number arithmetic
+   * - length
+     - 7
+     - 1 to 64
+   * - state
+     - 8
+     -
+   * - class
+     - 5
+     -
+   * - cell slot
+     - 7
+     - bank = slot[0], word address in the bank = {slot[6:1], word[1:0]}
+   * - record pointer
+     - 8
+     -
+
+Ingress and cell buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress checks every beat against the rules of the interface page, section
+Cells, and counts header errors. A good cell gets a slot at its ``in_sop``
+beat. Two beats make one 128-bit word, which is written when its second beat
+arrives or at ``in_eop``. Word ``w`` of a slot holds bytes 16w to 16w+15, byte
+``k`` of the word in bits 8k+7:8k. A cell's descriptor (flow, sequence, length,
+slot, configuration flag) enters an 8-deep descriptor FIFO only after its last
+word is written.
+
+The read arbiter serves one requester a cycle in each bank, with one port for
+each engine and one for the configuration unit. Writes have priority, and the
+requesters of a bank are served round robin. Read data comes two cycles after
+the grant. Beats are registered at the port before the checks, and
+``in_ready`` comes from a flop, so it must cover a first beat in the port
+register and one more in the next cycle. It is high only when two slots and two
+descriptor places are free, and it is held low during the clearing sweep and
+in reset. A slot is
+freed by the engine after the last read of its last pass, by the dispatcher
+for a dropped cell, or by the configuration unit after its command.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher takes one descriptor at a time and sends it down the
+flow-context pipeline, whose stages are R (macro read), M (merge with the
+write buffer), C (context out) and W (write). The cell is classed in C against
+the expected sequence ``E`` in serial-number arithmetic, and in W it updates
+the context, takes its record, enters the pool or is dropped. Two operations
+on the same flow-context word never follow each other in the next cycle, and
+M takes the word being written in W, so the next cell of a flow is classed
+against the previous cell's advance of ``E`` two cycles later at most. That is
+the limit of the block specification (section Floorplan and known risks).
+
+The dispatcher then does the following for each class:
+
+* In order or overlapping: ``E`` advances to the cell's end, and the cell
+  goes to the wait pool with its start source.
+* Old: the slot is freed and the old-cell counter counts it.
+* Early: a record is allocated from the free list and pushed at the head of
+  the flow's list, with its next pointer fixed now, so that every record is
+  written exactly once. The cell goes to the pool as an early cell.
+* Far, ninth record, or no free record: the flow is marked for rescan, the
+  cell is dropped, and resolve makes the request once none of the flow's cells
+  is in flight.
+* Unarmed: the flow is marked for rescan with reason 6. A flow is armed only
+  by a flow write, so a stream whose first two cells arrive swapped can never
+  arm itself on the wrong cell.
+* Flow waiting for rescan: the cell is dropped and counted.
+
+**In-flight count.** A tracker of 24 entries, one for each flow with cells
+in flight, counts the flow's cells from classification until their end state
+has been written to the flow context (in order or overlapping) or their record
+has been written (early). It also keeps the end state of the flow's last
+completed cell, so a new cell of the flow starts from there while that state
+is not yet in the macro. Resolve and every rescan start only when the flow has
+no tracker entry, and the configuration barrier waits until the tracker is
+empty. This covers a cell that was classified but still waits in the pool for
+an engine, which an "on an engine" test would miss.
+
+**Due marking.** The flow context keeps, for every flow with records, the
+64-byte block of its nearest early record (bits 14:6 of its start, 9 bits).
+A flow becomes *due* when an in-order or overlapping cell moves ``E`` into that
+block or just past it. This can be up to 63 bytes early but never late, and an
+early call costs only one resolve that finds the gap still open. While a flow
+is due, its later cells wait in the pool. In-order cells that do not reach
+the nearest record use the normal handoff and are never held, so a flow with
+records far ahead still keeps the four-cycle limit between its in-order cells.
+
+**Engine assignment.** Cells of one flow are issued in order, and cells of
+other flows may pass a waiting one. A cell whose predecessor (the flow's
+previous cell) is on an engine is a *successor*, and it is placed as follows:
+
+1. If the predecessor's engine has its second slot free and the predecessor
+   has at least 4 lookups left, the successor goes there and chains, so it
+   starts in the cycle after the predecessor's last lookup. The 4 lookups
+   cover the two cycles from the dispatcher's choice to the engine's slot.
+2. Otherwise it waits in the pool, and that engine's second slot is reserved
+   for it.
+3. It may take an empty engine, starting from the handoff, only when the
+   predecessor is the active cell of its engine, its second slot is taken,
+   and it has at most 16 lookups left. The empty engine then waits about
+   20 cycles at most.
+4. It never goes into the second slot of another busy engine, where the
+   predecessor's end state would be broadcast before that engine could latch
+   it.
+
+A cell with no predecessor on an engine starts from the flow's state, taken
+from the tracker when the last completion has not yet reached the macro, and
+from the flow context otherwise. It can go into any free slot that is not
+reserved, and the pool of 8 cells sends the oldest ready one first. Rules 2
+and 3 keep a burst of one flow from spreading over all engines. Without them,
+32 back-to-back cells of one flow would take every engine in turn while only
+one of them scans, and other flows would wait about 1,000 cycles.
+
+Engines
+~~~~~~~
+
+An engine has two descriptor slots, active and next. A descriptor offered
+while the active slot is empty goes straight to active. The start source is
+one of three: an explicit start state from the dispatcher, a chain from the
+end state of this engine's active cell, or a handoff from another engine's end
+broadcast. One engine can end several cells of a flow in a row, so the
+broadcast carries the flow, the end state and the low 8 bits of the sequence
+number where the cell ended. A waiting cell takes the state only when the flow
+matches and that sequence equals its own start.
+
+Bytes come from a two-word buffer that the engine fills from the cell buffer.
+A byte goes through the byte register, the class map and the class register,
+and is looked up in the cycle after its class is registered. The next-state
+loop is the macro's ``rd_out``, the 32-to-1 select of 8 bits by the class, the
+start-state select and back to ``addr_in`` of the same macro, all in one cycle.
+The row of 32 next states is read by the current state, and the byte's class
+picks the next state. The macro address is the only register of the loop,
+so in a cycle without a lookup the engine presents the same address again to
+keep the row on the macro output. The engine fetches the next cell's first
+word early enough that a chained cell starts with no bubble at full rate.
+
+A state at or above the first accepting state ``A`` is a match, and a cell
+reports its first match only. An early cell is scanned once for each of the
+``K`` candidates, and its record is written after the last pass. The record
+holds bits 15:0 of the start sequence, length minus one (6 bits), the next
+pointer (8 bits) and, for candidate ``k`` at bit 30+23k, the end state (8),
+first-match state (8), first-match offset (6) and a first-match valid bit.
+Bits 127:122 are zero.
+
+An engine can start its next cell while its completion, match or record
+output is still waiting to be taken. Two cycles before the next cell's last
+lookup, the engine checks that those outputs will be free, and holds the byte
+feed there until they are. The stall therefore never reaches the next-state
+loop itself.
+
+Handoff
+~~~~~~~
+
+Let ``t`` be the cycle of a predecessor's last lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - t
+     - last lookup of the predecessor
+   * - t+1
+     - end state registered in the predecessor's engine and put on its end bus
+       with the flow and the end sequence, and offered to the flow context as a
+       completion. A chained successor in the same engine makes its first
+       lookup.
+   * - t+2
+     - ``spt_handoff`` registers every end bus in the center channel and
+       broadcasts it to every engine
+   * - t+3
+     - the waiting engine selects the predecessor's bus, checks the flow and
+       the end sequence, and uses the state as its first lookup address
+
+The block specification allows four cycles (section Floorplan and known
+risks), so one cycle is kept in reserve. If the crossing from the farthest
+engine fails timing after routing, a second register stage can be added and the
+first lookup moves to t+4, still inside the limit.
+
+Flow context
+~~~~~~~~~~~~
+
+One macro holds the expected sequence numbers, four flows a word (1,024 x 32
+bits). The other holds the rest of each flow's context, also four flows a
+word, in 32 bits a flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - state
+     - 8
+   * - head of the record list
+     - 8
+   * - record count
+     - 4
+   * - block of the nearest early record
+     - 9
+   * - armed, due, waiting for rescan
+     - 3
+
+Every operation (dispatch, completion, resolve read or write, flow read) reads
+the word of its four flows from both macros in R, merges it with the write
+buffer in M, hands the flow's fields out in C and forms the new word in W. The
+macros have no write mask, so a new word is always a whole word. It goes into
+a write buffer of four words in flops, and the buffer writes a word back in
+any cycle in which no operation reads. Every read looks in the buffer first, so
+a write that waits for the port never leaves a stale value behind, and a word
+that is changed again while buffered is written once.
+
+After a core reset is released, a sweep of 256 cycles writes zero to every word
+of both macros (unarmed, ``E`` = 0, state 0, no records) with ``in_ready``
+low.
+
+Resolve
+~~~~~~~
+
+Resolve owns the record store and carries out every resolve and every rescan.
+It takes records from the engines (one a cycle) and writes them to the store.
+It keeps a free list of the 256 records and, for each record, a written bit and
+a stale bit in flops. Any class, row, candidates or accepting write sets the
+stale bit of every allocated record, because those records were scanned under
+the old tables.
+
+Flows that the dispatcher marks, as due or bound for rescan, wait in a work
+queue. A flow is taken from it once it has no cell in flight, so its true state
+is final and every record of the flow is written. Resolve reads the flow's
+context, loads its list (at most 8 records) into a local table and takes the
+unsigned 16-bit distance
+of each record's start from ``E``, which is unambiguous because an early cell
+must end within 32,704 bytes of ``E``. It then applies the records in sequence
+order. A record that lies wholly before ``E`` is discarded. For the record at
+``E``, the lowest candidate that equals the true state is kept, its first match
+is reported with the full 32-bit sequence rebuilt from ``E``, and ``E`` and the
+state advance past it. When two records start at ``E`` (the same bytes sent
+twice, with different lengths), the longer is applied first, so the shorter is
+then discarded as lying wholly before ``E`` rather than taken as an overlap.
+The records that remain are written back as a new list, the nearest block is
+updated, and due is cleared.
+
+The flow goes to rescan, with the reasons of the interface page, when no
+candidate equals the true state, a record overlaps ``E``, a record is stale, a
+record limit is hit or an early cell is too far. The request carries the flow,
+``E`` and the true state, every record of the flow is freed, and the flow
+drops its cells until a flow write re-arms it. A flow write to a flow with
+records frees them through resolve without a report.
+
+Configuration barrier
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration cell waits in the dispatcher until the tracker is empty, every
+engine and resolve are idle, no flow is due, the flow-context write buffer has
+drained, and the match output holds no record from before it. The
+configuration unit then reads the cell through its own cell-buffer port, checks
+opcode and length, executes the command, queues its responses, frees the slot
+and signals the dispatcher, which resumes only after the last response is in
+the FIFO. A command with a bad opcode or length is counted as a header error,
+still passes the barrier, and has no effect. Cells before the barrier see the old
+tables and cells after it see the new ones. Table writes go to every engine's
+transition macro in the same cycle, which is safe because every engine is
+idle.
+
+Match output
+~~~~~~~~~~~~
+
+Each engine, resolve and the configuration unit hold one record. The arbiter
+moves one record a cycle into the FIFO, oldest first by an age matrix, with ties
+in one cycle broken by source index. Because a flow's cells finish in order and
+its resolve records are made after the in-order cell that fills the gap, the
+records of one flow enter the FIFO in sequence order. When the FIFO is full,
+records wait in their sources, engines hold before the last lookup of their
+next cell, and the stall reaches ``in_ready`` through the cell buffer.
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+These are the only stalls and bypasses in the design. The protocol models
+contain exactly these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - where
+     - condition
+   * - bypass
+     - flow-context write buffer
+     - a read hits a word whose write has not reached the macro
+   * - bypass
+     - recent completion, kept in the tracker
+     - a cell starts from a state not yet written to the macro
+   * - stall
+     - hold of a due flow
+     - a flow's later cells wait while it is due, until resolve ends
+   * - stall
+     - wait of a successor
+     - the predecessor's second slot is taken and no idle engine may be used
+   * - stall
+     - configuration barrier
+     - a configuration cell waits for the block to drain
+   * - stall
+     - cell buffer full
+     - ``in_ready`` is low while fewer than two slots or two descriptor
+       places are free
+   * - stall
+     - output
+     - the FIFO is full, so records wait in their sources and an engine holds
+       its byte feed before the last lookup of its next cell
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The order of cells in a flow is the main job of this block, so the dispatch,
+handoff and resolve protocol is model-checked with rumur. ``make model`` runs two
+Murphi models outside CI, each at the smallest size at which requests collide:
+two flows, two engines, three cells, two records and sequence numbers of 3
+bits. They check that every slot and record has one owner, that every start
+state and every state used by resolve is the true in-order state, that a flow's
+cells scan and its records leave in sequence order, and that nothing
+deadlocks. Each counterexample is turned into a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - what it covers
+     - what it leaves out
+   * - ``model/spt_messages.m``
+     - the messages between ingress, dispatcher, engines, flow context,
+       resolve, configuration and match output, one message a step in any
+       order, with table writes, flow writes and flow reads. A message that a
+       state does not expect is an error.
+     - timing, the automaton (a state stands for the stream position it
+       belongs to), more than two candidates, the 16-bit record sequence,
+       counters, resets and the FIFO beyond its entry
+   * - ``model/spt_pipeline.m``
+     - the dispatch, handoff and resolve pipeline cycle by cycle, with the
+       flow-context words, write buffer, pool, engine slots and records, and
+       only the stalls and bypasses listed above. It also checks the two-cycle
+       in-order check and the handoff at t+3.
+     - the cell-buffer read and byte feed, more than one candidate, table and
+       flow writes (its only configuration cell is a flow read), unarmed
+       flows, back-pressure on the rescan queue, write-buffer capacity and
+       resets
+
+**[Placeholder: state counts and run times of both models from make model.]**
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organization
+     - accesses
+   * - transition table
+     - fakeram7_256x256
+     - 8
+     - one per engine, address = state, 32 next states of 8 bits a row
+     - one read every cycle while scanning, row writes only while every engine
+       is idle
+   * - cell buffer
+     - fakeram_256x128
+     - 2
+     - 128 slots of four 128-bit words, bank = slot[0]
+     - word writes from ingress, word reads for the engines and configuration
+   * - expected sequence
+     - fakeram_256x128
+     - 1
+     - four flows a word, 32 bits a flow
+     - read by the dispatch and completion of every cell, written back from
+       the write buffer
+   * - flow state
+     - fakeram_256x128
+     - 1
+     - four flows a word, 32 bits a flow
+     - read by the dispatch and completion of every cell, written back from
+       the write buffer
+   * - early records
+     - fakeram_256x128
+     - 1
+     - 256 records of 128 bits
+     - one write a record, one read and at most one write back at resolve
+
+Every macro has one port, and its read data is undefined when ``ce_in`` was
+low at the sampling edge, so every lookup holds ``ce_in`` high. The fakeram
+simulation model ORs write data into the word, so our own models in tb/models
+write plainly, as the silicon would. From the typical-only Liberty view
+*(estimate)*, ``rd_out`` is valid 218 ps after the clock, and every input
+needs 50 ps of setup and 50 ps of hold.
+
+Flop memories are the class map (256 x 5 = 1,280 flops, clock-gated in groups of
+eight entries), the FIFO (16 x 72 = 1,152 flops, written on ``core_clk``), and
+the record free list with its written and stale bits (256 entries).
+
+Cell-buffer bandwidth
+~~~~~~~~~~~~~~~~~~~~~
+
+At full rate ingress brings 8 bytes a cycle, so it writes 0.5 words a cycle.
+Each engine reads one 16-byte word every 16 cycles, so eight engines read 0.5
+words a cycle. The two banks offer 2 accesses a cycle, so they are 50% busy
+on average. A full cell writes its bank every other cycle, which leaves every
+bank at least 8 free cycles in 16 for reads even when the writes land there.
+An engine asks for a word when it starts on the other word of its two-word
+buffer, so it has 16 cycles of bytes in hand, and a read returns two cycles
+after the grant. In the worst case all eight engines read from the bank being
+written, and eight reads in 8 free cycles then just fit. The slot allocator
+alternates banks where it can to keep this margin.
+
+The buffer holds 128 cells (8 KB). At full rate a 64-byte cell holds its slot
+for about 8 cycles of ingress, its wait in the pool, and 64 cycles of scanning,
+or 64K cycles for an early cell. Eight engines with two slots each hold 16
+cells, and the descriptor FIFO holds 8 more, so the rest covers bursts and
+early cells.
+
+Flow-context bandwidth
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both macros are read together, one operation a cycle, and written back from
+the buffer in cycles without a read. An in-order cell costs two operations
+(dispatch and completion) and one write-back cycle, in which the sequence
+macro takes the dispatch's new ``E`` and the state macro takes an earlier
+completion, so about three cycles. With ``L``-byte cells at 8 bytes a cycle a
+cell arrives every L/8 cycles, so the pipeline is 3 x 8 / L busy: 38% at
+64-byte cells, 75% at 32-byte cells, and over 100% below 24 bytes, where
+``in_ready`` falls more often. The rest serves resolve and configuration.
+Smaller cells are handled correctly and only slow the block.
+
+Record-store bandwidth
+~~~~~~~~~~~~~~~~~~~~~~
+
+An early record is written once, and resolve reads it once and writes it back
+at most once, so a record costs at most three accesses. At full rate with
+64-byte cells at most one cell arrives every 8 cycles, so even if every cell
+were early the store would be 37.5% busy. Short early cells can fill the port,
+and then the engines wait at their record outputs.
+
+
+Clocks and resets
+-----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - loads
+   * - ``core_clk``
+     - 1.149 ns (870 MHz), 1.111 ns (900 MHz) after the ECO
+     - 10 ns
+     - almost every register and all 13 macros
+   * - ``ev_clk``
+     - 1.428 ns (700 MHz)
+     - 10 ns
+     - the FIFO's read side and the match output registers only
+
+The two clocks are asynchronous. The only paths between them are the FIFO's
+Gray pointers, the FIFO words read under a synchronized pointer, and the flush
+handshake flags, every one through a two-flop ``spt_sync``. Each crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of one core period, so the
+bits of a pointer arrive within one cycle of each other, and hold is not
+checked across it. No chain end and no FIFO word is taken from a synchronizer's
+first stage.
+
+Reset behaviour
+~~~~~~~~~~~~~~~
+
+Both resets are synchronous to their own clock and active low. The chip's reset
+controller releases each on its own clock, so the reset ports are timed inputs
+(50% input delay) and every flop is a plain D flop. This matters because ASAP7
+has no scan flop with an asynchronous reset. Inside the block each reset is
+registered once on its own clock, and ``scan_mode`` holds both internal resets
+released.
+
+A core reset alone clears everything on ``core_clk``: the cells in the buffer
+and on the engines, every early record, every flow (unarmed, ``E`` = 0, state
+0), the counters, the candidates and ``A``, and the write side of the FIFO.
+The class map and transition table keep their contents. ``in_ready`` is low
+from the second cycle of the reset until the 256-cycle sweep after the release
+ends, and ``rq_valid`` is low from the second cycle. No beat is taken while
+``core_rst_n`` is low, because ``in_ready`` comes from a flop and is still
+high in the first cycle. A request that was offered on the rescan port and not
+taken is lost. The FIFO is flushed, and the records in it are lost.
+
+An event reset alone clears the read side of the FIFO and the match output
+registers, and flushes the FIFO. The core side keeps running. While the flush
+lasts, it sees the FIFO as full, so new records wait in their sources and no
+record made after the reset is lost. ``match_valid`` is low from the first
+cycle of the reset.
+
+Both resets together, in either order or overlapping, do both of the above. The
+flush then ends when the later reset has been released and the handshake below
+has run.
+
+FIFO flush handshake
+~~~~~~~~~~~~~~~~~~~~
+
+A plain reset of one side's pointer breaks the FIFO. Say the FIFO is empty with
+both pointers at 5 and ``match_ready`` is high. A core reset clears the write
+pointer to 0 and raises the reset indication on the same edge. If the
+indication crosses one ``ev_clk`` cycle after the pointer, the event side sees
+write pointer 0, read pointer 5 and no reset, takes the FIFO as non-empty, and
+sends an old word again. The Gray code does not help, because the jump from 5 to
+0 changes several bits at once. Simulation with equal synchronizer delays never
+shows this.
+
+So no pointer is cleared while the other side may still use it, and neither
+side restarts before it has seen both pointers at zero. The core side leads
+the flush with a phase register that steps through run, stop and clear, and
+the event side echoes each phase once it has done its part. Phase and echo
+are 3-bit Johnson codes, so one bit changes at each step and each crosses
+through ``spt_sync`` cleanly. There are two sets of codes (A and B), used in
+turn, so that the echo of one flush is never taken for the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core side (``core_clk``)
+     - event side (``ev_clk``)
+   * - 1
+     - On a core reset (from its first cycle, through the raw port) or on the
+       event side's synchronized flush request, the phase goes to stop. The
+       FIFO reads as full from then on.
+     - An event reset sets the flush request, drops ``match_valid`` at once
+       and stops reading.
+   * - 2
+     -
+     - On seeing stop, the event side stops reading, clears its read pointer,
+       and echoes stop. Out of reset, it then drops its flush request.
+   * - 3
+     - On seeing the stop echo, the core side clears its write pointer and goes
+       to clear.
+     -
+   * - 4
+     -
+     - Out of reset, with the flush request low for two cycles and the
+       synchronized write pointer at 0, the event side echoes clear.
+   * - 5
+     - Out of reset, on seeing the clear echo and the synchronized read pointer
+       at 0, the core side goes to run (the other set of codes) and may write.
+     -
+   * - 6
+     -
+     - On seeing run, the event side echoes it and reads again.
+
+Each pointer is cleared only while the other side is stopped, and neither side
+uses the other's pointer again before it reads 0. Both synchronized copies
+change only once during a flush, from their old value to 0, so a mixture of
+old and new bits cannot read 0 early, and a pointer caught in mid-change is
+never used. A reset of either side during a flush sends the phase back to stop,
+which is a superset of every later state. A flush takes about four crossings,
+roughly 8 core and 8 event cycles (about 20 ns) after the later reset ends.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset port drives a few flops directly and one reset register, whose
+output is the reset of everything else in its domain. The table counts, in
+cycles of the reset's own clock from the first cycle in which the port is low,
+what must happen while the port is still low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core reset
+     - event reset
+   * - flops on the raw port take the reset at the end of the first cycle:
+       ``in_ready`` and beat acceptance, and the FIFO's phase goes to stop
+       (core), the flush request is set and ``match_valid`` is gated at once
+       (event)
+     - 1
+     - 1
+   * - the reset register takes the port, and every control flop of the domain
+       is cleared at the next edge (synchronous reset, one edge)
+     - 1
+     - 1
+   * - ``in_ready``, which comes from the raw port, must stay low until the
+       clearing sweep holds it, so the port must still be low at the edge where
+       the registered reset restarts the sweep
+     - 2
+     -
+   * - the FIFO flush, whose phase and request are flops held until the
+       handshake ends, so the flush does not depend on the reset's length
+     - 0
+     - 0
+   * - needed
+     - 2
+     - 1
+   * - the same, if the other side had to sample the reset level itself through
+       two flops with one cycle of phase (3 x 1.428 ns and 3 x 1.149 ns), plus
+       the register
+     - 4.3 ns = 4 core cycles, plus 1, so 5
+     - 3.4 ns = 3 event cycles, plus 1, so 4
+   * - required by the interface page
+     - 8
+     - 8
+
+A core reset of one cycle would leave ``in_ready`` high for one cycle, the
+second with the port high again, before the sweep holds it low. Two cycles
+close that window. The macro read pipelines need nothing more, because their
+valid bits are cleared on the same edge as every other control flop and their
+data registers mean nothing without them. Eight cycles cover what the design
+needs with a margin of six on the core side and seven on the event side, and
+they would still be enough if the other side sampled the reset level directly
+(5 core or 4 event cycles) or if placement added a second reset register for
+fanout. A reset of one side may start at any time, also during the other side's
+reset or in the middle of a FIFO transfer.
+
+After power-up both resets are asserted, in any order, for at least 8 cycles of
+their clocks and released in any order. Software then waits for the sweep,
+writes the class map, the transition table, the candidates and ``A``, and arms
+its flows with flow writes.
+
+
+Scan and clock gating
+---------------------
+
+Every register is on a scan chain. There are eight chains: chains 0 to 6 shift
+on ``core_clk`` and chain 7 on ``ev_clk``, so no chain mixes clock domains and
+no lockup latch is needed. A chain is at most about 2,000 flops. The seven core
+chains therefore hold up to about 14,000 flops, and chain 7 holds the few
+hundred event-side flops. Shift runs at 100 MHz, so loading the longest chain
+takes its length times 10 ns (20 us at 2,000 flops).
+
+**[Placeholder: core and event flop counts and the resulting chain lengths,
+from the first synthesis and the stitching run.]**
+
+Synthesis maps flops to DFFHQNx1, whose scan twin is SDFHx1. Our own odb script
+swaps every flop for its twin after the floorplan and stitches the chains by
+location after global placement, because ``scan_replace`` crashes on ASAP7.
+SDFHx1 has only QN, so data inverts at every flop of a chain, and the chain
+description handed to test must give each flop's parity. ``scan_en`` drives
+every SE pin and is also the test enable of every clock gate. ``scan_mode`` is static in test and
+holds both internal resets released, so that every flop shifts. The RTL
+declares the scan ports with ``scan_out`` tied low, and the flow connects them.
+A chain never ends on a synchronizer's first stage.
+
+Clock gates are ``spt_clock_gate`` wrappers around ICGx1_ASAP7_75t_L, with
+``scan_en`` on SE. Register banks of 8 bits or more that load on an enable are
+gated. The gates of wide banks may be sized up to ICGx2 or larger for the
+tree. A flop with a synchronous reset is not placed behind a gate unless the
+gate's enable includes the reset. Note that OpenSTA passes no rising edge
+through an ICG whose enable is held at 1 by case analysis, so a shift-mode
+analysis in the flow leaves the gated registers untimed. Sign-off times them,
+and its shift-mode figures are the reference.
+
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The thirteen macros take
+
+* 8 x fakeram7_256x256 at 33.25 x 84.00 um = 8 x 2,793.0 = 22,344.0 um2,
+* 5 x fakeram_256x128 at 16.72 x 84.00 um = 5 x 1,404.5 = 7,022.4 um2,
+
+for 29,367 um2 in all. Standard cells, taps and macros fill 52% of the core, so
+the core area is (29,367 + cell area) / 0.52, and at 1.6:1 its width is the
+square root of 1.6 times that area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell and tap area (um2)
+     - core area (um2)
+     - core at 1.6:1 (um)
+     - channel between macro rows (um)
+   * - 6,000
+     - 68,013
+     - 329.9 x 206.2
+     - 38
+   * - 7,500
+     - 70,898
+     - 336.8 x 210.5
+     - 42
+   * - 9,000
+     - 73,783
+     - 343.6 x 214.7
+     - 47
+
+About 50,000 ASAP7 cells take 6,000 to 9,000 um2, so the core is about 330 x
+206 um. Note that the height is also set by the two macro rows (2 x 84 = 168
+um) and the center channel, so the height and the channel grow together. Width
+is rounded to the 0.054 um site and height to the 0.27 um row. Until the first
+synthesis the floorplan uses a core of 329.994 x 206.01 um (6,111 sites by 763
+rows, 1.60:1) inside a die of 334.314 x 210.33 um, which leaves a 38 um channel.
+
+**[Placeholder: cell area from the first synthesis, the chosen core and die
+size, and the utilization measured after placement.]**
+
+Macros
+~~~~~~
+
+A fakeram has every pin on its west edge on M4, with ``rd_out`` in the lower
+44% of the edge and ``addr_in``, ``ce_in``, ``we_in`` and ``clk`` near the top.
+
+* The eight transition macros stand in two rows of four, flush with the north
+  and south core edges, starting 100 um from the west core edge and leaving 40
+  um free at the east. In each row two pairs face an engine column with their
+  pin edges, and the pairs stand back to back. With a 330 um core this gives
+  two engine columns of 28.5 um, whose centers are 95 um apart, each with four
+  engines. Engines 0 to 3 are in the south row and 4 to 7 in the north row.
+* In the south row the west macro of a pair is in MY and the east one in R0,
+  so that their address pins are at the top, next to the center channel. The
+  north row uses R180 and MX, which puts the address pins at the bottom, also
+  next to the channel. The engines' state registers therefore sit at the
+  channel, and the next-state loop stays short.
+* The cell-buffer macros stand in the southwest (MY) and the flow-context and
+  record macros in the northwest (R180), 12 um in from the west edge to leave a
+  strip for the port registers, with 10 um between them. All have their pin
+  edges facing east toward the ingress, dispatcher and resolve logic.
+
+Regions
+~~~~~~~
+
+* The center channel of about 40 um runs east to west between the macro rows.
+  It holds the class map near the middle, the byte feeds, the handoff stage and
+  the cell-buffer read bus.
+* The west region holds ingress, dispatcher, flow context and resolve logic.
+* The east region holds the FIFO's read side and the output registers on
+  ``ev_clk``, within 20 um of the east pins. The arbiter and the FIFO storage
+  on ``core_clk`` stand next to the east engine column, which keeps the
+  farthest ``core_clk`` sinks near the trunk.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``in_*`` (117), ``in_ready``, ``rq_*`` (54), ``rq_ready``, ``core_rst_n``
+     - 174
+   * - east
+     - ``match_valid``, ``match_data`` (72), ``match_ready``, ``ev_clk``, ``ev_rst_n``
+     - 76
+   * - south, near the southwest corner
+     - ``scan_en``, ``scan_mode``, ``scan_in`` (8), ``scan_out`` (8)
+     - 18
+   * - southwest corner
+     - ``core_clk``
+     - 1
+
+``in_*`` pins sit on the southern half of the west edge (4 to 100 um), next to
+ingress and the cell buffer, ``core_rst_n`` at 104 um, and ``rq_*`` on the
+northern half (110 to 200 um), next to resolve. The match output is centered
+on the east edge, with ``ev_clk`` and ``ev_rst_n`` in its middle. West and
+east pins are on M4 and south pins on M5. At the M4 pitch of 0.048 um, 174
+pins need about 8 um of a 206 um edge, so pin density is not a concern.
+
+Clock trunk
+~~~~~~~~~~~
+
+The chip's clock spine ends at the block's southwest corner. The trunk runs from
+the ``core_clk`` pin north through the west region to the center channel
+(about 103 um), then east along the channel (about 250 um to the east engine
+column), with a branch into each engine column (up to about 50 um). The
+farthest sink is about 400 um from the root. The trunk runs on M6 at double
+width and spacing (non-default rule). The macros' clock pins are joined to the
+register tree, not to a separate macro tree, because the tree builder otherwise
+clocks the macros well before their registers.
+
+The estimate below uses the kit's RC per micron (M6 11.9 ohm/um at minimum
+width, about 6 ohm/um at double width, about 0.2 fF/um) and the SS Liberty of
+BUFx12f (about 0.47 kohm of drive).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay at SS (ps)
+   * - port buffer at the corner
+     - 20
+   * - trunk and branch, 400 um in four 100 um stages of BUFx12f on wide M6
+       (about 16 ps intrinsic, 14 ps drive, 12 ps wire each)
+     - 170
+   * - clock gate
+     - 30
+   * - two leaf buffer levels
+     - 60
+   * - leaf wires
+     - 20
+   * - total
+     - 300
+   * - with 5% late derate
+     - 315
+
+Insertion delay must stay at most 350 ps and skew at most 80 ps at every
+corner, over every register and macro clock pin, to balance with the
+neighboring slices. The estimate leaves 35 ps. Sign-off's own clock figures
+leave out macro clock pins, so our own script measures both over every
+register and macro clock pin at every corner and fails above the limits. The
+same trunk on M5 with BUFx12 came to about 380 ps with derate, which is why the
+trunk is on wide M6.
+
+**[Placeholder: insertion delay and skew at each corner from the first CTS
+run.]**
+
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. Each layer's straps alternate VDD
+and VSS, and the pitches below are those of one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width and pitch (um)
+   * - M1, M2
+     - standard-cell rails and follow pins, on every row
+     - 0.018, 0.54
+   * - M4
+     - the macros' own supply stripes (part of the macro, horizontal)
+     - 0.096, 0.768
+   * - M5
+     - vertical straps over the core, twice as dense over the transition macros
+     - 0.12, 5.4 (2.7 over the transition macros)
+   * - M6
+     - horizontal straps over the core and the macros
+     - 0.288, 5.4
+   * - M7
+     - vertical straps that join M6 to the mesh, among the M7 signal tracks
+     - 0.544, 10.8
+   * - M8, M9
+     - mesh, fed at the bumps, with the block's supply pins on M9
+     - 1.6, 10
+
+Signals use M1 to M7, and M8 and M9 carry only supply. Each net repeats every
+10 um on M8 and M9, so a bump pad of about 16 um covers straps of its own net
+wherever the chip's VDD and VSS bump grids fall (25 um apart in our
+assumption).
+
+Power density
+~~~~~~~~~~~~~
+
+The drop is judged at the typical corner (0.7 V), where 3% is 21 mV on each
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - power
+     - area
+     - density
+     - current at 0.7 V
+   * - transition macro
+     - 8 mW
+     - 2,793 um2
+     - 2.86 W/mm2
+     - 11.4 mA
+   * - other macro
+     - 3 mW
+     - 1,404 um2
+     - 2.14 W/mm2
+     - 4.3 mA
+   * - all 13 macros
+     - 79 mW
+     - 68,000 um2 of core
+     - 1.16 W/mm2
+     - 113 mA
+
+The transition macros are 2.5 times the core's average from the macros
+alone, and nearly twice the block's average once the standard cells' power is
+added. Sign-off adds the fakeram's own Liberty power (0.13 mW a macro, almost
+all leakage) on top of the specified macro power, so the figure is about 2%
+pessimistic on the transition macros *(estimate)*.
+
+**[Placeholder: standard-cell power from the workload's power run.]**
+
+Straps
+~~~~~~
+
+The M5 straps are vertical, so they cross the macros' horizontal M4 stripes,
+and every crossing gets a via. Over a transition macro the current density
+is J = 2.86 W/mm2 / 0.7 V = 4.1 uA/um2. A strap that collects the current of
+a band ``p`` wide and is fed at both ends of a span ``s`` drops at most
+J x p x r x s^2 / 8, with ``r`` its resistance per micron. Using the kit's
+sheet resistance (about 0.46 ohm/sq on M5, 0.38 on M6 and 0.40 on M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - r (ohm/um)
+     - band p (um)
+     - span s (um)
+     - worst drop (mV)
+   * - M5 over a transition macro
+     - 3.9
+     - 2.7
+     - 5.4 (M6 pitch)
+     - 0.16
+   * - M6
+     - 1.3
+     - 5.4
+     - 10.8 (M7 pitch)
+     - 0.43
+   * - M7
+     - 0.74
+     - 10.8
+     - 10 (M8 pitch)
+     - 0.41
+
+The local straps therefore cost about 1 mV *(estimate)*, and the drop is set
+by the M8 and M9 mesh and by how it is fed. The denser M5 straps over the
+transition rows halve that layer's share and spread the current over twice as
+many M4 to M5 vias.
+
+Mesh and bumps
+~~~~~~~~~~~~~~
+
+The M8 and M9 mesh is fed at bump sites on a 50 um grid for each rail, so one
+bump serves 2,500 um2. Over a transition macro that is 4.1 uA/um2 x 2,500 um2
+= 10.2 mA a bump. Sign-off's ASAP7 reference point is 2.7% of drop at 1.6
+W/mm2 with one source point a bump, and 1.3% with points spread across a 16 um
+pad. Drop scales with current density, so at 2.86 W/mm2 these become 4.8% with
+one point, which fails, and 2.3% with spread points *(estimate)*. We therefore
+give each bump several feed points across its pad as ``power.sources``. That
+leaves about 0.7% (5 mV) of the 3%, against about 1 mV for the straps.
+
+For a 330 x 206 um core, each rail's 50 um grid gives about 7 x 4 sites, with
+the VDD and VSS grids offset by 25 um. The chip's bump map sets the real sites.
+
+**[Placeholder: static drop from the flow's analysis after the grid is built,
+and sign-off's ir figure.]**
+
+
+Closure plan
+------------
+
+Corners and margins
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corner
+     - FF, and hold is also checked at SS
+   * - period, base
+     - 1.149 ns (870 MHz)
+   * - period, ECO
+     - 1.111 ns (900 MHz)
+   * - event period
+     - 1.428 ns (700 MHz)
+   * - setup uncertainty (3%)
+     - 34.5 ps base, 33.4 ps ECO, 42.9 ps event
+   * - hold uncertainty
+     - 8 ps
+   * - OCV, cells and nets
+     - 5% early and late
+   * - OCV, fakeram macros (typical view only)
+     - 10% early and late
+   * - shift mode
+     - 10 ns, 300 ps setup uncertainty
+   * - threshold voltages
+     - flops and clock buffers LVT, repair may use RVT, LVT and SLVT, SLVT at
+       most 35% of cells
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty in, must
+be within about 5% of the period before routing starts, which is a WNS of
+-57 ps at 1.149 ns.
+
+Next-state loop
+~~~~~~~~~~~~~~~
+
+Each engine's loop launches and captures at the same macro clock pin, so clock
+skew is zero and common-path pessimism removal cancels the clock's OCV. Only
+the data path counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (ps)
+     - 870 MHz
+     - 900 MHz
+   * - period
+     - 1,149
+     - 1,111
+   * - setup uncertainty
+     - -34.5
+     - -33.4
+   * - macro clock to ``rd_out``, 218 + 10% *(estimate)*
+     - -239.8
+     - -239.8
+   * - macro ``addr_in`` setup, 50 + 10% *(estimate)*
+     - -55.0
+     - -55.0
+   * - left for select logic and wire
+     - 819.7
+     - 782.8
+   * - class select (five levels of 2:1), start select and about 80 um of wire,
+       with 5% derate
+     - -370
+     - -370
+   * - margin
+     - 450
+     - 413
+
+The class register drives the select lines and settles early in the cycle,
+so only the ``rd_out`` data path is critical.
+
+Byte feed and class map
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A byte leaves the engine's byte register, crosses to the class map near the
+middle of the channel (up to about 60 um), goes through a 256-to-1 select of 5
+bits, and comes back to the engine's class register. The estimate is about 600
+ps of the 1,111 - 33.4 - 70 (launch) - 25 (setup) = 983 ps available at 900
+MHz, so about 380 ps remain.
+
+In-order check
+~~~~~~~~~~~~~~
+
+The check starts at the C-stage register, which holds the merged flow-context
+word. It selects the flow's 32 bits from the word, subtracts ``E`` from the
+cell's start and end, and classes the cell with the window compare, the flags
+and the record count into the W-stage registers. We estimate about 0.7 ns for
+this. The plan review's figure of 0.92 ns assumed the macro read
+in the same cycle, and it stays the upper bound: 1,111 - 33.4 - 920 = 158 ps
+at 900 MHz and 195 ps at 870 MHz. This is the closest logic path in the
+block. The subtraction and the class logic are kept as shallow cones, with the
+late signals near the cone's output, and the ECO may use majority-based
+restructuring to move a late input closer still.
+
+Handoff timing
+~~~~~~~~~~~~~~
+
+Each hop of the handoff is one cycle. The first, from the predecessor's end
+register to the handoff register in the channel, is about 70 ps of launch, up
+to about 100 um of buffered wire (about 80 ps) and 25 ps of setup, so about 175
+ps.
+The second, from the handoff register to the successor's ``addr_in``, is launch,
+about 60 um of wire, the 10-bit flow compare, the 8-to-1 bus select, the
+start-state select and 55 ps of macro setup, about 430 ps. Both fit easily in
+1,078 ps. The fourth cycle of the allowance stays in reserve, as described in
+Handoff above.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the clock
+tree's insertion does not come out of the budgets. What is left inside the block
+is the period less the outside share and the setup uncertainty. It must hold
+the launching flop's clock to output, or the capturing flop's setup, and the
+wire to the pin, at 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside share
+     - outside at 870 / 900 MHz (ps)
+     - inside at 870 / 900 MHz (ps)
+   * - ``in_*`` inputs
+     - core
+     - 45% input
+     - 517 / 500
+     - 597 / 578
+   * - ``in_ready``
+     - core
+     - 50% output
+     - 575 / 556
+     - 540 / 522
+   * - ``rq_*`` outputs
+     - core
+     - 55% output
+     - 632 / 611
+     - 483 / 467
+   * - ``rq_ready``
+     - core
+     - 55% input
+     - 632 / 611
+     - 483 / 467
+   * - ``core_rst_n``
+     - core
+     - 50% input
+     - 575 / 556
+     - 540 / 522
+   * - ``match_*`` outputs
+     - event
+     - 40% output
+     - 571
+     - 814
+   * - ``match_ready``
+     - event
+     - 40% input
+     - 571
+     - 814
+   * - ``ev_rst_n``
+     - event
+     - 50% input
+     - 714
+     - 671
+   * - ``scan_*``
+     - core or event, shift
+     - 40% input and output
+     - 4,000
+     - 5,700
+
+``rq_*`` is the tightest, because the rescan queue sits across the die.
+``rq_valid`` and the request fields therefore come straight from flops placed
+near the west pins, and ``rq_ready`` goes to one flop. Every port register must
+also sit close to the mean clock arrival, since its offset from the mean comes
+out of the inside share. ``match_valid`` is low from the first cycle of an
+event reset, so ``ev_rst_n`` reaches it through one gate. That port-to-port
+path has 1,428 - 714 - 571 - 42.9 = 100 ps, and it must stay one gate next to
+the east pins.
+
+Hold
+~~~~
+
+Hold is checked at FF with 8 ps of uncertainty and 5% early derate. Every
+fakeram input needs 50 ps of hold *(estimate)*, about 55 ps with the macro
+derate, while a flop's clock to output at FF is about 29 ps. Every macro input
+driven from a flop therefore needs about 35 ps of added delay, two or three
+small buffers. That is about 2,750 inputs (the transition macros' write data,
+write enables and chip enables, and every input of the other five macros), so
+hold repair may add about 8,000 buffers. The transition macros' ``addr_in``
+needs none, because it is driven from ``rd_out``, which is 196 ps late even at
+10% early derate. These buffers are part of the placed count of about 50,000.
+
+ECO to 900 MHz
+~~~~~~~~~~~~~~
+
+The netlist freezes at 870 MHz. Going to 1.111 ns takes 38 ps from every path,
+3.3% of the period, and the uncertainty shrinks by 1.1 ps. Every path with
+less than 37 ps of slack at the base period must be mended by the ECO. A round
+may resize, re-threshold, buffer or move standard cells, and adds no flop. All
+rounds together change at most 3% of instances (about 1,500 of 50,000). Each
+round is a script on the routed database, proved equivalent to the frozen
+netlist, and signed off at 900 MHz. The RTL, floorplan, macros, pins, power grid
+and clock tree stay frozen.
+
+**[Placeholder: number of paths with less than 37 ps of slack at the base
+period, from the routed base run.]**
+
+
+Verification
+------------
+
+The testbench is written from the interface page and checks every record
+against the reference model's expected output. Its runs are ``test=workload``
+(the throughput figure and the power activity), ``test=mixed``,
+``test=config``, ``test=errors``, ``test=pressure``, ``test=reset_core``,
+``test=reset_ev`` and ``test=reset_both``, each with its case files in
+tests/cases. Each reset is tested alone in mid-traffic, with an access in the
+first cycle after it ends, and both resets at the minimum length of 8 cycles,
+alone and together, from a random start and at event-reset offsets of 0 to 3
+cycles, so that each cycle of a FIFO transfer is hit. The review findings and
+the test or run that covers each one are in the plan review table.

@@ -1,0 +1,1001 @@
+// Dispatcher: classes every payload cell against its flow's expected sequence,
+// keeps classified cells in a pool of eight, and hands them to the engines. A
+// cell rides the flow-context pipeline (R, M, C, W): it is classed in C from
+// the merged context, and in W it updates the context, allocates its record,
+// enters the pool or is dropped. A tracker counts each flow's cells from
+// classification until their state or record is written, and keeps the state
+// of the flow's last completed cell. A successor goes behind its predecessor
+// in that engine's second slot, or to an empty engine by handoff when the
+// predecessor is near its end, or waits until the predecessor's state is known.
+module spt_dispatch #(
+    parameter NUM_ENGINES = 8,
+    parameter ENGINE_BITS = 3
+) (
+    input                            clk,
+    input                            rst_n,
+    input                            scan_en,
+
+    input                            cell_valid,
+    output                           cell_ready,
+    input                            cell_cfg,
+    input  [9:0]                     cell_flow,
+    input  [31:0]                    cell_seq,
+    input  [6:0]                     cell_len,
+    input  [6:0]                     cell_slot,
+
+    output                           free_en,
+    output [6:0]                     free_slot,
+    output                           old_drop,
+    output                           rq_drop,
+
+    output [NUM_ENGINES-1:0]         desc_valid,
+    input  [NUM_ENGINES-1:0]         desc_ready,
+    output [NUM_ENGINES*7-1:0]       desc_slot,
+    output [NUM_ENGINES*10-1:0]      desc_flow,
+    output [NUM_ENGINES*32-1:0]      desc_seq,
+    output [NUM_ENGINES*6-1:0]       desc_first,
+    output [NUM_ENGINES*6-1:0]       desc_last,
+    output [NUM_ENGINES-1:0]         desc_early,
+    output [NUM_ENGINES*2-1:0]       desc_src,
+    output [NUM_ENGINES*8-1:0]       desc_state,
+    output [NUM_ENGINES*ENGINE_BITS-1:0] desc_from,
+    output [NUM_ENGINES*8-1:0]       desc_rec,
+    output [NUM_ENGINES*8-1:0]       desc_next,
+
+    input  [NUM_ENGINES-1:0]         act_valid,
+    input  [NUM_ENGINES*10-1:0]      act_flow,
+    input  [NUM_ENGINES-1:0]         act_early,
+    input  [NUM_ENGINES*7-1:0]       act_left,
+    input  [NUM_ENGINES-1:0]         nxt_valid,
+    input  [NUM_ENGINES*10-1:0]      nxt_flow,
+    input  [NUM_ENGINES-1:0]         engine_idle,
+
+    input  [NUM_ENGINES-1:0]         cmp_taken,
+    output [NUM_ENGINES*5-1:0]       cmp_tag,
+    input  [NUM_ENGINES-1:0]         rec_taken,
+    input                            cd_valid,
+    input  [4:0]                     cd_tag,
+    input  [7:0]                     cd_state,
+
+    output                           dp_valid,
+    input                            dp_ready,
+    output [9:0]                     dp_flow,
+    input  [31:0]                    fc_seq,
+    input  [7:0]                     fc_state,
+    input  [7:0]                     fc_head,
+    input  [3:0]                     fc_count,
+    input  [8:0]                     fc_near,
+    input                            fc_armed,
+    input                            fc_due,
+    input                            fc_rescan,
+    output                           du_seq_we,
+    output [31:0]                    du_seq,
+    output                           du_state_we,
+    output [7:0]                     du_head,
+    output [3:0]                     du_count,
+    output [8:0]                     du_near,
+    output                           du_due,
+    output                           du_rescan,
+
+    input                            al_valid,
+    input  [7:0]                     al_ptr,
+    input  [2:0]                     al_count,
+    input                            al_exhausted,
+    output                           al_take,
+    output                           wq_valid,
+    output [9:0]                     wq_flow,
+    output [2:0]                     wq_reason,
+    output [31:0]                    wq_seq,
+    input  [3:0]                     wq_count,
+    input  [9:0]                     bq_flow,
+    output                           bq_busy,
+    input                            rl_valid,
+    input  [9:0]                     rl_flow,
+
+    output                           cfg_valid,
+    input                            cfg_ready,
+    output [6:0]                     cfg_slot,
+    output [6:0]                     cfg_len,
+    input                            cfg_done,
+    input                            ctx_idle,
+    input                            resolve_idle,
+    input                            out_idle,
+    output                           idle
+);
+
+    localparam POOL = 8;
+    localparam TRACK = 24;
+    localparam QUEUE = 8;
+
+    // pool entry states
+    localparam EMPTY = 3'd0;
+    localparam READY = 3'd1;
+    localparam HELD = 3'd2;
+    localparam ORDER = 3'd3;
+    localparam GO = 3'd4;
+    localparam RETRY = 3'd5;
+    localparam ISSUING = 3'd6;
+
+    // A successor joins a running predecessor only with at least this many
+    // lookups left, which covers the two-cycle path to the engine slot.
+    localparam LEFT_MIN = 7'd4;
+    localparam LEFT_HANDOFF = 7'd16;
+
+    // barrier states
+    localparam RUN = 2'd0;
+    localparam CONFIG = 2'd1;
+    localparam RESUME = 2'd2;
+
+    genvar g;
+
+    // pool, flattened views of the entries
+    wire [POOL*3-1:0]   pool_state;
+    wire [POOL*7-1:0]   pool_slot;
+    wire [POOL*10-1:0]  pool_flow;
+    wire [POOL*32-1:0]  pool_seq;
+    wire [POOL*7-1:0]   pool_len;
+    wire [POOL-1:0]     pool_inorder;
+    wire [POOL*6-1:0]   pool_first;
+    wire [POOL*8-1:0]   pool_rec;
+    wire [POOL*8-1:0]   pool_next;
+    wire [POOL*5-1:0]   pool_trk;
+    wire [POOL*6-1:0]   pool_ahead;
+    wire [POOL-1:0]     pool_lag;
+    wire [POOL*POOL-1:0] pool_older;
+    wire [POOL*POOL-1:0] pool_dep;
+
+    reg [POOL-1:0] nonempty;
+    reg [POOL-1:0] held_like;
+    reg [POOL-1:0] go_vector;
+    reg [3:0]      pool_free_count;
+
+    always @(*) begin : pool_summary
+        integer i;
+
+        pool_free_count = 4'd0;
+        for (i = 0; i < POOL; i = i + 1) begin
+            nonempty[i] = pool_state[i*3 +: 3] != EMPTY;
+            held_like[i] = (pool_state[i*3 +: 3] == HELD) || (pool_state[i*3 +: 3] == ORDER) || (pool_state[i*3 +: 3] == GO) || (pool_state[i*3 +: 3] == RETRY);
+            go_vector[i] = pool_state[i*3 +: 3] == GO;
+            pool_free_count = pool_free_count + {3'd0, !nonempty[i]};
+        end
+    end
+
+    // oldest entry of a candidate vector
+    function [POOL-1:0] oldest;
+        input [POOL-1:0]      candidates;
+        input [POOL*POOL-1:0] older;
+        integer a;
+        integer b;
+        reg beaten;
+        begin
+            for (a = 0; a < POOL; a = a + 1) begin
+                beaten = 1'b0;
+                for (b = 0; b < POOL; b = b + 1) begin
+                    beaten = beaten | (candidates[b] & older[b*POOL + a]);
+                end
+                oldest[a] = candidates[a] & !beaten;
+            end
+        end
+    endfunction
+
+    function [2:0] encode8;
+        input [7:0] onehot;
+        integer a;
+        begin
+            encode8 = 3'd0;
+            for (a = 0; a < 8; a = a + 1) begin
+                if (onehot[a]) begin
+                    encode8 = encode8 | a[2:0];
+                end
+            end
+        end
+    endfunction
+
+    // tracker, flattened views
+    wire [TRACK-1:0]    tk_valid;
+    wire [TRACK*10-1:0] tk_flow;
+    wire [TRACK*6-1:0]  tk_issued;
+    wire [TRACK*6-1:0]  tk_done;
+    wire [TRACK*8-1:0]  tk_state;
+    wire [TRACK-1:0]    tk_recent;
+
+    // issue decision, used by the tracker and the pool
+    wire       s1_fire;
+    wire [4:0] s1_trk;
+
+    reg [4:0] track_free_count;
+
+    always @(*) begin : tracker_free
+        integer i;
+
+        track_free_count = 5'd0;
+        for (i = 0; i < TRACK; i = i + 1) begin
+            track_free_count = track_free_count + {4'd0, !tk_valid[i]};
+        end
+    end
+
+    // barrier
+    reg [1:0] barrier;
+    reg [1:0] resume_wait;
+    reg       quiet;
+
+    wire cfg_head = cell_valid && cell_cfg;
+
+    assign cfg_valid = (barrier == RUN) && cfg_head && quiet;
+    assign cfg_slot = cell_slot;
+    assign cfg_len = cell_len;
+
+    // request into the flow-context pipeline
+    reg        dm_valid;
+    reg        dm_retry;
+    reg [2:0]  dm_index;
+    reg [6:0]  dm_slot;
+    reg [9:0]  dm_flow;
+    reg [31:0] dm_seq;
+    reg [6:0]  dm_len;
+
+    reg        dc_valid;
+    reg        dc_retry;
+    reg [2:0]  dc_index;
+    reg [6:0]  dc_slot;
+    reg [9:0]  dc_flow;
+    reg [31:0] dc_seq;
+    reg [6:0]  dc_len;
+    reg [31:0] dc_end;
+
+    reg        dw_valid;
+    reg        dw_retry;
+    reg [2:0]  dw_index;
+    reg [6:0]  dw_slot;
+    reg [9:0]  dw_flow;
+    reg [31:0] dw_seq;
+    reg [6:0]  dw_len;
+    reg [31:0] dw_end;
+
+    wire [1:0] inflight = {1'b0, dm_valid} + {1'b0, dc_valid} + {1'b0, dw_valid};
+    wire [1:0] inflight_new = {1'b0, dm_valid && !dm_retry} + {1'b0, dc_valid && !dc_retry} + {1'b0, dw_valid && !dw_retry};
+
+    wire [4:0] queue_free = QUEUE - {1'b0, wq_count};
+    wire       room = (track_free_count > {3'd0, inflight}) && (queue_free > {3'd0, inflight}) && ((al_count > {1'b0, inflight}) || al_exhausted);
+    wire       pool_room = pool_free_count > {2'd0, inflight_new};
+
+    wire [POOL-1:0] retry_pick = oldest(go_vector, pool_older);
+    wire            retry_any = |go_vector;
+    wire [2:0]      retry_index = encode8(retry_pick);
+    wire            new_cell = (barrier == RUN) && cell_valid && !cell_cfg;
+
+    assign dp_valid = room && (retry_any || (new_cell && pool_room));
+    assign dp_flow = retry_any ? pool_flow[retry_index*10 +: 10] : cell_flow;
+
+    wire take_retry = dp_valid && dp_ready && retry_any;
+    wire take_new = dp_valid && dp_ready && !retry_any;
+
+    assign cell_ready = take_new || (cfg_valid && cfg_ready);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            dm_valid <= 1'b0;
+            dc_valid <= 1'b0;
+            dw_valid <= 1'b0;
+        end else begin
+            dm_valid <= take_retry || take_new;
+            dc_valid <= dm_valid;
+            dw_valid <= dc_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        dm_retry <= retry_any;
+        dm_index <= retry_index;
+        if (retry_any) begin
+            dm_slot <= pool_slot[retry_index*7 +: 7];
+            dm_flow <= pool_flow[retry_index*10 +: 10];
+            dm_seq <= pool_seq[retry_index*32 +: 32];
+            dm_len <= pool_len[retry_index*7 +: 7];
+        end else begin
+            dm_slot <= cell_slot;
+            dm_flow <= cell_flow;
+            dm_seq <= cell_seq;
+            dm_len <= cell_len;
+        end
+
+        dc_retry <= dm_retry;
+        dc_index <= dm_index;
+        dc_slot <= dm_slot;
+        dc_flow <= dm_flow;
+        dc_seq <= dm_seq;
+        dc_len <= dm_len;
+        dc_end <= dm_seq + {25'd0, dm_len};
+
+        dw_retry <= dc_retry;
+        dw_index <= dc_index;
+        dw_slot <= dc_slot;
+        dw_flow <= dc_flow;
+        dw_seq <= dc_seq;
+        dw_len <= dc_len;
+        dw_end <= dc_end;
+    end
+
+    // C stage: class in serial-number arithmetic
+    wire [31:0] distance = dc_seq - fc_seq;
+    wire [31:0] reach_end = dc_end - fc_seq;
+    wire        in_order = dc_seq == fc_seq;
+    wire        behind = distance[31];
+    wire        end_at = dc_end == fc_seq;
+    wire        end_past = !reach_end[31] && !end_at;
+    wire        window = (reach_end[31:15] == 17'd0) && (reach_end[14:0] <= 15'd32704);
+
+    // Later cells of a flow wait behind an older held cell of the same flow.
+    reg [POOL-1:0] same_flow;
+
+    always @(*) begin : flow_compare
+        integer i;
+
+        for (i = 0; i < POOL; i = i + 1) begin
+            same_flow[i] = nonempty[i] && (pool_flow[i*10 +: 10] == dc_flow);
+        end
+    end
+
+    wire [POOL-1:0] retry_dep = pool_dep[dc_index*POOL +: POOL];
+    wire            older_held = dc_retry ? |(retry_dep & held_like) : |(same_flow & held_like);
+
+    wire hold = older_held || fc_due;
+    wire normal = !hold && !fc_rescan && fc_armed;
+
+    wire c_hold = hold;
+    wire c_rqdrop = !hold && fc_rescan;
+    wire c_unarmed = !hold && !fc_rescan && !fc_armed;
+    wire c_inorder = normal && (in_order || (behind && end_past));
+    wire c_old = normal && behind && !end_past;
+    wire c_early = normal && !behind && !in_order && window && (fc_count < 4'd8);
+    wire c_full = normal && !behind && !in_order && window && (fc_count >= 4'd8);
+    wire c_far = normal && !behind && !in_order && !window;
+
+    // Blocks of 64 bytes, nine bits, locate the nearest record. The flow is
+    // due once the expected sequence enters or just passes that block, which
+    // may be up to 63 bytes early but never late.
+    wire [8:0] near_gap = fc_near - dc_end[14:6];
+    wire       c_reach = (fc_count != 4'd0) && ((near_gap == 9'd0) || (near_gap == 9'h1ff));
+    wire [8:0] new_gap = dc_seq[14:6] - fc_seq[14:6];
+    wire [8:0] cur_gap = fc_near - fc_seq[14:6];
+    wire       c_closer = (fc_count == 4'd0) || (new_gap < cur_gap);
+    wire [5:0] c_first = in_order ? 6'd0 : (fc_seq[5:0] - dc_seq[5:0]);
+
+    reg       w_hold;
+    reg       w_order;
+    reg       w_rqdrop;
+    reg       w_unarmed;
+    reg       w_inorder;
+    reg       w_old;
+    reg       w_early;
+    reg       w_full;
+    reg       w_far;
+    reg       w_reach;
+    reg       w_closer;
+    reg [5:0] w_first;
+    reg [POOL-1:0] w_same_flow;
+    reg [7:0] w_state;
+    reg [7:0] w_head;
+    reg [3:0] w_count;
+    reg [8:0] w_near;
+    reg       w_due;
+    reg       w_rescan;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            w_hold <= 1'b0;
+            w_rqdrop <= 1'b0;
+            w_unarmed <= 1'b0;
+            w_inorder <= 1'b0;
+            w_old <= 1'b0;
+            w_early <= 1'b0;
+            w_full <= 1'b0;
+            w_far <= 1'b0;
+        end else begin
+            w_hold <= dc_valid && c_hold;
+            w_rqdrop <= dc_valid && c_rqdrop;
+            w_unarmed <= dc_valid && c_unarmed;
+            w_inorder <= dc_valid && c_inorder;
+            w_old <= dc_valid && c_old;
+            w_early <= dc_valid && c_early;
+            w_full <= dc_valid && c_full;
+            w_far <= dc_valid && c_far;
+        end
+    end
+
+    always @(posedge clk) begin
+        w_order <= older_held;
+        w_reach <= c_reach;
+        w_closer <= c_closer;
+        w_first <= c_first;
+        w_same_flow <= same_flow;
+        w_state <= fc_state;
+        w_head <= fc_head;
+        w_count <= fc_count;
+        w_near <= fc_near;
+        w_due <= fc_due;
+        w_rescan <= fc_rescan;
+    end
+
+    // W stage
+    wire w_take = w_early && al_valid;
+    wire w_limit = w_full || (w_early && !al_valid);
+    wire w_mark = w_unarmed || w_far || w_limit;
+    wire w_due_now = w_inorder && w_reach;
+    wire w_classified = w_inorder || w_take;
+    wire w_drop = w_rqdrop || w_unarmed || w_old || w_far || w_limit;
+
+    assign du_seq_we = w_inorder;
+    assign du_seq = dw_end;
+    assign du_state_we = w_due_now || w_take || w_mark;
+    assign du_head = w_take ? al_ptr : w_head;
+    assign du_count = w_take ? (w_count + 4'd1) : w_count;
+    assign du_near = (w_take && w_closer) ? dw_seq[14:6] : w_near;
+    assign du_due = w_due || w_due_now;
+    assign du_rescan = w_rescan || w_mark;
+
+    assign al_take = w_take;
+
+    assign wq_valid = w_due_now || w_mark;
+    assign wq_flow = dw_flow;
+    assign wq_reason = w_unarmed ? 3'd6 : (w_far ? 3'd5 : (w_limit ? 3'd4 : 3'd0));
+    assign wq_seq = dw_seq;
+
+    assign free_en = w_drop;
+    assign free_slot = dw_slot;
+    assign old_drop = w_old;
+    assign rq_drop = w_rqdrop;
+
+    // pool slot for a new cell
+    reg [2:0] insert_index;
+
+    always @(*) begin : pick_insert
+        integer i;
+
+        insert_index = 3'd0;
+        for (i = POOL - 1; i >= 0; i = i - 1) begin
+            if (!nonempty[i]) begin
+                insert_index = i[2:0];
+            end
+        end
+    end
+
+    // entries that empty at this edge
+    reg [POOL-1:0] leaving;
+
+    always @(*) begin : leaving_entries
+        integer i;
+
+        for (i = 0; i < POOL; i = i + 1) begin
+            leaving[i] = (s2_valid && (s2_index == i[2:0])) || (dw_valid && dw_retry && (dw_index == i[2:0]) && w_drop);
+        end
+    end
+
+    wire       w_enter = w_classified || w_hold;
+    wire       w_insert = w_enter && !dw_retry;
+    wire [2:0] w_index = dw_retry ? dw_index : insert_index;
+
+    // tracker lookup in W
+    reg [TRACK-1:0] tk_hit_vector;
+    reg             tk_hit;
+    reg [4:0]       tk_hit_index;
+    reg [4:0]       tk_free_index;
+    reg [TRACK-1:0] busy_vector;
+
+    always @(*) begin : tracker_lookup
+        integer i;
+
+        tk_hit = 1'b0;
+        tk_hit_index = 5'd0;
+        tk_free_index = 5'd0;
+        for (i = 0; i < TRACK; i = i + 1) begin
+            tk_hit_vector[i] = tk_valid[i] && (tk_flow[i*10 +: 10] == dw_flow);
+            busy_vector[i] = tk_valid[i] && (tk_flow[i*10 +: 10] == bq_flow);
+        end
+        for (i = TRACK - 1; i >= 0; i = i - 1) begin
+            if (tk_hit_vector[i]) begin
+                tk_hit = 1'b1;
+                tk_hit_index = i[4:0];
+            end
+            if (!tk_valid[i]) begin
+                tk_free_index = i[4:0];
+            end
+        end
+    end
+
+    assign bq_busy = |busy_vector;
+
+    wire [4:0] w_trk = tk_hit ? tk_hit_index : tk_free_index;
+    wire       tk_done_now = cd_valid && (cd_tag == w_trk);
+    wire [5:0] w_ahead = tk_hit ? (tk_issued[w_trk*6 +: 6] - tk_done[w_trk*6 +: 6] - {5'd0, tk_done_now}) : 6'd0;
+
+    // engine queues of tracker indexes, in order of the cells on each engine
+    wire [NUM_ENGINES*5-1:0] ea_head;
+    reg                      rec_any;
+    reg [4:0]                rec_trk;
+
+    always @(*) begin : record_owner
+        integer i;
+
+        rec_any = 1'b0;
+        rec_trk = 5'd0;
+        for (i = 0; i < NUM_ENGINES; i = i + 1) begin
+            if (rec_taken[i]) begin
+                rec_any = 1'b1;
+                rec_trk = ea_head[i*5 +: 5];
+            end
+        end
+    end
+
+    // tracker entries
+    generate
+        for (g = 0; g < TRACK; g = g + 1) begin : tracker
+            reg       valid;
+            reg [9:0] flow;
+            reg [5:0] issued;
+            reg [5:0] done;
+            reg [5:0] early;
+            reg [7:0] state;
+            reg [2:0] recent;
+
+            wire allocate = w_classified && !tk_hit && (tk_free_index == g);
+            wire mine = w_classified && (w_trk == g);
+            wire add_inorder = mine && w_inorder;
+            wire add_early = mine && w_take;
+            wire complete = cd_valid && (cd_tag == g);
+            wire written = rec_any && (rec_trk == g);
+
+            wire [5:0] issued_next = (allocate ? 6'd0 : issued) + {5'd0, add_inorder};
+            wire [5:0] done_next = (allocate ? 6'd0 : done) + {5'd0, complete};
+            wire [5:0] early_next = (allocate ? 6'd0 : early) + {5'd0, add_early} - {5'd0, written};
+
+            assign tk_valid[g] = valid;
+            assign tk_flow[g*10 +: 10] = flow;
+            assign tk_issued[g*6 +: 6] = issued;
+            assign tk_done[g*6 +: 6] = done;
+            assign tk_state[g*8 +: 8] = state;
+            assign tk_recent[g] = recent != 3'd0;
+
+            // A cell of this flow just left for an engine whose status does
+            // not show it yet, so no successor may pick a predecessor now.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    recent <= 3'd0;
+                end else if (s1_fire && (s1_trk == g)) begin
+                    recent <= 3'd5;
+                end else if (recent != 3'd0) begin
+                    recent <= recent - 3'd1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                end else begin
+                    valid <= allocate || (valid && !((issued_next == done_next) && (early_next == 6'd0)));
+                end
+            end
+
+            always @(posedge clk) begin
+                issued <= issued_next;
+                done <= done_next;
+                early <= early_next;
+                if (allocate) begin
+                    flow <= dw_flow;
+                    state <= w_state;
+                end else if (complete) begin
+                    state <= cd_state;
+                end
+            end
+        end
+    endgenerate
+
+    // issue, S1 selects an entry and an engine, S2 loads the descriptor
+    wire [NUM_ENGINES-1:0] hold_engine;
+    reg  [NUM_ENGINES-1:0] left_long;
+    reg  [NUM_ENGINES-1:0] left_short;
+    reg  [NUM_ENGINES-1:0] engine_empty;
+    reg  [POOL*NUM_ENGINES-1:0] match;
+    reg  [POOL-1:0]        ready_vector;
+    reg  [POOL-1:0]        free_vector;
+    reg  [POOL-1:0]        chain_vector;
+    reg  [POOL-1:0]        hand_vector;
+    reg  [NUM_ENGINES-1:0] reserve;
+    reg  [NUM_ENGINES-1:0] entry_match;
+    reg                    single;
+    reg                    successor;
+
+    always @(*) begin : issue_select
+        integer i, j;
+
+        for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+            left_long[j] = act_left[j*7 +: 7] >= LEFT_MIN;
+            left_short[j] = act_left[j*7 +: 7] <= LEFT_HANDOFF;
+            engine_empty[j] = !act_valid[j] && !nxt_valid[j] && desc_ready[j] && !hold_engine[j];
+        end
+        reserve = {NUM_ENGINES{1'b0}};
+        for (i = 0; i < POOL; i = i + 1) begin
+            for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+                match[i*NUM_ENGINES + j] = act_valid[j] && !act_early[j] && (act_flow[j*10 +: 10] == pool_flow[i*10 +: 10]);
+            end
+            entry_match = match[i*NUM_ENGINES +: NUM_ENGINES];
+            single = (entry_match != {NUM_ENGINES{1'b0}}) && ((entry_match & (entry_match - {{(NUM_ENGINES-1){1'b0}}, 1'b1})) == {NUM_ENGINES{1'b0}});
+            ready_vector[i] = (pool_state[i*3 +: 3] == READY) && !(|pool_dep[i*POOL +: POOL]);
+            free_vector[i] = ready_vector[i] && (!pool_inorder[i] || (pool_ahead[i*6 +: 6] == 6'd0));
+            successor = ready_vector[i] && pool_inorder[i] && (pool_ahead[i*6 +: 6] != 6'd0) && single && !pool_lag[i];
+            chain_vector[i] = successor && |(entry_match & desc_ready & ~hold_engine & left_long);
+            hand_vector[i] = successor && |(entry_match & ~desc_ready & left_long & left_short) && |engine_empty;
+            reserve = reserve | ({NUM_ENGINES{successor}} & entry_match & left_long);
+        end
+    end
+
+    wire [NUM_ENGINES-1:0] engine_open = desc_ready & ~hold_engine & ~reserve;
+    wire                   free_target = |engine_empty || |engine_open;
+
+    wire [POOL-1:0] chain_pick = oldest(chain_vector, pool_older);
+    wire [POOL-1:0] hand_pick = oldest(hand_vector, pool_older);
+    wire [POOL-1:0] free_pick = oldest(free_vector & {POOL{free_target}}, pool_older);
+
+    wire chain_any = |chain_vector;
+    wire hand_any = |hand_vector;
+    wire free_any = |free_vector && free_target;
+
+    reg [NUM_ENGINES-1:0] empty_first;
+    reg [NUM_ENGINES-1:0] open_first;
+
+    always @(*) begin : first_engines
+        integer j;
+
+        empty_first = {NUM_ENGINES{1'b0}};
+        open_first = {NUM_ENGINES{1'b0}};
+        for (j = NUM_ENGINES - 1; j >= 0; j = j - 1) begin
+            if (engine_empty[j]) begin
+                empty_first = {NUM_ENGINES{1'b0}};
+                empty_first[j] = 1'b1;
+            end
+            if (engine_open[j]) begin
+                open_first = {NUM_ENGINES{1'b0}};
+                open_first[j] = 1'b1;
+            end
+        end
+    end
+
+    wire [2:0] chain_index = encode8(chain_pick);
+    wire [2:0] hand_index = encode8(hand_pick);
+    wire [2:0] free_index = encode8(free_pick);
+
+    reg        s2_valid;
+    reg [2:0]  s2_index;
+    reg [2:0]  s2_engine;
+    reg [1:0]  s2_src;
+    reg [2:0]  s2_from;
+
+    reg [NUM_ENGINES-1:0] dsc_valid;
+
+    wire       desc_stuck = |(dsc_valid & ~desc_ready);
+    assign s1_fire = !s2_valid && !desc_stuck && (chain_any || hand_any || free_any);
+    wire [2:0] s1_index = chain_any ? chain_index : (hand_any ? hand_index : free_index);
+    wire [NUM_ENGINES-1:0] chain_engines = match[chain_index*NUM_ENGINES +: NUM_ENGINES] & desc_ready & ~hold_engine & left_long;
+    wire [NUM_ENGINES-1:0] free_engines = |engine_empty ? empty_first : open_first;
+    wire [NUM_ENGINES-1:0] s1_engine = chain_any ? chain_engines : (hand_any ? empty_first : free_engines);
+    wire [1:0] s1_src = chain_any ? 2'd1 : (hand_any ? 2'd2 : 2'd0);
+    wire [2:0] s1_from = encode8(match[hand_index*NUM_ENGINES +: NUM_ENGINES]);
+    assign s1_trk = pool_trk[s1_index*5 +: 5];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            s2_valid <= 1'b0;
+        end else begin
+            s2_valid <= s1_fire;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s1_fire) begin
+            s2_index <= s1_index;
+            s2_engine <= encode8(s1_engine);
+            s2_src <= s1_src;
+            s2_from <= s1_from;
+        end
+    end
+
+    // Engines that just got a descriptor are left alone until their status
+    // shows it.
+    generate
+        for (g = 0; g < NUM_ENGINES; g = g + 1) begin : engine_hold
+            reg [2:0] count;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count <= 3'd0;
+                end else if (s1_fire && s1_engine[g]) begin
+                    count <= 3'd5;
+                end else if (count != 3'd0) begin
+                    count <= count - 3'd1;
+                end
+            end
+
+            assign hold_engine[g] = count != 3'd0;
+        end
+    endgenerate
+
+    // descriptor register
+    wire [6:0]  s2_slot = pool_slot[s2_index*7 +: 7];
+    wire [4:0]  s2_trk = pool_trk[s2_index*5 +: 5];
+    wire        s2_early = !pool_inorder[s2_index];
+
+    reg [6:0]  dsc_slot;
+    reg [9:0]  dsc_flow;
+    reg [31:0] dsc_seq;
+    reg [5:0]  dsc_first;
+    reg [5:0]  dsc_last;
+    reg        dsc_early;
+    reg [1:0]  dsc_src;
+    reg [7:0]  dsc_state;
+    reg [2:0]  dsc_from;
+    reg [7:0]  dsc_rec;
+    reg [7:0]  dsc_next;
+
+    wire dsc_clk;
+
+    spt_clock_gate dsc_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gclk        (dsc_clk)
+    );
+
+    always @(posedge dsc_clk) begin
+        dsc_slot <= s2_slot;
+        dsc_flow <= pool_flow[s2_index*10 +: 10];
+        dsc_seq <= pool_seq[s2_index*32 +: 32];
+        dsc_first <= pool_first[s2_index*6 +: 6];
+        dsc_last <= pool_len[s2_index*7 +: 6] - 6'd1;
+        dsc_early <= s2_early;
+        dsc_src <= s2_src;
+        dsc_state <= tk_state[s2_trk*8 +: 8];
+        dsc_from <= s2_from;
+        dsc_rec <= pool_rec[s2_index*8 +: 8];
+        dsc_next <= pool_next[s2_index*8 +: 8];
+    end
+
+    always @(posedge clk) begin : descriptor_valid
+        integer j;
+
+        if (!rst_n) begin
+            dsc_valid <= {NUM_ENGINES{1'b0}};
+        end else begin
+            for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+                dsc_valid[j] <= (s2_valid && (s2_engine == j[2:0])) || (dsc_valid[j] && !desc_ready[j]);
+            end
+        end
+    end
+
+    assign desc_valid = dsc_valid;
+
+    generate
+        for (g = 0; g < NUM_ENGINES; g = g + 1) begin : descriptor
+            assign desc_slot[g*7 +: 7] = dsc_slot;
+            assign desc_flow[g*10 +: 10] = dsc_flow;
+            assign desc_seq[g*32 +: 32] = dsc_seq;
+            assign desc_first[g*6 +: 6] = dsc_first;
+            assign desc_last[g*6 +: 6] = dsc_last;
+            assign desc_early[g] = dsc_early;
+            assign desc_src[g*2 +: 2] = dsc_src;
+            assign desc_state[g*8 +: 8] = dsc_state;
+            assign desc_from[g*ENGINE_BITS +: ENGINE_BITS] = dsc_from;
+            assign desc_rec[g*8 +: 8] = dsc_rec;
+            assign desc_next[g*8 +: 8] = dsc_next;
+        end
+    endgenerate
+
+    // per-engine queues of tracker indexes, in-order cells and early cells
+    generate
+        for (g = 0; g < NUM_ENGINES; g = g + 1) begin : engine_queue
+            reg [4:0] inorder_entry [0:3];
+            reg [4:0] early_entry [0:3];
+            reg [1:0] inorder_write;
+            reg [1:0] inorder_read;
+            reg [1:0] early_write;
+            reg [1:0] early_read;
+
+            wire push = s2_valid && (s2_engine == g);
+            wire push_inorder = push && !s2_early;
+            wire push_early = push && s2_early;
+
+            assign cmp_tag[g*5 +: 5] = inorder_entry[inorder_read];
+            assign ea_head[g*5 +: 5] = early_entry[early_read];
+
+            always @(posedge clk) begin
+                if (push_inorder) begin
+                    inorder_entry[inorder_write] <= s2_trk;
+                end
+                if (push_early) begin
+                    early_entry[early_write] <= s2_trk;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    inorder_write <= 2'd0;
+                    inorder_read <= 2'd0;
+                    early_write <= 2'd0;
+                    early_read <= 2'd0;
+                end else begin
+                    inorder_write <= inorder_write + {1'b0, push_inorder};
+                    inorder_read <= inorder_read + {1'b0, cmp_taken[g]};
+                    early_write <= early_write + {1'b0, push_early};
+                    early_read <= early_read + {1'b0, rec_taken[g]};
+                end
+            end
+        end
+    endgenerate
+
+    // pool entries
+    generate
+        for (g = 0; g < POOL; g = g + 1) begin : pool
+            reg [2:0]      state;
+            reg [6:0]      slot;
+            reg [9:0]      flow;
+            reg [31:0]     seq;
+            reg [6:0]      len;
+            reg            inorder;
+            reg [5:0]      first;
+            reg [7:0]      rec;
+            reg [7:0]      next;
+            reg [4:0]      trk;
+            reg [5:0]      ahead;
+            reg [POOL-1:0] older;
+            reg [POOL-1:0] dep;
+
+            wire written = dw_valid && w_enter && (w_index == g);
+            wire inserted = w_insert && (insert_index == g);
+            wire dropped = dw_valid && dw_retry && (dw_index == g) && w_drop;
+            wire picked = s1_fire && (s1_index == g);
+            wire issued = s2_valid && (s2_index == g);
+            wire released = rl_valid && (rl_flow == flow) && (state == HELD);
+            wire unblocked = (state == ORDER) && !(|(dep & held_like));
+            wire retried = take_retry && (retry_index == g);
+            wire gone_inserted = w_insert;
+            wire counted = cd_valid && (cd_tag == trk) && inorder && (ahead != 6'd0);
+
+            wire cell_clk;
+            wire class_clk;
+
+            assign pool_state[g*3 +: 3] = state;
+            assign pool_slot[g*7 +: 7] = slot;
+            assign pool_flow[g*10 +: 10] = flow;
+            assign pool_seq[g*32 +: 32] = seq;
+            assign pool_len[g*7 +: 7] = len;
+            assign pool_inorder[g] = inorder;
+            assign pool_first[g*6 +: 6] = first;
+            assign pool_rec[g*8 +: 8] = rec;
+            assign pool_next[g*8 +: 8] = next;
+            assign pool_trk[g*5 +: 5] = trk;
+            assign pool_ahead[g*6 +: 6] = ahead;
+            assign pool_lag[g] = tk_recent[trk];
+            assign pool_older[g*POOL +: POOL] = older;
+            assign pool_dep[g*POOL +: POOL] = dep;
+
+            spt_clock_gate cell_gate (
+                .clk         (clk),
+                .enable      (inserted),
+                .test_enable (scan_en),
+                .gclk        (cell_clk)
+            );
+
+            spt_clock_gate class_gate (
+                .clk         (clk),
+                .enable      (written && w_classified),
+                .test_enable (scan_en),
+                .gclk        (class_clk)
+            );
+
+            always @(posedge cell_clk) begin
+                slot <= dw_slot;
+                flow <= dw_flow;
+                seq <= dw_seq;
+                len <= dw_len;
+            end
+
+            always @(posedge class_clk) begin
+                inorder <= w_inorder;
+                first <= w_inorder ? w_first : 6'd0;
+                rec <= al_ptr;
+                next <= w_head;
+                trk <= w_trk;
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    state <= EMPTY;
+                end else if (issued || dropped) begin
+                    state <= EMPTY;
+                end else if (written) begin
+                    state <= w_classified ? READY : (w_order ? ORDER : HELD);
+                end else if (picked) begin
+                    state <= ISSUING;
+                end else if (retried) begin
+                    state <= RETRY;
+                end else if (released || unblocked) begin
+                    state <= GO;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (written && w_classified) begin
+                    ahead <= w_ahead;
+                end else if (counted) begin
+                    ahead <= ahead - 6'd1;
+                end
+            end
+
+            // age and same-flow order
+            always @(posedge clk) begin : order_update
+                integer i;
+
+                if (!rst_n) begin
+                    older <= {POOL{1'b0}};
+                    dep <= {POOL{1'b0}};
+                end else if (inserted) begin
+                    older <= {POOL{1'b0}};
+                    dep <= w_same_flow & nonempty & ~leaving;
+                end else begin
+                    for (i = 0; i < POOL; i = i + 1) begin
+                        if (gone_inserted && (insert_index == i[2:0])) begin
+                            older[i] <= nonempty[g];
+                            dep[i] <= 1'b0;
+                        end else if (leaving[i]) begin
+                            dep[i] <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    // idle and barrier
+    // quiet is registered for timing, so a cell taken in the same cycle must clear it,
+    // or the configuration cell behind it would pass the barrier one cycle early.
+    wire own_idle = !(|nonempty) && !(|tk_valid) && !dm_valid && !dc_valid && !dw_valid && !s2_valid && !(|dsc_valid);
+
+    assign idle = own_idle;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            quiet <= 1'b0;
+        end else begin
+            quiet <= own_idle && !take_new && !take_retry && (&engine_idle) && resolve_idle && ctx_idle && out_idle;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            barrier <= RUN;
+            resume_wait <= 2'd0;
+        end else begin
+            case (barrier)
+                RUN: begin
+                    if (cfg_valid && cfg_ready) begin
+                        barrier <= CONFIG;
+                    end
+                end
+                CONFIG: begin
+                    if (cfg_done) begin
+                        barrier <= RESUME;
+                        resume_wait <= 2'd3;
+                    end
+                end
+                default: begin
+                    if (resume_wait != 2'd0) begin
+                        resume_wait <= resume_wait - 2'd1;
+                    end else if (resolve_idle && ctx_idle) begin
+                        barrier <= RUN;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,717 @@
+// Scan engine. The macro reads the row of the current state, the registered
+// byte class picks the next state out of it, and that state goes straight back
+// to the macro address, one byte a cycle. Two descriptor slots and a two-word
+// byte buffer let the next cell, or the next candidate pass of an early cell,
+// start in the cycle after the last lookup of the current one. The macro
+// address is the only state register of the loop, so a cycle without a lookup
+// presents the same address again (alt_addr) to keep the row on the output.
+module spt_engine #(
+    parameter NUM_ENGINES = 8,
+    parameter ENGINE_BITS = 3,
+    parameter ENGINE = 0
+) (
+    input                        clk,
+    input                        rst_n,
+    input                        scan_en,
+
+    input                        desc_valid,
+    output                       desc_ready,
+    input  [6:0]                 desc_slot,
+    input  [9:0]                 desc_flow,
+    input  [31:0]                desc_seq,
+    input  [5:0]                 desc_first,
+    input  [5:0]                 desc_last,
+    input                        desc_early,
+    input  [1:0]                 desc_src,
+    input  [7:0]                 desc_state,
+    input  [ENGINE_BITS-1:0]     desc_from,
+    input  [7:0]                 desc_rec,
+    input  [7:0]                 desc_next,
+
+    output                       act_valid,
+    output [9:0]                 act_flow,
+    output                       act_early,
+    output reg [6:0]             act_left,
+    output                       nxt_valid,
+    output [9:0]                 nxt_flow,
+    output reg                   idle,
+
+    input  [7:0]                 accept_first,
+    input  [31:0]                cand_states,
+    input  [2:0]                 cand_count,
+
+    output [7:0]                 byte_out,
+    input  [4:0]                 class_in,
+
+    output                       rd_req,
+    output [8:0]                 rd_addr,
+    input                        rd_gnt,
+    input                        rd_valid,
+    input  [127:0]               rd_data,
+
+    input                        tw_en,
+    input  [7:0]                 tw_addr,
+    input  [255:0]               tw_data,
+    input                        tr_en,
+    input  [7:0]                 tr_addr,
+    output reg                   tr_valid,
+    output [255:0]               tr_data,
+
+    output reg                   end_valid,
+    output [9:0]                 end_flow,
+    output [7:0]                 end_state,
+    output reg [7:0]             end_seq,
+    input  [NUM_ENGINES-1:0]     ho_valid,
+    input  [NUM_ENGINES*10-1:0]  ho_flow,
+    input  [NUM_ENGINES*8-1:0]   ho_state,
+    input  [NUM_ENGINES*8-1:0]   ho_seq,
+
+    output reg                   cmp_valid,
+    input                        cmp_ready,
+    output [9:0]                 cmp_flow,
+    output [7:0]                 cmp_state,
+
+    output reg                   rec_valid,
+    input                        rec_ready,
+    output reg [7:0]             rec_ptr,
+    output [127:0]               rec_data,
+
+    output reg                   m_valid,
+    input                        m_ready,
+    output [9:0]                 m_flow,
+    output reg [31:0]            m_seq,
+    output reg [7:0]             m_state,
+
+    output reg                   free_en,
+    output reg [6:0]             free_slot
+);
+
+    // candidate passes
+    wire [2:0] pass_count = (cand_count == 3'd0) ? 3'd1 : ((cand_count > 3'd4) ? 3'd4 : cand_count);
+    wire [1:0] pass_max = pass_count[1:0] - 2'd1;
+
+    // descriptor slots, a = active, n = next
+    reg                   a_valid;
+    reg [6:0]             a_slot;
+    reg [9:0]             a_flow;
+    reg [31:0]            a_seq;
+    reg [5:0]             a_first;
+    reg [5:0]             a_last;
+    reg                   a_early;
+    reg [1:0]             a_src;
+    reg [7:0]             a_state;
+    reg [ENGINE_BITS-1:0] a_from;
+    reg [7:0]             a_rec;
+    reg [7:0]             a_next;
+    reg [7:0]             a_start;
+
+    reg                   n_valid;
+    reg [6:0]             n_slot;
+    reg [9:0]             n_flow;
+    reg [31:0]            n_seq;
+    reg [5:0]             n_first;
+    reg [5:0]             n_last;
+    reg                   n_early;
+    reg [1:0]             n_src;
+    reg [7:0]             n_state;
+    reg [ENGINE_BITS-1:0] n_from;
+    reg [7:0]             n_rec;
+    reg [7:0]             n_next;
+    reg [7:0]             n_start;
+
+    // byte pipeline, b = byte register stage, c = class register stage
+    reg        b_valid;
+    reg [7:0]  b_byte;
+    reg        b_restart;
+    reg        b_wait;
+    reg        b_last;
+    reg        b_end;
+    reg        b_early;
+    reg [1:0]  b_pass;
+    reg [5:0]  b_off;
+    reg        b_slot_n;
+
+    reg        c_valid;
+    reg [4:0]  c_class;
+    reg        c_last;
+    reg        c_end;
+    reg        c_early;
+    reg [1:0]  c_pass;
+    reg [5:0]  c_off;
+
+    reg        loop_sel;
+    reg        wait_sel;
+    reg [7:0]  alt_q;
+    reg        tr_pend;
+
+    // first match of the current pass
+    reg        found;
+    reg [7:0]  found_state;
+    reg [5:0]  found_off;
+
+    // end of cell results
+    reg [9:0]  done_flow;
+    reg [7:0]  done_state;
+    reg [15:0] rec_seq;
+    reg [5:0]  rec_last;
+    reg [7:0]  rec_next;
+    reg [22:0] cand0;
+    reg [22:0] cand1;
+    reg [22:0] cand2;
+    reg [22:0] cand3;
+
+    // Handoff compare for the incoming descriptor and both slots. Engine
+    // desc_from can end several cells of one flow in a row, so the broadcast
+    // must also carry the sequence number where the cell ended, and a waiting
+    // cell takes only the one that ends where it starts (low 8 bits).
+    wire [7:0] desc_start = desc_seq[7:0] + {2'd0, desc_first};
+
+    wire [9:0] a_ho_flow = ho_flow[a_from*10 +: 10];
+    wire [7:0] a_ho_seq = ho_seq[a_from*8 +: 8];
+    wire [7:0] a_ho_state = ho_state[a_from*8 +: 8];
+    wire       a_hit = a_valid && (a_src == 2'd2) && ho_valid[a_from] && (a_ho_flow == a_flow) && (a_ho_seq == a_start);
+
+    // A descriptor is taken only while the next slot is empty, so the next
+    // slot and the incoming descriptor share one compare.
+    wire [ENGINE_BITS-1:0] wait_from = n_valid ? n_from : desc_from;
+    wire [9:0]             wait_flow = n_valid ? n_flow : desc_flow;
+    wire [7:0]             wait_start = n_valid ? n_start : desc_start;
+    wire                   wait_handoff = n_valid ? (n_src == 2'd2) : (desc_src == 2'd2);
+    wire [9:0]             wait_ho_flow = ho_flow[wait_from*10 +: 10];
+    wire [7:0]             wait_ho_seq = ho_seq[wait_from*8 +: 8];
+    wire [7:0]             wait_ho_state = ho_state[wait_from*8 +: 8];
+    wire                   wait_hit = wait_handoff && ho_valid[wait_from] && (wait_ho_flow == wait_flow) && (wait_ho_seq == wait_start);
+
+    wire       n_hit = n_valid && wait_hit;
+    wire [7:0] n_ho_state = wait_ho_state;
+    wire       desc_hit = !n_valid && wait_hit;
+    wire [7:0] desc_ho_state = wait_ho_state;
+
+    // lookup stage
+    wire [255:0] row;
+    wire [7:0]   next_state = row[c_class*8 +: 8];
+    wire         pass_done = c_valid && c_last;
+    wire         retire = pass_done && c_end;
+    wire         early_pass_done = pass_done && c_early;
+    wire         inorder_done = retire && !c_early;
+    wire         early_done = retire && c_early;
+
+    wire         accept_hit = next_state >= accept_first;
+    wire         first_hit = c_valid && !found && accept_hit;
+    wire         pass_found = found || accept_hit;
+    wire [7:0]   pass_match_state = found ? found_state : next_state;
+    wire [5:0]   pass_match_off = found ? found_off : c_off;
+
+    // slot movement
+    wire desc_take = desc_valid && !n_valid;
+    wire a_free = !a_valid || retire;
+    wire a_from_next = a_free && n_valid;
+    wire a_from_desc = a_free && !n_valid && desc_take;
+    wire n_from_desc = !a_free && desc_take;
+    wire a_load = a_from_next || a_from_desc;
+    wire a_state_load = a_load || a_hit;
+    wire n_state_load = n_from_desc || n_hit;
+
+    wire [1:0] desc_src_in = desc_hit ? 2'd0 : desc_src;
+    wire [7:0] desc_state_in = desc_hit ? desc_ho_state : desc_state;
+
+    assign desc_ready = !n_valid;
+    assign act_valid = a_valid;
+    assign act_flow = a_flow;
+    assign act_early = a_valid && a_early;
+    assign nxt_valid = n_valid;
+    assign nxt_flow = n_flow;
+
+    // word fetch, fetch_sel 0 = active slot, 1 = next slot, 2 = nothing left
+    reg [1:0] fetch_sel;
+    reg       fetch_fresh;
+    reg [1:0] fetch_pass;
+    reg [1:0] fetch_word;
+    reg       fetch_ptr;
+
+    reg        ent0_busy;
+    reg        ent1_busy;
+    reg        ent0_full;
+    reg        ent1_full;
+    reg        ent0_slot_n;
+    reg        ent1_slot_n;
+    reg [14:0] ent0_tag;
+    reg [14:0] ent1_tag;
+    reg        fill_ptr;
+    reg [127:0] word0;
+    reg [127:0] word1;
+
+    wire       fetch_on_next = fetch_sel[0];
+    wire       fetch_cell_valid = fetch_sel[1] ? 1'b0 : (fetch_on_next ? n_valid : a_valid);
+    wire [6:0] fetch_slot = fetch_on_next ? n_slot : a_slot;
+    wire [5:0] fetch_first = fetch_on_next ? n_first : a_first;
+    wire [5:0] fetch_last = fetch_on_next ? n_last : a_last;
+    wire       fetch_early = fetch_on_next ? n_early : a_early;
+    wire [1:0] fetch_word_now = fetch_fresh ? fetch_first[5:4] : fetch_word;
+    wire [1:0] fetch_pass_now = fetch_fresh ? 2'd0 : fetch_pass;
+    wire       fetch_pass_first = fetch_word_now == fetch_first[5:4];
+    wire       fetch_pass_last = fetch_word_now == fetch_last[5:4];
+    wire       fetch_final = fetch_pass_last && (!fetch_early || (fetch_pass_now == pass_max));
+    wire [3:0] fetch_low = fetch_pass_first ? fetch_first[3:0] : 4'd0;
+    wire [3:0] fetch_high = fetch_pass_last ? fetch_last[3:0] : 4'd15;
+    wire [14:0] fetch_tag = {fetch_final, fetch_pass_last, fetch_pass_first, fetch_pass_now, fetch_word_now, fetch_high, fetch_low};
+    wire       fetch_entry_busy = fetch_ptr ? ent1_busy : ent0_busy;
+
+    assign rd_req = fetch_cell_valid && !fetch_entry_busy;
+    assign rd_addr = {fetch_slot, fetch_word_now};
+
+    wire fetch_take = rd_req && rd_gnt;
+    wire fetch_slot_n = fetch_on_next && !retire;
+
+    // byte feed from the word buffer
+    reg       feed_ptr;
+    reg       feed_fresh;
+    reg [3:0] feed_idx;
+
+    wire         feed_full = feed_ptr ? ent1_full : ent0_full;
+    wire [14:0]  feed_tag = feed_ptr ? ent1_tag : ent0_tag;
+    wire         feed_slot_n = feed_ptr ? ent1_slot_n : ent0_slot_n;
+    wire [127:0] feed_word = feed_ptr ? word1 : word0;
+    wire [3:0]   feed_at = feed_fresh ? feed_tag[3:0] : feed_idx;
+    wire [7:0]   feed_byte = feed_word[feed_at*8 +: 8];
+    wire         feed_word_done = feed_at == feed_tag[7:4];
+    wire         feed_first = feed_fresh && feed_tag[12];
+    wire         feed_last = feed_tag[13] && feed_word_done;
+    wire         feed_end = feed_last && feed_tag[14];
+    wire [1:0]   feed_pass = feed_tag[11:10];
+    wire [5:0]   feed_off = {feed_tag[9:8], feed_at};
+
+    wire       feed_early = feed_slot_n ? n_early : a_early;
+    wire [1:0] feed_src = feed_slot_n ? n_src : a_src;
+    wire [7:0] feed_state = feed_slot_n ? n_state : a_state;
+    wire       feed_hit = feed_slot_n ? n_hit : a_hit;
+    wire [7:0] feed_ho_state = feed_slot_n ? n_ho_state : a_ho_state;
+    wire       feed_chain = !feed_early && (feed_src == 2'd1);
+    wire       feed_restart = feed_first && !feed_chain;
+    wire       feed_wait = feed_restart && !feed_early && (feed_src == 2'd2) && !feed_hit;
+    wire [7:0] feed_cand = cand_states[feed_pass*8 +: 8];
+    wire [7:0] feed_start = feed_early ? feed_cand : (feed_src[1] ? feed_ho_state : feed_state);
+
+    // A cell end may enter the pipeline only when its outputs are sure to be
+    // free at its last lookup. We hold it here, two cycles ahead, so that the
+    // stall never reaches the loop.
+    wire inorder_busy = cmp_valid || m_valid || (b_valid && b_end && !b_early) || (c_valid && c_end && !c_early);
+    wire record_busy = rec_valid || (b_valid && b_end && b_early) || (c_valid && c_end && c_early);
+    wire feed_blocked = feed_last && (feed_early ? record_busy : inorder_busy);
+
+    wire       b_hit = b_slot_n ? n_hit : a_hit;
+    wire [7:0] b_ho_state = b_slot_n ? n_ho_state : a_ho_state;
+    wire       b_move = b_valid && !(b_wait && !b_hit);
+    wire       feed_fire = feed_full && (!b_valid || b_move) && !feed_blocked;
+    wire       feed_release = feed_fire && feed_word_done;
+
+    wire b_valid_next = feed_fire || (b_valid && !b_move);
+    wire b_restart_next = feed_fire ? feed_restart : b_restart;
+    wire b_wait_next = feed_fire ? feed_wait : b_wait;
+
+    // next-state loop
+    wire [7:0] alt_addr = tw_en ? tw_addr : (wait_sel ? b_ho_state : alt_q);
+    wire [7:0] table_addr = loop_sel ? next_state : alt_addr;
+    wire       table_ce = b_move || tr_pend || tw_en;
+
+    spt_ram_256x256 table_ram (
+        .clk   (clk),
+        .ce    (table_ce),
+        .we    (tw_en),
+        .addr  (table_addr),
+        .wdata (tw_data),
+        .rdata (row)
+    );
+
+    assign tr_data = row;
+    assign byte_out = b_byte;
+
+    // slot registers, start state and source apart because a handoff
+    // latches them alone
+    wire a_clk;
+    wire a_state_clk;
+    wire n_clk;
+    wire n_state_clk;
+
+    spt_clock_gate a_gate (
+        .clk         (clk),
+        .enable      (a_load),
+        .test_enable (scan_en),
+        .gclk        (a_clk)
+    );
+
+    spt_clock_gate a_state_gate (
+        .clk         (clk),
+        .enable      (a_state_load),
+        .test_enable (scan_en),
+        .gclk        (a_state_clk)
+    );
+
+    spt_clock_gate n_gate (
+        .clk         (clk),
+        .enable      (n_from_desc),
+        .test_enable (scan_en),
+        .gclk        (n_clk)
+    );
+
+    spt_clock_gate n_state_gate (
+        .clk         (clk),
+        .enable      (n_state_load),
+        .test_enable (scan_en),
+        .gclk        (n_state_clk)
+    );
+
+    always @(posedge a_clk) begin
+        a_slot <= a_from_next ? n_slot : desc_slot;
+        a_flow <= a_from_next ? n_flow : desc_flow;
+        a_seq <= a_from_next ? n_seq : desc_seq;
+        a_first <= a_from_next ? n_first : desc_first;
+        a_last <= a_from_next ? n_last : desc_last;
+        a_early <= a_from_next ? n_early : desc_early;
+        a_from <= a_from_next ? n_from : desc_from;
+        a_rec <= a_from_next ? n_rec : desc_rec;
+        a_next <= a_from_next ? n_next : desc_next;
+        a_start <= a_from_next ? n_start : desc_start;
+    end
+
+    always @(posedge a_state_clk) begin
+        if (a_from_next) begin
+            a_src <= n_hit ? 2'd0 : n_src;
+            a_state <= n_hit ? n_ho_state : n_state;
+        end else if (a_from_desc) begin
+            a_src <= desc_src_in;
+            a_state <= desc_state_in;
+        end else begin
+            a_src <= 2'd0;
+            a_state <= a_ho_state;
+        end
+    end
+
+    always @(posedge n_clk) begin
+        n_slot <= desc_slot;
+        n_flow <= desc_flow;
+        n_seq <= desc_seq;
+        n_first <= desc_first;
+        n_last <= desc_last;
+        n_early <= desc_early;
+        n_from <= desc_from;
+        n_rec <= desc_rec;
+        n_next <= desc_next;
+        n_start <= desc_start;
+    end
+
+    always @(posedge n_state_clk) begin
+        if (n_from_desc) begin
+            n_src <= desc_src_in;
+            n_state <= desc_state_in;
+        end else begin
+            n_src <= 2'd0;
+            n_state <= n_ho_state;
+        end
+    end
+
+    // word buffer
+    wire ent0_load = fetch_take && !fetch_ptr;
+    wire ent1_load = fetch_take && fetch_ptr;
+    wire word0_load = rd_valid && !fill_ptr;
+    wire word1_load = rd_valid && fill_ptr;
+    wire ent0_clk;
+    wire ent1_clk;
+    wire word0_clk;
+    wire word1_clk;
+
+    spt_clock_gate ent0_gate (
+        .clk         (clk),
+        .enable      (ent0_load),
+        .test_enable (scan_en),
+        .gclk        (ent0_clk)
+    );
+
+    spt_clock_gate ent1_gate (
+        .clk         (clk),
+        .enable      (ent1_load),
+        .test_enable (scan_en),
+        .gclk        (ent1_clk)
+    );
+
+    spt_clock_gate word0_gate (
+        .clk         (clk),
+        .enable      (word0_load),
+        .test_enable (scan_en),
+        .gclk        (word0_clk)
+    );
+
+    spt_clock_gate word1_gate (
+        .clk         (clk),
+        .enable      (word1_load),
+        .test_enable (scan_en),
+        .gclk        (word1_clk)
+    );
+
+    always @(posedge ent0_clk) begin
+        ent0_tag <= fetch_tag;
+    end
+
+    always @(posedge ent1_clk) begin
+        ent1_tag <= fetch_tag;
+    end
+
+    always @(posedge word0_clk) begin
+        word0 <= rd_data;
+    end
+
+    always @(posedge word1_clk) begin
+        word1 <= rd_data;
+    end
+
+    // An entry fetched for the next slot belongs to the active slot once the
+    // active cell retires.
+    always @(posedge clk) begin
+        ent0_slot_n <= ent0_load ? fetch_slot_n : (ent0_slot_n && !retire);
+        ent1_slot_n <= ent1_load ? fetch_slot_n : (ent1_slot_n && !retire);
+    end
+
+    // control state
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+            n_valid <= 1'b0;
+            fetch_sel <= 2'd0;
+            fetch_fresh <= 1'b1;
+            fetch_ptr <= 1'b0;
+            ent0_busy <= 1'b0;
+            ent1_busy <= 1'b0;
+            ent0_full <= 1'b0;
+            ent1_full <= 1'b0;
+            fill_ptr <= 1'b0;
+            feed_ptr <= 1'b0;
+            feed_fresh <= 1'b1;
+            b_valid <= 1'b0;
+            c_valid <= 1'b0;
+            loop_sel <= 1'b0;
+            wait_sel <= 1'b0;
+            tr_pend <= 1'b0;
+            tr_valid <= 1'b0;
+            found <= 1'b0;
+            cmp_valid <= 1'b0;
+            m_valid <= 1'b0;
+            end_valid <= 1'b0;
+            rec_valid <= 1'b0;
+            free_en <= 1'b0;
+            act_left <= 7'd0;
+            idle <= 1'b1;
+        end else begin
+            a_valid <= a_from_next || a_from_desc || (a_valid && !retire);
+            n_valid <= n_from_desc || (n_valid && !a_from_next);
+
+            fetch_sel <= fetch_sel + {1'b0, fetch_take && fetch_final} - {1'b0, retire};
+            if (fetch_take) begin
+                fetch_fresh <= fetch_final;
+                fetch_word <= fetch_pass_last ? fetch_first[5:4] : fetch_word_now + 2'd1;
+                fetch_pass <= fetch_pass_last ? fetch_pass_now + 2'd1 : fetch_pass_now;
+            end
+            fetch_ptr <= fetch_ptr ^ fetch_take;
+
+            ent0_busy <= ent0_load || (ent0_busy && !(feed_release && !feed_ptr));
+            ent1_busy <= ent1_load || (ent1_busy && !(feed_release && feed_ptr));
+            ent0_full <= word0_load || (ent0_full && !(feed_release && !feed_ptr));
+            ent1_full <= word1_load || (ent1_full && !(feed_release && feed_ptr));
+            fill_ptr <= fill_ptr ^ rd_valid;
+
+            feed_ptr <= feed_ptr ^ feed_release;
+            if (feed_fire) begin
+                feed_fresh <= feed_word_done;
+                feed_idx <= feed_at + 4'd1;
+            end
+
+            b_valid <= b_valid_next;
+            c_valid <= b_move;
+            loop_sel <= b_move && !(b_valid_next && b_restart_next);
+            wait_sel <= b_valid_next && b_wait_next;
+
+            tr_pend <= tr_en;
+            tr_valid <= tr_pend;
+
+            if (pass_done) begin
+                found <= 1'b0;
+            end else if (first_hit) begin
+                found <= 1'b1;
+            end
+
+            cmp_valid <= inorder_done || (cmp_valid && !cmp_ready);
+            m_valid <= (inorder_done && pass_found) || (m_valid && !m_ready);
+            end_valid <= inorder_done;
+            rec_valid <= early_done || (rec_valid && !rec_ready);
+            free_en <= fetch_take && fetch_final;
+
+            if (a_from_next) begin
+                act_left <= {1'b0, n_last} - {1'b0, n_first} + 7'd1;
+            end else if (a_from_desc) begin
+                act_left <= {1'b0, desc_last} - {1'b0, desc_first} + 7'd1;
+            end else if (retire) begin
+                act_left <= 7'd0;
+            end else if (pass_done) begin
+                act_left <= {1'b0, a_last} - {1'b0, a_first} + 7'd1;
+            end else if (c_valid) begin
+                act_left <= act_left - 7'd1;
+            end
+
+            idle <= !(a_valid || n_valid || desc_take || cmp_valid || m_valid || rec_valid);
+        end
+    end
+
+    // byte and class registers
+    always @(posedge clk) begin
+        if (feed_fire) begin
+            b_byte <= feed_byte;
+            b_restart <= feed_restart;
+            b_wait <= feed_wait;
+            b_last <= feed_last;
+            b_end <= feed_end;
+            b_early <= feed_early;
+            b_pass <= feed_pass;
+            b_off <= feed_off;
+        end
+        b_slot_n <= (feed_fire ? feed_slot_n : b_slot_n) && !retire;
+
+        c_class <= class_in;
+        c_last <= b_last;
+        c_end <= b_end;
+        c_early <= b_early;
+        c_pass <= b_pass;
+        c_off <= b_off;
+    end
+
+    // Without a lookup the macro must read the same address again, because
+    // its output only holds the row of the last sampled address.
+    always @(posedge clk) begin
+        if (feed_fire && feed_restart && !feed_wait) begin
+            alt_q <= feed_start;
+        end else if (tr_en) begin
+            alt_q <= tr_addr;
+        end else begin
+            alt_q <= table_addr;
+        end
+    end
+
+    // first match
+    wire found_clk;
+
+    spt_clock_gate found_gate (
+        .clk         (clk),
+        .enable      (first_hit),
+        .test_enable (scan_en),
+        .gclk        (found_clk)
+    );
+
+    always @(posedge found_clk) begin
+        found_state <= next_state;
+        found_off <= c_off;
+    end
+
+    // candidate results of an early cell
+    wire [22:0] pass_result = {pass_found, pass_match_off, pass_match_state, next_state};
+    wire cand0_clk;
+    wire cand1_clk;
+    wire cand2_clk;
+    wire cand3_clk;
+
+    spt_clock_gate cand0_gate (
+        .clk         (clk),
+        .enable      (early_pass_done && (c_pass == 2'd0)),
+        .test_enable (scan_en),
+        .gclk        (cand0_clk)
+    );
+
+    spt_clock_gate cand1_gate (
+        .clk         (clk),
+        .enable      (early_pass_done && (c_pass == 2'd1)),
+        .test_enable (scan_en),
+        .gclk        (cand1_clk)
+    );
+
+    spt_clock_gate cand2_gate (
+        .clk         (clk),
+        .enable      (early_pass_done && (c_pass == 2'd2)),
+        .test_enable (scan_en),
+        .gclk        (cand2_clk)
+    );
+
+    spt_clock_gate cand3_gate (
+        .clk         (clk),
+        .enable      (early_pass_done && (c_pass == 2'd3)),
+        .test_enable (scan_en),
+        .gclk        (cand3_clk)
+    );
+
+    always @(posedge cand0_clk) begin
+        cand0 <= pass_result;
+    end
+
+    always @(posedge cand1_clk) begin
+        cand1 <= pass_result;
+    end
+
+    always @(posedge cand2_clk) begin
+        cand2 <= pass_result;
+    end
+
+    always @(posedge cand3_clk) begin
+        cand3 <= pass_result;
+    end
+
+    // record of an early cell
+    wire rec_clk;
+
+    spt_clock_gate rec_gate (
+        .clk         (clk),
+        .enable      (early_done),
+        .test_enable (scan_en),
+        .gclk        (rec_clk)
+    );
+
+    always @(posedge rec_clk) begin
+        rec_ptr <= a_rec;
+        rec_seq <= a_seq[15:0];
+        rec_last <= a_last;
+        rec_next <= a_next;
+    end
+
+    wire [22:0] rec_cand1 = (pass_count > 3'd1) ? cand1 : 23'd0;
+    wire [22:0] rec_cand2 = (pass_count > 3'd2) ? cand2 : 23'd0;
+    wire [22:0] rec_cand3 = (pass_count > 3'd3) ? cand3 : 23'd0;
+
+    assign rec_data = {6'd0, rec_cand3, rec_cand2, rec_cand1, cand0, rec_next, rec_last, rec_seq};
+
+    // completion, handoff and match of an in-order cell
+    wire done_clk;
+
+    spt_clock_gate done_gate (
+        .clk         (clk),
+        .enable      (inorder_done),
+        .test_enable (scan_en),
+        .gclk        (done_clk)
+    );
+
+    always @(posedge done_clk) begin
+        done_flow <= a_flow;
+        done_state <= next_state;
+        m_state <= pass_match_state;
+        m_seq <= a_seq + {26'd0, pass_match_off};
+        end_seq <= a_seq[7:0] + {2'd0, a_last} + 8'd1;
+    end
+
+    assign cmp_flow = done_flow;
+    assign cmp_state = done_state;
+    assign end_flow = done_flow;
+    assign end_state = done_state;
+    assign m_flow = done_flow;
+
+    // slot free after the last read
+    always @(posedge clk) begin
+        if (fetch_take && fetch_final) begin
+            free_slot <= fetch_slot;
+        end
+    end
+
+endmodule

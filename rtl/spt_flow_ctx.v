@@ -1,0 +1,540 @@
+// Flow context of 1,024 flows in two macros, four flows a word: the expected
+// sequence in one, state, record list head, record count, flags and the block
+// of the nearest early record in the other. Every access is a read, modify and
+// write of a word through four stages (R read, M merge, C context out, W write).
+// Written words wait in a small buffer of flops until a macro cycle is free, and
+// every read looks there first. Two operations in a row never touch the same
+// word, and the merge stage forwards the word being written in W, so the next
+// operation on a word sees the previous one two cycles after its C stage.
+module spt_flow_ctx #(
+    parameter NUM_ENGINES = 8
+) (
+    input                        clk,
+    input                        rst_n,
+    input                        scan_en,
+    output                       sweeping,
+    output                       idle,
+
+    input                        dp_valid,
+    output                       dp_ready,
+    input  [9:0]                 dp_flow,
+
+    input                        du_seq_we,
+    input  [31:0]                du_seq,
+    input                        du_state_we,
+    input  [7:0]                 du_head,
+    input  [3:0]                 du_count,
+    input  [8:0]                 du_near,
+    input                        du_due,
+    input                        du_rescan,
+
+    input  [NUM_ENGINES-1:0]     cmp_valid,
+    output [NUM_ENGINES-1:0]     cmp_ready,
+    input  [NUM_ENGINES*10-1:0]  cmp_flow,
+    input  [NUM_ENGINES*8-1:0]   cmp_state,
+    input  [NUM_ENGINES*5-1:0]   cmp_tag,
+    output                       cd_valid,
+    output [4:0]                 cd_tag,
+    output [7:0]                 cd_state,
+
+    input                        rs_valid,
+    output                       rs_ready,
+    input                        rs_write,
+    input  [9:0]                 rs_flow,
+    input  [31:0]                rs_seq,
+    input  [7:0]                 rs_state,
+    input  [7:0]                 rs_head,
+    input  [3:0]                 rs_count,
+    input  [8:0]                 rs_near,
+    input                        rs_armed,
+    input                        rs_rescan,
+    output                       rl_valid,
+    output [9:0]                 rl_flow,
+
+    input                        fr_valid,
+    input  [9:0]                 fr_flow,
+    output                       fr_done,
+    output [46:0]                fr_data,
+
+    output                       fc_valid,
+    output [2:0]                 fc_kind,
+    output [9:0]                 fc_flow,
+    output [31:0]                fc_seq,
+    output [7:0]                 fc_state,
+    output [7:0]                 fc_head,
+    output [3:0]                 fc_count,
+    output [8:0]                 fc_near,
+    output                       fc_armed,
+    output                       fc_due,
+    output                       fc_rescan
+);
+
+    localparam OP_DISPATCH = 3'd1;
+    localparam OP_COMPLETE = 3'd2;
+    localparam OP_READ = 3'd3;
+    localparam OP_WRITE = 3'd4;
+    localparam OP_FLOW_READ = 3'd5;
+    localparam ENTRIES = 4;
+
+
+    // clearing sweep after reset
+    reg [8:0] sweep_count;
+
+    assign sweeping = !sweep_count[8];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_count <= 9'd0;
+        end else if (sweeping) begin
+            sweep_count <= sweep_count + 9'd1;
+        end
+    end
+
+    // write buffer
+    wire [ENTRIES-1:0]     entry_valid;
+    wire [ENTRIES-1:0]     entry_dirty_seq;
+    wire [ENTRIES-1:0]     entry_dirty_state;
+    wire [ENTRIES*8-1:0]   entry_addr;
+    wire [ENTRIES*128-1:0] entry_seq;
+    wire [ENTRIES*128-1:0] entry_state;
+
+    // pipeline stages
+    reg        m_valid;
+    reg [2:0]  m_kind;
+    reg [9:0]  m_flow;
+    reg [7:0]  m_cmp_state;
+    reg [4:0]  m_cmp_tag;
+
+    reg        c_valid;
+    reg [2:0]  c_kind;
+    reg [9:0]  c_flow;
+    reg [7:0]  c_cmp_state;
+    reg [4:0]  c_cmp_tag;
+    reg        c_hit;
+    reg [1:0]  c_target;
+    reg [127:0] c_word_seq;
+    reg [127:0] c_word_state;
+    reg [31:0] c_seq;
+    reg [31:0] c_field;
+
+    reg        w_valid;
+    reg [2:0]  w_kind;
+    reg [9:0]  w_flow;
+    reg [7:0]  w_cmp_state;
+    reg [4:0]  w_cmp_tag;
+    reg [1:0]  w_target;
+    reg [31:0] w_seq;
+    reg [31:0] w_field;
+
+    wire m_modify = m_valid && ((m_kind == OP_DISPATCH) || (m_kind == OP_COMPLETE) || (m_kind == OP_WRITE));
+    wire c_modify = c_valid && ((c_kind == OP_DISPATCH) || (c_kind == OP_COMPLETE) || (c_kind == OP_WRITE));
+    wire w_modify = w_valid && ((w_kind == OP_DISPATCH) || (w_kind == OP_COMPLETE) || (w_kind == OP_WRITE));
+
+    // room for one more writer
+    reg [2:0] valid_count;
+
+    always @(*) begin : count_entries
+        integer i;
+
+        valid_count = 3'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            valid_count = valid_count + {2'd0, entry_valid[i]};
+        end
+    end
+
+    wire [2:0] claim_count = valid_count + {2'd0, m_modify} + {2'd0, c_modify};
+    wire       space = claim_count < ENTRIES;
+
+    // An operation may not follow one on the same word in the next cycle.
+    wire rs_clash = m_valid && (rs_flow[9:2] == m_flow[9:2]);
+    wire dp_clash = m_valid && (dp_flow[9:2] == m_flow[9:2]);
+
+    reg        fr_pending;
+    reg [9:0]  fr_flow_q;
+
+    wire fr_clash = m_valid && (fr_flow_q[9:2] == m_flow[9:2]);
+
+    // operation select
+    reg [NUM_ENGINES-1:0] cmp_request;
+    reg [2:0]             cmp_pointer;
+    reg [2:0]             cmp_pick;
+    reg                   cmp_found;
+    reg [2:0]             cmp_index;
+    reg                   favor_dispatch;
+
+    always @(*) begin : pick_completion
+        integer i, k;
+
+        for (i = 0; i < NUM_ENGINES; i = i + 1) begin
+            cmp_request[i] = cmp_valid[i] && space && !(m_valid && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]));
+        end
+        cmp_found = 1'b0;
+        cmp_pick = 3'd0;
+        for (k = 0; k < NUM_ENGINES; k = k + 1) begin
+            cmp_index = cmp_pointer + k[2:0];
+            if (!cmp_found && cmp_request[cmp_index]) begin
+                cmp_found = 1'b1;
+                cmp_pick = cmp_index;
+            end
+        end
+    end
+
+    wire rs_go = rs_valid && !rs_clash && (!rs_write || space);
+    wire fr_go = fr_pending && !fr_clash;
+    wire dp_go = dp_valid && !dp_clash && space;
+
+    wire grant_rs = !sweeping && rs_go;
+    wire grant_fr = !sweeping && !rs_go && fr_go;
+    wire open_slot = !sweeping && !rs_go && !fr_go;
+    wire grant_dp = open_slot && dp_go && (favor_dispatch || !cmp_found);
+    wire grant_cmp = open_slot && cmp_found && !grant_dp;
+
+    wire       r_valid = grant_rs || grant_fr || grant_dp || grant_cmp;
+    wire [9:0] cmp_pick_flow = cmp_flow[cmp_pick*10 +: 10];
+    wire [9:0] r_flow = grant_rs ? rs_flow : (grant_fr ? fr_flow_q : (grant_dp ? dp_flow : cmp_pick_flow));
+
+    reg [2:0] r_kind;
+
+    always @(*) begin
+        if (grant_rs) begin
+            r_kind = rs_write ? OP_WRITE : OP_READ;
+        end else if (grant_fr) begin
+            r_kind = OP_FLOW_READ;
+        end else if (grant_dp) begin
+            r_kind = OP_DISPATCH;
+        end else begin
+            r_kind = OP_COMPLETE;
+        end
+    end
+
+    assign rs_ready = grant_rs;
+    assign dp_ready = grant_dp;
+
+    genvar g;
+    genvar s;
+
+    generate
+        for (g = 0; g < NUM_ENGINES; g = g + 1) begin : cmp_grant
+            assign cmp_ready[g] = grant_cmp && (cmp_pick == g);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmp_pointer <= 3'd0;
+            favor_dispatch <= 1'b0;
+            fr_pending <= 1'b0;
+        end else begin
+            if (grant_cmp) begin
+                cmp_pointer <= cmp_pick + 3'd1;
+                favor_dispatch <= 1'b1;
+            end else if (grant_dp) begin
+                favor_dispatch <= 1'b0;
+            end
+            if (fr_valid) begin
+                fr_pending <= 1'b1;
+            end else if (grant_fr) begin
+                fr_pending <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fr_valid) begin
+            fr_flow_q <= fr_flow;
+        end
+    end
+
+    // buffer drain in cycles without a read
+    reg       drain_seq;
+    reg [1:0] drain_seq_index;
+    reg       drain_state;
+    reg [1:0] drain_state_index;
+
+    always @(*) begin : pick_drain
+        integer i;
+
+        drain_seq = 1'b0;
+        drain_seq_index = 2'd0;
+        drain_state = 1'b0;
+        drain_state_index = 2'd0;
+        for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
+            if (entry_dirty_seq[i]) begin
+                drain_seq = 1'b1;
+                drain_seq_index = i[1:0];
+            end
+            if (entry_dirty_state[i]) begin
+                drain_state = 1'b1;
+                drain_state_index = i[1:0];
+            end
+        end
+    end
+
+    wire seq_write = !r_valid && drain_seq && !sweeping;
+    wire state_write = !r_valid && drain_state && !sweeping;
+
+    // macros
+    wire         seq_ce = r_valid || seq_write || sweeping;
+    wire         seq_we = seq_write || sweeping;
+    wire [7:0]   seq_addr = sweeping ? sweep_count[7:0] : (r_valid ? r_flow[9:2] : entry_addr[drain_seq_index*8 +: 8]);
+    wire [127:0] seq_wdata = sweeping ? 128'd0 : entry_seq[drain_seq_index*128 +: 128];
+    wire [127:0] seq_rdata;
+
+    wire         state_ce = r_valid || state_write || sweeping;
+    wire         state_we = state_write || sweeping;
+    wire [7:0]   state_addr = sweeping ? sweep_count[7:0] : (r_valid ? r_flow[9:2] : entry_addr[drain_state_index*8 +: 8]);
+    wire [127:0] state_wdata = sweeping ? 128'd0 : entry_state[drain_state_index*128 +: 128];
+    wire [127:0] state_rdata;
+
+    spt_ram_256x128 seq_ram (
+        .clk   (clk),
+        .ce    (seq_ce),
+        .we    (seq_we),
+        .addr  (seq_addr),
+        .wdata (seq_wdata),
+        .rdata (seq_rdata)
+    );
+
+    spt_ram_256x128 state_ram (
+        .clk   (clk),
+        .ce    (state_ce),
+        .we    (state_we),
+        .addr  (state_addr),
+        .wdata (state_wdata),
+        .rdata (state_rdata)
+    );
+
+    // R to M
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            m_valid <= 1'b0;
+        end else begin
+            m_valid <= r_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        m_kind <= r_kind;
+        m_flow <= r_flow;
+        m_cmp_state <= cmp_state[cmp_pick*8 +: 8];
+        m_cmp_tag <= cmp_tag[cmp_pick*5 +: 5];
+    end
+
+    // W stage result, also forwarded into M
+    reg [31:0] w_new_seq;
+    reg [31:0] w_new_field;
+    reg        w_set_seq;
+    reg        w_set_state;
+
+    always @(*) begin
+        w_new_seq = w_seq;
+        w_new_field = w_field;
+        w_set_seq = 1'b0;
+        w_set_state = 1'b0;
+        case (w_kind)
+            OP_DISPATCH: begin
+                if (du_seq_we) begin
+                    w_new_seq = du_seq;
+                end
+                if (du_state_we) begin
+                    w_new_field = {du_near, du_rescan, du_due, w_field[20], du_count, du_head, w_field[7:0]};
+                end
+                w_set_seq = du_seq_we;
+                w_set_state = du_state_we;
+            end
+            OP_COMPLETE: begin
+                w_new_field = {w_field[31:8], w_cmp_state};
+                w_set_state = 1'b1;
+            end
+            OP_WRITE: begin
+                w_new_seq = rs_seq;
+                w_new_field = {rs_near, rs_rescan, 1'b0, rs_armed, rs_count, rs_head, rs_state};
+                w_set_seq = 1'b1;
+                w_set_state = 1'b1;
+            end
+            default: begin
+                w_set_seq = 1'b0;
+            end
+        endcase
+    end
+
+    // M stage merge
+    reg [ENTRIES-1:0] m_hit_vector;
+    reg               m_hit;
+    reg [1:0]         m_hit_index;
+
+    always @(*) begin : merge_lookup
+        integer i;
+
+        m_hit = 1'b0;
+        m_hit_index = 2'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            m_hit_vector[i] = entry_valid[i] && (entry_addr[i*8 +: 8] == m_flow[9:2]);
+        end
+        for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
+            if (m_hit_vector[i]) begin
+                m_hit = 1'b1;
+                m_hit_index = i[1:0];
+            end
+        end
+    end
+
+    wire [127:0] m_base_seq = m_hit ? entry_seq[m_hit_index*128 +: 128] : seq_rdata;
+    wire [127:0] m_base_state = m_hit ? entry_state[m_hit_index*128 +: 128] : state_rdata;
+    wire         m_forward = w_modify && (w_flow == m_flow);
+    wire [31:0]  m_seq_field = m_forward ? w_new_seq : m_base_seq[m_flow[1:0]*32 +: 32];
+    wire [31:0]  m_state_field = m_forward ? w_new_field : m_base_state[m_flow[1:0]*32 +: 32];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            c_valid <= 1'b0;
+        end else begin
+            c_valid <= m_valid;
+        end
+    end
+
+    // A miss only takes the macro word, and a hit never allocates, so the
+    // word register needs no mux.
+    always @(posedge clk) begin
+        c_kind <= m_kind;
+        c_flow <= m_flow;
+        c_cmp_state <= m_cmp_state;
+        c_cmp_tag <= m_cmp_tag;
+        c_hit <= m_hit;
+        c_target <= m_hit_index;
+        c_word_seq <= seq_rdata;
+        c_word_state <= state_rdata;
+        c_seq <= m_seq_field;
+        c_field <= m_state_field;
+    end
+
+    // C stage allocation on a miss
+    reg [1:0] free_index;
+
+    always @(*) begin : pick_free
+        integer i;
+
+        free_index = 2'd0;
+        for (i = ENTRIES - 1; i >= 0; i = i - 1) begin
+            if (!entry_valid[i]) begin
+                free_index = i[1:0];
+            end
+        end
+    end
+
+    wire       c_allocate = c_modify && !c_hit;
+    wire [1:0] c_entry = c_hit ? c_target : free_index;
+
+    assign fc_valid = c_valid;
+    assign fc_kind = c_kind;
+    assign fc_flow = c_flow;
+    assign fc_seq = c_seq;
+    assign fc_state = c_field[7:0];
+    assign fc_head = c_field[15:8];
+    assign fc_count = c_field[19:16];
+    assign fc_armed = c_field[20];
+    assign fc_due = c_field[21];
+    assign fc_rescan = c_field[22];
+    assign fc_near = c_field[31:23];
+
+    assign fr_done = c_valid && (c_kind == OP_FLOW_READ);
+    assign fr_data = {1'b0, c_field[19:16], c_field[22], c_field[20], c_field[7:0], c_seq};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            w_valid <= 1'b0;
+        end else begin
+            w_valid <= c_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        w_kind <= c_kind;
+        w_flow <= c_flow;
+        w_cmp_state <= c_cmp_state;
+        w_cmp_tag <= c_cmp_tag;
+        w_target <= c_entry;
+        w_seq <= c_seq;
+        w_field <= c_field;
+    end
+
+    assign cd_valid = w_valid && (w_kind == OP_COMPLETE);
+    assign cd_tag = w_cmp_tag;
+    assign cd_state = w_cmp_state;
+    assign rl_valid = w_valid && (w_kind == OP_WRITE);
+    assign rl_flow = w_flow;
+
+    // buffer entries, one gated bank per flow of a word
+    generate
+        for (g = 0; g < ENTRIES; g = g + 1) begin : entry
+            reg       valid;
+            reg       dirty_seq;
+            reg       dirty_state;
+            reg [7:0] addr;
+
+            wire allocate = c_allocate && (free_index == g);
+            wire patch = w_modify && (w_target == g);
+            wire in_use = (m_valid && (m_flow[9:2] == addr)) || (c_valid && (c_flow[9:2] == addr)) || (w_valid && (w_flow[9:2] == addr));
+            wire drained_seq = seq_write && (drain_seq_index == g);
+            wire drained_state = state_write && (drain_state_index == g);
+
+            assign entry_valid[g] = valid;
+            assign entry_dirty_seq[g] = dirty_seq;
+            assign entry_dirty_state[g] = dirty_state;
+            assign entry_addr[g*8 +: 8] = addr;
+
+            for (s = 0; s < 4; s = s + 1) begin : flow_bank
+                reg [31:0] seq_bank;
+                reg [31:0] state_bank;
+
+                wire load = allocate || (patch && (w_flow[1:0] == s));
+                wire bank_clk;
+
+                assign entry_seq[g*128 + s*32 +: 32] = seq_bank;
+                assign entry_state[g*128 + s*32 +: 32] = state_bank;
+
+                spt_clock_gate gate (
+                    .clk         (clk),
+                    .enable      (load),
+                    .test_enable (scan_en),
+                    .gclk        (bank_clk)
+                );
+
+                always @(posedge bank_clk) begin
+                    if (allocate) begin
+                        seq_bank <= c_word_seq[s*32 +: 32];
+                        state_bank <= c_word_state[s*32 +: 32];
+                    end else begin
+                        seq_bank <= w_new_seq;
+                        state_bank <= w_new_field;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (allocate) begin
+                    addr <= c_flow[9:2];
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                    dirty_seq <= 1'b0;
+                    dirty_state <= 1'b0;
+                end else begin
+                    if (allocate) begin
+                        valid <= 1'b1;
+                    end else if (!dirty_seq && !dirty_state && !in_use) begin
+                        valid <= 1'b0;
+                    end
+                    dirty_seq <= (dirty_seq && !drained_seq) || (patch && w_set_seq);
+                    dirty_state <= (dirty_state && !drained_state) || (patch && w_set_state);
+                end
+            end
+        end
+    endgenerate
+
+    assign idle = !sweeping && !m_valid && !c_valid && !w_valid && !fr_pending && !(|entry_dirty_seq) && !(|entry_dirty_state);
+
+endmodule
