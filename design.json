@@ -1,28 +1,80 @@
 {
   "top": "bolero_spt",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.149, "target_ns": 1.149},
-    {"port": "ev_clk", "period_ns": 1.428, "target_ns": 1.428}
+    {
+      "port": "core_clk",
+      "period_ns": 1.149,
+      "target_ns": 1.149
+    },
+    {
+      "port": "ev_clk",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ev_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ev_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "bolero_spt_tb",
-    "files": ["tb/bolero_spt_tb.sv"],
+    "files": [
+      "tb/bolero_spt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*"],
-    "seconds": 40,
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=mixed", "+test=config", "+test=errors", "+test=pressure",
-                 "+test=reset_core", "+test=reset_ev", "+test=reset_both"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=mixed +stall +seed=5",
+      "+test=config",
+      "+test=config +stall +seed=3",
+      "+test=errors",
+      "+test=pressure",
+      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_ev",
+      "+test=reset_both",
+      "+test=reset_both +ev_offset_ps=911"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/spt_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_inorder_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Majority-inverter graph (reference summary of Amaru, Gaillardon and De Micheli)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_inorder_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Majority-inverter graph (reference summary of Amaru, Gaillardon and De Micheli)"
+    ]
+  }
 }

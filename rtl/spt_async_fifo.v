@@ -89,17 +89,21 @@ module spt_async_fifo (
     // The raw reset port stops the writer in the first reset cycle, which
     // shortens the minimum core reset by one cycle. Illegal codes, and X in
     // simulation, fall back to a stop.
-    wire stop_request = !port_rst_n || !rst_n || flush_request_sync;
+    // A core reset also holds the phase in stop and takes a clear phase back
+    // to stop, because the phase has no reset of its own: from a random start
+    // in a clear phase the write pointer would otherwise never be cleared.
+    wire core_in_reset = !port_rst_n || !rst_n;
+    wire stop_request = core_in_reset || flush_request_sync;
     wire clear_done = rst_n && !flush_request_sync && rd_gray_sync == 5'd0;
 
     always @(*) begin
         case (phase)
             RUN_A:   phase_next = stop_request ? STOP_A : RUN_A;
-            STOP_A:  phase_next = (echo_sync == STOP_A) ? CLEAR_A : STOP_A;
-            CLEAR_A: phase_next = (clear_done && echo_sync == CLEAR_A) ? RUN_B : CLEAR_A;
+            STOP_A:  phase_next = (echo_sync == STOP_A && !core_in_reset) ? CLEAR_A : STOP_A;
+            CLEAR_A: phase_next = core_in_reset ? STOP_A : (clear_done && echo_sync == CLEAR_A) ? RUN_B : CLEAR_A;
             RUN_B:   phase_next = stop_request ? STOP_B : RUN_B;
-            STOP_B:  phase_next = (echo_sync == STOP_B) ? CLEAR_B : STOP_B;
-            CLEAR_B: phase_next = (clear_done && echo_sync == CLEAR_B) ? RUN_A : CLEAR_B;
+            STOP_B:  phase_next = (echo_sync == STOP_B && !core_in_reset) ? CLEAR_B : STOP_B;
+            CLEAR_B: phase_next = core_in_reset ? STOP_B : (clear_done && echo_sync == CLEAR_B) ? RUN_A : CLEAR_B;
             default: phase_next = STOP_A;
         endcase
     end

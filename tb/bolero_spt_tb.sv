@@ -1,0 +1,1059 @@
+// Self-checking top-level testbench of bolero_spt, driven by the case files in tests/cases
+/* verilator lint_off ZERODLY */
+/* verilator lint_off INITIALDLY */
+module bolero_spt_tb;
+
+  localparam int STIM_DEPTH = 1 << 17;
+  localparam int EXPECT_DEPTH = 1 << 16;
+  localparam int RESCAN_DEPTH = 1 << 14;
+  localparam int NUM_FLOWS = 1024;
+  localparam int MIN_RESET_CYCLES = 8;
+  localparam int INITIAL_RESET_CYCLES = 16;
+  localparam int SWEEP_CYCLES = 256;
+  // A wait step ends after this many core cycles with no output offered, which
+  // is longer than four passes of a full cell queued behind a busy engine.
+  localparam int QUIET_CYCLES = 1500;
+  localparam int SETTLE_CYCLES = 300;
+  localparam int DRAIN_DEFAULT = 3000;
+  localparam int READY_STALL_LIMIT = 20000;
+  localparam int WARMUP_RECORDS = 256;
+  localparam longint WINDOW_CYCLES = 16000;
+  localparam int FIGURE_GOAL = 7990;
+  // Two back-to-back cells of one flow end at most 64 lookups and the 4-cycle
+  // handoff apart. The 6 extra cycles cover arbitration for the match FIFO and
+  // the synchronizer phase of the crossing.
+  localparam longint HANDOFF_LIMIT = 64 + 4 + 6;
+  localparam real EV_PERIOD_NS = 1.428;
+  localparam realtime DRIVE_DELAY = 50ps;
+  localparam logic [15:0] LOST_EPOCH = 16'hffff;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic ev_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ev_rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  wire in_ready;
+  logic in_sop = 1'b0;
+  logic in_eop = 1'b0;
+  logic in_cfg = 1'b0;
+  logic [9:0] in_flow = '0;
+  logic [31:0] in_seq = '0;
+  logic [6:0] in_len = '0;
+  logic [63:0] in_data = '0;
+  wire rq_valid;
+  logic rq_ready = 1'b1;
+  wire [9:0] rq_flow;
+  wire [31:0] rq_seq;
+  wire [7:0] rq_state;
+  wire [2:0] rq_reason;
+  wire match_valid;
+  logic match_ready = 1'b1;
+  wire [71:0] match_data;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  bolero_spt dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ev_clk(ev_clk),
+    .ev_rst_n(ev_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_sop(in_sop),
+    .in_eop(in_eop),
+    .in_cfg(in_cfg),
+    .in_flow(in_flow),
+    .in_seq(in_seq),
+    .in_len(in_len),
+    .in_data(in_data),
+    .rq_valid(rq_valid),
+    .rq_ready(rq_ready),
+    .rq_flow(rq_flow),
+    .rq_seq(rq_seq),
+    .rq_state(rq_state),
+    .rq_reason(rq_reason),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_data(match_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_dir;
+  real core_period_ns;
+  int ev_offset_ps;
+  int drain_cycles;
+  bit match_stalls = 0;
+  bit rq_stalls = 0;
+  bit started = 0;
+  bit trace = 0;
+  bit stream_done = 0;
+  longint core_cycle = 0;
+
+  // Case files
+  logic [127:0] stim [0:STIM_DEPTH-1];
+  logic [87:0] expect_word [0:EXPECT_DEPTH-1];
+  logic [63:0] rescan_word [0:RESCAN_DEPTH-1];
+  logic [63:0] cfg_word [0:0];
+  int stim_lines;
+  int expect_lines;
+  int rescan_lines;
+  int beat_count;
+  int control_count;
+  int reset_count;
+  longint idle_total;
+  longint accept_cycle [0:STIM_DEPTH-1];
+
+  // Expected match records and responses
+  logic [71:0] expected_record [0:EXPECT_DEPTH-1];
+  int expected_epoch [0:EXPECT_DEPTH-1];
+  bit may_be_lost [0:EXPECT_DEPTH-1];
+  byte expected_status [0:EXPECT_DEPTH-1];
+  longint arrival_cycle [0:EXPECT_DEPTH-1];
+  int next_in_flow [0:EXPECT_DEPTH-1];
+  int flow_head [0:NUM_FLOWS-1];
+  int flow_tail [0:NUM_FLOWS-1];
+  int response_order [0:EXPECT_DEPTH-1];
+  int response_count;
+  int response_head;
+  int pending_by_epoch [int];
+  int records_pending;
+
+  // Expected rescan requests
+  logic [63:0] rescan_expected [0:RESCAN_DEPTH-1];
+  byte rescan_status [0:RESCAN_DEPTH-1];
+  int rescan_next [0:RESCAN_DEPTH-1];
+  int rescan_head [0:NUM_FLOWS-1];
+  int rescan_tail [0:NUM_FLOWS-1];
+  int rescans_pending;
+
+  localparam byte PENDING = 0;
+  localparam byte ARRIVED = 1;
+  localparam byte LOST = 2;
+
+  // Back-to-back cells of one flow
+  int pair_count = 0;
+  int pair_first_eop [0:STIM_DEPTH/8-1];
+  int pair_second_eop [0:STIM_DEPTH/8-1];
+  int pair_first_record [0:STIM_DEPTH/8-1];
+  int pair_second_record [0:STIM_DEPTH/8-1];
+  bit pair_check_on = 0;
+
+  // Reset windows
+  // From the release of a core reset until the first new beat is taken, no
+  // record or rescan request may be offered, because everything made before
+  // the reset is gone by then and nothing new has been made.
+  bit core_reset_window = 0;
+  bit rq_quiet_window = 0;
+  bit match_quiet_window = 0;
+  bit core_checking = 0;
+  bit ev_checking = 0;
+
+  // Output statistics
+  int matches_seen = 0;
+  int responses_seen = 0;
+  int rescans_seen = 0;
+  int may_be_lost_seen = 0;
+  int quiet_cycles = 0;
+  int input_stall_cycles = 0;
+  longint window_start = -1;
+  longint window_start_ns = 0;
+  int window_records = 0;
+  int after_window_records = 0;
+
+  // Failure report
+  function automatic string decode(logic [71:0] record);
+    if (record[71:70] == 2'd0)
+      return $sformatf("%018h (match flow %0d seq %0d state %0d)",
+                       record, record[69:60], record[59:28], record[27:20]);
+    if (record[71:70] == 2'd1)
+      return $sformatf("%018h (response tag %02h word %0d data %014h)",
+                       record, record[69:62], record[61:56], record[55:0]);
+    return $sformatf("%018h (kind %0d)", record, record[71:70]);
+  endfunction
+
+  function automatic string decode_rescan(logic [63:0] word);
+    return $sformatf("flow %0d seq %0d state %0d reason %0d",
+                     word[63:54], word[53:22], word[21:14], word[13:11]);
+  endfunction
+
+  task automatic fail(string reason);
+    $display("BENCH FAIL: %s (at %0.3f ns, core cycle %0d, test %s)",
+             reason, $realtime / 1ns, core_cycle, test_name);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    int core_high_ps;
+    int core_low_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.149;
+    core_high_ps = $rtoi(core_period_ns * 500.0 + 0.5);
+    core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - core_high_ps;
+    #(211 * 1ps);
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ps * 1ps);
+      core_clk = 1'b0;
+      #(core_low_ps * 1ps);
+    end
+  end
+
+  initial begin
+    int ev_half_ps;
+    if (!$value$plusargs("ev_offset_ps=%d", ev_offset_ps))
+      ev_offset_ps = 537;
+    ev_half_ps = $rtoi(EV_PERIOD_NS * 500.0 + 0.5);
+    #(ev_offset_ps * 1ps);
+    forever begin
+      ev_clk = 1'b1;
+      #(ev_half_ps * 1ps);
+      ev_clk = 1'b0;
+      #(ev_half_ps * 1ps);
+    end
+  end
+
+  // Case loading
+  int response_key [0:EXPECT_DEPTH-1];
+
+  task automatic load_case();
+    string base;
+    int last_key;
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    base = {case_dir, "/", test_name};
+    foreach (stim[i]) stim[i] = '1;
+    foreach (accept_cycle[i]) accept_cycle[i] = 0;
+    foreach (expect_word[i]) expect_word[i] = '1;
+    foreach (rescan_word[i]) rescan_word[i] = '1;
+    cfg_word[0] = '0;
+    $readmemh({base, ".stim"}, stim);
+    $readmemh({base, ".expect"}, expect_word);
+    $readmemh({base, ".rescan"}, rescan_word);
+    $readmemh({base, ".cfg"}, cfg_word);
+
+    // Settings
+    drain_cycles = (cfg_word[0][15:0] == 0) ? DRAIN_DEFAULT : int'(cfg_word[0][15:0]);
+    match_stalls = cfg_word[0][16];
+    rq_stalls = cfg_word[0][17];
+    trace = $test$plusargs("trace");
+    if ($test$plusargs("stall")) begin
+      match_stalls = 1'b1;
+      rq_stalls = 1'b1;
+      drain_cycles = drain_cycles + DRAIN_DEFAULT;
+    end
+    begin
+      int seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = int'(cfg_word[0][63:32]);
+      void'($urandom(seed));
+    end
+
+    // Stimulus
+    stim_lines = 0;
+    beat_count = 0;
+    control_count = 0;
+    reset_count = 0;
+    idle_total = 0;
+    while (stim_lines < STIM_DEPTH && stim[stim_lines] !== '1) begin
+      if (stim[stim_lines][127:124] == 4'he) begin
+        control_count++;
+        if (stim[stim_lines][123:120] inside {4'd1, 4'd2, 4'd3})
+          reset_count++;
+      end else begin
+        beat_count++;
+        idle_total += longint'(stim[stim_lines][127:120]);
+      end
+      stim_lines++;
+    end
+    if (stim_lines == STIM_DEPTH)
+      fail("stimulus has no end line or is too long");
+    if (stim_lines == 0)
+      fail($sformatf("no stimulus read from %s.stim", base));
+
+    // Match records and responses
+    foreach (flow_head[f]) begin
+      flow_head[f] = -1;
+      flow_tail[f] = -1;
+      rescan_head[f] = -1;
+      rescan_tail[f] = -1;
+    end
+    expect_lines = 0;
+    response_count = 0;
+    records_pending = 0;
+    last_key = 0;
+    while (expect_lines < EXPECT_DEPTH && expect_word[expect_lines] !== '1) begin
+      int i;
+      i = expect_lines;
+      expected_record[i] = expect_word[i][71:0];
+      expected_epoch[i] = int'(expect_word[i][87:72]);
+      may_be_lost[i] = (expect_word[i][87:72] == LOST_EPOCH);
+      expected_status[i] = PENDING;
+      next_in_flow[i] = -1;
+      case (expected_record[i][71:70])
+        2'd0: begin
+          int flow;
+          flow = int'(expected_record[i][69:60]);
+          if (flow_tail[flow] < 0)
+            flow_head[flow] = i;
+          else
+            next_in_flow[flow_tail[flow]] = i;
+          flow_tail[flow] = i;
+          if (!may_be_lost[i]) begin
+            records_pending++;
+            if (pending_by_epoch.exists(expected_epoch[i]))
+              pending_by_epoch[expected_epoch[i]]++;
+            else
+              pending_by_epoch[expected_epoch[i]] = 1;
+          end
+        end
+        2'd1: begin
+          // Sort responses by epoch, keeping file order within one epoch.
+          // A "may be lost" response stays behind its neighbour in the file.
+          int key;
+          int position;
+          key = may_be_lost[i] ? last_key : expected_epoch[i];
+          last_key = key;
+          position = response_count;
+          while (position > 0 && response_key[position-1] > key) begin
+            response_key[position] = response_key[position-1];
+            response_order[position] = response_order[position-1];
+            position--;
+          end
+          response_key[position] = key;
+          response_order[position] = i;
+          response_count++;
+          if (!may_be_lost[i])
+            records_pending++;
+        end
+        default: fail($sformatf("expected record %0d has kind %0d", i, expected_record[i][71:70]));
+      endcase
+      expect_lines++;
+    end
+    response_head = 0;
+
+    // Rescan requests
+    rescan_lines = 0;
+    rescans_pending = 0;
+    while (rescan_lines < RESCAN_DEPTH && rescan_word[rescan_lines] !== '1) begin
+      int i;
+      int flow;
+      i = rescan_lines;
+      flow = int'(rescan_word[i][63:54]);
+      rescan_expected[i] = rescan_word[i];
+      rescan_status[i] = PENDING;
+      rescan_next[i] = -1;
+      if (rescan_tail[flow] < 0)
+        rescan_head[flow] = i;
+      else
+        rescan_next[rescan_tail[flow]] = i;
+      rescan_tail[flow] = i;
+      rescans_pending++;
+      rescan_lines++;
+    end
+
+    find_pairs();
+    $display("case %s: %0d beats, %0d control lines, %0d expected records, %0d responses, %0d rescans, %0d back-to-back pairs",
+             test_name, beat_count, control_count, expect_lines - response_count, response_count,
+             rescan_lines, pair_count);
+  endtask
+
+  // Back-to-back pairs
+  // A pair is two full in-order cells of one flow, adjacent in the stream with
+  // no idle beat, each expected to match at its last byte. The first cell must
+  // not lie behind any earlier cell of the flow since its last flow write, so
+  // no early record can make the flow wait for resolve between the two. A
+  // sequence number that the flow matches more than once is left out.
+  function automatic int find_record(int flow, logic [31:0] seq);
+    int p;
+    int found;
+    found = -1;
+    p = flow_head[flow];
+    while (p >= 0) begin
+      if (expected_record[p][59:28] == seq) begin
+        if (found >= 0 || may_be_lost[p])
+          return -1;
+        found = p;
+      end
+      p = next_in_flow[p];
+    end
+    return found;
+  endfunction
+
+  task automatic find_pairs();
+    bit seen [0:NUM_FLOWS-1];
+    logic [31:0] reach [0:NUM_FLOWS-1];
+    int line;
+    int previous_first;
+    int previous_eop;
+    bit previous_clear;
+    bit open;
+    int first;
+    int beats;
+    bit clean;
+
+    pair_count = 0;
+    foreach (seen[f]) seen[f] = 1'b0;
+    previous_first = -1;
+    previous_eop = -1;
+    previous_clear = 1'b0;
+    open = 1'b0;
+    first = -1;
+    beats = 0;
+    clean = 1'b0;
+    for (line = 0; line < stim_lines; line++) begin
+      logic [127:0] word;
+      word = stim[line];
+      if (word[127:124] == 4'he) begin
+        if (word[123:120] inside {4'd1, 4'd3})
+          foreach (seen[f]) seen[f] = 1'b0;
+        open = 1'b0;
+        previous_eop = -1;
+        continue;
+      end
+      if (word[119]) begin
+        open = 1'b1;
+        first = line;
+        beats = 0;
+        clean = (word[127:120] == 0);
+      end else if (word[127:120] != 0) begin
+        clean = 1'b0;
+      end
+      if (!open) begin
+        previous_eop = -1;
+        continue;
+      end
+      beats++;
+      if (!word[118])
+        continue;
+      open = 1'b0;
+
+      // Cell complete
+      begin
+        logic [127:0] head;
+        int flow;
+        logic [31:0] seq;
+        bit full;
+        bit clear;
+        head = stim[first];
+        flow = int'(head[116:107]);
+        seq = head[106:75];
+        full = !head[117] && head[74:68] == 7'd64 && beats == 8;
+        if (head[117]) begin
+          if (head[3:0] == 4'd8)
+            seen[head[25:16]] = 1'b0;
+          previous_eop = -1;
+          continue;
+        end
+        clear = !seen[flow] || $signed(reach[flow] - seq) <= 0;
+        if (full && clean && previous_eop == first - 1 && previous_clear
+            && int'(stim[previous_first][116:107]) == flow
+            && stim[previous_first][106:75] + 32'd64 == seq) begin
+          int record_first;
+          int record_second;
+          record_first = find_record(flow, seq - 32'd1);
+          record_second = find_record(flow, seq + 32'd63);
+          if (record_first >= 0 && record_second >= 0) begin
+            pair_first_eop[pair_count] = previous_eop;
+            pair_second_eop[pair_count] = line;
+            pair_first_record[pair_count] = record_first;
+            pair_second_record[pair_count] = record_second;
+            pair_count++;
+          end
+        end
+        if (!seen[flow] || $signed(seq + {25'd0, head[74:68]} - reach[flow]) > 0)
+          reach[flow] = seq + {25'd0, head[74:68]};
+        seen[flow] = 1'b1;
+        previous_first = first;
+        previous_eop = full ? line : -1;
+        previous_clear = clear;
+      end
+    end
+  endtask
+
+  // Match output checks
+  function automatic int first_required_response();
+    int k;
+    for (k = response_head; k < response_count; k++)
+      if (expected_status[response_order[k]] == PENDING && !may_be_lost[response_order[k]])
+        return response_order[k];
+    return -1;
+  endfunction
+
+  task automatic settle_required(int i);
+    expected_status[i] = ARRIVED;
+    arrival_cycle[i] = core_cycle;
+    if (!may_be_lost[i]) begin
+      records_pending--;
+      if (expected_record[i][71:70] == 2'd0) begin
+        pending_by_epoch[expected_epoch[i]]--;
+        if (pending_by_epoch[expected_epoch[i]] == 0)
+          pending_by_epoch.delete(expected_epoch[i]);
+      end
+    end else begin
+      may_be_lost_seen++;
+    end
+  endtask
+
+  task automatic take_match(logic [71:0] record);
+    int flow;
+    int p;
+    int found;
+    flow = int'(record[69:60]);
+
+    // Next record of its flow, passing only records that may be lost
+    found = -1;
+    p = flow_head[flow];
+    while (p >= 0) begin
+      if (expected_status[p] == PENDING) begin
+        if (expected_record[p] == record) begin
+          found = p;
+          break;
+        end
+        if (!may_be_lost[p])
+          break;
+      end
+      p = next_in_flow[p];
+    end
+    if (found < 0)
+      report_wrong_match(record, flow);
+
+    p = flow_head[flow];
+    while (p != found) begin
+      if (expected_status[p] == PENDING)
+        expected_status[p] = LOST;
+      p = next_in_flow[p];
+    end
+    while (flow_head[flow] >= 0 && expected_status[flow_head[flow]] != PENDING)
+      flow_head[flow] = next_in_flow[flow_head[flow]];
+
+    // Epoch order against responses
+    if (!may_be_lost[found]) begin
+      int response;
+      response = first_required_response();
+      if (response >= 0 && expected_epoch[response] < expected_epoch[found])
+        fail($sformatf("match %s of epoch %0d left before response %s of configuration cell %0d",
+                       decode(record), expected_epoch[found], decode(expected_record[response]), expected_epoch[response]));
+    end
+    settle_required(found);
+    matches_seen++;
+  endtask
+
+  task automatic report_wrong_match(logic [71:0] record, int flow);
+    int p;
+    int head;
+    head = -1;
+    for (p = 0; p < expect_lines; p++) begin
+      if (expected_record[p] != record)
+        continue;
+      if (expected_status[p] == ARRIVED)
+        fail($sformatf("duplicate match record %s (expected record %0d, first seen at core cycle %0d)",
+                       decode(record), p, arrival_cycle[p]));
+      if (expected_status[p] == LOST)
+        fail($sformatf("match record %s arrived after a later record of flow %0d", decode(record), flow));
+    end
+    p = flow_head[flow];
+    while (p >= 0 && (expected_status[p] != PENDING || may_be_lost[p]))
+      p = next_in_flow[p];
+    head = p;
+    if (head < 0)
+      fail($sformatf("unexpected match record %s, flow %0d expects no more records", decode(record), flow));
+    fail($sformatf("wrong match record: got %s, expected record %0d %s", decode(record), head,
+                   decode(expected_record[head])));
+  endtask
+
+  task automatic take_response(logic [71:0] record);
+    int k;
+    int found;
+    found = -1;
+    for (k = response_head; k < response_count; k++) begin
+      int i;
+      i = response_order[k];
+      if (expected_status[i] != PENDING)
+        continue;
+      if (expected_record[i] == record) begin
+        found = k;
+        break;
+      end
+      if (!may_be_lost[i])
+        break;
+    end
+    if (found < 0) begin
+      int i;
+      for (k = 0; k < response_count; k++) begin
+        i = response_order[k];
+        if (expected_record[i] == record && expected_status[i] == ARRIVED)
+          fail($sformatf("duplicate response %s", decode(record)));
+      end
+      i = first_required_response();
+      if (i < 0)
+        fail($sformatf("unexpected response %s", decode(record)));
+      fail($sformatf("wrong response: got %s, expected record %0d %s", decode(record), i,
+                     decode(expected_record[i])));
+    end
+
+    for (k = response_head; k < found; k++)
+      if (expected_status[response_order[k]] == PENDING)
+        expected_status[response_order[k]] = LOST;
+    begin
+      int i;
+      int oldest;
+      i = response_order[found];
+      if (!may_be_lost[i] && pending_by_epoch.first(oldest) != 0 && oldest <= expected_epoch[i])
+        fail($sformatf("response %s of configuration cell %0d left before a match record of epoch %0d (%s)",
+                       decode(record), expected_epoch[i], oldest, describe_oldest(oldest)));
+      settle_required(i);
+    end
+    while (response_head < response_count && expected_status[response_order[response_head]] != PENDING)
+      response_head++;
+    responses_seen++;
+  endtask
+
+  function automatic string describe_oldest(int epoch);
+    int i;
+    for (i = 0; i < expect_lines; i++)
+      if (expected_status[i] == PENDING && !may_be_lost[i] && expected_record[i][71:70] == 2'd0
+          && expected_epoch[i] == epoch)
+        return $sformatf("expected record %0d %s", i, decode(expected_record[i]));
+    return "none found";
+  endfunction
+
+  function automatic string describe_pending();
+    int i;
+    int response;
+    string text;
+    text = $sformatf("%0d records and %0d rescans still expected", records_pending, rescans_pending);
+    for (i = 0; i < expect_lines; i++)
+      if (expected_status[i] == PENDING && !may_be_lost[i] && expected_record[i][71:70] == 2'd0) begin
+        text = {text, $sformatf(", first match record %0d %s", i, decode(expected_record[i]))};
+        break;
+      end
+    response = first_required_response();
+    if (response >= 0)
+      text = {text, $sformatf(", next response record %0d %s", response, decode(expected_record[response]))};
+    for (i = 0; i < rescan_lines; i++)
+      if (rescan_status[i] == PENDING) begin
+        text = {text, $sformatf(", first rescan %0d %s", i, decode_rescan(rescan_expected[i]))};
+        break;
+      end
+    return text;
+  endfunction
+
+  task automatic take_record(logic [71:0] record);
+    if (trace)
+      $display("%0d: record %s", core_cycle, decode(record));
+    case (record[71:70])
+      2'd0: take_match(record);
+      2'd1: take_response(record);
+      default: fail($sformatf("record of unknown kind %s", decode(record)));
+    endcase
+
+    // Throughput window, counted at the output
+    if (record[71:70] == 2'd0 && test_name == "workload") begin
+      if (window_start < 0 && matches_seen == WARMUP_RECORDS) begin
+        window_start = core_cycle;
+        window_start_ns = longint'($realtime / 1ns);
+      end else if (window_start >= 0) begin
+        if (core_cycle <= window_start + WINDOW_CYCLES)
+          window_records++;
+        else
+          after_window_records++;
+      end
+    end
+  endtask
+
+  // Rescan queue checks
+  task automatic take_rescan(logic [63:0] word);
+    int flow;
+    int p;
+    flow = int'(word[63:54]);
+    if (trace)
+      $display("%0d: rescan %s", core_cycle, decode_rescan(word));
+    p = rescan_head[flow];
+    if (p < 0 || rescan_expected[p] != word) begin
+      int k;
+      for (k = 0; k < rescan_lines; k++)
+        if (rescan_expected[k] == word && rescan_status[k] == ARRIVED)
+          fail($sformatf("duplicate rescan request %s", decode_rescan(word)));
+      if (p < 0)
+        fail($sformatf("unexpected rescan request %s", decode_rescan(word)));
+      fail($sformatf("wrong rescan request: got %s, expected request %0d %s", decode_rescan(word), p,
+                     decode_rescan(rescan_expected[p])));
+    end
+    rescan_status[p] = ARRIVED;
+    rescans_pending--;
+    rescan_head[flow] = rescan_next[p];
+    rescans_seen++;
+  endtask
+
+  // Random back-pressure
+  // Long stalls while beats are still offered fill the match FIFO and then the
+  // cell buffer. During the drain only short stalls are used, so the drain
+  // time of the case stays enough.
+  int match_burst = 0;
+  bit match_stalling = 0;
+  int rq_burst = 0;
+  bit rq_stalling = 0;
+
+  function automatic int burst_length(bit stalling, bit allow_long);
+    if (stalling && allow_long && $urandom_range(7, 0) == 0)
+      return $urandom_range(1500, 300);
+    return stalling ? $urandom_range(96, 1) : $urandom_range(160, 1);
+  endfunction
+
+  // Core side monitor
+  bit core_rst_previous = 1'b1;
+  int release_edges = 0;
+  bit rq_pending_previous = 0;
+  logic [52:0] rq_previous;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+
+    if (match_valid === 1'b1 || rq_valid === 1'b1 || in_valid)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
+
+    // Reset behaviour
+    if (!core_rst_n && !core_rst_previous) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready high in the second or a later cycle of a core reset");
+      if (rq_valid !== 1'b0)
+        fail("rq_valid high in the second or a later cycle of a core reset");
+    end
+    if (core_rst_n)
+      release_edges = core_rst_previous ? release_edges + 1 : 1;
+    if (core_rst_n && release_edges < SWEEP_CYCLES && in_ready !== 1'b0)
+      fail($sformatf("in_ready high %0d cycles after a core reset, inside the clearing sweep", release_edges));
+
+    // Rescan queue
+    if (core_checking && core_rst_n) begin
+      if ($isunknown(in_ready) || $isunknown(rq_valid))
+        fail("in_ready or rq_valid unknown after reset");
+      if (rq_valid && $isunknown({rq_flow, rq_seq, rq_state, rq_reason}))
+        fail("rescan request fields unknown while rq_valid is high");
+      if (rq_valid && rq_quiet_window && core_rst_previous)
+        fail($sformatf("rescan request %s offered after a core reset before any new cell",
+                       decode_rescan({rq_flow, rq_seq, rq_state, rq_reason, 11'b0})));
+      if (rq_pending_previous && core_rst_previous
+          && (!rq_valid || {rq_flow, rq_seq, rq_state, rq_reason} != rq_previous))
+        fail($sformatf("rescan request %s withdrawn or changed before rq_ready",
+                       decode_rescan({rq_previous, 11'b0})));
+      if (rq_valid && rq_ready)
+        take_rescan({rq_flow, rq_seq, rq_state, rq_reason, 11'b0});
+    end
+    rq_pending_previous = core_rst_n && rq_valid === 1'b1 && !rq_ready;
+    rq_previous = {rq_flow, rq_seq, rq_state, rq_reason};
+    core_rst_previous = core_rst_n;
+
+    if (rq_stalls) begin
+      if (rq_burst == 0) begin
+        rq_stalling = !rq_stalling;
+        rq_burst = burst_length(rq_stalling, !stream_done);
+      end
+      rq_burst--;
+      rq_ready <= rq_stalling ? 1'b0 : ($urandom_range(3, 0) != 0);
+    end
+  end
+
+  // Event side monitor
+  bit ev_rst_previous = 1'b1;
+  bit match_pending_previous = 0;
+  logic [71:0] match_previous;
+
+  always @(posedge ev_clk) begin
+    if (ev_checking) begin
+      if (!ev_rst_n) begin
+        if (match_valid !== 1'b0)
+          fail("match_valid high while ev_rst_n is low");
+      end else begin
+        if ($isunknown(match_valid))
+          fail("match_valid unknown after reset");
+        if (match_valid && $isunknown(match_data))
+          fail("match_data unknown while match_valid is high");
+        if (match_valid && match_quiet_window)
+          fail($sformatf("record %s offered after a core reset ended and before any new cell",
+                         decode(match_data)));
+        if (match_pending_previous && ev_rst_previous && !core_reset_window
+            && (!match_valid || match_data != match_previous))
+          fail($sformatf("record %s withdrawn or changed before match_ready", decode(match_previous)));
+        if (match_valid && match_ready)
+          take_record(match_data);
+      end
+    end
+    match_pending_previous = ev_rst_n && match_valid === 1'b1 && !match_ready;
+    match_previous = match_data;
+    ev_rst_previous = ev_rst_n;
+
+    if (match_stalls) begin
+      if (match_burst == 0) begin
+        match_stalling = !match_stalling;
+        match_burst = burst_length(match_stalling, !stream_done);
+      end
+      match_burst--;
+      match_ready <= match_stalling ? 1'b0 : ($urandom_range(3, 0) != 0);
+    end
+  end
+
+  // Driver
+  // Inputs change 50 ps after the clock edge. Verilator resumes a process
+  // waiting on an edge before the design's always blocks run, so an input
+  // driven at the edge itself could be taken in that same edge.
+  function automatic logic [127:0] random_beat();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  task automatic drive_idle();
+    logic [127:0] junk;
+    junk = random_beat();
+    in_valid <= #(DRIVE_DELAY) 1'b0;
+    in_sop <= #(DRIVE_DELAY) junk[119];
+    in_eop <= #(DRIVE_DELAY) junk[118];
+    in_cfg <= #(DRIVE_DELAY) junk[117];
+    in_flow <= #(DRIVE_DELAY) junk[116:107];
+    in_seq <= #(DRIVE_DELAY) junk[106:75];
+    in_len <= #(DRIVE_DELAY) junk[74:68];
+    in_data <= #(DRIVE_DELAY) junk[63:0];
+  endtask
+
+  task automatic drive_beat(logic [127:0] word);
+    in_valid <= #(DRIVE_DELAY) 1'b1;
+    in_sop <= #(DRIVE_DELAY) word[119];
+    in_eop <= #(DRIVE_DELAY) word[118];
+    in_cfg <= #(DRIVE_DELAY) word[117];
+    in_flow <= #(DRIVE_DELAY) word[116:107];
+    in_seq <= #(DRIVE_DELAY) word[106:75];
+    in_len <= #(DRIVE_DELAY) word[74:68];
+    in_data <= #(DRIVE_DELAY) word[63:0];
+  endtask
+
+  task automatic note_accepted(int line);
+    accept_cycle[line] = core_cycle;
+    rq_quiet_window = 1'b0;
+    match_quiet_window = 1'b0;
+    core_reset_window = 1'b0;
+  endtask
+
+  task automatic send_beat(int line);
+    int waited;
+    repeat (int'(stim[line][127:120])) begin
+      drive_idle();
+      @(posedge core_clk);
+    end
+    drive_beat(stim[line]);
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      if (core_rst_n && in_ready !== 1'b1)
+        input_stall_cycles++;
+      waited++;
+      if (waited > READY_STALL_LIMIT)
+        fail($sformatf("in_ready low for %0d cycles with stimulus line %0d offered (%s)", READY_STALL_LIMIT, line,
+                       describe_pending()));
+    end while (!(in_ready === 1'b1 && core_rst_n));
+    note_accepted(line);
+    drive_idle();
+  endtask
+
+  // The first reset cycle gets a parameter read. in_ready may still be high in
+  // that cycle, and the block must not take the beat, so its response must
+  // never appear.
+  task automatic core_reset(int length);
+    logic [127:0] probe;
+    probe = '0;
+    probe[119:117] = 3'b111;
+    probe[74:68] = 7'd8;
+    probe[15:0] = 16'hd707;
+    core_rst_n <= #(DRIVE_DELAY) 1'b0;
+    drive_beat(probe);
+    core_reset_window = 1'b1;
+    @(posedge core_clk);
+    drive_idle();
+    rq_quiet_window = 1'b1;
+    repeat (length - 1) @(posedge core_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+    match_quiet_window = 1'b1;
+  endtask
+
+  task automatic event_reset(int length, int offset);
+    repeat (offset + 1) @(posedge ev_clk);
+    ev_rst_n <= #(DRIVE_DELAY) 1'b0;
+    repeat (length) @(posedge ev_clk);
+    ev_rst_n <= #(DRIVE_DELAY) 1'b1;
+  endtask
+
+  task automatic wait_quiet();
+    while (quiet_cycles < QUIET_CYCLES)
+      @(posedge core_clk);
+  endtask
+
+  task automatic control_step(int line);
+    logic [127:0] word;
+    int length;
+    int offset;
+    word = stim[line];
+    if (trace)
+      $display("%0d: control line %0d, kind %0d", core_cycle, line, word[123:120]);
+    length = (word[31:0] == 0) ? MIN_RESET_CYCLES : int'(word[31:0]);
+    offset = int'(word[119:112]);
+    case (word[123:120])
+      4'd1: core_reset(length);
+      4'd2: begin
+        event_reset(length, 0);
+        @(posedge core_clk);
+      end
+      4'd3: begin
+        fork
+          core_reset(length);
+          event_reset(length, offset);
+        join
+        @(posedge core_clk);
+      end
+      4'd4: wait_quiet();
+      default: fail($sformatf("stimulus line %0d: unknown control step %0d", line, word[123:120]));
+    endcase
+  endtask
+
+  // End of run
+  task automatic check_complete();
+    int i;
+    for (i = 0; i < expect_lines; i++)
+      if (expected_status[i] == PENDING && !may_be_lost[i])
+        fail($sformatf("%0d expected records missing, the first is record %0d %s",
+                       records_pending, i, decode(expected_record[i])));
+    for (i = 0; i < rescan_lines; i++)
+      if (rescan_status[i] == PENDING)
+        fail($sformatf("%0d expected rescan requests missing, the first is request %0d %s",
+                       rescans_pending, i, decode_rescan(rescan_expected[i])));
+  endtask
+
+  task automatic check_pairs();
+    int k;
+    int checked;
+    longint worst;
+    checked = 0;
+    worst = 0;
+    for (k = 0; k < pair_count; k++) begin
+      longint gap;
+      int first;
+      int second;
+      first = pair_first_record[k];
+      second = pair_second_record[k];
+      if (accept_cycle[pair_second_eop[k]] - accept_cycle[pair_first_eop[k]] != 8)
+        continue;
+      if (expected_status[first] != ARRIVED || expected_status[second] != ARRIVED)
+        continue;
+      gap = arrival_cycle[second] - arrival_cycle[first];
+      checked++;
+      if (gap > worst)
+        worst = gap;
+      if (gap > HANDOFF_LIMIT)
+        fail($sformatf("cells of flow %0d back to back at the input left %0d core cycles apart (limit %0d): %s then %s",
+                       expected_record[first][69:60], gap, HANDOFF_LIMIT, decode(expected_record[first]),
+                       decode(expected_record[second])));
+    end
+    $display("back-to-back pairs checked: %0d, widest spacing %0d core cycles (limit %0d)", checked, worst,
+             HANDOFF_LIMIT);
+  endtask
+
+  task automatic report_figure();
+    int figure;
+    if (window_start < 0)
+      fail($sformatf("workload gave only %0d match records, too few for the warm-up of %0d", matches_seen,
+                     WARMUP_RECORDS));
+    if (core_cycle <= window_start + WINDOW_CYCLES || after_window_records == 0)
+      fail("workload traffic ended inside the measurement window");
+    figure = int'(longint'(window_records) * 64 * 1000 / WINDOW_CYCLES);
+    $display("window: %0d match records in %0d core cycles from core cycle %0d", window_records, WINDOW_CYCLES,
+             window_start);
+    $display("FIGURE window_start_ns %0d", window_start_ns);
+    $display("FIGURE window_end_ns %0d", window_start_ns + longint'(WINDOW_CYCLES * core_period_ns));
+    $display("FIGURE inorder_bytes_per_kcycle %0d", figure);
+    if (figure < FIGURE_GOAL)
+      fail($sformatf("in-order throughput %0d bytes per kilocycle, below %0d", figure, FIGURE_GOAL));
+  endtask
+
+  // Watchdog
+  longint watchdog_limit;
+
+  initial begin
+    wait (started);
+    watchdog_limit = 40000 + 2 * (longint'(beat_count) + idle_total) + longint'(drain_cycles)
+                     + 3000 * longint'(control_count);
+    if (match_stalls || rq_stalls)
+      watchdog_limit += 10 * longint'(beat_count);
+    while (core_cycle < watchdog_limit)
+      @(posedge core_clk);
+    fail($sformatf("watchdog: run not finished after %0d core cycles (%s)", watchdog_limit, describe_pending()));
+  end
+
+  // Main sequence
+  initial begin
+    int line;
+    int waited;
+
+    load_case();
+    started = 1'b1;
+    pair_check_on = !match_stalls && !rq_stalls && reset_count == 0;
+
+    // Initial reset of both sides
+    fork
+      begin
+        repeat (INITIAL_RESET_CYCLES) @(posedge core_clk);
+        core_rst_n <= #(DRIVE_DELAY) 1'b1;
+        match_quiet_window = 1'b1;
+        rq_quiet_window = 1'b1;
+        @(posedge core_clk);
+        core_checking = 1'b1;
+      end
+      begin
+        repeat (INITIAL_RESET_CYCLES) @(posedge ev_clk);
+        ev_checking = 1'b1;
+        ev_rst_n <= #(DRIVE_DELAY) 1'b1;
+      end
+    join
+    @(posedge core_clk);
+
+    // Stream
+    for (line = 0; line < stim_lines; line++) begin
+      if (stim[line][127:124] == 4'he)
+        control_step(line);
+      else
+        send_beat(line);
+    end
+    stream_done = 1'b1;
+
+    // Drain
+    waited = 0;
+    while (waited < drain_cycles
+           && !(records_pending == 0 && rescans_pending == 0 && quiet_cycles >= SETTLE_CYCLES)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    check_complete();
+    if (pair_check_on)
+      check_pairs();
+    if (test_name == "workload")
+      report_figure();
+    $display("records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
+             matches_seen, responses_seen, rescans_seen, may_be_lost_seen, input_stall_cycles);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
