@@ -44,7 +44,6 @@ module spt_ingress #(
 );
 
     localparam READERS = NUM_ENGINES + 1;
-    localparam FREERS = NUM_ENGINES + 2;
 
     // lowest set bit of a byte
     function [2:0] lowest8;
@@ -204,45 +203,74 @@ module spt_ingress #(
         last_index <= len_less[5:3];
     end
 
-    // slot frees
-    function [63:0] freed_in_bank;
-        input [FREERS-1:0]   enable;
-        input [FREERS*7-1:0] slots;
-        input                bank;
+    // Slot frees. An engine frees its slot in the cycle after the grant of
+    // its last read, and a bank grants one read a cycle, so at most one engine
+    // frees a slot of each bank in any cycle. We merge the engine frees of a
+    // bank before one decoder. The dispatcher, the configuration unit and a
+    // dropped cell can free at any time and keep their own decoders.
+    function [6:0] engine_free;
+        input [NUM_ENGINES-1:0]   enable;
+        input [NUM_ENGINES*7-1:0] slots;
+        input                     bank;
         integer k;
         begin
-            freed_in_bank = 64'd0;
-            for (k = 0; k < FREERS; k = k + 1) begin
+            engine_free = 7'd0;
+            for (k = 0; k < NUM_ENGINES; k = k + 1) begin
                 if (enable[k] && (slots[7*k] == bank)) begin
-                    freed_in_bank = freed_in_bank | (64'd1 << slots[7*k+1 +: 6]);
+                    engine_free = engine_free | {1'b1, slots[7*k+1 +: 6]};
                 end
             end
         end
     endfunction
 
-    function [3:0] count_ones;
-        input [FREERS-1:0] bits;
+    // one-hot slot of a bank, decoded as two groups of eight
+    function [63:0] slot_hot;
+        input       enable;
+        input [5:0] index;
         integer k;
+        reg [7:0] high;
+        reg [7:0] low;
         begin
-            count_ones = 4'd0;
-            for (k = 0; k < FREERS; k = k + 1) begin
-                count_ones = count_ones + {3'd0, bits[k]};
+            for (k = 0; k < 8; k = k + 1) begin
+                high[k] = enable && (index[5:3] == k);
+                low[k] = index[2:0] == k;
+            end
+            for (k = 0; k < 64; k = k + 1) begin
+                slot_hot[k] = high[k/8] && low[k%8];
             end
         end
     endfunction
 
-    wire [63:0] dropped0 = (drop_free && !cur_slot[0]) ? (64'd1 << cur_slot[6:1]) : 64'd0;
-    wire [63:0] dropped1 = (drop_free && cur_slot[0]) ? (64'd1 << cur_slot[6:1]) : 64'd0;
-    wire [63:0] freed0 = freed_in_bank(free_en, free_slot, 1'b0) | dropped0;
-    wire [63:0] freed1 = freed_in_bank(free_en, free_slot, 1'b1) | dropped1;
-    wire [3:0]  freed_count = count_ones(free_en) + {3'd0, drop_free};
+    function [63:0] slot_bit;
+        input       enable;
+        input [6:0] slot;
+        input       bank;
+        begin
+            slot_bit = slot_hot(enable && (slot[0] == bank), slot[6:1]);
+        end
+    endfunction
+
+    wire [6:0]  engine_free0 = engine_free(free_en[NUM_ENGINES-1:0], free_slot[NUM_ENGINES*7-1:0], 1'b0);
+    wire [6:0]  engine_free1 = engine_free(free_en[NUM_ENGINES-1:0], free_slot[NUM_ENGINES*7-1:0], 1'b1);
+    wire        dispatch_free = free_en[NUM_ENGINES];
+    wire [6:0]  dispatch_slot = free_slot[NUM_ENGINES*7 +: 7];
+    wire        config_free = free_en[NUM_ENGINES+1];
+    wire [6:0]  config_slot = free_slot[(NUM_ENGINES+1)*7 +: 7];
+
+    wire [63:0] engine_freed0 = slot_hot(engine_free0[6], engine_free0[5:0]);
+    wire [63:0] engine_freed1 = slot_hot(engine_free1[6], engine_free1[5:0]);
+    wire [63:0] other_freed0 = slot_bit(dispatch_free, dispatch_slot, 1'b0) | slot_bit(config_free, config_slot, 1'b0) | slot_bit(drop_free, cur_slot, 1'b0);
+    wire [63:0] other_freed1 = slot_bit(dispatch_free, dispatch_slot, 1'b1) | slot_bit(config_free, config_slot, 1'b1) | slot_bit(drop_free, cur_slot, 1'b1);
+    wire [63:0] freed0 = engine_freed0 | other_freed0;
+    wire [63:0] freed1 = engine_freed1 | other_freed1;
+    wire [3:0]  freed_count = {3'd0, engine_free0[6]} + {3'd0, engine_free1[6]} + {3'd0, dispatch_free} + {3'd0, config_free} + {3'd0, drop_free};
 
     // The candidate of a bank is taken out of the search in the cycle that
     // uses it, so two cells in a row never get the same slot. Both searches
     // run in parallel because the header check decides late. Slots freed in
     // this cycle join the search one cycle later.
-    wire [63:0] cand0_hot = 64'd1 << cand0;
-    wire [63:0] cand1_hot = 64'd1 << cand1;
+    wire [63:0] cand0_hot = slot_hot(1'b1, cand0);
+    wire [63:0] cand1_hot = slot_hot(1'b1, cand1);
     wire [63:0] taken0 = take0 ? cand0_hot : 64'd0;
     wire [63:0] taken1 = take1 ? cand1_hot : 64'd0;
     wire [6:0]  search0_all = first_free(free0);
