@@ -391,10 +391,13 @@ Resolve
 
 Resolve owns the record store and carries out every resolve and every rescan.
 It takes records from the engines (one a cycle) and writes them to the store.
-It keeps a free list of the 256 records and, for each record, a written bit and
-a stale bit in flops. Any class, row, candidates or accepting write sets the
-stale bit of every allocated record, because those records were scanned under
-the old tables.
+It keeps a free list of the 256 records and a stale bit for each record in
+flops. Any class, row, candidates or accepting write sets every stale bit, and
+the dispatcher clears a record's bit when it takes the record for a new early
+cell, so the bit is set exactly for the records scanned under the old tables.
+No written bit is needed: a flow is resolved only when it has no cell in flight,
+and an early cell stays in flight until the edge on which its record is
+written, so every record that resolve walks is already in the store.
 
 Flows that the dispatcher marks, as due or bound for rescan, wait in a work
 queue. A flow is taken from it once it has no cell in flight, so its true state
@@ -569,7 +572,7 @@ needs 50 ps of setup and 50 ps of hold.
 
 Flop memories are the class map (256 x 5 = 1,280 flops, clock-gated in groups of
 eight entries), the FIFO (16 x 72 = 1,152 flops, written on ``core_clk``), and
-the record free list with its written and stale bits (256 entries).
+the record free list with its stale bits (256 entries).
 
 Cell-buffer bandwidth
 ~~~~~~~~~~~~~~~~~~~~~

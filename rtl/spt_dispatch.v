@@ -195,8 +195,7 @@ module spt_dispatch #(
     // tracker, flattened views
     wire [TRACK-1:0]    tk_valid;
     wire [TRACK*10-1:0] tk_flow;
-    wire [TRACK*6-1:0]  tk_issued;
-    wire [TRACK*6-1:0]  tk_done;
+    wire [TRACK*6-1:0]  tk_pending;
     wire [TRACK*8-1:0]  tk_state;
     wire [TRACK-1:0]    tk_recent;
 
@@ -508,7 +507,7 @@ module spt_dispatch #(
 
     wire [4:0] w_trk = tk_hit ? tk_hit_index : tk_free_index;
     wire       tk_done_now = cd_valid && (cd_tag == w_trk);
-    wire [5:0] w_ahead = tk_hit ? (tk_issued[w_trk*6 +: 6] - tk_done[w_trk*6 +: 6] - {5'd0, tk_done_now}) : 6'd0;
+    wire [5:0] w_ahead = tk_hit ? (tk_pending[w_trk*6 +: 6] - {5'd0, tk_done_now}) : 6'd0;
 
     // engine queues of tracker indexes, in order of the cells on each engine
     wire [NUM_ENGINES*5-1:0] ea_head;
@@ -533,8 +532,7 @@ module spt_dispatch #(
         for (g = 0; g < TRACK; g = g + 1) begin : tracker
             reg       valid;
             reg [9:0] flow;
-            reg [5:0] issued;
-            reg [5:0] done;
+            reg [5:0] pending;
             reg [5:0] early;
             reg [7:0] state;
             reg [2:0] recent;
@@ -546,14 +544,12 @@ module spt_dispatch #(
             wire complete = cd_valid && (cd_tag == g);
             wire written = rec_any && (rec_trk == g);
 
-            wire [5:0] issued_next = (allocate ? 6'd0 : issued) + {5'd0, add_inorder};
-            wire [5:0] done_next = (allocate ? 6'd0 : done) + {5'd0, complete};
+            wire [5:0] pending_next = (allocate ? 6'd0 : pending) + {5'd0, add_inorder} - {5'd0, complete};
             wire [5:0] early_next = (allocate ? 6'd0 : early) + {5'd0, add_early} - {5'd0, written};
 
             assign tk_valid[g] = valid;
             assign tk_flow[g*10 +: 10] = flow;
-            assign tk_issued[g*6 +: 6] = issued;
-            assign tk_done[g*6 +: 6] = done;
+            assign tk_pending[g*6 +: 6] = pending;
             assign tk_state[g*8 +: 8] = state;
             assign tk_recent[g] = recent != 3'd0;
 
@@ -573,13 +569,12 @@ module spt_dispatch #(
                 if (!rst_n) begin
                     valid <= 1'b0;
                 end else begin
-                    valid <= allocate || (valid && !((issued_next == done_next) && (early_next == 6'd0)));
+                    valid <= allocate || (valid && !((pending_next == 6'd0) && (early_next == 6'd0)));
                 end
             end
 
             always @(posedge clk) begin
-                issued <= issued_next;
-                done <= done_next;
+                pending <= pending_next;
                 early <= early_next;
                 if (allocate) begin
                     flow <= dw_flow;

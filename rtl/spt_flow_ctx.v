@@ -112,8 +112,6 @@ module spt_flow_ctx #(
     reg [4:0]  c_cmp_tag;
     reg        c_hit;
     reg [1:0]  c_target;
-    reg [127:0] c_word_seq;
-    reg [127:0] c_word_state;
     reg [31:0] c_seq;
     reg [31:0] c_field;
 
@@ -393,8 +391,6 @@ module spt_flow_ctx #(
         end
     end
 
-    // A miss only takes the macro word, and a hit never allocates, so the
-    // word register needs no mux.
     always @(posedge clk) begin
         c_kind <= m_kind;
         c_flow <= m_flow;
@@ -402,8 +398,6 @@ module spt_flow_ctx #(
         c_cmp_tag <= m_cmp_tag;
         c_hit <= m_hit;
         c_target <= m_hit_index;
-        c_word_seq <= seq_rdata;
-        c_word_state <= state_rdata;
         c_seq <= m_seq_field;
         c_field <= m_state_field;
     end
@@ -422,6 +416,7 @@ module spt_flow_ctx #(
         end
     end
 
+    wire       m_allocate = m_modify && !m_hit;
     wire       c_allocate = c_modify && !c_hit;
     wire [1:0] c_entry = c_hit ? c_target : free_index;
 
@@ -465,6 +460,9 @@ module spt_flow_ctx #(
     assign rl_flow = w_flow;
 
     // buffer entries, one gated bank per flow of a word
+    // A miss in M loads the macro word into every entry that is free after
+    // this edge, so the entry that C takes in the next cycle already holds it
+    // and C needs no word register.
     generate
         for (g = 0; g < ENTRIES; g = g + 1) begin : entry
             reg       valid;
@@ -477,6 +475,8 @@ module spt_flow_ctx #(
             wire in_use = (m_valid && (m_flow[9:2] == addr)) || (c_valid && (c_flow[9:2] == addr)) || (w_valid && (w_flow[9:2] == addr));
             wire drained_seq = seq_write && (drain_seq_index == g);
             wire drained_state = state_write && (drain_state_index == g);
+            wire vacate = !dirty_seq && !dirty_state && !in_use;
+            wire preload = m_allocate && !allocate && (!valid || vacate);
 
             assign entry_valid[g] = valid;
             assign entry_dirty_seq[g] = dirty_seq;
@@ -487,7 +487,7 @@ module spt_flow_ctx #(
                 reg [31:0] seq_bank;
                 reg [31:0] state_bank;
 
-                wire load = allocate || (patch && (w_flow[1:0] == s));
+                wire load = preload || (patch && (w_flow[1:0] == s));
                 wire bank_clk;
 
                 assign entry_seq[g*128 + s*32 +: 32] = seq_bank;
@@ -501,9 +501,9 @@ module spt_flow_ctx #(
                 );
 
                 always @(posedge bank_clk) begin
-                    if (allocate) begin
-                        seq_bank <= c_word_seq[s*32 +: 32];
-                        state_bank <= c_word_state[s*32 +: 32];
+                    if (preload) begin
+                        seq_bank <= seq_rdata[s*32 +: 32];
+                        state_bank <= state_rdata[s*32 +: 32];
                     end else begin
                         seq_bank <= w_new_seq;
                         state_bank <= w_new_field;
@@ -525,7 +525,7 @@ module spt_flow_ctx #(
                 end else begin
                     if (allocate) begin
                         valid <= 1'b1;
-                    end else if (!dirty_seq && !dirty_state && !in_use) begin
+                    end else if (vacate) begin
                         valid <= 1'b0;
                     end
                     dirty_seq <= (dirty_seq && !drained_seq) || (patch && w_set_seq);

@@ -136,12 +136,12 @@ module spt_resolve #(
     reg [7:0]  list_stale;
 
     reg [255:0] allocated;
-    reg [255:0] written;
     reg [255:0] stale;
 
-    wire walk_ready = written[walk_ptr];
-
-    wire resolve_read = ((state == S_WALK) && walk_ready) || (state == S_APPLY_READ) || (state == S_LINK_READ);
+    // Resolve starts on a flow only when the dispatcher counts none of its
+    // cells, and an early cell stays counted until its record is written, so
+    // every record of a walked list is already in the store.
+    wire resolve_read = (state == S_WALK) || (state == S_APPLY_READ) || (state == S_LINK_READ);
     wire resolve_write = state == S_LINK_DATA;
 
     // A relink writes in the cycle after its read, while the word is still on
@@ -274,14 +274,13 @@ module spt_resolve #(
     reg       free_request;
     reg [7:0] free_ptr;
 
-    wire       engine_write = engine_grant;
-
+    // The stale bit only matters from the take of a record to its free, so
+    // a table write may mark free records too.
     always @(posedge clk) begin : record_flags
         integer i;
 
         if (!rst_n) begin
             allocated <= 256'd0;
-            written <= 256'd0;
             stale <= 256'd0;
         end else begin
             for (i = 0; i < 256; i = i + 1) begin
@@ -291,15 +290,9 @@ module spt_resolve #(
                     allocated[i] <= 1'b0;
                 end
                 if (al_take && (al_ptr == i[7:0])) begin
-                    written[i] <= 1'b0;
                     stale[i] <= 1'b0;
-                end else begin
-                    if (engine_write && (engine_ptr == i[7:0])) begin
-                        written[i] <= 1'b1;
-                    end
-                    if (stale_all && allocated[i]) begin
-                        stale[i] <= 1'b1;
-                    end
+                end else if (stale_all) begin
+                    stale[i] <= 1'b1;
                 end
             end
         end
@@ -382,17 +375,18 @@ module spt_resolve #(
     reg [7:0] eval_at;
     reg [7:0] eval_over;
     reg [15:0] gap;
-    reg [15:0] back;
 
+    // The overlap test needs E minus the start, which is minus the gap, so
+    // we make it on the gap alone: zero, or the top ten bits all ones and the
+    // low six bits plus the length field carrying out.
     always @(*) begin : list_evaluate
         integer i;
 
         for (i = 0; i < 8; i = i + 1) begin
             gap = list_seq[i] - ctx_seq[15:0];
-            back = ctx_seq[15:0] - list_seq[i];
             eval_behind[i] = list_valid[i] && gap[15];
             eval_at[i] = list_valid[i] && (gap == 16'd0);
-            eval_over[i] = back <= {10'd0, list_len[i]};
+            eval_over[i] = (gap == 16'd0) || ((&gap[15:6]) && (({1'b0, gap[5:0]} + {1'b0, list_len[i]}) >= 7'd64));
         end
     end
 
@@ -462,8 +456,16 @@ module spt_resolve #(
         end
     end
 
-    wire [6:0]  cand_base = 7'd30 + cand_pick * 7'd23;
-    wire [22:0] cand_fields = record_rdata[cand_base +: 23];
+    reg [22:0] cand_fields;
+
+    always @(*) begin
+        case (cand_pick)
+            2'd0: cand_fields = record_rdata[52:30];
+            2'd1: cand_fields = record_rdata[75:53];
+            2'd2: cand_fields = record_rdata[98:76];
+            default: cand_fields = record_rdata[121:99];
+        endcase
+    end
 
     reg        apply_found;
     reg [7:0]  apply_end;
