@@ -1,0 +1,1335 @@
+-- Bolero-SPT ordering protocol, one message at a time.
+--
+-- Left out: timing (units move in any order, one message a step), the
+-- automaton (a state is the stream position that it belongs to), more than
+-- two candidates, sequence numbers wider than 3 bits (one unit stands for a
+-- cell length), the 16-bit record field, the cell-buffer full stall (three
+-- slots for three cells), counters, resets, and the match FIFO after a
+-- record enters it.
+
+const
+  FLOWS: 2;
+  ENGINES: 2;
+  CELLS: 3;
+  SLOTS: 3;
+  POOL: 2;
+  RECORDS: 2;
+  FLOW_RECORDS: 2;
+  CANDIDATES: 2;
+  SPACE: 8;
+  HALF: 4;
+  WINDOW: 4;
+  MAX_LEN: 2;
+  MAX_OFFSET: 3;
+  NEAR: 1;
+  SOURCES: ENGINES + 2;
+  WRONG: 8;
+  RESET_STATE: 9;
+
+type
+  flow_t: 0..FLOWS-1;
+  engine_t: 0..ENGINES-1;
+  cell_t: 0..CELLS-1;
+  cell_ref_t: 0..CELLS;
+  slot_t: 0..SLOTS-1;
+  rec_t: 0..RECORDS-1;
+  rec_ref_t: 0..RECORDS;
+  cand_t: 0..CANDIDATES-1;
+  seq_t: 0..SPACE-1;
+  diff_t: -HALF..HALF-1;
+  len_t: 1..MAX_LEN;
+  left_t: 0..MAX_LEN;
+  epoch_t: 0..CELLS;
+  count_t: 0..CELLS;
+  state_t: 0..RESET_STATE;
+  source_t: 0..SOURCES-1;
+  reason_t: 1..6;
+
+  stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_HELD, STAGE_WAITING,
+                 STAGE_ISSUED, STAGE_DONE};
+  kind_t: enum {PAYLOAD, TABLE_WRITE, FLOW_WRITE, FLOW_READ};
+  class_t: enum {IN_ORDER, OVERLAP, EARLY};
+  start_t: enum {FROM_STATE, FROM_CHAIN, FROM_HANDOFF};
+  rescan_t: enum {RESCAN_NONE, RESCAN_PENDING, RESCAN_SENT};
+  resolve_phase_t: enum {RESOLVE_IDLE, RESOLVE_APPLY, RESOLVE_RESCAN};
+  config_phase_t: enum {CONFIG_IDLE, CONFIG_FREE, CONFIG_WRITE,
+                        CONFIG_RESPOND, CONFIG_RELEASE};
+
+  cell_r: record
+    stage: stage_t;
+    kind: kind_t;
+    flow: flow_t;
+    seq: seq_t;
+    len: len_t;
+    armed: boolean;
+    epoch: epoch_t;
+    slot: slot_t;
+    class: class_t;
+    first: seq_t;
+    rec: rec_t;
+  end;
+
+  work_r: record
+    valid: boolean;
+    cell: cell_t;
+    start: start_t;
+    from: engine_t;
+    waiting: boolean;
+    state: state_t;
+    pos: seq_t;
+    left: left_t;
+    matched: boolean;
+    match: seq_t;
+  end;
+
+  completion_r: record
+    valid: boolean;
+    flow: flow_t;
+    first: seq_t;
+    state: state_t;
+  end;
+
+  match_r: record
+    valid: boolean;
+    flow: flow_t;
+    pos: seq_t;
+    epoch: epoch_t;
+  end;
+
+  pass_r: record
+    last: state_t;
+    matched: boolean;
+    match: seq_t;
+  end;
+
+  early_r: record
+    valid: boolean;
+    ptr: rec_t;
+    cell: cell_t;
+    flow: flow_t;
+    link: rec_ref_t;
+    seq: seq_t;
+    len: len_t;
+    epoch: epoch_t;
+    pass: array [cand_t] of pass_r;
+  end;
+
+  engine_r: record
+    active: work_r;
+    second: work_r;
+    completion: completion_r;
+    early: early_r;
+    match: match_r;
+  end;
+
+  flow_r: record
+    expect: seq_t;
+    state: state_t;
+    armed: boolean;
+    rescan: rescan_t;
+    reason: reason_t;
+    head: rec_ref_t;
+    count: 0..FLOW_RECORDS;
+    near_valid: boolean;
+    near: seq_t;
+    due: boolean;
+    inflight: count_t;
+    queued: boolean;
+  end;
+
+  record_r: record
+    allocated: boolean;
+    flow: flow_t;
+    cell: cell_t;
+    link: rec_ref_t;
+    written: boolean;
+    stale: boolean;
+    seq: seq_t;
+    len: len_t;
+    epoch: epoch_t;
+    pass: array [cand_t] of pass_r;
+  end;
+
+  rescan_r: record
+    valid: boolean;
+    flow: flow_t;
+    seq: seq_t;
+    state: state_t;
+    reason: reason_t;
+  end;
+
+  response_r: record
+    valid: boolean;
+    epoch: epoch_t;
+  end;
+
+var
+  cells: array [cell_t] of cell_r;
+  generated: count_t;
+  taken: count_t;
+  closed: boolean;
+  configs: epoch_t;
+  released: epoch_t;
+  slot_owner: array [slot_t] of cell_ref_t;
+  engines: array [engine_t] of engine_r;
+  flows: array [flow_t] of flow_r;
+  records: array [rec_t] of record_r;
+  resolve_phase: resolve_phase_t;
+  resolve_flow: flow_t;
+  resolve_match: match_r;
+  rescan_out: rescan_r;
+  config_phase: config_phase_t;
+  config_cell: cell_t;
+  response: response_r;
+  age: array [source_t] of source_t;
+  age_count: 0..SOURCES;
+  done_order: array [engine_t] of engine_t;
+  done_count: 0..ENGINES;
+  fifo_full: boolean;
+  scanned: array [flow_t] of seq_t;
+  last_match: array [flow_t] of -1..SPACE-1;
+
+-- sequence arithmetic
+
+function Dist(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a + SPACE - b) % SPACE;
+end;
+
+function Signed(a: seq_t; b: seq_t): diff_t;
+var d: seq_t;
+begin
+  d := Dist(a, b);
+  if d >= HALF then
+    return d - SPACE;
+  endif;
+  return d;
+end;
+
+function Base(f: flow_t): seq_t;
+begin
+  if f = 0 then
+    return 0;
+  endif;
+  return SPACE - 2;
+end;
+
+function Offset(f: flow_t; s: seq_t): seq_t;
+begin
+  return Dist(s, Base(f));
+end;
+
+-- automaton stand-in
+
+-- Candidate that equals the true state at stream position p, CANDIDATES if none.
+function TrueCandidate(f: flow_t; p: seq_t): 0..CANDIDATES;
+begin
+  return (Offset(f, p) + f) % 3;
+end;
+
+function MatchAt(f: flow_t; p: seq_t): boolean;
+begin
+  return (Offset(f, p) + 2 * f) % 3 = 1;
+end;
+
+-- cells and slots
+
+function FreeSlots(): boolean;
+begin
+  return exists s: slot_t do slot_owner[s] = CELLS endexists;
+end;
+
+procedure NewCell(kind: kind_t);
+var c: cell_t;
+var found: boolean;
+begin
+  c := generated;
+  undefine cells[c];
+  cells[c].stage := STAGE_QUEUED;
+  cells[c].kind := kind;
+  cells[c].epoch := configs;
+  found := false;
+  for s: slot_t do
+    if !found & slot_owner[s] = CELLS then
+      slot_owner[s] := c;
+      cells[c].slot := s;
+      found := true;
+    endif;
+  endfor;
+  generated := generated + 1;
+end;
+
+procedure Retire(c: cell_t);
+begin
+  assert slot_owner[cells[c].slot] = c "cell slot freed by a cell that does not own it";
+  slot_owner[cells[c].slot] := CELLS;
+  undefine cells[c];
+  cells[c].stage := STAGE_DONE;
+end;
+
+function PoolCount(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for c: cell_t do
+    if cells[c].stage = STAGE_HELD | cells[c].stage = STAGE_WAITING then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function Ordered(c: cell_t): boolean;
+begin
+  return cells[c].class != EARLY;
+end;
+
+-- First cell of its flow that the dispatcher has not yet issued.
+function IsHead(c: cell_t): boolean;
+begin
+  if cells[c].stage != STAGE_WAITING then
+    return false;
+  endif;
+  for o: cell_t do
+    if o < c
+       & (cells[o].stage = STAGE_HELD | cells[o].stage = STAGE_WAITING)
+       & cells[o].flow = cells[c].flow then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function HoldsOrdered(w: work_r; f: flow_t): boolean;
+begin
+  return w.valid & cells[w.cell].flow = f & Ordered(w.cell);
+end;
+
+-- Something of the flow's in-order data is past the dispatcher and not yet
+-- in the flow context.
+function StateOut(f: flow_t): boolean;
+begin
+  return exists e: engine_t do
+           HoldsOrdered(engines[e].active, f)
+           | HoldsOrdered(engines[e].second, f)
+           | (engines[e].completion.valid & engines[e].completion.flow = f)
+         endexists;
+end;
+
+-- A classified cell of the flow whose state or record is not yet written.
+function InFlight(f: flow_t): boolean;
+begin
+  return (exists c: cell_t do
+            (cells[c].stage = STAGE_WAITING | cells[c].stage = STAGE_ISSUED)
+            & cells[c].kind = PAYLOAD & cells[c].flow = f
+          endexists)
+         | (exists e: engine_t do
+              (engines[e].completion.valid & engines[e].completion.flow = f)
+              | (engines[e].early.valid & engines[e].early.flow = f)
+            endexists);
+end;
+
+-- Engine whose active slot holds the flow's newest in-order cell,
+-- ENGINES if that cell is in a second slot or nowhere.
+function Predecessor(f: flow_t): 0..ENGINES;
+var newest: cell_ref_t;
+var where: 0..ENGINES;
+begin
+  newest := CELLS;
+  where := ENGINES;
+  for e: engine_t do
+    if HoldsOrdered(engines[e].active, f)
+       & (newest = CELLS | engines[e].active.cell > newest) then
+      newest := engines[e].active.cell;
+      where := e;
+    endif;
+    if HoldsOrdered(engines[e].second, f)
+       & (newest = CELLS | engines[e].second.cell > newest) then
+      newest := engines[e].second.cell;
+      where := ENGINES;
+    endif;
+  endfor;
+  return where;
+end;
+
+-- The second slot of e is kept for a waiting successor of its active cell.
+function Claimed(e: engine_t; c: cell_t): boolean;
+begin
+  return exists o: cell_t do
+           o != c & IsHead(o) & Ordered(o)
+           & Predecessor(cells[o].flow) = e
+         endexists;
+end;
+
+function Empty(e: engine_t): boolean;
+begin
+  return !engines[e].active.valid;
+end;
+
+function Open(e: engine_t; c: cell_t): boolean;
+begin
+  return engines[e].active.valid & !engines[e].second.valid & !Claimed(e, c);
+end;
+
+-- flow context and resolve hand-over
+
+procedure Queue(f: flow_t);
+begin
+  if flows[f].inflight = 0
+     & (flows[f].due | flows[f].rescan = RESCAN_PENDING) then
+    flows[f].queued := true;
+  endif;
+end;
+
+procedure Mark(f: flow_t; reason: reason_t);
+begin
+  flows[f].rescan := RESCAN_PENDING;
+  flows[f].reason := reason;
+  Queue(f);
+end;
+
+procedure Admit(c: cell_t);
+begin
+  cells[c].stage := STAGE_WAITING;
+  flows[cells[c].flow].inflight := flows[cells[c].flow].inflight + 1;
+end;
+
+procedure FreeRecord(r: rec_t);
+var f: flow_t;
+begin
+  f := records[r].flow;
+  flows[f].count := flows[f].count - 1;
+  undefine records[r];
+  records[r].allocated := false;
+end;
+
+procedure FreeFlowRecords(f: flow_t);
+begin
+  for r: rec_t do
+    if records[r].allocated & records[r].flow = f then
+      FreeRecord(r);
+    endif;
+  endfor;
+  flows[f].head := RECORDS;
+  flows[f].near_valid := false;
+  undefine flows[f].near;
+end;
+
+-- Rebuild the list of what is left, nearest first, and note the nearest.
+procedure Relink(f: flow_t);
+var prev: rec_ref_t;
+var best: rec_ref_t;
+var done: array [rec_t] of boolean;
+begin
+  flows[f].head := RECORDS;
+  flows[f].near_valid := false;
+  undefine flows[f].near;
+  prev := RECORDS;
+  for r: rec_t do
+    done[r] := !(records[r].allocated & records[r].flow = f);
+  endfor;
+  for i: rec_t do
+    best := RECORDS;
+    for r: rec_t do
+      if !done[r]
+         & (best = RECORDS
+            | Dist(records[r].seq, flows[f].expect)
+              < Dist(records[best].seq, flows[f].expect)) then
+        best := r;
+      endif;
+    endfor;
+    if best != RECORDS then
+      done[best] := true;
+      undefine records[best].link;
+      records[best].link := RECORDS;
+      if prev = RECORDS then
+        flows[f].head := best;
+        flows[f].near_valid := true;
+        flows[f].near := records[best].seq;
+      else
+        records[prev].link := best;
+      endif;
+      prev := best;
+    endif;
+  endfor;
+end;
+
+procedure CheckList(f: flow_t);
+var p: rec_ref_t;
+var n: 0..RECORDS+1;
+begin
+  p := flows[f].head;
+  n := 0;
+  while p != RECORDS & n <= RECORDS do
+    assert records[p].allocated & records[p].flow = f "record list holds a record of another owner";
+    assert records[p].written "resolve reached a record that is not written";
+    n := n + 1;
+    p := records[p].link;
+  endwhile;
+  assert n = flows[f].count "record list and record count disagree";
+end;
+
+-- dispatcher classification
+
+procedure Classify(c: cell_t);
+var f: flow_t;
+var d: diff_t;
+var stop: seq_t;
+var r: rec_ref_t;
+begin
+  f := cells[c].flow;
+  if !flows[f].armed then
+    if flows[f].rescan = RESCAN_NONE then
+      flows[f].expect := cells[c].seq;
+      flows[f].state := RESET_STATE;
+      Mark(f, 6);
+    endif;
+    Retire(c);
+  elsif flows[f].rescan != RESCAN_NONE then
+    Retire(c);
+  else
+    d := Signed(cells[c].seq, flows[f].expect);
+    stop := (cells[c].seq + cells[c].len) % SPACE;
+    if d = 0 | (d < 0 & d + cells[c].len > 0) then
+      if d = 0 then
+        cells[c].class := IN_ORDER;
+      else
+        cells[c].class := OVERLAP;
+      endif;
+      cells[c].first := flows[f].expect;
+      flows[f].expect := stop;
+      if flows[f].near_valid & Signed(flows[f].near, stop) <= 0 then
+        flows[f].due := true;
+      endif;
+      Admit(c);
+    elsif d < 0 then
+      Retire(c);
+    elsif d + cells[c].len > WINDOW then
+      Mark(f, 5);
+      Retire(c);
+    else
+      r := RECORDS;
+      for p: rec_t do
+        if r = RECORDS & !records[p].allocated then
+          r := p;
+        endif;
+      endfor;
+      if flows[f].count = FLOW_RECORDS | r = RECORDS then
+        Mark(f, 4);
+        Retire(c);
+      else
+        undefine records[r];
+        records[r].allocated := true;
+        records[r].flow := f;
+        records[r].cell := c;
+        records[r].link := flows[f].head;
+        records[r].written := false;
+        records[r].stale := false;
+        flows[f].head := r;
+        flows[f].count := flows[f].count + 1;
+        if !flows[f].near_valid
+           | Dist(cells[c].seq, flows[f].expect)
+             < Dist(flows[f].near, flows[f].expect) then
+          flows[f].near_valid := true;
+          flows[f].near := cells[c].seq;
+        endif;
+        cells[c].class := EARLY;
+        cells[c].rec := r;
+        Admit(c);
+      endif;
+    endif;
+  endif;
+end;
+
+-- dispatcher issue
+
+procedure Place(c: cell_t; e: engine_t; start: start_t; from: engine_t);
+var w: work_r;
+begin
+  undefine w;
+  w.valid := true;
+  w.cell := c;
+  w.start := start;
+  w.waiting := start = FROM_HANDOFF;
+  if start = FROM_HANDOFF then
+    w.from := from;
+  endif;
+  if Ordered(c) then
+    w.pos := cells[c].first;
+    w.left := Dist((cells[c].seq + cells[c].len) % SPACE, cells[c].first);
+    if start = FROM_STATE then
+      w.state := flows[cells[c].flow].state;
+    endif;
+  else
+    w.pos := cells[c].seq;
+    w.left := cells[c].len;
+  endif;
+  w.matched := false;
+  if engines[e].active.valid then
+    assert !engines[e].second.valid "descriptor offered to an occupied second slot";
+    engines[e].second := w;
+  else
+    engines[e].active := w;
+  endif;
+  cells[c].stage := STAGE_ISSUED;
+end;
+
+-- match output
+
+procedure Raise(s: source_t);
+begin
+  age[age_count] := s;
+  age_count := age_count + 1;
+end;
+
+procedure CheckMatch(m: match_r; resolved: boolean);
+var off: seq_t;
+begin
+  off := Offset(m.flow, m.pos);
+  assert off > last_match[m.flow] "records of one flow left out of sequence order";
+  last_match[m.flow] := off;
+  if !resolved then
+    assert m.epoch = released "match record passed a configuration response";
+  endif;
+end;
+
+function RecordsOf(f: flow_t): 0..RECORDS;
+var n: 0..RECORDS;
+begin
+  n := 0;
+  for r: rec_t do
+    if records[r].allocated & records[r].flow = f then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- end of a run
+
+function Finished(): boolean;
+begin
+  return (closed | generated = CELLS)
+         & taken = generated
+         & (forall c: cell_t do
+              cells[c].stage = STAGE_NEW | cells[c].stage = STAGE_DONE
+            endforall)
+         & (forall e: engine_t do
+              !engines[e].active.valid & !engines[e].second.valid
+              & !engines[e].completion.valid & !engines[e].early.valid
+              & !engines[e].match.valid
+            endforall)
+         & (forall f: flow_t do
+              !flows[f].due & !flows[f].queued
+              & flows[f].rescan != RESCAN_PENDING & flows[f].inflight = 0
+            endforall)
+         & resolve_phase = RESOLVE_IDLE & !resolve_match.valid
+         & !rescan_out.valid & config_phase = CONFIG_IDLE
+         & age_count = 0 & !fifo_full;
+end;
+
+function BarrierClear(): boolean;
+begin
+  return (forall c: cell_t do
+            cells[c].stage != STAGE_HELD & cells[c].stage != STAGE_WAITING
+            & cells[c].stage != STAGE_ISSUED
+          endforall)
+         & (forall e: engine_t do
+              !engines[e].active.valid & !engines[e].second.valid
+              & !engines[e].completion.valid & !engines[e].early.valid
+              & !engines[e].match.valid
+            endforall)
+         & (forall f: flow_t do
+              flows[f].inflight = 0 & !flows[f].queued
+            endforall)
+         & resolve_phase = RESOLVE_IDLE & !resolve_match.valid
+         & age_count = 0;
+end;
+
+-- ingress
+
+ruleset f: flow_t; offset: 0..MAX_OFFSET; length: len_t do
+  rule "payload cell arrives"
+    !closed & generated < CELLS & FreeSlots()
+  ==>
+  var c: cell_t;
+  begin
+    c := generated;
+    NewCell(PAYLOAD);
+    cells[c].flow := f;
+    cells[c].seq := (Base(f) + offset) % SPACE;
+    cells[c].len := length;
+  end;
+end;
+
+rule "table write arrives"
+  !closed & generated < CELLS & FreeSlots()
+==>
+begin
+  NewCell(TABLE_WRITE);
+  configs := configs + 1;
+end;
+
+ruleset f: flow_t; armed: boolean do
+  rule "flow write arrives"
+    !closed & generated < CELLS & FreeSlots()
+  ==>
+  var c: cell_t;
+  begin
+    c := generated;
+    NewCell(FLOW_WRITE);
+    cells[c].flow := f;
+    cells[c].armed := armed;
+    configs := configs + 1;
+  end;
+end;
+
+ruleset f: flow_t do
+  rule "flow read arrives"
+    !closed & generated < CELLS & FreeSlots()
+  ==>
+  var c: cell_t;
+  begin
+    c := generated;
+    NewCell(FLOW_READ);
+    cells[c].flow := f;
+    configs := configs + 1;
+  end;
+end;
+
+rule "ingress stops"
+  !closed & generated < CELLS
+==>
+begin
+  closed := true;
+end;
+
+-- dispatcher
+
+rule "dispatcher takes cell"
+  taken < generated & cells[taken].kind = PAYLOAD
+  & config_phase = CONFIG_IDLE & PoolCount() < POOL
+==>
+begin
+  cells[taken].stage := STAGE_HELD;
+  taken := taken + 1;
+end;
+
+ruleset c: cell_t do
+  rule "dispatcher classifies cell"
+    cells[c].stage = STAGE_HELD & !flows[cells[c].flow].due
+    & !(exists o: cell_t do
+          o < c & cells[o].stage = STAGE_HELD & cells[o].flow = cells[c].flow
+        endexists)
+  ==>
+  begin
+    Classify(c);
+  end;
+end;
+
+ruleset c: cell_t; e: engine_t do
+  rule "dispatcher issues early cell"
+    IsHead(c) & !Ordered(c) & (Empty(e) | Open(e, c))
+  ==>
+  begin
+    Place(c, e, FROM_STATE, e);
+  end;
+
+  rule "dispatcher issues cell from flow state"
+    IsHead(c) & Ordered(c) & !StateOut(cells[c].flow)
+    & (Empty(e) | Open(e, c))
+  ==>
+  begin
+    Place(c, e, FROM_STATE, e);
+  end;
+
+  rule "dispatcher chains cell behind predecessor"
+    IsHead(c) & Ordered(c) & Predecessor(cells[c].flow) = e
+    & !engines[e].second.valid
+  ==>
+  begin
+    Place(c, e, FROM_CHAIN, e);
+  end;
+end;
+
+ruleset c: cell_t; e: engine_t; o: engine_t do
+  rule "dispatcher hands cell to idle engine"
+    IsHead(c) & Ordered(c) & Predecessor(cells[c].flow) = e & o != e
+    & engines[e].second.valid & engines[e].active.left <= NEAR & Empty(o)
+  ==>
+  begin
+    Place(c, o, FROM_HANDOFF, e);
+  end;
+end;
+
+-- engines
+
+ruleset e: engine_t do
+  rule "engine looks up"
+    engines[e].active.valid & !engines[e].active.waiting
+    & engines[e].active.left > 0
+  ==>
+  var c: cell_t;
+  var f: flow_t;
+  begin
+    c := engines[e].active.cell;
+    f := cells[c].flow;
+    if Ordered(c) then
+      if engines[e].active.pos = cells[c].first then
+        assert engines[e].active.state = engines[e].active.pos "cell started from a state that is not its flow's in-order state";
+        assert scanned[f] = engines[e].active.pos "cells of one flow scanned out of sequence order";
+      endif;
+      if !engines[e].active.matched & MatchAt(f, engines[e].active.pos) then
+        engines[e].active.matched := true;
+        engines[e].active.match := engines[e].active.pos;
+      endif;
+      engines[e].active.state := (engines[e].active.pos + 1) % SPACE;
+    endif;
+    engines[e].active.pos := (engines[e].active.pos + 1) % SPACE;
+    engines[e].active.left := engines[e].active.left - 1;
+  end;
+
+  rule "engine ends cell"
+    engines[e].active.valid & !engines[e].active.waiting
+    & engines[e].active.left = 0
+    & !engines[e].completion.valid & !engines[e].early.valid
+    & !engines[e].match.valid
+  ==>
+  var c: cell_t;
+  var f: flow_t;
+  var last: state_t;
+  var k: 0..CANDIDATES;
+  begin
+    c := engines[e].active.cell;
+    f := cells[c].flow;
+    if Ordered(c) then
+      last := engines[e].active.state;
+      scanned[f] := engines[e].active.pos;
+      engines[e].completion.valid := true;
+      engines[e].completion.flow := f;
+      engines[e].completion.first := cells[c].first;
+      engines[e].completion.state := last;
+      done_order[done_count] := e;
+      done_count := done_count + 1;
+      if engines[e].active.matched then
+        engines[e].match.valid := true;
+        engines[e].match.flow := f;
+        engines[e].match.pos := engines[e].active.match;
+        engines[e].match.epoch := cells[c].epoch;
+        Raise(e);
+      endif;
+
+      -- end-state broadcast
+      for o: engine_t do
+        if o != e then
+          if engines[o].active.valid & engines[o].active.waiting
+             & engines[o].active.from = e
+             & cells[engines[o].active.cell].flow = f then
+            engines[o].active.waiting := false;
+            engines[o].active.state := last;
+          endif;
+          if engines[o].second.valid
+             & engines[o].second.start = FROM_HANDOFF
+             & engines[o].second.from = e
+             & cells[engines[o].second.cell].flow = f then
+            error "end state broadcast while its successor sits in a busy engine";
+          endif;
+        endif;
+      endfor;
+    else
+      engines[e].early.valid := true;
+      engines[e].early.ptr := cells[c].rec;
+      engines[e].early.cell := c;
+      engines[e].early.flow := f;
+      engines[e].early.link := records[cells[c].rec].link;
+      engines[e].early.seq := cells[c].seq;
+      engines[e].early.len := cells[c].len;
+      engines[e].early.epoch := cells[c].epoch;
+      k := TrueCandidate(f, cells[c].seq);
+      for j: cand_t do
+        if j = k then
+          engines[e].early.pass[j].last := (cells[c].seq + cells[c].len) % SPACE;
+          engines[e].early.pass[j].matched := false;
+          for i: 0..MAX_LEN-1 do
+            if i < cells[c].len & !engines[e].early.pass[j].matched
+               & MatchAt(f, (cells[c].seq + i) % SPACE) then
+              engines[e].early.pass[j].matched := true;
+              engines[e].early.pass[j].match := (cells[c].seq + i) % SPACE;
+            endif;
+          endfor;
+        else
+          engines[e].early.pass[j].last := WRONG;
+          engines[e].early.pass[j].matched := false;
+        endif;
+      endfor;
+    endif;
+    Retire(c);
+
+    -- second slot moves up
+    if engines[e].second.valid then
+      engines[e].active := engines[e].second;
+      undefine engines[e].second;
+      engines[e].second.valid := false;
+      if engines[e].active.start = FROM_CHAIN then
+        assert cells[engines[e].active.cell].flow = f "chained cell of another flow";
+        engines[e].active.state := last;
+      elsif engines[e].active.start = FROM_HANDOFF then
+        error "handoff descriptor reached a busy engine";
+      endif;
+    else
+      undefine engines[e].active;
+      engines[e].active.valid := false;
+    endif;
+  end;
+
+  -- completion to the flow context
+
+  -- Completions are written in the order in which they were raised, because
+  -- a handed-off successor can end before its predecessor's completion is taken.
+  rule "flow context writes completion"
+    engines[e].completion.valid & done_order[0] = e
+  ==>
+  var f: flow_t;
+  begin
+    for i: engine_t do
+      if i + 1 < done_count then
+        done_order[i] := done_order[i + 1];
+      endif;
+    endfor;
+    done_count := done_count - 1;
+    undefine done_order[done_count];
+    f := engines[e].completion.flow;
+    assert flows[f].state = engines[e].completion.first "completions of one flow written out of order";
+    flows[f].state := engines[e].completion.state;
+    flows[f].inflight := flows[f].inflight - 1;
+    Queue(f);
+    undefine engines[e].completion;
+    engines[e].completion.valid := false;
+  end;
+
+  -- early record to resolve
+
+  rule "resolve writes early record"
+    engines[e].early.valid
+  ==>
+  var r: rec_t;
+  var f: flow_t;
+  begin
+    r := engines[e].early.ptr;
+    f := engines[e].early.flow;
+    assert records[r].allocated & records[r].cell = engines[e].early.cell "early record written into a record that its cell does not own";
+    assert !records[r].written "early record written twice";
+    records[r].written := true;
+    records[r].link := engines[e].early.link;
+    records[r].seq := engines[e].early.seq;
+    records[r].len := engines[e].early.len;
+    records[r].epoch := engines[e].early.epoch;
+    records[r].pass := engines[e].early.pass;
+    flows[f].inflight := flows[f].inflight - 1;
+    Queue(f);
+    undefine engines[e].early;
+    engines[e].early.valid := false;
+  end;
+end;
+
+-- resolve
+
+ruleset f: flow_t do
+  rule "resolve starts flow"
+    resolve_phase = RESOLVE_IDLE & flows[f].queued
+  ==>
+  begin
+    assert !InFlight(f) "resolve started while a cell of the flow is in flight";
+    flows[f].queued := false;
+    resolve_flow := f;
+    if flows[f].rescan = RESCAN_PENDING then
+      resolve_phase := RESOLVE_RESCAN;
+    else
+      assert flows[f].due "resolve started for a flow that is not due";
+      resolve_phase := RESOLVE_APPLY;
+    endif;
+    if flows[f].rescan != RESCAN_PENDING | flows[f].reason != 6 then
+      assert flows[f].state = flows[f].expect "resolve read a state that is not the flow's in-order state";
+      assert scanned[f] = flows[f].expect "resolve ran before the flow's in-order data was scanned";
+    endif;
+    CheckList(f);
+  end;
+end;
+
+rule "resolve applies nearest record"
+  resolve_phase = RESOLVE_APPLY & !resolve_match.valid
+==>
+var f: flow_t;
+var r: rec_ref_t;
+var d: diff_t;
+var k: 0..CANDIDATES;
+begin
+  f := resolve_flow;
+  r := RECORDS;
+  for p: rec_t do
+    if records[p].allocated & records[p].flow = f
+       & (r = RECORDS
+          | Signed(records[p].seq, flows[f].expect)
+            < Signed(records[r].seq, flows[f].expect)) then
+      r := p;
+    endif;
+  endfor;
+  if r = RECORDS then
+    Relink(f);
+    flows[f].due := false;
+    resolve_phase := RESOLVE_IDLE;
+    undefine resolve_flow;
+  else
+    d := Signed(records[r].seq, flows[f].expect);
+    if d < 0 then
+      if d + records[r].len <= 0 then
+        FreeRecord(r);
+      else
+        flows[f].reason := 2;
+        resolve_phase := RESOLVE_RESCAN;
+      endif;
+    elsif d = 0 then
+      k := TrueCandidate(f, flows[f].state);
+      if records[r].stale then
+        flows[f].reason := 3;
+        resolve_phase := RESOLVE_RESCAN;
+      elsif k = CANDIDATES then
+        flows[f].reason := 1;
+        resolve_phase := RESOLVE_RESCAN;
+      else
+        assert records[r].pass[k].last != WRONG "resolve kept a pass from a wrong start state";
+        if records[r].pass[k].matched then
+          resolve_match.valid := true;
+          resolve_match.flow := f;
+          resolve_match.pos := records[r].pass[k].match;
+          resolve_match.epoch := records[r].epoch;
+          Raise(ENGINES);
+        endif;
+        flows[f].expect := (records[r].seq + records[r].len) % SPACE;
+        flows[f].state := records[r].pass[k].last;
+        scanned[f] := flows[f].expect;
+        FreeRecord(r);
+      endif;
+    else
+      Relink(f);
+      flows[f].due := false;
+      resolve_phase := RESOLVE_IDLE;
+      undefine resolve_flow;
+    endif;
+  endif;
+end;
+
+rule "resolve sends rescan request"
+  resolve_phase = RESOLVE_RESCAN & !rescan_out.valid
+==>
+var f: flow_t;
+begin
+  f := resolve_flow;
+  assert !InFlight(f) "rescan sent while a cell of the flow is in flight";
+  if flows[f].reason != 6 then
+    assert flows[f].state = flows[f].expect "rescan carries a state that is not the flow's in-order state";
+    assert scanned[f] = flows[f].expect "rescan sent before the flow's in-order data was scanned";
+  endif;
+  rescan_out.valid := true;
+  rescan_out.flow := f;
+  rescan_out.seq := flows[f].expect;
+  rescan_out.state := flows[f].state;
+  rescan_out.reason := flows[f].reason;
+  FreeFlowRecords(f);
+  flows[f].due := false;
+  flows[f].rescan := RESCAN_SENT;
+  resolve_phase := RESOLVE_IDLE;
+  undefine resolve_flow;
+end;
+
+rule "rescan queue takes request"
+  rescan_out.valid
+==>
+begin
+  undefine rescan_out;
+  rescan_out.valid := false;
+end;
+
+-- configuration barrier
+
+rule "dispatcher hands over configuration cell"
+  taken < generated & cells[taken].kind != PAYLOAD
+  & config_phase = CONFIG_IDLE & BarrierClear()
+==>
+var c: cell_t;
+begin
+  c := taken;
+  taken := taken + 1;
+  cells[c].stage := STAGE_ISSUED;
+  config_cell := c;
+  switch cells[c].kind
+  case TABLE_WRITE:
+    for r: rec_t do
+      if records[r].allocated then
+        records[r].stale := true;
+      endif;
+    endfor;
+    config_phase := CONFIG_RELEASE;
+  case FLOW_WRITE:
+    config_phase := CONFIG_FREE;
+  case FLOW_READ:
+    response.valid := true;
+    response.epoch := cells[c].epoch;
+    Raise(ENGINES + 1);
+    config_phase := CONFIG_RESPOND;
+  endswitch;
+end;
+
+rule "resolve frees records for flow write"
+  config_phase = CONFIG_FREE & resolve_phase = RESOLVE_IDLE
+==>
+begin
+  FreeFlowRecords(cells[config_cell].flow);
+  config_phase := CONFIG_WRITE;
+end;
+
+rule "flow context takes flow write"
+  config_phase = CONFIG_WRITE
+==>
+var f: flow_t;
+begin
+  f := cells[config_cell].flow;
+  assert flows[f].count = 0 "flow write left records behind";
+  flows[f].expect := Base(f);
+  flows[f].state := Base(f);
+  flows[f].armed := cells[config_cell].armed;
+  flows[f].rescan := RESCAN_NONE;
+  undefine flows[f].reason;
+  flows[f].due := false;
+  scanned[f] := Base(f);
+  last_match[f] := -1;
+  config_phase := CONFIG_RELEASE;
+end;
+
+rule "configuration sees response leave"
+  config_phase = CONFIG_RESPOND & !response.valid
+==>
+begin
+  config_phase := CONFIG_RELEASE;
+end;
+
+rule "dispatcher resumes"
+  config_phase = CONFIG_RELEASE
+==>
+begin
+  Retire(config_cell);
+  undefine config_cell;
+  released := released + 1;
+  config_phase := CONFIG_IDLE;
+end;
+
+-- match output
+
+rule "match output moves oldest record"
+  age_count > 0 & !fifo_full
+==>
+var s: source_t;
+begin
+  s := age[0];
+  if s < ENGINES then
+    CheckMatch(engines[s].match, false);
+    undefine engines[s].match;
+    engines[s].match.valid := false;
+  elsif s = ENGINES then
+    CheckMatch(resolve_match, true);
+    undefine resolve_match;
+    resolve_match.valid := false;
+  else
+    assert forall e: engine_t do !engines[e].match.valid endforall
+           & !resolve_match.valid "response left before an earlier match record";
+    assert forall c: cell_t do
+             cells[c].stage = STAGE_NEW | cells[c].stage = STAGE_DONE
+             | cells[c].kind != PAYLOAD | cells[c].epoch > response.epoch
+           endforall "response left before an earlier cell finished";
+    undefine response;
+    response.valid := false;
+  endif;
+  for i: source_t do
+    if i + 1 < age_count then
+      age[i] := age[i + 1];
+    endif;
+  endfor;
+  age_count := age_count - 1;
+  undefine age[age_count];
+  fifo_full := true;
+end;
+
+rule "event fabric takes record"
+  fifo_full
+==>
+begin
+  fifo_full := false;
+end;
+
+rule "run complete"
+  Finished()
+==>
+begin
+end;
+
+-- ownership
+
+invariant "a cell sits in at most one engine slot"
+  forall c: cell_t do
+    (cells[c].stage = STAGE_ISSUED & cells[c].kind = PAYLOAD)
+    -> (exists e: engine_t do
+          (engines[e].active.valid & engines[e].active.cell = c)
+          | (engines[e].second.valid & engines[e].second.cell = c)
+        endexists)
+  endforall
+  & forall e: engine_t do
+      forall o: engine_t do
+        (engines[e].active.valid & engines[o].second.valid
+         -> engines[e].active.cell != engines[o].second.cell)
+        & (e != o & engines[e].active.valid & engines[o].active.valid
+           -> engines[e].active.cell != engines[o].active.cell)
+      endforall
+    endforall;
+
+invariant "cell slots have one owner"
+  forall s: slot_t do
+    slot_owner[s] != CELLS
+    -> (cells[slot_owner[s]].stage != STAGE_NEW
+        & cells[slot_owner[s]].stage != STAGE_DONE
+        & cells[slot_owner[s]].slot = s)
+  endforall;
+
+invariant "record counts match the store"
+  forall f: flow_t do
+    flows[f].count = RecordsOf(f)
+  endforall;
+
+invariant "a settled flow holds no record that its data has reached"
+  forall f: flow_t do
+    forall r: rec_t do
+      (records[r].allocated & records[r].flow = f & records[r].written
+       & flows[f].inflight = 0 & !flows[f].due & !flows[f].queued
+       & !(resolve_phase != RESOLVE_IDLE & resolve_flow = f))
+      -> Signed(records[r].seq, flows[f].expect) > 0
+    endforall
+  endforall;
+
+startstate "flows armed at their base"
+begin
+  for c: cell_t do
+    undefine cells[c];
+    cells[c].stage := STAGE_NEW;
+  endfor;
+  generated := 0;
+  taken := 0;
+  closed := false;
+  configs := 0;
+  released := 0;
+  for s: slot_t do
+    slot_owner[s] := CELLS;
+  endfor;
+  for e: engine_t do
+    undefine engines[e];
+    engines[e].active.valid := false;
+    engines[e].second.valid := false;
+    engines[e].completion.valid := false;
+    engines[e].early.valid := false;
+    engines[e].match.valid := false;
+  endfor;
+  for f: flow_t do
+    undefine flows[f];
+    flows[f].expect := Base(f);
+    flows[f].state := Base(f);
+    flows[f].armed := true;
+    flows[f].rescan := RESCAN_NONE;
+    flows[f].head := RECORDS;
+    flows[f].count := 0;
+    flows[f].near_valid := false;
+    flows[f].due := false;
+    flows[f].inflight := 0;
+    flows[f].queued := false;
+    scanned[f] := Base(f);
+    last_match[f] := -1;
+  endfor;
+  for r: rec_t do
+    undefine records[r];
+    records[r].allocated := false;
+  endfor;
+  resolve_phase := RESOLVE_IDLE;
+  undefine resolve_flow;
+  undefine resolve_match;
+  resolve_match.valid := false;
+  undefine rescan_out;
+  rescan_out.valid := false;
+  config_phase := CONFIG_IDLE;
+  undefine config_cell;
+  undefine response;
+  response.valid := false;
+  undefine age;
+  age_count := 0;
+  undefine done_order;
+  done_count := 0;
+  fifo_full := false;
+end;
+
+-- reachability
+
+cover "successor waits for a handoff"
+  exists e: engine_t do
+    engines[e].active.valid & engines[e].active.waiting
+  endexists;
+
+cover "successor chained in a second slot"
+  exists e: engine_t do
+    engines[e].second.valid & engines[e].second.start = FROM_CHAIN
+  endexists;
+
+cover "overlapping cell on an engine"
+  exists e: engine_t do
+    engines[e].active.valid & cells[engines[e].active.cell].class = OVERLAP
+  endexists;
+
+cover "due flow with its gap-filling cell still in the dispatcher"
+  exists c: cell_t do
+    cells[c].stage = STAGE_WAITING & flows[cells[c].flow].due
+  endexists;
+
+cover "cell held for a due flow"
+  exists c: cell_t do
+    cells[c].stage = STAGE_HELD & flows[cells[c].flow].due
+  endexists;
+
+cover "resolved match raised"
+  resolve_match.valid;
+
+cover "configuration response raised"
+  response.valid;
+
+cover "stale record"
+  exists r: rec_t do records[r].allocated & records[r].stale endexists;
+
+cover "rescan for no candidate"
+  rescan_out.valid & rescan_out.reason = 1;
+
+cover "rescan for overlap"
+  rescan_out.valid & rescan_out.reason = 2;
+
+cover "rescan for stale record"
+  rescan_out.valid & rescan_out.reason = 3;
+
+cover "rescan for record limit"
+  rescan_out.valid & rescan_out.reason = 4;
+
+cover "rescan for far cell"
+  rescan_out.valid & rescan_out.reason = 5;
+
+cover "rescan for unarmed flow"
+  rescan_out.valid & rescan_out.reason = 6;
+
+cover "record left behind a gap after resolve"
+  resolve_phase = RESOLVE_IDLE
+  & exists r: rec_t do
+      records[r].allocated & records[r].written
+      & Signed(records[r].seq, flows[records[r].flow].expect) > 0
+      & scanned[records[r].flow] != Base(records[r].flow)
+    endexists;
