@@ -160,11 +160,57 @@ module spt_flow_ctx #(
     reg [2:0]             cmp_index;
     reg                   favor_dispatch;
 
+    // completion age
+    // Completions are taken oldest first. A handoff successor can end before
+    // its predecessor's completion is taken, and the flow's state must be
+    // written in the order the cells ended.
+    reg  [NUM_ENGINES-1:0]             cmp_tracked;
+    reg  [NUM_ENGINES*NUM_ENGINES-1:0] cmp_older;
+    wire [NUM_ENGINES-1:0]             cmp_new = cmp_valid & ~cmp_tracked;
+    reg  [NUM_ENGINES-1:0]             cmp_blocked;
+
+    always @(*) begin : completion_age
+        integer i, j;
+
+        for (i = 0; i < NUM_ENGINES; i = i + 1) begin
+            cmp_blocked[i] = 1'b0;
+            for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+                if (j != i) begin
+                    if (cmp_new[i]) begin
+                        cmp_blocked[i] = cmp_blocked[i] | (cmp_valid[j] && (!cmp_new[j] || j < i));
+                    end else begin
+                        cmp_blocked[i] = cmp_blocked[i] | (cmp_valid[j] && cmp_older[i*NUM_ENGINES + j]);
+                    end
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin : completion_order
+        integer i, j;
+
+        if (!rst_n) begin
+            cmp_tracked <= {NUM_ENGINES{1'b0}};
+            cmp_older <= {NUM_ENGINES*NUM_ENGINES{1'b0}};
+        end else begin
+            cmp_tracked <= cmp_valid & ~cmp_ready;
+            for (i = 0; i < NUM_ENGINES; i = i + 1) begin
+                for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+                    if (cmp_new[i]) begin
+                        cmp_older[i*NUM_ENGINES + j] <= (j != i) && cmp_valid[j] && (!cmp_new[j] || j < i);
+                    end else if (cmp_new[j]) begin
+                        cmp_older[i*NUM_ENGINES + j] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
     always @(*) begin : pick_completion
         integer i, k;
 
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            cmp_request[i] = cmp_valid[i] && space && !(m_valid && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]));
+            cmp_request[i] = cmp_valid[i] && !cmp_blocked[i] && space && !(m_valid && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]));
         end
         cmp_found = 1'b0;
         cmp_pick = 3'd0;
