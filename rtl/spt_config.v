@@ -317,18 +317,53 @@ module spt_config #(
                                      || opcode == CAND_WRITE || opcode == ACCEPT_WRITE);
 
     // Row read
-    // The word is picked inside each engine's row first, then the engine,
-    // so that only 32 bits of each row travel to this unit.
+    // The word and engine selects are decoded into flops, because index and
+    // step would otherwise fan out to every bit of eight rows from the macro
+    // outputs. Both stay unchanged from the read to the response.
+    reg  [7:0]             word_pick;
+    reg  [NUM_ENGINES-1:0] engine_pick;
+    reg  [31:0]            table_word;
     wire [NUM_ENGINES*32-1:0] engine_word;
-    wire [31:0]               table_word = engine_word[index[10:8]*32 +: 32];
+
+    always @(posedge clk) begin : row_read_select
+        integer w;
+        integer k;
+
+        for (w = 0; w < 8; w = w + 1) begin
+            word_pick[w] <= step == w;
+        end
+        for (k = 0; k < NUM_ENGINES; k = k + 1) begin
+            engine_pick[k] <= index[10:8] == k;
+        end
+    end
 
     genvar e;
     generate
         for (e = 0; e < NUM_ENGINES; e = e + 1) begin : g_engine
-            assign engine_word[e*32 +: 32] = tr_data[e*256 + step*32 +: 32];
+            reg [31:0] word;
+
+            always @(*) begin : pick_word
+                integer w;
+
+                word = 32'd0;
+                for (w = 0; w < 8; w = w + 1) begin
+                    word = word | ({32{word_pick[w]}} & tr_data[e*256 + w*32 +: 32]);
+                end
+            end
+
+            assign engine_word[e*32 +: 32] = {32{engine_pick[e]}} & word;
             assign tr_en[e] = state == TABLE_READ && index[10:8] == e;
         end
     endgenerate
+
+    always @(*) begin : pick_engine
+        integer k;
+
+        table_word = 32'd0;
+        for (k = 0; k < NUM_ENGINES; k = k + 1) begin
+            table_word = table_word | engine_word[k*32 +: 32];
+        end
+    end
 
     assign tr_addr = index[7:0];
 
