@@ -128,14 +128,28 @@ def signature_automaton(rng):
 
 
 def counting_automaton(rng):
-    # Every 64-byte cell from state 0 ends in 254 or 255, after its last byte only.
+    # Every 64-byte cell from state 0 or an accepting state ends in an
+    # accepting state after its last byte only. State 3p+h is byte position p
+    # with a running hash h of 0 to 2, and each class permutes h, so every
+    # class bit of every byte and the start state show in the end state.
+    positions = 64
+    first_accepting = 3 * positions
+    orders = [(0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0)]
+    mixing = [[rng.choice(orders) for _ in range(32)] for _ in range(positions)]
     rows = {}
-    for state in range(63):
-        rows[state] = [state + 1] * 32
-    rows[63] = [254 + (c & 1) for c in range(32)]
-    rows[254] = [1] * 32
-    rows[255] = [1] * 32
-    return Automaton(random_class_map(rng), rows, 254, set(range(32)), rng)
+    for position in range(positions):
+        for mix in range(3):
+            row = []
+            for byte_class in range(32):
+                mixed = mixing[position][byte_class][mix]
+                if position == positions - 1:
+                    row.append(first_accepting + 3 * (byte_class % 21) + mixed)
+                else:
+                    row.append(3 * (position + 1) + mixed)
+            rows[3 * position + mix] = row
+    for state in range(first_accepting, 256):
+        rows[state] = list(rows[(state - first_accepting) % 3])
+    return Automaton(random_class_map(rng), rows, first_accepting, set(range(32)), rng)
 
 
 # stream building
@@ -391,7 +405,8 @@ def take(pool, count):
 
 def workload_case():
     rng = random.Random(0x5107)
-    builder = CaseBuilder("workload", 0x5107, counting_automaton(rng))
+    automaton = counting_automaton(rng)
+    builder = CaseBuilder("workload", 0x5107, automaton)
     builder.load_tables([0])
 
     flows = sorted(builder.random.sample(range(1024), 256))
@@ -404,6 +419,47 @@ def workload_case():
     for _ in range(2300):
         flow = builder.random.choice(flows)
         builder.send(flow, builder.random.randbytes(64))
+
+    # After the measurement, every class bit of every byte value flips.
+    automaton.class_map = [byte_class ^ 31 for byte_class in automaton.class_map]
+    for block in range(4):
+        builder.class_write(block)
+    for _ in range(800):
+        flow = builder.random.choice(flows)
+        builder.send(flow, builder.random.randbytes(64))
+
+    # Four-pass early cells keep every engine busy, so the pool fills with
+    # early cells and waiting successors, and each pick has several
+    # candidates of different ages.
+    builder.candidates([192, 196, 200, 204])
+    slow = flows[:48]
+    busy = flows[48:]
+    reach = {flow: 0 for flow in slow}
+    for round_number in range(40):
+        cells = []
+        for number in range(6):
+            flow = slow[(6 * round_number + number) % len(slow)]
+            reach[flow] += 64
+            cells.append([(flow, reach[flow])])
+        for flow in builder.random.sample(busy, 2):
+            cells.append([(flow, 0)] * 3)
+        builder.random.shuffle(cells)
+        for burst in cells:
+            for flow, offset in burst:
+                builder.send(flow, builder.random.randbytes(64), offset=offset)
+
+    # With the slow flows' records freed, every record of the store is taken,
+    # made stale by a table write and then met by its gap, so each one ends
+    # in a rescan for reason 3.
+    for flow in slow:
+        builder.flow_write(flow, builder.expected(flow))
+    builder.wait()
+    starts = {flow: builder.expected(flow) for flow in flows}
+    for flow in flows:
+        builder.cell(flow, starts[flow] + 8, builder.random.randbytes(8))
+    builder.accepting(automaton.first_accepting)
+    for flow in flows:
+        builder.cell(flow, starts[flow], builder.random.randbytes(8))
     return builder.write(seed=0x2300)
 
 
@@ -912,6 +968,18 @@ def pressure_case():
         builder.send(flow, data(64), offset=WINDOW + 100)
     for number in range(64):
         builder.send(small[4 + number % 12], data(16, [(12, one)]))
+
+    # One-byte cells that each match, queued behind full cells in every
+    # engine, so that cell ends follow each other closely under match stalls
+    long_flows = pool[10:18]
+    tiny = pool[18:34]
+    arm_all(builder, long_flows)
+    for flow in tiny:
+        builder.flow_write(flow, builder.random.getrandbits(32), PREFIX_STATES[SIGNATURE_THREE[:2]])
+    for number in range(240):
+        if number % 3 == 0:
+            builder.send(long_flows[(number // 3) % 8], data(64, [(builder.random.randrange(61), one)]))
+        builder.send(tiny[number % 16], automaton.bytes_of(SIGNATURE_THREE[:1]))
     builder.counter_read()
     return builder.write(drain=10000, match_pressure=True, rescan_pressure=True, seed=0x9E55)
 
