@@ -665,8 +665,52 @@ def mixed_case():
         builder.flow_read(flow)
     builder.counter_read()
 
+    ordering_streams(builder, take(pool, 24))
+
     builder.check_back_to_back()
     return builder.write(seed=0x4D49)
+
+
+def ordering_streams(builder, flows):
+    # The two cases of the protocol models, on a table whose end state
+    # counts every byte, so a cell started from a wrong state moves the
+    # match. First, short overlapping successors handed to another engine
+    # end before their predecessor's completion is taken; the flow's state
+    # must still be written in the order the cells ended. Second, a short
+    # cell followed at gaps of 0 to 6 cycles by its successor, which may be
+    # chained after the predecessor has already left the engine.
+    rng = random.Random(0x0C1C2)
+    builder.automaton = counting_automaton(rng)
+    builder.load_tables([0])
+    owner, early, chained = flows[0], flows[1], flows[2]
+    fillers = flows[3:]
+    builder.flow_write(owner, 1000)
+    builder.flow_write(early, 5000)
+    builder.flow_write(chained, 2000)
+    for flow in fillers:
+        builder.flow_write(flow, rng.getrandbits(32))
+    builder.wait()
+
+    for _ in range(160):
+        for _ in range(rng.randrange(0, 12)):
+            builder.send(rng.choice(fillers), rng.randbytes(8 * rng.randrange(1, 3)))
+        start = builder.expected(owner)
+        builder.cell(owner, start, rng.randbytes(8))
+        if rng.random() < 0.7:
+            builder.cell(early, builder.expected(early) + 64 * rng.randrange(2, 10), rng.randbytes(64))
+        for _ in range(rng.randrange(0, 4)):
+            builder.send(rng.choice(fillers), rng.randbytes(8))
+        builder.cell(owner, start, rng.randbytes(8 + rng.randrange(1, 9)))
+        builder.send(owner, rng.randbytes(8))
+    builder.flow_read(owner)
+    builder.wait()
+
+    for length in range(1, 9):
+        for gap in range(7):
+            builder.send(chained, rng.randbytes(length))
+            builder.send(chained, rng.randbytes(16), idle=gap)
+            builder.send(chained, rng.randbytes(rng.randrange(1, 65)), idle=rng.randrange(3))
+    builder.flow_read(chained)
 
 
 # configuration cells
