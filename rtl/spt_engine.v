@@ -100,7 +100,7 @@ module spt_engine #(
     reg                   a_early;
     reg [1:0]             a_src;
     reg [7:0]             a_state;
-    reg [ENGINE_BITS-1:0] a_from;
+    reg [NUM_ENGINES-1:0] a_pick;
     reg [7:0]             a_rec;
     reg [7:0]             a_next;
     reg [7:0]             a_start;
@@ -166,10 +166,29 @@ module spt_engine #(
     // cell takes only the one that ends where it starts (low 8 bits).
     wire [7:0] desc_start = desc_seq[7:0] + {2'd0, desc_first};
 
-    wire [9:0] a_ho_flow = ho_flow[a_from*10 +: 10];
-    wire [7:0] a_ho_seq = ho_seq[a_from*8 +: 8];
-    wire [7:0] a_ho_state = ho_state[a_from*8 +: 8];
-    wire       a_hit = a_valid && (a_src == 2'd2) && ho_valid[a_from] && (a_ho_flow == a_flow) && (a_ho_seq == a_start);
+    // The active slot keeps its source engine one-hot, so that the select
+    // of the broadcast is an AND-OR with no decode on the handoff path.
+    reg [9:0] a_ho_flow;
+    reg [7:0] a_ho_seq;
+    reg [7:0] a_ho_state;
+    reg       a_ho_valid;
+
+    always @(*) begin : active_broadcast
+        integer e;
+
+        a_ho_flow = 10'd0;
+        a_ho_seq = 8'd0;
+        a_ho_state = 8'd0;
+        a_ho_valid = 1'b0;
+        for (e = 0; e < NUM_ENGINES; e = e + 1) begin
+            a_ho_flow = a_ho_flow | ({10{a_pick[e]}} & ho_flow[e*10 +: 10]);
+            a_ho_seq = a_ho_seq | ({8{a_pick[e]}} & ho_seq[e*8 +: 8]);
+            a_ho_state = a_ho_state | ({8{a_pick[e]}} & ho_state[e*8 +: 8]);
+            a_ho_valid = a_ho_valid | (a_pick[e] & ho_valid[e]);
+        end
+    end
+
+    wire       a_hit = a_valid && (a_src == 2'd2) && a_ho_valid && (a_ho_flow == a_flow) && (a_ho_seq == a_start);
 
     // A descriptor is taken only while the next slot is empty, so the next
     // slot and the incoming descriptor share one compare.
@@ -368,7 +387,7 @@ module spt_engine #(
         a_first <= a_from_next ? n_first : desc_first;
         a_last <= a_from_next ? n_last : desc_last;
         a_early <= a_from_next ? n_early : desc_early;
-        a_from <= a_from_next ? n_from : desc_from;
+        a_pick <= {{(NUM_ENGINES-1){1'b0}}, 1'b1} << (a_from_next ? n_from : desc_from);
         a_rec <= a_from_next ? n_rec : desc_rec;
         a_next <= a_from_next ? n_next : desc_next;
         a_start <= a_from_next ? n_start : desc_start;

@@ -330,9 +330,15 @@ module spt_ingress #(
     wire slots_ok = (free_count - {7'd0, alloc}) >= 8'd2;
     wire queue_ok = (reserved + {3'd0, alloc}) <= 4'd6;
 
+    // The reset port comes last, because it arrives at half the period.
+    wire ready_inside = rst_n && !hold && slots_ok && queue_ok && (err_left == 3'd0);
+
+    always @(posedge clk) begin
+        in_ready <= port_rst_n && ready_inside;
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            in_ready <= 1'b0;
             beat_valid <= 1'b0;
             open <= 1'b0;
             beat_index <= 3'd0;
@@ -351,7 +357,6 @@ module spt_ingress #(
             err_backlog <= 2'd0;
             hdr_err <= 1'b0;
         end else begin
-            in_ready <= port_rst_n && !hold && slots_ok && queue_ok && (err_left == 3'd0);
             beat_valid <= accept;
 
             if (sop) begin
