@@ -28,3 +28,46 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chained by the flow; the RTL only declares the ports"
+
+# Functional ports keep their budgets in shift mode
+# The specification gives these budgets for every mode; the shift SDC keeps
+# the same fractions of the 10 ns shift period.
+[[timing.port]]
+name = "in_ready"
+modes = ["shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "rq_ready"
+modes = ["shift"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "rq_*"
+modes = ["shift"]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = "match_ready"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "match_*"
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "ev_rst_n"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
