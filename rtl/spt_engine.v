@@ -114,7 +114,7 @@ module spt_engine #(
     reg                   n_early;
     reg [1:0]             n_src;
     reg [7:0]             n_state;
-    reg [ENGINE_BITS-1:0] n_from;
+    reg [NUM_ENGINES-1:0] n_pick;
     reg [7:0]             n_rec;
     reg [7:0]             n_next;
     reg [7:0]             n_start;
@@ -190,21 +190,34 @@ module spt_engine #(
 
     wire       a_hit = a_valid && (a_src == 2'd2) && a_ho_valid && (a_ho_flow == a_flow) && (a_ho_seq == a_start);
 
-    // A descriptor is taken only while the next slot is empty, so the next
-    // slot and the incoming descriptor share one compare.
-    wire [ENGINE_BITS-1:0] wait_from = n_valid ? n_from : desc_from;
-    wire [9:0]             wait_flow = n_valid ? n_flow : desc_flow;
-    wire [7:0]             wait_start = n_valid ? n_start : desc_start;
-    wire                   wait_handoff = n_valid ? (n_src == 2'd2) : (desc_src == 2'd2);
-    wire [9:0]             wait_ho_flow = ho_flow[wait_from*10 +: 10];
-    wire [7:0]             wait_ho_seq = ho_seq[wait_from*8 +: 8];
-    wire [7:0]             wait_ho_state = ho_state[wait_from*8 +: 8];
-    wire                   wait_hit = wait_handoff && ho_valid[wait_from] && (wait_ho_flow == wait_flow) && (wait_ho_seq == wait_start);
+    // The next slot compares with its own one-hot source, and the incoming
+    // descriptor with its own, so that neither waits for the other's select.
+    reg [9:0] n_ho_flow;
+    reg [7:0] n_ho_seq;
+    reg [7:0] n_ho_state;
+    reg       n_ho_valid;
 
-    wire       n_hit = n_valid && wait_hit;
-    wire [7:0] n_ho_state = wait_ho_state;
-    wire       desc_hit = !n_valid && wait_hit;
-    wire [7:0] desc_ho_state = wait_ho_state;
+    always @(*) begin : next_broadcast
+        integer e;
+
+        n_ho_flow = 10'd0;
+        n_ho_seq = 8'd0;
+        n_ho_state = 8'd0;
+        n_ho_valid = 1'b0;
+        for (e = 0; e < NUM_ENGINES; e = e + 1) begin
+            n_ho_flow = n_ho_flow | ({10{n_pick[e]}} & ho_flow[e*10 +: 10]);
+            n_ho_seq = n_ho_seq | ({8{n_pick[e]}} & ho_seq[e*8 +: 8]);
+            n_ho_state = n_ho_state | ({8{n_pick[e]}} & ho_state[e*8 +: 8]);
+            n_ho_valid = n_ho_valid | (n_pick[e] & ho_valid[e]);
+        end
+    end
+
+    wire       n_hit = n_valid && (n_src == 2'd2) && n_ho_valid && (n_ho_flow == n_flow) && (n_ho_seq == n_start);
+
+    wire [9:0] desc_ho_flow = ho_flow[desc_from*10 +: 10];
+    wire [7:0] desc_ho_seq = ho_seq[desc_from*8 +: 8];
+    wire [7:0] desc_ho_state = ho_state[desc_from*8 +: 8];
+    wire       desc_hit = !n_valid && (desc_src == 2'd2) && ho_valid[desc_from] && (desc_ho_flow == desc_flow) && (desc_ho_seq == desc_start);
 
     // lookup stage
     wire [255:0] row;
@@ -387,7 +400,7 @@ module spt_engine #(
         a_first <= a_from_next ? n_first : desc_first;
         a_last <= a_from_next ? n_last : desc_last;
         a_early <= a_from_next ? n_early : desc_early;
-        a_pick <= {{(NUM_ENGINES-1){1'b0}}, 1'b1} << (a_from_next ? n_from : desc_from);
+        a_pick <= a_from_next ? n_pick : ({{(NUM_ENGINES-1){1'b0}}, 1'b1} << desc_from);
         a_rec <= a_from_next ? n_rec : desc_rec;
         a_next <= a_from_next ? n_next : desc_next;
         a_start <= a_from_next ? n_start : desc_start;
@@ -413,7 +426,7 @@ module spt_engine #(
         n_first <= desc_first;
         n_last <= desc_last;
         n_early <= desc_early;
-        n_from <= desc_from;
+        n_pick <= {{(NUM_ENGINES-1){1'b0}}, 1'b1} << desc_from;
         n_rec <= desc_rec;
         n_next <= desc_next;
         n_start <= desc_start;

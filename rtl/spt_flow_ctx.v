@@ -154,10 +154,7 @@ module spt_flow_ctx #(
 
     // operation select
     reg [NUM_ENGINES-1:0] cmp_request;
-    reg [2:0]             cmp_pointer;
-    reg [2:0]             cmp_pick;
     reg                   cmp_found;
-    reg [2:0]             cmp_index;
     reg                   favor_dispatch;
 
     // completion age
@@ -206,21 +203,25 @@ module spt_flow_ctx #(
         end
     end
 
-    always @(*) begin : pick_completion
-        integer i, k;
+    // Only the oldest completion can request, so the requests are one-hot
+    // and the pick is an AND-OR.
+    reg [9:0] cmp_pick_flow;
+    reg [7:0] cmp_pick_state;
+    reg [4:0] cmp_pick_tag;
 
+    always @(*) begin : pick_completion
+        integer i;
+
+        cmp_pick_flow = 10'd0;
+        cmp_pick_state = 8'd0;
+        cmp_pick_tag = 5'd0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
             cmp_request[i] = cmp_valid[i] && !cmp_blocked[i] && space && !(m_valid && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]));
+            cmp_pick_flow = cmp_pick_flow | ({10{cmp_request[i]}} & cmp_flow[i*10 +: 10]);
+            cmp_pick_state = cmp_pick_state | ({8{cmp_request[i]}} & cmp_state[i*8 +: 8]);
+            cmp_pick_tag = cmp_pick_tag | ({5{cmp_request[i]}} & cmp_tag[i*5 +: 5]);
         end
-        cmp_found = 1'b0;
-        cmp_pick = 3'd0;
-        for (k = 0; k < NUM_ENGINES; k = k + 1) begin
-            cmp_index = cmp_pointer + k[2:0];
-            if (!cmp_found && cmp_request[cmp_index]) begin
-                cmp_found = 1'b1;
-                cmp_pick = cmp_index;
-            end
-        end
+        cmp_found = |cmp_request;
     end
 
     wire rs_go = rs_valid && !rs_clash && (!rs_write || space);
@@ -234,8 +235,8 @@ module spt_flow_ctx #(
     wire grant_cmp = open_slot && cmp_found && !grant_dp;
 
     wire       r_valid = grant_rs || grant_fr || grant_dp || grant_cmp;
-    wire [9:0] cmp_pick_flow = cmp_flow[cmp_pick*10 +: 10];
-    wire [9:0] r_flow = grant_rs ? rs_flow : (grant_fr ? fr_flow_q : (grant_dp ? dp_flow : cmp_pick_flow));
+    wire [9:0] r_flow = ({10{grant_rs}} & rs_flow) | ({10{grant_fr}} & fr_flow_q)
+                      | ({10{grant_dp}} & dp_flow) | ({10{grant_cmp}} & cmp_pick_flow);
 
     reg [2:0] r_kind;
 
@@ -259,18 +260,16 @@ module spt_flow_ctx #(
 
     generate
         for (g = 0; g < NUM_ENGINES; g = g + 1) begin : cmp_grant
-            assign cmp_ready[g] = grant_cmp && (cmp_pick == g);
+            assign cmp_ready[g] = grant_cmp && cmp_request[g];
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            cmp_pointer <= 3'd0;
             favor_dispatch <= 1'b0;
             fr_pending <= 1'b0;
         end else begin
             if (grant_cmp) begin
-                cmp_pointer <= cmp_pick + 3'd1;
                 favor_dispatch <= 1'b1;
             end else if (grant_dp) begin
                 favor_dispatch <= 1'b0;
@@ -318,15 +317,16 @@ module spt_flow_ctx #(
     wire state_write = !r_valid && drain_state && !sweeping;
 
     // macros
+    // r_flow is zero when nothing is granted, so the read address needs no mux.
     wire         seq_ce = r_valid || seq_write || sweeping;
     wire         seq_we = seq_write || sweeping;
-    wire [7:0]   seq_addr = sweeping ? sweep_count[7:0] : (r_valid ? r_flow[9:2] : entry_addr[drain_seq_index*8 +: 8]);
+    wire [7:0]   seq_addr = sweeping ? sweep_count[7:0] : (r_flow[9:2] | ({8{!r_valid}} & entry_addr[drain_seq_index*8 +: 8]));
     wire [127:0] seq_wdata = sweeping ? 128'd0 : entry_seq[drain_seq_index*128 +: 128];
     wire [127:0] seq_rdata;
 
     wire         state_ce = r_valid || state_write || sweeping;
     wire         state_we = state_write || sweeping;
-    wire [7:0]   state_addr = sweeping ? sweep_count[7:0] : (r_valid ? r_flow[9:2] : entry_addr[drain_state_index*8 +: 8]);
+    wire [7:0]   state_addr = sweeping ? sweep_count[7:0] : (r_flow[9:2] | ({8{!r_valid}} & entry_addr[drain_state_index*8 +: 8]));
     wire [127:0] state_wdata = sweeping ? 128'd0 : entry_state[drain_state_index*128 +: 128];
     wire [127:0] state_rdata;
 
@@ -360,8 +360,8 @@ module spt_flow_ctx #(
     always @(posedge clk) begin
         m_kind <= r_kind;
         m_flow <= r_flow;
-        m_cmp_state <= cmp_state[cmp_pick*8 +: 8];
-        m_cmp_tag <= cmp_tag[cmp_pick*5 +: 5];
+        m_cmp_state <= cmp_pick_state;
+        m_cmp_tag <= cmp_pick_tag;
     end
 
     // W stage result, also forwarded into M
