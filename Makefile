@@ -1,0 +1,101 @@
+# Bolero-SPT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES ?= 8
+BUILD ?= build/flow
+RESULTS := $(BUILD)/results/asap7/bolero_spt/base
+STAMPS := $(BUILD)/stamps
+CONFIG := flow/config.mk
+
+include $(CONFIG)
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+       WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Stage inputs by content
+# A stamp is rewritten only when the digest of its inputs changes, so a stage
+# restarts only when something that it reads has changed. Each stage reads the
+# lines of the configuration under its own heading, and synthesis reads those
+# above it as well.
+config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG)
+SYNTH_INPUTS = $(VERILOG_FILES)
+SDC_INPUTS = $(SDC_FILE)
+FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                   flow/layer_rc.tcl
+PLACE_INPUTS = flow/place_finish.tcl
+
+$(STAMPS)/synth: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(SYNTH_INPUTS); $(call config_lines,Design,Floorplan); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/constraints: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(SDC_INPUTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/floorplan: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(FLOORPLAN_INPUTS); $(call config_lines,Floorplan,Placement); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/place: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(PLACE_INPUTS); $(call config_lines,Placement,Clock tree); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+
+# Stages
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/constraints
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-place
+
+.PHONY: synth floorplan place
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+.PHONY: cts route finish
+cts route finish:
+	@echo "make $@: this stage is not part of the flow yet" >&2
+	@exit 1
+
+# Checks
+.PHONY: check-floorplan early
+check-floorplan: $(RESULTS)/3_place.odb
+	PLACED_DB=$< openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/bolero_spt.toml --early $<
+
+# Layout picture for the records
+.PHONY: picture
+picture: $(RESULTS)/3_place.odb
+	IMAGE_DB=$< IMAGE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
+
+# Continuous integration
+-include ci.mk
+
+# Murphi models, outside CI
+-include model/model.mk

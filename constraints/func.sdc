@@ -1,0 +1,92 @@
+# Bolero-SPT functional mode (times in ps, loads in fF)
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The timing ECO signs off at 900 MHz with CORE_PERIOD_PS = 1111.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1149.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps.
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks core_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+
+set event_period 1428.0
+create_clock -name ev_clk -period $event_period [get_ports ev_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $event_period) / 10.0}] [get_clocks ev_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks ev_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Scan shift and the clock-gate test enable are off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode, which holds both internal resets released, is off in functional mode.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+# The fakeram macros have only a typical view, so they get twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+
+# Cell ingress, from the adjacent flow classifier
+set core_edge [at_mean_arrival core_clk]
+set ingress_inputs [get_ports -filter {direction == input} in_*]
+set_input_delay {*}$core_edge -max [expr {0.45 * $core_period}] $ingress_inputs
+set_input_delay {*}$core_edge -min 0.0 $ingress_inputs
+set_output_delay {*}$core_edge -max [expr {0.50 * $core_period}] [get_ports in_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports in_ready]
+
+# Rescan queue, across the die
+set_input_delay {*}$core_edge -max [expr {0.55 * $core_period}] [get_ports rq_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports rq_ready]
+set rescan_outputs [get_ports -filter {direction == output} rq_*]
+set_output_delay {*}$core_edge -max [expr {0.55 * $core_period}] $rescan_outputs
+set_output_delay {*}$core_edge -min 0.0 $rescan_outputs
+
+# Match output, on the event-fabric clock
+set event_edge [at_mean_arrival ev_clk]
+set_input_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports match_ready]
+set_input_delay {*}$event_edge -min 0.0 [get_ports match_ready]
+set match_outputs [get_ports -filter {direction == output} match_*]
+set_output_delay {*}$event_edge -max [expr {0.40 * $event_period}] $match_outputs
+set_output_delay {*}$event_edge -min 0.0 $match_outputs
+
+# Resets, each released on its own clock
+set_input_delay {*}$core_edge -max [expr {0.50 * $core_period}] [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$event_edge -max [expr {0.50 * $event_period}] [get_ports ev_rst_n]
+set_input_delay {*}$event_edge -min 0.0 [get_ports ev_rst_n]
+
+# Scan chains
+# Chains 0 to 6 shift on core_clk and chain 7 on ev_clk. They keep a budget in
+# functional mode too, so that no chain end is left unconstrained.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+set_input_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# Match FIFO crossing
+# The only paths between the clocks are the FIFO's Gray pointers, its words read
+# under a synchronized pointer, and the reset handshake, all through two-flop
+# synchronizers. Each keeps a bound of one core period, so that the bits of a
+# pointer arrive within one cycle of each other; hold has no meaning there.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ev_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ev_clk] -to [get_clocks core_clk] $core_period
+# Hold is not checked across the asynchronous FIFO crossing, as above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ev_clk]
+set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks core_clk]

@@ -1,0 +1,7 @@
+# Layer parasitics: the platform's, plus the top two layers
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis (PSM-0021). These are the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,90 @@
+Runs
+====
+
+Every flow run that decided something, newest last. Timing is setup at the
+slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV, 10% on the macros
+and 3% setup uncertainty, read by OpenSTA on the placed database with
+placement parasitics (``build/sta/paths.tcl`` style reports, one path per
+endpoint). Hold, overflow and DRC are not reached before routing. Cell counts
+leave out taps and fill. Figures on the fakeram paths rest on a typical-only
+macro model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - synthesized cells
+     - placed cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - what it decided
+   * - place-1
+     - 2bd5c3e
+     - detailed placement
+     - 106,887
+     - about 106,300
+     - -159.2
+     - -29,866
+     - not run
+     - not run
+     - not run
+     - 15,314
+     - the core grows to 371.5 x 232.2 um for 52%; resolve's walk pointer to the record macro is the worst path
+   * - place-2
+     - 42a2ebd
+     - detailed placement
+     - not kept
+     - not kept
+     - -82.9
+     - -1,358
+     - not run
+     - not run
+     - not run
+     - about 14,700
+     - removing the written bits took the resolve paths out; the row-read select in configuration is worst
+   * - place-3
+     - ba5f868
+     - detailed placement
+     - 102,237
+     - not kept
+     - -67.4
+     - -388
+     - not run
+     - not run
+     - not run
+     - 14,699
+     - engine handoff select and ``core_rst_n`` to ``in_ready`` are worst
+   * - place-4
+     - 7a9a05f
+     - detailed placement
+     - 100,904
+     - 100,175
+     - -65.6
+     - -1,595
+     - not run
+     - not run
+     - not run
+     - 14,640
+     - the flow context's read-address pick is worst; SLVT 8.0% of cells
+   * - stock-synthesis
+     - near ba5f868
+     - detailed placement
+     - 96,512
+     - not kept
+     - -389.0
+     - -107,025
+     - not run
+     - not run
+     - not run
+     - not kept
+     - the stock adder map gives ripple 32-bit sums; ``-noabc`` without the adder map is kept
+
+Records of the runs: first_placement.rst (first synthesis, floorplan and
+placement), dr10_dr11_estimate.rst (trial clock tree and static drop), and
+this table.
