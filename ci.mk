@@ -31,10 +31,10 @@ ci-function:
 .PHONY: ci-flow-checks
 ci-flow-checks:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory place > $(CI_OUT)/place.log 2>&1; \
+	$(MAKE) --no-print-directory -j1 place > $(CI_OUT)/place.log 2>&1; \
 	    echo $$? > $(CI_OUT)/place.status; tail -n 5 $(CI_OUT)/place.log
 	signoff run signoff/bolero_spt.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS) \
 	    --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1; \
 	    echo $$? > $(CI_OUT)/early.status; tail -n 15 $(CI_OUT)/early.log
-	$(MAKE) --no-print-directory check-floorplan > $(CI_OUT)/floorplan.log 2>&1; \
+	$(MAKE) --no-print-directory -j1 check-floorplan > $(CI_OUT)/floorplan.log 2>&1; \
 	    echo $$? > $(CI_OUT)/floorplan.status; cat $(CI_OUT)/floorplan.log

@@ -143,8 +143,10 @@ clock pin, so that it balances with the neighboring slices. The ``ev_clk`` tree
 is short, since its registers lie within 20 um of the east pins. The clock
 latencies at each corner are in the Liberty views.
 
-**[Placeholder: measured insertion delay and skew of both trees at each corner,
-from the CTS and routed runs.]**
+The tree is not built yet. A trial tree on the placed design gave up to
+354 ps of insertion and 98 ps of skew on ``core_clk`` at SS (210 ps and 58 ps
+at FF) and 2 ps of skew on ``ev_clk``, an estimate that the real tree must
+improve on.
 
 Resets
 ------
@@ -205,7 +207,8 @@ flop along a chain, and the test program must apply each flop's parity.
 ``scan_en`` also opens every clock gate. A capture mode (``scan_en`` low,
 ``scan_mode`` high) is not constrained yet.
 
-**[Placeholder: the length of each chain, from the stitching run.]**
+The chains are not stitched yet. 16,359 flops shift on ``core_clk`` and 103
+on ``ev_clk``.
 
 Views
 -----
@@ -261,8 +264,9 @@ takes 8 mW at 2.86 W/mm2, nearly twice the block's average density. The static
 drop is held to 3% of the supply on each rail inside the block. The chip's own
 drop from the bumps outward comes on top and must be budgeted at the top.
 
-**[Placeholder: total block power from the workload's power run, and the
-static drop from sign-off.]**
+An estimate on the placed design at SS, with a default activity of 0.1 and
+the macro power added, gave 323 mW and a static drop of 2.76% on VDD and
+2.75% on VSS. The workload's power and sign-off's drop come with routing.
 
 Open items
 ----------

@@ -94,8 +94,14 @@ the event clock) and 6,990 with seven.
 The first synthesis counts the cells, and ``NUM_ENGINES`` is then set to 7 or
 8, whichever gives the placed count nearer 50,000.
 
-**[Placeholder: first synthesis cell count, cell area and flop count, and the
-chosen NUM_ENGINES, from the first synthesis run in runs/.]**
+The first synthesis gave 106,887 cells, and after the changes that placement
+called for the synthesized count is 100,904 cells with 16,462 flops and
+12,600 um2 of cells (run place-4 in runs/). With seven engines it is 92,518.
+Both are near twice the plan's estimate, so neither count is near 50,000.
+We keep ``NUM_ENGINES`` at 8: seven engines would save 8% of the cells and
+cost 12.5% of the throughput, and the size target is missed either way. The
+count is dominated by the engines (about 3,300 cells each), the class map's
+eight read ports (about 10,000) and the ordering units (about 36,000).
 
 
 Units
@@ -382,6 +388,12 @@ any cycle in which no operation reads. Every read looks in the buffer first, so
 a write that waits for the port never leaves a stale value behind, and a word
 that is changed again while buffered is written once.
 
+Completions are taken from the engines oldest first, by an age matrix over the
+eight requests. A successor that was handed to another engine can end before
+its predecessor's completion is taken, and the flow's state must still be
+written in the order in which the cells ended. The message model found this
+case, and the mixed bench case holds a stream of it.
+
 After a core reset is released, a sweep of 256 cycles writes zero to every word
 of both macros (unarmed, ``E`` = 0, state 0, no records) with ``in_ready``
 low.
@@ -520,7 +532,13 @@ deadlocks. Each counterexample is turned into a testbench case.
        flows, back-pressure on the rescan queue, write-buffer capacity and
        resets
 
-**[Placeholder: state counts and run times of both models from make model.]**
+With 4 threads the message model explores 4,170,547 states in 32 s and the
+pipeline model 1,743,103 states in 27 s; ``make model`` takes about two
+minutes with generating and compiling. Both found no error once two faults of
+the plan were fixed in them: completions of one flow written out of order
+(now taken oldest first, see Flow context) and a chained descriptor landing
+after its predecessor has left the engine (the dispatcher chains only while
+the predecessor has at least four lookups left).
 
 
 Memories
@@ -809,8 +827,11 @@ chains therefore hold up to about 14,000 flops, and chain 7 holds the few
 hundred event-side flops. Shift runs at 100 MHz, so loading the longest chain
 takes its length times 10 ns (20 us at 2,000 flops).
 
-**[Placeholder: core and event flop counts and the resulting chain lengths,
-from the first synthesis and the stitching run.]**
+The scan swap of run place-4 counts 16,359 flops on ``core_clk`` and 103 on
+``ev_clk``. Seven core chains would then hold up to 2,337 flops, more than the
+plan's 2,000, so the scan ports grow to nine core chains (up to 1,818 flops)
+when the chains are stitched. Until then the floorplan check lists the chain
+length as open.
 
 Synthesis maps flops to DFFHQNx1, whose scan twin is SDFHx1. Our own odb script
 swaps every flop for its twin after the floorplan and stitches the chains by
@@ -874,8 +895,11 @@ is rounded to the 0.054 um site and height to the 0.27 um row. Until the first
 synthesis the floorplan uses a core of 329.994 x 206.01 um (6,111 sites by 763
 rows, 1.60:1) inside a die of 334.314 x 210.33 um, which leaves a 38 um channel.
 
-**[Placeholder: cell area from the first synthesis, the chosen core and die
-size, and the utilization measured after placement.]**
+The first synthesis had about twice the cells that the plan assumed, so the
+core was sized from it: with 14,700 um2 of placed cells and taps and the
+macros' 29,366 um2, 52% asks for 86,300 um2, which at 1.6:1 is a core of
+371.5 x 232.2 um in a die of 375.8 x 236.5 um. Placement measures 51.1%
+(runs/first_placement.rst).
 
 Macros
 ~~~~~~
@@ -985,8 +1009,12 @@ register and macro clock pin at every corner and fails above the limits. The
 same trunk on M5 with BUFx12 came to about 380 ps with derate, which is why the
 trunk is on wide M6.
 
-**[Placeholder: insertion delay and skew at each corner from the first CTS
-run.]**
+A trial tree on the placed design (runs/dr10_dr11_estimate.rst), with M5
+clock wires and the macros on the register tree but no wide trunk yet, gave
+256 to 354 ps of insertion and 98 ps of skew on ``core_clk`` at SS, and 58 ps
+of skew at FF. Most of the skew comes from the tree builder, which gave the
+226 clock gates a tree of their own. The trunk of the next step and larger
+gates on the wide banks are meant to bring both within the limits.
 
 
 Power grid
@@ -1061,7 +1089,9 @@ added. Sign-off adds the fakeram's own Liberty power (0.13 mW a macro, almost
 all leakage) on top of the specified macro power, so the figure is about 2%
 pessimistic on the transition macros *(estimate)*.
 
-**[Placeholder: standard-cell power from the workload's power run.]**
+The drop estimate below used a default activity of 0.1 at 870 MHz and gave
+323 mW in all, 111 mW of it in the macros (an estimate; the workload's power
+run comes with routing).
 
 Straps
 ~~~~~~
@@ -1117,8 +1147,10 @@ leaves about 0.7% (5 mV) of the 3%, against about 1 mV for the straps.
 For a 330 x 206 um core, each rail's 50 um grid gives about 7 x 4 sites, with
 the VDD and VSS grids offset by 25 um. The chip's bump map sets the real sites.
 
-**[Placeholder: static drop from the flow's analysis after the grid is built,
-and sign-off's ir figure.]**
+The flow's own analysis of the built grid, with bump-site sources on a 50 um
+grid for each rail and the macro power added, gave 2.76% on VDD and 2.75% on
+VSS at SS (runs/dr10_dr11_estimate.rst). Sign-off's ir check comes with the
+routed design.
 
 
 Closure plan
@@ -1332,8 +1364,7 @@ round is a script on the routed database, proved equivalent to the frozen
 netlist, and signed off at 900 MHz. The RTL, floorplan, macros, pins, power grid
 and clock tree stay frozen.
 
-**[Placeholder: number of paths with less than 37 ps of slack at the base
-period, from the routed base run.]**
+This count comes from the routed base run, which has not been made yet.
 
 
 Verification

@@ -67,8 +67,34 @@ the floorplan check, and ends with a line `ci: N passed, N failed`.
 
 Only `signoff` saying SIGNOFF PASS means signed off. The block is not signed
 off: the flow stops at placement, and the open items stand in
-`signoff/pending` and `tb/pending` with their figures.
+`signoff/pending` with their figures.
 
 ## Open items
 
-OPEN_ITEMS
+- Placed setup at SS misses the 5% margin before routing: WNS -65.6 ps
+  against -57 ps (place-4). The worst paths are the flow context's
+  read-address pick and the round trip of a completion handshake between the
+  flow context and the far engine column. The placement of the same RTL with
+  the event-side region gave -204 ps on that round trip.
+- Size: about 100,000 cells against the plan's 50,000. Every unit is at the
+  plan's size; the count follows from eight engines of about 3,300 cells, the
+  class map's eight read ports and about 36,000 cells of ordering logic. Seven
+  engines give 92,518 cells at synthesis, and `NUM_ENGINES` stays 8
+  (doc/specification.rst, Throughput).
+- Mutants: 22 of 30 caught over all modules (bar 26). Six survivors change no
+  output but the tool's proof does not finish on this design, and two only
+  cost dispatcher cycles (signoff/pending).
+- Scan: seven core chains would hold up to 2,337 flops against about 2,000;
+  the chains are not stitched yet, and the ports grow at stitching
+  (signoff/pending).
+- Clock tree: a trial tree gives 354 ps of insertion and 98 ps of skew at SS
+  against 350 and 80; the planned trunk is not built yet.
+- A rescan request pending when a core reset starts is still offered in the
+  second cycle of the reset, because resolve sees the registered reset; the
+  interface page says the second cycle is already quiet. No bench case has a
+  request pending at that moment.
+- The row-read bus carries all eight 256-bit rows from the engine columns to
+  the configuration unit; it costs wires, not function.
+- Not run yet: clock tree, routing, GDS, the full sign-off, coverage, scan
+  shift simulation, the four-state simulation, `make views`, `make signoff`
+  and the 900 MHz ECO.
