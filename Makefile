@@ -26,9 +26,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CO
 config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG)
 SYNTH_INPUTS = $(VERILOG_FILES)
 SDC_INPUTS = $(SDC_FILE)
-FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/scan_swap.tcl flow/pdn.tcl \
-                   flow/layer_rc.tcl
-PLACE_INPUTS = flow/place_finish.tcl
+FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
+PLACE_INPUTS = flow/regions.tcl flow/place_finish.tcl
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)

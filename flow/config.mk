@@ -40,7 +40,6 @@ export CORE_AREA = 2.16 2.16 373.68 234.36
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
-export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -49,6 +48,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 
 # Clock tree

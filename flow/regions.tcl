@@ -1,7 +1,10 @@
 # Event-side region
 # The ev_clk flops (the FIFO's read side and the match output registers) stay
 # within 20 um of the east pins, along the span of the match output pins. The
-# region binds only them, and other cells may share it.
+# region binds only them, and other cells may share it. It is made after
+# global placement, which moves its flops into it, because the global placer
+# with the region in place left eight times the routing overflow (3.7% of the
+# tiles against 0.47%) and a placed WNS of -204 ps against -81 ps.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -44,6 +47,12 @@ foreach inst [$block getInsts] {
     }
     if {$root eq "ev_clk"} {
         $group addInst $inst
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {min(max($x, $west), [$core xMax] - $width)}]
+        set y [expr {min(max($y, $south), $north - $height)}]
+        $inst setLocation $x $y
         incr members
     }
 }

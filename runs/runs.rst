@@ -72,6 +72,42 @@ macro model and are estimates.
      - not run
      - 14,640
      - the flow context's read-address pick is worst; SLVT 8.0% of cells
+   * - place-5
+     - 8606974
+     - detailed placement
+     - 100,904
+     - 103,214
+     - -203.5
+     - -36,394
+     - not run
+     - not run
+     - not run
+     - 15,042
+     - the event-side region made before global placement: the completion handshake between the flow context and the far engine column is worst, routing overflow eight times higher
+   * - place-6
+     - 8606974
+     - detailed placement
+     - 100,904
+     - 97,809
+     - -80.8
+     - -266
+     - not run
+     - not run
+     - not run
+     - 14,447
+     - no region: ``core_rst_n`` to ``in_ready`` through a NAND shared with the FIFO's reset is worst, everything else within -28 ps
+   * - place-7
+     - 8606974
+     - detailed placement
+     - 100,904
+     - 97,809
+     - -79.7
+     - -284
+     - not run
+     - not run
+     - not run
+     - 14,447
+     - the event-side region made after global placement (kept): overflow as without it, ``ev_clk`` flops within 20 um of the east edge; ``core_rst_n`` to ``in_ready`` stays worst; SLVT 7.4%
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -86,5 +122,6 @@ macro model and are estimates.
      - the stock adder map gives ripple 32-bit sums; ``-noabc`` without the adder map is kept
 
 Records of the runs: first_placement.rst (first synthesis, floorplan and
-placement), dr10_dr11_estimate.rst (trial clock tree and static drop), and
-this table.
+placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
+(trial clock tree and static drop), and this table. The layout picture
+placed.png is place-7.
