@@ -24,7 +24,7 @@ pre-route, with ideal clocks and estimated parasitics.
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of this commit |
 | bench runs | all pass | 12 of 12 pass | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 85% (17 of 20) | `signoff run --only mutants`, 740b6d0 |
+| mutants caught | 85% of 30, 70% of 20 in control | 67% (20 of 30), 85% (17 of 20) | `make ci` on 66120d2 |
 | setup at SS, 870 MHz (placed) | WNS no worse than -57 ps before routing, 0 at sign-off | -79.7 ps, TNS -0.28 ns (best run -65.6 ps, place-4) | place-7, 8606974 |
 | size as placed | about 50,000 cells | 97,809 cells (100,904 synthesized, 16,539 flops) | place-7, 8606974 |
 | utilization, aspect | 52%, about 1.6:1 | 50.8%, 371.5 x 232.2 um core (1.60:1) | place-7, 8606974 |
@@ -82,8 +82,8 @@ off: the flow stops at placement, and the open items stand in
   class map's eight read ports and about 36,000 cells of ordering logic. Seven
   engines give 92,518 cells at synthesis, and `NUM_ENGINES` stays 8
   (doc/specification.rst, Throughput).
-- Mutants: 22 of 30 caught over all modules (bar 26). Six survivors change no
-  output but the tool's proof does not finish on this design, and two only
+- Mutants: 20 of 30 caught over all modules (bar 26). Most survivors change
+  no output but the tool's proof does not finish on this design, and two only
   cost dispatcher cycles (signoff/pending).
 - Scan: seven core chains would hold up to 2,348 flops against about 2,000;
   the chains are not stitched yet, and the ports grow at stitching
