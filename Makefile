@@ -20,10 +20,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CO
 
 # Stage inputs by content
 # A stamp is rewritten only when the digest of its inputs changes, so a stage
-# restarts only when something that it reads has changed. Each stage reads the
+# restarts only when something that it reads has changed. Comment lines of
+# the settings, hooks and constraints do not count. Each stage reads the
 # lines of the configuration under its own heading, and synthesis reads those
 # above it as well.
-config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG)
+code_lines = grep -hv '^[[:space:]]*\#' $(1)
+config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG) | grep -v '^\#'
 SYNTH_INPUTS = $(VERILOG_FILES)
 SDC_INPUTS = $(SDC_FILE)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
@@ -36,17 +38,17 @@ $(STAMPS)/synth: FORCE
 
 $(STAMPS)/constraints: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(SDC_INPUTS) | sha256sum > $@.new
+	@$(call code_lines,$(SDC_INPUTS)) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/floorplan: FORCE
 	@mkdir -p $(STAMPS)
-	@{ cat $(FLOORPLAN_INPUTS); $(call config_lines,Floorplan,Placement); } | sha256sum > $@.new
+	@{ $(call code_lines,$(FLOORPLAN_INPUTS)); $(call config_lines,Floorplan,Placement); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/place: FORCE
 	@mkdir -p $(STAMPS)
-	@{ cat $(PLACE_INPUTS); $(call config_lines,Placement,Clock tree); } | sha256sum > $@.new
+	@{ $(call code_lines,$(PLACE_INPUTS)); $(call config_lines,Placement,Clock tree); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE

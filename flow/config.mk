@@ -27,7 +27,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1149
-# The stock adder map and ABC inside synth give slower logic at this size.
+# The stock adder map and ABC inside synth map the 32-bit sums to ripple
+# chains (placed WNS -389 ps against -67 ps with these settings).
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

@@ -1,8 +1,8 @@
 # Event-side region
 # The ev_clk flops (the FIFO's read side and the match output registers) stay
 # within 20 um of the east pins, along the span of the match output pins. The
-# region binds only them, and other cells may share it. It is made after
-# global placement, which moves its flops into it, because the global placer
+# region binds only them, and other cells may share it. We make it after
+# global placement and move its flops into it here, because the global placer
 # with the region in place left eight times the routing overflow (3.7% of the
 # tiles against 0.47%) and a placed WNS of -204 ps against -81 ps.
 set block [ord::get_db_block]

@@ -330,8 +330,9 @@ module spt_ingress #(
     wire slots_ok = (free_count - {7'd0, alloc}) >= 8'd2;
     wire queue_ok = (reserved + {3'd0, alloc}) <= 4'd6;
 
-    // The reset port comes last, because it arrives at half the period.
-    wire ready_inside = rst_n && !hold && slots_ok && queue_ok && (err_left == 3'd0);
+    // The reset port comes last, because it arrives at half the period. The
+    // keep stops synthesis from sharing the AND with the FIFO's reset logic.
+    (* keep *) wire ready_inside = rst_n && !hold && slots_ok && queue_ok && (err_left == 3'd0);
 
     always @(posedge clk) begin
         in_ready <= port_rst_n && ready_inside;
