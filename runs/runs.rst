@@ -108,6 +108,18 @@ macro model and are estimates.
      - not run
      - 14,447
      - the event-side region made after global placement (kept): overflow as without it, ``ev_clk`` flops within 20 um of the east edge; ``core_rst_n`` to ``in_ready`` stays worst; SLVT 7.4%
+   * - place-8
+     - 3c746da
+     - detailed placement
+     - 98,888
+     - 97,736
+     - -9.7
+     - -11.3
+     - not run
+     - not run
+     - not run
+     - 14,476
+     - a keep on the ingress ready term takes ``core_rst_n`` to ``in_ready`` out; worst is ``ev_rst_n`` to ``match_valid``, the one gate between two ports; SLVT 8.0%
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -124,4 +136,4 @@ macro model and are estimates.
 Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 (trial clock tree and static drop), and this table. The layout picture
-placed.png is place-7.
+placed.png is place-8.

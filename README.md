@@ -25,10 +25,10 @@ pre-route, with ideal clocks and estimated parasitics.
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of this commit |
 | bench runs | all pass | 12 of 12 pass | `signoff run --only lock,design,bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 67% (20 of 30), 85% (17 of 20) | `make ci` on 66120d2 |
-| setup at SS, 870 MHz (placed) | WNS no worse than -57 ps before routing, 0 at sign-off | -79.7 ps, TNS -0.28 ns (best run -65.6 ps, place-4) | place-7, 8606974 |
-| size as placed | about 50,000 cells | 97,809 cells (100,904 synthesized, 16,539 flops) | place-7, 8606974 |
-| utilization, aspect | 52%, about 1.6:1 | 50.8%, 371.5 x 232.2 um core (1.60:1) | place-7, 8606974 |
-| SLVT share | at most 35% of cells | 7.4% (placed) | place-7, 8606974 |
+| setup at SS, 870 MHz (placed) | WNS no worse than -57 ps before routing, 0 at sign-off | -9.7 ps, TNS -11.3 ps | place-8, 3c746da |
+| size as placed | about 50,000 cells | 97,736 cells (98,888 synthesized, 16,539 flops) | place-8, 3c746da |
+| utilization, aspect | 52%, about 1.6:1 | 50.8%, 371.5 x 232.2 um core (1.60:1) | place-8, 3c746da |
+| SLVT share | at most 35% of cells | 8.0% (placed) | place-8, 3c746da |
 | clock insertion, skew | at most 350 ps and 80 ps | 354 ps and 98 ps at SS, 210 ps and 58 ps at FF (trial tree) | runs/dr10_dr11_estimate.rst |
 | static IR drop | at most 3% per rail | 2.76% VDD, 2.75% VSS (estimate) | runs/dr10_dr11_estimate.rst |
 | signal layers | M1 to M7 | M2 to M7 set in the flow | flow/config.mk |
@@ -71,13 +71,11 @@ off: the flow stops at placement, and the open items stand in
 
 ## Open items
 
-- Placed setup at SS misses the 5% margin before routing: WNS -79.7 ps
-  against -57 ps (place-7; the best run, place-4, gave -65.6 ps). One path
-  alone is below -28 ps: `core_rst_n`, which arrives at half the period, to
-  `in_ready`, through a NAND that synthesis shares with the FIFO's reset
-  logic at the east edge. The event-side flops within 20 um of the east pins
-  cost nothing once the region is made after global placement.
-- Size: about 98,000 placed cells against the plan's 50,000. Every unit is at the
+- Placed setup at SS is -9.7 ps (place-8), inside the 57 ps allowed before
+  routing. The worst path is `ev_rst_n` to `match_valid`: the port budgets
+  leave about 100 ps for the one gate between the two pins, and it moves
+  between -11 and +7 ps with placement.
+- Size: 97,736 placed cells against the plan's 50,000. Every unit is at the
   plan's size; the count follows from eight engines of about 3,300 cells, the
   class map's eight read ports and about 36,000 cells of ordering logic. Seven
   engines give 92,518 cells at synthesis, and `NUM_ENGINES` stays 8
