@@ -28,8 +28,11 @@ code_lines = grep -hv '^[[:space:]]*\#' $(1)
 config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG) | grep -v '^\#'
 SYNTH_INPUTS = $(VERILOG_FILES)
 SDC_INPUTS = $(SDC_FILE)
-FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
-PLACE_INPUTS = flow/regions.tcl flow/place_finish.tcl
+FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_root.tcl flow/pdn.tcl flow/layer_rc.tcl
+PLACE_INPUTS = flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
+CTS_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl $(SDC_FILE)
+ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
+FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -51,6 +54,21 @@ $(STAMPS)/place: FORCE
 	@{ $(call code_lines,$(PLACE_INPUTS)); $(call config_lines,Placement,Clock tree); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+$(STAMPS)/cts: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(call code_lines,$(CTS_INPUTS)); $(call config_lines,Clock tree,Routing); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/route: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(call code_lines,$(ROUTE_INPUTS) /dev/null); $(call config_lines,Routing,Finishing); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/finish: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(call code_lines,$(FINISH_INPUTS) /dev/null); $(call config_lines,Finishing,End); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 .PHONY: FORCE
 
 # Stages
@@ -67,15 +85,30 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-place
 
-.PHONY: synth floorplan place
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+.PHONY: synth floorplan place cts grt route finish gds
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
-
-.PHONY: cts route finish
-cts route finish:
-	@echo "make $@: this stage is not part of the flow yet" >&2
-	@exit 1
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Checks
 .PHONY: check-floorplan early

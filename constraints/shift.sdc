@@ -33,19 +33,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # Scan chains
-# Chains 0 to 6 shift on core_clk and chain 7 on ev_clk.
+# Chains 0 to 8 shift on core_clk and chain 9 on ev_clk.
 set core_edge [at_mean_arrival core_clk]
 set event_edge [at_mean_arrival ev_clk]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core_edge -max [expr {0.40 * $shift_period}] $core_scan_in
 set_input_delay {*}$core_edge -min 0.0 $core_scan_in
 set_output_delay {*}$core_edge -max [expr {0.40 * $shift_period}] $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
-set_input_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_in[7]}]
-set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[9]}]
 
 # Scan controls
 # They are held by case analysis here, and keep the budget of the scan ports.

@@ -82,7 +82,7 @@ BUFx4 and loads as 4 fF.
      - 714
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south
-     - ``core_clk`` (chains 0 to 6), ``ev_clk`` (chain 7), shift mode
+     - ``core_clk`` (chains 0 to 8), ``ev_clk`` (chain 9), shift mode
      - 40% of 10 ns, in and out
      - 4,000
      - 4,000
@@ -199,16 +199,17 @@ Scan and test modes
      - 1
      - both at 100 MHz
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 shift on
-``core_clk`` and chain 7 on ``ev_clk``, so no chain crosses a clock domain and
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 shift on
+``core_clk`` and chain 9 on ``ev_clk``, so no chain crosses a clock domain and
 no lockup latch is needed. A chain is at most about 2,000 flops. Every scan
 flop is SDFHx1, which has only an inverted output, so data inverts at every
-flop along a chain, and the test program must apply each flop's parity.
+flop along a chain, and the test program must apply each flop's parity. A
+chain of odd length ends on an inverter, so a pattern shifted in comes out of
+every chain unchanged.
 ``scan_en`` also opens every clock gate. A capture mode (``scan_en`` low,
 ``scan_mode`` high) is not constrained yet.
 
-The chains are not stitched yet. 16,359 flops shift on ``core_clk`` and 103
-on ``ev_clk``.
+The chain lengths of the delivered database are in the run table.
 
 Views
 -----
@@ -273,8 +274,7 @@ Open items
 
 * The first synthesis count and ``NUM_ENGINES`` (7 or 8), and with them the
   final core size, placed cell count and utilization.
-* Scan stitching, the chain lengths and the chain description with each flop's
-  parity.
+* The chain description with each flop's parity.
 * Clock insertion delay and skew at every corner, from the CTS and routed runs.
 * The static drop from the flow and from sign-off, and the real bump sites.
 * The ``make views`` target and the views themselves, for both databases.

@@ -820,24 +820,23 @@ its flows with flow writes.
 Scan and clock gating
 ---------------------
 
-Every register is on a scan chain. There are eight chains: chains 0 to 6 shift
-on ``core_clk`` and chain 7 on ``ev_clk``, so no chain mixes clock domains and
-no lockup latch is needed. A chain is at most about 2,000 flops. The seven core
-chains therefore hold up to about 14,000 flops, and chain 7 holds the few
-hundred event-side flops. Shift runs at 100 MHz, so loading the longest chain
-takes its length times 10 ns (20 us at 2,000 flops).
-
-The scan swap of run place-4 counts 16,359 flops on ``core_clk`` and 103 on
-``ev_clk``. Seven core chains would then hold up to 2,337 flops, more than the
-plan's 2,000, so the scan ports grow to nine core chains (up to 1,818 flops)
-when the chains are stitched. Until then the floorplan check lists the chain
-length as open.
+Every register is on a scan chain. There are ten chains: chains 0 to 8 shift
+on ``core_clk`` and chain 9 on ``ev_clk``, so no chain mixes clock domains and
+no lockup latch is needed. A chain is at most about 2,000 flops. Synthesis
+gives about 16,450 flops on ``core_clk`` and 103 on ``ev_clk``, so the nine
+core chains hold about 1,830 flops each and chain 9 holds the event-side
+flops. Seven core chains, as first planned, would have held 2,350. Shift runs
+at 100 MHz, so loading the longest chain takes its length times 10 ns (about
+18 us).
 
 Synthesis maps flops to DFFHQNx1, whose scan twin is SDFHx1. Our own odb script
 swaps every flop for its twin after the floorplan and stitches the chains by
 location after global placement, because ``scan_replace`` crashes on ASAP7.
+The flops of each clock are ordered along one serpentine over the core, in
+bands 10 um high, and the order is cut into chains of equal even length.
 SDFHx1 has only QN, so data inverts at every flop of a chain, and the chain
-description handed to test must give each flop's parity. ``scan_en`` drives
+description handed to test must give each flop's parity. A chain of odd
+length ends on an inverter, so a pattern leaves every chain unchanged. ``scan_en`` drives
 every SE pin and is also the test enable of every clock gate. ``scan_mode`` is static in test and
 holds both internal resets released, so that every flop shifts. The RTL
 declares the scan ports with ``scan_out`` tied low, and the flow connects them.
@@ -951,8 +950,8 @@ Pins
      - ``match_valid``, ``match_data`` (72), ``match_ready``, ``ev_clk``, ``ev_rst_n``
      - 76
    * - south, near the southwest corner
-     - ``scan_en``, ``scan_mode``, ``scan_in`` (8), ``scan_out`` (8)
-     - 18
+     - ``scan_en``, ``scan_mode``, ``scan_in`` (10), ``scan_out`` (10)
+     - 22
    * - southwest corner
      - ``core_clk``
      - 1

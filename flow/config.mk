@@ -1,11 +1,20 @@
 # Bolero-SPT settings for OpenROAD-flow-scripts
 
+# Reports
+# The stock metrics reports take minutes a stage at this size, and sign-off
+# and our own scripts give the figures that count.
+export SKIP_REPORT_METRICS = 1
+
 # Design
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export DESIGN_NAME = bolero_spt
 export PLATFORM = asap7
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow leaves scan_en and scan_mode free (see the SDC), and later stages
+# read the SDC again under its own name, since ORFS unsets SDC_FILE.
+export FLOW_TEST_FREE = 1
+export FUNC_SDC = $(SDC_FILE)
 
 # Kit and corners
 # Flops and clock buffers come from the first threshold named, so LVT goes first.
@@ -50,9 +59,23 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 
 # Clock tree
+# Macro clock pins are hung on the register tree after it is built, and the
+# timing repair runs in the hook once the SDC has been read against the tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Clusters of up to 30 sinks within 60 um, and a BUFx24 root, cut the stock
+# tree's 238 to 337 ps of insertion at SS to 234 to 316 ps (runs/ctstree.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 5
 
 # Routing
 

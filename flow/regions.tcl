@@ -27,24 +27,12 @@ odb::dbBox_create $region $west $south [$core xMax] $north
 set group [odb::dbGroup_create $region event_side]
 
 # Flops clocked from ev_clk, through clock gates and buffers
+source [file join [file dirname [info script]] clock_root.tcl]
 set members 0
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [$clock getNet]
-    set root ""
-    for {set depth 0} {$net ne "NULL" && $root eq "" && $depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] { set root [$bterm getName] }
-        if {$root ne ""} break
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "NULL"} break
-        set input [[$driver getInst] findITerm CLK]
-        if {$input eq "NULL"} { set input [[$driver getInst] findITerm A] }
-        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    }
+    set root [clock_root $clock]
     if {$root eq "ev_clk"} {
         $group addInst $inst
         lassign [$inst getLocation] x y

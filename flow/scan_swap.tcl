@@ -7,23 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { return "" }
-        set gate [$driver getInst]
-        set input [$gate findITerm CLK]
-        if {$input eq "NULL"} { set input [$gate findITerm A] }
-        if {$input eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_root.tcl]
 
 set swapped 0
 set domain [dict create core_clk 0 ev_clk 0]
@@ -57,9 +41,4 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Chain plan
-# Chains 0 to 6 shift on core_clk and chain 7 on ev_clk, none longer than
-# about 2,000 flops.
-set core_length [expr {int(ceil([dict get $domain core_clk] / 7.0))}]
-set event_length [dict get $domain ev_clk]
-utl::info FLW 912 "scan swap: $swapped flops, [dict get $domain core_clk] on core_clk in 7 chains of up to $core_length, $event_length on ev_clk in chain 7"
+utl::info FLW 912 "scan swap: $swapped flops, [dict get $domain core_clk] on core_clk and [dict get $domain ev_clk] on ev_clk"

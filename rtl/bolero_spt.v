@@ -30,15 +30,15 @@ module bolero_spt #(
 
     input         scan_en,
     input         scan_mode,
-    input  [7:0]  scan_in,
-    output [7:0]  scan_out
+    input  [9:0]  scan_in,
+    output [9:0]  scan_out
 );
 
     localparam ENGINE_BITS = 3;
     localparam READERS = NUM_ENGINES + 1;
 
     // Scan ports, connected by the flow
-    assign scan_out = 8'd0;
+    assign scan_out = 10'd0;
 
     // Internal resets
     // Each reset is registered on its own clock. scan_mode holds both
@@ -532,6 +532,7 @@ module bolero_spt #(
     ) u_resolve (
         .clk          (core_clk),
         .rst_n        (rst_n),
+        .port_rst_n   (core_rst_n),
         .rec_valid    (rec_valid),
         .rec_ready    (rec_ready),
         .rec_ptr      (rec_ptr),

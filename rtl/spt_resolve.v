@@ -10,6 +10,7 @@ module spt_resolve #(
 ) (
     input                         clk,
     input                         rst_n,
+    input                         port_rst_n,
 
     input  [NUM_ENGINES-1:0]      rec_valid,
     output [NUM_ENGINES-1:0]      rec_ready,
@@ -778,6 +779,12 @@ module spt_resolve #(
                     end
                 end
             endcase
+        end
+
+        // rq_valid falls one cycle ahead of the internal reset, as in_ready
+        // does, so no request is offered from the second cycle of a reset.
+        if (!port_rst_n) begin
+            rq_valid <= 1'b0;
         end
     end
 

@@ -224,10 +224,13 @@ foreach bterm [$block getBTerms] {
 result pins [expr {[llength $faults] == 0}] \
     "west [dict get $counts west], east [dict get $counts east], south [dict get $counts south], north [dict get $counts north] [join [lrange $faults 0 9] {; }]"
 
-# Scan flops
+# Scan chains
 # Every flop is a scan twin whose SE is driven from scan_en, through buffers
-# at most. Chains 0 to 6 take the core_clk flops and chain 7 the ev_clk ones,
-# at most about 2,000 each (2,100 is taken as the bound).
+# at most. Each chain is traced from scan_in[k] to scan_out[k] through SI and
+# QN, with buffers and inverters between. The last chain takes the ev_clk
+# flops and the others the core_clk flops, at most about 2,000 each (2,100
+# is taken as the bound). No chain ends on a synchronizer's first stage, and
+# every chain inverts an even number of times.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -255,9 +258,38 @@ proc source_port {iterm {through {BUF* INV* ICG*}}} {
     return [list "" $inverted]
 }
 
+# SI pins and scan_out ports that a net reaches through buffers and
+# inverters, each with its inversion count
+proc chain_loads {net} {
+    set loads {}
+    set open [list [list $net 0]]
+    while {[llength $open]} {
+        lassign [lindex $open 0] net inverted
+        set open [lrange $open 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend loads [list $bterm $inverted] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend open [list $output [expr {$inverted + [string match INV* $master]}]]
+                }
+            } elseif {[string match SDF* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm SI]} {
+                lappend loads [list $iterm $inverted]
+            }
+        }
+    }
+    return $loads
+}
+
 set faults {}
 set plain 0
 set domain [dict create core_clk 0 ev_clk 0]
+set clock_of [dict create]
 set event_reach 0.0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -275,14 +307,57 @@ foreach inst [$block getInsts] {
         continue
     }
     dict incr domain $clock
+    dict set clock_of [$inst getName] $clock
     if {$clock eq "ev_clk"} {
         set event_reach [expr {max($event_reach, $die_x1 - [microns [[$inst getBBox] xMin]])}]
     }
 }
-set core_chain [expr {int(ceil([dict get $domain core_clk] / 7.0))}]
-set event_chain [dict get $domain ev_clk]
-result scan [expr {[llength $faults] == 0 && $core_chain <= 2100 && $event_chain <= 2100}] \
-    "[dict get $domain core_clk] core_clk flops in 7 chains of up to $core_chain, $event_chain ev_clk flops in chain 7, $plain plain flops [join [lrange $faults 0 9] {; }]"
+
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} { incr ports }
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < $ports} {incr chain} {
+    set wanted [expr {$chain == $ports - 1 ? "ev_clk" : "core_clk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set inversions 0
+    set last ""
+    set end ""
+    while {$net ne "NULL" && $length <= 4000} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend faults "chain $chain branches or stops after $length flops ([llength $loads] loads)"
+            break
+        }
+        lassign [lindex $loads 0] load inverted
+        incr inversions $inverted
+        if {[string match scan_out* [$load getName]]} {
+            set end [$load getName]
+            break
+        }
+        set last [$load getInst]
+        incr length
+        set clock [expr {[dict exists $clock_of [$last getName]] ? [dict get $clock_of [$last getName]] : ""}]
+        if {$clock ne $wanted} {
+            lappend faults "[$last getName] on chain $chain is not clocked from $wanted"
+        }
+        incr inversions
+        set net [[$last findITerm QN] getNet]
+    }
+    if {$end ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends on '$end'" }
+    if {$last ne "" && [string match *sync_meta* [$last getName]]} {
+        lappend faults "chain $chain ends on synchronizer stage [$last getName]"
+    }
+    if {$inversions % 2} { lappend faults "chain $chain inverts the shifted bit" }
+    if {$length > 2100} { lappend faults "chain $chain holds $length flops" }
+    lappend lengths $length
+    incr chained $length
+}
+set flops [expr {[dict get $domain core_clk] + [dict get $domain ev_clk]}]
+if {$chained != $flops} { lappend faults "$chained of $flops flops are on a chain" }
+result scan [expr {[llength $faults] == 0 && $ports > 1}] \
+    "[dict get $domain core_clk] core_clk and [dict get $domain ev_clk] ev_clk flops in $ports chains of [join $lengths {, }], $plain plain flops [join [lrange $faults 0 9] {; }]"
 
 # Event side
 # The ev_clk flops stand within 20 um of the east pins.

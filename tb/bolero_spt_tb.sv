@@ -52,8 +52,8 @@ module bolero_spt_tb;
   wire [71:0] match_data;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [7:0] scan_in = '0;
-  wire [7:0] scan_out;
+  logic [9:0] scan_in = '0;
+  wire [9:0] scan_out;
 
   bolero_spt dut (
     .core_clk(core_clk),
