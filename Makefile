@@ -118,6 +118,26 @@ check-floorplan: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
+# Hand-off views
+# GDS, netlist, SPEF and SDCs of the final database, and a Liberty view for
+# each corner, each written in a session of its own.
+VIEWS := build/views
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/bolero_spt.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/bolero_spt.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/bolero_spt.spef
+	cp constraints/func.sdc $(VIEWS)/bolero_spt_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/bolero_spt_shift.sdc
+	for corner in slow fast; do \
+	    CORNER=$$corner FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+	    VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_views.tcl \
+	        > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(VIEWS)
+
 # Layout picture for the records
 .PHONY: picture
 picture: $(RESULTS)/3_place.odb

@@ -1,6 +1,7 @@
-# What CI runs: functional sign-off items, the flow through placement, the
-# early sign-off run on the placed database and the floorplan check. Each
-# step is run even when an earlier one fails, and the last line counts them.
+# What CI runs: functional sign-off items with coverage, the four-state
+# simulation, the flow through placement, the early sign-off run on the placed
+# database and the floorplan check. Each step is run even when an earlier one
+# fails, and the last line counts them.
 
 CI_OUT := build/ci
 CI_JOBS ?= 6
@@ -11,7 +12,7 @@ ci:
 	@rm -f $(CI_OUT)/*.status
 	@$(MAKE) --no-print-directory -j2 -k ci-function ci-flow-checks; true
 	@passed=0; failed=0; \
-	for step in function place early floorplan; do \
+	for step in function xcheck place early floorplan; do \
 	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
 	  else \
@@ -24,9 +25,11 @@ ci:
 # The bench and mutants run beside the flow.
 ci-function:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/bolero_spt.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out $(CI_OUT)/function > $(CI_OUT)/function.log 2>&1; \
 	    echo $$? > $(CI_OUT)/function.status; tail -n 25 $(CI_OUT)/function.log
+	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1; \
+	    echo $$? > $(CI_OUT)/xcheck.status; tail -n 3 $(CI_OUT)/xcheck.log
 
 .PHONY: ci-flow-checks
 ci-flow-checks:

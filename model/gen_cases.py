@@ -34,6 +34,13 @@ PREFIX_STATES = {
 SIGNATURE_ACCEPTING = 253
 SPARE_CLASS = 31
 
+# control line fields beyond those of the model: the core reset of a double
+# reset starts this many core cycles after the event reset, and rq_ready is
+# held low from the step until the reset ends
+CORE_DELAY_SHIFT = 104
+HOLD_RESCAN = 1 << 103
+LOST_RESCAN = 1
+
 
 # tables
 
@@ -154,6 +161,22 @@ def counting_automaton(rng):
 
 # stream building
 
+class CaseModel(SptModel):
+    """The reference model, told which rescan requests a core reset may take."""
+
+    def __init__(self):
+        self.lost_rescans = set()
+        super().__init__()
+
+    def step(self, word):
+        # A request that the bench holds across a core reset is lost there, as
+        # the records in flight are.
+        if (word >> 124) == 0xE and word & HOLD_RESCAN:
+            self.lost_rescans.update(range(self.settled_rescans, len(self.rescans)))
+            self.settled_rescans = len(self.rescans)
+        super().step(word)
+
+
 def stim_word(idle, sop, eop, cfg, flow, seq, length, data):
     return ((idle << 120) | (sop << 119) | (eop << 118) | (cfg << 117) | (flow << 107)
             | ((seq & MASK32) << 75) | (length << 68) | data)
@@ -165,7 +188,7 @@ class CaseBuilder:
         self.name = name
         self.random = random.Random(seed)
         self.automaton = automaton
-        self.model = SptModel()
+        self.model = CaseModel()
         self.words = []
         self.tag = 0
 
@@ -188,8 +211,9 @@ class CaseBuilder:
                       data=int.from_bytes(padded[8 * number:8 * number + 8], "little"),
                       idle=idle if first else 0)
 
-    def control(self, kind, offset=0, length=0):
-        self.emit((0xE << 124) | (kind << 120) | (offset << 112) | length)
+    def control(self, kind, offset=0, length=0, core_delay=0, hold_rescan=False):
+        word = (0xE << 124) | (kind << 120) | (offset << 112) | (core_delay << CORE_DELAY_SHIFT) | length
+        self.emit(word | (HOLD_RESCAN if hold_rescan else 0))
 
     def wait(self):
         # The read ahead of each wait gives the bench an epoch to wait for.
@@ -304,7 +328,7 @@ class CaseBuilder:
 
     def write(self, drain=0, match_pressure=False, rescan_pressure=False, seed=1):
         self.words.append(STIM_END)
-        check = SptModel()
+        check = CaseModel()
         matches, rescans = check.run(self.words)
         if matches != self.model.matches or rescans != self.model.rescans:
             raise CaseError("%s: model is not deterministic" % self.name)
@@ -321,7 +345,9 @@ class CaseBuilder:
             handle.write("f" * 22 + "\n")
         with open(stem + ".rescan", "w") as handle:
             handle.write(HEADER)
-            for word in rescans:
+            for number, word in enumerate(rescans):
+                if number in check.lost_rescans:
+                    word |= LOST_RESCAN
                 handle.write("%016x\n" % word)
             handle.write("f" * 16 + "\n")
         settings = (drain & 0xFFFF) | (int(match_pressure) << 16) | (int(rescan_pressure) << 17)
@@ -476,6 +502,7 @@ def mixed_case():
     builder.load_tables([0, 12, 253, 130])
 
     pool = builder.random.sample(range(1024), 120)
+    sampled = set(pool)
     unarmed = take(pool, 2)
     flows = take(pool, 80)
     starts = {}
@@ -665,10 +692,69 @@ def mixed_case():
         builder.flow_read(flow)
     builder.counter_read()
 
+    resolve_corners(builder, flows, sampled)
     ordering_streams(builder, take(pool, 24))
 
     builder.check_back_to_back()
     return builder.write(seed=0x4D49)
+
+
+def resolve_corners(builder, flows, sampled):
+    data = builder.automaton.data
+    one = SIGNATURE_ONE
+
+    # Three later cells of a due flow, each held behind the one before.
+    queued = take(flows, 1)[0]
+    start = builder.expected(queued)
+    builder.cell(queued, start + 64, data(64, [(10, one)]))
+    builder.cell(queued, start, data(64))
+    for number in range(3):
+        builder.cell(queued, start + 128 + 64 * number, data(64, [(20, one)]))
+
+    # Resolve applies every other record of the list and keeps the rest, so
+    # the list is written back around its holes, with the nearest record
+    # last. Early cells of other flows end meanwhile and write their records.
+    holed = take(flows, 1)[0]
+    others = take(flows, 16)
+    reach = {flow: 64 for flow in others}
+
+    def other_early(flow):
+        reach[flow] += 64
+        builder.cell(flow, builder.expected(flow) + reach[flow], data(8))
+
+    start = builder.expected(holed)
+    for offset in (1024, 64, 1536, 128, 768, 192):
+        builder.cell(holed, start + offset, data(64, [(5, one)]))
+    builder.cell(holed, start, data(64))
+    for flow in others:
+        builder.cell(flow, builder.expected(flow) + 64, data(8))
+    builder.flow_read(holed)
+    builder.cell(holed, start + 256, data(64))
+    builder.cell(holed, start + 320, data(64))
+    builder.flow_read(holed)
+    builder.wait()
+
+    # Resolve under load. Neighbours in the same context word keep the
+    # context port busy, and early cells of other flows keep the engines
+    # writing records while resolve reads and relinks its own. Each round
+    # applies one record, relinks the two behind it, and then applies those.
+    base = next(4 * word for word in range(256) if not sampled & set(range(4 * word, 4 * word + 4)))
+    group = list(range(base, base + 4))
+    arm_all(builder, group)
+    for number in range(12):
+        start = builder.expected(group[0])
+        for offset in (40, 8, 48):
+            builder.cell(group[0], start + offset, data(8, [(0, one)] if offset == 8 else []))
+        for flow in others[8 * (number % 2):8 * (number % 2) + 8]:
+            other_early(flow)
+        builder.cell(group[0], start, data(8))
+        for count in range(3 + number % 4):
+            builder.send(group[1 + count % 3], data(8, [(4, one)] if count == 1 else []))
+        for offset in (16, 24, 32):
+            builder.cell(group[0], start + offset, data(8))
+    for flow in group:
+        builder.flow_read(flow)
+    builder.wait()
 
 
 def ordering_streams(builder, flows):
@@ -1050,6 +1136,11 @@ def quiet(builder, flows, cells, idle):
         builder.send(flow, builder.automaton.data(64), idle=idle)
 
 
+def rescan_before_reset(builder, flow):
+    """A cell of an unarmed flow, whose rescan request is still offered when the reset starts."""
+    builder.cell(flow, 0x5EED, bytes(range(64)))
+
+
 def reset_core_case():
     rng = random.Random(0x4C01)
     automaton = signature_automaton(rng)
@@ -1065,7 +1156,9 @@ def reset_core_case():
     builder.wait()
     traffic(builder, flows, 12, early=2)
     builder.class_read(0)
-    builder.control(CONTROL_CORE_RESET)
+    held = [flow for flow in range(1024) if flow not in flows][:2]
+    rescan_before_reset(builder, held[0])
+    builder.control(CONTROL_CORE_RESET, hold_rescan=True)
 
     # reset values, kept tables, re-arm
     builder.parameter_read()
@@ -1079,7 +1172,8 @@ def reset_core_case():
     traffic(builder, flows, 20, early=4)
     builder.wait()
     traffic(builder, flows, 8)
-    builder.control(CONTROL_CORE_RESET, length=40)
+    rescan_before_reset(builder, held[1])
+    builder.control(CONTROL_CORE_RESET, length=40, hold_rescan=True)
 
     # unarmed after reset, then re-armed
     builder.cell(flows[1], 777, automaton.data(64))
@@ -1146,12 +1240,23 @@ def reset_both_case():
         if number % 2:
             builder.row_read(12, number)
         length = 16 if number == 4 else 0
-        builder.control(CONTROL_BOTH_RESETS, offset=offset, length=length)
+        if number == 2:
+            rescan_before_reset(builder, [flow for flow in range(1024) if flow not in flows][0])
+        builder.control(CONTROL_BOTH_RESETS, offset=offset, length=length, hold_rescan=number == 2)
         if number == 0:
             builder.parameter_read()
             builder.flow_read(flows[0])
         builder.candidates([0, 12, 253, 130])
         builder.rearm(flows)
+
+    # Resets that meet the match FIFO's flush part way: an event reset while
+    # the clear after a core reset is being acknowledged, and a core reset
+    # while the flush of an event reset is still clearing. The write after
+    # each one waits out the sweep, so every reset starts from a finished flush.
+    for offset, delay in ((8, 0), (9, 0), (10, 0), (11, 0), (12, 0), (13, 0), (0, 8), (0, 14)):
+        builder.control(CONTROL_BOTH_RESETS, offset=offset, core_delay=delay)
+        builder.candidates([0, 12, 253, 130])
+    builder.rearm(flows)
     traffic(builder, flows, 16, early=3)
     builder.counter_read()
     return builder.write(match_pressure=True, seed=0x4B03)

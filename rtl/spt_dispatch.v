@@ -461,6 +461,8 @@ module spt_dispatch #(
     end
 
     // entries that empty at this edge
+    reg            s2_valid;
+    reg [2:0]      s2_index;
     reg [POOL-1:0] leaving;
 
     always @(*) begin : leaving_entries
@@ -660,8 +662,6 @@ module spt_dispatch #(
     wire [2:0] hand_index = encode8(hand_pick);
     wire [2:0] free_index = encode8(free_pick);
 
-    reg        s2_valid;
-    reg [2:0]  s2_index;
     reg [2:0]  s2_engine;
     reg [1:0]  s2_src;
     reg [2:0]  s2_from;

@@ -128,6 +128,7 @@ module bolero_spt_tb;
 
   // Expected rescan requests
   logic [63:0] rescan_expected [0:RESCAN_DEPTH-1];
+  bit rescan_may_be_lost [0:RESCAN_DEPTH-1];
   byte rescan_status [0:RESCAN_DEPTH-1];
   int rescan_next [0:RESCAN_DEPTH-1];
   int rescan_head [0:NUM_FLOWS-1];
@@ -345,6 +346,8 @@ module bolero_spt_tb;
     response_head = 0;
 
     // Rescan requests
+    // Bit 0 of a request marks one that a core reset may take away, because
+    // the case holds rq_ready low across that reset.
     rescan_lines = 0;
     rescans_pending = 0;
     while (rescan_lines < RESCAN_DEPTH && rescan_word[rescan_lines] !== '1) begin
@@ -352,7 +355,8 @@ module bolero_spt_tb;
       int flow;
       i = rescan_lines;
       flow = int'(rescan_word[i][63:54]);
-      rescan_expected[i] = rescan_word[i];
+      rescan_expected[i] = {rescan_word[i][63:1], 1'b0};
+      rescan_may_be_lost[i] = rescan_word[i][0];
       rescan_status[i] = PENDING;
       rescan_next[i] = -1;
       if (rescan_tail[flow] < 0)
@@ -360,7 +364,8 @@ module bolero_spt_tb;
       else
         rescan_next[rescan_tail[flow]] = i;
       rescan_tail[flow] = i;
-      rescans_pending++;
+      if (!rescan_may_be_lost[i])
+        rescans_pending++;
       rescan_lines++;
     end
 
@@ -644,7 +649,7 @@ module bolero_spt_tb;
     if (response >= 0)
       text = {text, $sformatf(", next response record %0d %s", response, decode(expected_record[response]))};
     for (i = 0; i < rescan_lines; i++)
-      if (rescan_status[i] == PENDING) begin
+      if (rescan_status[i] == PENDING && !rescan_may_be_lost[i]) begin
         text = {text, $sformatf(", first rescan %0d %s", i, decode_rescan(rescan_expected[i]))};
         break;
       end
@@ -682,8 +687,13 @@ module bolero_spt_tb;
     if (trace)
       $display("%0d: rescan %s", core_cycle, decode_rescan(word));
     p = rescan_head[flow];
+    while (p >= 0 && rescan_may_be_lost[p] && rescan_expected[p] != word)
+      p = rescan_next[p];
     if (p < 0 || rescan_expected[p] != word) begin
       int k;
+      p = rescan_head[flow];
+      while (p >= 0 && rescan_may_be_lost[p])
+        p = rescan_next[p];
       for (k = 0; k < rescan_lines; k++)
         if (rescan_expected[k] == word && rescan_status[k] == ARRIVED)
           fail($sformatf("duplicate rescan request %s", decode_rescan(word)));
@@ -692,8 +702,13 @@ module bolero_spt_tb;
       fail($sformatf("wrong rescan request: got %s, expected request %0d %s", decode_rescan(word), p,
                      decode_rescan(rescan_expected[p])));
     end
+    while (rescan_head[flow] != p) begin
+      rescan_status[rescan_head[flow]] = LOST;
+      rescan_head[flow] = rescan_next[rescan_head[flow]];
+    end
     rescan_status[p] = ARRIVED;
-    rescans_pending--;
+    if (!rescan_may_be_lost[p])
+      rescans_pending--;
     rescan_head[flow] = rescan_next[p];
     rescans_seen++;
   endtask
@@ -706,6 +721,7 @@ module bolero_spt_tb;
   bit match_stalling = 0;
   int rq_burst = 0;
   bit rq_stalling = 0;
+  bit rq_hold = 0;
 
   function automatic int burst_length(bit stalling, bit allow_long);
     if (stalling && allow_long && $urandom_range(7, 0) == 0)
@@ -716,6 +732,8 @@ module bolero_spt_tb;
   // Core side monitor
   bit core_rst_previous = 1'b1;
   int release_edges = 0;
+  int reset_edges = 0;
+  int resets_with_request = 0;
   bit rq_pending_previous = 0;
   logic [52:0] rq_previous;
 
@@ -728,12 +746,18 @@ module bolero_spt_tb;
       quiet_cycles++;
 
     // Reset behaviour
-    if (!core_rst_n && !core_rst_previous) begin
-      if (in_ready !== 1'b0)
-        fail("in_ready high in the second or a later cycle of a core reset");
-      if (rq_valid !== 1'b0)
-        fail("rq_valid high in the second or a later cycle of a core reset");
-    end
+    reset_edges = core_rst_n ? 0 : reset_edges + 1;
+    if (reset_edges >= 2 && in_ready !== 1'b0)
+      fail($sformatf("in_ready high in cycle %0d of a core reset", reset_edges));
+
+    // rq_valid in a core reset
+    // A request still offered in the first reset cycle must be gone from the
+    // second, whatever rq_ready does.
+    if (reset_edges == 1 && rq_valid === 1'b1)
+      resets_with_request++;
+    if (reset_edges >= 2 && rq_valid !== 1'b0)
+      fail($sformatf("rq_valid high in cycle %0d of a core reset", reset_edges));
+
     if (core_rst_n)
       release_edges = core_rst_previous ? release_edges + 1 : 1;
     if (core_rst_n && release_edges < SWEEP_CYCLES && in_ready !== 1'b0)
@@ -765,7 +789,9 @@ module bolero_spt_tb;
         rq_burst = burst_length(rq_stalling, !stream_done);
       end
       rq_burst--;
-      rq_ready <= rq_stalling ? 1'b0 : ($urandom_range(3, 0) != 0);
+      rq_ready <= !rq_hold && !rq_stalling && ($urandom_range(3, 0) != 0);
+    end else begin
+      rq_ready <= !rq_hold;
     end
   end
 
@@ -895,6 +921,21 @@ module bolero_spt_tb;
     ev_rst_n <= #(DRIVE_DELAY) 1'b1;
   endtask
 
+  // The request that the case makes just ahead of the reset is kept waiting,
+  // so that it is still offered when the reset starts.
+  task automatic hold_rescan();
+    int waited;
+    rq_hold = 1'b1;
+    waited = 0;
+    while (rq_valid !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > QUIET_CYCLES)
+        fail("no rescan request offered to hold across the core reset");
+    end
+    @(posedge core_clk);
+  endtask
+
   task automatic wait_quiet();
     while (quiet_cycles < QUIET_CYCLES)
       @(posedge core_clk);
@@ -904,11 +945,15 @@ module bolero_spt_tb;
     logic [127:0] word;
     int length;
     int offset;
+    int core_delay;
     word = stim[line];
     if (trace)
       $display("%0d: control line %0d, kind %0d", core_cycle, line, word[123:120]);
     length = (word[31:0] == 0) ? MIN_RESET_CYCLES : int'(word[31:0]);
     offset = int'(word[119:112]);
+    core_delay = int'(word[111:104]);
+    if (word[103] && word[123:120] inside {4'd1, 4'd3})
+      hold_rescan();
     case (word[123:120])
       4'd1: core_reset(length);
       4'd2: begin
@@ -917,7 +962,10 @@ module bolero_spt_tb;
       end
       4'd3: begin
         fork
-          core_reset(length);
+          begin
+            repeat (core_delay) @(posedge core_clk);
+            core_reset(length);
+          end
           event_reset(length, offset);
         join
         @(posedge core_clk);
@@ -925,6 +973,7 @@ module bolero_spt_tb;
       4'd4: wait_quiet();
       default: fail($sformatf("stimulus line %0d: unknown control step %0d", line, word[123:120]));
     endcase
+    rq_hold = 1'b0;
   endtask
 
   // End of run
@@ -935,7 +984,7 @@ module bolero_spt_tb;
         fail($sformatf("%0d expected records missing, the first is record %0d %s",
                        records_pending, i, decode(expected_record[i])));
     for (i = 0; i < rescan_lines; i++)
-      if (rescan_status[i] == PENDING)
+      if (rescan_status[i] == PENDING && !rescan_may_be_lost[i])
         fail($sformatf("%0d expected rescan requests missing, the first is request %0d %s",
                        rescans_pending, i, decode_rescan(rescan_expected[i])));
   endtask
@@ -1051,6 +1100,7 @@ module bolero_spt_tb;
       report_figure();
     $display("records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
              matches_seen, responses_seen, rescans_seen, may_be_lost_seen, input_stall_cycles);
+    $display("core resets entered with a rescan request offered: %0d", resets_with_request);
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
