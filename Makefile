@@ -118,6 +118,16 @@ check-floorplan: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
+# Sign-off
+# From a clean checkout this builds the flow to GDS first. The signoff command
+# and our own checks both run, whatever the first one says.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/bolero_spt.toml -j $(NUM_CORES) > build/signoff.log 2>&1; \
+	    status=$$?; tail -n 40 build/signoff.log; \
+	    scripts/own_checks.sh $(RESULTS); own=$$?; \
+	    test $$status = 0 && test $$own = 0
+
 # Hand-off views
 # GDS, netlist, SPEF and SDCs of the final database, and a Liberty view for
 # each corner, each written in a session of its own.

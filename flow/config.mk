@@ -68,15 +68,20 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Clusters of up to 30 sinks within 60 um, and a BUFx24 root, cut the stock
-# tree's 238 to 337 ps of insertion at SS to 234 to 316 ps (runs/ctstree.rst).
+# Clusters of up to 30 sinks within 60 um, a BUFx24 root, and clock gates
+# taken two at a time within 20 um, since the stock clusters of four gates
+# within 168 um left long leaf wires ahead of the gates (runs/ctstree.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 60
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 2 -macro_clustering_max_diameter 20
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 
 # Routing
+# The clock tree is built with M5's wire resistance, and M4 is as good, so
+# clock nets are kept off M2 and M3.
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Finishing

@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair is bounded: on the first tree it stalled near 10,000 buffers
+# with the worst endpoints unchanged, and what it leaves is read at sign-off.
+repair_timing_helper -hold -max_iterations 6000
 detailed_placement
 check_placement -verbose

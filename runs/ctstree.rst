@@ -53,9 +53,58 @@ the clock wires on M5.
      - 140.3 to 190.2
      - 50.0
 
-The flow takes B. Insertion is within 350 ps at both corners. Skew at SS is
-1.4 ps over the limit of 80 ps, between the latest gated branch (the handoff
-tags of engine 5, behind a clock gate and two buffer levels) and the earliest
-ungated leaf in engine 0. ``ev_clk`` has 121 to 138 ps and at most 11 ps of
-skew. These figures are estimates before routing, and the routed tree is
-measured again by the clock tree report.
+B meets the insertion limit at both corners, but its skew at SS is 1.4 ps
+over 80 ps, between the latest gated branch (the handoff tags of engine 5,
+behind a clock gate and two buffer levels) and the earliest ungated leaf in
+engine 0. ``ev_clk`` has 121 to 138 ps and at most 11 ps of skew.
+
+Hold was the larger problem. The first flow run with B spent 9,500
+iterations of hold repair and 10,850 buffers, and stalled with the worst
+endpoint at -53.6 ps and 10,668 ps of TNS, so we stopped it. Its worst
+endpoints were SI pins of the stitched chains, where a flop on an early
+ungated leaf feeds one behind a clock gate. The path report of B at FF
+showed why those gated branches are late: the tree builder takes the 226
+clock gates as macro sinks, in clusters of up to four within 168 um, and the
+leaf wire ahead of ``u_config.u_command_gate`` alone took 108 ps. Two more
+trees cluster the gates more tightly. Hold is counted at FF with the flow's
+constraints (scan controls free), SI pins and all endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - gate clusters
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF skew (ps)
+     - SI pins failing hold at FF
+     - hold TNS at FF (ps)
+   * - B
+     - builder's (4 within 168 um)
+     - 234.3 to 315.7
+     - 81.4
+     - 50.0
+     - 1,865
+     - -59,534
+   * - D
+     - 4 within 40 um
+     - 239.8 to 339.5
+     - 99.7
+     - 60.9
+     - 1,662
+     - -48,477
+   * - E
+     - 2 within 20 um
+     - 284.6 to 363.5
+     - 79.0
+     - 48.5
+     - 1,352
+     - -47,652
+
+The flow takes E, which meets the skew limit and leaves the fewest hold
+misses, at 13.5 ps over the insertion limit at SS. Most of the remaining
+hold misses are the macros' write data pins (1,021 in B) and the SI pins.
+The hold repair is now bounded to 6,000 iterations, and clock nets are routed
+on M4 to M7, whose resistance matches the M5 estimate. These figures are
+estimates before routing; the routed tree is measured by the clock tree
+report.

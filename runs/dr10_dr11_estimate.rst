@@ -13,7 +13,8 @@ the flow and the grid is read with estimated layer resistances.
 Clock tree
 ----------
 
-``scripts/trial_cts.tcl`` builds a stock tree with the slow corner loaded.
+``scripts/trial_cts.tcl`` (at commit 2c22015, since replaced by the clock tree
+report and the flow's own clock tree stage) builds a stock tree with the slow corner loaded.
 The clock wire RC is set to M5, with BUFx12 at the root and BUFx4 to BUFx12
 below it. The macros' clock pins are disconnected first, because the tree
 builder would otherwise give them a tree of their own. Afterwards each pin is
@@ -94,7 +95,8 @@ sinks up to 34 ps earlier than the late analysis (``report_clock_latency``,
 Static drop
 -----------
 
-``scripts/ir_estimate.tcl`` loads the SS libraries, the placed database and
+``scripts/ir_estimate.tcl`` (at commit 2c22015, since replaced by sign-off's
+ir check with the bump sources of ``scripts/bump_sources.tcl``) loads the SS libraries, the placed database and
 its constraints, and the flow's layer RC with M8 at 8.4e-3 and M9 at 8.9e-3.
 It estimates power with an activity of 0.1 on every net at the constraints'
 clocks (``core_clk`` at 870 MHz). Each transition macro gets 8 mW on top of

@@ -127,7 +127,7 @@ so every figure below rests on the placement estimate::
 
 The shift figures equal the functional ones because the tree has no clock
 mux, and the gates are the only cells whose state differs. The measuring
-part of ``scripts/trial_cts.tcl`` reads the same 469.5 to 607.6 ps from this
+part of ``scripts/trial_cts.tcl`` (removed since) reads the same 469.5 to 607.6 ps from this
 database at SS, so the two scripts agree. The tree is much slower than the
 stock tree of the earlier record (Trial clock tree and drop estimate on the
 placed design).

@@ -1,18 +1,8 @@
 # Timing view of the final block at one corner, and its abstract LEF
-# (FINAL_DB, FINAL_SPEF, CORNER, VIEWS_DIR and PLATFORM_DIR in the environment)
+# (FINAL_DB, FINAL_SPEF, CORNER and VIEWS_DIR in the environment)
 
 # One corner a session, so that the fast view never takes slow delays
-set libraries $::env(PLATFORM_DIR)/lib/NLDM
-set corner $::env(CORNER)
-set process [dict get {slow SS fast FF} $corner]
-foreach vt {L R SL} {
-    foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz
-                   SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz} {
-        read_liberty $libraries/asap7sc7p5t_[string map [list % ${vt}VT_$process] $group]
-    }
-}
-read_liberty $libraries/fakeram7_256x256.lib
-read_liberty $libraries/fakeram_256x128.lib
+source [file dirname [file normalize [info script]]]/corner_libs.tcl
 
 read_db $::env(FINAL_DB)
 read_spef $::env(FINAL_SPEF)
