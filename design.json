@@ -33,7 +33,9 @@
     "files": [
       "tb/bolero_spt_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/*"
     ],

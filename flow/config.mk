@@ -76,12 +76,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
     -macro_clustering_size 2 -macro_clustering_max_diameter 20
-export HOLD_SLACK_MARGIN = 12
+# Links of a scan chain on one clock leaf have about 13 ps of hold slack at
+# FF, so a larger margin would buffer every one of them.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # Routing
 # The clock tree is built with M5's wire resistance, and M4 is as good, so
 # clock nets are kept off M2 and M3.
 export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 
 # Finishing

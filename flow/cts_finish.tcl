@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
         [ord::dbu_to_microns $best]]
 }
 
+# Scan chains follow the clock leaves
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Timing repair on the built tree
 # Port budgets count from the mean arrival at the registers, so the SDC is
 # read again now that the tree exists.
@@ -47,7 +50,7 @@ source $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# Hold repair is bounded: on the first tree it stalled near 10,000 buffers
+# Hold repair is bounded: on the first tree it stalled near 12,000 buffers
 # with the worst endpoints unchanged, and what it leaves is read at sign-off.
 repair_timing_helper -hold -max_iterations 6000
 detailed_placement

@@ -308,10 +308,19 @@ class CaseBuilder:
             if epoch != LOST_EPOCH and not record >> 70:
                 ends.add(((record >> 60) & 0x3FF, (record >> 28) & MASK32))
         cells = self.model.cells
-        for first, second in zip(cells, cells[1:]):
+        for number, first in enumerate(cells[:-1]):
+            second = cells[number + 1]
+
+            # a cell of another flow, of at most four beats, may lie between
+            between = None
+            if (number + 2 < len(cells) and second["flow"] is not None and second["flow"] != first["flow"]
+                    and second["line"] == first["end"] + 1 and second["end"] - second["line"] < 4
+                    and not any(decode_stim_word(self.words[line])["idle"]
+                                for line in range(second["line"], second["end"] + 1))):
+                between, second = second, cells[number + 2]
             if first["flow"] is None or second["flow"] is None:
                 continue
-            if first["flow"] != second["flow"] or second["line"] != first["end"] + 1:
+            if first["flow"] != second["flow"] or second["line"] != (between or first)["end"] + 1:
                 continue
             if first["length"] != 64 or second["length"] != 64:
                 continue
@@ -326,7 +335,7 @@ class CaseBuilder:
                 raise CaseError("%s: back-to-back pair at line %d may wait for resolve"
                                 % (self.name, second["line"]))
 
-    def write(self, drain=0, match_pressure=False, rescan_pressure=False, seed=1):
+    def write(self, drain=0, match_pressure=False, rescan_pressure=False, seed=1, stretch=None):
         self.words.append(STIM_END)
         check = CaseModel()
         matches, rescans = check.run(self.words)
@@ -352,9 +361,11 @@ class CaseBuilder:
             handle.write("f" * 16 + "\n")
         settings = (drain & 0xFFFF) | (int(match_pressure) << 16) | (int(rescan_pressure) << 17)
         settings |= (seed & MASK32) << 32
+        first, last = stretch or (0, 0)
         with open(stem + ".cfg", "w") as handle:
             handle.write(HEADER)
             handle.write("%016x\n" % settings)
+            handle.write("%08x%08x\n" % (last, first))
         return self.summary()
 
     def summary(self):
@@ -693,10 +704,12 @@ def mixed_case():
     builder.counter_read()
 
     resolve_corners(builder, flows, sampled)
+    pairs_past_held(builder, flows)
     ordering_streams(builder, take(pool, 24))
+    stretch = full_rate_stretch(builder, [flow for flow in range(1023, -1, -1) if flow not in sampled][:64])
 
     builder.check_back_to_back()
-    return builder.write(seed=0x4D49)
+    return builder.write(seed=0x4D49, stretch=stretch)
 
 
 def resolve_corners(builder, flows, sampled):
@@ -755,6 +768,44 @@ def resolve_corners(builder, flows, sampled):
     for flow in group:
         builder.flow_read(flow)
     builder.wait()
+
+
+def pairs_past_held(builder, flows):
+    # Cells of a flow that waits for resolve fill the pool's first six
+    # entries, and its next cell lies between two back-to-back cells of
+    # another flow. It is three beats long, so that it takes the entry that
+    # the first of the pair has just left. Held cells of other flows must not
+    # delay the second cell, which still starts right after the first one's
+    # last lookup.
+    data = builder.automaton.data
+    one = SIGNATURE_ONE
+    for round_number in range(2):
+        waiting, paired = take(flows, 2)
+        start = builder.expected(waiting)
+        for number in range(1, 5):
+            builder.cell(waiting, start + 64 * number, data(64, [(20, one)] if number == 2 else []))
+        builder.cell(waiting, start, data(64))
+        for number in range(6):
+            builder.cell(waiting, start + 320 + 8 * number, data(8))
+        builder.send(paired, data(64, [(-4, one)]))
+        builder.cell(waiting, start + 368, data(24, [(2 + round_number, one)]))
+        builder.send(paired, data(64, [(-4, one)]))
+        builder.wait()
+
+
+def full_rate_stretch(builder, flows):
+    # 40-byte in-order cells of 64 flows in turn, so five beats a cell and
+    # never two cells of one flow on the engines at once. The bench times
+    # the middle 1,600 cells, which must go in at one beat a cycle.
+    arm_all(builder, flows)
+    builder.wait()
+    lines = []
+    for number in range(2000):
+        if number in (200, 1800):
+            lines.append(len(builder.words))
+        builder.send(flows[number % len(flows)], builder.random.randbytes(40))
+    builder.wait()
+    return lines
 
 
 def ordering_streams(builder, flows):

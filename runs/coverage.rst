@@ -183,16 +183,12 @@ The script exits with 1 there, and also on a missing source or a compile
 error. A second scratch copy, in which the FIFO's ``out_valid`` has no reset,
 fails after the release with ``match_valid is x, event cycle 2 after reset``.
 
-Mutants
--------
+Mutants at first
+----------------
 
 On the same tree, ``signoff run signoff/bolero_spt.toml --only mutants -j 4``
 caught 21 of 30 mutants over all modules (70%, bar 85%) and 17 of 20 in
-control logic (85%, bar 70%), so the row in the pending list stays. Two of
-the survivors are in ``n_ho_state``, the next-slot handoff that the
-exclusions above leave out. The dispatcher's ORDER survivors (the
-``same_flow`` compare stuck at 1, and a ``dep`` bit stuck at 0 in
-``unblocked``) still survive, although the ORDER state is now reached.
+control logic (85%, bar 70%). The section Mutants below takes this further.
 
 Not done
 --------
@@ -200,3 +196,149 @@ Not done
 No run was added. The counters were not driven to saturation. The mutant
 figure is still under its bar. The four-state simulation is not yet called
 from the Makefile or from CI.
+
+Mutants
+-------
+
+We went through the survivors of the mutant check again, on the RTL of
+684a835, to find a stream at the ports that shows each change at an output.
+Two of them show only in timing, and the interface page (section Throughput)
+bounds that timing, so the bench now tests both bounds. The other eight
+survivors over all modules and two in control logic change no output for
+any input, as listed below.
+
+.. code-block:: text
+
+   signoff run signoff/bolero_spt.toml --only mutants -j 4 --out build/mut2/so
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and cases
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - as committed at 684a835
+     - 21 of 30 (70%)
+     - 17 of 20 (85%)
+   * - with the checks below
+     - 22 of 30 (73%)
+     - 18 of 20 (90%)
+
+In both runs the tool proved one mutant of each draw equivalent and set one
+more aside, and the draw did not move. With eight survivors that change no
+output, the bar over all modules cannot be met by tests, so its row in the
+pending list stays.
+
+Back-to-back pairs
+~~~~~~~~~~~~~~~~~~
+
+A flow's next in-order cell must start its first lookup at most 4 cycles
+after its previous cell's last lookup, unless the flow waits for resolve.
+The bench timed this only on pairs of full cells that are adjacent at the
+input. A pair may now also have one cell of another flow between its two
+cells, of at most four beats, and the accept spacing that the bench expects
+grows by that cell's beats. ``gen_cases.py`` checks such pairs as it checks
+the others.
+
+A new part of mixed puts a 24-byte cell of a flow that waits for resolve
+there, in two rounds. Six more cells of that flow wait in the pool's first
+six entries, so the 24-byte cell takes entry 6 just after the first cell of
+the pair has left it. Mutant 17 (``spt_dispatch.v:335``, the same-flow
+compare of pool entry 6 stuck at 1) makes the second cell of the pair wait
+behind that held cell:
+
+.. code-block:: text
+
+   BENCH FAIL: cells of flow 354 back to back at the input left 343 core cycles apart (limit 74)
+
+On the RTL the two records of each pair leave 63 and 64 cycles apart.
+
+Full-rate stretch
+~~~~~~~~~~~~~~~~~
+
+Full rate needs cells of 32 bytes or more on average. A case can now name a
+stretch of its stimulus in a second line of its ``.cfg`` file, with the
+first line of the stretch in bits 31:0 and the line after it in bits 63:32.
+In a run without stalls the bench then requires the stretch to be taken at
+7,990 bytes per kilocycle or more, the workload's own goal. The mixed case
+ends with 2,000 in-order 40-byte cells of 64 flows in turn, and the bench
+times the middle 1,600. The RTL takes them with no ``in_ready`` stall, at
+8,000 bytes per kilocycle.
+
+Mutant 92 (``spt_ingress.v:381``) updates the ingress's last bank in every
+cycle without an allocation instead of in the cycles with one. Cells of five
+beats then all land in one bank of the cell buffer, where writes and engine
+reads no longer fit:
+
+.. code-block:: text
+
+   BENCH FAIL: stretch of cells from line 7970 to 15970 taken at 7390 bytes per kilocycle, below 7990
+
+The mixed case grew from 41,581 to 59,916 core cycles, and the twelve runs
+now take about 12 s together. Design, bench and coverage pass, the workload
+still prints ``FIGURE inorder_bytes_per_kcycle 7996``, and coverage is
+unchanged at 99.537% of lines and 98.983% of branches.
+
+Survivors
+~~~~~~~~~
+
+The tool's equivalence proof does not finish on this design, so these stay
+survivors. The reasons are ours and are not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - why no input shows it
+   * - 1, 27
+     - ``spt_engine.v:210``, ``n_ho_state`` of engines 7 and 5
+     - The dispatcher sends a cell that waits for a handoff only to an
+       engine with both slots empty, so the cell always loads the active
+       slot and the next slot's handoff select is never used.
+   * - 99 (control)
+     - ``spt_engine.v:596``, ``b_slot_n`` of engine 5 stuck at 0
+     - It selects the next slot's handoff only for a byte that waits for
+       one, which needs that same unused next-slot handoff.
+   * - 8
+     - ``bolero_spt.v:481``, ``rec_valid`` of engine 5 stuck at 1 in
+       ``rec_taken``
+     - Resolve raises ``rec_ready`` only for the engine that it picked
+       among those with ``rec_valid`` high, so the AND never acts.
+   * - 14
+     - ``spt_clock_gate.v:9``, clock of ``pool[6].cell_gate`` inverted
+     - The entry's slot, flow, sequence and length load half a cycle early
+       with the same values. An entry is loaded only while it is empty, and
+       nothing samples those fields of an empty entry.
+   * - 20
+     - ``spt_dispatch.v:175``, entry 7 no longer beats entry 6 in
+       ``free_pick``
+     - When both are candidates and entry 7 is older, the pick holds both,
+       and ``encode8`` ORs 6 and 7 into 7, which is the right entry.
+   * - 24
+     - ``spt_ingress.v:239``, the configuration unit's free of slot 52 in
+       bank 1
+     - That slot is allocated only while slots 0 to 51 of bank 1 are held,
+       and the block never holds more than 38 cells (open cell 1, descriptor
+       queue 8, context pipeline 3, pool 8, descriptor register 1, engine
+       slots 16, configuration unit 1).
+   * - 21
+     - ``spt_dispatch.v:564``, ``tracker[19].recent`` counts 5, 4, 1, 0
+     - The flow's lag ends two cycles early, in the fourth cycle after the
+       pick, and the engine status shows the new descriptor from the third.
+       A descriptor that the engine has not taken stops every pick.
+   * - 18
+     - ``spt_dispatch.v:853``, ``pool[3]`` ignores ``dep[2]`` when it
+       leaves ORDER
+     - Entry 3 then retries while entry 2 of its flow is still held, but the
+       C stage checks the same dependency and sends it back to ORDER. This
+       takes one dispatcher cycle in five from new cells, which no rule at
+       the ports bounds.
+   * - 106 (control)
+     - ``spt_flow_ctx.v:486``, ``w_valid`` loses its reset
+     - It copies ``c_valid``, which is reset, so it can be high only in the
+       first cycle of a reset, which lasts at least 8 cycles. What it drives
+       then is itself held in reset or reloaded before use.
+
+The reasons in this table rest on reading the RTL, not on a proof or on a
+simulation of each mutant. No RTL was changed.

@@ -21,7 +21,7 @@ done
 cp "$rtl"/*.v "$build/rtl/"
 
 # Compile
-if ! iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb tb/models/*.v "$build"/rtl/*.v tb/xcheck_tb.sv \
+if ! iverilog -g2012 -I tb -o "$build/xcheck.vvp" -s xcheck_tb tb/models/*.v "$build"/rtl/*.v tb/xcheck_tb.sv \
         > "$build/compile.log" 2>&1; then
     cat "$build/compile.log"
     echo "FAIL: Icarus could not compile the design"

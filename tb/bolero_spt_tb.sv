@@ -19,6 +19,7 @@ module bolero_spt_tb;
   localparam int WARMUP_RECORDS = 256;
   localparam longint WINDOW_CYCLES = 16000;
   localparam int FIGURE_GOAL = 7990;
+  localparam int STRETCH_GOAL = 7990;
   // Two back-to-back cells of one flow end at most 64 lookups and the 4-cycle
   // handoff apart. The 6 extra cycles cover arbitration for the match FIFO and
   // the synchronizer phase of the crossing.
@@ -27,62 +28,8 @@ module bolero_spt_tb;
   localparam realtime DRIVE_DELAY = 50ps;
   localparam logic [15:0] LOST_EPOCH = 16'hffff;
 
-  // Ports
-  logic core_clk = 1'b0;
-  logic ev_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ev_rst_n = 1'b0;
-  logic in_valid = 1'b0;
-  wire in_ready;
-  logic in_sop = 1'b0;
-  logic in_eop = 1'b0;
-  logic in_cfg = 1'b0;
-  logic [9:0] in_flow = '0;
-  logic [31:0] in_seq = '0;
-  logic [6:0] in_len = '0;
-  logic [63:0] in_data = '0;
-  wire rq_valid;
-  logic rq_ready = 1'b1;
-  wire [9:0] rq_flow;
-  wire [31:0] rq_seq;
-  wire [7:0] rq_state;
-  wire [2:0] rq_reason;
-  wire match_valid;
-  logic match_ready = 1'b1;
-  wire [71:0] match_data;
-  logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
-  logic [9:0] scan_in = '0;
-  wire [9:0] scan_out;
-
-  bolero_spt dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .ev_clk(ev_clk),
-    .ev_rst_n(ev_rst_n),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .in_sop(in_sop),
-    .in_eop(in_eop),
-    .in_cfg(in_cfg),
-    .in_flow(in_flow),
-    .in_seq(in_seq),
-    .in_len(in_len),
-    .in_data(in_data),
-    .rq_valid(rq_valid),
-    .rq_ready(rq_ready),
-    .rq_flow(rq_flow),
-    .rq_seq(rq_seq),
-    .rq_state(rq_state),
-    .rq_reason(rq_reason),
-    .match_valid(match_valid),
-    .match_ready(match_ready),
-    .match_data(match_data),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  // Ports and the block
+  `include "bolero_spt_dut.svh"
 
   // Run settings
   string test_name;
@@ -101,7 +48,7 @@ module bolero_spt_tb;
   logic [127:0] stim [0:STIM_DEPTH-1];
   logic [87:0] expect_word [0:EXPECT_DEPTH-1];
   logic [63:0] rescan_word [0:RESCAN_DEPTH-1];
-  logic [63:0] cfg_word [0:0];
+  logic [63:0] cfg_word [0:1];
   int stim_lines;
   int expect_lines;
   int rescan_lines;
@@ -145,6 +92,7 @@ module bolero_spt_tb;
   int pair_second_eop [0:STIM_DEPTH/8-1];
   int pair_first_record [0:STIM_DEPTH/8-1];
   int pair_second_record [0:STIM_DEPTH/8-1];
+  int pair_between [0:STIM_DEPTH/8-1];
   bit pair_check_on = 0;
 
   // Reset windows
@@ -240,6 +188,7 @@ module bolero_spt_tb;
     foreach (expect_word[i]) expect_word[i] = '1;
     foreach (rescan_word[i]) rescan_word[i] = '1;
     cfg_word[0] = '0;
+    cfg_word[1] = '0;
     $readmemh({base, ".stim"}, stim);
     $readmemh({base, ".expect"}, expect_word);
     $readmemh({base, ".rescan"}, rescan_word);
@@ -376,11 +325,12 @@ module bolero_spt_tb;
   endtask
 
   // Back-to-back pairs
-  // A pair is two full in-order cells of one flow, adjacent in the stream with
-  // no idle beat, each expected to match at its last byte. The first cell must
-  // not lie behind any earlier cell of the flow since its last flow write, so
-  // no early record can make the flow wait for resolve between the two. A
-  // sequence number that the flow matches more than once is left out.
+  // A pair is two full in-order cells of one flow, each expected to match at
+  // its last byte, with no idle beat. They are adjacent in the stream, or one
+  // cell of another flow, of at most four beats, lies between them. The first
+  // cell must not lie behind any earlier cell of the flow since its last flow
+  // write, so no early record can make the flow wait for resolve between the
+  // two. A sequence number that the flow matches more than once is left out.
   function automatic int find_record(int flow, logic [31:0] seq);
     int p;
     int found;
@@ -404,6 +354,7 @@ module bolero_spt_tb;
     int previous_first;
     int previous_eop;
     bit previous_clear;
+    int between;
     bit open;
     int first;
     int beats;
@@ -414,6 +365,7 @@ module bolero_spt_tb;
     previous_first = -1;
     previous_eop = -1;
     previous_clear = 1'b0;
+    between = 0;
     open = 1'b0;
     first = -1;
     beats = 0;
@@ -452,6 +404,7 @@ module bolero_spt_tb;
         logic [31:0] seq;
         bit full;
         bit clear;
+        bit short_between;
         head = stim[first];
         flow = int'(head[116:107]);
         seq = head[106:75];
@@ -463,7 +416,9 @@ module bolero_spt_tb;
           continue;
         end
         clear = !seen[flow] || $signed(reach[flow] - seq) <= 0;
-        if (full && clean && previous_eop == first - 1 && previous_clear
+        short_between = !full && clean && beats <= 4 && between == 0 && previous_eop == first - 1
+                         && int'(stim[previous_first][116:107]) != flow;
+        if (full && clean && previous_eop == first - 1 - between && previous_clear
             && int'(stim[previous_first][116:107]) == flow
             && stim[previous_first][106:75] + 32'd64 == seq) begin
           int record_first;
@@ -475,15 +430,21 @@ module bolero_spt_tb;
             pair_second_eop[pair_count] = line;
             pair_first_record[pair_count] = record_first;
             pair_second_record[pair_count] = record_second;
+            pair_between[pair_count] = between;
             pair_count++;
           end
         end
         if (!seen[flow] || $signed(seq + {25'd0, head[74:68]} - reach[flow]) > 0)
           reach[flow] = seq + {25'd0, head[74:68]};
         seen[flow] = 1'b1;
-        previous_first = first;
-        previous_eop = full ? line : -1;
-        previous_clear = clear;
+        if (short_between) begin
+          between = beats;
+        end else begin
+          previous_first = first;
+          previous_eop = full ? line : -1;
+          previous_clear = clear;
+          between = 0;
+        end
       end
     end
   endtask
@@ -1001,7 +962,7 @@ module bolero_spt_tb;
       int second;
       first = pair_first_record[k];
       second = pair_second_record[k];
-      if (accept_cycle[pair_second_eop[k]] - accept_cycle[pair_first_eop[k]] != 8)
+      if (accept_cycle[pair_second_eop[k]] - accept_cycle[pair_first_eop[k]] != 8 + pair_between[k])
         continue;
       if (expected_status[first] != ARRIVED || expected_status[second] != ARRIVED)
         continue;
@@ -1016,6 +977,33 @@ module bolero_spt_tb;
     end
     $display("back-to-back pairs checked: %0d, widest spacing %0d core cycles (limit %0d)", checked, worst,
              HANDOFF_LIMIT);
+  endtask
+
+  // Full-rate stretch
+  // The case may name a stretch of stimulus lines, from the first beat of
+  // one cell to the first beat of the cell after the stretch, of in-order
+  // cells of 32 bytes or more of different flows. Such cells must be taken
+  // at the full rate of one beat a cycle.
+  task automatic check_stretch();
+    int first;
+    int last;
+    int line;
+    longint bytes;
+    longint cycles;
+    int rate;
+    first = int'(cfg_word[1][31:0]);
+    last = int'(cfg_word[1][63:32]);
+    bytes = 0;
+    for (line = first; line < last; line++)
+      if (stim[line][127:124] != 4'he && stim[line][119])
+        bytes += longint'(stim[line][74:68]);
+    cycles = accept_cycle[last] - accept_cycle[first];
+    rate = int'(bytes * 1000 / cycles);
+    $display("full-rate stretch: %0d bytes in %0d core cycles, %0d bytes per kilocycle (at least %0d)", bytes, cycles,
+             rate, STRETCH_GOAL);
+    if (rate < STRETCH_GOAL)
+      fail($sformatf("stretch of cells from line %0d to %0d taken at %0d bytes per kilocycle, below %0d", first, last,
+                     rate, STRETCH_GOAL));
   endtask
 
   task automatic report_figure();
@@ -1096,6 +1084,8 @@ module bolero_spt_tb;
     check_complete();
     if (pair_check_on)
       check_pairs();
+    if (pair_check_on && cfg_word[1] != 0)
+      check_stretch();
     if (test_name == "workload")
       report_figure();
     $display("records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
