@@ -7,6 +7,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES ?= 8
+# Detailed routing takes most of the run and scales with threads. Both
+# counts are pinned, because the tools repeat exactly only at a fixed count.
+ROUTE_CORES ?= 14
 BUILD ?= build/flow
 RESULTS := $(BUILD)/results/asap7/bolero_spt/base
 STAMPS := $(BUILD)/stamps
@@ -92,7 +95,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish
 	$(ORFS) do-finish

@@ -108,3 +108,53 @@ The hold repair is now bounded to 6,000 iterations, and clock nets are routed
 on M4 to M7, whose resistance matches the M5 estimate. These figures are
 estimates before routing; the routed tree is measured by the clock tree
 report.
+
+Scan order by clock leaf (cts-3)
+--------------------------------
+
+Tree E in the flow (cts-2) still took 12,655 hold buffers at the clock tree
+stage, and stopped with 11,795 endpoints found and the worst, an SI pin of
+``g_engine[7].u_engine.b_byte[2]``, at -48.9 ps. That flop follows
+``u_class_map.group[14].entries[21]`` on its chain, which sits behind a
+clock gate on another branch::
+
+    302.5 ^ u_class_map.group[14].entries[21]$_DFF_P_/CLK
+    332.7 v g_engine[7].u_engine.b_byte[2]$_DFFE_PP_/SI
+    386.7 ^ g_engine[7].u_engine.b_byte[2]$_DFFE_PP_/CLK
+    -62.4   slack (VIOLATED)
+
+Chains stitched by location alone cross clock branches at random, and each
+crossing costs the skew between the branches in shift-mode hold. We now
+reorder every chain once the tree is built (``flow/scan_reorder.tcl``): a
+chain keeps its flops and takes them leaf by leaf. On tree E, 14,306 of the
+16,529 links then join two flops on one leaf, and the SI pins that fail hold
+at FF fall from 1,352 to 486 on the placement estimate. In the flow the hold
+repair needed 4,179 buffers and met its 5 ps margin, against 12,655 buffers
+and a stall before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - scan order
+     - hold margin (ps)
+     - endpoints failing hold before repair
+     - hold buffers
+     - hold after repair
+   * - cts-2
+     - by location
+     - 12
+     - 11,795
+     - 12,655
+     - stalled at -48.9 ps
+   * - cts-3
+     - by clock leaf
+     - 5
+     - 2,585
+     - 4,179
+     - met, +5.0 ps
+
+The new order costs length on the links between leaves, and the chain ends
+moved. In cts-3 six ``scan_out`` ports missed their functional-mode budget
+by up to 335.6 ps at the tree stage, because the last flop of their chains
+lies far from the southwest corner.

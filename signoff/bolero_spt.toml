@@ -100,3 +100,24 @@ output_pct = [0.0, 40.0]
 name = "scan_in*"
 modes = ["func"]
 input_pct = [0.0, 40.0]
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["match_data[71]"]
+reason = "the record kind is match_data[71:70], 0 for a match and 1 for a read response, so bit 71 is always 0"
+
+# Match FIFO crossing
+# Pointers cross in Gray code (synthesis merges the binary pointer's top bit
+# with the Gray one), and the flush handshake crosses as single levels, each
+# through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.echo", "u_fifo.flush_request", "u_fifo.phase", "u_fifo.rd_gray", "u_fifo.wr_bin[4]", "u_fifo.wr_gray"]
+reason = "Gray pointers of the match FIFO and the levels of its flush handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_word[*].data"]
+to = ["u_fifo.out_data"]
+reason = "FIFO words are read only below the write pointer synchronized into ev_clk, and a word is not written again until the read pointer comes back through its synchronizer"
