@@ -158,3 +158,41 @@ The new order costs length on the links between leaves, and the chain ends
 moved. In cts-3 six ``scan_out`` ports missed their functional-mode budget
 by up to 335.6 ps at the tree stage, because the last flop of their chains
 lies far from the southwest corner.
+
+Correction: clock wires were left out of the trees' estimates
+-------------------------------------------------------------
+
+The figures of trees A to E above, and their hold counts, are too low. Our
+measuring script ran ``estimate_parasitics -placement`` before it set the
+clocks propagated, and the estimate then gives clock nets no wire
+parasitics. The path report shows it on the trunk net after the first
+buffer, 2.3 fF without wires and 17.0 fF with them. The flow's own repairs
+read the SDC first and are not affected. The clock tree report
+(``scripts/clock_tree_report.sh``, nominal delays, from the clock port, with
+the SDC's driving cell on the port) gives for the cts-3 tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` insertion (ps)
+     - skew (ps)
+     - ``ev_clk`` insertion (ps)
+     - skew (ps)
+   * - SS
+     - 437.4 to 533.5
+     - 96.1
+     - 137.4 to 163.0
+     - 25.6
+   * - FF
+     - 291.2 to 363.4
+     - 72.2
+     - 82.7 to 97.7
+     - 15.0
+
+On the latest path at SS, the port's BUFx4 driver takes 48.6 ps into the
+trunk wire, two repeaters on the way to the root at the die's centre take
+63 ps, four levels of the clock-gate tree 120 ps, four delay buffers that
+balance the gate tree against the register tree 97 ps, and the gate with its
+two buffer levels below 85 ps. The ranking of A to E may still hold, but
+their figures do not. The routed tree is measured again at sign-off.

@@ -120,6 +120,54 @@ macro model and are estimates.
      - not run
      - 14,476
      - a keep on the ingress ready term takes ``core_rst_n`` to ``in_ready`` out; worst is ``ev_rst_n`` to ``match_valid``, the one gate between two ports; SLVT 8.0%
+   * - place-9
+     - cad8a34
+     - detailed placement
+     - 99,129
+     - 98,349
+     - -123.8
+     - -138.1
+     - not run
+     - not run
+     - not run
+     - 14,186
+     - ten scan chains stitched by location; worst is the configuration read mux (``u_config.word_pick`` to ``response``), which the tree stage's repair closes
+   * - cts-1
+     - 3c746da
+     - clock tree (place-8 database)
+     - 98,888
+     - not kept
+     - +5.1 after repair
+     - 0
+     - 4,856 buffers
+     - not run
+     - not run
+     - not kept
+     - stock tree: 470 to 608 ps of insertion and 138 ps of skew at SS (with derates and the port driver); clusters and root buffer changed (runs/ctstree.rst)
+   * - cts-2
+     - cad8a34
+     - clock tree, stopped in hold repair
+     - 99,129
+     - not kept
+     - +5.4 after repair
+     - 0
+     - stalled at -48.9 ps after 12,655 buffers
+     - not run
+     - not run
+     - not kept
+     - chains stitched by location cross clock branches; each crossing costs the skew in shift-mode hold
+   * - route-1
+     - eaeaea8
+     - global route, then detailed route
+     - 99,129
+     - 106,536 at global route
+     - +5.2 at global route after repair
+     - 0
+     - 4,179 buffers at the tree, -2.8 ps left at global route
+     - 0 (21.5% of resources used)
+     - see the sign-off record
+     - 15,477 at global route
+     - chains reordered by clock leaf after the tree; the flow's netlist is place-9's, equal to eaeaea8's RTL but for source-line attributes
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -135,5 +183,7 @@ macro model and are estimates.
 
 Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
-(trial clock tree and static drop), and this table. The layout picture
-placed.png is place-8.
+(trial clock tree and static drop), ctstree.rst (cts-1 to route-1, with a
+correction to its own estimates), coverage.rst, scan_shift.rst and
+own_checks.rst (our own checks), and this table. From cts-1 on, timing is
+the flow's own figure after its repair, with propagated clocks.
