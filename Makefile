@@ -153,8 +153,8 @@ views: $(RESULTS)/6_final.gds
 
 # Layout picture for the records
 .PHONY: picture
-picture: $(RESULTS)/3_place.odb
-	IMAGE_DB=$< IMAGE_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen \
+picture: $(RESULTS)/6_final.odb
+	IMAGE_DB=$< IMAGE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
 .PHONY: clean

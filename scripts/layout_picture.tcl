@@ -14,6 +14,9 @@ set view {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Shape Types/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    gui::set_display_controls "Layers/V8" visible false
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
