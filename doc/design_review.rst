@@ -160,12 +160,18 @@ the FIFO storage and the arbiter moved next to the east engine column, the
 trunk runs on wide M6 with a non-default rule, and wide banks use larger
 gates. Sign-off's clock figures leave out macro clock pins, so our own script
 measures insertion and skew over every register and macro clock pin at every
-corner and fails above the limits.
+corner and fails above the limits. *Status:* the FIFO storage and arbiter
+move was made, the M6 trunk and larger gates were not. The flow's tree
+(cts-3 in runs/ctstree.rst) measures 437 to 533 ps and 96 ps of skew at SS,
+so the finding still stands, with the trunk as its fix.
 
 **DR-11.** A transition macro draws 2.9 W/mm2. Scaled from sign-off's ASAP7
 reference point, one feed point a bump gives about 4.8% of drop against 3%.
 *Fix:* denser straps over the transition rows, an M8 and M9 mesh sized for that
-density, and several feed points across each bump pad.
+density, and several feed points across each bump pad. *Status:* the flow's
+estimate on the placed grid gave 2.76% on VDD and 2.75% on VSS. Sign-off's ir
+check takes the bump feed points from signoff/bump_sources.toml and needs the
+routed database.
 
 **DR-12.** The limit of 100,000 cells lets synthesis produce three times the
 planned size. *No change:* the limit is a ceiling against a runaway synthesis

@@ -1008,12 +1008,23 @@ register and macro clock pin at every corner and fails above the limits. The
 same trunk on M5 with BUFx12 came to about 380 ps with derate, which is why the
 trunk is on wide M6.
 
-A trial tree on the placed design (runs/dr10_dr11_estimate.rst), with M5
-clock wires and the macros on the register tree but no wide trunk yet, gave
-256 to 354 ps of insertion and 98 ps of skew on ``core_clk`` at SS, and 58 ps
-of skew at FF. Most of the skew comes from the tree builder, which gave the
-226 clock gates a tree of their own. The trunk of the next step and larger
-gates on the wide banks are meant to bring both within the limits.
+The tree that the flow builds today is not this trunk yet. The tree builder
+puts its root at the centre of the sinks, reaches it from the corner through
+two repeaters, and builds the 226 clock gates a tree of their own, which it
+balances against the register tree with delay buffers. With clusters of 30
+sinks and gates taken two at a time within 20 um (runs/ctstree.rst), the
+tree stage gives 437 to 533 ps of insertion and 96 ps of skew at SS, and 291
+to 363 ps and 72 ps at FF, on placement parasitics. On the latest path the
+port driver takes 49 ps into the long trunk wire, the repeaters 63 ps, four
+levels of the gate tree 120 ps, the balancing delay buffers 97 ps, and the
+gate with its two levels below 85 ps. The trunk above, with its buffer at
+the port and the gates hung on its taps, is the next step for both limits.
+
+The scan chains are reordered after the tree is built, so that a chain takes
+the flops of one clock leaf after another (flow/scan_reorder.tcl). Chains
+stitched by location alone crossed clock branches at random and needed over
+12,000 hold buffers in shift mode; reordered, the same tree needs about
+4,200.
 
 
 Power grid

@@ -55,3 +55,6 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 6000
 detailed_placement
 check_placement -verbose
+
+# Supplies of the clock and repair buffers
+global_connect

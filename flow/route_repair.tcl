@@ -9,6 +9,7 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 3000
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -165,9 +165,9 @@ macro model and are estimates.
      - 0
      - 4,179 buffers at the tree, -2.8 ps left at global route
      - 0 (21.5% of resources used)
-     - see the sign-off record
+     - 12,479 markers when stopped in the fourth detailed-route iteration
      - 15,477 at global route
-     - chains reordered by clock leaf after the tree; the flow's netlist is place-9's, equal to eaeaea8's RTL but for source-line attributes
+     - chains reordered by clock leaf after the tree; detailed routing too slow to finish in the session; sign-off checks that need no wires pass but grid (route1.rst); the netlist is place-9's, equal to eaeaea8's RTL but for source-line attributes
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -183,7 +183,8 @@ macro model and are estimates.
 
 Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
-(trial clock tree and static drop), ctstree.rst (cts-1 to route-1, with a
-correction to its own estimates), coverage.rst, scan_shift.rst and
+(trial clock tree and static drop), ctstree.rst (cts-1 to cts-3, with a
+correction to its own estimates), route1.rst (routing and the sign-off
+checks on the global-route database), coverage.rst, scan_shift.rst and
 own_checks.rst (our own checks), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.

@@ -11,89 +11,110 @@ leave through an asynchronous FIFO on the event-fabric clock. The block is
 implemented flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks,
 with 13 SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL of the
-commit given there; runs/runs.rst has the run table. The flow stops at
-detailed placement for now, so every layout and timing figure is
-pre-route, with ideal clocks and estimated parasitics.
+Figures come from the runs named in the last column; runs/runs.rst has the
+run table and its records. The RTL is frozen at commit 684a835
+(runs/rtl_freeze.rst). The layout figures are from route-1, on the RTL of
+cad8a34 (whose netlist equals 684a835's but for source-line attributes), with
+the flow of commit eaeaea8. Route-1 reached global routing and stopped in
+detailed routing, so the picture above is the global-route database and no
+figure below is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of this commit |
-| bench runs | all pass | 12 of 12 pass | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 67% (20 of 30), 85% (17 of 20) | `make ci` on 66120d2 |
-| setup at SS, 870 MHz (placed) | WNS no worse than -57 ps before routing, 0 at sign-off | -9.7 ps, TNS -11.3 ps | place-8, 3c746da |
-| size as placed | about 50,000 cells | 97,736 cells (98,888 synthesized, 16,539 flops) | place-8, 3c746da |
-| utilization, aspect | 52%, about 1.6:1 | 50.8%, 371.5 x 232.2 um core (1.60:1) | place-8, 3c746da |
-| SLVT share | at most 35% of cells | 8.0% (placed) | place-8, 3c746da |
-| clock insertion, skew | at most 350 ps and 80 ps | 354 ps and 98 ps at SS, 210 ps and 58 ps at FF (trial tree) | runs/dr10_dr11_estimate.rst |
-| static IR drop | at most 3% per rail | 2.76% VDD, 2.75% VSS (estimate) | runs/dr10_dr11_estimate.rst |
-| signal layers | M1 to M7 | M2 to M7 set in the flow | flow/config.mk |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
+| bench runs | all pass, on RTL and netlists | 12 of 12 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | sign-off on the global-route database (runs/route1.rst) |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | runs/coverage.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | runs/coverage.rst |
+| equivalence | final netlist equal to synthesis and RTL | proved: 16,539 registers, 128 outputs | route-1 (runs/route1.rst) |
+| crossings, structure | every crossing listed, no bad structure | pass | route-1 |
+| setup at SS, 870 MHz | 0 at sign-off | +5.2 ps at global route (flow estimate, 5 ps margin) | route-1 |
+| hold at FF | 0 at sign-off | -2.8 ps on two endpoints at global route | route-1 |
+| size as placed | about 50,000 cells | 106,536 cells at global route (98,349 placed; 16,539 flops) | route-1, place-9 |
+| utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | route-1 |
+| SLVT share | at most 35% of cells | 8.0% | route-1 |
+| routing overflow | none | 0 at global route | route-1 |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 548.8 ps and 86.1 ps at SS, 397.9 ps and 93.7 ps at FF; `ev_clk` 170.4 ps and 29.6 ps at SS | route-1, global-route parasitics |
+| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | route-1 |
+| four-state reset | no control output unknown after reset | pass | `scripts/xcheck.sh` |
+| static IR drop | at most 3% per rail | 2.76% VDD, 2.75% VSS (estimate on the placed grid) | runs/dr10_dr11_estimate.rst |
+| signal layers | M1 to M7 | M2 to M7 (clock M4 to M7) | flow/config.mk |
+| DRC | clean | 12,479 router markers when detailed routing was stopped | route-1 |
 | 900 MHz after ECO | met at sign-off | not reached | |
-| sign-off | SIGNOFF PASS | not run past placement | |
+| sign-off | SIGNOFF PASS | not run in full: no routed database yet | |
 
 ## Where things are
 
 | folder | contents |
 |---|---|
 | rtl/ | the RTL, one module per file (`bolero_spt` is the top) |
-| tb/ | the self-checking testbench and simulation models of the kit's macros and clock gate |
+| tb/ | the self-checking testbench, the four-state and scan shift benches, and simulation models of the kit's macros and clock gate |
 | model/ | the reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | generated bench cases (from `model/gen_cases.py`) |
 | constraints/ | SDC by mode: `func.sdc`, `shift.sdc` |
-| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap) |
-| scripts/ | own checks (floorplan and scan targets) and the layout picture |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, stitching and reordering, clock tree, routing repair) |
+| scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), views and the layout picture |
+| signoff/ | sign-off configuration, the specification's limits, the bump feed points and the pending list |
 | doc/ | the specification, the interface, integration notes and the plan review |
-| runs/ | the run table, run records and layout pictures |
+| runs/ | the run table, run records, sign-off figures and the layout picture |
 
 ## Building and testing
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Python 3 and, for
-`make model`, rumur.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog,
+KLayout, Python 3 and, for `make model`, rumur.
 
     make ci          # the test command: what CI runs
-    make place       # synthesis, floorplan, power grid, scan swap and placement
+    make place       # synthesis, floorplan, power grid, scan swap, placement and stitching
+    make gds         # clock tree, routing, finishing and GDS
+    make signoff     # the flow to GDS, the signoff command and our own checks
+    make views       # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/views
     make model       # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
-`make ci` runs `signoff run signoff/bolero_spt.toml --only lock,design,bench,mutants`,
-the flow through placement, `signoff run --early` on the placed database and
-the floorplan check, and ends with a line `ci: N passed, N failed`.
+`make ci` runs `signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants`,
+the four-state simulation, the flow through placement, `signoff run --early`
+on the placed database and the floorplan check, and ends with a line
+`ci: N passed, N failed`. `make signoff` runs outside CI and takes hours.
 
 Only `signoff` saying SIGNOFF PASS means signed off. The block is not signed
-off: the flow stops at placement, and the open items stand in
-`signoff/pending` with their figures.
+off. Every open item stands in `signoff/pending` with its figure, and the
+list below says why.
 
 ## Open items
 
-- Placed setup at SS is -9.7 ps (place-8), inside the 57 ps allowed before
-  routing. The worst path is `ev_rst_n` to `match_valid`: the port budgets
-  leave about 100 ps for the one gate between the two pins, and it moves
-  between -11 and +7 ps with placement.
-- Size: 97,736 placed cells against the plan's 50,000. Every unit is at the
-  plan's size; the count follows from eight engines of about 3,300 cells, the
-  class map's eight read ports and about 36,000 cells of ordering logic. Seven
-  engines give 92,518 cells at synthesis, and `NUM_ENGINES` stays 8
-  (doc/specification.rst, Throughput).
-- Mutants: 20 of 30 caught over all modules (bar 26). Most survivors change
-  no output but the tool's proof does not finish on this design, and two only
-  cost dispatcher cycles (signoff/pending).
-- Scan: seven core chains would hold up to 2,348 flops against about 2,000;
-  the chains are not stitched yet, and the ports grow at stitching
-  (signoff/pending).
-- Clock tree: a trial tree gives 354 ps of insertion and 98 ps of skew at SS
-  against 350 and 80; the planned trunk is not built yet.
-- A rescan request pending when a core reset starts is still offered in the
-  second cycle of the reset, because resolve sees the registered reset; the
-  interface page says the second cycle is already quiet. No bench case has a
-  request pending at that moment.
+- Detailed routing: route-1 was stopped in its fourth iteration after two
+  hours with 12,479 router markers (56,741 after the first), mostly M2
+  end-of-line keep-outs and shorts at cell pins. There is therefore no routed
+  database, no GDS, no `make views` output and no full sign-off run, and
+  runs/signoff.csv is not recorded. The clock nets' minimum layer (M4) is
+  the suspected cause and is to be compared first (runs/route1.rst).
+- Sign-off's grid check failed on the global-route database: clock and
+  repair buffers had no supply connection. The hooks now run
+  `global_connect`, not yet seen in a run. The timing, electrical, power, ir,
+  routing, drc and lvs checks have not run.
+- Clock tree (pending row `clock_tree`): `core_clk` has 548.8 ps of insertion
+  and 86.1 ps of skew at SS against 350 and 80. The tree builder roots the
+  tree at the centre of the sinks, balances a separate clock-gate tree with
+  delay buffers, and the port's driver charges a long trunk wire. Three trees
+  were tried (runs/ctstree.rst); the trunk of the specification (a buffer at
+  the port, four BUFx12f stages on wide M6, gates on its taps) is not built
+  yet.
+- Size: 106,536 cells at global route against the plan's 50,000 (pending row
+  `size_target`), of which about 4,200 are hold buffers of the scan chains
+  and cell-buffer write pins. Every unit is at the plan's size; seven engines
+  would give 92,518 at synthesis, and `NUM_ENGINES` stays 8.
+- Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
+  change no output that a test can reach, and the tool's proof does not
+  finish on this design (pending row).
+- The scan chains' ends moved when they were reordered by leaf, and six
+  `scan_out` ports missed their functional-mode budget at the tree stage
+  until the global-route repair buffered them; shift mode is timed only in
+  sign-off, which has not run on a routed database.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
-- Not run yet: clock tree, routing, GDS, the full sign-off, coverage, scan
-  shift simulation, the four-state simulation, `make views`, `make signoff`
-  and the 900 MHz ECO.
+- Not done: the 900 MHz timing ECO, and `make signoff` and `make views` have
+  not been run end to end.
