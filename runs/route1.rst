@@ -18,11 +18,17 @@ fourth iteration, two hours in, to keep time for the checks below::
     [INFO DRT-0199]   Number of violations = 12479.
 
 Most of the first iteration's markers were M2 end-of-line keep-outs (15,549)
-and M2 shorts (5,932), at the cell pins. One likely cause is our own setting
-that keeps clock nets on M4 and above: each of the 16,552 clock pins then
-needs a via stack from M1 to M4 beside its neighbours' pins. It is not
-proven, and the next run should compare the first iteration with and without
-it before it routes in full. So there is no routed database, no GDS and no
+and M2 shorts (5,932), at the cell pins. We suspected our own setting that
+keeps clock nets on M4 and above, since each of the 16,552 clock pins then
+needs a via stack from M1 to M4 beside its neighbours' pins. A scratch run
+(``build/drtexp``: the same global-route database routed again globally with
+clock nets allowed on M2 to M7, then the first detailed-route iteration with
+6 threads) refutes it. It counted 21,281 markers at half of the iteration and
+40,097 at 80%, against 20,387 and 36,593 in route-1, so the clock layers are
+not the cause. The cause is still open; cell density at the pins after about
+4,200 hold buffers and the 52% utilization are the next suspects.
+
+So there is no routed database, no GDS and no
 full sign-off run from this session, and ``runs/signoff.csv`` is not
 recorded yet.
 
@@ -55,8 +61,11 @@ the early run.
    PASS  goals        1 of 1 items passed
 
 The grid failure is ours: the clock and repair buffers added at the tree and
-global-route stages were never tied to VDD and VSS. Both hooks now end with
-``global_connect``. The equivalence check proves all 16,539 registers and
+global-route stages were never tied to VDD and VSS. Both hooks now run
+``global_connect``. The tree and global-route stages rebuilt with them
+(commit adb4bfd, same hold buffers, same chains) leave no supply pin
+unconnected in the floorplan check's supply item; sign-off's grid check has
+not been run again. The equivalence check proves all 16,539 registers and
 128 outputs of the final netlist equal to the synthesized one, and the RTL
 check proves them equal to the RTL. The bench passes on both netlists from
 three random starts and from all ones.

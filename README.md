@@ -90,11 +90,13 @@ list below says why.
   hours with 12,479 router markers (56,741 after the first), mostly M2
   end-of-line keep-outs and shorts at cell pins. There is therefore no routed
   database, no GDS, no `make views` output and no full sign-off run, and
-  runs/signoff.csv is not recorded. The clock nets' minimum layer (M4) is
-  the suspected cause and is to be compared first (runs/route1.rst).
+  runs/signoff.csv is not recorded. Allowing clock nets on M2 gave as many
+  markers in a scratch first iteration, so the cause is still open
+  (runs/route1.rst).
 - Sign-off's grid check failed on the global-route database: clock and
   repair buffers had no supply connection. The hooks now run
-  `global_connect`, not yet seen in a run. The timing, electrical, power, ir,
+  `global_connect`, and the rebuilt global-route database has every supply
+  pin connected; sign-off's grid check has not run on it. The timing, electrical, power, ir,
   routing, drc and lvs checks have not run.
 - Clock tree (pending row `clock_tree`): `core_clk` has 548.8 ps of insertion
   and 86.1 ps of skew at SS against 350 and 80. The tree builder roots the
