@@ -27,8 +27,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CO
 # the settings, hooks and constraints do not count. Each stage reads the
 # lines of the configuration under its own heading, and synthesis reads those
 # above it as well.
-code_lines = grep -hv '^[[:space:]]*\#' $(1)
-config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG) | grep -v '^\#'
+code_lines = { grep -hv '^[[:space:]]*\#' $(1) || true; }
+config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG) | { grep -v '^\#' || true; }
 SYNTH_INPUTS = $(VERILOG_FILES)
 SDC_INPUTS = $(SDC_FILE)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_root.tcl flow/pdn.tcl flow/layer_rc.tcl
@@ -141,7 +141,7 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/bolero_spt.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/bolero_spt.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bolero_spt.spef
-	cp constraints/func.sdc $(VIEWS)/bolero_spt_func.sdc
+	cat constraints/func.sdc constraints/func_test.sdc > $(VIEWS)/bolero_spt_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/bolero_spt_shift.sdc
 	for corner in slow fast; do \
 	    CORNER=$$corner FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \

@@ -14,10 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Shift mode holds scan enable, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 # Test mode holds both internal resets released during shift.
 set_case_analysis 1 [get_ports scan_mode]
+# Scan enable is left free, so that its tree to every scan flop and clock gate
+# is timed at the shift clock. It switches between shift and capture.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -48,7 +48,7 @@ set_output_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {s
 set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[9]}]
 
 # Scan controls
-# They are held by case analysis here, and keep the budget of the scan ports.
+# Scan enable is timed here, and scan_mode keeps the same budget.
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_edge -max [expr {0.40 * $shift_period}] $scan_controls
 set_input_delay {*}$core_edge -min 0.0 $scan_controls

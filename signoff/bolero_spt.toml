@@ -10,7 +10,7 @@ gds = "build/flow/results/asap7/bolero_spt/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_test.sdc"]
 
 [[mode]]
 name = "shift"
