@@ -53,3 +53,12 @@ region). Its budgets leave 10% of the ``ev_clk`` period for the gate between
 the two pins, less the setup uncertainty, so it stays sensitive to where its
 few cells land until it gets its own repair. The worst ``core_clk`` path
 (``core_rst_n`` to ``u_ingress.in_ready``, -79.7 ps) is unchanged by the region.
+
+Later change
+------------
+
+The region is no longer kept. The legalizer kept every other cell out of the
+strip, which piled the byte-class map against its west edge, where detailed
+routing stalled (route2.rst). The hook now only moves the flops into a box
+18 um wide. On the next placement (route-3) the floorplan check reads the
+farthest ``ev_clk`` flop at 19.9 um from the east edge.

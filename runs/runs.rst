@@ -168,6 +168,30 @@ macro model and are estimates.
      - 12,479 markers when stopped in the fourth detailed-route iteration
      - 15,477 at global route
      - chains reordered by clock leaf after the tree; detailed routing too slow to finish in the session; sign-off checks that need no wires pass but grid (route1.rst); the netlist is place-9's, equal to eaeaea8's RTL but for source-line attributes
+   * - route-2
+     - adb4bfd
+     - detailed route of route-1's global-route database, stopped
+     - 99,129
+     - 106,536 at global route
+     - +5.2 at global route after repair
+     - 0
+     - -2.8 ps at global route
+     - 0 (21.5% of resources used)
+     - 11,986 markers after five iterations, 11,968 of them in one 30 x 65 um window at the east edge
+     - 15,477 at global route
+     - the event-side region fenced the class map out of an 18 um strip and piled it at 60% cell area beside it (route2.rst)
+   * - route-3
+     - this commit's flow
+     - place, tree, global route, then detailed route
+     - 99,129
+     - 106,624 at global route
+     - +5.4 at global route after repair
+     - 0
+     - +2.1 ps at global route (4,297 buffers at the tree, 824 at global route)
+     - 0 (21.4% of resources used)
+     - in progress (see README)
+     - 15,811 at global route
+     - no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -185,6 +209,7 @@ Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 (trial clock tree and static drop), ctstree.rst (cts-1 to cts-3, with a
 correction to its own estimates), route1.rst (routing and the sign-off
-checks on the global-route database), coverage.rst, scan_shift.rst and
+checks on the global-route database), route2.rst (where detailed routing
+stalls), coverage.rst, scan_shift.rst and
 own_checks.rst (our own checks), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
