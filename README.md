@@ -17,11 +17,12 @@ with 13 SRAM macros.
 
 Figures come from the runs named in the last column; runs/runs.rst has the
 run table and its records. The RTL is frozen at commit 684a835
-(runs/rtl_freeze.rst). The layout figures are from route-1, on the RTL of
+(runs/rtl_freeze.rst). The layout figures are from route-3, on the RTL of
 cad8a34 (whose netlist equals 684a835's but for source-line attributes), with
-the flow of commit eaeaea8. Route-1 reached global routing and stopped in
-detailed routing, so the picture above is the global-route database and no
-figure below is signed off.
+the flow of commit 7195a65. Route-3 has reached global routing, and its
+detailed routing was still running when these figures were written, so the
+picture above is route-1's global-route database and no figure below is
+signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,18 +32,18 @@ figure below is signed off.
 | mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | runs/coverage.rst |
 | equivalence | final netlist equal to synthesis and RTL | proved: 16,539 registers, 128 outputs | route-1 (runs/route1.rst) |
 | crossings, structure | every crossing listed, no bad structure | pass | route-1 |
-| setup at SS, 870 MHz | 0 at sign-off | +5.2 ps at global route (flow estimate, 5 ps margin) | route-1 |
-| hold at FF | 0 at sign-off | -2.8 ps on two endpoints at global route | route-1 |
-| size as placed | about 50,000 cells | 106,536 cells at global route (98,349 placed; 16,539 flops) | route-1, place-9 |
-| utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | route-1 |
-| SLVT share | at most 35% of cells | 8.0% | route-1 |
-| routing overflow | none | 0 at global route | route-1 |
+| setup at SS, 870 MHz | 0 at sign-off | +5.4 ps at global route (flow estimate, 5 ps margin) | route-3 |
+| hold at FF | 0 at sign-off | +2.1 ps at global route | route-3 |
+| size as placed | about 50,000 cells | 106,624 cells at global route (98,349 placed; 16,539 flops) | route-3, place-9 |
+| utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | route-3 |
+| SLVT share | at most 35% of cells | 8.0% | route-3 |
+| routing overflow | none | 0 at global route | route-3 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 548.8 ps and 86.1 ps at SS, 397.9 ps and 93.7 ps at FF; `ev_clk` 170.4 ps and 29.6 ps at SS | route-1, global-route parasitics |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | route-1 |
 | four-state reset | no control output unknown after reset | pass | `scripts/xcheck.sh` |
 | static IR drop | at most 3% per rail | 2.76% VDD, 2.75% VSS (estimate on the placed grid) | runs/dr10_dr11_estimate.rst |
 | signal layers | M1 to M7 | M2 to M7 (clock M4 to M7) | flow/config.mk |
-| DRC | clean | 12,479 router markers when detailed routing was stopped | route-1 |
+| DRC | clean | route-2 stalled at 11,986 router markers, all but 18 in one window beside the event-side strip; route-3 removes the cause | route-2, route-3 |
 | 900 MHz after ECO | met at sign-off | not reached | |
 | sign-off | SIGNOFF PASS | not run in full: no routed database yet | |
 
@@ -86,13 +87,14 @@ list below says why.
 
 ## Open items
 
-- Detailed routing: route-1 was stopped in its fourth iteration after two
-  hours with 12,479 router markers (56,741 after the first), mostly M2
-  end-of-line keep-outs and shorts at cell pins. There is therefore no routed
-  database, no GDS, no `make views` output and no full sign-off run, and
-  runs/signoff.csv is not recorded. Allowing clock nets on M2 gave as many
-  markers in a scratch first iteration, so the cause is still open
-  (runs/route1.rst).
+- Detailed routing: route-1 and route-2 stalled at about 12,000 router
+  markers, nearly all in one window at the east edge, where the event-side
+  region had fenced every other cell out of an 18 um strip and piled the
+  byte-class map beside it at 60% cell area (runs/route2.rst). The region is
+  gone in route-3, whose detailed routing had not ended when these figures
+  were written. There is therefore no routed database, no GDS, no
+  `make views` output and no full sign-off run yet, and runs/signoff.csv is
+  not recorded.
 - Sign-off's grid check failed on the global-route database: clock and
   repair buffers had no supply connection. The hooks now run
   `global_connect`, and the rebuilt global-route database has every supply
@@ -105,10 +107,11 @@ list below says why.
   were tried (runs/ctstree.rst); the trunk of the specification (a buffer at
   the port, four BUFx12f stages on wide M6, gates on its taps) is not built
   yet.
-- Size: 106,536 cells at global route against the plan's 50,000 (pending row
-  `size_target`), of which about 4,200 are hold buffers of the scan chains
-  and cell-buffer write pins. Every unit is at the plan's size; seven engines
-  would give 92,518 at synthesis, and `NUM_ENGINES` stays 8.
+- Size: 106,624 cells at global route against the plan's 50,000 (pending
+  row `size_target`), of which about 5,100 are hold buffers of the scan
+  chains and the macro write pins (route-3). Every unit is at the plan's
+  size; seven engines would give 92,518 at synthesis, and `NUM_ENGINES`
+  stays 8.
 - Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
   change no output that a test can reach, and the tool's proof does not
   finish on this design (pending row).
