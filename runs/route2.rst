@@ -55,3 +55,11 @@ after global placement, but keeps no region, so the cells that the global
 placer put in the strip stay there. The box is 18 um wide, 2 um inside the
 20 um limit, since the legalizer moves the flops a few sites. Placement, the
 tree and global routing are built again from this change (route-3).
+
+Route-3 so far
+--------------
+
+The first two detailed-route iterations of route-3 ended with 43,968 and
+7,422 markers, against 56,758 and 20,122 in route-2. After the second, 795
+markers lay in route-2's window, and no 10 um bin held more than 164. The
+run was still going when this was written.

@@ -181,7 +181,7 @@ macro model and are estimates.
      - 15,477 at global route
      - the event-side region fenced the class map out of an 18 um strip and piled it at 60% cell area beside it (route2.rst)
    * - route-3
-     - this commit's flow
+     - 7195a65
      - place, tree, global route, then detailed route
      - 99,129
      - 106,624 at global route
@@ -189,7 +189,7 @@ macro model and are estimates.
      - 0
      - +2.1 ps at global route (4,297 buffers at the tree, 824 at global route)
      - 0 (21.4% of resources used)
-     - in progress (see README)
+     - 43,968 markers after the first detailed-route iteration and 7,422 after the second (route-2: 56,758 and 20,122), 795 of them in route-2's window; still running when recorded
      - 15,811 at global route
      - no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
    * - stock-synthesis

@@ -43,7 +43,7 @@ signed off.
 | four-state reset | no control output unknown after reset | pass | `scripts/xcheck.sh` |
 | static IR drop | at most 3% per rail | 2.76% VDD, 2.75% VSS (estimate on the placed grid) | runs/dr10_dr11_estimate.rst |
 | signal layers | M1 to M7 | M2 to M7 (clock M4 to M7) | flow/config.mk |
-| DRC | clean | route-2 stalled at 11,986 router markers, all but 18 in one window beside the event-side strip; route-3 removes the cause | route-2, route-3 |
+| DRC | clean | route-3 was still in detailed routing: 7,422 router markers after its second iteration (route-2: 20,122, and stalled at 11,986) | route-3 |
 | 900 MHz after ECO | met at sign-off | not reached | |
 | sign-off | SIGNOFF PASS | not run in full: no routed database yet | |
 
@@ -92,7 +92,8 @@ list below says why.
   region had fenced every other cell out of an 18 um strip and piled the
   byte-class map beside it at 60% cell area (runs/route2.rst). The region is
   gone in route-3, whose detailed routing had not ended when these figures
-  were written. There is therefore no routed database, no GDS, no
+  were written (7,422 markers after its second iteration, against 20,122 in
+  route-2). There is therefore no routed database, no GDS, no
   `make views` output and no full sign-off run yet, and runs/signoff.csv is
   not recorded.
 - Sign-off's grid check failed on the global-route database: clock and
