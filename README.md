@@ -55,7 +55,7 @@ signed off.
 | tb/ | the self-checking testbench, the four-state and scan shift benches, and simulation models of the kit's macros and clock gate |
 | model/ | the reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | generated bench cases (from `model/gen_cases.py`) |
-| constraints/ | SDC by mode: `func.sdc`, `shift.sdc` |
+| constraints/ | SDC by mode: `func.sdc` (with `func_test.sdc`, the test controls' budgets that only sign-off reads), `shift.sdc` |
 | flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, stitching and reordering, clock tree, routing repair) |
 | scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), views and the layout picture |
 | signoff/ | sign-off configuration, the specification's limits, the bump feed points and the pending list |
