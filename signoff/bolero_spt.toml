@@ -90,7 +90,8 @@ reason = "the dispatcher sends a cell that waits for a handoff only to an engine
 
 # Scan ports keep the shift budgets in functional mode
 # The chains are stitched, so scan_in and scan_out have paths in every mode.
-# The functional SDC gives them the same 40% of their clock's period.
+# The functional SDC gives them, and the two test controls, the same 40% of
+# their clock's period.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
@@ -98,6 +99,16 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_mode"
 modes = ["func"]
 input_pct = [0.0, 40.0]
 
