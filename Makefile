@@ -33,7 +33,7 @@ SYNTH_INPUTS = $(VERILOG_FILES)
 SDC_INPUTS = $(SDC_FILE)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_root.tcl flow/pdn.tcl flow/layer_rc.tcl
 PLACE_INPUTS = flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
-CTS_INPUTS = flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
+CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
 

@@ -63,19 +63,16 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 
 # Clock tree
-# Macro clock pins are hung on the register tree after it is built, and the
-# timing repair runs in the hook once the SDC has been read against the tree.
+# core_clk's tree is built by flow/clock_tree.tcl before the tree builder
+# runs, and the builder only builds ev_clk. The timing repair runs in the
+# hook once the SDC has been read against the tree.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Clusters of up to 30 sinks within 60 um, a BUFx24 root, and clock gates
-# taken two at a time within 20 um, since the stock clusters of four gates
-# within 168 um left long leaf wires ahead of the gates (runs/ctstree.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -clk_nets ev_clk -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-    -macro_clustering_size 2 -macro_clustering_max_diameter 20
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60
 # Links of a scan chain on one clock leaf have about 13 ps of hold slack at
 # FF, so a larger margin would buffer every one of them.
 export HOLD_SLACK_MARGIN = 5

@@ -1,15 +1,34 @@
-# Macro clock pins off the tree builder
-# The tree builder gives macros a tree of their own, clocked well apart from
-# the registers (150 ps early on a similar block), so their clock pins leave
-# core_clk here and are hung on register leaves once the tree is built.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
-    }
-}
+# core_clk tree
+# Built by our own script from the pin; the tree builder then only builds
+# ev_clk. The flow sources hooks inside a procedure, and the script keeps
+# its settings global.
+uplevel #0 [list source [file join [file dirname [info script]] clock_tree.tcl]]
 
 # Clock wires
-# The platform estimates clock wires at 51 ohm/um. The trunk is routed on M5
-# and above, which has 19.
+# The platform estimates clock wires at 51 ohm/um. Clock nets are routed on
+# M4 and above, and M5's 19 ohm/um is used for all of them from here on.
 set_wire_rc -clock -layer M5
+
+# ev_clk and the nets behind its clock gates
+# With -clk_nets the tree builder leaves a gate's output net alone, and the
+# event side's output gate then drove its 72 flops itself (360 ps at SS), so
+# those nets are named to it as well.
+set block [ord::get_db_block]
+set event_nets {}
+set open [list [[$block findBTerm ev_clk] getNet]]
+while {[llength $open]} {
+    set net [lindex $open 0]
+    set open [lrange $open 1 end]
+    lappend event_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend open [[$inst findITerm GCLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            lappend open [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set ::env(CTS_ARGS) [string map [list "-clk_nets ev_clk" "-clk_nets {$event_nets}"] $::env(CTS_ARGS)]

@@ -196,3 +196,127 @@ trunk wire, two repeaters on the way to the root at the die's centre take
 balance the gate tree against the register tree 97 ps, and the gate with its
 two buffer levels below 85 ps. The ranking of A to E may still hold, but
 their figures do not. The routed tree is measured again at sign-off.
+
+Our own tree from the pin (cts-4, route-4)
+------------------------------------------
+
+The tree builder's structure costs more than the distance needs. We traced
+the latest sink of route-3's tree at SS: two repeaters from the pin to the
+root at the die's centre, five levels of the gate tree, a delay buffer, the
+gate and three levels below it, while the register tree waits behind five
+delay buffers (137 ps) to match::
+
+     49.4  wire26227/A (BUFx12f, placement's repeater)
+    119.9  delaybuf_37_core_clk/A ... delaybuf_41_core_clk/A  (five)
+    282.4  clkbuf_0_core_clk_regs/A ... clkbuf_4_10__f_core_clk_regs/A
+    497.9  clkbuf_leaf_136_core_clk_regs/A
+    583.3  g_engine[2].u_engine.table_ram.macro/clk
+
+``flow/clock_tree.tcl`` now builds ``core_clk`` before the tree builder runs,
+which then builds only ``ev_clk``. Every clock gate drives at most 24 flops
+within 40 um as an ICGx4, and a gate with more is cloned, one clone for each
+such group, with the same enables (226 gates, 920 clones). Ungated flops go
+to BUFx12f leaves by the same rule, and each macro gets a BUFx16f at its
+clock pin, since the pin is 25 fF. Gates, leaves and macro buffers are taken
+twelve at a time behind BUFx16f branches, and branches eight at a time
+behind BUFx24 hubs. A BUFx24 root at the pin drives one line driver for each
+of the 17 hubs, and each line is repeated about every 140 um and carries no
+other load. Lines and hubs are routed at twice the width and spacing (a
+non-default rule on M4 to M7). Then, bottom up, every node is delayed with
+BUFx4 pads until its latest sink arrives with its latest sibling's, in three
+passes (222 pads).
+
+The structure was chosen on the placement of route-3, with the latest
+unbalanced sink read at SS, nominal delays, under three estimates of the
+clock wires: M5, M7, and M6 at double width (the lines' rule) for every
+clock net. In every try the farthest sinks, the class map's flops and the
+FIFO words about 460 um from the pin, set the latest arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - structure
+     - M5 (ps)
+     - M7 (ps)
+     - wide M6 (ps)
+   * - t1
+     - fixed trunk north then east along the channel, a branch per 50 um tile
+     - 677
+     -
+     -
+   * - t2
+     - shortest-path Steiner tree from the pin, a buffer every 100 um of wire below
+     - 604
+     -
+     - 474
+   * - t3
+     - lines to 17 hubs, repeated every 110 um
+     - 435
+     - 390
+     - 367
+   * - t4
+     - as t3, repeated every 140 um (the flow's)
+     -
+     - 387
+     - 364
+
+The Steiner tree put a buffer at nearly every merge of the far paths, twelve
+stages of about 28 ps before the branch. A line with no side load costs
+about 40 ps a stage at 100 to 140 um.
+
+Route-4 takes this tree through the flow's clock-tree and global-route
+stages on route-3's placement. The clock tree report
+(``scripts/clock_tree_report.sh``, nominal delays, from the root's input)
+gives, with placement and with global-route parasitics (which take the
+lines' layers but not their double width):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, parasitics
+     - ``core_clk`` SS (ps)
+     - skew SS (ps)
+     - ``core_clk`` FF (ps)
+     - skew FF (ps)
+     - ``ev_clk`` SS (ps)
+   * - cts-3 tree, placement
+     - 437.4 to 533.5
+     - 96.1
+     - 291.2 to 363.4
+     - 72.2
+     - 137.4 to 163.0
+   * - route-1, global route
+     - 462.7 to 548.8
+     - 86.1
+     - 304.2 to 397.9
+     - 93.7
+     - 170.4 (latest)
+   * - route-4, placement
+     - 329.3 to 414.4
+     - 85.1
+     - 204.5 to 280.8
+     - 76.4
+     - 169.1 to 188.4
+   * - route-4, global route
+     - 309.4 to 383.0
+     - 73.6
+     - 197.2 to 249.2
+     - 52.0
+     - 173.1 to 197.1
+
+At global route the skew now meets 80 ps at both corners, and insertion
+meets 350 ps at FF and misses it at SS by 33 ps. The hold repair at the tree
+stage needed 2,224 buffers, against 4,297 with the old tree, and the cell
+count at global route fell from 106,624 to 103,353.
+
+The first try of route-4 left ``ev_clk``'s output gate, with 72 flops, to
+drive them itself (425.6 to 437.6 ps at SS), because the tree builder
+builds only the nets named in ``-clk_nets``. ``flow/cts_prepare.tcl`` now
+names the nets behind ``ev_clk``'s gates as well.
+
+What limits insertion is distance at the slow corner. The latest sinks lie
+about 460 um from the pin, a repeated stage costs about 40 ps at SS for
+100 to 140 um, and the last three levels (branch, gate, flop) take about
+110 ps. Route-4 is not detailed-routed yet, so the lines' double width is
+not yet in any figure.

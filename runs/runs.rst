@@ -182,16 +182,28 @@ macro model and are estimates.
      - the event-side region fenced the class map out of an 18 um strip and piled it at 60% cell area beside it (route2.rst)
    * - route-3
      - 7195a65
-     - place, tree, global route, then detailed route
+     - detailed route, fill, final database and GDS
      - 99,129
      - 106,624 at global route
      - +5.4 at global route after repair
      - 0
      - +2.1 ps at global route (4,297 buffers at the tree, 824 at global route)
      - 0 (21.4% of resources used)
-     - 43,968 markers after the first detailed-route iteration and 7,422 after the second (route-2: 56,758 and 20,122), 795 of them in route-2's window; still running when recorded
+     - 0 after six detailed-route iterations (43,968, 7,422, 5,132, 138, 3, 0; 1 h 50 min at 14 threads, 44.4 GB peak); 0 antenna violations
      - 15,811 at global route
      - no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
+   * - route-4
+     - 7195a65
+     - tree and global route, on route-3's placement
+     - 99,129
+     - 103,353 at global route
+     - +5.0 at global route after repair
+     - 0
+     - +5.0 ps at global route (2,224 buffers at the tree, 645 at global route)
+     - 0 (21.4% of resources used)
+     - not run
+     - 14,956 at global route
+     - our own ``core_clk`` tree from the pin (runs/ctstree.rst, cts-4): 309.4 to 383.0 ps and 73.6 ps of skew at SS on global-route parasitics, against 462.7 to 548.8 ps and 86.1 ps for route-1's tree
    * - stock-synthesis
      - near ba5f868
      - detailed placement

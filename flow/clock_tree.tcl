@@ -1,0 +1,325 @@
+# core_clk tree from the southwest corner
+# The tree builder roots core_clk at the centre of its sinks and balances the
+# clock gates' own tree against the registers with delay buffers, which cost
+# over 500 ps of insertion at SS (runs/ctstree.rst). This script builds the
+# tree from the pin instead, in five levels: a root buffer at the pin,
+# repeated lines to hubs, branch buffers, and then clock gates and leaf
+# buffers with up to 24 flops each. Early subtrees are then delayed with pad
+# buffers until every sibling arrives with the latest one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell BUFx24_ASAP7_75t_L
+set branch_cell BUFx16f_ASAP7_75t_L
+set leaf_cell BUFx12f_ASAP7_75t_L
+set macro_cell BUFx16f_ASAP7_75t_L
+set pad_cell BUFx4_ASAP7_75t_L
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+proc new_cell {name master x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name driver loads} {
+    # driver: an instance whose output drives the net; loads: input iterms
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    return $net
+}
+
+proc input_of {inst} {
+    foreach name {CLK A} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return $iterm }
+    }
+    return NULL
+}
+
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc split_groups {iterms size span_limit} {
+    # Halve at the median across the longer side until each group holds at
+    # most size loads within a square of span_limit um
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend keyed [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap entry $keyed {lindex $entry 0}]]
+    set ys [lsort -integer [lmap entry $keyed {lindex $entry 1}]]
+    set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    if {[llength $iterms] <= $size && ($span <= [um $span_limit] || [llength $iterms] < 2)} {
+        return [list $iterms]
+    }
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lmap entry [lsort -integer -index $index $keyed] {lindex $entry 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span_limit] \
+                   [split_groups [lrange $sorted $half end] $size $span_limit]]
+}
+
+# Port net free of placement's buffers
+while {1} {
+    set port_net [[$block findBTerm core_clk] getNet]
+    set found {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {![llength $found]} break
+    remove_buffers {*}$found
+}
+
+# Sinks on the port net
+set registers {}
+set gates {}
+set macros {}
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $inst
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend registers $iterm
+    } else {
+        utl::error FLW 970 "core_clk drives [$inst getName] ([$master getName]), which the tree does not expect"
+    }
+}
+
+# Gated leaves
+# Each clock gate drives up to 24 flops within 40 um itself, as an ICGx4. A gate with more
+# is cloned, one clone at the centre of each group of 24, with the same
+# enables, so that gated and ungated flops alike sit one cell below the tree.
+set leaf_size 24
+set leaf_span 40.0
+set icg [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set top_loads {}
+set clones 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    $gate swapMaster $icg
+    set groups [split_groups $loads $leaf_size $leaf_span]
+    lassign [centre [lindex $groups 0]] x y
+    $gate setLocation [expr {$x - [$icg getWidth] / 2}] $y
+    lappend top_loads [$gate findITerm CLK]
+    foreach group [lrange $groups 1 end] {
+        lassign [centre $group] x y
+        set name "ctree_gate_[incr clones]"
+        set clone [new_cell $name ICGx4_ASAP7_75t_L $x $y]
+        foreach pin {ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        new_net $name $clone $group
+        lappend top_loads [$clone findITerm CLK]
+    }
+}
+
+# Register leaves and macro buffers
+# Ungated flops go to leaf buffers of up to 24 by location. Each macro gets a
+# buffer at its clock pin, since the pin alone is 25 fF.
+set leaf_count 0
+foreach group [split_groups $registers $leaf_size $leaf_span] {
+    lassign [centre $group] x y
+    set name "ctree_leaf_[incr leaf_count]"
+    set leaf [new_cell $name $leaf_cell $x $y]
+    new_net $name $leaf $group
+    lappend top_loads [input_of $leaf]
+}
+foreach pin $macros {
+    lassign [$pin getAvgXY] found x y
+    set name "ctree_macro_[[$pin getInst] getId]"
+    set buffer [new_cell $name $macro_cell $x $y]
+    new_net $name $buffer [list $pin]
+    lappend top_loads [input_of $buffer]
+}
+
+# Branch buffers
+# Groups of up to 12 loads within 60 um, each behind a buffer at its centre.
+set branch_size 12
+set branch_span 60.0
+set branch_inputs {}
+set branch_count 0
+set hub_count 0
+foreach group [split_groups $top_loads $branch_size $branch_span] {
+    lassign [centre $group] x y
+    set name "ctree_branch_[incr branch_count]"
+    set branch [new_cell $name $branch_cell $x $y]
+    new_net $name $branch $group
+    lappend branch_inputs [input_of $branch]
+}
+
+# Trunk
+# A root buffer at the pin drives one line driver for each hub, and each
+# line runs on its own, vertical leg first, to a hub at the centre of up to
+# eight branches. Lines carry no other load and are repeated about every
+# 140 um, so that the far hubs, 460 um from the pin, are reached in five
+# stages. At SS a repeater costs about 30 ps and the wire's own delay grows
+# with the square of its length, and 100 to 140 um a stage came out best.
+set hub_size 8
+set hub_span 150.0
+set line_step 140.0
+set root_x [um 6.0]
+set root_y [um 4.0]
+set trunk_count 0
+proc trunk_buffer {x y loads} {
+    set name "ctree_trunk_[incr ::trunk_count]"
+    set buffer [new_cell $name $::trunk_cell $x $y]
+    new_net $name $buffer $loads
+    return [input_of $buffer]
+}
+set line_drivers {}
+foreach group [split_groups $branch_inputs $hub_size $hub_span] {
+    lassign [centre $group] x y
+    set load [trunk_buffer $x $y $group]
+    # Repeaters evenly spaced from the hub back to the root, and the line
+    # driver beside the root
+    set path [list [list $x $y] [list $root_x $y] [list $root_x $root_y]]
+    set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    set spacing [expr {$length / max(1, ceil($length / $line_step))}]
+    set travelled 0.0
+    set position [lindex $path 0]
+    foreach corner [lrange $path 1 end] {
+        lassign $position px py
+        lassign $corner cx cy
+        set leg [expr {(abs($cx - $px) + abs($cy - $py)) / double($dbu)}]
+        while {$travelled + $leg > $spacing + 1.0} {
+            set step [expr {$spacing - $travelled}]
+            set fraction [expr {$step / $leg}]
+            set px [expr {round($px + $fraction * ($cx - $px))}]
+            set py [expr {round($py + $fraction * ($cy - $py))}]
+            set leg [expr {$leg - $step}]
+            set load [trunk_buffer $px $py [list $load]]
+            set travelled 0.0
+        }
+        set travelled [expr {$travelled + $leg}]
+        set position $corner
+    }
+    lappend line_drivers [trunk_buffer $root_x $root_y [list $load]]
+    incr hub_count
+}
+set root [[trunk_buffer $root_x $root_y $line_drivers] getInst]
+[input_of $root] connect $port_net
+utl::info FLW 971 "core_clk tree: [llength $line_drivers] lines, $trunk_count trunk buffers, $branch_count branches, $leaf_count register leaves, [llength $gates] gates and $clones clones, [llength $macros] macro buffers"
+
+# Wide trunk
+# Lines and hubs are routed at twice the width and spacing, which halves
+# their resistance.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+    if {[string match ctree_trunk_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
+
+# Balance
+# Bottom up, each node is delayed by pad buffers until its latest sink
+# arrives with its latest sibling's. Three passes absorb the pads' own load.
+proc clock_children {inst} {
+    set children {}
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set child [$load getInst]
+            set master [[$child getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master] && [$load getMTerm] eq [[input_of $child] getMTerm]} {
+                lappend children $child
+            } else {
+                lappend sinks $load
+            }
+        }
+    }
+    return [list $children $sinks]
+}
+
+proc latest_under {inst} {
+    # Latest sink arrival below inst, in ps, filled into ::latest
+    if {[dict exists $::latest $inst]} { return [dict get $::latest $inst] }
+    lassign [clock_children $inst] children sinks
+    set value -1e9
+    foreach sink $sinks {
+        set arrival [get_property [get_pins [$sink getName]] arrival_max_rise]
+        if {$arrival ne "" && ![string match -nocase *inf* $arrival]} {
+            set value [expr {max($value, $arrival * $::time_scale)}]
+        }
+    }
+    foreach child $children { set value [expr {max($value, [latest_under $child])}] }
+    dict set ::latest $inst $value
+    return $value
+}
+
+proc pad_before {inst count} {
+    set input [input_of $inst]
+    set net [$input getNet]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        set name "ctree_pad_[incr ::pad_count]"
+        set pad [new_cell $name $::pad_cell $x $y]
+        [input_of $pad] connect $net
+        set net [new_net $name $pad {}]
+    }
+    $input disconnect
+    $input connect $net
+}
+
+proc balance {inst pad_delay} {
+    lassign [clock_children $inst] children sinks
+    foreach child $children { balance $child $pad_delay }
+    set target [latest_under $inst]
+    foreach child $children {
+        if {[latest_under $child] < -1e8} {
+            utl::warn FLW 973 "[$child getName] drives no timed clock pin"
+            continue
+        }
+        set early [expr {$target - [latest_under $child]}]
+        set count [expr {int($early / $pad_delay)}]
+        if {$count > 0} {
+            pad_before $child $count
+            incr ::pads_added $count
+        }
+    }
+}
+
+# The lines set the difference between near and far sinks, so the balance
+# estimates every clock wire as the trunk's: M6 at twice the width.
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+set pad_count 0
+set_propagated_clock [get_clocks core_clk]
+set_wire_rc -clock -resistance 0.0059 -capacitance 0.19
+foreach pad_delay {26.0 26.0 26.0} {
+    estimate_parasitics -placement
+    set latest [dict create]
+    set pads_added 0
+    balance $root $pad_delay
+    utl::info FLW 972 "core_clk balance: latest sink at [format %.1f [latest_under $root]] ps, $pads_added pads added"
+}
