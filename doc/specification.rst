@@ -1008,23 +1008,50 @@ register and macro clock pin at every corner and fails above the limits. The
 same trunk on M5 with BUFx12 came to about 380 ps with derate, which is why the
 trunk is on wide M6.
 
-The tree that the flow builds today is not this trunk yet. The tree builder
-puts its root at the centre of the sinks, reaches it from the corner through
-two repeaters, and builds the 226 clock gates a tree of their own, which it
-balances against the register tree with delay buffers. With clusters of 30
-sinks and gates taken two at a time within 20 um (runs/ctstree.rst), the
-tree stage gives 437 to 533 ps of insertion and 96 ps of skew at SS, and 291
-to 363 ps and 72 ps at FF, on placement parasitics. On the latest path the
-port driver takes 49 ps into the long trunk wire, the repeaters 63 ps, four
-levels of the gate tree 120 ps, the balancing delay buffers 97 ps, and the
-gate with its two levels below 85 ps. The trunk above, with its buffer at
-the port and the gates hung on its taps, is the next step for both limits.
+The flow builds ``core_clk``'s tree with its own script
+(``flow/clock_tree.tcl``), before the tree builder runs, and leaves only
+``ev_clk`` to the builder. The estimate above turned out short in two places:
+the die grew to 371.5 x 232.2 um with the cell count, so the farthest sinks
+(the class map's flops and the FIFO words) lie about 460 um from the pin, and
+a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - drives
+   * - root, at the pin
+     - BUFx24
+     - one line driver for each hub (17)
+   * - line, repeated about every 140 um, vertical leg first
+     - BUFx24
+     - the next repeater only, on M4 to M7 at double width and spacing
+   * - hub
+     - BUFx24
+     - up to 8 branches within 150 um
+   * - branch
+     - BUFx16f
+     - up to 12 gates, leaves and macro buffers within 60 um
+   * - gate or leaf
+     - ICGx4 or BUFx12f
+     - up to 24 flops within 40 um; a macro's clock pin (25 fF) gets a
+       BUFx16f of its own
+
+A clock gate with more flops than that is cloned, one clone for each group,
+with the same enables, so that gated and ungated flops are equally deep. Then
+every node is delayed with BUFx4 pads until its latest sink arrives with its
+latest sibling's. On global-route parasitics the tree gives 309 to 383 ps of
+insertion and 74 ps of skew at SS, and 197 to 249 ps and 52 ps at FF
+(route-4 in runs/ctstree.rst). Insertion at SS is over the limit by about
+33 ps, and the distance sets it: the latest path has the root, five line
+stages and the hub before it reaches the branch.
 
 The scan chains are reordered after the tree is built, so that a chain takes
 the flops of one clock leaf after another (flow/scan_reorder.tcl). Chains
 stitched by location alone crossed clock branches at random and needed over
-12,000 hold buffers in shift mode; reordered, the same tree needs about
-4,200.
+12,000 hold buffers in shift mode; reordered, the tree builder's tree needed
+about 4,200 and our own tree about 2,200.
 
 
 Power grid
