@@ -78,6 +78,20 @@ proc split_groups {iterms size span_limit} {
                    [split_groups [lrange $sorted $half end] $size $span_limit]]
 }
 
+proc buffer_groups {prefix master loads size span_limit} {
+    # A buffer at the centre of each group drives it; returns their inputs
+    set inputs {}
+    set index 0
+    foreach group [split_groups $loads $size $span_limit] {
+        lassign [centre $group] x y
+        set name "${prefix}_[incr index]"
+        set buffer [new_cell $name $master $x $y]
+        new_net $name $buffer $group
+        lappend inputs [input_of $buffer]
+    }
+    return $inputs
+}
+
 # Port net free of placement's buffers
 while {1} {
     set port_net [[$block findBTerm core_clk] getNet]
@@ -144,14 +158,9 @@ foreach gate $gates {
 # Register leaves and macro buffers
 # Ungated flops go to leaf buffers of up to 24 by location. Each macro gets a
 # buffer at its clock pin, since the pin alone is 25 fF.
-set leaf_count 0
-foreach group [split_groups $registers $leaf_size $leaf_span] {
-    lassign [centre $group] x y
-    set name "ctree_leaf_[incr leaf_count]"
-    set leaf [new_cell $name $leaf_cell $x $y]
-    new_net $name $leaf $group
-    lappend top_loads [input_of $leaf]
-}
+set leaf_inputs [buffer_groups ctree_leaf $leaf_cell $registers $leaf_size $leaf_span]
+set leaf_count [llength $leaf_inputs]
+lappend top_loads {*}$leaf_inputs
 foreach pin $macros {
     lassign [$pin getAvgXY] found x y
     set name "ctree_macro_[[$pin getInst] getId]"
@@ -164,16 +173,8 @@ foreach pin $macros {
 # Groups of up to 12 loads within 60 um, each behind a buffer at its centre.
 set branch_size 12
 set branch_span 60.0
-set branch_inputs {}
-set branch_count 0
-set hub_count 0
-foreach group [split_groups $top_loads $branch_size $branch_span] {
-    lassign [centre $group] x y
-    set name "ctree_branch_[incr branch_count]"
-    set branch [new_cell $name $branch_cell $x $y]
-    new_net $name $branch $group
-    lappend branch_inputs [input_of $branch]
-}
+set branch_inputs [buffer_groups ctree_branch $branch_cell $top_loads $branch_size $branch_span]
+set branch_count [llength $branch_inputs]
 
 # Trunk
 # A root buffer at the pin drives one line driver for each hub, and each
@@ -222,7 +223,6 @@ foreach group [split_groups $branch_inputs $hub_size $hub_span] {
         set position $corner
     }
     lappend line_drivers [trunk_buffer $root_x $root_y [list $load]]
-    incr hub_count
 }
 set root [[trunk_buffer $root_x $root_y $line_drivers] getInst]
 [input_of $root] connect $port_net

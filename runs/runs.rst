@@ -185,13 +185,13 @@ macro model and are estimates.
      - detailed route, fill, final database and GDS
      - 99,129
      - 106,624 at global route
-     - +5.4 at global route after repair
-     - 0
-     - +2.1 ps at global route (4,297 buffers at the tree, 824 at global route)
+     - -31.9 at sign-off (+5.4 at global route after repair)
+     - -550.6 at sign-off
+     - -10.2 ps at FF in func and -33.4 ps in shift at sign-off (+2.1 ps at global route; 4,297 buffers at the tree, 824 at global route)
      - 0 (21.4% of resources used)
      - 0 after six detailed-route iterations (43,968, 7,422, 5,132, 138, 3, 0; 1 h 50 min at 14 threads, 44.4 GB peak); 0 antenna violations
      - 15,811 at global route
-     - no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
+     - first full sign-off (runs/route3.rst): 24 checks pass, slack, clocks and electrical fail; no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
    * - route-4
      - 7195a65
      - tree and global route, on route-3's placement

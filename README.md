@@ -19,33 +19,35 @@ Figures come from the runs named in the last column; runs/runs.rst has the
 run table and its records. The RTL is frozen at commit 684a835
 (runs/rtl_freeze.rst). The layout figures are from route-3, on the RTL of
 cad8a34 (whose netlist equals 684a835's but for source-line attributes), with
-the flow of commit 7195a65. Route-3 has reached global routing, and its
-detailed routing was still running when these figures were written, so the
-picture above is route-1's global-route database and no figure below is
-signed off.
+the flow of commit 7195a65: its final database has the GDS and went through
+the full sign-off run of runs/route3.rst, and the picture above is its
+placement. The flow has since moved to our own clock tree (commit 7f4a335),
+which route-4 has taken through global routing only, so the clock tree row
+gives both. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
-| bench runs | all pass, on RTL and netlists | 12 of 12 on the RTL; 24 of 24 gate-level items on the synthesized and final netlists | sign-off on the global-route database (runs/route1.rst) |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-3 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | runs/coverage.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | runs/coverage.rst |
-| equivalence | final netlist equal to synthesis and RTL | proved: 16,539 registers, 128 outputs | route-1 (runs/route1.rst) |
-| crossings, structure | every crossing listed, no bad structure | pass | route-1 |
-| setup at SS, 870 MHz | 0 at sign-off | +5.4 ps at global route (flow estimate, 5 ps margin) | route-3 |
-| hold at FF | 0 at sign-off | +2.1 ps at global route | route-3 |
-| size as placed | about 50,000 cells | 106,624 cells at global route (98,349 placed; 16,539 flops) | route-3, place-9 |
-| utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | route-3 |
-| SLVT share | at most 35% of cells | 8.0% | route-3 |
-| routing overflow | none | 0 at global route | route-3 |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 548.8 ps and 86.1 ps at SS, 397.9 ps and 93.7 ps at FF; `ev_clk` 170.4 ps and 29.6 ps at SS | route-1, global-route parasitics |
-| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | route-1 |
-| four-state reset | no control output unknown after reset | pass | `scripts/xcheck.sh` |
-| static IR drop | at most 3% per rail | 2.76% VDD, 2.75% VSS (estimate on the placed grid) | runs/dr10_dr11_estimate.rst |
-| signal layers | M1 to M7 | M2 to M7 (clock M4 to M7) | flow/config.mk |
-| DRC | clean | route-3 was still in detailed routing: 7,422 router markers after its second iteration (route-2: 20,122, and stalled at 11,986) | route-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | sign-off, route-3 |
+| equivalence | final netlist equal to synthesis and RTL | proved | sign-off, route-3 |
+| crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-3 |
+| setup at SS, 870 MHz | 0 at sign-off | -31.9 ps, 78 endpoints | sign-off, route-3 |
+| hold at FF, and in shift | 0 at sign-off | -10.2 ps in func; -33.4 ps in shift (SE pins) | sign-off, route-3 |
+| size as placed | about 50,000 cells | 106,624 cells (98,349 placed; 16,539 flops) | route-3 |
+| utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | own check, route-3 |
+| SLVT share | at most 35% of cells | 8.0% | own check, route-3 |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | route-3: `core_clk` 518.2 ps and 101.1 ps at SS, 355.9 ps and 83.2 ps at FF; route-4 at global route: 383.0 ps and 73.6 ps at SS, 249.2 ps and 52.0 ps at FF | own check |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 117.1 ps, 590 pins over | sign-off, route-3 |
+| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | own check, route-3 |
+| four-state reset | no control output unknown after reset | pass | own check, `scripts/xcheck.sh` |
+| static IR drop | at most 3% per rail | 1.06% | sign-off, route-3 |
+| power | (reported) | 131.1 mW, 111.6 mW of it in the macros | sign-off, route-3 |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing, route-3 |
+| DRC, LVS, routing | clean | 0 violations; LVS passes; 0 router markers, 0 antenna violations | sign-off, route-3 |
 | 900 MHz after ECO | met at sign-off | not reached | |
-| sign-off | SIGNOFF PASS | not run in full: no routed database yet | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical fail, mutants open | runs/route3.rst |
 
 ## Where things are
 
@@ -87,40 +89,40 @@ list below says why.
 
 ## Open items
 
-- Detailed routing: route-1 and route-2 stalled at about 12,000 router
-  markers, nearly all in one window at the east edge, where the event-side
-  region had fenced every other cell out of an 18 um strip and piled the
-  byte-class map beside it at 60% cell area (runs/route2.rst). The region is
-  gone in route-3, whose detailed routing had not ended when these figures
-  were written (7,422 markers after its second iteration, against 20,122 in
-  route-2). There is therefore no routed database, no GDS, no
-  `make views` output and no full sign-off run yet, and runs/signoff.csv is
-  not recorded.
-- Sign-off's grid check failed on the global-route database: clock and
-  repair buffers had no supply connection. The hooks now run
-  `global_connect`, and the rebuilt global-route database has every supply
-  pin connected; sign-off's grid check has not run on it. The timing, electrical, power, ir,
-  routing, drc and lvs checks have not run.
-- Clock tree (pending row `clock_tree`): `core_clk` has 548.8 ps of insertion
-  and 86.1 ps of skew at SS against 350 and 80. The tree builder roots the
-  tree at the centre of the sinks, balances a separate clock-gate tree with
-  delay buffers, and the port's driver charges a long trunk wire. Three trees
-  were tried (runs/ctstree.rst); the trunk of the specification (a buffer at
-  the port, four BUFx12f stages on wide M6, gates on its taps) is not built
-  yet.
-- Size: 106,624 cells at global route against the plan's 50,000 (pending
-  row `size_target`), of which about 5,100 are hold buffers of the scan
-  chains and the macro write pins (route-3). Every unit is at the plan's
-  size; seven engines would give 92,518 at synthesis, and `NUM_ENGINES`
-  stays 8.
+Every miss below stands in `signoff/pending` with its figure.
+
+- Timing on the routed database (pending rows under `slack`): setup at SS
+  is -31.9 ps and hold -10.2 ps at FF, because the last repair ran on
+  global-route parasitics, and hold in shift mode is -33.4 ps on SE pins,
+  because the flow repairs hold in functional mode only. There is no repair
+  stage on the routed database yet.
+- Slew (rows under `electrical` and `clocks`): 15 pins over 320 ps at SS on
+  long scan links and gate enables, and 590 clock pins over sign-off's 60 ps
+  at TT on route-3's tree. Route-4's tree has 1,372 clock pins over at
+  global route, all behind clock gates that drive 17 to 24 flops, so its
+  gates need smaller groups.
+- Port buffers: `scan_in[1]`, `scan_in[5]` and `scan_out[2]` meet logic with
+  no buffer, since the chains are relinked after the port buffers are placed.
+- Clock tree (pending row `clock_tree`): the tree builder's tree gives
+  518.2 ps and 101.1 ps of skew at SS on route-3. Our own tree from the pin
+  (runs/ctstree.rst, cts-4) gives 383.0 ps and 73.6 ps at global route,
+  so skew meets the limit there and insertion at SS is 33 ps over. The
+  farthest sinks lie about 460 um from the pin, and a repeated stage costs
+  about 40 ps at SS. This is the third tree built against the limit (the
+  builder's own settings, its clustering, our own tree), so the insertion
+  target stands open with this figure. Route-4 has not been detailed-routed
+  yet, so the double width of its lines is in no figure.
+- Size: 106,624 cells against the plan's 50,000 (pending row
+  `size_target`), of which about 5,100 are hold buffers of the scan chains
+  and the macro write pins on route-3 (route-4: 103,353 at global route).
+  Every unit is at the plan's size; seven engines would give 92,518 at
+  synthesis, and `NUM_ENGINES` stays 8.
 - Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
   change no output that a test can reach, and the tool's proof does not
   finish on this design (pending row).
-- The scan chains' ends moved when they were reordered by leaf, and six
-  `scan_out` ports missed their functional-mode budget at the tree stage
-  until the global-route repair buffered them; shift mode is timed only in
-  sign-off, which has not run on a routed database.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
-- Not done: the 900 MHz timing ECO, and `make signoff` and `make views` have
-  not been run end to end.
+- Not done: the 900 MHz timing ECO. `make signoff` has not been run end to
+  end from a clean checkout; its steps (flow to GDS, the signoff command and
+  `scripts/own_checks.sh`) ran one by one on route-3, and `make views` ran
+  the same way.
