@@ -162,12 +162,13 @@ gates. Sign-off's clock figures leave out macro clock pins, so our own script
 measures insertion and skew over every register and macro clock pin at every
 corner and fails above the limits. *Status:* the FIFO storage and arbiter
 move was made. The flow now builds ``core_clk``'s tree from the pin with its
-own script: repeated lines on wide M4 to M7 to 17 hubs, branches, and gates
-cloned to at most 24 flops. On global-route parasitics it gives 309 to 383 ps
-and 74 ps of skew at SS (route-4 in runs/ctstree.rst), against 463 to 549 ps
-and 86 ps for the tree builder's tree. Skew meets the limit and insertion at
-SS is still 33 ps over it, because the farthest sinks lie about 460 um from
-the pin, so the finding stands.
+own script: repeated lines on M4 to M7 at twice the spacing to hubs,
+branches, and gates cloned to at most 16 flops. On global-route parasitics
+it gives 343 to 453 ps and 110 ps of skew at SS (route-5 in
+runs/ctstree.rst), against 463 to 549 ps and 86 ps for the tree builder's
+tree at the same stage; with lines at double width, which the kit's width
+tables do not allow, it gave 305 to 381 ps and 76 ps. The farthest sinks lie
+about 460 um from the pin, so the finding stands.
 
 **DR-11.** A transition macro draws 2.9 W/mm2. Scaled from sign-off's ASAP7
 reference point, one feed point a bump gives about 4.8% of drop against 3%.

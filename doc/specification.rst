@@ -1006,7 +1006,9 @@ neighboring slices. The estimate leaves 35 ps. Sign-off's own clock figures
 leave out macro clock pins, so our own script measures both over every
 register and macro clock pin at every corner and fails above the limits. The
 same trunk on M5 with BUFx12 came to about 380 ps with derate, which is why the
-trunk is on wide M6.
+trunk was planned on wide M6. The kit allows only the widths of its width
+tables on M4 to M7 (on M6, 0.032 um and then 0.16 um), so double width is
+not a legal wire, and the trunk keeps its width with twice the spacing.
 
 The flow builds ``core_clk``'s tree with its own script
 (``flow/clock_tree.tcl``), before the tree builder runs, and leaves only
@@ -1023,10 +1025,10 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
      - drives
    * - root, at the pin
      - BUFx24
-     - one line driver for each hub (17)
+     - one line driver for each hub (32)
    * - line, repeated about every 140 um, vertical leg first
      - BUFx24
-     - the next repeater only, on M4 to M7 at double width and spacing
+     - the next repeater only, on M4 to M7 at twice the spacing
    * - hub
      - BUFx24
      - up to 8 branches within 150 um
@@ -1035,16 +1037,18 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
      - up to 12 gates, leaves and macro buffers within 60 um
    * - gate or leaf
      - ICGx4 or BUFx12f
-     - up to 24 flops within 40 um; a macro's clock pin (25 fF) gets a
-       BUFx16f of its own
+     - a gate up to 16 flops within 30 um, a leaf up to 24 within 40 um; a
+       macro's clock pin (25 fF) gets a BUFx16f of its own
 
 A clock gate with more flops than that is cloned, one clone for each group,
 with the same enables, so that gated and ungated flops are equally deep. Then
 every node is delayed with BUFx4 pads until its latest sink arrives with its
-latest sibling's. On global-route parasitics the tree gives 309 to 383 ps of
-insertion and 74 ps of skew at SS, and 197 to 249 ps and 52 ps at FF
-(route-4 in runs/ctstree.rst). Insertion at SS is over the limit by about
-33 ps, and the distance sets it: the latest path has the root, five line
+latest sibling's. With the lines at their own width and twice the spacing,
+the tree gives 343 to 453 ps of insertion and 110 ps of skew at SS, and 213
+to 319 ps and 106 ps at FF, on global-route parasitics (route-5 in
+runs/ctstree.rst). The same tree with lines at double width, which the kit
+does not allow, gave 305 to 381 ps and 76 ps. Insertion at SS is over the
+limit, and the distance sets it: the latest path has the root, five line
 stages and the hub before it reaches the branch.
 
 The scan chains are reordered after the tree is built, so that a chain takes

@@ -126,11 +126,13 @@ foreach iterm [$port_net getITerms] {
 }
 
 # Gated leaves
-# Each clock gate drives up to 24 flops within 40 um itself, as an ICGx4. A gate with more
-# is cloned, one clone at the centre of each group of 24, with the same
-# enables, so that gated and ungated flops alike sit one cell below the tree.
-set leaf_size 24
-set leaf_span 40.0
+# Each clock gate drives up to 16 flops within 30 um itself, as an ICGx4. A
+# gate with more is cloned, one clone at the centre of each such group, with
+# the same enables, so that gated and ungated flops alike sit one cell below
+# the tree. With 24 flops an ICGx4 left 1,184 clock pins over sign-off's
+# 60 ps of slew at TT.
+set gate_size 16
+set gate_span 30.0
 set icg [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set top_loads {}
 set clones 0
@@ -139,7 +141,7 @@ foreach gate $gates {
     $gated setSigType CLOCK
     set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     $gate swapMaster $icg
-    set groups [split_groups $loads $leaf_size $leaf_span]
+    set groups [split_groups $loads $gate_size $gate_span]
     lassign [centre [lindex $groups 0]] x y
     $gate setLocation [expr {$x - [$icg getWidth] / 2}] $y
     lappend top_loads [$gate findITerm CLK]
@@ -156,8 +158,10 @@ foreach gate $gates {
 }
 
 # Register leaves and macro buffers
-# Ungated flops go to leaf buffers of up to 24 by location. Each macro gets a
+# Ungated flops go to BUFx12f leaves of up to 24 within 40 um. Each macro gets a
 # buffer at its clock pin, since the pin alone is 25 fF.
+set leaf_size 24
+set leaf_span 40.0
 set leaf_inputs [buffer_groups ctree_leaf $leaf_cell $registers $leaf_size $leaf_span]
 set leaf_count [llength $leaf_inputs]
 lappend top_loads {*}$leaf_inputs
@@ -228,10 +232,13 @@ set root [[trunk_buffer $root_x $root_y $line_drivers] getInst]
 [input_of $root] connect $port_net
 utl::info FLW 971 "core_clk tree: [llength $line_drivers] lines, $trunk_count trunk buffers, $branch_count branches, $leaf_count register leaves, [llength $gates] gates and $clones clones, [llength $macros] macro buffers"
 
-# Wide trunk
-# Lines and hubs are routed at twice the width and spacing, which halves
-# their resistance.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Trunk spacing
+# Lines and hubs are routed at twice the spacing, which takes off part of
+# their coupling. A wider wire would halve their resistance, but the kit
+# allows only widths from its width tables (M6: 0.032, then 0.16 um), and
+# route-4's double width left 150 rect-only markers on these nets that
+# detailed routing could not remove.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net [$block getNets] {
     if {[string match ctree_trunk_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
@@ -311,11 +318,12 @@ proc balance {inst pad_delay} {
 }
 
 # The lines set the difference between near and far sinks, so the balance
-# estimates every clock wire as the trunk's: M6 at twice the width.
+# estimates every clock wire as the trunk's: M6 at its own width, with the
+# coupling that twice the spacing leaves.
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 set pad_count 0
 set_propagated_clock [get_clocks core_clk]
-set_wire_rc -clock -resistance 0.0059 -capacitance 0.19
+set_wire_rc -clock -resistance 0.0119 -capacitance 0.16
 foreach pad_delay {26.0 26.0 26.0} {
     estimate_parasitics -placement
     set latest [dict create]

@@ -318,5 +318,97 @@ names the nets behind ``ev_clk``'s gates as well.
 What limits insertion is distance at the slow corner. The latest sinks lie
 about 460 um from the pin, a repeated stage costs about 40 ps at SS for
 100 to 140 um, and the last three levels (branch, gate, flop) take about
-110 ps. Route-4 is not detailed-routed yet, so the lines' double width is
-not yet in any figure.
+110 ps. The global-route parasitics take the lines' layers but not their
+width, so these figures hold for lines at the kit's own width as well
+(see the next section).
+
+Gates of 16 and the trunk's width (route-4 detailed route, route-5)
+-------------------------------------------------------------------
+
+Route-3's sign-off failed clock-pin slew at TT (60 ps), and route-4's tree
+is worse there: read at TT on its global-route database, 1,372 clock pins
+were over 60 ps, every one behind an ICGx4 with 17 to 24 flops (worst
+143.7 ps). With at most 16 flops within 30 um a gate, the same tree built on
+the same placement has no clock pin over 60 ps at TT on placement
+parasitics (worst 50.3 ps), and the latest sink comes earlier, since a gate
+with fewer flops is faster. It takes 1,487 clones instead of 920, 256
+branches and 32 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate group
+     - clones
+     - clock pins over 60 ps at TT (placement)
+     - latest sink after balance (ps, with derate)
+   * - 24 within 40 um
+     - 920
+     - 1,184
+     - 382.2
+   * - 16 within 30 um (the flow's)
+     - 1,487
+     - 0
+     - 363.7
+   * - 12 within 25 um
+     - 2,039
+     - 0
+     - 362.1
+
+Route-4's detailed routing, with lines at double width, fell to 164
+markers in its tenth iteration, at about 10% an iteration, and we stopped
+it there. 150 of the last 154 markers were rect-only rules on the lines'
+nets (``ctree_trunk_*``). The kit allows only the widths of its width
+tables on M4 to M7 (M4 and M5: 0.024, then 0.12 um; M6: 0.032, then
+0.16 um), so double width is not a legal wire there. The lines now keep
+their width and get twice the spacing only, and the balance estimates clock
+wires as M6 at its own width (11.9 ohm/um, 0.16 fF/um).
+
+Route-5 took the tree with gates of 16 through the tree and global-route
+stages twice on route-3's placement: first still with double width (and the
+balance estimating wide M6), then with the legal rule above. Clock tree
+report on global-route parasitics, and clock-pin slew at TT read the same
+way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``core_clk`` SS (ps)
+     - skew SS (ps)
+     - ``core_clk`` FF (ps)
+     - skew FF (ps)
+     - clock pins over 60 ps at TT
+     - hold buffers (tree, global route)
+     - setup at global route (ps)
+   * - route-4 (gates of 24, double width)
+     - 309.4 to 383.0
+     - 73.6
+     - 197.2 to 249.2
+     - 52.0
+     - 1,372
+     - 2,224, 645
+     - +5.0
+   * - route-5 (gates of 16, double width)
+     - 304.5 to 380.9
+     - 76.4
+     - 186.8 to 254.5
+     - 67.7
+     - not read
+     - 2,082, 248
+     - +1.8
+   * - route-5, legal rule (the flow's)
+     - 343.3 to 452.9
+     - 109.6
+     - 213.0 to 319.2
+     - 106.3
+     - 4 (worst 71.9 ps)
+     - 2,152, 560
+     - -3.7
+
+The legal rule costs 72 ps of insertion and 33 ps of skew on these
+parasitics, which take the layers of the global routes but not the width,
+so the change of rule moved the lines to other layers, or the balance's
+estimate of M6 at its own width no longer matches where they run, or both.
+Which of the two, and whether the lines can be held on M6 and M7, is the
+next question for this tree; it was not settled in this run. The
+flow keeps the legal rule, since a double-width line cannot be routed clean.

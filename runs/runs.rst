@@ -194,16 +194,28 @@ macro model and are estimates.
      - first full sign-off (runs/route3.rst): 24 checks pass, slack, clocks and electrical fail; no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
    * - route-4
      - 7195a65
-     - tree and global route, on route-3's placement
+     - tree, global route, detailed route stopped in its tenth iteration
      - 99,129
      - 103,353 at global route
      - +5.0 at global route after repair
      - 0
      - +5.0 ps at global route (2,224 buffers at the tree, 645 at global route)
      - 0 (21.4% of resources used)
-     - not run
+     - 164 router markers after ten iterations (43,168, 7,424, 5,255, 458, 278, 244, 211, 187, 184, 164), 150 of them rect-only markers on the double-width lines
      - 14,956 at global route
-     - our own ``core_clk`` tree from the pin (runs/ctstree.rst, cts-4): 309.4 to 383.0 ps and 73.6 ps of skew at SS on global-route parasitics, against 462.7 to 548.8 ps and 86.1 ps for route-1's tree
+     - our own ``core_clk`` tree from the pin (runs/ctstree.rst, cts-4): 309.4 to 383.0 ps and 73.6 ps of skew at SS on global-route parasitics; double width is not a legal wire in this kit
+   * - route-5
+     - 7195a65
+     - tree and global route, on route-3's placement
+     - 99,129
+     - 103,990 at global route
+     - -3.7 at global route after repair
+     - -4.6
+     - -2.8 ps at global route (2,152 buffers at the tree, 560 at global route)
+     - 0 (21.5% of resources used)
+     - not run
+     - 15,199 at global route
+     - gates of at most 16 flops (4 clock pins over 60 ps at TT, against 1,372) and the lines at twice the spacing only: 343.3 to 452.9 ps and 109.6 ps of skew at SS on global-route parasitics
    * - stock-synthesis
      - near ba5f868
      - detailed placement

@@ -21,9 +21,9 @@ run table and its records. The RTL is frozen at commit 684a835
 cad8a34 (whose netlist equals 684a835's but for source-line attributes), with
 the flow of commit 7195a65: its final database has the GDS and went through
 the full sign-off run of runs/route3.rst, and the picture above is its
-placement. The flow has since moved to our own clock tree (commit 7f4a335),
-which route-4 has taken through global routing only, so the clock tree row
-gives both. The block is not signed off.
+placement. The flow has since moved to our own clock tree, which route-5 has
+taken through global routing only, with the flow of the commit that this
+README comes with, so the clock rows give both. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,8 +38,8 @@ gives both. The block is not signed off.
 | size as placed | about 50,000 cells | 106,624 cells (98,349 placed; 16,539 flops) | route-3 |
 | utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | own check, route-3 |
 | SLVT share | at most 35% of cells | 8.0% | own check, route-3 |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | route-3: `core_clk` 518.2 ps and 101.1 ps at SS, 355.9 ps and 83.2 ps at FF; route-4 at global route: 383.0 ps and 73.6 ps at SS, 249.2 ps and 52.0 ps at FF | own check |
-| clock-pin slew | at most 60 ps at TT (sign-off) | 117.1 ps, 590 pins over | sign-off, route-3 |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | route-3: `core_clk` 518.2 ps and 101.1 ps at SS, 355.9 ps and 83.2 ps at FF; route-5 at global route: 452.9 ps and 109.6 ps at SS, 319.2 ps and 106.3 ps at FF | own check |
+| clock-pin slew | at most 60 ps at TT (sign-off) | route-3: 117.1 ps, 590 pins over; route-5 at global route: 71.9 ps, 4 pins over | sign-off, route-3; own reading, route-5 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | own check, route-3 |
 | four-state reset | no control output unknown after reset | pass | own check, `scripts/xcheck.sh` |
 | static IR drop | at most 3% per rail | 1.06% | sign-off, route-3 |
@@ -98,23 +98,24 @@ Every miss below stands in `signoff/pending` with its figure.
   stage on the routed database yet.
 - Slew (rows under `electrical` and `clocks`): 15 pins over 320 ps at SS on
   long scan links and gate enables, and 590 clock pins over sign-off's 60 ps
-  at TT on route-3's tree. Route-4's tree has 1,372 clock pins over at
-  global route, all behind clock gates that drive 17 to 24 flops, so its
-  gates need smaller groups.
+  at TT on route-3's tree. Our own tree, with clock gates cloned to at most
+  16 flops, leaves 4 pins over at global route (route-5).
 - Port buffers: `scan_in[1]`, `scan_in[5]` and `scan_out[2]` meet logic with
   no buffer, since the chains are relinked after the port buffers are placed.
 - Clock tree (pending row `clock_tree`): the tree builder's tree gives
   518.2 ps and 101.1 ps of skew at SS on route-3. Our own tree from the pin
-  (runs/ctstree.rst, cts-4) gives 383.0 ps and 73.6 ps at global route,
-  so skew meets the limit there and insertion at SS is 33 ps over. The
-  farthest sinks lie about 460 um from the pin, and a repeated stage costs
-  about 40 ps at SS. This is the third tree built against the limit (the
-  builder's own settings, its clustering, our own tree), so the insertion
-  target stands open with this figure. Route-4 has not been detailed-routed
-  yet, so the double width of its lines is in no figure.
+  (runs/ctstree.rst) gave 381 ps and 76 ps at global route with its lines at
+  double width, which the kit's width tables do not allow (route-4's
+  detailed routing kept 150 rect-only markers on them). With the legal rule,
+  twice the spacing only, it gives 452.9 ps and 109.6 ps (route-5), and why
+  the rule costs that much is not settled yet. The farthest sinks lie about
+  460 um from the pin, and a repeated stage costs about 40 ps at SS. This is
+  the third tree built against the limit (the builder's own settings, its
+  clustering, our own tree), so the insertion target stands open with these
+  figures. Route-5 has not been detailed-routed.
 - Size: 106,624 cells against the plan's 50,000 (pending row
   `size_target`), of which about 5,100 are hold buffers of the scan chains
-  and the macro write pins on route-3 (route-4: 103,353 at global route).
+  and the macro write pins on route-3 (route-5: 103,990 at global route).
   Every unit is at the plan's size; seven engines would give 92,518 at
   synthesis, and `NUM_ENGINES` stays 8.
 - Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
