@@ -22,8 +22,8 @@ cad8a34 (whose netlist equals 684a835's but for source-line attributes), with
 the flow of commit 7195a65: its final database has the GDS and went through
 the full sign-off run of runs/route3.rst, and the picture above is its
 placement. The flow has since moved to our own clock tree, which route-5 has
-taken through global routing only, with the flow of the commit that this
-README comes with, so the clock rows give both. The block is not signed off.
+taken through global routing only, with the flow of commit 4c9f17a, so the
+clock rows give both. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
