@@ -66,6 +66,10 @@ signoff/pending:
      - ``scan_in[1]``, ``scan_in[5]``, ``scan_out[2]``
      - the chains are relinked after the port buffers are placed
 
+Once the rows stood in the list, ``signoff run --only slack,clocks,electrical``
+on the same database read all three checks as OPEN, so a full run on route-3
+now ends in SIGNOFF OPEN rather than FAIL.
+
 Static IR drop is 1.06% (7.4 mV) with the bump feed points, against 3%, and
 power is 131.1 mW on the workload, 111.6 mW of it in the macros (the
 fakeram's Liberty power plus 8 and 3 mW a macro). The DRC deck found no
