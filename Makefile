@@ -35,6 +35,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_r
 PLACE_INPUTS = flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
+ECO_INPUTS = flow/eco_repair.tcl
 FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
 
 $(STAMPS)/synth: FORCE
@@ -67,6 +68,11 @@ $(STAMPS)/route: FORCE
 	@{ $(call code_lines,$(ROUTE_INPUTS) /dev/null); $(call config_lines,Routing,Finishing); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+$(STAMPS)/eco: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call code_lines,$(ECO_INPUTS)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(STAMPS)/finish: FORCE
 	@mkdir -p $(STAMPS)
 	@{ $(call code_lines,$(FINISH_INPUTS) /dev/null); $(call config_lines,Finishing,End); } | sha256sum > $@.new
@@ -94,8 +100,16 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database (flow/eco_repair.tcl), which writes
+# 5_route.odb for the finishing stages.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
+	$(ORFS) do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish
 	$(ORFS) do-finish

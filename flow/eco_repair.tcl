@@ -1,0 +1,210 @@
+# Timing ECO on the routed database
+#
+# The flow's last repair runs on global-route parasitics, and the extracted
+# wires are slower: route-3 read +5.4 ps of setup slack at global route and
+# -31.9 ps at sign-off. This stage reads the detailed-routed database,
+# extracts its wires with the extraction rules and the platform's via
+# resistances, and on those parasitics, at both corners:
+#   - repairs slew and capacitance,
+#   - repairs setup, then hold, in functional mode with scan_en given a hold
+#     budget, so that the shift-mode paths from scan_en to the SE pins are
+#     repaired too (the flow's own SDC leaves scan_en untimed),
+#   - puts a buffer at every port that meets a register or gate directly
+#     (the scan chains are relinked after the flow's port buffers),
+# then legalizes, drops the wires of every net whose pins changed or moved,
+# routes those nets again, repairs antennas, places the fillers, and reports
+# the slack once more on a fresh extraction.
+#
+# Run through ORFS's 'run' target, which gives this session the flow's
+# variables. Reads 5_3_fillcell.odb and writes 5_route.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Margins on the extracted parasitics. Sign-off reads the same extraction, so
+# the margins only cover the nets that this stage routes again.
+set eco_setup_margin 10
+set eco_hold_margin 5
+set eco_slew_margin 10
+set eco_cap_margin 10
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set spef_dir $::env(OBJECTS_DIR)
+
+# Extraction: the database carries no via resistance, so the platform's
+# figures (setRC.tcl, in kOhm there) go in first, in ohms.
+proc eco_extract {name} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::eco_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(OBJECTS_DIR) $name.spef]
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {stage} {
+    puts "ECO $stage (worst of both corners)"
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+
+# Every signal net's pins, with their cells' masters, places and orientations.
+# A net whose signature changes gets its wires dropped and is routed again.
+proc eco_signatures {} {
+    set sig [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set terms {}
+        foreach it [$net getITerms] {
+            set inst [$it getInst]
+            lappend terms "[$inst getName]/[[$it getMTerm] getName]/[[$inst getMaster] getName]@[$inst getLocation]/[$inst getOrient]"
+        }
+        foreach bt [$net getBTerms] {
+            lappend terms "port:[$bt getName]"
+        }
+        dict set sig [$net getName] [lsort $terms]
+    }
+    return $sig
+}
+
+# A buffer at every port whose net reaches anything but one buffer.
+proc eco_port_buffers {cell} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getIoType] eq "INOUT"} continue
+        set its [$net getITerms]
+        set buffered [expr {[llength $its] == 1 && [llength [$net getBTerms]] == 1}]
+        if {$buffered} {
+            set master [[[lindex $its 0] getInst] getMaster]
+            set buffered [string match BUF* [$master getName]]
+        }
+        if {$buffered} continue
+        set port [$bterm getName]
+        lassign [$bterm getFirstPinLocation] ok x y
+        set dbu [$::block getDbUnitsPerMicron]
+        set loc [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set loads {}
+            foreach it $its {
+                lappend loads [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+            }
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+                -location $loc -buffer_name eco_port_[regsub -all {[][]} $port _]
+        } else {
+            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+                -load_pins [get_ports $port] \
+                -location $loc -buffer_name eco_port_[regsub -all {[][]} $port _]
+        }
+        puts "ECO port buffer on $port"
+        incr added
+    }
+    return $added
+}
+
+# Routing layers as the floorplan stage sets them.
+source $::env(FASTROUTE_TCL)
+
+# Nets that the repair makes or changes get placement estimates; all
+# others keep the extracted parasitics read over them.
+estimate_parasitics -placement
+eco_extract 5_4_eco_before
+# Shift-mode hold through scan_en: the same zero budget as sign-off's SDCs.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
+eco_report "before repair"
+
+set before [eco_signatures]
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set n_ports [eco_port_buffers BUFx4_ASAP7_75t_R]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_iterations 3000 -verbose
+# The timing repair's new buffers and sizes can break slew again.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+eco_report "after repair, before routing"
+
+# Only new and resized cells move: the others are locked while legalizing.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters [$inst getName]]} continue
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [eco_signatures]
+set dropped 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+}
+puts "ECO: $n_ports port buffers; wires dropped on $dropped changed nets"
+# Guides for every net: the router keeps the wires that stand and routes
+# the nets whose wires were dropped. Incremental global routing, started
+# before the repair, stopped it with GRT-0703 in a trial on route-3's
+# database once the changed nets took placement estimates, so the global
+# route runs once here, in full.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [llength [$net getGuides]] == 0} {
+        incr unguided
+        puts "ECO: no route and no guide on [$net getName]"
+    }
+}
+if {$unguided} {
+    error "ECO: $unguided nets have neither wires nor guides"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 5_4_eco_after
+eco_report "after routing"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
