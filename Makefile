@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_r
 PLACE_INPUTS = flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
-ECO_INPUTS = flow/eco_repair.tcl
+ECO_INPUTS = flow/eco_repair.tcl flow/eco_route.tcl
 FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
 
 $(STAMPS)/synth: FORCE
@@ -103,11 +103,17 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database (flow/eco_repair.tcl), which writes
-# 5_route.odb for the finishing stages.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+# Timing ECO on the routed database: the repair (flow/eco_repair.tcl), then
+# the detailed route of the changed nets in a session of its own
+# (flow/eco_route.tcl), which writes 5_route.odb for the finishing stages.
+$(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	rm -f $@
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair
+	test -s $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_repair.odb
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -s $@
 	$(ORFS) do-5_route.sdc
 

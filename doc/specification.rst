@@ -1393,6 +1393,21 @@ hold repair may add about 8,000 buffers. The transition macros' ``addr_in``
 needs none, because it is driven from ``rd_out``, which is 196 ps late even at
 10% early derate. These buffers are part of the placed count of about 50,000.
 
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's last repair runs on global-route parasitics, and the extracted
+wires are slower: route-3 read +5.4 ps of setup slack there and -31.9 ps at
+sign-off. The routed database therefore gets a repair stage of its own
+(``flow/eco_repair.tcl``) before the finishing steps. It extracts the wires
+with the kit's extraction rules and via resistances, as sign-off does, and
+repairs slew and capacitance (10% margin), setup (10 ps) and hold (5 ps) at SS
+and FF. ``scan_en`` gets its zero hold budget in that session, so that the
+shift-mode paths to the SE pins are repaired with the functional ones, and
+every port that meets logic directly gets a buffer, since the chains are
+relinked after the flow's own port buffers. Only new and resized cells move;
+every net whose pins changed or moved loses its wires and is routed again.
+
 ECO to 900 MHz
 ~~~~~~~~~~~~~~
 

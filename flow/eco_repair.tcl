@@ -12,11 +12,11 @@
 #   - puts a buffer at every port that meets a register or gate directly
 #     (the scan chains are relinked after the flow's port buffers),
 # then legalizes, drops the wires of every net whose pins changed or moved,
-# routes those nets again, repairs antennas, places the fillers, and reports
-# the slack once more on a fresh extraction.
+# and makes guides for them.
 #
 # Run through ORFS's 'run' target, which gives this session the flow's
-# variables. Reads 5_3_fillcell.odb and writes 5_route.odb.
+# variables. Reads 5_3_fillcell.odb and writes 5_4_eco_repair.odb, which
+# flow/eco_route.tcl routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -188,23 +188,6 @@ if {$unguided} {
     error "ECO: $unguided nets have neither wires nor guides"
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-eco_extract 5_4_eco_after
-eco_report "after routing"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The detailed route runs in a session of its own (flow/eco_route.tcl): in
+# this one, with the timer's data loaded, the router went past 47 GB.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
