@@ -11,8 +11,7 @@
 #     repaired too (the flow's own SDC leaves scan_en untimed),
 #   - puts a buffer at every port that meets a register or gate directly
 #     (the scan chains are relinked after the flow's port buffers),
-# then legalizes, drops the wires of every net whose pins changed or moved,
-# and makes guides for them.
+# then legalizes and makes new guides for every net.
 #
 # Run through ORFS's 'run' target, which gives this session the flow's
 # variables. Reads 5_3_fillcell.odb and writes 5_4_eco_repair.odb, which
@@ -58,25 +57,6 @@ proc eco_report {stage} {
     report_worst_slack -min -digits 1
     report_tns -min -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
-}
-
-# Every signal net's pins, with their cells' masters, places and orientations.
-# A net whose signature changes gets its wires dropped and is routed again.
-proc eco_signatures {} {
-    set sig [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set terms {}
-        foreach it [$net getITerms] {
-            set inst [$it getInst]
-            lappend terms "[$inst getName]/[[$it getMTerm] getName]/[[$inst getMaster] getName]@[$inst getLocation]/[$inst getOrient]"
-        }
-        foreach bt [$net getBTerms] {
-            lappend terms "port:[$bt getName]"
-        }
-        dict set sig [$net getName] [lsort $terms]
-    }
-    return $sig
 }
 
 # A buffer at every port whose net reaches anything but one buffer.
@@ -127,7 +107,6 @@ source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 eco_report "before repair"
 
-set before [eco_signatures]
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -157,36 +136,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set after [eco_signatures]
-set dropped 0
-dict for {name terms} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr dropped
-    }
-}
-puts "ECO: $n_ports port buffers; wires dropped on $dropped changed nets"
-# Guides for every net: the router keeps the wires that stand and routes
-# the nets whose wires were dropped. Incremental global routing, started
-# before the repair, stopped it with GRT-0703 in a trial on route-3's
-# database once the changed nets took placement estimates, so the global
-# route runs once here, in full.
+# New guides for every net, which flow/eco_route.tcl routes from scratch.
+# Keeping the standing wires and routing only the changed nets needs guides
+# that match those wires: incremental global routing, started before the
+# repair, stopped it with GRT-0703 in a trial on route-3's database once the
+# changed nets took placement estimates, and the router, given full new
+# guides beside the old wires, counted two million markers within 40% of its
+# first iteration, at 45 GB, and was stopped.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set unguided 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
         && [llength [$net getGuides]] == 0} {
         incr unguided
-        puts "ECO: no route and no guide on [$net getName]"
+        puts "ECO: no guide on [$net getName]"
     }
 }
 if {$unguided} {
-    error "ECO: $unguided nets have neither wires nor guides"
+    error "ECO: $unguided nets have no guides"
 }
+puts "ECO: $n_ports port buffers; every net has guides"
 
 # The detailed route runs in a session of its own (flow/eco_route.tcl): in
 # this one, with the timer's data loaded, the router went past 47 GB.

@@ -412,3 +412,36 @@ estimate of M6 at its own width no longer matches where they run, or both.
 Which of the two, and whether the lines can be held on M6 and M7, is the
 next question for this tree; it was not settled in this run. The
 flow keeps the legal rule, since a double-width line cannot be routed clean.
+
+The guides answer the layer question. Summed over the ``ctree_trunk_*``
+nets, the guides of route-4's global route (double width, 62 nets) and of
+route-5's detailed-routed database (the legal rule, 115 nets) lie on the same
+layers in the same shares, read by a short odb script on each database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guide length (um)
+     - M4
+     - M5
+     - M6
+     - M7
+     - M1 to M3 (pin stubs)
+   * - route-4, double width
+     - 3,925
+     - 2,979
+     - 470
+     - 4
+     - 424
+   * - route-5, legal rule
+     - 6,805
+     - 5,475
+     - 666
+     - 196
+     - 816
+
+In both, 88% of the line length runs on M4 and M5. The change of rule moved
+no line to another layer; the cost is the width itself, since a line at the
+kit's width has twice the resistance of one at double width on the same
+layer. The kit's width tables do allow 0.12 um on M4 and M5 and 0.16 um on
+M6 (five times the minimum), which is the next rule to try on the lines.
