@@ -167,8 +167,11 @@ branches, and gates cloned to at most 16 flops. On global-route parasitics
 it gives 343 to 453 ps and 110 ps of skew at SS (route-5 in
 runs/ctstree.rst), against 463 to 549 ps and 86 ps for the tree builder's
 tree at the same stage; with lines at double width, which the kit's width
-tables do not allow, it gave 305 to 381 ps and 76 ps. The farthest sinks lie
-about 460 um from the pin, so the finding stands.
+tables do not allow, it gave 305 to 381 ps and 76 ps. Routed, on
+sign-off's extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at
+SS, and 197.7 to 285.9 ps and 88.2 ps at FF (route-5, runs/route5.rst),
+against 518.2 ps and 101.1 ps for the tree builder's tree on route-3. The
+farthest sinks lie about 460 um from the pin, so the finding stands at SS.
 
 **DR-11.** A transition macro draws 2.9 W/mm2. Scaled from sign-off's ASAP7
 reference point, one feed point a bump gives about 4.8% of drop against 3%.

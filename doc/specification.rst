@@ -1047,8 +1047,10 @@ latest sibling's. With the lines at their own width and twice the spacing,
 the tree gives 343 to 453 ps of insertion and 110 ps of skew at SS, and 213
 to 319 ps and 106 ps at FF, on global-route parasitics (route-5 in
 runs/ctstree.rst). The same tree with lines at double width, which the kit
-does not allow, gave 305 to 381 ps and 76 ps. Insertion at SS is over the
-limit, and the distance sets it: the latest path has the root, five line
+does not allow, gave 305 to 381 ps and 76 ps. Routed, on sign-off's
+extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at SS, and
+197.7 to 285.9 ps and 88.2 ps at FF (route-5 in runs/route5.rst). Insertion
+at SS is over the limit, and the distance sets it: the latest path has the root, five line
 stages and the hub before it reaches the branch.
 
 The scan chains are reordered after the tree is built, so that a chain takes
@@ -1420,7 +1422,8 @@ round is a script on the routed database, proved equivalent to the frozen
 netlist, and signed off at 900 MHz. The RTL, floorplan, macros, pins, power grid
 and clock tree stay frozen.
 
-This count comes from the routed base run, which has not been made yet.
+The count of such paths is to be read on the routed base run (route-5), which
+has not been done yet.
 
 
 Verification

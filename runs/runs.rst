@@ -205,17 +205,17 @@ macro model and are estimates.
      - 14,956 at global route
      - our own ``core_clk`` tree from the pin (runs/ctstree.rst, cts-4): 309.4 to 383.0 ps and 73.6 ps of skew at SS on global-route parasitics; double width is not a legal wire in this kit
    * - route-5
-     - 7195a65
-     - tree and global route, on route-3's placement
+     - 1e424c6
+     - tree, global route, detailed route, repair on the routed database, fill, final database and GDS, on route-3's placement
      - 99,129
-     - 103,990 at global route
-     - -3.7 at global route after repair
-     - -4.6
-     - -2.8 ps at global route (2,152 buffers at the tree, 560 at global route)
+     - 103,990 at global route; 104,394 in the final database
+     - -0.7 at sign-off (-50.1 on the routed wires, +11.0 after the repair before its reroute; -3.7 at global route)
+     - -0.7 at sign-off
+     - -10.2 ps at FF on 34 scan links, -1.9 ps at TT, +9.1 ps at SS, in both modes, at sign-off (2,152 buffers at the tree, 560 at global route, 132 in the repair)
      - 0 (21.5% of resources used)
-     - not run
-     - 15,199 at global route
-     - gates of at most 16 flops (4 clock pins over 60 ps at TT, against 1,372) and the lines at twice the spacing only: 343.3 to 452.9 ps and 109.6 ps of skew at SS on global-route parasitics
+     - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
+     - 15,245 in the final database
+     - our own tree routed: 318.5 to 415.1 ps and 96.6 ps of skew at SS, 197.7 to 285.9 ps and 88.2 ps at FF; slew, port buffers and shift hold on SE pins pass; 7 clock pins over 60 ps at TT; IR 2.15%, power 134.9 mW (route5.rst)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -234,6 +234,6 @@ placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 (trial clock tree and static drop), ctstree.rst (cts-1 to cts-3, with a
 correction to its own estimates), route1.rst (routing and the sign-off
 checks on the global-route database), route2.rst (where detailed routing
-stalls), coverage.rst, scan_shift.rst and
+stalls), route3.rst and route5.rst (routed runs and their sign-off), coverage.rst, scan_shift.rst and
 own_checks.rst (our own checks), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.

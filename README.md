@@ -17,37 +17,37 @@ with 13 SRAM macros.
 
 Figures come from the runs named in the last column; runs/runs.rst has the
 run table and its records. The RTL is frozen at commit 684a835
-(runs/rtl_freeze.rst). The layout figures are from route-3, on the RTL of
-cad8a34 (whose netlist equals 684a835's but for source-line attributes), with
-the flow of commit 7195a65: its final database has the GDS and went through
-the full sign-off run of runs/route3.rst, and the picture above is its
-placement. The flow has since moved to our own clock tree, which route-5 has
-taken through global routing only, with the flow of commit 4c9f17a, so the
-clock rows give both. The block is not signed off.
+(runs/rtl_freeze.rst). The layout figures are from route-5, on the RTL of
+cad8a34 (whose netlist equals 684a835's but for source-line attributes),
+with the flow of commit 1e424c6: our own clock tree, detailed routing, the
+repair on the routed database, the final database and GDS, and the full
+sign-off run of runs/route5.rst. The picture above is its placement. The
+block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-3 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-5 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | runs/coverage.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | sign-off, route-3 |
-| equivalence | final netlist equal to synthesis and RTL | proved | sign-off, route-3 |
-| crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-3 |
-| setup at SS, 870 MHz | 0 at sign-off | -31.9 ps, 78 endpoints | sign-off, route-3 |
-| hold at FF, and in shift | 0 at sign-off | -10.2 ps in func; -33.4 ps in shift (SE pins) | sign-off, route-3 |
-| size as placed | about 50,000 cells | 106,624 cells (98,349 placed; 16,539 flops) | route-3 |
-| utilization, aspect | 52%, about 1.6:1 | 52.4%, 371.5 x 232.2 um core (1.600:1) | own check, route-3 |
-| SLVT share | at most 35% of cells | 8.0% | own check, route-3 |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | route-3: `core_clk` 518.2 ps and 101.1 ps at SS, 355.9 ps and 83.2 ps at FF; route-5 at global route: 452.9 ps and 109.6 ps at SS, 319.2 ps and 106.3 ps at FF | own check |
-| clock-pin slew | at most 60 ps at TT (sign-off) | route-3: 117.1 ps, 590 pins over; route-5 at global route: 71.9 ps, 4 pins over | sign-off, route-3; own reading, route-5 |
-| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | own check, route-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | sign-off, route-5 |
+| equivalence | final netlist equal to synthesis and RTL | proved | sign-off, route-5 |
+| crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-5 |
+| setup at SS, 870 MHz | 0 at sign-off | -0.7 ps, 1 of 37,610 endpoints | sign-off, route-5 |
+| hold at every corner, both modes | 0 at sign-off | -10.2 ps at FF on 34 scan links, -1.9 ps at TT on 1, +9.1 ps at SS; every SE pin passes | sign-off, route-5 |
+| size as placed | about 50,000 cells | 104,394 standard cells (89,041 logic cells as sign-off counts them; 16,539 flops) | route-5 |
+| utilization, aspect | 52%, about 1.6:1 | 52.1%, 371.5 x 232.2 um core (1.600:1) | own check, route-5 |
+| SLVT share | at most 35% of cells | 7.9% | own check, route-5 |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 318.5 to 415.1 ps and 96.6 ps at SS, 197.7 to 285.9 ps and 88.2 ps at FF; `ev_clk` within both | own check, route-5 |
+| clock-pin slew | at most 60 ps at TT (sign-off) | 69.1 ps, 7 of 16,539 pins over | sign-off, route-5 |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass | sign-off, route-5 |
+| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,828; shift simulation passes on all | own check, route-5 |
 | four-state reset | no control output unknown after reset | pass | own check, `scripts/xcheck.sh` |
-| static IR drop | at most 3% per rail | 1.06% | sign-off, route-3 |
-| power | (reported) | 131.1 mW, 111.6 mW of it in the macros | sign-off, route-3 |
-| signal layers | M1 to M7 | M2 to M7 | sign-off routing, route-3 |
-| DRC, LVS, routing | clean | 0 violations; LVS passes; 0 router markers, 0 antenna violations | sign-off, route-3 |
+| static IR drop | at most 3% per rail | 2.15% (VSS), 1.49% (VDD) | sign-off, route-5 |
+| power | (reported) | 134.9 mW, 111.6 mW of it in the macros | sign-off, route-5 |
+| signal layers | M1 to M7 | M2 to M7 | sign-off routing, route-5 |
+| DRC, LVS, routing | clean | 0 violations; LVS passes; 0 router markers, 0 antenna violations | sign-off, route-5 |
 | 900 MHz after ECO | met at sign-off | not reached | |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks and electrical fail, mutants open | runs/route3.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run, since two pending rows had nothing left to fail and hold at TT had no row; with the list brought up to date, electrical passes and slack and clocks read OPEN; mutants open | runs/route5.rst |
 
 ## Where things are
 
@@ -58,7 +58,7 @@ clock rows give both. The block is not signed off.
 | model/ | the reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | generated bench cases (from `model/gen_cases.py`) |
 | constraints/ | SDC by mode: `func.sdc` (with `func_test.sdc`, the test controls' budgets that only sign-off reads), `shift.sdc` |
-| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, stitching and reordering, clock tree, routing repair) |
+| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, stitching and reordering, clock tree, routing repair, the repair on the routed database and its route, final net names) |
 | scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), views and the layout picture |
 | signoff/ | sign-off configuration, the specification's limits, the bump feed points and the pending list |
 | doc/ | the specification, the interface, integration notes and the plan review |
@@ -72,7 +72,7 @@ KLayout, Python 3 and, for `make model`, rumur.
 
     make ci          # the test command: what CI runs
     make place       # synthesis, floorplan, power grid, scan swap, placement and stitching
-    make gds         # clock tree, routing, finishing and GDS
+    make gds         # clock tree, routing, repair on the routed database, finishing and GDS
     make signoff     # the flow to GDS, the signoff command and our own checks
     make views       # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/views
     make model       # the Murphi models (outside CI)
@@ -91,39 +91,33 @@ list below says why.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Timing on the routed database (pending rows under `slack`): setup at SS
-  is -31.9 ps and hold -10.2 ps at FF, because the last repair ran on
-  global-route parasitics, and hold in shift mode is -33.4 ps on SE pins,
-  because the flow repairs hold in functional mode only. There is no repair
-  stage on the routed database yet.
-- Slew (rows under `electrical` and `clocks`): 15 pins over 320 ps at SS on
-  long scan links and gate enables, and 590 clock pins over sign-off's 60 ps
-  at TT on route-3's tree. Our own tree, with clock gates cloned to at most
-  16 flops, leaves 4 pins over at global route (route-5).
-- Port buffers: `scan_in[1]`, `scan_in[5]` and `scan_out[2]` meet logic with
-  no buffer, since the chains are relinked after the port buffers are placed.
-- Clock tree (pending row `clock_tree`): the tree builder's tree gives
-  518.2 ps and 101.1 ps of skew at SS on route-3. Our own tree from the pin
-  (runs/ctstree.rst) gave 381 ps and 76 ps at global route with its lines at
-  double width, which the kit's width tables do not allow (route-4's
-  detailed routing kept 150 rect-only markers on them). With the legal rule,
-  twice the spacing only, it gives 452.9 ps and 109.6 ps (route-5), and why
-  the rule costs that much is not settled yet. The farthest sinks lie about
-  460 um from the pin, and a repeated stage costs about 40 ps at SS. This is
-  the third tree built against the limit (the builder's own settings, its
-  clustering, our own tree), so the insertion target stands open with these
-  figures. Route-5 has not been detailed-routed.
-- Size: 106,624 cells against the plan's 50,000 (pending row
-  `size_target`), of which about 5,100 are hold buffers of the scan chains
-  and the macro write pins on route-3 (route-5: 103,990 at global route).
-  Every unit is at the plan's size; seven engines would give 92,518 at
-  synthesis, and `NUM_ENGINES` stays 8.
+- Timing (pending rows under `slack`): setup at SS misses by 0.7 ps on one
+  path, and hold by 10.2 ps at FF and 1.9 ps at TT on scan links that cross
+  from one trunk line of the clock tree to another. The repair on the routed
+  database (`flow/eco_repair.tcl`) closed both with margin on the extracted
+  wires, but its route (`flow/eco_route.tcl`) routes every net again, clock
+  nets too, because the router, given new guides beside the standing wires,
+  did not converge. A repair round that keeps the standing wires is not
+  written yet.
+- Clock-pin slew (row under `clocks`): 7 pins over sign-off's 60 ps at TT,
+  worst 69.1 ps, on our own tree.
+- Clock tree (pending row `clock_tree`): `core_clk` insertion at SS is
+  415.1 ps and skew 96.6 ps at SS and 88.2 ps at FF, against 350 and 80.
+  This is the third tree built against the limit (the builder's own
+  settings, its clustering, our own tree from the pin; runs/ctstree.rst),
+  so the target stands open with these figures. The farthest sinks lie
+  about 460 um from the pin, a repeated stage costs about 40 ps at SS, and
+  the trunk lines run on M4 and M5 at the kit's minimum width, which doubles
+  their resistance against the double width that the kit's tables forbid.
+- Size: 104,394 standard cells against the plan's 50,000 (pending row
+  `size_target`). Every unit is at the plan's size; seven engines would give
+  92,518 at synthesis, and `NUM_ENGINES` stays 8.
 - Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
   change no output that a test can reach, and the tool's proof does not
   finish on this design (pending row).
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
 - Not done: the 900 MHz timing ECO. `make signoff` has not been run end to
-  end from a clean checkout; its steps (flow to GDS, the signoff command and
-  `scripts/own_checks.sh`) ran one by one on route-3, and `make views` ran
-  the same way.
+  end from a clean checkout; on route-5 its steps ran one by one (the flow
+  stage by stage to GDS, the signoff command and `scripts/own_checks.sh`),
+  and `make views` ran in full.
