@@ -35,8 +35,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_r
 PLACE_INPUTS = flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
-ECO_INPUTS = flow/eco_repair.tcl flow/eco_route.tcl
-FINISH_INPUTS = $(wildcard flow/finish_*.tcl)
+ECO_INPUTS = flow/net_names.tcl flow/eco_repair.tcl flow/eco_route.tcl
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -65,17 +64,12 @@ $(STAMPS)/cts: FORCE
 
 $(STAMPS)/route: FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(call code_lines,$(ROUTE_INPUTS) /dev/null); $(call config_lines,Routing,Finishing); } | sha256sum > $@.new
+	@{ $(call code_lines,$(ROUTE_INPUTS) /dev/null); $(call config_lines,Routing,End); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/eco: FORCE
 	@mkdir -p $(STAMPS)
 	@$(call code_lines,$(ECO_INPUTS)) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(STAMPS)/finish: FORCE
-	@mkdir -p $(STAMPS)
-	@{ $(call code_lines,$(FINISH_INPUTS) /dev/null); $(call config_lines,Finishing,End); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE
@@ -117,7 +111,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_repair.odb
 	test -s $@
 	$(ORFS) do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

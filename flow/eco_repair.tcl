@@ -20,6 +20,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] net_names.tcl]
 
 # Margins on the extracted parasitics. Sign-off reads the same extraction, so
 # the margins only cover the nets that this stage routes again.
@@ -47,6 +48,31 @@ proc eco_extract {name} {
     write_spef $spef
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
+    }
+
+    # Every driven net must take the extracted parasitics: the SPEF reader
+    # only warns when it cannot place a net's nodes, and a clock net left on
+    # estimates moved route-5's sinks by more than 100 ps.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
+            set section [expr {$partial eq "" ? "none" : "partial"}]
+            continue
+        }
+        if {![regexp {^ (\S+)$} $line -> pin]} continue
+        if {$section eq "partial"} {
+            lappend missing $pin
+        } elseif {$section eq "none"} {
+            set net [get_nets -quiet -of_objects [get_pins $pin]]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                lappend missing $pin
+            }
+        }
+    }
+    if {[llength $missing]} {
+        error "ECO: [llength $missing] drivers without full parasitics in $name, first [lrange $missing 0 4]"
     }
 }
 
