@@ -1407,8 +1407,18 @@ repairs slew and capacitance (10% margin), setup (10 ps) and hold (5 ps) at SS
 and FF. ``scan_en`` gets its zero hold budget in that session, so that the
 shift-mode paths to the SE pins are repaired with the functional ones, and
 every port that meets logic directly gets a buffer, since the chains are
-relinked after the flow's own port buffers. Only new and resized cells move;
-every net whose pins changed or moved loses its wires and is routed again.
+relinked after the flow's own port buffers. Only new and resized cells move,
+and then every signal net is routed again on new guides, because the router
+did not converge when it was given new guides beside the standing wires.
+
+The extraction must reach every net. Our clock tree names each net after the
+buffer that drives it, and the SPEF reader takes a node of such a net
+(``ctree_leaf_29:97``) for a pin of that instance and leaves the net on
+estimates. The stage therefore renames these nets first
+(``flow/net_names.tcl``), and it stops when any driven net lacks extracted
+parasitics. Route-5's repair ran before this check existed, with 2,243 clock
+nets on estimates, and saw the launch clock of the worst FF hold link at
+119 ps where sign-off reads 237 ps.
 
 ECO to 900 MHz
 ~~~~~~~~~~~~~~

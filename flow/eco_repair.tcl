@@ -140,6 +140,61 @@ foreach inst [$block getInsts] {
 }
 
 set n_ports [eco_port_buffers BUFx4_ASAP7_75t_R]
+
+# Clock-pin slew
+# Sign-off holds every clock pin to 60 ps at TT, and this session has SS and
+# FF only. On route-5 the worst pin read 69.1 ps at TT and 82.4 ps at SS, so
+# 60 ps at TT is about 71 ps at SS; a gate or leaf buffer with a sink over
+# 68 ps at SS is made larger. The timing repair below then sees the
+# new clock arrivals. The trunk's own pins are not clock pins in that count.
+set clock_slew_limit 68.0
+set larger {
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+    ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+proc worst_clock_sink_slew {net} {
+    # Register and macro clock pins only, as sign-off counts them
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} continue
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        set worst [expr {max($worst, $slew * $::time_scale)}]
+    }
+    return $worst
+}
+# Two passes, since one size up is not always enough
+set upsized 0
+foreach pass {1 2} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set worst [worst_clock_sink_slew $net]
+        if {$worst <= $clock_slew_limit} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {![dict exists $larger $master]} {
+                puts "ECO: clock net [$net getName] reaches [format %.1f $worst] ps, and $master has no larger size here"
+                continue
+            }
+            replace_cell [$driver getName] [dict get $larger $master]
+            puts "ECO: [$driver getName] $master to [dict get $larger $master], sinks at [format %.1f $worst] ps"
+            incr upsized
+        }
+    }
+}
+set worst 0.0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set worst [expr {max($worst, [worst_clock_sink_slew $net])}]
+    }
+}
+puts "ECO: $upsized clock driver sizes raised; worst clock sink slew [format %.1f $worst] ps at SS"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_iterations 3000 -verbose

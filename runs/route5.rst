@@ -149,6 +149,14 @@ launch clock at 237.0 ps and its capture clock at 300.8 ps at FF, 64 ps of
 skew against a 5 ps link. The repair had left every hold path at +5 ps or
 more before the reroute, which routed the clock nets again too.
 
+A later reading found the cause elsewhere. The repair's own extraction had
+reached only part of the clock tree: the SPEF reader could not place the
+nodes of 2,243 clock nets named after their driving buffers and left them on
+estimates, so the repair saw this link's launch clock at 119.4 ps and its
+capture clock at 141.3 ps, and the link at +33.1 ps. The repair now renames
+those nets before it extracts, and stops if any driven net lacks parasitics
+(runs/route6.rst).
+
 Own checks
 ----------
 
