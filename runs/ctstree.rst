@@ -445,3 +445,53 @@ no line to another layer; the cost is the width itself, since a line at the
 kit's width has twice the resistance of one at double width on the same
 layer. The kit's width tables do allow 0.12 um on M4 and M5 and 0.16 um on
 M6 (five times the minimum), which is the next rule to try on the lines.
+
+Lines at five times the width (tree trial, global route only)
+-------------------------------------------------------------
+
+The fourth tree keeps route-5's gates, leaves and branches and changes only
+the lines: their rule takes the kit's next legal width (0.12 um on M4 and
+M5, 0.16 um on M6 and M7) at the normal spacing, the repeaters stand about
+230 um apart instead of 140 um (at a fifth of the resistance the best
+repeater distance grows by about the square root of five), and the balance
+estimates clock wires at 4.5 ohm/um and 0.21 fF/um. Built on route-5's
+placement, it needs 88 trunk buffers instead of 115, and the balance put the
+latest sink at 325.5 ps (379.4 ps for route-5's tree).
+
+The flow's repair at global route then stopped in incremental global
+routing, with an edge usage of 65,535 on a horizontal edge::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (112, 326) usage=65535 limit=3300
+
+For the trial only, the hook routed every net again after its repair instead
+of incrementally, which ended with no overflow (1,432,126 um of wire) at
+-14.9 ps setup and -2.7 ps hold. The clock tree report on that database's
+global-route parasitics, beside route-5's tree read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ``core_clk`` SS (ps)
+     - skew SS (ps)
+     - ``core_clk`` FF (ps)
+     - skew FF (ps)
+   * - route-5, legal rule (the flow's)
+     - 343.3 to 452.9
+     - 109.6
+     - 213.0 to 319.2
+     - 106.3
+   * - lines at 0.12 and 0.16 um
+     - 259.7 to 361.9
+     - 102.2
+     - 164.0 to 221.0
+     - 57.0
+
+The wide lines take 91 ps off the latest sink at SS and halve the skew at FF,
+but SS still misses both limits. The latest sinks are now the FIFO's storage
+words at the east edge (``u_fifo.g_word[6]``), 100 ps behind the earliest
+engine registers, which the balance did not see because it estimates every
+clock wire, leaves too, at the lines' resistance. The trial was not
+detailed-routed, so whether the router can lay wide lines clean is still
+open, and the incremental global routing's failure must be avoided before the
+flow can take this rule.
