@@ -87,3 +87,4 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 # A marker report after every detailed-route iteration shows where the router
 # stalls long before it ends.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
+
