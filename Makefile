@@ -137,10 +137,11 @@ early: $(RESULTS)/3_place.odb
 
 # Sign-off
 # From a clean checkout this builds the flow to GDS first. The signoff command
-# and our own checks both run, whatever the first one says.
+# and our own checks both run, whatever the first one says, and the command's
+# figures go to runs/signoff.csv.
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/bolero_spt.toml -j $(NUM_CORES) > build/signoff.log 2>&1; \
+	signoff run signoff/bolero_spt.toml --record -j $(NUM_CORES) > build/signoff.log 2>&1; \
 	    status=$$?; tail -n 40 build/signoff.log; \
 	    scripts/own_checks.sh $(RESULTS); own=$$?; \
 	    test $$status = 0 && test $$own = 0
