@@ -17,6 +17,11 @@ CONFIG := flow/config.mk
 
 include $(CONFIG)
 
+# The flow leaves the test controls free, but sign-off, our own checks and the
+# views must read the SDC with its case analysis, so this setting stays in the
+# flow's own make.
+unexport FLOW_TEST_FREE
+
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
        WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
