@@ -11,7 +11,7 @@ COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
-CLOCK_GATE = re.compile(r"^ICGx(?!8DC)\w*_ASAP7_75t_(L|R|SL)$")
+CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
