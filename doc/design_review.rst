@@ -170,8 +170,13 @@ tree at the same stage; with lines at double width, which the kit's width
 tables do not allow, it gave 305 to 381 ps and 76 ps. Routed, on
 sign-off's extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at
 SS, and 197.7 to 285.9 ps and 88.2 ps at FF (route-5, runs/route5.rst),
-against 518.2 ps and 101.1 ps for the tree builder's tree on route-3. The
-farthest sinks lie about 460 um from the pin, so the finding stands at SS.
+against 518.2 ps and 101.1 ps for the tree builder's tree on route-3.
+Route-6, with 22 of its gates made larger by the repair, gives 319.2 to
+416.9 ps and 97.7 ps at SS and 198.0 to 284.4 ps and 86.4 ps at FF
+(runs/route6.rst). Lines at the kit's next legal width (0.12 um on M4 and M5)
+gave 259.7 to 361.9 ps and 102.2 ps at SS at global route, not yet routed
+(runs/ctstree.rst). The farthest sinks lie about 460 um from the pin, so the
+finding stands at SS.
 
 **DR-11.** A transition macro draws 2.9 W/mm2. Scaled from sign-off's ASAP7
 reference point, one feed point a bump gives about 4.8% of drop against 3%.

@@ -1407,9 +1407,13 @@ repairs slew and capacitance (10% margin), setup (10 ps) and hold (5 ps) at SS
 and FF. ``scan_en`` gets its zero hold budget in that session, so that the
 shift-mode paths to the SE pins are repaired with the functional ones, and
 every port that meets logic directly gets a buffer, since the chains are
-relinked after the flow's own port buffers. Only new and resized cells move,
-and then every signal net is routed again on new guides, because the router
-did not converge when it was given new guides beside the standing wires.
+relinked after the flow's own port buffers. A clock gate or leaf buffer whose
+register clock pins pass 68 ps of slew at SS is made larger first (ICGx4 to
+ICGx5, then ICGx8DC), because sign-off holds clock pins to 60 ps at TT and
+route-5's worst pin read 69.1 ps at TT and 82.4 ps at SS. Only new and
+resized cells move, and then every signal net is routed again on new guides,
+because the router did not converge when it was given new guides beside the
+standing wires.
 
 The extraction must reach every net. Our clock tree names each net after the
 buffer that drives it, and the SPEF reader takes a node of such a net

@@ -215,7 +215,19 @@ macro model and are estimates.
      - 0 (21.5% of resources used)
      - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
      - 15,245 in the final database
-     - our own tree routed: 318.5 to 415.1 ps and 96.6 ps of skew at SS, 197.7 to 285.9 ps and 88.2 ps at FF; slew, port buffers and shift hold on SE pins pass; 7 clock pins over 60 ps at TT; IR 2.15%, power 134.9 mW (route5.rst)
+     - our own tree routed: 318.5 to 415.1 ps and 96.6 ps of skew at SS, 197.7 to 285.9 ps and 88.2 ps at FF; slew, port buffers and shift hold on SE pins pass; 7 clock pins over 60 ps at TT; IR 2.15%, power 134.9 mW (route5.rst). The repair's figures were read with 2,243 clock nets left on estimates (route6.rst)
+   * - route-6
+     - 684a835
+     - ``make signoff`` from a clean checkout: the whole flow, the repair on the routed database (now on fully extracted clock nets, and with larger clock gates where clock pins were slow), GDS, sign-off and our own checks, flow of d138d18
+     - 99,129
+     - 103,990 at global route; 104,206 in the final database
+     - -2.1 at sign-off (-62.8 on the routed wires, +10.9 after the repair before its reroute; -3.7 at global route)
+     - -2.1 at sign-off
+     - -8.7 ps at FF on 8 endpoints (7 scan links, 1 macro write pin), -0.6 ps at TT, SS passes, in both modes, at sign-off (167 buffers in the repair)
+     - 0 (21.5% of resources used)
+     - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
+     - 15,225 in the final database
+     - clock-pin slew at TT now passes; one 120-load net over 320 ps of slew at FF; tree 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; IR 2.14%, power 134.8 mW; three faults of the end-to-end run fixed (route6.rst)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -234,6 +246,6 @@ placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 (trial clock tree and static drop), ctstree.rst (cts-1 to cts-3, with a
 correction to its own estimates), route1.rst (routing and the sign-off
 checks on the global-route database), route2.rst (where detailed routing
-stalls), route3.rst and route5.rst (routed runs and their sign-off), coverage.rst, scan_shift.rst and
+stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), coverage.rst, scan_shift.rst and
 own_checks.rst (our own checks), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
