@@ -7,16 +7,19 @@ global and detailed routing, the repair on the routed database and its
 route, the finishing steps, the GDS, the signoff command and our own checks.
 It ran with 8 threads for the flow's stages and 14 for detailed routing.
 
-The run started at commit 04ef78b, which is route-5's flow, and was stopped
-once, at the start of the repair on the routed database, after this
-session's fixes to that repair had landed. ``make signoff`` then went on at
-commit d138d18. Every stage before the repair has the same input digests at
-both commits, so make took their results as they were, and the run is the
-one that a clean checkout of d138d18 makes. From the empty folder to the GDS
-the stages took 3 h 16 min, half of it in the two detailed routes.
+The run started at commit 04ef78b, which is route-5's flow. It was stopped
+at the start of the repair on the routed database to take this session's
+fixes to that repair, and at the start of the signoff command so that the
+command would record its figures, and each time make went on from where it
+stopped, at a newer commit. The stages from synthesis to detailed routing
+ran at 04ef78b, the repair to the GDS at 183b522, and the sign-off and our
+own checks at 2b9ad0b with the scan shift model of d138d18. Every stage's
+input digest is the same at these commits and at d138d18, so the run is the
+one that a clean checkout of d138d18 makes. From the empty folder to the
+GDS the stages took 3 h 16 min, two thirds of it in the two detailed routes.
 
-Synthesis and placement
------------------------
+Flow to detailed routing
+------------------------
 
 The netlist differs from route-5's only in the source paths that Yosys
 writes into its attributes, and the flow's own figures repeat route-5's up
@@ -76,8 +79,8 @@ took the worst register pin at SS from 82.8 to 67.7 ps.
 
 It inserted 45 slew buffers, 167 hold buffers and the same 5 port buffers
 as on route-5, and moved 14 cells to a faster threshold. Its route redid
-every signal net and ended clean in its sixth iteration, after about an
-hour::
+every signal net and ended clean in its sixth iteration, and the stage took
+1 h 08 min::
 
     [INFO DRT-0199]   Number of violations = 40769.
     [INFO DRT-0199]   Number of violations = 6584.
@@ -125,6 +128,15 @@ OPEN. The full run's figures went to runs/signoff.csv.
      - -0.7 ps, 1 of 37,610 endpoints
      - -2.1 ps, 1 of 37,610 endpoints (``g_engine[6].u_engine.n_pick[2]``
        to ``b_byte[0]``)
+   * - setup, func, TT and FF
+     - +42.9 ps and +57.2 ps
+     - +197.5 ps and +276.6 ps
+   * - setup, shift, SS
+     - not recorded
+     - +695.0 ps
+   * - hold, func and shift, SS
+     - +9.1 ps
+     - +10.2 ps
    * - hold, func and shift, FF
      - -10.2 ps, 34 endpoints
      - -8.7 ps, 8 endpoints, TNS -35.0 ps: seven scan links in the class
