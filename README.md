@@ -81,7 +81,9 @@ KLayout, Python 3 and, for `make model`, rumur.
 `make ci` runs `signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants`,
 the four-state simulation, the flow through placement, `signoff run --early`
 on the placed database and the floorplan check, and ends with a line
-`ci: N passed, N failed`. `make signoff` runs outside CI and takes hours.
+`ci: N passed, N failed`. `make signoff` runs outside CI and takes about
+four hours from a clean checkout (route-6: 3 h 16 min to the GDS, 37 minutes
+of sign-off); it writes the command's figures to runs/signoff.csv.
 
 Only `signoff` saying SIGNOFF PASS means signed off. The block is not signed
 off. Every open item stands in `signoff/pending` with its figure, and the
