@@ -111,3 +111,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_inorder_bytes_per_kcycle"
 min = 7990
+
+# Outline at RTL freeze. The 13 macros (29,367 um2) and about 15,000 um2 of
+# standard cells and taps fill 52% of a 371.5 x 232.2 um core at 1.6:1,
+# inside a die of 375.84 x 236.52 um (88,894 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 89000
