@@ -37,7 +37,7 @@ config_lines = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(CONFIG) | { grep -v '^\#' |
 SYNTH_INPUTS = $(VERILOG_FILES)
 SDC_INPUTS = $(SDC_FILE)
 FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_root.tcl flow/pdn.tcl flow/layer_rc.tcl
-PLACE_INPUTS = flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
+PLACE_INPUTS = flow/place_global.tcl flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_repair.tcl flow/eco_route.tcl
@@ -90,8 +90,13 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/constraints
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
-	$(ORFS) do-place
+# Placement stops after global placement for CI, and the resizer and
+# detailed placement continue from that database.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -122,9 +127,10 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-.PHONY: synth floorplan place cts grt route finish gds
+.PHONY: synth floorplan global-place place cts grt route finish gds
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
@@ -134,10 +140,10 @@ gds: $(RESULTS)/6_final.gds
 
 # Checks
 .PHONY: check-floorplan early
-check-floorplan: $(RESULTS)/3_place.odb
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	PLACED_DB=$< openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-early: $(RESULTS)/3_place.odb
+early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
 # Sign-off

@@ -1,18 +1,18 @@
-# What CI runs: functional sign-off items with coverage, the four-state
-# simulation, the flow through placement, the early sign-off run on the placed
-# database and the floorplan check. Each step is run even when an earlier one
-# fails, and the last line counts them.
+# Continuous integration
 
 CI_OUT := build/ci
 CI_JOBS ?= 6
+CI_STEPS := function xcheck global-place early floorplan
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan
+# Every step runs even when an earlier one fails, and the last line counts
+# them. A step without a status file counts as failed.
+.PHONY: ci ci-function ci-flow-checks ci-early ci-floorplan
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.status
 	@$(MAKE) --no-print-directory -j2 -k ci-function ci-flow-checks; true
 	@passed=0; failed=0; \
-	for step in function xcheck place early floorplan; do \
+	for step in $(CI_STEPS); do \
 	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
 	  else \
@@ -22,7 +22,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-# The bench and mutants run beside the flow.
+# Bench, coverage and mutants
 ci-function:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
@@ -31,13 +31,21 @@ ci-function:
 	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1; \
 	    echo $$? > $(CI_OUT)/xcheck.status; tail -n 3 $(CI_OUT)/xcheck.log
 
-.PHONY: ci-flow-checks
+# Flow to global placement
+# Both checks read the database file directly and run side by side. Through
+# make they would start the flow again after a failed global placement.
 ci-flow-checks:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory -j1 place > $(CI_OUT)/place.log 2>&1; \
-	    echo $$? > $(CI_OUT)/place.status; tail -n 5 $(CI_OUT)/place.log
-	signoff run signoff/bolero_spt.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS) \
+	$(MAKE) --no-print-directory -j1 global-place > $(CI_OUT)/global-place.log 2>&1; \
+	    echo $$? > $(CI_OUT)/global-place.status; tail -n 5 $(CI_OUT)/global-place.log
+	@$(MAKE) --no-print-directory -j2 -k ci-early ci-floorplan; true
+
+ci-early:
+	signoff run signoff/bolero_spt.toml --early $(RESULTS)/3_3_place_gp.odb -j $(CI_JOBS) \
 	    --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1; \
 	    echo $$? > $(CI_OUT)/early.status; tail -n 15 $(CI_OUT)/early.log
-	$(MAKE) --no-print-directory -j1 check-floorplan > $(CI_OUT)/floorplan.log 2>&1; \
+
+ci-floorplan:
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > $(CI_OUT)/floorplan.log 2>&1; \
 	    echo $$? > $(CI_OUT)/floorplan.status; cat $(CI_OUT)/floorplan.log

@@ -72,6 +72,28 @@ result aspect [expr {abs($aspect - 1.6) <= 0.05}] \
     [format "%.3f (core %.2f x %.2f um, die %.2f x %.2f um), target 1.6" $aspect $core_width $core_height \
         [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
+# Placement stage
+# A database from global placement has cells off the row grid, inside
+# keep-outs and off the rails until legalization. There the keep-outs are
+# judged by the rows alone and the supplies by the grid and the fixed cells.
+set row_heights [dict create]
+set site_width 0
+foreach row [$block getRows] {
+    dict set row_heights [lindex [$row getOrigin] 1] 1
+    set site_width [[$row getSite] getWidth]
+}
+set grid_x [expr {[lindex [[lindex [$block getRows] 0] getOrigin] 0] % $site_width}]
+set off_grid 0
+set movable 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    incr movable
+    lassign [$inst getLocation] x y
+    if {($x - $grid_x) % $site_width || ![dict exists $row_heights $y]} { incr off_grid }
+}
+set legalized [expr {$off_grid == 0}]
+puts [format "%-12s %s" stage [expr {$legalized ? "legalized" : "global placement, $off_grid of $movable cells off the row grid"}]]
+
 # Macros and keep-outs
 set halo_x [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 0.0}]
 set halo_y [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? $::env(MACRO_ROWS_HALO_Y) : 0.0}]
@@ -98,8 +120,24 @@ foreach entry $macros {
         }
     }
 }
+set rows_inside 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    foreach entry $macros {
+        lassign $entry macro mx0 my0 mx1 my1
+        if {$x0 < $mx1 + $halo_x - 0.001 && $mx0 - $halo_x + 0.001 < $x1 && $y0 < $my1 + $halo_y - 0.001 && $my0 - $halo_y + 0.001 < $y1} {
+            incr rows_inside
+            if {$rows_inside <= 5} { lappend misplaced "row [$row getName] reaches into the keep-out of [$macro getName]" }
+        }
+    }
+}
 set intruders 0
 foreach inst [$block getInsts] {
+    if {!$legalized} break
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     set x0 [microns [$box xMin]]
@@ -115,7 +153,7 @@ foreach inst [$block getInsts] {
     }
 }
 result keep-outs [expr {[llength $misplaced] == 0 && $halo_x >= 1.0 && $halo_y >= 1.0}] \
-    "[llength $macros] macros, halo $halo_x x $halo_y um, $intruders cells inside a keep-out [join $misplaced {; }]"
+    "[llength $macros] macros, halo $halo_x x $halo_y um, $rows_inside rows and [expr {$legalized ? $intruders : "unjudged"}] cells inside a keep-out [join $misplaced {; }]"
 
 # Macro orientation
 # Transition macros: two rows of four, flush with the south and north core
@@ -390,8 +428,9 @@ foreach inst [$block getInsts] {
     }
 }
 set broken {}
+set grid_options [expr {$legalized ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} { lappend broken "$net: $message" }
+    if {[catch {check_power_grid -net $net {*}$grid_options} message]} { lappend broken "$net: $message" }
 }
 result supply [expr {$loose == 0 && [llength $broken] == 0}] \
     "$loose supply pins unconnected [join $broken {; }]"
