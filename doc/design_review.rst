@@ -1,87 +1,132 @@
 Bolero-SPT plan review
 ======================
 
-The plan was reviewed before any design work by engineers who had no part in
-it and saw only the block specification and the plan. They worked concrete
-cases through it and recomputed its budgets. Every finding below was shown
-with a failing case, and the plan was fixed before the RTL was written.
-DR-13 to DR-17 were found in a later pass over the fixed plan. Bench runs are
-named by their ``test=`` argument, with their stimulus and expected output in
-tests/cases, and ``make model`` runs the two Murphi models.
+The plan was checked against the block specification. Concrete cases were
+worked through it and its budgets were recomputed, and each fault found is
+listed below with the case that fails, the fix or the reason for none, its
+severity and the test or run that covers it. The plan was fixed before any
+RTL was written. DR-13 to DR-17 came from a second pass over the fixed
+plan. Bench runs are named by their ``test=`` argument, with
+their stimulus and expected output in tests/cases, and ``make model`` runs
+the two Murphi models.
 
 .. list-table::
    :header-rows: 1
 
    * - id
-     - finding
+     - failing case
+     - fix, or reason for none
      - severity
      - covered by
    * - DR-1
-     - resolve never started after a swapped pair
+     - early cell at S+64, then the in-order cell at S completes and resolve
+       never starts
+     - the in-order cell that reaches a record makes the flow due, and
+       resolve runs once no cell is in flight
      - high
      - ``test=mixed``, ``make model`` (pipeline)
    * - DR-2
-     - resolve and rescan used a state still in flight
+     - resolve applies the record at S+128 to the state at S+64, and the
+       second cell's completion overwrites it
+     - resolve and rescan wait until no cell of the flow is in flight and its
+       state is written
      - high
      - ``test=mixed``, ``make model`` (pipeline)
    * - DR-3
-     - early records survived a table write
+     - a table write between an early scan and resolve, and resolve takes the
+       end state from the old table
+     - every table write marks the records stale, and a stale record sends
+       the flow to rescan
      - high
      - ``test=config``
    * - DR-4
-     - throughput goal out of reach of the dispatch policy
+     - a successor on any free engine costs two idle cycles a handoff, 7,000
+       bytes per kilocycle at best
+     - the successor chains in its predecessor's second slot and starts at
+       t+1
      - high
      - ``test=workload``
    * - DR-5
-     - successor in another engine's second slot missed its handoff
+     - a successor in a busy engine's second slot misses the end-state
+       broadcast, and starts wrong or hangs
+     - successors go only to the predecessor's engine or an idle one, which
+       latches the state
      - high
      - ``test=mixed``, ``make model`` (messages, pipeline)
    * - DR-6
-     - read response overtaken by later matches
+     - with ``match_ready`` low, a later match overtakes or splits a read
+       response
+     - the dispatcher waits for the whole response, and the arbiter grants in
+       order of creation
      - medium
      - ``test=config``, ``test=pressure``
    * - DR-7
-     - beat taken in the first cycle of a core reset
+     - a beat in the first cycle of a core reset is taken and lost
+     - beats are taken only with ``core_rst_n`` high
      - medium
      - ``test=reset_core``, ``test=reset_both``
    * - DR-8
-     - 16-bit record sequence wrapped inside the 32 KB window
+     - an early cell at E+32,768 reads as -32,768 in 16 bits and is dropped
+     - early cells end within 32,704 bytes of E, and resolve uses the
+       unsigned distance
      - medium
      - ``test=mixed``
    * - DR-9
-     - flow-context port overloaded by small cells
+     - 16-byte cells need 1.5 macro accesses a cycle, and a late write-back
+       is read stale
+     - a write buffer holds unwritten words and is read first
      - medium
      - ``test=mixed``, ``make model`` (pipeline)
    * - DR-10
-     - clock insertion from the southwest corner over the limit
+     - sinks 413 um from the southwest root take about 380 ps against 350
+     - FIFO and arbiter moved east and our own tree from the pin, which still
+       misses at SS (open)
      - medium
-     - placed and CTS runs in runs/, with our clock script
+     - clock tree runs in the run table, our own clock tree report
    * - DR-11
-     - static drop over the transition macros over the limit
+     - 2.9 W/mm2 over the transition macros, 4.8% of drop with one feed point
+       a bump
+     - denser straps there, an M8 and M9 mesh and several feed points a bump
      - medium
      - the flow's drop estimate after the grid, sign-off's ir check
    * - DR-12
-     - cell ceiling of the limits far above the plan
+     - the cell limit passes a synthesis at twice the plan
+     - none, since the limit is a ceiling against a runaway synthesis and we
+       count the size ourselves
      - medium
-     - first synthesis and placement counts in runs/
+     - first synthesis and placement counts in the run table
    * - DR-13
-     - resolve ran while the gap-filling cell waited for an engine
+     - resolve runs while the gap-filling cell waits in the dispatcher for an
+       engine
+     - each flow counts its cells from classification until their state or
+       record is written
      - high
      - ``test=mixed``, ``make model`` (pipeline)
    * - DR-14
-     - a flow armed by the wrong one of two swapped first cells
+     - two swapped first cells of an unarmed flow, and the earlier one is
+       never scanned
+     - only a flow write arms a flow, and a cell of an unarmed flow asks for
+       a rescan
      - high
      - ``test=mixed``, ``make model`` (messages)
    * - DR-15
-     - stale record sent to the fabric after a core reset
+     - a core reset clears the write pointer first, and the event side sends
+       an old record again
+     - no pointer is cleared until both sides have stopped
      - medium
-     - ``test=reset_core``, ``test=reset_ev``, ``test=reset_both``, sign-off's crossing check
+     - ``test=reset_core``, ``test=reset_ev``, ``test=reset_both``, sign-off's
+       crossing check
    * - DR-16
-     - a flow with records far ahead missed the four-cycle handoff
+     - a cell short of the flow's first record makes the flow due, and the
+       next cell starts after t+4
+     - the flow becomes due only when a cell reaches its nearest record's
+       block
      - medium
      - ``test=mixed``, ``make model`` (pipeline)
    * - DR-17
-     - a burst of one flow tied up every engine
+     - a burst of 32 cells of one flow holds all eight engines
+     - such a successor waits in the dispatcher, with first claim on its
+       predecessor's second slot
      - medium
      - ``test=mixed``, ``make model`` (pipeline)
 
@@ -90,152 +135,159 @@ Findings
 
 **DR-1.** Flow f expects S. An early cell at S+64 is dispatched, then the
 in-order cell at S, which completes while the early cell is still in its
-passes. Nothing started resolve later, so every later cell of f was early until
-the record limit sent f to rescan. *Fix:* the in-order cell that reaches a
-record makes the flow due, its later cells wait, and resolve runs once the
-flow has no cell in flight. The mixed case sends the pair with and without
-later cells.
+passes. Nothing started resolve later, so every later cell of f was early
+until the record limit sent f to rescan. *Fix:* the in-order cell that
+reaches a record makes the flow due, its later cells wait, and resolve runs
+once the flow has no cell in flight. The mixed case sends the pair with and
+without later cells.
 
 **DR-2.** Two in-order cells at S and S+64 with a record at S+128. The first
-completed, resolve applied the record against the state at S+64, and the second
-cell's completion then overwrote the result. A rescan made by the dispatcher
-likewise sent ``rq_state`` early and freed a record still being scanned.
-*Fix:* resolve and every rescan start only when none of the flow's cells is in
-flight and its state has reached the flow context. The dispatcher only marks
-the flow. The mixed case has both streams, and a record of another flow that
-reuses the freed entry.
+completed, resolve applied the record against the state at S+64, and the
+second cell's completion then overwrote the result. A rescan made by the
+dispatcher likewise sent ``rq_state`` early and freed a record still being
+scanned. *Fix:* resolve and every rescan start only when none of the flow's
+cells is in flight and its state has reached the flow context. The
+dispatcher only marks the flow. The mixed case has both streams, and a
+record of another flow that reuses the freed entry.
 
 **DR-3.** Candidates 0, 5, 9 and 17, an early cell scanned, then candidate 2
-written as 12. The gap-filling cell ends in 12, and resolve took the end state
-that was computed from 9. *Fix:* every table write marks every allocated record
-stale, and a stale record sends the flow to rescan (reason 3). A flow write
-frees the flow's records without a report, and the barrier waits for the
-flow-context buffers to drain. The config case writes each table with records
-pending and writes a flow that holds records.
+written as 12. The gap-filling cell ends in 12, and resolve took the end
+state that was computed from 9. *Fix:* every table write marks every
+allocated record stale, and a stale record sends the flow to rescan (reason
+3). A flow write frees the flow's records without a report, and the barrier
+waits for the flow-context buffers to drain. The config case writes each
+table with records pending and writes a flow that holds records.
 
-**DR-4.** 7,990 bytes per kilocycle leaves 0.08 idle cycles per 64-byte cell.
-Putting a successor on any free engine cost two idle cycles per handoff, and
-seven engines cap the figure at 7,000. *Fix:* a successor chains in its
-predecessor's own second slot and starts at t+1, other flows pass a waiting
-cell, and the goal scales with ``NUM_ENGINES``. The workload run prints the
-figure and fails below the goal.
+**DR-4.** 7,990 bytes per kilocycle leaves 0.08 idle cycles per 64-byte
+cell. Putting a successor on any free engine cost two idle cycles per
+handoff, and seven engines cap the figure at 7,000. *Fix:* a successor
+chains in its predecessor's own second slot and starts at t+1, other flows
+pass a waiting cell, and the goal scales with ``NUM_ENGINES``. The workload
+run prints the figure and fails below the goal.
 
-**DR-5.** Engine 1 runs a long early cell and successor B of cell A (engine 0)
-sits in engine 1's second slot. A's end state is broadcast while engine 1 is
-busy, so B later starts from a wrong state or hangs. *Fix:* a successor goes
-only to its predecessor's engine or to an idle engine, and a waiting engine
-latches the state when the flow tag and end sequence match. The bench times
-back-to-back cells of one flow against the four-cycle handoff, and the burst
-of DR-17 fills the predecessor's second slot.
+**DR-5.** Engine 1 runs a long early cell and successor B of cell A (engine
+0) sits in engine 1's second slot. A's end state is broadcast while engine 1
+is busy, so B later starts from a wrong state or hangs. *Fix:* a successor
+goes only to its predecessor's engine or to an idle engine, and a waiting
+engine latches the state when the flow tag and end sequence match. The bench
+times back-to-back cells of one flow against the four-cycle handoff, and the
+burst of DR-17 fills the predecessor's second slot.
 
 **DR-6.** With ``match_ready`` low, a read response waited in the
-configuration unit while a later cell made a match, and the arbiter could send
-the match first or split the response. *Fix:* the dispatcher resumes only when
-the response's last record is in the FIFO, and the arbiter grants in the order
-in which records were made. The pressure case stalls ``match_ready`` while
-reads are outstanding.
+configuration unit while a later cell made a match, and the arbiter could
+send the match first or split the response. *Fix:* the dispatcher resumes
+only when the response's last record is in the FIFO, and the arbiter grants
+in the order in which records were made. The pressure case stalls
+``match_ready`` while reads are outstanding.
 
 **DR-7.** ``in_ready`` comes from a flop, so it is still high in the first
-cycle of a core reset, and a first beat or a command would be taken and lost.
-*Fix:* a beat is taken only with ``core_rst_n`` high, and the classifier holds
-``in_valid`` low in reset. The reset cases offer a beat in the first reset cycle
-and in the first cycle after the sweep.
+cycle of a core reset, and a first beat or a command would be taken and
+lost. *Fix:* a beat is taken only with ``core_rst_n`` high, and the
+classifier holds ``in_valid`` low in reset. The reset cases offer a beat in
+the first reset cycle and in the first cycle after the sweep.
 
 **DR-8.** An early cell at E+32,768 passed the 32-bit window but read as
 -32,768 in 16 bits, so resolve discarded it. *Fix:* an early cell must end
-within 32,704 bytes of E, and resolve uses the unsigned 16-bit distance from E.
-The mixed case sends one-byte early cells at E+32,703 (kept) and E+32,704
-(rescan with reason 5).
+within 32,704 bytes of E, and resolve uses the unsigned 16-bit distance from
+E. The mixed case sends one-byte early cells at E+32,703 (kept) and
+E+32,704 (rescan with reason 5).
 
-**DR-9.** At 16-byte cells the state macro needed 1.5 accesses a cycle, and a
-delayed write-back outlived the bypass, so a cell could be classed against a
-stale sequence. *Fix:* a write buffer holds every word that has not reached
-its macro, every read looks there first, and both macros are read together,
-so an in-order cell costs about three cycles of the flow-context pipeline.
-Full rate holds down to 32-byte cells, and smaller cells slow ``in_ready``. The mixed case sends 8-byte cells of one flow back to back.
+**DR-9.** At 16-byte cells the state macro needed 1.5 accesses a cycle, and
+a delayed write-back outlived the bypass, so a cell could be classed against
+a stale sequence. *Fix:* a write buffer holds every word that has not
+reached its macro, every read looks there first, and both macros are read
+together, so an in-order cell costs about three cycles of the flow-context
+pipeline. Full rate holds down to 32-byte cells, and smaller cells slow
+``in_ready``. The mixed case sends 8-byte cells of one flow back to back.
 
 **DR-10.** Sinks at the east edge lie about 413 um from the southwest root,
-and a BUFx12 line on M5 came to about 380 ps with derate, against 350. *Fix:*
-the FIFO storage and the arbiter moved next to the east engine column, the
-trunk runs on wide M6 with a non-default rule, and wide banks use larger
-gates. Sign-off's clock figures leave out macro clock pins, so our own script
-measures insertion and skew over every register and macro clock pin at every
-corner and fails above the limits. *Status:* the FIFO storage and arbiter
-move was made. The flow now builds ``core_clk``'s tree from the pin with its
-own script: repeated lines on M4 to M7 at twice the spacing to hubs,
-branches, and gates cloned to at most 16 flops. On global-route parasitics
-it gives 343 to 453 ps and 110 ps of skew at SS (route-5 in
-runs/ctstree.rst), against 463 to 549 ps and 86 ps for the tree builder's
-tree at the same stage; with lines at double width, which the kit's width
-tables do not allow, it gave 305 to 381 ps and 76 ps. Routed, on
-sign-off's extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at
-SS, and 197.7 to 285.9 ps and 88.2 ps at FF (route-5, runs/route5.rst),
-against 518.2 ps and 101.1 ps for the tree builder's tree on route-3.
-Route-6, with 22 of its gates made larger by the repair, gives 319.2 to
-416.9 ps and 97.7 ps at SS and 198.0 to 284.4 ps and 86.4 ps at FF
-(runs/route6.rst). Lines at the kit's next legal width (0.12 um on M4 and M5)
-gave 259.7 to 361.9 ps and 102.2 ps at SS at global route, not yet routed
-(runs/ctstree.rst). The farthest sinks lie about 460 um from the pin, so the
-finding stands at SS.
+and a BUFx12 line on M5 came to about 380 ps with derate, against 350.
+*Fix:* the FIFO storage and the arbiter moved next to the east engine
+column, the trunk runs on wide M6 with a non-default rule, and wide banks
+use larger gates. Sign-off's clock figures leave out macro clock pins, so
+our own script measures insertion and skew over every register and macro
+clock pin at every corner and fails above the limits.
+
+*Status:* the FIFO storage and arbiter move was made. The flow now builds
+``core_clk``'s tree from the pin with its own script. It has repeated lines
+on M4 to M7 at twice the spacing to hubs, branches, and gates cloned to at
+most 16 flops. On global-route parasitics it gives 343 to 453 ps and 110 ps
+of skew at SS on route-5 (Clock tree settings (cts-1), section Gates of 16
+and the trunk's width), against 463 to 549 ps and 86 ps for the tree builder's tree
+at the same stage. With lines at double width, which the kit's width tables
+do not allow, it gave 305 to 381 ps and 76 ps. Routed, on sign-off's
+extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at SS, and
+197.7 to 285.9 ps and 88.2 ps at FF on route-5 (Route-5 to GDS, with the
+repair on the routed database, section Own checks), against 518.2 ps and 101.1 ps for the tree builder's tree on
+route-3. Route-6, with 22 of its gates made larger by the repair, gives
+319.2 to 416.9 ps and 97.7 ps at SS and 198.0 to 284.4 ps and 86.4 ps at FF
+(Route-6: make signoff from a clean checkout, section Own checks). Lines at the kit's next legal
+width (0.12 um on M4 and M5) gave 259.7 to 361.9 ps and 102.2 ps at SS at
+global route, and have not been routed (Clock tree settings (cts-1),
+section Lines at five times the width). The farthest sinks lie about 460 um from the pin,
+so the finding stands at SS.
 
 **DR-11.** A transition macro draws 2.9 W/mm2. Scaled from sign-off's ASAP7
 reference point, one feed point a bump gives about 4.8% of drop against 3%.
-*Fix:* denser straps over the transition rows, an M8 and M9 mesh sized for that
-density, and several feed points across each bump pad. *Status:* the flow's
-estimate on the placed grid gave 2.76% on VDD and 2.75% on VSS. Sign-off's ir
-check takes the bump feed points from signoff/bump_sources.toml and needs the
-routed database.
+*Fix:* denser straps over the transition rows, an M8 and M9 mesh sized for
+that density, and several feed points across each bump pad. *Status:* the
+flow's estimate on the placed grid gave 2.76% on VDD and 2.75% on VSS.
+Sign-off's ir check takes the bump feed points from the sign-off
+configuration and needs the routed database. On route-6 it read 2.14% on
+VSS and 1.49% on VDD.
 
-**DR-12.** The limit of 100,000 cells lets synthesis produce three times the
-planned size. *No change:* the limit is a ceiling against a runaway synthesis
-at twice the estimate, because synthesis settings alone move the count by
-half. The size target of about 50,000 placed cells is counted by us at the
-first synthesis and at placement, and ``NUM_ENGINES`` is set from it.
+**DR-12.** The limit of 100,000 cells is twice the planned 50,000, so a
+synthesis far above the plan still passes it. *No change:* the limit is a
+ceiling against a runaway synthesis at twice the estimate, because synthesis
+settings alone move the count by half. The size target of about 50,000
+placed cells is counted by us at the first synthesis and at placement, and
+``NUM_ENGINES`` is set from it.
 
 **DR-13.** Flow F has cell A on engine 0 and a record at 1064. Cell B (1000
-to 1063) is classed in order but waits in the dispatcher because no engine is
-free. A finishes, no cell of F is on an engine, and resolve pairs 1064 with the
-state before B. *Fix:* each flow counts its cells from classification until
-their state or record is written, and resolve, rescan and the configuration
-barrier wait for the count to reach zero. The mixed case holds B in the
-dispatcher with every engine and second slot taken.
+to 1063) is classed in order but waits in the dispatcher because no engine
+is free. A finishes, no cell of F is on an engine, and resolve pairs 1064
+with the state before B. *Fix:* each flow counts its cells from
+classification until their state or record is written, and resolve, rescan
+and the configuration barrier wait for the count to reach zero. The mixed
+case holds B in the dispatcher with every engine and second slot taken.
 
-**DR-14.** Flow 5 is unarmed and its first two cells arrive swapped. The later
-cell armed the flow and set E past the earlier one, which was then dropped as
-old, so its bytes were never scanned and no rescan was asked for. A sender
-could evade inspection this way. *Fix:* only a flow write arms a flow, and a
-cell of an unarmed flow sends it to rescan with reason 6. The mixed case sends
-the swapped pair to an unarmed flow and to an armed one.
+**DR-14.** Flow 5 is unarmed and its first two cells arrive swapped. The
+later cell armed the flow and set E past the earlier one, which was then
+dropped as old, so its bytes were never scanned and no rescan was asked
+for. A sender could evade inspection this way. *Fix:* only a flow write arms
+a flow, and a cell of an unarmed flow sends it to rescan with reason 6. The
+mixed case sends the swapped pair to an unarmed flow and to an armed one.
 
-**DR-15.** The FIFO is empty with both pointers at 5. A core reset clears the
-write pointer, and if the reset indication crosses one event cycle after the
-pointer, the event side sees a non-empty FIFO and sends an old word again.
-*Fix:* no pointer is cleared until both sides have stopped, and a side resumes
-only after both pointers read 0 on both sides (the design specification,
-section FIFO flush handshake). The bench cannot produce unequal synchronizer delays, so
-it checks the reset cases for duplicates and late records, and the
-handshake's structure is held by sign-off's crossing check.
+**DR-15.** The FIFO is empty with both pointers at 5. A core reset clears
+the write pointer, and if the reset indication crosses one event cycle after
+the pointer, the event side sees a non-empty FIFO and sends an old word
+again. *Fix:* no pointer is cleared until both sides have stopped, and a
+side resumes only after both pointers read 0 on both sides (the design
+specification, section FIFO flush handshake). The bench cannot produce
+unequal synchronizer delays, so it checks the reset cases for duplicates and
+late records, and the handshake's structure is held by sign-off's crossing
+check.
 
-**DR-16.** A flow expects 0 and holds eight records from 128 up. In-order cells
-at 0 and 64 are waiting, and the first one made the flow due although it does
-not reach 128. Resolve's 16 record accesses then put the second cell's start
-past t+16, against the limit of t+4. *Fix:* the flow keeps the 64-byte block
-of its nearest record and becomes due only when an in-order cell reaches that
-block. The bench
-checks the four-cycle spacing of those cells.
+**DR-16.** A flow expects 0 and holds eight records from 128 up. In-order
+cells at 0 and 64 are waiting, and the first one made the flow due although
+it does not reach 128. Resolve's 16 record accesses then put the second
+cell's start past t+16, against the limit of t+4. *Fix:* the flow keeps the
+64-byte block of its nearest record and becomes due only when an in-order
+cell reaches that block. The bench checks the four-cycle spacing of those
+cells.
 
 **DR-17.** Flow F sends 32 full cells back to back. Each successor whose
-predecessor's second slot is taken goes to an idle engine and waits there, so
-all eight engines are held while one scans and other flows wait about 1,000
-cycles. *Fix:* such a successor waits in the dispatcher with first claim on its
-predecessor's second slot, and takes an idle engine only when the predecessor
-has at most 16 lookups left. The mixed case sends the burst followed by other
-flows.
+predecessor's second slot is taken goes to an idle engine and waits there,
+so all eight engines are held while one scans and other flows wait about
+1,000 cycles. *Fix:* such a successor waits in the dispatcher with first
+claim on its predecessor's second slot, and takes an idle engine only when
+the predecessor has at most 16 lookups left. The mixed case sends the burst
+followed by other flows.
 
-Checked and found sound: the next-state loop (about 0.35 ns of logic and wire
-against 0.78 ns at 900 MHz), the handoff at t+3, the class-map round trip
-(about 0.6 ns), the in-order check with its bypass (about 0.92 ns of 1.111),
-pin counts per edge, macro area (29,367 um2) and a core near 330 x 206 um, the
-cell-buffer and record-store bandwidth at full rate, scan chain length, and the
-periods, uncertainties, modes, port budgets, drop limit, top layer and macro
-power of the limits.
+The rest of the plan was checked and found sound: the next-state loop (about
+0.35 ns of logic and wire against 0.78 ns at 900 MHz), the handoff at t+3,
+the class-map round trip (about 0.6 ns), the in-order check with its bypass
+(about 0.92 ns of 1.111), pin counts per edge, macro area (29,367 um2) and a
+core near 330 x 206 um, the cell-buffer and record-store bandwidth at full
+rate, scan chain length, and the periods, uncertainties, modes, port budgets,
+drop limit, top layer and macro power of the limits.
