@@ -99,9 +99,15 @@ called for the synthesized count is 100,904 cells with 16,462 flops and
 12,600 um2 of cells (run place-4 in runs/). With seven engines it is 92,518.
 Both are near twice the plan's estimate, so neither count is near 50,000.
 We keep ``NUM_ENGINES`` at 8: seven engines would save 8% of the cells and
-cost 12.5% of the throughput, and the size target is missed either way. The
-count is dominated by the engines (about 3,300 cells each), the class map's
-eight read ports (about 10,000) and the ordering units (about 36,000).
+cost 12.5% of the throughput, and the size target is missed either way.
+
+A synthesis that keeps every module (synth-hier in the run table) shows
+where the cells go. It gives 107,737 standard cells, 8% more than the flat
+count of the same RTL (99,116). The engines take 4,293 each (34,344), the
+ordering units 40,503 (dispatcher 18,472, resolve 14,283, flow context
+7,748) and the class map with its eight read ports 15,663. Ingress,
+configuration, FIFO, match output, handoff and the top level take the
+remaining 17,227.
 
 
 Units

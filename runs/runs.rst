@@ -240,6 +240,18 @@ macro model and are estimates.
      - not run
      - not kept
      - the stock adder map gives ripple 32-bit sums; ``-noabc`` without the adder map is kept
+   * - synth-hier
+     - 684a835
+     - synthesis with every module kept, flow settings of d40eb7c
+     - 107,750 (107,737 standard cells, 16,579 flops)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,673
+     - size by unit for the README and the specification; the flat synthesis is 8% smaller (Size by unit)
 
 Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
@@ -247,5 +259,6 @@ placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 correction to its own estimates), route1.rst (routing and the sign-off
 checks on the global-route database), route2.rst (where detailed routing
 stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), coverage.rst, scan_shift.rst and
-own_checks.rst (our own checks), and this table. From cts-1 on, timing is
+own_checks.rst (our own checks), CI to global placement (the cut of CI to
+the global-placement database), Size by unit (synth-hier), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.

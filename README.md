@@ -15,26 +15,26 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/runs.rst has the
-run table and its records. The RTL is frozen at commit 684a835
-(runs/rtl_freeze.rst). The layout figures are from route-6, the first
-run of `make signoff` from a clean checkout, with the flow of commit d138d18:
-our own clock tree, detailed routing, the repair on the routed database, the
-final database and GDS, the full sign-off run and our own checks
-(runs/route6.rst). The picture above is its placement. The block is not
-signed off.
+Figures come from the runs named in the last column, and the run table and
+the run records are in runs/. The RTL is frozen at commit 684a835 (RTL
+freeze). The layout figures are from route-6, the first run of `make
+signoff` from a clean checkout, with the flow of commit d138d18: our own
+clock tree, detailed routing, the repair on the routed database, the final
+database and GDS, the full sign-off run and our own checks (Route-6: make
+signoff from a clean checkout). The picture above is its placement. The
+block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | runs/coverage.rst |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | RTL freeze (Coverage, reset checks and four-state simulation) |
 | mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | sign-off, route-6 |
 | equivalence | final netlist equal to synthesis and RTL | proved | sign-off, route-6 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-6 |
 | setup at SS, 870 MHz | 0 at sign-off | -2.1 ps, 1 of 37,610 endpoints | sign-off, route-6 |
 | hold at every corner, both modes | 0 at sign-off | -8.7 ps at FF on 8 endpoints (seven scan links, one macro write pin at -0.1 ps), -0.6 ps at TT on 1; SS and every SE pin pass | sign-off, route-6 |
-| size as placed | about 50,000 cells | 104,206 standard cells (89,041 logic cells as sign-off counts them; 16,539 flops) | route-6 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis (99,129 cells at synthesis now). By unit, with every module kept (107,737 in all): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 104,206 standard cells in the final database (16,539 flops, and 89,041 logic cells as sign-off counts them) | synth-hier, route-6 |
 | utilization, aspect | 52%, about 1.6:1 | 52.1%, 371.5 x 232.2 um core (1.600:1) | own check, route-6 |
 | SLVT share | at most 35% of cells | 7.9% | own check, route-6 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; `ev_clk` within both | own check, route-6 |
@@ -47,7 +47,7 @@ signed off.
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-6 |
 | DRC, LVS, routing | clean | 0 violations; LVS passes; 0 router markers, 0 antenna violations | sign-off, route-6 |
 | 900 MHz after ECO | met at sign-off | not reached | |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run of `make signoff`, since one slew miss had no row; with its row, electrical and slack read OPEN, and mutants are open; every other check passes | runs/route6.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run of `make signoff`, since one slew miss had no row; with its row, electrical and slack read OPEN, and mutants are open; every other check passes | route-6 |
 
 ## Where things are
 
@@ -70,20 +70,25 @@ Tools needed: the `signoff` command (the project's sign-off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog,
 KLayout, Python 3 and, for `make model`, rumur.
 
-    make ci          # the test command: what CI runs
-    make place       # synthesis, floorplan, power grid, scan swap, placement and stitching
-    make gds         # clock tree, routing, repair on the routed database, finishing and GDS
-    make signoff     # the flow to GDS, the signoff command and our own checks
-    make views       # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/views
-    make model       # the Murphi models (outside CI)
+    make ci                      # the test command: what CI runs
+    make global-place            # synthesis, floorplan, power grid, scan swap, global placement and stitching
+    make place                   # the same, then the resizer and detailed placement
+    make gds                     # clock tree, routing, repair on the routed database, finishing and GDS
+    make signoff                 # the flow to GDS, the signoff command and our own checks
+    make views                   # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/views
+    make model                   # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
-`make ci` runs `signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation, the flow through placement, `signoff run --early`
-on the placed database and the floorplan check, and ends with a line
-`ci: N passed, N failed`. `make signoff` runs outside CI and takes about
-four hours from a clean checkout (route-6: 3 h 16 min to the GDS, 37 minutes
-of sign-off); it writes the command's figures to runs/signoff.csv.
+`make ci` runs `signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants`
+and the four-state simulation beside the flow through global placement
+(`make global-place`, whose database already holds the scan chains). On that
+database it then runs `signoff run --early` and the floorplan and scan check
+side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
+clone into an empty build folder, `.ci/run` passed in 16 min 50 s at commit
+d40eb7c, held to six threads on a shared machine (CI to global placement).
+`make signoff` runs outside CI and takes about four hours from a clean
+checkout (3 h 16 min to the GDS and 37 minutes of sign-off on route-6). It
+writes the command's figures to runs/signoff.csv.
 
 Only `signoff` saying SIGNOFF PASS means signed off. The block is not signed
 off. Every open item stands in `signoff/pending` with its figure, and the
@@ -106,16 +111,19 @@ Every miss below stands in `signoff/pending` with its figure.
 - Clock tree (pending row `clock_tree`): `core_clk` insertion at SS is
   416.9 ps and skew 97.7 ps at SS and 86.4 ps at FF, against 350 and 80.
   This is the third tree built against the limit (the builder's own
-  settings, its clustering, our own tree from the pin; runs/ctstree.rst),
-  so the target stands open with these figures. The farthest sinks lie
-  about 460 um from the pin, a repeated stage costs about 40 ps at SS, and
-  the trunk lines run on M4 and M5 at the kit's minimum width. A fourth
+  settings, its clustering, and our own tree from the pin, as recorded in
+  Clock tree settings (cts-1)), so the target stands open with these
+  figures. The farthest sinks lie about 460 um from the pin, a repeated
+  stage costs about 40 ps at SS, and the trunk lines run on M4 and M5 at the
+  kit's minimum width. A fourth
   tree with lines at the kit's next legal width (0.12 um) took 91 ps off the
   latest sink at global route but still missed at SS, and stopped the flow's
   incremental global routing; it has not been detailed-routed.
-- Size: 104,206 standard cells against the plan's 50,000 (pending row
-  `size_target`). Every unit is at the plan's size; seven engines would give
-  92,518 at synthesis, and `NUM_ENGINES` stays 8.
+- Size: 104,206 standard cells against the specification's 50,000 (pending
+  row `size_target`). Every unit is at the plan's size, and the estimate
+  was about half the count. The engines, the ordering units and the class map take 84%
+  of the cells (Size by unit). Seven engines would give 92,518 at synthesis,
+  and `NUM_ENGINES` stays 8.
 - Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
   change no output that a test can reach, and the tool's proof does not
   finish on this design (pending row).
