@@ -41,11 +41,13 @@ ci-flow-checks:
 	@$(MAKE) --no-print-directory -j2 -k ci-early ci-floorplan; true
 
 ci-early:
+	@mkdir -p $(CI_OUT)
 	signoff run signoff/bolero_spt.toml --early $(RESULTS)/3_3_place_gp.odb -j $(CI_JOBS) \
 	    --out $(CI_OUT)/early > $(CI_OUT)/early.log 2>&1; \
 	    echo $$? > $(CI_OUT)/early.status; tail -n 15 $(CI_OUT)/early.log
 
 ci-floorplan:
+	@mkdir -p $(CI_OUT)
 	PLACED_DB=$(RESULTS)/3_3_place_gp.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	    > $(CI_OUT)/floorplan.log 2>&1; \
 	    echo $$? > $(CI_OUT)/floorplan.status; cat $(CI_OUT)/floorplan.log

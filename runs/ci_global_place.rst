@@ -110,6 +110,17 @@ Each run exited with 1 and failed that item alone. On the legalized
 ``3_5_place_dp.odb`` the check reports the stage as legalized and passes all
 nine items, with 0 rows and 0 cells inside a keep-out.
 
+When global placement fails, CI's two checks find no database. Run alone on
+an empty build folder, ``make ci-early ci-floorplan`` wrote status 2 and 1:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: --early: there is no file build/flow/results/asap7/bolero_spt/base/3_3_place_gp.odb
+   [ERROR ORD-0007] build/flow/results/asap7/bolero_spt/base/3_3_place_gp.odb does not exist.
+
+This run showed that the two targets did not make the CI folder themselves,
+which only mattered when they ran alone, and they now do.
+
 CI time
 -------
 
