@@ -165,8 +165,8 @@ default six and eight. It passed in 16 min 50 s:
 In the same clone, ``NUM_CORES=2 make place`` then ran only
 ``3_4_place_resized`` and ``3_5_place_dp`` on CI's database and took 2 min
 58 s. Its ``3_4_place_resized.odb`` (80abc10f) differs from the 8d7ea4f
-run's, because global placement at two threads differs from the one at
-eight.
+run's. The stitch is ruled out above, so the likely cause is global
+placement at two threads instead of eight, which we did not test.
 
 The flow is still the longer half. At CI's own thread counts global placement
 took 6 min 20 s before, so we expect about 15 minutes there, but that run was
