@@ -6,9 +6,9 @@ worked through it and its budgets were recomputed, and each fault found is
 listed below with the case that fails, the fix or the reason for none, its
 severity and the test or run that covers it. The plan was fixed before any
 RTL was written. DR-13 to DR-17 came from a second pass over the fixed
-plan. Bench runs are named by their ``test=`` argument, with
-their stimulus and expected output in tests/cases, and ``make model`` runs
-the two Murphi models.
+plan. Bench runs are named by their ``test=`` argument, with their stimulus
+and expected output in tests/cases, and ``make model`` runs the two Murphi
+models.
 
 .. list-table::
    :header-rows: 1

@@ -5,10 +5,10 @@ CI built the whole placement stage, resizer and detailed placement included,
 and then ran the early sign-off and the floorplan check one after the other
 on ``3_place.odb``. Its last run before this change, at commit 8d7ea4f, took
 20 min 8 s with its own thread counts (``signoff -j 6``, the flow at 8
-threads). The flow half set the time: 14 min 52 s to the placed database,
-then 2 min 8 s of early sign-off and 3 min 8 s of floorplan check. The
-resizer and detailed placement took 2 min 44 s of it, and CI judges nothing
-that they add.
+threads). The flow half set the time, with 14 min 52 s to the placed
+database, then 2 min 8 s of early sign-off and 3 min 8 s of floorplan check.
+The resizer and detailed placement took 2 min 44 s of it, although CI is
+only required to check the design up to global placement.
 
 What changed
 ------------
