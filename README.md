@@ -34,7 +34,7 @@ block is not signed off.
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-6 |
 | setup at SS, 870 MHz | 0 at sign-off | -2.1 ps, 1 of 37,610 endpoints | sign-off, route-6 |
 | hold at every corner, both modes | 0 at sign-off | -8.7 ps at FF on 8 endpoints (seven scan links, one macro write pin at -0.1 ps), -0.6 ps at TT on 1; SS and every SE pin pass | sign-off, route-6 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis (99,129 cells at synthesis now). By unit, with every module kept (107,737 in all): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 104,206 standard cells in the final database (16,539 flops, and 89,041 logic cells as sign-off counts them) | synth-hier, route-6 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis (99,129 at synthesis on route-6). By unit, with every module kept (107,737 in all): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 104,206 standard cells in the final database (16,539 flops, and 89,041 logic cells as sign-off counts them) | synth-hier, route-6 |
 | utilization, aspect | 52%, about 1.6:1 | 52.1%, 371.5 x 232.2 um core (1.600:1) | own check, route-6 |
 | SLVT share | at most 35% of cells | 7.9% | own check, route-6 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; `ev_clk` within both | own check, route-6 |
