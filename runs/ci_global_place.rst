@@ -162,15 +162,22 @@ default six and eight. It passed in 16 min 50 s:
      - 20 min 8 s
      - 16 min 50 s
 
-In the same clone, ``NUM_CORES=2 make place`` then ran only
+A second run of ``.ci/run``, at c8c0a4a (the same CI, with the output
+folder fix above) and under a load average of about 18, passed in 18 min
+24 s. Its sign-off items and mutants took 13 min 45 s, its flow 16 min 14 s
+and its early sign-off 2 min 10 s after that, and its global-placement
+database was byte-identical to the first run's (0390ee22).
+
+In the first run's clone, ``NUM_CORES=2 make place`` then ran only
 ``3_4_place_resized`` and ``3_5_place_dp`` on CI's database and took 2 min
 58 s. Its ``3_4_place_resized.odb`` (80abc10f) differs from the 8d7ea4f
-run's. The stitch is ruled out above, so the likely cause is global
-placement at two threads instead of eight, which we did not test.
+run's. The stitch is ruled out above, and global placement at two threads
+repeated exactly, so the likely cause is global placement at two threads
+instead of eight, which we did not test.
 
 The flow is still the longer half. At CI's own thread counts global placement
-took 6 min 20 s before, so we expect about 15 minutes there, but that run was
-not made.
+took 6 min 20 s before, so we expect CI to take about 15 minutes at those
+counts, but that run was not made.
 
 Not checked
 -----------
