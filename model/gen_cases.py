@@ -9,7 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from spt_model import (  # noqa: E402
-    CONTROL_BOTH_RESETS, CONTROL_CORE_RESET, CONTROL_EVENT_RESET, CONTROL_WAIT,
+    CONTROL_BOTH_RESETS, CONTROL_CORE_RESET, CONTROL_EVENT_RESET, CONTROL_RESCAN_HOLD,
+    CONTROL_RESCAN_RELEASE, CONTROL_WAIT,
     LOST_EPOCH, MASK32, OP_ACCEPTING_WRITE, OP_CANDIDATES_WRITE, OP_CLASS_READ,
     OP_CLASS_WRITE, OP_COUNTER_CLEAR, OP_COUNTER_READ, OP_FLOW_READ, OP_FLOW_WRITE,
     OP_PARAMETER_READ, OP_ROW_READ, OP_ROW_WRITE, WINDOW, CaseError, SptModel,
@@ -808,6 +809,41 @@ def full_rate_stretch(builder, flows):
     return lines
 
 
+def held_pair_stretch(builder, flows, unarmed):
+    # Resolve is kept busy by a second rescan request while rq_ready is low,
+    # so two due flows keep two held cells each in the pool (entries 0 to 3)
+    # for the whole stretch. The later cell of each pair waits in ORDER behind
+    # the held one and must stay there without using the flow context, or
+    # 32-byte cells of 64 other flows can no longer go in at one beat a cycle.
+    data = builder.automaton.data
+    held = flows[:2]
+    stretch_flows = flows[2:66]
+    arm_all(builder, held + stretch_flows)
+    builder.wait()
+
+    builder.control(CONTROL_RESCAN_HOLD)
+    for flow in unarmed:
+        builder.cell(flow, builder.random.getrandbits(32), data(16))
+    for flow in held:
+        start = builder.expected(flow)
+        builder.cell(flow, start + 64, data(64), idle=100)
+        builder.cell(flow, start, data(64))
+        builder.cell(flow, start + 128, data(64), idle=100)
+        builder.cell(flow, start + 192, data(64))
+
+    lines = []
+    for number in range(2000):
+        if number in (200, 1800):
+            lines.append(len(builder.words))
+        builder.send(stretch_flows[number % len(stretch_flows)], builder.random.randbytes(32),
+                     idle=100 if number == 0 else 0)
+    builder.control(CONTROL_RESCAN_RELEASE)
+    for flow in held:
+        builder.flow_read(flow)
+    builder.wait()
+    return lines
+
+
 def ordering_streams(builder, flows):
     # The two cases of the protocol models, on a table whose end state
     # counts every byte, so a cell started from a wrong state moves the
@@ -862,6 +898,7 @@ def config_case():
     builder.load_tables([0, 5, 9, 17])
 
     pool = builder.random.sample(range(1024), 40)
+    sampled = set(pool)
     flows = take(pool, 30)
     arm_all(builder, flows)
 
@@ -981,8 +1018,11 @@ def config_case():
         builder.flow_read(flow)
     builder.counter_read()
 
+    spare = [flow for flow in range(1024) if flow not in sampled]
+    stretch = held_pair_stretch(builder, spare[2:68], spare[:2])
+
     builder.check_back_to_back()
-    return builder.write(seed=0xC0F1)
+    return builder.write(seed=0xC0F1, stretch=stretch)
 
 
 # header errors

@@ -15,6 +15,8 @@ CONTROL_CORE_RESET = 1
 CONTROL_EVENT_RESET = 2
 CONTROL_BOTH_RESETS = 3
 CONTROL_WAIT = 4
+CONTROL_RESCAN_HOLD = 5
+CONTROL_RESCAN_RELEASE = 6
 
 REASON_NO_CANDIDATE = 1
 REASON_OVERLAP = 2
@@ -171,6 +173,8 @@ class SptModel:
         if kind == CONTROL_WAIT:
             self.settled_matches = len(self.matches)
             self.settled_rescans = len(self.rescans)
+            return
+        if kind in (CONTROL_RESCAN_HOLD, CONTROL_RESCAN_RELEASE):
             return
         if kind not in (CONTROL_CORE_RESET, CONTROL_EVENT_RESET, CONTROL_BOTH_RESETS):
             raise CaseError("unknown control kind %d" % kind)

@@ -683,6 +683,7 @@ module bolero_spt_tb;
   int rq_burst = 0;
   bit rq_stalling = 0;
   bit rq_hold = 0;
+  bit rq_blocked = 0;
 
   function automatic int burst_length(bit stalling, bit allow_long);
     if (stalling && allow_long && $urandom_range(7, 0) == 0)
@@ -750,9 +751,9 @@ module bolero_spt_tb;
         rq_burst = burst_length(rq_stalling, !stream_done);
       end
       rq_burst--;
-      rq_ready <= !rq_hold && !rq_stalling && ($urandom_range(3, 0) != 0);
+      rq_ready <= !rq_hold && !rq_blocked && !rq_stalling && ($urandom_range(3, 0) != 0);
     end else begin
-      rq_ready <= !rq_hold;
+      rq_ready <= !rq_hold && !rq_blocked;
     end
   end
 
@@ -932,6 +933,8 @@ module bolero_spt_tb;
         @(posedge core_clk);
       end
       4'd4: wait_quiet();
+      4'd5: rq_blocked = 1'b1;
+      4'd6: rq_blocked = 1'b0;
       default: fail($sformatf("stimulus line %0d: unknown control step %0d", line, word[123:120]));
     endcase
     rq_hold = 1'b0;
