@@ -1273,7 +1273,39 @@ def reset_core_case():
     traffic(builder, flows[2:], 24, early=3)
     builder.flow_read(flows[1])
     builder.counter_read()
+    builder.wait()
+    resets_in_traffic(builder, flows)
     return builder.write(seed=0x4C01)
+
+
+def resets_in_traffic(builder, flows):
+    # Core resets that start while the flow-context pipeline is full: one-beat
+    # cells of every flow, with gaps that fill, so that dispatches, completions
+    # and resolve's reads and writes are in flight when the reset comes. A
+    # stray beat, counted as a header error, sets how long after the burst.
+    # After each reset the flows must read as reset and scan again from scratch.
+    data = builder.automaton.data
+    one = SIGNATURE_ONE
+    for number, delay in enumerate((0, 2, 4, 8, 16, 24, 32, 48)):
+        builder.candidates([0, 12, 253, 130])
+        builder.rearm(flows)
+        builder.wait()
+        for round_number in range(3 + number % 3):
+            for flow in flows:
+                start = builder.expected(flow)
+                if (flow + round_number) % 4 == 0:
+                    builder.cell(flow, start + 8, data(8, [(2, one)]))
+                    builder.cell(flow, start, data(8))
+                else:
+                    builder.send(flow, data(8, [(4, one)] if flow % 3 == 0 else []))
+        builder.beat(data=builder.random.getrandbits(64), idle=delay)
+        builder.control(CONTROL_CORE_RESET, length=8 + 4 * number)
+        builder.flow_read(flows[number])
+        builder.counter_read()
+    builder.candidates([0, 12, 253, 130])
+    builder.rearm(flows)
+    traffic(builder, flows, 32, early=4)
+    builder.counter_read()
 
 
 def reset_ev_case():
