@@ -87,7 +87,7 @@ module spt_engine #(
 );
 
     // candidate passes
-    wire [2:0] pass_count = (cand_count == 3'd0) ? 3'd1 : ((cand_count > 3'd4) ? 3'd4 : cand_count);
+    wire [2:0] pass_count = cand_count;
     wire [1:0] pass_max = pass_count[1:0] - 2'd1;
 
     // descriptor slots, a = active, n = next
@@ -114,10 +114,8 @@ module spt_engine #(
     reg                   n_early;
     reg [1:0]             n_src;
     reg [7:0]             n_state;
-    reg [NUM_ENGINES-1:0] n_pick;
     reg [7:0]             n_rec;
     reg [7:0]             n_next;
-    reg [7:0]             n_start;
 
     // byte pipeline, b = byte register stage, c = class register stage
     reg        b_valid;
@@ -129,7 +127,6 @@ module spt_engine #(
     reg        b_early;
     reg [1:0]  b_pass;
     reg [5:0]  b_off;
-    reg        b_slot_n;
 
     reg        c_valid;
     reg [4:0]  c_class;
@@ -160,7 +157,7 @@ module spt_engine #(
     reg [22:0] cand2;
     reg [22:0] cand3;
 
-    // Handoff compare for the incoming descriptor and both slots. Engine
+    // Handoff compare for the incoming descriptor and the active slot. Engine
     // desc_from can end several cells of one flow in a row, so the broadcast
     // must also carry the sequence number where the cell ended, and a waiting
     // cell takes only the one that ends where it starts (low 8 bits).
@@ -190,30 +187,9 @@ module spt_engine #(
 
     wire       a_hit = a_valid && (a_src == 2'd2) && a_ho_valid && (a_ho_flow == a_flow) && (a_ho_seq == a_start);
 
-    // The next slot compares with its own one-hot source, and the incoming
-    // descriptor with its own, so that neither waits for the other's select.
-    reg [9:0] n_ho_flow;
-    reg [7:0] n_ho_seq;
-    reg [7:0] n_ho_state;
-    reg       n_ho_valid;
-
-    always @(*) begin : next_broadcast
-        integer e;
-
-        n_ho_flow = 10'd0;
-        n_ho_seq = 8'd0;
-        n_ho_state = 8'd0;
-        n_ho_valid = 1'b0;
-        for (e = 0; e < NUM_ENGINES; e = e + 1) begin
-            n_ho_flow = n_ho_flow | ({10{n_pick[e]}} & ho_flow[e*10 +: 10]);
-            n_ho_seq = n_ho_seq | ({8{n_pick[e]}} & ho_seq[e*8 +: 8]);
-            n_ho_state = n_ho_state | ({8{n_pick[e]}} & ho_state[e*8 +: 8]);
-            n_ho_valid = n_ho_valid | (n_pick[e] & ho_valid[e]);
-        end
-    end
-
-    wire       n_hit = n_valid && (n_src == 2'd2) && n_ho_valid && (n_ho_flow == n_flow) && (n_ho_seq == n_start);
-
+    // The dispatcher sends a cell that waits for a handoff only to an empty
+    // engine, so it always lands in the active slot and the next slot needs
+    // no compare of its own.
     wire [9:0] desc_ho_flow = ho_flow[desc_from*10 +: 10];
     wire [7:0] desc_ho_seq = ho_seq[desc_from*8 +: 8];
     wire [7:0] desc_ho_state = ho_state[desc_from*8 +: 8];
@@ -242,7 +218,6 @@ module spt_engine #(
     wire n_from_desc = !a_free && desc_take;
     wire a_load = a_from_next || a_from_desc;
     wire a_state_load = a_load || a_hit;
-    wire n_state_load = n_from_desc || n_hit;
 
     wire [1:0] desc_src_in = desc_hit ? 2'd0 : desc_src;
     wire [7:0] desc_state_in = desc_hit ? desc_ho_state : desc_state;
@@ -316,13 +291,11 @@ module spt_engine #(
     wire       feed_early = feed_slot_n ? n_early : a_early;
     wire [1:0] feed_src = feed_slot_n ? n_src : a_src;
     wire [7:0] feed_state = feed_slot_n ? n_state : a_state;
-    wire       feed_hit = feed_slot_n ? n_hit : a_hit;
-    wire [7:0] feed_ho_state = feed_slot_n ? n_ho_state : a_ho_state;
     wire       feed_chain = !feed_early && (feed_src == 2'd1);
     wire       feed_restart = feed_first && !feed_chain;
-    wire       feed_wait = feed_restart && !feed_early && (feed_src == 2'd2) && !feed_hit;
+    wire       feed_wait = feed_restart && !feed_early && (feed_src == 2'd2) && !a_hit;
     wire [7:0] feed_cand = cand_states[feed_pass*8 +: 8];
-    wire [7:0] feed_start = feed_early ? feed_cand : (feed_src[1] ? feed_ho_state : feed_state);
+    wire [7:0] feed_start = feed_early ? feed_cand : (feed_src[1] ? a_ho_state : feed_state);
 
     // A cell end may enter the pipeline only when its outputs are sure to be
     // free at its last lookup. We hold it here, two cycles ahead, so that the
@@ -331,9 +304,7 @@ module spt_engine #(
     wire record_busy = rec_valid || (b_valid && b_end && b_early) || (c_valid && c_end && c_early);
     wire feed_blocked = feed_last && (feed_early ? record_busy : inorder_busy);
 
-    wire       b_hit = b_slot_n ? n_hit : a_hit;
-    wire [7:0] b_ho_state = b_slot_n ? n_ho_state : a_ho_state;
-    wire       b_move = b_valid && !(b_wait && !b_hit);
+    wire       b_move = b_valid && !(b_wait && !a_hit);
     wire       feed_fire = feed_full && (!b_valid || b_move) && !feed_blocked;
     wire       feed_release = feed_fire && feed_word_done;
 
@@ -342,7 +313,7 @@ module spt_engine #(
     wire b_wait_next = feed_fire ? feed_wait : b_wait;
 
     // next-state loop
-    wire [7:0] alt_addr = tw_en ? tw_addr : (wait_sel ? b_ho_state : alt_q);
+    wire [7:0] alt_addr = tw_en ? tw_addr : (wait_sel ? a_ho_state : alt_q);
     wire [7:0] table_addr = loop_sel ? next_state : alt_addr;
     wire       table_ce = b_move || tr_pend || tw_en;
 
@@ -363,7 +334,6 @@ module spt_engine #(
     wire a_clk;
     wire a_state_clk;
     wire n_clk;
-    wire n_state_clk;
 
     spt_clock_gate a_gate (
         .clk         (clk),
@@ -386,13 +356,6 @@ module spt_engine #(
         .gclk        (n_clk)
     );
 
-    spt_clock_gate n_state_gate (
-        .clk         (clk),
-        .enable      (n_state_load),
-        .test_enable (scan_en),
-        .gclk        (n_state_clk)
-    );
-
     always @(posedge a_clk) begin
         a_slot <= a_from_next ? n_slot : desc_slot;
         a_flow <= a_from_next ? n_flow : desc_flow;
@@ -400,16 +363,16 @@ module spt_engine #(
         a_first <= a_from_next ? n_first : desc_first;
         a_last <= a_from_next ? n_last : desc_last;
         a_early <= a_from_next ? n_early : desc_early;
-        a_pick <= a_from_next ? n_pick : ({{(NUM_ENGINES-1){1'b0}}, 1'b1} << desc_from);
+        a_pick <= {{(NUM_ENGINES-1){1'b0}}, 1'b1} << desc_from;
         a_rec <= a_from_next ? n_rec : desc_rec;
         a_next <= a_from_next ? n_next : desc_next;
-        a_start <= a_from_next ? n_start : desc_start;
+        a_start <= desc_start;
     end
 
     always @(posedge a_state_clk) begin
         if (a_from_next) begin
-            a_src <= n_hit ? 2'd0 : n_src;
-            a_state <= n_hit ? n_ho_state : n_state;
+            a_src <= n_src;
+            a_state <= n_state;
         end else if (a_from_desc) begin
             a_src <= desc_src_in;
             a_state <= desc_state_in;
@@ -426,20 +389,10 @@ module spt_engine #(
         n_first <= desc_first;
         n_last <= desc_last;
         n_early <= desc_early;
-        n_pick <= {{(NUM_ENGINES-1){1'b0}}, 1'b1} << desc_from;
         n_rec <= desc_rec;
         n_next <= desc_next;
-        n_start <= desc_start;
-    end
-
-    always @(posedge n_state_clk) begin
-        if (n_from_desc) begin
-            n_src <= desc_src_in;
-            n_state <= desc_state_in;
-        end else begin
-            n_src <= 2'd0;
-            n_state <= n_ho_state;
-        end
+        n_src <= desc_src_in;
+        n_state <= desc_state_in;
     end
 
     // word buffer
@@ -604,7 +557,6 @@ module spt_engine #(
             b_pass <= feed_pass;
             b_off <= feed_off;
         end
-        b_slot_n <= (feed_fire ? feed_slot_n : b_slot_n) && !retire;
 
         c_class <= class_in;
         c_last <= b_last;

@@ -440,7 +440,7 @@ module spt_resolve #(
     wire [2:0] behind_index = first_set(behind_vector);
 
     // candidate compare on the record read
-    wire [2:0] passes = (cand_count == 3'd0) ? 3'd1 : ((cand_count > 3'd4) ? 3'd4 : cand_count);
+    wire [2:0] passes = cand_count;
     reg        cand_found;
     reg [1:0]  cand_pick;
 

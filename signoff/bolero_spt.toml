@@ -72,22 +72,6 @@ name = "ev_rst_n"
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 
-# Coverage exclusions
-[[coverage.exclude]]
-module = "spt_engine"
-text = ["wire [2:0] pass_count = (cand_count == 3'd0)"]
-reason = "spt_config stores the candidate count already limited to 1 to 4, so the engine's own limit never acts"
-
-[[coverage.exclude]]
-module = "spt_resolve"
-text = ["wire [2:0] passes = (cand_count == 3'd0)"]
-reason = "spt_config stores the candidate count already limited to 1 to 4, so the limit in resolve never acts"
-
-[[coverage.exclude]]
-module = "spt_engine"
-text = ["a_src <= n_hit ? 2'd0 : n_src", "a_state <= n_hit ? n_ho_state : n_state", "if (n_from_desc) begin"]
-reason = "the dispatcher sends a cell that waits for a handoff only to an engine with both slots empty, so the next slot never holds one and n_hit stays low"
-
 # Scan ports keep the shift budgets in functional mode
 # The chains are stitched, so scan_in and scan_out have paths in every mode.
 # The functional SDC gives them, and the two test controls, the same 40% of
