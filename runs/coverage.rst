@@ -33,11 +33,14 @@ Coverage figures
    * - new cases, no exclusions
      - 99.342% (1,509 of 1,519)
      - 98.291% (690 of 702)
-   * - new cases with the exclusions below (final)
+   * - new cases with the exclusions below
      - 99.537% (1,504 of 1,511)
      - 98.983% (681 of 688)
+   * - RTL of c8f0118, no exclusions (final)
+     - 99.531% (1,487 of 1,494)
+     - 98.964% (669 of 676)
 
-The final figures come from
+The third row comes from
 ``signoff run signoff/bolero_spt.toml --only design,bench,coverage -j 4``,
 which passed design, bench and coverage. The workload still prints
 ``FIGURE inorder_bytes_per_kcycle 7996``, and the twelve runs took 8.8 s of
@@ -47,7 +50,7 @@ Stimulus added
 --------------
 
 The bench already has twelve runs, which is as many as sign-off allows, so
-no run was added. The new stimulus went into three cases, which
+no run was added here or later. The new stimulus went into three cases, which
 ``model/gen_cases.py`` writes and checks against the reference model as
 before. Everything ahead of the new parts of each case is unchanged.
 
@@ -91,26 +94,17 @@ bench reads that mark from bit 0 of the ``.rescan`` line.
 Exclusions
 ----------
 
-Each one is an ``[[coverage.exclude]]`` entry in ``signoff/bolero_spt.toml``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - module
-     - code
-     - reason
-   * - spt_engine
-     - ``pass_count`` limit on ``cand_count``
-     - spt_config stores the candidate count already limited to 1 to 4, so
-       the engine's own limit never acts
-   * - spt_resolve
-     - ``passes`` limit on ``cand_count``
-     - the same, for the limit in resolve
-   * - spt_engine
-     - the next slot's handoff (``n_hit`` and the ``n_state`` load without a
-       descriptor)
-     - the dispatcher sends a cell that waits for a handoff only to an engine
-       with both slots empty, so the next slot never holds one
+There are none now. Three ``[[coverage.exclude]]`` entries used to leave out
+logic said never to act: the candidate-count limits in spt_engine and in
+spt_resolve, which spt_config already stores as 1 to 4, and the engine's
+next-slot handoff, which the dispatcher never uses because it sends a cell
+that waits for a handoff only to an empty engine. A review found that
+none of them can act and that none has a function in the design, so the
+logic was removed from the RTL in c8f0118 with its exclusions (runs/rtl_freeze.rst,
+section Review of the coverage exclusions). The last row of the table above
+is measured on that commit, whose bench and cases hold the additions of
+the section Mutants below, and the seven points below are the same as
+before.
 
 Not reached
 -----------
@@ -194,40 +188,54 @@ Not done
 --------
 
 No run was added. The counters were not driven to saturation. The mutant
-figure is still under its bar. The four-state simulation is not yet called
-from the Makefile or from CI.
+figure is still under its bar (25 of 30 against 26, section Mutants). The
+four-state simulation is not yet called from the Makefile or from CI.
 
 Mutants
 -------
 
-We went through the survivors of the mutant check again, on the RTL of
-684a835, to find a stream at the ports that shows each change at an output.
-Two of them show only in timing, and the interface page (section Throughput)
-bounds that timing, so the bench now tests both bounds. The other eight
-survivors over all modules and two in control logic change no output for
-any input, as listed below.
+We went through the survivors of the mutant check twice, to find a stream
+at the ports that shows each change at an output. The first pass, on the
+RTL of 684a835, added the two timing bounds below (back-to-back pairs and
+the full-rate stretch). The second, on the RTL of c8f0118, added held cells
+beside a second stretch and core resets in mid-traffic, and measured how
+full the cell buffer gets. Survivors that no stream can show are listed at
+the end with our reasons.
 
 .. code-block:: text
 
-   signoff run signoff/bolero_spt.toml --only mutants -j 4 --out build/mut2/so
+   signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut
+   OPEN  mutants      1 of 2 items passed, 639 s
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
 
 .. list-table::
    :header-rows: 1
 
-   * - bench and cases
+   * - RTL, bench and cases
      - all modules (bar 26 of 30)
      - control logic (bar 14 of 20)
-   * - as committed at 684a835
+   * - 684a835, as first frozen
      - 21 of 30 (70%)
      - 17 of 20 (85%)
-   * - with the checks below
+   * - 684a835, with the two timing bounds
      - 22 of 30 (73%)
      - 18 of 20 (90%)
+   * - the same, with the bench and cases of c04f526 and 3204d2b
+     - 23 of 30 (77%)
+     - 18 of 20 (90%)
+   * - c8f0118 (final)
+     - 25 of 30 (83%)
+     - 19 of 20 (95%)
 
-In both runs the tool proved one mutant of each draw equivalent and set one
-more aside, and the draw did not move. With eight survivors that change no
-output, the bar over all modules cannot be met by tests, so its row in the
-pending list stays.
+The third row was not a sign-off run. We rebuilt the tool's mutant bench
+(the command in ``mutants/bench0/build.log.cmd``) with the new bench and
+ran the ten survivors of 684a835 through all twelve runs, and only mutant
+18 failed. The last row is the sign-off run above. In every run the tool
+proved one mutant of each draw equivalent and set one more aside. Removing
+the unused logic of c8f0118 moved the draw: the three next-slot handoff
+survivors (1, 27 and 99) are gone, and the mutants drawn in their place
+are caught. With five survivors that change no output, the bar over all
+modules cannot be met by tests, so its row in the pending list stays.
 
 Back-to-back pairs
 ~~~~~~~~~~~~~~~~~~
@@ -279,27 +287,93 @@ now take about 12 s together. Design, bench and coverage pass, the workload
 still prints ``FIGURE inorder_bytes_per_kcycle 7996``, and coverage is
 unchanged at 99.537% of lines and 98.983% of branches.
 
+Held cells beside a full-rate stretch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell held behind an older held cell of its flow waits in ORDER and must
+not use the flow context until that cell leaves. Mutant 17 of the final
+run (``spt_dispatch.v:853``, ``dep[2]`` of pool entry 3 stuck at 0) lets
+entry 3 leave ORDER anyway, so it goes round the pipeline and back to ORDER
+for as long as entry 2 is held. That takes a flow-context operation every
+few cycles from new cells, and no output changes but the rate.
+
+The config case now ends with such a wait beside a stretch of 2,000
+in-order 32-byte cells of 64 flows, the smallest cells that still go in at
+full rate. Two new control kinds hold ``rq_ready`` low (5) and release it
+(6), and the reference model ignores both. With ``rq_ready`` low, two
+unarmed flows leave one rescan request offered and resolve waiting to
+offer the second, so two due flows keep two held cells each in pool
+entries 0 to 3 for the whole stretch. ``gen_cases.py`` names the middle
+1,600 cells as the case's stretch, which the bench times as before:
+
+.. code-block:: text
+
+   RTL:       full-rate stretch: 51200 bytes in 6400 core cycles, 8000 bytes per kilocycle (at least 7990)
+   mutant:    BENCH FAIL: stretch of cells from line 1817 to 8217 taken at 6720 bytes per kilocycle, below 7990
+
+The config case's stimulus file grew from 816 to 9,024 lines.
+
+Core resets in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow context's W-stage valid (``w_valid``) is reset, and mutant 105 of
+the final run takes that reset away. It can then be high only in the first
+cycle of a core reset, and only if the C stage held an operation just
+before. We counted this with a probe bound into a scratch copy of the bench
+(not committed, since the bench may not reach inside the block): in the 15
+core resets that the reset_core and reset_both cases made after the first
+one, the C stage was never busy as a reset began, so the case had never
+been reached.
+
+reset_core now ends with eight core resets that come during one-beat
+cells of all 16 flows, with gaps that fill, so dispatches, completions and
+resolve's reads and writes are in flight. A stray beat (a header error)
+after each burst, 0 to 48 cycles late, sets when the reset starts. In four
+of the eight the C stage holds an operation as the reset begins, one each
+of a dispatch, a completion, a resolve read and a resolve write. After
+each reset the bench reads a flow and the counters, which must read as
+reset, re-arms the flows, and checks every record and response. Both
+reset_core runs pass, and reset_core grew from 8,006 to 30,900 core
+cycles.
+
+The mutant still survives, and we expect it to: see the table below.
+
+Cell-buffer occupancy
+~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 23 of the final run (``spt_ingress.v:239``) loses a free of slot 52
+in bank 1 (slot 105), which is only allocated while slots 0 to 51 of bank 1
+are held. We looked for a stream that fills all 128 slots, so that a lost
+slot would show as a stall. There is none.
+A slot is held only by a cell that is being written (1), waits in the
+descriptor queue (8), rides the flow-context pipeline (3), waits in the pool
+(8) or the descriptor register (1), sits in an engine slot (16, freed at
+its last word read) or is read by the configuration unit (1). That is 38
+at most, and ``in_ready`` falls before the queue or the pool can take more.
+The allocator takes the lowest free slot of each bank and alternates the
+banks, so bank 1 never gets past index 19 or so.
+
+With a probe in a scratch bench as above, on c8f0118 and its cases, the
+most slots held at once in any of the twelve runs was 32 (both mixed runs),
+and the highest bank-1 index allocated was 16. The pressure run, with ``rq_ready``
+and ``match_ready`` stalled, held 24. A test that fills all 128 slots and
+checks that each one comes back cannot be written, so none was added. The
+buffer is about three times larger than any stream can use, which the
+specification's section on cell-buffer bandwidth does not say.
+
 Survivors
 ~~~~~~~~~
 
-The tool's equivalence proof does not finish on this design, so these stay
-survivors. The reasons are ours and are not proved.
+The tool's proof does not finish on this design, so these stay survivors.
+The numbers are those of the final run. The reasons are ours, from reading
+the RTL and from the runs above, and are not proved.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - place
-     - why no input shows it
-   * - 1, 27
-     - ``spt_engine.v:210``, ``n_ho_state`` of engines 7 and 5
-     - The dispatcher sends a cell that waits for a handoff only to an
-       engine with both slots empty, so the cell always loads the active
-       slot and the next slot's handoff select is never used.
-   * - 99 (control)
-     - ``spt_engine.v:596``, ``b_slot_n`` of engine 5 stuck at 0
-     - It selects the next slot's handoff only for a byte that waits for
-       one, which needs that same unused next-slot handoff.
+     - why no test shows it
    * - 8
      - ``bolero_spt.v:481``, ``rec_valid`` of engine 5 stuck at 1 in
        ``rec_taken``
@@ -310,35 +384,35 @@ survivors. The reasons are ours and are not proved.
      - The entry's slot, flow, sequence and length load half a cycle early
        with the same values. An entry is loaded only while it is empty, and
        nothing samples those fields of an empty entry.
-   * - 20
+   * - 19
      - ``spt_dispatch.v:175``, entry 7 no longer beats entry 6 in
        ``free_pick``
      - When both are candidates and entry 7 is older, the pick holds both,
        and ``encode8`` ORs 6 and 7 into 7, which is the right entry.
-   * - 24
-     - ``spt_ingress.v:239``, the configuration unit's free of slot 52 in
-       bank 1
-     - That slot is allocated only while slots 0 to 51 of bank 1 are held,
-       and the block never holds more than 38 cells (open cell 1, descriptor
-       queue 8, context pipeline 3, pool 8, descriptor register 1, engine
-       slots 16, configuration unit 1).
-   * - 21
+   * - 20
      - ``spt_dispatch.v:564``, ``tracker[19].recent`` counts 5, 4, 1, 0
-     - The flow's lag ends two cycles early, in the fourth cycle after the
-       pick, and the engine status shows the new descriptor from the third.
-       A descriptor that the engine has not taken stops every pick.
-   * - 18
-     - ``spt_dispatch.v:853``, ``pool[3]`` ignores ``dep[2]`` when it
-       leaves ORDER
-     - Entry 3 then retries while entry 2 of its flow is still held, but the
-       C stage checks the same dependency and sends it back to ORDER. This
-       takes one dispatcher cycle in five from new cells, which no rule at
-       the ports bounds.
-   * - 106 (control)
+     - The lag that keeps a flow's successor from being picked ends two
+       cycles early, in the fourth cycle after the pick. The engine's status
+       shows the new descriptor from the third, and a descriptor that the
+       engine has not taken stops every pick, so the shorter lag is still
+       safe. It can only let a successor start sooner, and the interface
+       page bounds that time from above only, so no rule catches it.
+   * - 23
+     - ``spt_ingress.v:239``, a free of slot 52 in bank 1
+     - That slot is never allocated (see Cell-buffer occupancy).
+   * - 105 (control)
      - ``spt_flow_ctx.v:486``, ``w_valid`` loses its reset
      - It copies ``c_valid``, which is reset, so it can be high only in the
-       first cycle of a reset, which lasts at least 8 cycles. What it drives
-       then is itself held in reset or reloaded before use.
+       first cycle of a reset. Everything it drives then is either held in
+       that reset itself (the dispatcher's tracker and pool, resolve, the
+       write buffer's valid and dirty bits) or is a data register that is
+       loaded again before it is read (a buffer entry's words, the tracker's
+       count and state, a pool entry's count). The new resets in
+       reset_core reach this case, and every record after them is right.
 
-The reasons in this table rest on reading the RTL, not on a proof or on a
-simulation of each mutant. No RTL was changed.
+No RTL was changed for a mutant. The four-cycle and two-cycle rules were
+not written as assertions on internal signals, as first planned, because
+sign-off's design check rejects a bench that reaches inside the block, and
+the mutants are simulated on a flattened netlist in which those names do
+not exist. Both rules are checked at the ports instead, through the pair
+spacing and the stretch rates above.

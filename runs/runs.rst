@@ -249,3 +249,9 @@ checks on the global-route database), route2.rst (where detailed routing
 stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), coverage.rst, scan_shift.rst and
 own_checks.rst (our own checks), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
+
+Every run above was built from RTL before c8f0118, which removed logic that
+the design never uses (the candidate-count limits in the engine and in
+resolve, and the engine's next-slot handoff). No flow run has been made on
+the RTL of c8f0118 yet, so route-6's netlists no longer match the RTL
+(runs/rtl_freeze.rst, section Review of the coverage exclusions).

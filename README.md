@@ -16,9 +16,12 @@ with 13 SRAM macros.
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/runs.rst has the
-run table and its records. The RTL is frozen at commit 684a835
-(runs/rtl_freeze.rst). The layout figures are from route-6, the first
-run of `make signoff` from a clean checkout, with the flow of commit d138d18:
+run table and its records. The RTL is frozen at commit c8f0118
+(runs/rtl_freeze.rst), which removed logic that the design never uses. The
+layout figures are from route-6, built from the RTL of the first freeze
+(684a835), so its netlists no longer match the RTL and the flow must run
+again. Route-6 was the first run of `make signoff` from a clean checkout,
+with the flow of commit d138d18:
 our own clock tree, detailed routing, the repair on the routed database, the
 final database and GDS, the full sign-off run and our own checks
 (runs/route6.rst). The picture above is its placement. The block is not
@@ -28,9 +31,9 @@ signed off.
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-6 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches | runs/coverage.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% (22 of 30), 90% (18 of 20) | sign-off, route-6 |
-| equivalence | final netlist equal to synthesis and RTL | proved | sign-off, route-6 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | runs/coverage.rst, c8f0118 |
+| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | runs/coverage.rst, c8f0118 |
+| equivalence | final netlist equal to synthesis and RTL | proved against the RTL of 684a835, not run on c8f0118 | sign-off, route-6 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-6 |
 | setup at SS, 870 MHz | 0 at sign-off | -2.1 ps, 1 of 37,610 endpoints | sign-off, route-6 |
 | hold at every corner, both modes | 0 at sign-off | -8.7 ps at FF on 8 endpoints (seven scan links, one macro write pin at -0.1 ps), -0.6 ps at TT on 1; SS and every SE pin pass | sign-off, route-6 |
@@ -116,9 +119,11 @@ Every miss below stands in `signoff/pending` with its figure.
 - Size: 104,206 standard cells against the plan's 50,000 (pending row
   `size_target`). Every unit is at the plan's size; seven engines would give
   92,518 at synthesis, and `NUM_ENGINES` stays 8.
-- Mutants: 22 of 30 caught over all modules (bar 26). The eight survivors
+- Mutants: 25 of 30 caught over all modules (bar 26). The five survivors
   change no output that a test can reach, and the tool's proof does not
   finish on this design (pending row).
+- Not yet run: the flow on the RTL of c8f0118, and with it the equivalence
+  checks and every layout figure above.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
 - Not done: the 900 MHz timing ECO.
