@@ -230,8 +230,9 @@ the end with our reasons.
 The third row was not a sign-off run. We rebuilt the tool's mutant bench
 (the command in ``mutants/bench0/build.log.cmd``) with the new bench and
 ran the ten survivors of 684a835 through all twelve runs, and only mutant
-18 failed. The last row is the sign-off run above. In every run the tool
-proved one mutant of each draw equivalent and set one more aside. Removing
+18 failed. The last row is the sign-off run above. In the sign-off runs
+the tool proved one mutant of each draw equivalent and set one more of the
+draw over all modules aside. Removing
 the unused logic of c8f0118 moved the draw: the three next-slot handoff
 survivors (1, 27 and 99) are gone, and the mutants drawn in their place
 are caught. With five survivors that change no output, the bar over all
