@@ -93,6 +93,12 @@ compare (a broadcast that comes in the cycle of the load) and the active
 slot's compare. Since only a descriptor from the port can wait, the active
 slot now takes its source and start from the port alone.
 
+Route-6's one failing setup path (-2.1 ps at SS) started at ``n_pick[2]``
+of engine 6 and went through the next slot's compare to the byte register's
+enable. That path is gone, but the active slot's path from ``a_pick``
+through the same enable remains, so we claim no timing gain until the flow
+has run on this RTL.
+
 What was run on c8f0118:
 
 .. code-block:: text
