@@ -94,10 +94,11 @@ slot's compare. Since only a descriptor from the port can wait, the active
 slot now takes its source and start from the port alone.
 
 Route-6's one failing setup path (-2.1 ps at SS) started at ``n_pick[2]``
-of engine 6 and went through the next slot's compare to the byte register's
-enable. That path is gone, but the active slot's path from ``a_pick``
-through the same enable remains, so we claim no timing gain until the flow
-has run on this RTL.
+of engine 6 and ended at ``b_byte[0]``. By our reading of the RTL it went
+through the next slot's compare into the byte register's enable, which no
+longer exists. The active slot's path from ``a_pick`` through the same
+enable remains, and we did not read the timing report of the path, so we
+claim no timing gain until the flow has run on this RTL.
 
 What was run on c8f0118:
 
