@@ -116,6 +116,10 @@ All twelve bench runs pass as before, and the workload still prints
 exclusion, and the seven points left are the ones listed in
 runs/coverage.rst.
 
+The flow's synthesis alone (``make build/flow/results/asap7/bolero_spt/base/1_2_yosys.v
+NUM_CORES=4``, 3 minutes) maps the RTL of c8f0118 to 96,448 cells, against
+99,129 for the RTL of 684a835 in route-6. No later stage was run.
+
 Not run: ``equiv`` and ``rtl``, the equivalence checks. Both need the flow's
 synthesized and final netlists, and this RTL has not been through the flow.
 Route-6 and every earlier layout were built from the RTL of 684a835, so
