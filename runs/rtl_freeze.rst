@@ -120,10 +120,13 @@ The flow's synthesis alone (``make build/flow/results/asap7/bolero_spt/base/1_2_
 NUM_CORES=4``, 3 minutes) maps the RTL of c8f0118 to 96,448 cells, against
 99,129 for the RTL of 684a835 in route-6. No later stage was run.
 
-Not run: ``equiv`` and ``rtl``, the equivalence checks. Both need the flow's
-synthesized and final netlists, and this RTL has not been through the flow.
-Route-6 and every earlier layout were built from the RTL of 684a835, so
-their netlists no longer match the RTL, and the flow must run again from
-synthesis before the layout figures in the README stand for the frozen RTL.
-Nor were the four-state simulation (``scripts/xcheck.sh``) and the scan
-shift simulation run on c8f0118.
+The four-state simulation (``scripts/xcheck.sh rtl build/xcheck``) passes
+on c8f0118.
+
+Not run: ``equiv`` and ``rtl``, the equivalence checks, which stop at once
+with no final database (``signoff run signoff/bolero_spt.toml --only equiv,rtl``
+reports that 6_final.odb is missing). Route-6 and every earlier layout were
+built from the RTL of 684a835, so their netlists no longer match the RTL,
+and the flow must run again from synthesis before the layout figures in the
+README stand for the frozen RTL. The scan shift simulation, which runs on
+the flow's netlist, was not run either.
