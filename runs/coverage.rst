@@ -237,6 +237,9 @@ the unused logic of c8f0118 moved the draw: the three next-slot handoff
 survivors (1, 27 and 99) are gone, and the mutants drawn in their place
 are caught. With five survivors that change no output, the bar over all
 modules cannot be met by tests, so its row in the pending list stays.
+In that run design, bench and coverage pass, the workload still prints
+``FIGURE inorder_bytes_per_kcycle 7996``, and the twelve runs take 18.5 s
+of RTL simulation (15.2 s before the new stimulus).
 
 Back-to-back pairs
 ~~~~~~~~~~~~~~~~~~
