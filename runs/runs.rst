@@ -262,3 +262,9 @@ stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; 
 own_checks.rst (our own checks), CI to global placement (the cut of CI to
 the global-placement database), Size by unit (synth-hier), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
+
+Every run above was built from RTL before c8f0118, which removed logic that
+the design never uses (the candidate-count limits in the engine and in
+resolve, and the engine's next-slot handoff). No flow run has been made on
+the RTL of c8f0118 yet, so route-6's netlists no longer match the RTL
+(runs/rtl_freeze.rst, section Review of the coverage exclusions).
