@@ -1,10 +1,11 @@
-# Scan chain order by clock leaf
+# Scan chain order by clock subtree
 # Runs once the tree is built. A chain link between flops on different clock
 # branches fails hold in shift mode by the skew between them, and the first
 # tree needed over 10,000 hold buffers for those links. Each chain keeps its
-# flops but takes them leaf by leaf: the leaves in serpentine order of their
-# centres, and the flops of a leaf in serpentine order, so that most links
-# join two flops on one leaf. Buffers that placement put on the old links
+# flops but takes them subtree by subtree, from the lines down to the
+# leaves: at every level of the tree the subtrees follow in serpentine order
+# of their centres, so a chain leaves a line, hub or branch only once it has
+# taken all of its flops there. Buffers that placement put on the old links
 # and that drive nothing afterwards are removed.
 set block [ord::get_db_block]
 
@@ -48,11 +49,98 @@ proc serpentine {entries band} {
     return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
+proc clock_path {flop} {
+    # Clock drivers from the root down to the flop's own leaf
+    set path {}
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set path [linsert $path 0 $driver]
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "POWER"
+                && [[$iterm getMTerm] getName] in {A CLK}} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return $path
+}
+
+proc subtree_order {entries level} {
+    # entries of {x y flop path}; groups by the path's driver at this level
+    set groups [dict create]
+    foreach entry $entries {
+        set path [lindex $entry 3]
+        set key [expr {$level < [llength $path] ? [lindex $path $level] : "flop [lindex $entry 2]"}]
+        dict lappend groups $key $entry
+    }
+    if {[dict size $groups] == 1} {
+        if {[string match "flop *" [lindex [dict keys $groups] 0]]} {
+            return [list [lindex $entries 0 2]]
+        }
+        return [subtree_order $entries [expr {$level + 1}]]
+    }
+    set centres {}
+    set low inf
+    set high -inf
+    dict for {key members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 0]}]
+            set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set count [llength $members]
+        set y [expr {$sum_y / $count}]
+        lappend centres [list [expr {$sum_x / $count}] $y $key]
+        set low [expr {min($low, $y)}]
+        set high [expr {max($high, $y)}]
+    }
+    # Rows about as tall as the groups are apart, 5 um at least
+    set band [expr {max([ord::microns_to_dbu 5.0],
+                        ($high - $low) / ceil(sqrt([dict size $groups])))}]
+    set order {}
+    foreach key [serpentine $centres $band] {
+        lappend order {*}[subtree_order [dict get $groups $key] [expr {$level + 1}]]
+    }
+    return $order
+}
+
+proc link_kinds {order} {
+    # Links on one leaf, on one trunk line, and from one line to another
+    set kinds [dict create leaf 0 line 0 across 0 length 0.0]
+    set previous {}
+    foreach flop $order {
+        set path [clock_path $flop]
+        lassign [$flop getLocation] x y
+        if {[llength $previous]} {
+            dict set kinds length [expr {[dict get $kinds length]
+                + [ord::dbu_to_microns [expr {abs($x - $previous_x) + abs($y - $previous_y)}]]}]
+            if {[lindex $path end] eq [lindex $previous end]} {
+                dict incr kinds leaf
+            } elseif {[lindex $path 1] eq [lindex $previous 1]} {
+                dict incr kinds line
+            } else {
+                dict incr kinds across
+            }
+        }
+        set previous $path
+        set previous_x $x
+        set previous_y $y
+    }
+    return $kinds
+}
+
 set ports 0
 while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} { incr ports }
 set link_cells {}
-set links 0
-set same_leaf 0
+set kinds_before [dict create leaf 0 line 0 across 0 length 0.0]
+set kinds_after [dict create leaf 0 line 0 across 0 length 0.0]
 for {set chain 0} {$chain < $ports} {incr chain} {
     # Trace the chain as stitched
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -71,26 +159,21 @@ for {set chain 0} {$chain < $ports} {incr chain} {
         set net [[$flop findITerm QN] getNet]
     }
 
-    # Leaves and their flops
-    set leaves [dict create]
+    # Subtrees and their flops
+    dict for {kind count} [link_kinds $members] {
+        dict set kinds_before $kind [expr {[dict get $kinds_before $kind] + $count}]
+    }
+    set entries {}
     foreach flop $members {
         lassign [$flop getLocation] x y
-        dict lappend leaves [[$flop findITerm CLK] getNet] [list $x $y $flop]
+        lappend entries [list $x $y $flop [clock_path $flop]]
     }
-    set centres {}
-    dict for {leaf entries} $leaves {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach entry $entries {
-            set sum_x [expr {$sum_x + [lindex $entry 0]}]
-            set sum_y [expr {$sum_y + [lindex $entry 1]}]
-        }
-        set count [llength $entries]
-        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+    set order [subtree_order $entries 0]
+    if {[llength $order] != [llength $members]} {
+        utl::error FLW 962 "chain $chain: [llength $order] flops ordered of [llength $members]"
     }
-    set order {}
-    foreach leaf [serpentine $centres [ord::microns_to_dbu 30.0]] {
-        lappend order {*}[serpentine [dict get $leaves $leaf] [ord::microns_to_dbu 5.0]]
+    dict for {kind count} [link_kinds $order] {
+        dict set kinds_after $kind [expr {[dict get $kinds_after $kind] + $count}]
     }
 
     # A synchronizer's first stage never ends a chain
@@ -100,17 +183,10 @@ for {set chain 0} {$chain < $ports} {incr chain} {
 
     # Relink
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous_leaf ""
     foreach flop $order {
         set shift_in [$flop findITerm SI]
         $shift_in disconnect
         $shift_in connect $previous
-        set leaf [[$flop findITerm CLK] getNet]
-        if {$previous_leaf ne ""} {
-            incr links
-            if {$leaf eq $previous_leaf} { incr same_leaf }
-        }
-        set previous_leaf $leaf
         set previous [[$flop findITerm QN] getNet]
     }
     set out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -150,4 +226,7 @@ while {$changed} {
     }
     set link_cells $kept
 }
-utl::info FLW 961 "scan chains reordered by clock leaf: $same_leaf of $links links on one leaf, $removed link buffers removed"
+foreach {name kinds} [list before $kinds_before after $kinds_after] {
+    utl::info FLW 961 "scan links $name reordering: [dict get $kinds leaf] on one leaf, [dict get $kinds line] on one trunk line, [dict get $kinds across] from one line to another, [format %.0f [dict get $kinds length]] um between flops"
+}
+utl::info FLW 963 "$removed link buffers removed"
