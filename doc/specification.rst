@@ -1395,6 +1395,26 @@ hold repair may add about 8,000 buffers. The transition macros' ``addr_in``
 needs none, because it is driven from ``rd_out``, which is 196 ps late even at
 10% early derate. These buffers are part of the placed count of about 50,000.
 
+High-fanout nets
+~~~~~~~~~~~~~~~~
+
+The timing-driven global placement removes the synthesis buffer trees and its
+repair builds them again, judging slew on placement estimates. On route-6 it
+hung 120 loads of ``stale_all`` on one BUFx10, which the estimates put at
+107 ps at FF. Routed, the net was 163 um long and its loads read 331.8 ps at FF
+against Liberty's 320 ps, while the driver itself switched in 20 ps, so nearly
+all of that slew was the wire's. A wire's share of the slew grows with its
+resistance times the capacitance beyond it, and at a given density both grow
+with the number of loads, so that share goes with the square of the load count.
+
+The repair in global placement is therefore held to 48 loads a net
+(``set_max_fanout`` in ``flow/place_fanout.tcl``). At the density of the
+120-load net, 48 loads give about 331 x (48/120)^2 = 53 ps at FF, which keeps
+the count's share under a fifth of the limit, and 64 loads would give 94 ps.
+Route-6's placement had 323 signal nets above 48 loads. The count does not cover a net whose loads are spread
+wide: on route-6 a net of 26 loads over 41 x 67 um routed to 193 um and read
+301 ps at FF, and such nets are left to the slew repairs.
+
 Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

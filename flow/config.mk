@@ -58,6 +58,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_fanout.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
