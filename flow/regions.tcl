@@ -7,8 +7,8 @@
 # No region is kept. The legalizer treats a region as a fence for every other
 # cell, and the 18 um strip that it cleared piled the byte-class map against
 # its west edge at 60 to 70% cell area, where detailed routing stalled
-# (runs/route2.rst). The legalizer moves the flops only a few sites from
-# where they are put, so the box is 2 um narrower than the limit.
+# (runs/route2.rst). The legalizer has moved a flop up to 2.7 um west of
+# where it was put, so the box is 4 um narrower than the limit.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -21,7 +21,7 @@ proc on_grid {value origin step round} {
 }
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set reach [ord::microns_to_dbu 70.0]
-set west [on_grid [expr {[$die xMax] - [ord::microns_to_dbu 18.0]}] [$core xMin] [$site getWidth] ceil]
+set west [on_grid [expr {[$die xMax] - [ord::microns_to_dbu 16.0]}] [$core xMin] [$site getWidth] ceil]
 set south [on_grid [expr {$middle - $reach}] [$core yMin] [$site getHeight] floor]
 set north [on_grid [expr {$middle + $reach}] [$core yMin] [$site getHeight] ceil]
 
