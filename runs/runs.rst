@@ -240,6 +240,30 @@ macro model and are estimates.
      - not run
      - not kept
      - the stock adder map gives ripple 32-bit sums; ``-noabc`` without the adder map is kept
+   * - place-fanout-1
+     - 684a835
+     - detailed placement
+     - 99,129
+     - 98,482
+     - -56.3
+     - -508.1
+     - not run
+     - not run
+     - not run
+     - 14,519 with taps
+     - the repair in global placement holds every net to 48 loads, and ``stale_all``'s branch of 120 loads becomes six of 28 to 45; one ``ev_clk`` flop ends 20.7 um from the east edge
+   * - place-fanout-2
+     - 684a835
+     - detailed placement
+     - 99,129
+     - 98,482
+     - -52.4
+     - -414.1
+     - not run
+     - not run
+     - not run
+     - 14,519 with taps
+     - the event-side box narrows to 16 um and every ``ev_clk`` flop stays within 18.7 um; the floorplan check passes; not routed
 
 Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
@@ -247,5 +271,6 @@ placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 correction to its own estimates), route1.rst (routing and the sign-off
 checks on the global-route database), route2.rst (where detailed routing
 stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), coverage.rst, scan_shift.rst and
-own_checks.rst (our own checks), and this table. From cts-1 on, timing is
+own_checks.rst (our own checks), and this table. The record Fanout limit in
+placement covers place-fanout-1 and place-fanout-2. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.

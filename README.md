@@ -58,8 +58,8 @@ signed off.
 | model/ | the reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | generated bench cases (from `model/gen_cases.py`) |
 | constraints/ | SDC by mode: `func.sdc` (with `func_test.sdc`, the test controls' budgets that only sign-off reads), `shift.sdc` |
-| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, stitching and reordering, clock tree, routing repair, the repair on the routed database with its renaming of clock nets, and its route) |
-| scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), views and the layout picture |
+| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, the fanout limit in placement, stitching and reordering, clock tree, routing repair, the repair on the routed database with its renaming of clock nets, and its route) |
+| scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), the fanout report, views and the layout picture |
 | signoff/ | sign-off configuration, the specification's limits, the bump feed points and the pending list |
 | doc/ | the specification, the interface, integration notes and the plan review |
 | runs/ | the run table, run records, sign-off figures and the layout picture |
@@ -102,7 +102,11 @@ Every miss below stands in `signoff/pending` with its figure.
   standing wires, did not converge. A repair round that keeps the standing
   wires is not written yet.
 - Slew (row under `electrical`): the 35 loads of one 120-load net read up to
-  331.8 ps at FF against Liberty's 320 ps, after the same reroute.
+  331.8 ps at FF against Liberty's 320 ps, after the same reroute. The net
+  is a branch of `stale_all`, and the first route had it at 278.5 ps. The
+  repair in global placement now holds every net to 48 loads, and the flow
+  has not been routed with that limit yet (run record Fanout limit in
+  placement).
 - Clock tree (pending row `clock_tree`): `core_clk` insertion at SS is
   416.9 ps and skew 97.7 ps at SS and 86.4 ps at FF, against 350 and 80.
   This is the third tree built against the limit (the builder's own
