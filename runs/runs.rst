@@ -252,6 +252,30 @@ macro model and are estimates.
      - not run
      - 13,673
      - size by unit for the README and the specification; the flat synthesis is 8% smaller (Size by unit)
+   * - place-fanout-1
+     - 684a835
+     - detailed placement
+     - 99,129
+     - 98,482
+     - -56.3
+     - -508.1
+     - not run
+     - not run
+     - not run
+     - 14,519 with taps
+     - the repair in global placement holds every net to 48 loads, and ``stale_all``'s branch of 120 loads becomes six of 28 to 45; one ``ev_clk`` flop ends 20.7 um from the east edge
+   * - place-fanout-2
+     - 684a835
+     - detailed placement
+     - 99,129
+     - 98,482
+     - -52.4
+     - -414.1
+     - not run
+     - not run
+     - not run
+     - 14,519 with taps
+     - the event-side box narrows to 16 um and every ``ev_clk`` flop stays within 18.7 um; the floorplan check passes; not routed
 
 Records of the runs: first_placement.rst (first synthesis, floorplan and
 placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
@@ -260,7 +284,8 @@ correction to its own estimates), route1.rst (routing and the sign-off
 checks on the global-route database), route2.rst (where detailed routing
 stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), coverage.rst, scan_shift.rst and
 own_checks.rst (our own checks), CI to global placement (the cut of CI to
-the global-placement database), Size by unit (synth-hier), and this table. From cts-1 on, timing is
+the global-placement database), Size by unit (synth-hier), Fanout limit in
+placement (place-fanout-1 and place-fanout-2), and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
 
 Every run above was built from RTL before c8f0118, which removed logic that
