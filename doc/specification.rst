@@ -1429,17 +1429,25 @@ wires are slower: route-3 read +5.4 ps of setup slack there and -31.9 ps at
 sign-off. The routed database therefore gets a repair stage of its own
 (``flow/eco_repair.tcl``) before the finishing steps. It extracts the wires
 with the kit's extraction rules and via resistances, as sign-off does, and
-repairs slew and capacitance (10% margin), setup (10 ps) and hold (5 ps) at SS
-and FF. ``scan_en`` gets its zero hold budget in that session, so that the
+repairs slew (20% margin), capacitance (10%), setup (25 ps) and hold (20 ps)
+at SS and FF. ``scan_en`` gets its zero hold budget in that session, so that the
 shift-mode paths to the SE pins are repaired with the functional ones, and
 every port that meets logic directly gets a buffer, since the chains are
 relinked after the flow's own port buffers. A clock gate or leaf buffer whose
 register clock pins pass 68 ps of slew at SS is made larger first (ICGx4 to
 ICGx5, then ICGx8DC), because sign-off holds clock pins to 60 ps at TT and
 route-5's worst pin read 69.1 ps at TT and 82.4 ps at SS. Only new and
-resized cells move, and then every signal net is routed again on new guides,
-because the router did not converge when it was given new guides beside the
-standing wires.
+resized cells move, and then every net is routed again on new guides,
+because the router, given the standing wires, counted 1.5 million markers
+within a fifth of its first pass, with the changed nets' guides alone as with
+every net's (Repair with standing wires).
+
+The margins cover what that route changes. On route-6 the repair left
++10.9 ps of setup and +5.0 ps of hold, and sign-off read -2.1 and -8.7 ps
+after the route, so the worst endpoints moved by 13.0 and 13.7 ps. One net's
+slew rose 19% (278.5 to 331.8 ps at FF). A setup margin of 25 ps, a hold
+margin of 20 ps and a slew margin of 20% cover these shifts with a few ps to
+spare.
 
 The extraction must reach every net. Our clock tree names each net after the
 buffer that drives it, and the SPEF reader takes a node of such a net

@@ -22,11 +22,16 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] net_names.tcl]
 
-# Margins on the extracted parasitics. Sign-off reads the same extraction, so
-# the margins only cover the nets that this stage routes again.
-set eco_setup_margin 10
-set eco_hold_margin 5
-set eco_slew_margin 10
+# Margins on the extracted parasitics
+# Sign-off reads the same extraction, so the margins cover what the route of
+# this stage changes, and every net is routed again (flow/eco_route.tcl).
+# On route-6 the repair left +10.9 ps of setup and +5.0 ps of hold, and
+# sign-off read -2.1 and -8.7 ps after the route, shifts of 13.0 and 13.7 ps.
+# One net's slew rose 19% (278.5 to 331.8 ps at FF). The specification
+# derives these figures (Repair on the routed database).
+set eco_setup_margin 25
+set eco_hold_margin 20
+set eco_slew_margin 20
 set eco_cap_margin 10
 
 set block [ord::get_db_block]
@@ -201,6 +206,9 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_iterations 3000 -verbose
 # The timing repair's new buffers and sizes can break slew again.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report "after repair, before routing"
+# The worst endpoints, to set beside sign-off's after the route
+report_checks -path_delay max -corner slow -group_path_count 20 -format end
+report_checks -path_delay min -corner fast -group_path_count 20 -format end
 
 # Only new and resized cells move: the others are locked while legalizing.
 set locked {}
@@ -218,12 +226,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # New guides for every net, which flow/eco_route.tcl routes from scratch.
-# Keeping the standing wires and routing only the changed nets needs guides
-# that match those wires: incremental global routing, started before the
-# repair, stopped it with GRT-0703 in a trial on route-3's database once the
-# changed nets took placement estimates, and the router, given full new
-# guides beside the old wires, counted two million markers within 40% of its
-# first iteration, at 45 GB, and was stopped.
+# Keeping the standing wires and routing only the changed nets was tried on
+# route-6's database in two ways (record Repair with standing wires): with the
+# standing guides kept beside the changed nets' new ones, and with guides on
+# the changed nets alone. Both times the router's first pass counted 1.5
+# million markers at a fifth of the die, against 6,700 when every net is
+# routed afresh, and it took 44 GB.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set unguided 0
 foreach net [$block getNets] {
