@@ -103,12 +103,16 @@ Every miss below stands in `signoff/pending` with its figure.
 
 - Timing (pending rows under `slack`): setup at SS misses by 2.1 ps on one
   path, and hold by 8.7 ps at FF and 0.6 ps at TT, mostly on scan links that
-  cross from one trunk line of the clock tree to another. The repair on the
-  routed database (`flow/eco_repair.tcl`) closed both with margin on the
-  extracted wires, but its route (`flow/eco_route.tcl`) routes every net
-  again, clock nets too, because the router, given new guides beside the
-  standing wires, did not converge. A repair round that keeps the standing
-  wires is not written yet.
+  cross from one trunk line of the clock tree to another (route-6). The
+  repair on the routed database (`flow/eco_repair.tcl`) closed both with
+  margin on the extracted wires, and its route, which lays every net again,
+  moved the worst endpoints by 13.0 and 13.7 ps. Two trials that kept the
+  standing wires stopped with 1.5 million markers in the router's first
+  pass (Repair with standing wires), so the route still lays every net
+  again, and the repair now works to 25 ps of setup and 20 ps of hold. The
+  chains are now ordered subtree by subtree of the clock tree, which cuts
+  the links between trunk lines from 707 to 104. Neither change has been
+  routed yet.
 - Slew (row under `electrical`): the 35 loads of one 120-load net read up to
   331.8 ps at FF against Liberty's 320 ps, after the same reroute. The net
   is a branch of `stale_all`, and the first route had it at 278.5 ps. The
