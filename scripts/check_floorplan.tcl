@@ -120,36 +120,36 @@ foreach entry $macros {
         }
     }
 }
-set rows_inside 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
+proc keepouts_reached {box slack} {
+    # Macros whose keep-out the box reaches, with slack in um
     set x0 [microns [$box xMin]]
     set y0 [microns [$box yMin]]
     set x1 [microns [$box xMax]]
     set y1 [microns [$box yMax]]
-    foreach entry $macros {
+    set reached {}
+    foreach entry $::macros {
         lassign $entry macro mx0 my0 mx1 my1
-        if {$x0 < $mx1 + $halo_x - 0.001 && $mx0 - $halo_x + 0.001 < $x1 && $y0 < $my1 + $halo_y - 0.001 && $my0 - $halo_y + 0.001 < $y1} {
-            incr rows_inside
-            if {$rows_inside <= 5} { lappend misplaced "row [$row getName] reaches into the keep-out of [$macro getName]" }
+        if {$x0 < $mx1 + $::halo_x - $slack && $mx0 - $::halo_x + $slack < $x1
+            && $y0 < $my1 + $::halo_y - $slack && $my0 - $::halo_y + $slack < $y1} {
+            lappend reached $macro
         }
+    }
+    return $reached
+}
+set rows_inside 0
+foreach row [$block getRows] {
+    foreach macro [keepouts_reached [$row getBBox] 0.001] {
+        incr rows_inside
+        if {$rows_inside <= 5} { lappend misplaced "row [$row getName] reaches into the keep-out of [$macro getName]" }
     }
 }
 set intruders 0
 foreach inst [$block getInsts] {
     if {!$legalized} break
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    set x0 [microns [$box xMin]]
-    set y0 [microns [$box yMin]]
-    set x1 [microns [$box xMax]]
-    set y1 [microns [$box yMax]]
-    foreach entry $macros {
-        lassign $entry macro mx0 my0 mx1 my1
-        if {$x0 < $mx1 + $halo_x && $mx0 - $halo_x < $x1 && $y0 < $my1 + $halo_y && $my0 - $halo_y < $y1} {
-            incr intruders
-            if {$intruders <= 5} { lappend misplaced "[$inst getName] is inside the keep-out of [$macro getName]" }
-        }
+    foreach macro [keepouts_reached [$inst getBBox] 0.0] {
+        incr intruders
+        if {$intruders <= 5} { lappend misplaced "[$inst getName] is inside the keep-out of [$macro getName]" }
     }
 }
 result keep-outs [expr {[llength $misplaced] == 0 && $halo_x >= 1.0 && $halo_y >= 1.0}] \
