@@ -183,13 +183,13 @@ set branch_count [llength $branch_inputs]
 # Trunk
 # A root buffer at the pin drives one line driver for each hub, and each
 # line runs on its own, vertical leg first, to a hub at the centre of up to
-# eight branches. Lines carry no other load and are repeated about every
-# 140 um, so that the far hubs, 460 um from the pin, are reached in five
-# stages. At SS a repeater costs about 30 ps and the wire's own delay grows
-# with the square of its length, and 100 to 140 um a stage came out best.
+# eight branches. Lines carry no other load. At five times the kit's width a
+# line has a fifth of the resistance, so the best repeater distance grows by
+# about the square root of five, from 140 um to about 230 um, and the far
+# hubs, 460 um from the pin, are reached in three stages.
 set hub_size 8
 set hub_span 150.0
-set line_step 140.0
+set line_step 230.0
 set root_x [um 6.0]
 set root_y [um 4.0]
 set trunk_count 0
@@ -232,18 +232,17 @@ set root [[trunk_buffer $root_x $root_y $line_drivers] getInst]
 [input_of $root] connect $port_net
 utl::info FLW 971 "core_clk tree: [llength $line_drivers] lines, $trunk_count trunk buffers, $branch_count branches, $leaf_count register leaves, [llength $gates] gates and $clones clones, [llength $macros] macro buffers"
 
-# Trunk spacing
-# Lines and hubs are routed at twice the spacing, which takes off part of
-# their coupling. A wider wire would halve their resistance, but the kit
-# allows only widths from its width tables (M6: 0.032, then 0.16 um), and
-# route-4's double width left 150 rect-only markers on these nets that
-# detailed routing could not remove.
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
+# Trunk width and layers
+# Lines and hubs take the kit's next legal width (0.12 um on M4 and M5,
+# 0.16 um on M6 and M7), five times the minimum.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16}
 foreach net [$block getNets] {
     if {[string match ctree_trunk_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
+set top_clock_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxLayerForClock]] getName]
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_clock_layer
 
 # Balance
 # Bottom up, each node is delayed by pad buffers until its latest sink
@@ -317,17 +316,59 @@ proc balance {inst pad_delay} {
     }
 }
 
-# The lines set the difference between near and far sinks, so the balance
-# estimates every clock wire as the trunk's: M6 at its own width, with the
-# coupling that twice the spacing leaves.
+proc root_arrival {} {
+    set arrival [get_property [get_pins [[input_of $::root] getName]] arrival_max_rise]
+    return [expr {$arrival * $::time_scale}]
+}
+
+proc sink_spread {} {
+    # Earliest and latest register and macro clock pin of core_clk, from the
+    # root's input
+    set pins [all_registers -clock core_clk -clock_pins]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+    }
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || [string match -nocase *inf* $arrival]} continue
+        set arrival [expr {$arrival * $::time_scale}]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    set origin [root_arrival]
+    return [list [expr {$earliest - $origin}] [expr {$latest - $origin}]]
+}
+
+# Every pass routes the whole block and balances on those routes, so each
+# clock net is timed on its own layers, width and rule, as the clock tree
+# report times it after global routing. The placement estimate has one wire
+# for every clock net, and taken as the lines' wire it put the latest sink
+# 36 ps early. Delays are nominal here, as in the report, and the SDC's
+# derates return when the finishing hook reads the SDC again.
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 set pad_count 0
 set_propagated_clock [get_clocks core_clk]
-set_wire_rc -clock -resistance 0.0119 -capacitance 0.16
+unset_timing_derate
+proc route_estimate {} {
+    # The new cells stand where the script put them, the 33 root and line
+    # drivers on one spot, and the router spent minutes on that overflow.
+    detailed_placement
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+}
 foreach pad_delay {26.0 26.0 26.0} {
-    estimate_parasitics -placement
+    route_estimate
     set latest [dict create]
     set pads_added 0
     balance $root $pad_delay
-    utl::info FLW 972 "core_clk balance: latest sink at [format %.1f [latest_under $root]] ps, $pads_added pads added"
+    utl::info FLW 972 "core_clk balance: latest sink at [format %.1f [expr {[latest_under $root] - [root_arrival]}]] ps from the root, $pads_added pads added"
 }
+route_estimate
+lassign [sink_spread] earliest latest
+utl::info FLW 974 [format "core_clk after balance, global-route estimate: %.1f to %.1f ps from the root, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+
+# The stage's placement and repairs change the nets, and the routing stage
+# routes again from scratch, so these guides are dropped.
+foreach net [$block getNets] { $net clearGuides }

@@ -66,10 +66,19 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 # core_clk's tree is built by flow/clock_tree.tcl before the tree builder
 # runs, and the builder only builds ev_clk. The timing repair runs in the
 # hook once the SDC has been read against the tree.
+# The router keeps clock nets that drive clock cells (lines, hubs, branches,
+# pads) on M4 to M7 and routes the nets to the flops as signals.
+# flow/clock_tree.tcl sets the range, since the balance routes the block.
+# With M6 and M7 alone, the global route of the wide lines did not converge
+# (still in its extra iterations after 21 minutes, against one minute here).
+export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -clk_nets ev_clk -sink_clustering_enable -repair_clock_nets \
+# The builder's repair of long clock wires works on every clock net, and it
+# put 37 buffers into core_clk's lines of 230 um after the balance, so it is
+# left out. ev_clk's tree lies within 20 um of its pin.
+export CTS_ARGS = -clk_nets ev_clk -sink_clustering_enable \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_size 30 -sink_clustering_max_diameter 60
@@ -79,9 +88,6 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
 
 # Routing
-# The clock tree is built with M5's wire resistance, and M4 is as good, so
-# clock nets are kept off M2 and M3.
-export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 # A marker report after every detailed-route iteration shows where the router
