@@ -1026,12 +1026,13 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
    * - root, at the pin
      - BUFx24
      - one line driver for each hub (32)
-   * - line, repeated about every 140 um, vertical leg first
+   * - line, repeated about every 230 um, vertical leg first
      - BUFx24
-     - the next repeater only, on M4 to M7 at twice the spacing
+     - the next repeater only, on M4 to M7 at 0.12 um (M4, M5) or 0.16 um
+       (M6, M7), the kit's next legal width
    * - hub
      - BUFx24
-     - up to 8 branches within 150 um
+     - up to 8 branches within 150 um, at the lines' width
    * - branch
      - BUFx16f
      - up to 12 gates, leaves and macro buffers within 60 um
@@ -1043,7 +1044,11 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
 A clock gate with more flops than that is cloned, one clone for each group,
 with the same enables, so that gated and ungated flops are equally deep. Then
 every node is delayed with BUFx4 pads until its latest sink arrives with its
-latest sibling's. With the lines at their own width and twice the spacing,
+latest sibling's, timed on a global route of the whole block, so that each
+clock net has its own layers and width. At the lines' width the best
+repeater distance is about the square root of five times the 100 to 140 um
+found at the minimum width. With the lines at their own width and twice the
+spacing (route-5, repeated every 140 um),
 the tree gives 343 to 453 ps of insertion and 110 ps of skew at SS, and 213
 to 319 ps and 106 ps at FF, on global-route parasitics (route-5 in
 runs/ctstree.rst). The same tree with lines at double width, which the kit
@@ -1051,7 +1056,10 @@ does not allow, gave 305 to 381 ps and 76 ps. Routed, on sign-off's
 extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at SS, and
 197.7 to 285.9 ps and 88.2 ps at FF (route-5 in runs/route5.rst). Insertion
 at SS is over the limit, and the distance sets it: the latest path has the root, five line
-stages and the hub before it reaches the branch.
+stages and the hub before it reaches the branch. With the wide lines, the
+farthest hubs are three line stages from the root, and the balance's own
+global-route estimate at the tree stage is 243.8 to 310.9 ps at SS (tree-5 in
+runs/ctstree.rst).
 
 The scan chains are reordered after the tree is built, so that a chain takes
 the flops of one clock leaf after another (flow/scan_reorder.tcl). Chains

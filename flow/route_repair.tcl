@@ -3,12 +3,39 @@
 # clock tree stage, so this hook repairs setup and then a bounded hold pass,
 # and routes the changed nets again.
 estimate_parasitics -global_routing
+
+# Wide nets and the cells on them are held for the repair, so that neither
+# the repair nor the legalizer changes them and no wide net is routed again
+# incrementally. With wide lines, the incremental route stopped with an edge
+# usage of 65,535 (GRT-0228) otherwise.
+set block [ord::get_db_block]
+set locked {}
+set wide_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setDoNotTouch 1
+    lappend wide_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 980 "[llength $wide_nets] wide nets and [llength $locked] cells on them held for the repair"
+
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 3000
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach net $wide_nets {
+    $net setDoNotTouch 0
+}
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -495,3 +495,233 @@ clock wire, leaves too, at the lines' resistance. The trial was not
 detailed-routed, so whether the router can lay wide lines clean is still
 open, and the incremental global routing's failure must be avoided before the
 flow can take this rule.
+
+Wide lines in the flow (tree-5)
+-------------------------------
+
+The fifth tree takes the trial's lines into the flow: 0.12 um on M4 and M5
+and 0.16 um on M6 and M7, repeaters about 230 um apart, on route-6's
+placement. Three things changed on the way, and one did not work.
+
+The tree builder's buffers in the lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's tree was not the tree that its balance had timed. The tree
+builder runs after our script to build ``ev_clk``, and with
+``-repair_clock_nets`` it repairs long wires on every clock net, ours too. With
+lines of 230 um it reported ``Found 38 long wires`` (RSZ-0047) and put a
+buffer into 38 lines after the balance. The trial's tree-stage database has
+them: 38 BUFx12f and BUFx6f cells at the SLVT threshold
+(``wire26226`` on ``ctree_trunk_8``, for example), each driving the rest of its
+line as a new net with the wide rule. Route-6, with lines of 140 um, has no
+such repair. The option is now left out of ``CTS_ARGS``, and
+the stage log shows no RSZ-0047.
+
+Incremental global routing and GRT-0228
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial stopped in the repair after global route, in the setup pass, at
+its 271st iteration, while the repair kept rebuffering the enable net of
+``ctree_gate_213`` (worst endpoint ``ctree_gate_213/ENA``)::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (112, 326) usage=65535 limit=3300
+
+The global-route grid has 0.57 um cells, so the edge lies at (63.8, 185.8) um,
+about 9 um from that clock gate in the northwest. A usage of 65,535 is minus
+one in the router's unsigned 16-bit edge counter: more usage was taken off
+that edge than had been put on it. We ran these reproductions on the trial's
+tree-stage database, each in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reproduction
+     - result
+   * - one trunk repeater moved by 2 um inside ``global_route -start_incremental`` and ``-end_incremental``, its two wide nets rerouted
+     - no error
+   * - three trunk repeaters moved by 2 um and back, 20 times, each time with ``-end_incremental``
+     - no error; total demand alternates between 2,120,030 and 2,120,035 and does not drift
+   * - the same with two leaf buffers and a branch buffer (no wide rule)
+     - no error; 2,120,294 and 2,120,295
+   * - three trunk repeaters moved and restored by the database's undo (``dbDatabase_undoEco``), with ``estimate_parasitics -global_routing`` after each, 13 times
+     - no error
+   * - the flow's repair (``repair_design``, then ``repair_timing -setup``) in incremental mode, without pin access, 2 threads
+     - no error; setup ended at +5.1 ps after 167 endpoints, another course than the trial's
+   * - the flow's global-route stage as the trial ran it, with pin access
+     - not finished: stopped twice by the machine's out-of-memory killer, once in pin access and once in global routing
+
+So moving, rerouting and undoing a wide net does not by itself take usage
+below zero, and the failure was not reproduced outside the trial's own run.
+One more mechanism is in this router: when it cannot remove overflow, it
+drops a net's wide rule and routes it at minimum width (GRT-0273,
+``Disabled NDR (to reduce congestion)``). We saw it on nine lines when the
+clock layers were M6 and M7 only. A net narrowed that way and later routed
+again incrementally would be taken off at its full width, which is the
+kind of miscount that the error shows, but the trial's log has no GRT-0273,
+so this is a likely cause and not a shown one.
+
+The flow now locks every cell on a wide net (the lines, hubs, their
+branches and pads, and the wide nets of ``ev_clk``) for the repair after
+global route, and unlocks them after ``global_route -end_incremental``
+(``flow/route_repair.tcl``). The repair and the legalizer then move none of
+them, no wide net becomes dirty, and incremental routing never takes a wide
+net's usage off. The rest of the repair stays incremental. The balanced
+tree should not move after its balance in any case.
+
+Layers
+~~~~~~
+
+The router applies the clock layer range only to clock nets that drive
+clock cells (lines, hubs, branches, pads); the nets to the flops are routed
+as signals, which is why the leaves' guides lie on M2 and M3. Holding the
+lines on M6 and M7 therefore takes only ``set_routing_layers -clock M6-M7``.
+On the trial's tree-stage database that route was still in its extra
+iterations to remove overflow after 21 minutes, against one minute with M4
+to M7, and at the tree stage it narrowed nine lines (GRT-0273). The flow
+keeps M4 to M7. The M6 straps are 0.288 um pairs every 5.4 um and the M7
+straps 0.544 um pairs every 10.8 um (``flow/pdn.tcl``), so both layers have
+room; what failed is the router's convergence with the lines restricted to
+two layers, not the tracks. The trial's guides, by a short odb script
+(per-layer length of the guides of each class of clock net, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - M1 to M3 (pin stubs)
+     - M4
+     - M5
+     - M6
+     - M7
+   * - lines and hubs (88), trial
+     - 714
+     - 4,669
+     - 4,387
+     - 702
+     - 13
+   * - branches (256), trial
+     - 3,672
+     - 5,014
+     - 4,210
+     - 319
+     - 0
+
+Balance on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's balance timed every clock wire, leaves and branches too, as the
+lines' wide wire on the placement estimate, with the SDC's derates, and it
+put the latest sink at 325.5 ps where the report on the global routes read
+361.9 ps. The balance now routes the whole block (``global_route``, after
+``detailed_placement``, since the new cells stand on top of each other) and
+times every clock net on its own routes with ``estimate_parasitics
+-global_routing``, at nominal delays and from the root's input, as the clock
+tree report does. It does this before each of its three passes and once
+more at the end, and then drops the guides, since the routing stage routes
+again. The four routes add about five minutes to the stage. The log gives
+at SS::
+
+    [INFO FLW-0972] core_clk balance: latest sink at 324.9 ps from the root, 72 pads added
+    [INFO FLW-0972] core_clk balance: latest sink at 307.9 ps from the root, 17 pads added
+    [INFO FLW-0972] core_clk balance: latest sink at 309.1 ps from the root, 7 pads added
+    [INFO FLW-0974] core_clk after balance, global-route estimate: 243.8 to 310.9 ps from the root, skew 67.1 ps
+
+The stage's session has both corners loaded, and the balance takes the
+arrival that it reports, which we compare with the report at SS.
+
+Latest and earliest sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's report named the FIFO's storage words as the latest sinks at
+both corners (``u_fifo.g_word[6]``, 361.9 ps at SS), the sequence registers of
+engines 4 and 6 as the earliest at SS (259.7 ps) and the configuration unit's
+registers as the earliest at FF. We traced their clock paths on the trial's
+tree-stage database, cell by cell, with the Manhattan distance between each
+cell and the load below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - place (um)
+     - path from the root
+     - cells above the flop
+     - distance (um)
+   * - FIFO word 6 (``data[52]``)
+     - (318.8, 147.2)
+     - root, line driver, two repeaters, hub at (331.8, 140.1), branch, gate,
+       and three BUFx6f from the builder's repair
+     - 10
+     - 488
+   * - engine 4 (``n_seq[13]``)
+     - (255.5, 144.2)
+     - root, line driver, one repeater, hub, branch, gate, and two BUFx12f
+       from the builder's repair
+     - 8
+     - 396
+   * - engine 0's ungated leaf (``a_valid``)
+     - (162.6, 103.1)
+     - root, two pads, line driver, one repeater, hub, branch, leaf buffer
+     - 8
+     - 281
+
+The FIFO words hang on a line that runs north along the west edge to
+y = 140 um and then east along the channel to the hub at the east end, 460 um
+of wire in three stages, and the builder's repair had put a weak BUFx6f into
+each of those stages. That repair is gone in tree-5. We did not change the
+structure further, because no global-route database of tree-5 was reached
+to show what sets the spread now. The options, for the next run:
+
+- A placement region that holds the FIFO storage further west along the
+  channel would shorten its line. The words stand where the specification puts
+  them, next to the east engine column, so this is a floorplan change and
+  needs a new placement.
+- The far hubs could drive the gates and leaves directly and drop the
+  branch level, one BUFx16f stage (about 25 ps at SS), but a hub would then
+  drive up to 96 loads over 150 um, so far hubs would need smaller groups.
+- Engine 0's ungated leaf is already padded at the root (two BUFx4), so it
+  is early because it is near, not because a level is missing.
+
+Figures
+~~~~~~~
+
+Insertion is from the root's input to every register and macro clock pin,
+at nominal delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree, parasitics
+     - ``core_clk`` SS (ps)
+     - skew SS (ps)
+     - ``core_clk`` FF (ps)
+     - skew FF (ps)
+   * - route-6, sign-off's extraction (the committed flow's tree)
+     - 319.2 to 416.9
+     - 97.7
+     - 198.0 to 284.4
+     - 86.4
+   * - trial, clock tree report on global routes
+     - 259.7 to 361.9
+     - 102.2
+     - 164.0 to 221.0
+     - 57.0
+   * - tree-5, the balance's own global-route estimate at the tree stage
+     - 243.8 to 310.9
+     - 67.1
+     - not read
+     - not read
+
+Not done
+~~~~~~~~
+
+Tree-5 did not reach a global-route database in this session. Its tree
+stage ran to the end of the balance four times, with the same figures each
+time, and three runs of the whole stage were stopped by the machine's
+out-of-memory killer while a detailed route of another build held 43 GB of
+the 47 GB. So the clock tree report on tree-5's global routes, the agreement
+between the balance and that report, the guides' layers for tree-5, setup
+and hold after the repair, and whether the held wide nets keep the
+incremental route clear of GRT-0228 are all unread. The cause of GRT-0228 is
+not shown either. ``make grt`` from this checkout builds the tree stage and
+the global-route stage on route-6's placement.
