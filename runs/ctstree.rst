@@ -560,24 +560,26 @@ again incrementally would be taken off at its full width, which is the
 kind of miscount that the error shows, but the trial's log has no GRT-0273,
 so this is a likely cause and not a shown one.
 
-The flow now locks every cell on a wide net (the lines, hubs, their
-branches and pads, and the wide nets of ``ev_clk``) for the repair after
-global route, and unlocks them after ``global_route -end_incremental``
-(``flow/route_repair.tcl``). The repair and the legalizer then move none of
-them, no wide net becomes dirty, and incremental routing never takes a wide
-net's usage off. The rest of the repair stays incremental. The balanced
-tree should not move after its balance in any case.
+The flow now holds every wide net (do-not-touch) and locks every cell on
+one (the lines, hubs, their branches and pads) for the repair after global
+route, and releases them after ``global_route -end_incremental``
+(``flow/route_repair.tcl``). The repair and the legalizer should then change
+none of them, so no wide net is marked for rerouting and the incremental
+route never takes a wide net's usage off. The rest of the repair stays
+incremental. The balanced tree should not move after its balance in any
+case. This hook has not run yet.
 
 Layers
 ~~~~~~
 
-The router applies the clock layer range only to clock nets that drive
-clock cells (lines, hubs, branches, pads); the nets to the flops are routed
-as signals, which is why the leaves' guides lie on M2 and M3. Holding the
-lines on M6 and M7 therefore takes only ``set_routing_layers -clock M6-M7``.
-On the trial's tree-stage database that route was still in its extra
-iterations to remove overflow after 21 minutes, against one minute with M4
-to M7, and at the tree stage it narrowed nine lines (GRT-0273). The flow
+The guides show that the router applies the clock layer range only to
+clock nets that drive clock cells (lines, hubs, branches, pads). The nets to
+the flops are routed as signals, and the leaves' guides lie on M2 and M3.
+Holding the lines on M6 and M7 therefore takes only ``set_routing_layers
+-clock M6-M7``. On the trial's tree-stage database that route was still in
+its extra iterations to remove overflow after 21 minutes, against one minute
+with M4 to M7, and in a first try of the new balance it narrowed nine lines
+(GRT-0273) before we stopped it. The flow
 keeps M4 to M7. The M6 straps are 0.288 um pairs every 5.4 um and the M7
 straps 0.544 um pairs every 10.8 um (``flow/pdn.tcl``), so both layers have
 room; what failed is the router's convergence with the lines restricted to
