@@ -112,7 +112,11 @@ Every miss below stands in `signoff/pending` with its figure.
   the trunk lines run on M4 and M5 at the kit's minimum width. A fourth
   tree with lines at the kit's next legal width (0.12 um) took 91 ps off the
   latest sink at global route but still missed at SS, and stopped the flow's
-  incremental global routing; it has not been detailed-routed.
+  incremental global routing; it has not been detailed-routed. The flow now
+  builds a fifth tree with those lines, balanced on global routes, which
+  puts its latest sink at 310.9 ps and its skew at 67.1 ps at SS by its own
+  estimate at the tree stage; it has not been read after global routing
+  yet (runs/ctstree.rst).
 - Size: 104,206 standard cells against the plan's 50,000 (pending row
   `size_target`). Every unit is at the plan's size; seven engines would give
   92,518 at synthesis, and `NUM_ENGINES` stays 8.
