@@ -151,6 +151,98 @@ signoff: $(RESULTS)/6_final.gds
 	    scripts/own_checks.sh $(RESULTS); own=$$?; \
 	    test $$status = 0 && test $$own = 0
 
+# Timing ECO to 900 MHz
+# Each round works on a copy of the database before it (round 1 on the routed
+# base), in a flow variant of its own, where it is routed, finished and
+# streamed. The base is never written. Round 1 extracts its own parasitics
+# unless ECO900_SPEF_DIR names sign-off's for the same database.
+ECO900_ROUNDS := 1 2
+ECO900_LAST := $(lastword $(ECO900_ROUNDS))
+ECO900_SPEF_DIR ?=
+eco900_dir = $(BUILD)/results/asap7/bolero_spt/eco900_$(1)
+
+# The incremental route keeps the standing wires and routes only the nets
+# that a round changed, then puts the fill back and writes 6_1_fill.odb. It
+# is being written for the base's own repair and does not exist yet, so the
+# route step stops at this path until it does.
+ECO_ROUTE_TCL ?= $(CURDIR)/flow/eco_route_incremental.tcl
+
+# Round N: copy, edits, incremental route, final report and GDS
+define eco900_round
+$(call eco900_dir,$(1))/6_0_start.odb: $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_start.odb eco/common.tcl eco/round$(1).tcl $(3)
+	rm -f $$@
+	mkdir -p $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
+	ECO_IN=$$< ECO_OUT=$$@ ECO_SPEF_DIR=$(4) ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) eco/round$(1).tcl \
+	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_round.log 2>&1; \
+	    status=$$$$?; grep '^ECO' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_round.log; test $$$$status = 0
+	test -s $$@
+
+$(call eco900_dir,$(1))/6_1_fill.odb: $(call eco900_dir,$(1))/6_0_round.odb
+	rm -f $$@
+	$(ORFS) FLOW_VARIANT=eco900_$(1) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ECO_ROUTE_TCL) \
+	    RUN_LOG_NAME_STEM=6_0_eco_route ECO_ROUTE_IN=$$(abspath $$<) ECO_ROUTE_OUT=$$(abspath $$@)
+	test -s $$@
+	cp $(call eco900_dir,$(1))/6_0_round.sdc $(call eco900_dir,$(1))/6_1_fill.sdc
+	cp $(call eco900_dir,$(1))/6_0_round.sdc $(call eco900_dir,$(1))/6_final.sdc
+
+$(call eco900_dir,$(1))/6_final.odb: $(call eco900_dir,$(1))/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco900_$(1) do-6_report
+
+$(call eco900_dir,$(1))/6_final.gds: $(call eco900_dir,$(1))/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco900_$(1) do-gds
+endef
+
+$(eval $(call eco900_round,1,$(RESULTS)/6_final.odb,,$(ECO900_SPEF_DIR)))
+$(eval $(call eco900_round,2,$(call eco900_dir,1)/6_final.odb,$(call eco900_dir,1)/6_0_round.changed,))
+
+# Paths of the routed base at 1.111 ns, sorted by cause, on sign-off's
+# parasitics of the base
+ECO900_PATHS := build/eco900_paths
+.PHONY: eco900-paths
+eco900-paths: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO900_PATHS)
+	PATHS_DB=$< PATHS_SPEF=build/signoff/bolero_spt/parasitics/SS.spef CORNER=slow \
+	    PATHS_OUT=$(ECO900_PATHS)/ss_setup.tsv openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	    scripts/eco900_paths.tcl > $(ECO900_PATHS)/ss_setup.log 2>&1
+	PATHS_DB=$< PATHS_SPEF=build/signoff/bolero_spt/parasitics/FF.spef CORNER=fast \
+	    PATHS_OUT=$(ECO900_PATHS)/ff_hold.tsv openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	    scripts/eco900_paths.tcl > $(ECO900_PATHS)/ff_hold.log 2>&1
+	python3 scripts/eco900_paths.py $(ECO900_PATHS)/ss_setup.rpt
+	python3 scripts/eco900_paths.py $(ECO900_PATHS)/ff_hold.rpt
+
+# The rounds' own checks on bad input, with one driven net taken out of
+# sign-off's SS parasitics of the base
+ECO900_SELFTEST := build/eco900_selftest
+.PHONY: eco900-selftest
+eco900-selftest: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO900_SELFTEST)
+	awk '/^\*D_NET/ { count++ } count == 1000 && /^\*D_NET/ { drop = 1 } \
+	    drop && /^\*END/ { drop = 0; next } !drop' build/signoff/bolero_spt/parasitics/SS.spef \
+	    > $(ECO900_SELFTEST)/SS.spef
+	ECO_IN=$< ECO_SPEF_DIR=$(ECO900_SELFTEST) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	    eco/selftest.tcl > $(ECO900_SELFTEST)/selftest.log 2>&1; status=$$?; \
+	    grep '^selftest' $(ECO900_SELFTEST)/selftest.log; test $$status = 0
+
+# Round 1's edits alone, on a copy of the base, without routing
+.PHONY: eco900-trial
+eco900-trial: $(call eco900_dir,1)/6_0_round.odb
+
+.PHONY: eco900 signoff-900
+eco900: $(call eco900_dir,$(ECO900_LAST))/6_final.gds
+
+# Sign-off at 900 MHz
+# Kept apart from the base's sign-off until the base closes; the limits must
+# be the ones that the locked file gives.
+signoff-900: $(call eco900_dir,$(ECO900_LAST))/6_final.gds
+	python3 scripts/eco900_limits.py --check
+	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(NUM_CORES) \
+	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; test $$status = 0
+
 # Hand-off views
 # GDS, netlist, SPEF and SDCs of the final database, and a Liberty view for
 # each corner, each written in a session of its own.

@@ -1430,15 +1430,49 @@ ECO to 900 MHz
 The netlist freezes at 870 MHz. Going to 1.111 ns takes 38 ps from every path,
 3.3% of the period, and the uncertainty shrinks by 1.1 ps. Every path with
 less than 37 ps of slack at the base period must be mended by the ECO. A round
-may resize, re-threshold, buffer or move standard cells, and adds no flop. All
-rounds together change at most 3% of instances (about 1,500 of 50,000). Each
-round is a script on the routed database, proved equivalent to the frozen
-netlist, and signed off at 900 MHz. The RTL, floorplan, macros, pins, power grid
-and clock tree stay frozen.
+may resize, re-threshold, buffer or move standard cells. It adds no flop and
+touches no clock-tree cell, macro, pin or power-grid shape. The RTL,
+floorplan, macros, pins, power grid and clock tree stay frozen, and so does
+the logic, apart from the restructuring below.
 
-On the routed base run (route-5), an OpenSTA session on sign-off's extracted
-parasitics at SS, in functional mode, found 222 endpoints with less than 38 ps
-of setup slack, one of them below zero; the ECO's rounds start from there.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - base count
+     - 104,206 standard cells in route-6's final database (taps, fill and
+       macros aside)
+   * - cap on changed instances, all rounds together
+     - 3% of the base count, 3,126
+   * - what counts
+     - every instance added, removed, resized, re-thresholded or moved, once
+
+Each round is a script (``eco/round1.tcl``, ``eco/round2.tcl``) that runs on a
+copy of the database before it, round 1 on the routed base's final database.
+It prints its own counts and the running total and stops above the cap. It
+writes its database into a flow variant of its own (``eco900_1``,
+``eco900_2``), where the changed nets are routed incrementally and the
+flow's final report and GDS follow. The base database is never written.
+
+Sign-off at 900 MHz has a configuration of its own. Its limits are the
+locked ones with ``core_clk`` at 1.111 ns and 33.4 ps of setup uncertainty
+(3%, rounded up to 0.1 ps as in the SDC), and its ``[frozen]`` table holds
+the last round against the routed base: ports, pins, pin order, outline,
+clock tree and logic. The functional SDC takes the period from
+``CORE_PERIOD_PS``, so the 870 MHz constraints are unchanged.
+
+The handoff compare and the dispatcher's issue compare (the sequence
+compare) may be restructured into majority form, to move a late input
+closer to the cone's output. A round that does so must name the cone that
+it replaces and the proof that covers it, and the ``[frozen]`` table then
+lists the cone as an exception to logic. No round does so yet.
+
+On route-6, an OpenSTA session on sign-off's extracted parasitics at SS, in
+functional mode, reads -2.1 ps at 1.149 ns, as sign-off does, and 215
+endpoints with less than 38 ps of setup slack. At 1.111 ns 197 endpoints
+fail, WNS -39.0 ps and TNS -2,166.9 ps. Route-5 had 222 endpoints under 38
+ps. The ECO's rounds start from route-6's paths.
 
 
 Verification

@@ -228,6 +228,18 @@ macro model and are estimates.
      - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
      - 15,225 in the final database
      - clock-pin slew at TT now passes; one 120-load net over 320 ps of slew at FF; tree 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; IR 2.14%, power 134.8 mW; three faults of the end-to-end run fixed (route6.rst)
+   * - eco900-1 trial
+     - 684a835
+     - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
+     - 99,129
+     - 104,275 (route-6's 104,206 and 69 hold buffers)
+     - at 1.111 ns: -39.0 on route-6, +10.8 after the round (nets that it changed on placement estimates)
+     - -2,166.9 on route-6, 0 after the round
+     - at FF: -8.7 on route-6, +5.0 after the round
+     - not routed
+     - not routed
+     - not measured
+     - threshold swaps to SLVT on the failing cones (1,074) close setup at 900 MHz before routing, sizing (15) gives the 10 ps margin; 1,155 instances changed of the cap of 3,126; sign-off's frozen check passes (record "900 MHz timing ECO")
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -246,6 +258,7 @@ placement), event_side_region.rst (place-5 to place-7), dr10_dr11_estimate.rst
 (trial clock tree and static drop), ctstree.rst (cts-1 to cts-3, with a
 correction to its own estimates), route1.rst (routing and the sign-off
 checks on the global-route database), route2.rst (where detailed routing
-stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), coverage.rst, scan_shift.rst and
-own_checks.rst (our own checks), and this table. From cts-1 on, timing is
+stalls), route3.rst, route5.rst and route6.rst (routed runs and their sign-off; route-6 is the first run of ``make signoff`` from a clean checkout), the records "Route-6's paths at 900 MHz" and "900 MHz timing ECO" (the
+ECO's path analysis and rounds), coverage.rst, scan_shift.rst and own_checks.rst (our own checks),
+and this table. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.

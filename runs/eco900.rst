@@ -1,0 +1,263 @@
+900 MHz timing ECO
+==================
+
+The 900 MHz grade is made from the routed base by scripted rounds. Each
+round is an OpenROAD script in ``eco/`` that works on a copy of the
+database before it, round 1 on the base's final database, and writes its
+own database into a flow variant of its own. Each variant is then routed
+incrementally, put through the flow's final report and streamed, and the
+last one is signed off with ``signoff/bolero_spt_900.toml``. The base is
+never written. The rounds were planned from route-6's paths at 1.111 ns
+(the record "Route-6's paths at 900 MHz"), and round 1's edits were tried on
+a copy of route-6's final database, without routing.
+
+The rounds
+----------
+
+Every round loads both corners (SS and FF), reads the database's
+parasitics, and times the functional SDCs as sign-off reads them, with
+``CORE_PERIOD_PS`` at 1111. Registers, macros, the clock tree's cells and the
+taps are marked untouchable. A round then works in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it changes
+     - why here
+   * - threshold swaps
+     - every RVT or LVT cell on a path under the setup margin goes to SLVT,
+       in up to four passes
+     - the twins share footprint and pins, so no wire moves and the
+       extracted parasitics stay valid
+   * - sizing
+     - ``repair_timing -sequence sizeup`` under the same margin
+     - the deep compare trees end in drivers with eight to 40 loads
+   * - buffering
+     - ``repair_timing -sequence sizeup,buffer``
+     - for loads that a larger driver cannot carry
+   * - hold
+     - ``repair_timing -hold`` at a 5 ps margin, registers and macros freed
+       for buffers ahead of their pins only
+     - the base's scan links fail hold, and faster cells can add more
+   * - legalizing
+     - fill removed, every cell that kept its footprint locked,
+       ``detailed_placement``
+     - only new and resized cells move
+
+A round prints its counts (added, removed, resized, re-thresholded,
+moved, each instance once), the running total over the rounds and its share
+of the cap of 3,126, and it stops if the total passes the cap. It writes
+its database, the SDC that it timed and the running total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - input
+     - parasitics
+     - setup margin
+     - target
+   * - 1
+     - copy of the base's ``6_final.odb``
+     - its own extraction, or sign-off's SPEF of the base
+       (``ECO900_SPEF_DIR``)
+     - 10 ps
+     - the 197 failing endpoints and the eight hold misses of the base
+   * - 2
+     - copy of round 1's ``6_final.odb``
+     - its own extraction of round 1's routed result
+     - 5 ps
+     - what round 1's new wires cost, on the nets that its route laid again
+
+No round restructures logic. The handoff compare and the dispatcher's
+issue compare may be rewritten in majority form, but their late inputs
+already enter at the top of the cone, and the trial below closed setup
+without it.
+
+Make targets
+------------
+
+``make eco900`` builds every round in turn, and ``make signoff-900`` signs off
+the last. ``make eco900-trial`` runs round 1's edits alone, and ``make
+eco900-paths`` repeats the path analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``eco900_N``
+     - made by
+   * - ``6_0_start.odb``
+     - a copy of the base's ``6_final.odb`` (round 1) or of round N-1's
+   * - ``6_0_round.odb``, ``.sdc``, ``.changed``
+     - ``eco/roundN.tcl``
+   * - ``6_1_fill.odb``, ``6_1_fill.sdc``, ``6_final.sdc``
+     - the incremental route, then copies of the round's SDC
+   * - ``6_final.odb``, ``.v``, ``.spef``
+     - ORFS ``do-6_report`` with ``FLOW_VARIANT=eco900_N``
+   * - ``6_final.gds``
+     - ORFS ``do-gds`` with the same variant
+
+The route step calls ``flow/eco_route_incremental.tcl`` through ORFS's
+``run`` target with ``ECO_ROUTE_IN`` and ``ECO_ROUTE_OUT``. That script is
+being written for the base's own repair and is not in the repository yet,
+so ``make eco900`` stops at that step. It must keep the standing wires,
+route the nets whose pins a round changed or moved, put the fill back and
+write ``6_1_fill.odb``. ``ECO_ROUTE_TCL`` names another script.
+
+Sign-off at 900 MHz
+-------------------
+
+``signoff/bolero_spt_900.toml`` includes ``signoff/bolero_spt_900.limits.toml``,
+which ``scripts/eco900_limits.py`` writes from the locked limits. Only the
+functional ``core_clk`` entry differs (1.111 ns, 33.4 ps of setup
+uncertainty), and the script stops if the result differs anywhere else or
+if it finds no such entry. ``make signoff-900`` checks that the committed
+copy is still what the locked file gives. What both configurations share
+(macros, scan, shift budgets, coverage, crossings) now lives in
+``signoff/bolero_spt_common.toml``, and the base's configuration reads the
+same as before. The ``[frozen]`` table holds the last round against the
+base's database (ports, pins, pin order, outline, clock tree and logic),
+and two goals of its own bound the period to 1.111 ns and the changed
+instances to 3,126.
+
+``signoff validate`` accepts both configurations and the generated limits.
+``--only lock`` found no lock folder beside this checkout, so the lock was
+not compared.
+
+Round 1 on route-6
+------------------
+
+Round 1 ran on a copy of route-6's ``6_final.odb`` with sign-off's SPEF of
+route-6 for SS and FF, 3 threads, in 7 min 20 s and at 6.0 GB::
+
+    ECO_IN=build/trial/6_0_start.odb ECO_OUT=build/trial/round1.odb \
+    ECO_SPEF_DIR=<route-6 sign-off>/parasitics openroad -threads 3 eco/round1.tcl
+
+Nets that the sizing and the buffers changed are timed on placement
+estimates, and every other net, the re-thresholded cells' too, on the
+extracted wires. Nothing was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup at SS, WNS
+     - TNS
+     - failing endpoints
+     - hold at FF, WNS
+     - TNS
+     - failing endpoints
+   * - start (route-6)
+     - -39.0 ps
+     - -2,166.9 ps
+     - 197
+     - -8.7 ps
+     - -35.0 ps
+     - 8
+   * - threshold pass 1 (1,010 cells)
+     - -11.6 ps
+     - -232.5 ps
+     - 35
+     - -8.7 ps
+     - -35.0 ps
+     - 8
+   * - threshold pass 2 (46 cells)
+     - -1.2 ps
+     - -5.1 ps
+     - 7
+     - -8.7 ps
+     - -35.0 ps
+     - 8
+   * - threshold passes 3 and 4 (18 cells)
+     - +1.3 ps
+     - 0
+     - 0
+     - -8.7 ps
+     - -35.0 ps
+     - 8
+   * - sizing (15 cells)
+     - +10.8 ps
+     - 0
+     - 0
+     - -8.7 ps
+     - -35.0 ps
+     - 8
+   * - buffering
+     - +10.8 ps
+     - 0
+     - 0
+     - -8.7 ps
+     - -35.0 ps
+     - 8
+   * - hold repair (69 buffers)
+     - +10.8 ps
+     - 0
+     - 0
+     - +5.0 ps
+     - 0
+     - 0
+   * - legalizing (end)
+     - +10.8 ps
+     - 0
+     - 0
+     - +5.0 ps
+     - 0
+     - 0
+
+The threshold swaps did nearly all of it. Sizing raised 13 drivers and
+swapped two more thresholds, the buffering step found nothing under the
+margin, and hold repair buffered 70 endpoints under its 5 ps margin, the
+seven scan links among them. The legalizer moved only the 80 new and
+resized cells, 30.3 um in all and 9.3 um at most::
+
+    ECO round 1 end: setup at SS WNS 10.8 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 5.0 ps, TNS 0.0 ps, 0 endpoints
+    ECO round 1: SLVT 9325 of 104275 counted cells (8.9%)
+    ECO round 1: 69 added, 0 removed, 11 resized, 1075 re-thresholded, 0 moved; 1155 of the cap of 3126 (36.9%)
+
+A cell that was both swapped and sized counts once. SLVT rose from 7.9% to
+8.9% of cells, against the limit of 35%.
+
+Sign-off's ``frozen`` check on the trial's database, with the 900 MHz
+configuration (``signoff run signoff/bolero_spt_900.toml -D round=... --only
+frozen,goals``), passed all six items, and its goal counted 1,160
+instances against the cap::
+
+    PASS  frozen       6 of 6 items passed, 174 s
+    figures: cells_added 69, cells_removed 0, cells_resized 1086, cells_moved 5, nets_rerouted 2604
+
+Sign-off counts five resized cells as moved too, so its total is five
+above the round's own. The other goals had no figures in that partial run.
+
+The rounds' own checks
+----------------------
+
+A round stops when a driven net has no extracted parasitics, when the
+rounds' total passes the cap, and when hold repair has resized a register,
+a clock gate or a macro. ``eco/selftest.tcl`` (``make eco900-selftest``)
+gives each check a bad input on route-6's database: sign-off's SS parasitics
+with the 1,000th net taken out, a total one over the cap, and one clock gate
+swapped to SLVT. Each one stopped its check::
+
+    selftest annotation: fails as it must (ECO: 1 drivers without full parasitics)
+    selftest cap: fails as it must (ECO: the rounds change 3127 instances, over 3% of the base)
+    selftest sinks: fails as it must (ECO: ctree_gate_777 was resized, and the clock tree's sinks must stay)
+    selftest: every check failed on its bad input
+
+The limits generator stops on a locked file without a functional
+``core_clk`` entry, and ``--check`` fails on a copy whose period was put
+back to 1.149 ns.
+
+What is not done
+----------------
+
+- No round has been routed, finished or streamed, since the incremental
+  route script does not exist yet. The figures above are before routing,
+  and the 10 ps setup margin is what we expect the new wires of 80 cells to
+  cost. Round 2 has not run.
+- The full sign-off at 900 MHz has not run. TT hold and the shift mode were
+  not read in the trial, and SE-pin hold from ``scan_en`` is not timed in
+  the rounds.
+- The trial's database is unrouted at the 69 new buffers, so its
+  ``nets_rerouted`` figure (2,604) is sign-off's count of nets that differ,
+  not a routing result.

@@ -46,7 +46,7 @@ signed off.
 | power | (reported) | 134.8 mW on the workload at TT | sign-off, route-6 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-6 |
 | DRC, LVS, routing | clean | 0 violations; LVS passes; 0 router markers, 0 antenna violations | sign-off, route-6 |
-| 900 MHz after ECO | met at sign-off | not reached | |
+| 900 MHz after ECO | met at sign-off | not reached; round 1's edits on a copy of route-6, before routing: setup at SS from -39.0 to +10.8 ps, hold at FF from -8.7 to +5.0 ps, 1,155 changed instances of the cap of 3,126 | round 1 trial on route-6 (record "900 MHz timing ECO") |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL in the full run of `make signoff`, since one slew miss had no row; with its row, electrical and slack read OPEN, and mutants are open; every other check passes | runs/route6.rst |
 
 ## Where things are
@@ -60,7 +60,8 @@ signed off.
 | constraints/ | SDC by mode: `func.sdc` (with `func_test.sdc`, the test controls' budgets that only sign-off reads), `shift.sdc` |
 | flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, stitching and reordering, clock tree, routing repair, the repair on the routed database with its renaming of clock nets, and its route) |
 | scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), views and the layout picture |
-| signoff/ | sign-off configuration, the specification's limits, the bump feed points and the pending list |
+| eco/ | the rounds of the 900 MHz timing ECO and the steps that they share |
+| signoff/ | sign-off configurations at 870 and 900 MHz and the part that they share, the specification's limits and the 900 MHz copy generated from them, the bump feed points and the pending list |
 | doc/ | the specification, the interface, integration notes and the plan review |
 | runs/ | the run table, run records, sign-off figures and the layout picture |
 
@@ -75,6 +76,9 @@ KLayout, Python 3 and, for `make model`, rumur.
     make gds         # clock tree, routing, repair on the routed database, finishing and GDS
     make signoff     # the flow to GDS, the signoff command and our own checks
     make views       # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/views
+    make eco900-paths   # the routed base's paths at 1.111 ns, sorted by cause
+    make eco900         # the 900 MHz ECO rounds on the routed base, each routed and streamed
+    make signoff-900    # the rounds and the signoff command on the 900 MHz configuration
     make model       # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
@@ -121,4 +125,7 @@ Every miss below stands in `signoff/pending` with its figure.
   finish on this design (pending row).
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
-- Not done: the 900 MHz timing ECO.
+- The 900 MHz timing ECO: its rounds, sign-off configuration and make
+  targets are written, and round 1's edits were run on a copy of route-6
+  without routing (record "900 MHz timing ECO"). The rounds' incremental route script
+  is not written yet, so no round has been routed, streamed or signed off.
