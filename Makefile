@@ -182,6 +182,9 @@ $(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_start.odb eco
 	    status=$$$$?; grep '^ECO' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_round.log; test $$$$status = 0
 	test -s $$@
 
+$(call eco900_dir,$(1))/6_0_round.changed: $(call eco900_dir,$(1))/6_0_round.odb
+	test -s $$@
+
 $(call eco900_dir,$(1))/6_1_fill.odb: $(call eco900_dir,$(1))/6_0_round.odb
 	rm -f $$@
 	$(ORFS) FLOW_VARIANT=eco900_$(1) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ECO_ROUTE_TCL) \

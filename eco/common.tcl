@@ -1,7 +1,4 @@
 # Steps that every 900 MHz round shares
-# A round runs in plain openroad with ECO_IN, ECO_OUT and optionally
-# ECO_SPEF_DIR (SS.spef and FF.spef, as sign-off writes them) in the
-# environment. Without ECO_SPEF_DIR the round extracts its own parasitics.
 
 set eco_root [file dirname [file dirname [file normalize [info script]]]]
 if {![info exists ::env(PLATFORM_DIR)]} {
@@ -34,8 +31,9 @@ proc eco_libraries {} {
 }
 
 # Parasitics
-# Nets that a round changes fall back to placement estimates, and every other
-# net keeps the extracted parasitics read over them.
+# Sign-off's SPEF of the same database (SS.spef and FF.spef in ECO_SPEF_DIR)
+# or our own extraction. Nets that a round changes fall back to placement
+# estimates, and every other net keeps the extracted parasitics.
 proc eco_parasitics {} {
     source $::eco_root/flow/layer_rc.tcl
     set_wire_rc -signal -layer M3
