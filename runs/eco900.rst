@@ -37,8 +37,8 @@ taps are marked untouchable. A round then works in this order:
      - ``repair_timing -sequence sizeup,buffer``
      - for loads that a larger driver cannot carry
    * - hold
-     - ``repair_timing -hold`` at a 5 ps margin, registers and macros freed
-       for buffers ahead of their pins only
+     - ``repair_timing -hold`` at a 5 ps margin, registers, clock gates and
+       macros freed for buffers ahead of their pins only
      - the base's scan links fail hold, and faster cells can add more
    * - legalizing
      - fill removed, every cell that kept its footprint locked,
@@ -128,8 +128,9 @@ not compared.
 Round 1 on route-6
 ------------------
 
-Round 1 ran on a copy of route-6's ``6_final.odb`` with sign-off's SPEF of
-route-6 for SS and FF, 3 threads, in 7 min 20 s and at 6.0 GB::
+Round 1, as of commit 5ebb000, ran on a copy of route-6's ``6_final.odb``
+with sign-off's SPEF of route-6 for SS and FF, on 3 threads, in 7 min and at
+6.0 GB. Earlier runs of the same edits gave the same figures::
 
     ECO_IN=build/trial/6_0_start.odb ECO_OUT=build/trial/round1.odb \
     ECO_SPEF_DIR=<route-6 sign-off>/parasitics openroad -threads 3 eco/round1.tcl
@@ -220,14 +221,48 @@ A cell that was both swapped and sized counts once. SLVT rose from 7.9% to
 
 Sign-off's ``frozen`` check on the trial's database, with the 900 MHz
 configuration (``signoff run signoff/bolero_spt_900.toml -D round=... --only
-frozen,goals``), passed all six items, and its goal counted 1,160
-instances against the cap::
+frozen,goals``, the round's database linked in as a variant), passed all six
+items, and its goal counted 1,160 instances against the cap::
 
     PASS  frozen       6 of 6 items passed, 174 s
     figures: cells_added 69, cells_removed 0, cells_resized 1086, cells_moved 5, nets_rerouted 2604
 
 Sign-off counts five resized cells as moved too, so its total is five
 above the round's own. The other goals had no figures in that partial run.
+
+Route-6 at 900 MHz in sign-off
+------------------------------
+
+``signoff run signoff/bolero_spt_900.toml -D round=base --only sdc,slack``
+timed route-6's own database under the 900 MHz configuration. Its SDC read
+``core_clk`` at 1.111 ns with 33.4 ps of setup uncertainty, and its setup
+figure is the one that the path analysis and round 1 started from::
+
+    fail setup/func/SS: -0.039043 ns (at least 0), g_engine[6].u_engine.n_pick[2]$_DFF_P_/QN
+         to g_engine[6].u_engine.b_byte[0]$_DFFE_PP_/D; 197 of 37610 endpoints miss, by 2.167 ns in all
+    fail hold/func/FF: -0.008738 ns (at least 0), ...; 8 of 37593 endpoints miss, by 0.03496 ns in all
+
+Hold at FF and TT, in both modes, is route-6's at 870 MHz. Setup at TT and
+FF passes. The sdc check passed all 21 items against the 900 MHz limits, so
+the functional SDC with ``CORE_PERIOD_PS`` at 1111 gives the period, the
+uncertainty and every port budget that they ask for::
+
+    PASS  sdc          21 of 21 items passed, 2154 s
+    figures: period_ns=1.111 setup_slack_ns=-0.039043 hold_slack_ns=-0.008738
+
+Round 2's script
+----------------
+
+Round 2 needs round 1's routed database, which does not exist yet. To try
+the script itself it ran on the same copy of route-6, with its own
+extraction in place of sign-off's SPEF and round 1's 1,155 instances as the
+running total. Its extraction read exactly sign-off's figures at the start
+(-39.0 ps, -2,166.9 ps, 197 endpoints, and -8.7 ps at FF). With its 5 ps
+margin it swapped 931 cells and resized five, for +5.1 ps at SS and +5.0
+ps at FF, and it counted 1,005 changed instances, 2,160 with round 1's.
+The threshold swaps alone reached +1.3 ps in both rounds, so round 1's
+wider margin costs 143 swaps that buy only room for the route. This run was
+a test of the script, and its database is not a round.
 
 The rounds' own checks
 ----------------------
@@ -248,16 +283,34 @@ The limits generator stops on a locked file without a functional
 ``core_clk`` entry, and ``--check`` fails on a copy whose period was put
 back to 1.149 ns.
 
+Faults met on the way
+---------------------
+
+- The first sizing stopped with EST-0104 (inconsistent parasitics state),
+  because the threshold swaps go straight into the database. The round now
+  reads the parasitics again after the swaps, and its figures did not move.
+- The resizer then crashed in the global router's ``addDirtyNet`` on its
+  first resize. ``global_route -start_incremental`` right after the load
+  lets the router follow the changes, and the round ran through.
+- Hold repair stopped with RSZ-3009 while the registers were untouchable,
+  since it left out every load of such a cell. Registers and macros are
+  freed for hold repair alone, and a register, clock gate or macro that
+  changes after all stops the round.
+- Three of our sessions were killed by the machine's memory pressure
+  (signal 9) and were run again: a round 1 trial, the self-test and the
+  first sign-off timing run on route-6 at 900 MHz.
+
 What is not done
 ----------------
 
 - No round has been routed, finished or streamed, since the incremental
   route script does not exist yet. The figures above are before routing,
   and the 10 ps setup margin is what we expect the new wires of 80 cells to
-  cost. Round 2 has not run.
-- The full sign-off at 900 MHz has not run. TT hold and the shift mode were
-  not read in the trial, and SE-pin hold from ``scan_en`` is not timed in
-  the rounds.
+  cost. Round 2 has run only as the test above.
+- The full sign-off at 900 MHz has not run, only its slack and sdc checks
+  on route-6 and its frozen check on round 1's trial. TT hold and the shift
+  mode were not read in the trial, and SE-pin hold from ``scan_en`` is not
+  timed in the rounds.
 - The trial's database is unrouted at the 69 new buffers, so its
   ``nets_rerouted`` figure (2,604) is sign-off's count of nets that differ,
   not a routing result.
