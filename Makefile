@@ -162,9 +162,9 @@ ECO900_SPEF_DIR ?=
 eco900_dir = $(BUILD)/results/asap7/bolero_spt/eco900_$(1)
 
 # The incremental route keeps the standing wires and routes only the nets
-# that a round changed, then puts the fill back and writes 6_1_fill.odb. It
-# is being written for the base's own repair and does not exist yet, so the
-# route step stops at this path until it does.
+# that a round changed (listed in 6_0_round.nets), then puts the fill back
+# and writes 6_1_fill.odb. It is being written for the base's own repair and
+# does not exist yet, so the route step stops at this path until it does.
 ECO_ROUTE_TCL ?= $(CURDIR)/flow/eco_route_incremental.tcl
 
 # Round N: copy, edits, incremental route, final report and GDS
@@ -187,6 +187,7 @@ $(call eco900_dir,$(1))/6_0_round.changed: $(call eco900_dir,$(1))/6_0_round.odb
 
 $(call eco900_dir,$(1))/6_1_fill.odb: $(call eco900_dir,$(1))/6_0_round.odb
 	rm -f $$@
+	@test -f $(ECO_ROUTE_TCL) || { echo "ECO route script $(ECO_ROUTE_TCL) is not written yet"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco900_$(1) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ECO_ROUTE_TCL) \
 	    RUN_LOG_NAME_STEM=6_0_eco_route ECO_ROUTE_IN=$$(abspath $$<) ECO_ROUTE_OUT=$$(abspath $$@)
 	test -s $$@

@@ -315,7 +315,31 @@ proc eco_legalize {before} {
     check_placement -verbose
 }
 
-# Counts against the cap, then the database, its SDC and the running count
+# Nets that the incremental route must lay again: those of every new, resized
+# or moved cell. A re-thresholded cell keeps its footprint and pin shapes, so
+# its nets stay as routed.
+proc eco_changed_nets {before} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master x y orient
+            set same_footprint [expr {[eco_family $master] eq [eco_family [[$inst getMaster] getName]]}]
+            if {$same_footprint && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+        } elseif {![eco_counted [$inst getMaster]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] 1
+        }
+    }
+    return [lsort [dict keys $nets]]
+}
+
+# Counts against the cap, then the database, its SDC, the running count and
+# the nets to route
 proc eco_finish {label before} {
     set changed [eco_counts $label $before $::eco_base_count]
     set total [expr {$changed + $::eco_changed_before}]
@@ -330,6 +354,11 @@ proc eco_finish {label before} {
     set counts [open [file rootname $::env(ECO_OUT)].changed w]
     puts $counts $total
     close $counts
+    set nets [eco_changed_nets $before]
+    set list [open [file rootname $::env(ECO_OUT)].nets w]
+    puts $list [join $nets "\n"]
+    close $list
+    puts "ECO $label: [llength $nets] nets to route again"
 }
 
 proc eco_report {stage} {

@@ -79,6 +79,8 @@ KLayout, Python 3 and, for `make model`, rumur.
     make eco900-paths   # the routed base's paths at 1.111 ns, sorted by cause
     make eco900         # the 900 MHz ECO rounds on the routed base, each routed and streamed
     make signoff-900    # the rounds and the signoff command on the 900 MHz configuration
+    make eco900-trial   # round 1's edits alone on a copy of the routed base, not routed
+    make eco900-selftest   # the rounds' own checks on bad input
     make model       # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
