@@ -89,8 +89,9 @@ eco900-paths`` repeats the path analysis.
      - made by
    * - ``6_0_start.odb``
      - a copy of the base's ``6_final.odb`` (round 1) or of round N-1's
-   * - ``6_0_round.odb``, ``.sdc``, ``.changed``
-     - ``eco/roundN.tcl``
+   * - ``6_0_round.odb``, ``.sdc``, ``.changed``, ``.nets``
+     - ``eco/roundN.tcl`` (the database, the SDC that it timed, the running
+       total and the nets of every new, resized or moved cell)
    * - ``6_1_fill.odb``, ``6_1_fill.sdc``, ``6_final.sdc``
      - the incremental route, then copies of the round's SDC
    * - ``6_final.odb``, ``.v``, ``.spef``
@@ -101,9 +102,12 @@ eco900-paths`` repeats the path analysis.
 The route step calls ``flow/eco_route_incremental.tcl`` through ORFS's
 ``run`` target with ``ECO_ROUTE_IN`` and ``ECO_ROUTE_OUT``. That script is
 being written for the base's own repair and is not in the repository yet,
-so ``make eco900`` stops at that step. It must keep the standing wires,
-route the nets whose pins a round changed or moved, put the fill back and
-write ``6_1_fill.odb``. ``ECO_ROUTE_TCL`` names another script.
+so ``make eco900`` stops at that step with a message. It must keep the
+standing wires, route the nets in ``6_0_round.nets``, put the fill back and
+write ``6_1_fill.odb``. ``ECO_ROUTE_TCL`` names another script. A
+re-thresholded cell needs no new wire, since the kit's twins differ only in
+their threshold layers, and the base already mixes the three thresholds
+side by side with a clean DRC run.
 
 Sign-off at 900 MHz
 -------------------
@@ -128,9 +132,9 @@ not compared.
 Round 1 on route-6
 ------------------
 
-Round 1, as of commit 5ebb000, ran on a copy of route-6's ``6_final.odb``
-with sign-off's SPEF of route-6 for SS and FF, on 3 threads, in 7 min and at
-6.0 GB. Earlier runs of the same edits gave the same figures::
+Round 1, as of commit da9930b, ran on a copy of route-6's ``6_final.odb``
+with sign-off's SPEF of route-6 for SS and FF, on 3 threads, in 6 min 45 s
+and at 6.0 GB. Earlier runs of the same edits gave the same figures::
 
     ECO_IN=build/trial/6_0_start.odb ECO_OUT=build/trial/round1.odb \
     ECO_SPEF_DIR=<route-6 sign-off>/parasitics openroad -threads 3 eco/round1.tcl
@@ -215,8 +219,11 @@ resized cells, 30.3 um in all and 9.3 um at most::
     ECO round 1 end: setup at SS WNS 10.8 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 5.0 ps, TNS 0.0 ps, 0 endpoints
     ECO round 1: SLVT 9325 of 104275 counted cells (8.9%)
     ECO round 1: 69 added, 0 removed, 11 resized, 1075 re-thresholded, 0 moved; 1155 of the cap of 3126 (36.9%)
+    ECO round 1: 164 nets to route again
 
-A cell that was both swapped and sized counts once. SLVT rose from 7.9% to
+A cell that was both swapped and sized counts once. The incremental route
+would have 164 nets to lay again, those of the 69 buffers and the 11 resized
+cells. SLVT rose from 7.9% to
 8.9% of cells, against the limit of 35%.
 
 Sign-off's ``frozen`` check on the trial's database, with the 900 MHz

@@ -12,8 +12,8 @@ read.
 
 The same session at 1.149 ns reads -2.1 ps on one endpoint, which is
 sign-off's own setup figure for route-6, and the FF hold figures below are
-sign-off's to the tenth of a picosecond. So the numbers here can be taken as
-what sign-off would say at 900 MHz.
+sign-off's to the tenth of a picosecond. Sign-off's own slack check, run later under the 900 MHz configuration,
+read the same -39.0 ps on 197 endpoints (record "900 MHz timing ECO").
 
 Totals
 ------
