@@ -79,7 +79,9 @@ Make targets
 ------------
 
 ``make eco900`` builds every round in turn, and ``make signoff-900`` signs off
-the last. ``make eco900-trial`` runs round 1's edits alone, and ``make
+the last. Round 1 copies the base's ``6_final.odb`` rather than
+``5_route.odb``, because a variant then needs only its route, written as
+``6_1_fill.odb``, before ORFS's final report and GDS, which read that file. ``make eco900-trial`` runs round 1's edits alone, and ``make
 eco900-paths`` repeats the path analysis.
 
 .. list-table::

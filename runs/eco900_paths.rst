@@ -12,8 +12,9 @@ read.
 
 The same session at 1.149 ns reads -2.1 ps on one endpoint, which is
 sign-off's own setup figure for route-6, and the FF hold figures below are
-sign-off's to the tenth of a picosecond. Sign-off's own slack check, run later under the 900 MHz configuration,
-read the same -39.0 ps on 197 endpoints (record "900 MHz timing ECO").
+sign-off's to the tenth of a picosecond. Sign-off's slack check, run later
+under the 900 MHz configuration, read the same -39.0 ps on 197 endpoints
+(record "900 MHz timing ECO").
 
 Totals
 ------
