@@ -128,8 +128,15 @@ and two goals of its own bound the period to 1.111 ns and the changed
 instances to 3,126.
 
 ``signoff validate`` accepts both configurations and the generated limits.
-``--only lock`` found no lock folder beside this checkout, so the lock was
-not compared.
+In a scratch clone placed beside a copy of the lock folder, ``--only lock``
+passed on both configurations. For the 900 MHz one sign-off notes that it
+includes no locked limits file, so its limits are its own::
+
+    PASS  lock         1 of 1 items passed, 0 s
+            note: this configuration includes no locked *.limits.toml, so its limits are its own
+
+Sign-off therefore does not tie the 900 MHz limits to the locked ones, and
+only ``scripts/eco900_limits.py --check`` does.
 
 Round 1 on route-6
 ------------------
