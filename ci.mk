@@ -1,7 +1,8 @@
 # What CI runs: functional sign-off items with coverage, the four-state
-# simulation, the flow through placement, the early sign-off run on the placed
-# database and the floorplan check. Each step is run even when an earlier one
-# fails, and the last line counts them.
+# simulation, the 900 MHz limits against the locked ones, the flow through
+# placement, the early sign-off run on the placed database and the floorplan
+# check. Each step is run even when an earlier one fails, and the last line
+# counts them.
 
 CI_OUT := build/ci
 CI_JOBS ?= 6
@@ -12,7 +13,7 @@ ci:
 	@rm -f $(CI_OUT)/*.status
 	@$(MAKE) --no-print-directory -j2 -k ci-function ci-flow-checks; true
 	@passed=0; failed=0; \
-	for step in function xcheck place early floorplan; do \
+	for step in function xcheck limits900 place early floorplan; do \
 	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
 	  else \
@@ -30,6 +31,8 @@ ci-function:
 	    echo $$? > $(CI_OUT)/function.status; tail -n 25 $(CI_OUT)/function.log
 	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1; \
 	    echo $$? > $(CI_OUT)/xcheck.status; tail -n 3 $(CI_OUT)/xcheck.log
+	python3 scripts/eco900_limits.py --check > $(CI_OUT)/limits900.log 2>&1; \
+	    echo $$? > $(CI_OUT)/limits900.status; cat $(CI_OUT)/limits900.log
 
 .PHONY: ci-flow-checks
 ci-flow-checks:

@@ -85,7 +85,8 @@ KLayout, Python 3 and, for `make model`, rumur.
     python3 model/gen_cases.py   # regenerate tests/cases/
 
 `make ci` runs `signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants`,
-the four-state simulation, the flow through placement, `signoff run --early`
+the four-state simulation, the check that the 900 MHz limits are still what
+the locked file gives, the flow through placement, `signoff run --early`
 on the placed database and the floorplan check, and ends with a line
 `ci: N passed, N failed`. `make signoff` runs outside CI and takes about
 four hours from a clean checkout (route-6: 3 h 16 min to the GDS, 37 minutes
