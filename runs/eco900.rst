@@ -136,7 +136,8 @@ includes no locked limits file, so its limits are its own::
             note: this configuration includes no locked *.limits.toml, so its limits are its own
 
 Sign-off therefore does not tie the 900 MHz limits to the locked ones, and
-only ``scripts/eco900_limits.py --check`` does.
+only ``scripts/eco900_limits.py --check`` does, in CI and in ``make
+signoff-900``.
 
 Round 1 on route-6
 ------------------
