@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_JOBS ?= 6
-CI_STEPS := function xcheck global-place early floorplan
+CI_STEPS := function xcheck limits900 global-place early floorplan
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them. A step without a status file counts as failed.
@@ -30,6 +30,8 @@ ci-function:
 	    echo $$? > $(CI_OUT)/function.status; tail -n 25 $(CI_OUT)/function.log
 	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1; \
 	    echo $$? > $(CI_OUT)/xcheck.status; tail -n 3 $(CI_OUT)/xcheck.log
+	python3 scripts/eco900_limits.py --check > $(CI_OUT)/limits900.log 2>&1; \
+	    echo $$? > $(CI_OUT)/limits900.status; cat $(CI_OUT)/limits900.log
 
 # Flow to global placement
 # Both checks read the database file directly and run side by side. Through
