@@ -567,7 +567,7 @@ route, and releases them after ``global_route -end_incremental``
 none of them, so no wide net is marked for rerouting and the incremental
 route never takes a wide net's usage off. The rest of the repair stays
 incremental. The balanced tree should not move after its balance in any
-case. This hook has not run yet.
+case. It has run once, on tree-5 (below).
 
 Layers
 ~~~~~~
@@ -671,8 +671,9 @@ The FIFO words hang on a line that runs north along the west edge to
 y = 140 um and then east along the channel to the hub at the east end, 460 um
 of wire in three stages, and the builder's repair had put a weak BUFx6f into
 each of those stages. That repair is gone in tree-5. We did not change the
-structure further, because no global-route database of tree-5 was reached
-to show what sets the spread now. The options, for the next run:
+structure further, because tree-5 meets both limits on its global routes
+and no run was left to test a change. The options, should the routed tree
+need them:
 
 - A placement region that holds the FIFO storage further west along the
   channel would shorten its line. The words stand where the specification puts
@@ -713,17 +714,47 @@ at nominal delays.
      - 67.1
      - not read
      - not read
+   * - tree-5, clock tree report on global routes
+     - 244.5 to 317.3
+     - 72.9
+     - 149.4 to 203.3
+     - 53.9
 
-Not done
-~~~~~~~~
+Global route
+~~~~~~~~~~~~
 
-Tree-5 did not reach a global-route database in this session. Its tree
-stage ran to the end of the balance four times, with the same figures each
-time, and three runs of the whole stage were stopped by the machine's
-out-of-memory killer while a detailed route of another build held 43 GB of
-the 47 GB. So the clock tree report on tree-5's global routes, the agreement
-between the balance and that report, the guides' layers for tree-5, setup
-and hold after the repair, and whether the held wide nets keep the
-incremental route clear of GRT-0228 are all unread. The cause of GRT-0228 is
-not shown either. ``make grt`` from this checkout builds the tree stage and
-the global-route stage on route-6's placement.
+``make grt`` then ran the global-route stage on this tree (4 threads): no
+overflow in the first route (1,434,724 um), the repair held 97 wide nets and
+389 cells, inserted 45 setup and 295 hold buffers, and ended without
+GRT-0228 at -5.6 ps setup and -0.2 ps hold (``report_worst_slack``, global
+routes). The clock tree report (``scripts/clock_tree_report.tcl``, func mode,
+on the stage's 5_1_grt.odb with its global routes) passes at both corners::
+
+    core_clk: 16449 sinks (16436 register and 13 macro clock pins), insertion 244.5 to 317.3 ps, skew 72.9 ps   (SS)
+    core_clk: 16449 sinks (16436 register and 13 macro clock pins), insertion 149.4 to 203.3 ps, skew 53.9 ps   (FF)
+
+The balance's estimate and the report now agree within 7 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, from the root's input
+     - earliest (ps)
+     - latest (ps)
+     - skew (ps)
+   * - balance, global routes at the tree stage
+     - 243.8
+     - 310.9
+     - 67.1
+   * - report, global routes after the repair
+     - 244.5
+     - 317.3
+     - 72.9
+
+The latest sinks are now the class map's group 15 at both corners, and the
+earliest the configuration unit's registers. The lines' guides still lie
+mostly on M4 and M5 (M4 6,699 um, M5 5,607 um, M6 691 um, M7 none), since the
+flow keeps M4 to M7. The shift-mode report, the reports' slew section and a
+detailed route of this database were not run, and the hold on wide nets was
+not tried against the trial's own database, so it is shown to avoid
+GRT-0228 on this tree only. The cause of GRT-0228 is not shown.

@@ -114,9 +114,9 @@ Every miss below stands in `signoff/pending` with its figure.
   latest sink at global route but still missed at SS, and stopped the flow's
   incremental global routing; it has not been detailed-routed. The flow now
   builds a fifth tree with those lines, balanced on global routes, which
-  puts its latest sink at 310.9 ps and its skew at 67.1 ps at SS by its own
-  estimate at the tree stage; it has not been read after global routing
-  yet (runs/ctstree.rst).
+  reads 244.5 to 317.3 ps (72.9 ps skew) at SS and 149.4 to 203.3 ps
+  (53.9 ps) at FF on its global routes; it has not been detailed-routed
+  (runs/ctstree.rst).
 - Size: 104,206 standard cells against the plan's 50,000 (pending row
   `size_target`). Every unit is at the plan's size; seven engines would give
   92,518 at synthesis, and `NUM_ENGINES` stays 8.
