@@ -103,10 +103,15 @@ eco900-paths`` repeats the path analysis.
 
 The route step calls ``flow/eco_route_incremental.tcl`` through ORFS's
 ``run`` target with ``ECO_ROUTE_IN`` and ``ECO_ROUTE_OUT``. That script is
-being written for the base's own repair and is not in the repository yet,
-so ``make eco900`` stops at that step with a message. It must keep the
-standing wires, route the nets in ``6_0_round.nets``, put the fill back and
-write ``6_1_fill.odb``. ``ECO_ROUTE_TCL`` names another script. A
+not in the repository, so ``make eco900`` stops at that step with a
+message. It was to keep the standing wires and route only the nets in
+``6_0_round.nets``, but the same approach on the base's own repair failed:
+given the standing wires, the router counted 1.5 million markers within a
+fifth of its first pass, whether the standing nets kept their guides or not
+(Repair with standing wires). A round must therefore either stay with edits
+that need no new wire (threshold swaps) or route every net again as the
+base's repair does, and take the shift that this costs (13 to 14 ps on
+route-6) into its margin. ``ECO_ROUTE_TCL`` names the script to use. A
 re-thresholded cell needs no new wire, since the kit's twins differ only in
 their threshold layers, and the base already mixes the three thresholds
 side by side with a clean DRC run.

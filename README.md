@@ -155,5 +155,7 @@ Every miss below stands in `signoff/pending` with its figure.
   the configuration unit; it costs wires, not function.
 - The 900 MHz timing ECO: its rounds, sign-off configuration and make
   targets are written, and round 1's edits were run on a copy of route-6
-  without routing (record "900 MHz timing ECO"). The rounds' incremental route script
-  is not written yet, so no round has been routed, streamed or signed off.
+  without routing (900 MHz timing ECO). No round has been routed, streamed
+  or signed off. The route that was to keep the standing wires failed on the
+  base (Repair with standing wires), so a round must either keep to edits
+  that need no new wire or route every net again.
