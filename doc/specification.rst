@@ -904,7 +904,7 @@ The first synthesis had about twice the cells that the plan assumed, so the
 core was sized from it: with 14,700 um2 of placed cells and taps and the
 macros' 29,366 um2, 52% asks for 86,300 um2, which at 1.6:1 is a core of
 371.5 x 232.2 um in a die of 375.8 x 236.5 um. Placement measures 51.1%
-(runs/first_placement.rst).
+(First synthesis and placement).
 
 Macros
 ~~~~~~
@@ -1056,16 +1056,17 @@ repeater distance is about the square root of five times the 100 to 140 um
 found at the minimum width. With the lines at their own width and twice the
 spacing (route-5, repeated every 140 um),
 the tree gives 343 to 453 ps of insertion and 110 ps of skew at SS, and 213
-to 319 ps and 106 ps at FF, on global-route parasitics (route-5 in
-runs/ctstree.rst). The same tree with lines at double width, which the kit
-does not allow, gave 305 to 381 ps and 76 ps. Routed, on sign-off's
-extracted parasitics, it gives 318.5 to 415.1 ps and 96.6 ps at SS, and
-197.7 to 285.9 ps and 88.2 ps at FF (route-5 in runs/route5.rst). Insertion
+to 319 ps and 106 ps at FF, on global-route parasitics (route-5 in Clock
+tree settings (cts-1), section Gates of 16 and the trunk's width). The same
+tree with lines at double width, which the kit does not allow, gave 305 to
+381 ps and 76 ps. Routed, on sign-off's extracted parasitics, it gives 318.5
+to 415.1 ps and 96.6 ps at SS, and 197.7 to 285.9 ps and 88.2 ps at FF
+(Route-5 to GDS, with the repair on the routed database). Insertion
 at SS is over the limit, and the distance sets it: the latest path has the root, five line
 stages and the hub before it reaches the branch. With the wide lines, the
 farthest hubs are three line stages from the root, and the balance's own
 global-route estimate at the tree stage is 243.8 to 310.9 ps at SS (tree-5 in
-runs/ctstree.rst).
+Clock tree settings (cts-1), section Wide lines in the flow).
 
 The scan chains are reordered after the tree is built, so that a chain takes
 the flops of one clock leaf after another (flow/scan_reorder.tcl). Chains
@@ -1206,8 +1207,8 @@ the VDD and VSS grids offset by 25 um. The chip's bump map sets the real sites.
 
 The flow's own analysis of the built grid, with bump-site sources on a 50 um
 grid for each rail and the macro power added, gave 2.76% on VDD and 2.75% on
-VSS at SS (runs/dr10_dr11_estimate.rst). Sign-off's ir check comes with the
-routed design.
+VSS at SS (Trial clock tree and drop estimate on the placed design).
+Sign-off's ir check comes with the routed design.
 
 
 Closure plan
