@@ -100,7 +100,7 @@ spt_resolve, which spt_config already stores as 1 to 4, and the engine's
 next-slot handoff, which the dispatcher never uses because it sends a cell
 that waits for a handoff only to an empty engine. A review found that
 none of them can act and that none has a function in the design, so the
-logic was removed from the RTL in c8f0118 with its exclusions (runs/rtl_freeze.rst,
+logic was removed from the RTL in c8f0118 with its exclusions (RTL freeze,
 section Review of the coverage exclusions). The last row of the table above
 is measured on that commit, whose bench and cases hold the additions of
 the section Mutants below, and the seven points below are the same as

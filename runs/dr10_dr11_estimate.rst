@@ -5,10 +5,11 @@ The placed database holds the whole block: 112,640 instances, 16,372
 ``core_clk`` sinks (226 clock gates feed most of them, and the 13 macros are
 included) and 103 ``ev_clk`` sinks. It also holds the finished power grid. Before
 routing, we wanted two figures from it. The first is the clock insertion delay
-and skew over every register and macro clock pin (design review DR-10). The
-second is the static drop on each rail with the bumps where they will be
-(DR-11). Both figures are estimates, because the real tree is built later in
-the flow and the grid is read with estimated layer resistances.
+and skew over every register and macro clock pin (Bolero-SPT plan review,
+finding DR-10). The second is the static drop on each rail with the bumps
+where they will be (DR-11). Both figures are estimates, because the real tree
+is built later in the flow and the grid is read with estimated layer
+resistances.
 
 Clock tree
 ----------

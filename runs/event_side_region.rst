@@ -59,6 +59,7 @@ Later change
 
 The region is no longer kept. The legalizer kept every other cell out of the
 strip, which piled the byte-class map against its west edge, where detailed
-routing stalled (route2.rst). The hook now only moves the flops into a box
-18 um wide. On the next placement (route-3) the floorplan check reads the
-farthest ``ev_clk`` flop at 19.9 um from the east edge.
+routing stalled (Detailed routing stalled at the event-side strip). The hook
+now only moves the flops into a box 18 um wide. On the next placement
+(route-3) the floorplan check reads the farthest ``ev_clk`` flop at 19.9 um
+from the east edge.

@@ -2,11 +2,11 @@ First routing attempt (route-1)
 ===============================
 
 Route-1 took the placement of place-9 through the clock tree with chains
-reordered by leaf (cts-3 in ctstree.rst), global routing with our own repair
-hook, and into detailed routing. Global routing used 21.5% of the routing
-resources with no overflow on any layer. After the hook's repair, the flow
-read setup at SS at +5.2 ps against its 5 ps margin and hold at FF at
--2.8 ps on two endpoints.
+reordered by leaf (cts-3 in Clock tree settings (cts-1), section Scan order by
+clock leaf), global routing with our own repair hook, and into detailed
+routing. Global routing used 21.5% of the routing resources with no overflow
+on any layer. After the hook's repair, the flow read setup at SS at +5.2 ps
+against its 5 ps margin and hold at FF at -2.8 ps on two endpoints.
 
 Detailed routing did not finish within the session. With 14 threads it took
 25 to 34 minutes an iteration and up to 43 GB, and we stopped it in its

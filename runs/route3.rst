@@ -2,11 +2,12 @@ Route-3 to GDS and the first full sign-off
 ==========================================
 
 Route-3 is the first run to reach a routed database. It took place-9's
-placement with the event-side flops moved but not fenced
-(event_side_region.rst), the tree builder's clock tree with chains reordered
-by leaf (cts-3 in ctstree.rst), and global routing with our own repair hook,
-all with the flow of commit 7195a65. Detailed routing at 14 threads ended
-clean in its sixth iteration, after 1 h 50 min and at 44.4 GB::
+placement with the event-side flops moved but not fenced (Event-side region),
+the tree builder's clock tree with chains reordered by leaf (cts-3 in Clock
+tree settings (cts-1), section Scan order by clock leaf), and global routing
+with our own repair hook, all with the flow of commit 7195a65. Detailed
+routing at 14 threads ended clean in its sixth iteration, after 1 h 50 min and
+at 44.4 GB::
 
     [INFO DRT-0199]   Number of violations = 43968.
     [INFO DRT-0199]   Number of violations = 7422.
@@ -112,5 +113,5 @@ What comes next
 The timing and slew misses call for a repair stage on the routed database,
 in both modes, before sign-off: hold and setup on extracted parasitics,
 slew, and buffers on the three scan ports. Route-4, with our own clock tree
-(ctstree.rst), is the database to take there; its gates need to drive fewer
-flops to meet the clock slew limit.
+(Clock tree settings (cts-1)), is the database to take there; its gates need
+to drive fewer flops to meet the clock slew limit.

@@ -2,11 +2,11 @@ Route-5 to GDS, with the repair on the routed database
 ======================================================
 
 Route-5 takes route-3's placement (place-9's database, RTL of cad8a34) through
-our own ``core_clk`` tree and global routing (runs/ctstree.rst), then through
-detailed routing, the new repair stage on the routed database, the finishing
-steps and the GDS. Every stage's inputs equal those of commit 1e424c6, so the
-figures below are that flow's. All runs used 14 threads for routing and 8 for
-the other stages.
+our own ``core_clk`` tree and global routing (Clock tree settings (cts-1)),
+then through detailed routing, the new repair stage on the routed database,
+the finishing steps and the GDS. Every stage's inputs equal those of commit
+1e424c6, so the figures below are that flow's. All runs used 14 threads for
+routing and 8 for the other stages.
 
 Detailed route
 --------------
@@ -155,7 +155,8 @@ nodes of 2,243 clock nets named after their driving buffers and left them on
 estimates, so the repair saw this link's launch clock at 119.4 ps and its
 capture clock at 141.3 ps, and the link at +33.1 ps. The repair now renames
 those nets before it extracts, and stops if any driven net lacks parasitics
-(runs/route6.rst).
+(Route-6: make signoff from a clean checkout, section Repair on the routed
+database).
 
 Own checks
 ----------
@@ -199,5 +200,5 @@ What comes next
   database before the repair and starting the incremental mode from there.
 - The last hold misses are skew between trunk lines at FF; the clock-pin
   slew misses are seven pins at TT. Both belong to the tree, whose lines run
-  at the kit's minimum width on M4 and M5 (runs/ctstree.rst); the kit's
-  width tables allow 0.12 um there.
+  at the kit's minimum width on M4 and M5 (Clock tree settings (cts-1)); the
+  kit's width tables allow 0.12 um there.

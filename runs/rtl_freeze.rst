@@ -9,13 +9,14 @@ message and the run table.
 
 At c8f0118 the bench passes all twelve runs, and the workload gives 7,996
 bytes per 1,000 cycles against the goal of 7,990. Coverage is 99.5% of lines
-and 99.0% of branches with no exclusion (runs/coverage.rst), and coverage
-runs in CI. The mutants check catches 25 of 30 over all modules (bar 26)
-and 19 of 20 in control logic (bar 14). The five survivors over all modules
-change no output that a test can reach, and the row stays in the pending
-list. The four-state simulation passes (``scripts/xcheck.sh``, 395 stimulus
-lines, 3,250 core and 2,616 event cycles after reset). The scan shift
-simulation needs the flow's netlist and was not run on this RTL.
+and 99.0% of branches with no exclusion (Coverage, reset checks and four-state
+simulation), and coverage runs in CI. The mutants check catches 25 of 30 over
+all modules (bar 26) and 19 of 20 in control logic (bar 14). The five
+survivors over all modules change no output that a test can reach, and the row
+stays in the pending list. The four-state simulation passes
+(``scripts/xcheck.sh``, 395 stimulus lines, 3,250 core and 2,616 event cycles
+after reset). The scan shift simulation needs the flow's netlist and was not
+run on this RTL.
 
 At the first freeze, 684a835, the mutants check caught 22 of 30 and 18 of
 20, and coverage was 99.5% and 99.0% with the three exclusions that the
@@ -36,7 +37,8 @@ The last RTL changes and their reasons:
    * - cad8a34
      - ``rq_valid`` falls in the second cycle of a core reset
      - the interface page states it, and the reset check added to the bench
-       fails on the earlier RTL (runs/coverage.rst)
+       fails on the earlier RTL (Coverage, reset checks and four-state
+       simulation, section rq_valid in a core reset)
    * - 684a835
      - ``s2_valid`` and ``s2_index`` of spt_dispatch declared before use
      - Icarus rejects the use before declaration; the synthesized netlist
@@ -113,8 +115,8 @@ What was run on c8f0118:
 
 All twelve bench runs pass as before, and the workload still prints
 ``FIGURE inorder_bytes_per_kcycle 7996``. Coverage is now measured with no
-exclusion, and the seven points left are the ones listed in
-runs/coverage.rst.
+exclusion, and the seven points left are the ones listed in Coverage, reset
+checks and four-state simulation, section Not reached.
 
 The flow's synthesis alone (``make build/flow/results/asap7/bolero_spt/base/1_2_yosys.v
 NUM_CORES=4``, 3 minutes) maps the RTL of c8f0118 to 96,448 cells, against
