@@ -143,7 +143,7 @@ macro model and are estimates.
      - not run
      - not run
      - not kept
-     - stock tree: 470 to 608 ps of insertion and 138 ps of skew at SS (with derates and the port driver); clusters and root buffer changed (runs/ctstree.rst)
+     - stock tree: 470 to 608 ps of insertion and 138 ps of skew at SS (with derates and the port driver); clusters and root buffer changed (Clock tree settings (cts-1))
    * - cts-2
      - cad8a34
      - clock tree, stopped in hold repair
@@ -167,7 +167,7 @@ macro model and are estimates.
      - 0 (21.5% of resources used)
      - 12,479 markers when stopped in the fourth detailed-route iteration
      - 15,477 at global route
-     - chains reordered by clock leaf after the tree; detailed routing too slow to finish in the session; sign-off checks that need no wires pass but grid (route1.rst); the netlist is place-9's, equal to eaeaea8's RTL but for source-line attributes
+     - chains reordered by clock leaf after the tree; detailed routing too slow to finish in the session; sign-off checks that need no wires pass but grid (First routing attempt (route-1)); the netlist is place-9's, equal to eaeaea8's RTL but for source-line attributes
    * - route-2
      - adb4bfd
      - detailed route of route-1's global-route database, stopped
@@ -179,7 +179,7 @@ macro model and are estimates.
      - 0 (21.5% of resources used)
      - 11,986 markers after five iterations, 11,968 of them in one 30 x 65 um window at the east edge
      - 15,477 at global route
-     - the event-side region fenced the class map out of an 18 um strip and piled it at 60% cell area beside it (route2.rst)
+     - the event-side region fenced the class map out of an 18 um strip and piled it at 60% cell area beside it (Detailed routing stalled at the event-side strip (route-2))
    * - route-3
      - 7195a65
      - detailed route, fill, final database and GDS
@@ -191,7 +191,7 @@ macro model and are estimates.
      - 0 (21.4% of resources used)
      - 0 after six detailed-route iterations (43,968, 7,422, 5,132, 138, 3, 0; 1 h 50 min at 14 threads, 44.4 GB peak); 0 antenna violations
      - 15,811 at global route
-     - first full sign-off (runs/route3.rst): 24 checks pass, slack, clocks and electrical fail; no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
+     - first full sign-off (Route-3 to GDS and the first full sign-off): 24 checks pass, slack, clocks and electrical fail; no event-side region kept; the class map's bins east of x 330 um fall from 0.57 to 0.61 to 0.29 to 0.40 of cell area, and the strip beside the east edge fills to 0.28 to 0.41
    * - route-4
      - 7195a65
      - tree, global route, detailed route stopped in its tenth iteration
@@ -203,7 +203,7 @@ macro model and are estimates.
      - 0 (21.4% of resources used)
      - 164 router markers after ten iterations (43,168, 7,424, 5,255, 458, 278, 244, 211, 187, 184, 164), 150 of them rect-only markers on the double-width lines
      - 14,956 at global route
-     - our own ``core_clk`` tree from the pin (runs/ctstree.rst, cts-4): 309.4 to 383.0 ps and 73.6 ps of skew at SS on global-route parasitics; double width is not a legal wire in this kit
+     - our own ``core_clk`` tree from the pin (cts-4 in Clock tree settings (cts-1), section Our own tree from the pin): 309.4 to 383.0 ps and 73.6 ps of skew at SS on global-route parasitics; double width is not a legal wire in this kit
    * - route-5
      - 1e424c6
      - tree, global route, detailed route, repair on the routed database, fill, final database and GDS, on route-3's placement
@@ -215,7 +215,7 @@ macro model and are estimates.
      - 0 (21.5% of resources used)
      - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
      - 15,245 in the final database
-     - our own tree routed: 318.5 to 415.1 ps and 96.6 ps of skew at SS, 197.7 to 285.9 ps and 88.2 ps at FF; slew, port buffers and shift hold on SE pins pass; 7 clock pins over 60 ps at TT; IR 2.15%, power 134.9 mW (route5.rst). The repair's figures were read with 2,243 clock nets left on estimates (route6.rst)
+     - our own tree routed: 318.5 to 415.1 ps and 96.6 ps of skew at SS, 197.7 to 285.9 ps and 88.2 ps at FF; slew, port buffers and shift hold on SE pins pass; 7 clock pins over 60 ps at TT; IR 2.15%, power 134.9 mW (Route-5 to GDS, with the repair on the routed database). The repair's figures were read with 2,243 clock nets left on estimates (Route-6: make signoff from a clean checkout, section Repair on the routed database)
    * - route-6
      - 684a835
      - ``make signoff`` from a clean checkout: the whole flow, the repair on the routed database (now on fully extracted clock nets, and with larger clock gates where clock pins were slow), GDS, sign-off and our own checks, flow of d138d18
@@ -227,7 +227,7 @@ macro model and are estimates.
      - 0 (21.5% of resources used)
      - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
      - 15,225 in the final database
-     - clock-pin slew at TT now passes; one 120-load net over 320 ps of slew at FF; tree 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; IR 2.14%, power 134.8 mW; three faults of the end-to-end run fixed (route6.rst)
+     - clock-pin slew at TT now passes; one 120-load net over 320 ps of slew at FF; tree 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; IR 2.14%, power 134.8 mW; three faults of the end-to-end run fixed (Route-6: make signoff from a clean checkout, section Faults that the run found)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
