@@ -1,9 +1,9 @@
 # core_clk tree from the southwest corner
 # The tree builder roots core_clk at the centre of its sinks and balances the
 # clock gates' own tree against the registers with delay buffers, which cost
-# over 500 ps of insertion at SS (runs/ctstree.rst). This script builds the
-# tree from the pin instead, in five levels: a root buffer at the pin,
-# repeated lines to hubs, branch buffers, and then clock gates and leaf
+# over 500 ps of insertion at SS (Clock tree settings (cts-1)). This script
+# builds the tree from the pin instead, in five levels: a root buffer at the
+# pin, repeated lines to hubs, branch buffers, and then clock gates and leaf
 # buffers with up to 24 flops each. Early subtrees are then delayed with pad
 # buffers until every sibling arrives with the latest one.
 set block [ord::get_db_block]

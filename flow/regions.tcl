@@ -7,8 +7,9 @@
 # No region is kept. The legalizer treats a region as a fence for every other
 # cell, and the 18 um strip that it cleared piled the byte-class map against
 # its west edge at 60 to 70% cell area, where detailed routing stalled
-# (runs/route2.rst). The legalizer has moved a flop up to 2.7 um west of
-# where it was put, so the box is 4 um narrower than the limit.
+# (Detailed routing stalled at the event-side strip (route-2)). The legalizer
+# has moved a flop up to 2.7 um west of where it was put, so the box is 4 um
+# narrower than the limit.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
