@@ -124,6 +124,7 @@ and half adders:
      - 41,993
      - -67.4
      - -388
+     - not recorded
 
 The two runs were a few RTL edits apart (16,487 and 16,462 flops), which does
 not account for a gap of this size.
