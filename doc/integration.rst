@@ -1,14 +1,25 @@
 Bolero-SPT integration notes
 ============================
 
-Bolero-SPT is delivered as one hard block, ``bolero_spt``, planned at about
-334 x 210 um in ASAP7, with 13 SRAM macros inside. The chip instantiates it
-eight times, one slice for each eighth of the flows, between the flow
-classifier on its west side and the event fabric on its east side. It has two clock domains
-(``core_clk`` and ``ev_clk``), one supply pair (VDD and VSS), and eight scan
-chains. The netlist freezes at 870 MHz, and a second database, signed off at
-900 MHz after a timing ECO on standard cells only, is delivered with the same
-floorplan, pins, macros, power grid and clock tree.
+Bolero-SPT is delivered as one hard block, ``bolero_spt``, with 13 SRAM
+macros inside. The chip instantiates it eight times, one slice for each
+eighth of the flows, between the flow classifier on its west side and the
+event fabric on its east side. It has two clock domains (``core_clk`` and
+``ev_clk``), one supply pair (VDD and VSS) and ten scan chains. On route-6
+the die is 375.84 x 236.52 um, with a core of 371.52 x 232.2 um.
+
+The block comes in two speed grades. The base is built at
+870 MHz. The 900 MHz grade is to be made from the routed base by a timing ECO
+on standard cells only, with the same floorplan, pins, macros, power grid
+and clock tree. The 900 MHz grade does not exist yet (see The 900 MHz grade
+below).
+
+The figures on this page come from route-6, the first run of ``make
+signoff`` from a clean checkout (Route-6: make signoff from a clean
+checkout), unless a figure names another run. Route-6 was built from the RTL
+of the first freeze (684a835). The RTL is now frozen at c8f0118, so the flow
+must run again, and every layout figure and view below will be measured
+again on that run. The block is not signed off.
 
 The signals, formats and behaviour at the ports are specified in the
 Bolero-SPT interface page. This page covers what the chip needs around them.
@@ -20,7 +31,7 @@ Port delays count from the mean clock arrival at the block's registers, so the
 block's insertion delay is not part of the budgets. The outside share is what
 the chip may use, from the clock edge at the block's registers to the pin
 (outputs) or from the pin back to the edge (inputs). Drivers are taken as
-BUFx4 and loads as 4 fF.
+BUFx4 and loads as 4 fF. The shares are the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +91,14 @@ BUFx4 and loads as 4 fF.
      - 50% input delay
      - 714
      - 714
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, shift mode
      - south
-     - ``core_clk`` (chains 0 to 8), ``ev_clk`` (chain 9), shift mode
+     - ``core_clk`` (chains 0 to 8), ``ev_clk`` (chain 9)
      - 40% of 10 ns, in and out
      - 4,000
      - 4,000
    * - ``core_clk``
-     - southwest corner
+     - south, at the southwest corner
      -
      -
      -
@@ -99,18 +110,157 @@ BUFx4 and loads as 4 fF.
      -
      -
 
+In functional mode the SDC also gives the scan ports and both test controls
+40% of their own clock's period (460 ps at 870 MHz, 444 ps at 900 MHz, and
+571 ps for chain 9), so that no chain end is left unconstrained. Test uses
+the shift budgets.
+
 Inside the block, every port goes to or comes from a flop near its pin, except
-one path: ``match_valid`` is forced low in the first cycle of an event reset,
-so ``ev_rst_n`` reaches ``match_valid`` through one gate. Together with the two
-port budgets that path leaves 100 ps inside the block, and the chip must not
-take more than the budgets above on either end of it.
+for one path. ``match_valid`` is forced low in the first cycle of an event
+reset, so ``ev_rst_n`` reaches ``match_valid`` through one gate. Together with
+the two port budgets that path leaves 100 ps inside the block, and on route-6
+it has 16.3 ps of setup slack at SS. The chip must not take more than the
+budgets above on either end of it.
 
 Pins are on M4 on the west and east edges and on M5 on the south edge. West
-pins are ordered as the classifier's bus: ingress on the southern half (4 to
-100 um), ``core_rst_n`` at 104 um, and the rescan queue on the northern half
-(110 to 200 um). The match output is centered on the east edge with
-``ev_clk`` and ``ev_rst_n`` in its middle. ``core_clk`` and the scan ports are on
-the south edge within 12 um of the southwest corner.
+pins are ordered as the classifier's bus. On route-6 the ingress pins lie
+from 4.0 to 114.3 um up the west edge, ``core_rst_n`` at 118.3 um, and the
+rescan queue from 122.3 to 232.5 um. The match output is centered on the
+east edge (50.3 to 186.3 um), with ``ev_clk`` and ``ev_rst_n`` in its middle.
+``core_clk`` is on the south edge 3.0 um from the southwest corner, and the
+scan ports follow it within 12 um of the corner. These positions are read
+from route-6's LEF view.
+
+Port timing
+~~~~~~~~~~~
+
+Bolero-SPT is one level with no hardened block inside. Its own timing, which
+sign-off runs on the whole netlist, is therefore also its flat timing, and
+there is no hierarchy inside it to time across.
+
+The tables give the worst slack of each port group in sign-off's timing of
+route-6, on sign-off's extracted parasitics, in functional mode unless a row
+says otherwise. Sign-off lists the worst path of every endpoint, and a port's
+figure is the worst of those paths that start or end at it. ``in_valid``,
+``rq_ready`` and ``match_ready`` feed only endpoints whose worst setup path
+starts inside the block, so their setup slack from the port is not in the
+report and was not measured. Every port path that the report lists passes,
+in both modes and at SS, TT and FF.
+
+.. list-table:: Route-6 at 870 MHz, worst slack (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup, SS
+     - setup, FF
+     - hold, SS
+     - hold, FF
+   * - ``in_*`` inputs
+     - 399.1 (``in_flow[5]``)
+     - 476.8
+     - 10.2 (``in_sop``)
+     - 6.1 (``in_data[60]``)
+   * - ``in_ready``
+     - 319.4
+     - 444.1
+     - 171.0
+     - 78.6
+   * - ``rq_*`` outputs
+     - 186.9 (``rq_valid``)
+     - 325.3
+     - 75.3 (``rq_flow[0]``)
+     - 26.5
+   * - ``rq_ready``
+     - not in the report
+     - not in the report
+     - 91.3
+     - 34.6
+   * - ``core_rst_n``
+     - 48.3
+     - 276.6
+     - 62.7
+     - 39.4
+   * - ``match_data``
+     - 598.9
+     - 708.4
+     - 92.7
+     - 44.0
+   * - ``ev_rst_n`` to ``match_valid``
+     - 16.3
+     - 57.2
+     - 62.1
+     - 29.0
+   * - ``match_ready``
+     - not in the report
+     - not in the report
+     - 119.9
+     - 61.9
+   * - ``ev_rst_n`` to registers
+     - 133.3
+     - 395.0
+     - 46.9
+     - 22.9
+   * - ``scan_in``, functional budget
+     - 168.5
+     - 315.0
+     - 33.0
+     - 8.9
+   * - ``scan_out``, functional budget
+     - 181.2
+     - 308.4
+     - 153.3
+     - 66.8
+   * - ``scan_in``, shift mode
+     - 5,213.6
+     - 5,360.1
+     - 33.0
+     - 8.9
+   * - ``scan_out``, shift mode
+     - 5,226.3
+     - 5,353.5
+     - 153.3
+     - 66.8
+   * - ``scan_en``, shift mode
+     - 695.0
+     - 2,779.8
+     - 13.7
+     - 16.7
+
+The misses that route-6 still has are all inside the block and touch no
+port. Setup at SS misses by 2.1 ps on one engine path, and hold at FF by up
+to 8.7 ps on seven scan links and one macro write pin.
+
+There is no 900 MHz database yet. The nearest figures are route-6's own
+database timed by sign-off's slack check under the 900 MHz configuration
+(``core_clk`` at 1.111 ns), recorded in 900 MHz timing ECO, section Route-6 at
+900 MHz in sign-off. The ``core_clk`` ports there read:
+
+.. list-table:: Route-6 at 1.111 ns, worst setup slack (ps)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - FF
+   * - ``in_*`` inputs
+     - 379.3
+     - 457.0
+   * - ``in_ready``
+     - 301.5
+     - 426.2
+   * - ``rq_*`` outputs
+     - 170.9
+     - 309.3
+   * - ``core_rst_n``
+     - 30.4
+     - 258.7
+   * - ``scan_in``, functional budget
+     - 146.8
+     - 293.3
+   * - ``scan_out``, functional budget
+     - 159.5
+     - 286.7
+
+Hold and the ``ev_clk`` ports read exactly as at 870 MHz in that run.
 
 Clocks
 ------
@@ -137,16 +287,96 @@ through two-flop synchronizers. Inside the block each crossing path is bounded
 to one core period with its hold check removed, so the chip needs no exception
 between the clocks beyond declaring them asynchronous at the top.
 
-The block's ``core_clk`` tree is built for at most 350 ps of insertion delay
-and at most 80 ps of skew, at every corner and over every register and macro
-clock pin, so that it balances with the neighboring slices. The ``ev_clk`` tree
-is short, since its registers lie within 20 um of the east pins. The clock
-latencies at each corner are in the Liberty views.
+The specification limits ``core_clk`` to 350 ps of insertion delay and 80 ps
+of skew, at every corner and over every register and macro clock pin, so
+that the block balances with the neighboring slices. Our own clock tree
+report measures both from the pin at nominal delays. On route-6, read on
+sign-off's extracted parasitics, it gives:
 
-The tree is not built yet. A trial tree on the placed design gave up to
-354 ps of insertion and 98 ps of skew on ``core_clk`` at SS (210 ps and 58 ps
-at FF) and 2 ps of skew on ``ev_clk``, an estimate that the real tree must
-improve on.
+.. list-table:: Route-6, own clock tree report
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - 16,449 (16,436 registers, 13 macros)
+     - 319.2 to 416.9
+     - 97.7
+   * - ``core_clk``
+     - FF
+     - 16,449
+     - 198.0 to 284.4
+     - 86.4
+   * - ``ev_clk``
+     - SS
+     - 103 registers
+     - 165.4 to 186.7
+     - 21.4
+   * - ``ev_clk``
+     - FF
+     - 103 registers
+     - 99.1 to 118.9
+     - 19.8
+
+Route-6's ``core_clk`` tree is over the insertion limit at SS and over the
+skew limit at SS and FF. ``ev_clk`` is within both, since its registers lie
+within 20 um of the east pins.
+
+Sign-off times the clocks with the SDC loaded, its derates and input driver
+included, so its figures sit above our report's. Its mean arrivals on
+route-6, which the port budgets count from, and the spread of the port
+registers around them are in the next table. Sign-off holds that spread to
+5% of the period, 57.5 ps on ``core_clk`` and 71.4 ps on ``ev_clk``, and
+route-6 passes.
+
+.. list-table:: Route-6, sign-off's clock figures in functional mode (ps)
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, SS
+     - mean arrival, FF
+     - port registers from the mean, SS
+     - port registers from the mean, FF
+   * - ``core_clk``
+     - 353.6
+     - 232.4
+     - 37.1 (193 registers)
+     - 40.0
+   * - ``ev_clk``
+     - 197.2
+     - 118.5
+     - 11.0 (84 registers)
+     - 11.1
+
+The flow now builds a fifth tree, tree-5, with its trunk lines at the kit's
+next legal width, repeaters about 230 um apart, and a balance timed on global
+routes (Clock tree settings (cts-1), section Wide lines in the flow
+(tree-5)). Tree-5 has been
+built and globally routed on route-6's placement, and it has not been
+detailed-routed. Our report on its global routes gives:
+
+.. list-table:: Tree-5 at global route, own clock tree report, ``core_clk``
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - skew (ps)
+   * - SS
+     - 244.5 to 317.3
+     - 72.9
+   * - FF
+     - 149.4 to 203.3
+     - 53.9
+
+Both are within the limits, but they are global-route figures. The routed
+tree has not been measured on sign-off's parasitics, and ``ev_clk``, shift
+mode and the clock slew of tree-5 were not read. Until then, route-6's
+figures are the measured ones. The 900 MHz grade keeps the base's clock tree
+cells, and no clock figure has been measured for it.
 
 Resets
 ------
@@ -154,7 +384,28 @@ Resets
 Both resets are active low and synchronous to their own clocks, and the chip's
 reset controller asserts and releases each on its own clock. They may come in
 any order, overlap, or come alone at any time, also in the middle of the other
-side's reset. Each must be held low for at least 8 cycles of its own clock.
+side's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest assertion
+     - at 870 MHz
+     - at 900 MHz
+   * - ``core_rst_n``
+     - 8 cycles of ``core_clk``
+     - 9.19 ns
+     - 8.89 ns
+   * - ``ev_rst_n``
+     - 8 cycles of ``ev_clk``
+     - 11.42 ns
+     - 11.42 ns
+
+The rule of 8 cycles is the interface page's. The design itself needs 2 core
+cycles and 1 event cycle, as derived in the Bolero-SPT design specification
+(Clocks and resets, section Minimum reset length), so the rule leaves a
+margin of six and seven cycles.
 
 At power-up, assert both, hold them for 8 cycles or more, and release them in
 any order. After ``core_rst_n`` is released the block clears its flow context
@@ -201,20 +452,99 @@ Scan and test modes
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 shift on
 ``core_clk`` and chain 9 on ``ev_clk``, so no chain crosses a clock domain and
-no lockup latch is needed. A chain is at most about 2,000 flops. Every scan
-flop is SDFHx1, which has only an inverted output, so data inverts at every
-flop along a chain, and the test program must apply each flop's parity. A
-chain of odd length ends on an inverter, so a pattern shifted in comes out of
-every chain unchanged.
-``scan_en`` also opens every clock gate. A capture mode (``scan_en`` low,
-``scan_mode`` high) is not constrained yet.
+no lockup latch is needed. Route-6's chains, traced and shifted in simulation
+by our scan shift check on its final netlist, are:
 
-The chain lengths of the delivered database are in the run table.
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each (route-6)
+   * - 0 to 7
+     - ``core_clk``
+     - 1,828
+   * - 8
+     - ``core_clk``
+     - 1,812
+   * - 9
+     - ``ev_clk``
+     - 103
+
+The chains hold all 16,539 registers, and the shift simulation passes on all
+ten. Loading the longest chain at 100 MHz takes 18.3 us. The flow now orders
+the chains clock subtree by subtree, which has not been routed, so the next
+database may place flops differently along the chains.
+
+Every scan flop is SDFHx1, which has only an inverted output, so data inverts
+at every flop along a chain, and the test program must apply each flop's
+parity. A chain of odd length ends on an inverter, so a pattern shifted in
+comes out of every chain unchanged. ``scan_en`` also opens every clock gate.
+The shift constraints leave ``scan_en`` free, so they time the capture paths
+at the 10 ns shift period too. A capture at functional speed is not
+constrained.
+
+Power and IR drop
+-----------------
+
+The supply pins are VDD and VSS on M9. The M8 and M9 straps are 1.6 um wide on
+a 10 um pitch for each net, so a pad of about 16 um covers straps of its own
+net wherever the chip's bump grid falls. The block is designed for VDD and VSS
+bumps each on a 50 um grid, the two grids 25 um apart. Each bump is modelled
+as several feed points across its pad, and these points are the block's
+``power.sources`` in its sign-off configuration (210 for VDD and 168 for
+VSS). If the chip's bump map differs, the sources must be moved to the real
+sites and the drop checked again.
+
+Sign-off reads power at TT on the activity of the bench run
+``test=workload`` (65.19 us of traffic), in functional mode at 870 MHz. The
+static drop is analysed with that power and ideal supplies at the feed
+points. The specification holds it to 3% of the supply on each rail inside
+the block. The chip's own drop from the bumps outward comes on top and must
+be budgeted at the top.
+
+.. list-table:: Route-6, sign-off
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, whole block
+     - 134.8 mW (about 193 mA at 0.7 V), 8,790 nJ over the run
+   * - macros
+     - 111.6 mW
+   * - clock network
+     - 10.8 mW
+   * - sequential cells
+     - 6.7 mW
+   * - combinational cells
+     - 5.8 mW
+   * - leakage, included above
+     - 1.9 mW
+   * - static drop, VDD
+     - 1.49% (10.4 mV), worst at ``ctree_trunk_115`` (5.994, 3.51)
+   * - static drop, VSS
+     - 2.14% (15.0 mV), worst at ``ctree_trunk_114`` (5.994, 4.32)
+   * - average drop
+     - 1.16 mV on VDD, 1.82 mV on VSS
+
+The macro figure is the specification's 79 mW for the 13 macros (8 mW for
+each transition macro, 3 mW for each other one) plus about 2.5 mW a macro
+that the fakeram Liberty views give on the workload. Sign-off marks power and
+drop as estimates, because the fakeram models carry only what their Liberty
+and the configured macro power state. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+The worst drop on both rails is at the first buffers of the ``core_clk`` tree,
+in the southwest corner where the clock enters. In the assumed bump grid the
+nearest VDD feed point is about 20 um from them and the nearest VSS one about
+55 um, so this corner is the first place to check against the chip's real bump
+map. No power figure was measured at 900 MHz.
 
 Views
 -----
 
-Each database, base and ECO, is handed over with these views.
+``make views`` writes the views of the base's final database into
+build/views/. They were last written from route-6's database.
 
 .. list-table::
    :header-rows: 1
@@ -228,56 +558,68 @@ Each database, base and ECO, is handed over with these views.
    * - LEF
      - ``write_abstract_lef`` on the final database
      - signal pins on M4 and M5, supply pins on M9
-   * - Liberty, one a corner (SS, TT, FF)
-     - ``write_timing_model`` in one OpenROAD session a corner
-     - from an SDC without ``set_driving_cell``, since the model would
-       otherwise count the port driver into every arc
+   * - Liberty, slow and fast (``bolero_spt_slow.lib``, ``bolero_spt_fast.lib``)
+     - ``write_timing_model``, one OpenROAD session a corner
+     - from the functional SDC with every input's drive set to zero, since
+       the model would otherwise count the port driver into every arc
    * - netlist
-     - ``write_verilog`` on the final database
+     - the flow's final stage
      - with scan flops, chains, clock tree and repair buffers
    * - SPEF
-     - ``extract_parasitics`` on the final database
+     - the flow's final stage
      - ASAP7 has one set of extraction rules, so one SPEF serves every corner
    * - SDC
      - copies of the functional and shift constraints
-     - the 900 MHz view sets ``CORE_PERIOD_PS`` to 1111
+     - for 900 MHz the functional SDC is read with ``CORE_PERIOD_PS`` at 1111
 
-``make views`` builds them from the routed databases into build/views/, one
-folder for each database. Each Liberty view must come from a session that has
-only its own corner loaded, because with several corners loaded the fast view
-gets the slow clock-to-output and hides hold misses at the top. The views of
-the 900 MHz database come from the ECO's last round.
+Each Liberty view must come from a session that has only its own corner
+loaded, because with several corners loaded the fast view gets the slow
+clock-to-output and hides hold misses at the top. Both views carry the
+clock tree's minimum and maximum paths on ``core_clk`` and ``ev_clk``. No
+typical view is written. The SDC views take the ``at_mean_arrival``
+procedure from sign-off's own SDC library (``/opt/signoff/sdc.tcl``), so
+they must be read where that file is installed. The views of the 900 MHz
+grade have not been made, and no make target writes them yet.
 
-Power
------
+The 900 MHz grade
+-----------------
 
-The supply pins are VDD and VSS on M9. The M8 and M9 straps are 1.6 um wide on
-a 10 um pitch for each net, so a pad of about 16 um covers straps of its own
-net wherever the chip's bump grid falls. The block is designed for VDD and VSS
-bumps each on a 50 um grid, the two grids 25 um apart, with pads of about 16
-um. Each bump is modelled as several feed points across its pad, and these
-points are the block's ``power.sources`` in its sign-off configuration. If the
-chip's bump map differs, the sources must be moved to the real sites and the
-drop checked again.
+The 900 MHz grade is not reached. What exists is the ECO's machinery and a
+trial, recorded in 900 MHz timing ECO:
 
-The 13 macros draw 79 mW (113 mA at 0.7 V), of which each transition macro
-takes 8 mW at 2.86 W/mm2, nearly twice the block's average density. The static
-drop is held to 3% of the supply on each rail inside the block. The chip's own
-drop from the bumps outward comes on top and must be budgeted at the top.
+* Two scripted rounds (``eco/round1.tcl`` and ``eco/round2.tcl``) that swap
+  thresholds, resize, buffer and legalize standard cells on a copy of the
+  base, under a cap of 3,126 changed instances (3% of route-6's 104,206
+  cells). They add no flop and touch no macro, pin, grid shape or clock tree
+  cell.
+* A sign-off configuration of its own, with ``core_clk`` at 1.111 ns and
+  33.4 ps of setup uncertainty, whose ``[frozen]`` table holds the rounds to
+  the base's ports, pins, outline, clock tree and logic.
+* Route-6 at 1.111 ns in sign-off's slack check: setup -39.0 ps on 197 of
+  37,610 endpoints at SS, and hold as at 870 MHz (-8.7 ps at FF on 8
+  endpoints).
+* Round 1's edits on a copy of route-6, not routed: setup at SS +10.8 ps and
+  hold at FF +5.0 ps, with 1,155 changed instances, 36.9% of the cap.
 
-An estimate on the placed design at SS, with a default activity of 0.1 and
-the macro power added, gave 323 mW and a static drop of 2.76% on VDD and
-2.75% on VSS. The workload's power and sign-off's drop come with routing.
+No round has been routed, streamed or signed off, because a round's route
+step is not written yet. A route that kept the standing wires failed on the
+base, so a round must keep to threshold swaps or route every net again.
+There is therefore no 900 MHz database, and no views, clock, power or IR
+figures for it.
 
 Open items
 ----------
 
-* The first synthesis count and ``NUM_ENGINES`` (7 or 8), and with them the
-  final core size, placed cell count and utilization.
+* The flow on the RTL of c8f0118, and with it every figure and view above.
+* The ``core_clk`` tree, over the limits on route-6, and tree-5's routed
+  figures on sign-off's parasitics.
+* The timing misses inside the block on route-6 (setup 2.1 ps at SS, hold
+  8.7 ps at FF), so the block is not signed off.
+* Setup slack from ``in_valid``, ``rq_ready`` and ``match_ready``, which
+  sign-off's report does not give.
 * The chain description with each flop's parity.
-* Clock insertion delay and skew at every corner, from the CTS and routed runs.
-* The static drop from the flow and from sign-off, and the real bump sites.
-* The ``make views`` target and the views themselves, for both databases.
-* The timing ECO to 900 MHz and its rounds.
-* A constrained capture mode, since only ``func`` and ``shift`` are defined.
-* The whole sign-off run, which has not been made.
+* The real bump sites, and the drop checked at them.
+* A typical Liberty view, and every view of the 900 MHz grade.
+* The timing ECO to 900 MHz, from a routed round onward.
+* A capture mode at functional speed, since only ``func`` and ``shift`` are
+  defined.
