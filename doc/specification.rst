@@ -1143,9 +1143,10 @@ rail.
 
 The transition macros are 2.5 times the core's average from the macros
 alone, and nearly twice the block's average once the standard cells' power is
-added. Sign-off adds the fakeram's own Liberty power (0.13 mW a macro, almost
-all leakage) on top of the specified macro power, so the figure is about 2%
-pessimistic on the transition macros *(estimate)*.
+added. Sign-off adds the fakeram's own Liberty power on top of the specified
+macro power. On route-6's workload that came to 32.6 mW for the 13 macros,
+about 2.5 mW a macro, so sign-off reads 111.6 mW for the macros against the
+specified 79 mW, and its figure is pessimistic by that much.
 
 The drop estimate below used a default activity of 0.1 at 870 MHz and gave
 323 mW in all, 111 mW of it in the macros (an estimate; the workload's power
