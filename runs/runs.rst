@@ -228,6 +228,18 @@ macro model and are estimates.
      - 0 after seven detailed-route iterations, and 0 after six in the repair's reroute; DRC deck clean
      - 15,225 in the final database
      - clock-pin slew at TT now passes; one 120-load net over 320 ps of slew at FF; tree 319.2 to 416.9 ps and 97.7 ps at SS, 198.0 to 284.4 ps and 86.4 ps at FF; IR 2.14%, power 134.8 mW; three faults of the end-to-end run fixed (Route-6: make signoff from a clean checkout, section Faults that the run found)
+   * - route-7
+     - c8f0118
+     - detailed route of the flow of 9d80592 (fanout limit, chain order by subtree, tree-5), stopped at the repair on the routed database
+     - 96,448
+     - 96,045 placed; 100,753 at global route
+     - -69.8 on the routed wires before the repair (+5.0 at global route)
+     - -5,147.1 on the routed wires
+     - -86.5 on the routed wires, 11,737 endpoints inside the repair's 20 ps margin (1,652 buffers at the tree, 294 at global route)
+     - 0 (21.1% of resources used)
+     - 3 rect-only markers on one line after 64 detailed-route iterations
+     - 14,770 at global route
+     - tree-5 routed: 248.9 to 449.9 ps and 200.9 ps at SS, 159.2 to 336.8 ps and 177.6 ps at FF, against 244.5 to 317.3 ps and 72.9 ps at global route; the routed wide lines bring no lower resistance (Route-7: tree-5 detailed-routed)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
@@ -295,7 +307,8 @@ design, Clock tree settings (cts-1 to cts-3 and tree-5, with a correction to
 its own estimates), First routing attempt (route-1), Detailed routing stalled
 at the event-side strip (route-2), Route-3 to GDS and the first full
 sign-off, Route-5 to GDS with the repair on the routed database, Route-6:
-make signoff from a clean checkout, Repair with standing wires, Route-6's
+make signoff from a clean checkout, Route-7: tree-5 detailed-routed,
+Repair with standing wires, Route-6's
 paths at 900 MHz and 900 MHz timing ECO (the ECO's path analysis and rounds),
 Coverage, reset checks and four-state simulation, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,

@@ -30,9 +30,20 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set parasitics "read from $::env(SPEF)"
 } elseif {$wired} {
+    # The timer takes extracted wires only through a SPEF, and the SPEF
+    # reader misses nets named like an instance, so the nets are renamed
+    # first, as the flow's repair does. Via resistances are the platform's.
+    source [file dirname [file normalize [info script]]]/../flow/net_names.tcl
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set parasitics "extracted from the routed wires (extract_parasitics, platform rules)"
+    set spef /tmp/clock_tree_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set parasitics "extracted from the routed wires (extract_parasitics, platform rules, through a SPEF)"
 } elseif {$guided} {
     estimate_parasitics -global_routing
     set parasitics "estimated from global routing (estimate_parasitics -global_routing)"

@@ -118,8 +118,11 @@ Every miss below stands in `signoff/pending` with its figure.
   pass (Repair with standing wires), so the route still lays every net
   again, and the repair now works to 25 ps of setup and 20 ps of hold. The
   chains are now ordered subtree by subtree of the clock tree, which cuts
-  the links between trunk lines from 707 to 104. Neither change has been
-  routed yet.
+  the links between trunk lines from 707 to 104 (114 on route-7's tree),
+  and route-7 needed 1,652 hold buffers at the tree and 294 at global route
+  against route-6's 2,152 and 560. Route-7 stopped at the repair, since its
+  routed tree's skew of 200 ps put 11,737 hold endpoints inside the
+  repair's margin, so neither change has reached sign-off yet.
 - Slew (row under `electrical`): the 35 loads of one 120-load net read up to
   331.8 ps at FF against Liberty's 320 ps, after the same reroute. The net
   is a branch of `stale_all`, and the first route had it at 278.5 ps. The
@@ -139,8 +142,15 @@ Every miss below stands in `signoff/pending` with its figure.
   incremental global routing; it has not been detailed-routed. The flow now
   builds a fifth tree with those lines, balanced on global routes, which
   reads 244.5 to 317.3 ps (72.9 ps skew) at SS and 149.4 to 203.3 ps
-  (53.9 ps) at FF on its global routes, on route-6's placement; it has not
-  been detailed-routed (Clock tree settings, tree-5).
+  (53.9 ps) at FF on its global routes, on route-6's placement (Clock tree
+  settings, tree-5). Detailed-routed in route-7, it read 248.9 to 449.9 ps
+  and 200.9 ps of skew at SS, and 159.2 to 336.8 ps and 177.6 ps at FF, on
+  wires extracted as sign-off extracts them: the routed wide lines bring no
+  lower resistance than route-6's narrow ones, and two stages of one line
+  take 120 and 170 ps (Route-7: tree-5 detailed-routed). Whether the router
+  jogs the wide wires or the extraction ignores their width is not yet
+  known. Tree-5 stays in the flow until that is found, and route-6's tree
+  (416.9 ps and 97.7 ps) remains the best routed figure.
 - Size: 104,206 standard cells against the specification's 50,000 (pending
   row `size_target`). Every unit is at the plan's size, and the estimate
   was about half the count. The engines, the ordering units and the class map take 84%
