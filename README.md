@@ -159,8 +159,9 @@ Every miss below stands in `signoff/pending` with its figure.
 - Mutants: 25 of 30 caught over all modules (bar 26). The five survivors
   change no output that a test can reach, and the tool's proof does not
   finish on this design (pending row).
-- Not yet run: the flow on the RTL of c8f0118, and with it the equivalence
-  checks and every layout figure above.
+- The RTL of c8f0118 has been through the flow only to detailed routing
+  (route-7), so its equivalence checks and every sign-off figure above
+  are still route-6's, on the RTL of 684a835.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
 - The 900 MHz timing ECO: its rounds, sign-off configuration and make
