@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/clock_r
 PLACE_INPUTS = flow/place_fanout.tcl flow/place_global.tcl flow/regions.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/place_finish.tcl
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
-ECO_INPUTS = flow/net_names.tcl flow/eco_repair.tcl flow/eco_route.tcl
+ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)

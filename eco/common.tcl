@@ -67,32 +67,12 @@ proc eco_annotate {} {
 }
 
 # Every driven net must carry parasitics, or its delay is an estimate that
-# no one sees. The SPEF reader only warns when it cannot place a net.
+# no one sees.
+source [file join $::eco_root flow eco_procs.tcl]
 proc eco_check_annotation {} {
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set missing 0
-    set section ""
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
-            set section [expr {$partial eq "" ? "none" : "partial"}]
-            continue
-        }
-        if {![regexp {^ (\S+)$} $line -> pin]} continue
-        if {$section eq "partial"} {
-            incr missing
-        } elseif {$section eq "none"} {
-            # The tree's dummy loads (clkload*) drive no net at all, and
-            # asking the timer for one warns (STA-0101).
-            set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
-            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
-            set net [get_nets -quiet -of_objects [get_pins $pin]]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-                incr missing
-            }
-        }
-    }
-    if {$missing} {
-        error "ECO: $missing drivers without full parasitics"
+    set missing [unannotated_drivers]
+    if {[llength $missing]} {
+        error "ECO: [llength $missing] drivers without full parasitics"
     }
 }
 
@@ -298,21 +278,12 @@ proc eco_threshold_swaps {label margin} {
 # cells included, are locked.
 proc eco_legalize {before} {
     remove_fillers
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
+    legalize_changed [list apply {{before inst} {
         set name [$inst getName]
-        if {![dict exists $before $name]} continue
+        if {![dict exists $before $name]} { return 0 }
         set master [lindex [dict get $before $name] 0]
-        if {[eco_family $master] ne [eco_family [[$inst getMaster] getName]]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+        expr {[eco_family $master] eq [eco_family [[$inst getMaster] getName]]}
+    }} $before]
 }
 
 # Nets that the incremental route must lay again: those of every new, resized
@@ -366,4 +337,12 @@ proc eco_report {stage} {
     lassign [eco_slack min FF] hold_worst hold_total hold_ends
     puts [format "ECO %s: setup at SS WNS %.1f ps, TNS %.1f ps, %d endpoints; hold at FF WNS %.1f ps, TNS %.1f ps, %d endpoints" \
         $stage $setup_worst $setup_total $setup_ends $hold_worst $hold_total $hold_ends]
+}
+
+# Hold at FF with the sinks released for the repair and checked after it
+proc eco_repair_hold {round margin} {
+    eco_release_sinks
+    repair_timing -hold -hold_margin $margin -verbose
+    eco_check_sinks
+    eco_report "$round after hold repair"
 }

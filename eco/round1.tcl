@@ -27,10 +27,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -skip
 eco_report "round 1 after buffering"
 
 # Hold at FF, for the base's scan links and whatever the faster cells broke
-eco_release_sinks
-repair_timing -hold -hold_margin $hold_margin -verbose
-eco_check_sinks
-eco_report "round 1 after hold repair"
+eco_repair_hold "round 1" $hold_margin
 
 eco_legalize $before
 eco_report "round 1 end"

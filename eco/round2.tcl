@@ -22,10 +22,7 @@ eco_report "round 2 after threshold swaps"
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -skip_last_gasp -verbose
 eco_report "round 2 after sizing and buffering"
 
-eco_release_sinks
-repair_timing -hold -hold_margin $hold_margin -verbose
-eco_check_sinks
-eco_report "round 2 after hold repair"
+eco_repair_hold "round 2" $hold_margin
 
 eco_legalize $before
 eco_report "round 2 end"

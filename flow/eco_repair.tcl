@@ -21,6 +21,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] net_names.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Margins on the extracted parasitics
 # Sign-off reads the same extraction, so the margins cover what the route of
@@ -55,27 +56,7 @@ proc eco_extract {name} {
         read_spef -corner $corner $spef
     }
 
-    # Every driven net must take the extracted parasitics: the SPEF reader
-    # only warns when it cannot place a net's nodes, and a clock net left on
-    # estimates moved route-5's sinks by more than 100 ps.
-    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-    set missing {}
-    set section ""
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partial]} {
-            set section [expr {$partial eq "" ? "none" : "partial"}]
-            continue
-        }
-        if {![regexp {^ (\S+)$} $line -> pin]} continue
-        if {$section eq "partial"} {
-            lappend missing $pin
-        } elseif {$section eq "none"} {
-            set net [get_nets -quiet -of_objects [get_pins $pin]]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-                lappend missing $pin
-            }
-        }
-    }
+    set missing [unannotated_drivers]
     if {[llength $missing]} {
         error "ECO: [llength $missing] drivers without full parasitics in $name, first [lrange $missing 0 4]"
     }
@@ -211,19 +192,11 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end
 report_checks -path_delay min -corner fast -group_path_count 20 -format end
 
 # Only new and resized cells move: the others are locked while legalizing.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $masters [$inst getName]]} continue
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc unchanged_cell {inst} {
+    set name [$inst getName]
+    expr {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]}
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed unchanged_cell
 
 # New guides for every net, which flow/eco_route.tcl routes from scratch.
 # Keeping the standing wires and routing only the changed nets was tried on

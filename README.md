@@ -24,7 +24,11 @@ flow must run again. Route-6 was the first run of `make signoff` from a clean
 checkout, with the flow of commit d138d18: our own clock tree, detailed
 routing, the repair on the routed database, the final database and GDS, the
 full sign-off run and our own checks (Route-6: make signoff from a clean
-checkout). The picture above is its placement. The block is not signed off.
+checkout). The picture above is its placement. Route-7 took the RTL of
+c8f0118 and the current flow through detailed routing and was stopped at the
+repair, because its clock tree missed by far more than route-6's (Route-7:
+tree-5 detailed-routed); its figures are in the open items below. The block
+is not signed off, and no clean `make signoff` has run on the current flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
