@@ -134,27 +134,23 @@ Every miss below stands in `signoff/pending` with its figure.
   has not been routed with that limit yet (run record Fanout limit in
   placement).
 - Clock tree (pending row `clock_tree`): `core_clk` insertion at SS is
-  416.9 ps and skew 97.7 ps at SS and 86.4 ps at FF, against 350 and 80.
-  This is the third tree built against the limit (the builder's own
-  settings, its clustering, and our own tree from the pin, as recorded in
-  Clock tree settings (cts-1)), so the target stands open with these
-  figures. The farthest sinks lie about 460 um from the pin, a repeated
-  stage costs about 40 ps at SS, and the trunk lines run on M4 and M5 at the
-  kit's minimum width. A fourth
-  tree with lines at the kit's next legal width (0.12 um) took 91 ps off the
-  latest sink at global route but still missed at SS, and stopped the flow's
-  incremental global routing; it has not been detailed-routed. The flow now
-  builds a fifth tree with those lines, balanced on global routes, which
+  416.9 ps and skew 97.7 ps at SS and 86.4 ps at FF on route-6's tree from
+  the pin, against 350 and 80. The farthest sinks lie about 460 um from the
+  pin, and a repeated stage costs about 40 ps at SS. Tree-5, now in the
+  flow, runs the trunk lines at the kit's next legal width (0.12 um on M4
+  and M5) with repeaters every 230 um and is balanced on global routes. It
   reads 244.5 to 317.3 ps (72.9 ps skew) at SS and 149.4 to 203.3 ps
-  (53.9 ps) at FF on its global routes, on route-6's placement (Clock tree
+  (53.9 ps) at FF on global routes of route-6's placement (Clock tree
   settings, tree-5). Detailed-routed in route-7, it read 248.9 to 449.9 ps
   and 200.9 ps of skew at SS, and 159.2 to 336.8 ps and 177.6 ps at FF, on
-  wires extracted as sign-off extracts them: the routed wide lines bring no
+  wires extracted as sign-off extracts them. The routed wide lines bring no
   lower resistance than route-6's narrow ones, and two stages of one line
   take 120 and 170 ps (Route-7: tree-5 detailed-routed). Whether the router
-  jogs the wide wires or the extraction ignores their width is not yet
-  known. Tree-5 stays in the flow until that is found, and route-6's tree
-  (416.9 ps and 97.7 ps) remains the best routed figure.
+  jogs the wide wires through vias or the extraction ignores their width is
+  not yet known. Until that is found, the committed flow builds a tree that
+  is worse after routing than route-6's, and route-6's remains the best
+  routed figure. One further attempt of a different kind is still to be
+  made before the target may stand open.
 - Size: 104,206 standard cells against the specification's 50,000 (pending
   row `size_target`). Every unit is at the plan's size, and the estimate
   was about half the count. The engines, the ordering units and the class map take 84%
@@ -162,7 +158,10 @@ Every miss below stands in `signoff/pending` with its figure.
   and `NUM_ENGINES` stays 8.
 - Mutants: 25 of 30 caught over all modules (bar 26). The five survivors
   change no output that a test can reach, and the tool's proof does not
-  finish on this design (pending row).
+  finish on this design (pending row). One of them leaks a cell-buffer slot
+  that is never allocated: no stream holds more than 38 of the 128 slots,
+  so no test can fill the buffer (Coverage, reset checks and four-state
+  simulation, section Mutants).
 - The RTL of c8f0118 has been through the flow only to detailed routing
   (route-7), so its equivalence checks and every sign-off figure above
   are still route-6's, on the RTL of 684a835.
