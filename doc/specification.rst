@@ -222,6 +222,14 @@ in reset. A slot is
 freed by the engine after the last read of its last pass, by the dispatcher
 for a dropped cell, or by the configuration unit after its command.
 
+Note that the buffer is larger than any stream can use. A slot is held only
+by a cell that is being written (1), waits in the descriptor FIFO (8), is in
+the flow-context pipeline (3), the pool (8) or the descriptor register (1),
+sits in an engine slot (16) or in the configuration unit (1), so at most 38
+slots are ever held, and ``in_ready`` falls before more can enter. The bench
+saw at most 32 (Coverage, reset checks and four-state simulation, section
+Mutants). The 128 slots follow from the macro's depth, not from a need.
+
 Dispatcher
 ~~~~~~~~~~
 
