@@ -172,7 +172,7 @@ foreach entry $nets {
         incr failures
         continue
     }
-    # The report runs in the helper's own scope and any error in it is caught
+    # The report runs in with_output_to_variable's own scope, where any error is caught
     # there, so the command is built here and an empty report fails below.
     with_output_to_variable check [list report_check_types -max_slew -net [get_nets $name] -max_count $loads]
     set limit ""
