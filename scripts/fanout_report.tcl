@@ -172,8 +172,8 @@ foreach entry $nets {
         incr failures
         continue
     }
-    # The report runs in with_output_to_variable's own scope, where any error is caught
-    # there, so the command is built here and an empty report fails below.
+    # The report runs in with_output_to_variable's own scope, where any error
+    # is caught, so the command is built here and an empty report fails below.
     with_output_to_variable check [list report_check_types -max_slew -net [get_nets $name] -max_count $loads]
     set limit ""
     set over 0
