@@ -99,7 +99,8 @@ database it then runs `signoff run --early` and the floorplan and scan check
 side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
 clone into an empty build folder, `.ci/run` passed in 16 min 50 s at commit
 d40eb7c and in 18 min 24 s at c8c0a4a, held to six threads on a shared
-machine (CI to global placement).
+machine (CI to global placement), and in 14 min 59 s at 4bce926 with its
+own thread counts and nothing else running (6 passed, 0 failed).
 `make signoff` runs outside CI and takes about four hours from a clean
 checkout (3 h 16 min to the GDS and 37 minutes of sign-off on route-6). It
 writes the command's figures to runs/signoff.csv.
