@@ -146,12 +146,13 @@ Every miss below stands in `signoff/pending` with its figure.
   and 200.9 ps of skew at SS, and 159.2 to 336.8 ps and 177.6 ps at FF, on
   wires extracted as sign-off extracts them. The routed wide lines bring no
   lower resistance than route-6's narrow ones, and two stages of one line
-  take 120 and 170 ps (Route-7: tree-5 detailed-routed). Whether the router
-  jogs the wide wires through vias or the extraction ignores their width is
-  not yet known. Until that is found, the committed flow builds a tree that
-  is worse after routing than route-6's, and route-6's remains the best
-  routed figure. One further attempt of a different kind is still to be
-  made before the target may stand open.
+  take 120 and 170 ps (Route-7: tree-5 detailed-routed). The detailed
+  router left the lines' M4 guides and laid them mostly on M2 and M3 at
+  the minimum width, with a via every few microns. Until the lines are held
+  on their layers, the committed flow builds a tree that is worse after
+  routing than route-6's, and route-6's remains the best routed figure. One
+  further attempt of a different kind is still to be made before the
+  target may stand open.
 - Size: 104,206 standard cells against the specification's 50,000 (pending
   row `size_target`). Every unit is at the plan's size, and the estimate
   was about half the count. The engines, the ordering units and the class map take 84%
