@@ -78,8 +78,21 @@ minimum width, and ``ctree_trunk_72`` alone reads 7.4 kohm and 31.6 fF. The
 routed lines have 350 wire and via shapes a net on average, against 111 on
 route-6's shorter lines, so they appear to change layer far more often. The
 balance estimated them from global routes with the wide rule's resistance.
-Whether the router jogs the wide wires through vias, or the extraction does
-not give a wide wire its lower resistance, was not separated in this run.
+The detailed router left the lines' guides. ``ctree_trunk_72``, a 160 um
+line from x = 135 um to 294 um, has its guides on M4 apart from the pin
+boxes (M4 6, M5 2, and 2 each on M1 to M3 at the pins), but the routed
+database's DEF gives it 113 segments on M2, 141 on M3, 50 on M4, 21 on M5
+and 4 on M6, with 164 vias::
+
+    - ctree_trunk_72 ( ctree_trunk_72 Y ) ( ctree_trunk_71 A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+      + ROUTED M3 ( 294129 87660 ) ( * 87750 )
+      NEW M2 ( 294129 87750 ) ( 294525 * )
+
+The rule widens only M4 to M7, so on M2 and M3 the line runs at the kit's
+minimum width and changes layer every few microns. This, not the
+extraction, is why the routed lines are slow. The next attempt must keep the
+lines on their layers in detailed routing, for example by laying them
+before the router as fixed wires.
 
 Timing before the repair
 ------------------------
