@@ -183,10 +183,11 @@ set branch_count [llength $branch_inputs]
 # Trunk
 # A root buffer at the pin drives one line driver for each hub, and each
 # line runs on its own, vertical leg first, to a hub at the centre of up to
-# eight branches. Lines carry no other load. At five times the kit's width a
-# line has a fifth of the resistance, so the best repeater distance grows by
-# about the square root of five, from 140 um to about 230 um, and the far
-# hubs, 460 um from the pin, are reached in three stages.
+# eight branches. Lines carry no other load. On M6 and M7 a line has about
+# 0.63 of M4's resistance for each um, so the best repeater distance grows
+# from 140 um on M4 to about 175 um. For the far hubs, 460 um from the pin,
+# two stages of 230 um and three of 153 um estimate within a few ps of each
+# other (Elmore, BUFx24 at SS), so the lines take the two.
 set hub_size 8
 set hub_span 150.0
 set line_step 230.0
@@ -232,15 +233,16 @@ set root [[trunk_buffer $root_x $root_y $line_drivers] getInst]
 [input_of $root] connect $port_net
 utl::info FLW 971 "core_clk tree: [llength $line_drivers] lines, $trunk_count trunk buffers, $branch_count branches, $leaf_count register leaves, [llength $gates] gates and $clones clones, [llength $macros] macro buffers"
 
-# Trunk width and layers
-# Lines and hubs take the kit's next legal width (0.12 um on M4 and M5,
-# 0.16 um on M6 and M7), five times the minimum.
-create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16}
-foreach net [$block getNets] {
-    if {[string match ctree_trunk_* [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
+# Trunk layers
+# Lines, hubs, branches and pads run on M6 and M7 at the kit's width. On M4
+# the lines met the M2-to-M5 power vias under every M5 strap pair (5.4 um
+# apart), and the detailed router passed each one by a dip to M2 or M3 with
+# four vias; a 236 um line carried 144 such vias, 37% of its resistance. M6
+# runs beside its straps and M7 crosses M6 straps only where the M7 straps
+# stand, so a line there meets no power via. A wider line buys nothing
+# that sign-off measures: the extraction rules hold one width for each layer,
+# and a line at five times the width extracted at the resistance of its
+# length at the minimum width (Route-7: tree-5 detailed-routed).
 set top_clock_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxLayerForClock]] getName]
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_clock_layer
 

@@ -67,11 +67,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 # runs, and the builder only builds ev_clk. The timing repair runs in the
 # hook once the SDC has been read against the tree.
 # The router keeps clock nets that drive clock cells (lines, hubs, branches,
-# pads) on M4 to M7 and routes the nets to the flops as signals.
+# pads) on M6 and M7 and routes the nets to the flops as signals.
 # flow/clock_tree.tcl sets the range, since the balance routes the block.
-# With M6 and M7 alone, the global route of the wide lines did not converge
-# (still in its extra iterations after 21 minutes, against one minute here).
-export MIN_CLK_ROUTING_LAYER = M4
+# With lines at five times the width, the global route on M6 and M7 alone
+# did not converge (still in its extra iterations after 21 minutes); the
+# lines now take the kit's width.
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -78,21 +78,39 @@ minimum width, and ``ctree_trunk_72`` alone reads 7.4 kohm and 31.6 fF. The
 routed lines have 350 wire and via shapes a net on average, against 111 on
 route-6's shorter lines, so they appear to change layer far more often. The
 balance estimated them from global routes with the wide rule's resistance.
-The detailed router left the lines' guides. ``ctree_trunk_72``, a 160 um
-line from x = 135 um to 294 um, has its guides on M4 apart from the pin
-boxes (M4 6, M5 2, and 2 each on M1 to M3 at the pins), but the routed
-database's DEF gives it 113 segments on M2, 141 on M3, 50 on M4, 21 on M5
-and 4 on M6, with 164 vias::
+The first reading of the routed DEF counted segments, and so said that the
+router had left the lines' M4 guides. Their lengths say otherwise. Summed
+by layer over the 87 line nets, the routed wire is 5,207 um on M4 and
+4,799 um on M5 at the wide rule, 769.8 um on M6, 548.0 um on M3 and
+495.5 um on M2. ``ctree_trunk_72`` has 198.3 um on M4, 14.5 um on M2,
+5.5 um on M3, 12.6 um on M5 and 5.1 um on M6, with 74 V2 and 70 V3 cuts::
 
     - ctree_trunk_72 ( ctree_trunk_72 Y ) ( ctree_trunk_71 A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED M3 ( 294129 87660 ) ( * 87750 )
       NEW M2 ( 294129 87750 ) ( 294525 * )
 
-The rule widens only M4 to M7, so on M2 and M3 the line runs at the kit's
-minimum width and changes layer every few microns. This, not the
-extraction, is why the routed lines are slow. The next attempt must keep the
-lines on their layers in detailed routing, for example by laying them
-before the router as fixed wires.
+The line stays on M4 and dips to M2 or M3 about 36 times. The dips' M2
+pieces start at x = 137.28, 142.68, 148.08, 153.48 um and so on, every
+5.4 um, and each spans 0.36 um: one for each M5 strap pair that the line
+crosses. The power grid joins M2 to M5 with a via stack under every
+strap, and the wide line does not pass the stack's M4 pads. Each dip costs
+four cuts of 17.2 ohms.
+
+The extraction, with the same rules and cut resistances as sign-off's,
+gives ``ctree_trunk_72`` 7,378 ohms. Its lengths at each layer's resistance
+for the kit's minimum width, with its cuts, sum to about 7,160 ohms, of
+which the cuts are 2,720 ohms (37%); at the rule's width the M4 part would
+be a fifth, and the sum about 4,300 ohms. The extraction rules hold one
+width for each layer (``WIDTH Table 1 entries``), so a line at five times
+the width extracts at the resistance of its length at the minimum width.
+The balance, on global routes, counted the wide rule's resistance and no
+dips. Both, not the layer of the wire, make the routed lines slow.
+
+The next attempt therefore moves the lines to M6 and M7 at the kit's
+width: M6 runs beside its own straps, and M7 crosses M6 straps only where
+the M7 straps stand, so a line there meets no power via, and those layers
+have about 0.63 of M4's resistance for each um (Clock tree settings
+(cts-1), section Lines on M6 and M7 (tree-6)).
 
 Timing before the repair
 ------------------------
