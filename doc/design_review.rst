@@ -224,8 +224,12 @@ route-3. Route-6, with 22 of its gates made larger by the repair, gives
 (Route-6: make signoff from a clean checkout, section Own checks). Lines at the kit's next legal
 width (0.12 um on M4 and M5) gave 259.7 to 361.9 ps and 102.2 ps at SS at
 global route, and have not been routed (Clock tree settings (cts-1),
-section Lines at five times the width). The farthest sinks lie about 460 um from the pin,
-so the finding stands at SS.
+section Lines at five times the width). Tree-5, with those lines, read
+449.9 ps and 200.9 ps at SS once routed in route-7, and tree-6, with the
+lines on M6 and M7 at the kit's width, 325.1 to 427.9 ps and 102.9 ps at SS
+and 203.9 to 303.6 ps and 99.8 ps at FF in route-8 (Clock tree settings
+(cts-1), section Tree-6 detailed-routed). The farthest sinks lie about
+460 um from the pin, so the finding stands at SS and FF.
 
 **DR-11.** A transition macro draws 2.9 W/mm2. Scaled from sign-off's ASAP7
 reference point, one feed point a bump gives about 4.8% of drop against 3%.
@@ -234,7 +238,7 @@ that density, and several feed points across each bump pad. *Status:* the
 flow's estimate on the placed grid gave 2.76% on VDD and 2.75% on VSS.
 Sign-off's ir check takes the bump feed points from the sign-off
 configuration and needs the routed database. On route-6 it read 2.14% on
-VSS and 1.49% on VDD.
+VSS and 1.49% on VDD, and on route-8 2.59% on VSS and 2.00% on VDD.
 
 **DR-12.** The limit of 100,000 cells is twice the planned 50,000, so a
 synthesis far above the plan still passes it. *No change:* the limit is a

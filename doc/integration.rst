@@ -14,12 +14,13 @@ on standard cells only, with the same floorplan, pins, macros, power grid
 and clock tree. The 900 MHz grade does not exist yet (see The 900 MHz grade
 below).
 
-The figures on this page come from route-6, the first run of ``make
-signoff`` from a clean checkout (Route-6: make signoff from a clean
-checkout), unless a figure names another run. Route-6 was built from the RTL
-of the first freeze (684a835). The RTL is now frozen at c8f0118, so the flow
-must run again, and every layout figure and view below will be measured
-again on that run. The block is not signed off.
+The port, pin and view figures on this page come from route-6, the first
+run of ``make signoff`` from a clean checkout (Route-6: make signoff from a
+clean checkout), on the RTL of the first freeze (684a835). Route-8 rebuilt
+the block from a clean checkout on the RTL of the current freeze (c8f0118),
+and the clock and sign-off figures below that name it come from that run
+(Route-8: make signoff from a clean checkout). Its port timing and views
+have not been read yet. The block is not signed off.
 
 The signals, formats and behaviour at the ports are specified in the
 Bolero-SPT interface page. This page covers what the chip needs around them.
@@ -226,9 +227,9 @@ in both modes and at SS, TT and FF.
      - 13.7
      - 16.7
 
-The misses that route-6 still has are all inside the block and touch no
-port. Setup at SS misses by 2.1 ps on one engine path, and hold at FF by up
-to 8.7 ps on seven scan links and one macro write pin.
+The misses that route-8 still has are all inside the block and touch no
+port. Setup at SS misses by 12.2 ps on seven endpoints in one engine and in
+resolve, and hold passes at every corner and mode.
 
 There is no 900 MHz database yet. The nearest figures are route-6's own
 database timed by sign-off's slack check under the 900 MHz configuration
@@ -352,30 +353,43 @@ route-6 passes.
      - 11.0 (84 registers)
      - 11.1
 
-The flow now builds a fifth tree, tree-5, with its trunk lines at the kit's
-next legal width, repeaters about 230 um apart, and a balance timed on global
-routes (Clock tree settings (cts-1), section Wide lines in the flow
-(tree-5)). Tree-5 has been
-built and globally routed on route-6's placement, and it has not been
-detailed-routed. Our report on its global routes gives:
+Route-8 built tree-6, whose trunk lines run on M6 and M7 at the kit's
+width (Clock tree settings (cts-1), section Tree-6 detailed-routed). Our
+report on its final database, on sign-off's extracted parasitics, gives:
 
-.. list-table:: Tree-5 at global route, own clock tree report, ``core_clk``
+.. list-table:: Route-8, own clock tree report
    :header-rows: 1
 
-   * - corner
+   * - clock
+     - corner
+     - sinks
      - insertion (ps)
      - skew (ps)
-   * - SS
-     - 244.5 to 317.3
-     - 72.9
-   * - FF
-     - 149.4 to 203.3
-     - 53.9
+   * - ``core_clk``
+     - SS
+     - 16,313 (16,300 registers, 13 macros)
+     - 325.1 to 427.9
+     - 102.9
+   * - ``core_clk``
+     - FF
+     - 16,313
+     - 203.9 to 303.6
+     - 99.8
+   * - ``ev_clk``
+     - SS
+     - 103 registers
+     - 158.3 to 163.1
+     - 4.8
+   * - ``ev_clk``
+     - FF
+     - 103 registers
+     - 95.2 to 98.8
+     - 3.6
 
-Both are within the limits, but they are global-route figures. The routed
-tree has not been measured on sign-off's parasitics, and ``ev_clk``, shift
-mode and the clock slew of tree-5 were not read. Until then, route-6's
-figures are the measured ones. The 900 MHz grade keeps the base's clock tree
+Shift mode gives the same figures. Route-6's tree is still the lower of the
+two at SS, and neither meets the limits, so the neighboring slices must be
+balanced against about 430 ps at SS until the tree is fixed.
+The 900 MHz grade keeps the base's clock tree
 cells, and no clock figure has been measured for it.
 
 Resets
@@ -610,11 +624,11 @@ figures for it.
 Open items
 ----------
 
-* The flow on the RTL of c8f0118, and with it every figure and view above.
-* The ``core_clk`` tree, over the limits on route-6, and tree-5's routed
-  figures on sign-off's parasitics.
-* The timing misses inside the block on route-6 (setup 2.1 ps at SS, hold
-  8.7 ps at FF), so the block is not signed off.
+* Port timing, pin positions and views on route-8, the first build of the
+  RTL of c8f0118.
+* The ``core_clk`` tree, over both limits on route-6 and route-8.
+* The setup miss inside the block on route-8 (12.2 ps at SS), so the block
+  is not signed off.
 * Setup slack from ``in_valid``, ``rq_ready`` and ``match_ready``, which
   sign-off's report does not give.
 * The chain description with each flop's parity.

@@ -1465,7 +1465,10 @@ The margins cover what that route changes. On route-6 the repair left
 after the route, so the worst endpoints moved by 13.0 and 13.7 ps. One net's
 slew rose 19% (278.5 to 331.8 ps at FF). A setup margin of 25 ps, a hold
 margin of 20 ps and a slew margin of 20% cover these shifts with a few ps to
-spare.
+spare. On route-8 the route moved the worst setup endpoint by 13.9 ps
+(+1.7 to -12.2 ps), within the margin, but the setup margin was no longer
+there when the route began: the hold pass, which keeps setup only above
+zero, had spent 24 of its 25 ps.
 
 The extraction must reach every net. Our clock tree names each net after the
 buffer that drives it, and the SPEF reader takes a node of such a net

@@ -5,8 +5,9 @@
 uplevel #0 [list source [file join [file dirname [info script]] clock_tree.tcl]]
 
 # Clock wires
-# The platform estimates clock wires at 51 ohm/um. Clock nets are routed on
-# M4 and above, and M5's 19 ohm/um is used for all of them from here on.
+# The platform estimates clock wires at 51 ohm/um. The trunk lines are
+# routed on M6 and M7 and the nets below the hubs mostly on M2 and M3, and
+# M5's 19 ohm/um is used for all of them from here on.
 set_wire_rc -clock -layer M5
 
 # ev_clk and the nets behind its clock gates

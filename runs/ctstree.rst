@@ -758,3 +758,149 @@ flow keeps M4 to M7. The shift-mode report, the reports' slew section and a
 detailed route of this database were not run, and the hold on wide nets was
 not tried against the trial's own database, so it is shown to avoid
 GRT-0228 on this tree only. The cause of GRT-0228 is not shown.
+
+Lines on M6 and M7 (tree-6)
+---------------------------
+
+Route-7 showed that tree-5's wide lines on M4 dipped to M2 or M3 under
+every M5 strap pair, and that sign-off's extraction gives a wide line no
+less resistance than one at the kit's width (Route-7: tree-5
+detailed-routed). Tree-6 therefore drops the non-default rule and keeps
+every ``core_clk`` clock net on M6 and M7 (``MIN_CLK_ROUTING_LAYER = M6`` in
+the flow settings, and ``set_routing_layers -clock M6-M7`` in the tree
+script). M6 runs beside its own straps and M7 crosses M6 straps only where
+the M7 straps stand, so a line meets no power via, and both layers have
+about 0.63 of M4's resistance for each um. Structure and balance are as in
+tree-5: 32 lines, 87 trunk buffers, 256 branches, 261 register leaves, 218
+gates with 1,399 clones and 13 macro buffers.
+
+On route-8's placement (flow of 8d54d61) the balance read::
+
+    [INFO FLW-0972] core_clk balance: latest sink at 403.2 ps from the root, 115 pads added
+    [INFO FLW-0972] core_clk balance: latest sink at 389.9 ps from the root, 12 pads added
+    [INFO FLW-0972] core_clk balance: latest sink at 390.0 ps from the root, 3 pads added
+    [INFO FLW-0974] core_clk after balance, global-route estimate: 333.8 to 387.6 ps from the root, skew 53.8 ps
+
+The global-route stage then routed without overflow (1,418,976 um), held
+nine wide ``ev_clk`` nets for the repair, and stopped on no GRT-0228. Its
+repair inserted 421 buffers on 168 slew and 10 capacitance violations, 161
+setup and 176 hold buffers, and ended at -28.7 ps setup (TNS -63.0 ps) and
++5.0 ps hold. The clock tree report
+(``scripts/clock_tree_report.tcl``, func mode, on the stage's 5_1_grt.odb
+with its global routes) reads::
+
+    core_clk: 16313 sinks (16300 register and 13 macro clock pins), insertion 332.3 to 413.8 ps, skew 81.4 ps   (SS)
+    core_clk: 16313 sinks (16300 register and 13 macro clock pins), insertion 211.5 to 274.0 ps, skew 62.5 ps   (FF)
+
+At SS the report's latest sink is 26 ps later than the balance's, where
+tree-5's agreed within 7 ps. The latest sinks are now the flow context's
+sequence words in the northwest (``u_flow_ctx.entry[2].flow_bank[3]``), on a
+line of one stage that the balance delayed with five pads. Their clock path
+on the same global routes (SS, nominal, from the port)::
+
+     1    2.3   18.9    5.1 1154.1 ^ core_clk (in)
+    32   19.9   23.1   30.0 1184.0 ^ ctree_trunk_87/Y (BUFx24_ASAP7_75t_L)
+     1    0.6   11.4   31.8 1215.8 ^ ctree_pad_123/Y (BUFx4_ASAP7_75t_L)
+     ...
+     1    2.4   15.9   27.3 1317.0 ^ ctree_pad_64/Y (BUFx4_ASAP7_75t_L)
+     1   36.6   21.3   30.0 1346.9 ^ ctree_trunk_23/Y (BUFx24_ASAP7_75t_L)
+     8   28.2   36.4  116.3 1463.3 ^ ctree_trunk_22/Y (BUFx24_ASAP7_75t_L)
+     8   19.0   25.1   37.6 1500.9 ^ ctree_branch_88/Y (BUFx16f_ASAP7_75t_L)
+     8   17.8   61.0   46.5 1547.4 ^ ctree_gate_140/GCLK (ICGx4_ASAP7_75t_L)
+
+The five pads take 132.9 ps against the 130 ps that the balance counted, so
+the rest of the 26 ps lies in the line and the gate as routed after the
+stage's repair. The earliest sinks are the engines' state registers. FF
+passes both limits. The line's single stage of 116.3 ps is the longest in
+the path, and the balance padded this subtree to meet a later line, so
+every ps that it gains at the global-route stage lands on the latest
+sink.
+
+Tree-6 detailed-routed
+~~~~~~~~~~~~~~~~~~~~~~
+
+Route-8 detailed-routed tree-6 clean in 53 minutes. Counted from the routed
+wires of 5_3_fillcell.odb, the 87 line and hub nets lie on M6 (6,367 um)
+and M7 (4,920 um), with 413 um on M5, 156 um on M4 and 60 um on M2 and M3,
+so 96% of their length is where the guides put it. One line, the flow
+context's ``ctree_trunk_23``, ran 196 um on M5. The 2,059 nets below the
+hubs run mostly on M2 and M3 (15.0 and 22.0 mm of 50.0 mm).
+
+The clock tree report on that database, with the wires extracted as
+sign-off extracts them, reads::
+
+    core_clk: 16313 sinks (16300 register and 13 macro clock pins), insertion 325.6 to 423.3 ps, skew 97.7 ps   (SS)
+    core_clk: 16313 sinks (16300 register and 13 macro clock pins), insertion 203.2 to 300.0 ps, skew 96.7 ps   (FF)
+
+That is route-6's tree again (319.2 to 416.9 ps and 97.7 ps at SS): the
+lines no longer dip, but they are no faster. The latest sinks are the class
+map's group 14 in the center channel. Their clock path, timed on the
+extracted wires::
+
+     1    2.1   18.1    4.6 1153.6 ^ core_clk (in)
+    32   16.6   20.4   29.0 1182.6 ^ ctree_trunk_87/Y (BUFx24_ASAP7_75t_L)
+     1    1.8   14.4   34.7 1217.3 ^ ctree_pad_17/Y (BUFx4_ASAP7_75t_L)
+     1   34.7   19.6   26.4 1243.7 ^ ctree_trunk_70/Y (BUFx24_ASAP7_75t_L)
+     1   49.0   24.1   90.5 1334.2 ^ ctree_trunk_69/Y (BUFx24_ASAP7_75t_L)
+     8   28.2   38.3  141.5 1475.7 ^ ctree_trunk_68/Y (BUFx24_ASAP7_75t_L)
+     8   17.1   22.9   36.8 1512.5 ^ ctree_branch_212/Y (BUFx16f_ASAP7_75t_L)
+    10   15.4   53.9   43.2 1555.6 ^ ctree_gate_776/GCLK (ICGx4_ASAP7_75t_L)
+                55.2    4.6 1560.2 ^ u_class_map.group[14].entries[39]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The line's second segment, ``ctree_trunk_69`` to the hub, takes 141.5 ps.
+It is 203 um on M6 and 8 um on M7 with 14 cuts, and extracts at 2,696 ohms
+and 47.3 fF. The resistance is what the platform's M6 figure gives for that
+length with its cuts (about 2,570 ohms), but the capacitance is 0.225 fF
+for each um against the platform's 0.176, which the balance and the
+global-route report both use. Both therefore fall short of the routed tree
+(387.6 and 413.8 ps against 423.3 ps at SS), and the longest segments are
+where a larger capacitance costs most, since a segment's wire delay grows
+with the square of its length. The lines' 230 um step was chosen by an Elmore estimate
+on the platform's figures, in which two and three stages to the far hubs
+came within a few ps of each other; on the extracted wires the shorter
+step should gain. A trial with repeaters every 115 um (126 trunk buffers
+against 87) read 332.7 to 390.3 ps at the tree stage's global-route
+estimate, as tree-6 did; it must be judged on extracted routes.
+
+Inverter repeaters and pad delay (tree-7 trial)
+-----------------------------------------------
+
+A trial of the tree stage on the same placement (flow of 8d54d61 through
+placement) replaced each line's repeaters with an even number of INVx13 every 160 um,
+swapped to BUFx24 around the flow's ``repair_clock_inverters`` (which
+otherwise moves every clock inverter beside its load and put the latest
+sink at 432 ps), and counted the pads at 31 ps. Its balance read 318.2 to
+379.3 ps (skew 61.1 ps), but the 446 um line reached its hub 12 ps later
+than tree-6's (234.4 against 222.8 ps, timed on global routes after the
+tree stage; an INVx13 stage was 48.8 ps with 20.7 fF), so the gain came from the pad count alone. The inverters were not
+kept; the pad count alone read 321.8 to 390.8 ps (skew 69.1 ps) at the tree
+stage, within the balance's noise of 10 to 15 ps between passes, and was
+not kept either.
+
+Hubs that drive far loads directly (tree-8 trial)
+-------------------------------------------------
+
+Below the hubs, tree-6's latest sinks spend about 150 ps in three stages
+(hub, branch and gate), against about 220 ps from the pin to the hub. We
+tried taking the branch level out for the farthest loads: every gate, leaf
+and macro buffer more than 320 um from the pin (Manhattan) was grouped, 12
+within 60 um, behind a hub of its own at the end of a line, and the pads
+were counted at 31 ps. The trial ran the tree stage on route-8's placed
+database in a build of its own and was not committed::
+
+    [INFO FLW-0975] core_clk tree: 750 loads beyond 320 um driven by hubs directly
+    [INFO FLW-0971] core_clk tree: 82 lines, 241 trunk buffers, 128 branches, 261 register leaves, 218 gates and 1399 clones, 13 macro buffers
+    [INFO FLW-0972] core_clk balance: latest sink at 440.4 ps from the root, 159 pads added
+    [INFO FLW-0974] core_clk after balance, global-route estimate: 360.9 to 445.6 ps from the root, skew 84.7 ps
+
+That is 58 ps later and 31 ps more skew than tree-6 on the same placement.
+The clock paths of both databases, timed on placement parasitics, show
+where it went. The far sinks gained the branch stage (35 to 43 ps), but a
+hub driving 12 gates was 124.6 ps against 110.8 ps for one driving 8
+branches, the root buffer at the pin now drove 82 line drivers instead of
+32 (36.7 to 40.0 ps against 30.1 to 31.8 ps, and 36 ps for the first pad
+after it), and the first pass needed 159 pads against 115. A variant with
+every load driven by a hub (256 lines, no branches) read 615.6 ps in its
+first balance pass and was stopped. The lost level saved less than the
+larger hubs, the heavier root and the extra pads cost, so the tree keeps
+its branches.

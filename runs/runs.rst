@@ -240,6 +240,30 @@ macro model and are estimates.
      - 3 rect-only markers on one line after 64 detailed-route iterations
      - 14,770 at global route
      - tree-5 routed: 248.9 to 449.9 ps and 200.9 ps at SS, 159.2 to 336.8 ps and 177.6 ps at FF, against 244.5 to 317.3 ps and 72.9 ps at global route; the routed wide lines bring no lower resistance (Route-7: tree-5 detailed-routed)
+   * - route-8
+     - c8f0118
+     - ``make signoff`` from a clean checkout of 8d54d61 (tree-6, lines on M6 and M7): the whole flow, GDS, sign-off and our own checks
+     - 96,435
+     - 110,757 standard cells in the final database
+     - -12.2 at sign-off (+1.7 after the repair before its route; -28.7 at global route)
+     - -27.9 at sign-off
+     - pass at every corner and mode, worst +11.6 ps (1,958 buffers at the tree, 176 at global route, 409 in the repair)
+     - 0 (1,418,976 um of global routes)
+     - 0 after seven detailed-route iterations and after five in the repair's reroute; DRC deck clean
+     - 15,796 in the final database
+     - hold and slew pass; setup misses on 7 endpoints because the repair's hold pass spent its setup margin; tree-6 routed: 325.1 to 427.9 ps and 102.9 ps at SS, 203.9 to 303.6 ps and 99.8 ps at FF (Route-8: make signoff from a clean checkout)
+   * - tree-8 trial
+     - c8f0118
+     - tree stage on route-8's placement, far loads driven by hubs without a branch level, not committed
+     - 96,435
+     - not kept
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not kept
+     - 82 lines; the balance's estimate 360.9 to 445.6 ps and 84.7 ps at SS against tree-6's 333.8 to 387.6 ps and 53.8 ps; not kept (Clock tree settings, tree-8 trial)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
@@ -303,11 +327,12 @@ macro model and are estimates.
 
 Records of the runs, by title: First synthesis and placement, Event-side
 region (place-5 to place-7), Trial clock tree and drop estimate on the placed
-design, Clock tree settings (cts-1 to cts-3 and tree-5, with a correction to
-its own estimates), First routing attempt (route-1), Detailed routing stalled
+design, Clock tree settings (cts-1 to cts-3, tree-5 to tree-8, with a correction
+to its own estimates), First routing attempt (route-1), Detailed routing stalled
 at the event-side strip (route-2), Route-3 to GDS and the first full
 sign-off, Route-5 to GDS with the repair on the routed database, Route-6:
 make signoff from a clean checkout, Route-7: tree-5 detailed-routed,
+Route-8: make signoff from a clean checkout,
 Repair with standing wires, Route-6's
 paths at 900 MHz and 900 MHz timing ECO (the ECO's path analysis and rounds),
 Coverage, reset checks and four-state simulation, Scan shift simulation, Own
@@ -316,8 +341,8 @@ Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
 place-fanout-2), and RTL freeze. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
 
-Every run above was built from RTL before c8f0118, which removed logic that
-the design never uses (the candidate-count limits in the engine and in
-resolve, and the engine's next-slot handoff). No flow run has been made on
-the RTL of c8f0118 yet, so route-6's netlists no longer match the RTL
-(RTL freeze, section Review of the coverage exclusions).
+Route-7, route-8 and the tree trials were built from the RTL of c8f0118,
+which removed logic that the design never uses (the candidate-count limits
+in the engine and in resolve, and the engine's next-slot handoff). Every
+earlier run was built from older RTL (RTL freeze, section Review of the
+coverage exclusions).
