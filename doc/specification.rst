@@ -1467,8 +1467,9 @@ slew rose 19% (278.5 to 331.8 ps at FF). A setup margin of 25 ps, a hold
 margin of 20 ps and a slew margin of 20% cover these shifts with a few ps to
 spare. On route-8 the route moved the worst setup endpoint by 13.9 ps
 (+1.7 to -12.2 ps), within the margin, but the setup margin was no longer
-there when the route began: the hold pass, which keeps setup only above
-zero, had spent 24 of its 25 ps.
+there when the route began: the hold pass, which kept setup only above
+zero, had spent 24 of its 25 ps. The hold pass therefore works to the same
+setup margin as the setup pass.
 
 The extraction must reach every net. Our clock tree names each net after the
 buffer that drives it, and the SPEF reader takes a node of such a net

@@ -183,7 +183,11 @@ foreach net [$block getNets] {
 puts "ECO: $upsized clock driver sizes raised; worst clock sink slew [format %.1f $worst] ps at SS"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -max_iterations 3000 -verbose
+
+# The hold pass must keep the setup margin. Held only above zero, it spent
+# 24 of the 25 ps on paths that the setup pass had just cleared.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_iterations 3000 -verbose
+
 # The timing repair's new buffers and sizes can break slew again.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 eco_report "after repair, before routing"

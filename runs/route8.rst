@@ -116,15 +116,46 @@ four-state simulation passes, SLVT is 6.9% of 110,757 standard cells,
 utilization 52.7% and aspect 1.600. The clock tree misses at every corner
 and mode (Clock tree settings (cts-1), section Tree-6 detailed-routed).
 
-Diagnosis and next step
------------------------
+Diagnosis and fix
+-----------------
 
 Hold and slew are closed at their causes: the chain order by subtree and
 the fanout limit in placement now reach sign-off. The setup miss comes from
 the repair's own order. Its hold pass spent 24 ps of setup margin on paths
-that the setup pass had just cleared, and the route's usual 13 to 14 ps
-then took the rest. The hold pass must keep the setup margin, not zero, or
-the setup pass must run again after it. This was not run.
+that the setup pass had just cleared, because ``repair_timing -hold`` keeps
+setup above its own ``-setup_margin``, which the flow left at zero. The
+route's usual 13 to 14 ps then took the rest.
+
+The hold pass now gets the repair's setup margin of 25 ps. The repair stage
+alone was run again with that change on a copy of route-8's routed database
+(3 threads, where ``make signoff`` uses 14)::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 408 hold buffers.
+    ECO after repair, before routing (worst of both corners)
+    worst slack max 25.5
+    worst slack min 9.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair on route-8's routed database
+     - setup before routing (ps)
+     - hold before routing (ps)
+     - hold buffers
+   * - hold pass with setup margin 0 (route-8)
+     - +1.7
+     - +9.8
+     - 409
+   * - hold pass with setup margin 25 ps
+     - +25.5
+     - +9.8
+     - 408
+
+The hold pass reaches the same +9.8 ps with one buffer fewer and leaves the
+setup margin whole. The route of every net, the finishing steps and
+sign-off have not been run on this database, so the setup row stays open
+until a clean ``make signoff`` of the new flow reads it.
 
 Not run in route-8: ``make views``, the 900 MHz rounds, and a detailed
 route of any tree other than tree-6.

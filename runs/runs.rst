@@ -252,6 +252,18 @@ macro model and are estimates.
      - 0 after seven detailed-route iterations and after five in the repair's reroute; DRC deck clean
      - 15,796 in the final database
      - hold and slew pass; setup misses on 7 endpoints because the repair's hold pass spent its setup margin; tree-6 routed: 325.1 to 427.9 ps and 102.9 ps at SS, 203.9 to 303.6 ps and 99.8 ps at FF (Route-8: make signoff from a clean checkout)
+   * - repair-8b
+     - c8f0118
+     - the repair on the routed database alone, on a copy of route-8's routed database, with the hold pass held to the 25 ps setup margin (3 threads); not routed
+     - 96,435
+     - route-8's and 408 hold buffers
+     - +25.5 before routing (route-8: +1.7)
+     - 0 before routing
+     - +9.8 before routing (same as route-8)
+     - not run
+     - not run
+     - not read
+     - the hold pass no longer spends the setup margin (Route-8: make signoff from a clean checkout, section Diagnosis and fix)
    * - tree-8 trial
      - c8f0118
      - tree stage on route-8's placement, far loads driven by hubs without a branch level, not committed

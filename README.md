@@ -22,8 +22,9 @@ route-8, a run of `make signoff` from a clean checkout of commit 8d54d61 on
 that RTL: synthesis, our own clock tree (tree-6), detailed routing, the
 repair on the routed database, the final database and GDS, the full
 sign-off run and our own checks (Route-8: make signoff from a clean
-checkout). Later commits change only documents and comments, which the
-flow's stage digests do not count. The picture above is route-8's final
+checkout). Since then the repair on the routed database has changed (its
+hold pass keeps the setup margin), so `make signoff` at a later commit
+rebuilds from that stage on, and that has not been run. The picture above is route-8's final
 database. The block is not signed off: setup misses by 12.2 ps on 7
 endpoints, the clock tree misses both limits, and the mutant score is one
 short of its bar.
@@ -116,9 +117,10 @@ Every miss below stands in `signoff/pending` with its figure.
   record macro (route-8). The repair on the routed database met its 25 ps
   setup margin, and its hold pass then inserted 409 buffers and left setup
   at +1.7 ps, because that pass keeps setup above zero rather than above
-  the margin. The route of every net that follows took the rest. The fix
-  (hold repair held to the setup margin, or a setup pass after it) is not
-  yet written. Hold now passes at every corner and mode, and so does slew
+  the margin. The route of every net that follows took the rest. The hold
+  pass now keeps the setup margin; run alone on route-8's routed database,
+  the repair then left +25.5 ps of setup and +9.8 ps of hold before its
+  route, which has not been run. Hold now passes at every corner and mode, and so does slew
   at FF, so their rows are gone.
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is still route-6's, 319.2 to
