@@ -860,7 +860,8 @@ on the platform's figures, in which two and three stages to the far hubs
 came within a few ps of each other; on the extracted wires the shorter
 step should gain. A trial with repeaters every 115 um (126 trunk buffers
 against 87) read 332.7 to 390.3 ps at the tree stage's global-route
-estimate, as tree-6 did; it must be judged on extracted routes.
+estimate, as tree-6 did; it must be judged on extracted routes (section
+Repeaters every 115 um (tree-9 trial) below).
 
 Inverter repeaters and pad delay (tree-7 trial)
 -----------------------------------------------
@@ -904,3 +905,40 @@ every load driven by a hub (256 lines, no branches) read 615.6 ps in its
 first balance pass and was stopped. The lost level saved less than the
 larger hubs, the heavier root and the extra pads cost, so the tree keeps
 its branches.
+
+Repeaters every 115 um (tree-9 trial)
+-------------------------------------
+
+Tree-9 is tree-6 with the lines' repeater step halved to 115 um (126 trunk
+buffers against 87), built on route-8's placed database and carried through
+global and detailed routing in a build of its own (detailed routing with 12
+threads, clean in its seventh iteration). It was not committed. Timed on the
+routed database before any repair, with the wires extracted as sign-off
+extracts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, before the repair
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - tree-6, route-8
+     - 325.6 to 423.3
+     - 97.7
+     - 203.2 to 300.0
+     - 96.7
+   * - tree-9 trial
+     - 315.6 to 415.8
+     - 100.2
+     - 199.6 to 284.9
+     - 85.3
+
+At global route the two had read within 5 ps of each other (413.8 and
+408.6 ps at SS), so the shorter step gained what the extraction's larger
+capacitance costs on long segments, 7.5 ps at SS and 15 ps at FF on the
+latest sink, and no more. The latest sinks are now the FIFO's words at the
+east end of the channel, and the skew is unchanged at SS. Halving the step
+does not bring the tree near 350 ps, so it was not taken into the flow.
+

@@ -276,6 +276,18 @@ macro model and are estimates.
      - not run
      - not kept
      - 82 lines; the balance's estimate 360.9 to 445.6 ps and 84.7 ps at SS against tree-6's 333.8 to 387.6 ps and 53.8 ps; not kept (Clock tree settings, tree-8 trial)
+   * - tree-9 trial
+     - c8f0118
+     - tree-6 with repeaters every 115 um on route-8's placement, through detailed routing, not committed
+     - 96,435
+     - not read
+     - +5.1 at global route
+     - 0 at global route
+     - +4.9 at global route (501 buffers there)
+     - 0 (1,418,753 um of global routes)
+     - 0 after seven detailed-route iterations
+     - not read
+     - routed, before the repair: 315.6 to 415.8 ps and 100.2 ps at SS, 199.6 to 284.9 ps and 85.3 ps at FF, 7.5 ps and 15 ps earlier than tree-6 on the latest sink; not kept (Clock tree settings, tree-9 trial)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
@@ -339,7 +351,7 @@ macro model and are estimates.
 
 Records of the runs, by title: First synthesis and placement, Event-side
 region (place-5 to place-7), Trial clock tree and drop estimate on the placed
-design, Clock tree settings (cts-1 to cts-3, tree-5 to tree-8, with a correction
+design, Clock tree settings (cts-1 to cts-3, tree-5 to tree-9, with a correction
 to its own estimates), First routing attempt (route-1), Detailed routing stalled
 at the event-side strip (route-2), Route-3 to GDS and the first full
 sign-off, Route-5 to GDS with the repair on the routed database, Route-6:

@@ -129,7 +129,8 @@ Every miss below stands in `signoff/pending` with its figure.
   449.9 ps in route-7. Lines on M6 and M7 at the kit's width (tree-6) stay
   on their layers but read 325.1 to 427.9 ps and 102.9 ps at SS in route-8.
   Hubs that drive the far loads without a branch level (tree-8) came out
-  58 ps later at the tree stage and were not routed. The farthest sinks lie
+  58 ps later at the tree stage and were not routed. Repeaters every 115 um
+  instead of 230 um (tree-9) gained 7.5 ps at SS once routed. The farthest sinks lie
   460 um from the pin, and on the extracted wires a 230 um segment of line
   takes 90 to 140 ps, because the lines extract at 0.225 fF/um against the
   platform's 0.176 that the balance uses (Clock tree settings (cts-1),
