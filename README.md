@@ -34,7 +34,7 @@ short of its bar.
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-8 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | Coverage, c8f0118 |
-| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | Coverage (Mutants), c8f0118 |
+| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | Coverage (Mutants), c8f0118; sign-off, route-8 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-8 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-8 |
 | setup at SS, 870 MHz | 0 at sign-off | -12.2 ps, 7 of 37,242 endpoints, TNS -27.9 ps | sign-off, route-8 |
