@@ -41,6 +41,7 @@ PLACE_INPUTS = flow/place_fanout.tcl flow/place_global.tcl flow/regions.tcl flow
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
+ECO900_INPUTS = eco/common.tcl eco/round*.tcl flow/eco_procs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -75,6 +76,11 @@ $(STAMPS)/route: FORCE
 $(STAMPS)/eco: FORCE
 	@mkdir -p $(STAMPS)
 	@$(call code_lines,$(ECO_INPUTS)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/eco900: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call code_lines,$(ECO900_INPUTS)) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE
@@ -147,39 +153,57 @@ early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
 # Sign-off
-# From a clean checkout this builds the flow to GDS first. The signoff command
-# and our own checks both run, whatever the first one says, and the command's
-# figures go to runs/signoff.csv.
-.PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+# From a clean checkout this builds both grades to GDS first: the base and the
+# 900 MHz database of the ECO rounds. The signoff command runs on both
+# configurations side by side, and our own checks on both databases, whatever
+# the command says. The base's figures go to runs/signoff.csv.
+SIGNOFF_JOBS ?= 7
+.PHONY: signoff signoff-base signoff-900
+signoff: $(RESULTS)/6_final.gds $(ECO900)/6_final.gds
+	python3 scripts/eco900_limits.py --check
+	signoff run signoff/bolero_spt.toml --record -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1 & base=$$!; \
+	    signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(SIGNOFF_JOBS) \
+	        > build/signoff_900.log 2>&1 & fast=$$!; \
+	    wait $$base; status=$$?; wait $$fast; status_900=$$?; \
+	    tail -n 40 build/signoff.log; tail -n 40 build/signoff_900.log; \
+	    scripts/own_checks.sh $(RESULTS) bolero_spt; own=$$?; \
+	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own_900=$$?; \
+	    test $$status = 0 && test $$status_900 = 0 && test $$own = 0 && test $$own_900 = 0
+
+# One grade alone, while working
+signoff-base: $(RESULTS)/6_final.gds
 	signoff run signoff/bolero_spt.toml --record -j $(NUM_CORES) > build/signoff.log 2>&1; \
 	    status=$$?; tail -n 40 build/signoff.log; \
-	    scripts/own_checks.sh $(RESULTS); own=$$?; \
+	    scripts/own_checks.sh $(RESULTS) bolero_spt; own=$$?; \
+	    test $$status = 0 && test $$own = 0
+
+signoff-900: $(ECO900)/6_final.gds
+	python3 scripts/eco900_limits.py --check
+	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(NUM_CORES) \
+	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; \
+	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own=$$?; \
 	    test $$status = 0 && test $$own = 0
 
 # Timing ECO to 900 MHz
 # Each round works on a copy of the database before it (round 1 on the routed
-# base), in a flow variant of its own, where it is routed, finished and
-# streamed. The base is never written. Round 1 extracts its own parasitics
-# unless ECO900_SPEF_DIR names sign-off's for the same database.
-ECO900_ROUNDS := 1 2
+# base), in a flow variant of its own, where it is finished and streamed. The
+# base is never written. A round only changes thresholds, so every wire
+# stands, and the flow's final report reads the round's database as it is.
+# Round 1 extracts its own parasitics unless ECO900_SPEF_DIR names sign-off's
+# for the same database.
+ECO900_ROUNDS := 1
 ECO900_LAST := $(lastword $(ECO900_ROUNDS))
 ECO900_SPEF_DIR ?=
 eco900_dir = $(BUILD)/results/asap7/bolero_spt/eco900_$(1)
+ECO900 := $(call eco900_dir,$(ECO900_LAST))
 
-# The incremental route keeps the standing wires and routes only the nets
-# that a round changed (listed in 6_0_round.nets), then puts the fill back
-# and writes 6_1_fill.odb. It is being written for the base's own repair and
-# does not exist yet, so the route step stops at this path until it does.
-ECO_ROUTE_TCL ?= $(CURDIR)/flow/eco_route_incremental.tcl
-
-# Round N: copy, edits, incremental route, final report and GDS
+# Round N: copy, edits, final report and GDS
 define eco900_round
 $(call eco900_dir,$(1))/6_0_start.odb: $(2)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_start.odb eco/common.tcl eco/round$(1).tcl $(3)
+$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_start.odb $(STAMPS)/eco900 $(3)
 	rm -f $$@
 	mkdir -p $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
 	ECO_IN=$$< ECO_OUT=$$@ ECO_SPEF_DIR=$(4) ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) \
@@ -192,11 +216,7 @@ $(call eco900_dir,$(1))/6_0_round.changed: $(call eco900_dir,$(1))/6_0_round.odb
 	test -s $$@
 
 $(call eco900_dir,$(1))/6_1_fill.odb: $(call eco900_dir,$(1))/6_0_round.odb
-	rm -f $$@
-	@test -f $(ECO_ROUTE_TCL) || { echo "ECO route script $(ECO_ROUTE_TCL) is not written yet"; exit 1; }
-	$(ORFS) FLOW_VARIANT=eco900_$(1) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(ECO_ROUTE_TCL) \
-	    RUN_LOG_NAME_STEM=6_0_eco_route ECO_ROUTE_IN=$$(abspath $$<) ECO_ROUTE_OUT=$$(abspath $$@)
-	test -s $$@
+	cp $$< $$@
 	cp $(call eco900_dir,$(1))/6_0_round.sdc $(call eco900_dir,$(1))/6_1_fill.sdc
 	cp $(call eco900_dir,$(1))/6_0_round.sdc $(call eco900_dir,$(1))/6_final.sdc
 
@@ -208,7 +228,6 @@ $(call eco900_dir,$(1))/6_final.gds: $(call eco900_dir,$(1))/6_final.odb
 endef
 
 $(eval $(call eco900_round,1,$(RESULTS)/6_final.odb,,$(ECO900_SPEF_DIR)))
-$(eval $(call eco900_round,2,$(call eco900_dir,1)/6_final.odb,$(call eco900_dir,1)/6_0_round.changed,))
 
 # Paths of the routed base at 1.111 ns, sorted by cause, on sign-off's
 # parasitics of the base
@@ -238,40 +257,36 @@ eco900-selftest: $(RESULTS)/6_final.odb
 	    eco/selftest.tcl > $(ECO900_SELFTEST)/selftest.log 2>&1; status=$$?; \
 	    grep '^selftest' $(ECO900_SELFTEST)/selftest.log; test $$status = 0
 
-# Round 1's edits alone, on a copy of the base, without routing
-.PHONY: eco900-trial
-eco900-trial: $(call eco900_dir,1)/6_0_round.odb
-
-.PHONY: eco900 signoff-900
-eco900: $(call eco900_dir,$(ECO900_LAST))/6_final.gds
-
-# Sign-off at 900 MHz
-# Kept apart from the base's sign-off until the base closes; the limits must
-# be the ones that the locked file gives.
-signoff-900: $(call eco900_dir,$(ECO900_LAST))/6_final.gds
-	python3 scripts/eco900_limits.py --check
-	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(NUM_CORES) \
-	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; test $$status = 0
+.PHONY: eco900
+eco900: $(ECO900)/6_final.gds
 
 # Hand-off views
-# GDS, netlist, SPEF and SDCs of the final database, and a Liberty view for
-# each corner, each written in a session of its own.
+# GDS, netlist, SPEF and SDCs of each grade's final database, and a Liberty
+# view for each corner, each written in a session of its own. Both grades'
+# functional SDCs are the same file, which takes its period from
+# CORE_PERIOD_PS, so each view's copy sets it first.
 VIEWS := build/views
-.PHONY: views
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/bolero_spt.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/bolero_spt.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/bolero_spt.spef
-	cat constraints/func.sdc constraints/func_test.sdc > $(VIEWS)/bolero_spt_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/bolero_spt_shift.sdc
+define grade_views
+	mkdir -p $(VIEWS)/$(2)
+	cp $(1)/6_final.gds $(VIEWS)/$(2)/bolero_spt.gds
+	cp $(1)/6_final.v $(VIEWS)/$(2)/bolero_spt.v
+	cp $(1)/6_final.spef $(VIEWS)/$(2)/bolero_spt.spef
+	{ echo "set ::env(CORE_PERIOD_PS) $(3)"; cat constraints/func.sdc constraints/func_test.sdc; } \
+	    > $(VIEWS)/$(2)/bolero_spt_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(2)/bolero_spt_shift.sdc
 	for corner in slow fast; do \
-	    CORNER=$$corner FINAL_DB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
-	    VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    CORNER=$$corner FINAL_DB=$(1)/6_final.odb FINAL_SPEF=$(1)/6_final.spef \
+	    VIEWS_DIR=$(VIEWS)/$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CORE_PERIOD_PS=$(3) \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_views.tcl \
-	        > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	        > $(VIEWS)/$(2)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	ls -l $(VIEWS)
+endef
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds $(ECO900)/6_final.gds
+	$(call grade_views,$(RESULTS),870mhz,1149)
+	$(call grade_views,$(ECO900),900mhz,1111)
+	ls -l $(VIEWS)/*
 
 # Layout picture for the records
 .PHONY: picture

@@ -1504,12 +1504,26 @@ the logic, apart from the restructuring below.
    * - what counts
      - every instance added, removed, resized, re-thresholded or moved, once
 
-Each round is a script (``eco/round1.tcl``, ``eco/round2.tcl``) that runs on a
-copy of the database before it, round 1 on the routed base's final database.
-It prints its own counts and the running total and stops above the cap. It
-writes its database into a flow variant of its own (``eco900_1``,
-``eco900_2``), where the changed nets are routed incrementally and the
-flow's final report and GDS follow. The base database is never written.
+Each round is a script in eco/ that runs on a copy of the database before it,
+round 1 on the routed base's final database, and prints its own counts and
+the running total. It stops above the cap, and round 1 also stops on a base
+of another count. It writes its database into a flow variant of its own
+(``eco900_1``), where the flow's final report and GDS follow. The base
+database is never written.
+
+A round only changes thresholds. A cell and its twins at the other
+thresholds share footprint and pin shapes, so every wire stands and the
+routed database stays valid without a new route. We tried to route only the
+nets that a repair changes, with the standing wires kept, and the router did
+not finish (the record "Repair with standing wires"), and a route of every
+net would move the clock tree's wires, which the freeze keeps. A round first
+takes every cell on a path under the setup margin at SS to SLVT, in up to
+four passes, then takes a cell on a path under the hold margin at FF one
+threshold slower where the setup slack through it is at least twice the
+setup margin. Both margins are 5 ps. The round extracts the routed
+database as sign-off does and reads the same setup figure (route-6: -39.0
+ps in both), so the margins only cover what the round does not time: the
+TT corner, the shift mode and the scan enable's paths.
 
 Sign-off at 900 MHz has a configuration of its own. Its limits are the
 locked ones with ``core_clk`` at 1.111 ns and 33.4 ps of setup uncertainty

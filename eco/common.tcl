@@ -10,7 +10,8 @@ if {![info exists ::env(CORE_PERIOD_PS)]} {
 set eco_corners {SS FF}
 
 # The cap is 3% of the base's standard cells (taps, fill and macros aside),
-# and ECO_CHANGED_BEFORE carries what earlier rounds changed.
+# and ECO_CHANGED_BEFORE carries what earlier rounds changed. Round 1 stops
+# on a base of another count, since the cap was derived from this one.
 set eco_base_count 104206
 set eco_changed_before [expr {[info exists ::env(ECO_CHANGED_BEFORE)] ? $::env(ECO_CHANGED_BEFORE) : 0}]
 
@@ -32,8 +33,7 @@ proc eco_libraries {} {
 
 # Parasitics
 # Sign-off's SPEF of the same database (SS.spef and FF.spef in ECO_SPEF_DIR)
-# or our own extraction. Nets that a round changes fall back to placement
-# estimates, and every other net keeps the extracted parasitics.
+# or our own extraction
 proc eco_parasitics {} {
     source $::eco_root/flow/layer_rc.tcl
     set_wire_rc -signal -layer M3
@@ -101,11 +101,13 @@ proc eco_load {} {
 proc eco_protect {} {
     set ::eco_protected_sinks {}
     set ::eco_protected_tree {}
+    set ::eco_protected_masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} {
             $inst setDoNotTouch 1
             lappend ::eco_protected_sinks $inst
+            dict set ::eco_protected_masters [$inst getName] [$master getName]
             continue
         }
         set protect [regexp {^(ICG|TAPCELL)} [$master getName]]
@@ -117,27 +119,18 @@ proc eco_protect {} {
         if {$protect} {
             $inst setDoNotTouch 1
             lappend ::eco_protected_tree $inst
+            dict set ::eco_protected_masters [$inst getName] [$master getName]
         }
     }
     puts "ECO: [llength $::eco_protected_sinks] registers and macros, [llength $::eco_protected_tree] clock-tree cells and taps protected"
 }
 
-# Hold repair inserts buffers ahead of register and macro pins, and the
-# resizer leaves out every load of an untouchable cell (RSZ-3009), so the
-# sinks are freed for it. It only inserts buffers.
-proc eco_release_sinks {} {
-    set ::eco_sink_masters [dict create]
-    foreach inst $::eco_protected_sinks {
-        $inst setDoNotTouch 0
-        dict set ::eco_sink_masters [$inst getName] [[$inst getMaster] getName]
-    }
-}
-
-# A register or macro that changed after all stops the round
-proc eco_check_sinks {} {
-    foreach inst $::eco_protected_sinks {
-        if {[dict get $::eco_sink_masters [$inst getName]] ne [[$inst getMaster] getName]} {
-            error "ECO: [$inst getName] was resized, and the clock tree's sinks must stay"
+# A register, macro, clock-tree cell or tap that changed after all stops the
+# round
+proc eco_check_protected {} {
+    foreach inst [concat $::eco_protected_sinks $::eco_protected_tree] {
+        if {[dict get $::eco_protected_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+            error "ECO: [$inst getName] changed, and the clock tree and its sinks must stay"
         }
     }
 }
@@ -251,7 +244,7 @@ proc eco_threshold_swaps {label margin} {
             foreach point [get_property $end points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} continue
-                set name [get_full_name [get_cells -of_objects $pin]]
+                if {![regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} continue
                 set inst [$block findInst $name]
                 if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
                 if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
@@ -273,22 +266,56 @@ proc eco_threshold_swaps {label margin} {
     eco_annotate
 }
 
-# Legalizing
-# The fill goes, and only new and resized cells move: the rest, re-thresholded
-# cells included, are locked.
-proc eco_legalize {before} {
-    remove_fillers
-    legalize_changed [list apply {{before inst} {
-        set name [$inst getName]
-        if {![dict exists $before $name]} { return 0 }
-        set master [lindex [dict get $before $name] 0]
-        expr {[eco_family $master] eq [eco_family [[$inst getMaster] getName]]}
-    }} $before]
+# Slower thresholds for hold
+# A cell on a path under the hold margin at FF goes one threshold slower
+# (SLVT to LVT, LVT to RVT) where the setup slack through it keeps twice the
+# setup margin, because the slower twin costs setup there too.
+proc eco_threshold_hold {label hold_margin setup_margin} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set swapped 0
+    foreach pass {1 2 3 4} {
+        # Cells first, slacks after: a slack query can search again and free
+        # the path ends still being read.
+        set cells [dict create]
+        foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $hold_margin] {
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                if {![regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} continue
+                dict set cells $name $pin
+            }
+        }
+        set candidates [dict create]
+        dict for {name pin} $cells {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} continue
+            set setup [get_property $pin slack_max]
+            if {$setup eq "" || $setup < 2.0 * $setup_margin} continue
+            dict set candidates $name $stem[dict get {SL L L R} $vt]
+        }
+        if {[dict size $candidates] == 0} break
+        dict for {name twin} $candidates {
+            [$block findInst $name] swapMaster [$db findMaster $twin]
+            incr swapped
+        }
+        eco_report "$label hold threshold pass $pass, [dict size $candidates] cells"
+    }
+    puts "ECO $label: $swapped threshold swaps for hold"
+    eco_annotate
 }
 
-# Nets that the incremental route must lay again: those of every new, resized
-# or moved cell. A re-thresholded cell keeps its footprint and pin shapes, so
-# its nets stay as routed.
+# The base's count
+proc eco_check_base {before} {
+    if {$::eco_changed_before == 0 && [dict size $before] != $::eco_base_count} {
+        error "ECO: the base has [dict size $before] counted cells, not $::eco_base_count"
+    }
+}
+
+# Nets of every new, resized or moved cell. A re-thresholded cell keeps its
+# footprint and pin shapes, so its nets stay as routed.
 proc eco_changed_nets {before} {
     set nets [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -309,9 +336,12 @@ proc eco_changed_nets {before} {
     return [lsort [dict keys $nets]]
 }
 
-# Counts against the cap, then the database, its SDC, the running count and
-# the nets to route
+# Counts against the cap, then the database, its SDC and the running count.
+# A round keeps every wire: the flow has no route for a round, because the
+# router given the standing wires could not finish (Repair with standing
+# wires), and a full route would move the clock tree's wires.
 proc eco_finish {label before} {
+    eco_check_protected
     set changed [eco_counts $label $before $::eco_base_count]
     set total [expr {$changed + $::eco_changed_before}]
     set cap [expr {int(0.03 * $::eco_base_count)}]
@@ -319,17 +349,16 @@ proc eco_finish {label before} {
     if {$total > $cap} {
         error "ECO: the rounds change $total instances, over 3% of the base"
     }
+    set nets [eco_changed_nets $before]
+    if {[llength $nets]} {
+        error "ECO: [llength $nets] nets changed, and a round must keep every wire"
+    }
     eco_release
     write_db $::env(ECO_OUT)
     write_sdc [file rootname $::env(ECO_OUT)].sdc
     set counts [open [file rootname $::env(ECO_OUT)].changed w]
     puts $counts $total
     close $counts
-    set nets [eco_changed_nets $before]
-    set list [open [file rootname $::env(ECO_OUT)].nets w]
-    puts $list [join $nets "\n"]
-    close $list
-    puts "ECO $label: [llength $nets] nets to route again"
 }
 
 proc eco_report {stage} {
@@ -337,12 +366,4 @@ proc eco_report {stage} {
     lassign [eco_slack min FF] hold_worst hold_total hold_ends
     puts [format "ECO %s: setup at SS WNS %.1f ps, TNS %.1f ps, %d endpoints; hold at FF WNS %.1f ps, TNS %.1f ps, %d endpoints" \
         $stage $setup_worst $setup_total $setup_ends $hold_worst $hold_total $hold_ends]
-}
-
-# Hold at FF with the sinks released for the repair and checked after it
-proc eco_repair_hold {round margin} {
-    eco_release_sinks
-    repair_timing -hold -hold_margin $margin -verbose
-    eco_check_sinks
-    eco_report "$round after hold repair"
 }

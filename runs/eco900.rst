@@ -4,117 +4,76 @@
 The 900 MHz grade is made from the routed base by scripted rounds. Each
 round is an OpenROAD script in ``eco/`` that works on a copy of the
 database before it, round 1 on the base's final database, and writes its
-own database into a flow variant of its own. Each variant is then routed
-incrementally, put through the flow's final report and streamed, and the
-last one is signed off with ``signoff/bolero_spt_900.toml``. The base is
-never written. The rounds were planned from route-6's paths at 1.111 ns
-(the record "Route-6's paths at 900 MHz"), and round 1's edits were tried on
-a copy of route-6's final database, without routing.
+own database into a flow variant of its own, where the flow's final report
+and GDS follow. The last round is signed off with
+``signoff/bolero_spt_900.toml``. The base is never written. The rounds were
+planned from route-6's paths at 1.111 ns (the record "Route-6's paths at
+900 MHz").
 
-The rounds
-----------
+A round changes thresholds only, so every wire stands. The first round 1
+also resized, buffered and added hold buffers, and it ran on route-6 without
+a route (section Round 1 on route-6, before the cut below). Its new and
+resized cells needed a route of their nets, and the route that keeps the
+standing wires failed on the base (Repair with standing wires). A route of
+every net would move the clock tree's wires, which the freeze keeps, and on
+route-6 it cost 13 to 14 ps of setup. On route-6 the threshold swaps alone
+reached +1.3 ps at 1.111 ns, so the round was cut down to them.
 
-Every round loads both corners (SS and FF), reads the database's
-parasitics, and times the functional SDCs as sign-off reads them, with
-``CORE_PERIOD_PS`` at 1111. Registers, macros, the clock tree's cells and the
-taps are marked untouchable. A round then works in this order:
+The round
+---------
+
+The round loads both corners (SS and FF), extracts the database as sign-off
+does (or reads sign-off's SPEF of the same database), and times the
+functional SDCs as sign-off reads them, with ``CORE_PERIOD_PS`` at 1111.
+Registers, macros, the clock tree's cells and the taps are marked
+untouchable. It then works in this order:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - what it changes
-     - why here
-   * - threshold swaps
-     - every RVT or LVT cell on a path under the setup margin goes to SLVT,
-       in up to four passes
+     - why
+   * - setup
+     - every RVT or LVT cell on a path under 5 ps of setup slack at SS goes
+       to SLVT, in up to four passes
      - the twins share footprint and pins, so no wire moves and the
        extracted parasitics stay valid
-   * - sizing
-     - ``repair_timing -sequence sizeup`` under the same margin
-     - the deep compare trees end in drivers with eight to 40 loads
-   * - buffering
-     - ``repair_timing -sequence sizeup,buffer``
-     - for loads that a larger driver cannot carry
    * - hold
-     - ``repair_timing -hold`` at a 5 ps margin, registers, clock gates and
-       macros freed for buffers ahead of their pins only
-     - the base's scan links fail hold, and faster cells can add more
-   * - legalizing
-     - fill removed, every cell that kept its footprint locked,
-       ``detailed_placement``
-     - only new and resized cells move
-
-A round prints its counts (added, removed, resized, re-thresholded,
-moved, each instance once), the running total over the rounds and its share
-of the cap of 3,126, and it stops if the total passes the cap. It writes
-its database, the SDC that it timed and the running total.
-
-.. list-table::
-   :header-rows: 1
-
-   * - round
-     - input
-     - parasitics
-     - setup margin
-     - target
-   * - 1
-     - copy of the base's ``6_final.odb``
-     - its own extraction, or sign-off's SPEF of the base
-       (``ECO900_SPEF_DIR``)
-     - 10 ps
-     - the 197 failing endpoints and the eight hold misses of the base
-   * - 2
-     - copy of round 1's ``6_final.odb``
-     - its own extraction of round 1's routed result
-     - 5 ps
-     - what round 1's new wires cost, on the nets that its route laid again
-
-No round restructures logic. The handoff compare and the dispatcher's
-issue compare may be rewritten in majority form, but their late inputs
-already enter at the top of the cone, and the trial below closed setup
-without it.
+     - every SLVT or LVT cell on a path under 5 ps of hold slack at FF goes
+       one threshold slower, where the setup slack through it is at least
+       10 ps, in up to four passes
+     - the faster cells can take hold slack from paths that share them
+   * - checks
+     - the count against the cap, no register, macro, clock-tree cell or tap
+       changed, no net changed
+     - a round keeps every wire
 
 Make targets
 ------------
 
-``make eco900`` builds every round in turn, and ``make signoff-900`` signs off
-the last. Round 1 copies the base's ``6_final.odb`` rather than
-``5_route.odb``, because a variant then needs only its route, written as
-``6_1_fill.odb``, before ORFS's final report and GDS, which read that file. ``make eco900-trial`` runs round 1's edits alone, and ``make
-eco900-paths`` repeats the path analysis.
+``make eco900`` builds the round, and ``make signoff-900`` signs it off
+alone. ``make signoff`` builds both grades and runs the signoff command on
+both configurations side by side, then our own checks on both databases.
+``make eco900-paths`` repeats the path analysis, and ``make views`` writes
+the views of both grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - file in ``eco900_N``
+   * - file in ``eco900_1``
      - made by
    * - ``6_0_start.odb``
-     - a copy of the base's ``6_final.odb`` (round 1) or of round N-1's
-   * - ``6_0_round.odb``, ``.sdc``, ``.changed``, ``.nets``
-     - ``eco/roundN.tcl`` (the database, the SDC that it timed, the running
-       total and the nets of every new, resized or moved cell)
+     - a copy of the base's ``6_final.odb``
+   * - ``6_0_round.odb``, ``.sdc``, ``.changed``
+     - ``eco/round1.tcl`` (the database, the SDC that it timed and the
+       running total)
    * - ``6_1_fill.odb``, ``6_1_fill.sdc``, ``6_final.sdc``
-     - the incremental route, then copies of the round's SDC
+     - copies of the round's database and SDC, since no wire changed
    * - ``6_final.odb``, ``.v``, ``.spef``
-     - ORFS ``do-6_report`` with ``FLOW_VARIANT=eco900_N``
+     - ORFS ``do-6_report`` with ``FLOW_VARIANT=eco900_1``
    * - ``6_final.gds``
      - ORFS ``do-gds`` with the same variant
-
-The route step calls ``flow/eco_route_incremental.tcl`` through ORFS's
-``run`` target with ``ECO_ROUTE_IN`` and ``ECO_ROUTE_OUT``. That script is
-not in the repository, so ``make eco900`` stops at that step with a
-message. It was to keep the standing wires and route only the nets in
-``6_0_round.nets``, but the same approach on the base's own repair failed:
-given the standing wires, the router counted 1.5 million markers within a
-fifth of its first pass, whether the standing nets kept their guides or not
-(Repair with standing wires). A round must therefore either stay with edits
-that need no new wire (threshold swaps) or route every net again as the
-base's repair does, and take the shift that this costs (13 to 14 ps on
-route-6) into its margin. ``ECO_ROUTE_TCL`` names the script to use. A
-re-thresholded cell needs no new wire, since the kit's twins differ only in
-their threshold layers, and the base already mixes the three thresholds
-side by side with a clean DRC run.
 
 Sign-off at 900 MHz
 -------------------
@@ -144,10 +103,10 @@ Sign-off therefore does not tie the 900 MHz limits to the locked ones, and
 only ``scripts/eco900_limits.py --check`` does, in CI and in ``make
 signoff-900``.
 
-Round 1 on route-6
-------------------
+Round 1 on route-6, before the cut
+----------------------------------
 
-Round 1, as of commit da9930b, ran on a copy of route-6's ``6_final.odb``
+Round 1, as of commit da9930b, when it still resized and buffered, ran on a copy of route-6's ``6_final.odb``
 with sign-off's SPEF of route-6 for SS and FF, on 3 threads, in 6 min 45 s
 and at 6.0 GB. Earlier runs of the same edits gave the same figures::
 
@@ -272,19 +231,17 @@ uncertainty and every port budget that they ask for::
     PASS  sdc          21 of 21 items passed, 2154 s
     figures: period_ns=1.111 setup_slack_ns=-0.039043 hold_slack_ns=-0.008738
 
-Round 2's script
-----------------
+Round 2's script, since dropped
+-------------------------------
 
-Round 2 needs round 1's routed database, which does not exist yet. To try
-the script itself it ran on the same copy of route-6, with its own
-extraction in place of sign-off's SPEF and round 1's 1,155 instances as the
-running total. Its extraction read exactly sign-off's figures at the start
-(-39.0 ps, -2,166.9 ps, 197 endpoints, and -8.7 ps at FF). With its 5 ps
-margin it swapped 931 cells and resized five, for +5.1 ps at SS and +5.0
-ps at FF, and it counted 1,005 changed instances, 2,160 with round 1's.
-The threshold swaps alone reached +1.3 ps in both rounds, so round 1's
-wider margin costs 143 swaps that buy only room for the route. This run was
-a test of the script, and its database is not a round.
+Round 2 was to mend what round 1's route cost. To try the script it ran on
+the same copy of route-6, with its own extraction in place of sign-off's
+SPEF and round 1's 1,155 instances as the running total. Its extraction read
+exactly sign-off's figures at the start (-39.0 ps, -2,166.9 ps, 197
+endpoints, and -8.7 ps at FF). With its 5 ps margin it swapped 931 cells
+and resized five, for +5.1 ps at SS and +5.0 ps at FF. The threshold swaps
+alone reached +1.3 ps in both rounds. With no route there is nothing for a
+second round to mend, so it was dropped with the cut.
 
 The rounds' own checks
 ----------------------

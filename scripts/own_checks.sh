@@ -1,12 +1,17 @@
 #!/bin/bash
 # Our own sign-off checks on the final database, beside the signoff command
-# usage: scripts/own_checks.sh RESULTS_DIR
+# usage: scripts/own_checks.sh RESULTS_DIR CONFIG
+# CONFIG names the sign-off configuration whose parasitics the clock tree
+# report reads (bolero_spt or bolero_spt_900).
 # A failing check whose key stands in signoff/pending is open; a listed check
 # that passes fails, so that its row is removed.
 set -u
 cd "$(dirname "$0")/.."
-results=${1:?usage: scripts/own_checks.sh RESULTS_DIR}
-mkdir -p build/own_checks
+results=${1:?usage: scripts/own_checks.sh RESULTS_DIR CONFIG}
+config=${2:?usage: scripts/own_checks.sh RESULTS_DIR CONFIG}
+logs=build/own_checks/$config
+mkdir -p $logs
+echo "own checks on $results/6_final.odb"
 failed=0
 passed=0
 open=0
@@ -14,7 +19,7 @@ open=0
 check() {
     local key=$1
     shift
-    local log=build/own_checks/$key.log
+    local log=$logs/$key.log
     "$@" > "$log" 2>&1
     local status=$?
     local listed=0
@@ -33,9 +38,9 @@ check() {
     fi
 }
 
-check scan_shift scripts/scan_shift.sh "$results/6_final.v"
-check xcheck scripts/xcheck.sh
-check clock_tree scripts/clock_tree_report.sh "$results/6_final.odb" build/signoff/bolero_spt/parasitics
+check scan_shift env SCAN_BUILD=build/scan/$config scripts/scan_shift.sh "$results/6_final.v"
+check xcheck scripts/xcheck.sh rtl build/xcheck/$config
+check clock_tree env REPORT_DIR=build/clock_tree/$config scripts/clock_tree_report.sh "$results/6_final.odb" build/signoff/$config/parasitics
 check targets env TARGET_DB="$results/6_final.odb" openroad -exit -no_init -no_splash scripts/check_targets.tcl
 
 echo "own checks: $passed passed, $open open, $failed failed"

@@ -80,12 +80,12 @@ KLayout, Python 3 and, for `make model`, rumur.
     make global-place            # synthesis, floorplan, power grid, scan swap, global placement and stitching
     make place                   # the same, then the resizer and detailed placement
     make gds                     # clock tree, routing, repair on the routed database, finishing and GDS
-    make signoff                 # the flow to GDS, the signoff command and our own checks
-    make views                   # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/views
+    make signoff                 # both grades to GDS, the signoff command on both and our own checks
+    make signoff-base            # the base alone to GDS, its signoff run and our own checks
+    make views                   # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both grades in build/views
     make eco900-paths            # the routed base's paths at 1.111 ns, sorted by cause
-    make eco900                  # the 900 MHz ECO rounds on the routed base, each routed and streamed
-    make signoff-900             # the rounds and the signoff command on the 900 MHz configuration
-    make eco900-trial            # round 1's edits alone on a copy of the routed base, not routed
+    make eco900                  # the 900 MHz ECO round on a copy of the routed base, finished and streamed
+    make signoff-900             # the round, the signoff command on the 900 MHz configuration and our own checks
     make eco900-selftest         # the rounds' own checks on bad input
     make model                   # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
