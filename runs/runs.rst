@@ -288,6 +288,18 @@ macro model and are estimates.
      - 0 after seven detailed-route iterations
      - not read
      - routed, before the repair: 315.6 to 415.8 ps and 100.2 ps at SS, 199.6 to 284.9 ps and 85.3 ps at FF, 7.5 ps and 15 ps earlier than tree-6 on the latest sink; not kept (Clock tree settings, tree-9 trial)
+   * - route-9
+     - c8f0118
+     - ``make signoff`` from a clean checkout of 49961bc (tree-6; the repair's hold pass keeps the setup margin), on a slower machine
+     - 96,435
+     - not read
+     - +25.1 after the repair before its route (-20.8 before the repair; -28.7 at global route)
+     - not read
+     - +8.6 after the repair before its route (1,958 buffers at the tree, 176 at global route, 279 in the repair)
+     - 0 (1,418,976 um of global routes)
+     - 0 after seven detailed-route iterations (39,278 markers after the first, route-8 38,869)
+     - not read
+     - the hold pass costs 0.3 ps of setup instead of 24 ps; the route after the repair, sign-off and own checks not reached when recorded (Route-9: make signoff with the repair's new hold pass)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
@@ -356,8 +368,8 @@ to its own estimates), First routing attempt (route-1), Detailed routing stalled
 at the event-side strip (route-2), Route-3 to GDS and the first full
 sign-off, Route-5 to GDS with the repair on the routed database, Route-6:
 make signoff from a clean checkout, Route-7: tree-5 detailed-routed,
-Route-8: make signoff from a clean checkout,
-Repair with standing wires, Route-6's
+Route-8: make signoff from a clean checkout, Route-9: make signoff with the
+repair's new hold pass, Repair with standing wires, Route-6's
 paths at 900 MHz and 900 MHz timing ECO (the ECO's path analysis and rounds),
 Coverage, reset checks and four-state simulation, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,

@@ -1,0 +1,103 @@
+Route-9: make signoff with the repair's new hold pass
+=====================================================
+
+Route-9 is ``make signoff NUM_CORES=8`` from a fresh clone of commit
+49961bc into an empty build folder, on the RTL of c8f0118 and with tree-6.
+It differs from route-8 only in the repair on the routed database, whose
+hold pass now keeps the 25 ps setup margin. The machine was slower than
+route-8's. Every stage took 1.5 to 2 times as long, and detailed routing
+used twice the CPU time for the same work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-8
+     - route-9
+   * - synthesis
+     - about 4 min
+     - 6 min 35 s
+   * - global placement
+     - about 12 min
+     - 17 min 25 s
+   * - clock tree
+     - about 16 min
+     - 28 min 22 s
+   * - global route and its repair
+     - about 22 min
+     - 38 min 16 s
+   * - detailed route, 14 threads
+     - 53 min, 41.2 GB
+     - 1 h 50 min, 40.2 GB (76,609 s of CPU)
+   * - repair on the routed database
+     - about 15 min
+     - about 33 min
+
+Flow to detailed routing
+------------------------
+
+Up to global routing route-9 repeats route-8 exactly: 96,435 cells at
+synthesis, 1,958 hold buffers at the tree, 1,418,976 um of global routes
+without overflow, and -28.7 ps of setup and +5.0 ps of hold after the
+global-route repair with its 176 hold buffers. Detailed routing did not
+repeat it. With the same database and thread count it counted 39,278
+markers after its first pass, where route-8 counted 38,869, and ended clean
+in the seventh iteration as route-8 did::
+
+    [INFO DRT-0199]   Number of violations = 39278.
+    [INFO DRT-0199]   Number of violations = 6398.
+    [INFO DRT-0199]   Number of violations = 4621.
+    [INFO DRT-0199]   Number of violations = 82.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Repair on the routed database
+-----------------------------
+
+The repair read its own extraction of the routed database, raised four
+clock gates, repaired 131 slew misses (175 buffers, 18 cells resized), and
+then met its setup margin and held it through the hold pass::
+
+    ECO before repair (worst of both corners)
+    worst slack max -20.8
+    worst slack min -25.2
+    [INFO RSZ-0094] Found 258 endpoints with setup violations.
+        final |       0 |     148 |        5 |      0 |    10 |    +0.0% |   25.440 |        0.0 |        0.0 |      0 | u_dispatch.tracker\[14\].recent\[2\]$_SDFFE_PN0P_/D
+    [INFO RSZ-0051] Resized 148 instances: 36 up, 0 up match, 0 down, 112 VT
+    [INFO RSZ-0046] Found 10783 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 279 hold buffers.
+    ECO after repair, before routing (worst of both corners)
+    worst slack max 25.1
+    worst slack min 8.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - setup before routing (ps)
+     - hold before routing (ps)
+     - hold buffers
+   * - route-8, hold pass with setup margin 0
+     - +1.7
+     - +9.8
+     - 409
+   * - route-8's routed database, hold pass with setup margin 25 ps (repair-8b)
+     - +25.5
+     - +9.8
+     - 408
+   * - route-9
+     - +25.1
+     - +8.6
+     - 279
+
+The hold pass now costs 0.3 ps of setup instead of 24 ps.
+
+Not reached
+-----------
+
+When this record was written, the route of every net after the repair was
+still running (its first pass counted 39,826 markers), so route-9 has no
+final database, sign-off or own checks yet, and the 900 MHz round has not
+run on it. Route-8's sign-off figures stand in the README until then.

@@ -116,12 +116,14 @@ Every miss below stands in `signoff/pending` with its figure.
   an engine's byte-to-class path, then resolve's record pointer to the
   record macro (route-8). The repair on the routed database met its 25 ps
   setup margin, and its hold pass then inserted 409 buffers and left setup
-  at +1.7 ps, because that pass keeps setup above zero rather than above
+  at +1.7 ps, because that pass kept setup above zero rather than above
   the margin. The route of every net that follows took the rest. The hold
-  pass now keeps the setup margin; run alone on route-8's routed database,
-  the repair then left +25.5 ps of setup and +9.8 ps of hold before its
-  route, which has not been run. Hold now passes at every corner and mode, and so does slew
-  at FF, so their rows are gone.
+  pass now keeps the setup margin. In route-9, a `make signoff` of 49961bc,
+  the repair left +25.1 ps of setup and +8.6 ps of hold before its route,
+  against +1.7 and +9.8 ps in route-8 (Route-9: make signoff with the
+  repair's new hold pass). Route-9 ran on a machine about half as fast as
+  route-8's and had not reached sign-off when its figures were recorded.
+  Hold passes at every corner and mode, and so does slew at FF.
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is still route-6's, 319.2 to
   416.9 ps and 97.7 ps of skew at SS. Three further trees were tried after
