@@ -1497,10 +1497,10 @@ the logic, apart from the restructuring below.
    * - item
      - value
    * - base count
-     - 104,206 standard cells in route-6's final database (taps, fill and
+     - 110,767 standard cells in route-9's final database (taps, fill and
        macros aside)
    * - cap on changed instances, all rounds together
-     - 3% of the base count, 3,126
+     - 3% of the base count, 3,323
    * - what counts
      - every instance added, removed, resized, re-thresholded or moved, once
 

@@ -12,7 +12,7 @@ set eco_corners {SS FF}
 # The cap is 3% of the base's standard cells (taps, fill and macros aside),
 # and ECO_CHANGED_BEFORE carries what earlier rounds changed. Round 1 stops
 # on a base of another count, since the cap was derived from this one.
-set eco_base_count 104206
+set eco_base_count 110767
 set eco_changed_before [expr {[info exists ::env(ECO_CHANGED_BEFORE)] ? $::env(ECO_CHANGED_BEFORE) : 0}]
 
 # Libraries of both corners, every threshold and the macros
@@ -227,6 +227,24 @@ proc eco_slack {check corner} {
     return [list $worst $total [llength $ends]]
 }
 
+# Cells on the paths under a margin
+# Returns each cell's name with its output pin on the path. The names are
+# collected first and read afterwards, because a slack query can search
+# again and free the path ends still being read.
+proc eco_path_cells {check scene margin} {
+    set cells [dict create]
+    foreach end [find_timing_paths -path_delay $check -scenes $scene -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max $margin] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            if {![regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} continue
+            dict set cells $name $pin
+        }
+    }
+    return $cells
+}
+
 # Threshold swaps
 # Every cell on a path below the margin goes to SLVT, in passes until no such
 # path has a cell left to swap. The twins share footprint and pins, so the
@@ -239,17 +257,11 @@ proc eco_threshold_swaps {label margin} {
     set swapped 0
     foreach pass {1 2 3 4} {
         set candidates [dict create]
-        foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
-                         -endpoint_path_count 1 -slack_max $margin] {
-            foreach point [get_property $end points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output"} continue
-                if {![regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} continue
-                set inst [$block findInst $name]
-                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-                if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
-                dict set candidates $name ${stem}SL
-            }
+        foreach name [dict keys [eco_path_cells max SS $margin]] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+            dict set candidates $name ${stem}SL
         }
         if {[dict size $candidates] == 0} break
         dict for {name twin} $candidates {
@@ -275,20 +287,8 @@ proc eco_threshold_hold {label hold_margin setup_margin} {
     set db [ord::get_db]
     set swapped 0
     foreach pass {1 2 3 4} {
-        # Cells first, slacks after: a slack query can search again and free
-        # the path ends still being read.
-        set cells [dict create]
-        foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 \
-                         -endpoint_path_count 1 -slack_max $hold_margin] {
-            foreach point [get_property $end points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output"} continue
-                if {![regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} continue
-                dict set cells $name $pin
-            }
-        }
         set candidates [dict create]
-        dict for {name pin} $cells {
+        dict for {name pin} [eco_path_cells min FF $hold_margin] {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
             if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} continue

@@ -27,11 +27,11 @@ start = "build/flow/results/asap7/bolero_spt/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # Every instance that the rounds add, remove, resize, re-threshold or move
-# counts against 3% of the base's 104,206 standard cells.
+# counts against 3% of the base's 110,767 standard cells (route-9).
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3126
+max = 3323
 
 [[goal]]
 figure = "period_ns"
