@@ -593,33 +593,21 @@ clock tree's minimum and maximum paths on ``core_clk`` and ``ev_clk``. No
 typical view is written. The SDC views take the ``at_mean_arrival``
 procedure from sign-off's own SDC library (``/opt/signoff/sdc.tcl``), so
 they must be read where that file is installed. The views of the 900 MHz
-grade have not been made, and no make target writes them yet.
+grade have not been made yet.
 
 The 900 MHz grade
 -----------------
 
-The 900 MHz grade is not reached. What exists is the ECO's machinery and a
-trial, recorded in 900 MHz timing ECO:
-
-* Two scripted rounds (``eco/round1.tcl`` and ``eco/round2.tcl``) that swap
-  thresholds, resize, buffer and legalize standard cells on a copy of the
-  base, under a cap of 3,126 changed instances (3% of route-6's 104,206
-  cells). They add no flop and touch no macro, pin, grid shape or clock tree
-  cell.
-* A sign-off configuration of its own, with ``core_clk`` at 1.111 ns and
-  33.4 ps of setup uncertainty, whose ``[frozen]`` table holds the rounds to
-  the base's ports, pins, outline, clock tree and logic.
-* Route-6 at 1.111 ns in sign-off's slack check: setup -39.0 ps on 197 of
-  37,610 endpoints at SS, and hold as at 870 MHz (-8.7 ps at FF on 8
-  endpoints).
-* Round 1's edits on a copy of route-6, not routed: setup at SS +10.8 ps and
-  hold at FF +5.0 ps, with 1,155 changed instances, 36.9% of the cap.
-
-No round has been routed, streamed or signed off, because a round's route
-step is not written yet. A route that kept the standing wires failed on the
-base, so a round must keep to threshold swaps or route every net again.
-There is therefore no 900 MHz database, and no views, clock, power or IR
-figures for it.
+The 900 MHz grade is not reached. Its round changes thresholds only, so the
+pins, the clock tree and every wire are the base's, and the clock, port and
+scan figures above hold for it too once it closes. Round 1 on a copy of
+route-9 left setup at -3.3 ps on two endpoints at 1.111 ns, with 897 cells
+re-thresholded against a cap of 3,323 (900 MHz timing ECO, section Round 1
+on route-9). The round's database has not been finished, streamed or
+signed off, so there are no views, power or IR figures for the grade yet.
+``make views`` writes both grades into build/views/870mhz and
+build/views/900mhz, and each functional SDC copy sets its own
+``CORE_PERIOD_PS`` first.
 
 Open items
 ----------
@@ -634,6 +622,7 @@ Open items
 * The chain description with each flop's parity.
 * The real bump sites, and the drop checked at them.
 * A typical Liberty view, and every view of the 900 MHz grade.
-* The timing ECO to 900 MHz, from a routed round onward.
+* The timing ECO to 900 MHz: two endpoints at -3.3 ps and -0.1 ps after
+  round 1, and the round's sign-off.
 * A capture mode at functional speed, since only ``func`` and ``shift`` are
   defined.

@@ -75,6 +75,65 @@ the views of both grades.
    * - ``6_final.gds``
      - ORFS ``do-gds`` with the same variant
 
+Round 1 on route-9
+------------------
+
+Round 1 ran by hand on a copy of route-9's final database (commit of the
+base count, 110,767 standard cells), with the commands of ``make eco900``'s
+round step and 4 threads, and with its own extraction, because route-9's
+sign-off had not run. It took 11 minutes::
+
+    ECO round 1 start: setup at SS WNS -35.0 ps, TNS -2002.2 ps, 172 endpoints; hold at FF WNS 8.7 ps, TNS 0.0 ps, 0 endpoints
+    ECO round 1 threshold pass 1, 845 cells: setup at SS WNS -11.1 ps, TNS -54.4 ps, 18 endpoints; ...
+    ECO round 1 threshold pass 2, 34 cells: setup at SS WNS -3.6 ps, TNS -8.6 ps, 3 endpoints; ...
+    ECO round 1 threshold pass 3, 14 cells: setup at SS WNS -3.3 ps, TNS -4.1 ps, 2 endpoints; ...
+    ECO round 1 threshold pass 4, 4 cells: setup at SS WNS -3.3 ps, TNS -3.4 ps, 2 endpoints; ...
+    ECO round 1: 0 threshold swaps for hold
+    ECO round 1 end: setup at SS WNS -3.3 ps, TNS -3.4 ps, 2 endpoints; hold at FF WNS 6.8 ps, TNS 0.0 ps, 0 endpoints
+    ECO round 1: SLVT 8535 of 110767 counted cells (7.7%)
+    ECO round 1: 0 added, 0 removed, 0 resized, 897 re-thresholded, 0 moved; 897 of the cap of 3323 (27.0%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup at SS, WNS
+     - TNS
+     - failing endpoints
+     - hold at FF, WNS
+     - changed instances
+   * - start (route-9 at 1.111 ns)
+     - -35.0 ps
+     - -2,002.2 ps
+     - 172
+     - +8.7 ps
+     - 0
+   * - threshold passes (897 cells to SLVT)
+     - -3.3 ps
+     - -3.4 ps
+     - 2
+     - +6.8 ps
+     - 897 (27.0% of the cap)
+
+The swaps took 31.7 ps off the worst path and left two endpoints, read on
+the round's database with the same extraction::
+
+    g_engine[2].u_engine.m_seq[31]$_DFF_P_/D   -3.26 (VIOLATED)
+    u_dispatch.tracker[13].recent[1]$_SDFFE_PP0P_/D   -0.11 (VIOLATED)
+
+Every cell of the first path is SLVT already, its launching register
+(``found``) too. It is the engine's match sequence (``m_seq <= a_seq +
+pass_match_off``), where ``found`` selects the 6-bit offset, so the select
+enters at the low end of the sum and ripples through five MAJ cells and
+eleven OR cells to bit 31. Thresholds cannot mend it. A larger OR cell
+needs a new wire, and so does the restructuring that the specification
+allows on the sequence cones: two sums, one for each offset, selected by
+``found`` at the output, which moves the late signal to the end of the
+cone. Hold needed no slower cell. SLVT rose from 6.9% to
+7.7% of cells. The round database has not been finished, streamed or signed
+off, so these are the round's own figures, on its own extraction of the
+routed base, which read the same as sign-off's on route-6.
+
 Sign-off at 900 MHz
 -------------------
 
@@ -282,14 +341,13 @@ Faults met on the way
 What is not done
 ----------------
 
-- No round has been routed, finished or streamed, since the incremental
-  route script does not exist yet. The figures above are before routing,
-  and the 10 ps setup margin is what we expect the new wires of 80 cells to
-  cost. Round 2 has run only as the test above.
-- The full sign-off at 900 MHz has not run, only its slack and sdc checks
-  on route-6 and its frozen check on round 1's trial. TT hold and the shift
-  mode were not read in the trial, and SE-pin hold from ``scan_en`` is not
-  timed in the rounds.
-- The trial's database is unrouted at the 69 new buffers, so its
-  ``nets_rerouted`` figure (2,604) is sign-off's count of nets that differ,
-  not a routing result.
+- Round 1 on route-9 leaves two endpoints failing at 1.111 ns, and no
+  round with a new wire exists, since the route that keeps the standing
+  wires has not been made to work.
+- The round's database has not been put through the final report or
+  streamed, and the full sign-off at 900 MHz has not run, only its slack
+  and sdc checks on route-6 and its frozen check on the earlier round 1's
+  trial. The round does not time the TT corner, the shift mode or the scan
+  enable's paths.
+- ``make eco900`` and ``make signoff`` with both grades were not run as a
+  whole. Round 1's step ran by hand with the same commands.

@@ -94,10 +94,51 @@ then met its setup margin and held it through the hold pass::
 
 The hold pass now costs 0.3 ps of setup instead of 24 ps.
 
+Route and final database
+------------------------
+
+The route of every net after the repair ended clean in its seventh
+iteration, 1 h 43 min after it started (39,826 markers after the first
+pass, then 6,606, 5,082, 93, 7, 7 and 0), and the antenna check found
+nothing. The final database has 110,767 standard cells (taps, fill, decap
+and macros aside).
+
+Before sign-off we read the final database as the ECO round does: our own
+extraction, which on route-6 read exactly what sign-off reads, and the
+functional SDCs at 1.149 ns, in an OpenSTA session at SS and FF::
+
+    ECO read at 1149 ps: setup at SS WNS 1.9 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 8.7 ps, TNS 0.0 ps, 0 endpoints
+
+    g_engine[7].u_engine.alt_q[2]$_DFF_P_/D   1.92 (MET)
+    g_engine[7].u_engine.alt_q[5]$_DFF_P_/D   2.27 (MET)
+    u_resolve.record_ram.macro/wd_in[119]      8.74 (MET, hold at FF)
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - route-8
+     - route-9
+   * - repair, before its route: setup / hold
+     - +1.7 / +9.8 ps
+     - +25.1 / +8.6 ps
+   * - final database, setup at SS
+     - -12.2 ps (sign-off)
+     - +1.9 ps (own extraction)
+   * - final database, hold at FF
+     - +11.6 ps (sign-off)
+     - +8.7 ps (own extraction)
+
+The route of every net took 23.2 ps of setup this time, against 14 ps on
+route-8, so the 25 ps margin held with 1.9 ps to spare. Since the margin
+was derived from route-6 and route-8, it is thin for a route that costs
+this much, which is one more reason for a route that keeps the standing
+wires.
+
 Not reached
 -----------
 
-When this record was written, the route of every net after the repair was
-still running (its first pass counted 39,826 markers), so route-9 has no
-final database, sign-off or own checks yet, and the 900 MHz round has not
-run on it. Route-8's sign-off figures stand in the README until then.
+Sign-off of route-9 was running when this record was written, so its own
+figures, the own checks and the clock tree report on route-9 are not in it,
+and the README keeps route-8's sign-off figures. ``make views`` was not
+run.

@@ -290,16 +290,16 @@ macro model and are estimates.
      - routed, before the repair: 315.6 to 415.8 ps and 100.2 ps at SS, 199.6 to 284.9 ps and 85.3 ps at FF, 7.5 ps and 15 ps earlier than tree-6 on the latest sink; not kept (Clock tree settings, tree-9 trial)
    * - route-9
      - c8f0118
-     - ``make signoff`` from a clean checkout of 49961bc (tree-6; the repair's hold pass keeps the setup margin), on a slower machine
+     - ``make signoff`` from a clean checkout of 49961bc (tree-6; the repair's hold pass keeps the setup margin), on a slower machine: final database and GDS
      - 96,435
-     - not read
-     - +25.1 after the repair before its route (-20.8 before the repair; -28.7 at global route)
-     - not read
-     - +8.6 after the repair before its route (1,958 buffers at the tree, 176 at global route, 279 in the repair)
+     - 110,767 standard cells in the final database
+     - +1.9 on our own extraction of the final database (+25.1 after the repair before its route; -28.7 at global route)
+     - 0 on our own extraction
+     - +8.7 at FF on our own extraction (1,958 buffers at the tree, 176 at global route, 279 in the repair)
      - 0 (1,418,976 um of global routes)
-     - 0 after seven detailed-route iterations (39,278 markers after the first, route-8 38,869)
+     - 0 after seven detailed-route iterations (39,278 markers after the first, route-8 38,869) and after seven in the repair's reroute
      - not read
-     - the hold pass costs 0.3 ps of setup instead of 24 ps; the route after the repair, sign-off and own checks not reached when recorded (Route-9: make signoff with the repair's new hold pass)
+     - the hold pass costs 0.3 ps of setup instead of 24 ps, and the reroute took 23.2 ps; sign-off not finished when recorded (Route-9: make signoff with the repair's new hold pass)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
@@ -312,6 +312,18 @@ macro model and are estimates.
      - not routed
      - not measured
      - threshold swaps to SLVT on the failing cones (1,074) close setup at 900 MHz before routing, sizing (15) gives the 10 ps margin; 1,155 instances changed of the cap of 3,126; sign-off's frozen check passes (record "900 MHz timing ECO")
+   * - eco900-1 on route-9
+     - c8f0118
+     - round 1 of the 900 MHz ECO (thresholds only) on a copy of route-9's final database, on its own extraction; not finished, streamed or signed off
+     - 96,435
+     - 110,767 (897 re-thresholded)
+     - at 1.111 ns: -35.0 on route-9, -3.3 after the round (2 endpoints)
+     - -2,002.2 on route-9, -3.4 after the round
+     - at FF: +8.7 on route-9, +6.8 after the round
+     - no wire changed
+     - no wire changed
+     - not read
+     - threshold swaps alone leave the match-sequence sum of engine 2 at -3.3 ps with every cell SLVT (900 MHz timing ECO, section Round 1 on route-9)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

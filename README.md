@@ -22,12 +22,15 @@ route-8, a run of `make signoff` from a clean checkout of commit 8d54d61 on
 that RTL: synthesis, our own clock tree (tree-6), detailed routing, the
 repair on the routed database, the final database and GDS, the full
 sign-off run and our own checks (Route-8: make signoff from a clean
-checkout). Since then the repair on the routed database has changed (its
-hold pass keeps the setup margin), so `make signoff` at a later commit
-rebuilds from that stage on, and that has not been run. The picture above is route-8's final
-database. The block is not signed off: setup misses by 12.2 ps on 7
-endpoints, the clock tree misses both limits, and the mutant score is one
-short of its bar.
+checkout). Route-9, the same from a clean checkout of 49961bc, whose repair
+keeps its setup margin through the hold pass, reached its final database
+and GDS. Its sign-off had not finished when these figures were written, so
+its rows below give our own reading of its final database, and the rest
+are route-8's. The picture above is route-8's final database. The block is
+not signed off: setup at sign-off is route-8's miss of 12.2 ps until
+route-9's sign-off reads its database, the clock tree misses both limits,
+the mutant score is one short of its bar, and the 900 MHz grade misses by
+3.3 ps on two endpoints.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +40,7 @@ short of its bar.
 | mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | Coverage (Mutants), c8f0118; sign-off, route-8 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-8 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-8 |
-| setup at SS, 870 MHz | 0 at sign-off | -12.2 ps, 7 of 37,242 endpoints, TNS -27.9 ps | sign-off, route-8 |
+| setup at SS, 870 MHz | 0 at sign-off | -12.2 ps, 7 of 37,242 endpoints, TNS -27.9 ps (route-8); +1.9 ps on our own extraction of route-9, not yet read by sign-off | sign-off, route-8; OpenSTA, route-9 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +11.6 ps | sign-off, route-8 |
 | size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis. By unit, with every module kept (107,737 in all, RTL of 684a835): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 96,435 at synthesis; 110,757 standard cells in the final database, of which 2,543 are hold buffers | sign-off and own check, route-8; synth-hier |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-8 |
@@ -51,7 +54,7 @@ short of its bar.
 | power | (reported) | 134.8 mW on the workload at TT | sign-off, route-8 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
 | DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers | sign-off, route-8 |
-| 900 MHz after ECO | met at sign-off | not reached; round 1's edits on a copy of route-6, before routing: setup at SS from -39.0 to +10.8 ps, hold at FF from -8.7 to +5.0 ps, 1,155 changed instances of the cap of 3,126 | round 1 trial on route-6 (900 MHz timing ECO) |
+| 900 MHz after ECO | met at sign-off | round 1 (thresholds only) on a copy of route-9: setup at SS from -35.0 ps on 172 endpoints to -3.3 ps on 2, hold at FF +6.8 ps, 897 changed instances of the cap of 3,323 (27.0%), SLVT 7.7%; not finished, streamed or signed off | round 1 on route-9 (900 MHz timing ECO) |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack fails on setup, mutants are open, and electrical and slack also fail on four pending rows that had nothing left to cover (removed since); the other 24 checks pass | route-8 |
 
 ## Where things are
@@ -121,9 +124,12 @@ Every miss below stands in `signoff/pending` with its figure.
   pass now keeps the setup margin. In route-9, a `make signoff` of 49961bc,
   the repair left +25.1 ps of setup and +8.6 ps of hold before its route,
   against +1.7 and +9.8 ps in route-8 (Route-9: make signoff with the
-  repair's new hold pass). Route-9 ran on a machine about half as fast as
-  route-8's and had not reached sign-off when its figures were recorded.
-  Hold passes at every corner and mode, and so does slew at FF.
+  repair's new hold pass). Its route then took 23.2 ps, and our own
+  extraction of route-9's final database reads +1.9 ps of setup at SS and
+  +8.7 ps of hold at FF. Route-9 ran on a machine about half as fast as
+  route-8's, and its sign-off had not finished when these figures were
+  written. Hold passes at every corner and mode in route-8, and so does
+  slew at FF.
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is still route-6's, 319.2 to
   416.9 ps and 97.7 ps of skew at SS. Three further trees were tried after
@@ -149,9 +155,12 @@ Every miss below stands in `signoff/pending` with its figure.
   simulation, section Mutants).
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
-- The 900 MHz timing ECO: its rounds, sign-off configuration and make
-  targets are written, and round 1's edits were run on a copy of route-6
-  without routing (900 MHz timing ECO). They have not been run on route-8. No round has been routed, streamed
-  or signed off. The route that was to keep the standing wires failed on the
-  base (Repair with standing wires), so a round must either keep to edits
-  that need no new wire or route every net again.
+- The 900 MHz timing ECO: round 1 changes thresholds only, so that every
+  wire stands, and on a copy of route-9 it left setup at -3.3 ps on two
+  endpoints at 1.111 ns, an engine's match sequence (`m_seq`, every cell
+  already SLVT) and a dispatcher tracker bit at -0.1 ps (900 MHz timing
+  ECO, section Round 1 on route-9). Mending them needs a new wire: a larger
+  cell, or the majority restructuring of the sequence sum that the
+  specification allows, with a route that keeps the standing wires. The
+  round's database has not been finished, streamed or signed off, and the
+  views of both grades have not been written.
