@@ -39,6 +39,7 @@ foreach register $::eco_protected_sinks {
     if {[string match *_ASAP7_75t_L [[$register getMaster] getName]]} break
 }
 regsub {_L$} [[$register getMaster] getName] {_SL} twin
+$register setDoNotTouch 0
 $register swapMaster [[ord::get_db] findMaster $twin]
 expect_error sinks eco_check_protected {must stay}
 

@@ -305,17 +305,27 @@ second round to mend, so it was dropped with the cut.
 The rounds' own checks
 ----------------------
 
-A round stops when a driven net has no extracted parasitics, when the
-rounds' total passes the cap, and when hold repair has resized a register,
-a clock gate or a macro. ``eco/selftest.tcl`` (``make eco900-selftest``)
-gives each check a bad input on route-6's database: sign-off's SS parasitics
-with the 1,000th net taken out, a total one over the cap, and one clock gate
-swapped to SLVT. Each one stopped its check::
+A round stops when a driven net has no extracted parasitics, when round 1
+finds a base of another count than the one the cap was derived from, when
+a net changed, when the rounds' total passes the cap, and when a register,
+macro, clock-tree cell or tap changed. ``eco/selftest.tcl`` (``make
+eco900-selftest``) gives each check a bad input on the base's database. On
+route-9 it ran by hand, with our own SS extraction of route-9 less its
+1,000th net in place of sign-off's, since route-9's sign-off had not
+finished: one cell taken out of the count, one cell moved by 54 database
+units, a total one over the cap, and one clock gate swapped to SLVT. Each
+one stopped its check::
 
     selftest annotation: fails as it must (ECO: 1 drivers without full parasitics)
-    selftest cap: fails as it must (ECO: the rounds change 3127 instances, over 3% of the base)
-    selftest sinks: fails as it must (ECO: ctree_gate_777 was resized, and the clock tree's sinks must stay)
+    selftest base: fails as it must (ECO: the base has 110766 counted cells, not 110767)
+    selftest wires: fails as it must (ECO: 2 nets changed, and a round must keep every wire)
+    selftest cap: fails as it must (ECO: the rounds change 3324 instances, over 3% of the base)
+    selftest sinks: fails as it must (ECO: ctree_gate_349 changed, and the clock tree and its sinks must stay)
     selftest: every check failed on its bad input
+
+The first run stopped at the last case with ODB-0368, because the swap
+itself was refused on an untouchable cell. The self-test now clears the
+flag on that one cell first, as a faulty round would have to.
 
 The limits generator stops on a locked file without a functional
 ``core_clk`` entry, and ``--check`` fails on a copy whose period was put

@@ -26,7 +26,7 @@ checkout). Route-9, the same from a clean checkout of 49961bc, whose repair
 keeps its setup margin through the hold pass, reached its final database
 and GDS. Its sign-off had not finished when these figures were written, so
 its rows below give our own reading of its final database, and the rest
-are route-8's. The picture above is route-8's final database. The block is
+are route-8's. The picture above is route-9's final database. The block is
 not signed off: setup at sign-off is route-8's miss of 12.2 ps until
 route-9's sign-off reads its database, the clock tree misses both limits,
 the mutant score is one short of its bar, and the 900 MHz grade misses by
