@@ -615,8 +615,8 @@ Open items
 * Port timing, pin positions and views on route-8, the first build of the
   RTL of c8f0118.
 * The ``core_clk`` tree, over both limits on route-6 and route-8.
-* The setup miss inside the block on route-8 (12.2 ps at SS), so the block
-  is not signed off.
+* Port timing, clock figures and views from route-9, whose sign-off
+  passed setup (+1.9 ps at SS) and hold (+8.7 ps at FF).
 * Setup slack from ``in_valid``, ``rq_ready`` and ``match_ready``, which
   sign-off's report does not give.
 * The chain description with each flop's parity.

@@ -135,10 +135,47 @@ was derived from route-6 and route-8, it is thin for a route that costs
 this much, which is one more reason for a route that keeps the standing
 wires.
 
+Sign-off timing
+---------------
+
+The signoff command's slack check on route-9 reads exactly what our own
+extraction read. Setup passes at every corner, by 1.9 ps at SS, and hold
+passes by 8.7 ps at FF. Its only failed item is the pending row for setup,
+which now has nothing left to cover and is removed::
+
+    FAIL  slack        36 of 37 items passed, 1837 s
+            fail pending/setup/func/SS: nothing fails under the pending row bolero_spt:slack:setup/func/SS: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, worst (ps)
+     - hold, worst (ps)
+   * - func, SS
+     - +1.9
+     - +17.9
+   * - func, TT
+     - +50.8
+     - +17.1
+   * - func, FF
+     - +62.4
+     - +8.7
+   * - shift, SS
+     - +453.0
+     - +17.9
+   * - shift, FF
+     - +662.5
+     - +8.7
+
+Before the slack check, size, structure, design, bench (16 of 16), equiv
+(6 of 6), grid, coverage, crossings, gatesim (24 of 24), placement, LVS,
+macros, electrical, parasitics, corners and power had passed.
+
 Not reached
 -----------
 
-Sign-off of route-9 was running when this record was written, so its own
-figures, the own checks and the clock tree report on route-9 are not in it,
-and the README keeps route-8's sign-off figures. ``make views`` was not
-run.
+The rest of route-9's sign-off (DRC, routing, IR drop, mutants) was still
+running when this record was written, and our own checks and the clock
+tree report on route-9 were not run, so the README keeps route-8's figures
+for them. ``make views`` was not run.

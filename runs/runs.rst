@@ -293,13 +293,13 @@ macro model and are estimates.
      - ``make signoff`` from a clean checkout of 49961bc (tree-6; the repair's hold pass keeps the setup margin), on a slower machine: final database and GDS
      - 96,435
      - 110,767 standard cells in the final database
-     - +1.9 on our own extraction of the final database (+25.1 after the repair before its route; -28.7 at global route)
-     - 0 on our own extraction
-     - +8.7 at FF on our own extraction (1,958 buffers at the tree, 176 at global route, 279 in the repair)
+     - +1.9 at sign-off, as on our own extraction (+25.1 after the repair before its route; -28.7 at global route)
+     - 0 at sign-off
+     - pass at every corner and mode, worst +8.7 ps at FF (1,958 buffers at the tree, 176 at global route, 279 in the repair)
      - 0 (1,418,976 um of global routes)
      - 0 after seven detailed-route iterations (39,278 markers after the first, route-8 38,869) and after seven in the repair's reroute
      - not read
-     - the hold pass costs 0.3 ps of setup instead of 24 ps, and the reroute took 23.2 ps; sign-off not finished when recorded (Route-9: make signoff with the repair's new hold pass)
+     - setup and hold pass at sign-off: the hold pass costs 0.3 ps of setup instead of 24 ps, and the reroute took 23.2 ps; DRC, IR, mutants and own checks not finished when recorded (Route-9: make signoff with the repair's new hold pass)
    * - eco900-1 trial
      - 684a835
      - round 1 of the 900 MHz ECO on a copy of route-6's final database, on sign-off's SPEF of route-6, not routed
