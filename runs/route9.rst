@@ -168,14 +168,20 @@ which now has nothing left to cover and is removed::
      - +662.5
      - +8.7
 
-Before the slack check, size, structure, design, bench (16 of 16), equiv
-(6 of 6), grid, coverage, crossings, gatesim (24 of 24), placement, LVS,
-macros, electrical, parasitics, corners and power had passed.
+The whole run of the command took 1 h 17 min at ``-j 8`` and ends::
+
+    SIGNOFF FAIL bolero_spt (not signed off): 25 passed; failed: slack; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The one failed check is the stale setup row above, so with it removed only
+the mutants stay open (25 of 30 caught, the same five survivors as in
+route-8). DRC, LVS, routing, electrical and IR drop (2.59% on VSS, 2.00% on
+VDD) pass, and power on the workload is 134.8 mW at TT. The lock check
+reads not applicable here because the clone had no lock folder beside it.
 
 Not reached
 -----------
 
-The rest of route-9's sign-off (DRC, routing, IR drop, mutants) was still
-running when this record was written, and our own checks and the clock
-tree report on route-9 were not run, so the README keeps route-8's figures
-for them. ``make views`` was not run.
+Our own checks on route-9 (scan shift, four-state reset, clock tree, SLVT
+share, utilization and aspect) were still running when this record was
+written, so the README keeps route-8's figures for them. ``make views`` was
+not run.

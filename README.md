@@ -24,9 +24,10 @@ repair on the routed database, the final database and GDS, the full
 sign-off run and our own checks (Route-8: make signoff from a clean
 checkout). Route-9, the same from a clean checkout of 49961bc, whose repair
 keeps its setup margin through the hold pass, reached its final database
-and GDS, and its sign-off passed setup and hold at every corner. The rest
-of its sign-off was still running when these figures were written, so the
-rows that name route-8 keep route-8's figures. The picture above is
+and GDS, and its sign-off passed every check but the open mutants and a
+pending row for setup that had nothing left to cover. Our own checks on it
+were still running when these figures were written, so the rows that name
+route-8 keep route-8's figures. The picture above is
 route-9's final database. The block is not signed off: the clock tree
 misses both limits, the mutant score is one short of its bar, and the
 900 MHz grade misses by 3.3 ps on two endpoints.
@@ -36,7 +37,7 @@ misses both limits, the mutant score is one short of its bar, and the
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-9 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | Coverage, c8f0118 |
-| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | Coverage (Mutants), c8f0118; sign-off, route-8 |
+| mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | Coverage (Mutants), c8f0118; sign-off, route-9 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-9 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-9 |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +1.9 ps (route-8: -12.2 ps) | sign-off, route-9 |
@@ -49,12 +50,12 @@ misses both limits, the mutant score is one short of its bar, and the
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; largest signal fanout 81 loads, 219.2 ps at FF | sign-off and fanout report, route-8 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-8 |
 | four-state reset | no control output unknown after reset | pass | own check, route-8 |
-| static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD) | sign-off, route-8 |
-| power | (reported) | 134.8 mW on the workload at TT | sign-off, route-8 |
+| static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD) | sign-off, route-9 |
+| power | (reported) | 134.8 mW on the workload at TT | sign-off, route-9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers | sign-off, route-8 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers | sign-off, route-9 |
 | 900 MHz after ECO | met at sign-off | round 1 (thresholds only) on a copy of route-9: setup at SS from -35.0 ps on 172 endpoints to -3.3 ps on 2, hold at FF +6.8 ps, 897 changed instances of the cap of 3,323 (27.0%), SLVT 7.7%; not finished, streamed or signed off | round 1 on route-9 (900 MHz timing ECO) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack fails on setup, mutants are open, and electrical and slack also fail on four pending rows that had nothing left to cover (removed since); the other 24 checks pass | route-8 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack fails only on the setup pending row, which had nothing left to cover and is removed; mutants are open | route-9 |
 
 ## Where things are
 
