@@ -178,10 +178,14 @@ route-8). DRC, LVS, routing, electrical and IR drop (2.59% on VSS, 2.00% on
 VDD) pass, and power on the workload is 134.8 mW at TT. The lock check
 reads not applicable here because the clone had no lock folder beside it.
 
-Not reached
------------
+Own checks
+----------
 
-Our own checks on route-9 (scan shift, four-state reset, clock tree, SLVT
-share, utilization and aspect) were still running when this record was
-written, so the README keeps route-8's figures for them. ``make views`` was
-not run.
+Our own checks end ``own checks: 3 passed, 1 open, 0 failed``. Scan shift
+passes on all 10 chains (16,403 registers), the four-state simulation
+passes, SLVT is 6.9% of 110,767 standard cells, utilization 52.7% and
+aspect 1.600. The clock tree misses as on route-8, since the tree is the
+same: ``core_clk`` 322.6 to 427.1 ps and 104.5 ps of skew at SS, 203.9 to
+303.3 ps and 99.4 ps at FF, ``ev_clk`` 158.5 to 163.1 ps at SS. The whole
+``make signoff`` took 7 h 19 min on this machine (22:59 to 06:18), against
+about four hours for route-8. ``make views`` was not run.

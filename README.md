@@ -26,8 +26,7 @@ checkout). Route-9, the same from a clean checkout of 49961bc, whose repair
 keeps its setup margin through the hold pass, reached its final database
 and GDS, and its sign-off passed every check but the open mutants and a
 pending row for setup that had nothing left to cover. Our own checks on it
-were still running when these figures were written, so the rows that name
-route-8 keep route-8's figures. The picture above is
+pass but for the clock tree. The picture above is
 route-9's final database. The block is not signed off: the clock tree
 misses both limits, the mutant score is one short of its bar, and the
 900 MHz grade misses by 3.3 ps on two endpoints.
@@ -42,14 +41,14 @@ misses both limits, the mutant score is one short of its bar, and the
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass | sign-off, route-9 |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +1.9 ps (route-8: -12.2 ps) | sign-off, route-9 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +8.7 ps at FF | sign-off, route-9 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis. By unit, with every module kept (107,737 in all, RTL of 684a835): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 96,435 at synthesis; 110,757 standard cells in the final database, of which 2,543 are hold buffers | sign-off and own check, route-8; synth-hier |
-| utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-8 |
-| SLVT share | at most 35% of cells | 6.9% | own check, route-8 |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 325.1 to 427.9 ps and 102.9 ps at SS, 203.9 to 303.6 ps and 99.8 ps at FF (route-8); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-8 and route-6 |
-| clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-8 |
-| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; largest signal fanout 81 loads, 219.2 ps at FF | sign-off and fanout report, route-8 |
-| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-8 |
-| four-state reset | no control output unknown after reset | pass | own check, route-8 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis. By unit, with every module kept (107,737 in all, RTL of 684a835): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 96,435 at synthesis; 110,767 standard cells in the final database, of which 2,413 are hold buffers | sign-off and own check, route-9; synth-hier |
+| utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-9 |
+| SLVT share | at most 35% of cells | 6.9% | own check, route-9 |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.6 to 427.1 ps and 104.5 ps at SS, 203.9 to 303.3 ps and 99.4 ps at FF (route-9); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-9 and route-6 |
+| clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-9 |
+| slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; largest signal fanout 81 loads, 219.2 ps at FF (route-8) | sign-off, route-9; fanout report, route-8 |
+| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-9 |
+| four-state reset | no control output unknown after reset | pass | own check, route-9 |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD) | sign-off, route-9 |
 | power | (reported) | 134.8 mW on the workload at TT | sign-off, route-9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
