@@ -41,7 +41,7 @@ PLACE_INPUTS = flow/place_fanout.tcl flow/place_global.tcl flow/regions.tcl flow
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
-ECO900_INPUTS = eco/common.tcl eco/round*.tcl flow/eco_procs.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
+ECO900_INPUTS = eco/common.tcl eco/round*.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -187,32 +187,42 @@ signoff-900: $(ECO900)/6_final.gds
 # Timing ECO to 900 MHz
 # Each round works on a copy of the database before it (round 1 on the routed
 # base), in a flow variant of its own, where it is finished and streamed. The
-# base is never written. A round only changes thresholds, so every wire
-# stands, and the flow's final report reads the round's database as it is.
-# Round 1 extracts its own parasitics unless ECO900_SPEF_DIR names sign-off's
-# for the same database.
+# base is never written. Only the nets of new, larger or moved cells are
+# routed again, around every standing wire, and the flow's final report
+# reads the routed database as it is. Round 1 extracts its own parasitics
+# unless ECO900_SPEF_DIR names sign-off's for the same database; the route
+# always extracts its own.
 ECO900_ROUNDS := 1
 ECO900_LAST := $(lastword $(ECO900_ROUNDS))
 ECO900_SPEF_DIR ?=
 eco900_dir = $(BUILD)/results/asap7/bolero_spt/eco900_$(1)
 ECO900 := $(call eco900_dir,$(ECO900_LAST))
 
-# Round N: copy, edits, final report and GDS
+# Round N: copy, edits, route of the changed nets, final report and GDS. The
+# route runs in a session of its own (eco/route.tcl).
 define eco900_round
 $(call eco900_dir,$(1))/6_0_start.odb: $(2)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_start.odb $(STAMPS)/eco900 $(3)
+$(call eco900_dir,$(1))/6_0_edit.odb: $(call eco900_dir,$(1))/6_0_start.odb $(STAMPS)/eco900 $(3)
 	rm -f $$@
 	mkdir -p $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
 	ECO_IN=$$< ECO_OUT=$$@ ECO_SPEF_DIR=$(4) ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) eco/round$(1).tcl \
-	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_round.log 2>&1; \
-	    status=$$$$?; grep '^ECO' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_round.log; test $$$$status = 0
+	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_edit.log 2>&1; \
+	    status=$$$$?; grep '^ECO' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_edit.log; test $$$$status = 0
 	test -s $$@
 
-$(call eco900_dir,$(1))/6_0_round.changed: $(call eco900_dir,$(1))/6_0_round.odb
+$(call eco900_dir,$(1))/6_0_edit.changed: $(call eco900_dir,$(1))/6_0_edit.odb
+	test -s $$@
+
+$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_edit.odb
+	rm -f $$@
+	ECO_IN=$$< ECO_OUT=$$@ \
+	    openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) eco/route.tcl \
+	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_route.log 2>&1; \
+	    status=$$$$?; grep '^ECO\|^keep_wires' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_route.log; test $$$$status = 0
 	test -s $$@
 
 $(call eco900_dir,$(1))/6_1_fill.odb: $(call eco900_dir,$(1))/6_0_round.odb

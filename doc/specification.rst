@@ -1455,10 +1455,15 @@ relinked after the flow's own port buffers. A clock gate or leaf buffer whose
 register clock pins pass 68 ps of slew at SS is made larger first (ICGx4 to
 ICGx5, then ICGx8DC), because sign-off holds clock pins to 60 ps at TT and
 route-5's worst pin read 69.1 ps at TT and 82.4 ps at SS. Only new and
-resized cells move, and then every net is routed again on new guides,
-because the router, given the standing wires, counted 1.5 million markers
-within a fifth of its first pass, with the changed nets' guides alone as with
-every net's (Repair with standing wires).
+resized cells move, and then every net is routed again on new guides.
+Given the standing wires as ordinary nets, the router counted 1.5 million
+markers within a fifth of its first pass, with the changed nets' guides
+alone as with every net's (Repair with standing wires). Held as fixed metal
+instead, as the 900 MHz rounds hold them (below), route-9's 19,493 changed
+nets took about 20 minutes a pass, two thirds of a pass over every net, and
+had 1,773 markers left after two passes; that route was not finished
+(Repair with standing wires, section Standing nets as fixed metal). The
+repair's route therefore still lays every net again.
 
 The margins cover what that route changes. On route-6 the repair left
 +10.9 ps of setup and +5.0 ps of hold, and sign-off read -2.1 and -8.7 ps
@@ -1511,19 +1516,30 @@ of another count. It writes its database into a flow variant of its own
 (``eco900_1``), where the flow's final report and GDS follow. The base
 database is never written.
 
-A round only changes thresholds. A cell and its twins at the other
-thresholds share footprint and pin shapes, so every wire stands and the
-routed database stays valid without a new route. We tried to route only the
-nets that a repair changes, with the standing wires kept, and the router did
-not finish (the record "Repair with standing wires"), and a route of every
-net would move the clock tree's wires, which the freeze keeps. A round first
-takes every cell on a path under the setup margin at SS to SLVT, in up to
-four passes, then takes a cell on a path under the hold margin at FF one
-threshold slower where the setup slack through it is at least twice the
-setup margin. Both margins are 5 ps. The round extracts the routed
-database as sign-off does and reads the same setup figure (route-6: -39.0
-ps in both), so the margins only cover what the round does not time: the
-TT corner, the shift mode and the scan enable's paths.
+A round first takes every cell on a path under the setup margin at SS to
+SLVT, in up to eight passes. A cell and its twins at the other thresholds
+share footprint and pin shapes, so no wire moves. A path whose cells are all
+SLVT already then gets larger cells of the same threshold: each cell on the
+worst path to an endpoint under the margin is tried at every larger drive of
+its family, and the one change that gains the most at that endpoint stays,
+unless it leaves another endpoint worse than the step's start and below the
+margin, up to 20 cells a round. Then a cell on a path under the hold margin
+at FF goes one threshold slower where the setup slack through it is at least
+twice the setup margin. Both margins are 5 ps.
+
+The larger cells are legalized with every other cell locked, and the nets of
+those cells lose their wires. ``eco/route.tcl`` then routes them, in a
+session of its own, around every standing wire as the repair does (Repair on
+the routed database), puts the fill back, extracts the routed database and
+reports its slack; it stops if any cell other than fill changed there, if
+the router leaves a marker or an antenna violation, or if a standing wire
+changed. The access points that the flow's router stored are cleared first:
+with them, the router stopped on writing its own at the end (out of memory,
+or a segmentation fault). No clock-tree cell changes, so no clock net is
+routed again. The round extracts the database as
+sign-off does and reads the same setup figure (route-6: -39.0 ps in both), so
+the margins only cover what the round does not time: the TT corner, the
+shift mode, the scan enable's paths and the new wires.
 
 Sign-off at 900 MHz has a configuration of its own. Its limits are the
 locked ones with ``core_clk`` at 1.111 ns and 33.4 ps of setup uncertainty

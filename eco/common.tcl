@@ -9,10 +9,12 @@ if {![info exists ::env(CORE_PERIOD_PS)]} {
 }
 set eco_corners {SS FF}
 
-# The cap is 3% of the base's standard cells (taps, fill and macros aside),
-# and ECO_CHANGED_BEFORE carries what earlier rounds changed. Round 1 stops
-# on a base of another count, since the cap was derived from this one.
-set eco_base_count 110767
+# The cap is 3% of the base's standard cells (taps, fill and macros aside).
+# Round 1 takes the count from the base that it starts on (route-9: 110,767,
+# a cap of 3,323), since detailed routing does not repeat exactly and a base
+# rebuilt by make may differ by a few cells. A later round gets the count in
+# ECO_BASE_COUNT, and what the rounds before it changed in ECO_CHANGED_BEFORE.
+set eco_base_count [expr {[info exists ::env(ECO_BASE_COUNT)] ? $::env(ECO_BASE_COUNT) : 0}]
 set eco_changed_before [expr {[info exists ::env(ECO_CHANGED_BEFORE)] ? $::env(ECO_CHANGED_BEFORE) : 0}]
 
 # Libraries of both corners, every threshold and the macros
@@ -44,19 +46,18 @@ proc eco_parasitics {} {
             dict set ::eco_spef $corner $::env(ECO_SPEF_DIR)/$corner.spef
         }
     } else {
-        # Via resistance as sign-off extracts it, in ohms
-        foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        set spef [file rootname $::env(ECO_OUT)]_in.spef
-        write_spef $spef
-        foreach corner $::eco_corners {
-            dict set ::eco_spef $corner $spef
-        }
+        eco_extract [file rootname $::env(ECO_OUT)]_in.spef
     }
     eco_annotate
+}
+
+# Own extraction of the loaded database into one SPEF for both corners
+proc eco_extract {spef} {
+    extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules $spef
+    set ::eco_spef [dict create]
+    foreach corner $::eco_corners {
+        dict set ::eco_spef $corner $spef
+    }
 }
 
 proc eco_annotate {} {
@@ -69,6 +70,7 @@ proc eco_annotate {} {
 # Every driven net must carry parasitics, or its delay is an estimate that
 # no one sees.
 source [file join $::eco_root flow eco_procs.tcl]
+source [file join $::eco_root flow keep_wires.tcl]
 proc eco_check_annotation {} {
     set missing [unannotated_drivers]
     if {[llength $missing]} {
@@ -78,6 +80,13 @@ proc eco_check_annotation {} {
 
 # Design, parasitics and the functional constraints as sign-off reads them
 proc eco_load {} {
+    eco_load_db
+    eco_parasitics
+    eco_check_annotation
+    eco_constraints
+}
+
+proc eco_load_db {} {
     eco_libraries
     read_db $::env(ECO_IN)
 
@@ -86,8 +95,9 @@ proc eco_load {} {
     set_global_routing_layer_adjustment M2-M7 0.25
     set_routing_layers -clock M4-M7
     set_routing_layers -signal M2-M7
-    eco_parasitics
-    eco_check_annotation
+}
+
+proc eco_constraints {} {
     unset -nocomplain ::env(FLOW_TEST_FREE)
     set ::clock_tree_built 1
     source $::eco_root/constraints/func.sdc
@@ -246,8 +256,8 @@ proc eco_path_cells {check scene margin} {
 }
 
 # Threshold swaps
-# Every cell on a path below the margin goes to SLVT, in passes until no such
-# path has a cell left to swap. The twins share footprint and pins, so the
+# Every cell on a path below the margin goes to SLVT, in up to eight passes,
+# until no such path has a cell left to swap. The twins share footprint and pins, so the
 # swap is made in the database and the wires keep their extracted
 # parasitics. The estimator is left out of step with the timer by that
 # (EST-0104 in the next resizer command), so the parasitics are read again.
@@ -255,7 +265,7 @@ proc eco_threshold_swaps {label margin} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set swapped 0
-    foreach pass {1 2 3 4} {
+    foreach pass {1 2 3 4 5 6 7 8} {
         set candidates [dict create]
         foreach name [dict keys [eco_path_cells max SS $margin]] {
             set inst [$block findInst $name]
@@ -307,39 +317,155 @@ proc eco_threshold_hold {label hold_margin setup_margin} {
     eco_annotate
 }
 
-# The base's count
-proc eco_check_base {before} {
-    if {$::eco_changed_before == 0 && [dict size $before] != $::eco_base_count} {
-        error "ECO: the base has [dict size $before] counted cells, not $::eco_base_count"
+# Larger cells
+# A path that the thresholds could not mend gets larger cells of the same
+# threshold. Each cell on the worst path to an endpoint under the margin is
+# tried at every larger drive of its family; the one change that gains the
+# most at that endpoint stays, unless it leaves some other setup endpoint
+# worse than the start of the step and below the margin. Hold at FF is read
+# after the step. A larger cell has another footprint, so its nets are
+# routed again (eco_unroute, eco/route.tcl).
+proc eco_family_drives {master_name} {
+    if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master_name -> stem drive suffix vt]} {
+        return {}
     }
+    set larger {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> s d f v]} continue
+            if {$s ne $stem || $v ne $vt || $d <= $drive} continue
+            lappend larger $name
+        }
+    }
+    return [lsort -unique $larger]
 }
 
-# Nets of every new, resized or moved cell. A re-thresholded cell keeps its
-# footprint and pin shapes, so its nets stay as routed.
-proc eco_changed_nets {before} {
-    set nets [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name]} {
-            lassign [dict get $before $name] master x y orient
-            set same_footprint [expr {[eco_family $master] eq [eco_family [[$inst getMaster] getName]]}]
-            if {$same_footprint && [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
-        } elseif {![eco_counted [$inst getMaster]]} {
-            continue
+proc eco_endpoint_slack {pin} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay max -scenes SS -to $pin -group_path_count 1] {
+        set worst [get_property $end slack]
+    }
+    return $worst
+}
+
+proc eco_upsize {label margin max_changes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set resized {}
+    lassign [eco_slack max SS] start_worst
+    while {[llength $resized] < $max_changes} {
+        # The endpoint under the margin with the worst slack, and its path's cells
+        set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 1 -slack_max $margin]
+        if {[llength $ends] == 0} break
+        set end [lindex $ends 0]
+        set end_pin [get_property [get_property $end endpoint] full_name]
+        set slack [get_property $end slack]
+        set cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            if {![regexp {^(.+)/[^/]+$} [get_full_name $pin] -> name]} continue
+            lappend cells $name
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set nets [$net getName] 1
+        set best ""
+        set best_slack $slack
+        foreach name $cells {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            set master [$inst getMaster]
+            foreach larger [eco_family_drives [$master getName]] {
+                if {[eco_dont_use $larger]} continue
+                $inst swapMaster [$db findMaster $larger]
+                set trial [eco_endpoint_slack $end_pin]
+                lassign [eco_slack max SS] worst
+                $inst swapMaster $master
+                if {$trial eq "" || $trial <= $best_slack + 0.1} continue
+                if {$worst < $trial && $worst < min($start_worst, $margin)} continue
+                set best [list $name $larger]
+                set best_slack $trial
+            }
+        }
+        if {$best eq ""} {
+            puts [format "ECO %s: no larger cell gains on the path to %s (%.2f ps)" $label $end_pin $slack]
+            break
+        }
+        lassign $best name larger
+        set inst [$block findInst $name]
+        puts [format "ECO %s: %s %s to %s, %s from %.2f to %.2f ps" $label $name \
+            [[$inst getMaster] getName] $larger $end_pin $slack $best_slack]
+        $inst swapMaster [$db findMaster $larger]
+        lappend resized $name
+    }
+    puts "ECO $label: [llength [lsort -unique $resized]] cells made larger"
+    eco_report "$label after larger cells"
+    return [lsort -unique $resized]
+}
+
+# The flow's cells that synthesis and repair may not use, as flow/config.mk
+# lists them
+proc eco_dont_use {master_name} {
+    if {![info exists ::eco_dont_use_patterns]} {
+        set config [open [file join $::eco_root flow config.mk]]
+        set text [read $config]
+        close $config
+        if {![regexp {export DONT_USE_CELLS = ([^\n]*)} $text -> ::eco_dont_use_patterns]} {
+            error "ECO: no DONT_USE_CELLS in flow/config.mk"
         }
     }
-    return [lsort [dict keys $nets]]
+    foreach pattern $::eco_dont_use_patterns {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The base's count
+proc eco_check_base {before} {
+    if {$::eco_changed_before == 0} {
+        set ::eco_base_count [dict size $before]
+    } elseif {$::eco_base_count <= 0} {
+        error "ECO: a later round needs the base count in ECO_BASE_COUNT"
+    }
+    puts [format "ECO base: %d counted cells, a cap of %d" $::eco_base_count [expr {int(0.03 * $::eco_base_count)}]]
+}
+
+# Hand-off to the route
+# The fill goes, the new, larger and moved cells are legalized with every
+# other cell locked, and the nets of those cells lose their wires. The
+# round's database then goes to eco/route.tcl, with the list of those nets
+# and of the fill cells, so that the route and its extraction run in a
+# session of their own.
+proc eco_unchanged {before inst} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        return 0
+    }
+    lassign [dict get $before $name] master x y orient
+    return [expr {[eco_family $master] eq [eco_family [[$inst getMaster] getName]]}]
+}
+
+proc eco_unroute {label before} {
+    set block [ord::get_db_block]
+    set fill [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|DECAP)} $master]} {
+            dict set fill $master 1
+        }
+    }
+    set ::eco_fill [lsort [dict keys $fill]]
+    remove_fillers
+    legalize_changed [list eco_unchanged $before]
+    set ::eco_routed [keep_wires_changed_nets $::eco_wires_before]
+    keep_wires_destroy $::eco_routed
+    puts "ECO $label: [llength $::eco_routed] nets to route"
 }
 
 # Counts against the cap, then the database, its SDC and the running count.
-# A round keeps every wire: the flow has no route for a round, because the
-# router given the standing wires could not finish (Repair with standing
-# wires), and a full route would move the clock tree's wires.
+# Every net that changed must have lost its wire in eco_unroute; all others keep
+# their wires.
 proc eco_finish {label before} {
     eco_check_protected
     set changed [eco_counts $label $before $::eco_base_count]
@@ -349,16 +475,42 @@ proc eco_finish {label before} {
     if {$total > $cap} {
         error "ECO: the rounds change $total instances, over 3% of the base"
     }
-    set nets [eco_changed_nets $before]
-    if {[llength $nets]} {
-        error "ECO: [llength $nets] nets changed, and a round must keep every wire"
+    set routed [expr {[info exists ::eco_routed] ? $::eco_routed : {}}]
+    set unrouted {}
+    foreach name [keep_wires_changed_nets $::eco_wires_before] {
+        if {$name ni $routed} {
+            lappend unrouted $name
+        }
+    }
+    if {[llength $unrouted]} {
+        error "ECO: [llength $unrouted] nets changed without a route, first [lrange $unrouted 0 4]"
     }
     eco_release
     write_db $::env(ECO_OUT)
     write_sdc [file rootname $::env(ECO_OUT)].sdc
-    set counts [open [file rootname $::env(ECO_OUT)].changed w]
-    puts $counts $total
-    close $counts
+    eco_write_list [file rootname $::env(ECO_OUT)].changed $total
+    eco_write_list [file rootname $::env(ECO_OUT)].nets $routed
+    eco_write_list [file rootname $::env(ECO_OUT)].fill [expr {[info exists ::eco_fill] ? $::eco_fill : {}}]
+}
+
+# The route may change fill only
+proc eco_check_unchanged {before} {
+    if {[eco_snapshot] ne $before} {
+        error "ECO route: a cell other than fill changed"
+    }
+}
+
+proc eco_write_list {path items} {
+    set out [open $path w]
+    puts $out $items
+    close $out
+}
+
+proc eco_read_list {path} {
+    set in [open $path]
+    set items [string trim [read $in]]
+    close $in
+    return $items
 }
 
 proc eco_report {stage} {

@@ -1,7 +1,8 @@
 # The rounds' own checks must fail on bad input: a driven net without
-# parasitics, a base of another count, a total over the cap, a moved cell and
-# a register that changed. Reads ECO_IN and, in ECO_SPEF_DIR, an SS.spef that
-# lacks one driven net.
+# parasitics, a later round without the base count, a standing wire that changed, a marker
+# left by the router, a moved cell whose nets were not routed or that moved
+# in the route, a total over the cap and a register that changed. Reads
+# ECO_IN and, in ECO_SPEF_DIR, an SS.spef that lacks one driven net.
 source [file dirname [file normalize [info script]]]/common.tcl
 set eco_corners {SS}
 set ::env(ECO_OUT) /dev/null/never_written.odb
@@ -19,18 +20,31 @@ proc expect_error {label script pattern} {
 expect_error annotation eco_load {drivers without full parasitics}
 
 # The rest of the load, as eco_load would have gone on
-unset -nocomplain ::env(FLOW_TEST_FREE)
-set ::clock_tree_built 1
-source $::eco_root/constraints/func.sdc
-source $::eco_root/constraints/func_test.sdc
+eco_constraints
 eco_protect
 set before [eco_snapshot]
-expect_error base {eco_check_base [dict remove $before [lindex [dict keys $before] 0]]} {counted cells, not}
+set eco_wires_before [keep_wires_snapshot]
+set ::eco_changed_before 1
+expect_error base {eco_check_base $before} {needs the base count}
+set ::eco_changed_before 0
+eco_check_base $before
+
+set block [ord::get_db_block]
+set standing [lrange [keep_wires_standing {}] 0 9]
+set signatures [keep_wires_signatures $standing]
+odb::dbWire_destroy [[lindex $standing 0] getWire]
+expect_error standing {keep_wires_check $signatures} {standing nets changed}
+
+set report [open /tmp/eco_selftest_drc.rpt w]
+puts $report "violation type: Short"
+close $report
+expect_error markers {keep_wires_markers /tmp/eco_selftest_drc.rpt} {markers left}
+file delete /tmp/eco_selftest_drc.rpt
 
 set inst [lindex [dict keys $before] 0]
-set block [ord::get_db_block]
 [$block findInst $inst] setLocation {*}[lmap value [lrange [dict get $before $inst] 1 2] {expr {$value + 54}}]
-expect_error wires {eco_finish selftest $before} {must keep every wire}
+expect_error wires {eco_finish selftest $before} {changed without a route}
+expect_error route_cells {eco_check_unchanged $before} {other than fill changed}
 
 set ::eco_changed_before [expr {int(0.03 * $::eco_base_count)}]
 expect_error cap {eco_finish selftest $before} {over 3% of the base}

@@ -47,3 +47,18 @@ proc legalize_changed {unchanged} {
     }
     check_placement -verbose
 }
+
+# Extraction of the routed database into one SPEF, as sign-off extracts it
+# with the kit's rules. The database carries no via resistance, so the
+# platform's figures (setRC.tcl, in kOhm there) go in first, in ohms.
+proc extract_routed {rules spef} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::extract_routed_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extract_routed_corner 1
+    }
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+}

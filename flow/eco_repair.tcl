@@ -39,19 +39,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set spef_dir $::env(OBJECTS_DIR)
 
-# Extraction: the database carries no via resistance, so the platform's
-# figures (setRC.tcl, in kOhm there) go in first, in ohms.
+# Extraction as sign-off does it (extract_routed in flow/eco_procs.tcl)
 proc eco_extract {name} {
-    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    if {![info exists ::eco_corner_defined]} {
-        define_process_corner -ext_model_index 0 X
-        set ::eco_corner_defined 1
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(OBJECTS_DIR) $name.spef]
-    write_spef $spef
+    extract_routed $::env(RCX_RULES) $spef
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }

@@ -117,3 +117,77 @@ flops there. On route-6's clock tree database:
 
 Not checked: how much hold repair the 104 remaining links need; that comes
 with the next routed run.
+
+Standing nets as fixed metal
+----------------------------
+
+The next way tried keeps the standing wires out of the router's reach
+instead (``flow/keep_wires.tcl``). Every net that keeps its wire is made
+special for the route, with a special-wire copy of each of its shapes
+(segments, vias and patches, as odb's path iterator gives them), and its own
+wire is detached. The global router and the detailed router take special
+wires as fixed metal and route only the ordinary nets, which are the ones
+whose wires were destroyed. Afterwards the copies go, the wires are attached
+again and the nets are ordinary again. Each standing wire's encoding (opcode
+count, shape count and a sum over its data and opcodes) is compared with its
+value before the route.
+
+Two faults came first, each seen on the 900 MHz round's database:
+
+- The guides of the flow's global route stayed in the database and named
+  pins that the router then could not reach (DRT-0218). Every net's guides
+  are cleared before the route, so that only the nets to route get new ones.
+- After its last pass the router stopped while writing its access points to
+  the database, in ``dbITerm::setAccessPoint`` (a C++ allocation failure the
+  first time, a segmentation fault the next), in a fresh session as in the
+  one that had changed the cells. It did not stop once the access points
+  that the flow's router had stored were destroyed before the route. Keeping
+  the special nets' own wires attached made no difference.
+
+On route-9's 900 MHz round (14 nets of four larger cells, 113,566 nets
+held, 2,461,661 shapes), 14 threads for the quick test and 7 for the round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - global route
+     - 14 nets
+   * - detailed route
+     - 38 markers after the first pass, 0 after the second, about 6 minutes
+       with pin access, 7 GB
+   * - standing wires
+     - all 113,566 unchanged
+   * - antennas
+     - 0 violations
+
+On route-9's repair (the repair of ``flow/eco_repair.tcl`` run again on
+route-9's ``5_3_fillcell.odb``, with the same result as in route-9: 9,680
+new cells, 166 resized or re-thresholded, 23 moved), 19,493 nets changed,
+26 of them clock nets, and 94,087 nets were held (2,240,319 shapes). The
+route was stopped in its third pass, with the access-point fault not yet
+known:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers at its end
+     - time
+     - memory
+   * - first
+     - 11,784 (route-9's route of every net: 39,826)
+     - 19 min 31 s
+     - 36 GB
+   * - second
+     - 1,773 (route-9: 6,606)
+     - 20 min 46 s
+     - 36 GB
+
+A pass over the changed nets took about two thirds of a pass over every
+net (31 and 34 minutes in route-9 at the same thread count), since the
+router still works through every tile of the die. The route did not reach
+its end, so neither its markers nor its timing are known, and the repair's
+route still lays every net again. The rounds of the 900 MHz ECO, with a few
+nets, route only those.

@@ -3,7 +3,7 @@ include = ["signoff/bolero_spt_900.limits.toml", "signoff/bump_sources.toml", "s
 
 # The last round's flow variant; -D round=eco900_1 signs off an earlier one
 [vars]
-round = "eco900_2"
+round = "eco900_1"
 
 [files]
 synth = "build/flow/results/asap7/bolero_spt/base/1_2_yosys.v"
