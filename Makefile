@@ -41,7 +41,7 @@ PLACE_INPUTS = flow/place_fanout.tcl flow/place_global.tcl flow/regions.tcl flow
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
-ECO900_INPUTS = eco/common.tcl eco/round*.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
+ECO900_INPUTS = eco/common.tcl eco/round*.tcl eco/route.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -153,33 +153,26 @@ early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
 # Sign-off
-# From a clean checkout this builds both grades to GDS first: the base and the
-# 900 MHz database of the ECO rounds. The signoff command runs on both
-# configurations side by side, and our own checks on both databases, whatever
-# the command says. The base's figures go to runs/signoff.csv.
-SIGNOFF_JOBS ?= 7
+# From a clean checkout this builds both grades to GDS and signs each off as
+# soon as its GDS is there, so that the base's sign-off runs while the 900
+# MHz round is made. Each grade runs the signoff command on its
+# configuration and then our own checks on its database, whatever the
+# command says. The base's figures go to runs/signoff.csv.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff signoff-base signoff-900
-signoff: $(RESULTS)/6_final.gds $(ECO900)/6_final.gds
-	python3 scripts/eco900_limits.py --check
-	signoff run signoff/bolero_spt.toml --record -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1 & base=$$!; \
-	    signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(SIGNOFF_JOBS) \
-	        > build/signoff_900.log 2>&1 & fast=$$!; \
-	    wait $$base; status=$$?; wait $$fast; status_900=$$?; \
-	    tail -n 40 build/signoff.log; tail -n 40 build/signoff_900.log; \
-	    scripts/own_checks.sh $(RESULTS) bolero_spt; own=$$?; \
-	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own_900=$$?; \
-	    test $$status = 0 && test $$status_900 = 0 && test $$own = 0 && test $$own_900 = 0
+signoff:
+	$(MAKE) -k -j2 SIGNOFF_JOBS=7 signoff-base signoff-900
 
-# One grade alone, while working
+# One grade alone
 signoff-base: $(RESULTS)/6_final.gds
-	signoff run signoff/bolero_spt.toml --record -j $(NUM_CORES) > build/signoff.log 2>&1; \
+	signoff run signoff/bolero_spt.toml --record -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
 	    status=$$?; tail -n 40 build/signoff.log; \
 	    scripts/own_checks.sh $(RESULTS) bolero_spt; own=$$?; \
 	    test $$status = 0 && test $$own = 0
 
 signoff-900: $(ECO900)/6_final.gds
 	python3 scripts/eco900_limits.py --check
-	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(NUM_CORES) \
+	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(SIGNOFF_JOBS) \
 	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; \
 	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own=$$?; \
 	    test $$status = 0 && test $$own = 0
@@ -189,9 +182,10 @@ signoff-900: $(ECO900)/6_final.gds
 # base), in a flow variant of its own, where it is finished and streamed. The
 # base is never written. Only the nets of new, larger or moved cells are
 # routed again, around every standing wire, and the flow's final report
-# reads the routed database as it is. Round 1 extracts its own parasitics
-# unless ECO900_SPEF_DIR names sign-off's for the same database; the route
-# always extracts its own.
+# reads the routed database as it is. Round 1 reads our own extraction of
+# its start (eco/extract.tcl) unless ECO900_SPEF_DIR names sign-off's for the
+# same database; the route always extracts its own, after writing its
+# database.
 ECO900_ROUNDS := 1
 ECO900_LAST := $(lastword $(ECO900_ROUNDS))
 ECO900_SPEF_DIR ?=
@@ -205,10 +199,21 @@ $(call eco900_dir,$(1))/6_0_start.odb: $(2)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call eco900_dir,$(1))/6_0_edit.odb: $(call eco900_dir,$(1))/6_0_start.odb $(STAMPS)/eco900 $(3)
+# Our own extraction of the round's start, in a session that writes no
+# database (eco/extract.tcl), unless sign-off's SPEF is given
+$(call eco900_dir,$(1))/6_0_start.spef: $(call eco900_dir,$(1))/6_0_start.odb $(STAMPS)/eco900
 	rm -f $$@
 	mkdir -p $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
-	ECO_IN=$$< ECO_OUT=$$@ ECO_SPEF_DIR=$(4) ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) \
+	ECO_IN=$$< ECO_SPEF=$$@ openroad -exit -no_init -no_splash -threads $(NUM_CORES) eco/extract.tcl \
+	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_extract.log 2>&1
+	test -s $$@
+
+$(call eco900_dir,$(1))/6_0_edit.odb: $(call eco900_dir,$(1))/6_0_start.odb $(STAMPS)/eco900 $(3) \
+	    $(if $(4),,$(call eco900_dir,$(1))/6_0_start.spef)
+	rm -f $$@
+	mkdir -p $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
+	ECO_IN=$$< ECO_OUT=$$@ ECO_SPEF_DIR=$(4) ECO_SPEF=$(if $(4),,$(call eco900_dir,$(1))/6_0_start.spef) \
+	    ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) eco/round$(1).tcl \
 	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_edit.log 2>&1; \
 	    status=$$$$?; grep '^ECO' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_edit.log; test $$$$status = 0

@@ -5,22 +5,20 @@ Bolero-SPT is delivered as one hard block, ``bolero_spt``, with 13 SRAM
 macros inside. The chip instantiates it eight times, one slice for each
 eighth of the flows, between the flow classifier on its west side and the
 event fabric on its east side. It has two clock domains (``core_clk`` and
-``ev_clk``), one supply pair (VDD and VSS) and ten scan chains. On route-6
-the die is 375.84 x 236.52 um, with a core of 371.52 x 232.2 um.
+``ev_clk``), one supply pair (VDD and VSS) and ten scan chains. The die is
+375.84 x 236.52 um, with a core of 371.52 x 232.2 um.
 
-The block comes in two speed grades. The base is built at
-870 MHz. The 900 MHz grade is to be made from the routed base by a timing ECO
-on standard cells only, with the same floorplan, pins, macros, power grid
-and clock tree. The 900 MHz grade does not exist yet (see The 900 MHz grade
-below).
+The block comes in two speed grades, with the same floorplan, pins, macros,
+power grid and clock tree. The base is built at 870 MHz. The 900 MHz grade is
+made from the routed base by a timing ECO on standard cells only (see The
+900 MHz grade below).
 
-The port, pin and view figures on this page come from route-6, the first
-run of ``make signoff`` from a clean checkout (Route-6: make signoff from a
-clean checkout), on the RTL of the first freeze (684a835). Route-8 rebuilt
-the block from a clean checkout on the RTL of the current freeze (c8f0118),
-and the clock and sign-off figures below that name it come from that run
-(Route-8: make signoff from a clean checkout). Its port timing and views
-have not been read yet. The block is not signed off.
+The base's figures on this page come from route-9, a run of ``make
+signoff`` from a clean checkout on the RTL of the current freeze (c8f0118)
+(Route-9: make signoff with the repair's new hold pass), and the 900 MHz
+grade's from eco900-r9, round 1 of the ECO on a copy of route-9's final
+database (900 MHz timing ECO, section Round 1 on route-9). Pin positions
+were read from route-6's LEF view and are the same in route-9's. @@STATE@@
 
 The signals, formats and behaviour at the ports are specified in the
 Bolero-SPT interface page. This page covers what the chip needs around them.
@@ -119,8 +117,8 @@ the shift budgets.
 Inside the block, every port goes to or comes from a flop near its pin, except
 for one path. ``match_valid`` is forced low in the first cycle of an event
 reset, so ``ev_rst_n`` reaches ``match_valid`` through one gate. Together with
-the two port budgets that path leaves 100 ps inside the block, and on route-6
-it has 16.3 ps of setup slack at SS. The chip must not take more than the
+the two port budgets that path leaves 100 ps inside the block, and on route-9
+it has 29.6 ps of setup slack at SS. The chip must not take more than the
 budgets above on either end of it.
 
 Pins are on M4 on the west and east edges and on M5 on the south edge. West
@@ -130,7 +128,7 @@ rescan queue from 122.3 to 232.5 um. The match output is centered on the
 east edge (50.3 to 186.3 um), with ``ev_clk`` and ``ev_rst_n`` in its middle.
 ``core_clk`` is on the south edge 3.0 um from the southwest corner, and the
 scan ports follow it within 12 um of the corner. These positions are read
-from route-6's LEF view.
+from route-6's LEF view, and route-9's gives the same.
 
 Port timing
 ~~~~~~~~~~~
@@ -139,16 +137,18 @@ Bolero-SPT is one level with no hardened block inside. Its own timing, which
 sign-off runs on the whole netlist, is therefore also its flat timing, and
 there is no hierarchy inside it to time across.
 
-The tables give the worst slack of each port group in sign-off's timing of
-route-6, on sign-off's extracted parasitics, in functional mode unless a row
-says otherwise. Sign-off lists the worst path of every endpoint, and a port's
-figure is the worst of those paths that start or end at it. ``in_valid``,
-``rq_ready`` and ``match_ready`` feed only endpoints whose worst setup path
-starts inside the block, so their setup slack from the port is not in the
-report and was not measured. Every port path that the report lists passes,
-in both modes and at SS, TT and FF.
+The tables give the worst slack of each port group in sign-off's timing,
+on sign-off's extracted parasitics, in functional mode unless a row says
+shift mode. They are written by ``scripts/port_timing.py`` from sign-off's
+timing report, which lists the worst path of every endpoint, so a port's
+figure is the worst of those paths that start or end at it. A port that
+feeds only endpoints whose worst path starts inside the block has no
+figure there ("not in the report"): ``match_ready`` for setup,
+``rq_ready`` for hold and ``scan_en`` in functional mode, where its case
+analysis holds it. Every port path that the report lists passes, in both
+modes and at SS, TT and FF.
 
-.. list-table:: Route-6 at 870 MHz, worst slack (ps)
+.. list-table:: Route-9 at 870 MHz, worst slack (ps); from scripts/port_timing.py
    :header-rows: 1
 
    * - ports
@@ -157,111 +157,77 @@ in both modes and at SS, TT and FF.
      - hold, SS
      - hold, FF
    * - ``in_*`` inputs
-     - 399.1 (``in_flow[5]``)
-     - 476.8
-     - 10.2 (``in_sop``)
-     - 6.1 (``in_data[60]``)
+     - 272.5 (``in_flow[7]``)
+     - 416.7 (``in_flow[7]``)
+     - 105.8 (``in_data[6]``)
+     - 61.9 (``in_data[6]``)
    * - ``in_ready``
-     - 319.4
-     - 444.1
-     - 171.0
-     - 78.6
+     - 366.0 (``in_ready``)
+     - 458.6 (``in_ready``)
+     - 133.8 (``in_ready``)
+     - 63.1 (``in_ready``)
    * - ``rq_*`` outputs
-     - 186.9 (``rq_valid``)
-     - 325.3
-     - 75.3 (``rq_flow[0]``)
-     - 26.5
+     - 201.4 (``rq_valid``)
+     - 340.7 (``rq_valid``)
+     - 82.2 (``rq_reason[0]``)
+     - 34.0 (``rq_reason[0]``)
    * - ``rq_ready``
+     - 206.9 (``rq_ready``)
+     - 334.6 (``rq_ready``)
      - not in the report
      - not in the report
-     - 91.3
-     - 34.6
    * - ``core_rst_n``
-     - 48.3
-     - 276.6
-     - 62.7
-     - 39.4
-   * - ``match_data``
-     - 598.9
-     - 708.4
-     - 92.7
-     - 44.0
-   * - ``ev_rst_n`` to ``match_valid``
-     - 16.3
-     - 57.2
-     - 62.1
-     - 29.0
+     - 22.1 (``core_rst_n``)
+     - 255.9 (``core_rst_n``)
+     - 67.4 (``core_rst_n``)
+     - 45.9 (``core_rst_n``)
+   * - ``match_data``, ``match_valid``
+     - 29.6 (``match_valid``)
+     - 62.4 (``match_valid``)
+     - 48.4 (``match_valid``)
+     - 24.1 (``match_valid``)
    * - ``match_ready``
      - not in the report
      - not in the report
-     - 119.9
-     - 61.9
-   * - ``ev_rst_n`` to registers
-     - 133.3
-     - 395.0
-     - 46.9
-     - 22.9
-   * - ``scan_in``, functional budget
-     - 168.5
-     - 315.0
-     - 33.0
-     - 8.9
-   * - ``scan_out``, functional budget
-     - 181.2
-     - 308.4
-     - 153.3
-     - 66.8
+     - 80.2 (``match_ready``)
+     - 35.2 (``match_ready``)
+   * - ``ev_rst_n``
+     - 29.6 (``ev_rst_n``)
+     - 62.4 (``ev_rst_n``)
+     - 48.4 (``ev_rst_n``)
+     - 24.1 (``ev_rst_n``)
+   * - ``scan_in``
+     - 347.4 (``scan_in[0]``)
+     - 452.6 (``scan_in[7]``)
+     - 17.9 (``scan_in[1]``)
+     - 13.7 (``scan_in[1]``)
+   * - ``scan_out``
+     - 202.1 (``scan_out[3]``)
+     - 322.5 (``scan_out[5]``)
+     - 154.7 (``scan_out[7]``)
+     - 82.1 (``scan_out[1]``)
+   * - ``scan_en``
+     - not in the report
+     - not in the report
+     - not in the report
+     - not in the report
    * - ``scan_in``, shift mode
-     - 5,213.6
-     - 5,360.1
-     - 33.0
-     - 8.9
+     - 5,306.0 (``scan_in[9]``)
+     - 5,421.3 (``scan_in[9]``)
+     - 17.9 (``scan_in[1]``)
+     - 13.7 (``scan_in[1]``)
    * - ``scan_out``, shift mode
-     - 5,226.3
-     - 5,353.5
-     - 153.3
-     - 66.8
+     - 5,247.2 (``scan_out[3]``)
+     - 5,367.6 (``scan_out[5]``)
+     - 154.7 (``scan_out[7]``)
+     - 82.1 (``scan_out[1]``)
    * - ``scan_en``, shift mode
-     - 695.0
-     - 2,779.8
-     - 13.7
-     - 16.7
+     - 453.0 (``scan_en``)
+     - 2,570.7 (``scan_en``)
+     - 109.2 (``scan_en``)
+     - 72.0 (``scan_en``)
 
-The misses that route-8 still has are all inside the block and touch no
-port. Setup at SS misses by 12.2 ps on seven endpoints in one engine and in
-resolve, and hold passes at every corner and mode.
-
-There is no 900 MHz database yet. The nearest figures are route-6's own
-database timed by sign-off's slack check under the 900 MHz configuration
-(``core_clk`` at 1.111 ns), recorded in 900 MHz timing ECO, section Route-6 at
-900 MHz in sign-off. The ``core_clk`` ports there read:
-
-.. list-table:: Route-6 at 1.111 ns, worst setup slack (ps)
-   :header-rows: 1
-
-   * - ports
-     - SS
-     - FF
-   * - ``in_*`` inputs
-     - 379.3
-     - 457.0
-   * - ``in_ready``
-     - 301.5
-     - 426.2
-   * - ``rq_*`` outputs
-     - 170.9
-     - 309.3
-   * - ``core_rst_n``
-     - 30.4
-     - 258.7
-   * - ``scan_in``, functional budget
-     - 146.8
-     - 293.3
-   * - ``scan_out``, functional budget
-     - 159.5
-     - 286.7
-
-Hold and the ``ev_clk`` ports read exactly as at 870 MHz in that run.
+@@PT900@@
 
 Clocks
 ------
@@ -291,73 +257,12 @@ between the clocks beyond declaring them asynchronous at the top.
 The specification limits ``core_clk`` to 350 ps of insertion delay and 80 ps
 of skew, at every corner and over every register and macro clock pin, so
 that the block balances with the neighboring slices. Our own clock tree
-report measures both from the pin at nominal delays. On route-6, read on
-sign-off's extracted parasitics, it gives:
+report measures both from the pin at nominal delays, on sign-off's
+extracted parasitics. Route-9 built tree-6, whose trunk lines run on M6 and
+M7 at the kit's width (Clock tree settings (cts-1), section Tree-6
+detailed-routed):
 
-.. list-table:: Route-6, own clock tree report
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - sinks
-     - insertion (ps)
-     - skew (ps)
-   * - ``core_clk``
-     - SS
-     - 16,449 (16,436 registers, 13 macros)
-     - 319.2 to 416.9
-     - 97.7
-   * - ``core_clk``
-     - FF
-     - 16,449
-     - 198.0 to 284.4
-     - 86.4
-   * - ``ev_clk``
-     - SS
-     - 103 registers
-     - 165.4 to 186.7
-     - 21.4
-   * - ``ev_clk``
-     - FF
-     - 103 registers
-     - 99.1 to 118.9
-     - 19.8
-
-Route-6's ``core_clk`` tree is over the insertion limit at SS and over the
-skew limit at SS and FF. ``ev_clk`` is within both, since its registers lie
-within 20 um of the east pins.
-
-Sign-off times the clocks with the SDC loaded, its derates and input driver
-included, so its figures sit above our report's. Its mean arrivals on
-route-6, which the port budgets count from, and the spread of the port
-registers around them are in the next table. Sign-off holds that spread to
-5% of the period, 57.5 ps on ``core_clk`` and 71.4 ps on ``ev_clk``, and
-route-6 passes.
-
-.. list-table:: Route-6, sign-off's clock figures in functional mode (ps)
-   :header-rows: 1
-
-   * - clock
-     - mean arrival, SS
-     - mean arrival, FF
-     - port registers from the mean, SS
-     - port registers from the mean, FF
-   * - ``core_clk``
-     - 353.6
-     - 232.4
-     - 37.1 (193 registers)
-     - 40.0
-   * - ``ev_clk``
-     - 197.2
-     - 118.5
-     - 11.0 (84 registers)
-     - 11.1
-
-Route-8 built tree-6, whose trunk lines run on M6 and M7 at the kit's
-width (Clock tree settings (cts-1), section Tree-6 detailed-routed). Our
-report on its final database, on sign-off's extracted parasitics, gives:
-
-.. list-table:: Route-8, own clock tree report
+.. list-table:: Route-9, own clock tree report
    :header-rows: 1
 
    * - clock
@@ -368,29 +273,57 @@ report on its final database, on sign-off's extracted parasitics, gives:
    * - ``core_clk``
      - SS
      - 16,313 (16,300 registers, 13 macros)
-     - 325.1 to 427.9
-     - 102.9
+     - 322.6 to 427.1
+     - 104.5
    * - ``core_clk``
      - FF
      - 16,313
-     - 203.9 to 303.6
-     - 99.8
+     - 203.9 to 303.3
+     - 99.4
    * - ``ev_clk``
      - SS
      - 103 registers
-     - 158.3 to 163.1
-     - 4.8
+     - 158.5 to 163.1
+     - 4.6
    * - ``ev_clk``
      - FF
      - 103 registers
-     - 95.2 to 98.8
-     - 3.6
+     - 95.3 to 98.8
+     - 3.4
 
-Shift mode gives the same figures. Route-6's tree is still the lower of the
-two at SS, and neither meets the limits, so the neighboring slices must be
-balanced against about 430 ps at SS until the tree is fixed.
-The 900 MHz grade keeps the base's clock tree
-cells, and no clock figure has been measured for it.
+Shift mode gives the same figures. The ``core_clk`` tree is over the
+insertion limit at SS and over the skew limit at SS and FF; the best routed
+tree so far, route-6's, read 319.2 to 416.9 ps and 97.7 ps at SS. The
+neighboring slices must therefore be balanced against about 430 ps at SS
+until the tree is fixed. ``ev_clk`` is within both limits, since its
+registers lie within 20 um of the east pins.
+
+Sign-off times the clocks with the SDC loaded, its derates and input driver
+included, so its figures sit above our report's. Its mean arrivals, which
+the port budgets count from, and the spread of the port registers around
+them are in the next table. Sign-off holds that spread to 5% of the period,
+57.45 ps on ``core_clk`` and 71.4 ps on ``ev_clk``, and route-9 passes.
+
+.. list-table:: Route-9, sign-off's clock figures in functional mode (ps)
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, SS
+     - mean arrival, FF
+     - port registers from the mean, SS
+     - port registers from the mean, FF
+   * - ``core_clk``
+     - 362.6
+     - 238.1
+     - 28.9 (194 registers)
+     - 33.6
+   * - ``ev_clk``
+     - 177.4
+     - 104.6
+     - 4.6 (84 registers)
+     - 2.6
+
+@@CLK900@@
 
 Resets
 ------
@@ -466,29 +399,30 @@ Scan and test modes
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 shift on
 ``core_clk`` and chain 9 on ``ev_clk``, so no chain crosses a clock domain and
-no lockup latch is needed. Route-6's chains, traced and shifted in simulation
-by our scan shift check on its final netlist, are:
+no lockup latch is needed. The chains, traced and shifted in simulation
+by our scan shift check on route-9's final netlist, are:
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (route-6)
+     - flops each (route-9)
    * - 0 to 7
      - ``core_clk``
-     - 1,828
+     - 1,812
    * - 8
      - ``core_clk``
-     - 1,812
+     - 1,804
    * - 9
      - ``ev_clk``
      - 103
 
-The chains hold all 16,539 registers, and the shift simulation passes on all
-ten. Loading the longest chain at 100 MHz takes 18.3 us. The flow now orders
-the chains clock subtree by subtree, which has not been routed, so the next
-database may place flops differently along the chains.
+The chains hold all 16,403 registers, and the shift simulation passes on
+all ten, on both grades' netlists (the 900 MHz round changes no register).
+Loading the longest chain at 100 MHz takes 18.1 us. The flow orders the
+chains clock subtree by subtree, so another build may place flops
+differently along the chains.
 
 Every scan flop is SDFHx1, which has only an inverted output, so data inverts
 at every flop along a chain, and the test program must apply each flop's
@@ -511,35 +445,43 @@ VSS). If the chip's bump map differs, the sources must be moved to the real
 sites and the drop checked again.
 
 Sign-off reads power at TT on the activity of the bench run
-``test=workload`` (65.19 us of traffic), in functional mode at 870 MHz. The
+``test=workload`` (65.19 us of traffic), in functional mode at the grade's
+frequency. The
 static drop is analysed with that power and ideal supplies at the feed
 points. The specification holds it to 3% of the supply on each rail inside
 the block. The chip's own drop from the bumps outward comes on top and must
 be budgeted at the top.
 
-.. list-table:: Route-6, sign-off
+.. list-table:: Sign-off, on the workload at TT
    :header-rows: 1
 
    * - figure
-     - value
+     - route-9, 870 MHz
+     - eco900-r9, 900 MHz
    * - power, whole block
-     - 134.8 mW (about 193 mA at 0.7 V), 8,790 nJ over the run
+     - 134.8 mW (about 193 mA at 0.7 V), 8,788 nJ over the run
+     - @@P900@@
    * - macros
      - 111.6 mW
+     - @@M900@@
    * - clock network
-     - 10.8 mW
+     - 10.5 mW
+     - @@C900@@
    * - sequential cells
-     - 6.7 mW
+     - 6.6 mW
+     - @@S900@@
    * - combinational cells
-     - 5.8 mW
+     - 6.1 mW
+     - @@G900@@
    * - leakage, included above
-     - 1.9 mW
+     - 1.8 mW
+     - @@L900@@
    * - static drop, VDD
-     - 1.49% (10.4 mV), worst at ``ctree_trunk_115`` (5.994, 3.51)
+     - 2.00% (14.0 mV), worst at ``ctree_trunk_19`` (5.994, 4.59)
+     - @@VDD900@@
    * - static drop, VSS
-     - 2.14% (15.0 mV), worst at ``ctree_trunk_114`` (5.994, 4.32)
-   * - average drop
-     - 1.16 mV on VDD, 1.82 mV on VSS
+     - 2.59% (18.1 mV), worst at ``ctree_trunk_14`` (5.994, 4.32)
+     - @@VSS900@@
 
 The macro figure is the specification's 79 mW for the 13 macros (8 mW for
 each transition macro, 3 mW for each other one) plus about 2.5 mW a macro
@@ -552,7 +494,7 @@ The worst drop on both rails is at the first buffers of the ``core_clk`` tree,
 in the southwest corner where the clock enters. In the assumed bump grid the
 nearest VDD feed point is about 20 um from them and the nearest VSS one about
 55 um, so this corner is the first place to check against the chip's real bump
-map. No power figure was measured at 900 MHz.
+map.
 
 Views
 -----

@@ -1502,17 +1502,20 @@ the logic, apart from the restructuring below.
    * - item
      - value
    * - base count
-     - 110,767 standard cells in route-9's final database (taps, fill and
-       macros aside)
+     - the routed base's standard cells (taps, fill and macros aside):
+       110,767 in route-9's final database
    * - cap on changed instances, all rounds together
-     - 3% of the base count, 3,323
+     - 3% of the base count, 3,323 for route-9
    * - what counts
      - every instance added, removed, resized, re-thresholded or moved, once
 
 Each round is a script in eco/ that runs on a copy of the database before it,
 round 1 on the routed base's final database, and prints its own counts and
-the running total. It stops above the cap, and round 1 also stops on a base
-of another count. It writes its database into a flow variant of its own
+the running total. It stops above the cap. Round 1 takes the base count from
+the database that it starts on, because detailed routing does not repeat
+exactly and a base that ``make`` rebuilds may differ by a few cells (route-8
+had 110,757, route-9 110,767); the sign-off configuration's goal keeps
+route-9's 3,323. It writes its database into a flow variant of its own
 (``eco900_1``), where the flow's final report and GDS follow. The base
 database is never written.
 
@@ -1529,17 +1532,27 @@ twice the setup margin. Both margins are 5 ps.
 
 The larger cells are legalized with every other cell locked, and the nets of
 those cells lose their wires. ``eco/route.tcl`` then routes them, in a
-session of its own, around every standing wire as the repair does (Repair on
-the routed database), puts the fill back, extracts the routed database and
-reports its slack; it stops if any cell other than fill changed there, if
-the router leaves a marker or an antenna violation, or if a standing wire
-changed. The access points that the flow's router stored are cleared first:
-with them, the router stopped on writing its own at the end (out of memory,
-or a segmentation fault). No clock-tree cell changes, so no clock net is
-routed again. The round extracts the database as
-sign-off does and reads the same setup figure (route-6: -39.0 ps in both), so
-the margins only cover what the round does not time: the TT corner, the
-shift mode, the scan enable's paths and the new wires.
+session of its own, around every standing wire (``flow/keep_wires.tcl``):
+each standing net is made special for the route, with a special-wire copy
+of each of its shapes, which the global and detailed routers take as fixed
+metal, and its own wire is detached; afterwards the copies go, the wires
+are attached again and a checksum of every standing wire's encoding must be
+what it was. The access points that the flow's router stored are cleared
+first: with them, the router stopped on writing its own at the end (out of
+memory, or a segmentation fault). The route puts the fill back, writes its
+database, then extracts it and reports its slack. It stops if any cell
+other than fill changed, if the router leaves a marker or an antenna
+violation, or if a standing wire changed. No clock-tree cell changes, so no
+clock net is routed again.
+
+The extraction rewrites every wire of the database that it reads, in its
+own order and without the router's patches, and a GDS streamed from such a
+database lost shapes. The round therefore reads an extraction made in a
+session that writes no database (``eco/extract.tcl``), and the route writes
+its database before it extracts. That extraction reads the same setup
+figure as sign-off's (route-6: -39.0 ps in both), so the margins only cover
+what the round does not time: the TT corner, the shift mode, the scan
+enable's paths and the new wires.
 
 Sign-off at 900 MHz has a configuration of its own. Its limits are the
 locked ones with ``core_clk`` at 1.111 ns and 33.4 ps of setup uncertainty

@@ -34,8 +34,11 @@ proc eco_libraries {} {
 }
 
 # Parasitics
-# Sign-off's SPEF of the same database (SS.spef and FF.spef in ECO_SPEF_DIR)
-# or our own extraction
+# Sign-off's SPEF of the same database (SS.spef and FF.spef in ECO_SPEF_DIR),
+# our own extraction of it written by eco/extract.tcl (ECO_SPEF, for both
+# corners), or our own extraction here. The extraction rewrites every wire of
+# the loaded database in its own order and drops the router's patches, so a
+# session that writes the database must not extract before it does.
 proc eco_parasitics {} {
     source $::eco_root/flow/layer_rc.tcl
     set_wire_rc -signal -layer M3
@@ -45,7 +48,12 @@ proc eco_parasitics {} {
         foreach corner $::eco_corners {
             dict set ::eco_spef $corner $::env(ECO_SPEF_DIR)/$corner.spef
         }
+    } elseif {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+        foreach corner $::eco_corners {
+            dict set ::eco_spef $corner $::env(ECO_SPEF)
+        }
     } else {
+        set ::eco_extracted 1
         eco_extract [file rootname $::env(ECO_OUT)]_in.spef
     }
     eco_annotate
@@ -467,6 +475,9 @@ proc eco_unroute {label before} {
 # Every net that changed must have lost its wire in eco_unroute; all others keep
 # their wires.
 proc eco_finish {label before} {
+    if {[info exists ::eco_extracted]} {
+        error "ECO: this session extracted the database, which rewrites its wires; give the round ECO_SPEF or ECO_SPEF_DIR"
+    }
     eco_check_protected
     set changed [eco_counts $label $before $::eco_base_count]
     set total [expr {$changed + $::eco_changed_before}]

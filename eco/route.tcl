@@ -24,10 +24,15 @@ check_placement -verbose
 eco_check_unchanged $before
 puts "ECO route: [llength $nets] nets routed, every standing wire unchanged"
 
+# The database is written before the extraction, which rewrites every wire
+# in its own order without the router's patches, and the GDS streamed from
+# such a database lost 13 shapes on M2 (900 MHz timing ECO, section Faults
+# met on the way).
+write_db $::env(ECO_OUT)
 unset -nocomplain ::env(ECO_SPEF_DIR)
+unset -nocomplain ::env(ECO_SPEF)
 eco_parasitics
 eco_check_annotation
 eco_constraints
 eco_report "after the route"
-write_db $::env(ECO_OUT)
 write_sdc [file rootname $::env(ECO_OUT)].sdc

@@ -1,8 +1,10 @@
 # The rounds' own checks must fail on bad input: a driven net without
-# parasitics, a later round without the base count, a standing wire that changed, a marker
-# left by the router, a moved cell whose nets were not routed or that moved
-# in the route, a total over the cap and a register that changed. Reads
-# ECO_IN and, in ECO_SPEF_DIR, an SS.spef that lacks one driven net.
+# parasitics, a later round without the base count, a round that extracted
+# its own database before writing it, a standing wire that changed, a
+# marker left by the router, an antenna violation, a moved cell whose nets
+# were not routed or that moved in the route, a total over the cap and a
+# register that changed. Reads ECO_IN and, in ECO_SPEF_DIR, an SS.spef that
+# lacks one driven net.
 source [file dirname [file normalize [info script]]]/common.tcl
 set eco_corners {SS}
 set ::env(ECO_OUT) /dev/null/never_written.odb
@@ -29,6 +31,11 @@ expect_error base {eco_check_base $before} {needs the base count}
 set ::eco_changed_before 0
 eco_check_base $before
 
+# A round that extracted in its own session must not write its database
+set ::eco_extracted 1
+expect_error extracted {eco_finish selftest $before} {extracted the database}
+unset ::eco_extracted
+
 set block [ord::get_db_block]
 set standing [lrange [keep_wires_standing {}] 0 9]
 set signatures [keep_wires_signatures $standing]
@@ -40,6 +47,13 @@ puts $report "violation type: Short"
 close $report
 expect_error markers {keep_wires_markers /tmp/eco_selftest_drc.rpt} {markers left}
 file delete /tmp/eco_selftest_drc.rpt
+
+# The antenna checker's count, as it would read with one violating net
+rename check_antennas real_check_antennas
+proc check_antennas {args} { return 1 }
+expect_error antennas keep_wires_antennas {antenna violations left}
+rename check_antennas {}
+rename real_check_antennas check_antennas
 
 set inst [lindex [dict keys $before] 0]
 [$block findInst $inst] setLocation {*}[lmap value [lrange [dict get $before $inst] 1 2] {expr {$value + 54}}]

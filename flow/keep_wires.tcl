@@ -200,6 +200,14 @@ proc keep_wires_markers {drc_report} {
     }
 }
 
+# The antenna checker must find no violation on any net
+proc keep_wires_antennas {} {
+    set violations [check_antennas]
+    if {$violations} {
+        error "keep_wires: $violations antenna violations left after the route"
+    }
+}
+
 # Routes the given nets, whose wires must already be destroyed, around every
 # standing wire. Antennas are checked once every net is ordinary again: the
 # antenna checker ran out of memory on the held nets.
@@ -234,9 +242,7 @@ proc keep_wires_route {route_nets drc_report} {
     keep_wires_release $standing
     keep_wires_check $signatures
     keep_wires_markers $drc_report
-    if {[check_antennas]} {
-        error "keep_wires: antenna violations left after the route"
-    }
+    keep_wires_antennas
     foreach name $route_nets {
         if {[[$block findNet $name] getWire] eq "NULL"} {
             error "keep_wires: $name was not routed"

@@ -10,14 +10,19 @@ and GDS follow. The last round is signed off with
 planned from route-6's paths at 1.111 ns (the record "Route-6's paths at
 900 MHz").
 
-A round changes thresholds only, so every wire stands. The first round 1
-also resized, buffered and added hold buffers, and it ran on route-6 without
-a route (section Round 1 on route-6, before the cut below). Its new and
-resized cells needed a route of their nets, and the route that keeps the
-standing wires failed on the base (Repair with standing wires). A route of
-every net would move the clock tree's wires, which the freeze keeps, and on
-route-6 it cost 13 to 14 ps of setup. On route-6 the threshold swaps alone
-reached +1.3 ps at 1.111 ns, so the round was cut down to them.
+A round changes thresholds first, which keeps every wire, and makes a cell
+larger only where a path's cells are all SLVT already. The nets of the
+larger cells are then routed again around every standing wire, which stays
+as it was (Repair with standing wires, section Standing nets as fixed
+metal), so the clock tree's wires and every other net keep their
+extraction. The first round 1 also buffered and added hold buffers, and it
+ran on route-6 without a route (section Round 1 on route-6, before the cut
+below). A route of every net would move the clock tree's wires, which the
+freeze keeps, and on route-6 it cost 13 to 14 ps of setup, so the round was
+cut down to threshold swaps while no route kept the standing wires. The
+threshold swaps alone left route-9 3.3 ps short on two endpoints (section
+Round 1 on route-9, thresholds only), and the larger cells came back with
+the route that keeps the standing wires.
 
 The round
 ---------
@@ -36,18 +41,33 @@ untouchable. It then works in this order:
      - why
    * - setup
      - every RVT or LVT cell on a path under 5 ps of setup slack at SS goes
-       to SLVT, in up to four passes
+       to SLVT, in up to eight passes
      - the twins share footprint and pins, so no wire moves and the
        extracted parasitics stay valid
+   * - larger cells
+     - on the worst path to an endpoint still under 5 ps, each cell is
+       tried at every larger drive of its family and threshold; the change
+       that gains the most there stays, unless another endpoint ends worse
+       than the step's start and under the margin; up to 20 cells
+     - a path whose cells are all SLVT has no faster twin left
    * - hold
      - every SLVT or LVT cell on a path under 5 ps of hold slack at FF goes
        one threshold slower, where the setup slack through it is at least
        10 ps, in up to four passes
      - the faster cells can take hold slack from paths that share them
+   * - hand-off to the route
+     - the fill goes, the larger cells are legalized with every other cell
+       locked, and their nets lose their wires
+     - a larger cell has another footprint and other pin shapes
    * - checks
-     - the count against the cap, no register, macro, clock-tree cell or tap
-       changed, no net changed
-     - a round keeps every wire
+     - the count against the cap, no register, macro, clock-tree cell or
+       tap changed, every changed net without its wire
+     - the route lays exactly those nets
+   * - route (``eco/route.tcl``, a session of its own)
+     - the nets without wires, around every standing wire held as fixed
+       metal; the fill back; extraction and the slack at 1.111 ns
+     - it stops on a marker, an antenna violation, a standing wire that
+       changed or a cell other than fill that changed
 
 Make targets
 ------------
@@ -65,11 +85,15 @@ the views of both grades.
      - made by
    * - ``6_0_start.odb``
      - a copy of the base's ``6_final.odb``
-   * - ``6_0_round.odb``, ``.sdc``, ``.changed``
-     - ``eco/round1.tcl`` (the database, the SDC that it timed and the
-       running total)
+   * - ``6_0_edit.odb``, ``.sdc``, ``.changed``, ``.nets``, ``.fill``
+     - ``eco/round1.tcl`` (the database with the changed nets unrouted, the
+       SDC that it timed, the running total, the nets to route and the fill
+       cells)
+   * - ``6_0_round.odb``, ``.sdc``, ``_in.spef``
+     - ``eco/route.tcl`` (the routed database, its SDC and its extraction)
    * - ``6_1_fill.odb``, ``6_1_fill.sdc``, ``6_final.sdc``
-     - copies of the round's database and SDC, since no wire changed
+     - copies of the routed database and its SDC, since the route puts the
+       fill back
    * - ``6_final.odb``, ``.v``, ``.spef``
      - ORFS ``do-6_report`` with ``FLOW_VARIANT=eco900_1``
    * - ``6_final.gds``
@@ -78,20 +102,36 @@ the views of both grades.
 Round 1 on route-9
 ------------------
 
-Round 1 ran by hand on a copy of route-9's final database (commit of the
-base count, 110,767 standard cells), with the commands of ``make eco900``'s
-round step and 4 threads, and with its own extraction, because route-9's
-sign-off had not run. It took 11 minutes::
+Round 1 ran on a copy of route-9's final database (110,767 standard cells)
+with our own extraction of that database read through ``ECO900_SPEF_DIR``
+(written by the run in section Round 1 on route-9, thresholds only), 4
+threads for the round and 7 for the route. The
+round's step ran from the working tree of commit 5fd5054 before its last
+edits, which only changed comments, moved the extraction into a shared
+procedure and made round 1 take its base count from the database (the same
+110,767 here); the route ran with the committed script's steps::
 
     ECO round 1 start: setup at SS WNS -35.0 ps, TNS -2002.2 ps, 172 endpoints; hold at FF WNS 8.7 ps, TNS 0.0 ps, 0 endpoints
     ECO round 1 threshold pass 1, 845 cells: setup at SS WNS -11.1 ps, TNS -54.4 ps, 18 endpoints; ...
     ECO round 1 threshold pass 2, 34 cells: setup at SS WNS -3.6 ps, TNS -8.6 ps, 3 endpoints; ...
     ECO round 1 threshold pass 3, 14 cells: setup at SS WNS -3.3 ps, TNS -4.1 ps, 2 endpoints; ...
     ECO round 1 threshold pass 4, 4 cells: setup at SS WNS -3.3 ps, TNS -3.4 ps, 2 endpoints; ...
+    ECO round 1 threshold pass 5, 8 cells: setup at SS WNS -3.3 ps, TNS -3.3 ps, 1 endpoints; ...
+    ECO round 1 threshold pass 8, 2 cells: setup at SS WNS -3.3 ps, TNS -3.3 ps, 1 endpoints; ...
+    ECO round 1: 914 threshold swaps
+    ECO round 1: _098053_ AO21x1_ASAP7_75t_SL to AO21x2_ASAP7_75t_SL, g_engine[2].u_engine.m_seq[31]$_DFF_P_/D from -3.26 to 9.62 ps
+    ECO round 1: _133872_ OR2x2_ASAP7_75t_SL to OR2x6_ASAP7_75t_SL, u_dispatch.tracker[13].recent[1]$_SDFFE_PP0P_/D from 2.13 to 4.40 ps
+    ECO round 1: _111627_ OR3x1_ASAP7_75t_SL to OR3x2_ASAP7_75t_SL, g_engine[6].u_engine.m_seq[31]$_DFF_P_/D from 4.19 to 17.56 ps
+    ECO round 1: _133379_ AND2x2_ASAP7_75t_SL to AND2x4_ASAP7_75t_SL, u_dispatch.tracker[13].recent[1]$_SDFFE_PP0P_/D from 4.40 to 5.63 ps
+    ECO round 1 after larger cells: setup at SS WNS 5.0 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 6.8 ps, TNS 0.0 ps, 0 endpoints
     ECO round 1: 0 threshold swaps for hold
-    ECO round 1 end: setup at SS WNS -3.3 ps, TNS -3.4 ps, 2 endpoints; hold at FF WNS 6.8 ps, TNS 0.0 ps, 0 endpoints
-    ECO round 1: SLVT 8535 of 110767 counted cells (7.7%)
-    ECO round 1: 0 added, 0 removed, 0 resized, 897 re-thresholded, 0 moved; 897 of the cap of 3323 (27.0%)
+    ECO round 1: 14 nets to route
+    ECO round 1: SLVT 8552 of 110767 counted cells (7.7%)
+    ECO round 1: 0 added, 0 removed, 4 resized, 914 re-thresholded, 0 moved; 918 of the cap of 3323 (27.6%)
+    keep_wires: 113566 nets held as fixed metal, 2461661 shapes
+    keep_wires: all 113566 standing wires unchanged
+    ECO route: 14 nets routed, every standing wire unchanged
+    ECO after the route: setup at SS WNS 3.0 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 6.8 ps, TNS 0.0 ps, 0 endpoints
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +141,7 @@ sign-off had not run. It took 11 minutes::
      - TNS
      - failing endpoints
      - hold at FF, WNS
+     - TNS
      - changed instances
    * - start (route-9 at 1.111 ns)
      - -35.0 ps
@@ -108,31 +149,54 @@ sign-off had not run. It took 11 minutes::
      - 172
      - +8.7 ps
      - 0
-   * - threshold passes (897 cells to SLVT)
+     - 0
+   * - threshold passes (914 cells to SLVT)
      - -3.3 ps
-     - -3.4 ps
-     - 2
+     - -3.3 ps
+     - 1
      - +6.8 ps
-     - 897 (27.0% of the cap)
+     - 0
+     - 914
+   * - larger cells (4)
+     - +5.0 ps
+     - 0
+     - 0
+     - +6.8 ps
+     - 0
+     - 918 (27.6% of the cap)
+   * - route of 14 nets, own extraction
+     - +3.0 ps
+     - 0
+     - 0
+     - +6.8 ps
+     - 0
+     - 918 (27.6% of the cap)
 
-The swaps took 31.7 ps off the worst path and left two endpoints, read on
-the round's database with the same extraction::
+The passes beyond the fourth took the second endpoint,
+``u_dispatch.tracker[13].recent[1]``, from -0.11 ps to +2.1 ps with 17 more
+swaps. The match sequence sum of engine 2 (``m_seq <= a_seq +
+pass_match_off``, where the launching register ``found`` selects the 6-bit
+offset and the select ripples through five MAJ cells and eleven OR cells to
+bit 31) had every cell at SLVT; the AO21 after the select's inverter,
+which drives 8.4 fF over three loads, made twice as strong, took it from
+-3.26 to +9.62 ps. The same sum
+in engine 6 and the tracker bit, each under the 5 ps margin, got one and two
+larger cells. No path needed the majority restructuring that the
+specification allows, and no hold swap was needed. The route took 3 min
+21 s for its detailed route (38 markers after the first pass, 0 after the
+second, 7.7 GB), with no antenna violation, and lost 2.0 ps of the margin.
 
-    g_engine[2].u_engine.m_seq[31]$_DFF_P_/D   -3.26 (VIOLATED)
-    u_dispatch.tracker[13].recent[1]$_SDFFE_PP0P_/D   -0.11 (VIOLATED)
+Round 1 on route-9, thresholds only
+-----------------------------------
 
-Every cell of the first path is SLVT already, its launching register
-(``found``) too. It is the engine's match sequence (``m_seq <= a_seq +
-pass_match_off``), where ``found`` selects the 6-bit offset, so the select
-enters at the low end of the sum and ripples through five MAJ cells and
-eleven OR cells to bit 31. Thresholds cannot mend it. A larger OR cell
-needs a new wire, and so does the restructuring that the specification
-allows on the sequence cones: two sums, one for each offset, selected by
-``found`` at the output, which moves the late signal to the end of the
-cone. Hold needed no slower cell. SLVT rose from 6.9% to
-7.7% of cells. The round database has not been finished, streamed or signed
-off, so these are the round's own figures, on its own extraction of the
-routed base, which read the same as sign-off's on route-6.
+The round as it stood before, with four threshold passes and no larger
+cells, ran the same way on the same database in the previous session::
+
+    ECO round 1 end: setup at SS WNS -3.3 ps, TNS -3.4 ps, 2 endpoints; hold at FF WNS 6.8 ps, TNS 0.0 ps, 0 endpoints
+    ECO round 1: 0 added, 0 removed, 0 resized, 897 re-thresholded, 0 moved; 897 of the cap of 3323 (27.0%)
+
+It left ``g_engine[2].u_engine.m_seq[31]`` at -3.26 ps and
+``u_dispatch.tracker[13].recent[1]`` at -0.11 ps.
 
 Sign-off at 900 MHz
 -------------------
@@ -305,23 +369,34 @@ second round to mend, so it was dropped with the cut.
 The rounds' own checks
 ----------------------
 
-A round stops when a driven net has no extracted parasitics, when round 1
-finds a base of another count than the one the cap was derived from, when
-a net changed, when the rounds' total passes the cap, and when a register,
-macro, clock-tree cell or tap changed. ``eco/selftest.tcl`` (``make
+A round stops when a driven net has no extracted parasitics, when a later
+round lacks the base count, when a net changed without losing its wire for
+the route, when the rounds' total passes the cap, and when a register,
+macro, clock-tree cell or tap changed. The route stops when a standing wire
+changed, when the router leaves a marker, when an antenna violation is left
+and when a cell other than fill changed. ``eco/selftest.tcl`` (``make
 eco900-selftest``) gives each check a bad input on the base's database. On
-route-9 it ran by hand, with our own SS extraction of route-9 less its
-1,000th net in place of sign-off's, since route-9's sign-off had not
-finished: one cell taken out of the count, one cell moved by 54 database
-units, a total one over the cap, and one clock gate swapped to SLVT. Each
-one stopped its check::
+route-9 it ran with sign-off's SS extraction of route-9 less its 1,000th
+net (the make step's commands, by hand, from the working tree of commit
+5fd5054 before its last edits): round 1's count check given a later
+round's total, one standing wire destroyed, a marker report with one
+marker, one cell moved by 54 database units, a total one over the cap, and
+one clock gate swapped to SLVT. Each one stopped its check::
 
     selftest annotation: fails as it must (ECO: 1 drivers without full parasitics)
-    selftest base: fails as it must (ECO: the base has 110766 counted cells, not 110767)
-    selftest wires: fails as it must (ECO: 2 nets changed, and a round must keep every wire)
+    selftest base: fails as it must (ECO: a later round needs the base count in ECO_BASE_COUNT)
+    selftest standing: fails as it must (keep_wires: 1 standing nets changed in the route)
+    selftest markers: fails as it must (keep_wires: 1 markers left after the route (/tmp/eco_selftest_drc.rpt))
+    selftest wires: fails as it must (ECO: 2 nets changed without a route, first _000733_ u_ingress.data1_gate.enable)
+    selftest route_cells: fails as it must (ECO route: a cell other than fill changed)
     selftest cap: fails as it must (ECO: the rounds change 3324 instances, over 3% of the base)
     selftest sinks: fails as it must (ECO: ctree_gate_349 changed, and the clock tree and its sinks must stay)
     selftest: every check failed on its bad input
+
+The antenna check after the route has no case of its own in the self-test.
+In the previous session the self-test stopped round 1 on a base of another
+count (110,766 cells against 110,767); that check was replaced by the count
+taken from the base.
 
 The first run stopped at the last case with ODB-0368, because the swap
 itself was refused on an untouchable cell. The self-test now clears the
@@ -344,6 +419,19 @@ Faults met on the way
   since it left out every load of such a cell. Registers and macros are
   freed for hold repair alone, and a register, clock gate or macro that
   changes after all stops the round.
+- The first sign-off of eco900-r9 failed LVS on 13 wires, vias or pins of
+  the database that the GDS lacked, all on M2 (such as ``net24878`` at
+  98.616, 24.255 um), on nets that the round never touched. The route's
+  session had extracted the database before writing it, and the extraction
+  rewrites every wire in its own order, as paths that run down through a
+  via and on, without the router's patches. The database held the same
+  shapes (read back with odb's path iterator, they matched route-9's), but
+  the GDS streamed from its DEF lost those 13 pieces of M2. The route now
+  writes its database before it extracts, round 1 reads its own extraction
+  from a session that writes no database (``eco/extract.tcl``), and a round
+  that extracted in its own session refuses to write its database. That
+  first sign-off run was stopped after LVS, and the round's route, final
+  report and GDS were made again.
 - Three of our sessions were killed by the machine's memory pressure
   (signal 9) and were run again: a round 1 trial, the self-test and the
   first sign-off timing run on route-6 at 900 MHz.

@@ -17,19 +17,18 @@ with 13 SRAM macros.
 
 Figures come from the runs named in the last column, and the run table and
 the run records are in runs/. The RTL is frozen at commit c8f0118 (RTL
-freeze, Review of the coverage exclusions). The layout figures are from
-route-8, a run of `make signoff` from a clean checkout of commit 8d54d61 on
+freeze, Review of the coverage exclusions). The base's figures are from
+route-9, a run of `make signoff` from a clean checkout of commit 49961bc on
 that RTL: synthesis, our own clock tree (tree-6), detailed routing, the
 repair on the routed database, the final database and GDS, the full
-sign-off run and our own checks (Route-8: make signoff from a clean
-checkout). Route-9, the same from a clean checkout of 49961bc, whose repair
-keeps its setup margin through the hold pass, reached its final database
-and GDS, and its sign-off passed every check but the open mutants and a
-pending row for setup that had nothing left to cover. Our own checks on it
-pass but for the clock tree. The picture above is
-route-9's final database. The block is not signed off: the clock tree
-misses both limits, the mutant score is one short of its bar, and the
-900 MHz grade misses by 3.3 ps on two endpoints.
+sign-off run and our own checks (Route-9: make signoff with the repair's
+new hold pass). The 900 MHz grade's figures are from eco900-r9, round 1 of
+the timing ECO run on a copy of route-9's final database with the scripts
+of commit 5fd5054 (the round's step ran from the working tree just before
+that commit, whose last edits changed no figure), finished, streamed and
+signed off with the 900 MHz configuration (900 MHz timing ECO, section
+Round 1 on route-9). The picture
+above is route-9's final database. @@STATE@@
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,9 +64,9 @@ misses both limits, the mutant score is one short of its bar, and the
 | model/ | the reference model, the case generator and the Murphi protocol models |
 | tests/cases/ | generated bench cases (from `model/gen_cases.py`) |
 | constraints/ | SDC by mode: `func.sdc` (with `func_test.sdc`, the test controls' budgets that only sign-off reads), `shift.sdc` |
-| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, the fanout limit in placement, stitching and reordering, clock tree, routing repair, the repair on the routed database with its renaming of clock nets, and its route) |
-| scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), the fanout report, the 900 MHz path sort and limits generator, views and the layout picture |
-| eco/ | the rounds of the 900 MHz timing ECO and the steps that they share |
+| flow/ | flow settings and Tcl hooks (floorplan, pins, macros, power grid, scan swap, the fanout limit in placement, stitching and reordering, clock tree, routing repair, the repair on the routed database with its renaming of clock nets, and its route, and the route that keeps every standing wire) |
+| scripts/ | own checks (floorplan and scan, clock tree, targets, scan shift, four-state), the fanout report, the port timing table, the 900 MHz path sort and limits generator, views and the layout picture |
+| eco/ | the rounds of the 900 MHz timing ECO, their route and the steps that they share |
 | signoff/ | sign-off configurations at 870 and 900 MHz and the part that they share, the specification's limits and the 900 MHz copy generated from them, the bump feed points and the pending list |
 | doc/ | the specification, the interface, integration notes and the plan review |
 | runs/ | the run table, run records, sign-off figures and the layout picture |
@@ -82,11 +81,11 @@ KLayout, Python 3 and, for `make model`, rumur.
     make global-place            # synthesis, floorplan, power grid, scan swap, global placement and stitching
     make place                   # the same, then the resizer and detailed placement
     make gds                     # clock tree, routing, repair on the routed database, finishing and GDS
-    make signoff                 # both grades to GDS, the signoff command on both and our own checks
+    make signoff                 # both grades to GDS, each signed off (command and our own checks) once its GDS is there
     make signoff-base            # the base alone to GDS, its signoff run and our own checks
     make views                   # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both grades in build/views
     make eco900-paths            # the routed base's paths at 1.111 ns, sorted by cause
-    make eco900                  # the 900 MHz ECO round on a copy of the routed base, finished and streamed
+    make eco900                  # the 900 MHz ECO round on a copy of the routed base, its route, finished and streamed
     make signoff-900             # the round, the signoff command on the 900 MHz configuration and our own checks
     make eco900-selftest         # the rounds' own checks on bad input
     make model                   # the Murphi models (outside CI)
@@ -102,9 +101,13 @@ clone into an empty build folder, `.ci/run` passed in 16 min 50 s at commit
 d40eb7c and in 18 min 24 s at c8c0a4a, held to six threads on a shared
 machine (CI to global placement), and in 14 min 59 s at 4bce926 with its
 own thread counts and nothing else running (6 passed, 0 failed).
-`make signoff` runs outside CI and takes about four hours from a clean
-checkout (3 h 1 min to the GDS, 43 minutes of sign-off and 4 minutes of our
-own checks on route-8). It writes the command's figures to runs/signoff.csv.
+`make signoff` runs outside CI. Route-8's base took about four hours from a
+clean checkout (3 h 1 min to the GDS, 43 minutes of sign-off and 4 minutes
+of our own checks); route-9's took 7 h 19 min on a machine that ran the
+flow at about half that speed. The 900 MHz round adds about 20 minutes for
+its edits, 10 for its route and 15 for its final report and GDS, and its
+sign-off runs beside the base's. It writes the base's figures to
+runs/signoff.csv.
 
 Only `signoff` saying SIGNOFF PASS means signed off. The block is not signed
 off. Every open item stands in `signoff/pending` with its figure, and the
@@ -120,7 +123,12 @@ Every miss below stands in `signoff/pending` with its figure.
   margin, and in route-9 the repair left +25.1 ps before its route, which
   then took 23.2 ps (Route-9: make signoff with the repair's new hold
   pass). That route costs more than the 13 to 14 ps seen before, so the
-  margin is thin, and a route that keeps the standing wires is still open.
+  margin is thin, and a rebuild may land on either side of zero. The route
+  that keeps every standing wire now works for the 900 MHz round's few nets
+  (flow/keep_wires.tcl); on the repair's 19,493 changed nets of route-9 it
+  ran about 20 minutes a pass and had 1,773 markers left after two passes
+  when it was stopped, so the repair still routes every net again (Repair
+  with standing wires, section Standing nets as fixed metal).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is still route-6's, 319.2 to
   416.9 ps and 97.7 ps of skew at SS. Three further trees were tried after
@@ -134,7 +142,7 @@ Every miss below stands in `signoff/pending` with its figure.
   takes 90 to 140 ps, because the lines extract at 0.225 fF/um against the
   platform's 0.176 that the balance uses (Clock tree settings (cts-1),
   section Tree-6 detailed-routed).
-- Size: 110,757 standard cells in route-8's final database against the
+- Size: 110,767 standard cells in route-9's final database against the
   specification's 50,000 (pending row `size_target`). Every unit is at the plan's size, and the estimate
   was about half the count. The engines, the ordering units and the class map take 84%
   of the cells (Size by unit). Seven engines would give 92,518 at synthesis,
