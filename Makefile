@@ -157,7 +157,8 @@ early: $(RESULTS)/3_3_place_gp.odb
 # soon as its GDS is there, so that the base's sign-off runs while the 900
 # MHz round is made. Each grade runs the signoff command on its
 # configuration and then our own checks on its database, whatever the
-# command says. The base's figures go to runs/signoff.csv.
+# command says. Both record their figures in runs/signoff.csv, whose rows
+# name the configuration.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff signoff-base signoff-900
 signoff:
@@ -172,7 +173,7 @@ signoff-base: $(RESULTS)/6_final.gds
 
 signoff-900: $(ECO900)/6_final.gds
 	python3 scripts/eco900_limits.py --check
-	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) -j $(SIGNOFF_JOBS) \
+	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) --record -j $(SIGNOFF_JOBS) \
 	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; \
 	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own=$$?; \
 	    test $$status = 0 && test $$own = 0

@@ -18,7 +18,9 @@ signoff`` from a clean checkout on the RTL of the current freeze (c8f0118)
 (Route-9: make signoff with the repair's new hold pass), and the 900 MHz
 grade's from eco900-r9, round 1 of the ECO on a copy of route-9's final
 database (900 MHz timing ECO, section Round 1 on route-9). Pin positions
-were read from route-6's LEF view and are the same in route-9's. @@STATE@@
+were read from route-6's LEF view and are the same in route-9's. Neither
+grade is signed off: the base's clock tree misses its limits, and the 900
+MHz grade breaks corner spacings at its new vias (see The 900 MHz grade).
 
 The signals, formats and behaviour at the ports are specified in the
 Bolero-SPT interface page. This page covers what the chip needs around them.
@@ -227,7 +229,86 @@ modes and at SS, TT and FF.
      - 109.2 (``scan_en``)
      - 72.0 (``scan_en``)
 
-@@PT900@@
+The 900 MHz grade's ports, in the sign-off run of eco900-r9 at 900 MHz:
+
+.. list-table:: eco900-r9 at 900 MHz, worst slack (ps); from scripts/port_timing.py
+   :header-rows: 1
+
+   * - ports
+     - setup, SS
+     - setup, FF
+     - hold, SS
+     - hold, FF
+   * - ``in_*`` inputs
+     - 252.7 (``in_flow[7]``)
+     - 396.9 (``in_flow[7]``)
+     - 105.8 (``in_data[6]``)
+     - 61.9 (``in_data[6]``)
+   * - ``in_ready``
+     - 348.1 (``in_ready``)
+     - 440.7 (``in_ready``)
+     - 133.8 (``in_ready``)
+     - 63.1 (``in_ready``)
+   * - ``rq_*`` outputs
+     - 185.4 (``rq_valid``)
+     - 324.7 (``rq_valid``)
+     - 82.2 (``rq_reason[0]``)
+     - 34.0 (``rq_reason[0]``)
+   * - ``rq_ready``
+     - 190.9 (``rq_ready``)
+     - 318.6 (``rq_ready``)
+     - not in the report
+     - not in the report
+   * - ``core_rst_n``
+     - 42.8 (``core_rst_n``)
+     - 254.0 (``core_rst_n``)
+     - 67.4 (``core_rst_n``)
+     - 36.3 (``core_rst_n``)
+   * - ``match_data``, ``match_valid``
+     - 29.6 (``match_valid``)
+     - 62.4 (``match_valid``)
+     - 48.4 (``match_valid``)
+     - 24.1 (``match_valid``)
+   * - ``match_ready``
+     - not in the report
+     - not in the report
+     - 80.2 (``match_ready``)
+     - 35.2 (``match_ready``)
+   * - ``ev_rst_n``
+     - 29.6 (``ev_rst_n``)
+     - 62.4 (``ev_rst_n``)
+     - 48.4 (``ev_rst_n``)
+     - 24.1 (``ev_rst_n``)
+   * - ``scan_in``
+     - 325.7 (``scan_in[0]``)
+     - 430.9 (``scan_in[7]``)
+     - 17.9 (``scan_in[1]``)
+     - 13.7 (``scan_in[1]``)
+   * - ``scan_out``
+     - 180.4 (``scan_out[3]``)
+     - 300.8 (``scan_out[5]``)
+     - 154.7 (``scan_out[7]``)
+     - 82.1 (``scan_out[1]``)
+   * - ``scan_en``
+     - not in the report
+     - not in the report
+     - not in the report
+     - not in the report
+   * - ``scan_in``, shift mode
+     - 5,306.0 (``scan_in[9]``)
+     - 5,421.3 (``scan_in[9]``)
+     - 17.9 (``scan_in[1]``)
+     - 13.7 (``scan_in[1]``)
+   * - ``scan_out``, shift mode
+     - 5,247.2 (``scan_out[3]``)
+     - 5,367.6 (``scan_out[5]``)
+     - 154.7 (``scan_out[7]``)
+     - 82.1 (``scan_out[1]``)
+   * - ``scan_en``, shift mode
+     - 453.0 (``scan_en``)
+     - 2,570.7 (``scan_en``)
+     - 109.2 (``scan_en``)
+     - 72.0 (``scan_en``)
 
 Clocks
 ------
@@ -323,7 +404,10 @@ them are in the next table. Sign-off holds that spread to 5% of the period,
      - 4.6 (84 registers)
      - 2.6
 
-@@CLK900@@
+The 900 MHz grade keeps the base's clock tree: its round changes no
+clock-tree cell and routes no clock net again, and sign-off's frozen check
+of eco900-r9 against route-9 passes on the clock tree. Its sign-off passes
+the clock checks too (16 of 16).
 
 Resets
 ------
@@ -460,28 +544,28 @@ be budgeted at the top.
      - eco900-r9, 900 MHz
    * - power, whole block
      - 134.8 mW (about 193 mA at 0.7 V), 8,788 nJ over the run
-     - @@P900@@
+     - 136.7 mW (about 195 mA at 0.7 V), 8,616 nJ over the run (63.04 us at 1.111 ns)
    * - macros
      - 111.6 mW
-     - @@M900@@
+     - 112.6 mW
    * - clock network
      - 10.5 mW
-     - @@C900@@
+     - 10.9 mW
    * - sequential cells
      - 6.6 mW
-     - @@S900@@
+     - 6.9 mW
    * - combinational cells
      - 6.1 mW
-     - @@G900@@
+     - 6.3 mW
    * - leakage, included above
      - 1.8 mW
-     - @@L900@@
+     - 1.9 mW
    * - static drop, VDD
      - 2.00% (14.0 mV), worst at ``ctree_trunk_19`` (5.994, 4.59)
-     - @@VDD900@@
+     - 2.07% (14.5 mV), worst at ``ctree_trunk_19`` (5.994, 4.59)
    * - static drop, VSS
      - 2.59% (18.1 mV), worst at ``ctree_trunk_14`` (5.994, 4.32)
-     - @@VSS900@@
+     - 2.66% (18.6 mV), worst at ``ctree_trunk_14`` (5.994, 4.32)
 
 The macro figure is the specification's 79 mW for the 13 macros (8 mW for
 each transition macro, 3 mW for each other one) plus about 2.5 mW a macro
@@ -499,8 +583,9 @@ map.
 Views
 -----
 
-``make views`` writes the views of the base's final database into
-build/views/. They were last written from route-6's database.
+``make views`` writes the views of both grades into build/views/870mhz and
+build/views/900mhz. They were last written from route-9's and eco900-r9's
+final databases, with the commands of that target run by hand.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +611,8 @@ build/views/. They were last written from route-6's database.
      - ASAP7 has one set of extraction rules, so one SPEF serves every corner
    * - SDC
      - copies of the functional and shift constraints
-     - for 900 MHz the functional SDC is read with ``CORE_PERIOD_PS`` at 1111
+     - each functional copy sets its own ``CORE_PERIOD_PS`` first (1149 or
+       1111)
 
 Each Liberty view must come from a session that has only its own corner
 loaded, because with several corners loaded the fast view gets the slow
@@ -534,37 +620,35 @@ clock-to-output and hides hold misses at the top. Both views carry the
 clock tree's minimum and maximum paths on ``core_clk`` and ``ev_clk``. No
 typical view is written. The SDC views take the ``at_mean_arrival``
 procedure from sign-off's own SDC library (``/opt/signoff/sdc.tcl``), so
-they must be read where that file is installed. The views of the 900 MHz
-grade have not been made yet.
+they must be read where that file is installed.
 
 The 900 MHz grade
 -----------------
 
-The 900 MHz grade is not reached. Its round changes thresholds only, so the
-pins, the clock tree and every wire are the base's, and the clock, port and
-scan figures above hold for it too once it closes. Round 1 on a copy of
-route-9 left setup at -3.3 ps on two endpoints at 1.111 ns, with 897 cells
-re-thresholded against a cap of 3,323 (900 MHz timing ECO, section Round 1
-on route-9). The round's database has not been finished, streamed or
-signed off, so there are no views, power or IR figures for the grade yet.
-``make views`` writes both grades into build/views/870mhz and
-build/views/900mhz, and each functional SDC copy sets its own
-``CORE_PERIOD_PS`` first.
+The 900 MHz grade is made from the routed base by round 1 of the timing
+ECO: 914 cells go to a faster threshold and four cells are made larger,
+918 instances of a cap of 3,323, and only the 14 nets of the larger cells
+are routed again, around every standing wire. The pins, macros, power
+grid, clock tree and every other wire are the base's, so the pin, clock
+and scan figures above hold for it. Its own port timing, power and drop
+are in the tables above. Sign-off of eco900-r9 at 900 MHz passes slack,
+LVS, power, IR, clocks and the frozen check among 25 passing checks. It
+fails routing and DRC on six corner-to-corner spacings of 20 nm that the
+round's new wires break against wires that the route held as fixed metal
+(one on M2, five on M3; DRC's sampled windows hold two of them), and its
+record, since that run did not write its figures; the mutants are open as
+at 870 MHz (900 MHz timing ECO, section Sign-off of eco900-r9).
 
 Open items
 ----------
 
-* Port timing, pin positions and views on route-8, the first build of the
-  RTL of c8f0118.
-* The ``core_clk`` tree, over both limits on route-6 and route-8.
-* Port timing, clock figures and views from route-9, whose sign-off
-  passed setup (+1.9 ps at SS) and hold (+8.7 ps at FF).
-* Setup slack from ``in_valid``, ``rq_ready`` and ``match_ready``, which
-  sign-off's report does not give.
+* The ``core_clk`` tree, over both limits (route-9: 427.1 ps and 104.5 ps
+  at SS).
+* The six corner spacings of the 900 MHz grade, and its release.
+* Setup slack from ``match_ready``, hold from ``rq_ready``, and
+  ``scan_en`` in functional mode, which sign-off's report does not give.
 * The chain description with each flop's parity.
 * The real bump sites, and the drop checked at them.
-* A typical Liberty view, and every view of the 900 MHz grade.
-* The timing ECO to 900 MHz: two endpoints at -3.3 ps and -0.1 ps after
-  round 1, and the round's sign-off.
+* A typical Liberty view.
 * A capture mode at functional speed, since only ``func`` and ``shift`` are
   defined.

@@ -1559,7 +1559,8 @@ locked ones with ``core_clk`` at 1.111 ns and 33.4 ps of setup uncertainty
 (3%, rounded up to 0.1 ps as in the SDC), and its ``[frozen]`` table holds
 the last round against the routed base: ports, pins, pin order, outline,
 clock tree and logic. The functional SDC takes the period from
-``CORE_PERIOD_PS``, so the 870 MHz constraints are unchanged.
+``CORE_PERIOD_PS``, so the 870 MHz constraints are unchanged, and the power
+workload runs the bench with ``core_clk`` at 1.111 ns.
 
 The handoff compare and the dispatcher's issue compare (the sequence
 compare) may be restructured into majority form, to move a late input

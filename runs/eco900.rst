@@ -105,11 +105,13 @@ Round 1 on route-9
 Round 1 ran on a copy of route-9's final database (110,767 standard cells)
 with our own extraction of that database read through ``ECO900_SPEF_DIR``
 (written by the run in section Round 1 on route-9, thresholds only), 4
-threads for the round and 7 for the route. The
-round's step ran from the working tree of commit 5fd5054 before its last
-edits, which only changed comments, moved the extraction into a shared
-procedure and made round 1 take its base count from the database (the same
-110,767 here); the route ran with the committed script's steps::
+threads for the round and 14 for the route. The round's step ran from the
+working tree of commit 5fd5054 before its last edits, which only changed
+comments, moved the extraction into a shared procedure and made round 1
+take its base count from the database (the same 110,767 here). The route
+that counts ran with ``eco/route.tcl`` as in commit c46479f; an earlier run
+of it, which extracted before writing its database, read the same figures
+(section Faults met on the way)::
 
     ECO round 1 start: setup at SS WNS -35.0 ps, TNS -2002.2 ps, 172 endpoints; hold at FF WNS 8.7 ps, TNS 0.0 ps, 0 endpoints
     ECO round 1 threshold pass 1, 845 cells: setup at SS WNS -11.1 ps, TNS -54.4 ps, 18 endpoints; ...
@@ -182,9 +184,10 @@ which drives 8.4 fF over three loads, made twice as strong, took it from
 -3.26 to +9.62 ps. The same sum
 in engine 6 and the tracker bit, each under the 5 ps margin, got one and two
 larger cells. No path needed the majority restructuring that the
-specification allows, and no hold swap was needed. The route took 3 min
-21 s for its detailed route (38 markers after the first pass, 0 after the
-second, 7.7 GB), with no antenna violation, and lost 2.0 ps of the margin.
+specification allows, and no hold swap was needed. The detailed route took
+2 min 2 s on 14 threads (38 markers after the first pass, 0 after the
+second, 9.1 GB at most), with no antenna violation, and the new wires took
+2.0 ps of the margin.
 
 Round 1 on route-9, thresholds only
 -----------------------------------
@@ -197,6 +200,88 @@ cells, ran the same way on the same database in the previous session::
 
 It left ``g_engine[2].u_engine.m_seq[31]`` at -3.26 ps and
 ``u_dispatch.tracker[13].recent[1]`` at -0.11 ps.
+
+Sign-off of eco900-r9
+---------------------
+
+The routed round's database went through the flow's final report and GDS
+(ORFS ``do-6_report`` and ``do-gds`` with ``FLOW_VARIANT=eco900_1``, by
+hand with the make step's commands, 14 min 9 s together), and then
+``signoff run signoff/bolero_spt_900.toml -D round=eco900_1 -j 13`` ran on
+it in a scratch checkout of this commit's configuration, the build folder
+being route-9's (1 h 20 min 55 s). Its verdict was SIGNOFF FAIL, with 25 checks passed, routing, drc and
+record failed and the mutants open::
+
+    SIGNOFF FAIL bolero_spt_900 (not signed off): 25 passed; failed: routing, drc, record; open: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, 36 of 36: setup at SS +3.0 ps (``u_dispatch.tracker[12].recent[1]``),
+       at TT +50.8 ps, at FF +62.4 ps; hold at FF +6.8 ps
+       (``u_resolve.record_ram.macro/wd_in[68]``), at SS +17.9 ps; shift
+       mode passes with the same hold and 453.0 ps of setup at SS
+   * - frozen
+     - pass, 6 of 6 against route-9's final database (ports, pins, pin
+       order, outline, clock tree, logic)
+   * - lvs
+     - pass, 7 of 7
+   * - drc
+     - fail, 3 of 5: one M2.S.6 and one M3.S.6 (corner-to-corner spacing of
+       20 nm), at (190.29, 132.20) and (214.59, 138.81) um, in 183 of the
+       die's 912 windows
+   * - routing
+     - fail, 4 of 6: six corner spacings, one on M2 (``_032758_`` and
+       ``ctree_leaf_227_net`` at 190.290, 132.201 um) and five on M3
+       (new wires of ``_013110_``, ``_014473_``, ``_050327_`` twice and
+       ``net22505`` against held nets)
+   * - record
+     - error: the run was not made with ``--record``, so runs/signoff.csv
+       has no rows for the 900 MHz configuration; ``make signoff-900`` now
+       records
+   * - power, ir
+     - pass: 136.7 mW on the workload at 1.111 ns (8,616 nJ over 63.04 us),
+       macros 112.6 mW; drop 2.07% on VDD and 2.66% on VSS
+   * - mutants
+     - open, as at 870 MHz (the pending row now covers both
+       configurations)
+   * - all others
+     - pass (design, bench, size, structure, placement, equiv, coverage,
+       grid, gatesim, crossings, macros, parasitics, electrical, corners,
+       rtl, exceptions, constrained, clocks, sdc, goals), or not
+       applicable
+
+Every one of the six is between a net that the round's route laid and a
+net that it held as fixed metal. The two that DRC's
+sampled windows hold: on M2 the stack of
+``_032758_`` (the larger AO21's output) 8 nm on each axis from a via of
+the clock net ``ctree_leaf_227_net``, on M3 the via of ``_013110_`` 2 nm
+and 14 nm from a via of ``net19458``. The router knows the rule
+(``LEF58_CORNERSPACING`` of 20 nm on M2 and M3 in the kit's technology
+LEF, and its own passes count "Corner Spacing" markers among the nets that
+it routes), yet it did not hold its new shapes to it against these
+special nets' shapes. They stand as pending rows of the 900 MHz
+configuration (drc and routing), with the record. A route that keeps the neighbours of the new wires in a
+form that the router checks in full (ordinary nets with their wires, or
+blockages) is the next thing to try; the self-test has no case for it,
+since the check is sign-off's DRC.
+
+The first run of this sign-off failed LVS on the GDS of the route that
+extracted before writing (section Faults met on the way), and the next one
+failed power, because the workload ran ``core_clk`` at 1.149 ns while the
+900 MHz mode signs it off at 1.111 ns. The configuration now gives the
+workload run ``+period_ns=1.111``; the bench takes the first period that it
+is given, and sign-off adds the design's own after it. Both runs were
+stopped once the fault was seen, and the round and the sign-off were run
+again.
+
+The views of both grades were written by hand with the commands of ``make
+views`` (11 min 28 s): GDS, abstract LEF, Liberty at SS and FF, netlist,
+SPEF and SDCs of route-9 in build/views/870mhz and of eco900-r9 in
+build/views/900mhz.
 
 Sign-off at 900 MHz
 -------------------
@@ -212,7 +297,7 @@ copy is still what the locked file gives. What both configurations share
 same as before. The ``[frozen]`` table holds the last round against the
 base's database (ports, pins, pin order, outline, clock tree and logic),
 and two goals of its own bound the period to 1.111 ns and the changed
-instances to 3,126.
+instances to 3,323 (3,126 when the base was route-6).
 
 ``signoff validate`` accepts both configurations and the generated limits.
 In a scratch clone placed beside a copy of the lock folder, ``--only lock``
@@ -377,24 +462,28 @@ changed, when the router leaves a marker, when an antenna violation is left
 and when a cell other than fill changed. ``eco/selftest.tcl`` (``make
 eco900-selftest``) gives each check a bad input on the base's database. On
 route-9 it ran with sign-off's SS extraction of route-9 less its 1,000th
-net (the make step's commands, by hand, from the working tree of commit
-5fd5054 before its last edits): round 1's count check given a later
-round's total, one standing wire destroyed, a marker report with one
-marker, one cell moved by 54 database units, a total one over the cap, and
-one clock gate swapped to SLVT. Each one stopped its check::
+net (the make step's commands, by hand, on commit c46479f): round 1's count check given a
+later round's total, a round marked as having extracted its own database,
+one standing wire destroyed, a marker report with one marker, the antenna
+checker's count replaced by one violating net, one cell moved by 54
+database units, a total one over the cap, and one clock gate swapped to
+SLVT. Each one stopped its check::
 
     selftest annotation: fails as it must (ECO: 1 drivers without full parasitics)
     selftest base: fails as it must (ECO: a later round needs the base count in ECO_BASE_COUNT)
+    selftest extracted: fails as it must (ECO: this session extracted the database, which rewrites its wires; give the round ECO_SPEF or ECO_SPEF_DIR)
     selftest standing: fails as it must (keep_wires: 1 standing nets changed in the route)
     selftest markers: fails as it must (keep_wires: 1 markers left after the route (/tmp/eco_selftest_drc.rpt))
+    selftest antennas: fails as it must (keep_wires: 1 antenna violations left after the route)
     selftest wires: fails as it must (ECO: 2 nets changed without a route, first _000733_ u_ingress.data1_gate.enable)
     selftest route_cells: fails as it must (ECO route: a cell other than fill changed)
     selftest cap: fails as it must (ECO: the rounds change 3324 instances, over 3% of the base)
     selftest sinks: fails as it must (ECO: ctree_gate_349 changed, and the clock tree and its sinks must stay)
     selftest: every check failed on its bad input
 
-The antenna check after the route has no case of its own in the self-test.
-In the previous session the self-test stopped round 1 on a base of another
+The antenna case replaces the checker's count, since no bad antenna was
+made in a database; it shows that the route's check stops on a count above
+zero. In the previous session the self-test stopped round 1 on a base of another
 count (110,766 cells against 110,767); that check was replaced by the count
 taken from the base.
 
@@ -439,13 +528,11 @@ Faults met on the way
 What is not done
 ----------------
 
-- Round 1 on route-9 leaves two endpoints failing at 1.111 ns, and no
-  round with a new wire exists, since the route that keeps the standing
-  wires has not been made to work.
-- The round's database has not been put through the final report or
-  streamed, and the full sign-off at 900 MHz has not run, only its slack
-  and sdc checks on route-6 and its frozen check on the earlier round 1's
-  trial. The round does not time the TT corner, the shift mode or the scan
-  enable's paths.
-- ``make eco900`` and ``make signoff`` with both grades were not run as a
-  whole. Round 1's step ran by hand with the same commands.
+- The 900 MHz grade breaks two corner spacings at the round's new vias
+  (section Sign-off of eco900-r9), so it does not pass sign-off.
+- The round's step and route ran by hand with the make steps' commands on
+  route-9's build, not through ``make eco900`` from a clean checkout, and
+  ``make signoff`` with both grades has not run as a whole. Release 1.0 is
+  not reached.
+- The round does not time the TT corner, the shift mode or the scan
+  enable's paths; sign-off did, and they pass.

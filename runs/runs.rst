@@ -324,6 +324,30 @@ macro model and are estimates.
      - no wire changed
      - not read
      - threshold swaps alone leave the match-sequence sum of engine 2 at -3.3 ps with every cell SLVT (900 MHz timing ECO, section Round 1 on route-9)
+   * - repair-keep-r9 (trial)
+     - c8f0118
+     - route-9's repair run again on its routed database, its changed nets routed around every standing wire held as fixed metal; stopped in the third pass
+     - 96,435
+     - 110,767 (the repair repeats route-9's exactly)
+     - not read
+     - not read
+     - not read
+     - 0 (global route of the 19,493 changed nets)
+     - 11,784 markers after the first pass and 1,773 after the second (route-9's route of every net: 39,826 and 6,606)
+     - not read
+     - a pass over the changed nets takes about two thirds of one over every net, 20 minutes at 14 threads; not finished, so the repair still routes every net (Repair with standing wires, section Standing nets as fixed metal)
+   * - eco900-r9
+     - c8f0118
+     - round 1 of the 900 MHz ECO (threshold swaps, four larger cells and a route of their 14 nets around every standing wire) on a copy of route-9's final database, with the scripts of 5fd5054 and c46479f; final database, GDS, views and full sign-off at 900 MHz
+     - 96,435
+     - 110,767 (914 re-thresholded, 4 resized: 918 of the cap of 3,323)
+     - at 1.111 ns: -35.0 on route-9, +3.0 after the round's route on our own extraction, +3.0 at sign-off (TT +50.8, FF +62.4)
+     - -2,002.2 on route-9, 0 after the round
+     - pass at every corner and mode, worst +6.8 ps at FF
+     - 0 (14 nets)
+     - 0 after the second detailed-route pass; sign-off finds six corner spacings at the new wires (routing check; two of them in DRC's sampled windows)
+     - not read
+     - larger cells mend the sums that thresholds could not, and the route that holds standing nets as fixed metal keeps every other wire; SIGNOFF FAIL with 25 checks passed (slack, LVS, power at 136.7 mW, IR 2.66%), routing and DRC on the corner spacings that the router does not check against held nets, record not written; mutants open (900 MHz timing ECO, section Sign-off of eco900-r9)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -386,7 +410,7 @@ paths at 900 MHz and 900 MHz timing ECO (the ECO's path analysis and rounds),
 Coverage, reset checks and four-state simulation, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,
 Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
-place-fanout-2), and RTL freeze. From cts-1 on, timing is
+place-fanout-2), RTL freeze, and Netlist freeze. From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
 
 Route-7, route-8 and the tree trials were built from the RTL of c8f0118,

@@ -19,6 +19,12 @@ vars = { CORE_PERIOD_PS = "1111" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The power workload runs core_clk at the grade's period. The bench takes
+# the first period_ns that it is given, and sign-off adds the design's own
+# 1.149 ns after this one.
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # Against the routed base
 # The rounds resize, re-threshold, buffer and move standard cells only. The
 # logic is kept because no round restructures a cone.

@@ -28,7 +28,10 @@ of commit 5fd5054 (the round's step ran from the working tree just before
 that commit, whose last edits changed no figure), finished, streamed and
 signed off with the 900 MHz configuration (900 MHz timing ECO, section
 Round 1 on route-9). The picture
-above is route-9's final database. @@STATE@@
+above is route-9's final database. The netlist is frozen on route-9's base
+(Netlist freeze). The block is not signed off: the clock tree misses both
+limits, the mutant score is one short of its bar, and the 900 MHz grade
+breaks six corner spacings at the round's new wires.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,7 +45,7 @@ above is route-9's final database. @@STATE@@
 | hold at every corner, both modes | 0 at sign-off | pass, worst +8.7 ps at FF | sign-off, route-9 |
 | size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis. By unit, with every module kept (107,737 in all, RTL of 684a835): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 96,435 at synthesis; 110,767 standard cells in the final database, of which 2,413 are hold buffers | sign-off and own check, route-9; synth-hier |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-9 |
-| SLVT share | at most 35% of cells | 6.9% | own check, route-9 |
+| SLVT share | at most 35% of cells | 6.9%; 7.7% at 900 MHz | own check, route-9; round 1's count, eco900-r9 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.6 to 427.1 ps and 104.5 ps at SS, 203.9 to 303.3 ps and 99.4 ps at FF (route-9); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-9 and route-6 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-9 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; largest signal fanout 81 loads, 219.2 ps at FF (route-8) | sign-off, route-9; fanout report, route-8 |
@@ -52,8 +55,8 @@ above is route-9's final database. @@STATE@@
 | power | (reported) | 134.8 mW on the workload at TT | sign-off, route-9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
 | DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers | sign-off, route-9 |
-| 900 MHz after ECO | met at sign-off | round 1 (thresholds only) on a copy of route-9: setup at SS from -35.0 ps on 172 endpoints to -3.3 ps on 2, hold at FF +6.8 ps, 897 changed instances of the cap of 3,323 (27.0%), SLVT 7.7%; not finished, streamed or signed off | round 1 on route-9 (900 MHz timing ECO) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack fails only on the setup pending row, which had nothing left to cover and is removed; mutants are open | route-9 |
+| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | setup at SS +3.0 ps (route-9 at 1.111 ns: -35.0 ps on 172 endpoints), TT +50.8 ps, FF +62.4 ps; hold +6.8 ps at FF; 918 instances changed (914 re-thresholded, 4 larger cells) of the cap of 3,323 (27.6%), 14 nets routed around every standing wire; SLVT 7.7% | sign-off at 900 MHz, eco900-r9 |
+| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF FAIL, 25 checks pass; slack failed only on the setup pending row, which had nothing left to cover and is removed; mutants are open (route-9). 900 MHz: SIGNOFF FAIL, 25 checks pass (slack, LVS, power, IR, clocks, frozen among them); routing and DRC fail on six corner spacings at the round's new wires (two in DRC's sampled windows), the record because that run did not record; mutants are open | route-9; eco900-r9 |
 
 ## Where things are
 
@@ -154,12 +157,20 @@ Every miss below stands in `signoff/pending` with its figure.
   simulation, section Mutants).
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
-- The 900 MHz timing ECO: round 1 changes thresholds only, so that every
-  wire stands, and on a copy of route-9 it left setup at -3.3 ps on two
-  endpoints at 1.111 ns, an engine's match sequence (`m_seq`, every cell
-  already SLVT) and a dispatcher tracker bit at -0.1 ps (900 MHz timing
-  ECO, section Round 1 on route-9). Mending them needs a new wire: a larger
-  cell, or the majority restructuring of the sequence sum that the
-  specification allows, with a route that keeps the standing wires. The
-  round's database has not been finished, streamed or signed off, and the
-  views of both grades have not been written.
+- The 900 MHz grade (eco900-r9, round 1 on a copy of route-9): sign-off
+  at 900 MHz passes slack at every corner and mode (+3.0 ps setup at SS,
+  +6.8 ps hold at FF), LVS, power, IR, clocks and the frozen check. Routing
+  and DRC fail on six corner-to-corner spacings of 20 nm (one on M2, five
+  on M3; DRC's sampled windows hold two), each between a net that the
+  round's route laid and a net that it held as fixed metal (pending rows
+  `bolero_spt_900:drc:*` and `bolero_spt_900:routing:*`). The router holds
+  its new wires to the corner spacing among the nets that it routes, but
+  here not against a special net's shapes, which is how the route keeps
+  every standing wire (900 MHz timing ECO, section Sign-off of eco900-r9).
+  The next step is a route whose neighbours of the new wires are held in a
+  form that the router checks in full. The run was not recorded (pending
+  row `bolero_spt_900:record`); `make signoff-900` now records.
+- Release 1.0 has not been made. A clean `make signoff` of both grades
+  takes about eight hours on this machine (route-9's base alone took
+  7 h 19 min), longer than a working session, and the 900 MHz grade does
+  not pass sign-off yet.
