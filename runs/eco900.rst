@@ -269,6 +269,20 @@ form that the router checks in full (ordinary nets with their wires, or
 blockages) is the next thing to try; the self-test has no case for it,
 since the check is sign-off's DRC.
 
+Sign-off's frozen check counted 919 changed instances against the goal of
+3,323, one more than the round's own 918, as before (it counts one of the
+larger cells as moved too).
+
+Our own checks ran on eco900-r9 after it (``scripts/own_checks.sh`` with the
+900 MHz configuration, 7 min 10 s): scan shift passes on all ten chains
+(16,403 registers), the four-state reset check passes, SLVT is 7.7% (8,552
+of 110,767), utilization 52.7% and aspect 1.600 pass, and the clock tree
+report reads exactly route-9's (``core_clk`` 322.6 to 427.1 ps and 104.5 ps
+at SS, 203.9 to 303.3 ps and 99.4 ps at FF; ``ev_clk`` 158.5 to 163.1 ps
+and 95.3 to 98.8 ps), open on its pending row as at 870 MHz::
+
+    own checks: 3 passed, 1 open, 0 failed
+
 The first run of this sign-off failed LVS on the GDS of the route that
 extracted before writing (section Faults met on the way), and the next one
 failed power, because the workload ran ``core_clk`` at 1.149 ns while the

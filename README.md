@@ -45,14 +45,14 @@ breaks six corner spacings at the round's new wires.
 | hold at every corner, both modes | 0 at sign-off | pass, worst +8.7 ps at FF | sign-off, route-9 |
 | size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis. By unit, with every module kept (107,737 in all, RTL of 684a835): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 96,435 at synthesis; 110,767 standard cells in the final database, of which 2,413 are hold buffers | sign-off and own check, route-9; synth-hier |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-9 |
-| SLVT share | at most 35% of cells | 6.9%; 7.7% at 900 MHz | own check, route-9; round 1's count, eco900-r9 |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.6 to 427.1 ps and 104.5 ps at SS, 203.9 to 303.3 ps and 99.4 ps at FF (route-9); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-9 and route-6 |
+| SLVT share | at most 35% of cells | 6.9%; 7.7% at 900 MHz | own check, route-9 and eco900-r9 |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.6 to 427.1 ps and 104.5 ps at SS, 203.9 to 303.3 ps and 99.4 ps at FF (route-9); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-9 and route-6; eco900-r9 reads the same as route-9 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-9 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; largest signal fanout 81 loads, 219.2 ps at FF (route-8) | sign-off, route-9; fanout report, route-8 |
-| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-9 |
-| four-state reset | no control output unknown after reset | pass | own check, route-9 |
-| static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD) | sign-off, route-9 |
-| power | (reported) | 134.8 mW on the workload at TT | sign-off, route-9 |
+| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-9 and eco900-r9 |
+| four-state reset | no control output unknown after reset | pass | own check, route-9 and eco900-r9 |
+| static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD); 2.66% and 2.07% at 900 MHz | sign-off, route-9; eco900-r9 |
+| power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-9; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
 | DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers | sign-off, route-9 |
 | 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | setup at SS +3.0 ps (route-9 at 1.111 ns: -35.0 ps on 172 endpoints), TT +50.8 ps, FF +62.4 ps; hold +6.8 ps at FF; 918 instances changed (914 re-thresholded, 4 larger cells) of the cap of 3,323 (27.6%), 14 nets routed around every standing wire; SLVT 7.7% | sign-off at 900 MHz, eco900-r9 |
