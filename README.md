@@ -25,9 +25,10 @@ sign-off run and our own checks (Route-9: make signoff with the repair's
 new hold pass). The 900 MHz grade's figures are from eco900-r9, round 1 of
 the timing ECO run on a copy of route-9's final database with the scripts
 of commit 5fd5054 (the round's step ran from the working tree just before
-that commit, whose last edits changed no figure), finished, streamed and
-signed off with the 900 MHz configuration (900 MHz timing ECO, section
-Round 1 on route-9). The picture
+that commit, whose last edits changed no figure) and the route of
+c46479f, finished, streamed and signed off with the 900 MHz configuration
+of c43296a (900 MHz timing ECO, sections Round 1 on route-9 and Sign-off
+of eco900-r9). The picture
 above is route-9's final database. The netlist is frozen on route-9's base
 (Netlist freeze). The block is not signed off: the clock tree misses both
 limits, the mutant score is one short of its bar, and the 900 MHz grade
@@ -54,7 +55,7 @@ breaks six corner spacings at the round's new wires.
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD); 2.66% and 2.07% at 900 MHz | sign-off, route-9; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-9; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers | sign-off, route-9 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz LVS passes, and routing and DRC fail on six corner spacings at the round's new wires | sign-off, route-9; eco900-r9 |
 | 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | setup at SS +3.0 ps (route-9 at 1.111 ns: -35.0 ps on 172 endpoints), TT +50.8 ps, FF +62.4 ps; hold +6.8 ps at FF; 918 instances changed (914 re-thresholded, 4 larger cells) of the cap of 3,323 (27.6%), 14 nets routed around every standing wire; SLVT 7.7% | sign-off at 900 MHz, eco900-r9 |
 | sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF FAIL, 25 checks pass; slack failed only on the setup pending row, which had nothing left to cover and is removed; mutants are open (route-9). 900 MHz: SIGNOFF FAIL, 25 checks pass (slack, LVS, power, IR, clocks, frozen among them); routing and DRC fail on six corner spacings at the round's new wires (two in DRC's sampled windows), the record because that run did not record; mutants are open | route-9; eco900-r9 |
 
