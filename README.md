@@ -104,7 +104,9 @@ side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
 clone into an empty build folder, `.ci/run` passed in 16 min 50 s at commit
 d40eb7c and in 18 min 24 s at c8c0a4a, held to six threads on a shared
 machine (CI to global placement), and in 14 min 59 s at 4bce926 with its
-own thread counts and nothing else running (6 passed, 0 failed).
+own thread counts and nothing else running (6 passed, 0 failed), and in
+about 26 minutes at 57e7263 with nothing else running (6 passed,
+0 failed).
 `make signoff` runs outside CI. Route-8's base took about four hours from a
 clean checkout (3 h 1 min to the GDS, 43 minutes of sign-off and 4 minutes
 of our own checks); route-9's took 7 h 19 min on a machine that ran the
