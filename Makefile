@@ -23,7 +23,9 @@ include $(CONFIG)
 unexport FLOW_TEST_FREE
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+# It runs its stages one at a time: its do- targets name no order among
+# themselves, and make signoff runs with -j2.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
        WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # Stage inputs by content
@@ -152,6 +154,14 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
+# Rounds of the 900 MHz timing ECO
+# Rules name them in their prerequisites, which make expands as it reads.
+ECO900_ROUNDS := 1
+ECO900_LAST := $(lastword $(ECO900_ROUNDS))
+ECO900_SPEF_DIR ?=
+eco900_dir = $(BUILD)/results/asap7/bolero_spt/eco900_$(1)
+ECO900 := $(call eco900_dir,$(ECO900_LAST))
+
 # Sign-off
 # From a clean checkout this builds both grades to GDS and signs each off as
 # soon as its GDS is there, so that the base's sign-off runs while the 900
@@ -187,11 +197,6 @@ signoff-900: $(ECO900)/6_final.gds
 # its start (eco/extract.tcl) unless ECO900_SPEF_DIR names sign-off's for the
 # same database; the route always extracts its own, after writing its
 # database.
-ECO900_ROUNDS := 1
-ECO900_LAST := $(lastword $(ECO900_ROUNDS))
-ECO900_SPEF_DIR ?=
-eco900_dir = $(BUILD)/results/asap7/bolero_spt/eco900_$(1)
-ECO900 := $(call eco900_dir,$(ECO900_LAST))
 
 # Round N: copy, edits, route of the changed nets, final report and GDS. The
 # route runs in a session of its own (eco/route.tcl).
