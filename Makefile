@@ -43,7 +43,7 @@ PLACE_INPUTS = flow/place_fanout.tcl flow/place_global.tcl flow/regions.tcl flow
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
-ECO900_INPUTS = eco/common.tcl eco/round*.tcl eco/route.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
+ECO900_INPUTS = eco/common.tcl eco/round*.tcl eco/route.tcl eco/route.sh eco/route_check.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -199,7 +199,7 @@ signoff-900: $(ECO900)/6_final.gds
 # database.
 
 # Round N: copy, edits, route of the changed nets, final report and GDS. The
-# route runs in a session of its own (eco/route.tcl).
+# route and its rule check run in sessions of their own (eco/route.sh).
 define eco900_round
 $(call eco900_dir,$(1))/6_0_start.odb: $(2)
 	mkdir -p $$(@D)
@@ -230,10 +230,7 @@ $(call eco900_dir,$(1))/6_0_edit.changed: $(call eco900_dir,$(1))/6_0_edit.odb
 
 $(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_edit.odb
 	rm -f $$@
-	ECO_IN=$$< ECO_OUT=$$@ \
-	    openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) eco/route.tcl \
-	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_route.log 2>&1; \
-	    status=$$$$?; grep '^ECO\|^keep_wires' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_route.log; test $$$$status = 0
+	eco/route.sh $$< $$@ $(ROUTE_CORES) $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
 	test -s $$@
 
 $(call eco900_dir,$(1))/6_1_fill.odb: $(call eco900_dir,$(1))/6_0_round.odb

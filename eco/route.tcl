@@ -3,19 +3,26 @@
 # Reads the round's database (ECO_IN), whose changed nets have no wires, and
 # the lists that the round wrote beside it (.nets, .fill). Routes those nets
 # around every standing wire, which stays as it was (flow/keep_wires.tcl),
-# puts the fill back, extracts the routed database as sign-off does and
-# reports its slack at 1.111 ns. Writes ECO_OUT and its SDC. No cell other
-# than fill may change here.
+# with obstructions over the markers that the rule checker found after
+# earlier routes (ECO_KEEPOUTS, written by eco/route.sh), puts the fill back,
+# extracts the routed database as sign-off does and reports its slack at
+# 1.111 ns. Writes ECO_OUT and its SDC. No cell other than fill may change
+# here.
 source [file dirname [file normalize [info script]]]/common.tcl
 
 set stem [file rootname $::env(ECO_IN)]
 set nets [eco_read_list $stem.nets]
 set fill [eco_read_list $stem.fill]
 
+set markers {}
+if {[info exists ::env(ECO_KEEPOUTS)] && [file exists $::env(ECO_KEEPOUTS)]} {
+    set markers [split [string trim [eco_read_list $::env(ECO_KEEPOUTS)]] "\n"]
+}
+
 eco_load_db
 set before [eco_snapshot]
 if {[llength $nets]} {
-    keep_wires_route $nets [file rootname $::env(ECO_OUT)]_drc.rpt
+    keep_wires_route $nets [file rootname $::env(ECO_OUT)]_drc.rpt $markers
     check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
 }
 filler_placement $fill

@@ -208,22 +208,49 @@ proc keep_wires_antennas {} {
     }
 }
 
-# Routes the given nets, whose wires must already be destroyed, around every
-# standing wire. Antennas are checked once every net is ordinary again: the
-# antenna checker ran out of memory on the held nets.
-proc keep_wires_route {route_nets drc_report} {
-    set block [ord::get_db_block]
-    foreach name $route_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "keep_wires: no net $name"
-        }
-        if {[$net getWire] ne "NULL"} {
-            error "keep_wires: $name still has its wire"
+# A route net's wires, with 1 um around them
+proc keep_wires_extent {net} {
+    set margin [[ord::get_db_block] getDbUnitsPerMicron]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set box {}
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {![llength $box]} {
+                set box $edges
+            }
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+                [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
         }
     }
-    set standing [keep_wires_standing $route_nets]
-    set signatures [keep_wires_signatures $standing]
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Routing obstructions over the boxes of earlier markers, each 1 nm larger
+# on every side so that a corner-to-corner marker, which has no area, gets
+# one. The router then keeps its own spacing from them.
+proc keep_wires_keepouts {markers} {
+    set block [ord::get_db_block]
+    set margin [expr {[$block getDbUnitsPerMicron] / 1000}]
+    set obstructions {}
+    foreach marker $markers {
+        lassign $marker rule layer box
+        lassign $box x0 y0 x1 y1
+        lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    return $obstructions
+}
+
+# One route of the given nets around the held standing nets
+proc keep_wires_pass {standing drc_report} {
+    set block [ord::get_db_block]
     keep_wires_hold $standing
     # Guides left from the flow's global route name pins that the router
     # then cannot reach (DRT-0218): only the nets to route get new ones.
@@ -240,6 +267,31 @@ proc keep_wires_route {route_nets drc_report} {
     global_route -allow_congestion -verbose
     detailed_route -output_drc $drc_report -verbose 1
     keep_wires_release $standing
+}
+
+# Routes the given nets, whose wires must already be destroyed, around every
+# standing wire, with obstructions over the markers of earlier routes of the
+# same nets. Antennas are checked once every net is ordinary again: the
+# antenna checker ran out of memory on the held nets.
+proc keep_wires_route {route_nets drc_report {markers {}}} {
+    set block [ord::get_db_block]
+    foreach name $route_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "keep_wires: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+            error "keep_wires: $name still has its wire"
+        }
+    }
+    set standing [keep_wires_standing $route_nets]
+    set signatures [keep_wires_signatures $standing]
+    set obstructions [keep_wires_keepouts $markers]
+    puts "keep_wires: [llength $obstructions] obstructions over earlier markers"
+    keep_wires_pass $standing $drc_report
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
     keep_wires_check $signatures
     keep_wires_markers $drc_report
     keep_wires_antennas
@@ -248,4 +300,43 @@ proc keep_wires_route {route_nets drc_report} {
             error "keep_wires: $name was not routed"
         }
     }
+}
+
+# The router's rule checker around each routed net. It must run in a session
+# that has not routed: within the routing session it reuses the router's own
+# view, in which the held nets are still special, and finds nothing. Returns
+# each marker that names a routed net, as its rule, layer, box in database
+# units and nets.
+proc keep_wires_rule_check {route_nets report_stem} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set markers [dict create]
+    set index 0
+    foreach name $route_nets {
+        set report ${report_stem}_$index.rpt
+        drt::check_drc -box [keep_wires_extent [$block findNet $name]] -output_file $report \
+            -marker_name keep_wires_$index
+        set in [open $report]
+        set text [read $in]
+        close $in
+        set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+        set found [regexp -all -inline $pattern $text]
+        if {[llength $found] / 8 != [regexp -all {violation type} $text]} {
+            error "keep_wires: cannot read every marker of $report"
+        }
+        foreach {all rule sources x0 y0 x1 y1 layer} $found {
+            set nets [lmap source $sources { string map {net: "" \\ ""} $source }]
+            set ours 0
+            foreach net $nets {
+                if {$net in $route_nets} {
+                    set ours 1
+                }
+            }
+            if {!$ours} continue
+            set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]
+            dict set markers [list $rule $layer $box [lsort $nets]] 1
+        }
+        incr index
+    }
+    return [dict keys $markers]
 }
