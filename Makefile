@@ -168,22 +168,25 @@ ECO900 := $(call eco900_dir,$(ECO900_LAST))
 # MHz round is made. Each grade runs the signoff command on its
 # configuration and then our own checks on its database, whatever the
 # command says. Both record their figures in runs/signoff.csv, whose rows
-# name the configuration.
+# name the configuration. A release runs with SIGNOFF_FLAGS=--release, which
+# the command does not take together with --record, so that run compares its
+# figures with the recorded ones.
 SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-base signoff-900
 signoff:
 	$(MAKE) -k -j2 SIGNOFF_JOBS=7 signoff-base signoff-900
 
 # One grade alone
 signoff-base: $(RESULTS)/6_final.gds
-	signoff run signoff/bolero_spt.toml --record -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
+	signoff run signoff/bolero_spt.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
 	    status=$$?; tail -n 40 build/signoff.log; \
 	    scripts/own_checks.sh $(RESULTS) bolero_spt; own=$$?; \
 	    test $$status = 0 && test $$own = 0
 
 signoff-900: $(ECO900)/6_final.gds
 	python3 scripts/eco900_limits.py --check
-	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) --record -j $(SIGNOFF_JOBS) \
+	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; \
 	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own=$$?; \
 	    test $$status = 0 && test $$own = 0

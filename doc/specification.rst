@@ -1545,6 +1545,18 @@ other than fill changed, if the router leaves a marker or an antenna
 violation, or if a standing wire changed. No clock-tree cell changes, so no
 clock net is routed again.
 
+The router holds its new wires to the corner-to-corner spacing of M2 and
+M3 (20 nm) among the nets that it routes, but not against the held nets'
+shapes, and its own checker, run in the routing session, still sees those
+nets as fixed metal and finds nothing. ``eco/route.sh`` therefore checks
+each route in a new session (``eco/route_check.tcl``), with the router's
+checker in a box 1 um around every routed net, and keeps each marker that
+names a routed net. If there is one, the nets are routed again from the
+round's database with a routing obstruction over every marker found so
+far, 1 nm larger than the marker on each side, and the obstructions are
+removed before the database is written. It stops after five routes with
+markers left.
+
 The extraction rewrites every wire of the database that it reads, in its
 own order and without the router's patches, and a GDS streamed from such a
 database lost shapes. The round therefore reads an extraction made in a

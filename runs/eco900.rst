@@ -263,11 +263,9 @@ and 14 nm from a via of ``net19458``. The router knows the rule
 (``LEF58_CORNERSPACING`` of 20 nm on M2 and M3 in the kit's technology
 LEF, and its own passes count "Corner Spacing" markers among the nets that
 it routes), yet it did not hold its new shapes to it against these
-special nets' shapes. They stand as pending rows of the 900 MHz
-configuration (drc and routing), with the record. A route that keeps the neighbours of the new wires in a
-form that the router checks in full (ordinary nets with their wires, or
-blockages) is the next thing to try; the self-test has no case for it,
-since the check is sign-off's DRC.
+special nets' shapes. They stood as pending rows of the 900 MHz
+configuration (drc and routing), with the record, until the route was
+checked in a session of its own (next section).
 
 Sign-off's frozen check counted 919 changed instances against the goal of
 3,323, one more than the round's own 918, as before (it counts one of the
@@ -296,6 +294,101 @@ The views of both grades were written by hand with the commands of ``make
 views`` (11 min 28 s): GDS, abstract LEF, Liberty at SS and FF, netlist,
 SPEF and SDCs of route-9 in build/views/870mhz and of eco900-r9 in
 build/views/900mhz.
+
+Corner spacing at the new wires
+-------------------------------
+
+Sign-off's routing check runs the router's own rule checker
+(``drt::check_drc``) on a database that it reads in a fresh session. In the
+route's session the same checker, given a box around each routed net after
+the held nets were ordinary again, found nothing at all, not even the
+markers on untouched nets that a fresh session shows around them: it
+reuses the router's view of the design, in which the held nets are still
+special. Read in a new session, route-9's round 1 gave exactly sign-off's
+six corner spacings and no other marker on a routed net.
+
+``eco/route.sh`` now checks each route in a new session
+(``eco/route_check.tcl``) and, while markers name a routed net, routes the
+nets again from the round's database with an obstruction over each marker
+found so far. On round 1 of route-9 (``6_0_edit.odb`` of eco900-r9, 14 nets,
+14 threads, 39 min 26 s for three routes and their checks, commit 71f7f7a
+with four routes allowed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - obstructions
+     - router's passes, markers after each
+     - markers on routed nets, new session
+     - setup at SS / hold at FF, own extraction
+   * - 1
+     - 0
+     - 38, 0
+     - 6 (sign-off's six)
+     - +3.0 / +6.8 ps
+   * - 2
+     - 6
+     - 41, 6, 6, 0
+     - 1 (``net22505`` against ``_072268_`` on M3, one track east of the first)
+     - +3.0 / +6.8 ps
+   * - 3
+     - 7
+     - 41, 6, 6, 0
+     - 0
+     - +3.0 / +6.8 ps
+
+The second marker is the same line end of ``_072268_`` met from its other
+side: the router moved ``net22505``'s line end from the track west of it
+to the track east. The first route is the one that sign-off failed, so the
+checker was seen to find every one of sign-off's markers on it. We call the
+third route's database eco900-r9b.
+
+Sign-off of eco900-r9b
+----------------------
+
+The third route's database went through the final report and GDS by hand
+with the make steps' commands (12 min 1 s), and ``signoff run
+signoff/bolero_spt_900.toml -D round=eco900_1 --record -j 7`` ran on it in a
+scratch checkout of commit 71f7f7a with the 900 MHz rows taken out of the
+pending list, the build folder being route-9's. A clean rebuild of the base
+ran on the same machine (section What is not done), and about an hour
+into the run, while that rebuild's detailed router held 40 GB, the kernel's
+out-of-memory killer stopped the command's own process (12.7 GB). By then
+every check but routing, DRC, the record and the lock (no lock folder
+beside that checkout) had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, 36 of 36: setup at SS +3.0 ps (``u_dispatch.tracker[12].recent[1]``),
+       hold at FF +6.8 ps (``u_resolve.record_ram.macro/wd_in[68]``), the
+       same endpoints and figures as eco900-r9
+   * - frozen, lvs, power, ir, gatesim
+     - pass
+   * - mutants
+     - open, as before
+   * - size, structure, bench, design, coverage, equiv, crossings, grid,
+       placement, macros, electrical, parasitics, corners, rtl,
+       exceptions, constrained, clocks, sdc
+     - pass
+   * - routing, drc, record
+     - not read: the run was stopped before them
+
+So sign-off has not yet read the routing and DRC of eco900-r9b, and the
+900 MHz grade has no recorded sign-off figures. The clean rebuild's
+``make signoff`` will read both. The six corner spacings are gone by the
+router's own checker in a new session, which is the checker that sign-off's
+routing check runs.
+
+Our own checks passed on eco900-r9b after it (7 min 36 s): scan shift on
+all ten chains, the four-state reset, SLVT 7.7%, utilization 52.7% and
+aspect 1.600; the clock tree stays open on its pending row, as at 870 MHz::
+
+    own checks: 3 passed, 1 open, 0 failed
 
 Sign-off at 900 MHz
 -------------------
@@ -472,8 +565,11 @@ A round stops when a driven net has no extracted parasitics, when a later
 round lacks the base count, when a net changed without losing its wire for
 the route, when the rounds' total passes the cap, and when a register,
 macro, clock-tree cell or tap changed. The route stops when a standing wire
-changed, when the router leaves a marker, when an antenna violation is left
-and when a cell other than fill changed. ``eco/selftest.tcl`` (``make
+changed, when the router leaves a marker, when an antenna violation is left,
+when a cell other than fill changed, and when the checker in a new session
+still finds markers on the routed nets after five routes. The last check
+has no case in the self-test; its first route on route-9 was its bad input
+(section Corner spacing at the new wires). ``eco/selftest.tcl`` (``make
 eco900-selftest``) gives each check a bad input on the base's database. On
 route-9 it ran with sign-off's SS extraction of route-9 less its 1,000th
 net (the make step's commands, by hand, on commit c46479f): round 1's count check given a
@@ -542,11 +638,15 @@ Faults met on the way
 What is not done
 ----------------
 
-- The 900 MHz grade breaks two corner spacings at the round's new vias
-  (section Sign-off of eco900-r9), so it does not pass sign-off.
+- The routes that follow a marker are not bounded by a proof: a marker
+  can move to another track (route 2 above), and the route stops after
+  five routes with markers left.
 - The round's step and route ran by hand with the make steps' commands on
   route-9's build, not through ``make eco900`` from a clean checkout, and
-  ``make signoff`` with both grades has not run as a whole. Release 1.0 is
-  not reached.
+  ``make signoff`` with both grades has not run as a whole. A clean
+  rebuild of both grades was started from commit 629dfb8 and had not ended
+  when this record was written. Release 1.0 is not reached.
+- Sign-off has not read eco900-r9b's routing and DRC (section Sign-off of
+  eco900-r9b), and the 900 MHz grade has no recorded figures.
 - The round does not time the TT corner, the shift mode or the scan
   enable's paths; sign-off did, and they pass.

@@ -348,6 +348,18 @@ macro model and are estimates.
      - 0 after the second detailed-route pass; sign-off finds six corner spacings at the new wires (routing check; two of them in DRC's sampled windows)
      - not read
      - larger cells mend the sums that thresholds could not, and the route that holds standing nets as fixed metal keeps every other wire; SIGNOFF FAIL with 25 checks passed (slack, LVS, power at 136.7 mW, IR 2.66%), routing and DRC on the corner spacings that the router does not check against held nets, record not written; mutants open (900 MHz timing ECO, section Sign-off of eco900-r9)
+   * - eco900-r9b
+     - c8f0118
+     - round 1 of eco900-r9 routed again by ``eco/route.sh`` (commit 71f7f7a): each route checked in a new session, and routed again with obstructions over the markers; final database, GDS and sign-off at 900 MHz, stopped by the out-of-memory killer before routing and DRC
+     - 96,435
+     - 110,767 (918 of the cap of 3,323, as eco900-r9)
+     - at 1.111 ns: +3.0 after each of the three routes on our own extraction, +3.0 at sign-off
+     - 0
+     - pass at every corner and mode, worst +6.8 ps at FF
+     - 0 (14 nets)
+     - markers on the routed nets in a new session: 6, 1 and 0 after the three routes; sign-off's routing and DRC not read
+     - not read
+     - the router's checker sees the held nets as fixed metal within its session, so each route is checked in a new one, and the corner spacings go in three routes (39 min); every sign-off check that ended passed but the open mutants (900 MHz timing ECO, sections Corner spacing at the new wires and Sign-off of eco900-r9b)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

@@ -22,17 +22,20 @@ route-9, a run of `make signoff` from a clean checkout of commit 49961bc on
 that RTL: synthesis, our own clock tree (tree-6), detailed routing, the
 repair on the routed database, the final database and GDS, the full
 sign-off run and our own checks (Route-9: make signoff with the repair's
-new hold pass). The 900 MHz grade's figures are from eco900-r9, round 1 of
-the timing ECO run on a copy of route-9's final database with the scripts
-of commit 5fd5054 (the round's step ran from the working tree just before
-that commit, whose last edits changed no figure) and the route of
-c46479f, finished, streamed and signed off with the 900 MHz configuration
-of c43296a (900 MHz timing ECO, sections Round 1 on route-9 and Sign-off
-of eco900-r9). The picture
-above is route-9's final database. The netlist is frozen on route-9's base
-(Netlist freeze). The block is not signed off: the clock tree misses both
-limits, the mutant score is one short of its bar, and the 900 MHz grade
-breaks six corner spacings at the round's new wires.
+new hold pass). The 900 MHz grade's figures are from eco900-r9b, round 1
+of the timing ECO run on a copy of route-9's final database with the
+scripts of commit 5fd5054 (the round's step ran from the working tree just
+before that commit, whose last edits changed no figure), routed by
+`eco/route.sh` of 71f7f7a, finished, streamed and signed off with the
+900 MHz configuration of that commit (900 MHz timing ECO, sections Round 1
+on route-9, Corner spacing at the new wires and Sign-off of eco900-r9b).
+That sign-off run was stopped by the out-of-memory killer before its
+routing and DRC checks. Figures marked eco900-r9 come from the first route
+of the same round, whose other wires are the same. The picture above is
+route-9's final database. The netlist is frozen on route-9's base (Netlist
+freeze). The block is not signed off: the clock tree misses both limits,
+the mutant score is one short of its bar, and sign-off has not yet read the
+900 MHz grade's routing and DRC.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -46,18 +49,18 @@ breaks six corner spacings at the round's new wires.
 | hold at every corner, both modes | 0 at sign-off | pass, worst +8.7 ps at FF | sign-off, route-9 |
 | size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis. By unit, with every module kept (107,737 in all, RTL of 684a835): engines 8 x 4,293, dispatcher 18,472, class map 15,663, resolve 14,283, flow context 7,748, ingress 5,200, configuration 4,278, FIFO 4,031, match output 645, handoff 448, top level 2,625 | 96,435 at synthesis; 110,767 standard cells in the final database, of which 2,413 are hold buffers | sign-off and own check, route-9; synth-hier |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-9 |
-| SLVT share | at most 35% of cells | 6.9%; 7.7% at 900 MHz | own check, route-9 and eco900-r9 |
-| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.6 to 427.1 ps and 104.5 ps at SS, 203.9 to 303.3 ps and 99.4 ps at FF (route-9); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-9 and route-6; eco900-r9 reads the same as route-9 |
+| SLVT share | at most 35% of cells | 6.9%; 7.7% at 900 MHz | own check, route-9 and eco900-r9b |
+| clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.6 to 427.1 ps and 104.5 ps at SS, 203.9 to 303.3 ps and 99.4 ps at FF (route-9); best routed 319.2 to 416.9 ps and 97.7 ps at SS (route-6); `ev_clk` within both | own check, route-9 and route-6; eco900-r9b reads the same as route-9 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-9 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; largest signal fanout 81 loads, 219.2 ps at FF (route-8) | sign-off, route-9; fanout report, route-8 |
-| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-9 and eco900-r9 |
-| four-state reset | no control output unknown after reset | pass | own check, route-9 and eco900-r9 |
-| static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD); 2.66% and 2.07% at 900 MHz | sign-off, route-9; eco900-r9 |
+| scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-9 and eco900-r9b |
+| four-state reset | no control output unknown after reset | pass | own check, route-9 and eco900-r9b |
+| static IR drop | at most 3% per rail | 2.59% (VSS), 2.00% (VDD); 2.66% and 2.07% at 900 MHz | sign-off, route-9; eco900-r9 and eco900-r9b |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-9; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-8 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz LVS passes, and routing and DRC fail on six corner spacings at the round's new wires | sign-off, route-9; eco900-r9 |
-| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | setup at SS +3.0 ps (route-9 at 1.111 ns: -35.0 ps on 172 endpoints), TT +50.8 ps, FF +62.4 ps; hold +6.8 ps at FF; 918 instances changed (914 re-thresholded, 4 larger cells) of the cap of 3,323 (27.6%), 14 nets routed around every standing wire; SLVT 7.7% | sign-off at 900 MHz, eco900-r9 |
-| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF FAIL, 25 checks pass; slack failed only on the setup pending row, which had nothing left to cover and is removed; mutants are open (route-9). 900 MHz: SIGNOFF FAIL, 25 checks pass (slack, LVS, power, IR, clocks, frozen among them); routing and DRC fail on six corner spacings at the round's new wires (two in DRC's sampled windows), the record because that run did not record; mutants are open | route-9; eco900-r9 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz LVS passes; eco900-r9 failed routing and DRC on six corner spacings at the round's new wires, which the router's checker no longer finds on eco900-r9b; sign-off has not read its routing and DRC | sign-off, route-9; eco900-r9; eco900-r9b |
+| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | setup at SS +3.0 ps (route-9 at 1.111 ns: -35.0 ps on 172 endpoints), TT +50.8 ps, FF +62.4 ps; hold +6.8 ps at FF; 918 instances changed (914 re-thresholded, 4 larger cells) of the cap of 3,323 (27.6%), 14 nets routed around every standing wire, in three routes; SLVT 7.7% | sign-off at 900 MHz, eco900-r9 (TT, FF) and eco900-r9b (SS setup, FF hold) |
+| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF FAIL, 25 checks pass; slack failed only on the setup pending row, which had nothing left to cover and is removed; mutants are open (route-9). 900 MHz: no verdict, since the run was stopped before routing, DRC and the record; the 24 checks that ended pass (slack, LVS, power, IR, clocks, frozen among them) and mutants are open | route-9; eco900-r9b |
 
 ## Where things are
 
@@ -86,6 +89,7 @@ KLayout, Python 3 and, for `make model`, rumur.
     make place                   # the same, then the resizer and detailed placement
     make gds                     # clock tree, routing, repair on the routed database, finishing and GDS
     make signoff                 # both grades to GDS, each signed off (command and our own checks) once its GDS is there
+    make signoff SIGNOFF_FLAGS=--release   # the same with the release bars, compared with the recorded figures
     make signoff-base            # the base alone to GDS, its signoff run and our own checks
     make views                   # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both grades in build/views
     make eco900-paths            # the routed base's paths at 1.111 ns, sorted by cause
@@ -160,20 +164,20 @@ Every miss below stands in `signoff/pending` with its figure.
   simulation, section Mutants).
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
-- The 900 MHz grade (eco900-r9, round 1 on a copy of route-9): sign-off
-  at 900 MHz passes slack at every corner and mode (+3.0 ps setup at SS,
-  +6.8 ps hold at FF), LVS, power, IR, clocks and the frozen check. Routing
-  and DRC fail on six corner-to-corner spacings of 20 nm (one on M2, five
-  on M3; DRC's sampled windows hold two), each between a net that the
-  round's route laid and a net that it held as fixed metal (pending rows
-  `bolero_spt_900:drc:*` and `bolero_spt_900:routing:*`). The router holds
-  its new wires to the corner spacing among the nets that it routes, but
-  here not against a special net's shapes, which is how the route keeps
-  every standing wire (900 MHz timing ECO, section Sign-off of eco900-r9).
-  The next step is a route whose neighbours of the new wires are held in a
-  form that the router checks in full. The run was not recorded (pending
-  row `bolero_spt_900:record`); `make signoff-900` now records.
+- The 900 MHz grade (eco900-r9b, round 1 on a copy of route-9): the first
+  route of the round (eco900-r9) failed sign-off's routing and DRC on six
+  corner-to-corner spacings of 20 nm between its new wires and nets that it
+  held as fixed metal. The router's own checker sees the held nets as fixed
+  metal for as long as its session lasts, so `eco/route.sh` now checks each
+  route in a new session and routes again with obstructions over the
+  markers; the third route had none (900 MHz timing ECO, section Corner
+  spacing at the new wires). Sign-off of eco900-r9b was stopped by the
+  out-of-memory killer before routing, DRC and the record, while a clean
+  rebuild's detailed router held 40 GB, so the grade has no verdict and no
+  recorded figures yet. Every check that ended passed, but the mutants.
 - Release 1.0 has not been made. A clean `make signoff` of both grades
   takes about eight hours on this machine (route-9's base alone took
-  7 h 19 min), longer than a working session, and the 900 MHz grade does
-  not pass sign-off yet.
+  7 h 19 min), longer than a working session. A clean rebuild of both
+  grades was started from commit 629dfb8 and had not ended at this commit;
+  `make signoff` restarts a stopped rebuild at the stage that was stopped,
+  since stages compare their inputs by content.
