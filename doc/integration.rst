@@ -19,8 +19,9 @@ signoff`` from a clean checkout on the RTL of the current freeze (c8f0118)
 grade's from eco900-r9, round 1 of the ECO on a copy of route-9's final
 database (900 MHz timing ECO, section Round 1 on route-9). Pin positions
 were read from route-6's LEF view and are the same in route-9's. Neither
-grade is signed off: the base's clock tree misses its limits, and the 900
-MHz grade breaks corner spacings at its new vias (see The 900 MHz grade).
+grade is signed off: the base's clock tree misses its limits, and sign-off
+has not yet read the 900 MHz grade's routing and DRC (see The 900 MHz
+grade).
 
 The signals, formats and behaviour at the ports are specified in the
 Bolero-SPT interface page. This page covers what the chip needs around them.
@@ -229,7 +230,9 @@ modes and at SS, TT and FF.
      - 109.2 (``scan_en``)
      - 72.0 (``scan_en``)
 
-The 900 MHz grade's ports, in the sign-off run of eco900-r9 at 900 MHz:
+The 900 MHz grade's ports, in the sign-off run of eco900-r9 at 900 MHz.
+The generator gives the same table from the timing of eco900-r9b's sign-off
+run, whose only other wires are those of the 14 routed nets:
 
 .. list-table:: eco900-r9 at 900 MHz, worst slack (ps); from scripts/port_timing.py
    :header-rows: 1
@@ -631,13 +634,16 @@ ECO: 914 cells go to a faster threshold and four cells are made larger,
 are routed again, around every standing wire. The pins, macros, power
 grid, clock tree and every other wire are the base's, so the pin, clock
 and scan figures above hold for it. Its own port timing, power and drop
-are in the tables above. Sign-off of eco900-r9 at 900 MHz passes slack,
-LVS, power, IR, clocks and the frozen check among 25 passing checks. It
-fails routing and DRC on six corner-to-corner spacings of 20 nm that the
-round's new wires break against wires that the route held as fixed metal
-(one on M2, five on M3; DRC's sampled windows hold two of them), and its
-record, since that run did not write its figures; the mutants are open as
-at 870 MHz (900 MHz timing ECO, section Sign-off of eco900-r9).
+are in the tables above. Sign-off of eco900-r9 at 900 MHz passed slack,
+LVS, power, IR, clocks and the frozen check among 25 passing checks, and
+failed routing and DRC on six corner-to-corner spacings of 20 nm that the
+round's new wires broke against wires that the route held as fixed metal.
+The same round routed again (eco900-r9b) has no such marker by the
+router's own checker, and every sign-off check that ended on it passed but
+the open mutants. That run was stopped for memory before its routing and
+DRC checks (900 MHz timing ECO, sections Corner spacing at the new wires
+and Sign-off of eco900-r9b). The views in build/views/900mhz must be
+written again from eco900-r9b.
 
 Open items
 ----------
