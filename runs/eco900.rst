@@ -311,8 +311,8 @@ six corner spacings and no other marker on a routed net.
 (``eco/route_check.tcl``) and, while markers name a routed net, routes the
 nets again from the round's database with an obstruction over each marker
 found so far. On round 1 of route-9 (``6_0_edit.odb`` of eco900-r9, 14 nets,
-14 threads, 39 min 26 s for three routes and their checks, commit 71f7f7a
-with four routes allowed):
+14 threads, 39 min 26 s for three routes and their checks, with the
+scripts of commit 71f7f7a, which then allowed four routes):
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ beside that checkout) had ended:
 
 So sign-off has not yet read the routing and DRC of eco900-r9b, and the
 900 MHz grade has no recorded sign-off figures. The clean rebuild's
-``make signoff`` will read both. The six corner spacings are gone by the
+``make signoff`` runs both checks on its own round. The six corner spacings are gone by the
 router's own checker in a new session, which is the checker that sign-off's
 routing check runs.
 
