@@ -22,7 +22,12 @@ rules.
 Detailed routing does not repeat exactly from run to run (route-8 and
 route-9 ran the same inputs to global route and differed after the first
 pass of detailed routing, with 110,757 and 110,767 cells at the end), so a
-rebuilt base may differ from route-9's by a few cells and some wires. The
+rebuilt base may differ from route-9's by a few cells and some wires. A
+clean rebuild from commit 629dfb8 shows the same: its synthesized netlist
+(but the source paths in its attributes) and every instance's master,
+place and orientation after global placement, detailed placement, the
+clock tree and global routing equal route-9's, and its first pass of
+detailed routing left 39,394 markers where route-9's left 39,278. The
 900 MHz round therefore takes its base count from the database that it
 starts on, and its ``[frozen]`` check compares it with that database.
 
