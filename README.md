@@ -178,6 +178,10 @@ Every miss below stands in `signoff/pending` with its figure.
 - Release 1.0 has not been made. A clean `make signoff` of both grades
   takes about eight hours on this machine (route-9's base alone took
   7 h 19 min), longer than a working session. A clean rebuild of both
-  grades was started from commit 629dfb8 and had not ended at this commit;
-  `make signoff` restarts a stopped rebuild at the stage that was stopped,
-  since stages compare their inputs by content.
+  grades was started from commit 629dfb8 and had reached the route of the
+  repair on the routed database at this commit; `make signoff` restarts a
+  stopped rebuild at the stage that was stopped, since stages compare their
+  inputs by content. Up to global routing the rebuild equals route-9
+  instance by instance, and its repair left +22.2 ps of setup and +10.4 ps
+  of hold before that route (route-9: +25.1 ps of setup), so its base may
+  land on either side of zero setup at sign-off.
