@@ -43,6 +43,7 @@ PLACE_INPUTS = flow/place_fanout.tcl flow/place_global.tcl flow/regions.tcl flow
 CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl $(SDC_FILE)
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
+FINISH_INPUTS = flow/finish_touchup.tcl flow/touchup.tcl eco/common.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
 ECO900_INPUTS = eco/common.tcl eco/round*.tcl eco/route.tcl eco/route.sh eco/route_check.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
 
 $(STAMPS)/synth: FORCE
@@ -72,12 +73,17 @@ $(STAMPS)/cts: FORCE
 
 $(STAMPS)/route: FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(call code_lines,$(ROUTE_INPUTS) /dev/null); $(call config_lines,Routing,End); } | sha256sum > $@.new
+	@{ $(call code_lines,$(ROUTE_INPUTS) /dev/null); $(call config_lines,Routing,Finishing); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/eco: FORCE
 	@mkdir -p $(STAMPS)
 	@$(call code_lines,$(ECO_INPUTS)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/finish: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(call code_lines,$(FINISH_INPUTS)); $(call config_lines,Finishing,End); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(STAMPS)/eco900: FORCE
@@ -129,7 +135,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_repair.odb
 	test -s $@
 	$(ORFS) do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish
 	$(ORFS) do-finish
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb

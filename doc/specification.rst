@@ -1485,6 +1485,21 @@ parasitics. Route-5's repair ran before this check existed, with 2,243 clock
 nets on estimates, and saw the launch clock of the worst FF hold link at
 119 ps where sign-off reads 237 ps.
 
+The route of every net moved the worst setup endpoint by 13 to 23 ps
+(route-6 and route-9), and a clean rebuild's repair reached only +22.2 ps
+before that route, since detailed routing does not repeat exactly. The
+finishing step therefore mends what the route leaves (``flow/touchup.tcl``,
+run by the fill step's hook). The routed database is extracted in a session
+of its own, and on that SPEF every cell on a setup path under 5 ps at SS
+goes to SLVT, then every cell on a hold path under 5 ps at FF goes one
+threshold slower where its setup slack is at least 10 ps. These are the
+900 MHz round's threshold steps at the base period. Threshold twins share
+footprint and pins, so no cell moves and no wire changes, and registers,
+macros and the clock tree are left alone. The 5 ps margins rest on the
+agreement of our extraction with sign-off's, which read the same worst
+slacks on eco900-r9b (+3.0 ps setup, +6.8 ps hold). Where nothing lies under
+the margins, the routed database goes on unchanged.
+
 ECO to 900 MHz
 ~~~~~~~~~~~~~~
 

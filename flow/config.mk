@@ -95,3 +95,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_repair.tcl
 # stalls long before it ends.
 export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 
+# Finishing
+# The repair on the routed database routes every net again, which moves the
+# worst setup endpoint by 13 to 23 ps (route-6, route-9). The last misses are
+# mended by threshold swaps on the routed database (flow/touchup.tcl), which
+# the fill step runs since this design takes no metal fill.
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/finish_touchup.tcl
