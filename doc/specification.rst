@@ -1493,7 +1493,9 @@ run by the fill step's hook). The routed database is extracted in a session
 of its own, and on that SPEF every cell on a setup path under 5 ps at SS
 goes to SLVT, then every cell on a hold path under 5 ps at FF goes one
 threshold slower where its setup slack is at least 10 ps. These are the
-900 MHz round's threshold steps at the base period. Threshold twins share
+900 MHz round's threshold steps at the base period, except that the hold
+step goes one pass at a time and takes back a pass that leaves setup below
+its start and the margin, since it judges each cell alone. Threshold twins share
 footprint and pins, so no cell moves and no wire changes, and registers,
 macros and the clock tree are left alone. The 5 ps margins rest on the
 agreement of our extraction with sign-off's, which read the same worst

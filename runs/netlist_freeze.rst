@@ -31,5 +31,12 @@ detailed routing left 39,394 markers where route-9's left 39,278. The
 900 MHz round therefore takes its base count from the database that it
 starts on, and its ``[frozen]`` check compares it with that database.
 
+After the freeze the base's finishing step gained a threshold touch-up
+(``flow/touchup.tcl``, specification section Repair on the routed database).
+It runs on the routed database and changes only the threshold of cells on
+paths under 5 ps of setup or hold slack, so no frozen item changes: no cell
+moves, no wire changes, and registers, macros and the clock tree are left
+alone. Where no path lies under the margins it leaves the database as it is.
+
 The 900 MHz grade is made from the frozen base by the scripted rounds in
 eco/ (900 MHz timing ECO).
