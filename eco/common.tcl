@@ -299,26 +299,39 @@ proc eco_threshold_swaps {label margin} {
 # Slower thresholds for hold
 # A cell on a path under the hold margin at FF goes one threshold slower
 # (SLVT to LVT, LVT to RVT) where the setup slack through it keeps twice the
-# setup margin, because the slower twin costs setup there too.
+# setup margin, because the slower twin costs setup there too. Each cell is
+# judged alone, and a path with several slowed cells lost 6 ps of setup in
+# one pass on a routed database before its repair, so a pass that leaves
+# setup at SS below both its start and the margin is taken back.
 proc eco_threshold_hold {label hold_margin setup_margin} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set swapped 0
     foreach pass {1 2 3 4} {
+        lassign [eco_slack max SS] setup_start
         set candidates [dict create]
         dict for {name pin} [eco_path_cells min FF $hold_margin] {
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} continue
             set setup [get_property $pin slack_max]
             if {$setup eq "" || $setup < 2.0 * $setup_margin} continue
-            dict set candidates $name $stem[dict get {SL L L R} $vt]
+            dict set candidates $name [list $master $stem[dict get {SL L L R} $vt]]
         }
         if {[dict size $candidates] == 0} break
-        dict for {name twin} $candidates {
-            [$block findInst $name] swapMaster [$db findMaster $twin]
-            incr swapped
+        dict for {name pair} $candidates {
+            [$block findInst $name] swapMaster [$db findMaster [lindex $pair 1]]
         }
+        lassign [eco_slack max SS] setup_end
+        if {$setup_end < min($setup_start, $setup_margin)} {
+            dict for {name pair} $candidates {
+                [$block findInst $name] swapMaster [$db findMaster [lindex $pair 0]]
+            }
+            puts [format "ECO %s: hold pass %d taken back, it left setup at SS at %.1f ps" $label $pass $setup_end]
+            break
+        }
+        incr swapped [dict size $candidates]
         eco_report "$label hold threshold pass $pass, [dict size $candidates] cells"
     }
     puts "ECO $label: $swapped threshold swaps for hold"
