@@ -53,7 +53,8 @@ untouchable. It then works in this order:
    * - hold
      - every SLVT or LVT cell on a path under 5 ps of hold slack at FF goes
        one threshold slower, where the setup slack through it is at least
-       10 ps, in up to four passes
+       10 ps, in up to four passes; a pass that leaves setup at SS below
+       its start and 5 ps is taken back
      - the faster cells can take hold slack from paths that share them
    * - hand-off to the route
      - the fill goes, the larger cells are legalized with every other cell
