@@ -1543,7 +1543,7 @@ SLVT already then gets larger cells of the same threshold: each cell on the
 worst path to an endpoint under the margin is tried at every larger drive of
 its family, and the one change that gains the most at that endpoint stays,
 unless it leaves another endpoint worse than the step's start and below the
-margin, up to 20 cells a round. Then a cell on a path under the hold margin
+margin, up to 40 cells a round. Then a cell on a path under the hold margin
 at FF goes one threshold slower where the setup slack through it is at least
 twice the setup margin. Both margins are 5 ps.
 

@@ -48,7 +48,7 @@ untouchable. It then works in this order:
      - on the worst path to an endpoint still under 5 ps, each cell is
        tried at every larger drive of its family and threshold; the change
        that gains the most there stays, unless another endpoint ends worse
-       than the step's start and under the margin; up to 20 cells
+       than the step's start and under the margin; up to 40 cells
      - a path whose cells are all SLVT has no faster twin left
    * - hold
      - every SLVT or LVT cell on a path under 5 ps of hold slack at FF goes
