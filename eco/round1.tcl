@@ -22,9 +22,9 @@ eco_threshold_swaps "round 1" $setup_margin
 eco_report "round 1 after threshold swaps"
 
 # Paths whose cells are all SLVT already (the match sequence sum of the
-# record "900 MHz timing ECO"). Route-9 needed four larger cells, and the
-# clean rebuild of the base still had 0.9 ps of its 5 ps margin to go after
-# twenty.
+# record "900 MHz timing ECO"). Route-9 needed four larger cells; the clean
+# rebuild of the base took twenty, and then no larger cell gained on the
+# worst path, 0.9 ps above zero.
 eco_upsize "round 1" $setup_margin 40
 
 eco_threshold_hold "round 1" $hold_margin $setup_margin
