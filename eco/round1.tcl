@@ -27,6 +27,33 @@ eco_report "round 1 after threshold swaps"
 # worst path, 0.9 ps above zero.
 eco_upsize "round 1" $setup_margin 40
 
+# Buffers where sizing cannot carry the load
+# Where no larger cell gains any more (on the clean rebuild of the base, the
+# tracker's recent count at 0.9 ps), the resizer's setup repair splits the
+# loads of the path's nets with buffers and sizes the cells it meets, on the
+# endpoints under the margin alone. It keeps to the flow's usable cells, and
+# pin swaps and gate clones are left out, so that every change is a new
+# buffer or a new master, as the count reads them. Registers, macros and the
+# clock tree are marked dont-touch by eco_protect, which the resizer keeps.
+proc round1_buffers {label margin} {
+    lassign [eco_slack max SS] worst
+    if {$worst >= $margin} {
+        puts [format "ECO %s: setup at SS %.1f ps, no buffers needed" $label $worst]
+        return
+    }
+    eco_dont_use BUFx2_ASAP7_75t_SL
+    foreach pattern $::eco_dont_use_patterns {
+        set cells [get_lib_cells -quiet $pattern]
+        if {[llength $cells]} {
+            set_dont_use $cells
+        }
+    }
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -skip_size_down -skip_last_gasp -max_passes 20 -verbose
+    eco_report "$label after buffers"
+}
+round1_buffers "round 1" $setup_margin
+
 eco_threshold_hold "round 1" $hold_margin $setup_margin
 eco_report "round 1 end, before the route"
 eco_unroute "round 1" $before
