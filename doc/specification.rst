@@ -1543,12 +1543,18 @@ SLVT already then gets larger cells of the same threshold: each cell on the
 worst path to an endpoint under the margin is tried at every larger drive of
 its family, and the one change that gains the most at that endpoint stays,
 unless it leaves another endpoint worse than the step's start and below the
-margin, up to 40 cells a round. Then a cell on a path under the hold margin
+margin, up to 40 cells a round. Where no larger cell gains any more and an
+endpoint is still under the margin, the resizer's setup repair runs on the
+endpoints under the margin. It may split a net's loads with a buffer, put
+a buffer in a long net or size the cells it meets, with the cells that the
+flow may use, and it makes no pin swap and no gate clone, so that each of
+its changes is a new buffer or a new master as the count reads them. Then a
+cell on a path under the hold margin
 at FF goes one threshold slower where the setup slack through it is at least
 twice the setup margin. Both margins are 5 ps.
 
-The larger cells are legalized with every other cell locked, and the nets of
-those cells lose their wires. ``eco/route.tcl`` then routes them, in a
+The new and larger cells are legalized with every other cell locked, and
+the nets of those cells lose their wires. ``eco/route.tcl`` then routes them, in a
 session of its own, around every standing wire (``flow/keep_wires.tcl``):
 each standing net is made special for the route, with a special-wire copy
 of each of its shapes, which the global and detailed routers take as fixed

@@ -50,6 +50,11 @@ untouchable. It then works in this order:
        that gains the most there stays, unless another endpoint ends worse
        than the step's start and under the margin; up to 40 cells
      - a path whose cells are all SLVT has no faster twin left
+   * - buffers
+     - where an endpoint is still under 5 ps and no larger cell gains, the
+       resizer's setup repair on the endpoints under 5 ps, with the flow's
+       usable cells, no pin swap and no gate clone
+     - a driver whose load no larger size carries needs its loads split
    * - hold
      - every SLVT or LVT cell on a path under 5 ps of hold slack at FF goes
        one threshold slower, where the setup slack through it is at least
@@ -57,9 +62,10 @@ untouchable. It then works in this order:
        its start and 5 ps is taken back
      - the faster cells can take hold slack from paths that share them
    * - hand-off to the route
-     - the fill goes, the larger cells are legalized with every other cell
-       locked, and their nets lose their wires
-     - a larger cell has another footprint and other pin shapes
+     - the fill goes, the new and larger cells are legalized with every
+       other cell locked, and their nets lose their wires
+     - a larger cell has another footprint and other pin shapes, and a new
+       buffer has no place and no wires yet
    * - checks
      - the count against the cap, no register, macro, clock-tree cell or
        tap changed, every changed net without its wire
