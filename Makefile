@@ -44,7 +44,8 @@ CTS_INPUTS = flow/cts_prepare.tcl flow/clock_tree.tcl flow/cts_finish.tcl flow/s
 ROUTE_INPUTS = $(wildcard flow/route_*.tcl)
 ECO_INPUTS = flow/net_names.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_route.tcl
 FINISH_INPUTS = flow/finish_touchup.tcl flow/touchup.tcl eco/common.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
-ECO900_INPUTS = eco/common.tcl eco/round*.tcl eco/route.tcl eco/route.sh eco/route_check.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
+ECO900_INPUTS = eco/common.tcl eco/round*.tcl eco/extract.tcl flow/eco_procs.tcl flow/keep_wires.tcl flow/layer_rc.tcl constraints/func.sdc constraints/func_test.sdc
+ECO900_ROUTE_INPUTS = eco/route.tcl eco/route.sh eco/route_check.tcl
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(STAMPS)
@@ -89,6 +90,11 @@ $(STAMPS)/finish: FORCE
 $(STAMPS)/eco900: FORCE
 	@mkdir -p $(STAMPS)
 	@$(call code_lines,$(ECO900_INPUTS)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/eco900_route: FORCE
+	@mkdir -p $(STAMPS)
+	@$(call code_lines,$(ECO900_ROUTE_INPUTS)) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 .PHONY: FORCE
@@ -237,7 +243,7 @@ $(call eco900_dir,$(1))/6_0_edit.odb: $(call eco900_dir,$(1))/6_0_start.odb $(ST
 $(call eco900_dir,$(1))/6_0_edit.changed: $(call eco900_dir,$(1))/6_0_edit.odb
 	test -s $$@
 
-$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_edit.odb
+$(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_edit.odb $(STAMPS)/eco900_route
 	rm -f $$@
 	eco/route.sh $$< $$@ $(ROUTE_CORES) $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
 	test -s $$@

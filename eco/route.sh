@@ -16,14 +16,24 @@ logs=$4
 stem=${out%.odb}
 root=$(dirname "$(dirname "$(readlink -f "$0")")")
 
-rm -f "$stem.keepouts" "$stem.markers"
-touch "$stem.keepouts"
+rm -f "$stem.keepouts" "$stem.markers" "$stem.released" "$stem.released.new"
+touch "$stem.keepouts" "$stem.released"
 for route in 1 2 3 4 5; do
-    ECO_IN=$in ECO_OUT=$out ECO_KEEPOUTS=$stem.keepouts \
+    if ! ECO_IN=$in ECO_OUT=$out ECO_KEEPOUTS=$stem.keepouts ECO_RELEASED=$stem.released \
         openroad -exit -no_init -no_splash -threads "$threads" "$root/eco/route.tcl" \
-        > "$logs/6_0_route_$route.log" 2>&1 || { tail -n 20 "$logs/6_0_route_$route.log"; exit 1; }
+        > "$logs/6_0_route_$route.log" 2>&1; then
+        tail -n 20 "$logs/6_0_route_$route.log"
+        # Markers against held nets: those nets are routed too next time.
+        if [ -s "$stem.released.new" ]; then
+            echo "ECO route: route $route left markers against held nets $(cat "$stem.released.new"), released for the next route"
+            tr ' ' '\n' < "$stem.released.new" >> "$stem.released"
+            rm -f "$stem.released.new"
+            continue
+        fi
+        exit 1
+    fi
     grep '^ECO\|^keep_wires' "$logs/6_0_route_$route.log"
-    ECO_IN=$in ECO_OUT=$out ECO_MARKERS=$stem.markers \
+    ECO_IN=$in ECO_OUT=$out ECO_MARKERS=$stem.markers ECO_RELEASED=$stem.released \
         openroad -exit -no_init -no_splash -threads "$threads" "$root/eco/route_check.tcl" \
         > "$logs/6_0_check_$route.log" 2>&1 || { tail -n 20 "$logs/6_0_check_$route.log"; exit 1; }
     grep '^ECO' "$logs/6_0_check_$route.log"

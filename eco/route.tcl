@@ -19,17 +19,66 @@ if {[info exists ::env(ECO_KEEPOUTS)] && [file exists $::env(ECO_KEEPOUTS)]} {
     set markers [split [string trim [eco_read_list $::env(ECO_KEEPOUTS)]] "\n"]
 }
 
+# Held nets released by earlier routes
+# A larger cell's pins can sit under a held net's wire, which the router
+# cannot move, and the short stays for every pass (three M2 shorts at the
+# round's pins on the clean rebuild of the base). Such a held net loses its
+# wire and is routed with the round's nets from the next route on. A clock
+# net is never released, since the tree stays as built.
+set released {}
+if {[info exists ::env(ECO_RELEASED)] && [file exists $::env(ECO_RELEASED)]} {
+    set released [eco_read_list $::env(ECO_RELEASED)]
+}
+
+proc held_in_markers {drc_report route_nets} {
+    set in [open $drc_report]
+    set text [read $in]
+    close $in
+    set held {}
+    foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        set nets {}
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend nets [string map {\\ ""} $name]
+            }
+        }
+        if {![llength [lmap name $nets { if {$name in $route_nets} { set name } else continue }]]} continue
+        foreach name $nets {
+            if {$name ni $route_nets && $name ni $held} {
+                lappend held $name
+            }
+        }
+    }
+    return $held
+}
+
 eco_load_db
+set block [ord::get_db_block]
+foreach name $released {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        error "ECO route: $name cannot be released"
+    }
+}
+keep_wires_destroy $released
+set nets [concat $nets $released]
+
 set before [eco_snapshot]
 if {[llength $nets]} {
-    keep_wires_route $nets [file rootname $::env(ECO_OUT)]_drc.rpt $markers
+    set drc_report [file rootname $::env(ECO_OUT)]_drc.rpt
+    if {[catch {keep_wires_route $nets $drc_report $markers} message]} {
+        if {[info exists ::env(ECO_RELEASED)] && [file exists $drc_report]} {
+            eco_write_list $::env(ECO_RELEASED).new [held_in_markers $drc_report $nets]
+        }
+        error $message
+    }
     check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
 }
 filler_placement $fill
 global_connect
 check_placement -verbose
 eco_check_unchanged $before
-puts "ECO route: [llength $nets] nets routed, every standing wire unchanged"
+puts "ECO route: [llength $nets] nets routed ([llength $released] of them released held nets), every standing wire unchanged"
 
 # The database is written before the extraction, which rewrites every wire
 # in its own order without the router's patches, and the GDS streamed from

@@ -13,6 +13,9 @@ proc read_lines {path} {
 }
 
 set nets [read_lines [file rootname $::env(ECO_IN)].nets]
+if {[info exists ::env(ECO_RELEASED)] && [file exists $::env(ECO_RELEASED)]} {
+    lappend nets {*}[read_lines $::env(ECO_RELEASED)]
+}
 read_db $::env(ECO_OUT)
 set markers [keep_wires_rule_check $nets [file rootname $::env(ECO_MARKERS)]_check]
 set out [open $::env(ECO_MARKERS) w]
