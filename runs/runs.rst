@@ -360,6 +360,18 @@ macro model and are estimates.
      - markers on the routed nets in a new session: 6, 1 and 0 after the three routes; sign-off's routing and DRC not read
      - not read
      - the router's checker sees the held nets as fixed metal within its session, so each route is checked in a new one, and the corner spacings go in three routes (39 min); every sign-off check that ended passed but the open mutants (900 MHz timing ECO, sections Corner spacing at the new wires and Sign-off of eco900-r9b)
+   * - route-10
+     - c8f0118
+     - ``make signoff`` from a clean checkout of 3e9e30b, taken to 9284865 at the end of the clock tree stage (900 MHz round only): final database, GDS and full sign-off with ``--record``
+     - 96,435
+     - 110,751 standard cells in the final database
+     - +9.1 at sign-off, as the touch-up read (+25.4 after the repair before its route, -2.4 after that route; -28.7 at global route)
+     - 0 at sign-off
+     - pass at every corner and mode, worst +9.8 ps at FF (1,958 buffers at the tree, 176 at global route, 1 in the repair)
+     - 0
+     - 0 after six detailed-route iterations (38,625 markers after the first) and after five in the repair's route; DRC and routing checks pass
+     - 15,796
+     - the route of every net took 27.8 ps and the finishing touch-up won it back with seven SLVT cells; SIGNOFF OPEN with 27 checks passed and only the mutants open; clock tree 322.1 to 411.5 ps and 89.4 ps at SS (Route-10: make signoff from a clean checkout, with the finishing touch-up)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

@@ -3,16 +3,16 @@ bolero_spt,bench_cycles,56736
 bolero_spt,bench_inorder_bytes_per_kcycle,7996
 bolero_spt,bench_window_end_ns,33934
 bolero_spt,bench_window_start_ns,15550
-bolero_spt,cell_area_um2,15797.4
+bolero_spt,cell_area_um2,15796.2
 bolero_spt,core_area_um2,86266.9
 bolero_spt,die_area_um2,88893.7
 bolero_spt,excepted_endpoints,560
 bolero_spt,exceptions,11
-bolero_spt,hold_slack_ns,0.008736
+bolero_spt,hold_slack_ns,0.009809
 bolero_spt,max_delays_ns,11.149
 bolero_spt,period_ns,1.149
-bolero_spt,power_mw,134.812
-bolero_spt,setup_slack_ns,0.00192
+bolero_spt,power_mw,134.804
+bolero_spt,setup_slack_ns,0.009101
 bolero_spt,synth_cells,96435
 bolero_spt,timed_endpoints,92779
-bolero_spt,wire_length_um,1.22048e+06
+bolero_spt,wire_length_um,1.22064e+06
