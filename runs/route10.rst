@@ -7,8 +7,8 @@ c8f0118 and with tree-6. It started from commit 3e9e30b and was stopped
 once, at the end of the clock tree stage, to take commit 9284865, which
 changed only the 900 MHz round (round 1's buffer step). Every stage of the
 base therefore equals a run from 9284865, and the base differs from route-9
-only in the finishing touch-up on the routed database (Repair on the routed
-database, section Touch-up after the route). The machine was about as fast
+only in the finishing touch-up on the routed database (specification,
+section Repair on the routed database). The machine was about as fast
 as route-8's:
 
 .. list-table::
