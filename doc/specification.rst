@@ -1580,6 +1580,13 @@ far, 1 nm larger than the marker on each side, and the obstructions are
 removed before the database is written. It stops after five routes with
 markers left.
 
+A larger cell's pin can also come to lie under a held net's wire, which the
+router may not move, and then the short stays through every pass. When a
+route ends with markers, each held net that a marker names together with a
+routed net is released: the next route destroys its wire and routes it with
+the round's nets. A clock net is never released, since the tree stays as
+built.
+
 The extraction rewrites every wire of the database that it reads, in its
 own order and without the router's patches, and a GDS streamed from such a
 database lost shapes. The round therefore reads an extraction made in a

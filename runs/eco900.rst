@@ -397,6 +397,86 @@ aspect 1.600; the clock tree stays open on its pending row, as at 870 MHz::
 
     own checks: 3 passed, 1 open, 0 failed
 
+Round 1 on route-10
+-------------------
+
+In route-10's ``make signoff`` the round ran on a copy of that clean
+rebuild's final database (110,751 standard cells, a cap of 3,322) with our
+own extraction of it, 8 threads for the round's edits and 14 for the
+route, beside the base's sign-off. The round's step is commit 9284865's.
+Its route, after the first route failed as described below, is commit
+60d3d8c's::
+
+    ECO round 1 start: setup at SS WNS -27.8 ps, TNS -1896.1 ps, 173 endpoints; hold at FF WNS 9.8 ps, TNS 0.0 ps, 0 endpoints
+    ECO round 1 threshold pass 1, 716 cells: setup at SS WNS -18.4 ps, TNS -376.1 ps, 58 endpoints; ...
+    ECO round 1 threshold pass 2, 33 cells: setup at SS WNS -8.6 ps, TNS -66.1 ps, 22 endpoints; ...
+    ECO round 1 threshold pass 8, 1 cells: setup at SS WNS -8.5 ps, TNS -17.4 ps, 7 endpoints; ...
+    ECO round 1: 786 threshold swaps
+    ECO round 1: 26 cells made larger
+    ECO round 1 after larger cells: setup at SS WNS 5.4 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 7.6 ps, TNS 0.0 ps, 0 endpoints
+    ECO round 1: setup at SS 5.4 ps, no buffers needed
+    ECO round 1: 0 threshold swaps for hold
+    ECO round 1: 77 nets to route
+    ECO round 1: SLVT 8433 of 110751 counted cells (7.6%)
+    ECO round 1: 0 added, 0 removed, 26 resized, 785 re-thresholded, 0 moved; 811 of the cap of 3322 (24.4%)
+
+The thresholds left seven endpoints under zero, in the same cones as on
+route-9: the tracker's ``recent`` counts behind the dispatcher's issue
+compare and the match sequence sums of engines 2 and 6. Twenty-six larger
+cells, more than the twenty that the old limit allowed, brought the worst
+endpoint to +5.4 ps, so the buffer step had nothing to do. Seven of them
+are buffers from placement and the slew repair, made BUFx10 or BUFx12f.
+One cell that a threshold pass had swapped was made larger too, so the
+round counts 785 re-thresholded and 26 resized instances for 786 swaps.
+
+The first route of the 77 nets ran all of the router's 64 passes (26 min)
+and left three shorts on M2, each between a routed net and a held one
+(``net23345``, ``net17828`` and ``_071497_``): a larger cell's pin now lay
+under a held wire that the router may not move. ``eco/route.sh`` then
+released those three nets, which lost their wires and were routed with the
+round's nets in the second route. That route ended clean in its fourth pass
+(204, 15, 6 and 0 markers)::
+
+    ECO route: route 1 left markers against held nets net23345 net17828 _071497_, released for the next route
+    ECO route: 80 nets routed (3 of them released held nets), every standing wire unchanged
+    ECO after the route: setup at SS WNS 2.3 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 7.6 ps, TNS 0.0 ps, 0 endpoints
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - setup at SS, WNS
+     - TNS
+     - failing endpoints
+     - hold at FF, WNS
+     - changed instances
+   * - start (route-10 at 1.111 ns)
+     - -27.8 ps
+     - -1,896.1 ps
+     - 173
+     - +9.8 ps
+     - 0
+   * - threshold passes (786 cells to SLVT)
+     - -8.5 ps
+     - -17.4 ps
+     - 7
+     - +7.6 ps
+     - 786
+   * - larger cells (26)
+     - +5.4 ps
+     - 0
+     - 0
+     - +7.6 ps
+     - 811 (24.4% of the cap)
+   * - route of 80 nets, own extraction
+     - +2.3 ps
+     - 0
+     - 0
+     - +7.6 ps
+     - 811 (24.4% of the cap)
+
+The new wires took 3.1 ps of the 5 ps margin, against 2.0 ps on route-9.
+
 Sign-off at 900 MHz
 -------------------
 
