@@ -111,7 +111,7 @@ about 26 minutes at 57e7263 with nothing else running (6 passed,
 0 failed).
 `make signoff` runs outside CI. Route-10's base took 3 h 43 min from a
 clean checkout to its GDS, 1 h 8 min of sign-off at `-j 7` and about
-8 minutes of our own checks; route-9's took 7 h 19 min in all on a machine
+9 minutes of our own checks; route-9's took 7 h 19 min in all on a machine
 that ran the flow at about half that speed. The 900 MHz round adds about
 45 minutes for its edits (beside the base's sign-off), 3 to 30 minutes for
 its route and about 15 for its final report and GDS, and then its own
