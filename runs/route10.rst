@@ -142,3 +142,18 @@ what the touch-up read:
 DRC, LVS, routing (0 router markers), electrical and IR drop (2.59%) pass,
 and power on the workload is 134.8 mW at TT. The run wrote its figures to
 ``runs/signoff.csv``.
+
+Release run of the base
+-----------------------
+
+On the same build, ``make signoff-base SIGNOFF_FLAGS=--release`` ran the
+command with the release bars (1 h 6 min at ``-j 7``, beside the 900 MHz
+round's route). Every figure lies within 2% of the rows that the record run
+had just written, and the only failed check is the mutants, which a
+release run no longer takes as open::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL bolero_spt (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the base is signed off in every check but the mutant score (25 of 30
+caught, bar 26), which stays on the pending list with its five survivors.
