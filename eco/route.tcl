@@ -68,7 +68,10 @@ if {[llength $nets]} {
     set drc_report [file rootname $::env(ECO_OUT)]_drc.rpt
     if {[catch {keep_wires_route $nets $drc_report $markers} message]} {
         if {[info exists ::env(ECO_RELEASED)] && [file exists $drc_report]} {
-            eco_write_list $::env(ECO_RELEASED).new [held_in_markers $drc_report $nets]
+            set held [held_in_markers $drc_report $nets]
+            if {[llength $held]} {
+                eco_write_list $::env(ECO_RELEASED).new $held
+            }
         }
         error $message
     }

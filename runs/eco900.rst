@@ -477,6 +477,21 @@ round's nets in the second route. That route ended clean in its fourth pass
 
 The new wires took 3.1 ps of the 5 ps margin, against 2.0 ps on route-9.
 
+The rule check in a new session then found 33 markers at the second
+route's wires, nearly all corner spacings of 20 nm on M2 and M3 (the case
+of section Corner spacing at the new wires) and four end-of-line rules on
+M4 around one net. The third route, with obstructions over those 33
+markers, stopped at six markers from its fourth pass on, all at one net
+(``_032758_`` at 190.29, 132.18 um), between its own wire and the two
+obstructions over its earlier corner spacings with ``net23574`` and the
+clock net ``ctree_leaf_227_net``. The obstructions sit where that net must
+reach its pin. Route-9's round met the same spot and cleared it in its
+third route. No held net was named, but the route script still read the
+empty list as released nets and would have routed the same way twice more,
+so the run was stopped there, and the list is now written only when it
+names a net. The 900 MHz grade of route-10 therefore has no routed
+database, and its sign-off did not run.
+
 Sign-off at 900 MHz
 -------------------
 
@@ -724,6 +739,13 @@ Faults met on the way
 
 What is not done
 ----------------
+
+- Round 1 on route-10 has no routed database: its third route stalled at
+  six markers between one net and the obstructions over its own earlier
+  markers (section Round 1 on route-10). An obstruction that shorts with
+  the net that it was put there for needs to be dropped or cut back to
+  the other net's side before the next route. This was not written in the
+  session, so the 900 MHz grade of route-10 has no sign-off.
 
 - The routes that follow a marker are not bounded by a proof: a marker
   can move to another track (route 2 above), and the route stops after

@@ -372,6 +372,18 @@ macro model and are estimates.
      - 0 after six detailed-route iterations (38,625 markers after the first) and after five in the repair's route; DRC and routing checks pass
      - 15,796
      - the route of every net took 27.8 ps and the finishing touch-up won it back with seven SLVT cells; SIGNOFF OPEN with 27 checks passed and only the mutants open; clock tree 322.1 to 411.5 ps and 89.4 ps at SS (Route-10: make signoff from a clean checkout, with the finishing touch-up)
+   * - eco900-r10
+     - c8f0118
+     - round 1 of the 900 MHz ECO in route-10's ``make signoff``, on a copy of its final database (edits of 9284865, route of 60d3d8c); stopped in the third route
+     - 96,435
+     - 110,751 (785 re-thresholded, 26 resized: 811 of the cap of 3,322)
+     - at 1.111 ns: -27.8 on route-10, +5.4 after the edits, +2.3 after the second route on our own extraction
+     - -1,896.1 on route-10, 0 after the second route
+     - +7.6 ps at FF after the second route
+     - 0 (80 nets)
+     - first route: 3 shorts with held wires after 64 passes, whose nets were released; second route clean in the router, 33 markers in a new session; third route stalled at 6 markers between one net and the obstructions over its own earlier markers
+     - not read
+     - twenty-six larger cells were needed, past the old limit of twenty; held nets that a new pin shorts with are now released and routed; no routed database and no sign-off (900 MHz timing ECO, section Round 1 on route-10)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

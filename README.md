@@ -33,7 +33,8 @@ them on the same RTL. The picture above is route-10's final database. The
 netlist is frozen on route-9's base (Netlist freeze), and route-10 rebuilds
 it with the touch-up added. The block is not signed off: the clock tree
 misses both limits, the mutant score is one short of its bar, and the
-900 MHz grade's sign-off had not ended when these figures were written.
+900 MHz grade of route-10 has no routed database (its third route
+stalled), so that grade has no sign-off verdict.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,9 +57,9 @@ misses both limits, the mutant score is one short of its bar, and the
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz the round's route leaves no marker in the router's checker in a new session | sign-off, route-10; eco900-r10 |
-| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | setup at SS +2.3 ps after the round's route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints); hold +7.6 ps at FF; 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), 77 nets routed around every standing wire, with 3 held nets released in the second route; SLVT 7.6%. Route-9's round read +3.0 ps at sign-off (eco900-r9b) | eco900-r10, our own extraction; eco900-r9b |
-| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN, 27 checks pass and only the mutants are open (route-10). 900 MHz: the sign-off of eco900-r10 had not ended when this was written | route-10; eco900-r10 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route, and route-10's round still had 6 after its third | sign-off, route-10; eco900-r9b; eco900-r10 |
+| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | route-10's round: setup at SS +2.3 ps after its second route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints), hold +7.6 ps at FF, 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), SLVT 7.6%, but its route did not end clean and it was not signed off. Route-9's round: +3.0 ps at SS at sign-off, hold +6.8 ps, 918 of the cap of 3,323 | eco900-r10, our own extraction; eco900-r9b, sign-off |
+| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN with `--record`, 27 checks pass and only the mutants are open; with `--release` SIGNOFF FAIL, 28 checks pass (the record among them) and only the mutants fail (route-10). 900 MHz: no verdict; eco900-r9b's run was stopped before routing and DRC, and eco900-r10 has no routed database | route-10; eco900-r9b; eco900-r10 |
 
 ## Where things are
 
@@ -167,11 +168,18 @@ Every miss below stands in `signoff/pending` with its figure.
   3,322. Its first route left three shorts between new pins and held wires
   through all 64 passes, so `eco/route.sh` now releases such held nets and
   routes them with the round's nets, and the second route was clean
-  (900 MHz timing ECO, section Round 1 on route-10). Its sign-off had not
-  ended when this was written.
-- Release 1.0 has not been made. The record runs of route-10's `make
-  signoff` were needed first, and a base of route-10 with both grades takes
-  about five hours on this machine. The release run of the base
-  (`make signoff-base SIGNOFF_FLAGS=--release`) was started on route-10's
-  build; the open mutants fail any release run, since nothing may be open
-  there.
+  (900 MHz timing ECO, section Round 1 on route-10). The rule check in a
+  new session then found 33 corner spacings and end-of-line markers at the
+  new wires, and the third route, with obstructions over them, stalled at
+  six markers where two obstructions cover the pin access of the net that
+  they were put there for. The run was stopped there, so route-10's
+  900 MHz grade has no routed database and no sign-off. The grade's last
+  sign-off figures are eco900-r9b's (route-9's round: +3.0 ps of setup,
+  every check that ended passed but the mutants, routing and DRC not
+  read).
+- Release 1.0 has not been made, because the 900 MHz grade of route-10
+  has no sign-off. The base's release run (`make signoff-base
+  SIGNOFF_FLAGS=--release` on route-10's build, 1 h 6 min) failed only on
+  the mutants, which no release run takes as open (Route-10, section
+  Release run of the base). A base with both grades takes about five hours
+  on this machine.
