@@ -5,8 +5,9 @@
 # routes, but not against the shapes of the nets that it holds as fixed
 # metal, and its checker sees the held nets as fixed metal for as long as
 # the routing session lasts. So each route is checked in a new session, and
-# the nets are routed again from the round's database with obstructions over
-# every marker found so far, up to five routes.
+# the nets are routed again from the round's database with obstructions
+# over the held wires at every marker found so far (eco/route_check.tcl), up
+# to five routes.
 set -euo pipefail
 
 in=$1
@@ -16,7 +17,7 @@ logs=$4
 stem=${out%.odb}
 root=$(dirname "$(dirname "$(readlink -f "$0")")")
 
-rm -f "$stem.keepouts" "$stem.markers" "$stem.released" "$stem.released.new"
+rm -f "$stem.keepouts" "$stem.markers" "$stem.markers.keepouts" "$stem.released" "$stem.released.new"
 touch "$stem.keepouts" "$stem.released"
 for route in 1 2 3 4 5; do
     if ! ECO_IN=$in ECO_OUT=$out ECO_KEEPOUTS=$stem.keepouts ECO_RELEASED=$stem.released \
@@ -40,7 +41,7 @@ for route in 1 2 3 4 5; do
     if [ ! -s "$stem.markers" ]; then
         exit 0
     fi
-    cat "$stem.markers" >> "$stem.keepouts"
+    cat "$stem.markers.keepouts" >> "$stem.keepouts"
 done
 echo "ECO route: markers left after five routes, in $stem.markers"
 exit 1

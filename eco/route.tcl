@@ -15,8 +15,15 @@ set nets [eco_read_list $stem.nets]
 set fill [eco_read_list $stem.fill]
 
 set markers {}
+set held_shapes {}
 if {[info exists ::env(ECO_KEEPOUTS)] && [file exists $::env(ECO_KEEPOUTS)]} {
-    set markers [split [string trim [eco_read_list $::env(ECO_KEEPOUTS)]] "\n"]
+    foreach line [split [string trim [eco_read_list $::env(ECO_KEEPOUTS)]] "\n"] {
+        if {[lindex $line 0] eq "held"} {
+            lappend held_shapes $line
+        } else {
+            lappend markers $line
+        }
+    }
 }
 
 # Held nets released by earlier routes
@@ -63,10 +70,26 @@ foreach name $released {
 keep_wires_destroy $released
 set nets [concat $nets $released]
 
+# Held wires near earlier markers, as obstructions of exactly their shape
+# The router spaces its wires from an obstruction by the layer's rules, but
+# from a held net's special-wire copy it keeps no corner or end-of-line
+# spacing. An obstruction 1 nm larger than the held shape would leave a wire
+# on the next track 1 nm short of the minimum spacing.
+set obstructions {}
+foreach line $held_shapes {
+    lassign $line rule layer box
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box]
+}
+puts "ECO route: [llength $obstructions] obstructions over held wires"
+
 set before [eco_snapshot]
 if {[llength $nets]} {
     set drc_report [file rootname $::env(ECO_OUT)]_drc.rpt
-    if {[catch {keep_wires_route $nets $drc_report $markers} message]} {
+    set failed [catch {keep_wires_route $nets $drc_report $markers} message]
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    if {$failed} {
         if {[info exists ::env(ECO_RELEASED)] && [file exists $drc_report]} {
             set held [held_in_markers $drc_report $nets]
             if {[llength $held]} {
