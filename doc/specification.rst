@@ -1575,9 +1575,16 @@ nets as fixed metal and finds nothing. ``eco/route.sh`` therefore checks
 each route in a new session (``eco/route_check.tcl``), with the router's
 checker in a box 1 um around every routed net, and keeps each marker that
 names a routed net. If there is one, the nets are routed again from the
-round's database with a routing obstruction over every marker found so
-far, 1 nm larger than the marker on each side, and the obstructions are
-removed before the database is written. It stops after five routes with
+round's database with a routing obstruction over each shape of the held
+net within one track pitch of every marker found so far, exactly the
+shape's size, because the router spaces its wires from an obstruction by
+the layer's rules. A marker of an end-of-line rule, or one within the
+routed nets, also gets an obstruction over its own box, 1 nm larger on
+each side, since an obstruction does not carry the end-of-line keep-out
+of the line end that it copies. A corner marker's own box is not
+obstructed: it ends on the routed net's shape, and where that shape is a
+pin access pad the router cannot clear it. The obstructions are removed
+before the database is written. The route stops after five routes with
 markers left.
 
 A larger cell's pin can also come to lie under a held net's wire, which the

@@ -489,8 +489,66 @@ reach its pin. Route-9's round met the same spot and cleared it in its
 third route. No held net was named, but the route script still read the
 empty list as released nets and would have routed the same way twice more,
 so the run was stopped there, and the list is now written only when it
-names a net. The 900 MHz grade of route-10 therefore has no routed
-database, and its sign-off did not run.
+names a net.
+
+Held wires as obstructions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall came from the obstruction itself. ``_032758_`` reaches pin A1 of
+``_159618_`` (OA211x2) through an M2 pad that ends at x = 190.288 um, 3 nm
+short of the pads of ``net23574`` (pin C of the same cell) on the track
+below and of the clock wire on the track above, which both start at
+190.291 um. The corner marker's box spans that 3 nm gap, so an obstruction
+1 nm larger than the box overlaps the pad, which stays on its access
+point, and the short stood through every pass. In route-10's own detailed
+route the same net ran on along M2 to 190.386 um, past both corners.
+
+The router holds the standing nets as special wires, and it keeps no
+corner or end-of-line spacing from special wires. Each of the 33 markers
+lies between a routed net and a held one, apart from five within one
+released net. We tried three ways of showing the held shapes to the
+router. Each ran as the third route on the stalled run's
+``6_0_edit.odb`` with the script's own commands, by hand, at 14 threads,
+and was checked in a new session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - third route with
+     - router's passes, markers after each
+     - markers on routed nets, new session
+     - setup at SS / hold at FF, own extraction
+   * - every held signal net of a marker released (22 nets), the clock
+       wire's shapes as obstructions
+     - 339, 32, 9, 1, 1, 0
+     - 39, at the released nets' other neighbours
+     - +5.4 / +7.6 ps
+   * - obstructions over the held shapes, 1 nm larger
+     - 248, 46, 38, 16, 16, 12, then 12 to 16 up to the sixteenth pass,
+       where it was stopped
+     - not checked
+     - not reached
+   * - obstructions of exactly the held shapes (55), and over the boxes of
+       the five markers within one net
+     - 217, 27, 18, 1, 1, 0
+     - 5: the four end-of-line markers of ``_051709_`` against
+       ``net24358``, unchanged, and a corner of ``_052268_`` against
+       ``net22471``, 108 nm west of the first
+     - +2.3 / +7.6 ps
+   * - as the third, and obstructions over the four end-of-line markers'
+       boxes
+     - 217, 27, 18, 1, 1, 0
+     - 1: the corner of ``_052268_``
+     - +2.3 / +7.6 ps
+
+Releasing spreads, since each released net meets held neighbours of its
+own, and the route left 39 new markers for the 33 that it cleared. A shape
+grown by 1 nm leaves a wire on the next track 1 nm short of the minimum
+spacing, which no route can clear. An obstruction of exactly the held
+shape works, but it does not carry the end-of-line keep-out of the line
+end that it copies, so an end-of-line marker keeps an obstruction over its
+box as well. The last trial is what ``eco/route_check.tcl`` and
+``eco/route.tcl`` now do (commit 4575829).
 
 Sign-off at 900 MHz
 -------------------
