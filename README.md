@@ -34,7 +34,12 @@ netlist is frozen on route-9's base (Netlist freeze), and route-10 rebuilds
 it with the touch-up added. The block is not signed off: the clock tree
 misses both limits, the mutant score is one short of its bar, and the
 900 MHz grade of route-10 has no routed database (its third route
-stalled), so that grade has no sign-off verdict.
+stalled), so that grade has no sign-off verdict. Trials on that round's
+database with the route of commit 4575829, which shows the held wires to
+the router as obstructions of their exact shapes, left no marker after a
+fourth route (900 MHz timing ECO, section Held wires as obstructions); a
+clean `make signoff` of commit da743ba (route-11) is rebuilding both
+grades with it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,7 +62,7 @@ stalled), so that grade has no sign-off verdict.
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route, and route-10's round still had 6 after its third | sign-off, route-10; eco900-r9b; eco900-r10 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route; route-10's round still had 6 after its third, and with the held wires as obstructions (trials by hand on its database) 1 after its third and 0 after its fourth | sign-off, route-10; eco900-r9b; eco900-r10 |
 | 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | route-10's round: setup at SS +2.3 ps after its second route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints), hold +7.6 ps at FF, 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), SLVT 7.6%, but its route did not end clean and it was not signed off. Route-9's round: +3.0 ps at SS at sign-off, hold +6.8 ps, 918 of the cap of 3,323 | eco900-r10, our own extraction; eco900-r9b, sign-off |
 | sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN with `--record`, 27 checks pass and only the mutants are open; with `--release` SIGNOFF FAIL, 28 checks pass (the record among them) and only the mutants fail (route-10). 900 MHz: no verdict; eco900-r9b's run was stopped before routing and DRC, and eco900-r10 has no routed database | route-10; eco900-r9b; eco900-r10 |
 
@@ -171,15 +176,25 @@ Every miss below stands in `signoff/pending` with its figure.
   (900 MHz timing ECO, section Round 1 on route-10). The rule check in a
   new session then found 33 corner spacings and end-of-line markers at the
   new wires, and the third route, with obstructions over them, stalled at
-  six markers where two obstructions cover the pin access of the net that
-  they were put there for. The run was stopped there, so route-10's
-  900 MHz grade has no routed database and no sign-off. The grade's last
-  sign-off figures are eco900-r9b's (route-9's round: +3.0 ps of setup,
-  every check that ended passed but the mutants, routing and DRC not
-  read).
+  six markers where an obstruction 1 nm larger than a marker's box covered
+  the pin access pad of the net that it was put there for. The router holds
+  the standing nets as special wires and keeps no corner or end-of-line
+  spacing from them. Three third routes were tried by hand on that round's
+  database: releasing the held nets left 39 new markers, obstructions 1 nm
+  larger than the held shapes stalled, and obstructions of exactly the held
+  shapes, with the end-of-line markers' boxes, left one marker, which a
+  fourth route cleared (+2.3 ps of setup, +7.6 ps of hold). That is what
+  `eco/route_check.tcl` and `eco/route.tcl` now do (commit 4575829;
+  section Held wires as obstructions). No make run has yet taken a round
+  with this route to its GDS and sign-off, so the grade's last sign-off
+  figures are eco900-r9b's (route-9's round: +3.0 ps of setup, every check
+  that ended passed but the mutants, routing and DRC not read).
 - Release 1.0 has not been made, because the 900 MHz grade of route-10
   has no sign-off. The base's release run (`make signoff-base
   SIGNOFF_FLAGS=--release` on route-10's build, 1 h 6 min) failed only on
   the mutants, which no release run takes as open (Route-10, section
-  Release run of the base). A base with both grades takes about five hours
-  on this machine.
+  Release run of the base). A clean `make signoff` of both grades takes
+  about seven hours on this machine, by route-10's stage times: 3 h 43 min
+  to the base's GDS, then about 45 minutes for the round's edits, about
+  1 h 15 min for its routes and their checks, 20 minutes for its report
+  and GDS, and about 1 h 10 min for its sign-off.
