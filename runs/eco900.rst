@@ -550,6 +550,66 @@ end that it copies, so an end-of-line marker keeps an obstruction over its
 box as well. The last trial is what ``eco/route_check.tcl`` and
 ``eco/route.tcl`` now do (commit 4575829).
 
+Round 1 on route-11
+-------------------
+
+Route-11 is ``make signoff`` from a clean checkout of commit da743ba into
+an empty build folder, on a machine that had kept no earlier build. Its
+base repeats route-10 exactly: the same touch-up (-2.4 ps to +9.1 ps with
+seven SLVT cells), the same 110,751 cells, sign-off figures equal to
+route-10's rows in ``runs/signoff.csv`` and the same clock tree. The round
+then ran on a copy of that base with our own extraction, and its step
+printed route-10's lines word for word (811 instances of the cap of
+3,322, 77 nets to route, +5.4 ps before the route). The route is commit
+4575829's, through ``eco/route.sh`` at 14 threads::
+
+    ECO route: 0 obstructions over held wires
+    ECO route: 80 nets routed (3 of them released held nets), every standing wire unchanged
+    ECO check: 33 markers on the 80 routed nets
+    ECO route: 55 obstructions over held wires
+    keep_wires: 9 obstructions over earlier markers
+    ECO check: 1 markers on the 80 routed nets
+    ECO check:   {Corner Spacing} M3 {100818 109486 100836 109489} {_052268_ net22471}: 2 obstructions over _052268_
+    ECO route: 57 obstructions over held wires
+    keep_wires: all 113484 standing wires unchanged
+    ECO after the route: setup at SS WNS 2.3 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 7.6 ps, TNS 0.0 ps, 0 endpoints
+    ECO check: 0 markers on the 80 routed nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - router's markers after each pass
+     - markers on the routed nets, new session
+     - ended (UTC)
+   * - 1, the round's 77 nets
+     - 177, 22, 8, then 3 to 9 through all 64 passes: three shorts with
+       held wires, whose nets were released
+     - not checked
+     - 11:54
+   * - 2, with the 3 released nets
+     - 204, 15, 6, 0
+     - 33
+     - 12:03, check 12:12
+   * - 3, with 55 obstructions of held shapes and 9 over markers' boxes
+     - 217, 27, 18, 1, 1, 0
+     - 1, the corner of ``_052268_`` against ``net22471``
+     - 12:21, check 12:30
+   * - 4, with 57 obstructions of held shapes and the same 9
+     - 217, 27, 18, 1, 1, 0
+     - 0
+     - 12:40, check 12:49
+
+The first two routes repeat route-10's round (the same three shorts and
+released nets, the same second route and its 33 markers), and the third
+repeats the last trial of section Held wires as obstructions pass for
+pass, so the route repeats at 14 threads. The edits took 35 minutes (10:55 to 11:30, beside the base's
+sign-off) and the four routes with their checks 1 h 19 min (11:30 to 12:49). Setup at SS
+stayed +2.3 ps and hold at FF +7.6 ps on our own extraction after every
+route. The final report and GDS took 9 minutes more (GDS at 12:58), and
+the 900 MHz sign-off, which started then at ``-j 7``, had not ended when
+this record was written, so the round has no sign-off figures here.
+
 Sign-off at 900 MHz
 -------------------
 
@@ -798,22 +858,14 @@ Faults met on the way
 What is not done
 ----------------
 
-- Round 1 on route-10 has no routed database: its third route stalled at
-  six markers between one net and the obstructions over its own earlier
-  markers (section Round 1 on route-10). An obstruction that shorts with
-  the net that it was put there for needs to be dropped or cut back to
-  the other net's side before the next route. This was not written in the
-  session, so the 900 MHz grade of route-10 has no sign-off.
-
+- Round 1 on route-11 has its routed database with no marker left, but
+  its sign-off at 900 MHz had not ended when this record was written
+  (section Round 1 on route-11), so the 900 MHz grade has no recorded
+  figures and no release run.
 - The routes that follow a marker are not bounded by a proof: a marker
   can move to another track (route 2 above), and the route stops after
   five routes with markers left.
-- The round's step and route ran by hand with the make steps' commands on
-  route-9's build, not through ``make eco900`` from a clean checkout, and
-  ``make signoff`` with both grades has not run as a whole. A clean
-  rebuild of both grades was started from commit 629dfb8 and had not ended
-  when this record was written. Release 1.0 is not reached.
 - Sign-off has not read eco900-r9b's routing and DRC (section Sign-off of
-  eco900-r9b), and the 900 MHz grade has no recorded figures.
+  eco900-r9b).
 - The round does not time the TT corner, the shift mode or the scan
-  enable's paths; sign-off did, and they pass.
+  enable's paths; sign-off did on eco900-r9, and they passed.

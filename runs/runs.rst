@@ -384,6 +384,30 @@ macro model and are estimates.
      - first route: 3 shorts with held wires after 64 passes, whose nets were released; second route clean in the router, 33 markers in a new session; third route stalled at 6 markers between one net and the obstructions over its own earlier markers
      - not read
      - twenty-six larger cells were needed, past the old limit of twenty; held nets that a new pin shorts with are now released and routed; no routed database and no sign-off (900 MHz timing ECO, section Round 1 on route-10)
+   * - route-11
+     - c8f0118
+     - ``make signoff`` from a clean checkout of da743ba into an empty build folder: final database, GDS and full sign-off with ``--record``
+     - 96,435
+     - 110,751 standard cells in the final database
+     - +9.1 at sign-off, as in route-10 (-2.4 before the touch-up)
+     - 0 at sign-off
+     - pass at every corner and mode, worst +9.8 ps at FF
+     - 0
+     - DRC and routing checks pass
+     - 15,796
+     - repeats route-10 exactly: every recorded figure unchanged, SIGNOFF OPEN with 27 checks passed and only the mutants open, clock tree 322.1 to 411.5 ps and 89.4 ps at SS; 3 h 8 min to the base's GDS, 1 h 1 min of sign-off at ``-j 7`` beside the round, 6 min of own checks (900 MHz timing ECO, section Round 1 on route-11)
+   * - eco900-r11
+     - c8f0118
+     - round 1 of the 900 MHz ECO in route-11's ``make signoff``, on a copy of its final database, with the route of 4575829 (held wires shown to the router as obstructions of their shapes)
+     - 96,435
+     - 110,751 (785 re-thresholded, 26 resized: 811 of the cap of 3,322)
+     - at 1.111 ns: -27.8 on route-11, +5.4 after the edits, +2.3 after each route on our own extraction
+     - 0 after the edits and each route
+     - +7.6 ps at FF after each route
+     - 0 (80 nets)
+     - markers on the routed nets in a new session: 33, 1 and 0 after routes 2 to 4 (route 1: three shorts with held wires, released)
+     - not read
+     - the obstructions of exactly the held shapes clear the round's markers in four routes (1 h 19 min with their checks); final report and GDS made, sign-off not ended when recorded (900 MHz timing ECO, section Round 1 on route-11)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

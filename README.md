@@ -28,23 +28,26 @@ checkout, with the finishing touch-up). The 900 MHz grade's figures are
 from eco900-r10, round 1 of the timing ECO in the same `make signoff` on a
 copy of route-10's final database, its edits from commit 9284865 and its
 route from commit 60d3d8c (900 MHz timing ECO, section Round 1 on
-route-10). Figures marked route-9 or eco900-r9 come from the runs before
+route-10). Route-11, a run of `make signoff` from a clean checkout of
+commit da743ba into an empty build folder, repeated route-10's base
+exactly, with every recorded figure unchanged, and its round eco900-r11
+ran the route of commit 4575829 (900 MHz timing ECO, section Round 1 on
+route-11). Figures marked route-9 or eco900-r9 come from the runs before
 them on the same RTL. The picture above is route-10's final database. The
 netlist is frozen on route-9's base (Netlist freeze), and route-10 rebuilds
 it with the touch-up added. The block is not signed off: the clock tree
 misses both limits, the mutant score is one short of its bar, and the
 900 MHz grade of route-10 has no routed database (its third route
-stalled), so that grade has no sign-off verdict. Trials on that round's
-database with the route of commit 4575829, which shows the held wires to
-the router as obstructions of their exact shapes, left no marker after a
-fourth route (900 MHz timing ECO, section Held wires as obstructions); a
-clean `make signoff` of commit da743ba (route-11) is rebuilding both
-grades with it.
+stalled). The route of commit 4575829 shows the held wires to the
+router as obstructions of their exact shapes, and in route-11 it left no
+marker after a fourth route, but that grade's sign-off had not ended
+when these figures were written, so the 900 MHz grade has no sign-off
+verdict yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload` |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-10 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items, 24 of 24 gate-level items | sign-off, route-10 and route-11 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | Coverage, c8f0118; sign-off, route-10 |
 | mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 95% (19 of 20) | Coverage (Mutants), c8f0118; sign-off, route-10 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
@@ -62,9 +65,9 @@ grades with it.
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route; route-10's round still had 6 after its third, and with the held wires as obstructions (trials by hand on its database) 1 after its third and 0 after its fourth | sign-off, route-10; eco900-r9b; eco900-r10 |
-| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | route-10's round: setup at SS +2.3 ps after its second route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints), hold +7.6 ps at FF, 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), SLVT 7.6%, but its route did not end clean and it was not signed off. Route-9's round: +3.0 ps at SS at sign-off, hold +6.8 ps, 918 of the cap of 3,323 | eco900-r10, our own extraction; eco900-r9b, sign-off |
-| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN with `--record`, 27 checks pass and only the mutants are open; with `--release` SIGNOFF FAIL, 28 checks pass (the record among them) and only the mutants fail (route-10). 900 MHz: no verdict; eco900-r9b's run was stopped before routing and DRC, and eco900-r10 has no routed database | route-10; eco900-r9b; eco900-r10 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route; route-10's round still had 6 after its third; with the held wires as obstructions, route-11's round had 33, 1 and 0 after its second, third and fourth routes. Sign-off has not read DRC or routing at 900 MHz | sign-off, route-10; eco900-r9b; eco900-r11 |
+| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | route-10's round: setup at SS +2.3 ps after its second route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints), hold +7.6 ps at FF, 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), SLVT 7.6%; route-11's round repeated it and its fourth route ended clean (+2.3 ps, +7.6 ps), but it is not yet signed off. Route-9's round: +3.0 ps at SS at sign-off, hold +6.8 ps, 918 of the cap of 3,323 | eco900-r10 and eco900-r11, our own extraction; eco900-r9b, sign-off |
+| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN with `--record`, 27 checks pass and only the mutants are open; with `--release` SIGNOFF FAIL, 28 checks pass (the record among them) and only the mutants fail (route-10); route-11's `--record` run gave the same verdict and figures. 900 MHz: no verdict; eco900-r9b's run was stopped before routing and DRC, eco900-r10 has no routed database, and eco900-r11's sign-off had not ended when this was written | route-10; route-11; eco900-r9b; eco900-r10; eco900-r11 |
 
 ## Where things are
 
@@ -115,13 +118,14 @@ machine (CI to global placement), and in 14 min 59 s at 4bce926 with its
 own thread counts and nothing else running (6 passed, 0 failed), and in
 about 26 minutes at 57e7263 with nothing else running (6 passed,
 0 failed).
-`make signoff` runs outside CI. Route-10's base took 3 h 43 min from a
-clean checkout to its GDS, 1 h 8 min of sign-off at `-j 7` and about
-9 minutes of our own checks; route-9's took 7 h 19 min in all on a machine
-that ran the flow at about half that speed. The 900 MHz round adds about
-45 minutes for its edits (beside the base's sign-off), 3 to 30 minutes for
-its route and about 15 for its final report and GDS, and then its own
-sign-off. Both grades write their figures to runs/signoff.csv.
+`make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
+clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
+of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
+minutes); route-9's took 7 h 19 min in all on a machine that ran the flow
+at about half that speed. In route-11 the 900 MHz round added 35 minutes
+for its edits (beside the base's sign-off), 1 h 19 min for its four
+routes and their checks and 9 minutes for its final report and GDS, and
+then its own sign-off. Both grades write their figures to runs/signoff.csv.
 
 Only `signoff` saying SIGNOFF PASS means signed off. The block is not signed
 off. Every open item stands in `signoff/pending` with its figure, and the
@@ -185,16 +189,18 @@ Every miss below stands in `signoff/pending` with its figure.
   shapes, with the end-of-line markers' boxes, left one marker, which a
   fourth route cleared (+2.3 ps of setup, +7.6 ps of hold). That is what
   `eco/route_check.tcl` and `eco/route.tcl` now do (commit 4575829;
-  section Held wires as obstructions). No make run has yet taken a round
-  with this route to its GDS and sign-off, so the grade's last sign-off
-  figures are eco900-r9b's (route-9's round: +3.0 ps of setup, every check
-  that ended passed but the mutants, routing and DRC not read).
-- Release 1.0 has not been made, because the 900 MHz grade of route-10
-  has no sign-off. The base's release run (`make signoff-base
+  section Held wires as obstructions). In route-11's `make signoff` the
+  round repeated route-10's edits and its routes left 33, 1 and 0 markers
+  after the second, third and fourth routes (section Round 1 on
+  route-11). Its sign-off at 900 MHz had not ended when this was written,
+  so the grade's last sign-off figures are still eco900-r9b's (route-9's
+  round: +3.0 ps of setup, every check that ended passed but the mutants,
+  routing and DRC not read).
+- Release 1.0 has not been made, because the 900 MHz grade has no
+  sign-off yet. The base's release run (`make signoff-base
   SIGNOFF_FLAGS=--release` on route-10's build, 1 h 6 min) failed only on
   the mutants, which no release run takes as open (Route-10, section
   Release run of the base). A clean `make signoff` of both grades takes
-  about seven hours on this machine, by route-10's stage times: 3 h 43 min
-  to the base's GDS, then about 45 minutes for the round's edits, about
-  1 h 15 min for its routes and their checks, 20 minutes for its report
-  and GDS, and about 1 h 10 min for its sign-off.
+  about six and a quarter hours on this machine by route-11's stage times,
+  and a release run of both needs the 900 MHz grade's recorded figures
+  first.
