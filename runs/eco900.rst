@@ -606,9 +606,32 @@ repeats the last trial of section Held wires as obstructions pass for
 pass, so the route repeats at 14 threads. The edits took 35 minutes (10:55 to 11:30, beside the base's
 sign-off) and the four routes with their checks 1 h 19 min (11:30 to 12:49). Setup at SS
 stayed +2.3 ps and hold at FF +7.6 ps on our own extraction after every
-route. The final report and GDS took 9 minutes more (GDS at 12:58), and
-the 900 MHz sign-off, which started then at ``-j 7``, had not ended when
-this record was written, so the round has no sign-off figures here.
+route. The final report and GDS took 9 minutes more (GDS at 12:58).
+
+Sign-off of eco900-r11
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff``'s run of the command on ``signoff/bolero_spt_900.toml``
+with ``--record`` started at 12:59 at ``-j 7`` and took 52 minutes. Every
+check passes but the mutants, which stay open on their pending row, and
+the run wrote the grade's figures to ``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed, 466 s
+    PASS  lvs          7 of 7 items passed, 716 s
+    PASS  slack        36 of 36 items passed, 1385 s
+    PASS  ir           2 of 2 items passed, 2271 s
+    PASS  drc          3 of 3 items passed, 2942 s
+    PASS  routing      5 of 5 items passed, 3105 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=136.67 period_ns=1.111 setup_slack_ns=0.002278 hold_slack_ns=0.007642 ... eco_instances=823
+    SIGNOFF OPEN bolero_spt_900 (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at 1.111 ns is +2.3 ps and hold +7.6 ps, exactly what our own
+extraction read after the route. Sign-off counts 823 changed instances
+against the round's 811 (3,322 is the cap), as on route-9, where it also
+counted some resized cells as moved. Power on the workload is 136.7 mW.
+Our own checks on the round's database were still running when this was
+written, and no release run has been made.
 
 Sign-off at 900 MHz
 -------------------
@@ -858,10 +881,10 @@ Faults met on the way
 What is not done
 ----------------
 
-- Round 1 on route-11 has its routed database with no marker left, but
-  its sign-off at 900 MHz had not ended when this record was written
-  (section Round 1 on route-11), so the 900 MHz grade has no recorded
-  figures and no release run.
+- Round 1 on route-11 is signed off with ``--record`` as SIGNOFF OPEN,
+  only the mutants open (section Sign-off of eco900-r11), but no release
+  run of either grade has been made on route-11's build, and our own
+  checks on its database had not ended when this was written.
 - The routes that follow a marker are not bounded by a proof: a marker
   can move to another track (route 2 above), and the route stops after
   five routes with markers left.

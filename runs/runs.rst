@@ -401,13 +401,13 @@ macro model and are estimates.
      - round 1 of the 900 MHz ECO in route-11's ``make signoff``, on a copy of its final database, with the route of 4575829 (held wires shown to the router as obstructions of their shapes)
      - 96,435
      - 110,751 (785 re-thresholded, 26 resized: 811 of the cap of 3,322)
-     - at 1.111 ns: -27.8 on route-11, +5.4 after the edits, +2.3 after each route on our own extraction
+     - at 1.111 ns: -27.8 on route-11, +5.4 after the edits, +2.3 after each route on our own extraction and +2.3 at sign-off
      - 0 after the edits and each route
      - +7.6 ps at FF after each route
      - 0 (80 nets)
      - markers on the routed nets in a new session: 33, 1 and 0 after routes 2 to 4 (route 1: three shorts with held wires, released)
      - not read
-     - the obstructions of exactly the held shapes clear the round's markers in four routes (1 h 19 min with their checks); final report and GDS made, sign-off not ended when recorded (900 MHz timing ECO, section Round 1 on route-11)
+     - the obstructions of exactly the held shapes clear the round's markers in four routes (1 h 19 min with their checks); final report and GDS made; sign-off with ``--record`` SIGNOFF OPEN, 28 checks passed (frozen, slack at +2.3 / +7.6 ps, DRC, LVS, routing, IR, power at 136.7 mW) and only the mutants open (900 MHz timing ECO, sections Round 1 on route-11 and Sign-off of eco900-r11)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

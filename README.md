@@ -40,9 +40,10 @@ misses both limits, the mutant score is one short of its bar, and the
 900 MHz grade of route-10 has no routed database (its third route
 stalled). The route of commit 4575829 shows the held wires to the
 router as obstructions of their exact shapes, and in route-11 it left no
-marker after a fourth route, but that grade's sign-off had not ended
-when these figures were written, so the 900 MHz grade has no sign-off
-verdict yet.
+marker after a fourth route, and route-11's sign-off of that grade with
+`--record` reads SIGNOFF OPEN, every check passed but the mutants (900 MHz
+timing ECO, section Sign-off of eco900-r11). No release run has been made
+on route-11's build.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,9 +66,9 @@ verdict yet.
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
-| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route; route-10's round still had 6 after its third; with the held wires as obstructions, route-11's round had 33, 1 and 0 after its second, third and fourth routes. Sign-off has not read DRC or routing at 900 MHz | sign-off, route-10; eco900-r9b; eco900-r11 |
-| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | route-10's round: setup at SS +2.3 ps after its second route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints), hold +7.6 ps at FF, 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), SLVT 7.6%; route-11's round repeated it and its fourth route ended clean (+2.3 ps, +7.6 ps), but it is not yet signed off. Route-9's round: +3.0 ps at SS at sign-off, hold +6.8 ps, 918 of the cap of 3,323 | eco900-r10 and eco900-r11, our own extraction; eco900-r9b, sign-off |
-| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN with `--record`, 27 checks pass and only the mutants are open; with `--release` SIGNOFF FAIL, 28 checks pass (the record among them) and only the mutants fail (route-10); route-11's `--record` run gave the same verdict and figures. 900 MHz: no verdict; eco900-r9b's run was stopped before routing and DRC, eco900-r10 has no routed database, and eco900-r11's sign-off had not ended when this was written | route-10; route-11; eco900-r9b; eco900-r10; eco900-r11 |
+| DRC, LVS, routing | clean | DRC, LVS and routing checks pass; 0 router markers. At 900 MHz route-9's round left no marker in the router's checker in a new session after its third route; route-10's round still had 6 after its third; with the held wires as obstructions, route-11's round had 33, 1 and 0 after its second, third and fourth routes. At 900 MHz sign-off's DRC, LVS and routing checks pass on eco900-r11 | sign-off, route-10; eco900-r9b; eco900-r11 |
+| 900 MHz after ECO | met at sign-off, at most 3% of the base's instances changed | route-10's round: setup at SS +2.3 ps after its second route on our own extraction (route-10 at 1.111 ns: -27.8 ps on 173 endpoints), hold +7.6 ps at FF, 811 instances changed (785 re-thresholded, 26 larger cells) of the cap of 3,322 (24.4%), SLVT 7.6%; route-11's round repeated it, its fourth route ended clean, and sign-off reads setup +2.3 ps at SS and hold +7.6 ps, with 823 changed instances by its own count (24.8% of the cap), power 136.7 mW. Route-9's round: +3.0 ps at SS at sign-off, hold +6.8 ps, 918 of the cap of 3,323 | eco900-r10, our own extraction; eco900-r11, sign-off |
+| sign-off | SIGNOFF PASS | 870 MHz: SIGNOFF OPEN with `--record`, 27 checks pass and only the mutants are open; with `--release` SIGNOFF FAIL, 28 checks pass (the record among them) and only the mutants fail (route-10); route-11's `--record` run gave the same verdict and figures. 900 MHz: SIGNOFF OPEN with `--record`, 28 checks pass (frozen, slack, DRC, LVS, routing among them) and only the mutants are open (eco900-r11); no release run yet | route-10; route-11; eco900-r9b; eco900-r10; eco900-r11 |
 
 ## Where things are
 
@@ -192,15 +193,16 @@ Every miss below stands in `signoff/pending` with its figure.
   section Held wires as obstructions). In route-11's `make signoff` the
   round repeated route-10's edits and its routes left 33, 1 and 0 markers
   after the second, third and fourth routes (section Round 1 on
-  route-11). Its sign-off at 900 MHz had not ended when this was written,
-  so the grade's last sign-off figures are still eco900-r9b's (route-9's
-  round: +3.0 ps of setup, every check that ended passed but the mutants,
-  routing and DRC not read).
-- Release 1.0 has not been made, because the 900 MHz grade has no
-  sign-off yet. The base's release run (`make signoff-base
+  route-11). Its sign-off at 900 MHz with `--record` (52 minutes) reads
+  SIGNOFF OPEN, with only the mutants open, and wrote the grade's rows to
+  runs/signoff.csv (section Sign-off of eco900-r11). Our own checks on its
+  database had not ended when this was written.
+- Release 1.0 has not been made: route-11 gives both grades SIGNOFF OPEN
+  with only the mutants open, but `make signoff SIGNOFF_FLAGS=--release`
+  has not yet run on its build. The base's release run (`make signoff-base
   SIGNOFF_FLAGS=--release` on route-10's build, 1 h 6 min) failed only on
   the mutants, which no release run takes as open (Route-10, section
   Release run of the base). A clean `make signoff` of both grades takes
   about six and a quarter hours on this machine by route-11's stage times,
-  and a release run of both needs the 900 MHz grade's recorded figures
-  first.
+  and the release run then needs only the two sign-offs again, about an
+  hour side by side.
