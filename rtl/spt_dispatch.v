@@ -2,11 +2,12 @@
 // keeps classified cells in a pool of eight, and hands them to the engines. A
 // cell rides the flow-context pipeline (R, M, C, W): it is classed in C from
 // the merged context, and in W it updates the context, allocates its record,
-// enters the pool or is dropped. A tracker counts each flow's cells from
-// classification until their state or record is written, and keeps the state
-// of the flow's last completed cell. A successor goes behind its predecessor
-// in that engine's second slot, or to an empty engine by handoff when the
-// predecessor is near its end, or waits until the predecessor's state is known.
+// enters the pool, is parked or is dropped. A tracker counts each flow's cells
+// from classification until their state or record is written, keeps the state
+// of the flow's last completed cell, and heads the list of the flow's parked
+// cells, so that the pool holds at most one waiting cell of a flow. A
+// successor chains behind its predecessor on the engine that holds it last, or
+// waits on an empty engine for the predecessor's handoff.
 module spt_dispatch #(
     parameter NUM_ENGINES = 8,
     parameter ENGINE_BITS = 3
@@ -43,15 +44,13 @@ module spt_dispatch #(
     output [NUM_ENGINES*8-1:0]       desc_next,
 
     input  [NUM_ENGINES-1:0]         act_valid,
-    input  [NUM_ENGINES*10-1:0]      act_flow,
-    input  [NUM_ENGINES-1:0]         act_early,
     input  [NUM_ENGINES*7-1:0]       act_left,
     input  [NUM_ENGINES-1:0]         nxt_valid,
-    input  [NUM_ENGINES*10-1:0]      nxt_flow,
     input  [NUM_ENGINES-1:0]         engine_idle,
 
     input  [NUM_ENGINES-1:0]         cmp_taken,
     output [NUM_ENGINES*5-1:0]       cmp_tag,
+    output [NUM_ENGINES-1:0]         cmp_more,
     input  [NUM_ENGINES-1:0]         rec_taken,
     input                            cd_valid,
     input  [4:0]                     cd_tag,
@@ -106,6 +105,7 @@ module spt_dispatch #(
     localparam POOL = 8;
     localparam TRACK = 24;
     localparam QUEUE = 8;
+    localparam PARK = 32;
 
     // pool entry states
     localparam EMPTY = 3'd0;
@@ -116,10 +116,17 @@ module spt_dispatch #(
     localparam RETRY = 3'd5;
     localparam ISSUING = 3'd6;
 
-    // A successor joins a running predecessor only with at least this many
-    // lookups left, which covers the two-cycle path to the engine slot.
-    localparam LEFT_MIN = 7'd4;
-    localparam LEFT_HANDOFF = 7'd16;
+    // An empty engine waits for a handoff only when the predecessor ends
+    // within about this many lookups, so that a burst of one flow does not
+    // spread over idle engines.
+    localparam HAND_LEFT = 7'd16;
+    localparam HAND_SHORT = 7'd8;
+
+    // A chained cell of one or two bytes would reach its last byte while the
+    // predecessor's completion and match still wait to leave the engine, and
+    // stall there until the flow context takes the completion. It chains only
+    // on an idle owner and otherwise waits for a handoff to an empty engine.
+    localparam CHAIN_MIN = 7'd3;
 
     // barrier states
     localparam RUN = 2'd0;
@@ -140,13 +147,14 @@ module spt_dispatch #(
     wire [POOL*8-1:0]   pool_next;
     wire [POOL*5-1:0]   pool_trk;
     wire [POOL*6-1:0]   pool_ahead;
-    wire [POOL-1:0]     pool_lag;
     wire [POOL*POOL-1:0] pool_older;
     wire [POOL*POOL-1:0] pool_dep;
 
     reg [POOL-1:0] nonempty;
     reg [POOL-1:0] held_like;
     reg [POOL-1:0] go_vector;
+    reg [POOL-1:0] waiting;
+    reg [POOL-1:0] queued;
     reg [3:0]      pool_free_count;
 
     always @(*) begin : pool_summary
@@ -157,6 +165,8 @@ module spt_dispatch #(
             nonempty[i] = pool_state[i*3 +: 3] != EMPTY;
             held_like[i] = (pool_state[i*3 +: 3] == HELD) || (pool_state[i*3 +: 3] == ORDER) || (pool_state[i*3 +: 3] == GO) || (pool_state[i*3 +: 3] == RETRY);
             go_vector[i] = pool_state[i*3 +: 3] == GO;
+            waiting[i] = pool_state[i*3 +: 3] == READY;
+            queued[i] = waiting[i] || (pool_state[i*3 +: 3] == ISSUING);
             pool_free_count = pool_free_count + {3'd0, !nonempty[i]};
         end
     end
@@ -197,7 +207,10 @@ module spt_dispatch #(
     wire [TRACK*10-1:0] tk_flow;
     wire [TRACK*6-1:0]  tk_pending;
     wire [TRACK*8-1:0]  tk_state;
-    wire [TRACK-1:0]    tk_recent;
+    wire [TRACK-1:0]    tk_parked;
+    wire [TRACK*6-1:0]  tk_park_count;
+    wire [TRACK*5-1:0]  tk_park_head;
+    wire [TRACK*5-1:0]  tk_park_tail;
 
     // issue decision, used by the tracker and the pool
     wire       s1_fire;
@@ -255,9 +268,26 @@ module spt_dispatch #(
     wire [1:0] inflight = {1'b0, dm_valid} + {1'b0, dc_valid} + {1'b0, dw_valid};
     wire [1:0] inflight_new = {1'b0, dm_valid && !dm_retry} + {1'b0, dc_valid && !dc_retry} + {1'b0, dw_valid && !dw_retry};
 
+    // A cell in the pipeline may need a pool entry or a parking place, and an
+    // unpark picked now takes a pool entry in the next cycle.
+    reg  [5:0]        park_free_count;
+    reg  [PARK-1:0]   park_used;
+    reg  [4:0]        park_index;
+    wire [PARK*5-1:0] park_link;
+    wire              unpark_pick;
+    reg               u_valid;
+    reg  [4:0]        u_trk;
+    reg  [4:0]        u_ptr;
+
     wire [4:0] queue_free = QUEUE - {1'b0, wq_count};
-    wire       room = (track_free_count > {3'd0, inflight}) && (queue_free > {3'd0, inflight}) && ((al_count > {1'b0, inflight}) || al_exhausted);
-    wire       pool_room = pool_free_count > {2'd0, inflight_new};
+    wire       room = (track_free_count > {3'd0, inflight}) && (queue_free > {3'd0, inflight}) && ((al_count > {1'b0, inflight}) || al_exhausted) && (park_free_count > {4'd0, inflight});
+    // Admission never claims more entries than are free, and an unpark goes
+    // before admission. A flow's parked cells become ready to leave only when
+    // a cell of the flow leaves the pool or parks instead of entering, and
+    // either frees an entry that no cell in the pipeline has claimed, so
+    // parked cells always find one, even in a pool full of held cells.
+    wire [2:0] pool_claim = {1'b0, inflight_new} + {2'd0, u_valid};
+    wire       pool_room = pool_free_count > ({1'b0, pool_claim} + {3'd0, unpark_pick});
 
     wire [POOL-1:0] retry_pick = oldest(go_vector, pool_older);
     wire            retry_any = |go_vector;
@@ -473,7 +503,22 @@ module spt_dispatch #(
         end
     end
 
-    wire       w_enter = w_classified || w_hold;
+    // An in-order cell parks when its flow already has a cell waiting in the
+    // pool or parked, so one flow's burst leaves the pool to other flows.
+    // The flow compare of C cannot see an unparked entry that enters after
+    // it, so the park test uses the tracker index and the unpark in flight.
+    reg [POOL-1:0] w_trk_match;
+
+    always @(*) begin : park_compare
+        integer i;
+
+        for (i = 0; i < POOL; i = i + 1) begin
+            w_trk_match[i] = queued[i] && !leaving[i] && (pool_trk[i*5 +: 5] == w_trk);
+        end
+    end
+
+    wire       w_park = w_inorder && !dw_retry && (tk_parked[w_trk] || (u_valid && (u_trk == w_trk)) || |w_trk_match);
+    wire       w_enter = (w_classified && !w_park) || w_hold;
     wire       w_insert = w_enter && !dw_retry;
     wire [2:0] w_index = dw_retry ? dw_index : insert_index;
 
@@ -537,7 +582,9 @@ module spt_dispatch #(
             reg [5:0] pending;
             reg [5:0] early;
             reg [7:0] state;
-            reg [2:0] recent;
+            reg [5:0] parked;
+            reg [4:0] head;
+            reg [4:0] tail;
 
             wire allocate = w_classified && !tk_hit && (tk_free_index == g);
             wire mine = w_classified && (w_trk == g);
@@ -553,17 +600,31 @@ module spt_dispatch #(
             assign tk_flow[g*10 +: 10] = flow;
             assign tk_pending[g*6 +: 6] = pending;
             assign tk_state[g*8 +: 8] = state;
-            assign tk_recent[g] = recent != 3'd0;
+            assign tk_parked[g] = parked != 6'd0;
+            assign tk_park_count[g*6 +: 6] = parked;
+            assign tk_park_head[g*5 +: 5] = head;
+            assign tk_park_tail[g*5 +: 5] = tail;
 
-            // A cell of this flow just left for an engine whose status does
-            // not show it yet, so no successor may pick a predecessor now.
+            // parked list, appended in W and taken from the head by unpark
+            wire park_add = w_park && (w_trk == g);
+            wire park_take = u_valid && (u_trk == g);
+
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    recent <= 3'd0;
-                end else if (s1_fire && (s1_trk == g)) begin
-                    recent <= 3'd5;
-                end else if (recent != 3'd0) begin
-                    recent <= recent - 3'd1;
+                    parked <= 6'd0;
+                end else begin
+                    parked <= parked + {5'd0, park_add} - {5'd0, park_take};
+                end
+            end
+
+            always @(posedge clk) begin
+                if (park_add) begin
+                    tail <= park_index;
+                end
+                if (park_add && ((parked == 6'd0) || (park_take && (parked == 6'd1)))) begin
+                    head <= park_index;
+                end else if (park_take) begin
+                    head <= park_link[head*5 +: 5];
                 end
             end
 
@@ -588,54 +649,97 @@ module spt_dispatch #(
         end
     endgenerate
 
+    // engine slots: active, next and the descriptors on their way
+    reg  [2:0]             s2_engine;
+    reg  [1:0]             s2_src;
+    reg  [2:0]             s2_from;
+    reg  [NUM_ENGINES-1:0] dsc_valid;
+
+    wire [NUM_ENGINES*5-1:0] last_trk;
+    reg  [NUM_ENGINES-1:0]   last_valid;
+    reg  [NUM_ENGINES-1:0]   last_short;
+
+    reg  [NUM_ENGINES-1:0] flight;
+    reg  [NUM_ENGINES-1:0] slot_room;
+    reg  [NUM_ENGINES-1:0] busy;
+    reg  [NUM_ENGINES-1:0] end_near;
+    reg  [2:0]             used;
+
+    // The slot count is exact, so a descriptor never waits at a full engine
+    // and an engine needs no hold after it was chosen. An engine whose last
+    // cell is still queued or running will broadcast that cell's end no
+    // earlier than two cycles after a choice made now, which is when a
+    // descriptor sent now reaches the engine that waits for it.
+    always @(*) begin : engine_slots
+        integer j;
+
+        for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+            flight[j] = (s2_valid && (s2_engine == j[2:0])) || dsc_valid[j];
+            used = {2'd0, act_valid[j]} + {2'd0, nxt_valid[j]} + {2'd0, s2_valid && (s2_engine == j[2:0])} + {2'd0, dsc_valid[j]};
+            slot_room[j] = used < 3'd2;
+            busy[j] = used != 3'd0;
+            end_near[j] = !flight[j] && (nxt_valid[j] ? ((act_left[j*7 +: 7] <= HAND_SHORT) && last_short[j]) : (act_left[j*7 +: 7] <= HAND_LEFT));
+        end
+    end
+
     // issue, S1 selects an entry and an engine, S2 loads the descriptor
-    wire [NUM_ENGINES-1:0] hold_engine;
-    reg  [NUM_ENGINES-1:0] left_long;
-    reg  [NUM_ENGINES-1:0] left_short;
-    reg  [NUM_ENGINES-1:0] engine_empty;
-    reg  [POOL*NUM_ENGINES-1:0] match;
+    reg  [POOL*NUM_ENGINES-1:0] owner;
     reg  [POOL-1:0]        ready_vector;
     reg  [POOL-1:0]        free_vector;
     reg  [POOL-1:0]        chain_vector;
     reg  [POOL-1:0]        hand_vector;
     reg  [NUM_ENGINES-1:0] reserve;
-    reg  [NUM_ENGINES-1:0] entry_match;
-    reg                    single;
-    reg                    successor;
+    reg  [NUM_ENGINES-1:0] entry_owner;
+    reg  [POOL-1:0]        successor_vector;
+    reg                    tiny;
+    reg                    hand_able;
 
+    // A successor's owner is the engine whose last cell is the flow's last
+    // issued in-order cell. It chains there while that engine has a free
+    // slot, even after the predecessor ended, because an idle engine keeps
+    // its end state on the macro address. Otherwise it may wait on an empty
+    // engine for the owner's end broadcast, and the owner stays reserved.
     always @(*) begin : issue_select
         integer i, j;
 
-        for (j = 0; j < NUM_ENGINES; j = j + 1) begin
-            left_long[j] = act_left[j*7 +: 7] >= LEFT_MIN;
-            left_short[j] = act_left[j*7 +: 7] <= LEFT_HANDOFF;
-            engine_empty[j] = !act_valid[j] && !nxt_valid[j] && desc_ready[j] && !hold_engine[j];
-        end
         reserve = {NUM_ENGINES{1'b0}};
         for (i = 0; i < POOL; i = i + 1) begin
             for (j = 0; j < NUM_ENGINES; j = j + 1) begin
-                match[i*NUM_ENGINES + j] = act_valid[j] && !act_early[j] && (act_flow[j*10 +: 10] == pool_flow[i*10 +: 10]);
+                owner[i*NUM_ENGINES + j] = last_valid[j] && (last_trk[j*5 +: 5] == pool_trk[i*5 +: 5]);
             end
-            entry_match = match[i*NUM_ENGINES +: NUM_ENGINES];
-            single = (entry_match != {NUM_ENGINES{1'b0}}) && ((entry_match & (entry_match - {{(NUM_ENGINES-1){1'b0}}, 1'b1})) == {NUM_ENGINES{1'b0}});
-            ready_vector[i] = (pool_state[i*3 +: 3] == READY) && !(|pool_dep[i*POOL +: POOL]);
+            ready_vector[i] = waiting[i] && !(|pool_dep[i*POOL +: POOL]);
             free_vector[i] = ready_vector[i] && (!pool_inorder[i] || (pool_ahead[i*6 +: 6] == 6'd0));
-            successor = ready_vector[i] && pool_inorder[i] && (pool_ahead[i*6 +: 6] != 6'd0) && single && !pool_lag[i];
-            chain_vector[i] = successor && |(entry_match & desc_ready & ~hold_engine & left_long);
-            hand_vector[i] = successor && |(entry_match & ~desc_ready & left_long & left_short) && |engine_empty;
-            reserve = reserve | ({NUM_ENGINES{successor}} & entry_match & left_long);
+            successor_vector[i] = ready_vector[i] && pool_inorder[i] && (pool_ahead[i*6 +: 6] != 6'd0);
+            reserve = reserve | ({NUM_ENGINES{successor_vector[i]}} & owner[i*NUM_ENGINES +: NUM_ENGINES]);
+        end
+
+        for (i = 0; i < POOL; i = i + 1) begin
+            entry_owner = owner[i*NUM_ENGINES +: NUM_ENGINES];
+            tiny = pool_len[i*7 +: 7] < CHAIN_MIN;
+            hand_able = |(entry_owner & busy & end_near);
+            chain_vector[i] = successor_vector[i] && |(entry_owner & slot_room & ~({NUM_ENGINES{tiny}} & busy));
+            hand_vector[i] = successor_vector[i] && hand_able && (tiny || !(|(entry_owner & slot_room)));
         end
     end
 
-    wire [NUM_ENGINES-1:0] engine_open = desc_ready & ~hold_engine & ~reserve;
+    // Among empty engines, those whose completion and match outputs are
+    // free go first, because a new in-order cell stalls before its last byte
+    // until they are. Next go those that hold no flow's last cell, so that a
+    // late successor can still chain on its own engine.
+    wire [NUM_ENGINES-1:0] engine_empty = ~busy & ~reserve;
+    wire [NUM_ENGINES-1:0] engine_rested = engine_empty & engine_idle;
+    wire [NUM_ENGINES-1:0] engine_best = |engine_rested ? engine_rested : engine_empty;
+    wire [NUM_ENGINES-1:0] engine_clear = engine_best & ~last_valid;
+    wire [NUM_ENGINES-1:0] engine_pick = |engine_clear ? engine_clear : engine_best;
+    wire [NUM_ENGINES-1:0] engine_open = slot_room & busy & ~reserve;
     wire                   free_target = |engine_empty || |engine_open;
 
     wire [POOL-1:0] chain_pick = oldest(chain_vector, pool_older);
     wire [POOL-1:0] hand_pick = oldest(hand_vector, pool_older);
-    wire [POOL-1:0] free_pick = oldest(free_vector & {POOL{free_target}}, pool_older);
+    wire [POOL-1:0] free_pick = oldest(free_vector, pool_older);
 
     wire chain_any = |chain_vector;
-    wire hand_any = |hand_vector;
+    wire hand_any = |hand_vector && |engine_empty;
     wire free_any = |free_vector && free_target;
 
     reg [NUM_ENGINES-1:0] empty_first;
@@ -647,7 +751,7 @@ module spt_dispatch #(
         empty_first = {NUM_ENGINES{1'b0}};
         open_first = {NUM_ENGINES{1'b0}};
         for (j = NUM_ENGINES - 1; j >= 0; j = j - 1) begin
-            if (engine_empty[j]) begin
+            if (engine_pick[j]) begin
                 empty_first = {NUM_ENGINES{1'b0}};
                 empty_first[j] = 1'b1;
             end
@@ -662,20 +766,16 @@ module spt_dispatch #(
     wire [2:0] hand_index = encode8(hand_pick);
     wire [2:0] free_index = encode8(free_pick);
 
-    reg [2:0]  s2_engine;
-    reg [1:0]  s2_src;
-    reg [2:0]  s2_from;
-
-    reg [NUM_ENGINES-1:0] dsc_valid;
-
     wire       desc_stuck = |(dsc_valid & ~desc_ready);
     assign s1_fire = !s2_valid && !desc_stuck && (chain_any || hand_any || free_any);
     wire [2:0] s1_index = chain_any ? chain_index : (hand_any ? hand_index : free_index);
-    wire [NUM_ENGINES-1:0] chain_engines = match[chain_index*NUM_ENGINES +: NUM_ENGINES] & desc_ready & ~hold_engine & left_long;
+    wire [NUM_ENGINES-1:0] chain_engines = owner[chain_index*NUM_ENGINES +: NUM_ENGINES] & slot_room;
     wire [NUM_ENGINES-1:0] free_engines = |engine_empty ? empty_first : open_first;
     wire [NUM_ENGINES-1:0] s1_engine = chain_any ? chain_engines : (hand_any ? empty_first : free_engines);
     wire [1:0] s1_src = chain_any ? 2'd1 : (hand_any ? 2'd2 : 2'd0);
-    wire [2:0] s1_from = encode8(match[hand_index*NUM_ENGINES +: NUM_ENGINES]);
+    wire [2:0] s1_from = encode8(owner[hand_index*NUM_ENGINES +: NUM_ENGINES]);
+    wire       s1_inorder = pool_inorder[s1_index];
+    wire       s1_short = pool_len[s1_index*7 +: 7] <= HAND_SHORT;
     assign s1_trk = pool_trk[s1_index*5 +: 5];
 
     always @(posedge clk) begin
@@ -695,25 +795,173 @@ module spt_dispatch #(
         end
     end
 
-    // Engines that just got a descriptor are left alone until their status
-    // shows it.
+    // Each engine remembers the flow of its last cell. A flow's newer
+    // in-order cell on another engine takes the ownership away, and an early
+    // cell ends it, because its candidate passes leave no usable end state.
     generate
-        for (g = 0; g < NUM_ENGINES; g = g + 1) begin : engine_hold
-            reg [2:0] count;
+        for (g = 0; g < NUM_ENGINES; g = g + 1) begin : engine_last
+            reg [4:0] trk;
+
+            assign last_trk[g*5 +: 5] = trk;
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count <= 3'd0;
+                    last_valid[g] <= 1'b0;
                 end else if (s1_fire && s1_engine[g]) begin
-                    count <= 3'd5;
-                end else if (count != 3'd0) begin
-                    count <= count - 3'd1;
+                    last_valid[g] <= s1_inorder;
+                end else if (s1_fire && s1_inorder && (trk == s1_trk)) begin
+                    last_valid[g] <= 1'b0;
                 end
             end
 
-            assign hold_engine[g] = count != 3'd0;
+            always @(posedge clk) begin
+                if (s1_fire && s1_engine[g]) begin
+                    trk <= s1_trk;
+                    last_short[g] <= s1_short;
+                end
+            end
         end
     endgenerate
+
+    // parked cells, one list a flow, headed in the tracker
+    wire [PARK*7-1:0]  park_slot;
+    wire [PARK*32-1:0] park_seq;
+    wire [PARK*7-1:0]  park_len;
+    wire [PARK*6-1:0]  park_first;
+
+    always @(*) begin : park_free
+        integer i;
+
+        park_index = 5'd0;
+        for (i = PARK - 1; i >= 0; i = i - 1) begin
+            if (!park_used[i]) begin
+                park_index = i[4:0];
+            end
+        end
+    end
+
+    wire [4:0] w_tail = tk_park_tail[w_trk*5 +: 5];
+
+    generate
+        for (g = 0; g < PARK; g = g + 1) begin : park
+            reg [6:0]  slot;
+            reg [31:0] seq;
+            reg [6:0]  len;
+            reg [5:0]  first;
+            reg [4:0]  link;
+
+            wire store = w_park && (park_index == g);
+            wire linked = w_park && tk_parked[w_trk] && (w_tail == g);
+            wire park_clk;
+
+            assign park_slot[g*7 +: 7] = slot;
+            assign park_seq[g*32 +: 32] = seq;
+            assign park_len[g*7 +: 7] = len;
+            assign park_first[g*6 +: 6] = first;
+            assign park_link[g*5 +: 5] = link;
+
+            spt_clock_gate park_gate (
+                .clk         (clk),
+                .enable      (store),
+                .test_enable (scan_en),
+                .gclk        (park_clk)
+            );
+
+            always @(posedge park_clk) begin
+                slot <= dw_slot;
+                seq <= dw_seq;
+                len <= dw_len;
+                first <= w_first;
+            end
+
+            always @(posedge clk) begin
+                if (linked) begin
+                    link <= park_index;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    park_used[g] <= 1'b0;
+                end else if (store) begin
+                    park_used[g] <= 1'b1;
+                end else if (u_valid && (u_ptr == g)) begin
+                    park_used[g] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            park_free_count <= PARK;
+        end else begin
+            park_free_count <= park_free_count - {5'd0, w_park} + {5'd0, u_valid};
+        end
+    end
+
+    // Unpark moves the head of a flow's list into the pool once the flow has
+    // no cell waiting there, one flow every other cycle. The pick is
+    // registered and the entry is written in the next cycle.
+    reg [TRACK-1:0] unpark_ready;
+    reg [4:0]       unpark_trk;
+
+    always @(*) begin : unpark_candidates
+        integer i, k;
+
+        unpark_trk = 5'd0;
+        for (k = TRACK - 1; k >= 0; k = k - 1) begin
+            unpark_ready[k] = tk_parked[k];
+            for (i = 0; i < POOL; i = i + 1) begin
+                if (waiting[i] && (pool_trk[i*5 +: 5] == k[4:0])) begin
+                    unpark_ready[k] = 1'b0;
+                end
+            end
+            if (unpark_ready[k]) begin
+                unpark_trk = k[4:0];
+            end
+        end
+    end
+
+    assign unpark_pick = !u_valid && |unpark_ready && (pool_free_count > {1'b0, pool_claim});
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            u_valid <= 1'b0;
+        end else begin
+            u_valid <= unpark_pick;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (unpark_pick) begin
+            u_trk <= unpark_trk;
+            u_ptr <= tk_park_head[unpark_trk*5 +: 5];
+        end
+    end
+
+    // The ahead count of an unparked cell is the flow's pending count less
+    // its parked cells, which are all behind it.
+    wire [6:0]  u_slot = park_slot[u_ptr*7 +: 7];
+    wire [9:0]  u_flow = tk_flow[u_trk*10 +: 10];
+    wire [31:0] u_seq = park_seq[u_ptr*32 +: 32];
+    wire [6:0]  u_len = park_len[u_ptr*7 +: 7];
+    wire [5:0]  u_first = park_first[u_ptr*6 +: 6];
+    wire        u_done_now = cd_valid && (cd_tag == u_trk);
+    wire [5:0]  u_ahead = tk_pending[u_trk*6 +: 6] - tk_park_count[u_trk*6 +: 6] - {5'd0, u_done_now};
+
+    reg [2:0] unpark_index;
+
+    always @(*) begin : pick_unpark_entry
+        integer i;
+
+        unpark_index = 3'd0;
+        for (i = 0; i < POOL; i = i + 1) begin
+            if (!nonempty[i]) begin
+                unpark_index = i[2:0];
+            end
+        end
+    end
 
     // descriptor register
     wire [6:0]  s2_slot = pool_slot[s2_index*7 +: 7];
@@ -800,6 +1048,7 @@ module spt_dispatch #(
             wire push_early = push && s2_early;
 
             assign cmp_tag[g*5 +: 5] = inorder_entry[inorder_read];
+            assign cmp_more[g] = tk_pending[inorder_entry[inorder_read]*6 +: 6] > 6'd1;
             assign ea_head[g*5 +: 5] = early_entry[early_read];
 
             always @(posedge clk) begin
@@ -846,13 +1095,13 @@ module spt_dispatch #(
 
             wire written = dw_valid && w_enter && (w_index == g);
             wire inserted = w_insert && (insert_index == g);
+            wire unparked = u_valid && (unpark_index == g);
             wire dropped = dw_valid && dw_retry && (dw_index == g) && w_drop;
             wire picked = s1_fire && (s1_index == g);
             wire issued = s2_valid && (s2_index == g);
             wire released = rl_valid && (rl_flow == flow) && (state == HELD);
             wire unblocked = (state == ORDER) && !(|(dep & held_like));
             wire retried = take_retry && (retry_index == g);
-            wire gone_inserted = w_insert;
             wire counted = cd_valid && (cd_tag == trk) && inorder && (ahead != 6'd0);
 
             wire cell_clk;
@@ -869,37 +1118,36 @@ module spt_dispatch #(
             assign pool_next[g*8 +: 8] = next;
             assign pool_trk[g*5 +: 5] = trk;
             assign pool_ahead[g*6 +: 6] = ahead;
-            assign pool_lag[g] = tk_recent[trk];
             assign pool_older[g*POOL +: POOL] = older;
             assign pool_dep[g*POOL +: POOL] = dep;
 
             spt_clock_gate cell_gate (
                 .clk         (clk),
-                .enable      (inserted),
+                .enable      (inserted || unparked),
                 .test_enable (scan_en),
                 .gclk        (cell_clk)
             );
 
             spt_clock_gate class_gate (
                 .clk         (clk),
-                .enable      (written && w_classified),
+                .enable      ((written && w_classified) || unparked),
                 .test_enable (scan_en),
                 .gclk        (class_clk)
             );
 
             always @(posedge cell_clk) begin
-                slot <= dw_slot;
-                flow <= dw_flow;
-                seq <= dw_seq;
-                len <= dw_len;
+                slot <= unparked ? u_slot : dw_slot;
+                flow <= unparked ? u_flow : dw_flow;
+                seq <= unparked ? u_seq : dw_seq;
+                len <= unparked ? u_len : dw_len;
             end
 
             always @(posedge class_clk) begin
-                inorder <= w_inorder;
-                first <= w_inorder ? w_first : 6'd0;
-                rec <= al_ptr;
-                next <= w_head;
-                trk <= w_trk;
+                inorder <= unparked || w_inorder;
+                first <= unparked ? u_first : (w_inorder ? w_first : 6'd0);
+                rec <= unparked ? 8'd0 : al_ptr;
+                next <= unparked ? 8'd0 : w_head;
+                trk <= unparked ? u_trk : w_trk;
             end
 
             always @(posedge clk) begin
@@ -909,6 +1157,8 @@ module spt_dispatch #(
                     state <= EMPTY;
                 end else if (written) begin
                     state <= w_classified ? READY : (w_order ? ORDER : HELD);
+                end else if (unparked) begin
+                    state <= READY;
                 end else if (picked) begin
                     state <= ISSUING;
                 end else if (retried) begin
@@ -921,6 +1171,8 @@ module spt_dispatch #(
             always @(posedge clk) begin
                 if (written && w_classified) begin
                     ahead <= w_ahead;
+                end else if (unparked) begin
+                    ahead <= u_ahead;
                 end else if (counted) begin
                     ahead <= ahead - 6'd1;
                 end
@@ -936,9 +1188,13 @@ module spt_dispatch #(
                 end else if (inserted) begin
                     older <= {POOL{1'b0}};
                     dep <= w_same_flow & nonempty & ~leaving;
+                end else if (unparked) begin
+                    older <= {POOL{1'b0}};
+                    older[insert_index] <= w_insert;
+                    dep <= {POOL{1'b0}};
                 end else begin
                     for (i = 0; i < POOL; i = i + 1) begin
-                        if (gone_inserted && (insert_index == i[2:0])) begin
+                        if ((w_insert && (insert_index == i[2:0])) || (u_valid && (unpark_index == i[2:0]))) begin
                             older[i] <= nonempty[g];
                             dep[i] <= 1'b0;
                         end else if (leaving[i]) begin
@@ -953,7 +1209,7 @@ module spt_dispatch #(
     // idle and barrier
     // quiet is registered for timing, so a cell taken in the same cycle must clear it,
     // or the configuration cell behind it would pass the barrier one cycle early.
-    wire own_idle = !(|nonempty) && !(|tk_valid) && !dm_valid && !dc_valid && !dw_valid && !s2_valid && !(|dsc_valid);
+    wire own_idle = !(|nonempty) && !(|tk_valid) && !(|park_used) && !u_valid && !dm_valid && !dc_valid && !dw_valid && !s2_valid && !(|dsc_valid);
 
     assign idle = own_idle;
 

@@ -33,6 +33,7 @@ module spt_flow_ctx #(
     input  [NUM_ENGINES*10-1:0]  cmp_flow,
     input  [NUM_ENGINES*8-1:0]   cmp_state,
     input  [NUM_ENGINES*5-1:0]   cmp_tag,
+    input  [NUM_ENGINES-1:0]     cmp_more,
     output                       cd_valid,
     output [4:0]                 cd_tag,
     output [7:0]                 cd_state,
@@ -74,6 +75,7 @@ module spt_flow_ctx #(
     localparam OP_READ = 3'd3;
     localparam OP_WRITE = 3'd4;
     localparam OP_FLOW_READ = 3'd5;
+    localparam OP_SKIP = 3'd6;
     localparam ENTRIES = 4;
 
 
@@ -143,19 +145,20 @@ module spt_flow_ctx #(
     wire [2:0] claim_count = valid_count + {2'd0, m_modify} + {2'd0, c_modify};
     wire       space = claim_count < ENTRIES;
 
-    // An operation may not follow one on the same word in the next cycle.
-    wire rs_clash = m_valid && (rs_flow[9:2] == m_flow[9:2]);
-    wire dp_clash = m_valid && (dp_flow[9:2] == m_flow[9:2]);
+    // An operation may not follow one on the same word in the next cycle. A
+    // skipped completion touches no word, so it neither clashes nor blocks.
+    wire m_touch = m_valid && (m_kind != OP_SKIP);
+    wire rs_clash = m_touch && (rs_flow[9:2] == m_flow[9:2]);
+    wire dp_clash = m_touch && (dp_flow[9:2] == m_flow[9:2]);
 
     reg        fr_pending;
     reg [9:0]  fr_flow_q;
 
-    wire fr_clash = m_valid && (fr_flow_q[9:2] == m_flow[9:2]);
+    wire fr_clash = m_touch && (fr_flow_q[9:2] == m_flow[9:2]);
 
     // operation select
     reg [NUM_ENGINES-1:0] cmp_request;
     reg                   cmp_found;
-    reg                   favor_dispatch;
 
     // completion age
     // Completions are taken oldest first. A handoff successor can end before
@@ -208,18 +211,24 @@ module spt_flow_ctx #(
     reg [9:0] cmp_pick_flow;
     reg [7:0] cmp_pick_state;
     reg [4:0] cmp_pick_tag;
+    reg       cmp_pick_more;
 
+    // A completion whose flow has a later in-order cell in flight only
+    // updates the dispatcher's tracker, because that later cell's completion
+    // writes the state after it. The last completion of a flow writes it.
     always @(*) begin : pick_completion
         integer i;
 
         cmp_pick_flow = 10'd0;
         cmp_pick_state = 8'd0;
         cmp_pick_tag = 5'd0;
+        cmp_pick_more = 1'b0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            cmp_request[i] = cmp_valid[i] && !cmp_blocked[i] && space && !(m_valid && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]));
+            cmp_request[i] = cmp_valid[i] && !cmp_blocked[i] && (cmp_more[i] || (space && !(m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]))));
             cmp_pick_flow = cmp_pick_flow | ({10{cmp_request[i]}} & cmp_flow[i*10 +: 10]);
             cmp_pick_state = cmp_pick_state | ({8{cmp_request[i]}} & cmp_state[i*8 +: 8]);
             cmp_pick_tag = cmp_pick_tag | ({5{cmp_request[i]}} & cmp_tag[i*5 +: 5]);
+            cmp_pick_more = cmp_pick_more | (cmp_request[i] && cmp_more[i]);
         end
         cmp_found = |cmp_request;
     end
@@ -231,7 +240,11 @@ module spt_flow_ctx #(
     wire grant_rs = !sweeping && rs_go;
     wire grant_fr = !sweeping && !rs_go && fr_go;
     wire open_slot = !sweeping && !rs_go && !fr_go;
-    wire grant_dp = open_slot && dp_go && (favor_dispatch || !cmp_found);
+    // Completions go before dispatch. A completion that waits holds its
+    // engine's output, and the engine's next in-order cell stalls before its
+    // last byte until it leaves, while a dispatch that waits only slows the
+    // input.
+    wire grant_dp = open_slot && dp_go && !cmp_found;
     wire grant_cmp = open_slot && cmp_found && !grant_dp;
 
     wire       r_valid = grant_rs || grant_fr || grant_dp || grant_cmp;
@@ -247,6 +260,8 @@ module spt_flow_ctx #(
             r_kind = OP_FLOW_READ;
         end else if (grant_dp) begin
             r_kind = OP_DISPATCH;
+        end else if (cmp_pick_more) begin
+            r_kind = OP_SKIP;
         end else begin
             r_kind = OP_COMPLETE;
         end
@@ -266,14 +281,8 @@ module spt_flow_ctx #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            favor_dispatch <= 1'b0;
             fr_pending <= 1'b0;
         end else begin
-            if (grant_cmp) begin
-                favor_dispatch <= 1'b1;
-            end else if (grant_dp) begin
-                favor_dispatch <= 1'b0;
-            end
             if (fr_valid) begin
                 fr_pending <= 1'b1;
             end else if (grant_fr) begin
@@ -499,7 +508,7 @@ module spt_flow_ctx #(
         w_field <= c_field;
     end
 
-    assign cd_valid = w_valid && (w_kind == OP_COMPLETE);
+    assign cd_valid = w_valid && ((w_kind == OP_COMPLETE) || (w_kind == OP_SKIP));
     assign cd_tag = w_cmp_tag;
     assign cd_state = w_cmp_state;
     assign rl_valid = w_valid && (w_kind == OP_WRITE);

@@ -110,13 +110,22 @@ module spt_resolve #(
     reg [2:0]  rec_pick;
     reg [2:0]  rec_index;
 
+    // The search starts at the engine after the one served last and wraps at
+    // NUM_ENGINES, which need not be a power of two.
+    localparam [3:0] ENGINE_COUNT = NUM_ENGINES;
+
+    reg [3:0]  rec_sum;
+    reg [3:0]  rec_wrap;
+
     always @(*) begin : pick_record
         integer i;
 
         rec_found = 1'b0;
         rec_pick = 3'd0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            rec_index = rec_pointer + i[2:0];
+            rec_sum = {1'b0, rec_pointer} + i[3:0];
+            rec_wrap = (rec_sum >= ENGINE_COUNT) ? rec_sum - ENGINE_COUNT : rec_sum;
+            rec_index = rec_wrap[2:0];
             if (!rec_found && rec_valid[rec_index]) begin
                 rec_found = 1'b1;
                 rec_pick = rec_index;
@@ -191,7 +200,7 @@ module spt_resolve #(
                 resolve_turn <= 1'b0;
             end
             if (engine_grant) begin
-                rec_pointer <= rec_pick + 3'd1;
+                rec_pointer <= ({1'b0, rec_pick} == ENGINE_COUNT - 4'd1) ? 3'd0 : rec_pick + 3'd1;
             end
         end
     end
