@@ -279,30 +279,54 @@ the nearest record use the normal handoff and are never held, so a flow with
 records far ahead still keeps the four-cycle limit between its in-order cells.
 
 **Engine assignment.** Cells of one flow are issued in order, and cells of
-other flows may pass a waiting one. A cell whose predecessor (the flow's
-previous cell) is on an engine is a *successor*, and it is placed as follows:
+other flows may pass a waiting one. Each engine remembers the tracker entry of
+the last cell sent to it, and the dispatcher counts every engine's slots
+exactly (active, next and a descriptor on its way), so it never waits for an
+engine's status to catch up. The engine whose last cell is the flow's last
+issued in-order cell is that flow's *owner*. A cell whose flow has an
+in-order cell still in flight is a *successor*, and it is placed as follows:
 
-1. If the predecessor's engine has its second slot free and the predecessor
-   has at least 4 lookups left, the successor goes there and chains, so it
-   starts in the cycle after the predecessor's last lookup. The 4 lookups
-   cover the two cycles from the dispatcher's choice to the engine's slot.
-2. Otherwise it waits in the pool, and that engine's second slot is reserved
-   for it.
-3. It may take an empty engine, starting from the handoff, only when the
-   predecessor is the active cell of its engine, its second slot is taken,
-   and it has at most 16 lookups left. The empty engine then waits about
-   20 cycles at most.
-4. It never goes into the second slot of another busy engine, where the
-   predecessor's end state would be broadcast before that engine could latch
-   it.
+1. If the owner has a free slot, the successor goes there and chains from the
+   owner's end state. It then starts in the cycle after the predecessor's
+   last lookup when it arrives four or more lookups before that, and as soon
+   as its first word is fetched otherwise. This holds even after the
+   predecessor has ended, because an idle engine keeps its last end state on
+   the macro address.
+2. If the owner has no free slot, the successor may take an empty engine and
+   wait there for the predecessor's end broadcast, once the predecessor is in
+   the owner's slots (not on its way) and ends within 16 lookups (8 and 8 when
+   it is the owner's second cell). The empty engine then waits about 20 cycles
+   at most. Until then the successor waits in the pool, and no other cell may
+   take a slot of the owner.
+3. A successor of one or two bytes takes rule 2 rather than a chain on a busy
+   owner. Chained, it would reach its last byte while the predecessor's
+   completion and match still wait in the owner's outputs, and stall there.
+4. A successor never goes into the second slot of another busy engine, where
+   the predecessor's end state would be broadcast before that engine could
+   latch it.
 
-A cell with no predecessor on an engine starts from the flow's state, taken
-from the tracker when the last completion has not yet reached the macro, and
-from the flow context otherwise. It can go into any free slot that is not
-reserved, and the pool of 8 cells sends the oldest ready one first. Rules 2
-and 3 keep a burst of one flow from spreading over all engines. Without them,
-32 back-to-back cells of one flow would take every engine in turn while only
-one of them scans, and other flows would wait about 1,000 cycles.
+A cell with no predecessor in flight starts from the flow's state, taken from
+the tracker when the last completion has not yet reached the macro, and from
+the flow context otherwise. It can go into any free slot that is not
+reserved, and the pool sends the oldest ready cell first. Empty engines are
+chosen before second slots, and among them first those whose completion and
+match outputs are free, then those that own no flow.
+
+**Parked cells.** The pool of 8 holds at most one waiting in-order cell of a
+flow. A later in-order cell of the same flow is parked instead, in a list of
+the flow's cells that hangs off its tracker entry, in a store of 32 entries.
+When the flow has no cell waiting in the pool, the head of its list moves
+into the pool, one flow every other cycle. A burst of one flow therefore waits
+outside the pool while other flows pass it. For example, 32 back-to-back
+64-byte cells of one flow followed by 56 cells of seven other flows in turn
+take the first engine for about 2,000 cycles, and the other flows' cells are
+scanned on the remaining engines as they arrive.
+
+The limit of 4 cycles holds for back-to-back cells of every length as long as
+the owner's second slot is free or an engine is empty. When every engine is
+busy and another flow's cell already waits in the owner's second slot, the
+successor has no owner and starts from the tracker's state after the
+predecessor's completion, which is later than the limit.
 
 Engines
 ~~~~~~~
@@ -408,6 +432,16 @@ its predecessor's completion is taken, and the flow's state must still be
 written in the order in which the cells ended. The message model found this
 case, and the mixed bench case holds a stream of it.
 
+Completions go before dispatch. A completion that waits holds its engine's
+completion output, and the engine's next in-order cell stalls before its last
+byte until it leaves, while a dispatch that waits only slows ``in_ready``. A
+completion whose flow still has a later in-order cell in flight (the tracker
+counts two or more) does not touch the macros: it passes down the pipeline
+only to update the tracker, because the later cell's completion writes the
+state after it. The last completion of a flow writes the state, so resolve,
+rescan and a flow read, which wait for the tracker to let the flow go, always
+find it in the macro.
+
 After a core reset is released, a sweep of 256 cycles writes zero to every word
 of both macros (unarmed, ``E`` = 0, state 0, no records) with ``in_ready``
 low.
@@ -497,7 +531,8 @@ contain exactly these.
      - a flow's later cells wait while it is due, until resolve ends
    * - stall
      - wait of a successor
-     - the predecessor's second slot is taken and no idle engine may be used
+     - the owner has no free slot and no empty engine may be used yet, or
+       the flow already has a cell waiting, so the cell is parked
    * - stall
      - configuration barrier
      - a configuration cell waits for the block to drain
@@ -638,6 +673,13 @@ cell arrives every L/8 cycles, so the pipeline is 3 x 8 / L busy: 38% at
 64-byte cells, 75% at 32-byte cells, and over 100% below 24 bytes, where
 ``in_ready`` falls more often. The rest serves resolve and configuration.
 Smaller cells are handled correctly and only slow the block.
+
+Cells of one flow touch the same word, and two operations on one word never
+follow each other, but a completion that skips the macros touches no word.
+Back-to-back tiny cells of one flow therefore cost a dispatch and a skipped
+completion each, two cycles, and the handoff between engines (3 cycles) sets
+their pace: 1-byte cells of one flow leave every 3.0 cycles, 2-byte cells every
+4.0 and 3-byte cells every 5.0.
 
 Record-store bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~
