@@ -169,7 +169,7 @@ module bolero_spt #(
     wire [NUM_ENGINES*10-1:0]          cmp_flow;
     wire [NUM_ENGINES*8-1:0]           cmp_state;
     wire [NUM_ENGINES*5-1:0]           cmp_tag;
-    wire [NUM_ENGINES-1:0]             cmp_more;
+    wire [NUM_ENGINES*3-1:0]           cmp_count;
     wire [NUM_ENGINES-1:0]             rec_valid;
     wire [NUM_ENGINES-1:0]             rec_ready;
     wire [NUM_ENGINES*8-1:0]           rec_ptr;
@@ -405,7 +405,7 @@ module bolero_spt #(
         .cmp_flow    (cmp_flow),
         .cmp_state   (cmp_state),
         .cmp_tag     (cmp_tag),
-        .cmp_more    (cmp_more),
+        .cmp_count   (cmp_count),
         .cd_valid    (cd_valid),
         .cd_tag      (cd_tag),
         .cd_state    (cd_state),
@@ -477,7 +477,7 @@ module bolero_spt #(
         .engine_idle  (engine_idle),
         .cmp_taken    (cmp_valid & cmp_ready),
         .cmp_tag      (cmp_tag),
-        .cmp_more     (cmp_more),
+        .cmp_count    (cmp_count),
         .rec_taken    (rec_valid & rec_ready),
         .cd_valid     (cd_valid),
         .cd_tag       (cd_tag),

@@ -50,7 +50,7 @@ module spt_dispatch #(
 
     input  [NUM_ENGINES-1:0]         cmp_taken,
     output [NUM_ENGINES*5-1:0]       cmp_tag,
-    output [NUM_ENGINES-1:0]         cmp_more,
+    output [NUM_ENGINES*3-1:0]       cmp_count,
     input  [NUM_ENGINES-1:0]         rec_taken,
     input                            cd_valid,
     input  [4:0]                     cd_tag,
@@ -124,8 +124,9 @@ module spt_dispatch #(
 
     // A chained cell of one or two bytes would reach its last byte while the
     // predecessor's completion and match still wait to leave the engine, and
-    // stall there until the flow context takes the completion. It chains only
-    // on an idle owner and otherwise waits for a handoff to an empty engine.
+    // stall there until the flow context takes the completion. While an
+    // engine is empty it chains only on an idle owner and otherwise waits for
+    // a handoff.
     localparam CHAIN_MIN = 7'd3;
 
     // barrier states
@@ -693,6 +694,7 @@ module spt_dispatch #(
     reg  [POOL-1:0]        successor_vector;
     reg                    tiny;
     reg                    hand_able;
+    reg                    any_empty;
 
     // A successor's owner is the engine whose last cell is the flow's last
     // issued in-order cell. It chains there while that engine has a free
@@ -713,11 +715,12 @@ module spt_dispatch #(
             reserve = reserve | ({NUM_ENGINES{successor_vector[i]}} & owner[i*NUM_ENGINES +: NUM_ENGINES]);
         end
 
+        any_empty = |(~busy & ~reserve);
         for (i = 0; i < POOL; i = i + 1) begin
             entry_owner = owner[i*NUM_ENGINES +: NUM_ENGINES];
             tiny = pool_len[i*7 +: 7] < CHAIN_MIN;
             hand_able = |(entry_owner & busy & end_near);
-            chain_vector[i] = successor_vector[i] && |(entry_owner & slot_room & ~({NUM_ENGINES{tiny}} & busy));
+            chain_vector[i] = successor_vector[i] && |(entry_owner & slot_room & ~({NUM_ENGINES{tiny && any_empty}} & busy));
             hand_vector[i] = successor_vector[i] && hand_able && (tiny || !(|(entry_owner & slot_room)));
         end
     end
@@ -1048,7 +1051,9 @@ module spt_dispatch #(
             wire push_early = push && s2_early;
 
             assign cmp_tag[g*5 +: 5] = inorder_entry[inorder_read];
-            assign cmp_more[g] = tk_pending[inorder_entry[inorder_read]*6 +: 6] > 6'd1;
+            wire [5:0] pending_now = tk_pending[inorder_entry[inorder_read]*6 +: 6];
+
+            assign cmp_count[g*3 +: 3] = (pending_now > 6'd7) ? 3'd7 : pending_now[2:0];
             assign ea_head[g*5 +: 5] = early_entry[early_read];
 
             always @(posedge clk) begin
