@@ -224,9 +224,10 @@ for a dropped cell, or by the configuration unit after its command.
 
 Note that the buffer is larger than any stream can use. A slot is held only
 by a cell that is being written (1), waits in the descriptor FIFO (8), is in
-the flow-context pipeline (3), the pool (8) or the descriptor register (1),
-sits in an engine slot (16) or in the configuration unit (1), so at most 38
-slots are ever held, and ``in_ready`` falls before more can enter. The bench
+the flow-context pipeline (3), the pool (8), the park store (32) or the
+descriptor register (1), sits in an engine slot (16) or in the configuration
+unit (1), so at most 70 slots are ever held, and ``in_ready`` falls before
+more can enter. The bench
 saw at most 32 (Coverage, reset checks and four-state simulation, section
 Mutants). The 128 slots follow from the macro's depth, not from a need.
 
@@ -273,42 +274,51 @@ an engine, which an "on an engine" test would miss.
 64-byte block of its nearest early record (bits 14:6 of its start, 9 bits).
 A flow becomes *due* when an in-order or overlapping cell moves ``E`` into that
 block or just past it. This can be up to 63 bytes early but never late, and an
-early call costs only one resolve that finds the gap still open. While a flow
-is due, its later cells wait in the pool. In-order cells that do not reach
+early call costs only one resolve that finds the gap still open. A cell of a
+due flow is not classed: it changes no context, takes no count and waits in
+the pool as a held cell, and it goes down the flow-context pipeline again when
+resolve clears due. In-order cells that do not reach
 the nearest record use the normal handoff and are never held, so a flow with
 records far ahead still keeps the four-cycle limit between its in-order cells.
 
 **Engine assignment.** Cells of one flow are issued in order, and cells of
 other flows may pass a waiting one. Each engine remembers the tracker entry of
-the last cell sent to it, and the dispatcher counts every engine's slots
-exactly (active, next and a descriptor on its way), so it never waits for an
-engine's status to catch up. The engine whose last cell is the flow's last
-issued in-order cell is that flow's *owner*. A cell whose flow has an
-in-order cell still in flight is a *successor*, and it is placed as follows:
+the last cell sent to it and whether that cell was in order, and the
+dispatcher counts every engine's slots exactly (active, next and a descriptor
+on its way), so it never waits for an engine's status to catch up. The engine
+whose last cell is the flow's last issued in-order cell is that flow's
+*owner*. An early cell sent to an engine ends its ownership, because its
+candidate passes leave no usable end state. An in-order or overlapping cell
+whose flow has an earlier in-order cell still in flight is a *successor*, and
+it is placed as follows:
 
 1. If the owner has a free slot, the successor goes there and chains from the
    owner's end state. It then starts in the cycle after the predecessor's
-   last lookup when it arrives four or more lookups before that, and as soon
-   as its first word is fetched otherwise. This holds even after the
-   predecessor has ended, because an idle engine keeps its last end state on
-   the macro address.
+   last lookup when its first word has arrived by then, and as soon as the
+   word arrives otherwise. The word arrives at least four cycles after the
+   choice, and later when other engines read the same bank. This also holds
+   after the predecessor has ended, because an idle engine keeps its last end
+   state on the macro address.
 2. If the owner has no free slot, the successor may take an empty engine and
    wait there for the predecessor's end broadcast, once the predecessor is in
-   the owner's slots (not on its way) and ends within 16 lookups (8 and 8 when
-   it is the owner's second cell). The empty engine then waits about 20 cycles
-   at most. Until then the successor waits in the pool, and no other cell may
+   the owner's slots (not on its way) and the owner has at most 16 lookups
+   left (at most 8 in the active cell and 8 in the predecessor when the
+   predecessor is the owner's second cell). The empty engine waits for those
+   lookups, and longer when the owner's active cell itself still waits for a
+   handoff. Until then the successor waits in the pool, and no other cell may
    take a slot of the owner.
-3. A successor of one or two bytes takes rule 2 rather than a chain on a busy
-   owner. Chained, it would reach its last byte while the predecessor's
-   completion and match still wait in the owner's outputs, and stall there.
+3. While an engine is empty, a successor of one or two bytes takes rule 2
+   rather than a chain on a busy owner. Chained, it would reach its last byte
+   while the predecessor's completion and match still wait in the owner's
+   outputs, and stall there.
 4. A successor never goes into the second slot of another busy engine, where
    the predecessor's end state would be broadcast before that engine could
    latch it.
 
-A cell with no predecessor in flight starts from the flow's state, taken from
-the tracker when the last completion has not yet reached the macro, and from
-the flow context otherwise. It can go into any free slot that is not
-reserved, and the pool sends the oldest ready cell first. Empty engines are
+An early cell starts from its candidates. An in-order cell with no
+predecessor in flight starts from the flow's state, taken from the tracker
+when the last completion has not yet reached the macro, and from the flow
+context otherwise. Both can go into any free slot that is not reserved, and the pool sends the oldest ready cell first. Empty engines are
 chosen before second slots, and among them first those whose completion and
 match outputs are free, then those that own no flow.
 
@@ -322,11 +332,14 @@ outside the pool while other flows pass it. For example, 32 back-to-back
 take the first engine for about 2,000 cycles, and the other flows' cells are
 scanned on the remaining engines as they arrive.
 
-The limit of 4 cycles holds for back-to-back cells of every length as long as
-the owner's second slot is free or an engine is empty. When every engine is
-busy and another flow's cell already waits in the owner's second slot, the
-successor has no owner and starts from the tracker's state after the
-predecessor's completion, which is later than the limit.
+A cell is dispatched only after its last beat is written, so a successor can
+start no earlier than its own dispatch allows. For back-to-back cells of one
+flow of every length, the successor starts within 4 cycles of the
+predecessor's last lookup, or as soon as it is ready when it arrives later,
+as long as the owner's second slot is free or an engine is empty. When every
+engine is busy and another flow's cell was already placed in the owner's
+second slot, the successor has no owner and starts from the tracker's state
+after the predecessor's completion, which is later than the limit.
 
 Engines
 ~~~~~~~
@@ -338,7 +351,8 @@ end state of this engine's active cell, or a handoff from another engine's end
 broadcast. One engine can end several cells of a flow in a row, so the
 broadcast carries the flow, the end state and the low 8 bits of the sequence
 number where the cell ended. A waiting cell takes the state only when the flow
-matches and that sequence equals its own start.
+matches and that sequence equals the sequence number of its own first
+scanned byte (for an overlapping cell, ``E`` when it was classed).
 
 Bytes come from a two-word buffer that the engine fills from the cell buffer.
 A byte goes through the byte register, the class map and the class register,
@@ -427,7 +441,7 @@ a write that waits for the port never leaves a stale value behind, and a word
 that is changed again while buffered is written once.
 
 Completions are taken from the engines oldest first, by an age matrix over the
-eight requests. A successor that was handed to another engine can end before
+``NUM_ENGINES`` requests. A successor that was handed to another engine can end before
 its predecessor's completion is taken, and the flow's state must still be
 written in the order in which the cells ended. The message model found this
 case, and the mixed bench case holds a stream of it.
@@ -435,10 +449,12 @@ case, and the mixed bench case holds a stream of it.
 Completions go before dispatch. A completion that waits holds its engine's
 completion output, and the engine's next in-order cell stalls before its last
 byte until it leaves, while a dispatch that waits only slows ``in_ready``. A
-completion whose flow still has a later in-order cell in flight (the tracker
-counts two or more) does not touch the macros: it passes down the pipeline
-only to update the tracker, because the later cell's completion writes the
-state after it. The last completion of a flow writes the state, so resolve,
+completion whose flow still has a later in-order cell in flight does not touch
+the macros: it passes down the pipeline only to update the tracker, because
+the later cell's completion writes the state after it. The tracker counts the
+flow's in-order and overlapping cells, and the count drops only in W, so the
+completion skips only when that count less the flow's completions already in
+M, C and W is two or more. The last completion of a flow writes the state, so resolve,
 rescan and a flow read, which wait for the tracker to let the flow go, always
 find it in the macro.
 
@@ -529,6 +545,13 @@ contain exactly these.
    * - stall
      - hold of a due flow
      - a flow's later cells wait while it is due, until resolve ends
+   * - stall
+     - admission
+     - a new cell enters the flow-context pipeline only when the tracker, the
+       pool or the park store, the resolve queue and the free records have
+       room for it and for every cell ahead of it in the pipeline, so no
+       capacity stall is taken after R; a parked cell goes into the pool
+       before a new one
    * - stall
      - wait of a successor
      - the owner has no free slot and no empty engine may be used yet, or
