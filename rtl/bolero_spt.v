@@ -169,7 +169,7 @@ module bolero_spt #(
     wire [NUM_ENGINES*10-1:0]          cmp_flow;
     wire [NUM_ENGINES*8-1:0]           cmp_state;
     wire [NUM_ENGINES*5-1:0]           cmp_tag;
-    wire [NUM_ENGINES*3-1:0]           cmp_count;
+    wire [24*3-1:0]                    cmp_count;
     wire [NUM_ENGINES-1:0]             rec_valid;
     wire [NUM_ENGINES-1:0]             rec_ready;
     wire [NUM_ENGINES*8-1:0]           rec_ptr;

@@ -50,7 +50,7 @@ module spt_dispatch #(
 
     input  [NUM_ENGINES-1:0]         cmp_taken,
     output [NUM_ENGINES*5-1:0]       cmp_tag,
-    output [NUM_ENGINES*3-1:0]       cmp_count,
+    output [24*3-1:0]                cmp_count,
     input  [NUM_ENGINES-1:0]         rec_taken,
     input                            cd_valid,
     input  [4:0]                     cd_tag,
@@ -279,6 +279,10 @@ module spt_dispatch #(
     reg               u_valid;
     reg  [4:0]        u_trk;
     reg  [4:0]        u_ptr;
+
+    // The entry being unparked is the head of its flow's list, so the new
+    // head is its link.
+    wire [4:0]        u_next = park_link[u_ptr*5 +: 5];
 
     wire [4:0] queue_free = QUEUE - {1'b0, wq_count};
     wire       room = (track_free_count > {3'd0, inflight}) && (queue_free > {3'd0, inflight}) && ((al_count > {1'b0, inflight}) || al_exhausted) && (park_free_count > {4'd0, inflight});
@@ -605,6 +609,7 @@ module spt_dispatch #(
             assign tk_park_count[g*6 +: 6] = parked;
             assign tk_park_head[g*5 +: 5] = head;
             assign tk_park_tail[g*5 +: 5] = tail;
+            assign cmp_count[g*3 +: 3] = (pending > 6'd7) ? 3'd7 : pending[2:0];
 
             // parked list, appended in W and taken from the head by unpark
             wire park_add = w_park && (w_trk == g);
@@ -625,7 +630,7 @@ module spt_dispatch #(
                 if (park_add && ((parked == 6'd0) || (park_take && (parked == 6'd1)))) begin
                     head <= park_index;
                 end else if (park_take) begin
-                    head <= park_link[head*5 +: 5];
+                    head <= u_next;
                 end
             end
 
@@ -1051,9 +1056,6 @@ module spt_dispatch #(
             wire push_early = push && s2_early;
 
             assign cmp_tag[g*5 +: 5] = inorder_entry[inorder_read];
-            wire [5:0] pending_now = tk_pending[inorder_entry[inorder_read]*6 +: 6];
-
-            assign cmp_count[g*3 +: 3] = (pending_now > 6'd7) ? 3'd7 : pending_now[2:0];
             assign ea_head[g*5 +: 5] = early_entry[early_read];
 
             always @(posedge clk) begin

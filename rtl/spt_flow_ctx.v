@@ -33,7 +33,7 @@ module spt_flow_ctx #(
     input  [NUM_ENGINES*10-1:0]  cmp_flow,
     input  [NUM_ENGINES*8-1:0]   cmp_state,
     input  [NUM_ENGINES*5-1:0]   cmp_tag,
-    input  [NUM_ENGINES*3-1:0]   cmp_count,
+    input  [24*3-1:0]            cmp_count,
     output                       cd_valid,
     output [4:0]                 cd_tag,
     output [7:0]                 cd_state,
@@ -216,25 +216,29 @@ module spt_flow_ctx #(
     // A completion whose flow has a later in-order cell in flight only
     // updates the dispatcher's tracker, because that later cell's completion
     // writes the state after it. The last completion of a flow writes it.
-    // The tracker's count of in-order cells (cmp_count, held at 7) drops
-    // only in W, so completions of the same entry in M, C and W are taken
-    // off it first.
+    // The tracker's count of in-order cells (cmp_count, one an entry, held
+    // at 7) drops only in W, so completions of the same entry in M, C and W
+    // are taken off it first.
     wire m_done = m_valid && ((m_kind == OP_COMPLETE) || (m_kind == OP_SKIP));
     wire c_done = c_valid && ((c_kind == OP_COMPLETE) || (c_kind == OP_SKIP));
     wire w_done = w_valid && ((w_kind == OP_COMPLETE) || (w_kind == OP_SKIP));
 
-    reg [NUM_ENGINES-1:0] cmp_skip;
-    reg [2:0]             cmp_ahead;
+    reg [NUM_ENGINES-1:0] cmp_oldest;
+    reg [4:0]             oldest_tag;
 
-    always @(*) begin : skip_check
+    always @(*) begin : oldest_completion
         integer i;
 
+        oldest_tag = 5'd0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            cmp_ahead = {2'd0, m_done && (m_cmp_tag == cmp_tag[i*5 +: 5])} + {2'd0, c_done && (c_cmp_tag == cmp_tag[i*5 +: 5])}
-                + {2'd0, w_done && (w_cmp_tag == cmp_tag[i*5 +: 5])};
-            cmp_skip[i] = cmp_count[i*3 +: 3] >= (cmp_ahead + 3'd2);
+            cmp_oldest[i] = cmp_valid[i] && !cmp_blocked[i];
+            oldest_tag = oldest_tag | ({5{cmp_oldest[i]}} & cmp_tag[i*5 +: 5]);
         end
     end
+
+    wire [2:0] cmp_ahead = {2'd0, m_done && (m_cmp_tag == oldest_tag)} + {2'd0, c_done && (c_cmp_tag == oldest_tag)}
+                         + {2'd0, w_done && (w_cmp_tag == oldest_tag)};
+    wire       cmp_skip = cmp_count[oldest_tag*3 +: 3] >= (cmp_ahead + 3'd2);
 
     always @(*) begin : pick_completion
         integer i;
@@ -242,15 +246,14 @@ module spt_flow_ctx #(
         cmp_pick_flow = 10'd0;
         cmp_pick_state = 8'd0;
         cmp_pick_tag = 5'd0;
-        cmp_pick_more = 1'b0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            cmp_request[i] = cmp_valid[i] && !cmp_blocked[i] && (cmp_skip[i] || (space && !(m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]))));
+            cmp_request[i] = cmp_oldest[i] && (cmp_skip || (space && !(m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]))));
             cmp_pick_flow = cmp_pick_flow | ({10{cmp_request[i]}} & cmp_flow[i*10 +: 10]);
             cmp_pick_state = cmp_pick_state | ({8{cmp_request[i]}} & cmp_state[i*8 +: 8]);
             cmp_pick_tag = cmp_pick_tag | ({5{cmp_request[i]}} & cmp_tag[i*5 +: 5]);
-            cmp_pick_more = cmp_pick_more | (cmp_request[i] && cmp_skip[i]);
         end
         cmp_found = |cmp_request;
+        cmp_pick_more = cmp_found && cmp_skip;
     end
 
     wire rs_go = rs_valid && !rs_clash && (!rs_write || space);
