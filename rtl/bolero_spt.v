@@ -148,6 +148,7 @@ module bolero_spt #(
     wire [NUM_ENGINES*10-1:0]          act_flow;
     wire [NUM_ENGINES-1:0]             act_early;
     wire [NUM_ENGINES*7-1:0]           act_left;
+    wire [NUM_ENGINES-1:0]             act_retire;
     wire [NUM_ENGINES-1:0]             nxt_valid;
     wire [NUM_ENGINES*10-1:0]          nxt_flow;
     wire [NUM_ENGINES-1:0]             engine_idle;
@@ -223,6 +224,7 @@ module bolero_spt #(
                 .act_flow     (act_flow[e*10 +: 10]),
                 .act_early    (act_early[e]),
                 .act_left     (act_left[e*7 +: 7]),
+                .act_retire   (act_retire[e]),
                 .nxt_valid    (nxt_valid[e]),
                 .nxt_flow     (nxt_flow[e*10 +: 10]),
                 .idle         (engine_idle[e]),
@@ -473,6 +475,7 @@ module bolero_spt #(
         .desc_next    (desc_next),
         .act_valid    (act_valid),
         .act_left     (act_left),
+        .act_retire   (act_retire),
         .nxt_valid    (nxt_valid),
         .engine_idle  (engine_idle),
         .cmp_taken    (cmp_valid & cmp_ready),

@@ -45,6 +45,7 @@ module spt_dispatch #(
 
     input  [NUM_ENGINES-1:0]         act_valid,
     input  [NUM_ENGINES*7-1:0]       act_left,
+    input  [NUM_ENGINES-1:0]         act_retire,
     input  [NUM_ENGINES-1:0]         nxt_valid,
     input  [NUM_ENGINES-1:0]         engine_idle,
 
@@ -150,6 +151,10 @@ module spt_dispatch #(
     wire [POOL*6-1:0]   pool_ahead;
     wire [POOL*POOL-1:0] pool_older;
     wire [POOL*POOL-1:0] pool_dep;
+    wire [POOL*3-1:0]   pool_pred_engine;
+    wire [POOL*3-1:0]   pool_pred_order;
+    wire [POOL-1:0]     pool_pred_short;
+    wire [POOL-1:0]     pool_pred_live;
 
     reg [POOL-1:0] nonempty;
     reg [POOL-1:0] held_like;
@@ -213,9 +218,25 @@ module spt_dispatch #(
     wire [TRACK*5-1:0]  tk_park_head;
     wire [TRACK*5-1:0]  tk_park_tail;
 
+    // Each tracker entry keeps a handle of the flow's last issued in-order
+    // cell: its engine, its place in that engine's order of cells, whether it
+    // is short, and whether it has not yet made its last lookup. The outputs
+    // are the values after this edge, which a pool entry copies as it enters.
+    wire [TRACK*3-1:0]  tk_pred_engine;
+    wire [TRACK*3-1:0]  tk_pred_order;
+    wire [TRACK-1:0]    tk_pred_short;
+    wire [TRACK-1:0]    tk_pred_live;
+
+    // cells issued to and retired by each engine, modulo 8
+    wire [NUM_ENGINES*3-1:0] eng_issued;
+    wire [NUM_ENGINES*3-1:0] eng_retired;
+
     // issue decision, used by the tracker and the pool
     wire       s1_fire;
     wire [4:0] s1_trk;
+    wire       s1_inorder;
+    wire       s1_short;
+    wire [2:0] s1_engine_index;
 
     reg [4:0] track_free_count;
 
@@ -590,6 +611,10 @@ module spt_dispatch #(
             reg [5:0] parked;
             reg [4:0] head;
             reg [4:0] tail;
+            reg [2:0] pred_engine;
+            reg [2:0] pred_order;
+            reg       pred_short;
+            reg       pred_live;
 
             wire allocate = w_classified && !tk_hit && (tk_free_index == g);
             wire mine = w_classified && (w_trk == g);
@@ -610,6 +635,29 @@ module spt_dispatch #(
             assign tk_park_head[g*5 +: 5] = head;
             assign tk_park_tail[g*5 +: 5] = tail;
             assign cmp_count[g*3 +: 3] = (pending > 6'd7) ? 3'd7 : pending[2:0];
+
+            // handle of the flow's last issued in-order cell
+            wire pred_new = s1_fire && s1_inorder && (s1_trk == g);
+            wire pred_retired = act_retire[pred_engine] && (eng_retired[pred_engine*3 +: 3] == pred_order);
+
+            assign tk_pred_engine[g*3 +: 3] = pred_new ? s1_engine_index : pred_engine;
+            assign tk_pred_order[g*3 +: 3] = pred_new ? eng_issued[s1_engine_index*3 +: 3] : pred_order;
+            assign tk_pred_short[g] = pred_new ? s1_short : pred_short;
+            assign tk_pred_live[g] = pred_new || (pred_live && !pred_retired && !allocate);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pred_live <= 1'b0;
+                end else begin
+                    pred_live <= tk_pred_live[g];
+                end
+            end
+
+            always @(posedge clk) begin
+                pred_engine <= tk_pred_engine[g*3 +: 3];
+                pred_order <= tk_pred_order[g*3 +: 3];
+                pred_short <= tk_pred_short[g];
+            end
 
             // parked list, appended in W and taken from the head by unpark
             wire park_add = w_park && (w_trk == g);
@@ -663,19 +711,14 @@ module spt_dispatch #(
 
     wire [NUM_ENGINES*5-1:0] last_trk;
     reg  [NUM_ENGINES-1:0]   last_valid;
-    reg  [NUM_ENGINES-1:0]   last_short;
 
     reg  [NUM_ENGINES-1:0] flight;
     reg  [NUM_ENGINES-1:0] slot_room;
     reg  [NUM_ENGINES-1:0] busy;
-    reg  [NUM_ENGINES-1:0] end_near;
     reg  [2:0]             used;
 
     // The slot count is exact, so a descriptor never waits at a full engine
-    // and an engine needs no hold after it was chosen. An engine whose last
-    // cell is still queued or running will broadcast that cell's end no
-    // earlier than two cycles after a choice made now, which is when a
-    // descriptor sent now reaches the engine that waits for it.
+    // and an engine needs no hold after it was chosen.
     always @(*) begin : engine_slots
         integer j;
 
@@ -684,7 +727,6 @@ module spt_dispatch #(
             used = {2'd0, act_valid[j]} + {2'd0, nxt_valid[j]} + {2'd0, s2_valid && (s2_engine == j[2:0])} + {2'd0, dsc_valid[j]};
             slot_room[j] = used < 3'd2;
             busy[j] = used != 3'd0;
-            end_near[j] = !flight[j] && (nxt_valid[j] ? ((act_left[j*7 +: 7] <= HAND_SHORT) && last_short[j]) : (act_left[j*7 +: 7] <= HAND_LEFT));
         end
     end
 
@@ -700,12 +742,21 @@ module spt_dispatch #(
     reg                    tiny;
     reg                    hand_able;
     reg                    any_empty;
+    reg  [2:0]             hand_engine;
+    reg  [2:0]             hand_order;
+    reg                    hand_landed;
+    reg                    hand_first;
+    reg  [6:0]             hand_left;
 
     // A successor's owner is the engine whose last cell is the flow's last
     // issued in-order cell. It chains there while that engine has a free
     // slot, even after the predecessor ended, because an idle engine keeps
-    // its end state on the macro address. Otherwise it may wait on an empty
-    // engine for the owner's end broadcast, and the owner stays reserved.
+    // its end state on the macro address, and the owner stays reserved for
+    // it. Otherwise it may wait on an empty engine for the predecessor's end
+    // broadcast, once the predecessor has reached its engine and ends within
+    // about 16 lookups. A predecessor that has not made its last lookup
+    // broadcasts its end no earlier than two cycles after a choice made now,
+    // which is when a descriptor sent now reaches the engine that waits.
     always @(*) begin : issue_select
         integer i, j;
 
@@ -724,7 +775,12 @@ module spt_dispatch #(
         for (i = 0; i < POOL; i = i + 1) begin
             entry_owner = owner[i*NUM_ENGINES +: NUM_ENGINES];
             tiny = pool_len[i*7 +: 7] < CHAIN_MIN;
-            hand_able = |(entry_owner & busy & end_near);
+            hand_engine = pool_pred_engine[i*3 +: 3];
+            hand_order = pool_pred_order[i*3 +: 3];
+            hand_landed = !(flight[hand_engine] && ((eng_issued[hand_engine*3 +: 3] - 3'd1) == hand_order));
+            hand_first = eng_retired[hand_engine*3 +: 3] == hand_order;
+            hand_left = act_left[hand_engine*7 +: 7];
+            hand_able = pool_pred_live[i] && hand_landed && (hand_first ? (hand_left <= HAND_LEFT) : ((hand_left <= HAND_SHORT) && pool_pred_short[i]));
             chain_vector[i] = successor_vector[i] && |(entry_owner & slot_room & ~({NUM_ENGINES{tiny && any_empty}} & busy));
             hand_vector[i] = successor_vector[i] && hand_able && (tiny || !(|(entry_owner & slot_room)));
         end
@@ -781,9 +837,10 @@ module spt_dispatch #(
     wire [NUM_ENGINES-1:0] free_engines = |engine_empty ? empty_first : open_first;
     wire [NUM_ENGINES-1:0] s1_engine = chain_any ? chain_engines : (hand_any ? empty_first : free_engines);
     wire [1:0] s1_src = chain_any ? 2'd1 : (hand_any ? 2'd2 : 2'd0);
-    wire [2:0] s1_from = encode8(owner[hand_index*NUM_ENGINES +: NUM_ENGINES]);
-    wire       s1_inorder = pool_inorder[s1_index];
-    wire       s1_short = pool_len[s1_index*7 +: 7] <= HAND_SHORT;
+    wire [2:0] s1_from = pool_pred_engine[hand_index*3 +: 3];
+    assign s1_inorder = pool_inorder[s1_index];
+    assign s1_short = pool_len[s1_index*7 +: 7] <= HAND_SHORT;
+    assign s1_engine_index = encode8(s1_engine);
     assign s1_trk = pool_trk[s1_index*5 +: 5];
 
     always @(posedge clk) begin
@@ -797,7 +854,7 @@ module spt_dispatch #(
     always @(posedge clk) begin
         if (s1_fire) begin
             s2_index <= s1_index;
-            s2_engine <= encode8(s1_engine);
+            s2_engine <= s1_engine_index;
             s2_src <= s1_src;
             s2_from <= s1_from;
         end
@@ -809,8 +866,22 @@ module spt_dispatch #(
     generate
         for (g = 0; g < NUM_ENGINES; g = g + 1) begin : engine_last
             reg [4:0] trk;
+            reg [2:0] issued;
+            reg [2:0] retired;
 
             assign last_trk[g*5 +: 5] = trk;
+            assign eng_issued[g*3 +: 3] = issued;
+            assign eng_retired[g*3 +: 3] = retired;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    issued <= 3'd0;
+                    retired <= 3'd0;
+                end else begin
+                    issued <= issued + {2'd0, s1_fire && s1_engine[g]};
+                    retired <= retired + {2'd0, act_retire[g]};
+                end
+            end
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -825,7 +896,6 @@ module spt_dispatch #(
             always @(posedge clk) begin
                 if (s1_fire && s1_engine[g]) begin
                     trk <= s1_trk;
-                    last_short[g] <= s1_short;
                 end
             end
         end
@@ -1099,6 +1169,10 @@ module spt_dispatch #(
             reg [5:0]      ahead;
             reg [POOL-1:0] older;
             reg [POOL-1:0] dep;
+            reg [2:0]      pred_engine;
+            reg [2:0]      pred_order;
+            reg            pred_short;
+            reg            pred_live;
 
             wire written = dw_valid && w_enter && (w_index == g);
             wire inserted = w_insert && (insert_index == g);
@@ -1127,6 +1201,40 @@ module spt_dispatch #(
             assign pool_ahead[g*6 +: 6] = ahead;
             assign pool_older[g*POOL +: POOL] = older;
             assign pool_dep[g*POOL +: POOL] = dep;
+            assign pool_pred_engine[g*3 +: 3] = pred_engine;
+            assign pool_pred_order[g*3 +: 3] = pred_order;
+            assign pool_pred_short[g] = pred_short;
+            assign pool_pred_live[g] = pred_live;
+
+            // The entry copies its flow's handle as it enters, and follows
+            // the tracker while it waits.
+            wire       pred_new = s1_fire && s1_inorder && (s1_trk == trk);
+            wire       pred_retired = act_retire[pred_engine] && (eng_retired[pred_engine*3 +: 3] == pred_order);
+            wire [4:0] pred_trk = unparked ? u_trk : w_trk;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pred_live <= 1'b0;
+                end else if (written || unparked) begin
+                    pred_live <= (unparked || (tk_hit && w_classified)) && tk_pred_live[pred_trk];
+                end else if (pred_new) begin
+                    pred_live <= 1'b1;
+                end else if (pred_retired) begin
+                    pred_live <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (written || unparked) begin
+                    pred_engine <= tk_pred_engine[pred_trk*3 +: 3];
+                    pred_order <= tk_pred_order[pred_trk*3 +: 3];
+                    pred_short <= tk_pred_short[pred_trk];
+                end else if (pred_new) begin
+                    pred_engine <= s1_engine_index;
+                    pred_order <= eng_issued[s1_engine_index*3 +: 3];
+                    pred_short <= s1_short;
+                end
+            end
 
             spt_clock_gate cell_gate (
                 .clk         (clk),

@@ -32,6 +32,7 @@ module spt_engine #(
     output [9:0]                 act_flow,
     output                       act_early,
     output reg [6:0]             act_left,
+    output                       act_retire,
     output                       nxt_valid,
     output [9:0]                 nxt_flow,
     output reg                   idle,
@@ -223,6 +224,7 @@ module spt_engine #(
     wire [7:0] desc_state_in = desc_hit ? desc_ho_state : desc_state;
 
     assign desc_ready = !n_valid;
+    assign act_retire = retire;
     assign act_valid = a_valid;
     assign act_flow = a_flow;
     assign act_early = a_valid && a_early;

@@ -266,8 +266,11 @@ module spt_flow_ctx #(
     // Completions go before dispatch. A completion that waits holds its
     // engine's output, and the engine's next in-order cell stalls before its
     // last byte until it leaves, while a dispatch that waits only slows the
-    // input.
-    wire grant_dp = open_slot && dp_go && !cmp_found;
+    // input. A dispatch to the completion's own word goes first, because the
+    // completion would block it for two cycles, while a completion behind a
+    // dispatch of a later cell of its flow can skip the macros.
+    wire cmp_same = cmp_pick_flow[9:2] == dp_flow[9:2];
+    wire grant_dp = open_slot && dp_go && (!cmp_found || cmp_same);
     wire grant_cmp = open_slot && cmp_found && !grant_dp;
 
     wire       r_valid = grant_rs || grant_fr || grant_dp || grant_cmp;
