@@ -148,6 +148,7 @@ module bolero_spt #(
     wire [NUM_ENGINES*10-1:0]          act_flow;
     wire [NUM_ENGINES-1:0]             act_early;
     wire [NUM_ENGINES*7-1:0]           act_left;
+    wire [NUM_ENGINES-1:0]             act_retire;
     wire [NUM_ENGINES-1:0]             nxt_valid;
     wire [NUM_ENGINES*10-1:0]          nxt_flow;
     wire [NUM_ENGINES-1:0]             engine_idle;
@@ -169,6 +170,7 @@ module bolero_spt #(
     wire [NUM_ENGINES*10-1:0]          cmp_flow;
     wire [NUM_ENGINES*8-1:0]           cmp_state;
     wire [NUM_ENGINES*5-1:0]           cmp_tag;
+    wire [24*3-1:0]                    cmp_count;
     wire [NUM_ENGINES-1:0]             rec_valid;
     wire [NUM_ENGINES-1:0]             rec_ready;
     wire [NUM_ENGINES*8-1:0]           rec_ptr;
@@ -222,6 +224,7 @@ module bolero_spt #(
                 .act_flow     (act_flow[e*10 +: 10]),
                 .act_early    (act_early[e]),
                 .act_left     (act_left[e*7 +: 7]),
+                .act_retire   (act_retire[e]),
                 .nxt_valid    (nxt_valid[e]),
                 .nxt_flow     (nxt_flow[e*10 +: 10]),
                 .idle         (engine_idle[e]),
@@ -404,6 +407,7 @@ module bolero_spt #(
         .cmp_flow    (cmp_flow),
         .cmp_state   (cmp_state),
         .cmp_tag     (cmp_tag),
+        .cmp_count   (cmp_count),
         .cd_valid    (cd_valid),
         .cd_tag      (cd_tag),
         .cd_state    (cd_state),
@@ -470,14 +474,13 @@ module bolero_spt #(
         .desc_rec     (desc_rec),
         .desc_next    (desc_next),
         .act_valid    (act_valid),
-        .act_flow     (act_flow),
-        .act_early    (act_early),
         .act_left     (act_left),
+        .act_retire   (act_retire),
         .nxt_valid    (nxt_valid),
-        .nxt_flow     (nxt_flow),
         .engine_idle  (engine_idle),
         .cmp_taken    (cmp_valid & cmp_ready),
         .cmp_tag      (cmp_tag),
+        .cmp_count    (cmp_count),
         .rec_taken    (rec_valid & rec_ready),
         .cd_valid     (cd_valid),
         .cd_tag       (cd_tag),
