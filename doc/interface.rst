@@ -177,6 +177,9 @@ A cell is dropped and the header-error counter is incremented when:
 * ``in_eop`` arrives on another beat than the last one that the length gives, or is missing on that beat (the cell is dropped at that beat, and later beats without ``in_sop`` count as above),
 * a configuration cell has an unknown opcode or a length that differs from its command's.
 
+A first beat with a bad length opens no cell, so each later beat of that cell
+counts as a beat without ``in_sop``.
+
 Payload cells
 ~~~~~~~~~~~~~
 
@@ -209,9 +212,9 @@ as a signed 32-bit number:
 
 A cell of a flow that is not armed sends that flow to rescan with reason 6,
 with ``rq_seq`` set to the cell's start and ``rq_state`` 0, unless the flow
-is already waiting for rescan. While a flow waits for rescan (from any
-reason until the next flow write), every cell of it is dropped and counted in
-the rescan-drop counter.
+is already waiting for rescan. The flow's ``E`` and state are unchanged.
+While a flow waits for rescan (from any reason until the next flow write),
+every cell of it is dropped and counted in the rescan-drop counter.
 
 The automaton has 256 states and 32 byte classes. The byte-class map gives
 each byte value a class, and the transition table gives for each state and
@@ -233,11 +236,12 @@ the candidates. If candidate ``k`` equals the true state, the record stands
 for a scan from the true state: its first match from pass ``k`` is reported,
 and ``E`` and the state advance past the record. Resolve then tries the next
 record in sequence order. When several candidates equal the true state, the
-lowest ``k`` is taken.
+lowest ``k`` is taken. When two records start at ``E``, the longer is applied
+first, and of two of the same length the one from the later cell.
 
 A record that lies wholly before ``E`` when it is examined is discarded
-without a report (its bytes were scanned in order by another cell). The flow
-goes to rescan when, at resolve:
+without a report, stale or not (its bytes were scanned in order by another
+cell). The flow goes to rescan when, at resolve:
 
 .. list-table::
    :header-rows: 1
@@ -264,12 +268,20 @@ goes to rescan when, at resolve:
      - 6
      - a cell of a flow that is not armed
 
+Records before ``E`` are examined first, so one that ends after ``E`` gives
+reason 2 even if stale. A stale record at ``E`` gives reason 3 whatever its
+candidates.
+
 A rescan request carries the flow, ``E`` and the true state at ``E``. All of
 the flow's records are freed, and its later cells are dropped until a flow
 write re-arms it. A request is made only when none of the flow's cells is
 being scanned, so ``rq_state`` is the state at ``rq_seq``. Reasons 4 and 5
 from a cell of a flow that still has cells in flight wait for them. A flow
 leaves at most one request for each arming.
+
+Nothing ages early records. The records of a flow whose gap never fills stay
+until the flow goes to rescan or a flow write frees them, so software must
+find such flows with a flow read (bits 45:42) and free them with a flow write.
 
 Configuration cells
 -------------------
@@ -299,6 +311,8 @@ Command word:
      - index
    * - 63:32
      - immediate
+
+Bits that a command does not use are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +346,7 @@ Command word:
      - 8
      - index 7:0 = state ``s``, index 10:8 = engine
      -
-     - 8 words; word ``w`` data bits ``8k+7 : 8k`` = next state of class ``4w + k``, k = 0 to 3
+     - 8 words; word ``w`` data bits ``8k+7 : 8k`` = next state of class ``4w + k``, k = 0 to 3; an engine number of ``NUM_ENGINES`` (the top level's parameter) or more reads zero
    * - 5
      - candidates write
      - 8
@@ -380,9 +394,11 @@ A flow write frees every early record of the flow without a report, clears a
 waiting rescan, and sets ``E``, the state and the armed flag. Writing
 armed = 0 disarms the flow. A class, row, candidates or accepting write marks
 every early record held in the block as stale. Counters are 16 bits and stop
-at 65,535. The tables (class map, transition table, candidates and ``A``) are
-not reset: software writes them after power-up. After a core reset the
-candidates count is 1, candidate 0 is state 0 and ``A`` is 255.
+at 65,535. Header errors are counted as their beats are taken, so a counter
+read or clear covers every beat taken before it runs, which can include beats
+after the command. The class map and transition table are not reset, so
+software writes them after power-up. After a core reset ``K`` is 1, all four
+candidates are state 0 and ``A`` is 255.
 
 Match output records
 --------------------
@@ -409,6 +425,8 @@ Match output records
      - zero
      -
 
+Data bits that a response does not use are zero.
+
 Order on the match output:
 
 * the records of one flow leave in sequence order;
@@ -434,14 +452,17 @@ Both resets are active low and synchronous to their own clocks.
 
 A core reset clears the core side: every cell in the buffer and in the
 engines, every early record, every flow (all flows become unarmed with
-``E`` = 0 and state 0), the counters, the candidates and ``A``, and the
-match FIFO. Records still in the FIFO at the moment of a reset are lost. The
-class map and transition table keep their contents. ``in_ready`` is low from
-the second cycle of the reset until the clearing sweep of 256 cycles after
-the release ends, and ``rq_valid`` is low from the second cycle of the reset.
-No beat is taken while ``core_rst_n`` is low. The event side sees no record
-from the moment it learns of the reset until the FIFO is empty again on both
-sides, and no record made before the reset leaves after it.
+``E`` = 0 and state 0), the counters and the match FIFO, and it sets ``K``,
+the candidates and ``A`` to their reset values (section Configuration cells).
+Records still in the FIFO at the moment of a reset are lost. The class map
+and transition table keep their contents. ``in_ready`` is low from the second
+cycle of the reset until the clearing sweep of 256 cycles after the release
+ends, and ``rq_valid`` is low from the second cycle of the reset. Counting
+the rising edges of ``core_clk`` at which ``core_rst_n`` is high, ``in_ready``
+rises at the 258th, so the first beat can be taken at the 259th. No beat is
+taken while ``core_rst_n`` is low. The event side sees no record from the
+moment it learns of the reset until the FIFO is empty again on both sides,
+and no record made before the reset leaves after it.
 
 An event reset clears the event side and flushes the FIFO. Records in the FIFO
 are lost. The core side sees the FIFO as full while the flush lasts, so
