@@ -436,8 +436,10 @@ order. A record that lies wholly before ``E`` is discarded. For the record at
 ``E``, the lowest candidate that equals the true state is kept, its first match
 is reported with the full 32-bit sequence rebuilt from ``E``, and ``E`` and the
 state advance past it. When two records start at ``E`` (the same bytes sent
-twice, with different lengths), the longer is applied first, so the shorter is
-then discarded as lying wholly before ``E`` rather than taken as an overlap.
+twice), the longer is applied first, and of two of the same length the one
+from the later cell, so the other is then discarded as lying wholly before
+``E`` rather than taken as an overlap. The list holds the newest record first,
+and a tie keeps the first in the list.
 The records that remain are written back as a new list, the nearest block is
 updated, and due is cleared.
 
@@ -691,8 +693,8 @@ released.
 
 A core reset alone clears everything on ``core_clk``: the cells in the buffer
 and on the engines, every early record, every flow (unarmed, ``E`` = 0, state
-0), the counters, the candidates and ``A``, and the write side of the FIFO.
-The class map and transition table keep their contents. ``in_ready`` is low
+0), the counters and the write side of the FIFO, and it sets ``K``, the
+candidates and ``A`` to the reset values of the interface page. The class map and transition table keep their contents. ``in_ready`` is low
 from the second cycle of the reset until the 256-cycle sweep after the release
 ends, and ``rq_valid`` is low from the second cycle. No beat is taken while
 ``core_rst_n`` is low, because ``in_ready`` comes from a flop and is still
@@ -984,14 +986,14 @@ The chip's clock spine ends at the block's southwest corner. The trunk runs from
 the ``core_clk`` pin north through the west region to the center channel
 (about 103 um), then east along the channel (about 250 um to the east engine
 column), with a branch into each engine column (up to about 50 um). The
-farthest sink is about 400 um from the root. The trunk runs on M6 at double
-width and spacing (non-default rule). The macros' clock pins are joined to the
-register tree, not to a separate macro tree, because the tree builder otherwise
-clocks the macros well before their registers.
+farthest sink is about 400 um from the root. The macros' clock pins are joined
+to the register tree, not to a separate macro tree, because the tree builder
+otherwise clocks the macros well before their registers.
 
-The estimate below uses the kit's RC per micron (M6 11.9 ohm/um at minimum
-width, about 6 ohm/um at double width, about 0.2 fF/um) and the SS Liberty of
-BUFx12f (about 0.47 kohm of drive).
+The estimate below takes the trunk on M6 at double width and spacing, with the
+kit's RC per micron (M6 11.9 ohm/um at minimum width, about 6 ohm/um at double
+width, about 0.2 fF/um) and the SS Liberty of BUFx12f (about 0.47 kohm of
+drive).
 
 .. list-table::
    :header-rows: 1
@@ -1022,7 +1024,8 @@ register and macro clock pin at every corner and fails above the limits. The
 same trunk on M5 with BUFx12 came to about 380 ps with derate, which is why the
 trunk was planned on wide M6. The kit allows only the widths of its width
 tables on M4 to M7 (on M6, 0.032 um and then 0.16 um), so double width is
-not a legal wire, and the trunk keeps its width with twice the spacing.
+not a legal wire, and the tree below runs its lines at the kit's width on M6
+and M7.
 
 The flow builds ``core_clk``'s tree with its own script
 (``flow/clock_tree.tcl``), before the tree builder runs, and leaves only
@@ -1040,13 +1043,12 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
    * - root, at the pin
      - BUFx24
      - one line driver for each hub (32)
-   * - line, repeated about every 230 um, vertical leg first
+   * - line, repeated evenly at most every 230 um, vertical leg first
      - BUFx24
-     - the next repeater only, on M4 to M7 at 0.12 um (M4, M5) or 0.16 um
-       (M6, M7), the kit's next legal width
+     - the next repeater only
    * - hub
      - BUFx24
-     - up to 8 branches within 150 um, at the lines' width
+     - up to 8 branches within 150 um
    * - branch
      - BUFx16f
      - up to 12 gates, leaves and macro buffers within 60 um
@@ -1058,23 +1060,74 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
 A clock gate with more flops than that is cloned, one clone for each group,
 with the same enables, so that gated and ungated flops are equally deep. Then
 every node is delayed with BUFx4 pads until its latest sink arrives with its
-latest sibling's, timed on a global route of the whole block, so that each
-clock net has its own layers and width. At the lines' width the best
-repeater distance is about the square root of five times the 100 to 140 um
-found at the minimum width. With the lines at their own width and twice the
-spacing (route-5, repeated every 140 um),
-the tree gives 343 to 453 ps of insertion and 110 ps of skew at SS, and 213
-to 319 ps and 106 ps at FF, on global-route parasitics (route-5 in Clock
-tree settings (cts-1), section Gates of 16 and the trunk's width). The same
-tree with lines at double width, which the kit does not allow, gave 305 to
-381 ps and 76 ps. Routed, on sign-off's extracted parasitics, it gives 318.5
-to 415.1 ps and 96.6 ps at SS, and 197.7 to 285.9 ps and 88.2 ps at FF
-(Route-5 to GDS, with the repair on the routed database). Insertion
-at SS is over the limit, and the distance sets it: the latest path has the root, five line
-stages and the hub before it reaches the branch. With the wide lines, the
-farthest hubs are three line stages from the root, and the balance's own
-global-route estimate at the tree stage is 243.8 to 310.9 ps at SS (tree-5 in
-Clock tree settings (cts-1), section Wide lines in the flow).
+latest sibling's. Before each of its three passes the balance routes the
+whole block globally and times every clock net on its own routes, at nominal
+delays.
+
+The nets that drive clock cells (lines, hubs, branches and pads) are routed
+on M6 and M7 at the kit's width, with no non-default rule, and the nets from
+the gates, leaves and macro buffers to their pins are routed as signals. M6
+runs beside its own straps, and M7 crosses the M6 straps only where the M7
+straps stand, so a line meets no power via. On M4 a line would meet the power
+vias under every M5 strap pair and pass each one by a dip to M2 or M3. Both
+layers have about 0.63 of M4's resistance per um, which moves the best
+repeater distance from about 140 um on M4 to about 175 um. For the farthest hubs,
+about 460 um from the pin, two stages of 230 um and three of 153 um estimate
+within a few ps of each other, so a line takes two. A wider line gains
+nothing that sign-off measures, because its extraction holds one width for
+each layer (Route-7: tree-5 detailed-routed).
+
+On route-8's placement the script builds 32 lines with 87 trunk buffers, 256
+branches, 261 register leaves, 218 gates with 1,399 clones and 13 macro
+buffers, and the balance adds 130 pads (Clock tree settings (cts-1), section
+Lines on M6 and M7 (tree-6)). Route-8 routed the 87 line and hub nets on M6
+(6,367 um) and M7 (4,920 um), with 629 um on M2 to M5 (same record, section
+Tree-6 detailed-routed). The balance's estimate and our own clock tree report,
+over every register and macro clock pin at nominal delays, give for
+``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, parasitics
+     - SS insertion (ps)
+     - SS skew (ps)
+     - FF insertion (ps)
+     - FF skew (ps)
+   * - route-8, the balance's estimate on global routes at the tree stage
+     - 333.8 to 387.6
+     - 53.8
+     - not read
+     - not read
+   * - route-8, global routes after their repair
+     - 332.3 to 413.8
+     - 81.4
+     - 211.5 to 274.0
+     - 62.5
+   * - route-9, routed and extracted
+     - 322.6 to 427.1
+     - 104.5
+     - 203.9 to 303.3
+     - 99.4
+   * - route-10, routed and extracted
+     - 322.1 to 411.5
+     - 89.4
+     - not given
+     - not given
+
+The route-8 rows come from Clock tree settings (cts-1), section Lines on M6
+and M7 (tree-6), the route-9 row from Route-9: make signoff with the repair's
+new hold pass, section Own checks, and the route-10 row from its row in Runs,
+which gives the SS figures only.
+
+The routed tree misses both limits at SS, and route-9 misses the skew limit at
+FF too. Distance sets the insertion. The latest sinks of
+route-8's routed tree (the class map's group 14 in the center channel) sit
+behind the root, a pad, the line driver, one repeater, the hub, a branch and
+a gate, and the line's second segment alone takes 141.5 ps. Sign-off's
+extraction gives the lines 0.225 fF per um, where the balance uses the
+platform's 0.176, so the longest segments cost more than the balance counts
+(Clock tree settings (cts-1), section Tree-6 detailed-routed).
 
 The scan chains are reordered after the tree is built, so that a chain takes
 the flops of one clock leaf after another (flow/scan_reorder.tcl). Chains
