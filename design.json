@@ -47,7 +47,6 @@
       "+test=mixed +stall +seed=5",
       "+test=config",
       "+test=config +stall +seed=3",
-      "+test=errors",
       "+test=pressure",
       "+test=reset_core",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",

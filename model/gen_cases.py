@@ -1020,22 +1020,17 @@ def config_case():
 
     spare = [flow for flow in range(1024) if flow not in sampled]
     stretch = held_pair_stretch(builder, spare[2:68], spare[:2])
+    framing_errors(builder, spare[68:80])
 
     builder.check_back_to_back()
     return builder.write(seed=0xC0F1, stretch=stretch)
 
 
-# header errors
+# header errors, sent at the end of the configuration case
 
-def errors_case():
-    rng = random.Random(0xE770)
-    automaton = signature_automaton(rng)
-    builder = CaseBuilder("errors", 0xE770, automaton)
-    data = automaton.data
+def framing_errors(builder, pool):
+    data = builder.automaton.data
     one = SIGNATURE_ONE
-    builder.load_tables([0])
-
-    pool = builder.random.sample(range(1024), 12)
     flows = take(pool, 6)
     arm_all(builder, flows)
     good = flows[0]
@@ -1121,7 +1116,6 @@ def errors_case():
     builder.counter_read()
     for flow in flows[:4]:
         builder.flow_read(flow)
-    return builder.write(seed=0xE770)
 
 
 # back-pressure and record store
@@ -1389,7 +1383,6 @@ CASES = [
     workload_case,
     mixed_case,
     config_case,
-    errors_case,
     pressure_case,
     reset_core_case,
     reset_ev_case,
