@@ -47,6 +47,7 @@
       "+test=mixed +stall +seed=5",
       "+test=config",
       "+test=config +stall +seed=3",
+      "+test=handoff",
       "+test=pressure",
       "+test=reset_core",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",

@@ -42,6 +42,12 @@ CORE_DELAY_SHIFT = 104
 HOLD_RESCAN = 1 << 103
 LOST_RESCAN = 1
 
+# timing marks in the .cfg file after the stretch line: kind in bits 63:60
+# and up to three stimulus lines of 20 bits each
+MARK_PAIR = 1
+MARK_LONE = 2
+MARK_BURST = 3
+
 
 # tables
 
@@ -160,6 +166,27 @@ def counting_automaton(rng):
     return Automaton(random_class_map(rng), rows, first_accepting, set(range(32)), rng)
 
 
+MARK_CLASS = 31
+CLEAR_CLASS = 30
+
+
+def marker_automaton(rng):
+    # Sixteen plain states and sixteen accepting ones. Each noise class
+    # permutes the plain state, the clear class goes to state 0, and the
+    # marker class goes to an accepting state that names the state before
+    # it. A cell of noise that ends in a marker matches at its last byte
+    # only, and its match state shows the state that the cell started from.
+    first_accepting = 240
+    rows = {}
+    for state in list(range(16)) + list(range(first_accepting, 256)):
+        plain = state & 15
+        row = [(3 * plain + byte_class + 1) & 15 for byte_class in range(CLEAR_CLASS)]
+        row.append(0)
+        row.append(first_accepting + ((5 * plain + 7) & 15))
+        rows[state] = row
+    return Automaton(random_class_map(rng), rows, first_accepting, set(range(CLEAR_CLASS)), rng)
+
+
 # stream building
 
 class CaseModel(SptModel):
@@ -179,6 +206,8 @@ class CaseModel(SptModel):
 
 
 def stim_word(idle, sop, eop, cfg, flow, seq, length, data):
+    if 0xE0 <= idle <= 0xEF:
+        raise CaseError("an idle count of %d reads as a control line" % idle)
     return ((idle << 120) | (sop << 119) | (eop << 118) | (cfg << 117) | (flow << 107)
             | ((seq & MASK32) << 75) | (length << 68) | data)
 
@@ -191,6 +220,7 @@ class CaseBuilder:
         self.automaton = automaton
         self.model = CaseModel()
         self.words = []
+        self.marks = []
         self.tag = 0
 
     def emit(self, word):
@@ -201,6 +231,7 @@ class CaseBuilder:
         self.emit(stim_word(idle, sop, eop, cfg, flow, seq, length, data))
 
     def cell(self, flow, seq, data, idle=0, cfg=0):
+        first_line = len(self.words)
         length = len(data)
         beats = max(1, (length + 7) // 8)
         padded = data + self.random.randbytes(8 * beats - length)
@@ -211,6 +242,7 @@ class CaseBuilder:
                       length=length if first else 0,
                       data=int.from_bytes(padded[8 * number:8 * number + 8], "little"),
                       idle=idle if first else 0)
+        return first_line
 
     def control(self, kind, offset=0, length=0, core_delay=0, hold_rescan=False):
         word = (0xE << 124) | (kind << 120) | (offset << 112) | (core_delay << CORE_DELAY_SHIFT) | length
@@ -227,7 +259,7 @@ class CaseBuilder:
         return self.model.flows[flow].expected
 
     def send(self, flow, data, offset=0, idle=0):
-        self.cell(flow, self.expected(flow) + offset, data, idle=idle)
+        return self.cell(flow, self.expected(flow) + offset, data, idle=idle)
 
     # configuration cells
 
@@ -293,6 +325,17 @@ class CaseBuilder:
             self.row_write(state)
         self.accepting(self.automaton.first_accepting)
         self.candidates(candidates)
+
+    # timed cells, by the line of their first beat
+
+    def timed_pair(self, first, second):
+        self.marks.append((MARK_PAIR, first, second, 0))
+
+    def timed_lone(self, line):
+        self.marks.append((MARK_LONE, line, 0, 0))
+
+    def timed_burst(self, first, others, end):
+        self.marks.append((MARK_BURST, first, others, end))
 
     def rearm(self, flows):
         self.accepting(self.automaton.first_accepting)
@@ -367,6 +410,9 @@ class CaseBuilder:
             handle.write(HEADER)
             handle.write("%016x\n" % settings)
             handle.write("%08x%08x\n" % (last, first))
+            for kind, a, b, c in self.marks:
+                handle.write("%016x\n" % ((kind << 60) | (a << 40) | (b << 20) | c))
+            handle.write("f" * 16 + "\n")
         return self.summary()
 
     def summary(self):
@@ -1118,6 +1164,84 @@ def framing_errors(builder, pool):
         builder.flow_read(flow)
 
 
+# handoff timing and bursts
+
+def handoff_case():
+    rng = random.Random(0x4A0D)
+    automaton = marker_automaton(rng)
+    builder = CaseBuilder("handoff", 0x4A0D, automaton)
+    builder.load_tables([0])
+
+    def marked(length):
+        return automaton.data(length, [(-1, (MARK_CLASS,))])
+
+    lone, train, late, single = 120, 121, 122, 700
+    heavy = 500
+    others = [600 + 3 * number for number in range(7)]
+    for flow in (lone, train, late, heavy, *others):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+    builder.flow_write(single, 1000)
+
+    # Lone cells in an idle block, the reference for late successors
+    for length in (16, 64, 16, 64):
+        builder.timed_lone(builder.send(lone, marked(length), idle=255))
+
+    # One-byte cells on consecutive cycles
+    lines = [builder.send(single, marked(1), idle=255 if number == 0 else 0) for number in range(40)]
+    for first, second in zip(lines, lines[1:]):
+        builder.timed_pair(first, second)
+
+    # Three cells of each length back to back, in an idle block
+    for length in range(1, 65):
+        idle = min(223, 3 * length + 100)
+        lines = [builder.send(train, marked(length), idle=idle if number == 0 else 0) for number in range(3)]
+        for first, second in zip(lines, lines[1:]):
+            builder.timed_pair(first, second)
+
+    # A successor offered after its predecessor's last beat, from well
+    # before the predecessor's last four lookups to after its end
+    for length, gaps in ((16, range(8, 29)), (64, range(50, 71))):
+        for gap in gaps:
+            first = builder.send(late, marked(length), idle=length + 100)
+            builder.timed_pair(first, builder.send(late, marked(length), idle=gap))
+
+    # A successor that must start on another engine. Two cells of one flow
+    # chain on one engine and seven long cells take the other seven, each
+    # with a short successor in its second slot. Once the first cell ends, a
+    # cell of a new flow takes the only free slot, the second slot behind the
+    # chained cell, so the flow's third cell must wait and take an engine
+    # that empties while the chained cell still scans.
+    owner, spare = 123, 124
+    fillers = [130 + number for number in range(7)]
+    for flow in (owner, spare, *fillers):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+    for length in (64, 16):
+        builder.send(owner, marked(64), idle=255)
+        chained = builder.send(owner, marked(64))
+        for flow in fillers:
+            builder.send(flow, marked(64))
+        for flow in fillers:
+            builder.send(flow, marked(8))
+        builder.send(spare, marked(64), idle=12)
+        builder.timed_pair(chained, builder.send(owner, marked(length)))
+
+    # One flow's burst, then the other flows in turn and then flow by flow
+    for grouped in (False, True):
+        first = builder.send(heavy, marked(64), idle=255)
+        for _ in range(31):
+            builder.send(heavy, marked(64))
+        others_first = len(builder.words)
+        for number in range(56):
+            flow = others[number // 8] if grouped else others[number % 7]
+            builder.send(flow, marked(64))
+        builder.timed_burst(first, others_first, len(builder.words))
+        builder.wait()
+
+    for flow in (single, train, late, heavy, *others):
+        builder.flow_read(flow)
+    return builder.write(seed=0x4A0D)
+
+
 # back-pressure and record store
 
 def pressure_case():
@@ -1383,6 +1507,7 @@ CASES = [
     workload_case,
     mixed_case,
     config_case,
+    handoff_case,
     pressure_case,
     reset_core_case,
     reset_ev_case,

@@ -20,10 +20,18 @@ module bolero_spt_tb;
   localparam longint WINDOW_CYCLES = 16000;
   localparam int FIGURE_GOAL = 7990;
   localparam int STRETCH_GOAL = 7990;
-  // Two back-to-back cells of one flow end at most 64 lookups and the 4-cycle
-  // handoff apart. The 6 extra cycles cover arbitration for the match FIFO and
-  // the synchronizer phase of the crossing.
-  localparam longint HANDOFF_LIMIT = 64 + 4 + 6;
+  localparam int CFG_DEPTH = 1024;
+  // A flow's next in-order cell makes its first lookup at most 4 cycles after
+  // the previous cell's last lookup, so for a successor of L bytes the two
+  // last lookups, and the records made after them, are at most L + 3 core
+  // cycles apart.
+  localparam int HANDOFF_CYCLES = 4;
+  // A lone cell counts as such only after this many quiet cycles.
+  localparam int LONE_QUIET = 100;
+  // Other flows behind one flow's burst wait about 1,000 cycles without the
+  // dispatcher's rules 2 and 3, so every one of their records must leave
+  // sooner than that after their first beat.
+  localparam longint BURST_WAIT_LIMIT = 1000;
   localparam real EV_PERIOD_NS = 1.428;
   localparam realtime DRIVE_DELAY = 50ps;
   localparam logic [15:0] LOST_EPOCH = 16'hffff;
@@ -48,7 +56,7 @@ module bolero_spt_tb;
   logic [127:0] stim [0:STIM_DEPTH-1];
   logic [87:0] expect_word [0:EXPECT_DEPTH-1];
   logic [63:0] rescan_word [0:RESCAN_DEPTH-1];
-  logic [63:0] cfg_word [0:1];
+  logic [63:0] cfg_word [0:CFG_DEPTH-1];
   int stim_lines;
   int expect_lines;
   int rescan_lines;
@@ -57,6 +65,9 @@ module bolero_spt_tb;
   int reset_count;
   longint idle_total;
   longint accept_cycle [0:STIM_DEPTH-1];
+  longint offer_cycle [0:STIM_DEPTH-1];
+  int offer_quiet [0:STIM_DEPTH-1];
+  int mark_count;
 
   // Expected match records and responses
   logic [71:0] expected_record [0:EXPECT_DEPTH-1];
@@ -187,6 +198,7 @@ module bolero_spt_tb;
     foreach (accept_cycle[i]) accept_cycle[i] = 0;
     foreach (expect_word[i]) expect_word[i] = '1;
     foreach (rescan_word[i]) rescan_word[i] = '1;
+    foreach (cfg_word[i]) cfg_word[i] = '1;
     cfg_word[0] = '0;
     cfg_word[1] = '0;
     $readmemh({base, ".stim"}, stim);
@@ -318,10 +330,17 @@ module bolero_spt_tb;
       rescan_lines++;
     end
 
+    // Timed cells
+    mark_count = 0;
+    while (2 + mark_count < CFG_DEPTH && cfg_word[2 + mark_count] !== '1)
+      mark_count++;
+    if (2 + mark_count == CFG_DEPTH)
+      fail("timing marks have no end line or are too many");
+
     find_pairs();
-    $display("case %s: %0d beats, %0d control lines, %0d expected records, %0d responses, %0d rescans, %0d back-to-back pairs",
+    $display("case %s: %0d beats, %0d control lines, %0d expected records, %0d responses, %0d rescans, %0d back-to-back pairs, %0d timing marks",
              test_name, beat_count, control_count, expect_lines - response_count, response_count,
-             rescan_lines, pair_count);
+             rescan_lines, pair_count, mark_count);
   endtask
 
   // Back-to-back pairs
@@ -841,10 +860,13 @@ module bolero_spt_tb;
       drive_idle();
       @(posedge core_clk);
     end
+    offer_quiet[line] = quiet_cycles;
     drive_beat(stim[line]);
     waited = 0;
     do begin
       @(posedge core_clk);
+      if (waited == 0)
+        offer_cycle[line] = core_cycle;
       if (core_rst_n && in_ready !== 1'b1)
         input_stall_cycles++;
       waited++;
@@ -953,10 +975,23 @@ module bolero_spt_tb;
                        rescans_pending, i, decode_rescan(rescan_expected[i])));
   endtask
 
+  // Crossing allowance
+  // Records are timed by the core cycle count at the ev_clk edge that takes
+  // them. After the FIFO write, the two-flop synchronizer adds a wait of up
+  // to one ev_clk period that depends on the clocks' phase, and the count
+  // then moves in whole core cycles. The count of any one record can
+  // therefore vary by ceil(Tev / Tcore) cycles (2 at 1.428 and 1.149 ns), and
+  // so can the spacing of two records.
+  function automatic int crossing_allowance();
+    return int'($ceil(EV_PERIOD_NS / core_period_ns));
+  endfunction
+
   task automatic check_pairs();
     int k;
     int checked;
     longint worst;
+    longint limit;
+    limit = 64 + HANDOFF_CYCLES - 1 + crossing_allowance();
     checked = 0;
     worst = 0;
     for (k = 0; k < pair_count; k++) begin
@@ -973,13 +1008,251 @@ module bolero_spt_tb;
       checked++;
       if (gap > worst)
         worst = gap;
-      if (gap > HANDOFF_LIMIT)
+      if (gap > limit)
         fail($sformatf("cells of flow %0d back to back at the input left %0d core cycles apart (limit %0d): %s then %s",
-                       expected_record[first][69:60], gap, HANDOFF_LIMIT, decode(expected_record[first]),
+                       expected_record[first][69:60], gap, limit, decode(expected_record[first]),
                        decode(expected_record[second])));
     end
-    $display("back-to-back pairs checked: %0d, widest spacing %0d core cycles (limit %0d)", checked, worst,
-             HANDOFF_LIMIT);
+    $display("back-to-back pairs checked: %0d, widest spacing %0d core cycles (limit %0d)", checked, worst, limit);
+  endtask
+
+  // Timed cells
+  // The case names lone cells, pairs of in-order cells of one flow and
+  // bursts by the stimulus lines of their first beats. Each named cell must
+  // match at its last byte, so that its record leaves after its last lookup.
+  typedef struct {
+    int flow;
+    logic [31:0] seq;
+    int length;
+    int beats;
+    int record;
+  } timed_cell_t;
+
+  task automatic timed_cell(int line, output timed_cell_t item);
+    logic [127:0] head;
+    head = stim[line];
+    if (line >= stim_lines || head[127:124] == 4'he || !head[119] || head[117])
+      fail($sformatf("timing mark names stimulus line %0d, which is not the first beat of a payload cell", line));
+    item.flow = int'(head[116:107]);
+    item.seq = head[106:75];
+    item.length = int'(head[74:68]);
+    item.beats = (item.length + 7) / 8;
+    item.record = -1;
+    for (int i = 0; i < expect_lines; i++)
+      if (expected_record[i][71:70] == 2'd0 && int'(expected_record[i][69:60]) == item.flow
+          && expected_record[i][59:28] == item.seq + 32'(item.length) - 32'd1)
+        item.record = (item.record < 0 && !may_be_lost[i]) ? i : expect_lines;
+    if (item.record < 0 || item.record == expect_lines || expected_status[item.record] != ARRIVED)
+      fail($sformatf("timed cell at line %0d (flow %0d seq %0d) has no single match record at its last byte that arrived",
+                     line, item.flow, item.seq));
+  endtask
+
+  function automatic int next_beat_line(int line);
+    int next;
+    for (next = line; next < stim_lines; next++)
+      if (stim[next][127:124] != 4'he)
+        return next;
+    return -1;
+  endfunction
+
+  task automatic check_timed();
+    longint lone_latency [1:64];
+    int lone_count;
+    int pairs;
+    int misses;
+    int allowance;
+    int bursts;
+    int burst_misses;
+    string worst_miss;
+    string worst_short;
+    string burst_miss;
+    longint worst_excess;
+    int length_pairs [1:64];
+    longint tightest_gap [1:64];
+    longint tightest_limit [1:64];
+
+    allowance = crossing_allowance();
+    foreach (lone_latency[length]) begin
+      lone_latency[length] = -1;
+      length_pairs[length] = 0;
+      tightest_gap[length] = 0;
+      tightest_limit[length] = 0;
+    end
+
+    // Lone cells
+    // A lone cell is offered to an idle block and nothing follows it until
+    // its record has left. Its latency, from the offer of its first beat to
+    // its record, is this design's own and serves only as the bound for a
+    // successor that comes too late for the handoff.
+    lone_count = 0;
+    for (int k = 0; k < mark_count; k++) begin
+      logic [63:0] mark;
+      timed_cell_t item;
+      int line;
+      int next;
+      longint latency;
+      mark = cfg_word[2 + k];
+      if (mark[63:60] != 4'd2)
+        continue;
+      line = int'(mark[59:40]);
+      timed_cell(line, item);
+      next = next_beat_line(line + item.beats);
+      if (offer_quiet[line] < LONE_QUIET || accept_cycle[line + item.beats - 1] - offer_cycle[line] != item.beats - 1
+          || (next >= 0 && offer_cycle[next] <= arrival_cycle[item.record]))
+        fail($sformatf("lone cell at line %0d is not alone: %0d quiet cycles before it, beats taken from %0d to %0d, record at %0d",
+                       line, offer_quiet[line], offer_cycle[line], accept_cycle[line + item.beats - 1],
+                       arrival_cycle[item.record]));
+      latency = arrival_cycle[item.record] - offer_cycle[line];
+      if (lone_latency[item.length] < 0 || latency < lone_latency[item.length])
+        lone_latency[item.length] = latency;
+      $display("lone cell of %0d bytes at line %0d: record %0d core cycles after its first beat was offered",
+               item.length, line, latency);
+      lone_count++;
+    end
+
+    // Pairs
+    // The successor's record may leave at most L + 3 cycles after its
+    // predecessor's. A successor offered so late that it cannot meet that
+    // may instead leave as soon as a lone cell of its length would.
+    pairs = 0;
+    misses = 0;
+    worst_excess = 0;
+    for (int k = 0; k < mark_count; k++) begin
+      logic [63:0] mark;
+      timed_cell_t first;
+      timed_cell_t second;
+      int first_line;
+      int second_line;
+      longint gap;
+      longint limit;
+      longint ready_limit;
+      bit late;
+      bit by_handoff;
+      mark = cfg_word[2 + k];
+      if (mark[63:60] != 4'd1)
+        continue;
+      first_line = int'(mark[59:40]);
+      second_line = int'(mark[39:20]);
+      timed_cell(first_line, first);
+      timed_cell(second_line, second);
+      if (first.flow != second.flow || first.seq + 32'(first.length) != second.seq)
+        fail($sformatf("timed pair at lines %0d and %0d is not two in-order cells of one flow", first_line, second_line));
+      late = stim[second_line][127:120] != 0 || offer_cycle[second_line] != accept_cycle[first_line + first.beats - 1] + 1;
+      if (late && lone_latency[second.length] < 0)
+        fail($sformatf("timed pair at lines %0d and %0d: successor offered late and no lone cell of %0d bytes measured",
+                       first_line, second_line, second.length));
+      limit = arrival_cycle[first.record] + second.length + HANDOFF_CYCLES - 1;
+      ready_limit = offer_cycle[second_line] + lone_latency[second.length];
+      if (lone_latency[second.length] >= 0 && ready_limit > limit)
+        limit = ready_limit;
+      by_handoff = limit == arrival_cycle[first.record] + second.length + HANDOFF_CYCLES - 1;
+      limit += allowance;
+      gap = arrival_cycle[second.record] - arrival_cycle[first.record];
+      if (length_pairs[second.length] == 0
+          || gap - (limit - arrival_cycle[first.record]) > tightest_gap[second.length] - tightest_limit[second.length]) begin
+        tightest_gap[second.length] = gap;
+        tightest_limit[second.length] = limit - arrival_cycle[first.record];
+      end
+      length_pairs[second.length]++;
+      pairs++;
+      if (trace)
+        $display("timed pair at line %0d: %0d bytes after %0d, offered at +%0d, %0d cycles apart, limit %0d by the %s",
+                 second_line, second.length, first.length,
+                 offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
+                 limit - arrival_cycle[first.record], by_handoff ? "handoff" : "lone cell");
+      if (arrival_cycle[second.record] > limit) begin
+        string text;
+        string rule;
+        if (by_handoff)
+          rule = "handoff";
+        else
+          rule = "lone-cell latency";
+        text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d cycles from the last beat of the %0d-byte cell before it was taken: records %0d core cycles apart, limit %0d by the %s",
+                         first.flow, second.length, second.seq, second_line,
+                         offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], first.length,
+                         gap, limit - arrival_cycle[first.record], rule);
+        misses++;
+        $display("handoff miss: %s", text);
+        if (arrival_cycle[second.record] - limit > worst_excess) begin
+          worst_excess = arrival_cycle[second.record] - limit;
+          worst_miss = text;
+          worst_short = $sformatf("widest: flow %0d, %0d-byte cell at line %0d, %0d cycles against %0d", first.flow,
+                                  second.length, second_line, gap, limit - arrival_cycle[first.record]);
+        end
+      end
+    end
+    for (int length = 1; length <= 64; length++)
+      if (length_pairs[length] > 0)
+        $display("%0d timed pairs with %0d-byte successors, the tightest %0d core cycles apart against its limit of %0d",
+                 length_pairs[length], length, tightest_gap[length], tightest_limit[length]);
+
+    // Bursts
+    // The other flows' first beat is timed from when it would have been
+    // offered had every beat before it been taken at once, so that holding
+    // in_ready low for the burst does not hide their wait.
+    bursts = 0;
+    burst_misses = 0;
+    for (int k = 0; k < mark_count; k++) begin
+      logic [63:0] mark;
+      int first_line;
+      int others_line;
+      int end_line;
+      longint start;
+      longint others_start;
+      longint others_taken;
+      longint others_done;
+      longint burst_done;
+      int others_beats;
+      mark = cfg_word[2 + k];
+      if (mark[63:60] != 4'd3)
+        continue;
+      first_line = int'(mark[59:40]);
+      others_line = int'(mark[39:20]);
+      end_line = int'(mark[19:0]);
+      start = offer_cycle[first_line];
+      others_start = start;
+      for (int line = first_line + 1; line <= others_line; line++)
+        others_start += 1 + longint'(stim[line][127:120]);
+      others_taken = 0;
+      others_done = 0;
+      burst_done = 0;
+      others_beats = 0;
+      for (int line = first_line; line < end_line; line++) begin
+        timed_cell_t item;
+        if (line >= others_line) begin
+          others_beats++;
+          if (accept_cycle[line] > others_taken)
+            others_taken = accept_cycle[line];
+        end
+        if (!stim[line][119])
+          continue;
+        timed_cell(line, item);
+        if (line < others_line && arrival_cycle[item.record] > burst_done)
+          burst_done = arrival_cycle[item.record];
+        if (line >= others_line && arrival_cycle[item.record] > others_done)
+          others_done = arrival_cycle[item.record];
+      end
+      $display("burst at line %0d: %0d beats taken in %0d cycles, the burst's last record %0d cycles after its first beat",
+               first_line, end_line - first_line, others_taken - start + 1, burst_done - start);
+      $display("  other flows: %0d beats taken by their cycle %0d, their last record at their cycle %0d (limit %0d)",
+               others_beats, others_taken - others_start + 1, others_done - others_start, BURST_WAIT_LIMIT);
+      if (others_done - others_start >= BURST_WAIT_LIMIT) begin
+        burst_misses++;
+        burst_miss = $sformatf("line %0d, %0d cycles against %0d", first_line, others_done - others_start,
+                               BURST_WAIT_LIMIT);
+        $display("burst miss: other flows behind the burst at %s", burst_miss);
+      end
+      bursts++;
+    end
+
+    $display("timed cells: %0d lone, %0d pairs with %0d misses, %0d bursts with %0d misses, crossing allowance %0d core cycles",
+             lone_count, pairs, misses, bursts, burst_misses, allowance);
+    if (misses > 0)
+      $display("widest handoff miss: %s", worst_miss);
+    if (misses > 0 || burst_misses > 0)
+      fail($sformatf("%0d of %0d timed pairs late%s, %0d of %0d bursts held up other flows%s", misses, pairs,
+                     misses > 0 ? {" (", worst_short, ")"} : "", burst_misses, bursts,
+                     burst_misses > 0 ? {" (", burst_miss, ")"} : ""));
   endtask
 
   // Full-rate stretch
@@ -1085,8 +1358,12 @@ module bolero_spt_tb;
     end
 
     check_complete();
+    if (mark_count > 0 && !pair_check_on)
+      fail("the case times cells, which needs match_ready and rq_ready high and no reset");
     if (pair_check_on)
       check_pairs();
+    if (mark_count > 0)
+      check_timed();
     if (pair_check_on && cfg_word[1] != 0)
       check_stretch();
     if (test_name == "workload")
