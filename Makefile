@@ -166,6 +166,11 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/bolero_spt.toml --early $<
 
+# The bench with NUM_ENGINES set to 7, which the sign-off bench cannot set
+.PHONY: engines7
+engines7:
+	scripts/engines7.sh $(CURDIR)/rtl build/engines7
+
 # Rounds of the 900 MHz timing ECO
 # Rules name them in their prerequisites, which make expands as it reads.
 ECO900_ROUNDS := 1

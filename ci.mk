@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_JOBS ?= 6
-CI_STEPS := function xcheck limits900 global-place early floorplan
+CI_STEPS := function xcheck engines7 limits900 global-place early floorplan
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them. A step without a status file counts as failed.
@@ -22,7 +22,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-# Bench, coverage and mutants
+# Bench, coverage and mutants, and the benches that sign-off does not run
 ci-function:
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/bolero_spt.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
@@ -30,6 +30,8 @@ ci-function:
 	    echo $$? > $(CI_OUT)/function.status; tail -n 25 $(CI_OUT)/function.log
 	scripts/xcheck.sh > $(CI_OUT)/xcheck.log 2>&1; \
 	    echo $$? > $(CI_OUT)/xcheck.status; tail -n 3 $(CI_OUT)/xcheck.log
+	scripts/engines7.sh $(CURDIR)/rtl $(CI_OUT)/engines7 > $(CI_OUT)/engines7.log 2>&1; \
+	    echo $$? > $(CI_OUT)/engines7.status; tail -n 9 $(CI_OUT)/engines7.log
 	python3 scripts/eco900_limits.py --check > $(CI_OUT)/limits900.log 2>&1; \
 	    echo $$? > $(CI_OUT)/limits900.status; cat $(CI_OUT)/limits900.log
 

@@ -1242,6 +1242,38 @@ def handoff_case():
     return builder.write(seed=0x4A0D)
 
 
+def engines7_case():
+    # Early cells that resolve when the gap fills, one and then five records
+    # a flow, each stream closed by a flow read. The streams repeat over
+    # twenty flows, so the records come from several engines.
+    # scripts/engines7.sh runs this case on a build with seven engines.
+    rng = random.Random(0x7E07)
+    automaton = marker_automaton(rng)
+    builder = CaseBuilder("engines7", 0x7E07, automaton)
+    data = automaton.data
+    builder.load_tables([0])
+
+    def early(length):
+        return data(length, [(2, (MARK_CLASS,)), (-1, (CLEAR_CLASS,))])
+
+    def filler(length):
+        return data(length, [(-1, (CLEAR_CLASS,))])
+
+    for flow in range(10, 24):
+        builder.flow_write(flow, 1000, idle=100)
+        builder.cell(flow, 1016, early(16))
+        builder.cell(flow, 1000, filler(16))
+        builder.flow_read(flow)
+
+    for flow in range(30, 36):
+        builder.flow_write(flow, 1000, idle=100)
+        for start in (1080, 1064, 1048, 1032, 1016):
+            builder.cell(flow, start, early(16))
+        builder.cell(flow, 1000, filler(16))
+        builder.flow_read(flow)
+    return builder.write(seed=0x7E07)
+
+
 # back-pressure and record store
 
 def pressure_case():
@@ -1508,6 +1540,7 @@ CASES = [
     mixed_case,
     config_case,
     handoff_case,
+    engines7_case,
     pressure_case,
     reset_core_case,
     reset_ev_case,
