@@ -1128,6 +1128,7 @@ module bolero_spt_tb;
       longint ready_limit;
       bit late;
       bit by_handoff;
+      string rule;
       mark = cfg_word[2 + k];
       if (mark[63:60] != 4'd1)
         continue;
@@ -1146,6 +1147,10 @@ module bolero_spt_tb;
       if (lone_latency[second.length] >= 0 && ready_limit > limit)
         limit = ready_limit;
       by_handoff = limit == arrival_cycle[first.record] + second.length + HANDOFF_CYCLES - 1;
+      if (by_handoff)
+        rule = "handoff";
+      else
+        rule = "lone-cell latency";
       limit += allowance;
       gap = arrival_cycle[second.record] - arrival_cycle[first.record];
       if (length_pairs[second.length] == 0
@@ -1159,14 +1164,9 @@ module bolero_spt_tb;
         $display("timed pair at line %0d: %0d bytes after %0d, offered at +%0d, %0d cycles apart, limit %0d by the %s",
                  second_line, second.length, first.length,
                  offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
-                 limit - arrival_cycle[first.record], by_handoff ? "handoff" : "lone cell");
+                 limit - arrival_cycle[first.record], rule);
       if (arrival_cycle[second.record] > limit) begin
         string text;
-        string rule;
-        if (by_handoff)
-          rule = "handoff";
-        else
-          rule = "lone-cell latency";
         text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d cycles from the last beat of the %0d-byte cell before it was taken: records %0d core cycles apart, limit %0d by the %s",
                          first.flow, second.length, second.seq, second_line,
                          offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], first.length,
