@@ -1182,9 +1182,11 @@ def handoff_case():
         builder.flow_write(flow, builder.random.getrandbits(32))
     builder.flow_write(single, 1000)
 
-    # Lone cells in an idle block, the reference for late successors
-    for length in (16, 64, 16, 64):
-        builder.timed_lone(builder.send(lone, marked(length), idle=255))
+    # Lone cells in an idle block, the reference for late successors. Their
+    # records leave at eight phases of ev_clk against core_clk.
+    for length in (16, 64):
+        for number in range(8):
+            builder.timed_lone(builder.send(lone, marked(length), idle=200 + number))
 
     # One-byte cells on consecutive cycles
     lines = [builder.send(single, marked(1), idle=255 if number == 0 else 0) for number in range(40)]
