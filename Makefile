@@ -197,7 +197,7 @@ signoff-base: $(RESULTS)/6_final.gds
 	    test $$status = 0 && test $$own = 0
 
 signoff-900: $(ECO900)/6_final.gds
-	python3 scripts/eco900_limits.py --check
+	python3 scripts/eco900_limits.py --check --base-count $(ECO900)/6_0_edit.base
 	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; \
 	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own=$$?; \
@@ -234,13 +234,13 @@ $(call eco900_dir,$(1))/6_0_edit.odb: $(call eco900_dir,$(1))/6_0_start.odb $(ST
 	rm -f $$@
 	mkdir -p $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)
 	ECO_IN=$$< ECO_OUT=$$@ ECO_SPEF_DIR=$(4) ECO_SPEF=$(if $(4),,$(call eco900_dir,$(1))/6_0_start.spef) \
-	    ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) \
+	    ECO_CHANGED_BEFORE=$(if $(3),$$$$(cat $(3)),0) ECO_BASE_COUNT=$(if $(3),$$$$(cat $(3:.changed=.base)),0) \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) eco/round$(1).tcl \
 	    > $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_edit.log 2>&1; \
 	    status=$$$$?; grep '^ECO' $(BUILD)/logs/asap7/bolero_spt/eco900_$(1)/6_0_edit.log; test $$$$status = 0
 	test -s $$@
 
-$(call eco900_dir,$(1))/6_0_edit.changed: $(call eco900_dir,$(1))/6_0_edit.odb
+$(call eco900_dir,$(1))/6_0_edit.changed $(call eco900_dir,$(1))/6_0_edit.base: $(call eco900_dir,$(1))/6_0_edit.odb
 	test -s $$@
 
 $(call eco900_dir,$(1))/6_0_round.odb: $(call eco900_dir,$(1))/6_0_edit.odb $(STAMPS)/eco900_route

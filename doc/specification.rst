@@ -1519,10 +1519,11 @@ the logic, apart from the restructuring below.
    * - item
      - value
    * - base count
-     - the routed base's standard cells (taps, fill and macros aside):
-       110,767 in route-9's final database
+     - the standard cells (taps, fill and macros aside) of the routed base
+       that round 1 starts from: 110,751 in route-10's and route-11's final
+       databases
    * - cap on changed instances, all rounds together
-     - 3% of the base count, 3,323 for route-9
+     - 3% of the base count, rounded down: 3,322 for route-10 and route-11
    * - what counts
      - every instance added, removed, resized, re-thresholded or moved, once
 
@@ -1531,10 +1532,15 @@ round 1 on the routed base's final database, and prints its own counts and
 the running total. It stops above the cap. Round 1 takes the base count from
 the database that it starts on, because detailed routing does not repeat
 exactly and a base that ``make`` rebuilds may differ by a few cells (route-8
-had 110,757, route-9 110,767); the sign-off configuration's goal keeps
-route-9's 3,323. It writes its database into a flow variant of its own
-(``eco900_1``), where the flow's final report and GDS follow. The base
-database is never written.
+had 110,757, route-9 110,767, route-10 110,751). Each round writes the count
+that it used beside its database (``6_0_edit.base``). The sign-off
+configuration at 900 MHz states the cap as the maximum of its goal
+``eco_instances``, and ``make signoff-900`` first runs
+``scripts/eco900_limits.py --base-count`` on the last round's count, which
+stops the sign-off unless that maximum is 3% of the count, rounded down.
+Given the count without ``--check``, the script writes the maximum. A round
+writes its database into a flow variant of its own (``eco900_1``), where the
+flow's final report and GDS follow. The base database is never written.
 
 A round first takes every cell on a path under the setup margin at SS to
 SLVT, in up to eight passes. A cell and its twins at the other thresholds

@@ -9,11 +9,13 @@ if {![info exists ::env(CORE_PERIOD_PS)]} {
 }
 set eco_corners {SS FF}
 
-# The cap is 3% of the base's standard cells (taps, fill and macros aside).
-# Round 1 takes the count from the base that it starts on (route-9: 110,767,
-# a cap of 3,323), since detailed routing does not repeat exactly and a base
-# rebuilt by make may differ by a few cells. A later round gets the count in
-# ECO_BASE_COUNT, and what the rounds before it changed in ECO_CHANGED_BEFORE.
+# The cap is 3% of the base's standard cells (taps, fill and macros aside),
+# rounded down. Round 1 takes the count from the base that it starts on,
+# since detailed routing does not repeat exactly and a base rebuilt by make
+# may differ by a few cells, and every round writes the count that it used
+# beside its database for the sign-off goal's check. A later round gets the
+# count in ECO_BASE_COUNT, and what the rounds before it changed in
+# ECO_CHANGED_BEFORE.
 set eco_base_count [expr {[info exists ::env(ECO_BASE_COUNT)] ? $::env(ECO_BASE_COUNT) : 0}]
 set eco_changed_before [expr {[info exists ::env(ECO_CHANGED_BEFORE)] ? $::env(ECO_CHANGED_BEFORE) : 0}]
 
@@ -513,6 +515,7 @@ proc eco_finish {label before} {
     write_db $::env(ECO_OUT)
     write_sdc [file rootname $::env(ECO_OUT)].sdc
     eco_write_list [file rootname $::env(ECO_OUT)].changed $total
+    eco_write_list [file rootname $::env(ECO_OUT)].base $::eco_base_count
     eco_write_list [file rootname $::env(ECO_OUT)].nets $routed
     eco_write_list [file rootname $::env(ECO_OUT)].fill [expr {[info exists ::eco_fill] ? $::eco_fill : {}}]
 }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the 900 MHz limits from the locked 870 MHz file."""
+"""Write the 900 MHz limits from the locked 870 MHz file, and the rounds' cap
+from the base count that round 1 took."""
 import argparse
 import copy
 import math
@@ -56,12 +57,80 @@ def verify(source_text, result_text):
         raise SystemExit("eco900_limits: the written limits differ from the locked ones beyond the clock entry")
 
 
+# Cap of the rounds
+# The goal eco_instances in the 900 MHz configuration must hold 3% of the
+# base count, rounded down. The count comes from the file that a round
+# writes beside its database.
+CAP_FIGURE = "eco_instances"
+
+
+def read_base_count(path):
+    try:
+        with open(path) as handle:
+            text = handle.read().strip()
+    except OSError as error:
+        raise SystemExit(f"eco900_limits: {error}")
+    if not re.fullmatch(r"[1-9][0-9]*", text):
+        raise SystemExit(f"eco900_limits: {path} holds no cell count: '{text}'")
+    return int(text)
+
+
+def cap_block(text, path):
+    # The [[goal]] table of the cap, from its header to the next table
+    blocks = [match for match in re.finditer(r"^\[\[goal\]\]\n(?:(?!\[).*\n?)*", text, re.M)
+              if re.search(rf'^figure = "{CAP_FIGURE}"$', match.group(0), re.M)]
+    if len(blocks) != 1:
+        raise SystemExit(f"eco900_limits: {len(blocks)} goals {CAP_FIGURE} in {path}, expected exactly 1")
+    return blocks[0]
+
+
+def cap_in_config(text, path):
+    goals = [goal for goal in tomllib.loads(text).get("goal", []) if goal.get("figure") == CAP_FIGURE]
+    cap_block(text, path)
+    maximum = goals[0].get("max")
+    if not isinstance(maximum, int):
+        raise SystemExit(f"eco900_limits: the goal {CAP_FIGURE} in {path} has no whole max")
+    return maximum
+
+
+def check_cap(config, base_file, write):
+    with open(config) as handle:
+        text = handle.read()
+    stated = cap_in_config(text, config)
+    if base_file is None:
+        print(f"eco900_limits: {config} caps the rounds at {stated:,} changed instances")
+        return
+    count = read_base_count(base_file)
+    cap = count * 3 // 100
+    if stated == cap:
+        print(f"eco900_limits: the cap of {cap:,} in {config} is 3% of the base's {count:,} cells")
+        return
+    if not write:
+        raise SystemExit(f"eco900_limits: {config} caps the rounds at {stated:,}, but 3% of the base's "
+                         f"{count:,} cells ({base_file}) is {cap:,}; "
+                         f"write it with scripts/eco900_limits.py --base-count {base_file}")
+    block = cap_block(text, config)
+    new_block, lines = re.subn(r"^max = .*$", f"max = {cap}", block.group(0), flags=re.M)
+    if lines != 1:
+        raise SystemExit(f"eco900_limits: the goal {CAP_FIGURE} in {config} lacks one max line")
+    text = text[:block.start()] + new_block + text[block.end():]
+    if cap_in_config(text, config) != cap:
+        raise SystemExit(f"eco900_limits: the cap written to {config} does not read back")
+    with open(config, "w") as handle:
+        handle.write(text)
+    print(f"eco900_limits: wrote the cap of {cap:,} (3% of the base's {count:,} cells) to {config}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default="signoff/bolero_spt.limits.toml")
     parser.add_argument("--output", default="signoff/bolero_spt_900.limits.toml")
+    parser.add_argument("--config", default="signoff/bolero_spt_900.toml")
+    parser.add_argument("--base-count", help="the file with round 1's base count (6_0_edit.base)")
     parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
+
+    check_cap(arguments.config, arguments.base_count, not arguments.check)
 
     with open(arguments.source) as handle:
         source_text = handle.read()

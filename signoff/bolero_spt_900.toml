@@ -33,11 +33,14 @@ start = "build/flow/results/asap7/bolero_spt/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # Every instance that the rounds add, remove, resize, re-threshold or move
-# counts against 3% of the base's 110,767 standard cells (route-9).
+# counts against 3% of the standard cells of the base that round 1 starts
+# from, rounded down. Round 1 writes that count beside its database, and
+# make signoff-900 stops unless this max is its 3%
+# (scripts/eco900_limits.py --base-count, which also writes it).
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3323
+max = 3322
 
 [[goal]]
 figure = "period_ns"
