@@ -85,12 +85,17 @@ set_output_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {s
 set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[9]}]
 
 # Match FIFO crossing
-# The only paths between the clocks are the FIFO's Gray pointers, its words read
-# under a synchronized pointer, and the reset handshake, all through two-flop
-# synchronizers. Each keeps a bound of one core period, so that the bits of a
-# pointer arrive within one cycle of each other; hold has no meaning there.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ev_clk] $core_period
-set_max_delay -ignore_clock_latency -from [get_clocks ev_clk] -to [get_clocks core_clk] $core_period
-# Hold is not checked across the asynchronous FIFO crossing, as above.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ev_clk]
-set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks core_clk]
+# The only paths between the clocks are the FIFO's own: its Gray pointers and
+# flush handshake into the first stages of their synchronizers, and its words
+# into out_data, which loads only below the synchronized write pointer. The
+# exceptions end on exactly those D pins, so any other path between the clocks
+# keeps its setup and hold checks.
+set event_crossing_ends [get_pins {u_fifo.u_wr_gray_sync.sync_meta*/D u_fifo.u_phase_sync.sync_meta*/D u_fifo.out_data*/D}]
+set core_crossing_ends [get_pins {u_fifo.u_rd_gray_sync.sync_meta*/D u_fifo.u_echo_sync.sync_meta*/D u_fifo.u_flush_request_sync.sync_meta*/D}]
+# Each crossing path is bounded by one core period without clock latency, so
+# that the bits of a pointer or phase arrive within one cycle of each other.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $event_crossing_ends $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ev_clk] -to $core_crossing_ends $core_period
+# Hold has no meaning on these asynchronous paths, which the bound above covers.
+set_false_path -hold -from [get_clocks core_clk] -to $event_crossing_ends
+set_false_path -hold -from [get_clocks ev_clk] -to $core_crossing_ends

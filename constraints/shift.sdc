@@ -78,10 +78,16 @@ set_input_delay {*}$event_edge -min 0.0 [get_ports ev_rst_n]
 
 # Match FIFO crossing
 # The clocks stay asynchronous in shift mode, and no chain crosses between
-# them. The FIFO's pointers, words and reset handshake keep a bound of one
-# shift period through their synchronizers; hold has no meaning there.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ev_clk] $shift_period
-set_max_delay -ignore_clock_latency -from [get_clocks ev_clk] -to [get_clocks core_clk] $shift_period
-# Hold is not checked across the asynchronous FIFO crossing, as above.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ev_clk]
-set_false_path -hold -from [get_clocks ev_clk] -to [get_clocks core_clk]
+# them. The exceptions end on the D pins of the synchronizers' first stages
+# and of out_data, as in functional mode, so the paths from scan_en into the
+# event side (SE of chain 9 and the test enable of its clock gate) keep their
+# setup and hold checks from the budget above.
+set event_crossing_ends [get_pins {u_fifo.u_wr_gray_sync.sync_meta*/D u_fifo.u_phase_sync.sync_meta*/D u_fifo.out_data*/D}]
+set core_crossing_ends [get_pins {u_fifo.u_rd_gray_sync.sync_meta*/D u_fifo.u_echo_sync.sync_meta*/D u_fifo.u_flush_request_sync.sync_meta*/D}]
+# Each crossing path is bounded by one shift period without clock latency, so
+# that the bits of a pointer or phase arrive within one cycle of each other.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $event_crossing_ends $shift_period
+set_max_delay -ignore_clock_latency -from [get_clocks ev_clk] -to $core_crossing_ends $shift_period
+# Hold has no meaning on these asynchronous paths, which the bound above covers.
+set_false_path -hold -from [get_clocks core_clk] -to $event_crossing_ends
+set_false_path -hold -from [get_clocks ev_clk] -to $core_crossing_ends

@@ -671,13 +671,22 @@ Clocks
      - 10 ns
      - the FIFO's read side and the match output registers only
 
-The two clocks are asynchronous. The only paths between them are the FIFO's
-Gray pointers, the FIFO words read under a synchronized pointer, and the flush
-handshake flags, every one through a two-flop ``spt_sync``. Each crossing is
-bounded by ``set_max_delay -ignore_clock_latency`` of one core period, so the
-bits of a pointer arrive within one cycle of each other, and hold is not
-checked across it. No chain end and no FIFO word is taken from a synchronizer's
-first stage.
+The two clocks are asynchronous. The only functional paths between them are
+the FIFO's Gray pointers, the FIFO words read under a synchronized pointer, and
+the flush handshake flags, every one through a two-flop ``spt_sync``. Each
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period (one shift period in shift mode), so the bits of a pointer arrive within
+one cycle of each other, and hold is not checked across it. These exceptions
+end on the D pins of the synchronizers' first stages and of the output register
+``out_data``, so they cover no other path. No chain end and no FIFO word is
+taken from a synchronizer's first stage.
+
+In shift mode ``scan_en`` also reaches the event side, at the SE pins of chain
+9 and the test enable of the output register's clock gate. These paths start
+from its budget on ``core_clk`` and keep their setup and hold checks against
+``ev_clk``, since both shift clocks run at 10 ns. ``scan_mode`` is held by case
+analysis in both modes (0 in func, 1 in shift), so its path into the event
+side's reset never switches in an analysis.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
