@@ -736,7 +736,12 @@ the flush with a phase register that steps through run, stop and clear, and
 the event side echoes each phase once it has done its part. Phase and echo
 are 3-bit Johnson codes, so one bit changes at each step and each crosses
 through ``spt_sync`` cleanly. There are two sets of codes (A and B), used in
-turn, so that the echo of one flush is never taken for the next.
+turn, so that the echo of one flush is never taken for the next. A core reset
+is the one move that is not a step. It puts the phase at stop A whatever its
+code, so that the phase is known after reset also in a netlist that starts
+unknown, and from a B code up to three bits change at once. The echo follows
+within three event cycles, because the event side echoes a stop from any
+echo.
 
 .. list-table::
    :header-rows: 1
@@ -745,9 +750,10 @@ turn, so that the echo of one flush is never taken for the next.
      - core side (``core_clk``)
      - event side (``ev_clk``)
    * - 1
-     - On a core reset (from its first cycle, through the raw port) or on the
-       event side's synchronized flush request, the phase goes to stop. The
-       FIFO reads as full from then on.
+     - On a core reset (from its first cycle, through the raw port), the
+       phase goes to stop A from any code. On the event side's synchronized
+       flush request, it goes from run to the stop of its set. The FIFO reads
+       as full from then on.
      - An event reset sets the flush request, drops ``match_valid`` at once
        and stops reading.
    * - 2
@@ -774,9 +780,22 @@ Each pointer is cleared only while the other side is stopped, and neither side
 uses the other's pointer again before it reads 0. Both synchronized copies
 change only once during a flush, from their old value to 0, so a mixture of
 old and new bits cannot read 0 early, and a pointer caught in mid-change is
-never used. A reset of either side during a flush sends the phase back to stop,
-which is a superset of every later state. A flush takes about four crossings,
+never used. A core reset during a flush sends the phase back to stop A, and
+an event reset in the clear phase sends the echo back to stop, which is a
+superset of every later state. A flush takes about four crossings,
 roughly 8 core and 8 event cycles (about 20 ns) after the later reset ends.
+
+When a core reset changes several bits of the phase, the event side can see
+one mixed code, for one cycle, because the crossing's bound keeps the bits
+within one core period of each other, which is shorter than an event cycle.
+Say the phase is at run B (111) and the event side is reading. It may see
+clear A (011) or the unused code 101 for one cycle before stop A (001). A
+mixed code can stop the event side or step its echo, but it never starts a
+read, because reading needs the echo and the synchronized phase at the same
+run code, and the echo reaches a run code only from the other set's clear.
+The core side waits in stop A for the echo stop A, which the event side gives
+only in a cycle in which it has stopped and cleared its read pointer, so the
+write pointer is still cleared only while the event side is stopped.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -793,7 +812,7 @@ what must happen while the port is still low.
      - core reset
      - event reset
    * - flops on the raw port take the reset at the end of the first cycle:
-       ``in_ready`` and beat acceptance, and the FIFO's phase goes to stop
+       ``in_ready`` and beat acceptance, and the FIFO's phase goes to stop A
        (core), the flush request is set and ``match_valid`` is gated at once
        (event)
      - 1

@@ -87,25 +87,28 @@ module spt_async_fifo (
 
     // Core side phase
     // The raw reset port stops the writer in the first reset cycle, which
-    // shortens the minimum core reset by one cycle. Illegal codes, and X in
-    // simulation, fall back to a stop.
-    // A core reset also holds the phase in stop and takes a clear phase back
-    // to stop, because the phase has no reset of its own: from a random start
-    // in a clear phase the write pointer would otherwise never be cleared.
+    // shortens the minimum core reset by one cycle. A core reset puts the
+    // phase at STOP_A whatever its value, so that a netlist that starts
+    // unknown has a known phase, and then a known echo, after reset. From a
+    // B code this changes up to three bits at once, which the event side
+    // tolerates (see its echo below). Illegal codes fall back to a stop.
     wire core_in_reset = !port_rst_n || !rst_n;
-    wire stop_request = core_in_reset || flush_request_sync;
-    wire clear_done = rst_n && !flush_request_sync && rd_gray_sync == 5'd0;
+    wire clear_done = !flush_request_sync && rd_gray_sync == 5'd0;
 
     always @(*) begin
-        case (phase)
-            RUN_A:   phase_next = stop_request ? STOP_A : RUN_A;
-            STOP_A:  phase_next = (echo_sync == STOP_A && !core_in_reset) ? CLEAR_A : STOP_A;
-            CLEAR_A: phase_next = core_in_reset ? STOP_A : (clear_done && echo_sync == CLEAR_A) ? RUN_B : CLEAR_A;
-            RUN_B:   phase_next = stop_request ? STOP_B : RUN_B;
-            STOP_B:  phase_next = (echo_sync == STOP_B && !core_in_reset) ? CLEAR_B : STOP_B;
-            CLEAR_B: phase_next = core_in_reset ? STOP_B : (clear_done && echo_sync == CLEAR_B) ? RUN_A : CLEAR_B;
-            default: phase_next = STOP_A;
-        endcase
+        if (core_in_reset) begin
+            phase_next = STOP_A;
+        end else begin
+            case (phase)
+                RUN_A:   phase_next = flush_request_sync ? STOP_A : RUN_A;
+                STOP_A:  phase_next = echo_sync == STOP_A ? CLEAR_A : STOP_A;
+                CLEAR_A: phase_next = (clear_done && echo_sync == CLEAR_A) ? RUN_B : CLEAR_A;
+                RUN_B:   phase_next = flush_request_sync ? STOP_B : RUN_B;
+                STOP_B:  phase_next = echo_sync == STOP_B ? CLEAR_B : STOP_B;
+                CLEAR_B: phase_next = (clear_done && echo_sync == CLEAR_B) ? RUN_A : CLEAR_B;
+                default: phase_next = STOP_A;
+            endcase
+        end
     end
 
     wire wr_clear = (phase == STOP_A || phase == STOP_B) && echo_sync == phase;
@@ -176,6 +179,10 @@ module spt_async_fifo (
     // flush request has been low for two cycles, so the core side never sees
     // a stale request after the flush ends. A reset during the clear phase
     // steps the echo back to stop, so that the request can be dropped.
+    // When a core reset moves the phase by several bits, a mixed code can be
+    // seen here for one cycle. It may stop this side or step the echo, but it
+    // never starts a read, since reading needs the echo and the synchronized
+    // phase at the same run code.
     wire phase_sync_stop = phase_sync == STOP_A || phase_sync == STOP_B;
     wire phase_sync_clear = phase_sync == CLEAR_A || phase_sync == CLEAR_B;
     wire echo_stop = echo == STOP_A || echo == STOP_B;

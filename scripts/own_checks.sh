@@ -39,7 +39,7 @@ check() {
 }
 
 check scan_shift env SCAN_BUILD=build/scan/$config scripts/scan_shift.sh "$results/6_final.v"
-check xcheck scripts/xcheck.sh rtl build/xcheck/$config
+check xcheck scripts/xcheck.sh "$results/6_final.v" build/xcheck/$config
 check clock_tree env REPORT_DIR=build/clock_tree/$config scripts/clock_tree_report.sh "$results/6_final.odb" build/signoff/$config/parasitics
 check targets env TARGET_DB="$results/6_final.odb" openroad -exit -no_init -no_splash scripts/check_targets.tcl
 

@@ -62,7 +62,7 @@ on route-11's build.
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS; largest signal fanout 81 loads, 219.2 ps at FF (route-8) | sign-off, route-10; fanout report, route-8 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass | own check, route-10 |
+| four-state reset | no control output unknown after reset | RTL: pass. Netlist: the own check now runs on each grade's final netlist; on the synthesized netlist of the current RTL it fails, `in_ready` unknown 1,144 core cycles after reset, because the dispatcher's tracker counters have no reset | own check, route-10 (RTL); Four-state simulation on netlists |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
