@@ -738,13 +738,22 @@ Clocks
      - 10 ns
      - the FIFO's read side and the match output registers only
 
-The two clocks are asynchronous. The only paths between them are the FIFO's
-Gray pointers, the FIFO words read under a synchronized pointer, and the flush
-handshake flags, every one through a two-flop ``spt_sync``. Each crossing is
-bounded by ``set_max_delay -ignore_clock_latency`` of one core period, so the
-bits of a pointer arrive within one cycle of each other, and hold is not
-checked across it. No chain end and no FIFO word is taken from a synchronizer's
-first stage.
+The two clocks are asynchronous. The only functional paths between them are
+the FIFO's Gray pointers, the FIFO words read under a synchronized pointer, and
+the flush handshake flags, every one through a two-flop ``spt_sync``. Each
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core
+period (one shift period in shift mode), so the bits of a pointer arrive within
+one cycle of each other, and hold is not checked across it. These exceptions
+end on the D pins of the synchronizers' first stages and of the output register
+``out_data``, so they cover no other path. No chain end and no FIFO word is
+taken from a synchronizer's first stage.
+
+In shift mode ``scan_en`` also reaches the event side, at the SE pins of chain
+9 and the test enable of the output register's clock gate. These paths start
+from its budget on ``core_clk`` and keep their setup and hold checks against
+``ev_clk``, since both shift clocks run at 10 ns. ``scan_mode`` is held by case
+analysis in both modes (0 in func, 1 in shift), so its path into the event
+side's reset never switches in an analysis.
 
 Reset behaviour
 ~~~~~~~~~~~~~~~
@@ -794,7 +803,12 @@ the flush with a phase register that steps through run, stop and clear, and
 the event side echoes each phase once it has done its part. Phase and echo
 are 3-bit Johnson codes, so one bit changes at each step and each crosses
 through ``spt_sync`` cleanly. There are two sets of codes (A and B), used in
-turn, so that the echo of one flush is never taken for the next.
+turn, so that the echo of one flush is never taken for the next. A core reset
+is the one move that is not a step. It puts the phase at stop A whatever its
+code, so that the phase is known after reset also in a netlist that starts
+unknown, and from a B code up to three bits change at once. The echo follows
+within three event cycles, because the event side echoes a stop from any
+echo.
 
 .. list-table::
    :header-rows: 1
@@ -803,9 +817,10 @@ turn, so that the echo of one flush is never taken for the next.
      - core side (``core_clk``)
      - event side (``ev_clk``)
    * - 1
-     - On a core reset (from its first cycle, through the raw port) or on the
-       event side's synchronized flush request, the phase goes to stop. The
-       FIFO reads as full from then on.
+     - On a core reset (from its first cycle, through the raw port), the
+       phase goes to stop A from any code. On the event side's synchronized
+       flush request, it goes from run to the stop of its set. The FIFO reads
+       as full from then on.
      - An event reset sets the flush request, drops ``match_valid`` at once
        and stops reading.
    * - 2
@@ -832,9 +847,22 @@ Each pointer is cleared only while the other side is stopped, and neither side
 uses the other's pointer again before it reads 0. Both synchronized copies
 change only once during a flush, from their old value to 0, so a mixture of
 old and new bits cannot read 0 early, and a pointer caught in mid-change is
-never used. A reset of either side during a flush sends the phase back to stop,
-which is a superset of every later state. A flush takes about four crossings,
+never used. A core reset during a flush sends the phase back to stop A, and
+an event reset in the clear phase sends the echo back to stop, which is a
+superset of every later state. A flush takes about four crossings,
 roughly 8 core and 8 event cycles (about 20 ns) after the later reset ends.
+
+When a core reset changes several bits of the phase, the event side can see
+one mixed code, for one cycle, because the crossing's bound keeps the bits
+within one core period of each other, which is shorter than an event cycle.
+Say the phase is at run B (111) and the event side is reading. It may see
+clear A (011) or the unused code 101 for one cycle before stop A (001). A
+mixed code can stop the event side or step its echo, but it never starts a
+read, because reading needs the echo and the synchronized phase at the same
+run code, and the echo reaches a run code only from the other set's clear.
+The core side waits in stop A for the echo stop A, which the event side gives
+only in a cycle in which it has stopped and cleared its read pointer, so the
+write pointer is still cleared only while the event side is stopped.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -851,7 +879,7 @@ what must happen while the port is still low.
      - core reset
      - event reset
    * - flops on the raw port take the reset at the end of the first cycle:
-       ``in_ready`` and beat acceptance, and the FIFO's phase goes to stop
+       ``in_ready`` and beat acceptance, and the FIFO's phase goes to stop A
        (core), the flush request is set and ``match_valid`` is gated at once
        (event)
      - 1
@@ -1637,10 +1665,11 @@ the logic, apart from the restructuring below.
    * - item
      - value
    * - base count
-     - the routed base's standard cells (taps, fill and macros aside):
-       110,767 in route-9's final database
+     - the standard cells (taps, fill and macros aside) of the routed base
+       that round 1 starts from: 110,751 in route-10's and route-11's final
+       databases
    * - cap on changed instances, all rounds together
-     - 3% of the base count, 3,323 for route-9
+     - 3% of the base count, rounded down: 3,322 for route-10 and route-11
    * - what counts
      - every instance added, removed, resized, re-thresholded or moved, once
 
@@ -1649,10 +1678,15 @@ round 1 on the routed base's final database, and prints its own counts and
 the running total. It stops above the cap. Round 1 takes the base count from
 the database that it starts on, because detailed routing does not repeat
 exactly and a base that ``make`` rebuilds may differ by a few cells (route-8
-had 110,757, route-9 110,767); the sign-off configuration's goal keeps
-route-9's 3,323. It writes its database into a flow variant of its own
-(``eco900_1``), where the flow's final report and GDS follow. The base
-database is never written.
+had 110,757, route-9 110,767, route-10 110,751). Each round writes the count
+that it used beside its database (``6_0_edit.base``). The sign-off
+configuration at 900 MHz states the cap as the maximum of its goal
+``eco_instances``, and ``make signoff-900`` first runs
+``scripts/eco900_limits.py --base-count`` on the last round's count, which
+stops the sign-off unless that maximum is 3% of the count, rounded down.
+Given the count without ``--check``, the script writes the maximum. A round
+writes its database into a flow variant of its own (``eco900_1``), where the
+flow's final report and GDS follow. The base database is never written.
 
 A round first takes every cell on a path under the setup margin at SS to
 SLVT, in up to eight passes. A cell and its twins at the other thresholds
