@@ -184,7 +184,9 @@ ECO900 := $(call eco900_dir,$(ECO900_LAST))
 # soon as its GDS is there, so that the base's sign-off runs while the 900
 # MHz round is made. Each grade runs the signoff command on its
 # configuration and then our own checks on its database, whatever the
-# command says. Both record their figures in runs/signoff.csv, whose rows
+# command says. The 900 MHz grade first compares the cap in its
+# configuration with 3% of the base that its round started from, and its
+# result counts whatever the others say. Both record their figures in runs/signoff.csv, whose rows
 # name the configuration. A release runs with SIGNOFF_FLAGS=--release, which
 # the command does not take together with --record, so that run compares its
 # figures with the recorded ones.
@@ -202,11 +204,11 @@ signoff-base: $(RESULTS)/6_final.gds
 	    test $$status = 0 && test $$own = 0
 
 signoff-900: $(ECO900)/6_final.gds
-	python3 scripts/eco900_limits.py --check --base-count $(ECO900)/6_0_edit.base
-	signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	python3 scripts/eco900_limits.py --check --base-count $(ECO900)/6_0_edit.base; limits=$$?; \
+	    signoff run signoff/bolero_spt_900.toml -D round=eco900_$(ECO900_LAST) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	    > build/signoff_900.log 2>&1; status=$$?; tail -n 40 build/signoff_900.log; \
 	    scripts/own_checks.sh $(ECO900) bolero_spt_900; own=$$?; \
-	    test $$status = 0 && test $$own = 0
+	    test $$limits = 0 && test $$status = 0 && test $$own = 0
 
 # Timing ECO to 900 MHz
 # Each round works on a copy of the database before it (round 1 on the routed
