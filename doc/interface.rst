@@ -441,9 +441,19 @@ Throughput
 Each engine scans one byte a cycle, and eight engines give 8 bytes a cycle
 for full-size cells of different flows. Full rate needs cells of 32 bytes or
 more on average: smaller cells are handled correctly and hold ``in_ready``
-low more often. A flow's next in-order cell starts its first lookup at most
-4 cycles after its previous cell's last lookup, unless the flow waits for
-resolve. An early cell takes ``K`` passes.
+low more often. An early cell takes ``K`` passes.
+
+A flow's next in-order cell starts its first lookup at most 4 cycles after its
+previous cell's last lookup, unless the flow waits for resolve, so the records
+of two back-to-back in-order cells of one flow leave at most ``L`` + 3 core
+cycles apart (``L`` bytes scanned in the second cell), plus up to 2 cycles of
+the crossing to ``ev_clk``. A cell is dispatched only after its last beat, so a
+cell that arrives after that point starts as soon as it is ready, as a lone
+cell offered at the same moment would. Back-to-back 1-byte cells of one flow
+leave every 3 to 4 core cycles. The limit is not kept when every engine is
+busy and no engine can take the successor: it then starts when the
+predecessor's engine has room, or from the flow's state after the
+predecessor's completion.
 
 Reset
 -----

@@ -299,14 +299,18 @@ it is placed as follows:
    choice, and later when other engines read the same bank. This also holds
    after the predecessor has ended, because an idle engine keeps its last end
    state on the macro address.
-2. If the owner has no free slot, the successor may take an empty engine and
-   wait there for the predecessor's end broadcast, once the predecessor is in
-   the owner's slots (not on its way) and the owner has at most 16 lookups
-   left (at most 8 in the active cell and 8 in the predecessor when the
-   predecessor is the owner's second cell). The empty engine waits for those
-   lookups, and longer when the owner's active cell itself still waits for a
-   handoff. Until then the successor waits in the pool, and no other cell may
-   take a slot of the owner.
+2. If the owner has no free slot, or another cell was already placed behind
+   the predecessor, the successor may take an empty engine and wait there for
+   the predecessor's end broadcast, once the predecessor has reached its
+   engine (it is not on its way) and has at most 16 lookups left (at most 8
+   in the cell ahead of it and 8 in itself when it is its engine's second
+   cell). The empty engine waits for those lookups, and longer when the cell
+   ahead of the predecessor still waits for a handoff itself. Until then the
+   successor waits in the pool, and no other cell may take a slot of its
+   owner. For this the dispatcher keeps a handle of each flow's last issued
+   in-order cell (its engine, its place in that engine's order of cells, its
+   length class and whether it has made its last lookup), kept exact by
+   counts of the cells issued to and retired by each engine.
 3. While an engine is empty, a successor of one or two bytes takes rule 2
    rather than a chain on a busy owner. Chained, it would reach its last byte
    while the predecessor's completion and match still wait in the owner's
@@ -336,10 +340,9 @@ A cell is dispatched only after its last beat is written, so a successor can
 start no earlier than its own dispatch allows. For back-to-back cells of one
 flow of every length, the successor starts within 4 cycles of the
 predecessor's last lookup, or as soon as it is ready when it arrives later,
-as long as the owner's second slot is free or an engine is empty. When every
-engine is busy and another flow's cell was already placed in the owner's
-second slot, the successor has no owner and starts from the tracker's state
-after the predecessor's completion, which is later than the limit.
+as long as its owner has a free slot or an engine is empty. When every engine
+is busy, it waits for a slot of its owner, or, with no owner left, for the
+predecessor's completion, and then starts later than the limit.
 
 Engines
 ~~~~~~~
@@ -703,8 +706,9 @@ Cells of one flow touch the same word, and two operations on one word never
 follow each other, but a completion that skips the macros touches no word.
 Back-to-back tiny cells of one flow therefore cost a dispatch and a skipped
 completion each, two cycles, and the handoff between engines (3 cycles) sets
-their pace: 1-byte cells of one flow leave every 3.0 cycles, 2-byte cells every
-4.0 and 3-byte cells every 5.0.
+their pace. In the bench's ``test=handoff`` on the RTL of commit 08f3de2, 40
+back-to-back 1-byte cells of one flow leave at most 4 core cycles apart, and
+2- and 3-byte cells at most 4 and 5.
 
 Record-store bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~
