@@ -690,9 +690,21 @@ module spt_dispatch #(
                 end
             end
 
+            // The counts have a reset of their own, although allocation
+            // clears them, because a netlist folds that clear into the adder
+            // and an unknown count would then never settle in a four-state
+            // simulation.
             always @(posedge clk) begin
-                pending <= pending_next;
-                early <= early_next;
+                if (!rst_n) begin
+                    pending <= 6'd0;
+                    early <= 6'd0;
+                end else begin
+                    pending <= pending_next;
+                    early <= early_next;
+                end
+            end
+
+            always @(posedge clk) begin
                 if (allocate) begin
                     flow <= dw_flow;
                     state <= w_state;
