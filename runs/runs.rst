@@ -468,7 +468,7 @@ Route-8: make signoff from a clean checkout, Route-9: make signoff with the
 repair's new hold pass, Repair with standing wires, Route-6's
 paths at 900 MHz and 900 MHz timing ECO (the ECO's path analysis and rounds),
 Coverage, reset checks and four-state simulation, Four-state simulation on
-netlists, Scan shift simulation, Own
+netlists, FIFO crossing exceptions in shift mode, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,
 Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
 place-fanout-2), RTL freeze, and Netlist freeze. From cts-1 on, timing is
