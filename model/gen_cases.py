@@ -753,6 +753,7 @@ def mixed_case():
     resolve_corners(builder, flows, sampled)
     pairs_past_held(builder, flows)
     ordering_streams(builder, take(pool, 24))
+    tiny_completions(builder, sampled)
     stretch = full_rate_stretch(builder, [flow for flow in range(1023, -1, -1) if flow not in sampled][:64])
 
     builder.check_back_to_back()
@@ -930,6 +931,33 @@ def ordering_streams(builder, flows):
             builder.send(chained, rng.randbytes(16), idle=gap)
             builder.send(chained, rng.randbytes(rng.randrange(1, 65)), idle=rng.randrange(3))
     builder.flow_read(chained)
+
+
+def tiny_completions(builder, sampled):
+    # Short bursts of 1- to 3-byte cells of four flows, two of them in one
+    # flow-context word, among full cells of 24 other flows. A flow's cells
+    # land on several engines, so two of its completions can be taken in
+    # consecutive cycles while both still see a later cell in the tracker's
+    # count. Only one of them may skip the macros, or the flow's state is
+    # never written. The flow reads show the state, and the tables of
+    # ordering_streams make it depend on every byte. The first free word
+    # belongs to resolve_corners.
+    rng = random.Random(0x71C0)
+    words = [word for word in range(256) if not sampled & set(range(4 * word, 4 * word + 4))]
+    tiny = [4 * words[1], 4 * words[1] + 1, 4 * words[2] + 2, 4 * words[3] + 3]
+    full = [4 * word + number for word in words[4:10] for number in range(4)]
+    for flow in tiny + full:
+        builder.flow_write(flow, rng.getrandbits(32))
+
+    for round_number in range(40):
+        for flow in rng.sample(tiny, 3):
+            for _ in range(rng.randrange(1, 7)):
+                builder.send(flow, rng.randbytes(rng.randrange(1, 4)))
+        for flow in rng.sample(full, 3):
+            builder.send(flow, rng.randbytes(64))
+        if round_number % 20 == 19:
+            for flow in tiny:
+                builder.flow_read(flow)
 
 
 # configuration cells
