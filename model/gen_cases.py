@@ -1255,6 +1255,25 @@ def handoff_case():
         builder.send(spare, marked(64), idle=12)
         builder.timed_pair(chained, builder.send(owner, marked(length)))
 
+    # Tiny successors while no engine is empty. Seven flows send full cells
+    # in turn, starting two rounds ahead, so that seven engines stay busy,
+    # and each round a flow on the eighth engine first sends two cells of 1
+    # or 2 bytes back to back. The successor must chain on its busy owner,
+    # because no empty engine can take it. A third cell would find the
+    # owner's second slot taken by the second one, where the specification
+    # promises no handoff time, so each round sends only two.
+    tiny = 125
+    fillers = [140 + number for number in range(7)]
+    for flow in (tiny, *fillers):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+    for number, flow in enumerate(fillers * 2):
+        builder.send(flow, marked(64), idle=255 if number == 0 else 0)
+    for round_number in range(12):
+        first = builder.send(tiny, marked(1 + round_number % 2))
+        builder.timed_pair(first, builder.send(tiny, marked(1 + round_number // 2 % 2)))
+        for flow in fillers:
+            builder.send(flow, marked(64))
+
     # One flow's burst, then the other flows in turn and then flow by flow
     for grouped in (False, True):
         first = builder.send(heavy, marked(64), idle=255)
