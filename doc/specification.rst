@@ -1748,10 +1748,11 @@ Verification
 The testbench is written from the interface page and checks every record
 against the reference model's expected output. Its runs are ``test=workload``
 (the throughput figure and the power activity), ``test=mixed``,
-``test=config``, ``test=errors``, ``test=pressure``, ``test=reset_core``,
-``test=reset_ev`` and ``test=reset_both``, each with its case files in
-tests/cases. Each reset is tested alone in mid-traffic, with an access in the
-first cycle after it ends, and both resets at the minimum length of 8 cycles,
-alone and together, from a random start and at event-reset offsets of 0 to 3
-cycles, so that each cycle of a FIFO transfer is hit. The review findings and
-the test or run that covers each one are in the plan review table.
+``test=config`` (with the header errors at its end), ``test=handoff``,
+``test=pressure``, ``test=reset_core``, ``test=reset_ev`` and
+``test=reset_both``, each with its case files in tests/cases. Each reset is
+tested alone in mid-traffic, with an access in the first cycle after it ends,
+and both resets at the minimum length of 8 cycles, alone and together, from a
+random start and at event-reset offsets of 0 to 3 cycles, so that each cycle
+of a FIFO transfer is hit. The review findings and the test or run that covers
+each one are in the plan review table.
