@@ -753,6 +753,7 @@ def mixed_case():
     resolve_corners(builder, flows, sampled)
     pairs_past_held(builder, flows)
     ordering_streams(builder, take(pool, 24))
+    tiny_completions(builder, sampled)
     stretch = full_rate_stretch(builder, [flow for flow in range(1023, -1, -1) if flow not in sampled][:64])
 
     builder.check_back_to_back()
@@ -930,6 +931,33 @@ def ordering_streams(builder, flows):
             builder.send(chained, rng.randbytes(16), idle=gap)
             builder.send(chained, rng.randbytes(rng.randrange(1, 65)), idle=rng.randrange(3))
     builder.flow_read(chained)
+
+
+def tiny_completions(builder, sampled):
+    # Short bursts of 1- to 3-byte cells of four flows, two of them in one
+    # flow-context word, among full cells of 24 other flows. A flow's cells
+    # land on several engines, so two of its completions can be taken in
+    # consecutive cycles while both still see a later cell in the tracker's
+    # count. Only one of them may skip the macros, or the flow's state is
+    # never written. The flow reads show the state, and the tables of
+    # ordering_streams make it depend on every byte. The first free word
+    # belongs to resolve_corners.
+    rng = random.Random(0x71C0)
+    words = [word for word in range(256) if not sampled & set(range(4 * word, 4 * word + 4))]
+    tiny = [4 * words[1], 4 * words[1] + 1, 4 * words[2] + 2, 4 * words[3] + 3]
+    full = [4 * word + number for word in words[4:10] for number in range(4)]
+    for flow in tiny + full:
+        builder.flow_write(flow, rng.getrandbits(32))
+
+    for round_number in range(40):
+        for flow in rng.sample(tiny, 3):
+            for _ in range(rng.randrange(1, 7)):
+                builder.send(flow, rng.randbytes(rng.randrange(1, 4)))
+        for flow in rng.sample(full, 3):
+            builder.send(flow, rng.randbytes(64))
+        if round_number % 20 == 19:
+            for flow in tiny:
+                builder.flow_read(flow)
 
 
 # configuration cells
@@ -1226,6 +1254,25 @@ def handoff_case():
             builder.send(flow, marked(8))
         builder.send(spare, marked(64), idle=12)
         builder.timed_pair(chained, builder.send(owner, marked(length)))
+
+    # Tiny successors while no engine is empty. Seven flows send full cells
+    # in turn, starting two rounds ahead, so that seven engines stay busy,
+    # and each round a flow on the eighth engine first sends two cells of 1
+    # or 2 bytes back to back. The successor must chain on its busy owner,
+    # because no empty engine can take it. A third cell would find the
+    # owner's second slot taken by the second one, where the specification
+    # promises no handoff time, so each round sends only two.
+    tiny = 125
+    fillers = [140 + number for number in range(7)]
+    for flow in (tiny, *fillers):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+    for number, flow in enumerate(fillers * 2):
+        builder.send(flow, marked(64), idle=255 if number == 0 else 0)
+    for round_number in range(12):
+        first = builder.send(tiny, marked(1 + round_number % 2))
+        builder.timed_pair(first, builder.send(tiny, marked(1 + round_number // 2 % 2)))
+        for flow in fillers:
+            builder.send(flow, marked(64))
 
     # One flow's burst, then the other flows in turn and then flow by flow
     for grouped in (False, True):
