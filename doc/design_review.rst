@@ -6,7 +6,9 @@ worked through it and its budgets were recomputed, and each fault found is
 listed below with the case that fails, the fix or the reason for none, its
 severity and the test or run that covers it. The plan was fixed before any
 RTL was written. DR-13 to DR-17 came from a second pass over the fixed
-plan. Bench runs are named by their ``test=`` argument, with their stimulus
+plan. DR-18 to DR-22 are faults found in the laid-out design, and DR-23 to
+DR-27 came from a review of the changed dispatcher by a pass that had only
+the requirements and the changed specification. Bench runs are named by their ``test=`` argument, with their stimulus
 and expected output in tests/cases, and ``make model`` runs the two Murphi
 models.
 
@@ -128,7 +130,81 @@ models.
      - such a successor waits in the dispatcher, with first claim on its
        predecessor's second slot
      - medium
-     - ``test=mixed``, ``make model`` (pipeline)
+     - ``test=mixed``, ``test=handoff``, ``make model`` (pipeline)
+   * - DR-18
+     - with seven engines the record port skips the engine served last, a
+       lone early record is never written and the block hangs
+     - the arbiter's search and pointer wrap at ``NUM_ENGINES``
+     - high
+     - ``make engines7`` (CI step engines7)
+   * - DR-19
+     - in-order cells of 1 to 3 bytes of one flow leave 13 to 15 cycles
+       apart, and a successor that arrives near its predecessor's end
+       starts about 12 cycles after it
+     - ownership and a predecessor handle decide chain or handoff, tiny
+       successors take the handoff, completions go first and skip the
+       macros while a later cell is in flight
+     - medium
+     - ``test=handoff``
+   * - DR-20
+     - 32 cells of one flow fill the pool with waiting successors, and
+       other flows wait about 1,500 cycles (DR-17's fix was not enough)
+     - a flow keeps at most one waiting cell in the pool, the rest are
+       parked in a list of its own
+     - medium
+     - ``test=handoff`` (two bursts)
+   * - DR-21
+     - the crossing's exceptions ran from clock to clock, so in shift mode
+       the paths from ``scan_en`` into the event side had no hold check
+     - the exceptions end on the synchronizers' first stages and the FIFO
+       words
+     - medium
+     - sign-off's constrained and exceptions checks, shift mode
+   * - DR-22
+     - a netlist started unknown keeps ``match_valid`` unknown, because the
+       flush phase has no reset of its own, and the four-state check ran on
+       RTL only
+     - a core reset puts the phase at stop A, and the four-state check runs
+       on each grade's final netlist
+     - medium
+     - own check xcheck in ``make signoff``
+   * - DR-23
+     - two completions of one flow taken in consecutive cycles both skip
+       the macros, and the flow's state is never written
+     - the skip counts off the flow's completions already in the pipeline
+     - high
+     - ``test=mixed``, both runs
+   * - DR-24
+     - an early cell behind the predecessor passes as its owner, or an
+       overlapping successor waits for a broadcast that never matches
+     - the plan's words: early cells end ownership, the handoff compares the
+       first scanned byte (the RTL already did both)
+     - low
+     - ``test=handoff``, ``test=mixed``
+   * - DR-25
+     - a tiny successor waits for an idle owner while every engine is busy,
+       a cell is dispatched only after its last beat, and a cell of another
+       flow behind the predecessor takes the chain away
+     - tiny successors chain when no engine is empty, the handoff no longer
+       needs the predecessor to be last, and the limit is stated from the
+       later of the predecessor's end and the successor's readiness
+     - medium
+     - ``test=handoff``
+   * - DR-26
+     - the pool, park store and tracker fill while a dispatch waits in the
+       pipeline
+     - every capacity stall is taken before R, and a parked cell goes into
+       the pool before a new one
+     - medium
+     - ``test=handoff``, ``make model``
+   * - DR-27
+     - an early record 32,703 bytes ahead aliases the 9-bit block of ``E``,
+       and each in-order cell in that block makes the flow due again
+     - none yet: it costs up to 63 resolves that find the gap still open,
+       only at the far edge of the window, and each holds the next cell, so
+       it costs time, not correctness
+     - low
+     - not covered
 
 Findings
 --------
@@ -287,6 +363,79 @@ so all eight engines are held while one scans and other flows wait about
 claim on its predecessor's second slot, and takes an idle engine only when
 the predecessor has at most 16 lookups left. The mixed case sends the burst
 followed by other flows.
+
+**DR-18.** With ``NUM_ENGINES`` = 7, flow 10 at ``E`` = 1000 gets an early
+16-byte cell at 1016 and then the cell at 1000, and flow 11 the same. The
+record port's search added the engine index modulo 8, so it covered seven of
+eight codes, left out the engine served last and read a request bit that does
+not exist. Flow 11's lone record was never written, its early cell stayed
+counted, and resolve and the barrier waited for ever. *Fix:* the search and
+its pointer wrap at ``NUM_ENGINES``. The seven-engine check builds the bench
+with seven engines and runs both streams from eight power-up states.
+
+**DR-19.** Flow 700 sends 40 in-order 1-byte cells back to back. A successor
+chained only while its predecessor had four lookups left and took an empty
+engine only when the predecessor's second slot was taken, so each cell waited
+for its predecessor's completion and the records left 13 cycles apart (14 and
+15 for 2- and 3-byte cells); a successor that reached the dispatcher near its
+predecessor's end started about t+12. *Fix:* each engine remembers its last
+cell and each flow keeps a handle of its last issued in-order cell, so a
+successor chains on its owner whenever the owner has a slot and otherwise
+waits on an empty engine for the handoff; tiny successors take the handoff;
+completions go first, and one that a later cell of its flow will overwrite
+skips the macros, so one flow's tiny cells cost two flow-context cycles each.
+
+**DR-20.** 32 back-to-back 64-byte cells of flow 500 are followed by 56 cells
+of seven other flows. Waiting successors of flow 500 filled the pool of
+eight, no cell of another flow could be classed, and ``in_ready`` stayed low
+for about 1,500 cycles while seven engines stood idle. *Fix:* a flow keeps at
+most one waiting cell in the pool and parks the rest in a list of its own
+(specification, Dispatcher, Parked cells).
+
+**DR-21.** The crossing's bound and hold false path ran from clock to clock,
+so in shift mode they also took every path from ``scan_en`` into the event
+side (the SE pins of chain 9 and the output gate's test enable), which lost
+its hold check. *Fix:* both end on the D pins of the synchronizers' first
+stages and of the FIFO words (Shift-mode crossing exceptions).
+
+**DR-22.** A netlist simulated from an unknown start kept ``match_valid``
+unknown, because a core reset moved the FIFO's phase to the stop of its own
+set, and the four-state check ran on RTL only. *Fix:* a core reset puts the
+phase at stop A whatever its code, the tracker's counts are reset, and the
+four-state check runs on each grade's final netlist (Four-state simulation on
+netlists).
+
+**DR-23.** Two completions of one flow were taken in consecutive cycles. Both
+read the tracker's count of two, which drops only in W, so both skipped the
+macros and the flow's state was never written; the next cell started from a
+stale state. *Fix:* the skip counts off the flow's completions still in M, C
+and W. The mixed case holds a stream of tiny cells of four flows under other
+flows' completions.
+
+**DR-24.** As worded, an early cell behind the predecessor could pass as the
+flow's owner, and an overlapping successor would wait for a broadcast of its
+own start sequence, which never comes. The RTL already ended ownership at an
+early cell and compared the first scanned byte. *Fix:* the specification
+says so.
+
+**DR-25.** A tiny successor waited for an idle owner while every engine was
+busy, a cell of another flow placed behind the predecessor took the chain
+away, and a cell is dispatched only after its last beat, so a long successor
+behind a short predecessor cannot start at t+4. *Fix:* tiny successors chain
+when no engine is empty, the handoff follows the predecessor's handle rather
+than the owner, and the limit is stated from the later of the predecessor's
+end and the successor's readiness, with the case of every engine busy named
+as an exception (interface, Throughput).
+
+**DR-26.** The plan listed no capacity stall, and a stall taken after R would
+stop the completions behind it. The RTL takes every capacity stall at
+admission, before R, and an unpark goes before admission. *Fix:* the stalls
+table lists admission, and the protocol models hold the parked lists.
+
+**DR-27.** ``E`` is 1 and an early 1-byte cell lies at 32,704, whose 9-bit
+block (511) reads as just behind block 0, so every in-order cell in block 0
+makes the flow due and resolve finds the gap open each time. Not mended: it
+costs time only at the far edge of the window.
 
 The rest of the plan was checked and found sound: the next-state loop (about
 0.35 ns of logic and wire against 0.78 ns at 900 MHz), the handoff at t+3,
