@@ -396,7 +396,7 @@ most one waiting cell in the pool and parks the rest in a list of its own
 so in shift mode they also took every path from ``scan_en`` into the event
 side (the SE pins of chain 9 and the output gate's test enable), which lost
 its hold check. *Fix:* both end on the D pins of the synchronizers' first
-stages and of the FIFO words (Shift-mode crossing exceptions).
+stages and of the FIFO words (FIFO crossing exceptions in shift mode).
 
 **DR-22.** A netlist simulated from an unknown start kept ``match_valid``
 unknown, because a core reset moved the FIFO's phase to the stop of its own
