@@ -57,7 +57,8 @@ Before and after
      - 15 apart (limits 7 and 8)
      - at most 4 and 5 apart
    * - 16- and 64-byte successors offered late
-     - 8 and 8 late, by up to 6 cycles
+     - 8 and 8 late: records 27 to 30 and 75 to 78 cycles apart, against
+       limits of 22 to 29 and 70 to 77
      - none late
    * - successor whose predecessor has another cell behind it
      - passes
