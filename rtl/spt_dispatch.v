@@ -529,24 +529,6 @@ module spt_dispatch #(
         end
     end
 
-    // An in-order cell parks when its flow already has a cell waiting in the
-    // pool or parked, so one flow's burst leaves the pool to other flows.
-    // The flow compare of C cannot see an unparked entry that enters after
-    // it, so the park test uses the tracker index and the unpark in flight.
-    reg [POOL-1:0] w_trk_match;
-
-    always @(*) begin : park_compare
-        integer i;
-
-        for (i = 0; i < POOL; i = i + 1) begin
-            w_trk_match[i] = queued[i] && !leaving[i] && (pool_trk[i*5 +: 5] == w_trk);
-        end
-    end
-
-    wire       w_park = w_inorder && !dw_retry && (tk_parked[w_trk] || (u_valid && (u_trk == w_trk)) || |w_trk_match);
-    wire       w_enter = (w_classified && !w_park) || w_hold;
-    wire       w_insert = w_enter && !dw_retry;
-    wire [2:0] w_index = dw_retry ? dw_index : insert_index;
 
     // tracker lookup in W
     reg [TRACK-1:0] tk_hit_vector;
@@ -581,6 +563,25 @@ module spt_dispatch #(
     wire [4:0] w_trk = tk_hit ? tk_hit_index : tk_free_index;
     wire       tk_done_now = cd_valid && (cd_tag == w_trk);
     wire [5:0] w_ahead = tk_hit ? (tk_pending[w_trk*6 +: 6] - {5'd0, tk_done_now}) : 6'd0;
+
+    // An in-order cell parks when its flow already has a cell waiting in the
+    // pool or parked, so one flow's burst leaves the pool to other flows.
+    // The flow compare of C cannot see an unparked entry that enters after
+    // it, so the park test uses the tracker index and the unpark in flight.
+    reg [POOL-1:0] w_trk_match;
+
+    always @(*) begin : park_compare
+        integer i;
+
+        for (i = 0; i < POOL; i = i + 1) begin
+            w_trk_match[i] = queued[i] && !leaving[i] && (pool_trk[i*5 +: 5] == w_trk);
+        end
+    end
+
+    wire       w_park = w_inorder && !dw_retry && (tk_parked[w_trk] || (u_valid && (u_trk == w_trk)) || |w_trk_match);
+    wire       w_enter = (w_classified && !w_park) || w_hold;
+    wire       w_insert = w_enter && !dw_retry;
+    wire [2:0] w_index = dw_retry ? dw_index : insert_index;
 
     // engine queues of tracker indexes, in order of the cells on each engine
     wire [NUM_ENGINES*5-1:0] ea_head;
