@@ -27,8 +27,9 @@ exceptions end on the crossing's own pins (Plan review, DR-18 to DR-27). The
 rows marked with a bench test and the synthesis count come from that RTL.
 Route-12, a run of `make signoff` from a clean checkout of commit 29510d5
 (with the later test, document and declaration-order commits pulled in
-before its sign-off, none of them an input of the flow's stages), lays out
-the mended RTL for both grades; it had not ended when this was
+before its sign-off; it synthesized the RTL text before the declaration
+move, and sign-off's equivalence check compares its final netlist with the
+current RTL), lays out the mended RTL for both grades; it had not ended when this was
 written. Until it does, the rows marked route-10, route-11, eco900-r10 or
 eco900-r11 come from the layout of the RTL of c8f0118, before the mends, and
 do not describe the current netlist (Route-10: make signoff from a clean
