@@ -238,6 +238,15 @@ module spt_dispatch #(
     wire       s1_short;
     wire [2:0] s1_engine_index;
 
+    // The choice, one cycle later. Ownership and the predecessor handles
+    // follow it here, which is soon enough because the next choice is made
+    // no earlier than the cycle after.
+    reg        s2_valid;
+    reg [2:0]  s2_engine;
+    reg [4:0]  s2_track;
+    reg        s2_inorder;
+    reg        s2_short;
+
     reg [4:0] track_free_count;
 
     always @(*) begin : tracker_free
@@ -300,6 +309,7 @@ module spt_dispatch #(
     reg               u_valid;
     reg  [4:0]        u_trk;
     reg  [4:0]        u_ptr;
+    reg  [9:0]        u_flow;
 
     // The entry being unparked is the head of its flow's list, so the new
     // head is its link.
@@ -307,13 +317,14 @@ module spt_dispatch #(
 
     wire [4:0] queue_free = QUEUE - {1'b0, wq_count};
     wire       room = (track_free_count > {3'd0, inflight}) && (queue_free > {3'd0, inflight}) && ((al_count > {1'b0, inflight}) || al_exhausted) && (park_free_count > {4'd0, inflight});
-    // Admission never claims more entries than are free, and an unpark goes
-    // before admission. A flow's parked cells become ready to leave only when
-    // a cell of the flow leaves the pool or parks instead of entering, and
-    // either frees an entry that no cell in the pipeline has claimed, so
-    // parked cells always find one, even in a pool full of held cells.
+    // Admission never claims more entries than are free, and while any flow
+    // has parked cells it leaves one entry more, which an unpark may take. A
+    // flow's parked cells become ready to leave only when a cell of the flow
+    // leaves the pool or parks instead of entering, and either frees an entry
+    // that no cell in the pipeline has claimed, so parked cells always find
+    // one, even in a pool full of held cells.
     wire [2:0] pool_claim = {1'b0, inflight_new} + {2'd0, u_valid};
-    wire       pool_room = pool_free_count > ({1'b0, pool_claim} + {3'd0, unpark_pick});
+    wire       pool_room = pool_free_count > ({1'b0, pool_claim} + {3'd0, |tk_parked});
 
     wire [POOL-1:0] retry_pick = oldest(go_vector, pool_older);
     wire            retry_any = |go_vector;
@@ -436,6 +447,7 @@ module spt_dispatch #(
     reg [8:0] w_near;
     reg       w_due;
     reg       w_rescan;
+    reg       w_unpark_same;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -471,6 +483,7 @@ module spt_dispatch #(
         w_near <= fc_near;
         w_due <= fc_due;
         w_rescan <= fc_rescan;
+        w_unpark_same <= u_valid && (u_flow == dc_flow);
     end
 
     // W stage
@@ -517,7 +530,6 @@ module spt_dispatch #(
     end
 
     // entries that empty at this edge
-    reg            s2_valid;
     reg [2:0]      s2_index;
     reg [POOL-1:0] leaving;
 
@@ -566,19 +578,10 @@ module spt_dispatch #(
 
     // An in-order cell parks when its flow already has a cell waiting in the
     // pool or parked, so one flow's burst leaves the pool to other flows.
-    // The flow compare of C cannot see an unparked entry that enters after
-    // it, so the park test uses the tracker index and the unpark in flight.
-    reg [POOL-1:0] w_trk_match;
-
-    always @(*) begin : park_compare
-        integer i;
-
-        for (i = 0; i < POOL; i = i + 1) begin
-            w_trk_match[i] = queued[i] && !leaving[i] && (pool_trk[i*5 +: 5] == w_trk);
-        end
-    end
-
-    wire       w_park = w_inorder && !dw_retry && (tk_parked[w_trk] || (u_valid && (u_trk == w_trk)) || |w_trk_match);
+    // The flow compare of C cannot see an entry that an unpark writes after
+    // it, so the unparks of that cycle and of this one are compared too.
+    wire       w_park = w_inorder && !dw_retry && (|(tk_hit_vector & tk_parked) || w_unpark_same
+                        || (u_valid && (u_flow == dw_flow)) || |(w_same_flow & queued & ~leaving));
     wire       w_enter = (w_classified && !w_park) || w_hold;
     wire       w_insert = w_enter && !dw_retry;
     wire [2:0] w_index = dw_retry ? dw_index : insert_index;
@@ -638,12 +641,12 @@ module spt_dispatch #(
             assign cmp_count[g*3 +: 3] = (pending > 6'd7) ? 3'd7 : pending[2:0];
 
             // handle of the flow's last issued in-order cell
-            wire pred_new = s1_fire && s1_inorder && (s1_trk == g);
+            wire pred_new = s2_valid && s2_inorder && (s2_track == g);
             wire pred_retired = act_retire[pred_engine] && (eng_retired[pred_engine*3 +: 3] == pred_order);
 
-            assign tk_pred_engine[g*3 +: 3] = pred_new ? s1_engine_index : pred_engine;
-            assign tk_pred_order[g*3 +: 3] = pred_new ? eng_issued[s1_engine_index*3 +: 3] : pred_order;
-            assign tk_pred_short[g] = pred_new ? s1_short : pred_short;
+            assign tk_pred_engine[g*3 +: 3] = pred_new ? s2_engine : pred_engine;
+            assign tk_pred_order[g*3 +: 3] = pred_new ? eng_issued[s2_engine*3 +: 3] : pred_order;
+            assign tk_pred_short[g] = pred_new ? s2_short : pred_short;
             assign tk_pred_live[g] = pred_new || (pred_live && !pred_retired && !allocate);
 
             always @(posedge clk) begin
@@ -717,7 +720,6 @@ module spt_dispatch #(
     endgenerate
 
     // engine slots: active, next and the descriptors on their way
-    reg  [2:0]             s2_engine;
     reg  [1:0]             s2_src;
     reg  [2:0]             s2_from;
     reg  [NUM_ENGINES-1:0] dsc_valid;
@@ -870,6 +872,9 @@ module spt_dispatch #(
             s2_engine <= s1_engine_index;
             s2_src <= s1_src;
             s2_from <= s1_from;
+            s2_track <= s1_trk;
+            s2_inorder <= s1_inorder;
+            s2_short <= s1_short;
         end
     end
 
@@ -891,7 +896,7 @@ module spt_dispatch #(
                     issued <= 3'd0;
                     retired <= 3'd0;
                 end else begin
-                    issued <= issued + {2'd0, s1_fire && s1_engine[g]};
+                    issued <= issued + {2'd0, s2_valid && (s2_engine == g)};
                     retired <= retired + {2'd0, act_retire[g]};
                 end
             end
@@ -899,16 +904,16 @@ module spt_dispatch #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     last_valid[g] <= 1'b0;
-                end else if (s1_fire && s1_engine[g]) begin
-                    last_valid[g] <= s1_inorder;
-                end else if (s1_fire && s1_inorder && (trk == s1_trk)) begin
+                end else if (s2_valid && (s2_engine == g)) begin
+                    last_valid[g] <= s2_inorder;
+                end else if (s2_valid && s2_inorder && (trk == s2_track)) begin
                     last_valid[g] <= 1'b0;
                 end
             end
 
             always @(posedge clk) begin
-                if (s1_fire && s1_engine[g]) begin
-                    trk <= s1_trk;
+                if (s2_valid && (s2_engine == g)) begin
+                    trk <= s2_track;
                 end
             end
         end
@@ -1028,13 +1033,13 @@ module spt_dispatch #(
         if (unpark_pick) begin
             u_trk <= unpark_trk;
             u_ptr <= tk_park_head[unpark_trk*5 +: 5];
+            u_flow <= tk_flow[unpark_trk*10 +: 10];
         end
     end
 
     // The ahead count of an unparked cell is the flow's pending count less
     // its parked cells, which are all behind it.
     wire [6:0]  u_slot = park_slot[u_ptr*7 +: 7];
-    wire [9:0]  u_flow = tk_flow[u_trk*10 +: 10];
     wire [31:0] u_seq = park_seq[u_ptr*32 +: 32];
     wire [6:0]  u_len = park_len[u_ptr*7 +: 7];
     wire [5:0]  u_first = park_first[u_ptr*6 +: 6];
@@ -1221,7 +1226,7 @@ module spt_dispatch #(
 
             // The entry copies its flow's handle as it enters, and follows
             // the tracker while it waits.
-            wire       pred_new = s1_fire && s1_inorder && (s1_trk == trk);
+            wire       pred_new = s2_valid && s2_inorder && (s2_track == trk);
             wire       pred_retired = act_retire[pred_engine] && (eng_retired[pred_engine*3 +: 3] == pred_order);
             wire [4:0] pred_trk = unparked ? u_trk : w_trk;
 
@@ -1243,9 +1248,9 @@ module spt_dispatch #(
                     pred_order <= tk_pred_order[pred_trk*3 +: 3];
                     pred_short <= tk_pred_short[pred_trk];
                 end else if (pred_new) begin
-                    pred_engine <= s1_engine_index;
-                    pred_order <= eng_issued[s1_engine_index*3 +: 3];
-                    pred_short <= s1_short;
+                    pred_engine <= s2_engine;
+                    pred_order <= eng_issued[s2_engine*3 +: 3];
+                    pred_short <= s2_short;
                 end
             end
 

@@ -207,52 +207,66 @@ module spt_flow_ctx #(
     end
 
     // Only the oldest completion can request, so the requests are one-hot
-    // and the pick is an AND-OR.
+    // and the pick is an AND-OR. Its word compares are made for every
+    // engine beside the age logic.
     reg [9:0] cmp_pick_flow;
     reg [7:0] cmp_pick_state;
     reg [4:0] cmp_pick_tag;
     reg       cmp_pick_more;
 
-    // A completion whose flow has a later in-order cell in flight only
-    // updates the dispatcher's tracker, because that later cell's completion
-    // writes the state after it. The last completion of a flow writes it.
-    // The tracker's count of in-order cells (cmp_count, one an entry, held
-    // at 7) drops only in W, so completions of the same entry in M, C and W
-    // are taken off it first.
-    wire m_done = m_valid && ((m_kind == OP_COMPLETE) || (m_kind == OP_SKIP));
-    wire c_done = c_valid && ((c_kind == OP_COMPLETE) || (c_kind == OP_SKIP));
-    wire w_done = w_valid && ((w_kind == OP_COMPLETE) || (w_kind == OP_SKIP));
-
     reg [NUM_ENGINES-1:0] cmp_oldest;
-    reg [4:0]             oldest_tag;
+    reg [NUM_ENGINES-1:0] cmp_clash_vector;
+    reg [NUM_ENGINES-1:0] cmp_same_vector;
 
     always @(*) begin : oldest_completion
-        integer i;
-
-        oldest_tag = 5'd0;
-        for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            cmp_oldest[i] = cmp_valid[i] && !cmp_blocked[i];
-            oldest_tag = oldest_tag | ({5{cmp_oldest[i]}} & cmp_tag[i*5 +: 5]);
-        end
-    end
-
-    wire [2:0] cmp_ahead = {2'd0, m_done && (m_cmp_tag == oldest_tag)} + {2'd0, c_done && (c_cmp_tag == oldest_tag)}
-                         + {2'd0, w_done && (w_cmp_tag == oldest_tag)};
-    wire       cmp_skip = cmp_count[oldest_tag*3 +: 3] >= (cmp_ahead + 3'd2);
-
-    always @(*) begin : pick_completion
         integer i;
 
         cmp_pick_flow = 10'd0;
         cmp_pick_state = 8'd0;
         cmp_pick_tag = 5'd0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            cmp_request[i] = cmp_oldest[i] && (cmp_skip || (space && !(m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]))));
-            cmp_pick_flow = cmp_pick_flow | ({10{cmp_request[i]}} & cmp_flow[i*10 +: 10]);
-            cmp_pick_state = cmp_pick_state | ({8{cmp_request[i]}} & cmp_state[i*8 +: 8]);
-            cmp_pick_tag = cmp_pick_tag | ({5{cmp_request[i]}} & cmp_tag[i*5 +: 5]);
+            cmp_oldest[i] = cmp_valid[i] && !cmp_blocked[i];
+            cmp_clash_vector[i] = m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]);
+            cmp_same_vector[i] = cmp_flow[i*10+2 +: 8] == dp_flow[9:2];
+            cmp_pick_flow = cmp_pick_flow | ({10{cmp_oldest[i]}} & cmp_flow[i*10 +: 10]);
+            cmp_pick_state = cmp_pick_state | ({8{cmp_oldest[i]}} & cmp_state[i*8 +: 8]);
+            cmp_pick_tag = cmp_pick_tag | ({5{cmp_oldest[i]}} & cmp_tag[i*5 +: 5]);
         end
-        cmp_found = |cmp_request;
+    end
+
+    // A completion whose flow has a later in-order cell in flight only
+    // updates the dispatcher's tracker, because that later cell's completion
+    // writes the state after it. The last completion of a flow writes it.
+    // The tracker's count of in-order cells (cmp_count, one an entry, held
+    // at 7) drops only in W. The test for each entry is made a cycle ahead,
+    // from the count less the entry's completions in M, C and W and the
+    // oldest completion, which covers every completion that can be in M, C
+    // or W in the next cycle, so it can only skip too seldom.
+    wire m_done = m_valid && ((m_kind == OP_COMPLETE) || (m_kind == OP_SKIP));
+    wire c_done = c_valid && ((c_kind == OP_COMPLETE) || (c_kind == OP_SKIP));
+    wire w_done = w_valid && ((w_kind == OP_COMPLETE) || (w_kind == OP_SKIP));
+    wire oldest_any = |cmp_oldest;
+
+    reg [23:0] skip_ok;
+
+    always @(posedge clk) begin : skip_ahead
+        integer k;
+        reg [2:0] ahead;
+
+        for (k = 0; k < 24; k = k + 1) begin
+            ahead = {2'd0, oldest_any && (cmp_pick_tag == k[4:0])} + {2'd0, m_done && (m_cmp_tag == k[4:0])}
+                  + {2'd0, c_done && (c_cmp_tag == k[4:0])} + {2'd0, w_done && (w_cmp_tag == k[4:0])};
+            skip_ok[k] <= {1'b0, cmp_count[k*3 +: 3]} >= ({1'b0, ahead} + 4'd2);
+        end
+    end
+
+    wire cmp_skip = skip_ok[cmp_pick_tag];
+    wire cmp_clash = |(cmp_oldest & cmp_clash_vector);
+    wire cmp_same = |(cmp_oldest & cmp_same_vector);
+
+    always @(*) begin : pick_completion
+        cmp_found = oldest_any && (cmp_skip || (space && !cmp_clash));
+        cmp_request = cmp_oldest & {NUM_ENGINES{cmp_found}};
         cmp_pick_more = cmp_found && cmp_skip;
     end
 
@@ -269,7 +283,6 @@ module spt_flow_ctx #(
     // input. A dispatch to the completion's own word goes first, because the
     // completion would block it for two cycles, while a completion behind a
     // dispatch of a later cell of its flow can skip the macros.
-    wire cmp_same = cmp_pick_flow[9:2] == dp_flow[9:2];
     wire grant_dp = open_slot && dp_go && (!cmp_found || cmp_same);
     wire grant_cmp = open_slot && cmp_found && !grant_dp;
 

@@ -125,7 +125,7 @@ module spt_resolve #(
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
             rec_sum = {1'b0, rec_pointer} + i[3:0];
             rec_wrap = (rec_sum >= ENGINE_COUNT) ? rec_sum - ENGINE_COUNT : rec_sum;
-            rec_index = rec_wrap[2:0];
+            rec_index = (NUM_ENGINES == 8) ? rec_sum[2:0] : rec_wrap[2:0];
             if (!rec_found && rec_valid[rec_index]) begin
                 rec_found = 1'b1;
                 rec_pick = rec_index;
