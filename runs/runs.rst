@@ -408,6 +408,18 @@ macro model and are estimates.
      - markers on the routed nets in a new session: 33, 1 and 0 after routes 2 to 4 (route 1: three shorts with held wires, released)
      - not read
      - the obstructions of exactly the held shapes clear the round's markers in four routes (1 h 19 min with their checks); final report and GDS made; sign-off with ``--record`` SIGNOFF OPEN, 28 checks passed (frozen, slack at +2.3 / +7.6 ps, DRC, LVS, routing, IR, power at 136.7 mW) and only the mutants open (900 MHz timing ECO, sections Round 1 on route-11 and Sign-off of eco900-r11)
+   * - route-12a
+     - 29510d5
+     - ``make signoff`` from a clean checkout, stopped after detailed placement
+     - 115,578
+     - not kept
+     - -505.6 (flow's report after placement); -540.1 on our own placement estimate, 1,704 endpoints
+     - -142,854
+     - not run
+     - not run
+     - not run
+     - not kept
+     - the mended dispatcher's completion arbitration is worst: an engine's completion, the age logic, the skip test on the oldest tracker count and the word compare with the dispatch into the flow-context macro address (1.6 ns); the handle and ownership updates behind S1 and the park test behind the tracker decode follow (-240 and -190 ps); timing fix 0cced25 (Route-12 on the mended RTL)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

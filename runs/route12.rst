@@ -1,0 +1,67 @@
+Route-12 on the mended RTL
+==========================
+
+Route-12 lays out the mended RTL (Dispatcher mends, bench runs) for both
+grades with ``make signoff`` from a clean checkout into an empty build
+folder. Synthesis gives 115,578 cells against 96,435 before the mends, with
+43,678 um2 of cells and macros; the park store of 32 cells, the predecessor
+handles and the per-engine counts account for most of it. Our four-state
+check passes on the synthesized netlist (``scripts/xcheck.sh`` on
+1_2_yosys.v, 3,250 core and 2,616 event cycles after reset with every control
+output known).
+
+First placement (route-12a)
+---------------------------
+
+The first run, from commit 29510d5, was stopped after detailed placement.
+The flow's placed timing read::
+
+    u_flow_ctx.seq_ram.macro/addr_in[7] (fakeram_256x128) 1099.0 1604.6 -505.6 (VIOLATED)
+    wns max -505.6
+    tns max -142854.0
+
+against about -18 ps at the same stage of route-10. On our own placement
+estimate, 1,704 endpoints failed, grouped by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - endpoints
+     - start and end
+   * - -540.1
+     - 8
+     - an engine's completion valid to the sequence macro's address
+   * - -524.0
+     - 8
+     - an engine's completion valid to another engine's completion valid
+   * - -279.7
+     - 24
+     - resolve's record pointer to the tracker's valid
+   * - -242.5
+     - 8
+     - a pool entry's predecessor handle to its own handle
+   * - -188.5
+     - 160
+     - the W stage's flow to the park store's links
+
+The completion arbitration had taken the skip test in series: the oldest
+completion's tracker count through a 24-way select, the compare with the
+completions in M, C and W, then the request, the pick and its compare with
+the dispatch's word, before the grant reached the macro address. The choice
+at S1 fed the predecessor handles, ownership and the engines' issue counts in
+the same cycle, and the park test decoded the tracker index before comparing
+it with the pool.
+
+Fix (commit 0cced25): the skip test for each tracker entry is registered a
+cycle ahead, from the count less the entry's completions in M, C and W and
+the oldest completion, which can only make it skip too seldom; the word
+compares are made for every engine beside the age logic; the handles,
+ownership and issue counts follow the choice at S2, which is soon enough
+because the next choice comes no earlier than the cycle after; the park test
+takes the tracker hit vector and compares flows; admission leaves one pool
+entry for an unpark while any flow has parked cells. The bench, the
+seven-engine check and the directed pace and burst cases gave the same
+results after the fix.
+
+Route-12 then restarted from commit 0cced25 into an empty build folder.
