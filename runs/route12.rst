@@ -20,7 +20,8 @@ The flow's placed timing read::
     wns max -505.6
     tns max -142854.0
 
-against about -18 ps at the same stage of route-10. On our own placement
+against -52.4 ps after detailed placement in place-fanout-2 (RTL of 684a835),
+the last placement run of the table before the mends. On our own placement
 estimate, 1,704 endpoints failed, grouped by start and end:
 
 .. list-table::
