@@ -16,26 +16,24 @@ with 13 SRAM macros.
 ## Targets and results
 
 Figures come from the runs named in the last column, and the run table and
-the run records are in runs/. The RTL was mended at commit 814c7fc, and the
-netlist freeze moves there (commit 34fdfe3 later moved two declarations
-ahead of their use, with no change of logic): the record port of resolve now wraps at seven
-engines, successors chain on their flow's owner or take a handoff from their
-predecessor's handle, a flow's burst waits in a park of its own, completions
-go first and skip the macros while a later cell is in flight, the FIFO's
-flush phase and the tracker's counts have a reset, and the FIFO crossing's
-exceptions end on the crossing's own pins (Plan review, DR-18 to DR-27). The
+the run records are in runs/. The RTL was mended at commits 9285798 to
+0cced25, and the netlist freeze moves to 0cced25: the record port of resolve
+now wraps at seven engines, successors chain on their flow's owner or take a
+handoff from their predecessor's handle, a flow's burst waits in a park of
+its own, completions go first and skip the macros while a later cell is in
+flight, the FIFO's flush phase and the tracker's counts have a reset, the
+FIFO crossing's exceptions end on the crossing's own pins (Plan review,
+DR-18 to DR-27), and the last commit shortened the paths that route-12's
+first placement found 505.6 ps too long (Route-12 on the mended RTL). The
 rows marked with a bench test and the synthesis count come from that RTL.
-Route-12, a run of `make signoff` from a clean checkout of commit 29510d5
-(with the later test, document and declaration-order commits pulled in
-before its sign-off; it synthesized the RTL text before the declaration
-move, and sign-off's equivalence check compares its final netlist with the
-current RTL), lays out the mended RTL for both grades; it had not ended when this was
-written. Until it does, the rows marked route-10, route-11, eco900-r10 or
-eco900-r11 come from the layout of the RTL of c8f0118, before the mends, and
-do not describe the current netlist (Route-10: make signoff from a clean
-checkout, with the finishing touch-up; 900 MHz timing ECO, sections Round 1
-on route-10 and route-11). The picture above is route-10's final database.
-The block is not signed off.
+Route-12, a run of `make signoff` from a clean checkout of commit 0cced25
+into an empty build folder, lays out the mended RTL for both grades; it had
+not ended when this was written. Until it does, the rows marked route-10,
+route-11, eco900-r10 or eco900-r11 come from the layout of the RTL of
+c8f0118, before the mends, and do not describe the current netlist
+(Route-10: make signoff from a clean checkout, with the finishing touch-up;
+900 MHz timing ECO, sections Round 1 on route-10 and route-11). The picture
+above is route-10's final database. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
