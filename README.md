@@ -111,7 +111,9 @@ d40eb7c and in 18 min 24 s at c8c0a4a, held to six threads on a shared
 machine (CI to global placement), and in 14 min 59 s at 4bce926 with its
 own thread counts and nothing else running (6 passed, 0 failed), and in
 about 26 minutes at 57e7263 with nothing else running (6 passed,
-0 failed).
+0 failed). With the seven-engine step it passed at 34fdfe3 in 51 min 10 s
+(7 passed, 0 failed) on a machine that was also running a flow, the
+mutants check and the protocol models.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
