@@ -1,13 +1,16 @@
 -- Bolero-SPT dispatch, handoff and resolve pipeline, one rule per clock cycle.
 --
--- Left out: the cell-buffer read and byte feed (a slot can look up in the
--- cycle after it is loaded, so the handoff margin for the feed is not
+-- Left out: the cell-buffer read and byte feed (a cell can look up in the
+-- cycle after it reaches a slot, so the handoff margin for the fetch is not
 -- checked), more than one candidate, table writes, flow writes and unarmed
--- flows (the only configuration cell is a flow read), the rescan queue's
--- ready (always high), write-buffer capacity (both flows share one word, so
--- completions never wait), the cell-buffer full stall (three slots for three
--- cells), sequence numbers wider than 4 bits, cell lengths other than 1, 2
--- and 5 lookups, and resets.
+-- flows (the only configuration cell is a flow read, taken straight from the
+-- context behind the barrier), the rescan queue's ready (always high), the
+-- capacity of the tracker, work queue, record prefetch and write buffer (both
+-- flows share one flow-context word, so every two operations in a row clash
+-- and the buffer holds one word), the cell-buffer full stall (three slots for
+-- three cells), sequence numbers wider than 4 bits, cell lengths other than
+-- 1, 2 and 5 lookups (so every owner ends within the 16 and 8 lookups of the
+-- handoff rule), the one-cycle lag of an engine's idle flag, and resets.
 
 const
   FLOWS: 2;
@@ -15,7 +18,9 @@ const
   CELLS: 3;
   SLOTS: 3;
   QUEUE: 2;
-  POOL: 2;
+  POOL: 3;
+  PARK: 2;
+  TRACK: 2;
   RECORDS: 2;
   FLOW_RECORDS: 2;
   SPACE: 16;
@@ -24,7 +29,8 @@ const
   LENGTHS: 3;
   MAX_LEN: 5;
   MAX_OFFSET: 3;
-  NEAR: 1;
+  CHAIN_MIN: 3;
+  CALM: 2;
   SOURCES: ENGINES + 2;
   WRONG: 16;
   LATE: 4;
@@ -34,8 +40,12 @@ const
 type
   flow_t: 0..FLOWS-1;
   engine_t: 0..ENGINES-1;
+  engine_ref_t: 0..ENGINES;
   cell_t: 0..CELLS-1;
   cell_ref_t: 0..CELLS;
+  pool_index_t: 0..POOL-1;
+  track_t: 0..TRACK-1;
+  track_ref_t: 0..TRACK;
   rec_t: 0..RECORDS-1;
   rec_ref_t: 0..RECORDS;
   seq_t: 0..SPACE-1;
@@ -47,18 +57,23 @@ type
   state_t: 0..WRONG;
   source_t: 0..SOURCES-1;
   since_t: 1..LATE;
+  calm_t: 0..CALM;
   arrival_t: 0..ARRIVALS;
 
-  stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_READ, STAGE_CHECK,
-                 STAGE_HELD, STAGE_WAITING, STAGE_ISSUED, STAGE_DONE};
+  stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_PIPE, STAGE_READY,
+                 STAGE_HELD, STAGE_ORDER, STAGE_GO, STAGE_RETRY,
+                 STAGE_ISSUING, STAGE_PARKED, STAGE_SENT, STAGE_DONE};
   class_t: enum {IN_ORDER, OVERLAP, EARLY};
   start_t: enum {FROM_STATE, FROM_CHAIN, FROM_HANDOFF};
+  kind_t: enum {OP_DISPATCH, OP_COMPLETE, OP_SKIP, OP_READ, OP_WRITE};
   rescan_t: enum {RESCAN_NONE, RESCAN_PENDING, RESCAN_SENT};
-  resolve_phase_t: enum {RESOLVE_IDLE, RESOLVE_FLOW_DATA, RESOLVE_RECORD_READ,
-                         RESOLVE_RECORD_DATA, RESOLVE_APPLY, RESOLVE_LINK,
-                         RESOLVE_WRITE, RESOLVE_RESCAN};
+  resolve_phase_t: enum {RESOLVE_IDLE, RESOLVE_CTX_READ, RESOLVE_CTX_WAIT,
+                         RESOLVE_RECORD_READ, RESOLVE_RECORD_DATA,
+                         RESOLVE_APPLY, RESOLVE_LINK, RESOLVE_RESCAN,
+                         RESOLVE_CTX_WRITE, RESOLVE_CTX_DONE};
   config_phase_t: enum {CONFIG_IDLE, CONFIG_READ, CONFIG_RESPOND};
 
+  -- A pool entry with unparked set waits for no older entry of its flow.
   cell_r: record
     stage: stage_t;
     config: boolean;
@@ -70,20 +85,20 @@ type
     first: seq_t;
     rec: rec_t;
     link: rec_ref_t;
-    retry: boolean;
-    known: boolean;
-    state: state_t;
-    rereading: boolean;
+    trk: track_t;
+    ahead: count_t;
+    unparked: boolean;
   end;
 
+  -- behind: a chained cell that moved up from the second slot when its
+  -- predecessor ended
   work_r: record
     valid: boolean;
     cell: cell_t;
     start: start_t;
     from: engine_t;
-    pred: cell_t;
     waiting: boolean;
-    waited: 0..LATE;
+    behind: boolean;
     state: state_t;
     pos: seq_t;
     left: left_t;
@@ -95,12 +110,14 @@ type
   broadcast_r: record
     valid: boolean;
     flow: flow_t;
+    last: seq_t;
     state: state_t;
   end;
 
   completion_r: record
     valid: boolean;
     flow: flow_t;
+    trk: track_t;
     first: seq_t;
     state: state_t;
   end;
@@ -110,6 +127,7 @@ type
     cell: cell_t;
     ptr: rec_t;
     flow: flow_t;
+    trk: track_t;
     link: rec_ref_t;
     seq: seq_t;
     len: len_t;
@@ -126,6 +144,9 @@ type
     epoch: epoch_t;
   end;
 
+  -- addr: the macro address the engine keeps, which a chained cell starts
+  -- from; owner and owner_trk: the tracker entry of the engine's last cell
+  -- when that cell was in order; calm: cycles in a row with the outputs free
   engine_r: record
     desc: work_r;
     active: work_r;
@@ -135,6 +156,43 @@ type
     completion: completion_r;
     early: early_r;
     match: match_r;
+    addr: state_t;
+    owner: boolean;
+    owner_trk: track_t;
+    calm_order: calm_t;
+    calm_early: calm_t;
+  end;
+
+  -- flow-context operation in stages M, C and W
+  op_r: record
+    valid: boolean;
+    kind: kind_t;
+    flow: flow_t;
+    cell: cell_t;
+    trk: track_t;
+    first: seq_t;
+    state: state_t;
+  end;
+
+  issue_r: record
+    valid: boolean;
+    cell: cell_t;
+    engine: engine_t;
+    start: start_t;
+    from: engine_t;
+  end;
+
+  unpark_r: record
+    valid: boolean;
+    trk: track_t;
+  end;
+
+  tracker_r: record
+    valid: boolean;
+    flow: flow_t;
+    pending: count_t;
+    early: count_t;
+    state: state_t;
   end;
 
   -- flow-context word fields of one flow
@@ -185,6 +243,7 @@ type
     flow: flow_t;
     expect: seq_t;
     state: state_t;
+    rescan: boolean;
     cursor: rec_ref_t;
     loaded: array [rec_t] of boolean;
   end;
@@ -204,19 +263,21 @@ type
     queue_count: 0..QUEUE;
     slots_used: 0..SLOTS;
 
-    -- flow context: macros, write buffer, port use in the last cycle
+    -- flow context: macros, write buffer, pipeline stages
     macro_expect: array [flow_t] of seq_t;
     macro_flow: array [flow_t] of stored_r;
     pending: array [flow_t] of pending_r;
-    expect_read: boolean;
-    flow_read: boolean;
+    stage_m: op_r;
+    stage_c: op_r;
+    stage_w: op_r;
 
-    -- dispatcher
-    read_stage: cell_ref_t;
-    check_stage: cell_ref_t;
-    inflight: array [flow_t] of count_t;
+    -- dispatcher: pool in age order, tracker, issue and unpark registers
+    pool: array [pool_index_t] of cell_t;
+    pool_count: 0..POOL;
+    tracker: array [track_t] of tracker_r;
+    issue: issue_r;
+    unpark: unpark_r;
     wanted: array [flow_t] of boolean;
-    release: array [flow_t] of boolean;
 
     -- engines and handoff
     engines: array [engine_t] of engine_r;
@@ -284,8 +345,8 @@ begin
   return SPACE - 2;
 end;
 
--- Cell lengths in lookups: two short cells and one long enough for the
--- dispatcher to see its successor before the last NEAR lookups.
+-- Cell lengths in lookups: two tiny cells, which take the handoff rather
+-- than a chain on a busy owner, and one that chains.
 function Length(k: 0..LENGTHS-1): len_t;
 begin
   switch k
@@ -314,6 +375,9 @@ end;
 
 -- flow-context read: macro word merged with the write buffer
 
+-- An operation reads the context in W here, where the block reads it in M
+-- with the word of W forwarded. Both see every earlier operation on the
+-- word, because two operations on one word never follow each other.
 function View(f: flow_t): view_r;
 var v: view_r;
 begin
@@ -352,10 +416,18 @@ begin
   return v;
 end;
 
+function FlowState(f: flow_t): state_t;
+var v: view_r;
+begin
+  v := View(f);
+  return v.state;
+end;
+
 function Dirty(f: flow_t): boolean;
 begin
-  return s.pending[f].state_dirty | s.pending[f].due_dirty
-         | s.pending[f].rescan_dirty | s.pending[f].list_dirty;
+  return s.pending[f].expect_dirty | s.pending[f].state_dirty
+         | s.pending[f].due_dirty | s.pending[f].rescan_dirty
+         | s.pending[f].list_dirty;
 end;
 
 procedure SetExpect(var n: system_r; f: flow_t; v: seq_t);
@@ -395,7 +467,7 @@ begin
   endif;
 end;
 
--- cells
+-- cells and pool
 
 function Ordered(c: cell_t): boolean;
 begin
@@ -404,127 +476,176 @@ end;
 
 function InPool(c: cell_t): boolean;
 begin
-  return s.cells[c].stage = STAGE_READ | s.cells[c].stage = STAGE_CHECK
-         | s.cells[c].stage = STAGE_HELD | s.cells[c].stage = STAGE_WAITING;
+  return s.cells[c].stage = STAGE_READY | s.cells[c].stage = STAGE_HELD
+         | s.cells[c].stage = STAGE_ORDER | s.cells[c].stage = STAGE_GO
+         | s.cells[c].stage = STAGE_RETRY | s.cells[c].stage = STAGE_ISSUING;
 end;
 
-function PoolCount(): count_t;
+function HeldLike(c: cell_t): boolean;
+begin
+  return s.cells[c].stage = STAGE_HELD | s.cells[c].stage = STAGE_ORDER
+         | s.cells[c].stage = STAGE_GO | s.cells[c].stage = STAGE_RETRY;
+end;
+
+function PoolPosition(c: cell_t): pool_index_t;
+var p: pool_index_t;
+begin
+  p := 0;
+  for i: pool_index_t do
+    if i < s.pool_count & s.pool[i] = c then
+      p := i;
+    endif;
+  endfor;
+  return p;
+end;
+
+-- o entered the pool before c and is of the same flow
+function Older(o: cell_t; c: cell_t): boolean;
+begin
+  return o != c & InPool(o) & s.cells[o].flow = s.cells[c].flow
+         & PoolPosition(o) < PoolPosition(c);
+end;
+
+function Blocked(c: cell_t): boolean;
+begin
+  return !s.cells[c].unparked
+         & exists o: cell_t do Older(o, c) endexists;
+end;
+
+function Waiting(c: cell_t; t: track_t): boolean;
+begin
+  return s.cells[c].stage = STAGE_READY & s.cells[c].trk = t;
+end;
+
+function ParkedCount(t: track_t): count_t;
 var k: count_t;
 begin
   k := 0;
   for c: cell_t do
-    if InPool(c) then
+    if s.cells[c].stage = STAGE_PARKED & s.cells[c].trk = t then
       k := k + 1;
     endif;
   endfor;
   return k;
 end;
 
-function OlderInPool(c: cell_t): boolean;
+function ParkedTotal(): count_t;
+var k: count_t;
 begin
-  return exists o: cell_t do
-           o < c & InPool(o) & !s.cells[o].config
-           & s.cells[o].flow = s.cells[c].flow
-         endexists;
-end;
-
-function OlderHeld(c: cell_t): boolean;
-begin
-  return exists o: cell_t do
-           o < c & (s.cells[o].stage = STAGE_HELD | s.cells[o].stage = STAGE_READ)
-           & s.cells[o].flow = s.cells[c].flow
-         endexists;
-end;
-
-function IsHead(c: cell_t): boolean;
-begin
-  return s.cells[c].stage = STAGE_WAITING & !OlderInPool(c);
-end;
-
-function HoldsOrdered(w: work_r; f: flow_t): boolean;
-begin
-  return w.valid & s.cells[w.cell].flow = f & Ordered(w.cell);
-end;
-
--- Some of the flow's in-order data is past the dispatcher and its state is
--- not yet in the flow context.
-function StateOut(f: flow_t): boolean;
-begin
-  return exists e: engine_t do
-           HoldsOrdered(s.engines[e].desc, f)
-           | HoldsOrdered(s.engines[e].active, f)
-           | HoldsOrdered(s.engines[e].second, f)
-           | (s.engines[e].completion.valid & s.engines[e].completion.flow = f)
-         endexists;
-end;
-
--- A classified cell of the flow whose state or record is not yet written.
-function InFlight(f: flow_t): boolean;
-begin
-  return (exists c: cell_t do
-            (s.cells[c].stage = STAGE_WAITING | s.cells[c].stage = STAGE_ISSUED)
-            & !s.cells[c].config & s.cells[c].flow = f
-          endexists)
-         | (exists e: engine_t do
-              (s.engines[e].completion.valid & s.engines[e].completion.flow = f)
-              | (s.engines[e].early.valid & s.engines[e].early.flow = f)
-            endexists);
-end;
-
-function WaitingOrdered(f: flow_t): boolean;
-begin
-  return exists c: cell_t do
-           s.cells[c].stage = STAGE_WAITING & !s.cells[c].config
-           & s.cells[c].flow = f & Ordered(c)
-         endexists;
-end;
-
--- Engine whose active slot holds the flow's newest in-order cell, ENGINES
--- when that cell is in a descriptor register or a second slot, or nowhere.
-function Predecessor(f: flow_t): 0..ENGINES;
-var newest: cell_ref_t;
-var where: 0..ENGINES;
-begin
-  newest := CELLS;
-  where := ENGINES;
-  for e: engine_t do
-    if HoldsOrdered(s.engines[e].active, f)
-       & (newest = CELLS | s.engines[e].active.cell > newest) then
-      newest := s.engines[e].active.cell;
-      where := e;
-    endif;
-    if HoldsOrdered(s.engines[e].second, f)
-       & (newest = CELLS | s.engines[e].second.cell > newest) then
-      newest := s.engines[e].second.cell;
-      where := ENGINES;
-    endif;
-    if HoldsOrdered(s.engines[e].desc, f)
-       & (newest = CELLS | s.engines[e].desc.cell > newest) then
-      newest := s.engines[e].desc.cell;
-      where := ENGINES;
+  k := 0;
+  for c: cell_t do
+    if s.cells[c].stage = STAGE_PARKED then
+      k := k + 1;
     endif;
   endfor;
-  return where;
+  return k;
 end;
 
-function Empty(e: engine_t): boolean;
+procedure PoolAdd(var n: system_r; c: cell_t);
 begin
-  return !s.engines[e].desc.valid & !s.engines[e].active.valid
-         & !s.engines[e].second.valid;
+  assert n.pool_count < POOL "dispatcher pool overflow";
+  n.pool[n.pool_count] := c;
+  n.pool_count := n.pool_count + 1;
 end;
 
-function Claimed(e: engine_t; c: cell_t): boolean;
+procedure PoolRemove(var n: system_r; c: cell_t);
+var found: boolean;
 begin
-  return exists o: cell_t do
-           o != c & IsHead(o) & Ordered(o)
-           & Predecessor(s.cells[o].flow) = e
-         endexists;
+  found := false;
+  for i: pool_index_t do
+    if i < n.pool_count then
+      if n.pool[i] = c then
+        found := true;
+      endif;
+      if found & i + 1 < n.pool_count then
+        n.pool[i] := n.pool[i + 1];
+      endif;
+    endif;
+  endfor;
+  assert found "cell left a pool entry that it does not hold";
+  n.pool_count := n.pool_count - 1;
+  undefine n.pool[n.pool_count];
 end;
 
-function Open(e: engine_t; c: cell_t): boolean;
+-- tracker
+
+function TrackOf(f: flow_t): track_ref_t;
+var t: track_ref_t;
 begin
-  return !s.engines[e].desc.valid & s.engines[e].active.valid
-         & !s.engines[e].second.valid & !Claimed(e, c);
+  t := TRACK;
+  for i: track_t do
+    if s.tracker[i].valid & s.tracker[i].flow = f then
+      t := i;
+    endif;
+  endfor;
+  return t;
+end;
+
+function FreeTrack(): track_ref_t;
+var t: track_ref_t;
+begin
+  t := TRACK;
+  for i: track_t do
+    if t = TRACK & !s.tracker[i].valid then
+      t := i;
+    endif;
+  endfor;
+  return t;
+end;
+
+-- Entry of a flow for a cell classified now, allocated when the flow has none.
+procedure Track(var n: system_r; f: flow_t; state: state_t; var t: track_t);
+var hit: track_ref_t;
+begin
+  hit := TrackOf(f);
+  if hit = TRACK then
+    hit := FreeTrack();
+    assert hit != TRACK "tracker has no free entry";
+    n.tracker[hit].valid := true;
+    n.tracker[hit].flow := f;
+    n.tracker[hit].pending := 0;
+    n.tracker[hit].early := 0;
+    n.tracker[hit].state := state;
+  endif;
+  t := hit;
+end;
+
+procedure FreeTrackers(var n: system_r);
+begin
+  for t: track_t do
+    if n.tracker[t].valid & n.tracker[t].pending = 0 & n.tracker[t].early = 0 then
+      undefine n.tracker[t];
+      n.tracker[t].valid := false;
+    endif;
+  endfor;
+end;
+
+-- engines
+
+function Holds(w: work_r; c: cell_t): boolean;
+begin
+  return w.valid & w.cell = c;
+end;
+
+function Used(e: engine_t): 0..4;
+var k: 0..4;
+begin
+  k := 0;
+  if s.engines[e].active.valid then k := k + 1; endif;
+  if s.engines[e].second.valid then k := k + 1; endif;
+  if s.engines[e].desc.valid then k := k + 1; endif;
+  if s.issue.valid & s.issue.engine = e then k := k + 1; endif;
+  return k;
+end;
+
+function Flight(e: engine_t): boolean;
+begin
+  return s.engines[e].desc.valid | (s.issue.valid & s.issue.engine = e);
+end;
+
+function Owns(e: engine_t; t: track_t): boolean;
+begin
+  return s.engines[e].owner & s.engines[e].owner_trk = t;
 end;
 
 function OutputsHeld(e: engine_t): boolean;
@@ -533,64 +654,201 @@ begin
          | s.engines[e].match.valid;
 end;
 
+function Rested(e: engine_t): boolean;
+begin
+  return Used(e) = 0 & !OutputsHeld(e);
+end;
+
 function EngineQuiet(e: engine_t): boolean;
 begin
-  return Empty(e) & !s.engines[e].finish.valid & !s.engines[e].handoff.valid
-         & !OutputsHeld(e);
+  return Rested(e) & !s.engines[e].finish.valid & !s.engines[e].handoff.valid;
 end;
 
--- unit decisions taken from the current registers
+-- issue choices, from the registers of this cycle
 
--- Cell that enters the read stage: a retried hold first, then a state
--- re-read, then the queue head.
-function ReadPick(): cell_ref_t;
+function Ready(c: cell_t): boolean;
 begin
-  if s.config_phase != CONFIG_IDLE then
-    return CELLS;
-  endif;
-  for c: cell_t do
-    if s.cells[c].stage = STAGE_HELD & s.cells[c].retry then
-      return c;
-    endif;
-  endfor;
-  for c: cell_t do
-    if IsHead(c) & Ordered(c) & !s.cells[c].known & !s.cells[c].rereading
-       & !StateOut(s.cells[c].flow) then
-      return c;
-    endif;
-  endfor;
-  if s.queue_count > 0 then
-    if !s.cells[s.queue[0]].config & PoolCount() < POOL then
-      return s.queue[0];
-    endif;
-  endif;
-  return CELLS;
+  return s.cells[c].stage = STAGE_READY & !Blocked(c);
 end;
 
-function ResolvePick(): 0..FLOWS;
+function Successor(c: cell_t): boolean;
 begin
-  if s.resolve.phase != RESOLVE_IDLE then
-    return FLOWS;
-  endif;
-  for f: flow_t do
-    if s.wanted[f] & s.inflight[f] = 0 then
-      return f;
+  return Ready(c) & Ordered(c) & s.cells[c].ahead != 0;
+end;
+
+function Free(c: cell_t): boolean;
+begin
+  return Ready(c) & (!Ordered(c) | s.cells[c].ahead = 0);
+end;
+
+function Reserved(e: engine_t): boolean;
+begin
+  return exists c: cell_t do
+           Successor(c) & Owns(e, s.cells[c].trk)
+         endexists;
+end;
+
+function Tiny(c: cell_t): boolean;
+begin
+  return s.cells[c].len < CHAIN_MIN;
+end;
+
+function CanChain(c: cell_t): boolean;
+begin
+  return Successor(c)
+         & exists e: engine_t do
+             Owns(e, s.cells[c].trk) & Used(e) < 2 & !(Tiny(c) & Used(e) > 0)
+           endexists;
+end;
+
+-- The owner ends its last cell within 16 lookups at every size of the model,
+-- so only the descriptor on its way keeps an empty engine from waiting.
+function CanHand(c: cell_t): boolean;
+begin
+  return Successor(c)
+         & (exists e: engine_t do
+              Owns(e, s.cells[c].trk) & Used(e) > 0 & !Flight(e)
+            endexists)
+         & (Tiny(c)
+            | !exists e: engine_t do
+                 Owns(e, s.cells[c].trk) & Used(e) < 2
+               endexists);
+end;
+
+function EmptyEngine(e: engine_t): boolean;
+begin
+  return Used(e) = 0 & !Reserved(e);
+end;
+
+function OpenEngine(e: engine_t): boolean;
+begin
+  return Used(e) = 1 & !Reserved(e);
+end;
+
+-- Empty engines with free outputs first, then those that own no flow.
+function PickEmpty(): engine_ref_t;
+var best: engine_ref_t;
+var rank: 0..4;
+var r: 0..4;
+begin
+  best := ENGINES;
+  rank := 0;
+  for e: engine_t do
+    if EmptyEngine(e) then
+      r := 1;
+      if Rested(e) then
+        r := r + 2;
+        if !s.engines[e].owner then
+          r := r + 1;
+        endif;
+      elsif !s.engines[e].owner then
+        r := r + 1;
+      endif;
+      if r > rank then
+        rank := r;
+        best := e;
+      endif;
     endif;
   endfor;
-  return FLOWS;
+  return best;
+end;
+
+function PickOpen(): engine_ref_t;
+var best: engine_ref_t;
+begin
+  best := ENGINES;
+  for e: engine_t do
+    if best = ENGINES & OpenEngine(e) then
+      best := e;
+    endif;
+  endfor;
+  return best;
+end;
+
+function OwnerOf(t: track_t): engine_ref_t;
+var o: engine_ref_t;
+begin
+  o := ENGINES;
+  for e: engine_t do
+    if Owns(e, t) then
+      o := e;
+    endif;
+  endfor;
+  return o;
+end;
+
+-- flow-context pipeline occupancy
+
+function DispatchOp(o: op_r): boolean;
+begin
+  return o.valid & o.kind = OP_DISPATCH;
+end;
+
+function NewOp(o: op_r): boolean;
+begin
+  return DispatchOp(o) & s.cells[o.cell].stage = STAGE_PIPE;
+end;
+
+function InflightAll(): 0..3;
+var k: 0..3;
+begin
+  k := 0;
+  if DispatchOp(s.stage_m) then k := k + 1; endif;
+  if DispatchOp(s.stage_c) then k := k + 1; endif;
+  if DispatchOp(s.stage_w) then k := k + 1; endif;
+  return k;
+end;
+
+function InflightNew(): 0..3;
+var k: 0..3;
+begin
+  k := 0;
+  if NewOp(s.stage_m) then k := k + 1; endif;
+  if NewOp(s.stage_c) then k := k + 1; endif;
+  if NewOp(s.stage_w) then k := k + 1; endif;
+  return k;
+end;
+
+function PoolClaim(): 0..4;
+begin
+  if s.unpark.valid then
+    return InflightNew() + 1;
+  endif;
+  return InflightNew();
+end;
+
+function UnparkTrack(): track_ref_t;
+var t: track_ref_t;
+begin
+  t := TRACK;
+  for i: track_t do
+    if t = TRACK & ParkedCount(i) > 0
+       & !exists c: cell_t do Waiting(c, i) endexists then
+      t := i;
+    endif;
+  endfor;
+  return t;
+end;
+
+function UnparkPick(): boolean;
+begin
+  return !s.unpark.valid & UnparkTrack() != TRACK
+         & POOL - s.pool_count > PoolClaim();
+end;
+
+function InFlight(f: flow_t): boolean;
+begin
+  return TrackOf(f) != TRACK;
 end;
 
 function BarrierClear(): boolean;
 begin
-  return s.read_stage = CELLS & s.check_stage = CELLS
-         & (forall c: cell_t do
-              !(InPool(c) | s.cells[c].stage = STAGE_ISSUED) | s.cells[c].config
-            endforall)
+  return !s.stage_m.valid & !s.stage_c.valid & !s.stage_w.valid
+         & s.pool_count = 0 & ParkedTotal() = 0 & !s.unpark.valid
+         & !s.issue.valid
          & (forall e: engine_t do EngineQuiet(e) endforall)
-         & (forall f: flow_t do
-              s.inflight[f] = 0 & !s.wanted[f] & !s.release[f]
-              & !s.pending[f].expect_dirty & !Dirty(f)
-            endforall)
+         & (forall t: track_t do !s.tracker[t].valid endforall)
+         & (forall f: flow_t do !s.wanted[f] & !Dirty(f) endforall)
          & s.resolve.phase = RESOLVE_IDLE & !s.resolve_match.valid
          & s.age_count = 0;
 end;
@@ -664,136 +922,42 @@ begin
   endif;
 end;
 
--- flow-context macro ports: readers first, the write buffer in free cycles
+-- write buffer back to the macros in a cycle without a read
 
-procedure Drain(var n: system_r; busy: boolean);
-var any: boolean;
+procedure Drain(var n: system_r);
 begin
-  any := exists f: flow_t do s.pending[f].expect_dirty endexists;
-  n.expect_read := busy;
-  if !busy & any then
-    if s.expect_read then
-      for f: flow_t do
-        if s.pending[f].expect_dirty then
-          n.macro_expect[f] := s.pending[f].expect;
-          n.pending[f].expect_dirty := false;
-          undefine n.pending[f].expect;
-        endif;
-      endfor;
-    else
-      n.expect_read := true;
+  for f: flow_t do
+    if s.pending[f].expect_dirty then
+      n.macro_expect[f] := s.pending[f].expect;
     endif;
-  endif;
-
-  any := exists f: flow_t do Dirty(f) endexists;
-  n.flow_read := busy;
-  if !busy & any then
-    if s.flow_read then
-      for f: flow_t do
-        if s.pending[f].state_dirty then
-          n.macro_flow[f].state := s.pending[f].state;
-        endif;
-        if s.pending[f].due_dirty then
-          n.macro_flow[f].due := s.pending[f].due;
-        endif;
-        if s.pending[f].rescan_dirty then
-          n.macro_flow[f].rescan := s.pending[f].rescan;
-        endif;
-        if s.pending[f].list_dirty then
-          n.macro_flow[f].head := s.pending[f].head;
-          n.macro_flow[f].count := s.pending[f].count;
-          n.macro_flow[f].near_valid := s.pending[f].near_valid;
-          undefine n.macro_flow[f].near;
-          if s.pending[f].near_valid then
-            n.macro_flow[f].near := s.pending[f].near;
-          endif;
-        endif;
-        n.pending[f].state_dirty := false;
-        undefine n.pending[f].state;
-        n.pending[f].due_dirty := false;
-        undefine n.pending[f].due;
-        n.pending[f].rescan_dirty := false;
-        undefine n.pending[f].rescan;
-        n.pending[f].list_dirty := false;
-        undefine n.pending[f].head;
-        undefine n.pending[f].count;
-        undefine n.pending[f].near_valid;
-        undefine n.pending[f].near;
-      endfor;
-    else
-      n.flow_read := true;
+    if s.pending[f].state_dirty then
+      n.macro_flow[f].state := s.pending[f].state;
     endif;
-  endif;
-end;
-
--- completions, oldest first
-
--- The flow context takes completions in the order in which the engines
--- raised them. A handed-off successor can end while its predecessor's
--- completion still waits, and its state must not be overwritten by the older one.
-
-procedure TakeCompletion(var n: system_r);
-var e: engine_t;
-var f: flow_t;
-var v: view_r;
-begin
-  if s.done_count > 0 then
-    e := s.done_order[0];
-    f := s.engines[e].completion.flow;
-    v := View(f);
-    assert v.state = s.engines[e].completion.first "completions of one flow written out of order";
-    SetState(n, f, s.engines[e].completion.state);
-    n.inflight[f] := n.inflight[f] - 1;
-    undefine n.engines[e].completion;
-    n.engines[e].completion.valid := false;
-    for i: engine_t do
-      if i + 1 < s.done_count then
-        n.done_order[i] := s.done_order[i + 1];
+    if s.pending[f].due_dirty then
+      n.macro_flow[f].due := s.pending[f].due;
+    endif;
+    if s.pending[f].rescan_dirty then
+      n.macro_flow[f].rescan := s.pending[f].rescan;
+    endif;
+    if s.pending[f].list_dirty then
+      n.macro_flow[f].head := s.pending[f].head;
+      n.macro_flow[f].count := s.pending[f].count;
+      n.macro_flow[f].near_valid := s.pending[f].near_valid;
+      undefine n.macro_flow[f].near;
+      if s.pending[f].near_valid then
+        n.macro_flow[f].near := s.pending[f].near;
       endif;
-    endfor;
-    n.done_count := s.done_count - 1;
-    undefine n.done_order[n.done_count];
-  endif;
-end;
-
--- early records, one write a cycle, ahead of resolve
-
-function RecordPortBusy(): boolean;
-begin
-  return exists e: engine_t do s.engines[e].early.valid endexists;
-end;
-
-procedure WriteRecord(var n: system_r);
-var done: boolean;
-var r: rec_t;
-var f: flow_t;
-begin
-  done := false;
-  for e: engine_t do
-    if !done & s.engines[e].early.valid then
-      done := true;
-      r := s.engines[e].early.ptr;
-      f := s.engines[e].early.flow;
-      assert s.records[r].allocated & s.records[r].cell = s.engines[e].early.cell "early record written into a record that its cell does not own";
-      assert !s.records[r].written "early record written twice";
-      n.records[r].written := true;
-      n.records[r].link := s.engines[e].early.link;
-      n.records[r].seq := s.engines[e].early.seq;
-      n.records[r].len := s.engines[e].early.len;
-      n.records[r].epoch := s.engines[e].early.epoch;
-      n.records[r].last := s.engines[e].early.last;
-      n.records[r].matched := s.engines[e].early.matched;
-      if s.engines[e].early.matched then
-        n.records[r].match := s.engines[e].early.match;
-      endif;
-      n.inflight[f] := n.inflight[f] - 1;
-      undefine n.engines[e].early;
-      n.engines[e].early.valid := false;
     endif;
+    undefine n.pending[f];
+    n.pending[f].expect_dirty := false;
+    n.pending[f].state_dirty := false;
+    n.pending[f].due_dirty := false;
+    n.pending[f].rescan_dirty := false;
+    n.pending[f].list_dirty := false;
   endfor;
 end;
 
--- engines and handoff
+-- cells leave
 
 procedure Retire(var n: system_r; c: cell_t);
 begin
@@ -802,53 +966,109 @@ begin
   n.slots_used := n.slots_used - 1;
 end;
 
+procedure Pop(var n: system_r);
+begin
+  for i: 0..QUEUE-1 do
+    if i + 1 < n.queue_count then
+      n.queue[i] := n.queue[i + 1];
+    endif;
+  endfor;
+  n.queue_count := n.queue_count - 1;
+  undefine n.queue[n.queue_count];
+end;
+
+-- handoff
+
+-- A waiting successor takes the broadcast of the engine it was sent to
+-- watch, one or two cycles after the predecessor's last lookup. Once the
+-- predecessor's data is scanned and that broadcast has passed, it is lost.
+function Watching(w: work_r): boolean;
+begin
+  return w.valid & w.start = FROM_HANDOFF & w.waiting;
+end;
+
+function Carries(b: broadcast_r; f: flow_t; p: seq_t): boolean;
+begin
+  return b.valid & b.flow = f & b.last = p;
+end;
+
+procedure CheckWatch(c: cell_t; from: engine_t);
+var f: flow_t;
+begin
+  f := s.cells[c].flow;
+  if s.scanned[f] = s.cells[c].first
+     & !Carries(s.engines[from].finish, f, s.cells[c].first)
+     & !Carries(s.engines[from].handoff, f, s.cells[c].first) then
+    error "successor missed its predecessor's end-state broadcast";
+  endif;
+end;
+
+procedure CheckHandoffs();
+begin
+  if s.issue.valid & s.issue.start = FROM_HANDOFF then
+    CheckWatch(s.issue.cell, s.issue.from);
+  endif;
+  for e: engine_t do
+    if Watching(s.engines[e].desc) then
+      CheckWatch(s.engines[e].desc.cell, s.engines[e].desc.from);
+    endif;
+    if Watching(s.engines[e].active) then
+      CheckWatch(s.engines[e].active.cell, s.engines[e].active.from);
+    endif;
+  endfor;
+end;
+
+-- engines
+
 procedure Engine(var n: system_r; e: engine_t);
 var w: work_r;
+var d: work_r;
 var c: cell_t;
 var f: flow_t;
-var last: state_t;
 var h: broadcast_r;
+var last: state_t;
+var order_last: boolean;
+var early_last: boolean;
+var calm: calm_t;
 begin
   w := s.engines[e].active;
+  order_last := false;
+  early_last := false;
+  n.engines[e].handoff := s.engines[e].finish;
   undefine n.engines[e].finish;
   n.engines[e].finish.valid := false;
-  n.engines[e].handoff := s.engines[e].finish;
 
-  -- end-state latch from the handoff stage
-  if w.valid & w.waiting then
+  -- end state from the handoff stage
+  if Watching(w) then
     c := w.cell;
     f := s.cells[c].flow;
     h := s.engines[w.from].handoff;
-    if h.valid & h.flow = f then
-      if w.from = e then
-        assert w.waited <= 1 "chained cell waited too long for its own engine's end state";
-      else
-        assert w.waited < NEAR "idle engine held for a handoff longer than its predecessor's last lookups";
-      endif;
+    if Carries(h, f, s.cells[c].first) then
       n.engines[e].active.waiting := false;
       n.engines[e].active.state := h.state;
-      undefine n.engines[e].active.waited;
-    elsif s.cells[w.pred].stage = STAGE_DONE
-          & !(s.engines[w.from].finish.valid & s.engines[w.from].finish.flow = f) then
-      error "successor missed its predecessor's end-state broadcast";
-    elsif w.waited < LATE
-          & !(s.engines[w.from].active.valid & s.engines[w.from].active.cell = w.pred
-              & s.engines[w.from].active.left = 1 & OutputsHeld(w.from)) then
-      n.engines[e].active.waited := w.waited + 1;
     endif;
   endif;
 
-  -- lookup, with the stall before a cell's last lookup
+  -- lookup, the last one only after two cycles with the outputs free
   if w.valid & !w.waiting & w.left > 0 then
     c := w.cell;
     f := s.cells[c].flow;
-    if w.left = 1 & OutputsHeld(e) then
+    if Ordered(c) then
+      calm := s.engines[e].calm_order;
+    else
+      calm := s.engines[e].calm_early;
+    endif;
+    if w.left = 1 & calm < CALM then
       n.engines[e].active.stalled := true;
     else
       if Ordered(c) & w.pos = s.cells[c].first then
+        if w.start = FROM_CHAIN then
+          assert !isundefined(s.engines[e].addr) "chained cell started on an engine that keeps no end state";
+          w.state := s.engines[e].addr;
+        endif;
         assert w.state = w.pos "cell started from a state that is not its flow's in-order state";
         assert s.scanned[f] = w.pos "cells of one flow scanned out of sequence order";
-        if w.start = FROM_CHAIN & !w.stalled then
+        if w.behind & !w.stalled then
           assert s.since[f] = 1 "chained cell did not start in the cycle after its predecessor";
         endif;
         if w.start = FROM_HANDOFF & !w.stalled then
@@ -861,6 +1081,11 @@ begin
       endif;
       if Ordered(c) then
         w.state := (w.pos + 1) % SPACE;
+        n.engines[e].addr := w.state;
+      else
+        -- candidate passes leave no usable state on the address
+        undefine w.state;
+        n.engines[e].addr := WRONG;
       endif;
       w.pos := (w.pos + 1) % SPACE;
       w.left := w.left - 1;
@@ -868,14 +1093,18 @@ begin
 
       if w.left = 0 then
         if Ordered(c) then
+          assert !s.engines[e].completion.valid & !s.engines[e].match.valid "engine ended a cell while its completion or match was held";
+          order_last := true;
           last := w.state;
           n.scanned[f] := w.pos;
           n.since[f] := 1;
           n.engines[e].finish.valid := true;
           n.engines[e].finish.flow := f;
+          n.engines[e].finish.last := w.pos;
           n.engines[e].finish.state := last;
           n.engines[e].completion.valid := true;
           n.engines[e].completion.flow := f;
+          n.engines[e].completion.trk := s.cells[c].trk;
           n.engines[e].completion.first := s.cells[c].first;
           n.engines[e].completion.state := last;
           n.done_order[n.done_count] := e;
@@ -888,10 +1117,13 @@ begin
             Raise(n, e);
           endif;
         else
+          assert !s.engines[e].early.valid "engine ended an early cell while its record was held";
+          early_last := true;
           n.engines[e].early.valid := true;
           n.engines[e].early.cell := c;
           n.engines[e].early.ptr := s.cells[c].rec;
           n.engines[e].early.flow := f;
+          n.engines[e].early.trk := s.cells[c].trk;
           n.engines[e].early.link := s.cells[c].link;
           n.engines[e].early.seq := s.cells[c].seq;
           n.engines[e].early.len := s.cells[c].len;
@@ -915,14 +1147,9 @@ begin
         -- second slot moves up
         if s.engines[e].second.valid then
           n.engines[e].active := s.engines[e].second;
+          n.engines[e].active.behind := s.engines[e].second.start = FROM_CHAIN;
           undefine n.engines[e].second;
           n.engines[e].second.valid := false;
-          if s.engines[e].second.start = FROM_CHAIN then
-            assert Ordered(c) & s.cells[s.engines[e].second.cell].flow = f "chained cell behind a cell of another flow";
-            n.engines[e].active.state := last;
-          elsif s.engines[e].second.start = FROM_HANDOFF then
-            error "handoff descriptor reached a busy engine";
-          endif;
         else
           undefine n.engines[e].active;
           n.engines[e].active.valid := false;
@@ -931,24 +1158,91 @@ begin
     endif;
   endif;
 
-  -- descriptor register into a free slot
-  if s.engines[e].desc.valid & !s.engines[e].second.valid then
-    if n.engines[e].active.valid then
-      n.engines[e].second := s.engines[e].desc;
-    else
-      n.engines[e].active := s.engines[e].desc;
+  -- outputs free in this cycle, counted for the stall of a last lookup
+  if s.engines[e].completion.valid | s.engines[e].match.valid | order_last then
+    n.engines[e].calm_order := 0;
+  elsif s.engines[e].calm_order < CALM then
+    n.engines[e].calm_order := s.engines[e].calm_order + 1;
+  endif;
+  if s.engines[e].early.valid | early_last then
+    n.engines[e].calm_early := 0;
+  elsif s.engines[e].calm_early < CALM then
+    n.engines[e].calm_early := s.engines[e].calm_early + 1;
+  endif;
 
-      -- A chained cell that lands after its predecessor has left the active
-      -- slot takes the end state from this engine's own broadcast instead.
-      if s.engines[e].desc.start = FROM_CHAIN then
-        n.engines[e].active.start := FROM_HANDOFF;
-        n.engines[e].active.waiting := true;
-        n.engines[e].active.waited := 0;
+  -- descriptor register into a free slot
+  if s.engines[e].desc.valid then
+    d := s.engines[e].desc;
+    c := d.cell;
+    if d.start = FROM_HANDOFF then
+      h := s.engines[d.from].handoff;
+      if Carries(h, s.cells[c].flow, s.cells[c].first) then
+        d.waiting := false;
+        d.state := h.state;
       endif;
+    endif;
+    if n.engines[e].active.valid then
+      assert !n.engines[e].second.valid "descriptor offered to an engine with no free slot";
+      assert d.start != FROM_HANDOFF "handoff descriptor reached a busy engine";
+      n.engines[e].second := d;
+    else
+      n.engines[e].active := d;
     endif;
     undefine n.engines[e].desc;
     n.engines[e].desc.valid := false;
   endif;
+end;
+
+-- An engine that owns no flow and holds no cell keeps nothing of use on its
+-- address.
+procedure Forget(var n: system_r);
+begin
+  for e: engine_t do
+    if !n.engines[e].owner & !n.engines[e].active.valid
+       & !n.engines[e].second.valid & !n.engines[e].desc.valid
+       & !(n.issue.valid & n.issue.engine = e) then
+      undefine n.engines[e].addr;
+      undefine n.engines[e].owner_trk;
+    endif;
+  endfor;
+end;
+
+-- early records, one write a cycle, ahead of resolve
+
+function RecordPortBusy(): boolean;
+begin
+  return exists e: engine_t do s.engines[e].early.valid endexists;
+end;
+
+procedure WriteRecord(var n: system_r);
+var done: boolean;
+var r: rec_t;
+var t: track_t;
+begin
+  done := false;
+  for e: engine_t do
+    if !done & s.engines[e].early.valid then
+      done := true;
+      r := s.engines[e].early.ptr;
+      t := s.engines[e].early.trk;
+      assert s.records[r].allocated & s.records[r].cell = s.engines[e].early.cell "early record written into a record that its cell does not own";
+      assert !s.records[r].written "early record written twice";
+      assert s.tracker[t].valid & s.tracker[t].flow = s.engines[e].early.flow "early record of a flow that the tracker does not hold";
+      n.records[r].written := true;
+      n.records[r].link := s.engines[e].early.link;
+      n.records[r].seq := s.engines[e].early.seq;
+      n.records[r].len := s.engines[e].early.len;
+      n.records[r].epoch := s.engines[e].early.epoch;
+      n.records[r].last := s.engines[e].early.last;
+      n.records[r].matched := s.engines[e].early.matched;
+      if s.engines[e].early.matched then
+        n.records[r].match := s.engines[e].early.match;
+      endif;
+      n.tracker[t].early := n.tracker[t].early - 1;
+      undefine n.engines[e].early;
+      n.engines[e].early.valid := false;
+    endif;
+  endfor;
 end;
 
 -- resolve
@@ -956,46 +1250,96 @@ end;
 procedure ResolveEnd(var n: system_r; f: flow_t);
 begin
   n.wanted[f] := false;
-  n.release[f] := true;
+  for c: cell_t do
+    if s.cells[c].stage = STAGE_HELD & s.cells[c].flow = f then
+      n.cells[c].stage := STAGE_GO;
+    endif;
+  endfor;
   undefine n.resolve;
   n.resolve.phase := RESOLVE_IDLE;
 end;
 
-procedure Resolve(var n: system_r; start: 0..FLOWS; port_free: boolean);
+procedure ResolveStart(var n: system_r);
+begin
+  if s.resolve.phase = RESOLVE_IDLE then
+    for f: flow_t do
+      if n.resolve.phase = RESOLVE_IDLE & s.wanted[f] & !InFlight(f) then
+        n.resolve.phase := RESOLVE_CTX_READ;
+        n.resolve.flow := f;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- context read, in W of the resolve read
+procedure ResolveRead(var n: system_r);
 var f: flow_t;
 var v: view_r;
-var r: rec_ref_t;
-var d: diff_t;
+begin
+  f := s.resolve.flow;
+  v := View(f);
+  assert !InFlight(f) "resolve read the flow context with a cell of the flow in flight";
+  assert v.expect = s.true_expect[f] "resolve read a stale expected sequence";
+  assert v.state = v.expect & s.scanned[f] = v.expect "resolve read a state that is still in flight";
+  n.resolve.expect := v.expect;
+  n.resolve.state := v.state;
+  n.resolve.rescan := false;
+  for p: rec_t do
+    n.resolve.loaded[p] := false;
+  endfor;
+  if v.rescan = RESCAN_PENDING then
+    n.resolve.phase := RESOLVE_RESCAN;
+  elsif v.head = RECORDS then
+    n.resolve.phase := RESOLVE_CTX_WRITE;
+  else
+    n.resolve.cursor := v.head;
+    n.resolve.phase := RESOLVE_RECORD_READ;
+  endif;
+end;
+
+-- context write, in W of the resolve write
+procedure ResolveWrite(var n: system_r);
+var f: flow_t;
 var head: rec_ref_t;
 var count: 0..FLOW_RECORDS;
 begin
-  switch s.resolve.phase
-  case RESOLVE_IDLE:
-    if start != FLOWS & port_free then
-      n.resolve.phase := RESOLVE_FLOW_DATA;
-      n.resolve.flow := start;
-    endif;
-
-  case RESOLVE_FLOW_DATA:
-    f := s.resolve.flow;
-    v := View(f);
-    assert !InFlight(f) "resolve read the flow context with a cell of the flow in flight";
-    assert v.expect = s.true_expect[f] "resolve read a stale expected sequence";
-    assert v.state = v.expect & s.scanned[f] = v.expect "resolve read a state that is still in flight";
-    n.resolve.expect := v.expect;
-    n.resolve.state := v.state;
+  f := s.resolve.flow;
+  SetExpect(n, f, s.resolve.expect);
+  SetState(n, f, s.resolve.state);
+  SetDue(n, f, false);
+  if s.resolve.rescan then
+    SetRescan(n, f, RESCAN_SENT);
+    SetList(n, f, RECORDS, 0, false, 0);
+  else
+    head := RECORDS;
+    count := 0;
     for p: rec_t do
-      n.resolve.loaded[p] := false;
+      if s.records[p].allocated & s.records[p].flow = f then
+        count := count + 1;
+        if head = RECORDS
+           | Dist(s.records[p].seq, s.resolve.expect)
+             < Dist(s.records[head].seq, s.resolve.expect) then
+          head := p;
+        endif;
+      endif;
     endfor;
-    if v.rescan = RESCAN_PENDING then
-      n.resolve.phase := RESOLVE_RESCAN;
-    elsif v.head = RECORDS then
-      n.resolve.phase := RESOLVE_WRITE;
+    if head = RECORDS then
+      SetList(n, f, RECORDS, 0, false, 0);
     else
-      n.resolve.cursor := v.head;
-      n.resolve.phase := RESOLVE_RECORD_READ;
+      SetList(n, f, s.resolve.cursor, count, true, s.records[head].seq);
     endif;
+  endif;
+  n.true_expect[f] := s.resolve.expect;
+  ResolveEnd(n, f);
+end;
 
+-- record walk, apply and relink, which need no flow-context port
+procedure Resolve(var n: system_r);
+var f: flow_t;
+var r: rec_ref_t;
+var d: diff_t;
+begin
+  switch s.resolve.phase
   case RESOLVE_RECORD_READ:
     if !RecordPortBusy() then
       n.resolve.phase := RESOLVE_RECORD_DATA;
@@ -1028,7 +1372,7 @@ begin
       endif;
     endfor;
     if r = RECORDS then
-      n.resolve.phase := RESOLVE_WRITE;
+      n.resolve.phase := RESOLVE_CTX_WRITE;
     else
       d := Signed(s.records[r].seq, s.resolve.expect);
       if d < 0 then
@@ -1073,7 +1417,7 @@ begin
         endif;
       endfor;
       if r = RECORDS then
-        n.resolve.phase := RESOLVE_WRITE;
+        n.resolve.phase := RESOLVE_CTX_WRITE;
       else
         n.resolve.loaded[r] := false;
         if isundefined(s.resolve.cursor) then
@@ -1085,31 +1429,6 @@ begin
       endif;
     endif;
 
-  case RESOLVE_WRITE:
-    f := s.resolve.flow;
-    head := RECORDS;
-    count := 0;
-    for p: rec_t do
-      if s.records[p].allocated & s.records[p].flow = f then
-        count := count + 1;
-        if head = RECORDS
-           | Dist(s.records[p].seq, s.resolve.expect)
-             < Dist(s.records[head].seq, s.resolve.expect) then
-          head := p;
-        endif;
-      endif;
-    endfor;
-    SetExpect(n, f, s.resolve.expect);
-    SetState(n, f, s.resolve.state);
-    SetDue(n, f, false);
-    if head = RECORDS then
-      SetList(n, f, RECORDS, 0, false, 0);
-    else
-      SetList(n, f, s.resolve.cursor, count, true, s.records[head].seq);
-    endif;
-    n.true_expect[f] := s.resolve.expect;
-    ResolveEnd(n, f);
-
   case RESOLVE_RESCAN:
     f := s.resolve.flow;
     assert !InFlight(f) "rescan sent while a cell of the flow is in flight";
@@ -1120,217 +1439,494 @@ begin
         n.records[p].allocated := false;
       endif;
     endfor;
-    SetExpect(n, f, s.resolve.expect);
-    SetState(n, f, s.resolve.state);
-    SetDue(n, f, false);
-    SetRescan(n, f, RESCAN_SENT);
-    SetList(n, f, RECORDS, 0, false, 0);
-    n.true_expect[f] := s.resolve.expect;
-    ResolveEnd(n, f);
+    n.resolve.rescan := true;
+    n.resolve.phase := RESOLVE_CTX_WRITE;
+  else
   endswitch;
 end;
 
--- dispatcher: classification in the check stage
+-- dispatcher: W stage of a dispatch or a retry
 
-procedure Drop(var n: system_r; c: cell_t);
+procedure Drop(var n: system_r; c: cell_t; retry: boolean);
 begin
+  if retry then
+    PoolRemove(n, c);
+  endif;
   Retire(n, c);
 end;
 
-procedure Admit(var n: system_r; c: cell_t; f: flow_t);
-begin
-  n.cells[c].stage := STAGE_WAITING;
-  n.inflight[f] := n.inflight[f] + 1;
-end;
-
-procedure Check(var n: system_r);
+procedure Classify(var n: system_r);
 var c: cell_t;
 var f: flow_t;
 var v: view_r;
+var retry: boolean;
+var older_held: boolean;
 var d: diff_t;
 var stop: seq_t;
 var r: rec_ref_t;
+var t: track_t;
+var hit: track_ref_t;
+var ahead: count_t;
 begin
-  if s.check_stage != CELLS then
-    c := s.check_stage;
-    f := s.cells[c].flow;
-    v := View(f);
-    n.check_stage := CELLS;
+  c := s.stage_w.cell;
+  f := s.cells[c].flow;
+  v := View(f);
+  retry := s.cells[c].stage = STAGE_RETRY;
+  older_held := exists o: cell_t do
+                  o != c & HeldLike(o) & s.cells[o].flow = f
+                  & (!retry | Older(o, c))
+                endexists;
 
-    if s.cells[c].stage = STAGE_WAITING then
-      -- state re-read for a cell whose predecessor has finished
-      n.cells[c].rereading := false;
-      if !StateOut(f) then
-        n.cells[c].known := true;
-        n.cells[c].state := v.state;
+  if older_held | v.due then
+    if older_held then
+      n.cells[c].stage := STAGE_ORDER;
+    else
+      n.cells[c].stage := STAGE_HELD;
+    endif;
+    if !retry then
+      PoolAdd(n, c);
+    endif;
+
+  elsif v.rescan != RESCAN_NONE then
+    Drop(n, c, retry);
+
+  else
+    assert v.expect = s.true_expect[f] "in-order check used a stale expected sequence";
+    d := Signed(s.cells[c].seq, v.expect);
+    stop := (s.cells[c].seq + s.cells[c].len) % SPACE;
+    if d = 0 | (d < 0 & d + s.cells[c].len > 0) then
+      if d = 0 then
+        n.cells[c].class := IN_ORDER;
+      else
+        n.cells[c].class := OVERLAP;
+      endif;
+      n.cells[c].first := v.expect;
+      SetExpect(n, f, stop);
+      n.true_expect[f] := stop;
+      if v.near_valid & Signed(v.near, stop) <= 0 then
+        assert exists p: rec_t do
+                 s.records[p].allocated & s.records[p].flow = f
+                 & Signed(s.records[p].start, stop) <= 0
+               endexists "flow made due although its data has not reached a record";
+        SetDue(n, f, true);
+        n.wanted[f] := true;
+      endif;
+      hit := TrackOf(f);
+      if hit = TRACK then
+        ahead := 0;
+      else
+        ahead := s.tracker[hit].pending;
+      endif;
+      Track(n, f, v.state, t);
+      n.tracker[t].pending := n.tracker[t].pending + 1;
+      n.cells[c].trk := t;
+
+      -- A new in-order cell parks while its flow has a cell waiting in
+      -- the pool, parked, or on its way out of the park list.
+      if !retry
+         & (ParkedCount(t) > 0 | (s.unpark.valid & s.unpark.trk = t)
+            | exists o: cell_t do Waiting(o, t) endexists) then
+        assert ParkedTotal() < PARK "park store overflow";
+        n.cells[c].stage := STAGE_PARKED;
+      else
+        n.cells[c].ahead := ahead;
+        n.cells[c].stage := STAGE_READY;
+        if !retry then
+          PoolAdd(n, c);
+        endif;
       endif;
 
-    elsif v.rescan != RESCAN_NONE then
-      Drop(n, c);
+    elsif d < 0 then
+      Drop(n, c, retry);
 
-    elsif v.due | OlderHeld(c) then
-      n.cells[c].stage := STAGE_HELD;
-      n.cells[c].retry := !v.due;
+    elsif d + s.cells[c].len > WINDOW then
+      SetRescan(n, f, RESCAN_PENDING);
+      n.wanted[f] := true;
+      Drop(n, c, retry);
 
     else
-      assert v.expect = s.true_expect[f] "in-order check used a stale expected sequence";
-      d := Signed(s.cells[c].seq, v.expect);
-      stop := (s.cells[c].seq + s.cells[c].len) % SPACE;
-      if d = 0 | (d < 0 & d + s.cells[c].len > 0) then
-        if d = 0 then
-          n.cells[c].class := IN_ORDER;
-        else
-          n.cells[c].class := OVERLAP;
+      r := RECORDS;
+      for p: rec_t do
+        if r = RECORDS & !s.records[p].allocated then
+          r := p;
         endif;
-        n.cells[c].first := v.expect;
-        SetExpect(n, f, stop);
-        n.true_expect[f] := stop;
-        if v.near_valid & Signed(v.near, stop) <= 0 then
-          assert exists p: rec_t do
-                   s.records[p].allocated & s.records[p].flow = f
-                   & Signed(s.records[p].start, stop) <= 0
-                 endexists "flow made due although its data has not reached a record";
-          SetDue(n, f, true);
-          n.wanted[f] := true;
-        endif;
-        n.cells[c].known := false;
-        n.cells[c].rereading := false;
-        if !StateOut(f) & !WaitingOrdered(f) then
-          n.cells[c].known := true;
-          n.cells[c].state := v.state;
-        endif;
-        Admit(n, c, f);
-      elsif d < 0 then
-        Drop(n, c);
-      elsif d + s.cells[c].len > WINDOW then
+      endfor;
+      if v.count = FLOW_RECORDS | r = RECORDS then
         SetRescan(n, f, RESCAN_PENDING);
         n.wanted[f] := true;
-        Drop(n, c);
+        Drop(n, c, retry);
       else
-        r := RECORDS;
-        for p: rec_t do
-          if r = RECORDS & !s.records[p].allocated then
-            r := p;
-          endif;
-        endfor;
-        if v.count = FLOW_RECORDS | r = RECORDS then
-          SetRescan(n, f, RESCAN_PENDING);
-          n.wanted[f] := true;
-          Drop(n, c);
+        undefine n.records[r];
+        n.records[r].allocated := true;
+        n.records[r].flow := f;
+        n.records[r].cell := c;
+        n.records[r].start := s.cells[c].seq;
+        n.records[r].written := false;
+        n.cells[c].class := EARLY;
+        n.cells[c].rec := r;
+        n.cells[c].link := v.head;
+        if !v.near_valid | Dist(s.cells[c].seq, v.expect) < Dist(v.near, v.expect) then
+          SetList(n, f, r, v.count + 1, true, s.cells[c].seq);
         else
-          undefine n.records[r];
-          n.records[r].allocated := true;
-          n.records[r].flow := f;
-          n.records[r].cell := c;
-          n.records[r].start := s.cells[c].seq;
-          n.records[r].written := false;
-          n.cells[c].class := EARLY;
-          n.cells[c].rec := r;
-          n.cells[c].link := v.head;
-          if !v.near_valid | Dist(s.cells[c].seq, v.expect) < Dist(v.near, v.expect) then
-            SetList(n, f, r, v.count + 1, true, s.cells[c].seq);
-          else
-            SetList(n, f, r, v.count + 1, true, v.near);
-          endif;
-          Admit(n, c, f);
+          SetList(n, f, r, v.count + 1, true, v.near);
+        endif;
+        Track(n, f, v.state, t);
+        n.tracker[t].early := n.tracker[t].early + 1;
+        n.cells[c].trk := t;
+        n.cells[c].stage := STAGE_READY;
+        if !retry then
+          PoolAdd(n, c);
         endif;
       endif;
     endif;
   endif;
 end;
 
--- dispatcher: issue, one descriptor a cycle, successors first
+-- W stage of a completion: a skipped one writes no state
 
-procedure Load(var n: system_r; c: cell_t; e: engine_t; start: start_t; from: engine_t);
-var w: work_r;
+procedure Complete(var n: system_r);
+var f: flow_t;
+var t: track_t;
 begin
-  undefine w;
-  w.valid := true;
-  w.cell := c;
-  w.start := start;
-  w.waiting := start = FROM_HANDOFF;
-  if start != FROM_STATE then
-    w.from := from;
-    w.pred := s.engines[from].active.cell;
+  f := s.stage_w.flow;
+  t := s.stage_w.trk;
+  assert s.tracker[t].valid & s.tracker[t].flow = f "completion of a flow that the tracker does not hold";
+  assert s.tracker[t].state = s.stage_w.first "completions of one flow taken out of order";
+  if s.stage_w.kind = OP_COMPLETE then
+    SetState(n, f, s.stage_w.state);
   endif;
-  if Ordered(c) then
-    w.pos := s.cells[c].first;
-    w.left := Dist((s.cells[c].seq + s.cells[c].len) % SPACE, s.cells[c].first);
-    if start = FROM_STATE then
-      w.state := s.cells[c].state;
+  n.tracker[t].pending := n.tracker[t].pending - 1;
+  n.tracker[t].state := s.stage_w.state;
+  for c: cell_t do
+    if s.cells[c].stage = STAGE_READY
+       & Ordered(c) & s.cells[c].trk = t & s.cells[c].ahead != 0 then
+      n.cells[c].ahead := s.cells[c].ahead - 1;
     endif;
-  else
-    w.pos := s.cells[c].seq;
-    w.left := s.cells[c].len;
-  endif;
-  w.matched := false;
-  w.stalled := false;
-  if w.waiting then
-    w.waited := 0;
-  endif;
-  n.engines[e].desc := w;
-  n.cells[c].stage := STAGE_ISSUED;
+  endfor;
 end;
 
-procedure Issue(var n: system_r; target: engine_t);
-var done: boolean;
-var f: flow_t;
-var p: 0..ENGINES;
+procedure StageW(var n: system_r);
 begin
-  done := false;
+  if s.stage_w.valid then
+    switch s.stage_w.kind
+    case OP_DISPATCH:
+      Classify(n);
+    case OP_COMPLETE, OP_SKIP:
+      Complete(n);
+    case OP_READ:
+      ResolveRead(n);
+    case OP_WRITE:
+      ResolveWrite(n);
+    endswitch;
+  endif;
+end;
 
-  -- successors of an active predecessor
+-- dispatcher: held cells
+
+procedure Unblock(var n: system_r);
+begin
   for c: cell_t do
-    if !done & IsHead(c) & Ordered(c) & !s.cells[c].known then
-      f := s.cells[c].flow;
-      p := Predecessor(f);
-      if p != ENGINES then
-        if !s.engines[p].second.valid & !s.engines[p].desc.valid then
-          Load(n, c, p, FROM_CHAIN, p);
-          done := true;
-        elsif s.engines[p].second.valid & s.engines[p].active.left <= NEAR then
-          for o: engine_t do
-            if !done & o != p & Empty(o) then
-              Load(n, c, o, FROM_HANDOFF, p);
-              done := true;
+    if s.cells[c].stage = STAGE_ORDER
+       & !exists o: cell_t do Older(o, c) & HeldLike(o) endexists then
+      n.cells[c].stage := STAGE_GO;
+    endif;
+  endfor;
+end;
+
+-- dispatcher: unpark, the entry written a cycle after its pick
+
+procedure Unpark(var n: system_r);
+var c: cell_ref_t;
+var t: track_t;
+var ahead: count_t;
+begin
+  if s.unpark.valid then
+    t := s.unpark.trk;
+    c := CELLS;
+    for i: cell_t do
+      if c = CELLS & s.cells[i].stage = STAGE_PARKED & s.cells[i].trk = t then
+        c := i;
+      endif;
+    endfor;
+    assert c != CELLS "unpark found no parked cell";
+    ahead := s.tracker[t].pending - ParkedCount(t);
+    if s.stage_w.valid & (s.stage_w.kind = OP_COMPLETE | s.stage_w.kind = OP_SKIP)
+       & s.stage_w.trk = t then
+      ahead := ahead - 1;
+    endif;
+    n.cells[c].stage := STAGE_READY;
+    n.cells[c].unparked := true;
+    n.cells[c].ahead := ahead;
+    PoolAdd(n, c);
+  endif;
+
+  undefine n.unpark;
+  n.unpark.valid := false;
+  if UnparkPick() then
+    n.unpark.valid := true;
+    n.unpark.trk := UnparkTrack();
+  endif;
+end;
+
+-- dispatcher: issue, S1 picks a cell and an engine, S2 loads the descriptor
+
+procedure IssueLoad(var n: system_r);
+var c: cell_t;
+var e: engine_t;
+var w: work_r;
+begin
+  if s.issue.valid then
+    c := s.issue.cell;
+    e := s.issue.engine;
+    undefine w;
+    w.valid := true;
+    w.cell := c;
+    w.start := s.issue.start;
+    w.waiting := s.issue.start = FROM_HANDOFF;
+    w.behind := false;
+    if s.issue.start = FROM_HANDOFF then
+      w.from := s.issue.from;
+    endif;
+    if Ordered(c) then
+      w.pos := s.cells[c].first;
+      w.left := Dist((s.cells[c].seq + s.cells[c].len) % SPACE, s.cells[c].first);
+      if s.issue.start = FROM_STATE then
+        assert s.tracker[s.cells[c].trk].valid "cell issued from a tracker entry that is free";
+        w.state := s.tracker[s.cells[c].trk].state;
+      endif;
+    else
+      w.pos := s.cells[c].seq;
+      w.left := s.cells[c].len;
+    endif;
+    w.matched := false;
+    w.stalled := false;
+    n.engines[e].desc := w;
+    n.cells[c].stage := STAGE_SENT;
+    undefine n.cells[c].ahead;
+    n.cells[c].unparked := false;
+    PoolRemove(n, c);
+  endif;
+end;
+
+procedure IssuePick(var n: system_r);
+var pick: cell_ref_t;
+var start: start_t;
+var target: engine_ref_t;
+var from: engine_ref_t;
+var t: track_t;
+begin
+  undefine n.issue;
+  n.issue.valid := false;
+  if !s.issue.valid then
+    pick := CELLS;
+    for i: pool_index_t do
+      if pick = CELLS & i < s.pool_count then
+        if CanChain(s.pool[i]) then
+          pick := s.pool[i];
+        endif;
+      endif;
+    endfor;
+    if pick != CELLS then
+      start := FROM_CHAIN;
+      target := ENGINES;
+      for e: engine_t do
+        if Owns(e, s.cells[pick].trk) & Used(e) < 2 then
+          target := e;
+        endif;
+      endfor;
+    else
+      target := PickEmpty();
+      if target != ENGINES then
+        for i: pool_index_t do
+          if pick = CELLS & i < s.pool_count then
+            if CanHand(s.pool[i]) then
+              pick := s.pool[i];
+            endif;
+          endif;
+        endfor;
+      endif;
+      if pick != CELLS then
+        start := FROM_HANDOFF;
+        from := OwnerOf(s.cells[pick].trk);
+      else
+        if target = ENGINES then
+          target := PickOpen();
+        endif;
+        if target != ENGINES then
+          for i: pool_index_t do
+            if pick = CELLS & i < s.pool_count then
+              if Free(s.pool[i]) then
+                pick := s.pool[i];
+              endif;
             endif;
           endfor;
         endif;
+        start := FROM_STATE;
       endif;
     endif;
-  endfor;
 
-  -- every other cell, oldest first, to the chosen engine if it can take it
-  for c: cell_t do
-    if !done & IsHead(c) & (!Ordered(c) | s.cells[c].known) then
-      if Empty(target) | Open(target, c) then
-        Load(n, c, target, FROM_STATE, target);
-        done := true;
+    if pick != CELLS then
+      t := s.cells[pick].trk;
+      n.cells[pick].stage := STAGE_ISSUING;
+      n.issue.valid := true;
+      n.issue.cell := pick;
+      n.issue.engine := target;
+      n.issue.start := start;
+      if start = FROM_HANDOFF then
+        n.issue.from := from;
       endif;
+
+      -- ownership: the engine's last cell, taken from others by a newer
+      -- in-order cell of the flow and ended by an early cell
       for e: engine_t do
-        if !done & (Empty(e) | Open(e, c)) then
-          Load(n, c, e, FROM_STATE, e);
-          done := true;
+        if e = target then
+          n.engines[e].owner := Ordered(pick);
+          n.engines[e].owner_trk := t;
+        elsif Ordered(pick) & Owns(e, t) then
+          n.engines[e].owner := false;
         endif;
       endfor;
     endif;
+  endif;
+end;
+
+-- flow-context port: resolve, then completions, then dispatch
+
+function Clash(): boolean;
+begin
+  return s.stage_m.valid & s.stage_m.kind != OP_SKIP;
+end;
+
+-- The oldest completion alone may ask. One whose flow counts more than one
+-- in-order cell in flight skips the macros, so it neither clashes nor needs
+-- buffer space.
+function SkipCompletion(): boolean;
+begin
+  return s.done_count > 0
+         & s.tracker[s.engines[s.done_order[0]].completion.trk].pending > 1;
+end;
+
+function RetryCell(): cell_ref_t;
+var retry: cell_ref_t;
+begin
+  retry := CELLS;
+  for i: pool_index_t do
+    if retry = CELLS & i < s.pool_count then
+      if s.cells[s.pool[i]].stage = STAGE_GO then
+        retry := s.pool[i];
+      endif;
+    endif;
   endfor;
+  return retry;
+end;
+
+-- A retry goes before a new cell, and a new cell needs a pool entry that
+-- no cell in the pipeline or unpark has claimed.
+function DispatchAsks(): boolean;
+var new_cell: boolean;
+var claim: 0..5;
+begin
+  new_cell := s.config_phase = CONFIG_IDLE & s.queue_count > 0
+              & !s.cells[s.queue[0]].config;
+  claim := PoolClaim();
+  if UnparkPick() then
+    claim := claim + 1;
+  endif;
+  return PARK - ParkedTotal() > InflightAll()
+         & (RetryCell() != CELLS | (new_cell & POOL - s.pool_count > claim));
+end;
+
+function GrantKind(): 0..3;
+begin
+  if (s.resolve.phase = RESOLVE_CTX_READ | s.resolve.phase = RESOLVE_CTX_WRITE)
+     & !Clash() then
+    return 1;
+  endif;
+  if s.done_count > 0 & (SkipCompletion() | !Clash()) then
+    return 2;
+  endif;
+  if DispatchAsks() & !Clash() then
+    return 3;
+  endif;
+  return 0;
+end;
+
+procedure Grant(var n: system_r);
+var e: engine_t;
+var retry: cell_ref_t;
+begin
+  n.stage_w := s.stage_c;
+  n.stage_c := s.stage_m;
+  undefine n.stage_m;
+  n.stage_m.valid := false;
+
+  switch GrantKind()
+  case 1:
+    n.stage_m.valid := true;
+    n.stage_m.flow := s.resolve.flow;
+    if s.resolve.phase = RESOLVE_CTX_READ then
+      n.stage_m.kind := OP_READ;
+      n.resolve.phase := RESOLVE_CTX_WAIT;
+    else
+      n.stage_m.kind := OP_WRITE;
+      n.resolve.phase := RESOLVE_CTX_DONE;
+    endif;
+
+  case 2:
+    e := s.done_order[0];
+    n.stage_m.valid := true;
+    if SkipCompletion() then
+      n.stage_m.kind := OP_SKIP;
+    else
+      n.stage_m.kind := OP_COMPLETE;
+    endif;
+    n.stage_m.flow := s.engines[e].completion.flow;
+    n.stage_m.trk := s.engines[e].completion.trk;
+    n.stage_m.first := s.engines[e].completion.first;
+    n.stage_m.state := s.engines[e].completion.state;
+    undefine n.engines[e].completion;
+    n.engines[e].completion.valid := false;
+    for i: engine_t do
+      if i + 1 < n.done_count then
+        n.done_order[i] := n.done_order[i + 1];
+      endif;
+    endfor;
+    n.done_count := n.done_count - 1;
+    undefine n.done_order[n.done_count];
+
+  case 3:
+    retry := RetryCell();
+    n.stage_m.valid := true;
+    n.stage_m.kind := OP_DISPATCH;
+    if retry != CELLS then
+      n.stage_m.cell := retry;
+      n.stage_m.flow := s.cells[retry].flow;
+      n.cells[retry].stage := STAGE_RETRY;
+    else
+      n.stage_m.cell := s.queue[0];
+      n.stage_m.flow := s.cells[s.queue[0]].flow;
+      n.cells[s.queue[0]].stage := STAGE_PIPE;
+      Pop(n);
+    endif;
+  else
+  endswitch;
 end;
 
 -- configuration: a flow read behind the barrier
 
-procedure Config(var n: system_r; start: boolean);
+procedure Config(var n: system_r);
 var c: cell_t;
 var v: view_r;
 var f: flow_t;
 begin
   switch s.config_phase
   case CONFIG_IDLE:
-    if start then
+    if ConfigStarts() then
       c := s.queue[0];
       n.config_cell := c;
-      n.cells[c].stage := STAGE_ISSUED;
+      n.cells[c].stage := STAGE_SENT;
       n.config_phase := CONFIG_READ;
+      Pop(n);
     endif;
   case CONFIG_READ:
     f := s.cells[s.config_cell].flow;
@@ -1350,18 +1946,7 @@ begin
   endswitch;
 end;
 
--- descriptor queue
-
-procedure Pop(var n: system_r);
-begin
-  for i: 0..QUEUE-1 do
-    if i + 1 < s.queue_count then
-      n.queue[i] := s.queue[i + 1];
-    endif;
-  endfor;
-  n.queue_count := s.queue_count - 1;
-  undefine n.queue[n.queue_count];
-end;
+-- ingress
 
 function CanArrive(): boolean;
 begin
@@ -1377,9 +1962,7 @@ begin
     undefine n.cells[c];
     n.cells[c].stage := STAGE_QUEUED;
     n.cells[c].epoch := s.configs;
-    n.cells[c].retry := false;
-    n.cells[c].known := false;
-    n.cells[c].rereading := false;
+    n.cells[c].unparked := false;
     if arrival <= PAYLOADS then
       code := arrival - 1;
       n.cells[c].config := false;
@@ -1401,81 +1984,72 @@ end;
 
 -- one clock cycle
 
-ruleset arrival: arrival_t; take: boolean; target: engine_t do
+ruleset arrival: arrival_t; take: boolean do
   rule "clock"
     (arrival = 0 | CanArrive()) & (!take | s.fifo_full)
   ==>
   var n: system_r;
-  var picked: cell_ref_t;
-  var start: 0..FLOWS;
-  var resolve_reads: boolean;
-  var config_starts: boolean;
   begin
     n := s;
-
-    -- port use of both flow-context macros this cycle
-    picked := ReadPick();
-    start := ResolvePick();
-    resolve_reads := picked = CELLS & start != FLOWS;
-    config_starts := picked = CELLS & !resolve_reads & ConfigStarts();
+    CheckHandoffs();
+    if GrantKind() = 0 then
+      Drain(n);
+    endif;
 
     for f: flow_t do
-      n.release[f] := false;
       if s.since[f] < LATE then
         n.since[f] := s.since[f] + 1;
       endif;
     endfor;
 
     MatchOutput(n, take);
-    Drain(n, picked != CELLS | resolve_reads | config_starts);
-    TakeCompletion(n);
-    WriteRecord(n);
     for e: engine_t do
       Engine(n, e);
     endfor;
-    Resolve(n, start, picked = CELLS);
-    Check(n);
-
-    -- read stage
-    if s.read_stage != CELLS then
-      n.check_stage := s.read_stage;
-      if s.cells[s.read_stage].stage = STAGE_READ then
-        n.cells[s.read_stage].stage := STAGE_CHECK;
-      endif;
-    endif;
-    n.read_stage := picked;
-    if picked != CELLS then
-      if s.cells[picked].stage = STAGE_QUEUED then
-        Pop(n);
-        n.cells[picked].stage := STAGE_READ;
-      elsif s.cells[picked].stage = STAGE_HELD then
-        n.cells[picked].stage := STAGE_READ;
-        n.cells[picked].retry := false;
-      else
-        n.cells[picked].rereading := true;
-      endif;
-    endif;
-
-    -- holds released by resolve
-    for c: cell_t do
-      if s.cells[c].stage = STAGE_HELD & !s.cells[c].config
-         & s.release[s.cells[c].flow] then
-        n.cells[c].retry := true;
-      endif;
-    endfor;
-
-    Issue(n, target);
-    Config(n, config_starts);
-    if config_starts then
-      Pop(n);
-    endif;
+    IssueLoad(n);
+    Unpark(n);
+    StageW(n);
+    Unblock(n);
+    WriteRecord(n);
+    Resolve(n);
+    ResolveStart(n);
+    IssuePick(n);
+    Grant(n);
+    Config(n);
     Arrive(n, arrival);
+    FreeTrackers(n);
+    Forget(n);
 
     s := n;
   end;
 end;
 
 -- checks over every state
+
+invariant "a cell holds exactly one engine slot or register"
+  forall c: cell_t do
+    (s.cells[c].stage = STAGE_ISSUING) = (s.issue.valid & s.issue.cell = c)
+    & (s.cells[c].stage = STAGE_SENT & !s.cells[c].config)
+      = exists e: engine_t do
+          Holds(s.engines[e].desc, c) | Holds(s.engines[e].active, c)
+          | Holds(s.engines[e].second, c)
+        endexists
+  endforall
+  & forall e: engine_t do
+      (s.issue.valid & s.issue.engine != e
+       -> !(Holds(s.engines[e].desc, s.issue.cell)
+            | Holds(s.engines[e].active, s.issue.cell)
+            | Holds(s.engines[e].second, s.issue.cell)))
+      & forall o: engine_t do
+          (s.engines[e].active.valid
+           -> !Holds(s.engines[o].second, s.engines[e].active.cell)
+              & !Holds(s.engines[o].desc, s.engines[e].active.cell)
+              & (o = e | !Holds(s.engines[o].active, s.engines[e].active.cell)))
+          & (s.engines[e].second.valid
+             -> !Holds(s.engines[o].desc, s.engines[e].second.cell)
+                & (o = e | !Holds(s.engines[o].second, s.engines[e].second.cell)))
+        endforall
+    endforall;
 
 invariant "records have one owner"
   forall r: rec_t do
@@ -1489,7 +2063,7 @@ invariant "a settled flow holds no record that its data has reached"
   forall f: flow_t do
     forall r: rec_t do
       (s.records[r].allocated & s.records[r].flow = f
-       & s.inflight[f] = 0 & !s.wanted[f])
+       & !InFlight(f) & !s.wanted[f])
       -> Signed(s.records[r].start, s.true_expect[f]) > 0
     endforall
   endforall;
@@ -1501,43 +2075,67 @@ invariant "a due flow is waiting for resolve"
     -> s.wanted[f]
   endforall;
 
+-- The last completion of a flow writes its state, so once the tracker lets
+-- the flow go, the context holds the end state of its last scanned cell.
+invariant "a flow with no cell in flight holds its true state"
+  forall f: flow_t do
+    (!InFlight(f)
+     & !(s.resolve.phase != RESOLVE_IDLE & s.resolve.flow = f))
+    -> FlowState(f) = s.scanned[f]
+  endforall;
 
 -- reachability
 
-cover "successor handed to an idle engine"
+cover "successor waits on an empty engine for the handoff"
   exists e: engine_t do
     s.engines[e].active.valid & s.engines[e].active.waiting
   endexists;
 
-cover "chained successor"
+cover "successor chained in the owner's second slot"
   exists e: engine_t do
     s.engines[e].second.valid & s.engines[e].second.start = FROM_CHAIN
   endexists;
 
-cover "back-to-back cells of one flow in read and check stages"
-  s.read_stage != CELLS & s.check_stage != CELLS
-  & s.cells[s.read_stage].stage = STAGE_READ
-  & s.cells[s.check_stage].stage = STAGE_CHECK
-  & s.cells[s.read_stage].flow = s.cells[s.check_stage].flow;
+cover "successor chained on an idle owner"
+  exists e: engine_t do
+    s.engines[e].desc.valid & s.engines[e].desc.start = FROM_CHAIN
+    & !s.engines[e].active.valid
+  endexists;
+
+cover "tiny successor waits for an empty engine while its owner has a free slot"
+  exists c: cell_t do
+    Successor(c) & Tiny(c)
+    & exists e: engine_t do
+        Owns(e, s.cells[c].trk) & Used(e) = 1
+      endexists
+  endexists;
+
+cover "cell parked"
+  exists c: cell_t do s.cells[c].stage = STAGE_PARKED endexists;
+
+cover "unparked successor in the pool"
+  exists c: cell_t do
+    s.cells[c].stage = STAGE_READY & s.cells[c].unparked & s.cells[c].ahead != 0
+  endexists;
+
+cover "skipped completion"
+  s.stage_w.valid & s.stage_w.kind = OP_SKIP;
+
+cover "dispatch waits behind a completion"
+  GrantKind() = 2 & DispatchAsks() & !Clash();
 
 cover "classification reads a buffered expected sequence"
-  s.check_stage != CELLS
-  & s.pending[s.cells[s.check_stage].flow].expect_dirty;
+  s.stage_w.valid & s.stage_w.kind = OP_DISPATCH
+  & s.pending[s.stage_w.flow].expect_dirty;
 
 cover "cell held for a due flow"
   exists c: cell_t do
-    s.cells[c].stage = STAGE_HELD & !s.cells[c].config
+    s.cells[c].stage = STAGE_HELD
   endexists;
 
 cover "gap-filling cell waits while the flow is due"
   exists c: cell_t do
-    s.cells[c].stage = STAGE_WAITING & !s.cells[c].config
-    & s.wanted[s.cells[c].flow]
-  endexists;
-
-cover "state re-read after the predecessor ended"
-  exists c: cell_t do
-    s.cells[c].stage = STAGE_WAITING & !s.cells[c].config & s.cells[c].rereading
+    s.cells[c].stage = STAGE_READY & s.wanted[s.cells[c].flow]
   endexists;
 
 cover "resolved match raised"
@@ -1581,18 +2179,21 @@ begin
     s.pending[f].due_dirty := false;
     s.pending[f].rescan_dirty := false;
     s.pending[f].list_dirty := false;
-    s.inflight[f] := 0;
     s.wanted[f] := false;
-    s.release[f] := false;
     s.true_expect[f] := Base(f);
     s.scanned[f] := Base(f);
     s.since[f] := LATE;
     s.last_match[f] := -1;
   endfor;
-  s.expect_read := false;
-  s.flow_read := false;
-  s.read_stage := CELLS;
-  s.check_stage := CELLS;
+  s.stage_m.valid := false;
+  s.stage_c.valid := false;
+  s.stage_w.valid := false;
+  s.pool_count := 0;
+  for t: track_t do
+    s.tracker[t].valid := false;
+  endfor;
+  s.issue.valid := false;
+  s.unpark.valid := false;
   for e: engine_t do
     s.engines[e].desc.valid := false;
     s.engines[e].active.valid := false;
@@ -1602,6 +2203,9 @@ begin
     s.engines[e].completion.valid := false;
     s.engines[e].early.valid := false;
     s.engines[e].match.valid := false;
+    s.engines[e].owner := false;
+    s.engines[e].calm_order := CALM;
+    s.engines[e].calm_early := CALM;
   endfor;
   s.done_count := 0;
   for r: rec_t do
@@ -1628,15 +2232,3 @@ startstate "idle after the sweep"
 begin
   Reset();
 end;
-
-cover "successor keeps its claim while an engine is idle"
-  exists c: cell_t do
-    IsHead(c) & Ordered(c) & !s.cells[c].known
-    & Predecessor(s.cells[c].flow) != ENGINES
-    & s.engines[Predecessor(s.cells[c].flow)].second.valid
-    & s.engines[Predecessor(s.cells[c].flow)].active.left > NEAR
-    & exists e: engine_t do Empty(e) endexists
-  endexists;
-
-cover "dispatcher pool full"
-  PoolCount() = POOL & s.queue_count > 0;
