@@ -1,11 +1,12 @@
 -- Bolero-SPT ordering protocol, one message at a time.
 --
--- Left out: timing (units move in any order, one message a step), the
--- automaton (a state is the stream position that it belongs to), more than
--- two candidates, sequence numbers wider than 3 bits (one unit stands for a
--- cell length), the 16-bit record field, the cell-buffer full stall (three
--- slots for three cells), counters, resets, and the match FIFO after a
--- record enters it.
+-- Left out: timing (units move in any order, one message a step, and an
+-- issue may take any engine that the rules allow), the automaton (a state is
+-- the stream position that it belongs to), more than two candidates,
+-- sequence numbers wider than 3 bits (one unit stands for a cell length, and
+-- a one-unit cell stands for a tiny cell of one or two bytes), the 16-bit
+-- record field, the cell-buffer full stall (three slots for three cells),
+-- counters, resets, and the match FIFO after a record enters it.
 
 const
   FLOWS: 2;
@@ -13,6 +14,7 @@ const
   CELLS: 3;
   SLOTS: 3;
   POOL: 2;
+  PARK: 2;
   RECORDS: 2;
   FLOW_RECORDS: 2;
   CANDIDATES: 2;
@@ -21,7 +23,7 @@ const
   WINDOW: 4;
   MAX_LEN: 2;
   MAX_OFFSET: 3;
-  NEAR: 1;
+  TINY: 1;
   SOURCES: ENGINES + 2;
   WRONG: 8;
   RESET_STATE: 9;
@@ -46,7 +48,7 @@ type
   reason_t: 1..6;
 
   stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_HELD, STAGE_WAITING,
-                 STAGE_ISSUED, STAGE_DONE};
+                 STAGE_PARKED, STAGE_ISSUED, STAGE_DONE};
   kind_t: enum {PAYLOAD, TABLE_WRITE, FLOW_WRITE, FLOW_READ};
   class_t: enum {IN_ORDER, OVERLAP, EARLY};
   start_t: enum {FROM_STATE, FROM_CHAIN, FROM_HANDOFF};
@@ -67,6 +69,8 @@ type
     class: class_t;
     first: seq_t;
     rec: rec_t;
+    ahead: count_t;
+    unparked: boolean;
   end;
 
   work_r: record
@@ -114,12 +118,25 @@ type
     pass: array [cand_t] of pass_r;
   end;
 
+  -- addr: the end state that the engine keeps on its macro address;
+  -- owner: the flow of its last cell, when that cell was in order
   engine_r: record
     active: work_r;
     second: work_r;
     completion: completion_r;
     early: early_r;
     match: match_r;
+    addr: state_t;
+    owned: boolean;
+    owner: flow_t;
+  end;
+
+  -- completion between the flow context's read and write stages
+  write_r: record
+    flow: flow_t;
+    first: seq_t;
+    state: state_t;
+    skip: boolean;
   end;
 
   flow_r: record
@@ -133,7 +150,9 @@ type
     near_valid: boolean;
     near: seq_t;
     due: boolean;
-    inflight: count_t;
+    pending: count_t;
+    early: count_t;
+    recent: state_t;
     queued: boolean;
   end;
 
@@ -185,6 +204,8 @@ var
   age_count: 0..SOURCES;
   done_order: array [engine_t] of engine_t;
   done_count: 0..ENGINES;
+  writes: array [cell_t] of write_r;
+  write_count: count_t;
   fifo_full: boolean;
   scanned: array [flow_t] of seq_t;
   last_match: array [flow_t] of -1..SPACE-1;
@@ -267,6 +288,18 @@ begin
   cells[c].stage := STAGE_DONE;
 end;
 
+function Unclassified(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for c: cell_t do
+    if cells[c].stage = STAGE_HELD then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
 function PoolCount(): count_t;
 var n: count_t;
 begin
@@ -284,11 +317,39 @@ begin
   return cells[c].class != EARLY;
 end;
 
--- First cell of its flow that the dispatcher has not yet issued.
-function IsHead(c: cell_t): boolean;
+function ParkedCount(f: flow_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for c: cell_t do
+    if cells[c].stage = STAGE_PARKED & cells[c].flow = f then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function ParkedTotal(): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for c: cell_t do
+    if cells[c].stage = STAGE_PARKED then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- A classified cell waits for the older cells of its flow in the pool, and
+-- a cell back from the park list waits for none.
+function IsReady(c: cell_t): boolean;
 begin
   if cells[c].stage != STAGE_WAITING then
     return false;
+  endif;
+  if cells[c].unparked then
+    return true;
   endif;
   for o: cell_t do
     if o < c
@@ -300,82 +361,72 @@ begin
   return true;
 end;
 
-function HoldsOrdered(w: work_r; f: flow_t): boolean;
+-- A successor has an older in-order cell of its flow whose completion has
+-- not yet been written.
+function Successor(c: cell_t): boolean;
 begin
-  return w.valid & cells[w.cell].flow = f & Ordered(w.cell);
+  return IsReady(c) & Ordered(c) & cells[c].ahead != 0;
 end;
 
--- Something of the flow's in-order data is past the dispatcher and not yet
--- in the flow context.
-function StateOut(f: flow_t): boolean;
+function FreeCell(c: cell_t): boolean;
 begin
-  return exists e: engine_t do
-           HoldsOrdered(engines[e].active, f)
-           | HoldsOrdered(engines[e].second, f)
-           | (engines[e].completion.valid & engines[e].completion.flow = f)
+  return IsReady(c) & (!Ordered(c) | cells[c].ahead = 0);
+end;
+
+function Tiny(c: cell_t): boolean;
+begin
+  return cells[c].len = TINY;
+end;
+
+function Owns(e: engine_t; f: flow_t): boolean;
+begin
+  return engines[e].owned & engines[e].owner = f;
+end;
+
+function Busy(e: engine_t): boolean;
+begin
+  return engines[e].active.valid;
+end;
+
+function Room(e: engine_t): boolean;
+begin
+  return !engines[e].second.valid;
+end;
+
+-- The owner of a flow with a successor ready to issue takes no other cell.
+function Reserved(e: engine_t): boolean;
+begin
+  return exists c: cell_t do
+           Successor(c) & Owns(e, cells[c].flow)
+         endexists;
+end;
+
+function Waits(f: flow_t): boolean;
+begin
+  return exists c: cell_t do
+           cells[c].stage = STAGE_WAITING & cells[c].flow = f
          endexists;
 end;
 
 -- A classified cell of the flow whose state or record is not yet written.
 function InFlight(f: flow_t): boolean;
 begin
-  return (exists c: cell_t do
-            (cells[c].stage = STAGE_WAITING | cells[c].stage = STAGE_ISSUED)
-            & cells[c].kind = PAYLOAD & cells[c].flow = f
-          endexists)
-         | (exists e: engine_t do
-              (engines[e].completion.valid & engines[e].completion.flow = f)
-              | (engines[e].early.valid & engines[e].early.flow = f)
-            endexists);
+  return flows[f].pending != 0 | flows[f].early != 0;
 end;
 
--- Engine whose active slot holds the flow's newest in-order cell,
--- ENGINES if that cell is in a second slot or nowhere.
-function Predecessor(f: flow_t): 0..ENGINES;
-var newest: cell_ref_t;
-var where: 0..ENGINES;
+-- An idle engine that owns no flow keeps nothing of use on its address.
+procedure Forget(e: engine_t);
 begin
-  newest := CELLS;
-  where := ENGINES;
-  for e: engine_t do
-    if HoldsOrdered(engines[e].active, f)
-       & (newest = CELLS | engines[e].active.cell > newest) then
-      newest := engines[e].active.cell;
-      where := e;
-    endif;
-    if HoldsOrdered(engines[e].second, f)
-       & (newest = CELLS | engines[e].second.cell > newest) then
-      newest := engines[e].second.cell;
-      where := ENGINES;
-    endif;
-  endfor;
-  return where;
-end;
-
--- The second slot of e is kept for a waiting successor of its active cell.
-function Claimed(e: engine_t; c: cell_t): boolean;
-begin
-  return exists o: cell_t do
-           o != c & IsHead(o) & Ordered(o)
-           & Predecessor(cells[o].flow) = e
-         endexists;
-end;
-
-function Empty(e: engine_t): boolean;
-begin
-  return !engines[e].active.valid;
-end;
-
-function Open(e: engine_t; c: cell_t): boolean;
-begin
-  return engines[e].active.valid & !engines[e].second.valid & !Claimed(e, c);
+  if !engines[e].owned & !engines[e].active.valid then
+    undefine engines[e].addr;
+  endif;
 end;
 
 -- flow context and resolve hand-over
 
 procedure Queue(f: flow_t);
 begin
-  if flows[f].inflight = 0
+  if !InFlight(f)
      & (flows[f].due | flows[f].rescan = RESCAN_PENDING) then
     flows[f].queued := true;
   endif;
@@ -388,10 +439,13 @@ begin
   Queue(f);
 end;
 
-procedure Admit(c: cell_t);
+-- The tracker takes the flow's state from the context when it starts to
+-- count the flow.
+procedure Count(f: flow_t);
 begin
-  cells[c].stage := STAGE_WAITING;
-  flows[cells[c].flow].inflight := flows[cells[c].flow].inflight + 1;
+  if !InFlight(f) then
+    flows[f].recent := flows[f].state;
+  endif;
 end;
 
 procedure FreeRecord(r: rec_t);
@@ -501,7 +555,16 @@ begin
       if flows[f].near_valid & Signed(flows[f].near, stop) <= 0 then
         flows[f].due := true;
       endif;
-      Admit(c);
+      Count(f);
+      cells[c].unparked := false;
+      if ParkedCount(f) > 0 | Waits(f) then
+        assert ParkedTotal() < PARK "park store overflow";
+        cells[c].stage := STAGE_PARKED;
+      else
+        cells[c].ahead := flows[f].pending;
+        cells[c].stage := STAGE_WAITING;
+      endif;
+      flows[f].pending := flows[f].pending + 1;
     elsif d < 0 then
       Retire(c);
     elsif d + cells[c].len > WINDOW then
@@ -535,7 +598,10 @@ begin
         endif;
         cells[c].class := EARLY;
         cells[c].rec := r;
-        Admit(c);
+        cells[c].unparked := false;
+        Count(f);
+        flows[f].early := flows[f].early + 1;
+        cells[c].stage := STAGE_WAITING;
       endif;
     endif;
   endif;
@@ -558,7 +624,8 @@ begin
     w.pos := cells[c].first;
     w.left := Dist((cells[c].seq + cells[c].len) % SPACE, cells[c].first);
     if start = FROM_STATE then
-      w.state := flows[cells[c].flow].state;
+      assert InFlight(cells[c].flow) "cell issued from a tracker entry that is free";
+      w.state := flows[cells[c].flow].recent;
     endif;
   else
     w.pos := cells[c].seq;
@@ -567,10 +634,29 @@ begin
   w.matched := false;
   if engines[e].active.valid then
     assert !engines[e].second.valid "descriptor offered to an occupied second slot";
+    assert start != FROM_HANDOFF "handoff descriptor reached a busy engine";
     engines[e].second := w;
   else
     engines[e].active := w;
   endif;
+
+  -- ownership: the engine's last cell, taken from others by a newer
+  -- in-order cell of the flow and ended by an early cell
+  for o: engine_t do
+    if o = e then
+      engines[o].owned := Ordered(c);
+      engines[o].owner := cells[c].flow;
+      if !Ordered(c) then
+        undefine engines[o].owner;
+      endif;
+    elsif Ordered(c) & Owns(o, cells[c].flow) then
+      engines[o].owned := false;
+      undefine engines[o].owner;
+      Forget(o);
+    endif;
+  endfor;
+  undefine cells[c].ahead;
+  cells[c].unparked := false;
   cells[c].stage := STAGE_ISSUED;
 end;
 
@@ -621,7 +707,7 @@ begin
             endforall)
          & (forall f: flow_t do
               !flows[f].due & !flows[f].queued
-              & flows[f].rescan != RESCAN_PENDING & flows[f].inflight = 0
+              & flows[f].rescan != RESCAN_PENDING & !InFlight(f)
             endforall)
          & resolve_phase = RESOLVE_IDLE & !resolve_match.valid
          & !rescan_out.valid & config_phase = CONFIG_IDLE
@@ -632,7 +718,7 @@ function BarrierClear(): boolean;
 begin
   return (forall c: cell_t do
             cells[c].stage != STAGE_HELD & cells[c].stage != STAGE_WAITING
-            & cells[c].stage != STAGE_ISSUED
+            & cells[c].stage != STAGE_PARKED & cells[c].stage != STAGE_ISSUED
           endforall)
          & (forall e: engine_t do
               !engines[e].active.valid & !engines[e].second.valid
@@ -640,7 +726,7 @@ begin
               & !engines[e].match.valid
             endforall)
          & (forall f: flow_t do
-              flows[f].inflight = 0 & !flows[f].queued
+              !InFlight(f) & !flows[f].queued
             endforall)
          & resolve_phase = RESOLVE_IDLE & !resolve_match.valid
          & age_count = 0;
@@ -706,9 +792,12 @@ end;
 
 -- dispatcher
 
+-- A cell taken in keeps a pool entry and a parking place until it is
+-- classified.
 rule "dispatcher takes cell"
   taken < generated & cells[taken].kind = PAYLOAD
   & config_phase = CONFIG_IDLE & PoolCount() < POOL
+  & PARK - ParkedTotal() > Unclassified()
 ==>
 begin
   cells[taken].stage := STAGE_HELD;
@@ -728,24 +817,17 @@ ruleset c: cell_t do
 end;
 
 ruleset c: cell_t; e: engine_t do
-  rule "dispatcher issues early cell"
-    IsHead(c) & !Ordered(c) & (Empty(e) | Open(e, c))
+  rule "dispatcher issues cell that has no predecessor in flight"
+    FreeCell(c) & !Reserved(e) & Room(e)
   ==>
   begin
     Place(c, e, FROM_STATE, e);
   end;
 
-  rule "dispatcher issues cell from flow state"
-    IsHead(c) & Ordered(c) & !StateOut(cells[c].flow)
-    & (Empty(e) | Open(e, c))
-  ==>
-  begin
-    Place(c, e, FROM_STATE, e);
-  end;
-
-  rule "dispatcher chains cell behind predecessor"
-    IsHead(c) & Ordered(c) & Predecessor(cells[c].flow) = e
-    & !engines[e].second.valid
+  -- on the owner, also after the predecessor ended, but a tiny cell only on
+  -- an idle owner
+  rule "dispatcher chains successor on its owner"
+    Successor(c) & Owns(e, cells[c].flow) & Room(e) & !(Tiny(c) & Busy(e))
   ==>
   begin
     Place(c, e, FROM_CHAIN, e);
@@ -753,12 +835,32 @@ ruleset c: cell_t; e: engine_t do
 end;
 
 ruleset c: cell_t; e: engine_t; o: engine_t do
-  rule "dispatcher hands cell to idle engine"
-    IsHead(c) & Ordered(c) & Predecessor(cells[c].flow) = e & o != e
-    & engines[e].second.valid & engines[e].active.left <= NEAR & Empty(o)
+  rule "dispatcher hands successor to an empty engine"
+    Successor(c) & Owns(e, cells[c].flow) & Busy(e) & (Tiny(c) | !Room(e))
+    & o != e & !Busy(o) & !Reserved(o)
   ==>
   begin
     Place(c, o, FROM_HANDOFF, e);
+  end;
+end;
+
+-- The oldest parked cell of a flow goes back to the pool once the flow has
+-- no cell waiting there.
+ruleset f: flow_t do
+  rule "dispatcher returns parked cell to the pool"
+    ParkedCount(f) > 0 & !Waits(f) & PoolCount() < POOL
+  ==>
+  var c: cell_ref_t;
+  begin
+    c := CELLS;
+    for i: cell_t do
+      if c = CELLS & cells[i].stage = STAGE_PARKED & cells[i].flow = f then
+        c := i;
+      endif;
+    endfor;
+    cells[c].ahead := flows[f].pending - ParkedCount(f);
+    cells[c].unparked := true;
+    cells[c].stage := STAGE_WAITING;
   end;
 end;
 
@@ -776,6 +878,10 @@ ruleset e: engine_t do
     f := cells[c].flow;
     if Ordered(c) then
       if engines[e].active.pos = cells[c].first then
+        if engines[e].active.start = FROM_CHAIN then
+          assert !isundefined(engines[e].addr) "chained cell started on an engine that keeps no end state";
+          engines[e].active.state := engines[e].addr;
+        endif;
         assert engines[e].active.state = engines[e].active.pos "cell started from a state that is not its flow's in-order state";
         assert scanned[f] = engines[e].active.pos "cells of one flow scanned out of sequence order";
       endif;
@@ -784,6 +890,10 @@ ruleset e: engine_t do
         engines[e].active.match := engines[e].active.pos;
       endif;
       engines[e].active.state := (engines[e].active.pos + 1) % SPACE;
+      engines[e].addr := engines[e].active.state;
+    else
+      -- candidate passes leave no usable state on the address
+      engines[e].addr := WRONG;
     endif;
     engines[e].active.pos := (engines[e].active.pos + 1) % SPACE;
     engines[e].active.left := engines[e].active.left - 1;
@@ -819,12 +929,13 @@ ruleset e: engine_t do
         Raise(e);
       endif;
 
-      -- end-state broadcast
+      -- end-state broadcast, taken by the cell that starts where this one ends
       for o: engine_t do
         if o != e then
           if engines[o].active.valid & engines[o].active.waiting
              & engines[o].active.from = e
-             & cells[engines[o].active.cell].flow = f then
+             & cells[engines[o].active.cell].flow = f
+             & cells[engines[o].active.cell].first = scanned[f] then
             engines[o].active.waiting := false;
             engines[o].active.state := last;
           endif;
@@ -871,22 +982,24 @@ ruleset e: engine_t do
       undefine engines[e].second;
       engines[e].second.valid := false;
       if engines[e].active.start = FROM_CHAIN then
-        assert cells[engines[e].active.cell].flow = f "chained cell of another flow";
-        engines[e].active.state := last;
+        assert cells[engines[e].active.cell].flow = f "chained cell behind a cell of another flow";
       elsif engines[e].active.start = FROM_HANDOFF then
         error "handoff descriptor reached a busy engine";
       endif;
     else
       undefine engines[e].active;
       engines[e].active.valid := false;
+      Forget(e);
     endif;
   end;
 
   -- completion to the flow context
 
-  -- Completions are written in the order in which they were raised, because
-  -- a handed-off successor can end before its predecessor's completion is taken.
-  rule "flow context writes completion"
+  -- Completions are taken in the order in which they were raised, because a
+  -- handed-off successor can end before its predecessor's completion is
+  -- taken. One whose flow counts more than one in-order cell in flight skips
+  -- the macros, since a later completion writes the state.
+  rule "flow context takes completion"
     engines[e].completion.valid & done_order[0] = e
   ==>
   var f: flow_t;
@@ -899,10 +1012,11 @@ ruleset e: engine_t do
     done_count := done_count - 1;
     undefine done_order[done_count];
     f := engines[e].completion.flow;
-    assert flows[f].state = engines[e].completion.first "completions of one flow written out of order";
-    flows[f].state := engines[e].completion.state;
-    flows[f].inflight := flows[f].inflight - 1;
-    Queue(f);
+    writes[write_count].flow := f;
+    writes[write_count].first := engines[e].completion.first;
+    writes[write_count].state := engines[e].completion.state;
+    writes[write_count].skip := flows[f].pending > 1;
+    write_count := write_count + 1;
     undefine engines[e].completion;
     engines[e].completion.valid := false;
   end;
@@ -925,11 +1039,41 @@ ruleset e: engine_t do
     records[r].len := engines[e].early.len;
     records[r].epoch := engines[e].early.epoch;
     records[r].pass := engines[e].early.pass;
-    flows[f].inflight := flows[f].inflight - 1;
+    flows[f].early := flows[f].early - 1;
     Queue(f);
     undefine engines[e].early;
     engines[e].early.valid := false;
   end;
+end;
+
+-- The flow context's write stage takes completions in the order of its read
+-- stage. The tracker lets a flow go when its last completion is written.
+rule "flow context writes completion"
+  write_count > 0
+==>
+var f: flow_t;
+begin
+  f := writes[0].flow;
+  assert flows[f].recent = writes[0].first "completions of one flow written out of order";
+  if !writes[0].skip then
+    flows[f].state := writes[0].state;
+  endif;
+  flows[f].recent := writes[0].state;
+  flows[f].pending := flows[f].pending - 1;
+  for c: cell_t do
+    if cells[c].stage = STAGE_WAITING & cells[c].flow = f & Ordered(c)
+       & cells[c].ahead != 0 then
+      cells[c].ahead := cells[c].ahead - 1;
+    endif;
+  endfor;
+  for i: cell_t do
+    if i + 1 < write_count then
+      writes[i] := writes[i + 1];
+    endif;
+  endfor;
+  write_count := write_count - 1;
+  undefine writes[write_count];
+  Queue(f);
 end;
 
 -- resolve
@@ -1068,6 +1212,11 @@ begin
       if records[r].allocated then
         records[r].stale := true;
       endif;
+    endfor;
+
+    -- the write address passes through every engine's macro address
+    for e: engine_t do
+      engines[e].addr := WRONG;
     endfor;
     config_phase := CONFIG_RELEASE;
   case FLOW_WRITE:
@@ -1208,10 +1357,28 @@ invariant "a settled flow holds no record that its data has reached"
   forall f: flow_t do
     forall r: rec_t do
       (records[r].allocated & records[r].flow = f & records[r].written
-       & flows[f].inflight = 0 & !flows[f].due & !flows[f].queued
+       & !InFlight(f) & !flows[f].due & !flows[f].queued
        & !(resolve_phase != RESOLVE_IDLE & resolve_flow = f))
       -> Signed(records[r].seq, flows[f].expect) > 0
     endforall
+  endforall;
+
+-- A waiting successor takes the end broadcast of the cell that ends where
+-- it starts. Once that cell has ended, nothing else will wake it.
+invariant "successor missed its predecessor's end-state broadcast"
+  forall e: engine_t do
+    (engines[e].active.valid & engines[e].active.waiting)
+    -> scanned[cells[engines[e].active.cell].flow]
+       != cells[engines[e].active.cell].first
+  endforall;
+
+-- The last completion of a flow writes its state, so once the tracker lets
+-- the flow go, the context holds the end state of its last scanned cell.
+invariant "a flow with no cell in flight holds its true state"
+  forall f: flow_t do
+    (flows[f].armed & flows[f].rescan = RESCAN_NONE & !InFlight(f)
+     & !(resolve_phase != RESOLVE_IDLE & resolve_flow = f))
+    -> flows[f].state = scanned[f]
   endforall;
 
 startstate "flows armed at their base"
@@ -1235,6 +1402,7 @@ begin
     engines[e].completion.valid := false;
     engines[e].early.valid := false;
     engines[e].match.valid := false;
+    engines[e].owned := false;
   endfor;
   for f: flow_t do
     undefine flows[f];
@@ -1246,7 +1414,8 @@ begin
     flows[f].count := 0;
     flows[f].near_valid := false;
     flows[f].due := false;
-    flows[f].inflight := 0;
+    flows[f].pending := 0;
+    flows[f].early := 0;
     flows[f].queued := false;
     scanned[f] := Base(f);
     last_match[f] := -1;
@@ -1269,20 +1438,58 @@ begin
   age_count := 0;
   undefine done_order;
   done_count := 0;
+  undefine writes;
+  write_count := 0;
   fifo_full := false;
 end;
 
 -- reachability
 
-cover "successor waits for a handoff"
+cover "successor waits on an empty engine for the handoff"
   exists e: engine_t do
     engines[e].active.valid & engines[e].active.waiting
   endexists;
 
-cover "successor chained in a second slot"
+cover "successor chained in the owner's second slot"
   exists e: engine_t do
     engines[e].second.valid & engines[e].second.start = FROM_CHAIN
   endexists;
+
+cover "successor chained on an idle owner"
+  exists e: engine_t do
+    engines[e].active.valid & engines[e].active.start = FROM_CHAIN
+    & engines[e].active.pos = cells[engines[e].active.cell].first
+    & !isundefined(engines[e].addr)
+    & scanned[cells[engines[e].active.cell].flow] = cells[engines[e].active.cell].first
+  endexists;
+
+cover "tiny successor waits for an empty engine while its owner has a free slot"
+  exists c: cell_t do
+    Successor(c) & Tiny(c)
+    & exists e: engine_t do
+        Owns(e, cells[c].flow) & Busy(e) & Room(e)
+      endexists
+  endexists;
+
+cover "successor without an owner"
+  exists c: cell_t do
+    Successor(c)
+    & !exists e: engine_t do Owns(e, cells[c].flow) endexists
+  endexists;
+
+cover "two parked cells of one flow"
+  exists f: flow_t do ParkedCount(f) = 2 endexists;
+
+cover "unparked successor in the pool"
+  exists c: cell_t do
+    cells[c].stage = STAGE_WAITING & cells[c].unparked & cells[c].ahead != 0
+  endexists;
+
+cover "completion taken while an earlier one of its flow waits for its write"
+  write_count > 1 & writes[0].flow = writes[1].flow;
+
+cover "skipped completion written"
+  write_count > 0 & writes[0].skip;
 
 cover "overlapping cell on an engine"
   exists e: engine_t do
