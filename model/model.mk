@@ -13,9 +13,11 @@ MODELS := spt_messages spt_pipeline
 
 .SECONDARY: $(MODELS:%=$(MODEL_BUILD)/%.c)
 
+# Every model runs, and the target fails at the end if any of them failed.
 .PHONY: model
 model: $(MODELS:%=$(MODEL_BUILD)/%)
-	@for name in $(MODELS); do \
+	@failed=""; \
+	for name in $(MODELS); do \
 	  echo "== $$name"; \
 	  start=$$(date +%s); \
 	  $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
@@ -25,9 +27,14 @@ model: $(MODELS:%=$(MODEL_BUILD)/%)
 	  echo "   $$(( $$(date +%s) - start )) s, log in $(MODEL_BUILD)/$$name.log"; \
 	  if [ $$status -ne 0 ]; then \
 	    grep -A3 -e "error trace for the error" $(MODEL_BUILD)/$$name.log; \
-	    exit 1; \
+	    grep -e "not hit" $(MODEL_BUILD)/$$name.log; \
+	    failed="$$failed $$name"; \
 	  fi; \
-	done
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "failed:$$failed"; \
+	  exit 1; \
+	fi
 
 $(MODEL_BUILD)/%.c: model/%.m model/model.mk
 	mkdir -p $(MODEL_BUILD)
