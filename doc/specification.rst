@@ -549,13 +549,14 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The order of cells in a flow is the main job of this block, so the dispatch,
-handoff and resolve protocol is model-checked with rumur. ``make model`` runs two
-Murphi models outside CI, each at the smallest size at which requests collide:
-two flows, two engines, three cells, two records and sequence numbers of 3
-bits. They check that every slot and record has one owner, that every start
-state and every state used by resolve is the true in-order state, that a flow's
-cells scan and its records leave in sequence order, and that nothing
-deadlocks. Each counterexample is turned into a testbench case.
+handoff and resolve protocol is model-checked with rumur. ``make model`` runs
+two Murphi models outside CI, each at the smallest size at which requests
+collide: two flows, two engines, three cells and two records. They check that
+every engine slot and record has one owner, that every start state, every
+state used by resolve and the state that a flow keeps once the tracker lets it
+go are the true in-order state, that a flow's cells scan and its records leave
+in sequence order, and that nothing deadlocks. Each counterexample is turned
+into a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -566,29 +567,97 @@ deadlocks. Each counterexample is turned into a testbench case.
    * - ``model/spt_messages.m``
      - the messages between ingress, dispatcher, engines, flow context,
        resolve, configuration and match output, one message a step in any
-       order, with table writes, flow writes and flow reads. A message that a
+       order, with table writes, flow writes and flow reads. It holds the
+       tracker's counts and state, engine ownership with the end state that an
+       idle engine keeps, chaining, handoff, parking (a pool of 2 and a park
+       store of 2), and completions as two messages, taken where the skip is
+       decided and written where the tracker's count falls. A message that a
        state does not expect is an error.
-     - timing, the automaton (a state stands for the stream position it
-       belongs to), more than two candidates, the 16-bit record sequence,
-       counters, resets and the FIFO beyond its entry
+     - timing (an issue may take any engine that the rules allow), the
+       automaton (a state stands for the stream position it belongs to, and a
+       one-unit cell stands for a tiny cell), sequence numbers wider than 3
+       bits, more than two candidates, the 16-bit record sequence, counters,
+       resets and the FIFO beyond its entry
    * - ``model/spt_pipeline.m``
-     - the dispatch, handoff and resolve pipeline cycle by cycle, with the
-       flow-context words, write buffer, pool, engine slots and records, and
+     - the dispatch, handoff and resolve pipeline cycle by cycle. It holds the
+       flow-context stages with the write buffer and the clash on one word,
+       completions ahead of dispatch with the skip decided in R, the pool of 3
+       in age order, the park store of 2, the tracker, issue in S1 and S2 with
+       exact slot counts and ownership, the engine slots with the kept address
+       and the output stall, the handoff stages, resolve and the records, and
        only the stalls and bypasses listed above. It also checks the two-cycle
-       in-order check and the handoff at t+3.
-     - the cell-buffer read and byte feed, more than one candidate, table and
-       flow writes (its only configuration cell is a flow read), unarmed
-       flows, back-pressure on the rescan queue, write-buffer capacity and
-       resets
+       in-order check, the chain at t+1 and the handoff at t+3.
+     - the cell-buffer read and byte feed (a cell looks up in the cycle after
+       it reaches a slot), sequence numbers wider than 4 bits and cells longer
+       than 5 lookups (so every owner ends within the 16 and 8 lookups of rule
+       2), more than one candidate, table and flow writes and unarmed flows
+       (its only configuration cell is a flow read), back-pressure on the
+       rescan queue, the capacity of the tracker, work queue, record prefetch
+       and write buffer, the cell-buffer full stall, the one-cycle lag of an
+       engine's idle flag, and resets
 
-With 4 threads the message model explores 4,170,547 states in 32 s and the
-pipeline model 1,743,103 states in 27 s; ``make model`` takes about two
-minutes with generating and compiling. Both found no error once two faults of
-the plan were fixed in them: completions of one flow written out of order
-(now taken oldest first, see Flow context) and a chained descriptor landing
-after its predecessor has left the engine (the dispatcher chains only while
-the predecessor has at least four lookups left).
+Both flows share one flow-context word, so every two operations in a row
+clash and the write buffer holds one word. The pipeline model reads the
+context in W rather than in M with the word of W forwarded. Both see the same
+values, because two operations on one word never follow each other. Every cell
+in the flow-context pipeline claims a pool entry and a parking place, so a
+cell can park only when the pool holds its waiting predecessor as well as the
+cell in flight. With three cells that takes a pool of 3 and a park store of 2.
+At this size the pipeline model's pool never fills, a flow parks one cell at
+most and a successor always has an owner, since each needs a fourth cell or a
+third engine. The message model reaches all three. A new cell in the pipeline
+model waits for every older pool entry of its flow, where the dispatcher
+leaves out an entry unparked in the cycle before its W, so the model does not
+let an early cell pass a just-unparked in-order cell of its flow.
 
+With 4 threads both models stop at the same error, the message model after
+169,003 states in 2 s and the pipeline model after 275,542 states in 5 s.
+``make model`` takes about two and a half minutes with generating and
+compiling, and fails. A completion skips the macros when the tracker counts
+more than one in-order cell of its flow in R, but the count falls only in W,
+three cycles later. When the last two completions of a flow are read within
+three cycles of each other, both see a count of 2 and both are skipped, so the
+flow context never gets the flow's state. Once the tracker lets the flow go,
+its next cell starts from the state that the flow had before those two cells,
+and resolve, a rescan and a flow read use that state as well. The shortest
+case is an in-order cell A followed by a 1-byte cell B of the same flow, with
+another engine empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - t
+     - last lookup of A
+   * - t+1
+     - A's completion is read in R and skipped, because the tracker counts A
+       and B
+   * - t+3
+     - B's only lookup, on the empty engine, from the handoff
+   * - t+4
+     - B's completion is read while A's is in W, the tracker still counts 2,
+       and it is skipped
+   * - t+7
+     - B's completion leaves W, and the tracker lets the flow go with the
+       flow context unchanged
+
+A directed bench run on the RTL, with a 16-byte and a 1-byte cell of one flow
+and a flow read after them, shows the same cycles, and the flow read returns
+the state from before the two cells. That case is not yet in ``tests/cases``.
+A 2-byte successor is read at t+5, after A's W, so it fails only when A's
+completion was read late, for example behind a resolve operation or an older
+completion. A chained successor cannot fail this way, because its last lookup
+waits until the owner's outputs have been free for two cycles.
+
+With the skip decided on the tracker's count less the flow's completions
+already between R and W (an edit of a copy of each model), the message model
+explores 6,825,659 states in 84 s and the pipeline model 2,351,181 states in
+58 s, with no error and every cover reached. The covers include a successor
+waiting on an empty engine, a successor chained in the owner's second slot and
+on an idle owner, a tiny successor waiting while its owner has a free slot, a
+parked cell and an unparked successor, a skipped completion, and a dispatch
+waiting behind a completion.
 
 Memories
 --------
