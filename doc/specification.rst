@@ -610,9 +610,10 @@ model waits for every older pool entry of its flow, where the dispatcher
 leaves out an entry unparked in the cycle before its W, so the model does not
 let an early cell pass a just-unparked in-order cell of its flow.
 
-With 4 threads both models stop at the same error, the message model after
-169,003 states in 2 s and the pipeline model after 275,542 states in 5 s.
-``make model`` takes about two and a half minutes with generating and
+With 4 threads both models stop at the same error within 20 s. The number of
+states explored before it depends on the threads' timing. In five runs of each
+it was 6,215 to 1,139,611 for the message model and 8,941 to 323,233 for the
+pipeline model. ``make model`` takes about three minutes with generating and
 compiling, and fails. A completion skips the macros when the tracker counts
 more than one in-order cell of its flow in R, but the count falls only in W,
 three cycles later. When the last two completions of a flow are read within
