@@ -691,6 +691,21 @@ begin
   return n;
 end;
 
+-- completions of the flow taken and not yet written
+function Taken(f: flow_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for i: cell_t do
+    if i < write_count then
+      if writes[i].flow = f then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 -- end of a run
 
 function Finished(): boolean;
@@ -997,8 +1012,10 @@ ruleset e: engine_t do
 
   -- Completions are taken in the order in which they were raised, because a
   -- handed-off successor can end before its predecessor's completion is
-  -- taken. One whose flow counts more than one in-order cell in flight skips
-  -- the macros, since a later completion writes the state.
+  -- taken. The tracker's count falls only when a completion is written, so
+  -- one skips the macros only when the count less the flow's completions
+  -- already taken shows a later in-order cell, whose completion writes the
+  -- state.
   rule "flow context takes completion"
     engines[e].completion.valid & done_order[0] = e
   ==>
@@ -1015,7 +1032,7 @@ ruleset e: engine_t do
     writes[write_count].flow := f;
     writes[write_count].first := engines[e].completion.first;
     writes[write_count].state := engines[e].completion.state;
-    writes[write_count].skip := flows[f].pending > 1;
+    writes[write_count].skip := flows[f].pending - Taken(f) > 1;
     write_count := write_count + 1;
     undefine engines[e].completion;
     engines[e].completion.valid := false;
