@@ -1797,13 +1797,28 @@ begin
   return s.stage_m.valid & s.stage_m.kind != OP_SKIP;
 end;
 
--- The oldest completion alone may ask. One whose flow counts more than one
--- in-order cell in flight skips the macros, so it neither clashes nor needs
--- buffer space.
-function SkipCompletion(): boolean;
+function Completing(o: op_r; t: track_t): boolean;
 begin
-  return s.done_count > 0
-         & s.tracker[s.engines[s.done_order[0]].completion.trk].pending > 1;
+  return o.valid & (o.kind = OP_COMPLETE | o.kind = OP_SKIP) & o.trk = t;
+end;
+
+-- The oldest completion alone may ask. It skips the macros, and so neither
+-- clashes nor needs buffer space, when the tracker's count less the flow's
+-- completions in M, C and W shows a later in-order cell. The count falls
+-- only in W.
+function SkipCompletion(): boolean;
+var t: track_t;
+var ahead: 0..3;
+begin
+  if s.done_count = 0 then
+    return false;
+  endif;
+  t := s.engines[s.done_order[0]].completion.trk;
+  ahead := 0;
+  if Completing(s.stage_m, t) then ahead := ahead + 1; endif;
+  if Completing(s.stage_c, t) then ahead := ahead + 1; endif;
+  if Completing(s.stage_w, t) then ahead := ahead + 1; endif;
+  return s.tracker[t].pending >= ahead + 2;
 end;
 
 function RetryCell(): cell_ref_t;
