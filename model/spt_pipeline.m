@@ -9,8 +9,9 @@
 -- flows share one flow-context word, so every two operations in a row clash
 -- and the buffer holds one word), the cell-buffer full stall (three slots for
 -- three cells), sequence numbers wider than 4 bits, cell lengths other than
--- 1, 2 and 5 lookups (so every owner ends within the 16 and 8 lookups of the
--- handoff rule), the one-cycle lag of an engine's idle flag, and resets.
+-- 1, 2 and 5 lookups (so every predecessor ends within the 16 and 8 lookups
+-- of the handoff rule), the one-cycle lag of an engine's idle flag, and
+-- resets.
 
 const
   FLOWS: 2;
@@ -30,6 +31,8 @@ const
   MAX_LEN: 5;
   MAX_OFFSET: 3;
   CHAIN_MIN: 3;
+  HAND_LEFT: 16;
+  HAND_SHORT: 8;
   CALM: 2;
   SOURCES: ENGINES + 2;
   WRONG: 16;
@@ -74,6 +77,8 @@ type
   config_phase_t: enum {CONFIG_IDLE, CONFIG_READ, CONFIG_RESPOND};
 
   -- A pool entry with unparked set waits for no older entry of its flow.
+  -- A waiting in-order entry holds its flow's handle (pred, live until that
+  -- cell makes its last lookup).
   cell_r: record
     stage: stage_t;
     config: boolean;
@@ -88,6 +93,8 @@ type
     trk: track_t;
     ahead: count_t;
     unparked: boolean;
+    pred_live: boolean;
+    pred: cell_t;
   end;
 
   -- behind: a chained cell that moved up from the second slot when its
@@ -187,12 +194,15 @@ type
     trk: track_t;
   end;
 
+  -- pred: the flow's last issued in-order cell, the handle's cell
   tracker_r: record
     valid: boolean;
     flow: flow_t;
     pending: count_t;
     early: count_t;
     state: state_t;
+    pred_live: boolean;
+    pred: cell_t;
   end;
 
   -- flow-context word fields of one flow
@@ -606,6 +616,7 @@ begin
     n.tracker[hit].pending := 0;
     n.tracker[hit].early := 0;
     n.tracker[hit].state := state;
+    n.tracker[hit].pred_live := false;
   endif;
   t := hit;
 end;
@@ -636,11 +647,6 @@ begin
   if s.engines[e].desc.valid then k := k + 1; endif;
   if s.issue.valid & s.issue.engine = e then k := k + 1; endif;
   return k;
-end;
-
-function Flight(e: engine_t): boolean;
-begin
-  return s.engines[e].desc.valid | (s.issue.valid & s.issue.engine = e);
 end;
 
 function Owns(e: engine_t; t: track_t): boolean;
@@ -693,31 +699,62 @@ begin
   return s.cells[c].len < CHAIN_MIN;
 end;
 
+function EmptyEngine(e: engine_t): boolean;
+begin
+  return Used(e) = 0 & !Reserved(e);
+end;
+
+function AnyEmpty(): boolean;
+begin
+  return exists e: engine_t do EmptyEngine(e) endexists;
+end;
+
+-- A tiny cell chains on a busy owner only while no engine is empty.
 function CanChain(c: cell_t): boolean;
 begin
   return Successor(c)
          & exists e: engine_t do
-             Owns(e, s.cells[c].trk) & Used(e) < 2 & !(Tiny(c) & Used(e) > 0)
+             Owns(e, s.cells[c].trk) & Used(e) < 2
+             & !(Tiny(c) & AnyEmpty() & Used(e) > 0)
            endexists;
 end;
 
--- The owner ends its last cell within 16 lookups at every size of the model,
--- so only the descriptor on its way keeps an empty engine from waiting.
+-- The predecessor that the handle names has reached its engine and ends
+-- within 16 lookups, or within 8 and 8 behind the engine's active cell.
+-- Every cell of the model is that short, so only a predecessor on its way
+-- keeps an empty engine from waiting.
+function PredNear(p: cell_t): boolean;
+begin
+  return exists e: engine_t do
+           (Holds(s.engines[e].active, p)
+            & s.engines[e].active.left <= HAND_LEFT)
+           | (Holds(s.engines[e].second, p)
+              & s.engines[e].active.left <= HAND_SHORT
+              & s.cells[p].len <= HAND_SHORT)
+         endexists;
+end;
+
+function PredEngine(p: cell_t): engine_ref_t;
+var o: engine_ref_t;
+begin
+  o := ENGINES;
+  for e: engine_t do
+    if Holds(s.engines[e].active, p) | Holds(s.engines[e].second, p) then
+      o := e;
+    endif;
+  endfor;
+  return o;
+end;
+
+-- When the owner has no free slot, another cell follows the predecessor,
+-- or the cell is tiny.
 function CanHand(c: cell_t): boolean;
 begin
-  return Successor(c)
-         & (exists e: engine_t do
-              Owns(e, s.cells[c].trk) & Used(e) > 0 & !Flight(e)
-            endexists)
+  return Successor(c) & s.cells[c].pred_live & PredNear(s.cells[c].pred)
          & (Tiny(c)
             | !exists e: engine_t do
                  Owns(e, s.cells[c].trk) & Used(e) < 2
                endexists);
-end;
-
-function EmptyEngine(e: engine_t): boolean;
-begin
-  return Used(e) = 0 & !Reserved(e);
 end;
 
 function OpenEngine(e: engine_t): boolean;
@@ -763,18 +800,6 @@ begin
     endif;
   endfor;
   return best;
-end;
-
-function OwnerOf(t: track_t): engine_ref_t;
-var o: engine_ref_t;
-begin
-  o := ENGINES;
-  for e: engine_t do
-    if Owns(e, t) then
-      o := e;
-    endif;
-  endfor;
-  return o;
 end;
 
 -- flow-context pipeline occupancy
@@ -1020,6 +1045,24 @@ end;
 
 -- engines
 
+-- A handle stops naming its cell once the cell has made its last lookup.
+procedure Unlive(var n: system_r; c: cell_t);
+begin
+  for t: track_t do
+    if n.tracker[t].valid & n.tracker[t].pred_live & n.tracker[t].pred = c then
+      n.tracker[t].pred_live := false;
+      undefine n.tracker[t].pred;
+    endif;
+  endfor;
+  for o: cell_t do
+    if n.cells[o].stage = STAGE_READY & n.cells[o].class != EARLY
+       & n.cells[o].pred_live & n.cells[o].pred = c then
+      n.cells[o].pred_live := false;
+      undefine n.cells[o].pred;
+    endif;
+  endfor;
+end;
+
 procedure Engine(var n: system_r; e: engine_t);
 var w: work_r;
 var d: work_r;
@@ -1095,6 +1138,7 @@ begin
         if Ordered(c) then
           assert !s.engines[e].completion.valid & !s.engines[e].match.valid "engine ended a cell while its completion or match was held";
           order_last := true;
+          Unlive(n, c);
           last := w.state;
           n.scanned[f] := w.pos;
           n.since[f] := 1;
@@ -1447,6 +1491,17 @@ end;
 
 -- dispatcher: W stage of a dispatch or a retry
 
+-- An in-order entry copies its flow's handle as it enters the pool, with
+-- this cycle's changes.
+procedure CopyHandle(var n: system_r; c: cell_t; t: track_t);
+begin
+  n.cells[c].pred_live := n.tracker[t].pred_live;
+  undefine n.cells[c].pred;
+  if n.tracker[t].pred_live then
+    n.cells[c].pred := n.tracker[t].pred;
+  endif;
+end;
+
 procedure Drop(var n: system_r; c: cell_t; retry: boolean);
 begin
   if retry then
@@ -1531,6 +1586,7 @@ begin
       else
         n.cells[c].ahead := ahead;
         n.cells[c].stage := STAGE_READY;
+        CopyHandle(n, c, t);
         if !retry then
           PoolAdd(n, c);
         endif;
@@ -1657,6 +1713,7 @@ begin
     n.cells[c].stage := STAGE_READY;
     n.cells[c].unparked := true;
     n.cells[c].ahead := ahead;
+    CopyHandle(n, c, t);
     PoolAdd(n, c);
   endif;
 
@@ -1704,6 +1761,8 @@ begin
     n.cells[c].stage := STAGE_SENT;
     undefine n.cells[c].ahead;
     n.cells[c].unparked := false;
+    undefine n.cells[c].pred_live;
+    undefine n.cells[c].pred;
     PoolRemove(n, c);
   endif;
 end;
@@ -1747,7 +1806,7 @@ begin
       endif;
       if pick != CELLS then
         start := FROM_HANDOFF;
-        from := OwnerOf(s.cells[pick].trk);
+        from := PredEngine(s.cells[pick].pred);
       else
         if target = ENGINES then
           target := PickOpen();
@@ -1786,6 +1845,19 @@ begin
           n.engines[e].owner := false;
         endif;
       endfor;
+
+      -- the flow's handle, in the tracker and in its waiting entries
+      if Ordered(pick) then
+        n.tracker[t].pred_live := true;
+        n.tracker[t].pred := pick;
+        for c: cell_t do
+          if c != pick & n.cells[c].stage = STAGE_READY
+             & n.cells[c].class != EARLY & n.cells[c].trk = t then
+            n.cells[c].pred_live := true;
+            n.cells[c].pred := pick;
+          endif;
+        endfor;
+      endif;
     endif;
   endif;
 end;
@@ -2090,6 +2162,25 @@ invariant "a due flow is waiting for resolve"
     -> s.wanted[f]
   endforall;
 
+-- A handle names the flow's last issued in-order cell until that cell's last
+-- lookup, and every waiting in-order entry holds the tracker's handle.
+invariant "a live handle names an issued in-order cell of its flow"
+  forall t: track_t do
+    (s.tracker[t].valid & s.tracker[t].pred_live)
+    -> ((s.cells[s.tracker[t].pred].stage = STAGE_ISSUING
+         | s.cells[s.tracker[t].pred].stage = STAGE_SENT)
+        & Ordered(s.tracker[t].pred)
+        & s.cells[s.tracker[t].pred].flow = s.tracker[t].flow)
+  endforall;
+
+invariant "a waiting in-order entry holds its flow's handle"
+  forall c: cell_t do
+    (s.cells[c].stage = STAGE_READY & Ordered(c))
+    -> (s.cells[c].pred_live = s.tracker[s.cells[c].trk].pred_live
+        & (s.cells[c].pred_live
+           -> s.cells[c].pred = s.tracker[s.cells[c].trk].pred))
+  endforall;
+
 -- The last completion of a flow writes its state, so once the tracker lets
 -- the flow go, the context holds the end state of its last scanned cell.
 invariant "a flow with no cell in flight holds its true state"
@@ -2117,6 +2208,20 @@ cover "successor chained on an idle owner"
     & !s.engines[e].active.valid
   endexists;
 
+cover "successor may take an empty engine while its predecessor is second on its engine"
+  exists c: cell_t do
+    CanHand(c) & AnyEmpty()
+    & exists e: engine_t do Holds(s.engines[e].second, s.cells[c].pred) endexists
+  endexists;
+
+cover "tiny successor chains on a busy owner while no engine is empty"
+  exists c: cell_t do
+    CanChain(c) & Tiny(c)
+    & exists e: engine_t do
+        Owns(e, s.cells[c].trk) & Used(e) = 1
+      endexists
+  endexists;
+
 cover "tiny successor waits for an empty engine while its owner has a free slot"
   exists c: cell_t do
     Successor(c) & Tiny(c)
@@ -2135,6 +2240,13 @@ cover "unparked successor in the pool"
 
 cover "skipped completion"
   s.stage_w.valid & s.stage_w.kind = OP_SKIP;
+
+cover "completion writes the state behind a skipped one of its flow"
+  s.stage_w.valid & s.stage_w.kind = OP_SKIP
+  & ((s.stage_c.valid & s.stage_c.kind = OP_COMPLETE
+      & s.stage_c.trk = s.stage_w.trk)
+     | (s.stage_m.valid & s.stage_m.kind = OP_COMPLETE
+        & s.stage_m.trk = s.stage_w.trk));
 
 cover "dispatch waits behind a completion"
   GrantKind() = 2 & DispatchAsks() & !Clash();
