@@ -1,12 +1,14 @@
 -- Bolero-SPT ordering protocol, one message at a time.
 --
--- Left out: timing (units move in any order, one message a step, and an
--- issue may take any engine that the rules allow), the automaton (a state is
--- the stream position that it belongs to), more than two candidates,
--- sequence numbers wider than 3 bits (one unit stands for a cell length, and
--- a one-unit cell stands for a tiny cell of one or two bytes), the 16-bit
--- record field, the cell-buffer full stall (three slots for three cells),
--- counters, resets, and the match FIFO after a record enters it.
+-- Left out: timing (units move in any order, one message a step, an issue
+-- may take any engine that the rules allow, and a successor may wait on an
+-- empty engine however many lookups its predecessor has left), the order of
+-- the flow-context port, the automaton (a state is the stream position that
+-- it belongs to), more than two candidates, sequence numbers wider than 3
+-- bits (one unit stands for a cell length, and a one-unit cell stands for a
+-- tiny cell of one or two bytes), the 16-bit record field, the cell-buffer
+-- full stall (three slots for three cells), counters, resets, and the match
+-- FIFO after a record enters it.
 
 const
   FLOWS: 2;
@@ -139,6 +141,8 @@ type
     skip: boolean;
   end;
 
+  -- pending, early, recent and the handle (pred, live until the cell ends)
+  -- are the tracker's; the rest is the flow context
   flow_r: record
     expect: seq_t;
     state: state_t;
@@ -153,6 +157,8 @@ type
     pending: count_t;
     early: count_t;
     recent: state_t;
+    pred_live: boolean;
+    pred: cell_t;
     queued: boolean;
   end;
 
@@ -401,6 +407,29 @@ begin
          endexists;
 end;
 
+-- An engine that is empty and not reserved.
+function AnyEmpty(): boolean;
+begin
+  return exists o: engine_t do !Busy(o) & !Reserved(o) endexists;
+end;
+
+-- engine that holds the flow's last issued in-order cell
+function PredEngine(f: flow_t): engine_t;
+var p: engine_t;
+var found: boolean;
+begin
+  found := false;
+  for e: engine_t do
+    if (engines[e].active.valid & engines[e].active.cell = flows[f].pred)
+       | (engines[e].second.valid & engines[e].second.cell = flows[f].pred) then
+      p := e;
+      found := true;
+    endif;
+  endfor;
+  assert found "handle of a cell that is on no engine";
+  return p;
+end;
+
 function Waits(f: flow_t): boolean;
 begin
   return exists c: cell_t do
@@ -440,11 +469,13 @@ begin
 end;
 
 -- The tracker takes the flow's state from the context when it starts to
--- count the flow.
+-- count the flow, with no handle.
 procedure Count(f: flow_t);
 begin
   if !InFlight(f) then
     flows[f].recent := flows[f].state;
+    flows[f].pred_live := false;
+    undefine flows[f].pred;
   endif;
 end;
 
@@ -638,6 +669,11 @@ begin
     engines[e].second := w;
   else
     engines[e].active := w;
+  endif;
+
+  if Ordered(c) then
+    flows[cells[c].flow].pred_live := true;
+    flows[cells[c].flow].pred := c;
   endif;
 
   -- ownership: the engine's last cell, taken from others by a newer
@@ -839,23 +875,26 @@ ruleset c: cell_t; e: engine_t do
     Place(c, e, FROM_STATE, e);
   end;
 
-  -- on the owner, also after the predecessor ended, but a tiny cell only on
-  -- an idle owner
+  -- on the owner, also after the predecessor ended, but a tiny cell on a
+  -- busy owner only while no engine is empty
   rule "dispatcher chains successor on its owner"
-    Successor(c) & Owns(e, cells[c].flow) & Room(e) & !(Tiny(c) & Busy(e))
+    Successor(c) & Owns(e, cells[c].flow) & Room(e)
+    & !(Tiny(c) & Busy(e) & AnyEmpty())
   ==>
   begin
     Place(c, e, FROM_CHAIN, e);
   end;
-end;
 
-ruleset c: cell_t; e: engine_t; o: engine_t do
+  -- when the owner has no room, another cell follows the predecessor, or the
+  -- cell is tiny, for the end of the predecessor that its handle names
   rule "dispatcher hands successor to an empty engine"
-    Successor(c) & Owns(e, cells[c].flow) & Busy(e) & (Tiny(c) | !Room(e))
-    & o != e & !Busy(o) & !Reserved(o)
+    Successor(c) & flows[cells[c].flow].pred_live
+    & (Tiny(c)
+       | !exists o: engine_t do Owns(o, cells[c].flow) & Room(o) endexists)
+    & !Busy(e) & !Reserved(e)
   ==>
   begin
-    Place(c, o, FROM_HANDOFF, e);
+    Place(c, e, FROM_HANDOFF, PredEngine(cells[c].flow));
   end;
 end;
 
@@ -928,6 +967,10 @@ ruleset e: engine_t do
     c := engines[e].active.cell;
     f := cells[c].flow;
     if Ordered(c) then
+      if flows[f].pred_live & flows[f].pred = c then
+        flows[f].pred_live := false;
+        undefine flows[f].pred;
+      endif;
       last := engines[e].active.state;
       scanned[f] := engines[e].active.pos;
       engines[e].completion.valid := true;
@@ -1389,6 +1432,14 @@ invariant "successor missed its predecessor's end-state broadcast"
        != cells[engines[e].active.cell].first
   endforall;
 
+-- The handle names the flow's last issued in-order cell until it ends.
+invariant "a live handle names an issued in-order cell of its flow"
+  forall f: flow_t do
+    flows[f].pred_live
+    -> (cells[flows[f].pred].stage = STAGE_ISSUED & Ordered(flows[f].pred)
+        & cells[flows[f].pred].flow = f)
+  endforall;
+
 -- The last completion of a flow writes its state, so once the tracker lets
 -- the flow go, the context holds the end state of its last scanned cell.
 invariant "a flow with no cell in flight holds its true state"
@@ -1433,6 +1484,7 @@ begin
     flows[f].due := false;
     flows[f].pending := 0;
     flows[f].early := 0;
+    flows[f].pred_live := false;
     flows[f].queued := false;
     scanned[f] := Base(f);
     last_match[f] := -1;
@@ -1488,6 +1540,28 @@ cover "tiny successor waits for an empty engine while its owner has a free slot"
       endexists
   endexists;
 
+cover "successor may take an empty engine while another cell follows its predecessor"
+  exists c: cell_t do
+    Successor(c) & flows[cells[c].flow].pred_live & AnyEmpty()
+    & !exists e: engine_t do Owns(e, cells[c].flow) endexists
+  endexists;
+
+cover "successor waits on an empty engine for a predecessor that is second on its engine"
+  exists e: engine_t do
+    engines[e].active.valid & engines[e].active.waiting
+    & engines[engines[e].active.from].second.valid
+    & Ordered(engines[engines[e].active.from].second.cell)
+    & cells[engines[engines[e].active.from].second.cell].flow
+      = cells[engines[e].active.cell].flow
+  endexists;
+
+cover "tiny successor chained on a busy owner while no engine is empty"
+  exists e: engine_t do
+    engines[e].second.valid & engines[e].second.start = FROM_CHAIN
+    & Tiny(engines[e].second.cell)
+    & forall o: engine_t do Busy(o) endforall
+  endexists;
+
 cover "successor without an owner"
   exists c: cell_t do
     Successor(c)
@@ -1507,6 +1581,10 @@ cover "completion taken while an earlier one of its flow waits for its write"
 
 cover "skipped completion written"
   write_count > 0 & writes[0].skip;
+
+cover "completion taken to write behind a skipped one of its flow"
+  write_count > 1 & writes[0].flow = writes[1].flow
+  & writes[0].skip & !writes[1].skip;
 
 cover "overlapping cell on an engine"
   exists e: engine_t do
