@@ -5,13 +5,15 @@
 -- checked), more than one candidate, table writes, flow writes and unarmed
 -- flows (the only configuration cell is a flow read, taken straight from the
 -- context behind the barrier), the rescan queue's ready (always high), the
--- capacity of the tracker, work queue, record prefetch and write buffer (both
--- flows share one flow-context word, so every two operations in a row clash
--- and the buffer holds one word), the cell-buffer full stall (three slots for
--- three cells), sequence numbers wider than 4 bits, cell lengths other than
--- 1, 2 and 5 lookups (so every predecessor ends within the 16 and 8 lookups
--- of the handoff rule), the one-cycle lag of an engine's idle flag, and
--- resets.
+-- capacity of the tracker, work queue, record prefetch and write buffer (the
+-- buffer writes back every word in the first cycle without a read), the
+-- cell-buffer full stall (three slots for three cells), sequence numbers
+-- wider than 4 bits, cell lengths other than 1, 2 and 5 lookups (so every
+-- predecessor ends within the 16 and 8 lookups of the handoff rule), the
+-- one-cycle lag of an engine's idle flag, and resets. Each run has both
+-- flows in one flow-context word, where every two operations in a row clash,
+-- or one word each, where a completion goes ahead of the other flow's
+-- dispatch.
 
 const
   FLOWS: 2;
@@ -264,6 +266,9 @@ type
   end;
 
   system_r: record
+    -- flow-context words: both flows in one, or one each
+    shared: boolean;
+
     -- ingress
     cells: array [cell_t] of cell_r;
     generated: count_t;
@@ -1864,9 +1869,19 @@ end;
 
 -- flow-context port: resolve, then completions, then dispatch
 
-function Clash(): boolean;
+function Word(f: flow_t): flow_t;
 begin
-  return s.stage_m.valid & s.stage_m.kind != OP_SKIP;
+  if s.shared then
+    return 0;
+  endif;
+  return f;
+end;
+
+-- An operation may not follow one on its word in the next cycle.
+function Clash(f: flow_t): boolean;
+begin
+  return s.stage_m.valid & s.stage_m.kind != OP_SKIP
+         & Word(s.stage_m.flow) = Word(f);
 end;
 
 function Completing(o: op_r; t: track_t): boolean;
@@ -1923,16 +1938,43 @@ begin
          & (RetryCell() != CELLS | (new_cell & POOL - s.pool_count > claim));
 end;
 
+function DispatchFlow(): flow_t;
+var retry: cell_ref_t;
+begin
+  retry := RetryCell();
+  if retry != CELLS then
+    return s.cells[retry].flow;
+  endif;
+  return s.cells[s.queue[0]].flow;
+end;
+
+function CompletionAsks(): boolean;
+begin
+  return s.done_count > 0
+         & (SkipCompletion()
+            | !Clash(s.engines[s.done_order[0]].completion.flow));
+end;
+
+function DispatchGoes(): boolean;
+begin
+  return DispatchAsks() & !Clash(DispatchFlow());
+end;
+
+-- A dispatch to the completion's own word goes first, because the
+-- completion would block it for two cycles.
 function GrantKind(): 0..3;
 begin
   if (s.resolve.phase = RESOLVE_CTX_READ | s.resolve.phase = RESOLVE_CTX_WRITE)
-     & !Clash() then
+     & !Clash(s.resolve.flow) then
     return 1;
   endif;
-  if s.done_count > 0 & (SkipCompletion() | !Clash()) then
+  if CompletionAsks()
+     & !(DispatchGoes()
+         & Word(DispatchFlow())
+           = Word(s.engines[s.done_order[0]].completion.flow)) then
     return 2;
   endif;
-  if DispatchAsks() & !Clash() then
+  if DispatchGoes() then
     return 3;
   endif;
   return 0;
@@ -2249,7 +2291,10 @@ cover "completion writes the state behind a skipped one of its flow"
         & s.stage_m.trk = s.stage_w.trk));
 
 cover "dispatch waits behind a completion"
-  GrantKind() = 2 & DispatchAsks() & !Clash();
+  GrantKind() = 2 & DispatchGoes();
+
+cover "dispatch to the completion's own word goes first"
+  GrantKind() = 3 & CompletionAsks();
 
 cover "classification reads a buffered expected sequence"
   s.stage_w.valid & s.stage_w.kind = OP_DISPATCH
@@ -2282,9 +2327,10 @@ cover "engine stalled on held outputs"
 cover "configuration response raised"
   s.response.valid;
 
-procedure Reset();
+procedure Reset(shared: boolean);
 begin
   undefine s;
+  s.shared := shared;
   for c: cell_t do
     s.cells[c].stage := STAGE_NEW;
   endfor;
@@ -2351,11 +2397,15 @@ end;
 rule "drained run starts again"
   Drained() & s.generated = CELLS
 ==>
+var shared: boolean;
 begin
-  Reset();
+  shared := s.shared;
+  Reset(shared);
 end;
 
-startstate "idle after the sweep"
-begin
-  Reset();
+ruleset shared: boolean do
+  startstate "idle after the sweep"
+  begin
+    Reset(shared);
+  end;
 end;
