@@ -326,15 +326,19 @@ context otherwise. Both can go into any free slot that is not reserved, and the 
 chosen before second slots, and among them first those whose completion and
 match outputs are free, then those that own no flow.
 
-**Parked cells.** The pool of 8 holds at most one waiting in-order cell of a
-flow. A later in-order cell of the same flow is parked instead, in a list of
-the flow's cells that hangs off its tracker entry, in a store of 32 entries.
-When the flow has no cell waiting in the pool, the head of its list moves
-into the pool, one flow every other cycle. A burst of one flow therefore waits
-outside the pool while other flows pass it. For example, 32 back-to-back
+**Parked cells.** A new in-order cell is parked when its flow already has a
+cell waiting in the pool, in its park list or on its way back to the pool, so
+among new cells the pool of 8 holds at most one waiting in-order cell of a
+flow. The park list of a flow hangs off its tracker entry, in a store of 32
+entries. When the flow has no cell waiting in the pool, the head of its list
+moves into the pool, one flow every other cycle. A burst of one flow therefore
+waits outside the pool while other flows pass it. For example, 32 back-to-back
 64-byte cells of one flow followed by 56 cells of seven other flows in turn
 take the first engine for about 2,000 cycles, and the other flows' cells are
-scanned on the remaining engines as they arrive.
+scanned on the remaining engines as they arrive. Held cells are never parked.
+Once resolve releases them, they go down the flow-context pipeline again from
+their own pool entries, so several in-order cells of one flow can then wait in
+the pool, each behind the older ones of its flow.
 
 A cell is dispatched only after its last beat is written, so a successor can
 start no earlier than its own dispatch allows. For back-to-back cells of one
