@@ -587,8 +587,10 @@ collide: two flows, two engines, three cells and two records. They check that
 every engine slot and record has one owner, that every start state, every
 state used by resolve and the state that a flow keeps once the tracker lets it
 go are the true in-order state, that a flow's cells scan and its records leave
-in sequence order, and that nothing deadlocks. Each counterexample is turned
-into a testbench case.
+in sequence order, that a successor waiting on an empty engine gets its
+predecessor's end broadcast, that a live handle names an issued in-order cell
+of its flow, and that nothing deadlocks. Each counterexample is turned into a
+testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -600,58 +602,94 @@ into a testbench case.
      - the messages between ingress, dispatcher, engines, flow context,
        resolve, configuration and match output, one message a step in any
        order, with table writes, flow writes and flow reads. It holds the
-       tracker's counts and state, engine ownership with the end state that an
-       idle engine keeps, chaining, handoff, parking (a pool of 2 and a park
-       store of 2), and completions as two messages, taken where the skip is
-       decided and written where the tracker's count falls. A message that a
-       state does not expect is an error.
-     - timing (an issue may take any engine that the rules allow), the
-       automaton (a state stands for the stream position it belongs to, and a
-       one-unit cell stands for a tiny cell), sequence numbers wider than 3
+       tracker's counts, state and handle, engine ownership with the end
+       state that an idle engine keeps, the rules of engine assignment
+       (chain on the owner, a tiny successor on a busy owner only while no
+       engine is empty, and the handoff to an empty engine from the engine
+       that the handle names), parking (a pool of 2 and a park store of 2),
+       and completions as two messages, taken where the skip is decided and
+       written where the tracker's count falls. A message that a state does
+       not expect is an error.
+     - timing (an issue may take any engine that the rules allow, and a
+       successor may wait on an empty engine however many lookups its
+       predecessor has left), the order of the flow-context port, the
+       automaton (a state stands for the stream position it belongs to, and
+       a one-unit cell stands for a tiny cell), sequence numbers wider than 3
        bits, more than two candidates, the 16-bit record sequence, counters,
        resets and the FIFO beyond its entry
    * - ``model/spt_pipeline.m``
      - the dispatch, handoff and resolve pipeline cycle by cycle. It holds the
-       flow-context stages with the write buffer and the clash on one word,
-       completions ahead of dispatch with the skip decided in R, the pool of 3
-       in age order, the park store of 2, the tracker, issue in S1 and S2 with
-       exact slot counts and ownership, the engine slots with the kept address
-       and the output stall, the handoff stages, resolve and the records, and
-       only the stalls and bypasses listed above. It also checks the two-cycle
-       in-order check, the chain at t+1 and the handoff at t+3.
+       flow-context stages with the write buffer and the clash of two
+       operations on one word, the port order (resolve, then completions,
+       then dispatch, except that a dispatch to the completion's own word
+       goes first), the skip decided in R, the pool of 3 in age order with
+       each waiting entry's copy of the handle, the park store of 2, the
+       tracker, issue in S1 and S2 with exact slot counts and ownership, the
+       engine slots with the kept address and the output stall, the handoff
+       stages, resolve and the records, and only the stalls and bypasses
+       listed above. It also checks the two-cycle in-order check, the chain
+       at t+1 and the handoff at t+3.
      - the cell-buffer read and byte feed (a cell looks up in the cycle after
-       it reaches a slot), sequence numbers wider than 4 bits and cells longer
-       than 5 lookups (so every owner ends within the 16 and 8 lookups of rule
-       2), more than one candidate, table and flow writes and unarmed flows
-       (its only configuration cell is a flow read), back-pressure on the
-       rescan queue, the capacity of the tracker, work queue, record prefetch
-       and write buffer, the cell-buffer full stall, the one-cycle lag of an
-       engine's idle flag, and resets
+       it reaches a slot), sequence numbers wider than 4 bits and cells
+       longer than 5 lookups (so a predecessor that has reached its engine is
+       always within the 16 and 8 lookups of rule 2), more than one
+       candidate, table and flow writes and unarmed flows (its only
+       configuration cell is a flow read), back-pressure on the rescan queue,
+       the capacity of the tracker, work queue, record prefetch and write
+       buffer (which writes back every word in the first cycle without a
+       read), the cell-buffer full stall, the one-cycle lag of an engine's
+       idle flag, and resets
 
-Both flows share one flow-context word, so every two operations in a row
-clash and the write buffer holds one word. The pipeline model reads the
-context in W rather than in M with the word of W forwarded. Both see the same
-values, because two operations on one word never follow each other. Every cell
-in the flow-context pipeline claims a pool entry and a parking place, so a
-cell can park only when the pool holds its waiting predecessor as well as the
-cell in flight. With three cells that takes a pool of 3 and a park store of 2.
-At this size the pipeline model's pool never fills, a flow parks one cell at
-most and a successor always has an owner, since each needs a fourth cell or a
-third engine. The message model reaches all three. A new cell in the pipeline
-model waits for every older pool entry of its flow, where the dispatcher
-leaves out an entry unparked in the cycle before its W, so the model does not
-let an early cell pass a just-unparked in-order cell of its flow.
+Each pipeline run starts with one of two layouts of the flow-context words.
+With both flows in one word, every two operations in a row clash and a
+dispatch that can go always goes ahead of a waiting completion. With one word for each
+flow, only operations of the same flow clash, and a completion goes ahead of
+the other flow's dispatch. The model reads the context in W rather than in M
+with the word of W forwarded. Both see the same values, because two
+operations on one word never follow each other. Every cell in the
+flow-context pipeline claims a pool entry and a parking place, so a cell can
+park only when the pool holds its waiting predecessor as well as the cell in
+flight. With three cells that takes a pool of 3 and a park store of 2.
 
-With 4 threads both models stop at the same error within 20 s. The number of
-states explored before it depends on the threads' timing. In five runs of each
-it was 6,215 to 1,139,611 for the message model and 8,941 to 323,233 for the
-pipeline model. ``make model`` takes about three minutes with generating and
-compiling, and fails. A completion skips the macros when the tracker counts
-more than one in-order cell of its flow in R, but the count falls only in W,
-three cycles later. When the last two completions of a flow are read within
-three cycles of each other, both see a count of 2 and both are skipped, so the
-flow context never gets the flow's state. Once the tracker lets the flow go,
-its next cell starts from the state that the flow had before those two cells,
+The dispatcher names a flow's last issued in-order cell by its engine and its
+place in that engine's order of cells. The pipeline model names the cell
+itself, clears the handle in the cycle of the cell's last lookup, copies it
+into a pool entry as the entry is written or unparked and updates the entry
+at every issue of its flow, as the dispatcher does. In the message model a
+cell's last lookup, end broadcast and completion are one message, so its
+handle stays live until then. That lets a successor wait on an empty engine
+a little later than the dispatcher would, and it still gets the broadcast.
+
+At this size the pipeline model's pool never fills and a flow parks one cell
+at most, since each needs a fourth cell or a third engine. For the same
+reason a successor there never finds another cell placed behind a
+predecessor that has not yet ended, because that cell would have taken the
+empty engine. The message model, in which an issue may take any engine,
+reaches all three. A new cell in the pipeline model waits for every older
+pool entry of its flow, where the dispatcher leaves out an entry unparked in
+the cycle before its W, so the model does not let an early cell pass a
+just-unparked in-order cell of its flow.
+
+With 4 threads the message model explores 6,846,979 states in 80 s and the
+pipeline model 5,242,627 states in 159 s over both layouts, with no error and
+every cover reached. Earlier runs of the same state spaces on a loaded
+machine took up to 103 s and 208 s. ``make model`` takes about eight minutes
+with generating and compiling. The covers include a successor waiting on an
+empty engine, also for a predecessor that is second on its engine, a
+successor chained in the owner's second slot and on an idle owner, a tiny
+successor chained on a busy owner while no engine is empty and one waiting
+while its owner has a free slot, a parked cell and an unparked successor, a
+skipped completion followed by a completion of its flow that writes the
+state, a dispatch waiting behind a completion, and a dispatch to the
+completion's own word going first.
+
+Both models found one error in an earlier skip rule, under which a
+completion skipped the macros whenever the tracker counted more than one
+in-order cell of its flow in R. The count falls only in W, three cycles
+later. When the last two completions of a flow are read within three cycles
+of each other, both see a count of 2 and both are skipped, so the flow
+context never gets the flow's state. Once the tracker lets the flow go, its
+next cell starts from the state that the flow had before those two cells,
 and resolve, a rescan and a flow read use that state as well. The shortest
 case is an in-order cell A followed by a 1-byte cell B of the same flow, with
 another engine empty.
@@ -676,21 +714,15 @@ another engine empty.
        flow context unchanged
 
 A directed bench run on the RTL, with a 16-byte and a 1-byte cell of one flow
-and a flow read after them, shows the same cycles, and the flow read returns
-the state from before the two cells. That case is not yet in ``tests/cases``.
-A 2-byte successor is read at t+5, after A's W, so it fails only when A's
-completion was read late, for example behind a resolve operation or an older
-completion. A chained successor cannot fail this way, because its last lookup
-waits until the owner's outputs have been free for two cycles.
-
-With the skip decided on the tracker's count less the flow's completions
-already between R and W (an edit of a copy of each model), the message model
-explores 6,825,659 states in 84 s and the pipeline model 2,351,181 states in
-58 s, with no error and every cover reached. The covers include a successor
-waiting on an empty engine, a successor chained in the owner's second slot and
-on an idle owner, a tiny successor waiting while its owner has a free slot, a
-parked cell and an unparked successor, a skipped completion, and a dispatch
-waiting behind a completion.
+and a flow read after them, showed the same cycles, and the flow read
+returned the state from before the two cells. A 2-byte successor is read at
+t+5, after A's W, so it fails only when A's completion was read late, for
+example behind a resolve operation or an older completion. A chained
+successor cannot fail this way, because its last lookup waits until the
+owner's outputs have been free for two cycles. The skip now takes the flow's
+completions in M, C and W off the count (section Flow context), and at B's
+read that leaves 1, so B writes the state. The mixed bench case holds a
+stream of tiny cells of four flows under other flows' completions.
 
 Memories
 --------
