@@ -642,14 +642,14 @@ testbench case.
 
 Each pipeline run starts with one of two layouts of the flow-context words.
 With both flows in one word, every two operations in a row clash and a
-dispatch that can go always goes ahead of a waiting completion. With one word for each
-flow, only operations of the same flow clash, and a completion goes ahead of
-the other flow's dispatch. The model reads the context in W rather than in M
-with the word of W forwarded. Both see the same values, because two
-operations on one word never follow each other. Every cell in the
-flow-context pipeline claims a pool entry and a parking place, so a cell can
-park only when the pool holds its waiting predecessor as well as the cell in
-flight. With three cells that takes a pool of 3 and a park store of 2.
+dispatch that can go always goes ahead of a waiting completion. With one word
+for each flow, only operations of the same flow clash, and a completion goes
+ahead of the other flow's dispatch. The model reads the context in W rather
+than in M with the word of W forwarded. Both see the same values, because two
+operations on one word never follow each other. Every cell in the flow-context
+pipeline claims a pool entry and a parking place, so a cell can park only when
+the pool holds its waiting predecessor as well as the cell in flight. With
+three cells that takes a pool of 3 and a park store of 2.
 
 The dispatcher names a flow's last issued in-order cell by its engine and its
 place in that engine's order of cells. The pipeline model names the cell

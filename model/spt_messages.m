@@ -421,7 +421,8 @@ begin
   found := false;
   for e: engine_t do
     if (engines[e].active.valid & engines[e].active.cell = flows[f].pred)
-       | (engines[e].second.valid & engines[e].second.cell = flows[f].pred) then
+       | (engines[e].second.valid
+          & engines[e].second.cell = flows[f].pred) then
       p := e;
       found := true;
     endif;
