@@ -326,15 +326,19 @@ context otherwise. Both can go into any free slot that is not reserved, and the 
 chosen before second slots, and among them first those whose completion and
 match outputs are free, then those that own no flow.
 
-**Parked cells.** The pool of 8 holds at most one waiting in-order cell of a
-flow. A later in-order cell of the same flow is parked instead, in a list of
-the flow's cells that hangs off its tracker entry, in a store of 32 entries.
-When the flow has no cell waiting in the pool, the head of its list moves
-into the pool, one flow every other cycle. A burst of one flow therefore waits
-outside the pool while other flows pass it. For example, 32 back-to-back
+**Parked cells.** A new in-order cell is parked when its flow already has a
+cell waiting in the pool, in its park list or on its way back to the pool, so
+among new cells the pool of 8 holds at most one waiting in-order cell of a
+flow. The park list of a flow hangs off its tracker entry, in a store of 32
+entries. When the flow has no cell waiting in the pool, the head of its list
+moves into the pool, one flow every other cycle. A burst of one flow therefore
+waits outside the pool while other flows pass it. For example, 32 back-to-back
 64-byte cells of one flow followed by 56 cells of seven other flows in turn
 take the first engine for about 2,000 cycles, and the other flows' cells are
-scanned on the remaining engines as they arrive.
+scanned on the remaining engines as they arrive. Held cells are never parked.
+Once resolve releases them, they go down the flow-context pipeline again from
+their own pool entries, so several in-order cells of one flow can then wait in
+the pool, each behind the older ones of its flow.
 
 A cell is dispatched only after its last beat is written, so a successor can
 start no earlier than its own dispatch allows. For back-to-back cells of one
@@ -577,13 +581,16 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The order of cells in a flow is the main job of this block, so the dispatch,
-handoff and resolve protocol is model-checked with rumur. ``make model`` runs two
-Murphi models outside CI, each at the smallest size at which requests collide:
-two flows, two engines, three cells, two records and sequence numbers of 3
-bits. They check that every slot and record has one owner, that every start
-state and every state used by resolve is the true in-order state, that a flow's
-cells scan and its records leave in sequence order, and that nothing
-deadlocks. Each counterexample is turned into a testbench case.
+handoff and resolve protocol is model-checked with rumur. ``make model`` runs
+two Murphi models outside CI, each at the smallest size at which requests
+collide: two flows, two engines, three cells and two records. They check that
+every engine slot and record has one owner, that every start state, every
+state used by resolve and the state that a flow keeps once the tracker lets it
+go are the true in-order state, that a flow's cells scan and its records leave
+in sequence order, that a successor waiting on an empty engine gets its
+predecessor's end broadcast, that a live handle names an issued in-order cell
+of its flow, and that nothing deadlocks. Each counterexample is turned into a
+testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -594,29 +601,128 @@ deadlocks. Each counterexample is turned into a testbench case.
    * - ``model/spt_messages.m``
      - the messages between ingress, dispatcher, engines, flow context,
        resolve, configuration and match output, one message a step in any
-       order, with table writes, flow writes and flow reads. A message that a
-       state does not expect is an error.
-     - timing, the automaton (a state stands for the stream position it
-       belongs to), more than two candidates, the 16-bit record sequence,
-       counters, resets and the FIFO beyond its entry
+       order, with table writes, flow writes and flow reads. It holds the
+       tracker's counts, state and handle, engine ownership with the end
+       state that an idle engine keeps, the rules of engine assignment
+       (chain on the owner, a tiny successor on a busy owner only while no
+       engine is empty, and the handoff to an empty engine from the engine
+       that the handle names), parking (a pool of 2 and a park store of 2),
+       and completions as two messages, taken where the skip is decided and
+       written where the tracker's count falls. A message that a state does
+       not expect is an error.
+     - timing (an issue may take any engine that the rules allow, and a
+       successor may wait on an empty engine however many lookups its
+       predecessor has left), the order of the flow-context port, the
+       automaton (a state stands for the stream position it belongs to, and
+       a one-unit cell stands for a tiny cell), sequence numbers wider than 3
+       bits, more than two candidates, the 16-bit record sequence, counters,
+       resets and the FIFO beyond its entry
    * - ``model/spt_pipeline.m``
-     - the dispatch, handoff and resolve pipeline cycle by cycle, with the
-       flow-context words, write buffer, pool, engine slots and records, and
-       only the stalls and bypasses listed above. It also checks the two-cycle
-       in-order check and the handoff at t+3.
-     - the cell-buffer read and byte feed, more than one candidate, table and
-       flow writes (its only configuration cell is a flow read), unarmed
-       flows, back-pressure on the rescan queue, write-buffer capacity and
-       resets
+     - the dispatch, handoff and resolve pipeline cycle by cycle. It holds the
+       flow-context stages with the write buffer and the clash of two
+       operations on one word, the port order (resolve, then completions,
+       then dispatch, except that a dispatch to the completion's own word
+       goes first), the skip decided in R, the pool of 3 in age order with
+       each waiting entry's copy of the handle, the park store of 2, the
+       tracker, issue in S1 and S2 with exact slot counts and ownership, the
+       engine slots with the kept address and the output stall, the handoff
+       stages, resolve and the records, and only the stalls and bypasses
+       listed above. It also checks the two-cycle in-order check, the chain
+       at t+1 and the handoff at t+3.
+     - the cell-buffer read and byte feed (a cell looks up in the cycle after
+       it reaches a slot), sequence numbers wider than 4 bits and cells
+       longer than 5 lookups (so a predecessor that has reached its engine is
+       always within the 16 and 8 lookups of rule 2), more than one
+       candidate, table and flow writes and unarmed flows (its only
+       configuration cell is a flow read), back-pressure on the rescan queue,
+       the capacity of the tracker, work queue, record prefetch and write
+       buffer (which writes back every word in the first cycle without a
+       read), the cell-buffer full stall, the one-cycle lag of an engine's
+       idle flag, and resets
 
-With 4 threads the message model explores 4,170,547 states in 32 s and the
-pipeline model 1,743,103 states in 27 s; ``make model`` takes about two
-minutes with generating and compiling. Both found no error once two faults of
-the plan were fixed in them: completions of one flow written out of order
-(now taken oldest first, see Flow context) and a chained descriptor landing
-after its predecessor has left the engine (the dispatcher chains only while
-the predecessor has at least four lookups left).
+Each pipeline run starts with one of two layouts of the flow-context words.
+With both flows in one word, every two operations in a row clash and a
+dispatch that can go always goes ahead of a waiting completion. With one word
+for each flow, only operations of the same flow clash, and a completion goes
+ahead of the other flow's dispatch. The model reads the context in W rather
+than in M with the word of W forwarded. Both see the same values, because two
+operations on one word never follow each other. Every cell in the flow-context
+pipeline claims a pool entry and a parking place, so a cell can park only when
+the pool holds its waiting predecessor as well as the cell in flight. With
+three cells that takes a pool of 3 and a park store of 2.
 
+The dispatcher names a flow's last issued in-order cell by its engine and its
+place in that engine's order of cells. The pipeline model names the cell
+itself, clears the handle in the cycle of the cell's last lookup, copies it
+into a pool entry as the entry is written or unparked and updates the entry
+at every issue of its flow, as the dispatcher does. In the message model a
+cell's last lookup, end broadcast and completion are one message, so its
+handle stays live until then. That lets a successor wait on an empty engine
+a little later than the dispatcher would, and it still gets the broadcast.
+
+At this size the pipeline model's pool never fills and a flow parks one cell
+at most, since each needs a fourth cell or a third engine. For the same
+reason a successor there never finds another cell placed behind a
+predecessor that has not yet ended, because that cell would have taken the
+empty engine. The message model, in which an issue may take any engine,
+reaches all three. A new cell in the pipeline model waits for every older
+pool entry of its flow, where the dispatcher leaves out an entry unparked in
+the cycle before its W, so the model does not let an early cell pass a
+just-unparked in-order cell of its flow.
+
+With 4 threads the message model explores 6,846,979 states in 80 s and the
+pipeline model 5,242,627 states in 159 s over both layouts, with no error and
+every cover reached. Earlier runs of the same state spaces on a loaded
+machine took up to 103 s and 208 s. ``make model`` takes about eight minutes
+with generating and compiling. The covers include a successor waiting on an
+empty engine, also for a predecessor that is second on its engine, a
+successor chained in the owner's second slot and on an idle owner, a tiny
+successor chained on a busy owner while no engine is empty and one waiting
+while its owner has a free slot, a parked cell and an unparked successor, a
+skipped completion followed by a completion of its flow that writes the
+state, a dispatch waiting behind a completion, and a dispatch to the
+completion's own word going first.
+
+Both models found one error in an earlier skip rule, under which a
+completion skipped the macros whenever the tracker counted more than one
+in-order cell of its flow in R. The count falls only in W, three cycles
+later. When the last two completions of a flow are read within three cycles
+of each other, both see a count of 2 and both are skipped, so the flow
+context never gets the flow's state. Once the tracker lets the flow go, its
+next cell starts from the state that the flow had before those two cells,
+and resolve, a rescan and a flow read use that state as well. The shortest
+case is an in-order cell A followed by a 1-byte cell B of the same flow, with
+another engine empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - t
+     - last lookup of A
+   * - t+1
+     - A's completion is read in R and skipped, because the tracker counts A
+       and B
+   * - t+3
+     - B's only lookup, on the empty engine, from the handoff
+   * - t+4
+     - B's completion is read while A's is in W, the tracker still counts 2,
+       and it is skipped
+   * - t+7
+     - B's completion leaves W, and the tracker lets the flow go with the
+       flow context unchanged
+
+A directed bench run on the RTL, with a 16-byte and a 1-byte cell of one flow
+and a flow read after them, showed the same cycles, and the flow read
+returned the state from before the two cells. A 2-byte successor is read at
+t+5, after A's W, so it fails only when A's completion was read late, for
+example behind a resolve operation or an older completion. A chained
+successor cannot fail this way, because its last lookup waits until the
+owner's outputs have been free for two cycles. The skip now takes the flow's
+completions in M, C and W off the count (section Flow context), and at B's
+read that leaves 1, so B writes the state. The mixed bench case holds a
+stream of tiny cells of four flows under other flows' completions.
 
 Memories
 --------
