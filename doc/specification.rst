@@ -305,7 +305,9 @@ it is placed as follows:
    engine (it is not on its way) and has at most 16 lookups left (at most 8
    in the cell ahead of it and 8 in itself when it is its engine's second
    cell). The empty engine waits for those lookups, and longer when the cell
-   ahead of the predecessor still waits for a handoff itself. Until then the
+   ahead of the predecessor still waits for a handoff itself or is an early
+   cell with more candidate passes to run, because an engine's count of
+   lookups left covers only the current pass. Until then the
    successor waits in the pool, and no other cell may take a slot of its
    owner. For this the dispatcher keeps a handle of each flow's last issued
    in-order cell (its engine, its place in that engine's order of cells, its
@@ -659,6 +661,16 @@ at every issue of its flow, as the dispatcher does. In the message model a
 cell's last lookup, end broadcast and completion are one message, so its
 handle stays live until then. That lets a successor wait on an empty engine
 a little later than the dispatcher would, and it still gets the broadcast.
+
+The RTL differs from the models in three timings, none of which lets it do
+what the models forbid. It makes the skip test for each tracker entry a
+cycle ahead, from the count less the entry's completions in M, C and W and
+the oldest completion, which can only make it skip less often than the
+models' rule. It updates the handles, the engines' ownership and their issue
+counts at S2, a cycle after the choice, where the models update them at the
+choice; no choice can see the difference, because the next one comes no
+earlier than the cycle after S2. And admission leaves one pool entry for an
+unpark while any flow has parked cells, which only admits less.
 
 At this size the pipeline model's pool never fills and a flow parks one cell
 at most, since each needs a fourth cell or a third engine. For the same
