@@ -173,7 +173,7 @@ models.
        the macros, and the flow's state is never written
      - the skip counts off the flow's completions already in the pipeline
      - high
-     - ``test=mixed``, both runs
+     - ``test=mixed``, both runs; ``make model`` (both)
    * - DR-24
      - an early cell behind the predecessor passes as its owner, or an
        overlapping successor waits for a broadcast that never matches
@@ -196,7 +196,7 @@ models.
      - every capacity stall is taken before R, and a parked cell goes into
        the pool before a new one
      - medium
-     - ``test=handoff``, ``make model``
+     - ``test=handoff``, ``make model`` (both)
    * - DR-27
      - an early record 32,703 bytes ahead aliases the 9-bit block of ``E``,
        and each in-order cell in that block makes the flow due again
