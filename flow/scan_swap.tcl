@@ -42,3 +42,9 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 912 "scan swap: $swapped flops, [dict get $domain core_clk] on core_clk and [dict get $domain ev_clk] on ev_clk"
+
+# The swap made every flop anew, and the exceptions of the FIFO crossing name
+# flop pins, so the constraints are read again against the new pins. Without
+# this the stages up to the clock tree kept those exceptions with no end and
+# applied them to every path from the clock.
+source $::env(FUNC_SDC)

@@ -309,6 +309,7 @@ module bolero_spt #(
     wire         dp_valid;
     wire         dp_ready;
     wire [9:0]   dp_flow;
+    wire         dp_fresh;
     wire         du_seq_we;
     wire [31:0]  du_seq;
     wire         du_state_we;
@@ -393,7 +394,9 @@ module bolero_spt #(
         .idle        (ctx_idle),
         .dp_valid    (dp_valid),
         .dp_ready    (dp_ready),
-        .dp_flow     (dp_flow),
+        .dp_flow       (dp_flow),
+        .dp_fresh      (dp_fresh),
+        .dp_fresh_flow (cell_flow),
         .du_seq_we   (du_seq_we),
         .du_seq      (du_seq),
         .du_state_we (du_state_we),
@@ -488,6 +491,7 @@ module bolero_spt #(
         .dp_valid     (dp_valid),
         .dp_ready     (dp_ready),
         .dp_flow      (dp_flow),
+        .dp_fresh     (dp_fresh),
         .fc_seq       (fc_seq),
         .fc_state     (fc_state),
         .fc_head      (fc_head),

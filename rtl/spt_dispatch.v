@@ -60,6 +60,7 @@ module spt_dispatch #(
     output                           dp_valid,
     input                            dp_ready,
     output [9:0]                     dp_flow,
+    output                           dp_fresh,
     input  [31:0]                    fc_seq,
     input  [7:0]                     fc_state,
     input  [7:0]                     fc_head,
@@ -333,6 +334,7 @@ module spt_dispatch #(
 
     assign dp_valid = room && (retry_any || (new_cell && pool_room));
     assign dp_flow = retry_any ? pool_flow[retry_index*10 +: 10] : cell_flow;
+    assign dp_fresh = !retry_any;
 
     wire take_retry = dp_valid && dp_ready && retry_any;
     wire take_new = dp_valid && dp_ready && !retry_any;

@@ -18,6 +18,8 @@ module spt_flow_ctx #(
     input                        dp_valid,
     output                       dp_ready,
     input  [9:0]                 dp_flow,
+    input                        dp_fresh,
+    input  [9:0]                 dp_fresh_flow,
 
     input                        du_seq_we,
     input  [31:0]                du_seq,
@@ -227,7 +229,7 @@ module spt_flow_ctx #(
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
             cmp_oldest[i] = cmp_valid[i] && !cmp_blocked[i];
             cmp_clash_vector[i] = m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]);
-            cmp_same_vector[i] = cmp_flow[i*10+2 +: 8] == dp_flow[9:2];
+            cmp_same_vector[i] = cmp_flow[i*10+2 +: 8] == dp_fresh_flow[9:2];
             cmp_pick_flow = cmp_pick_flow | ({10{cmp_oldest[i]}} & cmp_flow[i*10 +: 10]);
             cmp_pick_state = cmp_pick_state | ({8{cmp_oldest[i]}} & cmp_state[i*8 +: 8]);
             cmp_pick_tag = cmp_pick_tag | ({5{cmp_oldest[i]}} & cmp_tag[i*5 +: 5]);
@@ -262,7 +264,7 @@ module spt_flow_ctx #(
 
     wire cmp_skip = skip_ok[cmp_pick_tag];
     wire cmp_clash = |(cmp_oldest & cmp_clash_vector);
-    wire cmp_same = |(cmp_oldest & cmp_same_vector);
+    wire cmp_same = dp_fresh && |(cmp_oldest & cmp_same_vector);
 
     always @(*) begin : pick_completion
         cmp_found = oldest_any && (cmp_skip || (space && !cmp_clash));
@@ -280,9 +282,11 @@ module spt_flow_ctx #(
     // Completions go before dispatch. A completion that waits holds its
     // engine's output, and the engine's next in-order cell stalls before its
     // last byte until it leaves, while a dispatch that waits only slows the
-    // input. A dispatch to the completion's own word goes first, because the
-    // completion would block it for two cycles, while a completion behind a
-    // dispatch of a later cell of its flow can skip the macros.
+    // input. A dispatch of a new cell to the completion's own word goes first,
+    // because the completion would block it for two cycles, while a
+    // completion behind a dispatch of a later cell of its flow can skip the
+    // macros. The new cell's flow comes straight from the descriptor queue,
+    // which keeps the compare off the retry pick.
     wire grant_dp = open_slot && dp_go && (!cmp_found || cmp_same);
     wire grant_cmp = open_slot && cmp_found && !grant_dp;
 
