@@ -67,3 +67,57 @@ seven-engine check and the directed pace and burst cases gave the same
 results after the fix.
 
 Route-12 then restarted from commit 0cced25 into an empty build folder.
+
+Second placement (route-12b)
+----------------------------
+
+From commit 0cced25 the flow's placed timing read::
+
+    u_flow_ctx.seq_ram.macro/addr_in[1] (fakeram_256x128) 1099.0 1306.1 -207.1 (VIOLATED)
+    match_valid (output)                  577.8  804.6 -226.8 (VIOLATED)
+    scan_out[9] (output)                  577.8  807.0 -229.2 (VIOLATED)
+    wns max -229.2
+    tns max -17192.8
+
+The two output paths were not paths of the design. Their required time came
+from a bound of 1,149 ps, the core period, on a path from ``ev_rst_n``. Since
+commit bcb0741 the FIFO crossing's exceptions end on flop pins, and the scan
+swap in the floorplan makes every flop anew, so the SDC that the floorplan
+wrote kept the exceptions with no end::
+
+    set_max_delay -ignore_clock_latency\
+        -from [get_clocks {ev_clk}] 1149.0000
+    set_false_path -hold\
+        -from [get_clocks {core_clk}]
+
+Up to the clock tree, where the SDC is read again, every path from either
+clock had a bound without its uncertainty and no hold check. Read with the
+project's SDC on the same placed database, the outputs meet (+9.3 and
++6.9 ps) and our own estimate gives WNS -241.6 ps on 171 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - endpoints
+     - start and end
+   * - -241.6
+     - 8
+     - a pool entry's state to the sequence macro's address
+   * - -213.7
+     - 24
+     - a pool entry's state to another's
+   * - -152.6
+     - 20
+     - the configuration unit's word pick to its response
+   * - -80.5
+     - 4
+     - an engine's class register to its candidate results
+
+The pool paths ran through the retry pick and the dispatch's flow into eight
+compares with the completions' flows, for the priority of a dispatch to a
+completion's own word. Fix (commit 89051a8): that priority compares the new
+cell's flow, a register of the descriptor queue, and no longer waits for the
+retry pick; the floorplan reads the SDC again right after the scan swap.
+
+Route-12 then restarted from commit 89051a8 into an empty build folder.

@@ -420,6 +420,18 @@ macro model and are estimates.
      - not run
      - not kept
      - the mended dispatcher's completion arbitration is worst: an engine's completion, the age logic, the skip test on the oldest tracker count and the word compare with the dispatch into the flow-context macro address (1.6 ns); the handle and ownership updates behind S1 and the park test behind the tracker decode follow (-240 and -190 ps); timing fix 0cced25 (Route-12 on the mended RTL)
+   * - route-12b
+     - 0cced25
+     - ``make signoff`` from a clean checkout, stopped after detailed placement
+     - 115,554
+     - not kept
+     - -229.2 (flow's report, of which the match and scan outputs were an artifact of the crossing's exceptions); -241.6 on our own placement estimate with the project's SDC, 171 endpoints
+     - -17,193 (flow's report); -21,692 (own estimate)
+     - not run
+     - not run
+     - not run
+     - not kept
+     - the worst core paths run from the pool's retry pick through the dispatch flow into eight compares with the completions' flows for the same-word priority (-241.6); the configuration unit's row read (-152.6) and the engines' candidate results (-80.5) follow; the scan swap had taken the ends off the crossing's exceptions up to the clock tree; fix 89051a8 (Route-12 on the mended RTL)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
