@@ -69,3 +69,14 @@ Not done
 The change is timed only on the placed database with ideal clocks. The next
 whole sign-off reads 352 excepted endpoints where runs/signoff.csv holds 560
 (route-10), so its check ``record`` needs the new figure recorded.
+
+In the flow
+-----------
+
+The flow writes its own SDC at each stage. The scan swap in the floorplan
+makes every flop anew, so the exceptions, which name flop pins, lost their
+ends there, and the stages up to the clock tree kept them as a bound from
+each clock to every path and a hold false path from each clock (Route-12 on
+the mended RTL, section Second placement). The floorplan now reads the SDC
+again right after the swap. Sign-off and our own checks read the project's
+SDC on the final database, where every end is found.
