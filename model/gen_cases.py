@@ -1255,24 +1255,12 @@ def handoff_case():
         builder.send(spare, marked(64), idle=12)
         builder.timed_pair(chained, builder.send(owner, marked(length)))
 
-    # Tiny successors while no engine is empty. Seven flows send full cells
-    # in turn, starting two rounds ahead, so that seven engines stay busy,
-    # and each round a flow on the eighth engine first sends two cells of 1
-    # or 2 bytes back to back. The successor must chain on its busy owner,
-    # because no empty engine can take it. A third cell would find the
-    # owner's second slot taken by the second one, where the specification
-    # promises no handoff time, so each round sends only two.
-    tiny = 125
-    fillers = [140 + number for number in range(7)]
-    for flow in (tiny, *fillers):
-        builder.flow_write(flow, builder.random.getrandbits(32))
-    for number, flow in enumerate(fillers * 2):
-        builder.send(flow, marked(64), idle=255 if number == 0 else 0)
-    for round_number in range(12):
-        first = builder.send(tiny, marked(1 + round_number % 2))
-        builder.timed_pair(first, builder.send(tiny, marked(1 + round_number // 2 % 2)))
-        for flow in fillers:
-            builder.send(flow, marked(64))
+    # Tiny successors while no engine is empty. The successor must chain on
+    # its busy owner, because no empty engine can take it. A third cell would
+    # find the owner's second slot taken by the second one and start later
+    # than the limit, so each round here sends only two, and the case
+    # handoff_busy sends four.
+    busy_engine_rounds(builder, marked, 2)
 
     # One flow's burst, then the other flows in turn and then flow by flow
     for grouped in (False, True):
@@ -1289,6 +1277,43 @@ def handoff_case():
     for flow in (single, train, late, heavy, *others):
         builder.flow_read(flow)
     return builder.write(seed=0x4A0D)
+
+
+def busy_engine_rounds(builder, marked, cells):
+    # Seven flows send full cells in turn, starting two rounds ahead, so that
+    # seven engines stay busy. Each round flow 125 first sends cells of 1 or
+    # 2 bytes back to back, the first of them on the eighth engine.
+    tiny = 125
+    fillers = [140 + number for number in range(7)]
+    for flow in (tiny, *fillers):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+    for number, flow in enumerate(fillers * 2):
+        builder.send(flow, marked(64), idle=255 if number == 0 else 0)
+    for round_number in range(12):
+        lengths = [1 + (round_number >> position) % 2 for position in range(cells)]
+        lines = [builder.send(tiny, marked(length)) for length in lengths]
+        for first, second in zip(lines, lines[1:]):
+            builder.timed_pair(first, second)
+        for flow in fillers:
+            builder.send(flow, marked(64))
+    return [tiny, *fillers]
+
+
+def handoff_busy_case():
+    # Four tiny cells of one flow a round while seven engines are busy, so
+    # that the third and fourth wait for their owner's second slot. The case
+    # runs in scripts/handoff_busy.sh, outside the sign-off bench.
+    rng = random.Random(0x4A0E)
+    automaton = marker_automaton(rng)
+    builder = CaseBuilder("handoff_busy", 0x4A0E, automaton)
+    builder.load_tables([0])
+
+    def marked(length):
+        return automaton.data(length, [(-1, (MARK_CLASS,))])
+
+    for flow in busy_engine_rounds(builder, marked, 4):
+        builder.flow_read(flow)
+    return builder.write(seed=0x4A0E)
 
 
 def engines7_case():
@@ -1589,6 +1614,7 @@ CASES = [
     mixed_case,
     config_case,
     handoff_case,
+    handoff_busy_case,
     engines7_case,
     pressure_case,
     reset_core_case,
@@ -1601,7 +1627,7 @@ def main():
     os.makedirs(CASE_DIRECTORY, exist_ok=True)
     for make in CASES:
         summary = make()
-        print("%-11s beats %6d  config %4d  matches %5d  responses %4d  lost %3d  "
+        print("%-12s beats %6d  config %4d  matches %5d  responses %4d  lost %3d  "
               "rescans %3d %s  about %6d cycles"
               % (summary["name"], summary["beats"], summary["config cells"], summary["matches"],
                  summary["responses"], summary["may be lost"], summary["rescans"],
