@@ -189,7 +189,8 @@ models.
        needs the predecessor to be last, and the limit is stated from the
        later of the predecessor's end and the successor's readiness
      - medium
-     - ``test=handoff``
+     - ``test=handoff``; ``make handoff-busy`` for every engine busy, a
+       listed miss
    * - DR-26
      - the pool, park store and tracker fill while a dispatch waits in the
        pipeline

@@ -97,6 +97,7 @@ KLayout, Python 3 and, for `make model`, rumur.
     make signoff-900             # the round, the signoff command on the 900 MHz configuration and our own checks
     make eco900-selftest         # the rounds' own checks on bad input
     make engines7                # the bench built with NUM_ENGINES = 7, on the early-record streams
+    make handoff-busy            # four tiny cells of one flow a round while seven engines are busy (outside CI, misses)
     make model                   # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
@@ -138,13 +139,15 @@ Every miss below stands in `signoff/pending` with its figure.
   the count that the round wrote before its sign-off).
 - Four-cycle handoff when every engine is busy: a successor then waits for a
   slot of its owner, or for its predecessor's completion, and starts later
-  than the limit. With seven engines kept busy by other flows, a third and
-  fourth tiny cell of one flow in a row left 8 and 10 cycles after their
-  predecessors against 7 (a bench variant that was not kept). Even the
-  committed pairs there, which pass at the ports, started their first lookup
-  5 or 6 cycles after the predecessor's last one in a debug build, because
-  the successor's first word waits for the busy cell-buffer banks; the
-  crossing allowance hides one cycle.
+  than the limit. With seven engines kept busy by other flows,
+  `make handoff-busy` sends four tiny cells of one flow in a row in each of
+  12 rounds, and 7 of its 36 pairs, all third or fourth cells, leave up to 9
+  cycles after their predecessors against 6 (pending row `handoff_busy`).
+  The pairs of `test=handoff`, with two such cells a round, pass at the
+  ports, but even they started their first lookup 5 or 6 cycles after the
+  predecessor's last one in a debug build, because the successor's first
+  word waits for the busy cell-buffer banks; the crossing allowance hides
+  one cycle.
 - Plan review DR-27 is not mended: an early record at the far edge of the
   window makes every in-order cell of the block 32,704 bytes behind it a
   due cell, which costs resolves, not output.
