@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 912 "scan swap: $swapped flops, [dict get $domain core_clk] on core_clk and [dict get $domain ev_clk] on ev_clk"
 
 # The swap made every flop anew, and the exceptions of the FIFO crossing name
-# flop pins, so the constraints are read again against the new pins. Without
-# this the stages up to the clock tree kept those exceptions with no end and
-# applied them to every path from the clock.
+# flop pins, so they are left with no end and would bound every path from
+# their clock. They are removed, and the constraints are read again against
+# the new pins.
+reset_path -from [get_clocks core_clk]
+reset_path -from [get_clocks ev_clk]
 source $::env(FUNC_SDC)
