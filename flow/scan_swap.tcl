@@ -47,6 +47,6 @@ utl::info FLW 912 "scan swap: $swapped flops, [dict get $domain core_clk] on cor
 # flop pins, so they are left with no end and would bound every path from
 # their clock. They are removed, and the constraints are read again against
 # the new pins.
-reset_path -from [get_clocks core_clk]
-reset_path -from [get_clocks ev_clk]
+unset_path_exceptions -from [get_clocks core_clk]
+unset_path_exceptions -from [get_clocks ev_clk]
 source $::env(FUNC_SDC)
