@@ -77,6 +77,9 @@ The flow writes its own SDC at each stage. The scan swap in the floorplan
 makes every flop anew, so the exceptions, which name flop pins, lost their
 ends there, and the stages up to the clock tree kept them as a bound from
 each clock to every path and a hold false path from each clock (Route-12 on
-the mended RTL, section Second placement). The floorplan now reads the SDC
-again right after the swap. Sign-off and our own checks read the project's
+the mended RTL, section Second placement). Reading the SDC again added the
+exceptions on the new pins but kept the old ones, so the floorplan now
+removes every exception from each clock (``unset_path_exceptions``) and then
+reads the SDC again; its 2_floorplan.sdc then holds only the exceptions with
+their 88 ends. Sign-off and our own checks read the project's
 SDC on the final database, where every end is found.

@@ -120,4 +120,10 @@ completion's own word. Fix (commit 89051a8): that priority compares the new
 cell's flow, a register of the descriptor queue, and no longer waits for the
 retry pick; the floorplan reads the SDC again right after the scan swap.
 
-Route-12 then restarted from commit 89051a8 into an empty build folder.
+Route-12 then restarted from commit 89051a8 into an empty build folder. Its
+2_floorplan.sdc still held the exceptions with no end beside the new ones,
+because reading the SDC again does not remove what it read before, so the
+floorplan now removes every exception from each clock before it reads the
+SDC again (commits 64c68b0 and the one after it). The floorplan was made
+again with that, its SDC then held only the 176 exception ends of the two
+modes' crossings, and the run went on from placement.
