@@ -125,5 +125,6 @@ Route-12 then restarted from commit 89051a8 into an empty build folder. Its
 because reading the SDC again does not remove what it read before, so the
 floorplan now removes every exception from each clock before it reads the
 SDC again (commits 64c68b0 and the one after it). The floorplan was made
-again with that, its SDC then held only the 176 exception ends of the two
-modes' crossings, and the run went on from placement.
+again with that at commit db7b7f7, its SDC then named only the 88 ends of
+the crossing (176 pin references, for the bounds and the hold false paths),
+and the run went on from placement in the same build folder.

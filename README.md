@@ -27,7 +27,9 @@ DR-18 to DR-27), and the last two commits shortened the paths that
 route-12's first two placements found 505.6 and 241.6 ps too long (Route-12
 on the mended RTL). The rows marked with a bench test and the synthesis
 count come from that RTL. Route-12, a run of `make signoff` from a clean
-checkout of commit 89051a8 into an empty build folder, lays out the mended RTL for both grades; it had
+checkout of commit 89051a8 into an empty build folder, with the floorplan
+made again at db7b7f7 (the scan swap had left the crossing's exceptions with
+no end, FIFO crossing exceptions in shift mode), lays out the mended RTL for both grades; it had
 not ended when this was written. Until it does, the rows marked route-10,
 route-11, eco900-r10 or eco900-r11 come from the layout of the RTL of
 c8f0118, before the mends, and do not describe the current netlist
