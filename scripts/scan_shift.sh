@@ -10,7 +10,6 @@ netlist=${netlist:-build/flow/results/asap7/bolero_spt/base/6_final.v}
 build=${SCAN_BUILD:-build/scan}
 threads=${SCAN_THREADS:-4}
 seed=${SCAN_SEED:-1}
-liberty=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
 
 fail() {
     echo "scan shift: $*"
@@ -36,19 +35,7 @@ mkdir -p "$work"
 # clock gate, whose model is kept in tb/models, and the physical-only cells.
 cells=$build/cells_TT.v
 if [ ! -s "$cells" ]; then
-    mkdir -p "$build/lib"
-    commands=""
-    for file in "$liberty"/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_{L,R,SL}VT_TT_nldm_2*.lib*; do
-        copy=$build/lib/$(basename "$file" .gz)
-        case $file in
-            *.gz) zcat "$file" > "$copy" ;;
-            *) cp "$file" "$copy" ;;
-        esac
-        commands+="read_liberty -ignore_miss_func $copy; "
-    done
-    yosys -q -l "$build/cells.log" -p "${commands}write_verilog -noattr $cells.new" > /dev/null \
-        || fail "yosys could not read the Liberty (log in $build/cells.log)"
-    mv "$cells.new" "$cells"
+    scripts/cell_models.sh "$cells" "$build" || fail "no cell models"
 fi
 
 # Chains in the netlist

@@ -6,7 +6,6 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 design=${1:-$root/rtl}
 build=${2:-$root/build/xcheck}
-liberty=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
 
 fail() {
     echo "FAIL: $*"
@@ -36,20 +35,7 @@ else
     # clock buffers takes its neighbour's new value in a zero-delay run.
     cells=$build/cells_TT.v
     if [ ! -s "$cells" ]; then
-        mkdir -p "$build/lib"
-        commands=""
-        for file in "$liberty"/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_{L,R,SL}VT_TT_nldm_2*.lib*; do
-            [ -f "$file" ] || fail "missing $file"
-            copy=$build/lib/$(basename "$file" .gz)
-            case $file in
-                *.gz) zcat "$file" > "$copy" ;;
-                *) cp "$file" "$copy" ;;
-            esac
-            commands+="read_liberty -ignore_miss_func $copy; "
-        done
-        yosys -q -l "$build/cells.log" -p "${commands}write_verilog -noattr $cells.new" > /dev/null \
-            || fail "yosys could not read the Liberty (log in $build/cells.log)"
-        mv "$cells.new" "$cells"
+        scripts/cell_models.sh "$cells" "$build" || fail "no cell models"
     fi
 
     # Cells that the Liberty gives no function: every clock gate size takes
