@@ -209,8 +209,9 @@ module spt_flow_ctx #(
     end
 
     // Only the oldest completion can request, so the requests are one-hot
-    // and the pick is an AND-OR. Its word compares are made for every
-    // engine beside the age logic.
+    // and the pick is an AND-OR. The clash with M is compared for every
+    // engine beside the age logic, and the new cell's word once, after the
+    // pick, which keeps the descriptor queue's head to a single compare.
     reg [9:0] cmp_pick_flow;
     reg [7:0] cmp_pick_state;
     reg [4:0] cmp_pick_tag;
@@ -218,7 +219,6 @@ module spt_flow_ctx #(
 
     reg [NUM_ENGINES-1:0] cmp_oldest;
     reg [NUM_ENGINES-1:0] cmp_clash_vector;
-    reg [NUM_ENGINES-1:0] cmp_same_vector;
 
     always @(*) begin : oldest_completion
         integer i;
@@ -229,7 +229,6 @@ module spt_flow_ctx #(
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
             cmp_oldest[i] = cmp_valid[i] && !cmp_blocked[i];
             cmp_clash_vector[i] = m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]);
-            cmp_same_vector[i] = cmp_flow[i*10+2 +: 8] == dp_fresh_flow[9:2];
             cmp_pick_flow = cmp_pick_flow | ({10{cmp_oldest[i]}} & cmp_flow[i*10 +: 10]);
             cmp_pick_state = cmp_pick_state | ({8{cmp_oldest[i]}} & cmp_state[i*8 +: 8]);
             cmp_pick_tag = cmp_pick_tag | ({5{cmp_oldest[i]}} & cmp_tag[i*5 +: 5]);
@@ -264,7 +263,7 @@ module spt_flow_ctx #(
 
     wire cmp_skip = skip_ok[cmp_pick_tag];
     wire cmp_clash = |(cmp_oldest & cmp_clash_vector);
-    wire cmp_same = dp_fresh && |(cmp_oldest & cmp_same_vector);
+    wire cmp_same = dp_fresh && (cmp_pick_flow[9:2] == dp_fresh_flow[9:2]);
 
     always @(*) begin : pick_completion
         cmp_found = oldest_any && (cmp_skip || (space && !cmp_clash));
