@@ -128,3 +128,22 @@ SDC again (commits 64c68b0 and the one after it). The floorplan was made
 again with that at commit db7b7f7, its SDC then named only the 88 ends of
 the crossing (176 pin references, for the bounds and the hold false paths),
 and the run went on from placement in the same build folder.
+
+Third placement (route-12c)
+---------------------------
+
+With the floorplan's SDC mended, the flow's placed timing read::
+
+    u_flow_ctx.seq_ram.macro/we_in (fakeram_256x128) 1064.5 1156.1  -91.6 (VIOLATED)
+    u_ingress.queue_count[2]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1086.3 1152.2  -65.9 (VIOLATED)
+    wns max -91.6
+    tns max -3511.0
+
+and our own estimate the same worst slack on 93 endpoints, 69 of them from
+the descriptor queue's read pointer: the head's flow fed the dispatch mux and
+eight compares for the same-word priority before the grant. The engines'
+candidate results followed at -22.5 ps. Fix (commit 4a065fb): the new cell's
+word is compared once, with the oldest completion's flow after the pick; the
+completion side had slack there. Route-12 restarted from 4a065fb into an
+empty build folder.
+

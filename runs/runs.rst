@@ -432,6 +432,18 @@ macro model and are estimates.
      - not run
      - not kept
      - the worst core paths run from the pool's retry pick through the dispatch flow into eight compares with the completions' flows for the same-word priority (-241.6); the configuration unit's row read (-152.6) and the engines' candidate results (-80.5) follow; the scan swap had taken the ends off the crossing's exceptions up to the clock tree; fix 89051a8 (Route-12 on the mended RTL)
+   * - route-12c
+     - 89051a8
+     - ``make signoff`` from a clean checkout with the floorplan made again at db7b7f7, stopped in the clock tree stage
+     - 115,555
+     - not kept
+     - -91.6 (flow's report and our own estimate, 93 endpoints)
+     - -3,511
+     - not run
+     - not run
+     - not run
+     - not kept
+     - the descriptor queue's head feeds eight compares for the same-word priority; fix 4a065fb (Route-12 on the mended RTL, section Third placement)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

@@ -17,19 +17,19 @@ with 13 SRAM macros.
 
 Figures come from the runs named in the last column, and the run table and
 the run records are in runs/. The RTL was mended at commits 9285798 to
-89051a8, and the netlist freeze moves to 89051a8: the record port of resolve
+4a065fb, and the netlist freeze moves to 4a065fb: the record port of resolve
 now wraps at seven engines, successors chain on their flow's owner or take a
 handoff from their predecessor's handle, a flow's burst waits in a park of
 its own, completions go first and skip the macros while a later cell is in
 flight, the FIFO's flush phase and the tracker's counts have a reset, the
 FIFO crossing's exceptions end on the crossing's own pins (Plan review,
-DR-18 to DR-27), and the last two commits shortened the paths that
-route-12's first two placements found 505.6 and 241.6 ps too long (Route-12
-on the mended RTL). The rows marked with a bench test and the synthesis
-count come from that RTL. Route-12, a run of `make signoff` from a clean
-checkout of commit 89051a8 into an empty build folder, with the floorplan
-made again at db7b7f7 (the scan swap had left the crossing's exceptions with
-no end, FIFO crossing exceptions in shift mode), lays out the mended RTL for both grades; it had
+DR-18 to DR-27), and the last three commits shortened the paths that
+route-12's first three placements found 505.6, 241.6 and 91.6 ps too long
+(Route-12 on the mended RTL). The rows marked with a bench test and the
+synthesis count come from that RTL. Route-12, a run of `make signoff` from a
+clean checkout of commit 4a065fb into an empty build folder (its floorplan
+now takes the crossing's exceptions off the flops that the scan swap makes
+anew and reads them again, FIFO crossing exceptions in shift mode), lays out the mended RTL for both grades; it had
 not ended when this was written. Until it does, the rows marked route-10,
 route-11, eco900-r10 or eco900-r11 come from the layout of the RTL of
 c8f0118, before the mends, and do not describe the current netlist
