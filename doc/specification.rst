@@ -458,14 +458,17 @@ case, and the mixed bench case holds a stream of it.
 Completions go before dispatch. A completion that waits holds its engine's
 completion output, and the engine's next in-order cell stalls before its last
 byte until it leaves, while a dispatch that waits only slows ``in_ready``. A
-completion whose flow still has a later in-order cell in flight does not touch
-the macros: it passes down the pipeline only to update the tracker, because
-the later cell's completion writes the state after it. The tracker counts the
-flow's in-order and overlapping cells, and the count drops only in W, so the
-completion skips only when that count less the flow's completions already in
-M, C and W is two or more. The last completion of a flow writes the state, so resolve,
-rescan and a flow read, which wait for the tracker to let the flow go, always
-find it in the macro.
+new cell's dispatch to the oldest completion's own word goes first, because
+the completion would keep it out for two cycles, while the completion can then
+skip the macros behind it. A completion whose flow still has a later in-order
+cell in flight does not touch the macros: it passes down the pipeline only to
+update the tracker, because the later cell's completion writes the state after
+it. The tracker counts the flow's in-order and overlapping cells, and the count
+drops only in W, so the completion skips only when that count less the flow's
+completions already in M, C and W is two or more; the test for each tracker
+entry is made a cycle ahead, with the oldest completion counted in as well. The
+last completion of a flow writes the state, so resolve, rescan and a flow read,
+which wait for the tracker to let the flow go, always find it in the macro.
 
 After a core reset is released, a sweep of 256 cycles writes zero to every word
 of both macros (unarmed, ``E`` = 0, state 0, no records) with ``in_ready``
