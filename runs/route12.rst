@@ -5,7 +5,7 @@ Route-12 lays out the mended RTL (Dispatcher mends, bench runs) for both
 grades with ``make signoff`` from a clean checkout into an empty build
 folder. Synthesis of the RTL of 29510d5 gave 115,578 cells against 96,435
 before the mends, with 43,678 um2 of cells and macros, and those of 0cced25
-and 89051a8 give 115,554 and 115,555; the park store of 32 cells, the predecessor handles and the
+and 89051a8 give 115,554 and 115,555 and that of 4a065fb 115,175; the park store of 32 cells, the predecessor handles and the
 per-engine counts account for most of the growth. Our four-state
 check passes on both synthesized netlists (``scripts/xcheck.sh`` on
 1_2_yosys.v, 3,250 core and 2,616 event cycles after reset with every control

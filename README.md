@@ -39,17 +39,17 @@ above is route-10's final database. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of 89051a8 |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 223 timed pairs of every length from 1 to 64 bytes, late successors and successors on another engine, 0 misses; 1-byte cells at most 4 cycles apart (limit 6). Two bursts of 32 cells of one flow: the other flows' last record 587 and 970 cycles after their first beat (limit 1,000). Not kept when every engine is busy: 7 of 36 pairs late, 9 core cycles against 6 at worst | bench `test=handoff`, RTL of 876713d and 89051a8; `make handoff-busy`, RTL of 89051a8 |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of 4a065fb |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 223 timed pairs of every length from 1 to 64 bytes, late successors and successors on another engine, 0 misses; 1-byte cells at most 4 cycles apart (limit 6). Two bursts of 32 cells of one flow: the other flows' last record 587 and 970 cycles after their first beat (limit 1,000). Not kept when every engine is busy: 7 of 36 pairs late, 9 core cycles against 6 at worst | bench `test=handoff`, RTL of 876713d and 89051a8; `make handoff-busy`, RTL of 4a065fb |
 | seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states | `make engines7` |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 89051a8; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches, no exclusion | sign-off `--only`, RTL of 89051a8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 95% (19 of 20) | sign-off `--only`, RTL of 89051a8 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 4a065fb; route-10 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches, no exclusion | sign-off `--only`, RTL of 4a065fb |
+| mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 95% (19 of 20) | sign-off `--only`, RTL of 4a065fb |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 115,555 at synthesis (96,435 before the mends, which add the park store and the predecessor handles); 110,751 standard cells in route-10's final database | route-12 synthesis; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 115,175 at synthesis (96,435 before the mends, which add the park store and the predecessor handles); 110,751 standard cells in route-10's final database | route-12 synthesis; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
