@@ -40,7 +40,7 @@ above is route-10's final database. The block is not signed off.
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of 4a065fb |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 223 timed pairs of every length from 1 to 64 bytes, late successors and successors on another engine, 0 misses; 1-byte cells at most 4 cycles apart (limit 6). Two bursts of 32 cells of one flow: the other flows' last record 587 and 970 cycles after their first beat (limit 1,000). Not kept when every engine is busy: 7 of 36 pairs late, 9 core cycles against 6 at worst | bench `test=handoff`, RTL of 876713d and 89051a8; `make handoff-busy`, RTL of 4a065fb |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 223 timed pairs of every length from 1 to 64 bytes, late successors and successors on another engine, 0 misses; 1-byte cells at most 4 cycles apart (limit 6). Two bursts of 32 cells of one flow: the other flows' last record 587 and 970 cycles after their first beat (limit 1,000). Not kept when every engine is busy: 7 of 36 pairs late, 9 core cycles against 6 at worst | bench `test=handoff`, RTL of 876713d and 4a065fb; `make handoff-busy`, RTL of 89051a8 and 4a065fb |
 | seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states | `make engines7` |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 4a065fb; route-10 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches, no exclusion | sign-off `--only`, RTL of 4a065fb |
