@@ -147,3 +147,20 @@ word is compared once, with the oldest completion's flow after the pick; the
 completion side had slack there. Route-12 restarted from 4a065fb into an
 empty build folder.
 
+Fourth placement (route-12d)
+----------------------------
+
+From commit 4a065fb the flow's placed timing read::
+
+    u_flow_ctx.seq_ram.macro/addr_in[1] (fakeram_256x128) 1064.5 1100.3  -35.8 (VIOLATED)
+    g_engine[5].u_engine.cand2[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1077.2 1139.3  -62.1 (VIOLATED)
+    wns max -62.1
+    tns max -958.5
+    Design area 46016 um^2 53% utilization.
+
+and our own estimate the same on 44 endpoints. The worst are the engines'
+next-state paths into their candidate results (-62.1 ps), which the mends
+did not touch, then the completion arbitration into the flow-context macros
+(-35.8 ps). That is near place-fanout-2's -52.4 ps before the mends, and the
+run went on to the clock tree.
+

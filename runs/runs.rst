@@ -444,6 +444,18 @@ macro model and are estimates.
      - not run
      - not kept
      - the descriptor queue's head feeds eight compares for the same-word priority; fix 4a065fb (Route-12 on the mended RTL, section Third placement)
+   * - route-12d
+     - 4a065fb
+     - ``make signoff`` from a clean checkout into an empty build folder; in the clock tree stage when recorded
+     - 115,175
+     - not read
+     - -62.1 after detailed placement (flow's report and our own estimate, 44 endpoints)
+     - -958.5
+     - not run
+     - not run
+     - not run
+     - 46,016 um2 with macros (53%)
+     - the engines' next-state paths into their candidate results are worst again, as before the mends, and the completion arbitration follows at -35.8 ps (Route-12 on the mended RTL, section Fourth placement)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
