@@ -29,10 +29,12 @@ route-12's first three placements found 505.6, 241.6 and 91.6 ps too long
 synthesis count come from that RTL. Route-12, a run of `make signoff` from a
 clean checkout of commit 4a065fb into an empty build folder (its floorplan
 now takes the crossing's exceptions off the flops that the scan swap makes
-anew and reads them again, FIFO crossing exceptions in shift mode), lays out the mended RTL for both grades; it had
-not ended when this was written. Until it does, the rows marked route-10,
-route-11, eco900-r10 or eco900-r11 come from the layout of the RTL of
-c8f0118, before the mends, and do not describe the current netlist
+anew and reads them again, FIFO crossing exceptions in shift mode), lays out
+the mended RTL for both grades. Its placement read -62.1 ps and -958.5 ps
+(route-12d), and it was building the clock tree when this was written.
+Until it ends, the rows marked route-10, route-11, eco900-r10 or eco900-r11
+come from the layout of the RTL of c8f0118, before the mends, and do not
+describe the current netlist
 (Route-10: make signoff from a clean checkout, with the finishing touch-up;
 900 MHz timing ECO, sections Round 1 on route-10 and route-11). The picture
 above is route-10's final database. The block is not signed off.
@@ -134,7 +136,9 @@ list below says why.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Layout of the mended RTL: route-12 had not ended when this was written.
+- Layout of the mended RTL: route-12 had placed the design (-62.1 ps,
+  -958.5 ps) and not ended when this was written, so no routed database, GDS,
+  sign-off or own check on a final netlist exists for the mended RTL.
   Every layout figure above is route-10's or route-11's, on the RTL before
   the mends, and the 900 MHz round must run again on route-12's base, with
   its cap at 3% of that base (the configuration's cap is checked against
