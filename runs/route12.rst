@@ -164,3 +164,26 @@ did not touch, then the completion arbitration into the flow-context macros
 (-35.8 ps). That is near place-fanout-2's -52.4 ps before the mends, and the
 run went on to the clock tree.
 
+Clock tree (route-12d)
+----------------------
+
+Our tree (tree-6) came out much later than on the design before the mends::
+
+    [INFO FLW-0971] core_clk tree: 32 lines, 88 trunk buffers, 256 branches, 299 register leaves, 250 gates and 1293 clones, 13 macro buffers
+    [INFO FLW-0972] core_clk balance: latest sink at 498.7 ps from the root, 210 pads added
+    [INFO FLW-0972] core_clk balance: latest sink at 558.1 ps from the root, 74 pads added
+    [INFO FLW-0974] core_clk after balance, global-route estimate: 446.0 to 652.7 ps from the root, skew 206.6 ps
+
+against 333.8 to 387.6 ps and 53.8 ps of skew for the same tree on route-8's
+placement (Clock tree settings (cts-1), section Lines on M6 and M7). The
+timing repair after the tree then started from::
+
+    Iter | ... | WNS -493.254 | StTNS -23528.1 | EnTNS -89686.5 | 1367 | scan_out[8]
+
+and gained 30 ps of TNS in its first 20 iterations, so the run was stopped
+there. The mends added about 2,200 flops (the park store and the handles)
+and 38 register leaves, and the tree's lines and hubs, placed for the old
+distribution of sinks, now end far from some of them. The cause has not been
+read further; the placed database (3_place.odb) is kept in the build folder
+for that.
+

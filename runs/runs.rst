@@ -446,7 +446,7 @@ macro model and are estimates.
      - the descriptor queue's head feeds eight compares for the same-word priority; fix 4a065fb (Route-12 on the mended RTL, section Third placement)
    * - route-12d
      - 4a065fb
-     - ``make signoff`` from a clean checkout into an empty build folder; in the clock tree stage when recorded
+     - ``make signoff`` from a clean checkout into an empty build folder, stopped in the timing repair after the clock tree
      - 115,175
      - not read
      - -62.1 after detailed placement (flow's report and our own estimate, 44 endpoints)
@@ -455,7 +455,7 @@ macro model and are estimates.
      - not run
      - not run
      - 46,016 um2 with macros (53%)
-     - the engines' next-state paths into their candidate results are worst again, as before the mends, and the completion arbitration follows at -35.8 ps (Route-12 on the mended RTL, section Fourth placement)
+     - the engines' next-state paths into their candidate results are worst again, as before the mends, and the completion arbitration follows at -35.8 ps; the clock tree then spans 446.0 to 652.7 ps with 206.6 ps of skew on its own estimate, and the repair after it starts at -493.3 ps on 1,367 endpoints (Route-12 on the mended RTL, sections Fourth placement and Clock tree)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

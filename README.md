@@ -31,7 +31,9 @@ clean checkout of commit 4a065fb into an empty build folder (its floorplan
 now takes the crossing's exceptions off the flops that the scan swap makes
 anew and reads them again, FIFO crossing exceptions in shift mode), lays out
 the mended RTL for both grades. Its placement read -62.1 ps and -958.5 ps
-(route-12d), and it was building the clock tree when this was written.
+(route-12d), but our clock tree then spanned 446.0 to 652.7 ps with 206.6 ps
+of skew on its own estimate, the repair after it started at -493.3 ps, and
+the run was stopped there.
 Until it ends, the rows marked route-10, route-11, eco900-r10 or eco900-r11
 come from the layout of the RTL of c8f0118, before the mends, and do not
 describe the current netlist
@@ -136,9 +138,14 @@ list below says why.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Layout of the mended RTL: route-12 had placed the design (-62.1 ps,
-  -958.5 ps) and not ended when this was written, so no routed database, GDS,
-  sign-off or own check on a final netlist exists for the mended RTL.
+- Layout of the mended RTL: route-12 placed the design (-62.1 ps,
+  -958.5 ps), but the clock tree that served the design before the mends
+  came out at 446.0 to 652.7 ps with 206.6 ps of skew on the mended one
+  (against 333.8 to 387.6 ps and 53.8 ps on route-8's placement), and the
+  timing after it read -493.3 ps, so the run was stopped before routing
+  (Route-12 on the mended RTL, section Clock tree). No routed database, GDS,
+  sign-off or own check on a final netlist exists for the mended RTL; the
+  tree must be fitted to the new distribution of sinks first.
   Every layout figure above is route-10's or route-11's, on the RTL before
   the mends, and the 900 MHz round must run again on route-12's base, with
   its cap at 3% of that base (the configuration's cap is checked against
