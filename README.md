@@ -120,7 +120,8 @@ own thread counts and nothing else running (6 passed, 0 failed), and in
 about 26 minutes at 57e7263 with nothing else running (6 passed,
 0 failed). With the seven-engine step it passed at 34fdfe3 in 51 min 10 s
 (7 passed, 0 failed) on a machine that was also running a flow, the
-mutants check and the protocol models.
+mutants check and the protocol models, and at b30b3b9, the RTL of 4a065fb,
+in 35 min 58 s (7 passed, 0 failed) beside a flow run.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
