@@ -1261,7 +1261,8 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
    * - root, at the pin
      - BUFx24
      - one line driver for each hub (32)
-   * - line, repeated evenly at most every 230 um, vertical leg first
+   * - line, repeated evenly at most every 230 um, vertical leg first, each
+       leg on its own column west of the first macro
      - BUFx24
      - the next repeater only
    * - hub
@@ -1278,9 +1279,12 @@ a repeated stage costs about 40 ps at SS, not 30. The tree has five levels:
 A clock gate with more flops than that is cloned, one clone for each group,
 with the same enables, so that gated and ungated flops are equally deep. Then
 every node is delayed with BUFx4 pads until its latest sink arrives with its
-latest sibling's. Before each of its three passes the balance routes the
-whole block globally and times every clock net on its own routes, at nominal
-delays.
+latest sibling's, and a line's pads stand next to its hub. Before each of
+its three passes the balance routes the whole block globally in a session of
+its own and times every clock net on its own routes, at nominal delays, as
+the routing stage does. A second route in the same session starts from the
+first one's congestion and lays some lines differently, so the passes would
+chase those changes.
 
 The nets that drive clock cells (lines, hubs, branches and pads) are routed
 on M6 and M7 at the kit's width, with no non-default rule, and the nets from
@@ -1332,11 +1336,19 @@ over every register and macro clock pin at nominal delays, give for
      - 89.4
      - not given
      - not given
+   * - route-12e (the mended RTL), the balance's estimate at the tree stage
+     - 431.3 to 521.9
+     - 90.7
+     - not read
+     - not read
 
 The route-8 rows come from Clock tree settings (cts-1), section Lines on M6
 and M7 (tree-6), the route-9 row from Route-9: make signoff with the repair's
 new hold pass, section Own checks, and the route-10 row from its row in Runs,
-which gives the SS figures only.
+which gives the SS figures only. The route-12e row comes from Route-12,
+section Clock tree balance (route-12e). On the mended design the latest sinks
+before the balance, the resolve unit's and the engines' record registers in
+the northeast, lie about 510 um from the pin.
 
 The routed tree misses both limits at SS, and route-9 misses the skew limit at
 FF too. Distance sets the insertion. The latest sinks of

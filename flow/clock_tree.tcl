@@ -6,6 +6,8 @@
 # pin, repeated lines to hubs, branch buffers, and then clock gates and leaf
 # buffers with up to 24 flops each. Early subtrees are then delayed with pad
 # buffers until every sibling arrives with the latest one.
+source [file join [file dirname [info script]] clock_tree_procs.tcl]
+set tree_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell BUFx24_ASAP7_75t_L
@@ -35,14 +37,6 @@ proc new_net {name driver loads} {
         if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
     return $net
-}
-
-proc input_of {inst} {
-    foreach name {CLK A} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL"} { return $iterm }
-    }
-    return NULL
 }
 
 proc centre {iterms} {
@@ -188,6 +182,9 @@ set branch_count [llength $branch_inputs]
 # from 140 um on M4 to about 175 um. For the far hubs, 460 um from the pin,
 # two stages of 230 um and three of 153 um estimate within a few ps of each
 # other (Elmore, BUFx24 at SS), so the lines take the two.
+# The vertical legs are spread across the strip between the core's west
+# edge and the first macro. With every leg in one column the global router
+# laid 4,063 um of the lines and branches on M4 and M5 (route-12).
 set hub_size 8
 set hub_span 150.0
 set line_step 230.0
@@ -200,14 +197,28 @@ proc trunk_buffer {x y loads} {
     new_net $name $buffer $loads
     return [input_of $buffer]
 }
+set core [$block getCoreArea]
+set strip_east [$core xMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= $root_y && [$box yMax] >= $root_y} {
+        set strip_east [expr {min($strip_east, [$box xMin])}]
+    }
+}
+set strip_west [expr {[$core xMin] + [um 1.0]}]
+set strip_east [expr {$strip_east - [um 1.0]}]
+set hub_groups [split_groups $branch_inputs $hub_size $hub_span]
+set leg_pitch [expr {($strip_east - $strip_west) / max(1, [llength $hub_groups] - 1)}]
 set line_drivers {}
-foreach group [split_groups $branch_inputs $hub_size $hub_span] {
+set leg_x $strip_west
+foreach group $hub_groups {
     lassign [centre $group] x y
     set load [trunk_buffer $x $y $group]
-    # Repeaters evenly spaced from the hub back to the root, and the line
-    # driver beside the root
-    set path [list [list $x $y] [list $root_x $y] [list $root_x $root_y]]
-    set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    # Repeaters evenly spaced from the hub back to the line driver on its
+    # own leg
+    set path [list [list $x $y] [list $leg_x $y] [list $leg_x $root_y]]
+    set length [expr {(abs($x - $leg_x) + abs($y - $root_y)) / double($dbu)}]
     set spacing [expr {$length / max(1, ceil($length / $line_step))}]
     set travelled 0.0
     set position [lindex $path 0]
@@ -227,7 +238,8 @@ foreach group [split_groups $branch_inputs $hub_size $hub_span] {
         set travelled [expr {$travelled + $leg}]
         set position $corner
     }
-    lappend line_drivers [trunk_buffer $root_x $root_y [list $load]]
+    lappend line_drivers [trunk_buffer $leg_x $root_y [list $load]]
+    set leg_x [expr {round($leg_x + $leg_pitch)}]
 }
 set root [[trunk_buffer $root_x $root_y $line_drivers] getInst]
 [input_of $root] connect $port_net
@@ -249,41 +261,44 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_clock_layer
 # Balance
 # Bottom up, each node is delayed by pad buffers until its latest sink
 # arrives with its latest sibling's. Three passes absorb the pads' own load.
-proc clock_children {inst} {
-    set children {}
-    set sinks {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            set child [$load getInst]
-            set master [[$child getMaster] getName]
-            if {[regexp {^(BUF|ICG)} $master] && [$load getMTerm] eq [[input_of $child] getMTerm]} {
-                lappend children $child
-            } else {
-                lappend sinks $load
-            }
-        }
+# Each pass times the tree on a global route made in a session of its own
+# (flow/clock_tree_arrivals.tcl), as the routing stage makes its route. A
+# second global route in one session starts from the first one's
+# congestion, and on an unchanged tree it moved 802 sinks by 72 ps.
+proc tree_arrivals {pass} {
+    detailed_placement
+    set name 4_0_tree_$pass
+    set ::env(TREE_DB) $name.odb
+    set ::env(TREE_ARRIVALS) $::env(RESULTS_DIR)/$name.arrivals
+    write_db $::env(RESULTS_DIR)/$name.odb
+    set log $::env(LOG_DIR)/$name.log
+    if {[catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                    $::tree_dir/clock_tree_arrivals.tcl >& $log}]} {
+        error "clock tree: the arrivals of pass $pass failed, see $log"
     }
-    return [list $children $sinks]
+    file delete $::env(RESULTS_DIR)/$name.odb
+    set ::latest [dict create]
+    set spread {}
+    set file [open $::env(TREE_ARRIVALS)]
+    while {[gets $file line] >= 0} {
+        lassign [split $line " "] name value
+        if {$name eq "spread"} {
+            set spread [lrange [split $line " "] 1 2]
+            continue
+        }
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { error "clock tree: no instance $name in the design" }
+        dict set ::latest $inst $value
+    }
+    close $file
+    if {[llength $spread] != 2} { error "clock tree: no spread in $::env(TREE_ARRIVALS)" }
+    return $spread
 }
 
 proc latest_under {inst} {
-    # Latest sink arrival below inst, in ps, filled into ::latest
+    # Latest sink below inst in ps from the root's input, -1e9 without one
     if {[dict exists $::latest $inst]} { return [dict get $::latest $inst] }
-    lassign [clock_children $inst] children sinks
-    set value -1e9
-    foreach sink $sinks {
-        set arrival [get_property [get_pins [$sink getName]] arrival_max_rise]
-        if {$arrival ne "" && ![string match -nocase *inf* $arrival]} {
-            set value [expr {max($value, $arrival * $::time_scale)}]
-        }
-    }
-    foreach child $children { set value [expr {max($value, [latest_under $child])}] }
-    dict set ::latest $inst $value
-    return $value
+    return -1e9
 }
 
 proc pad_before {inst count} {
@@ -300,6 +315,17 @@ proc pad_before {inst count} {
     $input connect $net
 }
 
+proc chain_end {inst} {
+    # Last node of a chain of single loads, such as a line and its
+    # repeaters. A line's pads go next to its hub rather than at the root,
+    # where the first pass put 210 of them.
+    while {1} {
+        lassign [clock_children $inst] children sinks
+        if {[llength $children] != 1 || [llength $sinks]} { return $inst }
+        set inst [lindex $children 0]
+    }
+}
+
 proc balance {inst pad_delay} {
     lassign [clock_children $inst] children sinks
     foreach child $children { balance $child $pad_delay }
@@ -312,65 +338,18 @@ proc balance {inst pad_delay} {
         set early [expr {$target - [latest_under $child]}]
         set count [expr {int($early / $pad_delay)}]
         if {$count > 0} {
-            pad_before $child $count
+            pad_before [chain_end $child] $count
             incr ::pads_added $count
         }
     }
 }
 
-proc root_arrival {} {
-    set arrival [get_property [get_pins [[input_of $::root] getName]] arrival_max_rise]
-    return [expr {$arrival * $::time_scale}]
-}
-
-proc sink_spread {} {
-    # Earliest and latest register and macro clock pin of core_clk, from the
-    # root's input
-    set pins [all_registers -clock core_clk -clock_pins]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
-    }
-    set earliest 1e9
-    set latest -1e9
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || [string match -nocase *inf* $arrival]} continue
-        set arrival [expr {$arrival * $::time_scale}]
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    set origin [root_arrival]
-    return [list [expr {$earliest - $origin}] [expr {$latest - $origin}]]
-}
-
-# Every pass routes the whole block and balances on those routes, so each
-# clock net is timed on its own layers, width and rule, as the clock tree
-# report times it after global routing. The placement estimate has one wire
-# for every clock net, and taken as the lines' wire it put the latest sink
-# 36 ps early. Delays are nominal here, as in the report, and the SDC's
-# derates return when the finishing hook reads the SDC again.
-set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 set pad_count 0
-set_propagated_clock [get_clocks core_clk]
-unset_timing_derate
-proc route_estimate {} {
-    # The new cells stand where the script put them, the 33 root and line
-    # drivers on one spot, and the router spent minutes on that overflow.
-    detailed_placement
-    global_route -congestion_iterations 30
-    estimate_parasitics -global_routing
-}
-foreach pad_delay {26.0 26.0 26.0} {
-    route_estimate
-    set latest [dict create]
+tree_arrivals 0
+foreach pass {1 2 3} {
     set pads_added 0
-    balance $root $pad_delay
-    utl::info FLW 972 "core_clk balance: latest sink at [format %.1f [expr {[latest_under $root] - [root_arrival]}]] ps from the root, $pads_added pads added"
+    balance $root 26.0
+    utl::info FLW 972 "core_clk balance: latest sink at [format %.1f [latest_under $root]] ps from the root, $pads_added pads added"
+    lassign [tree_arrivals $pass] earliest last
 }
-route_estimate
-lassign [sink_spread] earliest latest
-utl::info FLW 974 [format "core_clk after balance, global-route estimate: %.1f to %.1f ps from the root, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
-
-# The stage's placement and repairs change the nets, and the routing stage
-# routes again from scratch, so these guides are dropped.
-foreach net [$block getNets] { $net clearGuides }
+utl::info FLW 974 [format "core_clk after balance, global-route estimate: %.1f to %.1f ps from the root, skew %.1f ps" $earliest $last [expr {$last - $earliest}]]

@@ -187,3 +187,79 @@ distribution of sinks, now end far from some of them. The cause has not been
 read further; the placed database (3_place.odb) is kept in the build folder
 for that.
 
+Clock tree balance (route-12e)
+------------------------------
+
+We then read the tree on route-12d's placed database in sessions of our
+own. Before the balance, the latest sinks (498.7 ps) lie behind the two
+hubs in the northeast, at (344, 172) and (342, 153) um, whose inputs are at
+337.9 and 325.0 ps. Behind them sit the resolve unit's registers (202 flops
+east of x = 300 um and north of y = 130 um), the engines' record registers
+and the upper FIFO words, about 510 um from the pin.
+
+The balance itself was chasing its own estimate. Routed twice in one
+session, the unbalanced tree gave::
+
+    SPREAD first: 213.0 to 505.0
+    SPREAD second: 213.0 to 481.7
+
+and route-12d's balanced tree had 802 sinks 72 ps later and 5,777 up to
+20 ps earlier in the second route. A route in a new session repeats exactly (the first pass read 498.7 ps
+in the flow and in our sessions). The routes also leave M6 and M7: of the
+21,702 um of line, hub and branch wire, 4,063 um lay on M4 and M5, most of it
+the vertical legs of the lines' first segments, which all ran up one column
+at x = 6 um (``ctree_trunk_72``: 179.0 um on M5 of 212.6 um). Pads made the
+corner worse, since the first pass put 210 of them at the root.
+
+Three changes were tried on route-12d's placement, one after another, each
+from the same 3_place.odb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - latest sink before each pass (ps)
+     - pads added
+     - after the balance (ps)
+     - skew (ps)
+     - worst slack at the start of the repair (ps)
+   * - route-12d, routes in the stage's own session
+     - 498.7, 496.7, 558.1
+     - 210, 31, 74
+     - 446.0 to 652.7
+     - 206.6
+     - -493.3
+   * - each pass routed in a new session
+     - 498.7, 549.5, 576.0
+     - 210, 93, 31
+     - 494.1 to 616.8
+     - 122.6
+     - -423.5
+   * - and a line's pads next to its hub
+     - 498.7, 534.9, 536.1
+     - 210, 53, 14
+     - 450.8 to 569.5
+     - 118.7
+     - -481.2
+   * - and each line's vertical leg on its own column (route-12e)
+     - 469.2, 477.4, 520.6
+     - 175, 24, 55
+     - 431.3 to 521.9
+     - 90.7
+     - see below
+
+The legs are spread over the 10 um strip between the core's west edge and
+the cell buffer's first macro, 0.32 um apart. The latest sink before the
+balance moved from 498.7 to 469.2 ps. Whole lines still move between passes
+(two of the northern lines by 61 and 57 ps in the estimate for the third
+pass), so the balance's last pass leaves the skew of that change. The latest
+sink stays about 110 ps later than in route-10's routed tree, because of the
+distance of the northeast sinks.
+
+The worst endpoint at the start of every repair is ``scan_out[8]``. After
+the tree, the scan chains are reordered by clock subtree, and chain 8 now
+ends at ``u_resolve.stale[87]`` in the northeast, which drives the port on
+the south edge without a buffer (2,566 ps of slew and -631.9 ps in our own
+placement estimate). The tree stage's setup repair does not change it; the
+global-route stage's repair of slew and capacitance buffers such nets.
+
