@@ -1345,10 +1345,10 @@ over every register and macro clock pin at nominal delays, give for
 The route-8 rows come from Clock tree settings (cts-1), section Lines on M6
 and M7 (tree-6), the route-9 row from Route-9: make signoff with the repair's
 new hold pass, section Own checks, and the route-10 row from its row in Runs,
-which gives the SS figures only. The route-12e row comes from Route-12,
-section Clock tree balance (route-12e). On the mended design the latest sinks
-before the balance, the resolve unit's and the engines' record registers in
-the northeast, lie about 510 um from the pin.
+which gives the SS figures only. The route-12e row comes from Route-12 on the
+mended RTL, section Clock tree balance (route-12e). On the mended design the latest sinks
+before the balance, the engines' sequence registers and resolve's stale bits
+in the northeast, lie about 510 um from the pin.
 
 The routed tree misses both limits at SS, and route-9 misses the skew limit at
 FF too. Distance sets the insertion. The latest sinks of

@@ -193,9 +193,11 @@ Clock tree balance (route-12e)
 We then read the tree on route-12d's placed database in sessions of our
 own. Before the balance, the latest sinks (498.7 ps) lie behind the two
 hubs in the northeast, at (344, 172) and (342, 153) um, whose inputs are at
-337.9 and 325.0 ps. Behind them sit the resolve unit's registers (202 flops
-east of x = 300 um and north of y = 130 um), the engines' record registers
-and the upper FIFO words, about 510 um from the pin.
+337.9 and 325.0 ps. East of x = 300 um and north of y = 130 um, beyond
+engine 7's macro, placement put the sequence registers of all eight engines
+(``a_seq``, ``n_seq`` and ``m_seq``, 581 flops), resolve's stale bits (192)
+and the upper FIFO words, about 510 um from the pin. Those registers have
+not been traced to the logic that draws them there.
 
 The balance itself was chasing its own estimate. Routed twice in one
 session, the unbalanced tree gave::
