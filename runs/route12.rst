@@ -196,8 +196,10 @@ hubs in the northeast, at (344, 172) and (342, 153) um, whose inputs are at
 337.9 and 325.0 ps. East of x = 300 um and north of y = 130 um, beyond
 engine 7's macro, placement put the sequence registers of all eight engines
 (``a_seq``, ``n_seq`` and ``m_seq``, 581 flops), resolve's stale bits (192)
-and the upper FIFO words, about 510 um from the pin. Those registers have
-not been traced to the logic that draws them there.
+and the upper FIFO words, about 510 um from the pin. ``m_seq`` feeds the
+match output's arbiter beside the FIFO, ``a_seq`` feeds ``m_seq`` and
+``n_seq`` feeds ``a_seq``, so placement draws the chain east. Whether the
+design before the mends placed them there too was not read.
 
 The balance itself was chasing its own estimate. Routed twice in one
 session, the unbalanced tree gave::
