@@ -267,3 +267,27 @@ the south edge without a buffer (2,566 ps of slew and -631.9 ps in our own
 placement estimate). The tree stage's setup repair does not change it; the
 global-route stage's repair of slew and capacitance buffers such nets.
 
+
+Global route (route-12e)
+------------------------
+
+``make signoff`` of commit 402b2a8 went on from route-12e's tree stage in the
+same build folder. The global router needed 42 minutes of extra iterations
+and ended without overflow::
+
+    M6             1449292        331948           22.90%             0 /  0 /  0
+    M7             1460283         20852            1.43%             0 /  0 /  0
+    Total          9877656       2483278           25.14%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1698614 um
+
+against 1,418,976 um in route-8. The repair of slew and capacitance then put
+752 buffers on 325 nets, ``scan_out[8]``'s among them, and the setup repair
+went from -136.7 ps (TNS -54,875.6 ps on 1,418 endpoints, the worst into
+resolve) to +5.0 ps, the margin, in 31 minutes::
+
+    final |  6 | 589 | 231 | 2 | 28 | +0.1% | 5.002 | 0.0 | 0.0 | 0 | u_dispatch.s2_track[2]$_DFFE_PP_/D
+
+The hold repair that follows started at -118.3 ps on a scan link
+(``g_engine[3].u_engine.c_class[0]``'s SI pin, shift paths are repaired with
+the test controls free) and was still running when this was written, with
+its worst endpoint unchanged after 250 iterations.

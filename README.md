@@ -32,8 +32,14 @@ now takes the crossing's exceptions off the flops that the scan swap makes
 anew and reads them again, FIFO crossing exceptions in shift mode), lays out
 the mended RTL for both grades. Its placement read -62.1 ps and -958.5 ps
 (route-12d), but our clock tree then spanned 446.0 to 652.7 ps with 206.6 ps
-of skew on its own estimate, the repair after it started at -493.3 ps, and
-the run was stopped there.
+of skew on its own estimate. The tree's balance now routes each pass in a
+session of its own, puts a line's pads next to its hub and gives each line's
+vertical leg a column of its own (commit 402b2a8). Run again on route-12d's
+placed database, the tree stage read 431.3 to 521.9 ps with 90.7 ps of skew
+on the balance's estimate (route-12e), and `make signoff` of 402b2a8 goes on
+from it in the same build folder. When this was written it had global-routed
+the block without overflow and was in the timing repair after it
+(Route-12 on the mended RTL, section Clock tree balance).
 Until it ends, the rows marked route-10, route-11, eco900-r10 or eco900-r11
 come from the layout of the RTL of c8f0118, before the mends, and do not
 describe the current netlist
@@ -140,13 +146,15 @@ list below says why.
 Every miss below stands in `signoff/pending` with its figure.
 
 - Layout of the mended RTL: route-12 placed the design (-62.1 ps,
-  -958.5 ps), but the clock tree that served the design before the mends
-  came out at 446.0 to 652.7 ps with 206.6 ps of skew on the mended one
-  (against 333.8 to 387.6 ps and 53.8 ps on route-8's placement), and the
-  timing after it read -493.3 ps, so the run was stopped before routing
-  (Route-12 on the mended RTL, section Clock tree). No routed database, GDS,
-  sign-off or own check on a final netlist exists for the mended RTL; the
-  tree must be fitted to the new distribution of sinks first.
+  -958.5 ps). Its first clock tree came out at 446.0 to 652.7 ps with
+  206.6 ps of skew, because the balance chased changes of its own global
+  routes and the lines' vertical legs, all in one column, were laid on M4
+  and M5. With those mended (402b2a8) the tree stage reads 431.3 to
+  521.9 ps and 90.7 ps (route-12e). The latest sinks, the engines' sequence
+  registers beside the match output in the northeast, lie about 510 um from
+  the pin, so the insertion is about 110 ps later than route-10's. No routed
+  database, GDS, sign-off or own check on a final netlist exists yet for the
+  mended RTL (Route-12 on the mended RTL, section Clock tree balance).
   Every layout figure above is route-10's or route-11's, on the RTL before
   the mends, and the 900 MHz round must run again on route-12's base, with
   its cap at 3% of that base (the configuration's cap is checked against
