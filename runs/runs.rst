@@ -458,13 +458,13 @@ macro model and are estimates.
      - the engines' next-state paths into their candidate results are worst again, as before the mends, and the completion arbitration follows at -35.8 ps; the clock tree then spans 446.0 to 652.7 ps with 206.6 ps of skew on its own estimate, and the repair after it starts at -493.3 ps on 1,367 endpoints (Route-12 on the mended RTL, sections Fourth placement and Clock tree)
    * - route-12e
      - 4a065fb
-     - route-12d's placed database, the clock tree stage again with the balance of 402b2a8, then ``make signoff`` from 402b2a8 in the same build folder
+     - route-12d's placed database, the clock tree stage again with the balance of 402b2a8, then ``make signoff`` from 402b2a8 in the same build folder, in the hold repair after global route when recorded
      - 115,175
      - not read
-     - -453.9 after the tree stage's repair (``scan_out[8]``, the chain's new last flop drives the port without a buffer), TNS -5,575.2 on 120 endpoints
-     - -5,575.2
-     - +5.0 ps after 3,265 hold buffers
-     - not run
+     - -453.9 after the tree stage's repair (``scan_out[8]``, the chain's new last flop drives the port without a buffer), TNS -5,575.2 on 120 endpoints; +5.0 after the global-route stage's setup repair
+     - -5,575.2 after the tree stage, 0.0 after the global-route stage's setup repair
+     - +5.0 ps after 3,265 hold buffers at the tree stage; -118.3 ps at the start of the global-route stage's hold repair
+     - 0 (1,698,614 um)
      - not run
      - not read
      - each balance pass routed in a session of its own, a line's pads next to its hub, each line's vertical leg on its own column: the balance's estimate spans 431.3 to 521.9 ps with 90.7 ps of skew, against 446.0 to 652.7 ps and 206.6 ps in route-12d (Route-12 on the mended RTL, section Clock tree balance (route-12e))
