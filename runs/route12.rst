@@ -289,5 +289,16 @@ resolve) to +5.0 ps, the margin, in 31 minutes::
 
 The hold repair that follows started at -118.3 ps on a scan link
 (``g_engine[3].u_engine.c_class[0]``'s SI pin, shift paths are repaired with
-the test controls free) and was still running when this was written, with
-its worst endpoint unchanged after 250 iterations.
+the test controls free) and ended at +5.0 ps with 872 buffers in 38 minutes.
+The legalizer after it then failed, and with it the stage (2 h 22 min)::
+
+    Total Placement Failures:          8
+    [INFO DPL-0034] Detailed placement failed on the following 8 instances:
+    [INFO DPL-0035]  wire35419
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+The eight are buffers that the slew repair (``repair_design``) put along
+long wires, and the legalizer reaches only 500 sites and 100 rows from where
+a cell stands. The stage wrote no database, so their nets were not read
+from it.

@@ -458,12 +458,12 @@ macro model and are estimates.
      - the engines' next-state paths into their candidate results are worst again, as before the mends, and the completion arbitration follows at -35.8 ps; the clock tree then spans 446.0 to 652.7 ps with 206.6 ps of skew on its own estimate, and the repair after it starts at -493.3 ps on 1,367 endpoints (Route-12 on the mended RTL, sections Fourth placement and Clock tree)
    * - route-12e
      - 4a065fb
-     - route-12d's placed database, the clock tree stage again with the balance of 402b2a8, then ``make signoff`` from 402b2a8 in the same build folder, in the hold repair after global route when recorded
+     - route-12d's placed database, the clock tree stage again with the balance of 402b2a8, then ``make signoff`` from 402b2a8 in the same build folder, failed in the legalizer after the global-route stage's repairs (DPL-0036, 8 buffers of the slew repair)
      - 115,175
      - not read
      - -453.9 after the tree stage's repair (``scan_out[8]``, the chain's new last flop drives the port without a buffer), TNS -5,575.2 on 120 endpoints; +5.0 after the global-route stage's setup repair
      - -5,575.2 after the tree stage, 0.0 after the global-route stage's setup repair
-     - +5.0 ps after 3,265 hold buffers at the tree stage; -118.3 ps at the start of the global-route stage's hold repair
+     - +5.0 ps after 3,265 hold buffers at the tree stage; +5.0 ps after the global-route stage's hold repair (872 buffers)
      - 0 (1,698,614 um)
      - not run
      - not read

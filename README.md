@@ -36,10 +36,12 @@ of skew on its own estimate. The tree's balance now routes each pass in a
 session of its own, puts a line's pads next to its hub and gives each line's
 vertical leg a column of its own (commit 402b2a8). Run again on route-12d's
 placed database, the tree stage read 431.3 to 521.9 ps with 90.7 ps of skew
-on the balance's estimate (route-12e), and `make signoff` of 402b2a8 goes on
-from it in the same build folder. When this was written it had global-routed
-the block without overflow and was in the timing repair after it
-(Route-12 on the mended RTL, section Clock tree balance).
+on the balance's estimate (route-12e), and `make signoff` of 402b2a8 went on
+from it in the same build folder. Its global-route stage routed the block
+without overflow and repaired setup and hold to their +5.0 ps margins, then
+failed in the legalizer (DPL-0036) on 8 buffers that the slew repair had put
+on long wires (Route-12 on the mended RTL, sections Clock tree balance and
+Global route).
 Until it ends, the rows marked route-10, route-11, eco900-r10 or eco900-r11
 come from the layout of the RTL of c8f0118, before the mends, and do not
 describe the current netlist
@@ -152,9 +154,11 @@ Every miss below stands in `signoff/pending` with its figure.
   and M5. With those mended (402b2a8) the tree stage reads 431.3 to
   521.9 ps and 90.7 ps (route-12e). The latest sinks, the engines' sequence
   registers beside the match output in the northeast, lie about 510 um from
-  the pin, so the insertion is about 110 ps later than route-10's. No routed
-  database, GDS, sign-off or own check on a final netlist exists yet for the
-  mended RTL (Route-12 on the mended RTL, section Clock tree balance).
+  the pin, so the insertion is about 110 ps later than route-10's. The
+  global-route stage then failed in the legalizer on 8 buffers of the slew
+  repair. No routed database, GDS, sign-off or own check on a final netlist
+  exists yet for the mended RTL (Route-12 on the mended RTL, sections Clock
+  tree balance and Global route).
   Every layout figure above is route-10's or route-11's, on the RTL before
   the mends, and the 900 MHz round must run again on route-12's base, with
   its cap at 3% of that base (the configuration's cap is checked against
