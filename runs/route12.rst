@@ -301,4 +301,11 @@ The legalizer after it then failed, and with it the stage (2 h 22 min)::
 The eight are buffers that the slew repair (``repair_design``) put along
 long wires, and the legalizer reaches only 500 sites and 100 rows from where
 a cell stands. The stage wrote no database, so their nets were not read
-from it.
+from it. Our own slew repair on the tree stage's database (placement
+parasitics) put 290 such buffers, 48 of them on macros: on the enable nets
+that reach a gate's clones across the macro rows (24), on long data nets
+between units, and on ``scan_in[1]``, ``scan_in[5]`` and ``scan_in[8]``,
+whose chains now start far from their pins after the reorder. Before the
+stage is run again, the repair's buffers that land on a macro must be moved
+off it before the legalizer runs, and the reorder should start and end each
+chain near its own pins.
