@@ -305,7 +305,10 @@ from it. Our own slew repair on the tree stage's database (placement
 parasitics) put 290 such buffers, 48 of them on macros: on the enable nets
 that reach a gate's clones across the macro rows (24), on long data nets
 between units, and on ``scan_in[1]``, ``scan_in[5]`` and ``scan_in[8]``,
-whose chains now start far from their pins after the reorder. Before the
-stage is run again, the repair's buffers that land on a macro must be moved
-off it before the legalizer runs, and the reorder should start and end each
-chain near its own pins.
+whose chains now start far from their pins after the reorder. On that
+database the legalizer placed every buffer, with the 50 cells on macros
+moved past the nearest macro edge first and without that move alike, so the
+stage's failure is not reproduced there and its cause is not settled. The
+stage must run again with its database written when the legalizer fails, so
+that the eight cells and their neighbourhood can be read, and the reorder
+should start and end each chain near its own pins.
