@@ -42,7 +42,7 @@ without overflow and repaired setup and hold to their +5.0 ps margins, then
 failed in the legalizer (DPL-0036) on 8 buffers that the slew repair had put
 on long wires (Route-12 on the mended RTL, sections Clock tree balance and
 Global route).
-Until it ends, the rows marked route-10, route-11, eco900-r10 or eco900-r11
+Until the mended RTL is laid out, the rows marked route-10, route-11, eco900-r10 or eco900-r11
 come from the layout of the RTL of c8f0118, before the mends, and do not
 describe the current netlist
 (Route-10: make signoff from a clean checkout, with the finishing touch-up;
