@@ -28,7 +28,13 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 3000
-detailed_placement
+
+# A database is written when the legalizer fails, so that the cells it left
+# can be read.
+if {[catch {detailed_placement} message]} {
+    write_db $::env(RESULTS_DIR)/5_1_grt_unlegalized.odb
+    error $message
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 foreach inst $locked {
     $inst setPlacementStatus PLACED
