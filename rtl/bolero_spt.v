@@ -68,6 +68,7 @@ module bolero_spt #(
     wire [NUM_ENGINES+1:0]         free_en;
     wire [(NUM_ENGINES+2)*7-1:0]   free_slot;
     wire [READERS-1:0]             rd_req;
+    wire [READERS-1:0]             rd_urgent;
     wire [READERS*9-1:0]           rd_addr;
     wire [READERS-1:0]             rd_gnt;
     wire [READERS-1:0]             rd_valid;
@@ -103,6 +104,7 @@ module bolero_spt #(
         .free_en    (free_en),
         .free_slot  (free_slot),
         .rd_req     (rd_req),
+        .rd_urgent  (rd_urgent),
         .rd_addr    (rd_addr),
         .rd_gnt     (rd_gnt),
         .rd_valid   (rd_valid),
@@ -110,6 +112,9 @@ module bolero_spt #(
         .rd_data1   (rd_data1),
         .hdr_err    (hdr_err)
     );
+
+    // Configuration reads run behind the barrier, with the engines idle.
+    assign rd_urgent[NUM_ENGINES] = 1'b0;
 
     // Cell buffer read data
     // Read data comes two cycles after the grant, so the bank of each read is
@@ -150,6 +155,7 @@ module bolero_spt #(
     wire [NUM_ENGINES*7-1:0]           act_left;
     wire [NUM_ENGINES-1:0]             act_retire;
     wire [NUM_ENGINES-1:0]             nxt_valid;
+    wire [NUM_ENGINES-1:0]             nxt2_valid;
     wire [NUM_ENGINES*10-1:0]          nxt_flow;
     wire [NUM_ENGINES-1:0]             engine_idle;
     wire [NUM_ENGINES*8-1:0]           byte_out;
@@ -226,6 +232,7 @@ module bolero_spt #(
                 .act_left     (act_left[e*7 +: 7]),
                 .act_retire   (act_retire[e]),
                 .nxt_valid    (nxt_valid[e]),
+                .nxt2_valid   (nxt2_valid[e]),
                 .nxt_flow     (nxt_flow[e*10 +: 10]),
                 .idle         (engine_idle[e]),
                 .accept_first (accept_first),
@@ -234,6 +241,7 @@ module bolero_spt #(
                 .byte_out     (byte_out[e*8 +: 8]),
                 .class_in     (class_out[e*5 +: 5]),
                 .rd_req       (rd_req[e]),
+                .rd_urgent    (rd_urgent[e]),
                 .rd_addr      (rd_addr[e*9 +: 9]),
                 .rd_gnt       (rd_gnt[e]),
                 .rd_valid     (rd_valid[e]),
@@ -480,6 +488,7 @@ module bolero_spt #(
         .act_left     (act_left),
         .act_retire   (act_retire),
         .nxt_valid    (nxt_valid),
+        .nxt2_valid   (nxt2_valid),
         .engine_idle  (engine_idle),
         .cmp_taken    (cmp_valid & cmp_ready),
         .cmp_tag      (cmp_tag),

@@ -47,6 +47,7 @@ module spt_dispatch #(
     input  [NUM_ENGINES*7-1:0]       act_left,
     input  [NUM_ENGINES-1:0]         act_retire,
     input  [NUM_ENGINES-1:0]         nxt_valid,
+    input  [NUM_ENGINES-1:0]         nxt2_valid,
     input  [NUM_ENGINES-1:0]         engine_idle,
 
     input  [NUM_ENGINES-1:0]         cmp_taken,
@@ -422,11 +423,14 @@ module spt_dispatch #(
 
     // Blocks of 64 bytes, nine bits, locate the nearest record. The flow is
     // due once the expected sequence enters or just passes that block, which
-    // may be up to 63 bytes early but never late.
-    wire [8:0] near_gap = fc_near - dc_end[14:6];
-    wire       c_reach = (fc_count != 4'd0) && ((near_gap == 9'd0) || (near_gap == 9'h1ff));
+    // may be up to 63 bytes early but never late. Nine bits wrap over the
+    // window, so the record's block is taken as a distance ahead of the
+    // expected sequence's block (0 to 511), never compared with the cell's
+    // end directly, where a record 511 blocks ahead would read as just behind.
     wire [8:0] new_gap = dc_seq[14:6] - fc_seq[14:6];
     wire [8:0] cur_gap = fc_near - fc_seq[14:6];
+    wire       end_next = dc_end[14:6] != fc_seq[14:6];
+    wire       c_reach = (fc_count != 4'd0) && ((cur_gap == 9'd0) || ((cur_gap == 9'd1) && end_next));
     wire       c_closer = (fc_count == 4'd0) || (new_gap < cur_gap);
     wire [5:0] c_first = in_order ? 6'd0 : (fc_seq[5:0] - dc_seq[5:0]);
 
@@ -721,7 +725,7 @@ module spt_dispatch #(
         end
     endgenerate
 
-    // engine slots: active, next and the descriptors on their way
+    // engine slots: active, next, after next and the descriptors on their way
     reg  [1:0]             s2_src;
     reg  [2:0]             s2_from;
     reg  [NUM_ENGINES-1:0] dsc_valid;
@@ -731,18 +735,26 @@ module spt_dispatch #(
 
     reg  [NUM_ENGINES-1:0] flight;
     reg  [NUM_ENGINES-1:0] slot_room;
+    reg  [NUM_ENGINES-1:0] chain_room;
     reg  [NUM_ENGINES-1:0] busy;
     reg  [2:0]             used;
+    reg  [2:0]             kept;
 
     // The slot count is exact, so a descriptor never waits at a full engine
-    // and an engine needs no hold after it was chosen.
+    // and an engine needs no hold after it was chosen. A slot that frees by a
+    // retire in this cycle counts as free, because a descriptor chosen now
+    // reaches the engine two cycles later. Only a successor that chains on
+    // its owner may take the third slot, so that a run of short cells of one
+    // flow has its next cells queued while the others keep two.
     always @(*) begin : engine_slots
         integer j;
 
         for (j = 0; j < NUM_ENGINES; j = j + 1) begin
             flight[j] = (s2_valid && (s2_engine == j[2:0])) || dsc_valid[j];
-            used = {2'd0, act_valid[j]} + {2'd0, nxt_valid[j]} + {2'd0, s2_valid && (s2_engine == j[2:0])} + {2'd0, dsc_valid[j]};
-            slot_room[j] = used < 3'd2;
+            used = {2'd0, act_valid[j]} + {2'd0, nxt_valid[j]} + {2'd0, nxt2_valid[j]} + {2'd0, s2_valid && (s2_engine == j[2:0])} + {2'd0, dsc_valid[j]};
+            kept = used - {2'd0, act_retire[j]};
+            slot_room[j] = kept < 3'd2;
+            chain_room[j] = kept < 3'd3;
             busy[j] = used != 3'd0;
         end
     end
@@ -798,7 +810,7 @@ module spt_dispatch #(
             hand_first = eng_retired[hand_engine*3 +: 3] == hand_order;
             hand_left = act_left[hand_engine*7 +: 7];
             hand_able = pool_pred_live[i] && hand_landed && (hand_first ? (hand_left <= HAND_LEFT) : ((hand_left <= HAND_SHORT) && pool_pred_short[i]));
-            chain_vector[i] = successor_vector[i] && |(entry_owner & slot_room & ~({NUM_ENGINES{tiny && any_empty}} & busy));
+            chain_vector[i] = successor_vector[i] && |(entry_owner & chain_room & ~({NUM_ENGINES{tiny && any_empty}} & busy));
             hand_vector[i] = successor_vector[i] && hand_able && (tiny || !(|(entry_owner & slot_room)));
         end
     end
@@ -850,7 +862,7 @@ module spt_dispatch #(
     wire       desc_stuck = |(dsc_valid & ~desc_ready);
     assign s1_fire = !s2_valid && !desc_stuck && (chain_any || hand_any || free_any);
     wire [2:0] s1_index = chain_any ? chain_index : (hand_any ? hand_index : free_index);
-    wire [NUM_ENGINES-1:0] chain_engines = owner[chain_index*NUM_ENGINES +: NUM_ENGINES] & slot_room;
+    wire [NUM_ENGINES-1:0] chain_engines = owner[chain_index*NUM_ENGINES +: NUM_ENGINES] & chain_room;
     wire [NUM_ENGINES-1:0] free_engines = |engine_empty ? empty_first : open_first;
     wire [NUM_ENGINES-1:0] s1_engine = chain_any ? chain_engines : (hand_any ? empty_first : free_engines);
     wire [1:0] s1_src = chain_any ? 2'd1 : (hand_any ? 2'd2 : 2'd0);

@@ -1,8 +1,8 @@
 // Scan engine. The macro reads the row of the current state, the registered
 // byte class picks the next state out of it, and that state goes straight back
-// to the macro address, one byte a cycle. Two descriptor slots and a two-word
-// byte buffer let the next cell, or the next candidate pass of an early cell,
-// start in the cycle after the last lookup of the current one. The macro
+// to the macro address, one byte a cycle. Three descriptor slots and a
+// two-word byte buffer let the next cell, or the next candidate pass of an
+// early cell, start in the cycle after the last lookup of the current one. The macro
 // address is the only state register of the loop, so a cycle without a lookup
 // presents the same address again (alt_addr) to keep the row on the output.
 module spt_engine #(
@@ -35,6 +35,7 @@ module spt_engine #(
     output                       act_retire,
     output                       nxt_valid,
     output [9:0]                 nxt_flow,
+    output                       nxt2_valid,
     output reg                   idle,
 
     input  [7:0]                 accept_first,
@@ -45,6 +46,7 @@ module spt_engine #(
     input  [4:0]                 class_in,
 
     output                       rd_req,
+    output                       rd_urgent,
     output [8:0]                 rd_addr,
     input                        rd_gnt,
     input                        rd_valid,
@@ -61,7 +63,7 @@ module spt_engine #(
     output reg                   end_valid,
     output [9:0]                 end_flow,
     output [7:0]                 end_state,
-    output reg [7:0]             end_seq,
+    output [7:0]                 end_seq,
     input  [NUM_ENGINES-1:0]     ho_valid,
     input  [NUM_ENGINES*10-1:0]  ho_flow,
     input  [NUM_ENGINES*8-1:0]   ho_state,
@@ -80,8 +82,8 @@ module spt_engine #(
     output reg                   m_valid,
     input                        m_ready,
     output [9:0]                 m_flow,
-    output reg [31:0]            m_seq,
-    output reg [7:0]             m_state,
+    output [31:0]                m_seq,
+    output [7:0]                 m_state,
 
     output reg                   free_en,
     output reg [6:0]             free_slot
@@ -91,7 +93,7 @@ module spt_engine #(
     wire [2:0] pass_count = cand_count;
     wire [1:0] pass_max = pass_count[1:0] - 2'd1;
 
-    // descriptor slots, a = active, n = next
+    // descriptor slots, a = active, n = next, n2 = after next
     reg                   a_valid;
     reg [6:0]             a_slot;
     reg [9:0]             a_flow;
@@ -117,6 +119,18 @@ module spt_engine #(
     reg [7:0]             n_state;
     reg [7:0]             n_rec;
     reg [7:0]             n_next;
+
+    reg                   n2_valid;
+    reg [6:0]             n2_slot;
+    reg [9:0]             n2_flow;
+    reg [31:0]            n2_seq;
+    reg [5:0]             n2_first;
+    reg [5:0]             n2_last;
+    reg                   n2_early;
+    reg [1:0]             n2_src;
+    reg [7:0]             n2_state;
+    reg [7:0]             n2_rec;
+    reg [7:0]             n2_next;
 
     // byte pipeline, b = byte register stage, c = class register stage
     reg        b_valid;
@@ -148,8 +162,6 @@ module spt_engine #(
     reg [5:0]  found_off;
 
     // end of cell results
-    reg [9:0]  done_flow;
-    reg [7:0]  done_state;
     reg [15:0] rec_seq;
     reg [5:0]  rec_last;
     reg [7:0]  rec_next;
@@ -212,26 +224,31 @@ module spt_engine #(
     wire [5:0]   pass_match_off = found ? found_off : c_off;
 
     // slot movement
-    wire desc_take = desc_valid && !n_valid;
+    wire desc_take = desc_valid && !n2_valid;
     wire a_free = !a_valid || retire;
     wire a_from_next = a_free && n_valid;
     wire a_from_desc = a_free && !n_valid && desc_take;
-    wire n_from_desc = !a_free && desc_take;
+    wire n_from_n2 = a_from_next && n2_valid;
+    wire n_from_desc = desc_take && (a_from_next || (!a_free && !n_valid));
+    wire n2_from_desc = desc_take && !a_free && n_valid;
+    wire n_load = n_from_desc || n_from_n2;
     wire a_load = a_from_next || a_from_desc;
     wire a_state_load = a_load || a_hit;
 
     wire [1:0] desc_src_in = desc_hit ? 2'd0 : desc_src;
     wire [7:0] desc_state_in = desc_hit ? desc_ho_state : desc_state;
 
-    assign desc_ready = !n_valid;
+    assign desc_ready = !n2_valid;
     assign act_retire = retire;
     assign act_valid = a_valid;
     assign act_flow = a_flow;
     assign act_early = a_valid && a_early;
     assign nxt_valid = n_valid;
     assign nxt_flow = n_flow;
+    assign nxt2_valid = n2_valid;
 
-    // word fetch, fetch_sel 0 = active slot, 1 = next slot, 2 = nothing left
+    // word fetch, fetch_sel 0 = active slot, 1 = next, 2 = after next,
+    // 3 = nothing left
     reg [1:0] fetch_sel;
     reg       fetch_fresh;
     reg [1:0] fetch_pass;
@@ -242,20 +259,46 @@ module spt_engine #(
     reg        ent1_busy;
     reg        ent0_full;
     reg        ent1_full;
-    reg        ent0_slot_n;
-    reg        ent1_slot_n;
+    reg [1:0]  ent0_place;
+    reg [1:0]  ent1_place;
     reg [14:0] ent0_tag;
     reg [14:0] ent1_tag;
     reg        fill_ptr;
     reg [127:0] word0;
     reg [127:0] word1;
 
-    wire       fetch_on_next = fetch_sel[0];
-    wire       fetch_cell_valid = fetch_sel[1] ? 1'b0 : (fetch_on_next ? n_valid : a_valid);
-    wire [6:0] fetch_slot = fetch_on_next ? n_slot : a_slot;
-    wire [5:0] fetch_first = fetch_on_next ? n_first : a_first;
-    wire [5:0] fetch_last = fetch_on_next ? n_last : a_last;
-    wire       fetch_early = fetch_on_next ? n_early : a_early;
+    reg       fetch_cell_valid;
+    reg [6:0] fetch_slot;
+    reg [5:0] fetch_first;
+    reg [5:0] fetch_last;
+    reg       fetch_early;
+
+    always @(*) begin
+        case (fetch_sel)
+            2'd0: begin
+                fetch_cell_valid = a_valid;
+                fetch_slot = a_slot;
+                fetch_first = a_first;
+                fetch_last = a_last;
+                fetch_early = a_early;
+            end
+            2'd1: begin
+                fetch_cell_valid = n_valid;
+                fetch_slot = n_slot;
+                fetch_first = n_first;
+                fetch_last = n_last;
+                fetch_early = n_early;
+            end
+            default: begin
+                fetch_cell_valid = (fetch_sel == 2'd2) && n2_valid;
+                fetch_slot = n2_slot;
+                fetch_first = n2_first;
+                fetch_last = n2_last;
+                fetch_early = n2_early;
+            end
+        endcase
+    end
+
     wire [1:0] fetch_word_now = fetch_fresh ? fetch_first[5:4] : fetch_word;
     wire [1:0] fetch_pass_now = fetch_fresh ? 2'd0 : fetch_pass;
     wire       fetch_pass_first = fetch_word_now == fetch_first[5:4];
@@ -270,7 +313,16 @@ module spt_engine #(
     assign rd_addr = {fetch_slot, fetch_word_now};
 
     wire fetch_take = rd_req && rd_gnt;
-    wire fetch_slot_n = fetch_on_next && !retire;
+    wire [1:0] fetch_place = fetch_sel - {1'b0, retire};
+
+    // A read is urgent when the other entry holds fewer than four bytes, so
+    // that a short cell's successor is not kept behind the reads of engines
+    // that still have a word in hand.
+    wire [14:0] other_tag = fetch_ptr ? ent0_tag : ent1_tag;
+    wire        other_full = fetch_ptr ? ent0_full : ent1_full;
+    wire [3:0]  other_span = other_tag[7:4] - other_tag[3:0];
+
+    assign rd_urgent = !other_full || (other_span < 4'd3);
 
     // byte feed from the word buffer
     reg       feed_ptr;
@@ -279,7 +331,7 @@ module spt_engine #(
 
     wire         feed_full = feed_ptr ? ent1_full : ent0_full;
     wire [14:0]  feed_tag = feed_ptr ? ent1_tag : ent0_tag;
-    wire         feed_slot_n = feed_ptr ? ent1_slot_n : ent0_slot_n;
+    wire [1:0]   feed_place = feed_ptr ? ent1_place : ent0_place;
     wire [127:0] feed_word = feed_ptr ? word1 : word0;
     wire [3:0]   feed_at = feed_fresh ? feed_tag[3:0] : feed_idx;
     wire [7:0]   feed_byte = feed_word[feed_at*8 +: 8];
@@ -290,9 +342,9 @@ module spt_engine #(
     wire [1:0]   feed_pass = feed_tag[11:10];
     wire [5:0]   feed_off = {feed_tag[9:8], feed_at};
 
-    wire       feed_early = feed_slot_n ? n_early : a_early;
-    wire [1:0] feed_src = feed_slot_n ? n_src : a_src;
-    wire [7:0] feed_state = feed_slot_n ? n_state : a_state;
+    wire       feed_early = feed_place[1] ? n2_early : (feed_place[0] ? n_early : a_early);
+    wire [1:0] feed_src = feed_place[1] ? n2_src : (feed_place[0] ? n_src : a_src);
+    wire [7:0] feed_state = feed_place[1] ? n2_state : (feed_place[0] ? n_state : a_state);
     wire       feed_chain = !feed_early && (feed_src == 2'd1);
     wire       feed_restart = feed_first && !feed_chain;
     wire       feed_wait = feed_restart && !feed_early && (feed_src == 2'd2) && !a_hit;
@@ -301,10 +353,16 @@ module spt_engine #(
 
     // A cell end may enter the pipeline only when its outputs are sure to be
     // free at its last lookup. We hold it here, two cycles ahead, so that the
-    // stall never reaches the loop.
-    wire inorder_busy = cmp_valid || m_valid || (b_valid && b_end && !b_early) || (c_valid && c_end && !c_early);
+    // stall never reaches the loop. Cell ends are also kept at least four
+    // cycles apart. That is the pace the completion and match outputs keep
+    // up with, and it gives the slots behind a run of short cells the time
+    // to fetch their words, so that no gap grows past four cycles.
+    reg  end_recent;
+    wire out_full;
+    wire end_near = (b_valid && b_end) || (c_valid && c_end) || end_recent;
+    wire inorder_busy = out_full || (b_valid && b_end && !b_early) || (c_valid && c_end && !c_early);
     wire record_busy = rec_valid || (b_valid && b_end && b_early) || (c_valid && c_end && c_early);
-    wire feed_blocked = feed_last && (feed_early ? record_busy : inorder_busy);
+    wire feed_blocked = (feed_end && end_near) || (feed_last && (feed_early ? record_busy : inorder_busy));
 
     wire       b_move = b_valid && !(b_wait && !a_hit);
     wire       feed_fire = feed_full && (!b_valid || b_move) && !feed_blocked;
@@ -336,6 +394,7 @@ module spt_engine #(
     wire a_clk;
     wire a_state_clk;
     wire n_clk;
+    wire n2_clk;
 
     spt_clock_gate a_gate (
         .clk         (clk),
@@ -353,9 +412,16 @@ module spt_engine #(
 
     spt_clock_gate n_gate (
         .clk         (clk),
-        .enable      (n_from_desc),
+        .enable      (n_load),
         .test_enable (scan_en),
         .gclk        (n_clk)
+    );
+
+    spt_clock_gate n2_gate (
+        .clk         (clk),
+        .enable      (n2_from_desc),
+        .test_enable (scan_en),
+        .gclk        (n2_clk)
     );
 
     always @(posedge a_clk) begin
@@ -385,16 +451,29 @@ module spt_engine #(
     end
 
     always @(posedge n_clk) begin
-        n_slot <= desc_slot;
-        n_flow <= desc_flow;
-        n_seq <= desc_seq;
-        n_first <= desc_first;
-        n_last <= desc_last;
-        n_early <= desc_early;
-        n_rec <= desc_rec;
-        n_next <= desc_next;
-        n_src <= desc_src_in;
-        n_state <= desc_state_in;
+        n_slot <= n_from_n2 ? n2_slot : desc_slot;
+        n_flow <= n_from_n2 ? n2_flow : desc_flow;
+        n_seq <= n_from_n2 ? n2_seq : desc_seq;
+        n_first <= n_from_n2 ? n2_first : desc_first;
+        n_last <= n_from_n2 ? n2_last : desc_last;
+        n_early <= n_from_n2 ? n2_early : desc_early;
+        n_rec <= n_from_n2 ? n2_rec : desc_rec;
+        n_next <= n_from_n2 ? n2_next : desc_next;
+        n_src <= n_from_n2 ? n2_src : desc_src_in;
+        n_state <= n_from_n2 ? n2_state : desc_state_in;
+    end
+
+    always @(posedge n2_clk) begin
+        n2_slot <= desc_slot;
+        n2_flow <= desc_flow;
+        n2_seq <= desc_seq;
+        n2_first <= desc_first;
+        n2_last <= desc_last;
+        n2_early <= desc_early;
+        n2_rec <= desc_rec;
+        n2_next <= desc_next;
+        n2_src <= desc_src_in;
+        n2_state <= desc_state_in;
     end
 
     // word buffer
@@ -451,18 +530,73 @@ module spt_engine #(
         word1 <= rd_data;
     end
 
-    // An entry fetched for the next slot belongs to the active slot once the
-    // active cell retires.
+    // An entry keeps the place of its slot, which moves up by one each time
+    // the active cell retires.
     always @(posedge clk) begin
-        ent0_slot_n <= ent0_load ? fetch_slot_n : (ent0_slot_n && !retire);
-        ent1_slot_n <= ent1_load ? fetch_slot_n : (ent1_slot_n && !retire);
+        ent0_place <= ent0_load ? fetch_place : (ent0_place - {1'b0, retire && (ent0_place != 2'd0)});
+        ent1_place <= ent1_load ? fetch_place : (ent1_place - {1'b0, retire && (ent1_place != 2'd0)});
     end
+
+    // Completion, handoff and match of an in-order cell, in a queue of two.
+    // The head drives the completion, the match and the end broadcast, and
+    // an entry behind it is raised only when the head has left, so records
+    // and completions of one flow keep their order across engines: a later
+    // cell of the flow on another engine can only start from this broadcast.
+    reg        out_next_valid;
+    reg [66:0] out_head;
+    reg [66:0] out_next;
+
+    wire [66:0] out_done = {pass_found, a_flow, next_state, pass_match_state, a_seq + {26'd0, pass_match_off}, a_seq[7:0] + {2'd0, a_last} + 8'd1};
+    wire        out_head_busy = cmp_valid || m_valid;
+    wire        out_head_leave = out_head_busy && (!cmp_valid || cmp_ready) && (!m_valid || m_ready);
+    wire        out_head_free = !out_head_busy || out_head_leave;
+    wire        out_head_load = out_head_free && (out_next_valid || inorder_done);
+    wire        out_next_load = inorder_done && (out_next_valid || !out_head_free);
+    wire [66:0] out_head_in = out_next_valid ? out_next : out_done;
+    wire        out_head_found = out_head_in[66];
+
+    assign out_full = out_next_valid;
+
+    wire out_head_clk;
+    wire out_next_clk;
+
+    spt_clock_gate out_head_gate (
+        .clk         (clk),
+        .enable      (out_head_load),
+        .test_enable (scan_en),
+        .gclk        (out_head_clk)
+    );
+
+    spt_clock_gate out_next_gate (
+        .clk         (clk),
+        .enable      (out_next_load),
+        .test_enable (scan_en),
+        .gclk        (out_next_clk)
+    );
+
+    always @(posedge out_head_clk) begin
+        out_head <= out_head_in;
+    end
+
+    always @(posedge out_next_clk) begin
+        out_next <= out_done;
+    end
+
+    assign cmp_flow = out_head[65:56];
+    assign cmp_state = out_head[55:48];
+    assign end_flow = out_head[65:56];
+    assign end_state = out_head[55:48];
+    assign end_seq = out_head[7:0];
+    assign m_flow = out_head[65:56];
+    assign m_state = out_head[47:40];
+    assign m_seq = out_head[39:8];
 
     // control state
     always @(posedge clk) begin
         if (!rst_n) begin
             a_valid <= 1'b0;
             n_valid <= 1'b0;
+            n2_valid <= 1'b0;
             fetch_sel <= 2'd0;
             fetch_fresh <= 1'b1;
             fetch_ptr <= 1'b0;
@@ -482,14 +616,17 @@ module spt_engine #(
             found <= 1'b0;
             cmp_valid <= 1'b0;
             m_valid <= 1'b0;
+            out_next_valid <= 1'b0;
             end_valid <= 1'b0;
+            end_recent <= 1'b0;
             rec_valid <= 1'b0;
             free_en <= 1'b0;
             act_left <= 7'd0;
             idle <= 1'b1;
         end else begin
             a_valid <= a_from_next || a_from_desc || (a_valid && !retire);
-            n_valid <= n_from_desc || (n_valid && !a_from_next);
+            n_valid <= n_load || (n_valid && !a_from_next);
+            n2_valid <= n2_from_desc || (n2_valid && !n_from_n2);
 
             fetch_sel <= fetch_sel + {1'b0, fetch_take && fetch_final} - {1'b0, retire};
             if (fetch_take) begin
@@ -525,9 +662,11 @@ module spt_engine #(
                 found <= 1'b1;
             end
 
-            cmp_valid <= inorder_done || (cmp_valid && !cmp_ready);
-            m_valid <= (inorder_done && pass_found) || (m_valid && !m_ready);
-            end_valid <= inorder_done;
+            cmp_valid <= out_head_load || (cmp_valid && !cmp_ready);
+            m_valid <= (out_head_load && out_head_found) || (m_valid && !m_ready);
+            out_next_valid <= out_next_load || (out_next_valid && !out_head_load);
+            end_valid <= out_head_load;
+            end_recent <= c_valid && c_end;
             rec_valid <= early_done || (rec_valid && !rec_ready);
             free_en <= fetch_take && fetch_final;
 
@@ -543,7 +682,7 @@ module spt_engine #(
                 act_left <= act_left - 7'd1;
             end
 
-            idle <= !(a_valid || n_valid || desc_take || cmp_valid || m_valid || rec_valid);
+            idle <= !(a_valid || n_valid || n2_valid || desc_take || cmp_valid || m_valid || out_next_valid || rec_valid);
         end
     end
 
@@ -668,30 +807,6 @@ module spt_engine #(
     wire [22:0] rec_cand3 = (pass_count > 3'd3) ? cand3 : 23'd0;
 
     assign rec_data = {6'd0, rec_cand3, rec_cand2, rec_cand1, cand0, rec_next, rec_last, rec_seq};
-
-    // completion, handoff and match of an in-order cell
-    wire done_clk;
-
-    spt_clock_gate done_gate (
-        .clk         (clk),
-        .enable      (inorder_done),
-        .test_enable (scan_en),
-        .gclk        (done_clk)
-    );
-
-    always @(posedge done_clk) begin
-        done_flow <= a_flow;
-        done_state <= next_state;
-        m_state <= pass_match_state;
-        m_seq <= a_seq + {26'd0, pass_match_off};
-        end_seq <= a_seq[7:0] + {2'd0, a_last} + 8'd1;
-    end
-
-    assign cmp_flow = done_flow;
-    assign cmp_state = done_state;
-    assign end_flow = done_flow;
-    assign end_state = done_state;
-    assign m_flow = done_flow;
 
     // slot free after the last read
     always @(posedge clk) begin

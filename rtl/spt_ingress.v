@@ -34,6 +34,7 @@ module spt_ingress #(
     input  [(NUM_ENGINES+2)*7-1:0]    free_slot,
 
     input  [NUM_ENGINES:0]            rd_req,
+    input  [NUM_ENGINES:0]            rd_urgent,
     input  [(NUM_ENGINES+1)*9-1:0]    rd_addr,
     output [NUM_ENGINES:0]            rd_gnt,
     output [NUM_ENGINES:0]            rd_valid,
@@ -419,8 +420,13 @@ module spt_ingress #(
         end
     endfunction
 
-    wire [READERS-1:0] grant0 = write0 ? {READERS{1'b0}} : round_robin(want0, after0);
-    wire [READERS-1:0] grant1 = write1 ? {READERS{1'b0}} : round_robin(want1, after1);
+    // Urgent reads go first, each bank in its own round robin.
+    wire [READERS-1:0] urgent0 = want0 & rd_urgent;
+    wire [READERS-1:0] urgent1 = want1 & rd_urgent;
+    wire [READERS-1:0] pick0 = |urgent0 ? urgent0 : want0;
+    wire [READERS-1:0] pick1 = |urgent1 ? urgent1 : want1;
+    wire [READERS-1:0] grant0 = write0 ? {READERS{1'b0}} : round_robin(pick0, after0);
+    wire [READERS-1:0] grant1 = write1 ? {READERS{1'b0}} : round_robin(pick1, after1);
     wire               read0 = |grant0;
     wire               read1 = |grant1;
 
