@@ -315,14 +315,7 @@ module spt_engine #(
     wire fetch_take = rd_req && rd_gnt;
     wire [1:0] fetch_place = fetch_sel - {1'b0, retire};
 
-    // A read is urgent when the other entry holds fewer than four bytes, so
-    // that a short cell's successor is not kept behind the reads of engines
-    // that still have a word in hand.
-    wire [14:0] other_tag = fetch_ptr ? ent0_tag : ent1_tag;
-    wire        other_full = fetch_ptr ? ent0_full : ent1_full;
-    wire [3:0]  other_span = other_tag[7:4] - other_tag[3:0];
 
-    assign rd_urgent = !other_full || (other_span < 4'd3);
 
     // byte feed from the word buffer
     reg       feed_ptr;
@@ -341,6 +334,16 @@ module spt_engine #(
     wire         feed_end = feed_last && feed_tag[14];
     wire [1:0]   feed_pass = feed_tag[11:10];
     wire [5:0]   feed_off = {feed_tag[9:8], feed_at};
+
+    // A read is urgent when the other entry has fewer than four bytes left,
+    // so that a short cell's successor is not kept behind the reads of
+    // engines that still have a word in hand.
+    wire [14:0] other_tag = fetch_ptr ? ent0_tag : ent1_tag;
+    wire        other_full = fetch_ptr ? ent0_full : ent1_full;
+    wire [3:0]  other_from = (feed_ptr != fetch_ptr) ? feed_at : other_tag[3:0];
+    wire [3:0]  other_left = other_tag[7:4] - other_from;
+
+    assign rd_urgent = !other_full || (other_left < 4'd3);
 
     wire       feed_early = feed_place[1] ? n2_early : (feed_place[0] ? n_early : a_early);
     wire [1:0] feed_src = feed_place[1] ? n2_src : (feed_place[0] ? n_src : a_src);
