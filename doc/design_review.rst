@@ -185,12 +185,13 @@ models.
      - a tiny successor waits for an idle owner while every engine is busy,
        a cell is dispatched only after its last beat, and a cell of another
        flow behind the predecessor takes the chain away
-     - tiny successors chain when no engine is empty, the handoff no longer
-       needs the predecessor to be last, and the limit is stated from the
-       later of the predecessor's end and the successor's readiness
+     - tiny successors chain when no engine is empty, into the owner's third
+       slot if need be, cell ends on one engine are four cycles apart behind
+       a completion queue of two, short cells' reads go first, the handoff no
+       longer needs the predecessor to be last, and the limit is stated from
+       the later of the predecessor's end and the successor's readiness
      - medium
-     - ``test=handoff``; ``make handoff-busy`` for every engine busy, a
-       listed miss
+     - ``test=handoff``, ``test=handoff_busy``
    * - DR-26
      - the pool, park store and tracker fill while a dispatch waits in the
        pipeline
@@ -201,11 +202,10 @@ models.
    * - DR-27
      - an early record 32,703 bytes ahead aliases the 9-bit block of ``E``,
        and each in-order cell in that block makes the flow due again
-     - none yet: it costs up to 63 resolves that find the gap still open,
-       only at the far edge of the window, and each holds the next cell, so
-       it costs time, not correctness
+     - the record's block is taken as a distance ahead of ``E``'s block,
+       which is 0 to 511 over the whole window
      - low
-     - not covered
+     - ``test=far_record``
 
 Findings
 --------
@@ -422,11 +422,18 @@ says so.
 **DR-25.** A tiny successor waited for an idle owner while every engine was
 busy, a cell of another flow placed behind the predecessor took the chain
 away, and a cell is dispatched only after its last beat, so a long successor
-behind a short predecessor cannot start at t+4. *Fix:* tiny successors chain
-when no engine is empty, the handoff follows the predecessor's handle rather
+behind a short predecessor cannot start at t+4. With every engine busy, a
+tiny successor could enter its owner only when the cell before its
+predecessor retired, and then needed about eight cycles for the dispatch, the
+cell-buffer read and the byte and class registers, while its 1-byte
+predecessor ran in one. *Fix:* tiny successors chain when no engine is empty,
+and a successor that chains may take a third slot of its owner, so its word
+is fetched while the cells ahead run. Cell ends on one engine are kept four
+cycles apart behind a completion queue of two, which matches the pace of the
+slots' refill, and reads of an engine with fewer than four bytes in hand go
+ahead of other reads. The handoff follows the predecessor's handle rather
 than the owner, and the limit is stated from the later of the predecessor's
-end and the successor's readiness, with the case of every engine busy named
-as an exception (interface, Throughput).
+end and the successor's readiness (interface, Throughput).
 
 **DR-26.** The plan listed no capacity stall, and a stall taken after R would
 stop the completions behind it. The RTL takes every capacity stall at
@@ -435,8 +442,11 @@ table lists admission, and the protocol models hold the parked lists.
 
 **DR-27.** ``E`` is 1 and an early 1-byte cell lies at 32,704, whose 9-bit
 block (511) reads as just behind block 0, so every in-order cell in block 0
-makes the flow due and resolve finds the gap open each time. Not mended: it
-costs time only at the far edge of the window.
+makes the flow due and resolve finds the gap open each time, so 1-byte cells
+leave 38 cycles apart. *Fix:* the dispatcher takes the record's block as a
+distance ahead of ``E``'s block, which cannot wrap because every record lies
+less than 32,768 bytes ahead, and the flow becomes due when that distance is
+0, or 1 with the cell ending in the next block.
 
 The rest of the plan was checked and found sound: the next-state loop (about
 0.35 ns of logic and wire against 0.78 ns at 900 MHz), the handoff at t+3,

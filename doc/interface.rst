@@ -450,10 +450,7 @@ cycles apart (``L`` bytes scanned in the second cell), plus up to 2 cycles of
 the crossing to ``ev_clk``. A cell is dispatched only after its last beat, so a
 cell that arrives after that point starts as soon as it is ready, as a lone
 cell offered at the same moment would. Back-to-back 1-byte cells of one flow
-leave every 3 to 4 core cycles. The limit is not kept when every engine is
-busy and no engine can take the successor: it then starts when the
-predecessor's engine has room, or from the flow's state after the
-predecessor's completion.
+leave every 3 to 4 core cycles, and every 4 when every other engine is busy.
 
 Reset
 -----

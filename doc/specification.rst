@@ -273,7 +273,10 @@ an engine, which an "on an engine" test would miss.
 **Due marking.** The flow context keeps, for every flow with records, the
 64-byte block of its nearest early record (bits 14:6 of its start, 9 bits).
 A flow becomes *due* when an in-order or overlapping cell moves ``E`` into that
-block or just past it. This can be up to 63 bytes early but never late, and an
+block or just past it. Nine bits wrap over the window, so the dispatcher takes
+the record's block as a distance ahead of ``E``'s block (0 to 511, since every
+record lies less than 32,768 bytes ahead) and the flow becomes due when that
+distance is 0, or 1 and the cell ends in the next block. This can be up to 63 bytes early but never late, and an
 early call costs only one resolve that finds the gap still open. A cell of a
 due flow is not classed: it changes no context, takes no count and waits in
 the pool as a held cell, and it goes down the flow-context pipeline again when
@@ -284,16 +287,21 @@ records far ahead still keeps the four-cycle limit between its in-order cells.
 **Engine assignment.** Cells of one flow are issued in order, and cells of
 other flows may pass a waiting one. Each engine remembers the tracker entry of
 the last cell sent to it and whether that cell was in order, and the
-dispatcher counts every engine's slots exactly (active, next and a descriptor
-on its way), so it never waits for an engine's status to catch up. The engine
+dispatcher counts every engine's slots exactly (active, next, after next and
+a descriptor on its way), so it never waits for an engine's status to catch
+up. A slot that frees by a retire in the current cycle counts as free,
+because a descriptor chosen now reaches the engine two cycles later. The engine
 whose last cell is the flow's last issued in-order cell is that flow's
 *owner*. An early cell sent to an engine ends its ownership, because its
 candidate passes leave no usable end state. An in-order or overlapping cell
 whose flow has an earlier in-order cell still in flight is a *successor*, and
 it is placed as follows:
 
-1. If the owner has a free slot, the successor goes there and chains from the
-   owner's end state. It then starts in the cycle after the predecessor's
+1. If the owner holds fewer than three cells, the successor goes there and
+   chains from the owner's end state. Other cells find room in an engine only
+   while it holds fewer than two, so the third slot is kept for a flow's run
+   of short cells, whose next cells then wait in their owner with their words
+   fetched. It then starts in the cycle after the predecessor's
    last lookup when its first word has arrived by then, and as soon as the
    word arrives otherwise. The word arrives at least four cycles after the
    choice, and later when other engines read the same bank. This also holds
@@ -314,9 +322,9 @@ it is placed as follows:
    length class and whether it has made its last lookup), kept exact by
    counts of the cells issued to and retired by each engine.
 3. While an engine is empty, a successor of one or two bytes takes rule 2
-   rather than a chain on a busy owner. Chained, it would reach its last byte
-   while the predecessor's completion and match still wait in the owner's
-   outputs, and stall there.
+   rather than a chain on a busy owner. Chained, its last lookup would come
+   four cycles after the predecessor's (see Engines), and on an empty engine
+   it starts at t+3.
 4. A successor never goes into the second slot of another busy engine, where
    the predecessor's end state would be broadcast before that engine could
    latch it.
@@ -346,15 +354,16 @@ A cell is dispatched only after its last beat is written, so a successor can
 start no earlier than its own dispatch allows. For back-to-back cells of one
 flow of every length, the successor starts within 4 cycles of the
 predecessor's last lookup, or as soon as it is ready when it arrives later,
-as long as its owner has a free slot or an engine is empty. When every engine
-is busy, it waits for a slot of its owner, or, with no owner left, for the
-predecessor's completion, and then starts later than the limit.
+whether an engine is empty or every other engine is busy. In the second case
+the run of a flow's cells goes through its owner's three slots, one cell end
+every four cycles.
 
 Engines
 ~~~~~~~
 
-An engine has two descriptor slots, active and next. A descriptor offered
-while the active slot is empty goes straight to active. The start source is
+An engine has three descriptor slots: active, next and after next. A
+descriptor offered while the active slot is empty goes straight to active, and
+the cells move up by one slot when the active cell retires. The start source is
 one of three: an explicit start state from the dispatcher, a chain from the
 end state of this engine's active cell, or a handoff from another engine's end
 broadcast. One engine can end several cells of a flow in a row, so the
@@ -382,11 +391,22 @@ pointer (8 bits) and, for candidate ``k`` at bit 30+23k, the end state (8),
 first-match state (8), first-match offset (6) and a first-match valid bit.
 Bits 127:122 are zero.
 
-An engine can start its next cell while its completion, match or record
-output is still waiting to be taken. Two cycles before the next cell's last
-lookup, the engine checks that those outputs will be free, and holds the byte
-feed there until they are. The stall therefore never reaches the next-state
-loop itself.
+The completion, match and end broadcast of an in-order cell go through a
+queue of two entries. The head drives all three, and the entry behind it is
+raised only in the cycle after the head has left. A later cell of the same
+flow on another engine can only start from that broadcast, so completions and
+match records of one flow keep their order across engines. Two cycles before
+a cell's last lookup, the engine checks that the queue's second entry (or the
+record output, for an early cell) is free, and that its previous cell end was
+looked up at least two cycles earlier, and holds the byte feed there until
+both hold. Cell ends on one engine are therefore at least four cycles apart,
+which is the pace at which the slots behind a run of 1-byte cells are
+refilled and their words fetched. The stall never reaches the next-state loop
+itself.
+
+A cell-buffer read is urgent when the engine's other word entry has fewer
+than four bytes left. Urgent reads go before other reads of their bank, and
+writes still go first.
 
 Handoff
 ~~~~~~~
@@ -580,7 +600,12 @@ contain exactly these.
    * - stall
      - output
      - the FIFO is full, so records wait in their sources and an engine holds
-       its byte feed before the last lookup of its next cell
+       its byte feed before the last lookup of a cell while its completion
+       queue is full
+   * - stall
+     - cell-end pace
+     - an engine holds its byte feed before a cell's last lookup until its
+       previous cell end is four cycles old
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -806,7 +831,7 @@ alternates banks where it can to keep this margin.
 
 The buffer holds 128 cells (8 KB). At full rate a 64-byte cell holds its slot
 for about 8 cycles of ingress, its wait in the pool, and 64 cycles of scanning,
-or 64K cycles for an early cell. Eight engines with two slots each hold 16
+or 64K cycles for an early cell. Eight engines with three slots each hold 24
 cells, and the descriptor FIFO holds 8 more, so the rest covers bursts and
 early cells.
 
