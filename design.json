@@ -45,14 +45,12 @@
       "+test=workload",
       "+test=mixed",
       "+test=mixed +stall +seed=5",
-      "+test=config",
+      "+test=config+reset_core",
       "+test=config +stall +seed=3",
       "+test=handoff",
       "+test=pressure",
-      "+test=reset_core",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_ev",
-      "+test=reset_both",
+      "+test=reset_both+reset_ev",
       "+test=reset_both +ev_offset_ps=911"
     ]
   },

@@ -40,6 +40,10 @@ module bolero_spt_tb;
   `include "bolero_spt_dut.svh"
 
   // Run settings
+  // A run plays the cases that +test names, joined by plus signs, in turn.
+  // Each case after the first starts from a reset of both sides.
+  string test_list;
+  string case_names [$];
   string test_name;
   string case_dir;
   real core_period_ns;
@@ -185,12 +189,25 @@ module bolero_spt_tb;
   // Case loading
   int response_key [0:EXPECT_DEPTH-1];
 
-  task automatic load_case();
+  task automatic split_cases();
+    int start;
+    if (!$value$plusargs("test=%s", test_list) || test_list.len() == 0)
+      fail("no +test=NAME given");
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == "+") begin
+        if (i == start)
+          fail($sformatf("empty case name in +test=%s", test_list));
+        case_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  task automatic load_case(string name);
     string base;
     int last_key;
 
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
+    test_name = name;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     base = {case_dir, "/", test_name};
@@ -255,6 +272,7 @@ module bolero_spt_tb;
     expect_lines = 0;
     response_count = 0;
     records_pending = 0;
+    pending_by_epoch.delete();
     last_key = 0;
     while (expect_lines < EXPECT_DEPTH && expect_word[expect_lines] !== '1) begin
       int i;
@@ -1302,15 +1320,18 @@ module bolero_spt_tb;
   // Watchdog
   longint watchdog_limit;
 
-  initial begin
-    wait (started);
-    watchdog_limit = 40000 + 2 * (longint'(beat_count) + idle_total) + longint'(drain_cycles)
+  task automatic arm_watchdog();
+    watchdog_limit = core_cycle + 40000 + 2 * (longint'(beat_count) + idle_total) + longint'(drain_cycles)
                      + 3000 * longint'(control_count);
     if (match_stalls || rq_stalls)
       watchdog_limit += 10 * longint'(beat_count);
+  endtask
+
+  initial begin
+    wait (started);
     while (core_cycle < watchdog_limit)
       @(posedge core_clk);
-    fail($sformatf("watchdog: run not finished after %0d core cycles (%s)", watchdog_limit, describe_pending()));
+    fail($sformatf("watchdog: case not finished by core cycle %0d (%s)", watchdog_limit, describe_pending()));
   end
 
   // Main sequence
@@ -1318,59 +1339,85 @@ module bolero_spt_tb;
     int line;
     int waited;
 
-    load_case();
-    started = 1'b1;
-    pair_check_on = !match_stalls && !rq_stalls && reset_count == 0;
+    split_cases();
+    foreach (case_names[number]) begin
+      load_case(case_names[number]);
+      arm_watchdog();
+      pair_check_on = !match_stalls && !rq_stalls && reset_count == 0;
 
-    // Initial reset of both sides
-    fork
-      begin
-        repeat (INITIAL_RESET_CYCLES) @(posedge core_clk);
-        core_rst_n <= #(DRIVE_DELAY) 1'b1;
-        match_quiet_window = 1'b1;
-        rq_quiet_window = 1'b1;
+      if (number == 0) begin
+        started = 1'b1;
+
+        // Initial reset of both sides
+        fork
+          begin
+            repeat (INITIAL_RESET_CYCLES) @(posedge core_clk);
+            core_rst_n <= #(DRIVE_DELAY) 1'b1;
+            match_quiet_window = 1'b1;
+            rq_quiet_window = 1'b1;
+            @(posedge core_clk);
+            core_checking = 1'b1;
+          end
+          begin
+            repeat (INITIAL_RESET_CYCLES) @(posedge ev_clk);
+            ev_checking = 1'b1;
+            ev_rst_n <= #(DRIVE_DELAY) 1'b1;
+          end
+        join
         @(posedge core_clk);
-        core_checking = 1'b1;
+      end else begin
+        // Fresh counts, then both resets as a case's own double reset
+        matches_seen = 0;
+        responses_seen = 0;
+        rescans_seen = 0;
+        may_be_lost_seen = 0;
+        input_stall_cycles = 0;
+        resets_with_request = 0;
+        window_start = -1;
+        window_records = 0;
+        after_window_records = 0;
+        stream_done = 1'b0;
+        rq_hold = 1'b0;
+        rq_blocked = 1'b0;
+        fork
+          core_reset(INITIAL_RESET_CYCLES);
+          event_reset(INITIAL_RESET_CYCLES, 0);
+        join
+        @(posedge core_clk);
       end
-      begin
-        repeat (INITIAL_RESET_CYCLES) @(posedge ev_clk);
-        ev_checking = 1'b1;
-        ev_rst_n <= #(DRIVE_DELAY) 1'b1;
+
+      // Stream
+      for (line = 0; line < stim_lines; line++) begin
+        if (stim[line][127:124] == 4'he)
+          control_step(line);
+        else
+          send_beat(line);
       end
-    join
-    @(posedge core_clk);
+      stream_done = 1'b1;
 
-    // Stream
-    for (line = 0; line < stim_lines; line++) begin
-      if (stim[line][127:124] == 4'he)
-        control_step(line);
-      else
-        send_beat(line);
+      // Drain
+      waited = 0;
+      while (waited < drain_cycles
+             && !(records_pending == 0 && rescans_pending == 0 && quiet_cycles >= SETTLE_CYCLES)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+
+      check_complete();
+      if (mark_count > 0 && !pair_check_on)
+        fail("the case times cells, which needs match_ready and rq_ready high and no reset");
+      if (pair_check_on)
+        check_pairs();
+      if (mark_count > 0)
+        check_timed();
+      if (pair_check_on && cfg_word[1] != 0)
+        check_stretch();
+      if (test_name == "workload")
+        report_figure();
+      $display("case %s done: records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
+               test_name, matches_seen, responses_seen, rescans_seen, may_be_lost_seen, input_stall_cycles);
+      $display("core resets entered with a rescan request offered: %0d", resets_with_request);
     end
-    stream_done = 1'b1;
-
-    // Drain
-    waited = 0;
-    while (waited < drain_cycles
-           && !(records_pending == 0 && rescans_pending == 0 && quiet_cycles >= SETTLE_CYCLES)) begin
-      @(posedge core_clk);
-      waited++;
-    end
-
-    check_complete();
-    if (mark_count > 0 && !pair_check_on)
-      fail("the case times cells, which needs match_ready and rq_ready high and no reset");
-    if (pair_check_on)
-      check_pairs();
-    if (mark_count > 0)
-      check_timed();
-    if (pair_check_on && cfg_word[1] != 0)
-      check_stretch();
-    if (test_name == "workload")
-      report_figure();
-    $display("records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
-             matches_seen, responses_seen, rescans_seen, may_be_lost_seen, input_stall_cycles);
-    $display("core resets entered with a rescan request offered: %0d", resets_with_request);
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
