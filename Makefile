@@ -171,13 +171,6 @@ early: $(RESULTS)/3_3_place_gp.odb
 engines7:
 	scripts/engines7.sh $(CURDIR)/rtl build/engines7
 
-# Tiny cells of one flow while seven engines are busy. It stays out of CI
-# because the design misses the handoff limit there (pending row
-# handoff_busy).
-.PHONY: handoff-busy
-handoff-busy:
-	scripts/handoff_busy.sh $(CURDIR)/rtl build/handoff_busy
-
 # Rounds of the 900 MHz timing ECO
 # Rules name them in their prerequisites, which make expands as it reads.
 ECO900_ROUNDS := 1

@@ -48,6 +48,7 @@
       "+test=config+reset_core",
       "+test=config +stall +seed=3",
       "+test=handoff",
+      "+test=handoff_busy",
       "+test=pressure",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_both+reset_ev",

@@ -43,7 +43,9 @@ HOLD_RESCAN = 1 << 103
 LOST_RESCAN = 1
 
 # timing marks in the .cfg file after the stretch line: kind in bits 63:60
-# and up to three stimulus lines of 20 bits each
+# and up to three stimulus lines of 20 bits each. A pair's third field is 1
+# when its successor must be taken in the cycle after its predecessor's last
+# beat.
 MARK_PAIR = 1
 MARK_LONE = 2
 MARK_BURST = 3
@@ -187,6 +189,25 @@ def marker_automaton(rng):
     return Automaton(random_class_map(rng), rows, first_accepting, set(range(CLEAR_CLASS)), rng)
 
 
+KEEP_BYTE = 0x00
+MATCH_BYTE = 0x1F
+KEEP_CLASS = 0
+MATCH_CLASS = 31
+
+
+def keep_and_match_automaton(rng):
+    # Byte 0x1F goes to the accepting state 255 from every state, and every
+    # other byte keeps the state. A stream from state 0 then only reaches
+    # states 0 and 255, so only their rows are written.
+    class_map = [KEEP_CLASS] * 256
+    class_map[MATCH_BYTE] = MATCH_CLASS
+    rows = {}
+    for state in (0, 255):
+        rows[state] = [state] * 32
+        rows[state][MATCH_CLASS] = 255
+    return Automaton(class_map, rows, 255, {KEEP_CLASS}, rng)
+
+
 # stream building
 
 class CaseModel(SptModel):
@@ -328,8 +349,8 @@ class CaseBuilder:
 
     # timed cells, by the line of their first beat
 
-    def timed_pair(self, first, second):
-        self.marks.append((MARK_PAIR, first, second, 0))
+    def timed_pair(self, first, second, at_once=False):
+        self.marks.append((MARK_PAIR, first, second, int(at_once)))
 
     def timed_lone(self, line):
         self.marks.append((MARK_LONE, line, 0, 0))
@@ -1299,21 +1320,43 @@ def busy_engine_rounds(builder, marked, cells):
     return [tiny, *fillers]
 
 
-def handoff_busy_case():
-    # Four tiny cells of one flow a round while seven engines are busy, so
-    # that the third and fourth wait for their owner's second slot. The case
-    # runs in scripts/handoff_busy.sh, outside the sign-off bench.
-    rng = random.Random(0x4A0E)
-    automaton = marker_automaton(rng)
-    builder = CaseBuilder("handoff_busy", 0x4A0E, automaton)
+def busy_handoff_case(name, seed, busy):
+    # Each round the busy flows send two 64-byte cells each, which keep one
+    # engine apiece busy, and then flow 125 sends four cells back to back.
+    # The third and fourth find their owner's slots taken and no engine
+    # empty.
+    #
+    # The first of the four waits 8 idle cycles, so that the descriptor
+    # queue has room for all of them. Without the wait, in_ready held the
+    # third cell for six cycles in 14 of the 24 rounds on eight engines,
+    # once the busy flows' backlog had filled the park store, and 6 cycles
+    # is the least that lets all four in. On eight engines the busy flows
+    # still gain about 4 cycles of backlog a round.
+    rng = random.Random(seed)
+    automaton = keep_and_match_automaton(rng)
+    builder = CaseBuilder(name, seed, automaton)
     builder.load_tables([0])
+    tiny = 125
+    for flow in (*busy, tiny):
+        builder.flow_write(flow, builder.random.getrandbits(32))
 
-    def marked(length):
-        return automaton.data(length, [(-1, (MARK_CLASS,))])
+    for round_number in range(24):
+        for _ in range(2):
+            for flow in busy:
+                builder.send(flow, bytes([KEEP_BYTE]) * 64)
+        length = 1 + round_number % 3
+        lines = [builder.send(tiny, bytes([MATCH_BYTE]) * length, idle=8 if number == 0 else 0)
+                 for number in range(4)]
+        for first, second in zip(lines, lines[1:]):
+            builder.timed_pair(first, second, at_once=True)
 
-    for flow in busy_engine_rounds(builder, marked, 4):
+    for flow in (*busy, tiny):
         builder.flow_read(flow)
-    return builder.write(seed=0x4A0E)
+    return builder.write(seed=seed)
+
+
+def handoff_busy_case():
+    return busy_handoff_case("handoff_busy", 0x4A0E, [200 + 5 * number for number in range(7)])
 
 
 def engines7_case():

@@ -1037,13 +1037,16 @@ module bolero_spt_tb;
   // Timed cells
   // The case names lone cells, pairs of in-order cells of one flow and
   // bursts by the stimulus lines of their first beats. Each named cell must
-  // match at its last byte, so that its record leaves after its last lookup.
+  // have exactly one match record. The two records of a pair must lie at the
+  // same distance from the ends of their cells, so that the limit holds
+  // whether a record leaves at its match or after its cell's last lookup.
   typedef struct {
     int flow;
     logic [31:0] seq;
     int length;
     int beats;
     int record;
+    int offset;
   } timed_cell_t;
 
   task automatic timed_cell(int line, output timed_cell_t item);
@@ -1058,11 +1061,12 @@ module bolero_spt_tb;
     item.record = -1;
     for (int i = 0; i < expect_lines; i++)
       if (expected_record[i][71:70] == 2'd0 && int'(expected_record[i][69:60]) == item.flow
-          && expected_record[i][59:28] == item.seq + 32'(item.length) - 32'd1)
+          && expected_record[i][59:28] - item.seq < 32'(item.length))
         item.record = (item.record < 0 && !may_be_lost[i]) ? i : expect_lines;
     if (item.record < 0 || item.record == expect_lines || expected_status[item.record] != ARRIVED)
-      fail($sformatf("timed cell at line %0d (flow %0d seq %0d) has no single match record at its last byte that arrived",
+      fail($sformatf("timed cell at line %0d (flow %0d seq %0d) has no single match record that arrived",
                      line, item.flow, item.seq));
+    item.offset = int'(expected_record[item.record][59:28] - item.seq);
   endtask
 
   function automatic int next_beat_line(int line);
@@ -1088,6 +1092,16 @@ module bolero_spt_tb;
     int length_pairs [1:64];
     longint tightest_gap [1:64];
     longint tightest_limit [1:64];
+    int steady_pairs [1:64];
+    int steady_taken [1:64];
+    int steady_chains [1:64];
+    int chain_end [1:64];
+    longint steady_sum [1:64];
+    longint steady_widest [1:64];
+    int mean_misses;
+    string mean_miss;
+    int held_pairs;
+    string held_pair;
 
     allowance = crossing_allowance();
     foreach (lone_latency[length]) begin
@@ -1095,6 +1109,12 @@ module bolero_spt_tb;
       length_pairs[length] = 0;
       tightest_gap[length] = 0;
       tightest_limit[length] = 0;
+      steady_pairs[length] = 0;
+      steady_taken[length] = 0;
+      steady_chains[length] = 0;
+      chain_end[length] = -1;
+      steady_sum[length] = 0;
+      steady_widest[length] = 0;
     end
 
     // Lone cells
@@ -1135,6 +1155,7 @@ module bolero_spt_tb;
     pairs = 0;
     misses = 0;
     worst_excess = 0;
+    held_pairs = 0;
     for (int k = 0; k < mark_count; k++) begin
       logic [63:0] mark;
       timed_cell_t first;
@@ -1156,7 +1177,19 @@ module bolero_spt_tb;
       timed_cell(second_line, second);
       if (first.flow != second.flow || first.seq + 32'(first.length) != second.seq)
         fail($sformatf("timed pair at lines %0d and %0d is not two in-order cells of one flow", first_line, second_line));
+      if (first.length - first.offset != second.length - second.offset)
+        fail($sformatf("timed pair at lines %0d and %0d: the records lie %0d and %0d bytes before the ends of their cells",
+                       first_line, second_line, first.length - first.offset - 1, second.length - second.offset - 1));
       late = stim[second_line][127:120] != 0 || offer_cycle[second_line] != accept_cycle[first_line + first.beats - 1] + 1;
+
+      // A pair marked so must reach the block back to back, or the case
+      // does not set up what it times.
+      if (mark[0] && (late || accept_cycle[second_line] != offer_cycle[second_line])) begin
+        held_pairs++;
+        held_pair = $sformatf("line %0d taken at +%0d", second_line,
+                              accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1]);
+        $display("pair not taken back to back: %s", held_pair);
+      end
       if (late && lone_latency[second.length] < 0)
         fail($sformatf("timed pair at lines %0d and %0d: successor offered late and no lone cell of %0d bytes measured",
                        first_line, second_line, second.length));
@@ -1178,16 +1211,29 @@ module bolero_spt_tb;
       end
       length_pairs[second.length]++;
       pairs++;
+      if (by_handoff && !late) begin
+        if (first_line != chain_end[second.length])
+          steady_chains[second.length]++;
+        chain_end[second.length] = second_line;
+        steady_pairs[second.length]++;
+        steady_sum[second.length] += gap;
+        if (gap > steady_widest[second.length])
+          steady_widest[second.length] = gap;
+        if (accept_cycle[second_line] == offer_cycle[second_line])
+          steady_taken[second.length]++;
+      end
       if (trace)
-        $display("timed pair at line %0d: %0d bytes after %0d, offered at +%0d, %0d cycles apart, limit %0d by the %s",
+        $display("timed pair at line %0d: %0d bytes after %0d, offered at +%0d, taken at +%0d, %0d cycles apart, limit %0d by the %s",
                  second_line, second.length, first.length,
-                 offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
+                 offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1],
+                 accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
                  limit - arrival_cycle[first.record], rule);
       if (arrival_cycle[second.record] > limit) begin
         string text;
-        text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d cycles from the last beat of the %0d-byte cell before it was taken: records %0d core cycles apart, limit %0d by the %s",
+        text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d and its first beat taken at +%0d cycles from the last beat of the %0d-byte cell before it: records %0d core cycles apart, limit %0d by the %s",
                          first.flow, second.length, second.seq, second_line,
-                         offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], first.length,
+                         offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1],
+                         accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1], first.length,
                          gap, limit - arrival_cycle[first.record], rule);
         misses++;
         $display("handoff miss: %s", text);
@@ -1203,6 +1249,34 @@ module bolero_spt_tb;
       if (length_pairs[length] > 0)
         $display("%0d timed pairs with %0d-byte successors, the tightest %0d core cycles apart against its limit of %0d",
                  length_pairs[length], length, tightest_gap[length], tightest_limit[length]);
+
+    // Mean spacing
+    // Successors offered right behind their predecessors must also keep
+    // L + 3 on average. A record's count carries a crossing delay that
+    // varies by at most the allowance, so one pair's spacing is off by up
+    // to the allowance either way. In a chain of pairs, where each
+    // successor is the next pair's predecessor, those errors cancel but for
+    // the chain's first and last record. The sum over a length's pairs is
+    // therefore off by at most the allowance once per chain, and its mean
+    // by allowance x chains / pairs (2 x 8 / 24 for eight rounds of four
+    // cells).
+    mean_misses = 0;
+    for (int length = 1; length <= 64; length++) begin
+      real mean;
+      real mean_limit;
+      if (steady_pairs[length] == 0)
+        continue;
+      mean = real'(steady_sum[length]) / steady_pairs[length];
+      mean_limit = length + HANDOFF_CYCLES - 1 + real'(allowance * steady_chains[length]) / steady_pairs[length];
+      $display("%0d back-to-back pairs with %0d-byte successors in %0d chains, %0d taken as offered: mean %0.2f core cycles apart against %0.2f, widest %0d",
+               steady_pairs[length], length, steady_chains[length], steady_taken[length], mean, mean_limit,
+               steady_widest[length]);
+      if (mean > mean_limit) begin
+        mean_misses++;
+        mean_miss = $sformatf("%0d-byte successors, %0.2f core cycles against %0.2f", length, mean, mean_limit);
+        $display("mean spacing miss: %s", mean_miss);
+      end
+    end
 
     // Bursts
     // The other flows' first beat is timed from when it would have been
@@ -1263,14 +1337,17 @@ module bolero_spt_tb;
       bursts++;
     end
 
-    $display("timed cells: %0d lone, %0d pairs with %0d misses, %0d bursts with %0d misses, crossing allowance %0d core cycles",
-             lone_count, pairs, misses, bursts, burst_misses, allowance);
+    $display("timed cells: %0d lone, %0d pairs with %0d misses, %0d lengths with a mean miss, %0d bursts with %0d misses, crossing allowance %0d core cycles",
+             lone_count, pairs, misses, mean_misses, bursts, burst_misses, allowance);
     if (misses > 0)
       $display("widest handoff miss: %s", worst_miss);
-    if (misses > 0 || burst_misses > 0)
-      fail($sformatf("%0d of %0d timed pairs late%s, %0d of %0d bursts held up other flows%s", misses, pairs,
-                     misses > 0 ? {" (", worst_short, ")"} : "", burst_misses, bursts,
-                     burst_misses > 0 ? {" (", burst_miss, ")"} : ""));
+    if (held_pairs > 0)
+      fail($sformatf("%0d timed pairs that must be taken back to back were not (last: %s)", held_pairs, held_pair));
+    if (misses > 0 || mean_misses > 0 || burst_misses > 0)
+      fail($sformatf("%0d of %0d timed pairs late%s, %0d lengths late on average%s, %0d of %0d bursts held up other flows%s",
+                     misses, pairs, misses > 0 ? {" (", worst_short, ")"} : "",
+                     mean_misses, mean_misses > 0 ? {" (last: ", mean_miss, ")"} : "",
+                     burst_misses, bursts, burst_misses > 0 ? {" (", burst_miss, ")"} : ""));
   endtask
 
   // Full-rate stretch
