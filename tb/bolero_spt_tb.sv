@@ -40,6 +40,10 @@ module bolero_spt_tb;
   `include "bolero_spt_dut.svh"
 
   // Run settings
+  // A run plays the cases that +test names, joined by plus signs, in turn.
+  // Each case after the first starts from a reset of both sides.
+  string test_list;
+  string case_names [$];
   string test_name;
   string case_dir;
   real core_period_ns;
@@ -185,12 +189,25 @@ module bolero_spt_tb;
   // Case loading
   int response_key [0:EXPECT_DEPTH-1];
 
-  task automatic load_case();
+  task automatic split_cases();
+    int start;
+    if (!$value$plusargs("test=%s", test_list) || test_list.len() == 0)
+      fail("no +test=NAME given");
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == "+") begin
+        if (i == start)
+          fail($sformatf("empty case name in +test=%s", test_list));
+        case_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  task automatic load_case(string name);
     string base;
     int last_key;
 
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
+    test_name = name;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     base = {case_dir, "/", test_name};
@@ -255,6 +272,7 @@ module bolero_spt_tb;
     expect_lines = 0;
     response_count = 0;
     records_pending = 0;
+    pending_by_epoch.delete();
     last_key = 0;
     while (expect_lines < EXPECT_DEPTH && expect_word[expect_lines] !== '1) begin
       int i;
@@ -1019,13 +1037,16 @@ module bolero_spt_tb;
   // Timed cells
   // The case names lone cells, pairs of in-order cells of one flow and
   // bursts by the stimulus lines of their first beats. Each named cell must
-  // match at its last byte, so that its record leaves after its last lookup.
+  // have exactly one match record. The two records of a pair must lie at the
+  // same distance from the ends of their cells, so that the limit holds
+  // whether a record leaves at its match or after its cell's last lookup.
   typedef struct {
     int flow;
     logic [31:0] seq;
     int length;
     int beats;
     int record;
+    int offset;
   } timed_cell_t;
 
   task automatic timed_cell(int line, output timed_cell_t item);
@@ -1040,11 +1061,12 @@ module bolero_spt_tb;
     item.record = -1;
     for (int i = 0; i < expect_lines; i++)
       if (expected_record[i][71:70] == 2'd0 && int'(expected_record[i][69:60]) == item.flow
-          && expected_record[i][59:28] == item.seq + 32'(item.length) - 32'd1)
+          && expected_record[i][59:28] - item.seq < 32'(item.length))
         item.record = (item.record < 0 && !may_be_lost[i]) ? i : expect_lines;
     if (item.record < 0 || item.record == expect_lines || expected_status[item.record] != ARRIVED)
-      fail($sformatf("timed cell at line %0d (flow %0d seq %0d) has no single match record at its last byte that arrived",
+      fail($sformatf("timed cell at line %0d (flow %0d seq %0d) has no single match record that arrived",
                      line, item.flow, item.seq));
+    item.offset = int'(expected_record[item.record][59:28] - item.seq);
   endtask
 
   function automatic int next_beat_line(int line);
@@ -1070,6 +1092,16 @@ module bolero_spt_tb;
     int length_pairs [1:64];
     longint tightest_gap [1:64];
     longint tightest_limit [1:64];
+    int steady_pairs [1:64];
+    int steady_taken [1:64];
+    int steady_chains [1:64];
+    int chain_end [1:64];
+    longint steady_sum [1:64];
+    longint steady_widest [1:64];
+    int mean_misses;
+    string mean_miss;
+    int held_pairs;
+    string held_pair;
 
     allowance = crossing_allowance();
     foreach (lone_latency[length]) begin
@@ -1077,6 +1109,12 @@ module bolero_spt_tb;
       length_pairs[length] = 0;
       tightest_gap[length] = 0;
       tightest_limit[length] = 0;
+      steady_pairs[length] = 0;
+      steady_taken[length] = 0;
+      steady_chains[length] = 0;
+      chain_end[length] = -1;
+      steady_sum[length] = 0;
+      steady_widest[length] = 0;
     end
 
     // Lone cells
@@ -1117,6 +1155,7 @@ module bolero_spt_tb;
     pairs = 0;
     misses = 0;
     worst_excess = 0;
+    held_pairs = 0;
     for (int k = 0; k < mark_count; k++) begin
       logic [63:0] mark;
       timed_cell_t first;
@@ -1138,7 +1177,19 @@ module bolero_spt_tb;
       timed_cell(second_line, second);
       if (first.flow != second.flow || first.seq + 32'(first.length) != second.seq)
         fail($sformatf("timed pair at lines %0d and %0d is not two in-order cells of one flow", first_line, second_line));
+      if (first.length - first.offset != second.length - second.offset)
+        fail($sformatf("timed pair at lines %0d and %0d: the records lie %0d and %0d bytes before the ends of their cells",
+                       first_line, second_line, first.length - first.offset - 1, second.length - second.offset - 1));
       late = stim[second_line][127:120] != 0 || offer_cycle[second_line] != accept_cycle[first_line + first.beats - 1] + 1;
+
+      // A pair marked so must reach the block back to back, or the case
+      // does not set up what it times.
+      if (mark[0] && (late || accept_cycle[second_line] != offer_cycle[second_line])) begin
+        held_pairs++;
+        held_pair = $sformatf("line %0d taken at +%0d", second_line,
+                              accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1]);
+        $display("pair not taken back to back: %s", held_pair);
+      end
       if (late && lone_latency[second.length] < 0)
         fail($sformatf("timed pair at lines %0d and %0d: successor offered late and no lone cell of %0d bytes measured",
                        first_line, second_line, second.length));
@@ -1160,16 +1211,29 @@ module bolero_spt_tb;
       end
       length_pairs[second.length]++;
       pairs++;
+      if (by_handoff && !late) begin
+        if (first_line != chain_end[second.length])
+          steady_chains[second.length]++;
+        chain_end[second.length] = second_line;
+        steady_pairs[second.length]++;
+        steady_sum[second.length] += gap;
+        if (gap > steady_widest[second.length])
+          steady_widest[second.length] = gap;
+        if (accept_cycle[second_line] == offer_cycle[second_line])
+          steady_taken[second.length]++;
+      end
       if (trace)
-        $display("timed pair at line %0d: %0d bytes after %0d, offered at +%0d, %0d cycles apart, limit %0d by the %s",
+        $display("timed pair at line %0d: %0d bytes after %0d, offered at +%0d, taken at +%0d, %0d cycles apart, limit %0d by the %s",
                  second_line, second.length, first.length,
-                 offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
+                 offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1],
+                 accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
                  limit - arrival_cycle[first.record], rule);
       if (arrival_cycle[second.record] > limit) begin
         string text;
-        text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d cycles from the last beat of the %0d-byte cell before it was taken: records %0d core cycles apart, limit %0d by the %s",
+        text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d and its first beat taken at +%0d cycles from the last beat of the %0d-byte cell before it: records %0d core cycles apart, limit %0d by the %s",
                          first.flow, second.length, second.seq, second_line,
-                         offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1], first.length,
+                         offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1],
+                         accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1], first.length,
                          gap, limit - arrival_cycle[first.record], rule);
         misses++;
         $display("handoff miss: %s", text);
@@ -1185,6 +1249,34 @@ module bolero_spt_tb;
       if (length_pairs[length] > 0)
         $display("%0d timed pairs with %0d-byte successors, the tightest %0d core cycles apart against its limit of %0d",
                  length_pairs[length], length, tightest_gap[length], tightest_limit[length]);
+
+    // Mean spacing
+    // Successors offered right behind their predecessors must also keep
+    // L + 3 on average. A record's count carries a crossing delay that
+    // varies by at most the allowance, so one pair's spacing is off by up
+    // to the allowance either way. In a chain of pairs, where each
+    // successor is the next pair's predecessor, those errors cancel but for
+    // the chain's first and last record. The sum over a length's pairs is
+    // therefore off by at most the allowance once per chain, and its mean
+    // by allowance x chains / pairs (2 x 8 / 24 for eight rounds of four
+    // cells).
+    mean_misses = 0;
+    for (int length = 1; length <= 64; length++) begin
+      real mean;
+      real mean_limit;
+      if (steady_pairs[length] == 0)
+        continue;
+      mean = real'(steady_sum[length]) / steady_pairs[length];
+      mean_limit = length + HANDOFF_CYCLES - 1 + real'(allowance * steady_chains[length]) / steady_pairs[length];
+      $display("%0d back-to-back pairs with %0d-byte successors in %0d chains, %0d taken as offered: mean %0.2f core cycles apart against %0.2f, widest %0d",
+               steady_pairs[length], length, steady_chains[length], steady_taken[length], mean, mean_limit,
+               steady_widest[length]);
+      if (mean > mean_limit) begin
+        mean_misses++;
+        mean_miss = $sformatf("%0d-byte successors, %0.2f core cycles against %0.2f", length, mean, mean_limit);
+        $display("mean spacing miss: %s", mean_miss);
+      end
+    end
 
     // Bursts
     // The other flows' first beat is timed from when it would have been
@@ -1245,14 +1337,17 @@ module bolero_spt_tb;
       bursts++;
     end
 
-    $display("timed cells: %0d lone, %0d pairs with %0d misses, %0d bursts with %0d misses, crossing allowance %0d core cycles",
-             lone_count, pairs, misses, bursts, burst_misses, allowance);
+    $display("timed cells: %0d lone, %0d pairs with %0d misses, %0d lengths with a mean miss, %0d bursts with %0d misses, crossing allowance %0d core cycles",
+             lone_count, pairs, misses, mean_misses, bursts, burst_misses, allowance);
     if (misses > 0)
       $display("widest handoff miss: %s", worst_miss);
-    if (misses > 0 || burst_misses > 0)
-      fail($sformatf("%0d of %0d timed pairs late%s, %0d of %0d bursts held up other flows%s", misses, pairs,
-                     misses > 0 ? {" (", worst_short, ")"} : "", burst_misses, bursts,
-                     burst_misses > 0 ? {" (", burst_miss, ")"} : ""));
+    if (held_pairs > 0)
+      fail($sformatf("%0d timed pairs that must be taken back to back were not (last: %s)", held_pairs, held_pair));
+    if (misses > 0 || mean_misses > 0 || burst_misses > 0)
+      fail($sformatf("%0d of %0d timed pairs late%s, %0d lengths late on average%s, %0d of %0d bursts held up other flows%s",
+                     misses, pairs, misses > 0 ? {" (", worst_short, ")"} : "",
+                     mean_misses, mean_misses > 0 ? {" (last: ", mean_miss, ")"} : "",
+                     burst_misses, bursts, burst_misses > 0 ? {" (", burst_miss, ")"} : ""));
   endtask
 
   // Full-rate stretch
@@ -1302,15 +1397,18 @@ module bolero_spt_tb;
   // Watchdog
   longint watchdog_limit;
 
-  initial begin
-    wait (started);
-    watchdog_limit = 40000 + 2 * (longint'(beat_count) + idle_total) + longint'(drain_cycles)
+  task automatic arm_watchdog();
+    watchdog_limit = core_cycle + 40000 + 2 * (longint'(beat_count) + idle_total) + longint'(drain_cycles)
                      + 3000 * longint'(control_count);
     if (match_stalls || rq_stalls)
       watchdog_limit += 10 * longint'(beat_count);
+  endtask
+
+  initial begin
+    wait (started);
     while (core_cycle < watchdog_limit)
       @(posedge core_clk);
-    fail($sformatf("watchdog: run not finished after %0d core cycles (%s)", watchdog_limit, describe_pending()));
+    fail($sformatf("watchdog: case not finished by core cycle %0d (%s)", watchdog_limit, describe_pending()));
   end
 
   // Main sequence
@@ -1318,59 +1416,85 @@ module bolero_spt_tb;
     int line;
     int waited;
 
-    load_case();
-    started = 1'b1;
-    pair_check_on = !match_stalls && !rq_stalls && reset_count == 0;
+    split_cases();
+    foreach (case_names[number]) begin
+      load_case(case_names[number]);
+      arm_watchdog();
+      pair_check_on = !match_stalls && !rq_stalls && reset_count == 0;
 
-    // Initial reset of both sides
-    fork
-      begin
-        repeat (INITIAL_RESET_CYCLES) @(posedge core_clk);
-        core_rst_n <= #(DRIVE_DELAY) 1'b1;
-        match_quiet_window = 1'b1;
-        rq_quiet_window = 1'b1;
+      if (number == 0) begin
+        started = 1'b1;
+
+        // Initial reset of both sides
+        fork
+          begin
+            repeat (INITIAL_RESET_CYCLES) @(posedge core_clk);
+            core_rst_n <= #(DRIVE_DELAY) 1'b1;
+            match_quiet_window = 1'b1;
+            rq_quiet_window = 1'b1;
+            @(posedge core_clk);
+            core_checking = 1'b1;
+          end
+          begin
+            repeat (INITIAL_RESET_CYCLES) @(posedge ev_clk);
+            ev_checking = 1'b1;
+            ev_rst_n <= #(DRIVE_DELAY) 1'b1;
+          end
+        join
         @(posedge core_clk);
-        core_checking = 1'b1;
+      end else begin
+        // Fresh counts, then both resets as a case's own double reset
+        matches_seen = 0;
+        responses_seen = 0;
+        rescans_seen = 0;
+        may_be_lost_seen = 0;
+        input_stall_cycles = 0;
+        resets_with_request = 0;
+        window_start = -1;
+        window_records = 0;
+        after_window_records = 0;
+        stream_done = 1'b0;
+        rq_hold = 1'b0;
+        rq_blocked = 1'b0;
+        fork
+          core_reset(INITIAL_RESET_CYCLES);
+          event_reset(INITIAL_RESET_CYCLES, 0);
+        join
+        @(posedge core_clk);
       end
-      begin
-        repeat (INITIAL_RESET_CYCLES) @(posedge ev_clk);
-        ev_checking = 1'b1;
-        ev_rst_n <= #(DRIVE_DELAY) 1'b1;
+
+      // Stream
+      for (line = 0; line < stim_lines; line++) begin
+        if (stim[line][127:124] == 4'he)
+          control_step(line);
+        else
+          send_beat(line);
       end
-    join
-    @(posedge core_clk);
+      stream_done = 1'b1;
 
-    // Stream
-    for (line = 0; line < stim_lines; line++) begin
-      if (stim[line][127:124] == 4'he)
-        control_step(line);
-      else
-        send_beat(line);
+      // Drain
+      waited = 0;
+      while (waited < drain_cycles
+             && !(records_pending == 0 && rescans_pending == 0 && quiet_cycles >= SETTLE_CYCLES)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+
+      check_complete();
+      if (mark_count > 0 && !pair_check_on)
+        fail("the case times cells, which needs match_ready and rq_ready high and no reset");
+      if (pair_check_on)
+        check_pairs();
+      if (mark_count > 0)
+        check_timed();
+      if (pair_check_on && cfg_word[1] != 0)
+        check_stretch();
+      if (test_name == "workload")
+        report_figure();
+      $display("case %s done: records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
+               test_name, matches_seen, responses_seen, rescans_seen, may_be_lost_seen, input_stall_cycles);
+      $display("core resets entered with a rescan request offered: %0d", resets_with_request);
     end
-    stream_done = 1'b1;
-
-    // Drain
-    waited = 0;
-    while (waited < drain_cycles
-           && !(records_pending == 0 && rescans_pending == 0 && quiet_cycles >= SETTLE_CYCLES)) begin
-      @(posedge core_clk);
-      waited++;
-    end
-
-    check_complete();
-    if (mark_count > 0 && !pair_check_on)
-      fail("the case times cells, which needs match_ready and rq_ready high and no reset");
-    if (pair_check_on)
-      check_pairs();
-    if (mark_count > 0)
-      check_timed();
-    if (pair_check_on && cfg_word[1] != 0)
-      check_stretch();
-    if (test_name == "workload")
-      report_figure();
-    $display("records %0d, responses %0d, rescans %0d, may-be-lost records seen %0d, in_ready low under a beat %0d cycles",
-             matches_seen, responses_seen, rescans_seen, may_be_lost_seen, input_stall_cycles);
-    $display("core resets entered with a rescan request offered: %0d", resets_with_request);
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
