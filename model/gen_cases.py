@@ -1359,6 +1359,12 @@ def handoff_busy_case():
     return busy_handoff_case("handoff_busy", 0x4A0E, [200 + 5 * number for number in range(7)])
 
 
+def engines7_busy_case():
+    # scripts/engines7.sh runs this case, where six busy flows fill all but
+    # one of the seven engines.
+    return busy_handoff_case("engines7_busy", 0x7E08, [200 + 5 * number for number in range(6)])
+
+
 def engines7_case():
     # Early cells that resolve when the gap fills, one and then five records
     # a flow, each stream closed by a flow read. The streams repeat over
@@ -1659,6 +1665,7 @@ CASES = [
     handoff_case,
     handoff_busy_case,
     engines7_case,
+    engines7_busy_case,
     pressure_case,
     reset_core_case,
     reset_ev_case,

@@ -1,5 +1,6 @@
 #!/bin/bash
 # Seven-engine build of the bench, run on the engines7 case from several power-up states
+# and on the engines7_busy case once
 # usage: scripts/engines7.sh [RTL_DIR [BUILD_DIR]]
 set -u
 
@@ -14,7 +15,8 @@ rm -rf "$build/obj" "$build"/run.*.log "$build/compile.log"
 # Sources
 for file in "$rtl"/bolero_spt.v tb/models/*.v tb/bolero_spt_tb.sv tb/bolero_spt_dut.svh \
         tb/engines7/bolero_spt_dut.svh tests/cases/engines7.stim tests/cases/engines7.expect \
-        tests/cases/engines7.rescan tests/cases/engines7.cfg; do
+        tests/cases/engines7.rescan tests/cases/engines7.cfg tests/cases/engines7_busy.stim \
+        tests/cases/engines7_busy.expect tests/cases/engines7_busy.rescan tests/cases/engines7_busy.cfg; do
     if [ ! -f "$file" ]; then
         echo "FAIL: missing $file"
         exit 1
@@ -61,9 +63,22 @@ for seed in 0 1 2 3 4 5 6 7; do
     fi
 done
 
-if [ $failed -ne 0 ]; then
-    echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, logs in $build"
+# Handoff with six engines busy
+log="$build/run.busy.log"
+timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test=engines7_busy +period_ns=1.149 > "$log" 2>&1
+status=$?
+grep "^[0-9]* back-to-back pairs with" "$log"
+if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
+    echo "busy engines: pass"
+    busy=0
+else
+    echo "busy engines: FAIL (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
+    busy=1
+fi
+
+if [ $failed -ne 0 ] || [ $busy -ne 0 ]; then
+    echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, the busy-engine case $([ $busy -eq 0 ] && echo passed || echo failed), logs in $build"
     exit 1
 fi
-echo "PASS: seven engines, 8 of 8 power-ups"
+echo "PASS: seven engines, 8 of 8 power-ups and the busy-engine case"
 exit 0
