@@ -49,6 +49,7 @@
       "+test=config +stall +seed=3",
       "+test=handoff",
       "+test=handoff_busy",
+      "+test=far_record",
       "+test=pressure",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_both+reset_ev",

@@ -1365,6 +1365,40 @@ def engines7_busy_case():
     return busy_handoff_case("engines7_busy", 0x7E08, [200 + 5 * number for number in range(6)])
 
 
+def far_record_case():
+    # An early record at the far edge of the window starts 80 bytes before E
+    # modulo 32,768, so the block number of its start (bits 14:6) names one
+    # of the two blocks just behind E's. In-order cells that stay far from
+    # the record must still keep the handoff limit. The record's match must not leave,
+    # because its gap never fills, so a flow read shows it held and a flow
+    # write then frees it.
+    rng = random.Random(0xFA40)
+    automaton = keep_and_match_automaton(rng)
+    builder = CaseBuilder("far_record", 0xFA40, automaton)
+    builder.load_tables([0])
+    early = bytearray([KEEP_BYTE]) * 16
+    early[3] = MATCH_BYTE
+
+    flow = 340
+    for length in (1, 4):
+        for phase in (16, 40, 1):
+            start = (64 * builder.random.getrandbits(26) + phase) & MASK32
+            builder.flow_write(flow, start)
+            builder.cell(flow, start + WINDOW - len(early), bytes(early))
+            builder.flow_read(flow)
+
+            lines = [builder.send(flow, bytes([MATCH_BYTE]) * length, idle=200 if number == 0 else 0)
+                     for number in range(40)]
+            for first, second in zip(lines, lines[1:]):
+                builder.timed_pair(first, second)
+
+            builder.flow_read(flow)
+            builder.flow_write(flow, builder.expected(flow))
+            builder.flow_read(flow)
+            flow += 1
+    return builder.write(seed=0xFA40)
+
+
 def engines7_case():
     # Early cells that resolve when the gap fills, one and then five records
     # a flow, each stream closed by a flow read. The streams repeat over
@@ -1664,6 +1698,7 @@ CASES = [
     config_case,
     handoff_case,
     handoff_busy_case,
+    far_record_case,
     engines7_case,
     engines7_busy_case,
     pressure_case,
