@@ -578,6 +578,11 @@ module spt_dispatch #(
 
     assign bq_busy = |busy_vector;
 
+    // owners of tracked flows and their room, from the engine slots below
+    reg [TRACK-1:0] owned_trk;
+    reg [TRACK-1:0] room_trk;
+    reg [TRACK-1:0] unpark_free;
+
     wire [4:0] w_trk = tk_hit ? tk_hit_index : tk_free_index;
     wire       tk_done_now = cd_valid && (cd_tag == w_trk);
     wire [5:0] w_ahead = tk_hit ? (tk_pending[w_trk*6 +: 6] - {5'd0, tk_done_now}) : 6'd0;
@@ -585,9 +590,12 @@ module spt_dispatch #(
     // An in-order cell parks when its flow already has a cell waiting in the
     // pool or parked, so one flow's burst leaves the pool to other flows.
     // The flow compare of C cannot see an entry that an unpark writes after
-    // it, so the unparks of that cycle and of this one are compared too.
+    // it, so the unparks of that cycle and of this one are compared too. A
+    // successor of a long cell also parks while its owner has no room, since
+    // it could only wait in the pool.
+    wire       w_wait_room = tk_hit && (w_ahead != 6'd0) && !tk_pred_short[w_trk] && !unpark_free[w_trk];
     wire       w_park = w_inorder && !dw_retry && (|(tk_hit_vector & tk_parked) || w_unpark_same
-                        || (u_valid && (u_flow == dw_flow)) || |(w_same_flow & queued & ~leaving));
+                        || (u_valid && (u_flow == dw_flow)) || |(w_same_flow & queued & ~leaving) || w_wait_room);
     wire       w_enter = (w_classified && !w_park) || w_hold;
     wire       w_insert = w_enter && !dw_retry;
     wire [2:0] w_index = dw_retry ? dw_index : insert_index;
@@ -789,7 +797,10 @@ module spt_dispatch #(
     always @(*) begin : issue_select
         integer i, j;
 
-        reserve = {NUM_ENGINES{1'b0}};
+        // The owner of a flow with parked cells is kept for them too.
+        for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+            reserve[j] = last_valid[j] && tk_parked[last_trk[j*5 +: 5]];
+        end
         for (i = 0; i < POOL; i = i + 1) begin
             for (j = 0; j < NUM_ENGINES; j = j + 1) begin
                 owner[i*NUM_ENGINES + j] = last_valid[j] && (last_trk[j*5 +: 5] == pool_trk[i*5 +: 5]);
@@ -827,7 +838,11 @@ module spt_dispatch #(
     wire [NUM_ENGINES-1:0] engine_open = slot_room & busy & ~reserve;
     wire                   free_target = |engine_empty || |engine_open;
 
-    wire [POOL-1:0] chain_pick = oldest(chain_vector, pool_older);
+    // A successor of a short cell goes before other chains, because its
+    // predecessor ends within a few lookups, while a chain behind a full
+    // cell has the rest of that cell to arrive.
+    wire [POOL-1:0] chain_short = chain_vector & pool_pred_short;
+    wire [POOL-1:0] chain_pick = oldest(|chain_short ? chain_short : chain_vector, pool_older);
     wire [POOL-1:0] hand_pick = oldest(hand_vector, pool_older);
     wire [POOL-1:0] free_pick = oldest(free_vector, pool_older);
 
@@ -1012,16 +1027,37 @@ module spt_dispatch #(
 
     // Unpark moves the head of a flow's list into the pool once the flow has
     // no cell waiting there, one flow every other cycle. The pick is
-    // registered and the entry is written in the next cycle.
+    // registered and the entry is written in the next cycle. A flow whose
+    // owner has no room keeps its head parked, because in the pool it would
+    // only wait for that room, and the pool entry is better used by a new
+    // cell of another flow. A flow whose last
+    // issued cell is short always unparks, because its owner frees room
+    // within a few cycles.
     reg [TRACK-1:0] unpark_ready;
     reg [4:0]       unpark_trk;
+
+    always @(*) begin : parked_owners
+        integer j, k;
+
+        for (k = 0; k < TRACK; k = k + 1) begin
+            owned_trk[k] = 1'b0;
+            room_trk[k] = 1'b0;
+            for (j = 0; j < NUM_ENGINES; j = j + 1) begin
+                if (last_valid[j] && (last_trk[j*5 +: 5] == k[4:0])) begin
+                    owned_trk[k] = 1'b1;
+                    room_trk[k] = room_trk[k] | chain_room[j];
+                end
+            end
+            unpark_free[k] = tk_pred_short[k] || !owned_trk[k] || room_trk[k];
+        end
+    end
 
     always @(*) begin : unpark_candidates
         integer i, k;
 
         unpark_trk = 5'd0;
         for (k = TRACK - 1; k >= 0; k = k - 1) begin
-            unpark_ready[k] = tk_parked[k];
+            unpark_ready[k] = tk_parked[k] && unpark_free[k];
             for (i = 0; i < POOL; i = i + 1) begin
                 if (waiting[i] && (pool_trk[i*5 +: 5] == k[4:0])) begin
                     unpark_ready[k] = 1'b0;
