@@ -1179,13 +1179,15 @@ module spt_dispatch #(
         end
     endgenerate
 
-    // per-engine queues of tracker indexes, in-order cells and early cells
+    // Per-engine queues of tracker indexes, in-order cells and early cells.
+    // An engine holds up to three cells in its slots and two in-order
+    // completions in its queue, and up to three early cells and a record.
     generate
         for (g = 0; g < NUM_ENGINES; g = g + 1) begin : engine_queue
-            reg [4:0] inorder_entry [0:3];
+            reg [4:0] inorder_entry [0:7];
             reg [4:0] early_entry [0:3];
-            reg [1:0] inorder_write;
-            reg [1:0] inorder_read;
+            reg [2:0] inorder_write;
+            reg [2:0] inorder_read;
             reg [1:0] early_write;
             reg [1:0] early_read;
 
@@ -1207,13 +1209,13 @@ module spt_dispatch #(
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    inorder_write <= 2'd0;
-                    inorder_read <= 2'd0;
+                    inorder_write <= 3'd0;
+                    inorder_read <= 3'd0;
                     early_write <= 2'd0;
                     early_read <= 2'd0;
                 end else begin
-                    inorder_write <= inorder_write + {1'b0, push_inorder};
-                    inorder_read <= inorder_read + {1'b0, cmp_taken[g]};
+                    inorder_write <= inorder_write + {2'b0, push_inorder};
+                    inorder_read <= inorder_read + {2'b0, cmp_taken[g]};
                     early_write <= early_write + {1'b0, push_early};
                     early_read <= early_read + {1'b0, rec_taken[g]};
                 end
