@@ -332,7 +332,10 @@ it is placed as follows:
 An early cell starts from its candidates. An in-order cell with no
 predecessor in flight starts from the flow's state, taken from the tracker
 when the last completion has not yet reached the macro, and from the flow
-context otherwise. Both can go into any free slot that is not reserved, and the pool sends the oldest ready cell first. Empty engines are
+context otherwise. Both can go into any free slot that is not reserved, and the pool sends the oldest ready cell first. Among successors that chain, those
+whose predecessor is a short cell (8 bytes or fewer) go first, because the
+predecessor ends within a few lookups, while a chain behind a full cell has
+the rest of that cell to arrive. Empty engines are
 chosen before second slots, and among them first those whose completion and
 match outputs are free, then those that own no flow.
 
@@ -341,8 +344,13 @@ cell waiting in the pool, in its park list or on its way back to the pool, so
 among new cells the pool of 8 holds at most one waiting in-order cell of a
 flow. The park list of a flow hangs off its tracker entry, in a store of 32
 entries. When the flow has no cell waiting in the pool, the head of its list
-moves into the pool, one flow every other cycle. A burst of one flow therefore
-waits outside the pool while other flows pass it. For example, 32 back-to-back
+moves into the pool, one flow every other cycle. A successor of a long cell
+also parks while its owner has no room, and the head of a flow's list stays
+parked while the flow's last issued cell is long and its owner has no room,
+since in the pool it could only wait for that room. The owner of a flow with
+parked cells is reserved for them. A burst of one flow therefore waits
+outside the pool while other flows pass it, and the pool stays open to new
+cells when every engine is busy with a backlog of full cells. For example, 32 back-to-back
 64-byte cells of one flow followed by 56 cells of seven other flows in turn
 take the first engine for about 2,000 cycles, and the other flows' cells are
 scanned on the remaining engines as they arrive. Held cells are never parked.
