@@ -1326,12 +1326,17 @@ def busy_handoff_case(name, seed, busy):
     # The third and fourth find their owner's slots taken and no engine
     # empty.
     #
-    # The first of the four waits 8 idle cycles, so that the descriptor
-    # queue has room for all of them. Without the wait, in_ready held the
-    # third cell for six cycles in 14 of the 24 rounds on eight engines,
-    # once the busy flows' backlog had filled the park store, and 6 cycles
-    # is the least that lets all four in. On eight engines the busy flows
-    # still gain about 4 cycles of backlog a round.
+    # We put the idle cycles at the start of the round, so that a round takes
+    # 124 cycles at the input against the 128 cycles of scanning it brings
+    # each busy engine. Once started, the busy engines never run dry, and
+    # when the fourth cell of round r is taken each still has at least
+    # 133 - 16n + 4r cycles to scan with n busy flows (21 for seven and 37
+    # for six in the first round). The backlog grows by 4 cycles a round,
+    # 92 over the case, which adds fewer than two waiting cells per busy
+    # flow. Those park while their engine has no room, well inside the 32
+    # entries of the park store, so the descriptor FIFO never backs up and
+    # in_ready stays high for the four cells in every round. The drift also
+    # moves the four cells through the busy engines' 16-cycle read schedule.
     rng = random.Random(seed)
     automaton = keep_and_match_automaton(rng)
     builder = CaseBuilder(name, seed, automaton)
@@ -1340,13 +1345,13 @@ def busy_handoff_case(name, seed, busy):
     for flow in (*busy, tiny):
         builder.flow_write(flow, builder.random.getrandbits(32))
 
+    round_cycles = 2 * 64 - 4
+    idle = round_cycles - 2 * 8 * len(busy) - 4
     for round_number in range(24):
-        for _ in range(2):
-            for flow in busy:
-                builder.send(flow, bytes([KEEP_BYTE]) * 64)
+        for number in range(2 * len(busy)):
+            builder.send(busy[number % len(busy)], bytes([KEEP_BYTE]) * 64, idle=idle if number == 0 else 0)
         length = 1 + round_number % 3
-        lines = [builder.send(tiny, bytes([MATCH_BYTE]) * length, idle=8 if number == 0 else 0)
-                 for number in range(4)]
+        lines = [builder.send(tiny, bytes([MATCH_BYTE]) * length) for _ in range(4)]
         for first, second in zip(lines, lines[1:]):
             builder.timed_pair(first, second, at_once=True)
 
