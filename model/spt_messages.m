@@ -95,6 +95,18 @@ type
     state: state_t;
   end;
 
+  -- results of an in-order cell that ended while the head was held
+  output_r: record
+    valid: boolean;
+    flow: flow_t;
+    first: seq_t;
+    last: seq_t;
+    state: state_t;
+    matched: boolean;
+    match: seq_t;
+    epoch: epoch_t;
+  end;
+
   match_r: record
     valid: boolean;
     flow: flow_t;
@@ -121,11 +133,15 @@ type
   end;
 
   -- addr: the end state that the engine keeps on its macro address;
-  -- owner: the flow of its last cell, when that cell was in order
+  -- owner: the flow of its last cell, when that cell was in order;
+  -- completion and match are the head of the output queue, queued the
+  -- entry behind it
   engine_r: record
     active: work_r;
     second: work_r;
+    third: work_r;
     completion: completion_r;
+    queued: output_r;
     early: early_r;
     match: match_r;
     addr: state_t;
@@ -394,9 +410,27 @@ begin
   return engines[e].active.valid;
 end;
 
+-- Every cell finds room while the engine holds fewer than two, and a
+-- successor that chains on its owner also in the third slot.
 function Room(e: engine_t): boolean;
 begin
   return !engines[e].second.valid;
+end;
+
+function ChainRoom(e: engine_t): boolean;
+begin
+  return !engines[e].third.valid;
+end;
+
+function Holds(w: work_r; c: cell_t): boolean;
+begin
+  return w.valid & w.cell = c;
+end;
+
+function OnEngine(e: engine_t; c: cell_t): boolean;
+begin
+  return Holds(engines[e].active, c) | Holds(engines[e].second, c)
+         | Holds(engines[e].third, c);
 end;
 
 -- The owner of a flow with a successor ready to issue takes no other cell.
@@ -420,9 +454,7 @@ var found: boolean;
 begin
   found := false;
   for e: engine_t do
-    if (engines[e].active.valid & engines[e].active.cell = flows[f].pred)
-       | (engines[e].second.valid
-          & engines[e].second.cell = flows[f].pred) then
+    if OnEngine(e, flows[f].pred) then
       p := e;
       found := true;
     endif;
@@ -664,12 +696,17 @@ begin
     w.left := cells[c].len;
   endif;
   w.matched := false;
-  if engines[e].active.valid then
-    assert !engines[e].second.valid "descriptor offered to an occupied second slot";
-    assert start != FROM_HANDOFF "handoff descriptor reached a busy engine";
-    engines[e].second := w;
-  else
+  if !engines[e].active.valid then
     engines[e].active := w;
+  else
+    assert start != FROM_HANDOFF "handoff descriptor reached a busy engine";
+    if !engines[e].second.valid then
+      engines[e].second := w;
+    else
+      assert !engines[e].third.valid "descriptor offered to a full engine";
+      assert start = FROM_CHAIN "third slot taken by a cell that does not chain on its owner";
+      engines[e].third := w;
+    endif;
   endif;
 
   if Ordered(c) then
@@ -716,6 +753,48 @@ begin
   endif;
 end;
 
+-- The head of an engine's output queue raises the completion and the match
+-- and broadcasts the end state, which the cell that starts where this one
+-- ends takes.
+procedure RaiseOutputs(e: engine_t; o: output_r);
+begin
+  engines[e].completion.valid := true;
+  engines[e].completion.flow := o.flow;
+  engines[e].completion.first := o.first;
+  engines[e].completion.state := o.state;
+  done_order[done_count] := e;
+  done_count := done_count + 1;
+  if o.matched then
+    engines[e].match.valid := true;
+    engines[e].match.flow := o.flow;
+    engines[e].match.pos := o.match;
+    engines[e].match.epoch := o.epoch;
+    Raise(e);
+  endif;
+
+  for w: engine_t do
+    if w != e then
+      if engines[w].active.valid & engines[w].active.waiting
+         & engines[w].active.from = e
+         & cells[engines[w].active.cell].flow = o.flow
+         & cells[engines[w].active.cell].first = o.last then
+        engines[w].active.waiting := false;
+        engines[w].active.state := o.state;
+      endif;
+      if (engines[w].second.valid
+          & engines[w].second.start = FROM_HANDOFF
+          & engines[w].second.from = e
+          & cells[engines[w].second.cell].flow = o.flow)
+         | (engines[w].third.valid
+            & engines[w].third.start = FROM_HANDOFF
+            & engines[w].third.from = e
+            & cells[engines[w].third.cell].flow = o.flow) then
+        error "end state broadcast while its successor sits in a busy engine";
+      endif;
+    endif;
+  endfor;
+end;
+
 function RecordsOf(f: flow_t): 0..RECORDS;
 var n: 0..RECORDS;
 begin
@@ -754,7 +833,8 @@ begin
             endforall)
          & (forall e: engine_t do
               !engines[e].active.valid & !engines[e].second.valid
-              & !engines[e].completion.valid & !engines[e].early.valid
+              & !engines[e].third.valid & !engines[e].completion.valid
+              & !engines[e].queued.valid & !engines[e].early.valid
               & !engines[e].match.valid
             endforall)
          & (forall f: flow_t do
@@ -774,7 +854,8 @@ begin
           endforall)
          & (forall e: engine_t do
               !engines[e].active.valid & !engines[e].second.valid
-              & !engines[e].completion.valid & !engines[e].early.valid
+              & !engines[e].third.valid & !engines[e].completion.valid
+              & !engines[e].queued.valid & !engines[e].early.valid
               & !engines[e].match.valid
             endforall)
          & (forall f: flow_t do
@@ -879,15 +960,16 @@ ruleset c: cell_t; e: engine_t do
   -- on the owner, also after the predecessor ended, but a tiny cell on a
   -- busy owner only while no engine is empty
   rule "dispatcher chains successor on its owner"
-    Successor(c) & Owns(e, cells[c].flow) & Room(e)
+    Successor(c) & Owns(e, cells[c].flow) & ChainRoom(e)
     & !(Tiny(c) & Busy(e) & AnyEmpty())
   ==>
   begin
     Place(c, e, FROM_CHAIN, e);
   end;
 
-  -- when the owner has no room, another cell follows the predecessor, or the
-  -- cell is tiny, for the end of the predecessor that its handle names
+  -- when the owner holds two cells or more, another cell follows the
+  -- predecessor, or the cell is tiny, for the end of the predecessor that its
+  -- handle names
   rule "dispatcher hands successor to an empty engine"
     Successor(c) & flows[cells[c].flow].pred_live
     & (Tiny(c)
@@ -954,15 +1036,20 @@ ruleset e: engine_t do
     engines[e].active.left := engines[e].active.left - 1;
   end;
 
+  -- An in-order cell ends while the entry behind the head is free, and its
+  -- results take the head when that is free as well. An early cell ends
+  -- while its record output is free.
   rule "engine ends cell"
     engines[e].active.valid & !engines[e].active.waiting
     & engines[e].active.left = 0
-    & !engines[e].completion.valid & !engines[e].early.valid
-    & !engines[e].match.valid
+    & (Ordered(engines[e].active.cell)
+       -> !engines[e].queued.valid)
+    & (!Ordered(engines[e].active.cell)
+       -> !engines[e].early.valid)
   ==>
   var c: cell_t;
   var f: flow_t;
-  var last: state_t;
+  var o: output_r;
   var k: 0..CANDIDATES;
   begin
     c := engines[e].active.cell;
@@ -972,40 +1059,23 @@ ruleset e: engine_t do
         flows[f].pred_live := false;
         undefine flows[f].pred;
       endif;
-      last := engines[e].active.state;
       scanned[f] := engines[e].active.pos;
-      engines[e].completion.valid := true;
-      engines[e].completion.flow := f;
-      engines[e].completion.first := cells[c].first;
-      engines[e].completion.state := last;
-      done_order[done_count] := e;
-      done_count := done_count + 1;
-      if engines[e].active.matched then
-        engines[e].match.valid := true;
-        engines[e].match.flow := f;
-        engines[e].match.pos := engines[e].active.match;
-        engines[e].match.epoch := cells[c].epoch;
-        Raise(e);
+      undefine o;
+      o.valid := true;
+      o.flow := f;
+      o.first := cells[c].first;
+      o.last := engines[e].active.pos;
+      o.state := engines[e].active.state;
+      o.matched := engines[e].active.matched;
+      if o.matched then
+        o.match := engines[e].active.match;
       endif;
-
-      -- end-state broadcast, taken by the cell that starts where this one ends
-      for o: engine_t do
-        if o != e then
-          if engines[o].active.valid & engines[o].active.waiting
-             & engines[o].active.from = e
-             & cells[engines[o].active.cell].flow = f
-             & cells[engines[o].active.cell].first = scanned[f] then
-            engines[o].active.waiting := false;
-            engines[o].active.state := last;
-          endif;
-          if engines[o].second.valid
-             & engines[o].second.start = FROM_HANDOFF
-             & engines[o].second.from = e
-             & cells[engines[o].second.cell].flow = f then
-            error "end state broadcast while its successor sits in a busy engine";
-          endif;
-        endif;
-      endfor;
+      o.epoch := cells[c].epoch;
+      if engines[e].completion.valid | engines[e].match.valid then
+        engines[e].queued := o;
+      else
+        RaiseOutputs(e, o);
+      endif;
     else
       engines[e].early.valid := true;
       engines[e].early.ptr := cells[c].rec;
@@ -1035,11 +1105,12 @@ ruleset e: engine_t do
     endif;
     Retire(c);
 
-    -- second slot moves up
+    -- slots move up
     if engines[e].second.valid then
       engines[e].active := engines[e].second;
-      undefine engines[e].second;
-      engines[e].second.valid := false;
+      engines[e].second := engines[e].third;
+      undefine engines[e].third;
+      engines[e].third.valid := false;
       if engines[e].active.start = FROM_CHAIN then
         assert cells[engines[e].active.cell].flow = f "chained cell behind a cell of another flow";
       elsif engines[e].active.start = FROM_HANDOFF then
@@ -1050,6 +1121,18 @@ ruleset e: engine_t do
       engines[e].active.valid := false;
       Forget(e);
     endif;
+  end;
+
+  rule "engine raises the entry behind the head"
+    engines[e].queued.valid
+    & !engines[e].completion.valid & !engines[e].match.valid
+  ==>
+  var o: output_r;
+  begin
+    o := engines[e].queued;
+    undefine engines[e].queued;
+    engines[e].queued.valid := false;
+    RaiseOutputs(e, o);
   end;
 
   -- completion to the flow context
@@ -1387,17 +1470,19 @@ end;
 invariant "a cell sits in at most one engine slot"
   forall c: cell_t do
     (cells[c].stage = STAGE_ISSUED & cells[c].kind = PAYLOAD)
-    -> (exists e: engine_t do
-          (engines[e].active.valid & engines[e].active.cell = c)
-          | (engines[e].second.valid & engines[e].second.cell = c)
-        endexists)
+    -> (exists e: engine_t do OnEngine(e, c) endexists)
   endforall
   & forall e: engine_t do
       forall o: engine_t do
-        (engines[e].active.valid & engines[o].second.valid
-         -> engines[e].active.cell != engines[o].second.cell)
-        & (e != o & engines[e].active.valid & engines[o].active.valid
-           -> engines[e].active.cell != engines[o].active.cell)
+        (engines[e].active.valid
+         -> !Holds(engines[o].second, engines[e].active.cell)
+            & !Holds(engines[o].third, engines[e].active.cell)
+            & (o = e | !Holds(engines[o].active, engines[e].active.cell)))
+        & (engines[e].second.valid
+           -> !Holds(engines[o].third, engines[e].second.cell)
+              & (o = e | !Holds(engines[o].second, engines[e].second.cell)))
+        & (e != o & engines[e].third.valid
+           -> !Holds(engines[o].third, engines[e].third.cell))
       endforall
     endforall;
 
@@ -1425,12 +1510,18 @@ invariant "a settled flow holds no record that its data has reached"
   endforall;
 
 -- A waiting successor takes the end broadcast of the cell that ends where
--- it starts. Once that cell has ended, nothing else will wake it.
+-- it starts. Once that cell has ended and its results have left the entry
+-- behind the head, nothing else will wake it.
 invariant "successor missed its predecessor's end-state broadcast"
   forall e: engine_t do
     (engines[e].active.valid & engines[e].active.waiting)
-    -> scanned[cells[engines[e].active.cell].flow]
-       != cells[engines[e].active.cell].first
+    -> (scanned[cells[engines[e].active.cell].flow]
+        != cells[engines[e].active.cell].first
+        | (engines[engines[e].active.from].queued.valid
+           & engines[engines[e].active.from].queued.flow
+             = cells[engines[e].active.cell].flow
+           & engines[engines[e].active.from].queued.last
+             = cells[engines[e].active.cell].first))
   endforall;
 
 -- The handle names the flow's last issued in-order cell until it ends.
@@ -1468,7 +1559,9 @@ begin
     undefine engines[e];
     engines[e].active.valid := false;
     engines[e].second.valid := false;
+    engines[e].third.valid := false;
     engines[e].completion.valid := false;
+    engines[e].queued.valid := false;
     engines[e].early.valid := false;
     engines[e].match.valid := false;
     engines[e].owned := false;
@@ -1523,6 +1616,21 @@ cover "successor waits on an empty engine for the handoff"
 cover "successor chained in the owner's second slot"
   exists e: engine_t do
     engines[e].second.valid & engines[e].second.start = FROM_CHAIN
+  endexists;
+
+cover "successor chained in the owner's third slot"
+  exists e: engine_t do
+    engines[e].third.valid & engines[e].third.start = FROM_CHAIN
+  endexists;
+
+cover "completion waits behind the head while a later cell of its flow waits for the broadcast"
+  exists e: engine_t do
+    engines[e].queued.valid
+    & exists o: engine_t do
+        engines[o].active.valid & engines[o].active.waiting
+        & engines[o].active.from = e
+        & cells[engines[o].active.cell].flow = engines[e].queued.flow
+      endexists
   endexists;
 
 cover "successor chained on an idle owner"

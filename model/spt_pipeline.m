@@ -36,6 +36,7 @@ const
   HAND_LEFT: 16;
   HAND_SHORT: 8;
   CALM: 2;
+  SPACING: 4;
   SOURCES: ENGINES + 2;
   WRONG: 16;
   LATE: 4;
@@ -63,6 +64,7 @@ type
   source_t: 0..SOURCES-1;
   since_t: 1..LATE;
   calm_t: 0..CALM;
+  quiet_t: 1..SPACING;
   arrival_t: 0..ARRIVALS;
 
   stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_PIPE, STAGE_READY,
@@ -131,6 +133,20 @@ type
     state: state_t;
   end;
 
+  -- results of an in-order cell, the head of the output queue or the entry
+  -- behind it
+  output_r: record
+    valid: boolean;
+    flow: flow_t;
+    trk: track_t;
+    first: seq_t;
+    last: seq_t;
+    state: state_t;
+    matched: boolean;
+    match: seq_t;
+    epoch: epoch_t;
+  end;
+
   early_r: record
     valid: boolean;
     cell: cell_t;
@@ -155,14 +171,19 @@ type
 
   -- addr: the macro address the engine keeps, which a chained cell starts
   -- from; owner and owner_trk: the tracker entry of the engine's last cell
-  -- when that cell was in order; calm: cycles in a row with the outputs free
+  -- when that cell was in order; completion, match and finish come from the
+  -- head of the output queue and queued is the entry behind it; calm: cycles
+  -- in a row with the entry behind the head or the record output free;
+  -- quiet: cycles since the engine's last cell end
   engine_r: record
     desc: work_r;
     active: work_r;
     second: work_r;
+    third: work_r;
     finish: broadcast_r;
     handoff: broadcast_r;
     completion: completion_r;
+    queued: output_r;
     early: early_r;
     match: match_r;
     addr: state_t;
@@ -170,6 +191,7 @@ type
     owner_trk: track_t;
     calm_order: calm_t;
     calm_early: calm_t;
+    quiet: quiet_t;
   end;
 
   -- flow-context operation in stages M, C and W
@@ -643,15 +665,42 @@ begin
   return w.valid & w.cell = c;
 end;
 
-function Used(e: engine_t): 0..4;
-var k: 0..4;
+function Used(e: engine_t): 0..5;
+var k: 0..5;
 begin
   k := 0;
   if s.engines[e].active.valid then k := k + 1; endif;
   if s.engines[e].second.valid then k := k + 1; endif;
+  if s.engines[e].third.valid then k := k + 1; endif;
   if s.engines[e].desc.valid then k := k + 1; endif;
   if s.issue.valid & s.issue.engine = e then k := k + 1; endif;
   return k;
+end;
+
+-- A last lookup waits until the engine's previous cell end is four cycles
+-- back and the output that it needs has been free for two cycles.
+function Held(e: engine_t): boolean;
+begin
+  if s.cells[s.engines[e].active.cell].class = EARLY then
+    return s.engines[e].quiet < SPACING | s.engines[e].calm_early < CALM;
+  endif;
+  return s.engines[e].quiet < SPACING | s.engines[e].calm_order < CALM;
+end;
+
+function Retiring(e: engine_t): boolean;
+begin
+  return s.engines[e].active.valid & !s.engines[e].active.waiting
+         & s.engines[e].active.left = 1 & !Held(e);
+end;
+
+-- A slot that frees by a retire in this cycle counts as free, because a
+-- descriptor chosen now reaches the engine two cycles later.
+function Kept(e: engine_t): 0..5;
+begin
+  if Retiring(e) then
+    return Used(e) - 1;
+  endif;
+  return Used(e);
 end;
 
 function Owns(e: engine_t; t: track_t): boolean;
@@ -661,8 +710,8 @@ end;
 
 function OutputsHeld(e: engine_t): boolean;
 begin
-  return s.engines[e].completion.valid | s.engines[e].early.valid
-         | s.engines[e].match.valid;
+  return s.engines[e].completion.valid | s.engines[e].queued.valid
+         | s.engines[e].early.valid | s.engines[e].match.valid;
 end;
 
 function Rested(e: engine_t): boolean;
@@ -714,12 +763,13 @@ begin
   return exists e: engine_t do EmptyEngine(e) endexists;
 end;
 
--- A tiny cell chains on a busy owner only while no engine is empty.
+-- A successor may take its owner's third slot. A tiny one chains on a busy
+-- owner only while no engine is empty.
 function CanChain(c: cell_t): boolean;
 begin
   return Successor(c)
          & exists e: engine_t do
-             Owns(e, s.cells[c].trk) & Used(e) < 2
+             Owns(e, s.cells[c].trk) & Kept(e) < 3
              & !(Tiny(c) & AnyEmpty() & Used(e) > 0)
            endexists;
 end;
@@ -733,7 +783,7 @@ begin
   return exists e: engine_t do
            (Holds(s.engines[e].active, p)
             & s.engines[e].active.left <= HAND_LEFT)
-           | (Holds(s.engines[e].second, p)
+           | ((Holds(s.engines[e].second, p) | Holds(s.engines[e].third, p))
               & s.engines[e].active.left <= HAND_SHORT
               & s.cells[p].len <= HAND_SHORT)
          endexists;
@@ -744,27 +794,28 @@ var o: engine_ref_t;
 begin
   o := ENGINES;
   for e: engine_t do
-    if Holds(s.engines[e].active, p) | Holds(s.engines[e].second, p) then
+    if Holds(s.engines[e].active, p) | Holds(s.engines[e].second, p)
+       | Holds(s.engines[e].third, p) then
       o := e;
     endif;
   endfor;
   return o;
 end;
 
--- When the owner has no free slot, another cell follows the predecessor,
--- or the cell is tiny.
+-- When the owner holds two cells, another cell follows the predecessor, or
+-- the cell is tiny. A chain on the owner goes first.
 function CanHand(c: cell_t): boolean;
 begin
   return Successor(c) & s.cells[c].pred_live & PredNear(s.cells[c].pred)
          & (Tiny(c)
             | !exists e: engine_t do
-                 Owns(e, s.cells[c].trk) & Used(e) < 2
+                 Owns(e, s.cells[c].trk) & Kept(e) < 2
                endexists);
 end;
 
 function OpenEngine(e: engine_t): boolean;
 begin
-  return Used(e) = 1 & !Reserved(e);
+  return Used(e) > 0 & Kept(e) < 2 & !Reserved(e);
 end;
 
 -- Empty engines with free outputs first, then those that own no flow.
@@ -892,7 +943,7 @@ end;
 function Drained(): boolean;
 begin
   return s.queue_count = 0 & s.config_phase = CONFIG_IDLE
-         & BarrierClear() & !s.fifo_full
+         & BarrierClear() & (s.shared | !s.fifo_full)
          & (forall f: flow_t do s.since[f] = LATE endforall);
 end;
 
@@ -1010,8 +1061,10 @@ end;
 -- handoff
 
 -- A waiting successor takes the broadcast of the engine it was sent to
--- watch, one or two cycles after the predecessor's last lookup. Once the
--- predecessor's data is scanned and that broadcast has passed, it is lost.
+-- watch, one or two cycles after the predecessor's results reach the head
+-- of that engine's output queue. Once the predecessor's data is scanned and
+-- its results have passed the entry behind the head and the broadcast, it
+-- is lost.
 function Watching(w: work_r): boolean;
 begin
   return w.valid & w.start = FROM_HANDOFF & w.waiting;
@@ -1027,6 +1080,8 @@ var f: flow_t;
 begin
   f := s.cells[c].flow;
   if s.scanned[f] = s.cells[c].first
+     & !(s.engines[from].queued.valid & s.engines[from].queued.flow = f
+         & s.engines[from].queued.last = s.cells[c].first)
      & !Carries(s.engines[from].finish, f, s.cells[c].first)
      & !Carries(s.engines[from].handoff, f, s.cells[c].first) then
     error "successor missed its predecessor's end-state broadcast";
@@ -1068,20 +1123,43 @@ begin
   endfor;
 end;
 
+-- The head of the output queue raises the completion and the match and
+-- puts the end state on the engine's end bus.
+procedure Lead(var n: system_r; e: engine_t; o: output_r);
+begin
+  n.since[o.flow] := 1;
+  n.engines[e].finish.valid := true;
+  n.engines[e].finish.flow := o.flow;
+  n.engines[e].finish.last := o.last;
+  n.engines[e].finish.state := o.state;
+  n.engines[e].completion.valid := true;
+  n.engines[e].completion.flow := o.flow;
+  n.engines[e].completion.trk := o.trk;
+  n.engines[e].completion.first := o.first;
+  n.engines[e].completion.state := o.state;
+  n.done_order[n.done_count] := e;
+  n.done_count := n.done_count + 1;
+  if o.matched then
+    n.engines[e].match.valid := true;
+    n.engines[e].match.flow := o.flow;
+    n.engines[e].match.pos := o.match;
+    n.engines[e].match.epoch := o.epoch;
+    Raise(n, e);
+  endif;
+end;
+
 procedure Engine(var n: system_r; e: engine_t);
 var w: work_r;
 var d: work_r;
 var c: cell_t;
 var f: flow_t;
 var h: broadcast_r;
-var last: state_t;
-var order_last: boolean;
-var early_last: boolean;
-var calm: calm_t;
+var o: output_r;
+var head_free: boolean;
+var ended: boolean;
 begin
   w := s.engines[e].active;
-  order_last := false;
-  early_last := false;
+  ended := false;
   n.engines[e].handoff := s.engines[e].finish;
   undefine n.engines[e].finish;
   n.engines[e].finish.valid := false;
@@ -1097,16 +1175,21 @@ begin
     endif;
   endif;
 
-  -- lookup, the last one only after two cycles with the outputs free
+  -- The entry behind the head is raised in the cycle after the head has
+  -- left, which the match output and the completion take have just done.
+  head_free := !n.engines[e].completion.valid & !n.engines[e].match.valid;
+  if head_free & s.engines[e].queued.valid then
+    Lead(n, e, s.engines[e].queued);
+    undefine n.engines[e].queued;
+    n.engines[e].queued.valid := false;
+    head_free := false;
+  endif;
+
+  -- lookup
   if w.valid & !w.waiting & w.left > 0 then
     c := w.cell;
     f := s.cells[c].flow;
-    if Ordered(c) then
-      calm := s.engines[e].calm_order;
-    else
-      calm := s.engines[e].calm_early;
-    endif;
-    if w.left = 1 & calm < CALM then
+    if w.left = 1 & Held(e) then
       n.engines[e].active.stalled := true;
     else
       if Ordered(c) & w.pos = s.cells[c].first then
@@ -1117,10 +1200,10 @@ begin
         assert w.state = w.pos "cell started from a state that is not its flow's in-order state";
         assert s.scanned[f] = w.pos "cells of one flow scanned out of sequence order";
         if w.behind & !w.stalled then
-          assert s.since[f] = 1 "chained cell did not start in the cycle after its predecessor";
+          assert s.engines[e].quiet = 1 "chained cell did not start in the cycle after its predecessor";
         endif;
         if w.start = FROM_HANDOFF & !w.stalled then
-          assert s.since[f] = 3 "handed-off cell did not start three cycles after its predecessor";
+          assert s.since[f] = 3 "handed-off cell did not start two cycles after its predecessor's end broadcast";
         endif;
       endif;
       if Ordered(c) & !w.matched & MatchAt(f, w.pos) then
@@ -1137,37 +1220,34 @@ begin
       endif;
       w.pos := (w.pos + 1) % SPACE;
       w.left := w.left - 1;
+      w.behind := false;
       n.engines[e].active := w;
 
       if w.left = 0 then
+        ended := true;
         if Ordered(c) then
-          assert !s.engines[e].completion.valid & !s.engines[e].match.valid "engine ended a cell while its completion or match was held";
-          order_last := true;
+          assert !s.engines[e].queued.valid "engine ended a cell while the entry behind its output head was held";
           Unlive(n, c);
-          last := w.state;
           n.scanned[f] := w.pos;
-          n.since[f] := 1;
-          n.engines[e].finish.valid := true;
-          n.engines[e].finish.flow := f;
-          n.engines[e].finish.last := w.pos;
-          n.engines[e].finish.state := last;
-          n.engines[e].completion.valid := true;
-          n.engines[e].completion.flow := f;
-          n.engines[e].completion.trk := s.cells[c].trk;
-          n.engines[e].completion.first := s.cells[c].first;
-          n.engines[e].completion.state := last;
-          n.done_order[n.done_count] := e;
-          n.done_count := n.done_count + 1;
+          undefine o;
+          o.valid := true;
+          o.flow := f;
+          o.trk := s.cells[c].trk;
+          o.first := s.cells[c].first;
+          o.last := w.pos;
+          o.state := w.state;
+          o.matched := w.matched;
           if w.matched then
-            n.engines[e].match.valid := true;
-            n.engines[e].match.flow := f;
-            n.engines[e].match.pos := w.match;
-            n.engines[e].match.epoch := s.cells[c].epoch;
-            Raise(n, e);
+            o.match := w.match;
+          endif;
+          o.epoch := s.cells[c].epoch;
+          if head_free then
+            Lead(n, e, o);
+          else
+            n.engines[e].queued := o;
           endif;
         else
           assert !s.engines[e].early.valid "engine ended an early cell while its record was held";
-          early_last := true;
           n.engines[e].early.valid := true;
           n.engines[e].early.cell := c;
           n.engines[e].early.ptr := s.cells[c].rec;
@@ -1193,12 +1273,16 @@ begin
         endif;
         Retire(n, c);
 
-        -- second slot moves up
+        -- slots move up
         if s.engines[e].second.valid then
           n.engines[e].active := s.engines[e].second;
           n.engines[e].active.behind := s.engines[e].second.start = FROM_CHAIN;
-          undefine n.engines[e].second;
-          n.engines[e].second.valid := false;
+          if s.engines[e].second.start = FROM_CHAIN then
+            assert s.cells[s.engines[e].second.cell].flow = f "chained cell behind a cell of another flow";
+          endif;
+          n.engines[e].second := s.engines[e].third;
+          undefine n.engines[e].third;
+          n.engines[e].third.valid := false;
         else
           undefine n.engines[e].active;
           n.engines[e].active.valid := false;
@@ -1207,16 +1291,21 @@ begin
     endif;
   endif;
 
-  -- outputs free in this cycle, counted for the stall of a last lookup
-  if s.engines[e].completion.valid | s.engines[e].match.valid | order_last then
+  -- output and spacing history for the hold of a last lookup
+  if s.engines[e].queued.valid then
     n.engines[e].calm_order := 0;
   elsif s.engines[e].calm_order < CALM then
     n.engines[e].calm_order := s.engines[e].calm_order + 1;
   endif;
-  if s.engines[e].early.valid | early_last then
+  if s.engines[e].early.valid then
     n.engines[e].calm_early := 0;
   elsif s.engines[e].calm_early < CALM then
     n.engines[e].calm_early := s.engines[e].calm_early + 1;
+  endif;
+  if ended then
+    n.engines[e].quiet := 1;
+  elsif s.engines[e].quiet < SPACING then
+    n.engines[e].quiet := s.engines[e].quiet + 1;
   endif;
 
   -- descriptor register into a free slot
@@ -1230,12 +1319,17 @@ begin
         d.state := h.state;
       endif;
     endif;
-    if n.engines[e].active.valid then
-      assert !n.engines[e].second.valid "descriptor offered to an engine with no free slot";
-      assert d.start != FROM_HANDOFF "handoff descriptor reached a busy engine";
-      n.engines[e].second := d;
-    else
+    assert !s.engines[e].third.valid "descriptor offered to an engine with no free slot";
+    if !n.engines[e].active.valid then
       n.engines[e].active := d;
+    else
+      assert d.start != FROM_HANDOFF "handoff descriptor reached a busy engine";
+      if !n.engines[e].second.valid then
+        n.engines[e].second := d;
+      else
+        assert d.start = FROM_CHAIN "third slot taken by a cell that does not chain on its owner";
+        n.engines[e].third := d;
+      endif;
     endif;
     undefine n.engines[e].desc;
     n.engines[e].desc.valid := false;
@@ -1243,15 +1337,39 @@ begin
 end;
 
 -- An engine that owns no flow and holds no cell keeps nothing of use on its
--- address.
+-- address. With no cell on its way either, its next lookup is three cycles
+-- off at the earliest, by when its hold history no longer matters.
 procedure Forget(var n: system_r);
 begin
   for e: engine_t do
-    if !n.engines[e].owner & !n.engines[e].active.valid
-       & !n.engines[e].second.valid & !n.engines[e].desc.valid
+    if !n.engines[e].active.valid & !n.engines[e].second.valid
+       & !n.engines[e].third.valid & !n.engines[e].desc.valid
        & !(n.issue.valid & n.issue.engine = e) then
-      undefine n.engines[e].addr;
-      undefine n.engines[e].owner_trk;
+      n.engines[e].calm_order := CALM;
+      n.engines[e].calm_early := CALM;
+      n.engines[e].quiet := SPACING;
+      if !n.engines[e].owner then
+        undefine n.engines[e].addr;
+        undefine n.engines[e].owner_trk;
+      endif;
+    endif;
+  endfor;
+
+  -- the time since a flow's end broadcast counts only for a handed-off
+  -- cell that has not yet looked up
+  for f: flow_t do
+    if !(n.issue.valid & n.issue.start = FROM_HANDOFF
+         & n.cells[n.issue.cell].flow = f)
+       & !exists e: engine_t do
+            (n.engines[e].desc.valid
+             & n.engines[e].desc.start = FROM_HANDOFF
+             & n.cells[n.engines[e].desc.cell].flow = f)
+            | (n.engines[e].active.valid
+               & n.engines[e].active.start = FROM_HANDOFF
+               & n.cells[n.engines[e].active.cell].flow = f
+               & n.engines[e].active.pos = n.cells[n.engines[e].active.cell].first)
+          endexists then
+      n.since[f] := LATE;
     endif;
   endfor;
 end;
@@ -1794,7 +1912,7 @@ begin
       start := FROM_CHAIN;
       target := ENGINES;
       for e: engine_t do
-        if Owns(e, s.cells[pick].trk) & Used(e) < 2 then
+        if Owns(e, s.cells[pick].trk) & Kept(e) < 3 then
           target := e;
         endif;
       endfor;
@@ -1980,6 +2098,25 @@ begin
   return 0;
 end;
 
+-- The engine sees its completion taken in the same cycle, before its output
+-- queue moves.
+procedure TakeCompletion(var n: system_r);
+var e: engine_t;
+begin
+  if GrantKind() = 2 then
+    e := s.done_order[0];
+    undefine n.engines[e].completion;
+    n.engines[e].completion.valid := false;
+    for i: engine_t do
+      if i + 1 < s.done_count then
+        n.done_order[i] := s.done_order[i + 1];
+      endif;
+    endfor;
+    n.done_count := s.done_count - 1;
+    undefine n.done_order[n.done_count];
+  endif;
+end;
+
 procedure Grant(var n: system_r);
 var e: engine_t;
 var retry: cell_ref_t;
@@ -2013,15 +2150,6 @@ begin
     n.stage_m.trk := s.engines[e].completion.trk;
     n.stage_m.first := s.engines[e].completion.first;
     n.stage_m.state := s.engines[e].completion.state;
-    undefine n.engines[e].completion;
-    n.engines[e].completion.valid := false;
-    for i: engine_t do
-      if i + 1 < n.done_count then
-        n.done_order[i] := n.done_order[i + 1];
-      endif;
-    endfor;
-    n.done_count := n.done_count - 1;
-    undefine n.done_order[n.done_count];
 
   case 3:
     retry := RetryCell();
@@ -2132,6 +2260,7 @@ ruleset arrival: arrival_t; take: boolean do
     endfor;
 
     MatchOutput(n, take);
+    TakeCompletion(n);
     for e: engine_t do
       Engine(n, e);
     endfor;
@@ -2155,30 +2284,30 @@ end;
 
 -- checks over every state
 
+function Places(c: cell_t): 0..4*ENGINES+1;
+var k: 0..4*ENGINES+1;
+begin
+  k := 0;
+  if s.issue.valid & s.issue.cell = c then k := k + 1; endif;
+  for e: engine_t do
+    if Holds(s.engines[e].desc, c) then k := k + 1; endif;
+    if Holds(s.engines[e].active, c) then k := k + 1; endif;
+    if Holds(s.engines[e].second, c) then k := k + 1; endif;
+    if Holds(s.engines[e].third, c) then k := k + 1; endif;
+  endfor;
+  return k;
+end;
+
 invariant "a cell holds exactly one engine slot or register"
   forall c: cell_t do
     (s.cells[c].stage = STAGE_ISSUING) = (s.issue.valid & s.issue.cell = c)
-    & (s.cells[c].stage = STAGE_SENT & !s.cells[c].config)
-      = exists e: engine_t do
-          Holds(s.engines[e].desc, c) | Holds(s.engines[e].active, c)
-          | Holds(s.engines[e].second, c)
-        endexists
-  endforall
-  & forall e: engine_t do
-      (s.issue.valid & s.issue.engine != e
-       -> !(Holds(s.engines[e].desc, s.issue.cell)
-            | Holds(s.engines[e].active, s.issue.cell)
-            | Holds(s.engines[e].second, s.issue.cell)))
-      & forall o: engine_t do
-          (s.engines[e].active.valid
-           -> !Holds(s.engines[o].second, s.engines[e].active.cell)
-              & !Holds(s.engines[o].desc, s.engines[e].active.cell)
-              & (o = e | !Holds(s.engines[o].active, s.engines[e].active.cell)))
-          & (s.engines[e].second.valid
-             -> !Holds(s.engines[o].desc, s.engines[e].second.cell)
-                & (o = e | !Holds(s.engines[o].second, s.engines[e].second.cell)))
-        endforall
-    endforall;
+    & ((s.cells[c].stage = STAGE_ISSUING
+        | (s.cells[c].stage = STAGE_SENT & !s.cells[c].config))
+       -> Places(c) = 1)
+    & (!(s.cells[c].stage = STAGE_ISSUING
+         | (s.cells[c].stage = STAGE_SENT & !s.cells[c].config))
+       -> Places(c) = 0)
+  endforall;
 
 invariant "records have one owner"
   forall r: rec_t do
@@ -2243,6 +2372,25 @@ cover "successor chained in the owner's second slot"
   exists e: engine_t do
     s.engines[e].second.valid & s.engines[e].second.start = FROM_CHAIN
   endexists;
+
+cover "successor chained in the owner's third slot"
+  exists e: engine_t do
+    s.engines[e].third.valid & s.engines[e].third.start = FROM_CHAIN
+  endexists;
+
+cover "completion waits behind the head while a later cell of its flow waits for the broadcast"
+  exists e: engine_t do
+    s.engines[e].queued.valid
+    & exists o: engine_t do
+        (Watching(s.engines[o].active) & s.engines[o].active.from = e
+         & s.cells[s.engines[o].active.cell].flow = s.engines[e].queued.flow)
+        | (Watching(s.engines[o].desc) & s.engines[o].desc.from = e
+           & s.cells[s.engines[o].desc.cell].flow = s.engines[e].queued.flow)
+      endexists
+  endexists;
+
+cover "completion waits behind the head"
+  exists e: engine_t do s.engines[e].queued.valid endexists;
 
 cover "successor chained on an idle owner"
   exists e: engine_t do
@@ -2321,13 +2469,23 @@ cover "rescan"
 
 cover "engine stalled on held outputs"
   exists e: engine_t do
-    s.engines[e].active.valid & s.engines[e].active.stalled
+    s.engines[e].active.valid & !s.engines[e].active.waiting
+    & s.engines[e].active.left = 1
+    & ((Ordered(s.engines[e].active.cell) & s.engines[e].calm_order < CALM)
+       | (!Ordered(s.engines[e].active.cell)
+          & s.engines[e].calm_early < CALM))
+  endexists;
+
+cover "last lookup held for the spacing of cell ends"
+  exists e: engine_t do
+    s.engines[e].active.valid & !s.engines[e].active.waiting
+    & s.engines[e].active.left = 1 & s.engines[e].quiet < SPACING
   endexists;
 
 cover "configuration response raised"
   s.response.valid;
 
-procedure Reset(shared: boolean);
+procedure Reset(shared: boolean; full: boolean);
 begin
   undefine s;
   s.shared := shared;
@@ -2371,14 +2529,17 @@ begin
     s.engines[e].desc.valid := false;
     s.engines[e].active.valid := false;
     s.engines[e].second.valid := false;
+    s.engines[e].third.valid := false;
     s.engines[e].finish.valid := false;
     s.engines[e].handoff.valid := false;
     s.engines[e].completion.valid := false;
+    s.engines[e].queued.valid := false;
     s.engines[e].early.valid := false;
     s.engines[e].match.valid := false;
     s.engines[e].owner := false;
     s.engines[e].calm_order := CALM;
     s.engines[e].calm_early := CALM;
+    s.engines[e].quiet := SPACING;
   endfor;
   s.done_count := 0;
   for r: rec_t do
@@ -2389,23 +2550,28 @@ begin
   s.config_phase := CONFIG_IDLE;
   s.response.valid := false;
   s.age_count := 0;
-  s.fifo_full := false;
+  s.fifo_full := full;
 end;
 
 -- Every run ends drained and starts again, so a state in which the clock
--- changes nothing is a deadlock.
+-- changes nothing is a deadlock. With both flows in one word, the next run
+-- may start before the event fabric has taken the last record, which lets a
+-- match of the new run wait at its engine with three cells. The other layout
+-- waits for the fabric, to keep the run time.
 rule "drained run starts again"
   Drained() & s.generated = CELLS
 ==>
 var shared: boolean;
+var full: boolean;
 begin
   shared := s.shared;
-  Reset(shared);
+  full := s.fifo_full;
+  Reset(shared, full);
 end;
 
 ruleset shared: boolean do
   startstate "idle after the sweep"
   begin
-    Reset(shared);
+    Reset(shared, false);
   end;
 end;
