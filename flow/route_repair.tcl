@@ -29,9 +29,13 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 3000
 
-# A database is written when the legalizer fails, so that the cells it left
-# can be read.
-if {[catch {detailed_placement} message]} {
+# The slew repair puts wire buffers along the global routes, and some of
+# those cross the macro rows flush with the north and south core edges. A
+# buffer there can lie a macro's width (33.25 um) from the nearest row that
+# is free, beyond the legalizer's default reach of 500 sites (27 um), so the
+# reach is set past a macro's width and height (84 um). A database is written
+# when the legalizer still fails, so that the cells it left can be read.
+if {[catch {detailed_placement -max_displacement {40 90}} message]} {
     write_db $::env(RESULTS_DIR)/5_1_grt_unlegalized.odb
     error $message
 }
