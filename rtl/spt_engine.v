@@ -337,13 +337,21 @@ module spt_engine #(
 
     // A read is urgent when the other entry has fewer than four bytes left,
     // so that a short cell's successor is not kept behind the reads of
-    // engines that still have a word in hand.
+    // engines that still have a word in hand. The flag is registered to keep
+    // it off the path to the bank arbiters, and a cycle late it only shifts a
+    // priority.
     wire [14:0] other_tag = fetch_ptr ? ent0_tag : ent1_tag;
     wire        other_full = fetch_ptr ? ent0_full : ent1_full;
     wire [3:0]  other_from = (feed_ptr != fetch_ptr) ? feed_at : other_tag[3:0];
     wire [3:0]  other_left = other_tag[7:4] - other_from;
 
-    assign rd_urgent = !other_full || (other_left < 4'd3);
+    reg urgent_q;
+
+    always @(posedge clk) begin
+        urgent_q <= !other_full || (other_left < 4'd3);
+    end
+
+    assign rd_urgent = urgent_q;
 
     wire       feed_early = feed_place[1] ? n2_early : (feed_place[0] ? n_early : a_early);
     wire [1:0] feed_src = feed_place[1] ? n2_src : (feed_place[0] ? n_src : a_src);
@@ -550,9 +558,9 @@ module spt_engine #(
     reg [66:0] out_next;
 
     wire [66:0] out_done = {pass_found, a_flow, next_state, pass_match_state, a_seq + {26'd0, pass_match_off}, a_seq[7:0] + {2'd0, a_last} + 8'd1};
-    wire        out_head_busy = cmp_valid || m_valid;
-    wire        out_head_leave = out_head_busy && (!cmp_valid || cmp_ready) && (!m_valid || m_ready);
-    wire        out_head_free = !out_head_busy || out_head_leave;
+    // The head counts as free only once both its flags have cleared, so the
+    // takers' late ready signals end at those two flags.
+    wire        out_head_free = !(cmp_valid || m_valid);
     wire        out_head_load = out_head_free && (out_next_valid || inorder_done);
     wire        out_next_load = inorder_done && (out_next_valid || !out_head_free);
     wire [66:0] out_head_in = out_next_valid ? out_next : out_done;
