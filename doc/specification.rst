@@ -429,10 +429,10 @@ Let ``t`` be the cycle of a predecessor's last lookup.
    * - t
      - last lookup of the predecessor
    * - t+1
-     - end state registered in the predecessor's engine and put on its end bus
-       with the flow and the end sequence, and offered to the flow context as a
-       completion. A chained successor in the same engine makes its first
-       lookup.
+     - end state registered at the head of the predecessor's output queue and
+       put on its end bus with the flow and the end sequence, and offered to
+       the flow context as a completion. A chained successor in the same
+       engine makes its first lookup.
    * - t+2
      - ``spt_handoff`` registers every end bus in the center channel and
        broadcasts it to every engine
@@ -440,8 +440,13 @@ Let ``t`` be the cycle of a predecessor's last lookup.
      - the waiting engine selects the predecessor's bus, checks the flow and
        the end sequence, and uses the state as its first lookup address
 
-The block specification allows four cycles (section Floorplan and known
-risks), so one cycle is kept in reserve. If the crossing from the farthest
+The table holds when the head of the predecessor's output queue is free. When
+the completion of the cell before it still waits there, the broadcast follows
+in the cycle after that completion has left, and the empty engine waits for
+it. A successor waits on an empty engine only for a long predecessor (rule 2
+of Engine assignment), and then the cell before it has long left. The block
+specification allows four cycles (section Floorplan and known risks), so one
+cycle is kept in reserve. If the crossing from the farthest
 engine fails timing after routing, a second register stage can be added and the
 first lookup moves to t+4, still inside the limit.
 
@@ -622,7 +627,9 @@ The order of cells in a flow is the main job of this block, so the dispatch,
 handoff and resolve protocol is model-checked with rumur. ``make model`` runs
 two Murphi models outside CI, each at the smallest size at which requests
 collide: two flows, two engines, three cells and two records. They check that
-every engine slot and record has one owner, that every start state, every
+every engine slot and record has one owner, that only a successor chaining on
+its owner takes an engine's third slot and no descriptor reaches an engine
+with all three slots taken, that every start state, every
 state used by resolve and the state that a flow keeps once the tracker lets it
 go are the true in-order state, that a flow's cells scan and its records leave
 in sequence order, that a successor waiting on an empty engine gets its
@@ -642,11 +649,13 @@ testbench case.
        order, with table writes, flow writes and flow reads. It holds the
        tracker's counts, state and handle, engine ownership with the end
        state that an idle engine keeps, the rules of engine assignment
-       (chain on the owner, a tiny successor on a busy owner only while no
-       engine is empty, and the handoff to an empty engine from the engine
-       that the handle names), parking (a pool of 2 and a park store of 2),
-       and completions as two messages, taken where the skip is decided and
-       written where the tracker's count falls. A message that a state does
+       (chain on the owner, also into its third slot, a tiny successor on a
+       busy owner only while no engine is empty, and the handoff to an empty
+       engine from the engine that the handle names), parking (a pool of 2
+       and a park store of 2), completions as two messages, taken where the
+       skip is decided and written where the tracker's count falls, and the
+       engine's output queue of two, whose entry behind the head is raised by
+       a message of its own once the head has left. A message that a state does
        not expect is an error.
      - timing (an issue may take any engine that the rules allow, and a
        successor may wait on an empty engine however many lookups its
@@ -662,11 +671,16 @@ testbench case.
        then dispatch, except that a dispatch to the completion's own word
        goes first), the skip decided in R, the pool of 3 in age order with
        each waiting entry's copy of the handle, the park store of 2, the
-       tracker, issue in S1 and S2 with exact slot counts and ownership, the
-       engine slots with the kept address and the output stall, the handoff
-       stages, resolve and the records, and only the stalls and bypasses
-       listed above. It also checks the two-cycle in-order check, the chain
-       at t+1 and the handoff at t+3.
+       tracker, issue in S1 and S2 with exact slot counts, a slot freed by a
+       retire in the same cycle counted free, and ownership, the three engine
+       slots with the kept address, the output queue of two, and the hold of
+       a cell end until the previous end is four cycles back and the entry
+       behind the head has been free for two cycles, the handoff stages,
+       resolve and the records, and only the stalls and bypasses listed
+       above. It also checks the two-cycle in-order check, the chain in the
+       cycle after the predecessor's last lookup and the handoff two cycles
+       after the end broadcast, which is t+3 when the head of the
+       predecessor's queue is free.
      - the cell-buffer read and byte feed (a cell looks up in the cycle after
        it reaches a slot), sequence numbers wider than 4 bits and cells
        longer than 5 lookups (so a predecessor that has reached its engine is
@@ -687,16 +701,23 @@ than in M with the word of W forwarded. Both see the same values, because two
 operations on one word never follow each other. Every cell in the flow-context
 pipeline claims a pool entry and a parking place, so a cell can park only when
 the pool holds its waiting predecessor as well as the cell in flight. With
-three cells that takes a pool of 3 and a park store of 2.
+three cells that takes a pool of 3 and a park store of 2. With both flows in
+one word, a run may start while the FIFO still holds the last record of the
+run before, so that a completion can wait behind the head with three cells.
+The other layout waits for the event fabric, to keep the run time.
 
 The dispatcher names a flow's last issued in-order cell by its engine and its
 place in that engine's order of cells. The pipeline model names the cell
 itself, clears the handle in the cycle of the cell's last lookup, copies it
 into a pool entry as the entry is written or unparked and updates the entry
 at every issue of its flow, as the dispatcher does. In the message model a
-cell's last lookup, end broadcast and completion are one message, so its
-handle stays live until then. That lets a successor wait on an empty engine
-a little later than the dispatcher would, and it still gets the broadcast.
+cell's last lookup and its end are one message, which raises its completion
+and match and broadcasts its end state when the head of its engine's output
+queue is free, and a later message raises them otherwise. Its handle stays
+live until the end. That lets a successor wait on an empty engine a little
+later than the dispatcher would, and it still gets the broadcast. The
+pipeline model takes a match in the cycle it is raised, a cycle earlier than
+the match arbiter does, so a head can leave a cycle earlier than in the RTL.
 
 The RTL differs from the models in three timings, none of which lets it do
 what the models forbid. It makes the skip test for each tracker entry a
@@ -716,15 +737,20 @@ empty engine. The message model, in which an issue may take any engine,
 reaches all three. A new cell in the pipeline model waits for every older
 pool entry of its flow, where the dispatcher leaves out an entry unparked in
 the cycle before its W, so the model does not let an early cell pass a
-just-unparked in-order cell of its flow.
+just-unparked in-order cell of its flow. A predecessor in the third slot with
+its successor on an empty engine needs a fourth cell, so neither model
+reaches it. Neither holds the parking of a successor whose owner has no room,
+which also needs more cells than the models have.
 
-With 4 threads the message model explores 6,846,979 states in 80 s and the
-pipeline model 5,242,627 states in 159 s over both layouts, with no error and
-every cover reached. Earlier runs of the same state spaces on a loaded
-machine took up to 103 s and 208 s. ``make model`` takes about eight minutes
-with generating and compiling. The covers include a successor waiting on an
-empty engine, also for a predecessor that is second on its engine, a
-successor chained in the owner's second slot and on an idle owner, a tiny
+With 4 threads the message model explores 7,517,405 states in 106 s and the
+pipeline model 5,931,787 states in 248 s over both layouts, on a machine
+shared with a global route, with no error and every cover reached. ``make
+model`` takes about ten minutes with generating and compiling. The covers
+include a successor waiting on an empty engine, also for a predecessor that
+is second on its engine, a successor chained in the owner's second slot, in
+its third slot and on an idle owner, a completion waiting behind the head
+while a later cell of its flow waits on another engine for the broadcast, a
+last lookup held for the spacing of cell ends, a tiny
 successor chained on a busy owner while no engine is empty and one waiting
 while its owner has a free slot, a parked cell and an unparked successor, a
 skipped completion followed by a completion of its flow that writes the
@@ -766,8 +792,9 @@ and a flow read after them, showed the same cycles, and the flow read
 returned the state from before the two cells. A 2-byte successor is read at
 t+5, after A's W, so it fails only when A's completion was read late, for
 example behind a resolve operation or an older completion. A chained
-successor cannot fail this way, because its last lookup waits until the
-owner's outputs have been free for two cycles. The skip now takes the flow's
+successor cannot fail this way, because its last lookup comes at least four
+cycles after the predecessor's, so its completion is read after the
+predecessor's has left W. The skip now takes the flow's
 completions in M, C and W off the count (section Flow context), and at B's
 read that leaves 1, so B writes the state. The mixed bench case holds a
 stream of tiny cells of four flows under other flows' completions.
@@ -1953,8 +1980,11 @@ The testbench is written from the interface page and checks every record
 against the reference model's expected output. Its runs are ``test=workload``
 (the throughput figure and the power activity), ``test=mixed``,
 ``test=config`` (with the header errors at its end), ``test=handoff``,
-``test=pressure``, ``test=reset_core``, ``test=reset_ev`` and
-``test=reset_both``, each with its case files in tests/cases. Each reset is
+``test=handoff_busy`` (short cells of one flow while every other engine is
+busy), ``test=far_record`` (in-order cells beside a record at the far edge of
+the window), ``test=pressure``, ``test=reset_core``, ``test=reset_ev`` and
+``test=reset_both``, each with its case files in tests/cases. A run can play
+several cases in turn, each after the first from a reset of both sides. Each reset is
 tested alone in mid-traffic, with an access in the first cycle after it ends,
 and both resets at the minimum length of 8 cycles, alone and together, from a
 random start and at event-reset offsets of 0 to 3 cycles, so that each cycle
