@@ -312,3 +312,20 @@ stage's failure is not reproduced there and its cause is not settled. The
 stage must run again with its database written when the legalizer fails, so
 that the eight cells and their neighbourhood can be read, and the reorder
 should start and end each chain near its own pins.
+
+The stage was run again from route-12e's tree database with the database
+written when the legalizer fails (flow of 2803a0f), and it failed on the same
+8 buffers. All 8 stood at y = 234.36 um, the north core edge, on the
+transition macros of engines 6 and 5, on nets between the center channel's
+units (for example from ``place22258`` at (267.8, 171.7) to ``_124596_`` at
+(148.2, 167.1)), so their global routes ran over the north macro row. A
+macro is 33.25 um wide and 84 um tall and stands flush with that edge, so a
+cell on it can lie more than the legalizer's default 500 sites (27 um) from
+a free row. On the failed database, ``detailed_placement -max_displacement
+{40 90}`` placed all 8 in 3 s, the farthest 32.4 um from where the repair had
+put it, with no change of the HPWL::
+
+    Total Placement Failures:          0
+    max displacement           32.4 u
+
+The global-route stage now uses that reach (f0c440e).

@@ -15,60 +15,42 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, and the run table and
-the run records are in runs/. The RTL was mended at commits 9285798 to
-4a065fb, and the netlist freeze moves to 4a065fb: the record port of resolve
-now wraps at seven engines, successors chain on their flow's owner or take a
-handoff from their predecessor's handle, a flow's burst waits in a park of
-its own, completions go first and skip the macros while a later cell is in
-flight, the FIFO's flush phase and the tracker's counts have a reset, the
-FIFO crossing's exceptions end on the crossing's own pins (Plan review,
-DR-18 to DR-27), and the last three commits shortened the paths that
-route-12's first three placements found 505.6, 241.6 and 91.6 ps too long
-(Route-12 on the mended RTL). The rows marked with a bench test and the
-synthesis count come from that RTL. Route-12, a run of `make signoff` from a
-clean checkout of commit 4a065fb into an empty build folder (its floorplan
-now takes the crossing's exceptions off the flops that the scan swap makes
-anew and reads them again, FIFO crossing exceptions in shift mode), lays out
-the mended RTL for both grades. Its placement read -62.1 ps and -958.5 ps
-(route-12d), but our clock tree then spanned 446.0 to 652.7 ps with 206.6 ps
-of skew on its own estimate. The tree's balance now routes each pass in a
-session of its own, puts a line's pads next to its hub and gives each line's
-vertical leg a column of its own (commit 402b2a8). Run again on route-12d's
-placed database, the tree stage read 431.3 to 521.9 ps with 90.7 ps of skew
-on the balance's estimate (route-12e), and `make signoff` of 402b2a8 went on
-from it in the same build folder. Its global-route stage routed the block
-without overflow and repaired setup and hold to their +5.0 ps margins, then
-failed in the legalizer (DPL-0036) on 8 buffers that the slew repair had put
-on long wires (Route-12 on the mended RTL, sections Clock tree balance and
-Global route).
-Until the mended RTL is laid out, the rows marked route-10, route-11, eco900-r10 or eco900-r11
-come from the layout of the RTL of c8f0118, before the mends, and do not
-describe the current netlist
-(Route-10: make signoff from a clean checkout, with the finishing touch-up;
-900 MHz timing ECO, sections Round 1 on route-10 and route-11). The picture
-above is route-10's final database. The block is not signed off.
+The RTL is that of commit 907a337. It differs from the last laid-out RTL
+(c8f0118) by the mends of the plan review's DR-18 to DR-27: the record port
+wraps at seven engines, successors chain on their flow's owner (into a third
+slot if need be) or take a handoff from their predecessor's handle, a flow's
+burst waits in a park of its own, completions go first and leave each engine
+through a queue of two, the FIFO's flush phase and the tracker's counts have
+a reset, the crossing's exceptions end on its own pins, and a record at the
+far edge of the window no longer makes the flow due. The rows marked with a
+bench test, the models and the synthesis count come from the RTL of 907a337.
+That RTL is not laid out yet, so the rows marked route-10, route-11,
+eco900-r10 or eco900-r11 come from the layout of the RTL of c8f0118 and do
+not describe the current netlist (Route-10: make signoff from a clean
+checkout, with the finishing touch-up; 900 MHz timing ECO, sections Round 1
+on route-10 and route-11). The picture above is route-10's final database.
+The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 7,996 | bench `test=workload`, RTL of 4a065fb |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 223 timed pairs of every length from 1 to 64 bytes, late successors and successors on another engine, 0 misses; 1-byte cells at most 4 cycles apart (limit 6). Two bursts of 32 cells of one flow: the other flows' last record 587 and 970 cycles after their first beat (limit 1,000). Not kept when every engine is busy: 7 of 36 pairs late, 9 core cycles against 6 at worst | bench `test=handoff`, RTL of 876713d and 4a065fb; `make handoff-busy`, RTL of 89051a8 and 4a065fb |
-| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states | `make engines7` |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 4a065fb; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches, no exclusion | sign-off `--only`, RTL of 4a065fb |
-| mutants caught | 85% of 30, 70% of 20 in control | 87% (26 of 30), 95% (19 of 20) | sign-off `--only`, RTL of 4a065fb |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 907a337 |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 907a337 |
+| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 907a337 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 907a337; route-10 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only`, RTL of 9589954 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only`, RTL of 9589954 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 115,175 at synthesis (96,435 before the mends, which add the park store and the predecessor handles); 110,751 standard cells in route-10's final database | route-12 synthesis; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | SYNTHCOUNT at synthesis; 110,751 standard cells in route-10's final database | route-14 synthesis, RTL of 907a337; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS | sign-off, route-10 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass on the RTL and on route-12's synthesized netlist; `make signoff` runs it on each grade's final netlist | own check on 1_2_yosys.v, route-12; Four-state simulation on netlists |
+| four-state reset | no control output unknown after reset | pass on the RTL of 907a337; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-10; eco900-r11 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
@@ -111,7 +93,6 @@ KLayout, Python 3 and, for `make model`, rumur.
     make signoff-900             # the round, the signoff command on the 900 MHz configuration and our own checks
     make eco900-selftest         # the rounds' own checks on bad input
     make engines7                # the bench built with NUM_ENGINES = 7, on the early-record streams
-    make handoff-busy            # four tiny cells of one flow a round while seven engines are busy (outside CI, misses)
     make model                   # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
@@ -147,36 +128,21 @@ list below says why.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Layout of the mended RTL: route-12 placed the design (-62.1 ps,
-  -958.5 ps). Its first clock tree came out at 446.0 to 652.7 ps with
-  206.6 ps of skew, because the balance chased changes of its own global
-  routes and the lines' vertical legs, all in one column, were laid on M4
-  and M5. With those mended (402b2a8) the tree stage reads 431.3 to
-  521.9 ps and 90.7 ps (route-12e). The latest sinks, the engines' sequence
-  registers beside the match output in the northeast, lie about 510 um from
-  the pin, so the insertion is about 110 ps later than route-10's. The
-  global-route stage then failed in the legalizer on 8 buffers of the slew
-  repair. No routed database, GDS, sign-off or own check on a final netlist
-  exists yet for the mended RTL (Route-12 on the mended RTL, sections Clock
-  tree balance and Global route).
-  Every layout figure above is route-10's or route-11's, on the RTL before
-  the mends, and the 900 MHz round must run again on route-12's base, with
-  its cap at 3% of that base (the configuration's cap is checked against
-  the count that the round wrote before its sign-off).
-- Four-cycle handoff when every engine is busy: a successor then waits for a
-  slot of its owner, or for its predecessor's completion, and starts later
-  than the limit. With seven engines kept busy by other flows,
-  `make handoff-busy` sends four tiny cells of one flow in a row in each of
-  12 rounds, and 7 of its 36 pairs, all third or fourth cells, leave up to 9
-  cycles after their predecessors against 6 (pending row `handoff_busy`).
-  The pairs of `test=handoff`, with two such cells a round, pass at the
-  ports, but even they started their first lookup 5 or 6 cycles after the
-  predecessor's last one in a debug build, because the successor's first
-  word waits for the busy cell-buffer banks; the crossing allowance hides
-  one cycle.
-- Plan review DR-27 is not mended: an early record at the far edge of the
-  window makes every in-order cell of the block 32,704 bytes behind it a
-  due cell, which costs resolves, not output.
+- Layout of the mended RTL: none is routed yet, so no routed database, GDS,
+  sign-off or own check on a final netlist exists for it, and the 900 MHz
+  round must run again on its base, with the cap at 3% of that base (the
+  configuration's cap is checked against the count that the round wrote
+  before its sign-off). Route-12 (RTL of 4a065fb) reached the global-route
+  stage, which failed in the legalizer: 8 buffers of the slew repair stood
+  on a north transition macro, 32.4 um from a free row, beyond the
+  legalizer's default reach of 27 um. The stage now gives the legalizer a
+  reach past a macro (f0c440e), and on route-12's failed database that
+  placed all 8. Route-13 (RTL of 9589954) reached the clock tree, with
+  480.1 to 599.8 ps and 119.6 ps of skew on the balance's estimate and
+  -430.3 ps (TNS -159,522.8 ps) after the tree stage's repair, and its
+  placement showed two long paths that the RTL of 907a337 shortens.
+  ROUTE14 (Route-13 and route-14, and Route-12 on the mended RTL, section
+  Global route).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
@@ -193,9 +159,21 @@ Every miss below stands in `signoff/pending` with its figure.
 - Size (pending row `size_target`): 115,578 cells at synthesis, 110,751 in
   route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
-- The five surviving mutants (4 over all modules, 1 in control) change no
-  output that a test can reach (Coverage, reset checks and four-state
-  simulation, section Mutants); the score meets both bars.
+- Five mutants survive on the RTL of 9589954 (3 over all modules, 2 in
+  control): a stuck record handshake of one engine, a stuck age compare of
+  the pool's free pick, a stuck bank-free decode, an inverted retire-count
+  bit of one engine's handle and a stuck reset of the flow context's W
+  stage. The score meets both bars, but none of the five has a better test
+  yet.
+- Weaknesses found and not yet mended: after the scan reorder some chains
+  start or end far from their pins on the south edge (route-13's tree stage
+  ended at -430.3 ps on `scan_out[6]`, which the later repairs buffer); the
+  engines' sequence registers in the northeast set the clock insertion; a
+  predecessor that is third on its engine can keep an empty engine waiting
+  for a handoff longer than the 16 lookups of rule 2 (engine time, not the
+  limit); and the bench's runs take about 40 s of simulation, where the
+  signoff command notes that more makes gate-level simulation and mutants
+  slow.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
 - Release 1.0 has not been made. The release run needs a layout of the
