@@ -43,7 +43,7 @@ The block is not signed off.
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | SYNTHCOUNT at synthesis; 110,751 standard cells in route-10's final database | route-14 synthesis, RTL of 907a337; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 122,751 at synthesis; 110,751 standard cells in route-10's final database | route-14 synthesis, RTL of 907a337; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
@@ -156,8 +156,8 @@ Every miss below stands in `signoff/pending` with its figure.
   the lines extract at 0.225 fF/um against the platform's 0.176 that the
   balance uses (Clock tree settings (cts-1), section Tree-6
   detailed-routed).
-- Size (pending row `size_target`): 115,578 cells at synthesis, 110,751 in
-  route-10's final database, against the specification's 50,000. Every unit
+- Size (pending row `size_target`): 122,751 cells at synthesis on the RTL
+  of 907a337, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
 - Five mutants survive on the RTL of 9589954 (3 over all modules, 2 in
   control): a stuck record handshake of one engine, a stuck age compare of
