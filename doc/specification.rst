@@ -97,6 +97,9 @@ The first synthesis counts the cells, and ``NUM_ENGINES`` is then set to 7 or
 The first synthesis gave 106,887 cells, and after the changes that placement
 called for the synthesized count is 100,904 cells with 16,462 flops and
 12,600 um2 of cells (run place-4 in runs/). With seven engines it is 92,518.
+The RTL with the mends of the plan review's DR-18 to DR-27 (the park store,
+the predecessor handles, the third descriptor slots and the output queues)
+synthesizes to 122,751 cells (route-14).
 Both are near twice the plan's estimate, so neither count is near 50,000.
 We keep ``NUM_ENGINES`` at 8: seven engines would save 8% of the cells and
 cost 12.5% of the throughput, and the size target is missed either way.
