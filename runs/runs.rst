@@ -468,6 +468,30 @@ macro model and are estimates.
      - not run
      - not read
      - each balance pass routed in a session of its own, a line's pads next to its hub, each line's vertical leg on its own column: the balance's estimate spans 431.3 to 521.9 ps with 90.7 ps of skew, against 446.0 to 652.7 ps and 206.6 ps in route-12d (Route-12 on the mended RTL, section Clock tree balance (route-12e))
+   * - route-12f
+     - 4a065fb
+     - route-12e's tree database, the global-route stage again with the database written when the legalizer fails (flow of 2803a0f); failed in the legalizer on the same 8 buffers
+     - 115,175
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - the 8 buffers stood on the north transition macros, up to 32.4 um from a free row, beyond the default reach of 27 um; a reach of 40 by 90 um placed them on the failed database, and the stage uses it since f0c440e (Route-12 on the mended RTL, section Global route)
+   * - route-13
+     - 9589954
+     - clean checkout into an empty build folder, synthesis to the clock tree stage; its global route was stopped when the RTL changed
+     - 123,827
+     - not read
+     - -151.8 after placement (into the dispatcher's tag queue; -131.9 into a cell-buffer bank); -430.3 after the tree stage's repair (``scan_out[6]``)
+     - -159,522.8 after the tree stage's repair (2,167 endpoints)
+     - +5.0 ps after the tree stage's hold repair
+     - not run
+     - not run
+     - not read
+     - the engines' output queue took the flow context's ready into its head logic and clock gate, and the urgent read flag fed the bank arbiters, both shortened in 907a337; the tree spans 480.1 to 599.8 ps with 119.6 ps of skew on the balance's estimate (Busy-engine handoff and the far-edge record, bench runs)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
