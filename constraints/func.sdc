@@ -71,18 +71,18 @@ set_input_delay {*}$event_edge -max [expr {0.50 * $event_period}] [get_ports ev_
 set_input_delay {*}$event_edge -min 0.0 [get_ports ev_rst_n]
 
 # Scan chains
-# Chains 0 to 8 shift on core_clk and chain 9 on ev_clk. They keep a budget in
+# Chains 0 to 10 shift on core_clk and chain 11 on ev_clk. They keep a budget in
 # functional mode too, so that no chain end is left unconstrained.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_in
 set_input_delay {*}$core_edge -min 0.0 $core_scan_in
 set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
-set_input_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {scan_in[9]}]
-set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {scan_out[9]}]
-set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$event_edge -max [expr {0.40 * $event_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[11]}]
 
 # Match FIFO crossing
 # The only paths between the clocks are the FIFO's own: its Gray pointers and

@@ -33,19 +33,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # Scan chains
-# Chains 0 to 8 shift on core_clk and chain 9 on ev_clk.
+# Chains 0 to 10 shift on core_clk and chain 11 on ev_clk.
 set core_edge [at_mean_arrival core_clk]
 set event_edge [at_mean_arrival ev_clk]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_edge -max [expr {0.40 * $shift_period}] $core_scan_in
 set_input_delay {*}$core_edge -min 0.0 $core_scan_in
 set_output_delay {*}$core_edge -max [expr {0.40 * $shift_period}] $core_scan_out
 set_output_delay {*}$core_edge -min 0.0 $core_scan_out
-set_input_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_in[9]}]
-set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_out[9]}]
-set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$event_edge -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$event_edge -max [expr {0.40 * $shift_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$event_edge -min 0.0 [get_ports {scan_out[11]}]
 
 # Scan controls
 # Scan enable is timed here, and scan_mode keeps the same budget.
@@ -80,7 +80,7 @@ set_input_delay {*}$event_edge -min 0.0 [get_ports ev_rst_n]
 # The clocks stay asynchronous in shift mode, and no chain crosses between
 # them. The exceptions end on the D pins of the synchronizers' first stages
 # and of out_data, as in functional mode, so the paths from scan_en into the
-# event side (SE of chain 9 and the test enable of its clock gate) keep their
+# event side (SE of chain 11 and the test enable of its clock gate) keep their
 # setup and hold checks from the budget above.
 set event_crossing_ends [get_pins {u_fifo.u_wr_gray_sync.sync_meta*/D u_fifo.u_phase_sync.sync_meta*/D u_fifo.out_data*/D}]
 set core_crossing_ends [get_pins {u_fifo.u_rd_gray_sync.sync_meta*/D u_fifo.u_echo_sync.sync_meta*/D u_fifo.u_flush_request_sync.sync_meta*/D}]

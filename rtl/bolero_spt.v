@@ -30,15 +30,15 @@ module bolero_spt #(
 
     input         scan_en,
     input         scan_mode,
-    input  [9:0]  scan_in,
-    output [9:0]  scan_out
+    input  [11:0] scan_in,
+    output [11:0] scan_out
 );
 
     localparam ENGINE_BITS = 3;
     localparam READERS = NUM_ENGINES + 1;
 
     // Scan ports, connected by the flow
-    assign scan_out = 10'd0;
+    assign scan_out = 12'd0;
 
     // Internal resets
     // Each reset is registered on its own clock. scan_mode holds both

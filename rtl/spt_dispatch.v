@@ -1195,7 +1195,22 @@ module spt_dispatch #(
             wire push_inorder = push && !s2_early;
             wire push_early = push && s2_early;
 
-            assign cmp_tag[g*5 +: 5] = inorder_entry[inorder_read];
+            // The head's tag is kept in a register of its own, so the flow
+            // context's completion pick does not wait for an 8-to-1 select.
+            reg  [4:0] inorder_head;
+            wire [2:0] read_next = inorder_read + 3'd1;
+            wire       queue_empty = inorder_write == inorder_read;
+            wire       queue_one = inorder_write == read_next;
+
+            always @(posedge clk) begin
+                if (cmp_taken[g]) begin
+                    inorder_head <= (queue_one && push_inorder) ? s2_trk : inorder_entry[read_next];
+                end else if (queue_empty && push_inorder) begin
+                    inorder_head <= s2_trk;
+                end
+            end
+
+            assign cmp_tag[g*5 +: 5] = inorder_head;
             assign ea_head[g*5 +: 5] = early_entry[early_read];
 
             always @(posedge clk) begin

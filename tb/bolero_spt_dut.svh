@@ -23,8 +23,8 @@ logic match_ready = 1'b1;
 wire [71:0] match_data;
 logic scan_en = 1'b0;
 logic scan_mode = 1'b0;
-logic [9:0] scan_in = '0;
-wire [9:0] scan_out;
+logic [11:0] scan_in = '0;
+wire [11:0] scan_out;
 
 bolero_spt dut (
   .core_clk(core_clk),

@@ -1,7 +1,7 @@
 // Scan shift testbench for the gate-level netlist of bolero_spt
 module scan_shift_tb;
 
-  parameter int CHAINS = 10;
+  parameter int CHAINS = 12;
   // A chain longer than MAX_DELAY flops never shows the pattern and fails.
   parameter int MAX_DELAY = 4096;
   parameter int WINDOW = 1024;
