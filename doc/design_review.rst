@@ -395,7 +395,7 @@ most one waiting cell in the pool and parks the rest in a list of its own
 
 **DR-21.** The crossing's bound and hold false path ran from clock to clock,
 so in shift mode they also took every path from ``scan_en`` into the event
-side (the SE pins of chain 9 and the output gate's test enable), which lost
+side (the SE pins of the event chain and the output gate's test enable), which lost
 its hold check. *Fix:* both end on the D pins of the synchronizers' first
 stages and of the FIFO words (FIFO crossing exceptions in shift mode).
 

@@ -95,7 +95,7 @@ BUFx4 and loads as 4 fF. The shares are the specification's.
      - 714
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, shift mode
      - south
-     - ``core_clk`` (chains 0 to 8), ``ev_clk`` (chain 9)
+     - ``core_clk`` (chains 0 to 10), ``ev_clk`` (chain 11)
      - 40% of 10 ns, in and out
      - 4,000
      - 4,000
@@ -114,7 +114,7 @@ BUFx4 and loads as 4 fF. The shares are the specification's.
 
 In functional mode the SDC also gives the scan ports and both test controls
 40% of their own clock's period (460 ps at 870 MHz, 444 ps at 900 MHz, and
-571 ps for chain 9), so that no chain end is left unconstrained. Test uses
+571 ps for chain 11), so that no chain end is left unconstrained. Test uses
 the shift budgets.
 
 Inside the block, every port goes to or comes from a flop near its pin, except
@@ -484,10 +484,11 @@ Scan and test modes
      - 1
      - both at 100 MHz
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 8 shift on
-``core_clk`` and chain 9 on ``ev_clk``, so no chain crosses a clock domain and
-no lockup latch is needed. The chains, traced and shifted in simulation
-by our scan shift check on route-9's final netlist, are:
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 10 shift
+on ``core_clk`` and chain 11 on ``ev_clk``, so no chain crosses a clock domain
+and no lockup latch is needed. The RTL of 8d92b6c has twelve chains, and the
+table below is the ten of route-9's final netlist, traced and shifted in
+simulation by our scan shift check:
 
 .. list-table::
    :header-rows: 1

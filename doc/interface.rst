@@ -144,12 +144,12 @@ the rising edge of ``core_clk``. The match output and ``ev_rst_n`` belong to
      - static test mode; holds both internal resets released
    * - ``scan_in``
      - in
-     - 10
+     - 12
      - core_clk, ev_clk
-     - chain inputs; chains 0 to 8 shift on ``core_clk``, chain 9 on ``ev_clk``
+     - chain inputs; chains 0 to 10 shift on ``core_clk``, chain 11 on ``ev_clk``
    * - ``scan_out``
      - out
-     - 10
+     - 12
      - core_clk, ev_clk
      - chain outputs; tied low in the RTL and connected by the flow
 

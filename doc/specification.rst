@@ -1117,12 +1117,13 @@ its flows with flow writes.
 Scan and clock gating
 ---------------------
 
-Every register is on a scan chain. There are ten chains: chains 0 to 8 shift
-on ``core_clk`` and chain 9 on ``ev_clk``, so no chain mixes clock domains and
-no lockup latch is needed. A chain is at most about 2,000 flops. Synthesis
-gives about 16,450 flops on ``core_clk`` and 103 on ``ev_clk``, so the nine
-core chains hold about 1,830 flops each and chain 9 holds the event-side
-flops. Seven core chains, as first planned, would have held 2,350. Shift runs
+Every register is on a scan chain. There are twelve chains: chains 0 to 10
+shift on ``core_clk`` and chain 11 on ``ev_clk``, so no chain mixes clock
+domains and no lockup latch is needed. A chain is at most about 2,000 flops.
+The mended RTL places about 20,320 flops on ``core_clk`` and 103 on
+``ev_clk`` (route-14), so the eleven core chains hold about 1,850 flops each
+and chain 11 holds the event-side flops. Nine core chains, as in the RTL
+before the mends, would have held 2,258. Shift runs
 at 100 MHz, so loading the longest chain takes its length times 10 ns (about
 18 us).
 
@@ -1247,8 +1248,8 @@ Pins
      - ``match_valid``, ``match_data`` (72), ``match_ready``, ``ev_clk``, ``ev_rst_n``
      - 76
    * - south, near the southwest corner
-     - ``scan_en``, ``scan_mode``, ``scan_in`` (10), ``scan_out`` (10)
-     - 22
+     - ``scan_en``, ``scan_mode``, ``scan_in`` (12), ``scan_out`` (12)
+     - 26
    * - southwest corner
      - ``core_clk``
      - 1
