@@ -53,8 +53,14 @@ the completion arbitration into the dispatcher's tag queue, and -131.9 ps
 into a cell-buffer bank through the urgent flag. The flow context's ready had
 also come to drive the engine's head logic and its clock gate. At 907a337 the
 head counts as free only once its flags have cleared, and the urgent flag is
-registered. The bench figures below come from that RTL; whether the two paths
-are gone is for route-14's placement to show.
+registered. The bench figures below come from that RTL. Route-14's placement
+of 907a337 no longer has either path, but the completion pick itself, from an
+engine's completion flag into the dispatcher's tag queue, is now the worst
+path at -160.2 ps (TNS -8,186.8 ps, against -62.1 ps and -958.5 ps in
+route-12d's placement). At 8d92b6c the head tag of each engine's queue sits in
+a register of its own, which takes the 8-to-1 select of the deeper queue off
+the pick, and the scan chains are twelve, since the 20,320 core flops of the
+mended RTL made chains of 2,258. The bench figures are the same on 8d92b6c.
 
 Before and after
 ----------------

@@ -492,6 +492,18 @@ macro model and are estimates.
      - not run
      - not read
      - the engines' output queue took the flow context's ready into its head logic and clock gate, and the urgent read flag fed the bank arbiters, both shortened in 907a337; the tree spans 480.1 to 599.8 ps with 119.6 ps of skew on the balance's estimate (Busy-engine handoff and the far-edge record, bench runs)
+   * - route-14
+     - 907a337
+     - clean checkout into an empty build folder, synthesis to detailed placement; stopped in the tree stage when the RTL changed
+     - 122,751
+     - not read
+     - -160.2 after detailed placement (an engine's completion flag through the completion pick into the dispatcher's tag queue; -106.8 into the flow-context macro)
+     - -8,186.8
+     - not run
+     - not run
+     - not run
+     - not read
+     - the two paths of route-13 are gone, but the completion pick is now the worst path; 20,320 core flops made chains of 2,258, over the plan's 2,000 (CI's floorplan check), so 8d92b6c has twelve chains and the head tag of each engine's queue in a register (Busy-engine handoff and the far-edge record, bench runs)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
