@@ -99,7 +99,7 @@ called for the synthesized count is 100,904 cells with 16,462 flops and
 12,600 um2 of cells (run place-4 in runs/). With seven engines it is 92,518.
 The RTL with the mends of the plan review's DR-18 to DR-27 (the park store,
 the predecessor handles, the third descriptor slots and the output queues)
-synthesizes to 122,751 cells (route-14).
+synthesizes to 123,345 cells (route-15).
 Both are near twice the plan's estimate, so neither count is near 50,000.
 We keep ``NUM_ENGINES`` at 8: seven engines would save 8% of the cells and
 cost 12.5% of the throughput, and the size target is missed either way.

@@ -15,7 +15,7 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit 907a337. It differs from the last laid-out RTL
+The RTL is that of commit 8d92b6c. It differs from the last laid-out RTL
 (c8f0118) by the mends of the plan review's DR-18 to DR-27: the record port
 wraps at seven engines, successors chain on their flow's owner (into a third
 slot if need be) or take a handoff from their predecessor's handle, a flow's
@@ -23,7 +23,7 @@ burst waits in a park of its own, completions go first and leave each engine
 through a queue of two, the FIFO's flush phase and the tracker's counts have
 a reset, the crossing's exceptions end on its own pins, and a record at the
 far edge of the window no longer makes the flow due. The rows marked with a
-bench test, the models and the synthesis count come from the RTL of 907a337.
+bench test, the models and the synthesis count come from the RTL of 8d92b6c.
 That RTL is not laid out yet, so the rows marked route-10, route-11,
 eco900-r10 or eco900-r11 come from the layout of the RTL of c8f0118 and do
 not describe the current netlist (Route-10: make signoff from a clean
@@ -33,24 +33,24 @@ The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 907a337 |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 907a337 |
-| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 907a337 |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 907a337; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of 907a337 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of 907a337 |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 8d92b6c |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 8d92b6c |
+| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 8d92b6c |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 8d92b6c; route-10 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of 8d92b6c |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of 8d92b6c |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 122,751 at synthesis; 110,751 standard cells in route-10's final database | route-14 synthesis, RTL of 907a337; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 123,345 at synthesis; 110,751 standard cells in route-10's final database | route-15 synthesis, RTL of 8d92b6c; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS | sign-off, route-10 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass on the RTL of 907a337; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
+| four-state reset | no control output unknown after reset | pass on the RTL of 8d92b6c; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-10; eco900-r11 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
@@ -141,8 +141,14 @@ Every miss below stands in `signoff/pending` with its figure.
   480.1 to 599.8 ps and 119.6 ps of skew on the balance's estimate and
   -430.3 ps (TNS -159,522.8 ps) after the tree stage's repair, and its
   placement showed two long paths that the RTL of 907a337 shortens.
-  ROUTE14 (Route-13 and route-14, and Route-12 on the mended RTL, section
-  Global route).
+  Route-14 (907a337) placed without those two paths, with the completion
+  pick now worst (-160.2 ps, TNS -8,186.8 ps, against -62.1 ps and
+  -958.5 ps in route-12d), and its 20,320 core flops made scan chains of
+  2,258, so 8d92b6c has twelve chains and a registered head tag on that
+  pick. Route-15 lays out 8d92b6c and had not reached its placement when
+  these figures were written (run table; Busy-engine handoff and the
+  far-edge record, bench runs; Route-12 on the mended RTL, section Global
+  route).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
@@ -156,10 +162,10 @@ Every miss below stands in `signoff/pending` with its figure.
   the lines extract at 0.225 fF/um against the platform's 0.176 that the
   balance uses (Clock tree settings (cts-1), section Tree-6
   detailed-routed).
-- Size (pending row `size_target`): 122,751 cells at synthesis on the RTL
-  of 907a337, 110,751 in route-10's final database, against the specification's 50,000. Every unit
+- Size (pending row `size_target`): 123,345 cells at synthesis on the RTL
+  of 8d92b6c, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
-- Five mutants survive on the RTL of 907a337 (3 over all modules, 2 in
+- Five mutants survive on the RTL of 8d92b6c (3 over all modules, 2 in
   control): a stuck record handshake of one engine, a stuck age compare of
   the pool's free pick, a stuck bank-free decode, an inverted retire-count
   bit of one engine's handle and a stuck reset of the flow context's W
@@ -171,7 +177,7 @@ Every miss below stands in `signoff/pending` with its figure.
   engines' sequence registers in the northeast set the clock insertion; a
   predecessor that is third on its engine can keep an empty engine waiting
   for a handoff longer than the 16 lookups of rule 2 (engine time, not the
-  limit); and the bench's runs take 43.6 s of simulation (local CI at 907a337),
+  limit); and the bench's runs take 43.6 s of simulation (local CI at 8d92b6c),
   where the signoff command notes that over 40 s makes gate-level
   simulation and mutants slow.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
