@@ -22,7 +22,8 @@ slot if need be) or take a handoff from their predecessor's handle, a flow's
 burst waits in a park of its own, completions go first and leave each engine
 through a queue of two, the FIFO's flush phase and the tracker's counts have
 a reset, the crossing's exceptions end on its own pins, and a record at the
-far edge of the window no longer makes the flow due. The rows marked with a
+far edge of the window no longer makes the flow due. The scan chains are
+twelve, since the mended RTL has about 20,320 flops on `core_clk`. The rows marked with a
 bench test, the models and the synthesis count come from the RTL of 8d92b6c.
 That RTL is not laid out yet, so the rows marked route-10, route-11,
 eco900-r10 or eco900-r11 come from the layout of the RTL of c8f0118 and do
