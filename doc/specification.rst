@@ -315,7 +315,9 @@ it is placed as follows:
    the predecessor's end broadcast, once the predecessor has reached its
    engine (it is not on its way) and has at most 16 lookups left (at most 8
    in the cell ahead of it and 8 in itself when it is its engine's second
-   cell). The empty engine waits for those lookups, and longer when the cell
+   cell). When the predecessor is its engine's third cell, the bound covers
+   only the active cell and the predecessor, so the empty engine can wait
+   for the cell between them as well. The empty engine waits for those lookups, and longer when the cell
    ahead of the predecessor still waits for a handoff itself or is an early
    cell with more candidate passes to run, because an engine's count of
    lookups left covers only the current pass. Until then the
