@@ -310,7 +310,7 @@ it is placed as follows:
    choice, and later when other engines read the same bank. This also holds
    after the predecessor has ended, because an idle engine keeps its last end
    state on the macro address.
-2. If the owner has no free slot, or another cell was already placed behind
+2. If the owner has no slot left for it, or another cell was already placed behind
    the predecessor, the successor may take an empty engine and wait there for
    the predecessor's end broadcast, once the predecessor has reached its
    engine (it is not on its way) and has at most 16 lookups left (at most 8
