@@ -101,10 +101,10 @@ showed every back-to-back successor starting at most 4 cycles after its
 predecessor's last lookup on the RTL of 907a337, in the earlier 12-round
 busy case and in the seven-engine busy case.
 
-All 16 bench items pass on the RTL of 907a337, in 43.6 s of simulation.
-Coverage reads 99.5% of lines and 99.0% of branches, and 27 of 30 mutants
-are caught over all modules and 18 of 20 in control logic (local CI at
-907a337; the same on the RTL of 9589954). The protocol
+All 16 bench items pass on the RTL of 907a337 (43.6 s of simulation) and
+8d92b6c (39.8 s). Coverage reads 99.5% of lines and 99.0% of branches, and 27
+of 30 mutants are caught over all modules and 18 of 20 in control logic
+(local CI at both commits; the same on the RTL of 9589954). The protocol
 models of the three slots and the output queue pass ``make model`` (7,517,405
 and 5,931,787 states, every cover reached).
 

@@ -178,9 +178,9 @@ Every miss below stands in `signoff/pending` with its figure.
   engines' sequence registers in the northeast set the clock insertion; a
   predecessor that is third on its engine can keep an empty engine waiting
   for a handoff longer than the 16 lookups of rule 2 (engine time, not the
-  limit); and the bench's runs take 43.6 s of simulation (local CI at 8d92b6c),
-  where the signoff command notes that over 40 s makes gate-level
-  simulation and mutants slow.
+  limit); and the bench's runs take 39.8 s of simulation (local CI at 8d92b6c),
+  close to the 40 s past which the signoff command notes that gate-level
+  simulation and mutants slow down.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
 - Release 1.0 has not been made. The release run needs a layout of the
