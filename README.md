@@ -111,7 +111,10 @@ about 26 minutes at 57e7263 with nothing else running (6 passed,
 0 failed). With the seven-engine step it passed at 34fdfe3 in 51 min 10 s
 (7 passed, 0 failed) on a machine that was also running a flow, the
 mutants check and the protocol models, and at b30b3b9, the RTL of 4a065fb,
-in 35 min 58 s (7 passed, 0 failed) beside a flow run.
+in 35 min 58 s (7 passed, 0 failed) beside a flow run. At 8d92b6c, the
+RTL of this README, it passed in about 41 minutes (7 passed, 0 failed)
+beside a flow run; at 907a337 its floorplan check had failed on scan chains
+of 2,258 flops.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
