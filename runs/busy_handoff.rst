@@ -60,7 +60,11 @@ path at -160.2 ps (TNS -8,186.8 ps, against -62.1 ps and -958.5 ps in
 route-12d's placement). At 8d92b6c the head tag of each engine's queue sits in
 a register of its own, which takes the 8-to-1 select of the deeper queue off
 the pick, and the scan chains are twelve, since the 20,320 core flops of the
-mended RTL made chains of 2,258. The bench figures are the same on 8d92b6c.
+mended RTL made chains of 2,258. The bench figures are the same on 8d92b6c. Route-15's
+placement of 8d92b6c no longer has the tag-queue path, but reads -127.7 ps
+and TNS -15,967.9 ps, the worst paths inside the flow context's completion
+pick, so the mended RTL is not yet within the 5% of the period that routing
+needs.
 
 Before and after
 ----------------

@@ -504,6 +504,18 @@ macro model and are estimates.
      - not run
      - not read
      - the two paths of route-13 are gone, but the completion pick is now the worst path; 20,320 core flops made chains of 2,258, over the plan's 2,000 (CI's floorplan check), so 8d92b6c has twelve chains and the head tag of each engine's queue in a register (Busy-engine handoff and the far-edge record, bench runs)
+   * - route-15
+     - 8d92b6c
+     - clean checkout into an empty build folder, synthesis to detailed placement (the tree stage was still running when this was written)
+     - 123,345
+     - not read
+     - -127.7 after detailed placement (inside the flow context's completion pick, ``cmp_tracked`` to ``cmp_tracked``; -87.0 into the flow-context macro)
+     - -15,967.9
+     - not run
+     - not run
+     - not run
+     - 54.9% utilization at global placement (CI's floorplan check)
+     - the tag-queue path is gone, and the flow context's completion pick, whose age logic the engines' back-to-back completions now exercise, is the worst path with a TNS twice route-14's; the design is not within 5% of the period after placement, so it is not ready for routing (Busy-engine handoff and the far-edge record, bench runs)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

@@ -149,10 +149,11 @@ Every miss below stands in `signoff/pending` with its figure.
   pick now worst (-160.2 ps, TNS -8,186.8 ps, against -62.1 ps and
   -958.5 ps in route-12d), and its 20,320 core flops made scan chains of
   2,258, so 8d92b6c has twelve chains and a registered head tag on that
-  pick. Route-15 lays out 8d92b6c and had not reached its placement when
-  these figures were written (run table; Busy-engine handoff and the
-  far-edge record, bench runs; Route-12 on the mended RTL, section Global
-  route).
+  pick. Route-15 placed 8d92b6c at -127.7 ps and TNS -15,967.9 ps, the worst
+  paths now inside the flow context's completion pick, which must be
+  shortened before the layout is routed (run table; Busy-engine handoff and
+  the far-edge record, bench runs; Route-12 on the mended RTL, section
+  Global route).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
