@@ -515,7 +515,7 @@ macro model and are estimates.
      - not run
      - not run
      - 54.9% utilization at global placement (CI's floorplan check)
-     - the tag-queue path is gone, and the flow context's completion pick, whose age logic the engines' back-to-back completions now exercise, is the worst path with a TNS twice route-14's; the design is not within 5% of the period after placement, so it is not ready for routing (Busy-engine handoff and the far-edge record, bench runs)
+     - the tag-queue path is gone, and the flow context's completion pick is the worst path, with a TNS twice route-14's; the design is not within 5% of the period after placement, so it is not ready for routing (Busy-engine handoff and the far-edge record, bench runs)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
