@@ -462,9 +462,10 @@ engines, every early record, every flow (all flows become unarmed with
 ``E`` = 0 and state 0), the counters and the match FIFO, and it sets ``K``,
 the candidates and ``A`` to their reset values (section Configuration cells).
 Records still in the FIFO at the moment of a reset are lost. The class map
-and transition table keep their contents. ``in_ready`` is low from the second
-cycle of the reset until the clearing sweep of 256 cycles after the release
-ends, and ``rq_valid`` is low from the second cycle of the reset. Counting
+and transition table keep their contents. A class write that the reset
+interrupts may be left partly written; software writes it again. ``in_ready``
+is low from the second cycle of the reset until the clearing sweep of 256
+cycles after the release ends, and ``rq_valid`` is low from the second cycle of the reset. Counting
 the rising edges of ``core_clk`` at which ``core_rst_n`` is high, ``in_ready``
 rises at the 258th, so the first beat can be taken at the 259th. No beat is
 taken while ``core_rst_n`` is low. The event side sees no record from the

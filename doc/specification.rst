@@ -958,7 +958,9 @@ released.
 A core reset alone clears everything on ``core_clk``: the cells in the buffer
 and on the engines, every early record, every flow (unarmed, ``E`` = 0, state
 0), the counters and the write side of the FIFO, and it sets ``K``, the
-candidates and ``A`` to the reset values of the interface page. The class map and transition table keep their contents. ``in_ready`` is low
+candidates and ``A`` to the reset values of the interface page. The class map and transition table keep their contents.
+A class write that the reset interrupts may be left partly written; software
+writes it again. ``in_ready`` is low
 from the second cycle of the reset until the 256-cycle sweep after the release
 ends, and ``rq_valid`` is low from the second cycle. No beat is taken while
 ``core_rst_n`` is low, because ``in_ready`` comes from a flop and is still
