@@ -209,9 +209,9 @@ module spt_flow_ctx #(
     end
 
     // Only the oldest completion can request, so the requests are one-hot
-    // and the pick is an AND-OR. The clash with M is compared for every
-    // engine beside the age logic, and the new cell's word once, after the
-    // pick, which keeps the descriptor queue's head to a single compare.
+    // and the pick is an AND-OR. The clash with M, the skip test and the
+    // compare with the new cell's word are made for every engine beside the
+    // age logic (block completion_tests).
     reg [9:0] cmp_pick_flow;
     reg [7:0] cmp_pick_state;
     reg [4:0] cmp_pick_tag;
@@ -261,13 +261,28 @@ module spt_flow_ctx #(
         end
     end
 
-    wire cmp_skip = skip_ok[cmp_pick_tag];
-    wire cmp_clash = |(cmp_oldest & cmp_clash_vector);
-    wire cmp_same = dp_fresh && (cmp_pick_flow[9:2] == dp_fresh_flow[9:2]);
+    // The skip test, the clash and the compare with a fresh dispatch are made
+    // for every engine beside the age logic, so the pick only selects them.
+    reg [NUM_ENGINES-1:0] cmp_skip_vector;
+    reg [NUM_ENGINES-1:0] cmp_found_vector;
+    reg [NUM_ENGINES-1:0] cmp_same_vector;
+
+    always @(*) begin : completion_tests
+        integer i;
+
+        for (i = 0; i < NUM_ENGINES; i = i + 1) begin
+            cmp_skip_vector[i] = skip_ok[cmp_tag[i*5 +: 5]];
+            cmp_found_vector[i] = cmp_skip_vector[i] || (space && !cmp_clash_vector[i]);
+            cmp_same_vector[i] = cmp_flow[i*10+2 +: 8] == dp_fresh_flow[9:2];
+        end
+    end
+
+    wire cmp_skip = |(cmp_oldest & cmp_skip_vector);
+    wire cmp_same = dp_fresh && |(cmp_oldest & cmp_same_vector);
 
     always @(*) begin : pick_completion
-        cmp_found = oldest_any && (cmp_skip || (space && !cmp_clash));
-        cmp_request = cmp_oldest & {NUM_ENGINES{cmp_found}};
+        cmp_found = |(cmp_oldest & cmp_found_vector);
+        cmp_request = cmp_oldest;
         cmp_pick_more = cmp_found && cmp_skip;
     end
 
