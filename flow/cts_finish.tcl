@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+# The reorder leaves each chain's new links unbuffered, and the link to
+# scan_out can cross the die (93 fF and 1,042 ps of slew in route-13), which
+# the timing repair cannot mend. The slew and load repair buffers them first.
+repair_design_helper
 repair_timing_helper -setup
 
 # Hold repair is bounded: on the first tree it stalled near 12,000 buffers
