@@ -290,7 +290,26 @@ module spt_ingress #(
 
     wire [56:0] push_desc = sop ? {beat_cfg, beat_flow, beat_seq, beat_len, new_slot} : {cur_cfg, cur_flow, cur_seq, cur_len, cur_slot};
     wire        pop = cell_valid && cell_ready;
-    wire [56:0] head = queue[queue_rd*57 +: 57];
+
+    // The head is a register of its own, loaded each cycle with the entry
+    // that heads the queue after the clock (the descriptor written in the
+    // same cycle where that is the one), so that the dispatcher and the flow
+    // context read a flop and not the eight-way read of the queue.
+    reg  [56:0] head;
+    wire [2:0]  queue_rd_pop = queue_rd + 3'd1;
+    wire [56:0] head_hold = (push && (queue_wr == queue_rd)) ? push_desc : queue[queue_rd*57 +: 57];
+    wire [56:0] head_pop = (push && (queue_wr == queue_rd_pop)) ? push_desc : queue[queue_rd_pop*57 +: 57];
+    wire [56:0] head_reset = (push && (queue_wr == 3'd0)) ? push_desc : queue[56:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head <= head_reset;
+        end else if (pop) begin
+            head <= head_pop;
+        end else begin
+            head <= head_hold;
+        end
+    end
 
     assign cell_valid = queue_count != 4'd0;
     assign cell_cfg = head[56];
