@@ -105,31 +105,28 @@ module spt_resolve #(
 
     // record store port: engine writes, resolve reads and relinks
     reg        resolve_turn;
-    reg [2:0]  rec_pointer;
-    reg        rec_found;
-    reg [2:0]  rec_pick;
-    reg [2:0]  rec_index;
 
-    // The search starts at the engine after the one served last and wraps at
-    // NUM_ENGINES, which need not be a power of two.
-    localparam [3:0] ENGINE_COUNT = NUM_ENGINES;
+    // The search starts at the engine after the one served last and wraps
+    // after the last engine: rec_after marks the engines above the one served
+    // last, the lowest valid engine among them is taken, and the lowest valid
+    // engine of all when none of them is valid.
+    reg  [NUM_ENGINES-1:0] rec_after;
+    wire [NUM_ENGINES-1:0] rec_high = rec_valid & rec_after;
+    wire [NUM_ENGINES-1:0] rec_cand = (|rec_high) ? rec_high : rec_valid;
+    wire [NUM_ENGINES-1:0] rec_hot = rec_cand & ~(rec_cand - {{(NUM_ENGINES-1){1'b0}}, 1'b1});
+    wire                   rec_found = |rec_valid;
 
-    reg [3:0]  rec_sum;
-    reg [3:0]  rec_wrap;
+    reg [7:0]   engine_ptr;
+    reg [127:0] engine_data;
 
     always @(*) begin : pick_record
         integer i;
 
-        rec_found = 1'b0;
-        rec_pick = 3'd0;
+        engine_ptr = 8'd0;
+        engine_data = 128'd0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
-            rec_sum = {1'b0, rec_pointer} + i[3:0];
-            rec_wrap = (rec_sum >= ENGINE_COUNT) ? rec_sum - ENGINE_COUNT : rec_sum;
-            rec_index = (NUM_ENGINES == 8) ? rec_sum[2:0] : rec_wrap[2:0];
-            if (!rec_found && rec_valid[rec_index]) begin
-                rec_found = 1'b1;
-                rec_pick = rec_index;
-            end
+            engine_ptr = engine_ptr | ({8{rec_hot[i]}} & rec_ptr[i*8 +: 8]);
+            engine_data = engine_data | ({128{rec_hot[i]}} & rec_data[i*128 +: 128]);
         end
     end
 
@@ -161,7 +158,7 @@ module spt_resolve #(
 
     generate
         for (g = 0; g < NUM_ENGINES; g = g + 1) begin : rec_grant
-            assign rec_ready[g] = engine_grant && (rec_pick == g);
+            assign rec_ready[g] = engine_grant && rec_hot[g];
         end
     endgenerate
 
@@ -178,21 +175,20 @@ module spt_resolve #(
     wire [127:0] record_rdata;
     wire [7:0]   link_next = list_ptr[fin_index[2:0]];
     wire [127:0] link_word = {record_rdata[127:30], link_next, record_rdata[21:0]};
-    wire [7:0]   engine_ptr = rec_ptr[rec_pick*8 +: 8];
 
     spt_ram_256x128 record_ram (
         .clk   (clk),
         .ce    (resolve_grant || engine_grant),
         .we    (resolve_write || engine_grant),
         .addr  (engine_grant ? engine_ptr : resolve_addr),
-        .wdata (engine_grant ? rec_data[rec_pick*128 +: 128] : link_word),
+        .wdata (engine_grant ? engine_data : link_word),
         .rdata (record_rdata)
     );
 
     always @(posedge clk) begin
         if (!rst_n) begin
             resolve_turn <= 1'b0;
-            rec_pointer <= 3'd0;
+            rec_after <= {NUM_ENGINES{1'b0}};
         end else begin
             if (resolve_read && !resolve_grant) begin
                 resolve_turn <= 1'b1;
@@ -200,7 +196,7 @@ module spt_resolve #(
                 resolve_turn <= 1'b0;
             end
             if (engine_grant) begin
-                rec_pointer <= ({1'b0, rec_pick} == ENGINE_COUNT - 4'd1) ? 3'd0 : rec_pick + 3'd1;
+                rec_after <= ~(rec_hot | (rec_hot - {{(NUM_ENGINES-1){1'b0}}, 1'b1}));
             end
         end
     end
