@@ -8,6 +8,7 @@
 # taken all of its flops there. Buffers that placement put on the old links
 # and that drive nothing afterwards are removed.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_port.tcl]
 
 proc link_loads {net} {
     # SI pins and scan_out ports behind buffers and inverters, with those cells
@@ -189,16 +190,23 @@ for {set chain 0} {$chain < $ports} {incr chain} {
         $shift_in connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
+    # The chain ends on its inverter, else on its port buffer, else on the port
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set inverter [$block findInst "scan_out_inverter_$chain"]
+    set buffer [$block findInst "scan_out_buffer_$chain"]
     if {$inverter ne "NULL"} {
         set input [$inverter findITerm A]
+        $input disconnect
+        $input connect $previous
+    } elseif {$buffer ne "NULL"} {
+        set input [$buffer findITerm A]
         $input disconnect
         $input connect $previous
     } else {
         $out_port disconnect
         $out_port connect $previous
     }
+    scan_out_buffer $block $chain
 }
 
 # Link buffers that drive nothing now
@@ -208,7 +216,7 @@ while {$changed} {
     set changed 0
     set kept {}
     foreach inst [lsort -unique $link_cells] {
-        if {[string match scan_out_inverter_* [$inst getName]]} continue
+        if {[string match scan_out_inverter_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
         set loads 0
         if {$output ne "NULL"} {

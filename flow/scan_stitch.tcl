@@ -9,6 +9,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 source [file join [file dirname [info script]] clock_root.tcl]
+source [file join [file dirname [info script]] scan_port.tcl]
 
 set scan_ports 0
 while {[$block findBTerm "scan_in\[$scan_ports\]"] ne "NULL"} { incr scan_ports }
@@ -109,6 +110,7 @@ for {set chain 0} {$chain < $scan_ports} {incr chain} {
         $gate setPlacementStatus PLACED
     }
     $out_port connect $previous
+    scan_out_buffer $block $chain
     lappend lengths [llength $members]
 }
 global_connect
