@@ -1142,7 +1142,9 @@ length ends on an inverter, so a pattern leaves every chain unchanged. ``scan_en
 every SE pin and is also the test enable of every clock gate. ``scan_mode`` is static in test and
 holds both internal resets released, so that every flop shifts. The RTL
 declares the scan ports with ``scan_out`` tied low, and the flow connects them.
-A chain never ends on a synchronizer's first stage.
+Each ``scan_out`` pin is driven by a buffer that stands beside it, so that the
+net from the chain's last flop ends on a cell input, whose transition limit
+the repairs keep. A chain never ends on a synchronizer's first stage.
 
 Clock gates are ``spt_clock_gate`` wrappers around ICGx1_ASAP7_75t_L, with
 ``scan_en`` on SE. Register banks of 8 bits or more that load on an enable are

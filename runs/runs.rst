@@ -506,7 +506,7 @@ macro model and are estimates.
      - the two paths of route-13 are gone, but the completion pick is now the worst path; 20,320 core flops made chains of 2,258, over the plan's 2,000 (CI's floorplan check), so 8d92b6c has twelve chains and the head tag of each engine's queue in a register (Busy-engine handoff and the far-edge record, bench runs)
    * - route-15
      - 8d92b6c
-     - clean checkout into an empty build folder, synthesis to detailed placement (the tree stage was still running when this was written)
+     - clean checkout into an empty build folder, synthesis to detailed placement; stopped in the tree stage
      - 123,345
      - not read
      - -127.7 after detailed placement (inside the flow context's completion pick, ``cmp_tracked`` to ``cmp_tracked``; -87.0 into the flow-context macro)
@@ -516,6 +516,42 @@ macro model and are estimates.
      - not run
      - 54.9% utilization at global placement (CI's floorplan check)
      - the tag-queue path is gone, and the flow context's completion pick is the worst path, with a TNS twice route-14's; the design is not within 5% of the period after placement, so it is not ready for routing (Busy-engine handoff and the far-edge record, bench runs)
+   * - route-16
+     - a8cf1ec
+     - clean checkout into an empty build folder, synthesis to detailed placement (flow of f19d824); stopped in the tree stage when the RTL changed
+     - 124,297
+     - not read
+     - -257.3 after detailed placement (``u_ingress.queue_rd`` through the descriptor queue's read and the flow context's same-word compare to the dispatcher's tag queue; -255.1 into the flow-context macro)
+     - -41,432.9
+     - not run
+     - not run
+     - not run
+     - 35.6% utilization reported by global placement
+     - the completion pick's own path is gone, and the descriptor queue's eight-way read now leads every group that starts in the ingress, so 1893d08 keeps the queue's head in a register (Placement trials of the completion pick and the descriptor queue)
+   * - route-17
+     - 1893d08
+     - clean checkout into an empty build folder, synthesis to the tree stage (flow of f19d824); stopped in the tree stage's timing repair
+     - 125,041
+     - not read
+     - -273.5 after detailed placement (``scan_out[10]``, driven across the die by one inverter); -130.2 in the configuration read (``u_config.word_pick`` to ``u_config.response``), -64.0 into the flow-context macro, every other group -35.4 or better; -416.8 (``scan_out[10]``) and -61,785.8 over 2,141 endpoints when the tree stage's repair was stopped
+     - -4,139.8
+     - not run
+     - not run
+     - not run
+     - 35.9% utilization reported by global placement; the tree spans 436.9 to 561.9 ps with 125.0 ps of skew on the balance's estimate
+     - the logic is within about 3% of the period apart from the configuration read and the flow-context macro, and the unbuffered scan_out nets, which no repair mends, are the worst paths; ed74ab1 puts a buffer beside each scan_out pin (Placement trials of the completion pick and the descriptor queue)
+   * - route-18
+     - f8a86fe
+     - clean checkout into an empty build folder, synthesis to detailed placement (flow of f19d824)
+     - 123,197
+     - not read
+     - -204.1 after detailed placement (``u_flow_ctx.m_flow`` through the clash compares and the grant to the dispatcher's tag queue; -168.9 into the flow-context macro)
+     - -30,614.8
+     - not run
+     - not run
+     - not run
+     - 35.5% utilization reported by global placement
+     - the record-port arbiter's path is gone (-17.0 in route-17), but this placement put the flow context far from the dispatcher and the ingress, and its grant paths are 7 times route-17's TNS; the grant logic's reach, not one path, sets the placed slack (Placement trials of the completion pick and the descriptor queue)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

@@ -1,0 +1,93 @@
+Placement trials of the completion pick and the descriptor queue
+================================================================
+
+Runs route-16 to route-18, each from a clean checkout into an empty build
+folder, synthesis to detailed placement at 7 or 8 threads, read at the slow
+corner with placement parasitics. The groups below count the failing
+endpoints (one path each) by the first two levels of the start and end
+instance names, with the worst slack of each group. Only the largest groups
+are shown.
+
+Route-16 (a8cf1ec)
+------------------
+
+The completion pick now selects per-engine skip, found and same-word tests,
+and the path from ``cmp_tracked`` back to ``cmp_tracked`` (-127.7 ps in
+route-15) is gone. The worst paths start at the descriptor queue's read
+pointer, run through its eight-way read of 57 bits, across the die to the
+flow context's same-word compare, and on through the grant::
+
+    GROUP    64   -257.3 u_ingress.queue_rd -> u_dispatch.engine_queue
+    GROUP    24   -196.4 u_ingress.queue_rd -> u_dispatch.pool
+    GROUP    10   -255.1 u_ingress.queue_rd -> u_flow_ctx.seq_ram
+    GROUP    10   -247.6 u_ingress.queue_rd -> u_flow_ctx.state_ram
+    GROUP    69    -82.9 u_resolve.rec_pointer -> u_resolve.record_ram
+    GROUP   249    -42.8 u_dispatch.dw_flow -> u_dispatch.tracker
+    wns max -257.3
+    tns max -41432.9
+
+1893d08 loads the queue's head into a register each cycle, and f8a86fe
+replaces the record-port arbiter's pointer arithmetic by a mask and a one-hot
+pick.
+
+Route-17 (1893d08)
+------------------
+
+::
+
+    GROUP   114    -29.4 u_dispatch.dw_flow -> u_dispatch.tracker
+    GROUP    53    -32.5 u_ingress.head -> u_ingress.head
+    GROUP    10    -64.0 u_ingress.head -> u_flow_ctx.seq_ram
+    GROUP    10    -17.0 u_resolve.rec_pointer -> u_resolve.record_ram
+    GROUP     4   -130.2 u_config.word_pick -> u_config.response
+    GROUP     1   -273.5 u_fifo.g_word -> scan_out[10]
+    GROUP     1    -37.7 u_fifo.out_data -> scan_out[11]
+    wns max -273.5
+    tns max -4139.8
+
+The worst path is not logic: chain 10 ends on ``u_fifo.g_word[8].data[59]``,
+whose inverter drives the pin across the die::
+
+    u_fifo.g_word[8].data[59]$_DFF_P_/QN   3.3 fF    47.8 ps slew
+    scan_out_inverter_10/Y               103.7 fF  2315.2 ps slew   928.4 ps arrival
+    slack -273.5
+
+A port has no transition limit, so repair_design leaves this net as it is
+(run on the placed database, it changed nothing on it), and the timing repair
+does not mend it either. The tree stage was run on this database: the
+balance's estimate spans 436.9 to 561.9 ps with 125.0 ps of skew, and its
+timing repair held at -416.8 ps on ``scan_out[10]`` for 270 passes (TNS
+-61,785.8 ps over 2,141 endpoints) before it was stopped.
+
+With a BUFx4 placed inside the core at each scan_out pin and one
+repair_design on the same placed database (a session that wrote no database),
+the net took four repeaters, and::
+
+    scan_out[10]   654.9 required   579.0 arrival    75.9 slack (MET)
+    scan_out[11]   813.9 required   556.8 arrival   257.1 slack (MET)
+
+ed74ab1 makes that buffer when the chains are stitched, and the reorder after
+the tree keeps it. The configuration read (-130.2 ps, ``u_config.word_pick``
+into the response register) is the worst logic path; it was not reworked.
+
+Route-18 (f8a86fe)
+------------------
+
+The same RTL as route-17 but for the record-port arbiter, whose group was at
+-17.0 ps there::
+
+    GROUP    64   -204.1 u_flow_ctx.m_flow -> u_dispatch.engine_queue
+    GROUP    57   -122.2 u_flow_ctx.m_flow -> u_ingress.head
+    GROUP    24    -99.3 u_flow_ctx.m_flow -> u_dispatch.pool
+    GROUP    10   -168.9 u_flow_ctx.m_flow -> u_flow_ctx.seq_ram
+    GROUP    26    -75.3 g_engine[4].u_engine -> u_resolve.record_ram
+    GROUP   105    -34.6 u_dispatch.dw_flow -> u_dispatch.pool
+    wns max -204.1
+    tns max -30614.8
+
+Every large group runs from the flow context's M stage through its clash
+compares and the grant, whose outputs go to the ingress (the queue's pop),
+the dispatcher's tag queues and the engines. Route-17 placed the same logic
+with a TNS of -4,139.8 ps. The grant of the flow context reaches three units
+in one cycle, and how far apart the placer puts them sets the slack; that is
+the next thing to shorten before a layout is routed.
