@@ -91,3 +91,16 @@ the dispatcher's tag queues and the engines. Route-17 placed the same logic
 with a TNS of -4,139.8 ps. The grant of the flow context reaches three units
 in one cycle, and how far apart the placer puts them sets the slack; that is
 the next thing to shorten before a layout is routed.
+
+Route-19 (ed74ab1, RTL of f8a86fe)
+----------------------------------
+
+The flow with a buffer at each scan_out pin, on route-18's RTL::
+
+    u_dispatch.engine_queue[5].inorder_head[3] D   1090.5 required  1296.0 arrival  -205.5
+    u_flow_ctx.seq_ram.macro ce_in                 1064.5 required  1233.6 arrival  -169.1
+    scan_out[11] (output)                           813.9 required   583.0 arrival  +230.9
+    wns max -205.5
+    tns max -30670.2
+
+No scan_out path fails; the logic repeats route-18.

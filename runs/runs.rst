@@ -552,6 +552,18 @@ macro model and are estimates.
      - not run
      - 35.5% utilization reported by global placement
      - the record-port arbiter's path is gone (-17.0 in route-17), but this placement put the flow context far from the dispatcher and the ingress, and its grant paths are 7 times route-17's TNS; the grant logic's reach, not one path, sets the placed slack (Placement trials of the completion pick and the descriptor queue)
+   * - route-19
+     - f8a86fe (flow of ed74ab1)
+     - clean checkout into an empty build folder, synthesis to detailed placement
+     - 123,197
+     - not read
+     - -205.5 after detailed placement (``u_flow_ctx.m_flow`` through the grant to the dispatcher's tag queue; -169.1 into the flow-context macro); ``scan_out[11]`` +230.9 through its new pin buffer
+     - -30,670.2
+     - not run
+     - not run
+     - not run
+     - not read
+     - the buffers at the scan_out pins take every scan_out path off the failing list; the rest repeats route-18, so the flow context's grant is what must be shortened before routing (Placement trials of the completion pick and the descriptor queue)
    * - stock-synthesis
      - near ba5f868
      - detailed placement

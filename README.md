@@ -27,8 +27,8 @@ twelve, since the mended RTL has about 20,320 flops on `core_clk`. The
 completion pick, the descriptor queue's head and the record-port arbiter have
 since been restructured for timing, and the bench group gives the same
 figures on them. The rows marked with a bench test and
-the synthesis count come from the RTL of f8a86fe, and the coverage, mutant,
-model and four-state rows from that of 8d92b6c. The current RTL is not laid
+the synthesis count, coverage, mutants and the four-state check come from the
+RTL of f8a86fe (local CI at ed74ab1), and the models' from that of 8d92b6c. The current RTL is not laid
 out yet, so the rows marked route-10, route-11,
 eco900-r10 or eco900-r11 come from the layout of the RTL of c8f0118 and do
 not describe the current netlist (Route-10: make signoff from a clean
@@ -42,8 +42,8 @@ The block is not signed off.
 | four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of f8a86fe |
 | seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of f8a86fe |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of f8a86fe; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of 8d92b6c |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of 8d92b6c |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of f8a86fe |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of f8a86fe |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
@@ -55,7 +55,7 @@ The block is not signed off.
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS | sign-off, route-10 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass on the RTL of 8d92b6c; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
+| four-state reset | no control output unknown after reset | pass on the RTL of f8a86fe; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-10; eco900-r11 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
@@ -116,7 +116,8 @@ about 26 minutes at 57e7263 with nothing else running (6 passed,
 (7 passed, 0 failed) on a machine that was also running a flow, the
 mutants check and the protocol models, and at b30b3b9, the RTL of 4a065fb,
 in 35 min 58 s (7 passed, 0 failed) beside a flow run. At 8d92b6c it passed in about 41 minutes (7 passed, 0 failed)
-beside a flow run; at 907a337 its floorplan check had failed on scan chains
+beside a flow run, and at ed74ab1 (the RTL of f8a86fe) in about 48 minutes
+(7 passed, 0 failed) beside a flow run, with 35.0 s of simulation; at 907a337 its floorplan check had failed on scan chains
 of 2,258 flops.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
@@ -146,7 +147,9 @@ Every miss below stands in `signoff/pending` with its figure.
   every logic group within 35.4 ps but the configuration read (-130.2 ps)
   and the flow-context macro (-64.0 ps); route-18 (f8a86fe, which differs
   only in the record-port arbiter) placed at -204.1 ps and TNS -30,614.8 ps,
-  nearly all of it on that grant. Route-17's tree spans 436.9 to 561.9 ps
+  nearly all of it on that grant, and route-19 (ed74ab1, with the scan_out
+  buffers) repeated that: -205.5 ps and TNS -30,670.2 ps, every scan_out
+  path met. Route-17's tree spans 436.9 to 561.9 ps
   with 125.0 ps of skew on the balance's estimate (run table; Placement
   trials of the completion pick and the descriptor queue).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
@@ -165,7 +168,7 @@ Every miss below stands in `signoff/pending` with its figure.
 - Size (pending row `size_target`): 123,197 cells at synthesis on the RTL
   of f8a86fe, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
-- Five mutants survive on the RTL of 8d92b6c (3 over all modules, 2 in
+- Five mutants survive on the RTL of f8a86fe (3 over all modules, 2 in
   control): a stuck record handshake of one engine, a stuck age compare of
   the pool's free pick, a stuck bank-free decode, an inverted retire-count
   bit of one engine's handle and a stuck reset of the flow context's W
@@ -177,7 +180,8 @@ Every miss below stands in `signoff/pending` with its figure.
   it, in a session that wrote no database); the engines' sequence registers in the northeast set the clock insertion; a
   predecessor that is third on its engine can keep an empty engine waiting
   for a handoff longer than the 16 lookups of rule 2 (engine time, not the
-  limit); and the bench's runs take 39.8 s of simulation (local CI at 8d92b6c),
+  limit); and the bench's runs took 35.0 to 39.8 s of simulation (local CI at ed74ab1
+  and 8d92b6c),
   close to the 40 s past which the signoff command notes that gate-level
   simulation and mutants slow down.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
