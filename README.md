@@ -116,7 +116,7 @@ about 26 minutes at 57e7263 with nothing else running (6 passed,
 (7 passed, 0 failed) on a machine that was also running a flow, the
 mutants check and the protocol models, and at b30b3b9, the RTL of 4a065fb,
 in 35 min 58 s (7 passed, 0 failed) beside a flow run. At 8d92b6c it passed in about 41 minutes (7 passed, 0 failed)
-beside a flow run, and at ed74ab1 (the RTL of f8a86fe) in about 48 minutes
+beside a flow run, and at ed74ab1 (the RTL of f8a86fe) in under 48 minutes
 (7 passed, 0 failed) beside a flow run, with 35.0 s of simulation; at 907a337 its floorplan check had failed on scan chains
 of 2,258 flops.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
