@@ -149,14 +149,21 @@ module spt_flow_ctx #(
 
     // An operation may not follow one on the same word in the next cycle. A
     // skipped completion touches no word, so it neither clashes nor blocks.
-    wire m_touch = m_valid && (m_kind != OP_SKIP);
-    wire rs_clash = m_touch && (rs_flow[9:2] == m_flow[9:2]);
-    wire dp_clash = m_touch && (dp_flow[9:2] == m_flow[9:2]);
+    // The clash compares read a copy of M's word of their own (m_clash_word,
+    // loaded only when an operation is granted) and a registered touch flag,
+    // so that the placer can keep them beside the compares, away from M's
+    // merge logic at the macros. m_clash_touch is set when M holds an
+    // operation other than a skip, and then m_clash_word is m_flow[9:2].
+    reg       m_clash_touch;
+    reg [7:0] m_clash_word;
+
+    wire rs_clash = m_clash_touch && (rs_flow[9:2] == m_clash_word);
+    wire dp_clash = m_clash_touch && (dp_flow[9:2] == m_clash_word);
 
     reg        fr_pending;
     reg [9:0]  fr_flow_q;
 
-    wire fr_clash = m_touch && (fr_flow_q[9:2] == m_flow[9:2]);
+    wire fr_clash = m_clash_touch && (fr_flow_q[9:2] == m_clash_word);
 
     // operation select
     reg [NUM_ENGINES-1:0] cmp_request;
@@ -228,7 +235,7 @@ module spt_flow_ctx #(
         cmp_pick_tag = 5'd0;
         for (i = 0; i < NUM_ENGINES; i = i + 1) begin
             cmp_oldest[i] = cmp_valid[i] && !cmp_blocked[i];
-            cmp_clash_vector[i] = m_touch && (cmp_flow[i*10+2 +: 8] == m_flow[9:2]);
+            cmp_clash_vector[i] = m_clash_touch && (cmp_flow[i*10+2 +: 8] == m_clash_word);
             cmp_pick_flow = cmp_pick_flow | ({10{cmp_oldest[i]}} & cmp_flow[i*10 +: 10]);
             cmp_pick_state = cmp_pick_state | ({8{cmp_oldest[i]}} & cmp_state[i*8 +: 8]);
             cmp_pick_tag = cmp_pick_tag | ({5{cmp_oldest[i]}} & cmp_tag[i*5 +: 5]);
@@ -330,9 +337,13 @@ module spt_flow_ctx #(
     genvar g;
     genvar s;
 
+    // Each engine's grant is made from its own tests: with one-hot requests,
+    // grant_cmp && cmp_request[g] reduces to the term below, which does not
+    // wait for the OR over the engines that grant_dp needs.
     generate
         for (g = 0; g < NUM_ENGINES; g = g + 1) begin : cmp_grant
-            assign cmp_ready[g] = grant_cmp && cmp_request[g];
+            assign cmp_ready[g] = open_slot && cmp_request[g] && cmp_found_vector[g]
+                                && !(dp_go && dp_fresh && cmp_same_vector[g]);
         end
     endgenerate
 
@@ -420,6 +431,20 @@ module spt_flow_ctx #(
             m_valid <= 1'b0;
         end else begin
             m_valid <= r_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            m_clash_touch <= 1'b0;
+        end else begin
+            m_clash_touch <= r_valid && (r_kind != OP_SKIP);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (r_valid) begin
+            m_clash_word <= r_flow[9:2];
         end
     end
 
