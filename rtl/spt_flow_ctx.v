@@ -96,6 +96,7 @@ module spt_flow_ctx #(
 
     // write buffer
     wire [ENTRIES-1:0]     entry_valid;
+    wire [ENTRIES-1:0]     entry_valid_next;
     wire [ENTRIES-1:0]     entry_dirty_seq;
     wire [ENTRIES-1:0]     entry_dirty_state;
     wire [ENTRIES*8-1:0]   entry_addr;
@@ -132,20 +133,33 @@ module spt_flow_ctx #(
     wire c_modify = c_valid && ((c_kind == OP_DISPATCH) || (c_kind == OP_COMPLETE) || (c_kind == OP_WRITE));
     wire w_modify = w_valid && ((w_kind == OP_DISPATCH) || (w_kind == OP_COMPLETE) || (w_kind == OP_WRITE));
 
-    // room for one more writer
-    reg [2:0] valid_count;
+    // Room for one more writer: the entries in use and the operations in M
+    // and C that may take one. It is counted a cycle ahead, from the entries'
+    // next valid bits and M's modify flag (which moves to C), and the new
+    // operation's own modify flag only adds one before the register, so the
+    // grant reads space from a flop.
+    reg [2:0] valid_count_next;
 
     always @(*) begin : count_entries
         integer i;
 
-        valid_count = 3'd0;
+        valid_count_next = 3'd0;
         for (i = 0; i < ENTRIES; i = i + 1) begin
-            valid_count = valid_count + {2'd0, entry_valid[i]};
+            valid_count_next = valid_count_next + {2'd0, entry_valid_next[i]};
         end
     end
 
-    wire [2:0] claim_count = valid_count + {2'd0, m_modify} + {2'd0, c_modify};
-    wire       space = claim_count < ENTRIES;
+    wire [2:0] claim_count_next = valid_count_next + {2'd0, m_modify};
+    wire       r_modify;
+    reg        space;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            space <= 1'b1;
+        end else begin
+            space <= (claim_count_next + {2'd0, r_modify}) < ENTRIES;
+        end
+    end
 
     // An operation may not follow one on the same word in the next cycle. A
     // skipped completion touches no word, so it neither clashes nor blocks.
@@ -330,6 +344,8 @@ module spt_flow_ctx #(
             r_kind = OP_COMPLETE;
         end
     end
+
+    assign r_modify = r_valid && ((r_kind == OP_DISPATCH) || (r_kind == OP_COMPLETE) || (r_kind == OP_WRITE));
 
     assign rs_ready = grant_rs;
     assign dp_ready = grant_dp;
@@ -613,9 +629,11 @@ module spt_flow_ctx #(
             wire drained_seq = seq_write && (drain_seq_index == g);
             wire drained_state = state_write && (drain_state_index == g);
             wire vacate = !dirty_seq && !dirty_state && !in_use;
+            wire valid_next = allocate || (valid && !vacate);
             wire preload = m_allocate && !allocate && (!valid || vacate);
 
             assign entry_valid[g] = valid;
+            assign entry_valid_next[g] = valid_next;
             assign entry_dirty_seq[g] = dirty_seq;
             assign entry_dirty_state[g] = dirty_state;
             assign entry_addr[g*8 +: 8] = addr;
@@ -660,11 +678,7 @@ module spt_flow_ctx #(
                     dirty_seq <= 1'b0;
                     dirty_state <= 1'b0;
                 end else begin
-                    if (allocate) begin
-                        valid <= 1'b1;
-                    end else if (vacate) begin
-                        valid <= 1'b0;
-                    end
+                    valid <= valid_next;
                     dirty_seq <= (dirty_seq && !drained_seq) || (patch && w_set_seq);
                     dirty_state <= (dirty_state && !drained_state) || (patch && w_set_state);
                 end
