@@ -1,7 +1,7 @@
 Placement trials of the completion pick and the descriptor queue
 ================================================================
 
-Runs route-16 to route-18, each from a clean checkout into an empty build
+Runs route-16 to route-21, each from a clean checkout into an empty build
 folder, synthesis to detailed placement at 7 or 8 threads, read at the slow
 corner with placement parasitics. The groups below count the failing
 endpoints (one path each) by the first two levels of the start and end
@@ -104,3 +104,46 @@ The flow with a buffer at each scan_out pin, on route-18's RTL::
     tns max -30670.2
 
 No scan_out path fails; the logic repeats route-18.
+
+Route-20 (e0dba74)
+------------------
+
+The clash compares read a copy of M's word of their own (``m_clash_word``)
+and each engine's completion grant is made from its own tests. In route-19 the
+M-stage word register stood at the macros, and its wire to the compares took
+about 280 ps (three repeaters, 70.2 to 306.0 ps, before the first XNOR). The
+clash path is gone; every large group now starts at ``m_kind``, through M's
+modify flag, the count of write-buffer entries and the test for space, into
+the grant::
+
+    GROUP    64   -141.8 u_flow_ctx.m_kind -> u_dispatch.engine_queue
+    GROUP    57   -140.9 u_flow_ctx.m_kind -> u_ingress.head
+    GROUP    24    -92.5 u_flow_ctx.m_kind -> u_dispatch.pool
+    GROUP    10   -113.0 u_flow_ctx.m_kind -> u_flow_ctx.seq_ram
+    GROUP   132    -17.3 u_dispatch.dw_flow -> u_dispatch.tracker
+    wns max -141.8
+    tns max -22329.8
+
+Its tree stage was started and stopped when 6047660 came: its timing repair
+read -258.6 ps (TNS -93,792.4 ps) at clock-gate enables after 20 passes and
+-197.1 ps after 90.
+
+Route-21 (6047660)
+------------------
+
+The write buffer's space is a flop, counted a cycle ahead from the entries'
+next valid bits, M's modify flag and the granted operation's own::
+
+    GROUP   160    -21.8 u_dispatch.dw_flow -> u_dispatch.park
+    GROUP    57    -52.9 u_ingress.head -> u_ingress.head
+    GROUP    51    -26.8 u_dispatch.dw_flow -> u_dispatch.tracker
+    GROUP     6    -56.1 u_ingress.head -> u_flow_ctx.seq_ram
+    GROUP     7    -46.4 u_ingress.head -> u_flow_ctx.state_ram
+    GROUP     2    -82.8 u_flow_ctx.m_clash_word -> u_flow_ctx.seq_ram
+    GROUP     1    -67.4 u_flow_ctx.m_clash_word -> u_flow_ctx.state_ram
+    wns max -82.8
+    tns max -6207.5
+
+The worst paths now end at the flow-context macros' address (through the
+grant and the read-address select) and at the descriptor queue's head (its
+pop), each within about 7% of the period; the rest is within 31 ps.

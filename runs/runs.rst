@@ -564,6 +564,30 @@ macro model and are estimates.
      - not run
      - not read
      - the buffers at the scan_out pins take every scan_out path off the failing list; the rest repeats route-18, so the flow context's grant is what must be shortened before routing (Placement trials of the completion pick and the descriptor queue)
+   * - route-20
+     - e0dba74
+     - clean checkout into an empty build folder, synthesis to detailed placement; stopped in the tree stage's timing repair when the RTL changed
+     - 123,978
+     - not read
+     - -141.8 after detailed placement (``u_flow_ctx.m_kind`` through M's modify flag, the write buffer's space and the grant to the dispatcher's tag queue; -113.0 into the flow-context macro); -197.1 at clock-gate enables when the tree stage's repair was stopped
+     - -22,329.8
+     - not run
+     - not run
+     - not run
+     - 35.6% utilization reported by global placement
+     - the copy of M's word beside the clash compares takes the clash path off the list; the write buffer's space is next, so 6047660 makes it a flop (Placement trials of the completion pick and the descriptor queue)
+   * - route-21
+     - 6047660
+     - clean checkout into an empty build folder, synthesis to detailed placement, then on to the layout
+     - 124,267
+     - not read
+     - -82.8 after detailed placement (``u_flow_ctx.m_clash_word`` through the grant to the flow-context macro's address); -52.9 at the descriptor queue's head, every other group -31.2 or better
+     - -6,207.5
+     - not run
+     - not run
+     - not run
+     - 35.7% utilization reported by global placement
+     - the flow context's grant no longer sets the placed slack; this placement goes on to the tree stage (Placement trials of the completion pick and the descriptor queue)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
