@@ -15,47 +15,39 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit f8a86fe. It differs from the last laid-out RTL
-(c8f0118) by the mends of the plan review's DR-18 to DR-27: the record port
-wraps at seven engines, successors chain on their flow's owner (into a third
-slot if need be) or take a handoff from their predecessor's handle, a flow's
-burst waits in a park of its own, completions go first and leave each engine
-through a queue of two, the FIFO's flush phase and the tracker's counts have
-a reset, the crossing's exceptions end on its own pins, and a record at the
-far edge of the window no longer makes the flow due. The scan chains are
-twelve, since the mended RTL has about 20,320 flops on `core_clk`. The
-completion pick, the descriptor queue's head and the record-port arbiter have
-since been restructured for timing, and the bench group gives the same
-figures on them. The rows marked with a bench test and
-the synthesis count, coverage, mutants and the four-state check come from the
-RTL of f8a86fe (local CI at ed74ab1), and the models' from that of 8d92b6c. The current RTL is not laid
-out yet, so the rows marked route-10, route-11,
-eco900-r10 or eco900-r11 come from the layout of the RTL of c8f0118 and do
-not describe the current netlist (Route-10: make signoff from a clean
-checkout, with the finishing touch-up; 900 MHz timing ECO, sections Round 1
-on route-10 and route-11). The picture above is route-10's final database.
-The block is not signed off.
+The RTL is that of commit 6047660. It differs from the last laid-out RTL
+(c8f0118) by the mends of the plan review's DR-18 to DR-27 and by timing
+restructuring of the flow context, the descriptor queue's head and the
+record-port arbiter, which leaves the bench group's figures unchanged. The
+rows marked with a bench test come from the RTL of 6047660; coverage, mutants
+and the four-state check from local CI on the RTL of e0dba74, which differs
+only in the flow context's space register; the models' from that of
+8d92b6c. The current RTL is not laid out yet: its placement (route-21) is
+the latest result, and the rows marked route-10, route-11, eco900-r10 or
+eco900-r11 come from the layout of the RTL of c8f0118 and do not describe
+the current netlist. The picture above is route-10's final database. The
+block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of f8a86fe |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of f8a86fe |
-| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of f8a86fe |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of f8a86fe; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of f8a86fe |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of f8a86fe |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 6047660 |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 6047660 |
+| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 6047660 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 6047660; route-10 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of e0dba74 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of e0dba74 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 123,197 at synthesis; 110,751 standard cells in route-10's final database | route-18 synthesis, RTL of f8a86fe; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 124,267 at synthesis; 110,751 standard cells in route-10's final database | route-21 synthesis, RTL of 6047660; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS | sign-off, route-10 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass on the RTL of f8a86fe; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
+| four-state reset | no control output unknown after reset | pass on the RTL of e0dba74; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-10; eco900-r11 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
@@ -107,18 +99,9 @@ that the 900 MHz limits are still what the locked file gives, beside the flow th
 (`make global-place`, whose database already holds the scan chains). On that
 database it then runs `signoff run --early` and the floorplan and scan check
 side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
-clone into an empty build folder, `.ci/run` passed in 16 min 50 s at commit
-d40eb7c and in 18 min 24 s at c8c0a4a, held to six threads on a shared
-machine (CI to global placement), and in 14 min 59 s at 4bce926 with its
-own thread counts and nothing else running (6 passed, 0 failed), and in
-about 26 minutes at 57e7263 with nothing else running (6 passed,
-0 failed). With the seven-engine step it passed at 34fdfe3 in 51 min 10 s
-(7 passed, 0 failed) on a machine that was also running a flow, the
-mutants check and the protocol models, and at b30b3b9, the RTL of 4a065fb,
-in 35 min 58 s (7 passed, 0 failed) beside a flow run. At 8d92b6c it passed in about 41 minutes (7 passed, 0 failed)
-beside a flow run, and at ed74ab1 (the RTL of f8a86fe) in under 48 minutes
-(7 passed, 0 failed) beside a flow run, with 35.0 s of simulation; at 907a337 its floorplan check had failed on scan chains
-of 2,258 flops.
+clone into an empty build folder with an empty HOME, `.ci/run` passed at
+e0dba74 (7 passed, 0 failed) beside a placement run, with 39.2 s of bench
+simulation.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
@@ -140,18 +123,13 @@ Every miss below stands in `signoff/pending` with its figure.
   sign-off or own check on a final netlist exists for it, and the 900 MHz
   round must run again on its base, with the cap at 3% of that base (the
   configuration's cap is checked against the count that the round wrote
-  before its sign-off). The latest placements show what must be shortened
-  first: the flow context's grant reaches the ingress, the dispatcher and
-  the engines in one cycle, and where the placer puts those units sets the
-  placed slack. Route-17 (RTL of 1893d08) placed at TNS -4,139.8 ps with
-  every logic group within 35.4 ps but the configuration read (-130.2 ps)
-  and the flow-context macro (-64.0 ps); route-18 (f8a86fe, which differs
-  only in the record-port arbiter) placed at -204.1 ps and TNS -30,614.8 ps,
-  nearly all of it on that grant, and route-19 (ed74ab1, with the scan_out
-  buffers) repeated that: -205.5 ps and TNS -30,670.2 ps, every scan_out
-  path met. Route-17's tree spans 436.9 to 561.9 ps
-  with 125.0 ps of skew on the balance's estimate (run table; Placement
-  trials of the completion pick and the descriptor queue).
+  before its sign-off). Route-21 (RTL of 6047660) placed at -82.8 ps and
+  TNS -6,207.5 ps, the worst paths ending at the flow-context macros'
+  address and the descriptor queue's head. Its tree stage was still in the
+  timing repair when this README was written, at about -57 ps over 1,912
+  endpoints, the worst of them clock-gate enables, the dispatcher's tag
+  queues and the flow-context macro's address (run table; Placement trials
+  of the completion pick and the descriptor queue).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
@@ -165,10 +143,10 @@ Every miss below stands in `signoff/pending` with its figure.
   the lines extract at 0.225 fF/um against the platform's 0.176 that the
   balance uses (Clock tree settings (cts-1), section Tree-6
   detailed-routed).
-- Size (pending row `size_target`): 123,197 cells at synthesis on the RTL
-  of f8a86fe, 110,751 in route-10's final database, against the specification's 50,000. Every unit
+- Size (pending row `size_target`): 124,267 cells at synthesis on the RTL
+  of 6047660, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
-- Five mutants survive on the RTL of f8a86fe (3 over all modules, 2 in
+- Five mutants survive on the RTL of e0dba74 (3 over all modules, 2 in
   control): a stuck record handshake of one engine, a stuck age compare of
   the pool's free pick, a stuck bank-free decode, an inverted retire-count
   bit of one engine's handle and a stuck reset of the flow context's W
@@ -176,14 +154,13 @@ Every miss below stands in `signoff/pending` with its figure.
   yet.
 - Weaknesses found and not yet mended: the chains end far from their pins
   on the south edge, which a buffer at each pin now lets the slew repair
-  drive (route-17's worst placed path went from -273.5 to +75.9 ps with
-  it, in a session that wrote no database); the engines' sequence registers in the northeast set the clock insertion; a
+  drive (route-19 and later placements have no failing scan_out path); the
+  engines' sequence registers in the northeast set the clock insertion; a
   predecessor that is third on its engine can keep an empty engine waiting
   for a handoff longer than the 16 lookups of rule 2 (engine time, not the
-  limit); and the bench's runs took 35.0 to 39.8 s of simulation (local CI at ed74ab1
-  and 8d92b6c),
-  close to the 40 s past which the signoff command notes that gate-level
-  simulation and mutants slow down.
+  limit); and the bench's runs took 35.0 to 39.8 s of simulation (local CI
+  at 8d92b6c, ed74ab1 and e0dba74), close to the 40 s past which the
+  signoff command notes that gate-level simulation and mutants slow down.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
 - Release 1.0 has not been made. The release run needs a layout of the
