@@ -151,7 +151,12 @@ Every miss below stands in `signoff/pending` with its figure.
   the pool's free pick, a stuck bank-free decode, an inverted retire-count
   bit of one engine's handle and a stuck reset of the flow context's W
   stage. The score meets both bars, but none of the five has a better test
-  yet.
+  yet. Read from the RTL (no proof of ours), two of them cannot show at the
+  outputs: the record port grants an engine only from its own valid bit
+  (`rec_hot` is a subset of `rec_valid`), so the stuck handshake term
+  changes nothing, and the W stage's lost reset clears itself at the second
+  edge of a reset (C is reset at the first), and what W drives before that
+  goes only to units held in the same reset, which lasts at least 8 cycles.
 - Weaknesses found and not yet mended: the chains end far from their pins
   on the south edge, which a buffer at each pin now lets the slew repair
   drive (route-19 and later placements have no failing scan_out path); the
