@@ -446,8 +446,8 @@ low more often. An early cell takes ``K`` passes.
 A flow's next in-order cell starts its first lookup at most 4 cycles after its
 previous cell's last lookup, unless the flow waits for resolve, so the records
 of two back-to-back in-order cells of one flow leave at most ``L`` + 3 core
-cycles apart (``L`` bytes scanned in the second cell), plus up to 2 cycles of
-the crossing to ``ev_clk``. A cell is dispatched only after its last beat, so a
+cycles apart (``L`` bytes scanned in the second cell), plus up to 2 ``ev_clk``
+cycles of the crossing. A cell is dispatched only after its last beat, so a
 cell that arrives after that point starts as soon as it is ready, as a lone
 cell offered at the same moment would. Back-to-back 1-byte cells of one flow
 leave every 3 to 4 core cycles, and every 4 when every other engine is busy.

@@ -31,7 +31,7 @@ block is not signed off.
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 6047660 |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 6047660 |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 6047660 |
 | seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 6047660 |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 6047660; route-10 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of e0dba74 |
