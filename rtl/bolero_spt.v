@@ -175,6 +175,8 @@ module bolero_spt #(
     wire [NUM_ENGINES-1:0]             cmp_ready;
     wire [NUM_ENGINES*10-1:0]          cmp_flow;
     wire [NUM_ENGINES*8-1:0]           cmp_state;
+    wire [NUM_ENGINES-1:0]             cmp_raise;
+    wire [NUM_ENGINES*2-1:0]           cmp_unraised;
     wire [NUM_ENGINES*5-1:0]           cmp_tag;
     wire [24*3-1:0]                    cmp_count;
     wire [NUM_ENGINES-1:0]             rec_valid;
@@ -265,6 +267,10 @@ module bolero_spt #(
                 .cmp_ready    (cmp_ready[e]),
                 .cmp_flow     (cmp_flow[e*10 +: 10]),
                 .cmp_state    (cmp_state[e*8 +: 8]),
+                .cmp_raise    (cmp_raise[e]),
+                .cmp_unraised (cmp_unraised[e*2 +: 2]),
+                .raise_all    (cmp_raise),
+                .unraised_all (cmp_unraised),
                 .rec_valid    (rec_valid[e]),
                 .rec_ready    (rec_ready[e]),
                 .rec_ptr      (rec_ptr[e*8 +: 8]),

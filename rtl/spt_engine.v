@@ -73,6 +73,10 @@ module spt_engine #(
     input                        cmp_ready,
     output [9:0]                 cmp_flow,
     output [7:0]                 cmp_state,
+    output reg                   cmp_raise,
+    output [1:0]                 cmp_unraised,
+    input  [NUM_ENGINES-1:0]     raise_all,
+    input  [NUM_ENGINES*2-1:0]   unraised_all,
 
     output reg                   rec_valid,
     input                        rec_ready,
@@ -104,6 +108,7 @@ module spt_engine #(
     reg [1:0]             a_src;
     reg [7:0]             a_state;
     reg [NUM_ENGINES-1:0] a_pick;
+    reg                   a_handed;
     reg [7:0]             a_rec;
     reg [7:0]             a_next;
     reg [7:0]             a_start;
@@ -443,6 +448,7 @@ module spt_engine #(
         a_last <= a_from_next ? n_last : desc_last;
         a_early <= a_from_next ? n_early : desc_early;
         a_pick <= {{(NUM_ENGINES-1){1'b0}}, 1'b1} << desc_from;
+        a_handed <= !a_from_next && (desc_src == 2'd2);
         a_rec <= a_from_next ? n_rec : desc_rec;
         a_next <= a_from_next ? n_next : desc_next;
         a_start <= desc_start;
@@ -548,19 +554,29 @@ module spt_engine #(
         ent1_place <= ent1_load ? fetch_place : (ent1_place - {1'b0, retire && (ent1_place != 2'd0)});
     end
 
-    // Completion, handoff and match of an in-order cell, in a queue of two.
-    // The head drives the completion, the match and the end broadcast, and
-    // an entry behind it is raised only when the head has left, so records
-    // and completions of one flow keep their order across engines: a later
-    // cell of the flow on another engine can only start from this broadcast.
+    // Match and handoff of an in-order cell, in a queue of two. The head
+    // drives the match and the end broadcast, and hands its completion to a
+    // completion queue of two, so that a completion that waits for the flow
+    // context holds back neither the next end broadcast nor the next match.
     reg        out_next_valid;
     reg [66:0] out_head;
     reg [66:0] out_next;
+    reg [NUM_ENGINES-1:0] out_next_pred;
+
+    reg        cq0_valid;
+    reg        cq1_valid;
+    reg [17:0] cq0;
+    reg [17:0] cq1;
+    reg [NUM_ENGINES-1:0] cq0_pred;
+    reg [NUM_ENGINES-1:0] cq1_pred;
+    reg [1:0]  cq0_wait;
+    reg [1:0]  cq1_wait;
 
     wire [66:0] out_done = {pass_found, a_flow, next_state, pass_match_state, a_seq + {26'd0, pass_match_off}, a_seq[7:0] + {2'd0, a_last} + 8'd1};
-    // The head counts as free only once both its flags have cleared, so the
-    // takers' late ready signals end at those two flags.
-    wire        out_head_free = !(cmp_valid || m_valid);
+    wire [NUM_ENGINES-1:0] out_done_pred = a_handed ? a_pick : {NUM_ENGINES{1'b0}};
+    // The head counts as free only once its match has left and the completion
+    // queue has room, so the takers' late ready signals end at flags.
+    wire        out_head_free = !m_valid && !cq1_valid;
     wire        out_head_load = out_head_free && (out_next_valid || inorder_done);
     wire        out_next_load = inorder_done && (out_next_valid || !out_head_free);
     wire [66:0] out_head_in = out_next_valid ? out_next : out_done;
@@ -591,16 +607,75 @@ module spt_engine #(
 
     always @(posedge out_next_clk) begin
         out_next <= out_done;
+        out_next_pred <= out_done_pred;
     end
 
-    assign cmp_flow = out_head[65:56];
-    assign cmp_state = out_head[55:48];
     assign end_flow = out_head[65:56];
     assign end_state = out_head[55:48];
     assign end_seq = out_head[7:0];
     assign m_flow = out_head[65:56];
     assign m_state = out_head[47:40];
     assign m_seq = out_head[39:8];
+
+    // Completion queue
+    // A cell that took its start state from another engine's end broadcast
+    // may end before that engine has raised its predecessor's completion, and
+    // the flow context takes completions in the order they are raised. Such a
+    // completion counts the completions that the other engine holds unraised
+    // when it enters the queue, and is raised only after that many have been
+    // raised there. An engine raises its completions in order, so those are
+    // exactly the ones that ended before it.
+    wire [NUM_ENGINES-1:0] push_pred = out_next_valid ? out_next_pred : out_done_pred;
+    wire [17:0]            push_entry = out_head_in[65:48];
+    wire                   cmp_take = cmp_valid && cmp_ready;
+
+    reg [1:0] push_wait;
+
+    always @(*) begin : predecessor_count
+        integer e;
+
+        push_wait = 2'd0;
+        for (e = 0; e < NUM_ENGINES; e = e + 1) begin
+            push_wait = push_wait | ({2{push_pred[e]}} & unraised_all[e*2 +: 2]);
+        end
+    end
+
+    wire       cq0_seen = (cq0_wait != 2'd0) && |(cq0_pred & raise_all);
+    wire       cq1_seen = (cq1_wait != 2'd0) && |(cq1_pred & raise_all);
+    wire [1:0] cq0_wait_now = cq0_wait - {1'b0, cq0_seen};
+    wire [1:0] cq1_wait_now = cq1_wait - {1'b0, cq1_seen};
+
+    // The queue moves up a cycle after a take, so the flow context's late
+    // ready signal ends at two flags.
+    wire       cq0_move = !cq0_valid && cq1_valid;
+    wire       cq0_push = out_head_load && !cq0_valid && !cq1_valid;
+    wire       cq1_push = out_head_load && cq0_valid;
+    wire       cq0_valid_next = (cq0_valid && !cmp_take) || cq0_move || cq0_push;
+    wire [1:0] cq0_wait_next = cq0_move ? cq1_wait_now : (cq0_push ? push_wait : cq0_wait_now);
+    wire       cmp_valid_next = cq0_valid_next && (cq0_wait_next == 2'd0);
+
+    always @(posedge clk) begin
+        if (cq0_move) begin
+            cq0 <= cq1;
+            cq0_pred <= cq1_pred;
+        end else if (cq0_push) begin
+            cq0 <= push_entry;
+            cq0_pred <= push_pred;
+        end
+        cq0_wait <= cq0_wait_next;
+
+        if (cq1_push) begin
+            cq1 <= push_entry;
+            cq1_pred <= push_pred;
+            cq1_wait <= push_wait;
+        end else begin
+            cq1_wait <= cq1_wait_now;
+        end
+    end
+
+    assign cmp_flow = cq0[17:8];
+    assign cmp_state = cq0[7:0];
+    assign cmp_unraised = {1'b0, cq0_valid && !cmp_valid} + {1'b0, cq1_valid};
 
     // control state
     always @(posedge clk) begin
@@ -626,6 +701,9 @@ module spt_engine #(
             tr_valid <= 1'b0;
             found <= 1'b0;
             cmp_valid <= 1'b0;
+            cmp_raise <= 1'b0;
+            cq0_valid <= 1'b0;
+            cq1_valid <= 1'b0;
             m_valid <= 1'b0;
             out_next_valid <= 1'b0;
             end_valid <= 1'b0;
@@ -673,7 +751,10 @@ module spt_engine #(
                 found <= 1'b1;
             end
 
-            cmp_valid <= out_head_load || (cmp_valid && !cmp_ready);
+            cmp_valid <= cmp_valid_next;
+            cmp_raise <= cmp_valid_next && !cmp_valid;
+            cq0_valid <= cq0_valid_next;
+            cq1_valid <= (cq1_valid && !cq0_move) || cq1_push;
             m_valid <= (out_head_load && out_head_found) || (m_valid && !m_ready);
             out_next_valid <= out_next_load || (out_next_valid && !out_head_load);
             end_valid <= out_head_load;
@@ -693,7 +774,7 @@ module spt_engine #(
                 act_left <= act_left - 7'd1;
             end
 
-            idle <= !(a_valid || n_valid || n2_valid || desc_take || cmp_valid || m_valid || out_next_valid || rec_valid);
+            idle <= !(a_valid || n_valid || n2_valid || desc_take || cq0_valid || m_valid || out_next_valid || rec_valid);
         end
     end
 
