@@ -208,6 +208,23 @@ def keep_and_match_automaton(rng):
     return Automaton(class_map, rows, 255, {KEEP_CLASS}, rng)
 
 
+CLEAR_BYTE = 0x01
+CLEAR_TO_ZERO_CLASS = 1
+
+
+def keep_clear_and_match_automaton(rng):
+    # The tables of keep_and_match_automaton, with byte 0x01 going back to
+    # state 0 from every state. Byte 0x00 also keeps the accepting state, so
+    # a cell that starts from state 255 matches at its first 0x00. A cell of
+    # 0x01 bytes and a last byte 0x1F matches at its last byte only, from
+    # either state.
+    automaton = keep_and_match_automaton(rng)
+    automaton.class_map[CLEAR_BYTE] = CLEAR_TO_ZERO_CLASS
+    for state in automaton.rows:
+        automaton.rows[state][CLEAR_TO_ZERO_CLASS] = 0
+    return automaton
+
+
 # stream building
 
 class CaseModel(SptModel):
@@ -1370,6 +1387,60 @@ def engines7_busy_case():
     return busy_handoff_case("engines7_busy", 0x7E08, [200 + 5 * number for number in range(6)])
 
 
+RUN_IDLE = 8
+
+
+def full_handoff_case(name, seed, busy, rounds):
+    # Every engine busy, and runs of ten short cells of one flow. Each round
+    # the busy flows, one per engine, send two 64-byte cells each,
+    # interleaved and with no idle cycle, so that in_ready sets their pace
+    # and no engine runs dry. Flow 125 then sends ten cells of 1 to 8 bytes
+    # back to back, each matching at its last byte only. Its cells must
+    # chain on engines that are all busy, so a cell's end broadcast and
+    # record may have to wait behind the completion of its engine's previous
+    # cell, which the flow context takes one a cycle. Each pair of the run is
+    # timed and must be taken at once, so the run waits RUN_IDLE cycles for
+    # room in the cell buffer, which the busy flows' cells keep full.
+    rng = random.Random(seed)
+    automaton = keep_clear_and_match_automaton(rng)
+    builder = CaseBuilder(name, seed, automaton)
+    builder.load_tables([0])
+    tiny = 125
+    for flow in (*busy, tiny):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+
+    for _ in range(rounds):
+        for number in range(2 * len(busy)):
+            builder.send(busy[number % len(busy)], bytes([KEEP_BYTE]) * 64)
+        lengths = [builder.random.randint(1, 8) for _ in range(10)]
+        lines = [builder.send(tiny, bytes([CLEAR_BYTE]) * (length - 1) + bytes([MATCH_BYTE]),
+                              idle=RUN_IDLE if number == 0 else 0)
+                 for number, length in enumerate(lengths)]
+        for first, second in zip(lines, lines[1:]):
+            builder.timed_pair(first, second, at_once=True)
+
+    for flow in (*busy, tiny):
+        builder.flow_read(flow)
+    return builder.write(seed=seed)
+
+
+def handoff_full_case():
+    # With this seed the records of a pair in round 176 are written to the
+    # match FIFO 7 cycles apart against 6 on the RTL of 68957f1, and every
+    # pair of the 190 rounds is taken at once. Only builds with the probes
+    # of tb/probes see that; the records at the port keep their limit.
+    return full_handoff_case("handoff_full", 0x4A02, [200 + 5 * number for number in range(8)], 190)
+
+
+def engines7_full_case():
+    # scripts/engines7.sh runs this case, where seven busy flows fill all
+    # seven engines. With this seed a first lookup in round 28 comes 5 cycles
+    # late on the RTL of 68957f1, and the two records are written to the
+    # match FIFO 9 cycles apart against 8, while every pair of the 33 rounds
+    # is taken at once. The records at the port keep their limit.
+    return full_handoff_case("engines7_full", 0x7E03, [200 + 5 * number for number in range(7)], 33)
+
+
 def far_record_case():
     # An early record at the far edge of the window starts 80 bytes before E
     # modulo 32,768, so the block number of its start (bits 14:6) names one
@@ -1703,9 +1774,11 @@ CASES = [
     config_case,
     handoff_case,
     handoff_busy_case,
+    handoff_full_case,
     far_record_case,
     engines7_case,
     engines7_busy_case,
+    engines7_full_case,
     pressure_case,
     reset_core_case,
     reset_ev_case,
