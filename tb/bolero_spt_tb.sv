@@ -20,7 +20,7 @@ module bolero_spt_tb;
   localparam longint WINDOW_CYCLES = 16000;
   localparam int FIGURE_GOAL = 7990;
   localparam int STRETCH_GOAL = 7990;
-  localparam int CFG_DEPTH = 1024;
+  localparam int CFG_DEPTH = 1 << 14;
   // A flow's next in-order cell makes its first lookup at most 4 cycles after
   // the previous cell's last lookup, so for a successor of L bytes the two
   // last lookups, and the records made after them, are at most L + 3 core
@@ -1102,8 +1102,16 @@ module bolero_spt_tb;
     string mean_miss;
     int held_pairs;
     string held_pair;
+    int probed_pairs;
+    int lookup_misses;
+    int write_misses;
+    string lookup_miss;
+    string write_miss;
 
     allowance = crossing_allowance();
+    probed_pairs = 0;
+    lookup_misses = 0;
+    write_misses = 0;
     foreach (lone_latency[length]) begin
       lone_latency[length] = -1;
       length_pairs[length] = 0;
@@ -1228,6 +1236,48 @@ module bolero_spt_tb;
                  offer_cycle[second_line] - accept_cycle[first_line + first.beats - 1],
                  accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
                  limit - arrival_cycle[first.record], rule);
+`ifdef SPT_PROBES
+      // Inside the block, a successor offered right behind its predecessor
+      // and taken at once makes its first lookup at most 4 cycles after the predecessor's last
+      // one, and its record is written to the match FIFO at most L + 3 core
+      // cycles after the predecessor's, with no crossing to allow for.
+      if (!late && accept_cycle[second_line] == offer_cycle[second_line]) begin
+        bit [41:0] last_key;
+        bit [41:0] first_key;
+        bit [41:0] first_record_key;
+        bit [41:0] second_record_key;
+        longint lookup_gap;
+        longint write_gap;
+        last_key = {10'(first.flow), first.seq + 32'(first.length) - 32'd1};
+        first_key = {10'(second.flow), second.seq};
+        first_record_key = expected_record[first.record][69:28];
+        second_record_key = expected_record[second.record][69:28];
+        if (!probe_last_lookup.exists(last_key) || !probe_first_lookup.exists(first_key)
+            || !probe_fifo_write.exists(first_record_key) || !probe_fifo_write.exists(second_record_key))
+          fail($sformatf("timed pair at lines %0d and %0d: the probes saw no last lookup, first lookup or FIFO write of its cells",
+                         first_line, second_line));
+        lookup_gap = probe_first_lookup[first_key] - probe_last_lookup[last_key];
+        write_gap = probe_fifo_write[second_record_key] - probe_fifo_write[first_record_key];
+        probed_pairs++;
+        if (trace)
+          $display("timed pair at line %0d: first lookup %0d cycles after the last one before it, FIFO writes %0d cycles apart",
+                   second_line, lookup_gap, write_gap);
+        if (lookup_gap > HANDOFF_CYCLES) begin
+          lookup_misses++;
+          lookup_miss = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) after a %0d-byte cell: first lookup %0d cycles after the last one before it, limit %0d",
+                                  first.flow, second.length, second.seq, second_line, first.length, lookup_gap,
+                                  HANDOFF_CYCLES);
+          $display("lookup handoff miss: %s", lookup_miss);
+        end
+        if (write_gap > second.length + HANDOFF_CYCLES - 1) begin
+          write_misses++;
+          write_miss = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) after a %0d-byte cell: records written to the match FIFO %0d core cycles apart, limit %0d",
+                                 first.flow, second.length, second.seq, second_line, first.length, write_gap,
+                                 second.length + HANDOFF_CYCLES - 1);
+          $display("FIFO write handoff miss: %s", write_miss);
+        end
+      end
+`endif
       if (arrival_cycle[second.record] > limit) begin
         string text;
         text = $sformatf("flow %0d, %0d-byte cell at seq %0d (line %0d) offered at +%0d and its first beat taken at +%0d cycles from the last beat of the %0d-byte cell before it: records %0d core cycles apart, limit %0d by the %s",
@@ -1341,8 +1391,18 @@ module bolero_spt_tb;
              lone_count, pairs, misses, mean_misses, bursts, burst_misses, allowance);
     if (misses > 0)
       $display("widest handoff miss: %s", worst_miss);
+`ifdef SPT_PROBES
+    $display("probed pairs: %0d timed pairs taken back to back, %0d with a late first lookup, %0d with FIFO writes too far apart",
+             probed_pairs, lookup_misses, write_misses);
+`endif
     if (held_pairs > 0)
       fail($sformatf("%0d timed pairs that must be taken back to back were not (last: %s)", held_pairs, held_pair));
+`ifdef SPT_PROBES
+    if (lookup_misses > 0 || write_misses > 0)
+      fail($sformatf("%0d of %0d probed pairs with a late first lookup%s, %0d with FIFO writes too far apart%s",
+                     lookup_misses, probed_pairs, lookup_misses > 0 ? {" (last: ", lookup_miss, ")"} : "",
+                     write_misses, write_misses > 0 ? {" (last: ", write_miss, ")"} : ""));
+`endif
     if (misses > 0 || mean_misses > 0 || burst_misses > 0)
       fail($sformatf("%0d of %0d timed pairs late%s, %0d lengths late on average%s, %0d of %0d bursts held up other flows%s",
                      misses, pairs, misses > 0 ? {" (", worst_short, ")"} : "",
