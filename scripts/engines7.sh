@@ -1,6 +1,6 @@
 #!/bin/bash
 # Seven-engine build of the bench, run on the engines7 case from several power-up states
-# and on the engines7_busy case once
+# and on the engines7_busy and engines7_full cases once
 # usage: scripts/engines7.sh [RTL_DIR [BUILD_DIR]]
 set -u
 
@@ -16,7 +16,9 @@ rm -rf "$build/obj" "$build"/run.*.log "$build/compile.log"
 for file in "$rtl"/bolero_spt.v tb/models/*.v tb/bolero_spt_tb.sv tb/bolero_spt_dut.svh \
         tb/engines7/bolero_spt_dut.svh tests/cases/engines7.stim tests/cases/engines7.expect \
         tests/cases/engines7.rescan tests/cases/engines7.cfg tests/cases/engines7_busy.stim \
-        tests/cases/engines7_busy.expect tests/cases/engines7_busy.rescan tests/cases/engines7_busy.cfg; do
+        tests/cases/engines7_busy.expect tests/cases/engines7_busy.rescan tests/cases/engines7_busy.cfg \
+        tests/cases/engines7_full.stim tests/cases/engines7_full.expect tests/cases/engines7_full.rescan \
+        tests/cases/engines7_full.cfg tb/probes/handoff_probes.svh; do
     if [ ! -f "$file" ]; then
         echo "FAIL: missing $file"
         exit 1
@@ -76,9 +78,22 @@ else
     busy=1
 fi
 
+# Handoff with all seven engines busy, timed at the lookups and the match
+# FIFO through the probes as well as at the port
+log="$build/run.full.log"
+timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test=engines7_full +period_ns=1.149 > "$log" 2>&1
+status=$?
+grep "^probed pairs:\|^timed cells:" "$log"
+if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
+    echo "all engines busy: pass"
+else
+    echo "all engines busy: FAIL (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
+    busy=$((busy + 2))
+fi
+
 if [ $failed -ne 0 ] || [ $busy -ne 0 ]; then
-    echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, the busy-engine case $([ $busy -eq 0 ] && echo passed || echo failed), logs in $build"
+    echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, the busy-engine case $([ $((busy % 2)) -eq 0 ] && echo passed || echo failed), the all-busy case $([ $busy -lt 2 ] && echo passed || echo failed), logs in $build"
     exit 1
 fi
-echo "PASS: seven engines, 8 of 8 power-ups and the busy-engine case"
+echo "PASS: seven engines, 8 of 8 power-ups, the busy-engine case and the all-busy case"
 exit 0
