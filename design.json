@@ -48,7 +48,7 @@
       "+test=config+reset_core",
       "+test=config +stall +seed=3",
       "+test=handoff",
-      "+test=handoff_busy+handoff_full",
+      "+test=handoff_busy+handoff_full +ev_locked",
       "+test=far_record",
       "+test=pressure",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",

@@ -48,6 +48,7 @@ module bolero_spt_tb;
   string case_dir;
   real core_period_ns;
   int ev_offset_ps;
+  bit ev_locked;
   int drain_cycles;
   bit match_stalls = 0;
   bit rq_stalls = 0;
@@ -172,17 +173,31 @@ module bolero_spt_tb;
     end
   end
 
+  // With +ev_locked, ev_clk runs at the core period with a fixed phase, so
+  // every record spends the same number of edges in the crossing and the
+  // handoff checks need no allowance for it.
   initial begin
-    int ev_half_ps;
+    int ev_high_ps;
+    int ev_low_ps;
+    real locked_period_ns;
     if (!$value$plusargs("ev_offset_ps=%d", ev_offset_ps))
       ev_offset_ps = 537;
-    ev_half_ps = $rtoi(EV_PERIOD_NS * 500.0 + 0.5);
+    ev_locked = $test$plusargs("ev_locked");
+    if (ev_locked) begin
+      if (!$value$plusargs("period_ns=%f", locked_period_ns))
+        locked_period_ns = 1.149;
+      ev_high_ps = $rtoi(locked_period_ns * 500.0 + 0.5);
+      ev_low_ps = $rtoi(locked_period_ns * 1000.0 + 0.5) - ev_high_ps;
+    end else begin
+      ev_high_ps = $rtoi(EV_PERIOD_NS * 500.0 + 0.5);
+      ev_low_ps = ev_high_ps;
+    end
     #(ev_offset_ps * 1ps);
     forever begin
       ev_clk = 1'b1;
-      #(ev_half_ps * 1ps);
+      #(ev_high_ps * 1ps);
       ev_clk = 1'b0;
-      #(ev_half_ps * 1ps);
+      #(ev_low_ps * 1ps);
     end
   end
 
@@ -1001,6 +1016,8 @@ module bolero_spt_tb;
   // therefore vary by ceil(Tev / Tcore) cycles (2 at 1.428 and 1.149 ns), and
   // so can the spacing of two records.
   function automatic int crossing_allowance();
+    if (ev_locked)
+      return 0;
     return int'($ceil(EV_PERIOD_NS / core_period_ns));
   endfunction
 
