@@ -213,11 +213,8 @@ CLEAR_TO_ZERO_CLASS = 1
 
 
 def keep_clear_and_match_automaton(rng):
-    # The tables of keep_and_match_automaton, with byte 0x01 going back to
-    # state 0 from every state. Byte 0x00 also keeps the accepting state, so
-    # a cell that starts from state 255 matches at its first 0x00. A cell of
-    # 0x01 bytes and a last byte 0x1F matches at its last byte only, from
-    # either state.
+    # Byte 0x01 returns to state 0, so a cell of 0x01 bytes that ends in
+    # 0x1F matches at its last byte only, even after a match.
     automaton = keep_and_match_automaton(rng)
     automaton.class_map[CLEAR_BYTE] = CLEAR_TO_ZERO_CLASS
     for state in automaton.rows:
@@ -1391,16 +1388,12 @@ RUN_IDLE = 8
 
 
 def full_handoff_case(name, seed, busy, rounds):
-    # Every engine busy, and runs of ten short cells of one flow. Each round
-    # the busy flows, one per engine, send two 64-byte cells each,
-    # interleaved and with no idle cycle, so that in_ready sets their pace
-    # and no engine runs dry. Flow 125 then sends ten cells of 1 to 8 bytes
-    # back to back, each matching at its last byte only. Its cells must
-    # chain on engines that are all busy, so a cell's end broadcast and
-    # record may have to wait behind the completion of its engine's previous
-    # cell, which the flow context takes one a cycle. Each pair of the run is
-    # timed and must be taken at once, so the run waits RUN_IDLE cycles for
-    # room in the cell buffer, which the busy flows' cells keep full.
+    # One busy flow per engine sends two 64-byte cells a round, paced by
+    # in_ready, and flow 125 then sends ten cells of 1 to 8 bytes back to
+    # back. Every engine ends cells, so completions queue at the flow
+    # context. The run waits RUN_IDLE cycles first, because each of its
+    # pairs must be taken at once and the busy flows keep the cell buffer
+    # full.
     rng = random.Random(seed)
     automaton = keep_clear_and_match_automaton(rng)
     builder = CaseBuilder(name, seed, automaton)
@@ -1425,19 +1418,14 @@ def full_handoff_case(name, seed, busy, rounds):
 
 
 def handoff_full_case():
-    # With this seed the records of a pair in round 176 are written to the
-    # match FIFO 7 cycles apart against 6 on the RTL of 68957f1, and every
-    # pair of the 190 rounds is taken at once. Only builds with the probes
-    # of tb/probes see that; the records at the port keep their limit.
+    # The bench runs this case with +ev_locked, so its pairs are timed at
+    # the port with no crossing allowance.
     return full_handoff_case("handoff_full", 0x4A02, [200 + 5 * number for number in range(8)], 190)
 
 
 def engines7_full_case():
-    # scripts/engines7.sh runs this case, where seven busy flows fill all
-    # seven engines. With this seed a first lookup in round 28 comes 5 cycles
-    # late on the RTL of 68957f1, and the two records are written to the
-    # match FIFO 9 cycles apart against 8, while every pair of the 33 rounds
-    # is taken at once. The records at the port keep their limit.
+    # scripts/engines7.sh runs this case with the probes, where seven busy
+    # flows fill all seven engines.
     return full_handoff_case("engines7_full", 0x7E03, [200 + 5 * number for number in range(7)], 33)
 
 

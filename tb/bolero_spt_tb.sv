@@ -1254,10 +1254,7 @@ module bolero_spt_tb;
                  accept_cycle[second_line] - accept_cycle[first_line + first.beats - 1], gap,
                  limit - arrival_cycle[first.record], rule);
 `ifdef SPT_PROBES
-      // Inside the block, a successor offered right behind its predecessor
-      // and taken at once makes its first lookup at most 4 cycles after the predecessor's last
-      // one, and its record is written to the match FIFO at most L + 3 core
-      // cycles after the predecessor's, with no crossing to allow for.
+      // handoff at the lookups and the match FIFO
       if (!late && accept_cycle[second_line] == offer_cycle[second_line]) begin
         bit [41:0] last_key;
         bit [41:0] first_key;

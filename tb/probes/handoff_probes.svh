@@ -1,14 +1,7 @@
-// Probes inside the block for the timed pairs of a case, for benches that
-// scripts build outside sign-off, whose bench may not reach inside dut.
-// Each cycle of an engine's lookup stage is a lookup of the cell in the
-// engine's active slot, and the lookup that retires the slot is the cell's
-// last. The first lookup after a retire is the next cell's first. Lookups
-// are keyed by flow and by the sequence number of the byte looked up, and
-// match records by their flow and sequence number, each with the core cycle
-// of the lookup or of the match FIFO write. The bench's own checks read them
-// when SPT_PROBES is defined. A build with another engine count defines
-// SPT_PROBE_ENGINES before the include, because the loop below cannot read
-// a parameter that a defparam sets.
+// Lookup and match FIFO probes for the timed pairs, in script builds only
+// The sign-off bench may not reach inside dut. A build with another engine
+// count defines SPT_PROBE_ENGINES first, because a generate loop here cannot
+// read a parameter that a defparam sets.
 `define SPT_PROBES
 `ifndef SPT_PROBE_ENGINES
 `define SPT_PROBE_ENGINES 8
