@@ -404,11 +404,26 @@ pointer (8 bits) and, for candidate ``k`` at bit 30+23k, the end state (8),
 first-match state (8), first-match offset (6) and a first-match valid bit.
 Bits 127:122 are zero.
 
-The completion, match and end broadcast of an in-order cell go through a
-queue of two entries. The head drives all three, and the entry behind it is
-raised only in the cycle after the head has left. A later cell of the same
-flow on another engine can only start from that broadcast, so completions and
-match records of one flow keep their order across engines. Two cycles before
+The match and end broadcast of an in-order cell go through an output queue
+of two entries, and its completion through a completion queue of two. The
+head of the output queue drives the match and the end broadcast and hands the
+completion on as it is loaded. It is free once its match has left and the
+completion queue has room, so a completion that waits for the flow context
+holds back neither the next end broadcast nor the next match. The completion
+queue moves up in the cycle after a take. A later cell of the same flow on
+another engine can only start from the end broadcast, so the match records of
+one flow keep their order across engines.
+
+The flow context takes completions in the order they are raised, and a flow's
+completions must reach it in the order its cells ended. A cell that started
+from another engine's end broadcast can end while that engine still holds its
+predecessor's completion unraised. Its completion therefore counts the
+completions that the other engine holds unraised when it enters the queue, and
+it is raised only after that engine has raised as many. An engine raises its
+completions in order, so these are exactly the ones that ended before it.
+Chained successors and cells that start from the flow context need no count.
+
+Two cycles before
 a cell's last lookup, the engine checks that the queue's second entry (or the
 record output, for an early cell) is free, and that its previous cell end was
 looked up at least two cycles earlier, and holds the byte feed there until
@@ -435,9 +450,9 @@ Let ``t`` be the cycle of a predecessor's last lookup.
      - last lookup of the predecessor
    * - t+1
      - end state registered at the head of the predecessor's output queue and
-       put on its end bus with the flow and the end sequence, and offered to
-       the flow context as a completion. A chained successor in the same
-       engine makes its first lookup.
+       put on its end bus with the flow and the end sequence, and its
+       completion enters the completion queue. A chained successor in the
+       same engine makes its first lookup.
    * - t+2
      - ``spt_handoff`` registers every end bus in the center channel and
        broadcasts it to every engine
@@ -446,9 +461,9 @@ Let ``t`` be the cycle of a predecessor's last lookup.
        the end sequence, and uses the state as its first lookup address
 
 The table holds when the head of the predecessor's output queue is free. When
-the completion of the cell before it still waits there, the broadcast follows
-in the cycle after that completion has left, and the empty engine waits for
-it. A successor waits on an empty engine only for a long predecessor (rule 2
+the match of the cell before it still waits there, or two completions wait in
+the completion queue, the broadcast follows in the cycle after the head is
+free, and the empty engine waits for it. A successor waits on an empty engine only for a long predecessor (rule 2
 of Engine assignment), and then the cell before it has long left. The block
 specification allows four cycles (section Floorplan and known risks), so one
 cycle is kept in reserve. If the crossing from the farthest
