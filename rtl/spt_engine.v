@@ -774,7 +774,7 @@ module spt_engine #(
                 act_left <= act_left - 7'd1;
             end
 
-            idle <= !(a_valid || n_valid || n2_valid || desc_take || cq0_valid || m_valid || out_next_valid || rec_valid);
+            idle <= !(a_valid || n_valid || n2_valid || desc_take || cq0_valid || cq1_valid || m_valid || out_next_valid || rec_valid);
         end
     end
 
