@@ -1334,6 +1334,23 @@ def busy_engine_rounds(builder, marked, cells):
     return [tiny, *fillers]
 
 
+TINY_FLOW = 125
+
+
+def start_busy_case(name, seed, busy, make_automaton):
+    builder = CaseBuilder(name, seed, make_automaton(random.Random(seed)))
+    builder.load_tables([0])
+    for flow in (*busy, TINY_FLOW):
+        builder.flow_write(flow, builder.random.getrandbits(32))
+    return builder
+
+
+def end_busy_case(builder, busy, seed):
+    for flow in (*busy, TINY_FLOW):
+        builder.flow_read(flow)
+    return builder.write(seed=seed)
+
+
 def busy_handoff_case(name, seed, busy):
     # Each round the busy flows send two 64-byte cells each, which keep one
     # engine apiece busy, and then flow 125 sends four cells back to back.
@@ -1351,27 +1368,17 @@ def busy_handoff_case(name, seed, busy):
     # entries of the park store, so the descriptor FIFO never backs up and
     # in_ready stays high for the four cells in every round. The drift also
     # moves the four cells through the busy engines' 16-cycle read schedule.
-    rng = random.Random(seed)
-    automaton = keep_and_match_automaton(rng)
-    builder = CaseBuilder(name, seed, automaton)
-    builder.load_tables([0])
-    tiny = 125
-    for flow in (*busy, tiny):
-        builder.flow_write(flow, builder.random.getrandbits(32))
-
+    builder = start_busy_case(name, seed, busy, keep_and_match_automaton)
     round_cycles = 2 * 64 - 4
     idle = round_cycles - 2 * 8 * len(busy) - 4
     for round_number in range(24):
         for number in range(2 * len(busy)):
             builder.send(busy[number % len(busy)], bytes([KEEP_BYTE]) * 64, idle=idle if number == 0 else 0)
         length = 1 + round_number % 3
-        lines = [builder.send(tiny, bytes([MATCH_BYTE]) * length) for _ in range(4)]
+        lines = [builder.send(TINY_FLOW, bytes([MATCH_BYTE]) * length) for _ in range(4)]
         for first, second in zip(lines, lines[1:]):
             builder.timed_pair(first, second, at_once=True)
-
-    for flow in (*busy, tiny):
-        builder.flow_read(flow)
-    return builder.write(seed=seed)
+    return end_busy_case(builder, busy, seed)
 
 
 def handoff_busy_case():
@@ -1394,27 +1401,17 @@ def full_handoff_case(name, seed, busy, rounds):
     # context. The run waits RUN_IDLE cycles first, because each of its
     # pairs must be taken at once and the busy flows keep the cell buffer
     # full.
-    rng = random.Random(seed)
-    automaton = keep_clear_and_match_automaton(rng)
-    builder = CaseBuilder(name, seed, automaton)
-    builder.load_tables([0])
-    tiny = 125
-    for flow in (*busy, tiny):
-        builder.flow_write(flow, builder.random.getrandbits(32))
-
+    builder = start_busy_case(name, seed, busy, keep_clear_and_match_automaton)
     for _ in range(rounds):
         for number in range(2 * len(busy)):
             builder.send(busy[number % len(busy)], bytes([KEEP_BYTE]) * 64)
         lengths = [builder.random.randint(1, 8) for _ in range(10)]
-        lines = [builder.send(tiny, bytes([CLEAR_BYTE]) * (length - 1) + bytes([MATCH_BYTE]),
+        lines = [builder.send(TINY_FLOW, bytes([CLEAR_BYTE]) * (length - 1) + bytes([MATCH_BYTE]),
                               idle=RUN_IDLE if number == 0 else 0)
                  for number, length in enumerate(lengths)]
         for first, second in zip(lines, lines[1:]):
             builder.timed_pair(first, second, at_once=True)
-
-    for flow in (*busy, tiny):
-        builder.flow_read(flow)
-    return builder.write(seed=seed)
+    return end_busy_case(builder, busy, seed)
 
 
 def handoff_full_case():
