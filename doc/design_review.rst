@@ -8,7 +8,9 @@ severity and the test or run that covers it. The plan was fixed before any
 RTL was written. DR-13 to DR-17 came from a second pass over the fixed
 plan. DR-18 to DR-22 are faults found in the laid-out design, and DR-23 to
 DR-27 came from a review of the changed dispatcher by a pass that had only
-the requirements and the changed specification. Bench runs are named by their ``test=`` argument, with their stimulus
+the requirements and the changed specification. DR-28 and DR-29 were found
+by the handoff cases with every engine busy, and the mend of DR-28 was
+checked by a pass that had only the changed specification and its RTL. Bench runs are named by their ``test=`` argument, with their stimulus
 and expected output in tests/cases, and ``make model`` runs the two Murphi
 models.
 
@@ -206,6 +208,23 @@ models.
        which is 0 to 511 over the whole window
      - low
      - ``test=far_record``
+   * - DR-28
+     - every engine ends cells, and a short cell's record and end broadcast
+       wait behind the completion of the cell before it on its engine, which
+       waits 4 to 5 cycles at the flow context
+     - the output queue drives the match and the end broadcast alone, and
+       completions wait in a queue of their own, a handoff successor's
+       behind the completions that its predecessor's engine held unraised
+     - medium
+     - ``test=handoff_full`` with ``+ev_locked``
+   * - DR-29
+     - seven engines all busy, a short successor parked behind its flow's
+       waiting cell leaves the park store after other flows' parked cells and
+       starts its first lookup 5 cycles after its predecessor's last
+     - none yet: the park store releases one cell every two cycles, oldest
+       first
+     - medium
+     - ``make engines7-all-busy`` (fails)
 
 Findings
 --------
@@ -447,6 +466,24 @@ leave 38 cycles apart. *Fix:* the dispatcher takes the record's block as a
 distance ahead of ``E``'s block, which cannot wrap because every record lies
 less than 32,768 bytes ahead, and the flow becomes due when that distance is
 0, or 1 with the cell ending in the next block.
+
+**DR-28.** Eight busy flows keep every engine ending 64-byte cells, and flow
+125 sends ten cells of 1 to 8 bytes back to back. A 3-byte cell's record was
+written to the match FIFO 7 cycles after its 6-byte predecessor's, against
+L + 3 = 6, because its end broadcast and match waited in the output queue
+until the completion of the cell before it had been granted. *Fix:* the
+output queue's head drives only the match and the end broadcast and hands
+the completion to a completion queue of two. A cell that took its start
+state from another engine's broadcast counts the completions that engine
+holds unraised and is raised after them, so each flow's completions still
+reach the flow context in the order its cells ended.
+
+**DR-29.** The same case with seven engines. A 5-byte successor of a 3-byte
+cell was parked, because its flow already had a cell waiting in the pool,
+and the park store released it four cycles after the predecessor's cell had
+issued, behind the parked cells of two busy flows. Its first lookup came 5
+cycles after its predecessor's last. No fix is made yet, and the case stays
+as a listed miss.
 
 The rest of the plan was checked and found sound: the next-state loop (about
 0.35 ns of logic and wire against 0.78 ns at 900 MHz), the handoff at t+3,
