@@ -480,7 +480,7 @@ reach the flow context in the order its cells ended.
 
 **DR-29.** The same case with seven engines. A 5-byte successor of a 3-byte
 cell was parked, because its flow already had a cell waiting in the pool,
-and the park store released it four cycles after the predecessor's cell had
+and the park store released it five cycles after the predecessor's cell had
 issued, behind the parked cells of two busy flows. Its first lookup came 5
 cycles after its predecessor's last. No fix is made yet, and the case stays
 as a listed miss.
