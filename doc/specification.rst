@@ -2006,7 +2006,10 @@ against the reference model's expected output. Its runs are ``test=workload``
 (the throughput figure and the power activity), ``test=mixed``,
 ``test=config`` (with the header errors at its end), ``test=handoff``,
 ``test=handoff_busy`` (short cells of one flow while every other engine is
-busy), ``test=far_record`` (in-order cells beside a record at the far edge of
+busy), ``test=handoff_full`` (runs of ten short cells while every engine is
+busy, with ``+ev_locked``, which runs ``ev_clk`` at the core period with a
+fixed phase so that the pairs are timed at the port with no crossing
+allowance), ``test=far_record`` (in-order cells beside a record at the far edge of
 the window), ``test=pressure``, ``test=reset_core``, ``test=reset_ev`` and
 ``test=reset_both``, each with its case files in tests/cases. A run can play
 several cases in turn, each after the first from a reset of both sides. Each reset is
