@@ -27,6 +27,7 @@ const
   MAX_OFFSET: 3;
   TINY: 1;
   SOURCES: ENGINES + 2;
+  COMPLETIONS: 2;
   WRONG: 8;
   RESET_STATE: 9;
 
@@ -48,6 +49,7 @@ type
   state_t: 0..RESET_STATE;
   source_t: 0..SOURCES-1;
   reason_t: 1..6;
+  wait_t: 0..COMPLETIONS;
 
   stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_HELD, STAGE_WAITING,
                  STAGE_PARKED, STAGE_ISSUED, STAGE_DONE};
@@ -88,11 +90,17 @@ type
     match: seq_t;
   end;
 
+  -- An entry of the completion queue. A handed-off cell's entry waits for
+  -- that many raises of its predecessor's engine (pred).
   completion_r: record
     valid: boolean;
+    raised: boolean;
     flow: flow_t;
     first: seq_t;
     state: state_t;
+    handed: boolean;
+    pred: engine_t;
+    wait: wait_t;
   end;
 
   -- results of an in-order cell that ended while the head was held
@@ -105,6 +113,8 @@ type
     matched: boolean;
     match: seq_t;
     epoch: epoch_t;
+    handed: boolean;
+    pred: engine_t;
   end;
 
   match_r: record
@@ -134,13 +144,15 @@ type
 
   -- addr: the end state that the engine keeps on its macro address;
   -- owner: the flow of its last cell, when that cell was in order;
-  -- completion and match are the head of the output queue, queued the
+  -- match is the head of the output queue, queued the entry behind it;
+  -- completion is the head of the completion queue and completion_next the
   -- entry behind it
   engine_r: record
     active: work_r;
     second: work_r;
     third: work_r;
     completion: completion_r;
+    completion_next: completion_r;
     queued: output_r;
     early: early_r;
     match: match_r;
@@ -753,17 +765,70 @@ begin
   endif;
 end;
 
--- The head of an engine's output queue raises the completion and the match
--- and broadcasts the end state, which the cell that starts where this one
--- ends takes.
-procedure RaiseOutputs(e: engine_t; o: output_r);
+-- completions that the engine holds and has not raised
+function Unraised(e: engine_t): wait_t;
+var k: wait_t;
 begin
-  engines[e].completion.valid := true;
-  engines[e].completion.flow := o.flow;
-  engines[e].completion.first := o.first;
-  engines[e].completion.state := o.state;
-  done_order[done_count] := e;
-  done_count := done_count + 1;
+  k := 0;
+  if engines[e].completion.valid & !engines[e].completion.raised then
+    k := k + 1;
+  endif;
+  if engines[e].completion_next.valid then
+    k := k + 1;
+  endif;
+  return k;
+end;
+
+-- The head of the completion queue is raised once it waits for no raise,
+-- and takes its place in the flow context's age order. Every entry that
+-- waits for this engine counts the raise.
+procedure Present(e: engine_t);
+begin
+  if engines[e].completion.wait = 0 then
+    engines[e].completion.raised := true;
+    done_order[done_count] := e;
+    done_count := done_count + 1;
+    for o: engine_t do
+      if engines[o].completion.valid & engines[o].completion.wait > 0
+         & engines[o].completion.pred = e then
+        engines[o].completion.wait := engines[o].completion.wait - 1;
+      endif;
+      if engines[o].completion_next.valid
+         & engines[o].completion_next.wait > 0
+         & engines[o].completion_next.pred = e then
+        engines[o].completion_next.wait := engines[o].completion_next.wait - 1;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- The head of an engine's output queue raises the match, broadcasts the end
+-- state, which the cell that starts where this one ends takes, and hands the
+-- completion to the completion queue. A handed-off cell's completion counts
+-- the completions that its predecessor's engine holds unraised.
+procedure RaiseOutputs(e: engine_t; o: output_r);
+var q: completion_r;
+begin
+  undefine q;
+  q.valid := true;
+  q.raised := false;
+  q.flow := o.flow;
+  q.first := o.first;
+  q.state := o.state;
+  q.handed := o.handed;
+  q.wait := 0;
+  if o.handed then
+    q.pred := o.pred;
+    q.wait := Unraised(o.pred);
+  endif;
+  assert !engines[e].completion_next.valid "output head loaded while the completion queue was full";
+  if engines[e].completion.valid then
+    engines[e].completion_next := q;
+  else
+    engines[e].completion := q;
+    Present(e);
+  endif;
+
   if o.matched then
     engines[e].match.valid := true;
     engines[e].match.flow := o.flow;
@@ -822,6 +887,21 @@ begin
   return n;
 end;
 
+-- a completion of the flow that ended before the one given and is still
+-- held by an engine
+function EarlierHeld(f: flow_t; first: seq_t): boolean;
+begin
+  return exists e: engine_t do
+           (engines[e].completion.valid & engines[e].completion.flow = f
+            & Offset(f, engines[e].completion.first) < Offset(f, first))
+           | (engines[e].completion_next.valid
+              & engines[e].completion_next.flow = f
+              & Offset(f, engines[e].completion_next.first) < Offset(f, first))
+           | (engines[e].queued.valid & engines[e].queued.flow = f
+              & Offset(f, engines[e].queued.first) < Offset(f, first))
+         endexists;
+end;
+
 -- end of a run
 
 function Finished(): boolean;
@@ -834,6 +914,7 @@ begin
          & (forall e: engine_t do
               !engines[e].active.valid & !engines[e].second.valid
               & !engines[e].third.valid & !engines[e].completion.valid
+              & !engines[e].completion_next.valid
               & !engines[e].queued.valid & !engines[e].early.valid
               & !engines[e].match.valid
             endforall)
@@ -1071,7 +1152,11 @@ ruleset e: engine_t do
         o.match := engines[e].active.match;
       endif;
       o.epoch := cells[c].epoch;
-      if engines[e].completion.valid | engines[e].match.valid then
+      o.handed := engines[e].active.start = FROM_HANDOFF;
+      if o.handed then
+        o.pred := engines[e].active.from;
+      endif;
+      if engines[e].match.valid | engines[e].completion_next.valid then
         engines[e].queued := o;
       else
         RaiseOutputs(e, o);
@@ -1123,9 +1208,11 @@ ruleset e: engine_t do
     endif;
   end;
 
+  -- The head is free once its match has left and the completion queue has
+  -- room.
   rule "engine raises the entry behind the head"
     engines[e].queued.valid
-    & !engines[e].completion.valid & !engines[e].match.valid
+    & !engines[e].match.valid & !engines[e].completion_next.valid
   ==>
   var o: output_r;
   begin
@@ -1137,6 +1224,24 @@ ruleset e: engine_t do
 
   -- completion to the flow context
 
+  rule "engine raises a completion that has waited"
+    engines[e].completion.valid & !engines[e].completion.raised
+    & engines[e].completion.wait = 0
+  ==>
+  begin
+    Present(e);
+  end;
+
+  rule "engine moves its completion queue up"
+    !engines[e].completion.valid & engines[e].completion_next.valid
+  ==>
+  begin
+    engines[e].completion := engines[e].completion_next;
+    undefine engines[e].completion_next;
+    engines[e].completion_next.valid := false;
+    Present(e);
+  end;
+
   -- Completions are taken in the order in which they were raised, because a
   -- handed-off successor can end before its predecessor's completion is
   -- taken. The tracker's count falls only when a completion is written, so
@@ -1144,10 +1249,13 @@ ruleset e: engine_t do
   -- already taken shows a later in-order cell, whose completion writes the
   -- state.
   rule "flow context takes completion"
-    engines[e].completion.valid & done_order[0] = e
+    engines[e].completion.valid & engines[e].completion.raised
+    & done_order[0] = e
   ==>
   var f: flow_t;
   begin
+    assert !EarlierHeld(engines[e].completion.flow,
+                        engines[e].completion.first) "completion taken ahead of an earlier-ended completion of its flow";
     for i: engine_t do
       if i + 1 < done_count then
         done_order[i] := done_order[i + 1];
@@ -1561,6 +1669,7 @@ begin
     engines[e].second.valid := false;
     engines[e].third.valid := false;
     engines[e].completion.valid := false;
+    engines[e].completion_next.valid := false;
     engines[e].queued.valid := false;
     engines[e].early.valid := false;
     engines[e].match.valid := false;
@@ -1631,6 +1740,28 @@ cover "completion waits behind the head while a later cell of its flow waits for
         & engines[o].active.from = e
         & cells[engines[o].active.cell].flow = engines[e].queued.flow
       endexists
+  endexists;
+
+cover "end broadcast while the engine's last completion waits for the flow context"
+  exists e: engine_t do
+    engines[e].completion.valid & engines[e].completion_next.valid
+  endexists;
+
+cover "completion queue moves up"
+  exists e: engine_t do
+    !engines[e].completion.valid & engines[e].completion_next.valid
+  endexists;
+
+cover "handed-off completion waits while its predecessor's completion is unraised"
+  exists e: engine_t do
+    engines[e].completion.valid & engines[e].completion.wait > 0
+    & ((engines[engines[e].completion.pred].completion.valid
+        & !engines[engines[e].completion.pred].completion.raised
+        & engines[engines[e].completion.pred].completion.flow
+          = engines[e].completion.flow)
+       | (engines[engines[e].completion.pred].completion_next.valid
+          & engines[engines[e].completion.pred].completion_next.flow
+            = engines[e].completion.flow))
   endexists;
 
 cover "successor chained on an idle owner"
