@@ -37,6 +37,8 @@ const
   HAND_SHORT: 8;
   CALM: 2;
   SPACING: 4;
+  COMPLETIONS: 2;
+  OUTSIDE: 7;
   SOURCES: ENGINES + 2;
   WRONG: 16;
   LATE: 4;
@@ -65,6 +67,7 @@ type
   since_t: 1..LATE;
   calm_t: 0..CALM;
   quiet_t: 1..SPACING;
+  wait_t: 0..COMPLETIONS;
   arrival_t: 0..ARRIVALS;
 
   stage_t: enum {STAGE_NEW, STAGE_QUEUED, STAGE_PIPE, STAGE_READY,
@@ -125,16 +128,23 @@ type
     state: state_t;
   end;
 
+  -- An entry of the completion queue. A handed-off cell's entry waits for
+  -- that many raises of its predecessor's engine (pred). The count kept is
+  -- the one after this cycle's raises, so it is zero in the cycle in which
+  -- the entry can be raised.
   completion_r: record
     valid: boolean;
+    raised: boolean;
     flow: flow_t;
     trk: track_t;
     first: seq_t;
     state: state_t;
+    handed: boolean;
+    pred: engine_t;
+    wait: wait_t;
   end;
 
-  -- results of an in-order cell, the head of the output queue or the entry
-  -- behind it
+  -- results of an in-order cell that ended while the head was held
   output_r: record
     valid: boolean;
     flow: flow_t;
@@ -145,6 +155,8 @@ type
     matched: boolean;
     match: seq_t;
     epoch: epoch_t;
+    handed: boolean;
+    pred: engine_t;
   end;
 
   early_r: record
@@ -171,10 +183,12 @@ type
 
   -- addr: the macro address the engine keeps, which a chained cell starts
   -- from; owner and owner_trk: the tracker entry of the engine's last cell
-  -- when that cell was in order; completion, match and finish come from the
-  -- head of the output queue and queued is the entry behind it; calm: cycles
-  -- in a row with the entry behind the head or the record output free;
-  -- quiet: cycles since the engine's last cell end
+  -- when that cell was in order; match and finish come from the head of the
+  -- output queue and queued is the entry behind it; completion is the head
+  -- of the completion queue, raised to the flow context, and completion_next
+  -- the entry behind it; calm: cycles in a row with the entry behind the
+  -- head or the record output free; quiet: cycles since the engine's last
+  -- cell end
   engine_r: record
     desc: work_r;
     active: work_r;
@@ -183,6 +197,7 @@ type
     finish: broadcast_r;
     handoff: broadcast_r;
     completion: completion_r;
+    completion_next: completion_r;
     queued: output_r;
     early: early_r;
     match: match_r;
@@ -336,12 +351,18 @@ type
     age_count: 0..SOURCES;
     fifo_full: boolean;
 
+    -- cycles of the run in which the flow-context port served an engine
+    -- outside the model
+    outside: 0..OUTSIDE;
+
     -- reference values
     true_expect: array [flow_t] of seq_t;
     scanned: array [flow_t] of seq_t;
     since: array [flow_t] of since_t;
     last_match: array [flow_t] of -1..SPACE-1;
   end;
+
+  raises_t: array [engine_t] of boolean;
 
   view_r: record
     expect: seq_t;
@@ -708,6 +729,8 @@ begin
   return s.engines[e].owner & s.engines[e].owner_trk = t;
 end;
 
+-- The idle flag leaves out the entry behind the completion queue's head,
+-- which is alone only in the cycle in which the queue moves up.
 function OutputsHeld(e: engine_t): boolean;
 begin
   return s.engines[e].completion.valid | s.engines[e].queued.valid
@@ -1123,22 +1146,84 @@ begin
   endfor;
 end;
 
--- The head of the output queue raises the completion and the match and
--- puts the end state on the engine's end bus.
-procedure Lead(var n: system_r; e: engine_t; o: output_r);
+-- completions that the engine holds and has not raised
+function Unraised(e: engine_t): wait_t;
+var k: wait_t;
+begin
+  k := 0;
+  if s.engines[e].completion.valid & !s.engines[e].completion.raised then
+    k := k + 1;
+  endif;
+  if s.engines[e].completion_next.valid then
+    k := k + 1;
+  endif;
+  return k;
+end;
+
+-- The head of the completion queue is raised once it waits for no raise,
+-- and takes its place in the flow context's age order.
+procedure Present(var n: system_r; e: engine_t; var raised: raises_t);
+begin
+  if n.engines[e].completion.wait = 0 then
+    n.engines[e].completion.raised := true;
+    n.done_order[n.done_count] := e;
+    n.done_count := n.done_count + 1;
+    raised[e] := true;
+  endif;
+end;
+
+-- An entry that waits counts the raises of its predecessor's engine in the
+-- cycle in which they show.
+procedure CountRaises(var n: system_r; raised: raises_t);
+begin
+  for e: engine_t do
+    if n.engines[e].completion.valid & n.engines[e].completion.wait > 0
+       & raised[n.engines[e].completion.pred] then
+      n.engines[e].completion.wait := n.engines[e].completion.wait - 1;
+    endif;
+    if n.engines[e].completion_next.valid
+       & n.engines[e].completion_next.wait > 0
+       & raised[n.engines[e].completion_next.pred] then
+      n.engines[e].completion_next.wait := n.engines[e].completion_next.wait - 1;
+    endif;
+  endfor;
+end;
+
+-- The head of the output queue raises the match, puts the end state on the
+-- engine's end bus and hands the completion to the completion queue. A
+-- handed-off cell's completion counts the completions that its
+-- predecessor's engine holds unraised at that moment.
+procedure Lead(var n: system_r; e: engine_t; o: output_r;
+               var raised: raises_t);
+var q: completion_r;
 begin
   n.since[o.flow] := 1;
   n.engines[e].finish.valid := true;
   n.engines[e].finish.flow := o.flow;
   n.engines[e].finish.last := o.last;
   n.engines[e].finish.state := o.state;
-  n.engines[e].completion.valid := true;
-  n.engines[e].completion.flow := o.flow;
-  n.engines[e].completion.trk := o.trk;
-  n.engines[e].completion.first := o.first;
-  n.engines[e].completion.state := o.state;
-  n.done_order[n.done_count] := e;
-  n.done_count := n.done_count + 1;
+
+  undefine q;
+  q.valid := true;
+  q.raised := false;
+  q.flow := o.flow;
+  q.trk := o.trk;
+  q.first := o.first;
+  q.state := o.state;
+  q.handed := o.handed;
+  q.wait := 0;
+  if o.handed then
+    q.pred := o.pred;
+    q.wait := Unraised(o.pred);
+  endif;
+  assert !s.engines[e].completion_next.valid "output head loaded while the completion queue was full";
+  if s.engines[e].completion.valid then
+    n.engines[e].completion_next := q;
+  else
+    n.engines[e].completion := q;
+    Present(n, e, raised);
+  endif;
+
   if o.matched then
     n.engines[e].match.valid := true;
     n.engines[e].match.flow := o.flow;
@@ -1148,7 +1233,7 @@ begin
   endif;
 end;
 
-procedure Engine(var n: system_r; e: engine_t);
+procedure Engine(var n: system_r; e: engine_t; var raised: raises_t);
 var w: work_r;
 var d: work_r;
 var c: cell_t;
@@ -1175,11 +1260,26 @@ begin
     endif;
   endif;
 
-  -- The entry behind the head is raised in the cycle after the head has
-  -- left, which the match output and the completion take have just done.
-  head_free := !n.engines[e].completion.valid & !n.engines[e].match.valid;
+  -- completion queue, which moves up in the cycle after a take
+  if n.engines[e].completion.valid then
+    if !n.engines[e].completion.raised then
+      Present(n, e, raised);
+    endif;
+  elsif !s.engines[e].completion.valid
+        & s.engines[e].completion_next.valid then
+    n.engines[e].completion := s.engines[e].completion_next;
+    undefine n.engines[e].completion_next;
+    n.engines[e].completion_next.valid := false;
+    Present(n, e, raised);
+  endif;
+
+  -- The head is free once its match has left and the completion queue has
+  -- room, both on the registers, so the entry behind it moves up in the
+  -- cycle after the match output takes the match.
+  head_free := !s.engines[e].match.valid
+               & !s.engines[e].completion_next.valid;
   if head_free & s.engines[e].queued.valid then
-    Lead(n, e, s.engines[e].queued);
+    Lead(n, e, s.engines[e].queued, raised);
     undefine n.engines[e].queued;
     n.engines[e].queued.valid := false;
     head_free := false;
@@ -1241,8 +1341,12 @@ begin
             o.match := w.match;
           endif;
           o.epoch := s.cells[c].epoch;
+          o.handed := w.start = FROM_HANDOFF;
+          if o.handed then
+            o.pred := w.from;
+          endif;
           if head_free then
-            Lead(n, e, o);
+            Lead(n, e, o, raised);
           else
             n.engines[e].queued := o;
           endif;
@@ -2098,13 +2202,32 @@ begin
   return 0;
 end;
 
--- The engine sees its completion taken in the same cycle, before its output
--- queue moves.
-procedure TakeCompletion(var n: system_r);
+-- a completion of the flow that ended before the one given and is still
+-- held by an engine
+function EarlierHeld(f: flow_t; first: seq_t): boolean;
+begin
+  return exists e: engine_t do
+           (s.engines[e].completion.valid
+            & s.engines[e].completion.flow = f
+            & Offset(f, s.engines[e].completion.first) < Offset(f, first))
+           | (s.engines[e].completion_next.valid
+              & s.engines[e].completion_next.flow = f
+              & Offset(f, s.engines[e].completion_next.first)
+                < Offset(f, first))
+           | (s.engines[e].queued.valid & s.engines[e].queued.flow = f
+              & Offset(f, s.engines[e].queued.first) < Offset(f, first))
+         endexists;
+end;
+
+-- The take clears the head of the engine's completion queue, and the entry
+-- behind it moves up in the next cycle.
+procedure TakeCompletion(var n: system_r; outside: boolean);
 var e: engine_t;
 begin
-  if GrantKind() = 2 then
+  if GrantKind() = 2 & !outside then
     e := s.done_order[0];
+    assert !EarlierHeld(s.engines[e].completion.flow,
+                        s.engines[e].completion.first) "completion taken ahead of an earlier-ended completion of its flow";
     undefine n.engines[e].completion;
     n.engines[e].completion.valid := false;
     for i: engine_t do
@@ -2117,16 +2240,26 @@ begin
   endif;
 end;
 
-procedure Grant(var n: system_r);
+procedure Grant(var n: system_r; outside: boolean);
 var e: engine_t;
 var retry: cell_ref_t;
+var kind: 0..3;
 begin
   n.stage_w := s.stage_c;
   n.stage_c := s.stage_m;
   undefine n.stage_m;
   n.stage_m.valid := false;
 
-  switch GrantKind()
+  -- An older completion of an engine outside the model takes the port, on
+  -- a word of its own. The model's two engines alone never keep a
+  -- completion from the port for long enough to fill a completion queue.
+  kind := GrantKind();
+  if outside then
+    n.outside := s.outside + 1;
+    kind := 0;
+  endif;
+
+  switch kind
   case 1:
     n.stage_m.valid := true;
     n.stage_m.flow := s.resolve.flow;
@@ -2239,13 +2372,24 @@ begin
   endif;
 end;
 
+-- An engine outside the model may take the port from a completion seven
+-- times a run, and only in runs with one word for each flow and while a
+-- cell sits in an engine, to keep the run time.
+function OutsideMay(): boolean;
+begin
+  return !s.shared & s.outside < OUTSIDE & GrantKind() = 2
+         & exists e: engine_t do s.engines[e].active.valid endexists;
+end;
+
 -- one clock cycle
 
-ruleset arrival: arrival_t; take: boolean do
+ruleset arrival: arrival_t; take: boolean; outside: boolean do
   rule "clock"
     (arrival = 0 | CanArrive()) & (!take | s.fifo_full)
+    & (!outside | OutsideMay())
   ==>
   var n: system_r;
+  var raised: raises_t;
   begin
     n := s;
     CheckHandoffs();
@@ -2260,10 +2404,14 @@ ruleset arrival: arrival_t; take: boolean do
     endfor;
 
     MatchOutput(n, take);
-    TakeCompletion(n);
+    TakeCompletion(n, outside);
     for e: engine_t do
-      Engine(n, e);
+      raised[e] := false;
     endfor;
+    for e: engine_t do
+      Engine(n, e, raised);
+    endfor;
+    CountRaises(n, raised);
     IssueLoad(n);
     Unpark(n);
     StageW(n);
@@ -2272,7 +2420,7 @@ ruleset arrival: arrival_t; take: boolean do
     Resolve(n);
     ResolveStart(n);
     IssuePick(n);
-    Grant(n);
+    Grant(n, outside);
     Config(n);
     Arrive(n, arrival);
     FreeTrackers(n);
@@ -2391,6 +2539,35 @@ cover "completion waits behind the head while a later cell of its flow waits for
 
 cover "completion waits behind the head"
   exists e: engine_t do s.engines[e].queued.valid endexists;
+
+cover "end broadcast while the engine's last completion waits for the flow context"
+  exists e: engine_t do
+    s.engines[e].finish.valid & s.engines[e].completion_next.valid
+  endexists;
+
+cover "completion queue moves up"
+  exists e: engine_t do
+    !s.engines[e].completion.valid & s.engines[e].completion_next.valid
+  endexists;
+
+cover "handed-off completion waits for a raise of its predecessor's engine"
+  exists e: engine_t do
+    (s.engines[e].completion.valid & s.engines[e].completion.wait > 0)
+    | (s.engines[e].completion_next.valid
+       & s.engines[e].completion_next.wait > 0)
+  endexists;
+
+cover "handed-off completion waits while its predecessor's completion is unraised"
+  exists e: engine_t do
+    s.engines[e].completion.valid & s.engines[e].completion.wait > 0
+    & ((s.engines[s.engines[e].completion.pred].completion.valid
+        & !s.engines[s.engines[e].completion.pred].completion.raised
+        & s.engines[s.engines[e].completion.pred].completion.flow
+          = s.engines[e].completion.flow)
+       | (s.engines[s.engines[e].completion.pred].completion_next.valid
+          & s.engines[s.engines[e].completion.pred].completion_next.flow
+            = s.engines[e].completion.flow))
+  endexists;
 
 cover "successor chained on an idle owner"
   exists e: engine_t do
@@ -2533,6 +2710,7 @@ begin
     s.engines[e].finish.valid := false;
     s.engines[e].handoff.valid := false;
     s.engines[e].completion.valid := false;
+    s.engines[e].completion_next.valid := false;
     s.engines[e].queued.valid := false;
     s.engines[e].early.valid := false;
     s.engines[e].match.valid := false;
@@ -2551,6 +2729,7 @@ begin
   s.response.valid := false;
   s.age_count := 0;
   s.fifo_full := full;
+  s.outside := 0;
 end;
 
 -- Every run ends drained and starts again, so a state in which the clock
