@@ -729,12 +729,11 @@ begin
   return s.engines[e].owner & s.engines[e].owner_trk = t;
 end;
 
--- The idle flag leaves out the entry behind the completion queue's head,
--- which is alone only in the cycle in which the queue moves up.
 function OutputsHeld(e: engine_t): boolean;
 begin
-  return s.engines[e].completion.valid | s.engines[e].queued.valid
-         | s.engines[e].early.valid | s.engines[e].match.valid;
+  return s.engines[e].completion.valid | s.engines[e].completion_next.valid
+         | s.engines[e].queued.valid | s.engines[e].early.valid
+         | s.engines[e].match.valid;
 end;
 
 function Rested(e: engine_t): boolean;
