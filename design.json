@@ -49,7 +49,7 @@
       "+test=config +stall +seed=3",
       "+test=handoff",
       "+test=handoff_busy+handoff_full +ev_locked",
-      "+test=far_record",
+      "+test=far_record+completion_order",
       "+test=pressure",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+8",
       "+test=reset_both+reset_ev",

@@ -2010,7 +2010,9 @@ busy), ``test=handoff_full`` (runs of ten short cells while every engine is
 busy, with ``+ev_locked``, which runs ``ev_clk`` at the core period with a
 fixed phase so that the pairs are timed at the port with no crossing
 allowance), ``test=far_record`` (in-order cells beside a record at the far edge of
-the window), ``test=pressure``, ``test=reset_core``, ``test=reset_ev`` and
+the window), ``test=completion_order`` (handoff successors that end
+while their predecessors' completions wait unraised, run after
+``far_record``), ``test=pressure``, ``test=reset_core``, ``test=reset_ev`` and
 ``test=reset_both``, each with its case files in tests/cases. A run can play
 several cases in turn, each after the first from a reset of both sides. Each reset is
 tested alone in mid-traffic, with an access in the first cycle after it ends,

@@ -1426,6 +1426,44 @@ def engines7_full_case():
     return full_handoff_case("engines7_full", 0x7E03, [200 + 5 * number for number in range(7)], 33)
 
 
+def completion_order_case():
+    # Handoff successors whose predecessors' completions wait unraised. Cells
+    # of flows 124 and 126 share a context word, and the flow context takes a
+    # dispatch to the oldest completion's word first, so a stream of them
+    # holds that completion and every one behind it. Each round ends with
+    # cells of flow 126 alone and flow reads, so a late completion of 124 or
+    # 127 that was taken out of order leaves a stale state or sequence that
+    # the reads show. The seed puts such cells on engines 1 and 4.
+    seed = 0x1BBC
+    busy = [200 + 5 * number for number in range(4)]
+    blockers = [124, 126]
+    victim = 127
+    flows = busy + blockers + [victim]
+    builder = start_busy_case("completion_order", seed, flows, keep_clear_and_match_automaton)
+    rng = builder.random
+    for _ in range(24):
+        loaded = busy[:rng.randint(0, 4)]
+        for number, flow in enumerate(loaded * 2):
+            builder.send(flow, bytes([KEEP_BYTE]) * 64, idle=200 if number == 0 else 0)
+        before = rng.randint(0, 24)
+        after = rng.randint(2, 30)
+        for number in range(before):
+            builder.send(blockers[number % 2], bytes([KEEP_BYTE]) * rng.randint(1, 8),
+                         idle=200 if number == 0 and not loaded else 0)
+        cells = rng.randint(2, 3)
+        for number in range(cells):
+            length = rng.randint(8, 48) if number < cells - 1 else rng.randint(1, 3)
+            end = rng.choice((CLEAR_BYTE, MATCH_BYTE))
+            builder.send(victim, bytes([KEEP_BYTE]) * (length - 1) + bytes([end]),
+                         idle=rng.randint(0, 40) if number == 0 and before else 0)
+        for number in range(after):
+            flow = blockers[number % 2] if number < after - 6 else blockers[1]
+            builder.send(flow, bytes([KEEP_BYTE]) * (rng.randint(1, 8) - 1) + bytes([rng.choice((CLEAR_BYTE, MATCH_BYTE))]))
+        for flow in blockers + [victim]:
+            builder.flow_read(flow)
+    return end_busy_case(builder, flows, seed)
+
+
 def far_record_case():
     # An early record at the far edge of the window starts 80 bytes before E
     # modulo 32,768, so the block number of its start (bits 14:6) names one
@@ -1760,6 +1798,7 @@ CASES = [
     handoff_case,
     handoff_busy_case,
     handoff_full_case,
+    completion_order_case,
     far_record_case,
     engines7_case,
     engines7_busy_case,
