@@ -15,45 +15,45 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit 6047660. It differs from the last laid-out RTL
-(c8f0118) by the mends of the plan review's DR-18 to DR-27 and by timing
-restructuring of the flow context, the descriptor queue's head and the
-record-port arbiter, which leaves the bench group's figures unchanged. The
-rows marked with a bench test come from the RTL of 6047660; coverage, mutants
-and the four-state check from local CI on the RTL of e0dba74, which differs
-only in the flow context's space register; the models' from that of
-8d92b6c. The current RTL is not laid out yet: its placement (route-21) is
-the latest result, and the rows marked route-10, route-11, eco900-r10 or
-eco900-r11 come from the layout of the RTL of c8f0118 and do not describe
-the current netlist. The picture above is route-10's final database. The
-block is not signed off.
+The RTL is that of commit 20b486f. It differs from the last laid-out RTL
+(c8f0118) by the mends of the plan review's DR-18 to DR-28, among them the
+engines' completion queue (DR-28), and by timing restructuring of the flow
+context, the descriptor queue's head and the record-port arbiter. The rows
+marked with a bench test come from the RTL of 20b486f, coverage, mutants and
+the four-state check from local CI at CIHEAD (the same RTL), and the models'
+from the RTL of 20b486f. The current RTL is not laid out yet. Its layout
+(route-22) was in the tree stage's timing repair when this README was
+written, and the rows marked route-10, route-11, eco900-r10 or eco900-r11
+come from the layout of the RTL of c8f0118 and do not describe the current
+netlist. The picture above is route-10's final database. The block is not
+signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 6047660 |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=far_record`, `make engines7`, RTL of 6047660 |
-| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 6047660 |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 6047660; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI, RTL of e0dba74 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI, RTL of e0dba74 |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 20b486f |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). With all seven engines busy, 1 of 297 pairs starts 5 cycles after its predecessor (DR-29, open). Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, `make engines7-all-busy`, RTL of 20b486f |
+| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 20b486f |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 20b486f; route-10 |
+| coverage | 90% of lines and branches | CICOV | sign-off `--only` in CI at CIHEAD |
+| mutants caught | 85% of 30, 70% of 20 in control | CIMUT | sign-off `--only` in CI at CIHEAD |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 124,267 at synthesis; 110,751 standard cells in route-10's final database | route-21 synthesis, RTL of 6047660; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 126,160 at synthesis; 110,751 standard cells in route-10's final database | route-22 synthesis, RTL of 20b486f; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS | sign-off, route-10 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass on the RTL of e0dba74; `make signoff` runs it on each grade's final netlist | own check on the RTL; Four-state simulation on netlists |
+| four-state reset | no control output unknown after reset | pass on the RTL (CI at CIHEAD); no final netlist of the current RTL exists yet, and `make signoff` runs the check on each grade's final netlist | own check on the RTL |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-10; eco900-r11 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
 | DRC, LVS, routing | clean | DRC, LVS and routing checks pass at both grades | sign-off, route-10 and eco900-r11 |
 | 900 MHz after ECO | met at sign-off, at most 3% of the instances of the base that the round starts from | setup +2.3 ps at SS, hold +7.6 ps, 823 changed instances by sign-off's count of the cap of 3,322 (3% of route-10's 110,751) | eco900-r11, sign-off |
-| sign-off | SIGNOFF PASS | on the RTL before the mends: 870 MHz SIGNOFF OPEN with `--record` and SIGNOFF FAIL with `--release`, only the mutants failing (route-10 and route-11); 900 MHz SIGNOFF OPEN with `--record`, only the mutants open (eco900-r11). The mended RTL has no sign-off yet | route-10; route-11; eco900-r11 |
+| sign-off | SIGNOFF PASS | not signed off. On the RTL before the mends: 870 MHz SIGNOFF OPEN with `--record` and SIGNOFF FAIL with `--release`, only the mutants failing (route-10 and route-11); 900 MHz SIGNOFF OPEN with `--record`, only the mutants open (eco900-r11). The mended RTL has no layout and no sign-off yet | route-10; route-11; eco900-r11 |
 
 ## Where things are
 
@@ -90,6 +90,7 @@ KLayout, Python 3 and, for `make model`, rumur.
     make signoff-900             # the round, the signoff command on the 900 MHz configuration and our own checks
     make eco900-selftest         # the rounds' own checks on bad input
     make engines7                # the bench built with NUM_ENGINES = 7, on the early-record streams
+    make engines7-all-busy       # the same build on the handoff with all seven engines busy (a listed miss, outside CI)
     make model                   # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
@@ -100,8 +101,7 @@ that the 900 MHz limits are still what the locked file gives, beside the flow th
 database it then runs `signoff run --early` and the floorplan and scan check
 side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
 clone into an empty build folder with an empty HOME, `.ci/run` passed at
-e0dba74 (7 passed, 0 failed) beside a placement run, with 39.2 s of bench
-simulation.
+CIHEAD (CIRES) beside a layout run, with CISIM of bench simulation.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
@@ -123,13 +123,14 @@ Every miss below stands in `signoff/pending` with its figure.
   sign-off or own check on a final netlist exists for it, and the 900 MHz
   round must run again on its base, with the cap at 3% of that base (the
   configuration's cap is checked against the count that the round wrote
-  before its sign-off). Route-21 (RTL of 6047660) placed at -82.8 ps and
-  TNS -6,207.5 ps, the worst paths ending at the flow-context macros'
-  address and the descriptor queue's head. Its tree stage was still in the
-  timing repair when this README was written, at about -57 ps over 1,912
-  endpoints, the worst of them clock-gate enables, the dispatcher's tag
-  queues and the flow-context macro's address (run table; Placement trials
-  of the completion pick and the descriptor queue).
+  before its sign-off). Route-22 (RTL of 20b486f) synthesized to 126,160
+  cells and placed at -139.3 ps and TNS -46,665.0 ps, the worst paths in the
+  configuration read and from the dispatcher's W stage into its tracker and
+  park store. Route-22a, on the RTL before the idle fix of the completion
+  queue (one term), placed at -59.0 ps and TNS -4,062.9 ps, so the placement
+  of the dispatcher and the flow context still varies by tens of picoseconds
+  between runs of nearly the same netlist. TREEFIG (run table; Placement
+  trials of the completion pick and the descriptor queue).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
@@ -146,6 +147,21 @@ Every miss below stands in `signoff/pending` with its figure.
 - Size (pending row `size_target`): 124,267 cells at synthesis on the RTL
   of 6047660, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
+- Handoff with all seven engines busy (pending row `handoff_all_busy_7`,
+  plan review DR-29): `make engines7-all-busy` fails. In 1 of 297 pairs the
+  successor starts its first lookup 5 cycles after its predecessor's last
+  (limit 4), and the two records are written to the match FIFO 9 core
+  cycles apart (limit 8). The successor was parked, and the park store
+  releases one cell every two cycles, oldest first, so it left after two
+  busy flows' parked cells (Handoff beside every engine busy, section The
+  seven-engine miss). Not mended. With eight engines the same case passes.
+- Protocol models: `make model` fails. The message model passes with every
+  cover reached (7,620,639 states), including a handed-off completion that
+  waits for its predecessor's engine, and it fails in 21 s when that wait
+  is removed. The pipeline model finds no error in 6,415,705 states, but it
+  never reaches its two covers of such a wait, because the cut-down model
+  cannot hold the flow context's port long enough, so the wait is checked
+  cycle by cycle only by the bench (`test=completion_order`).
 - Five mutants survive on the RTL of e0dba74 (3 over all modules, 2 in
   control): a stuck record handshake of one engine, a stuck age compare of
   the pool's free pick, a stuck bank-free decode, an inverted retire-count
