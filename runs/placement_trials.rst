@@ -1,7 +1,7 @@
 Placement trials of the completion pick and the descriptor queue
 ================================================================
 
-Runs route-16 to route-21, each from a clean checkout into an empty build
+Runs route-16 to route-22, each from a clean checkout into an empty build
 folder, synthesis to detailed placement at 7 or 8 threads, read at the slow
 corner with placement parasitics. The groups below count the failing
 endpoints (one path each) by the first two levels of the start and end
@@ -147,3 +147,33 @@ next valid bits, M's modify flag and the granted operation's own::
 The worst paths now end at the flow-context macros' address (through the
 grant and the read-address select) and at the descriptor queue's head (its
 pop), each within about 7% of the period; the rest is within 31 ps.
+
+Its tree stage was in the timing repair at about -57 ps over 1,912
+endpoints when the machine was replaced. Route-21r, the same RTL from a
+clean checkout on the new machine, placed with the same figures.
+
+Route-22 (20b486f)
+------------------
+
+The engines now hand each completion to a queue of its own (plan review
+DR-28). Route-22a, on 52e4934, placed at -59.0 ps and TNS -4,062.9 ps, its
+worst path from the dispatcher's tag-queue head through the flow context's
+skip test into the descriptor queue's head. Route-22 differs from it by one
+term of the engines' idle flag and placed 80 ps worse::
+
+    GROUP     7   -139.3 u_config.word_pick -> u_config.response
+    GROUP   115    -91.0 u_dispatch.dw_flow -> u_dispatch.tracker.tail
+    GROUP     8    -86.9 u_resolve.walk_ptr -> u_resolve.list_stale
+    GROUP   120    -85.8 u_dispatch.dw_flow -> u_dispatch.tracker.head
+    GROUP    21    -77.2 g_engine.u_engine.cmp_valid -> u_flow_ctx.skip_ok
+    GROUP   160    -75.7 u_dispatch.dw_flow -> u_dispatch.park.link
+    wns max -139.3
+    tns max -46665.0
+
+The units' centres moved by less than 8 um between route-21r and route-22
+(the dispatcher at 110 um and the flow context at 82 um from the west edge,
+each spread over about 95 and 80 um of standard deviation across the die),
+so the spread of the dispatcher's W stage into its 24 tracker and 32 park
+entries, and of the configuration read, decides the slack, and it moves by
+tens of picoseconds between runs. Holding those units together, or cutting
+the W stage's fan-out in the RTL, is the next work on the placement.

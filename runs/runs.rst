@@ -587,7 +587,43 @@ macro model and are estimates.
      - not run
      - not run
      - 35.7% utilization reported by global placement
-     - the flow context's grant no longer sets the placed slack; this placement goes on to the tree stage (Placement trials of the completion pick and the descriptor queue)
+     - the flow context's grant no longer sets the placed slack; its tree stage was in the timing repair at about -57 ps over 1,912 endpoints when its machine was replaced, and it was not continued (Placement trials of the completion pick and the descriptor queue)
+   * - route-21r
+     - 68957f1 (RTL of 6047660)
+     - clean checkout on a new machine, synthesis to detailed placement at 7 threads
+     - 124,267
+     - not read
+     - -82.8 after detailed placement, the same paths as route-21
+     - -6,207.5
+     - not run
+     - not run
+     - not run
+     - not read
+     - repeats route-21 exactly on the new machine, in 27 minutes from a clean checkout
+   * - route-22a
+     - 52e4934
+     - clean checkout, synthesis to detailed placement at 10 threads, then the tree stage, stopped in its timing repair
+     - not read
+     - not read
+     - -59.0 after detailed placement (the dispatcher's tag-queue head ``inorder_head`` through the flow context's skip test into ``u_ingress.head``); the tree stage's repair started at -215.4 over 1,776 endpoints, clock-gate enables first
+     - -4,062.9
+     - not run
+     - not run
+     - not run
+     - not read
+     - the RTL's completion queue had an idle flag that left out its second entry, so the run was stopped and route-22 started from the mended RTL
+   * - route-22
+     - 20b486f
+     - clean checkout, synthesis to detailed placement at 10 threads, then the tree stage at 8
+     - 126,160
+     - not read
+     - -139.3 after detailed placement (``u_config.word_pick`` to ``u_config.response``; the dispatcher's W stage ``dw_flow`` into its tracker and park store at -91.0); TREEROW
+     - -46,665.0
+     - not run
+     - not run
+     - not run
+     - 55% utilization reported after placement
+     - one term of RTL away from route-22a, and 80 ps worse after placement, so the placement of the dispatcher and the flow context still varies between runs of nearly the same netlist
    * - stock-synthesis
      - near ba5f868
      - detailed placement
