@@ -170,8 +170,9 @@ term of the engines' idle flag and placed 80 ps worse::
     wns max -139.3
     tns max -46665.0
 
-The units' centres moved by less than 8 um between route-21r and route-22
-(the dispatcher at 110 um and the flow context at 82 um from the west edge,
+The centres of the dispatcher, the flow context, the ingress, the
+configuration unit and resolve moved by less than 8 um between route-21r and
+route-22 (the dispatcher at 110 um and the flow context at 82 um from the west edge,
 each spread over about 95 and 80 um of standard deviation across the die),
 so the spread of the dispatcher's W stage into its 24 tracker and 32 park
 entries, and of the configuration read, decides the slack, and it moves by
