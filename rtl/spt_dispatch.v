@@ -1035,6 +1035,7 @@ module spt_dispatch #(
     // within a few cycles.
     reg [TRACK-1:0] unpark_ready;
     reg [4:0]       unpark_trk;
+    reg [4:0]       unpark_short_trk;
 
     always @(*) begin : parked_owners
         integer j, k;
@@ -1056,6 +1057,7 @@ module spt_dispatch #(
         integer i, k;
 
         unpark_trk = 5'd0;
+        unpark_short_trk = 5'd0;
         for (k = TRACK - 1; k >= 0; k = k - 1) begin
             unpark_ready[k] = tk_parked[k] && unpark_free[k];
             for (i = 0; i < POOL; i = i + 1) begin
@@ -1066,8 +1068,17 @@ module spt_dispatch #(
             if (unpark_ready[k]) begin
                 unpark_trk = k[4:0];
             end
+            if (unpark_ready[k] && tk_pred_short[k]) begin
+                unpark_short_trk = k[4:0];
+            end
         end
     end
+
+    // A flow whose last issued cell is short goes first, because its
+    // successor must start within four cycles of that cell's end, while a
+    // successor of a long cell has the rest of that cell to arrive.
+    wire       unpark_short = |(unpark_ready & tk_pred_short);
+    wire [4:0] unpark_take = unpark_short ? unpark_short_trk : unpark_trk;
 
     assign unpark_pick = !u_valid && |unpark_ready && (pool_free_count > {1'b0, pool_claim});
 
@@ -1081,9 +1092,9 @@ module spt_dispatch #(
 
     always @(posedge clk) begin
         if (unpark_pick) begin
-            u_trk <= unpark_trk;
-            u_ptr <= tk_park_head[unpark_trk*5 +: 5];
-            u_flow <= tk_flow[unpark_trk*10 +: 10];
+            u_trk <= unpark_take;
+            u_ptr <= tk_park_head[unpark_take*5 +: 5];
+            u_flow <= tk_flow[unpark_take*10 +: 10];
         end
     end
 
