@@ -171,11 +171,6 @@ early: $(RESULTS)/3_3_place_gp.odb
 engines7:
 	scripts/engines7.sh $(CURDIR)/rtl build/engines7
 
-# Handoff with all seven engines busy, a listed miss kept out of CI
-.PHONY: engines7-all-busy
-engines7-all-busy:
-	scripts/engines7.sh --all-busy $(CURDIR)/rtl build/engines7_all_busy
-
 # Rounds of the 900 MHz timing ECO
 # Rules name them in their prerequisites, which make expands as it reads.
 ECO900_ROUNDS := 1

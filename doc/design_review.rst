@@ -221,10 +221,10 @@ models.
      - seven engines all busy, a short successor parked behind its flow's
        waiting cell leaves the park store after other flows' parked cells and
        starts its first lookup 5 cycles after its predecessor's last
-     - none yet: the park store releases one cell every two cycles, oldest
+     - the park store releases the flows whose last issued cell is short
        first
      - medium
-     - ``make engines7-all-busy`` (fails)
+     - ``make engines7`` (``engines7_full``)
 
 Findings
 --------
@@ -482,8 +482,9 @@ reach the flow context in the order its cells ended.
 cell was parked, because its flow already had a cell waiting in the pool,
 and the park store released it five cycles after the predecessor's cell had
 issued, behind the parked cells of two busy flows. Its first lookup came 5
-cycles after its predecessor's last. No fix is made yet, and the case stays
-as a listed miss.
+cycles after its predecessor's last. *Fix:* the park store releases first the
+flows whose last issued cell is short, and every successor of the case then
+starts within four cycles.
 
 The rest of the plan was checked and found sound: the next-state loop (about
 0.35 ns of logic and wire against 0.78 ns at 900 MHz), the handoff at t+3,

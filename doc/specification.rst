@@ -349,7 +349,10 @@ cell waiting in the pool, in its park list or on its way back to the pool, so
 among new cells the pool of 8 holds at most one waiting in-order cell of a
 flow. The park list of a flow hangs off its tracker entry, in a store of 32
 entries. When the flow has no cell waiting in the pool, the head of its list
-moves into the pool, one flow every other cycle. A successor of a long cell
+moves into the pool, one flow every other cycle. Flows whose last issued cell
+is short (8 bytes or less) go first, because their successor must start within
+four cycles of that cell's end, and among them, and then among the rest, the
+lowest tracker entry goes first. A successor of a long cell
 also parks while its owner has no room, and the head of a flow's list stays
 parked while the flow's last issued cell is long and its owner has no room,
 since in the pool it could only wait for that room. The owner of a flow with

@@ -1,14 +1,8 @@
 #!/bin/bash
 # Seven-engine build of the bench, run on the engines7 case from several power-up states
-# and on the engines7_busy case once, or with --all-busy on the engines7_full case alone
-# usage: scripts/engines7.sh [--all-busy] [RTL_DIR [BUILD_DIR]]
+# and on the engines7_busy and engines7_full cases once
+# usage: scripts/engines7.sh [RTL_DIR [BUILD_DIR]]
 set -u
-
-all_busy=0
-if [ "${1:-}" = "--all-busy" ]; then
-    all_busy=1
-    shift
-fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
@@ -48,22 +42,6 @@ if [ "$engines" != 7 ]; then
     exit 1
 fi
 
-# Handoff with all seven engines busy
-# The probes time each pair at the lookups and the match FIFO, and the locked
-# event clock times it at the port with no crossing allowance.
-if [ $all_busy = 1 ]; then
-    log="$build/run.full.log"
-    timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test=engines7_full +ev_locked +period_ns=1.149 > "$log" 2>&1
-    status=$?
-    grep "^probed pairs:\|^timed cells:" "$log"
-    if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
-        echo "PASS: seven engines, all engines busy"
-        exit 0
-    fi
-    echo "FAIL: seven engines, all engines busy (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
-    exit 1
-fi
-
 # Runs
 # The hang depends on the state at power-up, so the case runs from all zeros
 # and from seven random states. The bench's own watchdog ends a hung run, and
@@ -100,9 +78,24 @@ else
     busy=1
 fi
 
-if [ $failed -ne 0 ] || [ $busy -ne 0 ]; then
-    echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, the busy-engine case $([ $busy -eq 0 ] && echo passed || echo failed), logs in $build"
+# Handoff with all seven engines busy
+# The probes time each pair at the lookups and the match FIFO, and the locked
+# event clock times it at the port with no crossing allowance.
+log="$build/run.full.log"
+timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test=engines7_full +ev_locked +period_ns=1.149 > "$log" 2>&1
+status=$?
+grep "^probed pairs:\|^timed cells:" "$log"
+if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
+    echo "all engines busy: pass"
+    full=0
+else
+    echo "all engines busy: FAIL (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
+    full=1
+fi
+
+if [ $failed -ne 0 ] || [ $busy -ne 0 ] || [ $full -ne 0 ]; then
+    echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, the busy-engine case $([ $busy -eq 0 ] && echo passed || echo failed), the all-busy case $([ $full -eq 0 ] && echo passed || echo failed), logs in $build"
     exit 1
 fi
-echo "PASS: seven engines, 8 of 8 power-ups and the busy-engine case"
+echo "PASS: seven engines, 8 of 8 power-ups, the busy-engine case and the all-busy case"
 exit 0
