@@ -15,25 +15,26 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit 20b486f. It differs from the last laid-out RTL
-(c8f0118) by the mends of the plan review's DR-18 to DR-28, among them the
-engines' completion queue (DR-28), and by timing restructuring of the flow
+The RTL is that of commit 7e78650. It differs from the last laid-out RTL
+(c8f0118) by the mends of the plan review's DR-18 to DR-29, among them the
+engines' completion queue (DR-28) and the park store's release order
+(DR-29), and by timing restructuring of the flow
 context, the descriptor queue's head and the record-port arbiter. The rows
-marked with a bench test come from the RTL of 20b486f, coverage, mutants and
+marked with a bench test come from the RTL of 7e78650, coverage, mutants and
 the four-state check from local CI at CIHEAD (the same RTL), and the models'
-from the RTL of 20b486f. The current RTL is not laid out yet. Its layout
-(route-22) was in the tree stage's timing repair when this README was
-written, and the rows marked route-10, route-11, eco900-r10 or eco900-r11
+from the RTL of 20b486f, which differs only in the park store's release
+order. The current RTL is not laid out yet. The layout of 20b486f (route-22)
+was in the tree stage's timing repair when this README was written, and the rows marked route-10, route-11, eco900-r10 or eco900-r11
 come from the layout of the RTL of c8f0118 and do not describe the current
 netlist. The picture above is route-10's final database. The block is not
 signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 20b486f |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). With all seven engines busy, 1 of 297 pairs starts 5 cycles after its predecessor (DR-29, open). Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, `make engines7-all-busy`, RTL of 20b486f |
-| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, and the busy-engine case | `make engines7`, RTL of 20b486f |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 20b486f; route-10 |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 7e78650 |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). 0 of 297 such pairs with all seven engines busy, timed also at the lookups and the match FIFO. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, RTL of 7e78650 |
+| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, the busy-engine case and the all-busy case | `make engines7`, RTL of 7e78650 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 7e78650; route-10 |
 | coverage | 90% of lines and branches | CICOV | sign-off `--only` in CI at CIHEAD |
 | mutants caught | 85% of 30, 70% of 20 in control | CIMUT | sign-off `--only` in CI at CIHEAD |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
@@ -90,7 +91,6 @@ KLayout, Python 3 and, for `make model`, rumur.
     make signoff-900             # the round, the signoff command on the 900 MHz configuration and our own checks
     make eco900-selftest         # the rounds' own checks on bad input
     make engines7                # the bench built with NUM_ENGINES = 7, on the early-record streams
-    make engines7-all-busy       # the same build on the handoff with all seven engines busy (a listed miss, outside CI)
     make model                   # the Murphi models (outside CI)
     python3 model/gen_cases.py   # regenerate tests/cases/
 
@@ -147,14 +147,6 @@ Every miss below stands in `signoff/pending` with its figure.
 - Size (pending row `size_target`): 124,267 cells at synthesis on the RTL
   of 6047660, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
-- Handoff with all seven engines busy (pending row `handoff_all_busy_7`,
-  plan review DR-29): `make engines7-all-busy` fails. In 1 of 297 pairs the
-  successor starts its first lookup 5 cycles after its predecessor's last
-  (limit 4), and the two records are written to the match FIFO 9 core
-  cycles apart (limit 8). The successor was parked, and the park store
-  releases one cell every two cycles, oldest first, so it left after two
-  busy flows' parked cells (Handoff beside every engine busy, section The
-  seven-engine miss). Not mended. With eight engines the same case passes.
 - Protocol models: `make model` fails. The message model passes with every
   cover reached (7,620,639 states), including a handed-off completion that
   waits for its predecessor's engine, and it fails in 21 s when that wait
