@@ -4,11 +4,11 @@ Handoff beside every engine busy, bench runs
 With every engine ending cells, a short cell of one flow could leave its
 record and end broadcast a cycle or more late, because both waited behind the
 completion of the cell before it on the same engine. The engine's output
-queue was mended at 52e4934 (with the idle fix of 20b486f). The new cases
-``handoff_full`` (eight engines, in the sign-off bench) and ``engines7_full``
-(seven engines, ``make engines7-all-busy``) time every pair. The
-seven-engine case still fails, for a second cause in the park store that is
-not mended.
+queue was mended at 52e4934 (with the idle fix of 20b486f). With seven
+engines a second cause remained in the park store's release order, mended
+at 7e78650. The new cases ``handoff_full`` (eight engines, in the sign-off
+bench) and ``engines7_full`` (seven engines, in ``make engines7``) time every
+pair.
 
 Cases
 -----
@@ -51,28 +51,33 @@ Before and after
    * - run
      - RTL of 68957f1
      - RTL of 20b486f
+     - RTL of 7e78650
    * - ``handoff_full`` at the port, ``+ev_locked``
      - 1 of 1,710 pairs late (3-byte cell after a 6-byte cell, records 7
        core cycles apart against 6)
      - 0 of 1,710
+     - 0 of 1,710
    * - ``handoff_full``, probe build (FIFO writes, lookups)
      - 1 FIFO spacing over L + 3, 0 late lookups
+     - 0 and 0
      - 0 and 0
    * - ``engines7_full``, probe build
      - 1 late first lookup (5 cycles after, limit 4), 1 FIFO spacing of 9
        against 8
      - the same pair, unchanged
+     - 0 of 297, also at the port with ``+ev_locked``
    * - sign-off bench
      - 15 of 16 items (``handoff_busy+handoff_full`` fails)
      - 16 of 16, 40 to 42 s of simulation
+     - 16 of 16
 
 The other figures are unchanged: 8,000 bytes per 1,000 cycles, the
 handoff means 4.00, 4.04 and 3.96 core cycles with eight engines and 3.96,
 4.04 and 3.96 with seven, and ``make engines7`` passes from 8 power-up
 states.
 
-The seven-engine miss
----------------------
+The seven-engine cause
+----------------------
 
 A debug build traced the late pair of ``engines7_full``. All of flow 125's
 cells chained on engine 2. Its 3-byte cell started at cycle 4500 and retired
@@ -82,13 +87,18 @@ because a flow keeps at most one waiting cell in the pool. The park store
 releases one cell every two cycles, oldest first, and it released the parked
 cells of flows 205 and 220 at 4494 and 4496 before flow 125's at 4498. The
 pool had 5 to 7 free entries the whole time, so the limit is the unpark
-rate and its order, not the pool's size. It is listed as
-``handoff_all_busy_7`` in signoff/pending.
+rate and its order, not the pool's size. The park store now releases first
+the flows whose last issued cell is short (8 bytes or less), whose
+successors must start within four cycles, and the case passes.
 
 Not checked
 -----------
 
 - The eight-engine probe build has no script of its own. It was compiled by
   hand with ``-Itb/probes`` for the runs above.
+- The protocol models do not hold the park store's release order, and the
+  pipeline model does not reach a handed-off completion that waits (its two
+  covers of it are missed). ``test=completion_order`` reaches that wait in
+  the bench, and it fails on the two mutants that remove it.
 - No seed of ``handoff_full`` was found whose late lookup shows at the port
   before the locked clock was added, so the case relies on ``+ev_locked``.
