@@ -65,33 +65,31 @@ for seed in 0 1 2 3 4 5 6 7; do
     fi
 done
 
-# Handoff with six engines busy
-log="$build/run.busy.log"
-timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test=engines7_busy +period_ns=1.149 > "$log" 2>&1
-status=$?
-grep "^[0-9]* back-to-back pairs with" "$log"
-if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
-    echo "busy engines: pass"
-    busy=0
-else
-    echo "busy engines: FAIL (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
-    busy=1
-fi
+# Handoff cases, each run once
+# Prints the case's timing lines and its verdict, and returns 1 if it failed.
+run_case() {
+    local label=$1 case_name=$2 lines=$3
+    shift 3
+    local log="$build/run.$case_name.log"
+    timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test="$case_name" "$@" +period_ns=1.149 > "$log" 2>&1
+    local status=$?
+    grep "$lines" "$log"
+    if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
+        echo "$label: pass"
+        return 0
+    fi
+    echo "$label: FAIL (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
+    return 1
+}
 
-# Handoff with all seven engines busy
-# The probes time each pair at the lookups and the match FIFO, and the locked
-# event clock times it at the port with no crossing allowance.
-log="$build/run.full.log"
-timeout 600 "$build/obj/bench" +verilator+rand+reset+0 +test=engines7_full +ev_locked +period_ns=1.149 > "$log" 2>&1
-status=$?
-grep "^probed pairs:\|^timed cells:" "$log"
-if [ $status -eq 0 ] && tail -n 8 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
-    echo "all engines busy: pass"
-    full=0
-else
-    echo "all engines busy: FAIL (exit $status): $(grep -m1 "BENCH FAIL" "$log" || tail -n 1 "$log")"
-    full=1
-fi
+# Six engines busy, then all seven
+# In the second case the probes time each pair at the lookups and the match
+# FIFO, and the locked event clock times it at the port with no crossing
+# allowance.
+run_case "busy engines" engines7_busy "^[0-9]* back-to-back pairs with"
+busy=$?
+run_case "all engines busy" engines7_full "^probed pairs:\|^timed cells:" +ev_locked
+full=$?
 
 if [ $failed -ne 0 ] || [ $busy -ne 0 ] || [ $full -ne 0 ]; then
     echo "FAIL: $failed of 8 power-ups of the seven-engine bench failed, the busy-engine case $([ $busy -eq 0 ] && echo passed || echo failed), the all-busy case $([ $full -eq 0 ] && echo passed || echo failed), logs in $build"
