@@ -1,7 +1,7 @@
 Placement trials of the completion pick and the descriptor queue
 ================================================================
 
-Runs route-16 to route-22, each from a clean checkout into an empty build
+Runs route-16 to route-23, each from a clean checkout into an empty build
 folder, synthesis to detailed placement at 7 or 8 threads, read at the slow
 corner with placement parasitics. The groups below count the failing
 endpoints (one path each) by the first two levels of the start and end
@@ -178,3 +178,29 @@ so the spread of the dispatcher's W stage into its 24 tracker and 32 park
 entries, and of the configuration read, decides the slack, and it moves by
 tens of picoseconds between runs. Holding those units together, or cutting
 the W stage's fan-out in the RTL, is the next work on the placement.
+
+Route-22's tree stage started its timing repair at -215.4 ps over 1,932
+endpoints, clock-gate enables of the dispatcher's park store and of the
+tree's gate clones first, and reached -65.9 ps after 1,200 passes in 80
+minutes at 8 threads, the last 370 of them stalled at the dispatcher's
+tag-queue head. It was stopped for route-23.
+
+Route-23 (7e78650)
+------------------
+
+The park store releases first the flows whose last issued cell is short
+(plan review DR-29)::
+
+    GROUP     6   -100.2 u_config.word_pick -> u_config.response
+    GROUP     1    -53.3 u_flow_ctx.m_clash_word -> u_flow_ctx.seq_ram
+    GROUP     4    -45.3 g_engine.u_engine.rec_valid -> u_resolve.record_ram
+    GROUP     5    -33.1 u_flow_ctx.m_clash_word -> u_flow_ctx.state_ram
+    GROUP    37    -30.2 u_dispatch.dw_flow -> u_dispatch.tracker.head
+    GROUP    27    -23.8 u_dispatch.dw_flow -> u_dispatch.tracker.parked
+    wns max -100.2
+    tns max -1991.05
+
+Every group but the configuration read (6 endpoints) is within 5% of the
+period, and the dispatcher's W stage, at -91.0 ps in route-22, is at -30.2
+ps. The configuration read was -130.2 ps in route-17 and -139.3 ps in
+route-22, so it is the next path to shorten in the RTL.

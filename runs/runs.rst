@@ -614,16 +614,28 @@ macro model and are estimates.
      - the RTL's completion queue had an idle flag that left out its second entry, so the run was stopped and route-22 started from the mended RTL
    * - route-22
      - 20b486f
-     - clean checkout, synthesis to detailed placement at 10 threads, then the tree stage at 8
+     - clean checkout, synthesis to detailed placement at 10 threads, then the tree stage at 8, stopped in its timing repair
      - 126,160
      - not read
-     - -139.3 after detailed placement (``u_config.word_pick`` to ``u_config.response``; the dispatcher's W stage ``dw_flow`` into its tracker and park store at -91.0); TREEROW
+     - -139.3 after detailed placement (``u_config.word_pick`` to ``u_config.response``; the dispatcher's W stage ``dw_flow`` into its tracker and park store at -91.0); the tree stage's repair went from -215.4 over 1,932 endpoints (clock-gate enables first) to -65.9 after 1,200 passes in 80 minutes, stalled at ``u_dispatch.engine_queue[7].inorder_head`` for the last 370
      - -46,665.0
      - not run
      - not run
      - not run
      - 55% utilization reported after placement
-     - one term of RTL away from route-22a, and 80 ps worse after placement, so the placement of the dispatcher and the flow context still varies between runs of nearly the same netlist
+     - one term of RTL away from route-22a, and 80 ps worse after placement, so the placement of the dispatcher and the flow context still varies between runs of nearly the same netlist; stopped for route-23
+   * - route-23
+     - 7e78650
+     - clean checkout, synthesis to detailed placement at 6 threads, then the tree stage at 14
+     - 126,422
+     - not read
+     - -100.2 after detailed placement (``u_config.word_pick`` to ``u_config.response``, 6 endpoints); -53.3 from ``u_flow_ctx.m_clash_word`` through the grant to the flow-context macro's address, the dispatcher's W stage at -30.2
+     - -1,991.1
+     - not run
+     - not run
+     - not run
+     - not read
+     - the best placed TNS of the mended RTL; only the configuration read is beyond 5% of the period, and the tree stage was in progress when recorded
    * - stock-synthesis
      - near ba5f868
      - detailed placement
