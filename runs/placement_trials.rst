@@ -181,8 +181,8 @@ the W stage's fan-out in the RTL, is the next work on the placement.
 
 Route-22's tree stage started its timing repair at -215.4 ps over 1,932
 endpoints, clock-gate enables of the dispatcher's park store and of the
-tree's gate clones first, and reached -65.9 ps after 1,200 passes in 80
-minutes at 8 threads, the last 370 of them stalled at the dispatcher's
+tree's gate clones first, and reached -65.9 ps after 1,200 passes in about
+75 minutes at 8 threads, the last 370 of them stalled at the dispatcher's
 tag-queue head. It was stopped for route-23.
 
 Route-23 (7e78650)

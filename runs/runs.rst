@@ -617,7 +617,7 @@ macro model and are estimates.
      - clean checkout, synthesis to detailed placement at 10 threads, then the tree stage at 8, stopped in its timing repair
      - 126,160
      - not read
-     - -139.3 after detailed placement (``u_config.word_pick`` to ``u_config.response``; the dispatcher's W stage ``dw_flow`` into its tracker and park store at -91.0); the tree stage's repair went from -215.4 over 1,932 endpoints (clock-gate enables first) to -65.9 after 1,200 passes in 80 minutes, stalled at ``u_dispatch.engine_queue[7].inorder_head`` for the last 370
+     - -139.3 after detailed placement (``u_config.word_pick`` to ``u_config.response``; the dispatcher's W stage ``dw_flow`` into its tracker and park store at -91.0); the tree stage's repair went from -215.4 over 1,932 endpoints (clock-gate enables first) to -65.9 after 1,200 passes in about 75 minutes, stalled at ``u_dispatch.engine_queue[7].inorder_head`` for the last 370
      - -46,665.0
      - not run
      - not run

@@ -134,7 +134,7 @@ Every miss below stands in `signoff/pending` with its figure.
   dispatcher and the flow context still varies by tens of picoseconds
   between runs of nearly the same netlist. Route-22's tree stage repair went
   from -215.4 ps over 1,932 endpoints (clock-gate enables first) to -65.9 ps
-  in 1,200 passes and 80 minutes, stalled at the dispatcher's tag-queue head
+  in 1,200 passes and about 75 minutes, stalled at the dispatcher's tag-queue head
   for its last 370, and was stopped for route-23 (run table; Placement
   trials of the completion pick and the descriptor queue).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
