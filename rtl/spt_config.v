@@ -143,7 +143,17 @@ module spt_config #(
     localparam [3:0] ENGINE_COUNT = NUM_ENGINES;
 
     wire table_engine_ok = {1'b0, index[10:8]} < ENGINE_COUNT;
-    wire table_valid = tr_valid[index[10:8]];
+    reg  table_valid;
+
+    // The picked word is registered at its engine, so the response waits a
+    // cycle after the row is read.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_valid <= 1'b0;
+        end else begin
+            table_valid <= (state == TABLE_WAIT) && tr_valid[index[10:8]];
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -319,7 +329,10 @@ module spt_config #(
     // Row read
     // The word and engine selects are decoded into flops, because index and
     // step would otherwise fan out to every bit of eight rows from the macro
-    // outputs. Both stay unchanged from the read to the response.
+    // outputs. Both stay unchanged from the read to the response. Each
+    // engine's word is picked and registered next to its macro, and the
+    // words are ORed into the response in the next cycle, because the rows
+    // come from across the die.
     reg  [7:0]             word_pick;
     reg  [NUM_ENGINES-1:0] engine_pick;
     reg  [31:0]            table_word;
@@ -341,6 +354,8 @@ module spt_config #(
     generate
         for (e = 0; e < NUM_ENGINES; e = e + 1) begin : g_engine
             reg [31:0] word;
+            reg [31:0] word_held;
+            wire       word_clk;
 
             always @(*) begin : pick_word
                 integer w;
@@ -351,7 +366,18 @@ module spt_config #(
                 end
             end
 
-            assign engine_word[e*32 +: 32] = {32{engine_pick[e]}} & word;
+            spt_clock_gate u_word_gate (
+                .clk         (clk),
+                .enable      (tr_valid[e]),
+                .test_enable (scan_en),
+                .gclk        (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word_held <= word;
+            end
+
+            assign engine_word[e*32 +: 32] = {32{engine_pick[e]}} & word_held;
             assign tr_en[e] = state == TABLE_READ && index[10:8] == e;
         end
     endgenerate
