@@ -1,7 +1,7 @@
 Placement trials of the completion pick and the descriptor queue
 ================================================================
 
-Runs route-16 to route-23, each from a clean checkout into an empty build
+Runs route-16 to route-24, each from a clean checkout into an empty build
 folder, synthesis to detailed placement at 7 or 8 threads, read at the slow
 corner with placement parasitics. The groups below count the failing
 endpoints (one path each) by the first two levels of the start and end
@@ -204,3 +204,26 @@ Every group but the configuration read (6 endpoints) is within 5% of the
 period, and the dispatcher's W stage, at -91.0 ps in route-22, is at -30.2
 ps. The configuration read was -130.2 ps in route-17 and -139.3 ps in
 route-22, so it is the next path to shorten in the RTL.
+
+Route-24 (e6115a5)
+------------------
+
+Each engine's picked row word is registered at its engine, and the words
+are ORed into the response a cycle later::
+
+    GROUP    56   -139.3 u_flow_ctx.m_clash_word -> u_ingress.head
+    GROUP     8   -116.6 u_flow_ctx.m_clash_word -> u_flow_ctx.seq_ram
+    GROUP    17    -84.6 g_engine.u_engine.cmp_valid -> u_flow_ctx.skip_ok
+    GROUP     8    -78.7 u_flow_ctx.m_clash_word -> u_flow_ctx.state_ram
+    GROUP    37    -60.6 u_dispatch.pool.state -> u_dispatch.engine_queue.inorder_head
+    wns max -139.3
+    tns max -14833.4
+
+The row read no longer fails, but the flow context's grant, at -53.3 ps in
+route-23, is back at -139.3 ps. Over route-21, route-22a, route-22,
+route-23 and route-24 the worst path through the grant read -82.8, -59.0,
+-37.6, -53.3 and -139.3 ps, for netlists that differ in a few hundred cells
+away from it. The grant reaches the ingress queue's pop, the dispatcher's
+tag queues and the flow-context macros in one cycle, so where the placer
+puts those three units sets the slack. Holding them together, or cutting
+the grant's reach, comes before the next layout.

@@ -626,7 +626,7 @@ macro model and are estimates.
      - one term of RTL away from route-22a, and 80 ps worse after placement, so the placement of the dispatcher and the flow context still varies between runs of nearly the same netlist; stopped for route-23
    * - route-23
      - 7e78650
-     - clean checkout, synthesis to detailed placement at 6 threads, then the tree stage at 14
+     - clean checkout, synthesis to detailed placement at 6 threads; the tree stage was started and stopped within minutes for route-24
      - 126,422
      - not read
      - -100.2 after detailed placement (``u_config.word_pick`` to ``u_config.response``, 6 endpoints); -53.3 from ``u_flow_ctx.m_clash_word`` through the grant to the flow-context macro's address, the dispatcher's W stage at -30.2
@@ -635,7 +635,19 @@ macro model and are estimates.
      - not run
      - not run
      - not read
-     - the best placed TNS of the mended RTL; only the configuration read is beyond 5% of the period, and the tree stage was in progress when recorded
+     - the best placed TNS of the mended RTL; only the configuration read is beyond 5% of the period, so the row read was registered at the engines (e6115a5)
+   * - route-24
+     - e6115a5
+     - clean checkout, synthesis to detailed placement at 8 threads, then the tree stage at 13
+     - 126,408
+     - not read
+     - -139.3 after detailed placement (``u_flow_ctx.m_clash_word`` through the grant to ``u_ingress.head``, 56 endpoints; to the flow-context macro's address at -116.6); no configuration read path fails
+     - -14,833.4
+     - not run
+     - not run
+     - not run
+     - not read
+     - the row read is off the list, and the flow context's grant, at -53.3 in route-23, is back at -139.3, so its placement decides the slack; the tree stage was in its first minutes when recorded
    * - stock-synthesis
      - near ba5f868
      - detailed placement

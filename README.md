@@ -15,40 +15,41 @@ with 13 SRAM macros.
 
 ## Targets and results
 
-The RTL is that of commit 7e78650. It differs from the last laid-out RTL
+The RTL is that of commit e6115a5. It differs from the last laid-out RTL
 (c8f0118) by the mends of the plan review's DR-18 to DR-29, among them the
 engines' completion queue (DR-28) and the park store's release order
-(DR-29), and by timing restructuring of the flow
-context, the descriptor queue's head and the record-port arbiter. The rows
-marked with a bench test come from the RTL of 7e78650, coverage, mutants and
-the four-state check from local CI at 4d6fdd9 (the same RTL), and the models'
-from the RTL of 20b486f, which differs only in the park store's release
-order. The current RTL is not laid out yet. Its layout (route-23) was in the
-tree stage when this README was written, and the rows marked route-10, route-11, eco900-r10 or eco900-r11
+(DR-29), and by timing restructuring of the flow context, the descriptor
+queue's head, the record-port arbiter and the configuration unit's row
+read. The rows marked with a bench test come from the RTL of e6115a5,
+coverage, mutants and the four-state check from local CI at e6115a5, and
+the models' from the RTL of 20b486f, which differs in the park store's
+release order and the row read, neither of which the models hold. The
+current RTL is not laid out yet. Its placement (route-24) is the latest
+result, and the rows marked route-10, route-11, eco900-r10 or eco900-r11
 come from the layout of the RTL of c8f0118 and do not describe the current
 netlist. The picture above is route-10's final database. The block is not
 signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of 7e78650 |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). 0 of 297 such pairs with all seven engines busy, timed also at the lookups and the match FIFO. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, RTL of 7e78650 |
-| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, the busy-engine case and the all-busy case | `make engines7`, RTL of 7e78650 |
-| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of 7e78650; route-10 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI at 4d6fdd9 |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI at 4d6fdd9 |
+| in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of e6115a5 |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). 0 of 297 such pairs with all seven engines busy, timed also at the lookups and the match FIFO. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, RTL of e6115a5 |
+| seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, the busy-engine case and the all-busy case | `make engines7`, RTL of e6115a5 |
+| bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of e6115a5; route-10 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI at e6115a5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | sign-off `--only` in CI at e6115a5 |
 | equivalence | final netlist equal to synthesis and RTL | pass, 6 of 6 items, against the RTL of c8f0118 | sign-off, route-10 |
 | crossings, structure, constraints | every crossing listed, no bad structure, all constrained | pass; the crossing's exceptions now end on its own pins, so `scan_en`'s paths into the event side keep setup and hold in shift mode | sign-off, route-10; FIFO crossing exceptions in shift mode |
 | setup at SS, 870 MHz | 0 at sign-off | pass, worst +9.1 ps | sign-off, route-10 |
 | hold at every corner, both modes | 0 at sign-off | pass, worst +9.8 ps at FF | sign-off, route-10 |
-| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 126,422 at synthesis; 110,751 standard cells in route-10's final database | route-23 synthesis, RTL of 7e78650; route-10 |
+| size as placed | about 50,000 cells (the specification's estimate), corrected to about 100,000 after the first synthesis | 126,408 at synthesis; 110,751 standard cells in route-10's final database | route-24 synthesis, RTL of e6115a5; route-10 |
 | utilization, aspect | 52%, about 1.6:1 | 52.7%, 371.5 x 232.2 um core (1.600:1) | own check, route-10 |
 | SLVT share | at most 35% of cells | 6.9%; 7.6% at 900 MHz | own check, route-10; eco900-r10 |
 | clock insertion, skew | at most 350 ps and 80 ps at every corner | `core_clk` 322.1 to 411.5 ps and 89.4 ps at SS, 203.1 to 290.1 ps and 86.9 ps at FF; `ev_clk` within both | own check, route-10 |
 | clock-pin slew | at most 60 ps at TT (sign-off) | pass | sign-off, route-10 |
 | slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass; worst slew 281.5 ps of 320 at SS | sign-off, route-10 |
 | scan chains | about 2,000 flops at most, one clock each | 10 chains of at most 1,812; shift simulation passes on all | own check, route-10 |
-| four-state reset | no control output unknown after reset | pass on the RTL (CI at 4d6fdd9); no final netlist of the current RTL exists yet, and `make signoff` runs the check on each grade's final netlist | own check on the RTL |
+| four-state reset | no control output unknown after reset | pass on the RTL (CI at e6115a5); no final netlist of the current RTL exists yet, and `make signoff` runs the check on each grade's final netlist | own check on the RTL |
 | static IR drop | at most 3% per rail | 2.59% (VSS), 2.01% (VDD); 2.66% and 2.07% at 900 MHz (eco900-r9) | sign-off, route-10; eco900-r9 |
 | power | (reported) | 134.8 mW on the workload at TT; 136.7 mW at 900 MHz | sign-off, route-10; eco900-r11 |
 | signal layers | M1 to M7 | M2 to M7, no net above M7 | sign-off routing, route-10 |
@@ -101,7 +102,8 @@ that the 900 MHz limits are still what the locked file gives, beside the flow th
 database it then runs `signoff run --early` and the floorplan and scan check
 side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
 clone into an empty build folder with an empty HOME, `.ci/run` passed at
-4d6fdd9 (7 passed, 0 failed, in 27 minutes) beside a layout run, with 29.6 s of bench simulation.
+e6115a5 (7 passed, 0 failed, in about 28 minutes) beside a layout run, with 23.8 s of bench
+simulation.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
@@ -123,20 +125,22 @@ Every miss below stands in `signoff/pending` with its figure.
   sign-off or own check on a final netlist exists for it, and the 900 MHz
   round must run again on its base, with the cap at 3% of that base (the
   configuration's cap is checked against the count that the round wrote
-  before its sign-off). Route-23 (RTL of 7e78650) synthesized to 126,422
-  cells and placed at -100.2 ps and TNS -1,991.1 ps. Its worst paths are
-  the configuration unit's read (`u_config.word_pick` to
-  `u_config.response`, 6 endpoints), which is not reworked, and the flow
-  context's grant into its macros' address at -53.3 ps. Its tree stage was
-  started and was in progress when this README was written. Route-22 (RTL
-  of 20b486f) placed at -139.3 ps and TNS -46,665.0 ps, and route-22a, one
-  term of RTL away, at -59.0 ps and TNS -4,062.9 ps, so the placement of the
-  dispatcher and the flow context still varies by tens of picoseconds
-  between runs of nearly the same netlist. Route-22's tree stage repair went
-  from -215.4 ps over 1,932 endpoints (clock-gate enables first) to -65.9 ps
-  in 1,200 passes and about 75 minutes, stalled at the dispatcher's tag-queue head
-  for its last 370, and was stopped for route-23 (run table; Placement
-  trials of the completion pick and the descriptor queue).
+  before its sign-off). Route-24 (RTL of e6115a5) synthesized to 126,408
+  cells and placed at -139.3 ps and TNS -14,833.4 ps, the worst paths from
+  the flow context's copy of M's word (`m_clash_word`) through the grant to
+  the descriptor queue's head and the flow-context macros' address. Its
+  tree stage had started when this README was written. The same grant path
+  read -53.3 ps in route-23 (RTL of 7e78650, -100.2 ps and TNS -1,991.1 ps,
+  where only the configuration read, since registered at the engines, was
+  worse) and route-22a and route-22 of nearly the same netlist read -59.0
+  and -139.3 ps, so the placement of the flow context, the ingress and the
+  dispatcher decides tens of picoseconds from run to run. Holding those
+  units together, or cutting the grant's reach in the RTL, comes before the
+  next layout. Route-22's tree stage repair went from -215.4 ps over 1,932
+  endpoints (clock-gate enables first) to -65.9 ps in 1,200 passes and about
+  75 minutes, stalled at the dispatcher's tag-queue head for its last 370
+  (run table; Placement trials of the completion pick and the descriptor
+  queue).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
@@ -160,7 +164,7 @@ Every miss below stands in `signoff/pending` with its figure.
   never reaches its two covers of such a wait, because the cut-down model
   cannot hold the flow context's port long enough, so the wait is checked
   cycle by cycle only by the bench (`test=completion_order`).
-- Five mutants survive on the RTL of 7e78650 (3 over all modules, 2 in
+- Five mutants survive on the RTL of e6115a5 (3 over all modules, 2 in
   control): a stuck record handshake of one engine, a stuck age compare in
   the pool's free pick, a stuck slot decode of the configuration unit's
   frees in bank 1, an inverted retire-count bit of one engine's handle and a
@@ -184,8 +188,8 @@ Every miss below stands in `signoff/pending` with its figure.
   engines' sequence registers in the northeast set the clock insertion; a
   predecessor that is third on its engine can keep an empty engine waiting
   for a handoff longer than the 16 lookups of rule 2 (engine time, not the
-  limit); and the bench's runs took 29.6 s of simulation in local CI at
-  4d6fdd9, against 35.0 to 39.8 s before and the 40 s past which the
+  limit); and the bench's runs took 23.8 s of simulation in local CI at
+  e6115a5 (29.6 s at 4d6fdd9), against 35.0 to 39.8 s before and the 40 s past which the
   signoff command notes that gate-level simulation and mutants slow down.
 - The row-read bus carries all eight 256-bit rows from the engine columns to
   the configuration unit; it costs wires, not function.
