@@ -225,5 +225,17 @@ route-23 and route-24 the worst path through the grant read -82.8, -59.0,
 -37.6, -53.3 and -139.3 ps, for netlists that differ in a few hundred cells
 away from it. The grant reaches the ingress queue's pop, the dispatcher's
 tag queues and the flow-context macros in one cycle, so where the placer
-puts those three units sets the slack. Holding them together, or cutting
-the grant's reach, comes before the next layout.
+puts those three units sets the slack.
+
+Route-24's worst path shows where the time goes. ``m_clash_word`` (placed
+at x = 92 um) drives buffers east to x = 330 um, where the compare with
+one engine's completion flow sits beside that engine, and the result comes
+back west through the completion pick and grant (x = 105 um) to the
+descriptor queue's head (x = 67 um): two crossings of about 240 um, about
+300 ps of the path in buffers and wire. In runs where the compare lands
+near the flow context, the engine's flow crosses instead, in the cycle
+before. Since the engines' completions no longer hold back the end
+broadcast (DR-28), a register stage for each engine's completion at the
+flow context would cost only completion latency and would take the
+crossing out of the grant. That, or holding the units together, comes
+before the next layout.

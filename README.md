@@ -134,9 +134,12 @@ Every miss below stands in `signoff/pending` with its figure.
   where only the configuration read, since registered at the engines, was
   worse) and route-22a and route-22 of nearly the same netlist read -59.0
   and -139.3 ps, so the placement of the flow context, the ingress and the
-  dispatcher decides tens of picoseconds from run to run. Holding those
-  units together, or cutting the grant's reach in the RTL, comes before the
-  next layout. Route-22's tree stage repair went from -215.4 ps over 1,932
+  dispatcher decides tens of picoseconds from run to run. In route-24 the
+  path crosses the die twice (about 240 um each way), from `m_clash_word`
+  to the compare with an east engine's completion flow placed beside that
+  engine and back to the grant. A register stage for each engine's
+  completion at the flow context, which now costs only completion latency,
+  or holding those units together, comes before the next layout. Route-22's tree stage repair went from -215.4 ps over 1,932
   endpoints (clock-gate enables first) to -65.9 ps in 1,200 passes and about
   75 minutes, stalled at the dispatcher's tag-queue head for its last 370
   (run table; Placement trials of the completion pick and the descriptor
