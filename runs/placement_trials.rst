@@ -231,8 +231,8 @@ Route-24's worst path shows where the time goes. ``m_clash_word`` (placed
 at x = 92 um) drives buffers east to x = 330 um, where the compare with
 one engine's completion flow sits beside that engine, and the result comes
 back west through the completion pick and grant (x = 105 um) to the
-descriptor queue's head (x = 67 um): two crossings of about 240 um, about
-300 ps of the path in buffers and wire. In runs where the compare lands
+descriptor queue's head (x = 67 um): two crossings of about 240 um, which
+take 253 ps going east and 152 ps coming back. In runs where the compare lands
 near the flow context, the engine's flow crosses instead, in the cycle
 before. Since the engines' completions no longer hold back the end
 broadcast (DR-28), a register stage for each engine's completion at the
