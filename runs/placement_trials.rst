@@ -235,7 +235,10 @@ descriptor queue's head (x = 67 um): two crossings of about 240 um, which
 take 253 ps going east and 152 ps coming back. In runs where the compare lands
 near the flow context, the engine's flow crosses instead, in the cycle
 before. Since the engines' completions no longer hold back the end
-broadcast (DR-28), a register stage for each engine's completion at the
-flow context would cost only completion latency and would take the
-crossing out of the grant. That, or holding the units together, comes
-before the next layout.
+broadcast (DR-28), we tried a register stage for each engine's completion
+at the flow context (the pick working on the completions that were
+presented and not taken in the cycle before). It was not kept: the sign-off
+bench then failed one item, a pair of ``test=handoff_full`` that was not
+taken back to back at the input (line 9023 taken at +4), so the extra cycle
+of completion latency reaches the input. Taking the crossing out of the
+grant, or holding the units together, comes before the next layout.

@@ -138,8 +138,11 @@ Every miss below stands in `signoff/pending` with its figure.
   path crosses the die twice (about 240 um each way), from `m_clash_word`
   to the compare with an east engine's completion flow placed beside that
   engine and back to the grant. A register stage for each engine's
-  completion at the flow context, which now costs only completion latency,
-  or holding those units together, comes before the next layout. Route-22's tree stage repair went from -215.4 ps over 1,932
+  completion at the flow context was tried in the RTL (not kept): the bench
+  then found one pair of `test=handoff_full` not taken back to back at the
+  input, so the stage needs more than a register. Taking the crossing out
+  of the grant, or holding those units together, comes before the next
+  layout. Route-22's tree stage repair went from -215.4 ps over 1,932
   endpoints (clock-gate enables first) to -65.9 ps in 1,200 passes and about
   75 minutes, stalled at the dispatcher's tag-queue head for its last 370
   (run table; Placement trials of the completion pick and the descriptor
