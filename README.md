@@ -33,7 +33,7 @@ signed off.
 | target | specification | measured | run |
 |---|---|---|---|
 | in-order throughput | at least 7,990 bytes per 1,000 cycles | 8,000 | bench `test=workload`, RTL of e6115a5 |
-| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines (means 4.00, 4.04 and 3.96 core cycles against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67), 0 of 72 with seven engines; 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). 0 of 297 such pairs with all seven engines busy, timed also at the lookups and the match FIFO. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, RTL of e6115a5 |
+| four-cycle handoff | a flow's next cell starts its first lookup at most 4 cycles after the previous cell's last lookup, so back-to-back records at most L + 3 core cycles apart (plus 2 `ev_clk` cycles for the crossing) | 0 late of 223 timed pairs of 1 to 64 bytes, late successors and successors on another engine; 0 of 72 pairs of 1- to 3-byte cells beside seven busy engines, timed with the event clock locked to the core clock (means 4.00, 4.00 and 4.00 core cycles against L + 3 = 4, 5 and 6), 0 of 72 with seven engines (means 3.96, 4.04 and 3.96 against L + 3 and the crossing's allowance, 4.67, 5.67 and 6.67); 0 of 234 pairs beside a record at the far edge of the window; 0 of 1,710 pairs of 1- to 8-byte cells beside eight busy engines, timed at the port with the event clock locked to the core clock (no crossing allowance). 0 of 297 such pairs with all seven engines busy, timed also at the lookups and the match FIFO. Two bursts of 32 cells of one flow: the other flows' last record 587 and 966 cycles after their first beat (limit 1,000) | bench `test=handoff`, `test=handoff_busy`, `test=handoff_full`, `test=far_record`, `make engines7`, RTL of e6115a5 |
 | seven engines | every record leaves, as with eight | early-record streams pass from 8 power-up states, the busy-engine case and the all-busy case | `make engines7`, RTL of e6115a5 |
 | bench runs | all pass, on RTL and netlists | 16 of 16 bench items; gate level: 24 of 24 on route-10 | sign-off `--only`, RTL of e6115a5; route-10 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.0% of branches, no exclusion | sign-off `--only` in CI at e6115a5 |
