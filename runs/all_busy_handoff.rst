@@ -72,9 +72,11 @@ Before and after
      - 16 of 16
 
 The other figures are unchanged: 8,000 bytes per 1,000 cycles, the
-handoff means 4.00, 4.04 and 3.96 core cycles with eight engines and 3.96,
-4.04 and 3.96 with seven, and ``make engines7`` passes from 8 power-up
-states.
+seven-engine handoff means 3.96, 4.04 and 3.96 core cycles, and ``make
+engines7`` passes from 8 power-up states. With eight engines the
+``handoff_busy`` means were 4.00, 4.04 and 3.96 at 700 MHz and read 4.00,
+4.00 and 4.00 now that the case runs with the locked event clock, against
+L + 3 with no allowance.
 
 The seven-engine cause
 ----------------------
