@@ -160,10 +160,12 @@ Every miss below stands in `signoff/pending` with its figure.
   the lines extract at 0.225 fF/um against the platform's 0.176 that the
   balance uses (Clock tree settings (cts-1), section Tree-6
   detailed-routed).
-- Size (pending row `size_target`): 124,267 cells at synthesis on the RTL
-  of 6047660, 110,751 in route-10's final database, against the specification's 50,000. Every unit
+- Size (pending row `size_target`): 126,408 cells at synthesis on the RTL
+  of e6115a5, 110,751 in route-10's final database, against the specification's 50,000. Every unit
   is at the plan's size, and the estimate was about half the count.
-- Protocol models: `make model` fails. The message model passes with every
+- Protocol models (pending row `protocol_models`): `make model` fails. The
+  models were last run on the RTL of 20b486f and do not hold the park
+  store's release order or the row read. The message model passes with every
   cover reached (7,620,639 states), including a handed-off completion that
   waits for its predecessor's engine, and it fails in 21 s when that wait
   is removed. The pipeline model finds no error in 6,415,705 states, but it
@@ -197,8 +199,10 @@ Every miss below stands in `signoff/pending` with its figure.
   limit); and the bench's runs took 23.8 s of simulation in local CI at
   e6115a5 (29.6 s at 4d6fdd9), against 35.0 to 39.8 s before and the 40 s past which the
   signoff command notes that gate-level simulation and mutants slow down.
-- The row-read bus carries all eight 256-bit rows from the engine columns to
-  the configuration unit; it costs wires, not function.
+- The row read picks each engine's 32-bit word out of its 256-bit row and
+  registers it, and route-24 placed those registers beside the transition
+  macros, so only the words travel to the configuration unit, which ORs
+  them a cycle later. The eight word-select lines still reach every macro.
 - Release 1.0 has not been made. The release run needs a layout of the
   mended RTL whose two grades read SIGNOFF OPEN with nothing but the clock
   tree and the size left, and then `make signoff SIGNOFF_FLAGS=--release`.
