@@ -423,17 +423,16 @@ from another engine's end broadcast can end while that engine still holds its
 predecessor's completion unraised. Its completion therefore counts the
 completions that the other engine holds unraised when it enters the queue, and
 it is raised only after that engine has raised as many. An engine raises its
-completions in order, so these are exactly the ones that ended before it.
+completions in order, so every one of them ended before it.
 Chained successors and cells that start from the flow context need no count.
 
-Two cycles before
-a cell's last lookup, the engine checks that the queue's second entry (or the
-record output, for an early cell) is free, and that its previous cell end was
-looked up at least two cycles earlier, and holds the byte feed there until
-both hold. Cell ends on one engine are therefore at least four cycles apart,
-which is the pace at which the slots behind a run of 1-byte cells are
-refilled and their words fetched. The stall never reaches the next-state loop
-itself.
+Two cycles before a cell's last lookup, the engine checks that the queue's
+second entry (or the record output, for an early cell) is free, and that its
+previous cell end was looked up at least two cycles earlier, and holds the byte
+feed there until both hold. Cell ends on one engine are therefore at least four
+cycles apart, which is the pace at which the slots behind a run of 1-byte cells
+are refilled and their words fetched. The stall never reaches the next-state
+loop itself.
 
 A cell-buffer read is urgent when the engine's other word entry has fewer
 than four bytes left. Urgent reads go before other reads of their bank, and
