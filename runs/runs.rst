@@ -647,7 +647,7 @@ macro model and are estimates.
      - not run
      - not run
      - not read
-     - the row read is off the list, and the flow context's grant, at -53.3 in route-23, is back at -139.3, so its placement decides the slack; the tree stage was in its first minutes when recorded
+     - the row read is off the list, and the flow context's grant, at -53.3 in route-23, is back at -139.3, so its placement decides the slack; the tree stage's repair started at -293.8 over 1,759 endpoints (the park store's clock-gate enables) and read -180.9 after 50 passes when recorded
    * - stock-synthesis
      - near ba5f868
      - detailed placement

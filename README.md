@@ -129,7 +129,9 @@ Every miss below stands in `signoff/pending` with its figure.
   cells and placed at -139.3 ps and TNS -14,833.4 ps, the worst paths from
   the flow context's copy of M's word (`m_clash_word`) through the grant to
   the descriptor queue's head and the flow-context macros' address. Its
-  tree stage had started when this README was written. The same grant path
+  tree stage's timing repair started at -293.8 ps over 1,759 endpoints (the
+  park store's clock-gate enables first) and read -180.9 ps after 50 passes
+  when this README was written. The same grant path
   read -53.3 ps in route-23 (RTL of 7e78650, -100.2 ps and TNS -1,991.1 ps,
   where only the configuration read, since registered at the engines, was
   worse) and route-22a and route-22 of nearly the same netlist read -59.0
