@@ -1,30 +1,24 @@
+# Supplies of the clock and repair buffers
+global_connect
+
 # Timing repair on global-route parasitics
-# The stock incremental repair has no bound on hold, which stalled at the
-# clock tree stage, so this hook repairs setup and then a bounded hold pass,
-# and routes the changed nets again.
-estimate_parasitics -global_routing
-
-# Wide nets and the cells on them are held for the repair, so that neither
-# the repair nor the legalizer changes them and no wide net is routed again
-# incrementally. With wide lines, the incremental route stopped with an edge
-# usage of 65,535 (GRT-0228) otherwise.
-set block [ord::get_db_block]
-set locked {}
-set wide_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    $net setDoNotTouch 1
-    lappend wide_nets $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# The repair reads the global routes' parasitics back from SPEF over
+# placement parasitics, so that it never routes incrementally. Edge usage
+# below zero (GRT-0228, GRT-0229) has stopped this stage twice, once inside
+# the repair's incremental routing. The nets that the repair changes are
+# estimated from placement, and every net is routed again once the repair
+# is done.
+set spef $::env(RESULTS_DIR)/5_1_grt_estimate.spef
+estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
-utl::info FLW 980 "[llength $wide_nets] wide nets and [llength $locked] cells on them held for the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-global_route -start_incremental
+# The stock repair has no bound on hold, which stalled at the clock tree
+# stage, so the hold pass here is bounded.
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_iterations 3000
@@ -39,14 +33,11 @@ if {[catch {detailed_placement -max_displacement {40 90}} message]} {
     write_db $::env(RESULTS_DIR)/5_1_grt_unlegalized.odb
     error $message
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach net $wide_nets {
-    $net setDoNotTouch 0
-}
 global_connect
+
+# Route of the repaired netlist
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
