@@ -67,8 +67,8 @@ Not done
 --------
 
 The change is timed only on the placed database with ideal clocks. The next
-whole sign-off reads 352 excepted endpoints where runs/signoff.csv holds 560
-(route-10), so its check ``record`` needs the new figure recorded.
+whole sign-off should read 352 excepted endpoints where route-10's read 560,
+and it records its figures with ``--record``.
 
 In the flow
 -----------

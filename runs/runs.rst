@@ -648,6 +648,42 @@ macro model and are estimates.
      - not run
      - not read
      - the row read is off the list, and the flow context's grant, at -53.3 in route-23, is back at -139.3, so its placement decides the slack; the tree stage's repair started at -293.8 over 1,759 endpoints (the park store's clock-gate enables) and read -180.9 after 50 passes when recorded
+   * - route-25
+     - e6115a5
+     - clean checkout of d2cdbfd, synthesis to detailed placement and the tree stage at 8 threads, stopped in the tree stage's setup repair
+     - 126,408
+     - not read
+     - -139.3 after detailed placement, as route-24; the tree stage's repair went from -293.8 over 1,759 endpoints to -38.5 (``u_flow_ctx.seq_ram.macro/addr_in[7]``) after 891 passes and stood there after 1,120 passes and about three hours
+     - -11,572.0 at the tree stage's last record
+     - not run
+     - not run
+     - not run
+     - not read
+     - the tree stage's setup repair takes hours on this placement; the global-route stage of a clean ``make signoff`` of the same commit stopped with GRT-0229, and the repair hook no longer routes incrementally (Global-route stage of the RTL of e6115a5)
+   * - route-26
+     - e6115a5
+     - route-25's placement, the tree stage with ``-max_passes 400`` on its setup repair, stopped in that repair
+     - 126,408
+     - not read
+     - -78.4 after 910 passes, the same passes as route-25 up to pass 400
+     - -28,642.8
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``-max_passes`` limits the passes for each endpoint and does not bound the repair (Global-route stage of the RTL of e6115a5)
+   * - route-27
+     - e6115a5
+     - route-25's placement, the tree stage with ``-max_iterations 100`` on its setup repair, stopped in that repair
+     - 126,408
+     - not read
+     - -121.2 after 768 passes
+     - -38,022.0
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``-max_iterations`` does not bound the repair either (Global-route stage of the RTL of e6115a5)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -711,7 +747,8 @@ Coverage, reset checks and four-state simulation, Four-state simulation on
 netlists, FIFO crossing exceptions in shift mode, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,
 Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
-place-fanout-2), RTL freeze, and Netlist freeze. From cts-1 on, timing is
+place-fanout-2), RTL freeze, Netlist freeze, and Global-route stage of the
+RTL of e6115a5 (route-25 to route-28). From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
 
 Route-7, route-8 and the tree trials were built from the RTL of c8f0118,

@@ -1,0 +1,77 @@
+Global-route stage of the RTL of e6115a5 (route-25 to route-28)
+================================================================
+
+A clean ``make signoff`` of d2cdbfd (RTL of e6115a5) stopped in the base's
+global-route stage on two machines, so neither grade reached sign-off::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (393, 205) usage=65535 limit=3400
+    Error: global_route.tcl, 121 GRT-0229
+    make[2]: *** [Makefile:549: do-5_1_grt] Error 1
+
+Line 121 of the flow's stage script is the call of the whole stage, so the
+error can come from the first route, from our repair hook
+(``flow/route_repair.tcl``) or from the stage's empty incremental block
+before the hook. A usage of 65,535 is minus one in the router's 16-bit edge
+count: more usage was taken off that edge than had been put on it. The
+gcell is about 0.54 um, so the edge lies near (212, 111) um, in the middle of
+the core. The same error on a horizontal edge (GRT-0228) stopped the
+wide-line tree trial inside the repair's incremental routing (Clock tree
+settings, section Incremental global routing and GRT-0228). The hook then
+held wide nets and their cells for the repair, but the current tree has no
+wide net (every line is at the kit's width on M6 and M7), so that hold
+covered nothing, and every change of the repair and the legalizer was still
+routed incrementally.
+
+The mend
+--------
+
+The repair hook no longer routes incrementally. It writes the first
+route's parasitics to SPEF (one file for each corner), estimates every net
+from placement and reads the SPEF back over the estimate. The repair then
+sees global-route parasitics on every net that it leaves alone and a
+placement estimate on each net that it changes. After legalization, every
+net is routed again from scratch, and the guides are written again. The
+stage's own block of ``global_route -start_incremental`` and
+``-end_incremental`` around the power recovery still runs before the hook,
+with nothing between the two, since ``RECOVER_POWER`` is off.
+
+These steps ran clean on a small smoke design of the flow: the SPEF came out
+per corner, read back, and the repair and the second full route ran. There
+the read-back SPEF gave -827.0 ps against -849.9 ps on the router's own
+estimate, so the repair sees about 3% less delay on the worst path than the
+router's parasitics give; the stage's reports at its end are on the second
+route's own parasitics.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - route-25
+     - clean checkout of d2cdbfd, synthesis to the tree stage at 8 threads
+     - placed as route-24 (-139.3 ps); the tree stage's setup repair ran
+       from -293.8 ps over 1,759 endpoints, reached -38.5 ps (the flow
+       context's macro address) after 891 passes and stood at -38.5 ps and
+       TNS -11,572.0 ps after 1,120 passes and about three hours, still
+       running when it was stopped (the run that stopped in global route
+       got past it, so the stage does end, later)
+   * - route-26
+     - route-25's placement, the tree stage with ``-max_passes 400`` on the
+       setup repair
+     - repeated route-25's passes exactly, then went on past pass 400:
+       the option limits the passes spent on each endpoint, not the
+       repair, and with 1,759 endpoints it bounds nothing; -78.4 ps and
+       TNS -28,684.1 ps after 790 passes and two hours
+   * - route-27
+     - route-25's placement, the tree stage with ``-max_iterations 100``
+     - not a bound either: -121.2 ps and TNS -38,022.0 ps after 768 passes
+       (stopped)
+   * - route-28
+     - route-25's placement, the tree stage without its setup repair, then
+       the global-route stage with the new hook without its setup repair
+       (a probe of the stage's routing, not the flow)
+     - see below

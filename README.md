@@ -24,11 +24,14 @@ read. The rows marked with a bench test come from the RTL of e6115a5,
 coverage, mutants and the four-state check from local CI at e6115a5, and
 the models' from the RTL of 20b486f, which differs in the park store's
 release order and the row read, neither of which the models hold. The
-current RTL is not laid out yet. Its placement (route-24) is the latest
-result, and the rows marked route-10, route-11, eco900-r10 or eco900-r11
-come from the layout of the RTL of c8f0118 and do not describe the current
-netlist. The picture above is route-10's final database. The block is not
-signed off.
+current RTL has no routed database, GDS or sign-off. A clean `make signoff`
+of it stopped in the base's global-route stage, whose repair has since been
+changed and has not yet run through this design (Global-route stage of the
+RTL of e6115a5). The rows marked route-10, route-11, eco900-r10 or
+eco900-r11 come from the last finished layout, that of the RTL of c8f0118,
+and do not describe the current netlist. The picture above is route-10's
+final database. runs/signoff.csv holds only the bench figures of the RTL of
+e6115a5. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -121,34 +124,36 @@ list below says why.
 
 Every miss below stands in `signoff/pending` with its figure.
 
-- Layout of the mended RTL: none is routed yet, so no routed database, GDS,
-  sign-off or own check on a final netlist exists for it, and the 900 MHz
-  round must run again on its base, with the cap at 3% of that base (the
-  configuration's cap is checked against the count that the round wrote
-  before its sign-off). Route-24 (RTL of e6115a5) synthesized to 126,408
-  cells and placed at -139.3 ps and TNS -14,833.4 ps, the worst paths from
-  the flow context's copy of M's word (`m_clash_word`) through the grant to
-  the descriptor queue's head and the flow-context macros' address. Its
-  tree stage's timing repair started at -293.8 ps over 1,759 endpoints (the
-  park store's clock-gate enables first) and read -180.9 ps after 50 passes
-  when this README was written. The same grant path
-  read -53.3 ps in route-23 (RTL of 7e78650, -100.2 ps and TNS -1,991.1 ps,
-  where only the configuration read, since registered at the engines, was
-  worse) and route-22a and route-22 of nearly the same netlist read -59.0
-  and -139.3 ps, so the placement of the flow context, the ingress and the
-  dispatcher decides tens of picoseconds from run to run. In route-24 the
-  path crosses the die twice (about 240 um each way), from `m_clash_word`
-  to the compare with an east engine's completion flow placed beside that
-  engine and back to the grant. A register stage for each engine's
-  completion at the flow context was tried in the RTL (not kept): the bench
-  then found one pair of `test=handoff_full` not taken back to back at the
-  input, so the stage needs more than a register. Taking the crossing out
-  of the grant, or holding those units together, comes before the next
-  layout. Route-22's tree stage repair went from -215.4 ps over 1,932
-  endpoints (clock-gate enables first) to -65.9 ps in 1,200 passes and about
-  75 minutes, stalled at the dispatcher's tag-queue head for its last 370
-  (run table; Placement trials of the completion pick and the descriptor
-  queue).
+- Layout of the mended RTL (pending row `layout`): none is routed, so no
+  routed database, GDS, sign-off or own check on a final netlist exists for
+  it, and the 900 MHz round must run again on its base, with the cap at 3%
+  of that base. Route-24 and route-25 (RTL of e6115a5) synthesized to
+  126,408 cells and placed at -139.3 ps and TNS -14,833.4 ps, the worst
+  paths from the flow context's copy of M's word (`m_clash_word`) through
+  the grant to the descriptor queue's head and the flow-context macros'
+  address. The path crosses the die twice (about 240 um each way), from
+  `m_clash_word` to the compare with an east engine's completion flow and
+  back to the grant. The same grant path read -53.3 ps in route-23 (RTL of
+  7e78650), so the placement of the flow context, the ingress and the
+  dispatcher decides tens of picoseconds from run to run. A register stage
+  for each engine's completion at the flow context was tried in the RTL and
+  not kept, because the bench then found one pair of `test=handoff_full`
+  not taken back to back at the input. Taking the crossing out of the
+  grant, or holding those units together, comes before the next layout.
+- Tree-stage repair time (part of the pending row `layout`): on route-25's
+  placement the setup repair after the clock tree reached -38.5 ps (the
+  flow-context macro's address) after 891 passes and stood at TNS
+  -11,572.0 ps after 1,120 passes and about three hours, still running.
+  Neither `-max_passes` (passes for each endpoint) nor `-max_iterations`
+  bounds it (route-26 and route-27), so `make signoff` of this RTL spends
+  hours in that stage.
+- Global-route stage (part of the pending row `layout`): a clean
+  `make signoff` of d2cdbfd stopped there with an edge usage below zero
+  (GRT-0229). The stage's repair hook now reads the first route's
+  parasitics back from SPEF, repairs without incremental routing and routes
+  every net again from scratch. That hook has not yet run through this
+  design's stage in a full flow (Global-route stage of the RTL of
+  e6115a5).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
