@@ -65,7 +65,7 @@ Runs
      - repeated route-25's passes exactly, then went on past pass 400:
        the option limits the passes spent on each endpoint, not the
        repair, and with 1,759 endpoints it bounds nothing; -78.4 ps and
-       TNS -28,684.1 ps after 790 passes and two hours
+       TNS -27,192.6 ps after 1,150 passes (stopped)
    * - route-27
      - route-25's placement, the tree stage with ``-max_iterations 100``
      - not a bound either: -121.2 ps and TNS -38,022.0 ps after 768 passes
@@ -74,4 +74,7 @@ Runs
      - route-25's placement, the tree stage without its setup repair, then
        the global-route stage with the new hook without its setup repair
        (a probe of the stage's routing, not the flow)
-     - see below
+     - the tree stage ended: 730 slew buffers, then 2,973 hold buffers on
+       1,923 endpoints in 215 s; the global-route stage was started on it
+       and had not finished when this record was written, so the new hook
+       has not yet run through this design's stage

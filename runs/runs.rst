@@ -665,8 +665,8 @@ macro model and are estimates.
      - route-25's placement, the tree stage with ``-max_passes 400`` on its setup repair, stopped in that repair
      - 126,408
      - not read
-     - -78.4 after 910 passes, the same passes as route-25 up to pass 400
-     - -28,642.8
+     - -78.4 after 1,150 passes, the same passes as route-25 up to pass 400
+     - -27,192.6
      - not run
      - not run
      - not run
