@@ -75,6 +75,13 @@ Runs
        the global-route stage with the new hook without its setup repair
        (a probe of the stage's routing, not the flow)
      - the tree stage ended: 730 slew buffers, then 2,973 hold buffers on
-       1,923 endpoints in 215 s; the global-route stage was started on it
-       and had not finished when this record was written, so the new hook
-       has not yet run through this design's stage
+       1,923 endpoints in 215 s. The global-route stage ended with no
+       GRT-0228 or GRT-0229 and wrote 5_1_grt.odb in 28 min 49 s (peak
+       5.8 GB at 8 threads). The first route removed its overflow in its
+       extra iterations (1,882,922 um); the hook took 692 s, and its second
+       route printed no report and wrote no congestion report. On the
+       read-back SPEF the design read -336.5 ps setup and -67.9 ps hold;
+       after the repair and the second route it read -336.5 ps setup (TNS
+       -253,286.5 ps, no setup repair in this probe) and -134.8 ps hold
+       (TNS -24,903.6 ps). Hold is worse on the final route than on the
+       parasitics that the hold pass saw, and why is not read yet

@@ -151,9 +151,10 @@ Every miss below stands in `signoff/pending` with its figure.
   `make signoff` of d2cdbfd stopped there with an edge usage below zero
   (GRT-0229). The stage's repair hook now reads the first route's
   parasitics back from SPEF, repairs without incremental routing and routes
-  every net again from scratch. That hook has not yet run through this
-  design's stage in a full flow (Global-route stage of the RTL of
-  e6115a5).
+  every net again from scratch. In a probe without setup repair (route-28)
+  the stage ran through with no GRT-0229, but hold read -134.8 ps after the
+  second route against -67.9 ps before the hold pass, and the hook has not
+  run in a full flow (Global-route stage of the RTL of e6115a5).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
