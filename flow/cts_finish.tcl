@@ -11,7 +11,14 @@ estimate_parasitics -placement
 # scan_out can cross the die (93 fF and 1,042 ps of slew in route-13), which
 # the timing repair cannot mend. The slew and load repair buffers them first.
 repair_design_helper
-repair_timing_helper -setup
+
+# The setup repair is bounded to two passes on each of the worst tenth of
+# the violating endpoints. Unbounded, it ran for over three hours on the
+# RTL of e6115a5 (1,759 endpoints at about 10 s a pass), and the global-route
+# stage and the routed database are repaired again on better parasitics.
+# -max_passes alone limits each endpoint, and -max_iterations limits nothing
+# that we could see, so the two bounds are used together.
+repair_timing_helper -setup -repair_tns 10 -max_passes 2
 
 # Hold repair is bounded: on the first tree it stalled near 12,000 buffers
 # with the worst endpoints unchanged, and what it leaves is read at sign-off.

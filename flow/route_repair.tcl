@@ -20,8 +20,11 @@ report_worst_slack -min -digits 1
 # The stock repair has no bound on hold, which stalled at the clock tree
 # stage, so the hold pass here is bounded.
 repair_design_helper
-repair_timing_helper -setup
+# Bounded as at the tree stage (flow/cts_finish.tcl)
+repair_timing_helper -setup -repair_tns 10 -max_passes 2
 repair_timing_helper -hold -max_iterations 3000
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # The slew repair puts wire buffers along the global routes, and some of
 # those cross the macro rows flush with the north and south core edges. A
@@ -43,3 +46,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_tns -min -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
