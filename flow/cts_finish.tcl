@@ -17,8 +17,10 @@ repair_design_helper
 # RTL of e6115a5 (1,759 endpoints at about 10 s a pass), and the global-route
 # stage and the routed database are repaired again on better parasitics.
 # -max_passes alone limits each endpoint, and -max_iterations limits nothing
-# that we could see, so the two bounds are used together.
-repair_timing_helper -setup -repair_tns 10 -max_passes 2
+# that we could see, so the two bounds are used together. The repair's last
+# phase ignores both and went on over every violating endpoint (over 600
+# passes in route-31), so it is left out.
+repair_timing_helper -setup -repair_tns 10 -max_passes 2 -skip_last_gasp
 
 # Hold repair is bounded: on the first tree it stalled near 12,000 buffers
 # with the worst endpoints unchanged, and what it leaves is read at sign-off.

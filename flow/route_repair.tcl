@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # stage, so the hold pass here is bounded.
 repair_design_helper
 # Bounded as at the tree stage (flow/cts_finish.tcl)
-repair_timing_helper -setup -repair_tns 10 -max_passes 2
+repair_timing_helper -setup -repair_tns 10 -max_passes 2 -skip_last_gasp
 repair_timing_helper -hold -max_iterations 3000
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
