@@ -684,6 +684,54 @@ macro model and are estimates.
      - not run
      - not read
      - ``-max_iterations`` does not bound the repair either (Global-route stage of the RTL of e6115a5)
+   * - route-28
+     - e6115a5
+     - route-25's placement, the tree stage and the global-route stage with the new hook, both without their setup repair (a probe of the stage's routing)
+     - 126,408
+     - not read
+     - -336.5 on the first route's parasitics and after the second route (no setup repair)
+     - -253,286.5
+     - -67.9 on the first route's parasitics, -134.8 after the second route (TNS -24,903.6)
+     - 0 after the first route's extra iterations (1,882,922 um)
+     - not run
+     - not read
+     - the global-route stage ends with no GRT-0228 or GRT-0229 in 28 min 49 s; hold is worse on the second route than on the parasitics that the hold pass saw (Global-route stage of the RTL of e6115a5)
+   * - route-29
+     - e6115a5
+     - clean checkout of 44961b8 into an empty build folder, synthesis to detailed placement at 8 threads, then the tree stage without the hook's setup and hold passes (a probe)
+     - 126,408
+     - not read
+     - -139.3 after detailed placement, as route-25; -293.8 after the tree with no repair, 1,070 of 1,711 failing endpoints from an engine's ``c_end`` into the dispatcher's W stage (+17.0 placed for the worst of them)
+     - -182,252.6 after the tree
+     - not run
+     - not run
+     - not run
+     - not read
+     - placement gave route-25's figures again at the same thread count; the placed figure hides up to about 270 ps of the tree's skew, clock slew and gate-clone load on paths from the engines to the W stage (Tree stage of the RTL of e6115a5)
+   * - route-30
+     - e6115a5
+     - route-29's floorplan, the flow context's completion pick moved toward the grant after global placement, two variants, detailed placement at 6 threads
+     - 126,408
+     - not read
+     - -628.0 and -967.8 after detailed placement
+     - -90,335.1 and -97,430.6
+     - not run
+     - not run
+     - not run
+     - not read
+     - a partial move of the pick makes more crossings than it removes; not kept (Tree stage of the RTL of e6115a5)
+   * - route-31
+     - e6115a5
+     - ``make signoff`` of 4124409's flow from route-29's placement, stopped in the tree stage's setup repair
+     - 126,408
+     - not read
+     - -178.4 after the bounded main phase of the tree stage's repair (337 passes, about 33 minutes); -156.8 after 622 passes of its last phase
+     - -56,976.2 and -23,476.1
+     - not run
+     - not run
+     - not run
+     - not read
+     - the repair's last phase is not bounded by ``-repair_tns`` or ``-max_passes``, so both repairs skip it (Tree stage of the RTL of e6115a5)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -748,7 +796,8 @@ netlists, FIFO crossing exceptions in shift mode, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,
 Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
 place-fanout-2), RTL freeze, Netlist freeze, and Global-route stage of the
-RTL of e6115a5 (route-25 to route-28). From cts-1 on, timing is
+RTL of e6115a5 (route-25 to route-28), and Tree stage of the RTL of
+e6115a5 (route-29 to route-32). From cts-1 on, timing is
 the flow's own figure after its repair, with propagated clocks.
 
 Route-7, route-8 and the tree trials were built from the RTL of c8f0118,

@@ -138,15 +138,28 @@ Every miss below stands in `signoff/pending` with its figure.
   dispatcher decides tens of picoseconds from run to run. A register stage
   for each engine's completion at the flow context was tried in the RTL and
   not kept, because the bench then found one pair of `test=handoff_full`
-  not taken back to back at the input. Taking the crossing out of the
-  grant, or holding those units together, comes before the next layout.
-- Tree-stage repair time (part of the pending row `layout`): on route-25's
-  placement the setup repair after the clock tree reached -38.5 ps (the
-  flow-context macro's address) after 891 passes and stood at TNS
-  -11,572.0 ps after 1,120 passes and about three hours, still running.
-  Neither `-max_passes` (passes for each endpoint) nor `-max_iterations`
-  bounds it (route-26 and route-27), so `make signoff` of this RTL spends
-  hours in that stage.
+  not taken back to back at the input. Moving the completion pick toward
+  the grant after global placement made it worse (route-30: -628.0 ps and
+  -967.8 ps), so the crossing has to leave the grant in the RTL. The clock
+  tree then adds a second group of paths that the placed figure hides.
+  After the tree, with no repair, the design reads -293.8 ps and TNS
+  -182,252.6 ps (route-29), and 1,070 of its 1,711 failing endpoints start
+  at an engine's `c_end`. They run through the engine's retire into the
+  dispatcher's slot count and on to the W stage's decision to park, and the
+  worst of them reads +17.0 ps placed and -287.5 ps after the tree: the
+  clock gate's pin takes the clock 124.7 ps before the engine's flop, the
+  clock slew adds 57.5 ps to the flop's output, and the gate's clones load
+  the enable (Tree stage of the RTL of e6115a5). That decision needs to
+  leave the retire of the same cycle as well.
+- Tree-stage repair time (part of the pending row `layout`): the setup
+  repair after the clock tree ran for over three hours on route-25's
+  placement, and neither `-max_passes` nor `-max_iterations` alone bounds
+  it (route-26 and route-27). The tree stage and the global-route stage now
+  repair setup with two passes on each of the worst tenth of the violating
+  endpoints and skip the repair's last phase, which those options do not
+  bound. In route-31 the main phase took 337 passes in about 33 minutes and
+  left -178.4 ps and TNS -56,976.2 ps, and the rest is left to the repairs
+  after it.
 - Global-route stage (part of the pending row `layout`): a clean
   `make signoff` of d2cdbfd stopped there with an edge usage below zero
   (GRT-0229). The stage's repair hook now reads the first route's
