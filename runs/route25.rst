@@ -1,5 +1,5 @@
-Global-route stage of the RTL of e6115a5 (route-25 to route-28)
-================================================================
+Global-route stage of the RTL of e6115a5 (route-25 to route-28, route-32)
+=========================================================================
 
 A clean ``make signoff`` of d2cdbfd (RTL of e6115a5) stopped in the base's
 global-route stage on two machines, so neither grade reached sign-off::
@@ -85,3 +85,31 @@ Runs
        -253,286.5 ps, no setup repair in this probe) and -134.8 ps hold
        (TNS -24,903.6 ps). Hold is worse on the final route than on the
        parasitics that the hold pass saw, and why is not read yet
+   * - route-32
+     - ``make signoff`` of c3d60db from route-29's placement, with the
+       bounded setup repairs of the tree and global-route stages (Tree
+       stage of the RTL of e6115a5)
+     - the global-route stage ended with no GRT-0228 or GRT-0229 and wrote
+       5_1_grt.odb in 35 min 29 s (peak 6.1 GB): the first route 357 s
+       with no overflow after its extra iterations (1,881,108 um), the
+       hook 1,028 s. On the read-back SPEF the design read -350.0 ps setup
+       and -68.0 ps hold. The bounded setup repair ended at -190.4 ps (TNS
+       -80,357.4 ps over 1,663 endpoints), and the hold pass put in 4,524
+       buffers and read +5.0 ps. After the second route it read -177.1 ps
+       setup (TNS -82,792.4 ps) and -43.9 ps hold (TNS -5,611.9 ps). The
+       guides of the second route hold 142,347 nets against the first
+       route's 137,680, so the second route did take the repair's nets.
+       Detailed routing started after it
+
+The worst hold path after route-32's second route is at the slow corner, a
+scan link from ``g_engine[2].u_engine.word1[107]`` to the scan input of
+``g_engine[0].u_engine.word1[51]`` with no buffer, whose clock reaches the
+capture flop through another gate clone 145.3 ps after the launch flop.
+The hold pass saw it met, so at least 48.9 ps moved with the second route,
+which routes the leaf clock nets again as signals. Whether the clock or
+the link moved is not read yet: timing 5_1_grt.odb in a session of its own
+on its guides stopped with a segmentation fault in
+``estimate_parasitics -global_routing``. The repair on the routed database
+repairs hold again on the final route, and that result is what counts for
+this miss.
+

@@ -732,6 +732,18 @@ macro model and are estimates.
      - not run
      - not read
      - the repair's last phase is not bounded by ``-repair_tns`` or ``-max_passes``, so both repairs skip it (Tree stage of the RTL of e6115a5)
+   * - route-32
+     - e6115a5
+     - ``make signoff`` of c3d60db from route-29's placement; through the global-route stage, in detailed routing when recorded
+     - 126,408
+     - not read
+     - -92.6 after the tree stage's bounded repair (1,099 endpoints); -350.0 on the first route's parasitics, -190.4 after the hook's bounded repair, -177.1 after the second route
+     - -28,528.4 after the tree stage, -82,792.4 after the second route
+     - +5.0 after the tree stage's 2,978 and the hook's 4,524 hold buffers, -43.9 after the second route (TNS -5,611.9)
+     - 0 after the first route's extra iterations (1,881,108 um)
+     - not reached
+     - not read
+     - a ``make signoff`` of the current flow passes the global-route stage with its setup repair and no GRT-0228 or GRT-0229; hold moves by at least 48.9 ps in the second route (Global-route stage of the RTL of e6115a5)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -795,10 +807,10 @@ Coverage, reset checks and four-state simulation, Four-state simulation on
 netlists, FIFO crossing exceptions in shift mode, Scan shift simulation, Own
 checks of the clock tree and the floorplan targets, CI to global placement,
 Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
-place-fanout-2), RTL freeze, Netlist freeze, and Global-route stage of the
-RTL of e6115a5 (route-25 to route-28), and Tree stage of the RTL of
-e6115a5 (route-29 to route-32). From cts-1 on, timing is
-the flow's own figure after its repair, with propagated clocks.
+place-fanout-2), RTL freeze, Netlist freeze, Global-route stage of the
+RTL of e6115a5 (route-25 to route-28, route-32), and Tree stage of the RTL
+of e6115a5 (route-29 to route-32). From cts-1 on, timing is the flow's own
+figure after its repair, with propagated clocks.
 
 Route-7, route-8 and the tree trials were built from the RTL of c8f0118,
 which removed logic that the design never uses (the candidate-count limits

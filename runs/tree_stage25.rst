@@ -94,8 +94,13 @@ and ran 622 more passes in about 20 minutes, to -156.8 ps and TNS
 -23,476.1 ps, before the run was stopped. The flow now leaves that phase
 out (``-skip_last_gasp``) in the tree stage and in the global-route stage,
 so each repair is bounded to two passes on the worst tenth of its
-violating endpoints. What the bounded repairs leave is repaired on the
-routed database, where the parasitics are the ones that sign-off reads.
+violating endpoints. In route-32 the same 337 passes were followed by the
+repair's swap of critical cells to a faster threshold (1,439 cells), which
+the skipped phase had not reached in route-31, and the repair ended after
+1,582 s at -92.6 ps and TNS -28,528.4 ps over 1,099 endpoints. The hold
+pass then put in 2,978 buffers in 177 s (+5.0 ps), and the tree stage took
+1 h 4 min in all. What the bounded repairs leave is repaired on the routed
+database, where the parasitics are the ones that sign-off reads.
 
 Runs
 ----
@@ -124,4 +129,6 @@ Runs
        last; stopped in that phase
    * - route-32
      - ``make signoff`` of c3d60db from route-29's placement
-     - see the run table
+     - the tree stage ended in 1 h 4 min at -92.6 ps and TNS -28,528.4 ps,
+       hold +5.0 ps; the run went on through the global-route stage
+       (Global-route stage of the RTL of e6115a5)

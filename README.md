@@ -25,10 +25,12 @@ coverage, mutants and the four-state check from local CI at e6115a5, and
 the models' from the RTL of 20b486f, which differs in the park store's
 release order and the row read, neither of which the models hold. The
 current RTL has no routed database, GDS or sign-off. A clean `make signoff`
-of it stopped in the base's global-route stage, whose repair has since been
-changed and has not yet run through this design (Global-route stage of the
-RTL of e6115a5). The rows marked route-10, route-11, eco900-r10 or
-eco900-r11 come from the last finished layout, that of the RTL of c8f0118,
+of it stopped in the base's global-route stage. With the stage's repair
+changed and the setup repairs bounded, `make signoff` of c3d60db (route-32)
+passed the tree and global-route stages and was in detailed routing when
+these figures were recorded (Global-route stage of the RTL of e6115a5).
+The rows marked route-10, route-11, eco900-r10 or eco900-r11 come from the
+last finished layout, that of the RTL of c8f0118,
 and do not describe the current netlist. The picture above is route-10's
 final database. runs/signoff.csv holds only the bench figures of the RTL of
 e6115a5. The block is not signed off.
@@ -105,8 +107,8 @@ that the 900 MHz limits are still what the locked file gives, beside the flow th
 database it then runs `signoff run --early` and the floorplan and scan check
 side by side, and it ends with a line `ci: N passed, N failed`. From a fresh
 clone into an empty build folder with an empty HOME, `.ci/run` passed at
-e6115a5 (7 passed, 0 failed, in about 28 minutes) beside a layout run, with 23.8 s of bench
-simulation.
+4124409 (7 passed, 0 failed, in about 43 minutes beside a layout run), with
+87 s of bench items.
 `make signoff` runs outside CI. Route-11's base took 3 h 8 min from a
 clean checkout to its GDS, 1 h 1 min of sign-off at `-j 7` and 6 minutes
 of our own checks (route-10's: 3 h 43 min, 1 h 8 min and about 9
@@ -164,10 +166,14 @@ Every miss below stands in `signoff/pending` with its figure.
   `make signoff` of d2cdbfd stopped there with an edge usage below zero
   (GRT-0229). The stage's repair hook now reads the first route's
   parasitics back from SPEF, repairs without incremental routing and routes
-  every net again from scratch. In a probe without setup repair (route-28)
-  the stage ran through with no GRT-0229, but hold read -134.8 ps after the
-  second route against -67.9 ps before the hold pass, and the hook has not
-  run in a full flow (Global-route stage of the RTL of e6115a5).
+  every net again from scratch. `make signoff` of c3d60db (route-32, from
+  route-29's placement) passed the stage with its setup repair, with no
+  GRT-0228 or GRT-0229, in 35 minutes. Hold read +5.0 ps after the hook's
+  hold pass and -43.9 ps (TNS -5,611.9 ps) after the second route, the worst
+  a scan link between two engines at SS, and why it moved is not read yet.
+  The repair on the routed database repairs hold again, and route-32 had
+  not reached it when recorded. Setup read -177.1 ps after the second route
+  (Global-route stage of the RTL of e6115a5).
 - Clock tree (pending row `clock_tree`): `core_clk` misses 350 ps and 80 ps
   at every corner. The best routed figure is route-10's (tree-6), 322.1 to
   411.5 ps and 89.4 ps of skew at SS; route-6 read 319.2 to 416.9 ps and
