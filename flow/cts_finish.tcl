@@ -25,7 +25,10 @@ repair_timing_helper -setup -repair_tns 10 -max_passes 2 -skip_last_gasp
 # Hold repair is bounded: on the first tree it stalled near 12,000 buffers
 # with the worst endpoints unchanged, and what it leaves is read at sign-off.
 repair_timing_helper -hold -max_iterations 6000
-detailed_placement
+# The slew repair's wire buffers can land on a macro row, a macro's width
+# from the nearest free row, as in the global-route stage
+# (flow/route_repair.tcl), so the legalizer's reach is set the same.
+detailed_placement -max_displacement {40 90}
 check_placement -verbose
 
 # Supplies of the clock and repair buffers
