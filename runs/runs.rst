@@ -744,6 +744,18 @@ macro model and are estimates.
      - not reached
      - not read
      - a ``make signoff`` of the current flow passes the global-route stage with its setup repair and no GRT-0228 or GRT-0229; hold moves by at least 48.9 ps in the second route (Global-route stage of the RTL of e6115a5)
+   * - route-33
+     - trial, not kept
+     - the W stage's owner room without the same cycle's retire in the RTL, synthesis to the tree stage without repairs at 6 threads
+     - not read
+     - not read
+     - -85.7 placed; -300.3 after the tree with no repair, 758 of 2,025 failing endpoints from the dispatcher's ``s2_valid``
+     - -10,690.5 placed; -169,454.3 after the tree
+     - not run
+     - not run
+     - not run
+     - not read
+     - the ``c_end`` group leaves the top and the next path into a cloned gate's enable takes its place (Tree stage of the RTL of e6115a5)
    * - stock-synthesis
      - near ba5f868
      - detailed placement
@@ -809,7 +821,7 @@ checks of the clock tree and the floorplan targets, CI to global placement,
 Size by unit (synth-hier), Fanout limit in placement (place-fanout-1 and
 place-fanout-2), RTL freeze, Netlist freeze, Global-route stage of the
 RTL of e6115a5 (route-25 to route-28, route-32), and Tree stage of the RTL
-of e6115a5 (route-29 to route-32). From cts-1 on, timing is the flow's own
+of e6115a5 (route-29 to route-33). From cts-1 on, timing is the flow's own
 figure after its repair, with propagated clocks.
 
 Route-7, route-8 and the tree trials were built from the RTL of c8f0118,

@@ -1,4 +1,4 @@
-Tree stage of the RTL of e6115a5 (route-29 to route-31)
+Tree stage of the RTL of e6115a5 (route-29 to route-33)
 =======================================================
 
 Route-25's tree stage spent over three hours in its setup repair, so we
@@ -102,6 +102,21 @@ pass then put in 2,978 buffers in 177 s (+5.0 ps), and the tree stage took
 1 h 4 min in all. What the bounded repairs leave is repaired on the routed
 database, where the parasitics are the ones that sign-off reads.
 
+A trial in the RTL (route-33, not kept) gave the W stage an owner's room
+without the retire of the same cycle (``used < 3`` in place of ``kept <
+3`` for ``room_trk``), so that the park decision no longer waits for the
+engines' ``c_end``. The bench passed 16 of 16 items with the same cycle
+count (56,737) and 8,000 bytes per 1,000 cycles, and the seven-engine bench
+passed. At 6 threads it placed at -85.7 ps (TNS -10,690.5 ps), which is
+not comparable with route-29's 8 threads. After the tree with no repair it
+read -300.3 ps and TNS -169,454.3 ps over 2,025 endpoints. The ``c_end``
+group was gone from the top, and 758 endpoints now started at the
+dispatcher's ``s2_valid``, 183 of them at clock-gate enables led by the
+clones of one gate. So taking out one path showed the next that runs into
+a cloned gate's enable. The loss at the gates (an early clock pin, the
+clones' load on the enable, a larger setup) needs a change in the tree as
+well as in the RTL.
+
 Runs
 ----
 
@@ -132,3 +147,10 @@ Runs
      - the tree stage ended in 1 h 4 min at -92.6 ps and TNS -28,528.4 ps,
        hold +5.0 ps; the run went on through the global-route stage
        (Global-route stage of the RTL of e6115a5)
+   * - route-33
+     - trial RTL (the W stage's owner room without the same cycle's
+       retire), synthesis to the tree stage without repairs at 6 threads
+     - bench and seven-engine bench pass; -85.7 ps placed, -300.3 ps after
+       the tree, the worst group now from ``s2_valid`` into gate enables;
+       not kept
+

@@ -151,8 +151,12 @@ Every miss below stands in `signoff/pending` with its figure.
   worst of them reads +17.0 ps placed and -287.5 ps after the tree: the
   clock gate's pin takes the clock 124.7 ps before the engine's flop, the
   clock slew adds 57.5 ps to the flop's output, and the gate's clones load
-  the enable (Tree stage of the RTL of e6115a5). That decision needs to
-  leave the retire of the same cycle as well.
+  the enable (Tree stage of the RTL of e6115a5). A trial that gave that
+  decision the owner's room without the same cycle's retire (route-33, not
+  kept) passed both benches, but after the tree it read -300.3 ps, with the
+  dispatcher's `s2_valid` into another cloned gate's enable in the lead.
+  The loss at the clock gates needs a change in the tree as well as in the
+  RTL.
 - Tree-stage repair time (part of the pending row `layout`): the setup
   repair after the clock tree ran for over three hours on route-25's
   placement, and neither `-max_passes` nor `-max_iterations` alone bounds
